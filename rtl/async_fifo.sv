@@ -48,9 +48,20 @@ module async_fifo #(
 
   logic [WIDTH-1:0] mem [DEPTH];
 
-  logic               wr_req, wr_ack, rd_req, rd_ack;
+  // Power-up values of the flops that the other side reads. A side whose
+  // clock never starts then shows a pending reset request, and the other side
+  // stays blocked rather than reading an unknown pointer.
+  /* verilator lint_off PROCASSINIT */
+  logic               wr_req  = 1'b1;
+  logic               wr_ack  = 1'b0;
+  logic               rd_req  = 1'b1;
+  logic               rd_ack  = 1'b0;
+  logic [ADDR_BITS:0] wr_gray = '0;
+  logic [ADDR_BITS:0] rd_gray = '0;
+  /* verilator lint_on PROCASSINIT */
+
   logic               wr_rd_req, wr_rd_ack, rd_wr_req, rd_wr_ack;
-  logic [ADDR_BITS:0] wr_bin, wr_gray, rd_bin, rd_gray;
+  logic [ADDR_BITS:0] wr_bin, rd_bin;
   logic [ADDR_BITS:0] wr_rd_gray, rd_wr_gray;
   logic [ADDR_BITS:0] wr_rd_bin, rd_wr_bin;
 

@@ -22,6 +22,7 @@ module reset_ctrl #(
   input  logic       stopped_b,
 
   output logic       por_sys,
+  output logic       por_bus,
   output logic       down_a,
   output logic       rst_sys,
   output logic       rst_bus,
@@ -42,6 +43,8 @@ module reset_ctrl #(
   // ==========================================================================
   // Power-on reset
   // ==========================================================================
+  // The board reset and the PLL lock meet in the one synchronizer below.
+  // Every other domain reset is driven from a request flop in clk_sys.
   logic por_n;
 
   assign por_n = board_rst_n & pll_locked;
@@ -52,16 +55,18 @@ module reset_ctrl #(
     .rst    (por_sys)
   );
 
-  reset_sync u_sync_sys (
-    .clk    (clk_sys),
-    .arst_n (por_n & ~hold_sys),
-    .rst    (rst_sys)
-  );
+  // Soft-reset holds
+  // The holds come from clk_bus registers and are taken into clk_sys before
+  // they are used by the sequencers or the request flops.
+  logic hold_sync_a;
+  logic hold_sync_b;
+  logic hold_sync_sys;
+  logic hold_sync_bus;
 
-  reset_sync u_sync_bus (
-    .clk    (clk_bus),
-    .arst_n (por_n & ~hold_bus),
-    .rst    (rst_bus)
+  sync_bits #(.WIDTH(4)) u_sync_hold (
+    .clk (clk_sys),
+    .d   ({hold_bus, hold_sys, hold_b, hold_a}),
+    .q   ({hold_sync_bus, hold_sync_sys, hold_sync_b, hold_sync_a})
   );
 
   // ==========================================================================
@@ -91,10 +96,10 @@ module reset_ctrl #(
   logic [1:0] hold_stream;
   logic [1:0] eclk_stop;
   logic [1:0] div_rst;
-  logic [1:0] ready;
+  logic [1:0] ready_next;
 
   assign stopped_stream = {stopped_b, stopped_a};
-  assign hold_stream    = {hold_b, hold_a} | stopped_stream;
+  assign hold_stream    = {hold_sync_b, hold_sync_a} | stopped_stream;
 
   for (genvar stream = 0; stream < 2; stream++) begin : g_stream
     phase_t                phase;
@@ -140,60 +145,125 @@ module reset_ctrl #(
       else if (phase == DIVIDER_RESET)
         resync <= 1'b0;
 
+    assign ready_next[stream] = (phase == RUNNING) && !por_sys && !hold_stream[stream];
+
     always_ff @(posedge clk_sys) begin
       eclk_stop[stream] <= (phase == CLOCK_STOPPED) || (phase == DIVIDER_RESET)
                            || (phase == DIVIDER_RELEASED);
       div_rst[stream]   <= (phase == DIVIDER_RESET);
-      ready[stream]     <= (phase == RUNNING) && !por_sys && !hold_stream[stream];
     end
   end
 
-  assign down_a      = !ready[0];
+  logic ready_a;
+
+  always_ff @(posedge clk_sys)
+    ready_a <= ready_next[0];
+
+  assign down_a      = !ready_a;
   assign eclk_stop_a = eclk_stop[0];
   assign div_rst_a   = div_rst[0];
   assign eclk_stop_b = eclk_stop[1];
   assign div_rst_b   = div_rst[1];
 
   // ==========================================================================
-  // Stream domain resets
+  // Reset requests
+  // ==========================================================================
+  // Each synchronizer below takes its asynchronous input from a flop of its
+  // own, so that no LUT sits on that route and the placer keeps the flop
+  // beside the synchronizer. The route is a crossing bounded by one period
+  // of the destination clock. por_sys sets every request at once, so the
+  // resets still assert without a clock. keep stops synthesis from merging
+  // the power-on copies into one flop with routes to every side of the die.
+  /* verilator lint_off PROCASSINIT */
+  logic request_sys     = 1'b1;
+  logic request_bus     = 1'b1;
+  logic request_por_bus = 1'b1;
+  logic request_a       = 1'b1;
+  logic request_b       = 1'b1;
+  logic request_por_a   = 1'b1;
+  logic request_por_b   = 1'b1;
+  /* verilator lint_on PROCASSINIT */
+
+  /* verilator lint_off SYNCASYNCNET */
+  (* keep *)
+  always_ff @(posedge clk_sys or posedge por_sys)
+    if (por_sys) begin
+      request_sys     <= 1'b1;
+      request_bus     <= 1'b1;
+      request_por_bus <= 1'b1;
+      request_a       <= 1'b1;
+      request_b       <= 1'b1;
+      request_por_a   <= 1'b1;
+      request_por_b   <= 1'b1;
+    end else begin
+      request_sys     <= hold_sync_sys;
+      request_bus     <= hold_sync_bus;
+      request_por_bus <= 1'b0;
+      request_a       <= !ready_next[0];
+      request_b       <= !ready_next[1];
+      request_por_a   <= 1'b0;
+      request_por_b   <= 1'b0;
+    end
+  /* verilator lint_on SYNCASYNCNET */
+
+  // ==========================================================================
+  // Domain resets
   // ==========================================================================
   // rst_x follows every restart of the stream and por_x only the power-on
   // reset, so that state kept through a clock loss is cleared once. The
   // clock monitors get their own copy, which they use as an asynchronous
-  // clear.
+  // clear. por_bus clears what the clk_bus reset keeps, such as the holds.
+  reset_sync u_sync_sys (
+    .clk    (clk_sys),
+    .arst_n (!request_sys),
+    .rst    (rst_sys)
+  );
+
+  reset_sync u_sync_bus (
+    .clk    (clk_bus),
+    .arst_n (!request_bus),
+    .rst    (rst_bus)
+  );
+
+  reset_sync u_sync_por_bus (
+    .clk    (clk_bus),
+    .arst_n (!request_por_bus),
+    .rst    (por_bus)
+  );
+
   reset_sync u_sync_a (
     .clk    (clk_a),
-    .arst_n (por_n & ready[0]),
+    .arst_n (!request_a),
     .rst    (rst_a)
   );
 
   reset_sync u_sync_b (
     .clk    (clk_b),
-    .arst_n (por_n & ready[1]),
+    .arst_n (!request_b),
     .rst    (rst_b)
   );
 
   reset_sync u_sync_por_a (
     .clk    (clk_a),
-    .arst_n (por_n),
+    .arst_n (!request_por_a),
     .rst    (por_a)
   );
 
   reset_sync u_sync_por_b (
     .clk    (clk_b),
-    .arst_n (por_n),
+    .arst_n (!request_por_b),
     .rst    (por_b)
   );
 
   reset_sync u_sync_monitor_a (
     .clk    (clk_a),
-    .arst_n (por_n),
+    .arst_n (!request_por_a),
     .rst    (por_monitor_a)
   );
 
   reset_sync u_sync_monitor_b (
     .clk    (clk_b),
-    .arst_n (por_n),
+    .arst_n (!request_por_b),
     .rst    (por_monitor_b)
   );
 

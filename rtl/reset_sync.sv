@@ -8,7 +8,11 @@ module reset_sync (
   output logic rst
 );
 
-  (* async_reg = "true" *) logic [1:0] stage;
+  // The flops start set at power-up, so that a domain whose clock never
+  // starts is held in reset rather than left undefined.
+  /* verilator lint_off PROCASSINIT */
+  (* async_reg = "true" *) logic [1:0] stage = 2'b11;
+  /* verilator lint_on PROCASSINIT */
 
   always_ff @(posedge clk or negedge arst_n)
     if (!arst_n) stage <= 2'b11;

@@ -26,11 +26,19 @@ module toggle_handshake #(
 
   localparam int SETTLE = 3;
 
-  logic             src_toggle, dst_echo;
   logic [WIDTH-1:0] src_hold;
 
-  logic src_req, src_ack, dst_req, dst_ack;
-  logic dst_open;
+  // Power-up values of the flops that the other side reads, so that a side
+  // whose clock never starts shows a pending reset request.
+  /* verilator lint_off PROCASSINIT */
+  logic src_req    = 1'b1;
+  logic src_ack    = 1'b0;
+  logic src_toggle = 1'b0;
+  logic dst_req    = 1'b1;
+  logic dst_ack    = 1'b0;
+  logic dst_open   = 1'b0;
+  logic dst_echo   = 1'b0;
+  /* verilator lint_on PROCASSINIT */
   logic src_dst_req, src_dst_ack, src_dst_open, src_echo;
   logic dst_src_req, dst_src_ack, dst_toggle;
 

@@ -25,6 +25,10 @@ UTIL_RE = re.compile(r"^Info:\s+(\w+):\s+(\d+)/\s*(\d+)\s+\d+%")
 FMAX_RE = re.compile(r"^(?:Info|Warning|ERROR): Max frequency for clock\s+'([^']+)': ([0-9.]+) MHz "
                      r"\((PASS|FAIL) at ([0-9.]+) MHz\)")
 UNCONSTRAINED_RE = re.compile(r"IO '([^']+)' is unconstrained in LPF")
+HOLD_COUNT_RE = re.compile(r"^Info: (\d+) Hold/min time violations")
+HOLD_PATH_RE = re.compile(r"^(?:ERROR|Warning): Hold/min time violation for (?:clock|path) (.+):$")
+HOLD_STEP_RE = re.compile(r"^Info:\s+hold\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+Source\s+(\S+)$")
+CRITICAL_RE = re.compile(r"^Info: Critical path report for ")
 LPF_FREQ_RE = re.compile(r'^FREQUENCY\s+(PORT|NET)\s+"([^"]+)"\s+([0-9.]+)\s+MHZ\s*;')
 
 
@@ -118,6 +122,36 @@ def log_fmax(lines):
     return blocks[-1], len(blocks)
 
 
+def log_hold(lines):
+    """Hold violations that nextpnr reported, with the slack of each path shown."""
+    # nextpnr writes its hold section only when it found a violation, between
+    # the critical path reports and the Fmax lines of the same analysis. The
+    # critical path reports of the final analysis are therefore required, or
+    # the hold check cannot run.
+    fmax_lines = [index for index, line in enumerate(lines) if FMAX_RE.match(line)]
+    if not fmax_lines:
+        raise ReportError("log has no Max frequency section")
+    last = fmax_lines[-1]
+    while last > 0 and last - 1 in fmax_lines:
+        last -= 1
+    earlier = [index for index in fmax_lines if index < last]
+    start = earlier[-1] if earlier else 0
+    if not any(CRITICAL_RE.match(line) for line in lines[start:last]):
+        raise ReportError("log has no critical path reports before its last Fmax section, "
+                          "so the hold check cannot run")
+
+    count = sum(int(match.group(1)) for line in lines if (match := HOLD_COUNT_RE.match(line)))
+    paths, current = [], None
+    for line in lines:
+        if match := HOLD_PATH_RE.match(line):
+            current = [match.group(1), None, None]
+            paths.append(current)
+        elif current is not None and (match := HOLD_STEP_RE.match(line)):
+            current[1], current[2] = float(match.group(2)), match.group(3)
+            current = None
+    return max(count, len(paths)), paths
+
+
 def path_summary(path):
     steps = path.get("path", [])
     if not steps:
@@ -172,6 +206,19 @@ def fmax_section(fmax, required):
         if name not in fmax:
             problems.append(f"clock {name} has no Fmax line")
     return out, problems
+
+
+def hold_section(lines):
+    count, paths = log_hold(lines)
+    out = ["Hold after routing"]
+    if count == 0:
+        out.append("  no hold violation reported")
+        return out, []
+    out.append(f"  {count} hold violations, worst paths as reported (slack in ns):")
+    for pair, slack, sink in paths:
+        slack_text = f"{slack:.2f}" if slack is not None else "?"
+        out.append(f"    {slack_text:>7}  {clock_name(pair)}  at {sink or 'unparsed path'}")
+    return out, [f"{count} hold violations reported by nextpnr"]
 
 
 def paths_section(report):
@@ -234,6 +281,10 @@ def full_report(args):
     out += section + [""]
     problems += found
 
+    section, found = hold_section(lines)
+    out += section + [""]
+    problems += found
+
     try:
         report = read_json_report(args.report)
         out += utilization_section({k: (v["used"], v["available"])
@@ -277,6 +328,9 @@ def ooc_report(args):
     for name, (_, _, target) in fmax.items():
         if abs(target - args.ooc) > 0.5:
             problems.append(f"clock {name} timed at {target} MHz, asked for {args.ooc} MHz")
+    section, found = hold_section(lines)
+    out += section + [""]
+    problems += found
     report = read_json_report(args.report)
     out += utilization_section({k: (v["used"], v["available"])
                                 for k, v in report["utilization"].items()}) + [""]

@@ -3,7 +3,9 @@
 // ----------------------------------------------------------------------------
 // Every checked net is armed by the release of the reset that governs it and
 // from then on must never be X or Z. The host data pins are the exception:
-// qspi_io is released on purpose and must read exactly Z.
+// qspi_io is released on purpose and must read exactly Z. With +absent=a or
+// +absent=b one forwarded clock never starts, and its domain must stay in
+// reset while every output pin is still checked.
 
 `timescale 1ps / 1ps
 
@@ -110,8 +112,25 @@ module fourstate_tb;
     end
   endtask
 
-  initial drive_stream(0, 0.0);
-  initial drive_stream(1, SKEW_B);
+  function automatic string absent_clock();
+    string value;
+    if (!$value$plusargs("absent=%s", value))
+      value = "";
+    return value;
+  endfunction
+
+  string absent;
+
+  initial begin
+    absent = absent_clock();
+    if (absent != "" && absent != "a" && absent != "b")
+      $display("fourstate: FAIL +absent=%s is neither a nor b", absent);
+    if (absent != "")
+      $display("fourstate: forwarded clock %s absent", absent);
+  end
+
+  initial if (absent_clock() != "a") drive_stream(0, 0.0);
+  initial if (absent_clock() != "b") drive_stream(1, SKEW_B);
 
   // ==========================================================================
   // Board reset and one sweep
@@ -157,11 +176,17 @@ module fourstate_tb;
   // ==========================================================================
   // Checked nets
   // ==========================================================================
-  // Pins, resets and lock from the board reset release
+  // Output pins from the board reset release
+  // The log lists checked_pins, which the make target compares with the
+  // ports of the top level, so a new output fails until it is checked here.
+  string checked_pins [] = '{"bs_sector", "bs_snr", "bs_strobe", "host_irq", "qspi_io"};
+
   fourstate_xcheck #("bs_sector", 8)       c_bs_sector     (bs_sector,              board_armed);
   fourstate_xcheck #("bs_snr", 8)          c_bs_snr        (bs_snr,                 board_armed);
   fourstate_xcheck #("bs_strobe")          c_bs_strobe     (bs_strobe,              board_armed);
   fourstate_xcheck #("host_irq")           c_host_irq      (host_irq,               board_armed);
+
+  // Resets and lock from the board reset release
   fourstate_xcheck #("pll_locked")         c_pll_locked    (u_dut.pll_locked,       board_armed);
   fourstate_xcheck #("por_sys")            c_por_sys       (u_dut.por_sys,          board_armed);
   fourstate_xcheck #("rst_sys")            c_rst_sys       (u_dut.rst_sys,          board_armed);
@@ -250,10 +275,19 @@ module fourstate_tb;
              messages, records, strobes);
     $display("fourstate: %0d failures on 38 checked nets over %0.1f us", errors,
              RUN_END / 1.0e6);
+    foreach (checked_pins[pin])
+      $display("fourstate: pin %s checked", checked_pins[pin]);
 
-    // A domain that never left reset leaves its nets unchecked.
-    if (!(board_armed && sys_armed && a_armed && b_armed))
+    // A domain that never left reset leaves its nets unchecked, and a domain
+    // without its clock must never leave reset.
+    if (!(board_armed && sys_armed))
       $display("fourstate: FAIL a domain reset was never released");
+    else if ((absent != "a" && !a_armed) || (absent != "b" && !b_armed))
+      $display("fourstate: FAIL a domain reset was never released");
+    else if (absent == "a" && (a_armed || u_dut.rst_a !== 1'b1 || u_dut.por_a !== 1'b1))
+      $display("fourstate: FAIL clk_a domain left reset without its clock");
+    else if (absent == "b" && (b_armed || u_dut.rst_b !== 1'b1 || u_dut.por_b !== 1'b1))
+      $display("fourstate: FAIL clk_b domain left reset without its clock");
     else if (errors != 0)
       $display("fourstate: FAIL");
     else

@@ -34,7 +34,8 @@ def probe_run(tmp_path_factory):
     cells = run(["yosys-config", "--datdir"]).stdout.strip() + "/ecp5/"
     sources = ["--allow-lib-module-redef", "-v", cells + "cells_bb.v",
                "-v", str(ROOT / "scripts" / "ecp5_io_cells.v"), "-v", cells + "cells_sim.v",
-               str(ROOT / "rtl" / "reset_sync.sv"), str(ROOT / "rtl" / "reset_ctrl.sv"),
+               str(ROOT / "rtl" / "sync_bits.sv"), str(ROOT / "rtl" / "reset_sync.sv"),
+               str(ROOT / "rtl" / "reset_ctrl.sv"),
                str(ROOT / "rtl" / "clock_gen.sv"), str(ROOT / "rtl" / "lvds_rx_phy.sv"),
                str(ROOT / "tests" / "cases" / "flow_probe.sv")]
     env = dict(os.environ, TMPDIR=os.environ.get("TMPDIR", "/tmp"))

@@ -5,6 +5,8 @@ import json
 import shutil
 import sys
 
+import pytest
+
 from conftest import LPF, ROOT, run
 
 SCRIPT = ROOT / "scripts" / "pnr_report.py"
@@ -22,8 +24,8 @@ def report(folder, *extra, log="pnr.log", report_name="report.json", lpf=LPF):
 def test_probe_passes(probe_run):
     result, summary = report(probe_run)
     assert result.returncode == 0, summary
-    for heading in ("Clock constraints", "Fmax after routing", "Utilization",
-                    "Worst paths", "Result: PASS"):
+    for heading in ("Clock constraints", "Fmax after routing", "Hold after routing",
+                    "no hold violation reported", "Utilization", "Worst paths", "Result: PASS"):
         assert heading in summary
     for clock in ("clk_a", "clk_b", "clk_sys", "clk_bus"):
         assert f"  {clock} " in summary
@@ -127,3 +129,55 @@ def test_seed_comparison(probe_run, tmp_path):
     result = run(command, check=False)
     assert result.returncode == 1
     assert "committed seed does not meet timing" in out.read_text()
+
+
+# A hold violation as nextpnr reports it after routing: the sample index
+# register copied into the frame-start stamp, with the stamp's clock arriving
+# late. nextpnr prints this section only when it found a violation.
+HOLD_EXCERPT = """
+Info: 1 Hold/min time violations (showing 10 worst paths):
+
+{level}: Hold/min time violation for clock '$glbnet$clk_a':
+Info:       type curr  total name
+Info:   clk-skew -0.48 -0.48 Net $glbnet$clk_a (12,30) -> (12,31)
+Info:                          Sink u_receive.u_windows.stamp_TRELLIS_FF_Q_3.CLK
+Info:   clk-to-q  0.33 -0.15 Source u_receive.u_windows.index_TRELLIS_FF_Q_3.Q
+Info:    routing  0.21  0.06 Net u_receive.u_windows.index[3] (12,30) -> (12,31)
+Info:                          Sink u_receive.u_windows.stamp_TRELLIS_FF_Q_3.M
+Info:       hold -0.23 -0.17 Source u_receive.u_windows.stamp_TRELLIS_FF_Q_3.M
+Info: 0.10 ns logic, -0.27 ns routing
+"""
+
+
+def last_fmax_line(lines):
+    fmax = [i for i, line in enumerate(lines) if "Max frequency for clock" in line]
+    first = fmax[-1]
+    while first - 1 in fmax:
+        first -= 1
+    return first
+
+
+@pytest.mark.parametrize("level", ["ERROR", "Warning"])
+def test_hold_violation_fails(probe_run, tmp_path, level):
+    for name in ("report.json", "placed.svg"):
+        shutil.copy(probe_run / name, tmp_path / name)
+    lines = (probe_run / "pnr.log").read_text().splitlines()
+    cut = last_fmax_line(lines)
+    excerpt = HOLD_EXCERPT.format(level=level).splitlines()
+    (tmp_path / "pnr.log").write_text("\n".join(lines[:cut] + excerpt + lines[cut:]) + "\n")
+    result, summary = report(tmp_path)
+    assert result.returncode == 1
+    assert "1 hold violations reported by nextpnr" in summary
+    assert "-0.17" in summary and "u_receive.u_windows.stamp_TRELLIS_FF_Q_3.M" in summary
+
+
+def test_hold_check_without_path_reports_fails(probe_run, tmp_path):
+    for name in ("report.json", "placed.svg"):
+        shutil.copy(probe_run / name, tmp_path / name)
+    lines = (probe_run / "pnr.log").read_text().splitlines()
+    kept = [line for line in lines if "Critical path report for" not in line]
+    assert len(kept) < len(lines)
+    (tmp_path / "pnr.log").write_text("\n".join(kept) + "\n")
+    result, summary = report(tmp_path)
+    assert result.returncode == 1
+    assert "the hold check cannot run" in summary
