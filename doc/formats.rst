@@ -84,6 +84,11 @@ The channel filter is a symmetric FIR of seven taps, h = (-4, 6, 34, 56, 34, 6, 
 
 - f[n] = clamp(round_7(sum over k = 0..6 of h[k] * y[n-k]), -128, 127)
 
+The noise sums of section 3.6 take the same filter with ``NOISE_FRAC`` (2) more fraction bits, so
+that the rounding of f does not add to the gap noise:
+
+- g[n] = clamp(round_5(sum over k = 0..6 of h[k] * y[n-k]), -512, 511)
+
 3.3 Differential product
 ------------------------
 
@@ -136,19 +141,55 @@ The hold-off end starts below every index after reset.
 3.6 Noise
 ---------
 
-The noise is measured on the filter output in the gap before the frame, as the energy of the 128
-samples ending with block b less their mean:
+The noise is measured on the fine filter output g in the gap before the frame, as the energy of
+the 128 samples ending with block b less their mean:
 
-- R_b = sum over n = 4b-124 .. 4b+3 of (fI[n]^2 + fQ[n]^2)
-- SI_b = sum of fI[n] and SQ_b = sum of fQ[n] over the same samples
-- N_b = R_b - ((SI_b^2 + SQ_b^2) >> 7), 23 bits unsigned, never negative
+- R_b = sum over n = 4b-124 .. 4b+3 of (gI[n]^2 + gQ[n]^2)
+- SI_b = sum of gI[n] and SQ_b = sum of gQ[n] over the same samples
+- N_b = R_b - ((SI_b^2 + SQ_b^2) >> 7), 27 bits unsigned (``NOISE_BITS``), never negative
 
-The noise of a detection with peak p in block b_p = p >> 2 is N = N_(b_p - 66) (``NOISE_LAG``),
-or 0 when b_p < 66. The window ends at least 261 samples before the peak, so it lies before the
-frame, and starts at most 391 samples before it, so it lies after the previous frame when frames
-are at least 480 samples apart. The mean is removed because the DC removal leaves a residue of a
-few LSB after each frame (the frame's chips do not sum to zero), which at 25 dB and above would
-otherwise dominate the noise and pull the SNR several dB low.
+The gap of a detection with peak p in block b_p = p >> 2 is N = N_(b_p - 66) (``NOISE_LAG``).
+A detection with b_p < 66 has no gap. The window ends at least 261 samples before the peak, so it
+lies before the frame, and starts at most 391 samples before it, so it lies after the previous
+frame when frames are at least 480 samples apart. The mean is removed because the DC removal
+leaves a residue of a few LSB after each frame (the frame's chips do not sum to zero), which at
+25 dB and above would otherwise dominate the noise and pull the SNR several dB low.
+
+The log of a gap is G = L(max(N, ``NOISE_FLOOR``)), with L of section 3.7. ``NOISE_FLOOR`` (136)
+is the quantization noise that the gap of an 8-bit input holds at least: 1/12 LSB^2 per rail at
+the input, through the filter (sum of h[k]^2 / 2^14 = 0.339) and on the scale of g (16), plus
+1/12 of an LSB of g per rail, over 127 degrees of freedom and two rails. A quieter gap (an input
+that does not move, for example) would otherwise read as almost no noise and give an SNR far above
+what 8-bit samples can carry.
+
+3.6.1 Noise average
+^^^^^^^^^^^^^^^^^^^
+
+The receiver noise of a stream is taken as constant over a sweep, so the gap logs of the sweep's
+detections are averaged. The average A has ``NOISE_AVERAGE_FRAC`` (4) fraction bits and a count
+c. Both are 0 after the ``clk_a`` reset. The detections of a stream are taken in index order, and
+for each one with peak p:
+
+- When a restart index r lies after the previous detection's peak and r <= p, c = 0.
+- A detection with no gap keeps A and c, and its noise log is Ln = 0.
+- Otherwise, with v = G * 16, c = 0 when c > 0 and \|v - A\| > ``NOISE_GATE`` * 16 (48 * 16).
+  Then c = min(c + 1, 16), 16 being 2 to the power ``NOISE_AVERAGE_SHIFT``, and
+  A = A + ((v - A) >>> e_c), with e_c the position of the leading one of c. The noise log is
+  Ln = ((A + 8) >> 4) - 128 * ``NOISE_FRAC``.
+
+The weight of a new gap is thus 1 after a restart and halves at counts 2, 4, 8 and 16. The gate
+restarts the average at a gap that differs by more than 2.26 dB, which is about four times the
+scatter of one gap. Such a gap holds either signal (a frame less than 1 us after the previous one,
+or an early frame after a late one) or a changed noise level, and either way it must not enter
+the average of the gaps before it. The 128 * ``NOISE_FRAC`` takes out the scale of g.
+
+A window message that opens a window (section 4.1) and carries another tag than the previous one
+that did, or is the first to open a window after the ``clk_a`` reset or after a flush of the window
+unit, gives the restart index s + ``T_NOM_A`` - ``WIN_EARLY``, with s the stamp of its window. That
+is the first peak a window of stream A accepts, and both streams use it. Every message whose
+restart index a peak has reached arrives in ``clk_a`` before that peak is reported, for the same
+reason that a window opens before the detections it accepts (*Sweep Detector Specification*,
+section 5.1), so the rule does not depend on when a message arrives.
 
 3.7 SNR
 -------
@@ -159,7 +200,7 @@ T[m] = round(64 * log2(1 + m/64)) for m = 0..63:
 
 - L(x) = 64*e + T[m]
 
-With Lm = L(``|M[p]|^2``) and Ln = L(N):
+With Lm = L(``|M[p]|^2``) and the noise log Ln of section 3.6.1:
 
 - snr = clamp((((Lm - 2*Ln) * 385 + 2048) >>> 12) + ``SNR_OFFSET``, 0, 255)
 

@@ -58,8 +58,10 @@ def log2_q6(x):
 
 
 def snr_code(mag2, noise, params=PARAMS):
-    log_metric = log2_q6(mag2)
-    log_noise  = log2_q6(noise)
+    return snr_from_logs(log2_q6(mag2), log2_q6(noise), params)
+
+
+def snr_from_logs(log_metric, log_noise, params=PARAMS):
     scaled = ((log_metric - 2 * log_noise) * params.SNR_SCALE + 2048) >> 12
     return clamp(scaled + params.SNR_OFFSET, 0, 255)
 
@@ -86,13 +88,14 @@ def cordic_angle(mi, mq, params=PARAMS):
 
 @dataclass
 class Detection:
-    peak:  int
-    mag2:  int
-    mi:    int
-    mq:    int
-    noise: int
-    snr:   int
-    cfo:   int
+    peak:      int
+    mag2:      int
+    mi:        int
+    mq:        int
+    noise:     int
+    snr:       int
+    cfo:       int
+    noise_log: int = 0
 
 
 @dataclass
@@ -120,6 +123,7 @@ class Record:
 class Trace:
     y:          np.ndarray
     f:          np.ndarray
+    fine:       np.ndarray
     d:          np.ndarray
     mi:         np.ndarray
     mq:         np.ndarray
@@ -142,6 +146,59 @@ def _delay(values, count):
 
 def _round_shift(values, shift):
     return (values + (1 << (shift - 1))) >> shift
+
+# ============================================================================
+# Noise average
+# ============================================================================
+# The log of the gap noise is averaged over the detections of a sweep with a
+# power-of-two weight that starts at 1 and halves at counts 2, 4, 8, ... down
+# to 2^-NOISE_AVERAGE_SHIFT. A sweep restart, or a gap whose log is more than
+# NOISE_GATE away from the average, starts it again from that gap.
+
+class NoiseAverage:
+
+    def __init__(self, params=PARAMS, events=None):
+        self.params = params
+        self.events = events
+        self.count = 0
+        self.average = 0
+
+    def note(self, event):
+        if self.events is not None:
+            self.events[event] = self.events.get(event, 0) + 1
+
+    def restart(self):
+        self.note("sweep restart")
+        self.count = 0
+
+    def update(self, log_gap):
+        p = self.params
+        frac = p.NOISE_AVERAGE_FRAC
+        value = log_gap << frac
+        if self.count and p.NOISE_GATE and abs(value - self.average) > p.NOISE_GATE << frac:
+            self.note("gate restart")
+            self.count = 0
+        count = min(self.count + 1, 1 << p.NOISE_AVERAGE_SHIFT)
+        if count == self.count:
+            self.note("full weight")
+        self.average += (value - self.average) >> (count.bit_length() - 1)
+        self.count = count
+        return (self.average + ((1 << frac) >> 1)) >> frac
+
+
+def restart_lead(params=PARAMS):
+    # The first peak that a window of stream A accepts
+    return params.T_NOM_A - params.WIN_EARLY
+
+
+def sweep_restarts(windows, params=PARAMS):
+    # Restart index of every window that begins a sweep, from windows in message order
+    restarts, tag = [], None
+    for window in windows:
+        if window.tag != tag:
+            restarts.append(window.stamp + restart_lead(params))
+            tag = window.tag
+    return restarts
 
 # ============================================================================
 # Receive chain
@@ -173,12 +230,16 @@ class ReceiveChain:
             assert low <= state_i <= high and low <= state_q <= high
         return x - np.repeat(means, p.LANES, axis=0)
 
-    # Channel filter
-    def channel_filter(self, y):
+    # Channel filter, f and the fine output g with extra fraction bits
+    def filter_sums(self, y):
         acc = np.zeros_like(y)
         for k, tap in enumerate(self.taps):
             acc += tap * _delay(y, k)
-        return np.clip(_round_shift(acc, self.params.FIR_SHIFT), -128, 127)
+        return acc
+
+    def round_filter(self, acc, frac=0):
+        limit = 128 << frac
+        return np.clip(_round_shift(acc, self.params.FIR_SHIFT - frac), -limit, limit - 1)
 
     # Differential product
     def diff_product(self, f):
@@ -225,13 +286,15 @@ class ReceiveChain:
         return power_sum - ((rail_sum[:, 0] ** 2 + rail_sum[:, 1] ** 2) >> 7)
 
     # Detection search
-    def detect(self, mi, mq, mag2, energy, r):
+    def detect(self, mi, mq, mag2, energy, r, restarts=(), events=None):
         p = self.params
         passes = (energy >= p.P_MIN) & ((mag2 << p.RHO_SHIFT) >= p.RHO_NUM * 128 * energy)
         detections = []
         holdoff_end = -1
         idle_from = 0
         length = len(mag2)
+        average = NoiseAverage(p, events)
+        pending = sorted(restarts)
         for n0 in np.flatnonzero(passes).tolist():
             if n0 <= holdoff_end or n0 < idle_from:
                 continue
@@ -239,17 +302,31 @@ class ReceiveChain:
             if last >= length:
                 break
             peak = n0 + int(np.argmax(mag2[n0:last + 1]))
+
+            # noise log, averaged within the sweep
+            if pending and pending[0] <= peak:
+                average.restart()
+                pending = [index for index in pending if index > peak]
             block = peak >> 2
-            noise = int(r[block - p.NOISE_LAG]) if block >= p.NOISE_LAG else 0
+            if block >= p.NOISE_LAG:
+                noise = int(r[block - p.NOISE_LAG])
+                if noise < p.NOISE_FLOOR:
+                    average.note("noise floor")
+                log_gap = log2_q6(max(noise, p.NOISE_FLOOR))
+                noise_log = average.update(log_gap) - 128 * p.NOISE_FRAC
+            else:
+                noise = noise_log = 0
+
             peak_mi, peak_mq, peak_mag2 = int(mi[peak]), int(mq[peak]), int(mag2[peak])
             detections.append(Detection(
                 peak=peak, mag2=peak_mag2, mi=peak_mi, mq=peak_mq, noise=noise,
-                snr=snr_code(peak_mag2, noise, p), cfo=cordic_angle(peak_mi, peak_mq, p)))
+                snr=snr_from_logs(log2_q6(peak_mag2), noise_log, p),
+                cfo=cordic_angle(peak_mi, peak_mq, p), noise_log=noise_log))
             holdoff_end = peak + p.HOLDOFF
             idle_from = last + 1
         return detections
 
-    def run(self, x):
+    def run(self, x, restarts=(), events=None):
         p = self.params
         x = np.asarray(x, dtype=np.int64)
         if x.ndim != 2 or x.shape[1] != 2 or len(x) % p.LANES:
@@ -257,15 +334,17 @@ class ReceiveChain:
         if x.min(initial=0) < -128 or x.max(initial=0) > 127:
             raise ValueError("samples outside the 8-bit range")
         y = self.dc_remove(x)
-        f = self.channel_filter(y)
+        acc = self.filter_sums(y)
+        f = self.round_filter(acc)
+        fine = self.round_filter(acc, p.NOISE_FRAC)
         d = self.diff_product(f)
         metric = self.correlate(d)
         mi, mq = metric[:, 0].copy(), metric[:, 1].copy()
         mag2 = mi * mi + mq * mq
         energy = self.product_energy(d)
-        r = self.noise_sums(f)
-        trace = Trace(y=y, f=f, d=d, mi=mi, mq=mq, mag2=mag2, energy=energy, r=r)
-        trace.detections = self.detect(mi, mq, mag2, energy, r)
+        r = self.noise_sums(fine)
+        trace = Trace(y=y, f=f, fine=fine, d=d, mi=mi, mq=mq, mag2=mag2, energy=energy, r=r)
+        trace.detections = self.detect(mi, mq, mag2, energy, r, restarts, events)
         return trace
 
 # ============================================================================

@@ -6,31 +6,42 @@ module frame_detector
   import sweep_pkg::*;
   import sweep_tables_pkg::*;
 (
-  input  logic                           clk,
-  input  logic                           rst,
+  input  logic                                        clk,
+  input  logic                                        rst,
 
   /* verilator lint_off UNUSEDSIGNAL */
-  input  logic [INDEX_BITS-1:0]          f_index,
+  input  logic [INDEX_BITS-1:0]                       f_index,
   /* verilator lint_on UNUSEDSIGNAL */
-  input  logic [16*LANES-1:0]            f,
+  input  logic [2*(SAMPLE_BITS+NOISE_FRAC)*LANES-1:0] fine,
+
+  // window messages and stamps, for the sweep restarts of the noise average
+  input  logic                                        stamp_valid,
+  input  logic [INDEX_BITS-1:0]                       stamp,
+  input  logic                                        msg_valid,
+  input  logic [TAG_BITS-1:0]                         msg_tag,
+  input  logic                                        flush,
 
   /* verilator lint_off UNUSEDSIGNAL */
-  input  logic [INDEX_BITS-1:0]          m_index,
+  input  logic [INDEX_BITS-1:0]                       m_index,
   /* verilator lint_on UNUSEDSIGNAL */
-  input  logic [METRIC_BITS*LANES-1:0]   mi,
-  input  logic [METRIC_BITS*LANES-1:0]   mq,
-  input  logic [ENERGY_BITS*LANES-1:0]   energy,
+  input  logic [METRIC_BITS*LANES-1:0]                mi,
+  input  logic [METRIC_BITS*LANES-1:0]                mq,
+  input  logic [ENERGY_BITS*LANES-1:0]                energy,
 
-  output logic                           det_valid,
-  output logic [INDEX_BITS-1:0]          det_peak,
-  output logic [7:0]                     det_snr,
-  output logic [15:0]                    det_cfo,
-  output logic [INDEX_BITS-1:0]          progress_index
+  output logic                                        det_valid,
+  output logic [INDEX_BITS-1:0]                       det_peak,
+  output logic [7:0]                                  det_snr,
+  output logic [15:0]                                 det_cfo,
+  output logic [INDEX_BITS-1:0]                       progress_index
 );
 
   localparam int BLOCK_BITS        = INDEX_BITS - 2;
-  localparam int SQUARE_BITS       = 2 * SAMPLE_BITS - 1;
+  localparam int FINE_BITS         = SAMPLE_BITS + NOISE_FRAC;
+  localparam int SQUARE_BITS       = 2 * FINE_BITS - 1;
   localparam int BLOCK_ENERGY_BITS = SQUARE_BITS + 3;
+  localparam int GAP_NORM_BITS     = 32;
+  localparam int NOISE_LOG_BITS    = $clog2(GAP_NORM_BITS) + 6;
+  localparam int ROUND_HALF        = (1 << NOISE_AVERAGE_FRAC) >> 1;
   localparam int RING_BITS         = 9;
   localparam int SPAN_BLOCKS       = 32;
   localparam int LEAD_BITS         = 6;
@@ -167,6 +178,16 @@ module frame_detector
   logic [MAG2_BITS-1:0]   report_mag2;
   logic [METRIC_BITS-1:0] report_mi, report_mq;
   logic [RING_BITS-1:0]   noise_address;
+  logic [INDEX_BITS-1:0]  estimate_peak;
+  logic                   noise_zero;
+
+  // a is before b, modulo the index width
+  function automatic logic restart_before(input logic [INDEX_BITS-1:0] a,
+                                          input logic [INDEX_BITS-1:0] b);
+    logic [INDEX_BITS-1:0] difference;
+    difference = a - b;
+    return difference[INDEX_BITS-1];
+  endfunction
 
   // hold-off end, compared with the index in four parts a stage ahead
   localparam int PARTS     = 4;
@@ -426,39 +447,48 @@ module frame_detector
   assign report_mq    = s5_take ? s5_mq : best_mq;
 
   // ==========================================================================
-  // Noise N_b
+  // Noise N_b and its log
   // ==========================================================================
-  // N_b is kept per block in a ring addressed by the block index, so the
-  // look-up at a peak does not depend on the correlator latency. The squares
-  // of the samples are sums of shifted partial products, one adder level per
-  // stage. The squares of the rail sums take two multipliers.
+  // N_b is formed on the fine filter output and its log L(N_b) is kept per
+  // block in a ring addressed by the block index, so the look-up at a peak
+  // does not depend on the correlator latency and the report starts from
+  // the log. The squares of the samples are sums of shifted partial
+  // products, one adder level per stage. The squares of the rail sums take
+  // two multipliers.
 
-  localparam int NOISE_STAGES = 14;
-  localparam int RAIL_BITS    = SAMPLE_BITS + 2;
-  localparam int TOTAL_BITS   = SAMPLE_BITS + 8;
+  localparam int NOISE_STAGES = 22;
+  localparam int PARTIALS     = 16;
+  localparam int RAIL_BITS    = FINE_BITS + 2;
+  localparam int TOTAL_BITS   = FINE_BITS + 8;
   localparam int MEAN_BITS    = 2 * TOTAL_BITS - 1;
 
-  logic [RING_BITS-1:0]              noise_block [NOISE_STAGES];
-  logic [SAMPLE_BITS-1:0]            n0_rail [2*LANES], n1_magnitude [2*LANES];
-  logic [SQUARE_BITS-1:0]            n2_pair [2*LANES][4], n3_quad [2*LANES][2];
-  logic [SQUARE_BITS-1:0]            n4_square [2*LANES];
-  logic [BLOCK_ENERGY_BITS-1:0]      n5_lane [LANES], n6_half [2], n7_energy;
-  logic signed [RAIL_BITS-1:0]       rail_sum [2][2:7];
-  logic signed [RAIL_BITS-1:0]       n1_rail_pair [2][2];
-  logic signed [BLOCK_ENERGY_BITS:0] n8_change;
-  logic signed [RAIL_BITS:0]         n8_rail_change [2];
-  logic [NOISE_BITS-1:0]             n9_energy, n10_energy, n11_energy, n12_energy;
-  logic signed [TOTAL_BITS-1:0]      n9_rail [2];
-  logic [MEAN_BITS-1:0]              n11_square [2];
-  logic [NOISE_BITS-1:0]             n12_mean;
-  logic [NOISE_BITS-1:0]             n13_noise;
+  if (FINE_BITS > PARTIALS || TOTAL_BITS > 18 || NOISE_BITS > GAP_NORM_BITS ||
+      NOISE_AVERAGE_SHIFT < 1 || NOISE_AVERAGE_FRAC < 1) begin : g_noise_check
+    $error("frame_detector: noise path too wide, or noise average without weight or fraction");
+  end
 
-  function automatic logic [SQUARE_BITS-1:0] partial(input logic [SAMPLE_BITS-1:0] a,
+  logic [RING_BITS-1:0]              noise_block [NOISE_STAGES];
+  logic [FINE_BITS-1:0]              n0_rail [2*LANES], n1_magnitude [2*LANES];
+  logic [SQUARE_BITS-1:0]            n2_pair [2*LANES][PARTIALS/2], n3_quad [2*LANES][PARTIALS/4];
+  logic [SQUARE_BITS-1:0]            n4_octet [2*LANES][2], n5_square [2*LANES];
+  logic [BLOCK_ENERGY_BITS-1:0]      n6_lane [LANES], n7_half [2], n8_energy;
+  logic signed [RAIL_BITS-1:0]       rail_sum [2][2:8];
+  logic signed [RAIL_BITS-1:0]       n1_rail_pair [2][2];
+  logic signed [BLOCK_ENERGY_BITS:0] n9_change;
+  logic signed [RAIL_BITS:0]         n9_rail_change [2];
+  logic [NOISE_BITS-1:0]             n10_energy, n11_energy, n12_energy, n13_energy;
+  logic signed [TOTAL_BITS-1:0]      n10_rail [2];
+  logic [MEAN_BITS-1:0]              n12_square [2];
+  logic [NOISE_BITS-1:0]             n13_mean;
+  logic [NOISE_BITS-1:0]             n14_noise;
+
+  function automatic logic [SQUARE_BITS-1:0] partial(input logic [FINE_BITS-1:0] a,
                                                      input int bit_index);
+    if (bit_index >= FINE_BITS) return '0;
     return a[bit_index] ? (SQUARE_BITS'(a) << bit_index) : '0;
   endfunction
 
-  function automatic logic [SAMPLE_BITS-1:0] magnitude(input logic signed [SAMPLE_BITS-1:0] v);
+  function automatic logic [FINE_BITS-1:0] magnitude(input logic signed [FINE_BITS-1:0] v);
     return v < 0 ? -v : v;
   endfunction
 
@@ -469,20 +499,22 @@ module frame_detector
       noise_block[k] <= noise_block[k-1];
 
     for (int k = 0; k < 2 * LANES; k++) begin
-      n0_rail[k]      <= f[SAMPLE_BITS*k +: SAMPLE_BITS];
+      n0_rail[k]      <= fine[FINE_BITS*k +: FINE_BITS];
       n1_magnitude[k] <= magnitude(n0_rail[k]);
-      for (int j = 0; j < 4; j++)
+      for (int j = 0; j < PARTIALS / 2; j++)
         n2_pair[k][j] <= partial(n1_magnitude[k], 2*j) + partial(n1_magnitude[k], 2*j + 1);
-      for (int h = 0; h < 2; h++)
+      for (int h = 0; h < PARTIALS / 4; h++)
         n3_quad[k][h] <= n2_pair[k][2*h] + n2_pair[k][2*h+1];
-      n4_square[k] <= n3_quad[k][0] + n3_quad[k][1];
+      for (int h = 0; h < 2; h++)
+        n4_octet[k][h] <= n3_quad[k][2*h] + n3_quad[k][2*h+1];
+      n5_square[k] <= n4_octet[k][0] + n4_octet[k][1];
     end
 
     for (int i = 0; i < LANES; i++)
-      n5_lane[i] <= BLOCK_ENERGY_BITS'(n4_square[2*i]) + BLOCK_ENERGY_BITS'(n4_square[2*i+1]);
+      n6_lane[i] <= BLOCK_ENERGY_BITS'(n5_square[2*i]) + BLOCK_ENERGY_BITS'(n5_square[2*i+1]);
     for (int h = 0; h < 2; h++)
-      n6_half[h] <= n5_lane[2*h] + n5_lane[2*h+1];
-    n7_energy <= n6_half[0] + n6_half[1];
+      n7_half[h] <= n6_lane[2*h] + n6_lane[2*h+1];
+    n8_energy <= n7_half[0] + n7_half[1];
 
     // block sums per rail, rail 0 is I and rail 1 is Q
     for (int r = 0; r < 2; r++) begin
@@ -490,7 +522,7 @@ module frame_detector
         n1_rail_pair[r][h] <= RAIL_BITS'($signed(n0_rail[4*h + 1 - r])) +
                               RAIL_BITS'($signed(n0_rail[4*h + 3 - r]));
       rail_sum[r][2] <= n1_rail_pair[r][0] + n1_rail_pair[r][1];
-      for (int k = 3; k <= 7; k++)
+      for (int k = 3; k <= 8; k++)
         rail_sum[r][k] <= rail_sum[r][k-1];
     end
   end
@@ -511,74 +543,266 @@ module frame_detector
   assign oldest_rail[1] = span_oldest[RAIL_BITS-1:0];
 
   always_ff @(posedge clk) begin
-    span[span_pointer] <= {n7_energy, rail_sum[0][7], rail_sum[1][7]};
+    span[span_pointer] <= {n8_energy, rail_sum[0][8], rail_sum[1][8]};
     span_pointer       <= span_pointer + 1'b1;
     if (!span_fill[$clog2(SPAN_BLOCKS)])
       span_fill <= span_fill + 1'b1;
 
     // running sums over 128 samples
-    n8_change <= $signed({1'b0, n7_energy}) - $signed({1'b0, oldest_energy});
-    n9_energy <= n9_energy + NOISE_BITS'(n8_change);
+    n9_change  <= $signed({1'b0, n8_energy}) - $signed({1'b0, oldest_energy});
+    n10_energy <= n10_energy + NOISE_BITS'(n9_change);
     for (int r = 0; r < 2; r++) begin
-      n8_rail_change[r] <= (RAIL_BITS + 1)'(rail_sum[r][7]) - (RAIL_BITS + 1)'(oldest_rail[r]);
-      n9_rail[r]        <= n9_rail[r] + TOTAL_BITS'(n8_rail_change[r]);
+      n9_rail_change[r] <= (RAIL_BITS + 1)'(rail_sum[r][8]) - (RAIL_BITS + 1)'(oldest_rail[r]);
+      n10_rail[r]       <= n10_rail[r] + TOTAL_BITS'(n9_rail_change[r]);
     end
 
     // less the mean, which never makes the result negative
-    n10_energy <= n9_energy;
     n11_energy <= n10_energy;
-    n12_mean   <= NOISE_BITS'((MEAN_BITS + 1)'(n11_square[0]) + (MEAN_BITS + 1)'(n11_square[1]) >> 7);
     n12_energy <= n11_energy;
-    n13_noise  <= n12_energy - n12_mean;
+    n13_mean   <= NOISE_BITS'((MEAN_BITS + 1)'(n12_square[0]) + (MEAN_BITS + 1)'(n12_square[1]) >> 7);
+    n13_energy <= n12_energy;
+    n14_noise  <= n13_energy - n13_mean;
 
     if (rst) begin
       span_pointer <= '0;
       span_fill    <= '0;
-      n8_change    <= '0;
-      n9_energy    <= '0;
+      n9_change    <= '0;
+      n10_energy   <= '0;
       for (int r = 0; r < 2; r++) begin
-        n8_rail_change[r] <= '0;
-        n9_rail[r]        <= '0;
+        n9_rail_change[r] <= '0;
+        n10_rail[r]       <= '0;
       end
     end
   end
 
-  // squares of the rail sums in multipliers 8 and 9, registered at stage 11
+  // squares of the rail sums in multipliers 8 and 9, registered at stage 12
   for (genvar r = 0; r < 2; r++) begin : g_rail_square
-    assign mult_a[2*LANES + r] = 18'(n9_rail[r]);
-    assign n11_square[r]       = mult_p[2*LANES + r][MEAN_BITS-1:0];
+    assign mult_a[2*LANES + r] = 18'(n10_rail[r]);
+    assign n12_square[r]       = mult_p[2*LANES + r][MEAN_BITS-1:0];
   end
 
-  logic [NOISE_BITS-1:0]  noise_ring [2**RING_BITS];
-  logic [NOISE_BITS-1:0]  noise_read, noise_held;
+  // L(max(N_b, NOISE_FLOOR)) by a five-stage normalizing shifter and the table
+  localparam int GAP_STAGES = $clog2(GAP_NORM_BITS);
+
+  logic [GAP_NORM_BITS-1:0]        gap_norm  [GAP_STAGES+1];
+  logic [GAP_STAGES-1:0]           gap_shift [GAP_STAGES+1];
+  logic [NOISE_LOG_BITS-1:0]       gap_log;
+
+  always_ff @(posedge clk) begin
+    gap_norm[0]  <= (n14_noise > NOISE_BITS'(NOISE_FLOOR)) ? GAP_NORM_BITS'(n14_noise)
+                                                          : GAP_NORM_BITS'(NOISE_FLOOR);
+    gap_shift[0] <= '0;
+    gap_log      <= {~gap_shift[GAP_STAGES], 6'd0} +
+                    NOISE_LOG_BITS'(log2_frac(gap_norm[GAP_STAGES][GAP_NORM_BITS-2 -: 6]));
+  end
+
+  for (genvar k = 0; k < GAP_STAGES; k++) begin : g_gap_normalize
+    localparam int STEP = (GAP_NORM_BITS / 2) >> k;
+
+    always_ff @(posedge clk)
+      if (gap_norm[k][GAP_NORM_BITS-1 -: STEP] == '0) begin
+        gap_norm[k+1]  <= gap_norm[k] << STEP;
+        gap_shift[k+1] <= gap_shift[k] | GAP_STAGES'(STEP);
+      end else begin
+        gap_norm[k+1]  <= gap_norm[k];
+        gap_shift[k+1] <= gap_shift[k];
+      end
+  end
+
+  logic [NOISE_LOG_BITS-1:0]  noise_ring [2**RING_BITS];
+  logic [NOISE_LOG_BITS-1:0]  gap_read, gap_held;
 
   // The address is registered and the read data is registered again in the
   // fabric, because the EBR has no output register here and its 4.1 ns
-  // clock-to-output leaves no room for logic. The SNR settles two cycles
-  // later for it, still a cycle before det_valid takes it.
+  // clock-to-output leaves no room for logic.
   always_ff @(posedge clk) begin
     if (report)
       noise_address <= report_peak[RING_BITS+1:2] - RING_BITS'(NOISE_LAG);
-    noise_ring[noise_block[NOISE_STAGES-1]] <= n13_noise;
-    noise_read <= noise_ring[noise_address];
-    noise_held <= noise_read;
+    noise_ring[noise_block[NOISE_STAGES-1]] <= gap_log;
+    gap_read <= noise_ring[noise_address];
+    gap_held <= gap_read;
+  end
+
+  // ==========================================================================
+  // Sweep restarts
+  // ==========================================================================
+  // A window message that opens a window, as the window unit decides it, and
+  // carries a new tag starts a sweep. Its restart index is the first peak a
+  // window of stream A accepts. A detection restarts the noise average when
+  // a restart index lies after the previous peak and at or before its own.
+  // Only the two latest indices are kept, because every message of a frame
+  // whose index a peak has passed has arrived by its report, and at most
+  // one later message can have arrived by then.
+
+  localparam int RESTART_LEAD = T_NOM_A - WIN_EARLY;
+
+  logic                   stamp_fresh;
+  logic [INDEX_BITS-1:0]  stamp_last;
+  logic                   open_window;
+  logic [INDEX_BITS-1:0]  open_stamp;
+  logic                   tag_known;
+  logic [TAG_BITS-1:0]    tag_last;
+  logic                   restart_last_valid, restart_prior_valid;
+  logic [INDEX_BITS-1:0]  restart_last, restart_prior;
+  logic                   peak_seen;
+  logic [INDEX_BITS-1:0]  peak_last;
+
+  assign open_window = msg_valid && (stamp_fresh || stamp_valid);
+  assign open_stamp  = stamp_valid ? stamp : stamp_last;
+
+  always_ff @(posedge clk) begin
+    if (stamp_valid) begin
+      stamp_last  <= stamp;
+      stamp_fresh <= 1'b1;
+    end
+    if (msg_valid)
+      stamp_fresh <= 1'b0;
+
+    if (open_window) begin
+      tag_known <= 1'b1;
+      tag_last  <= msg_tag;
+      if (!tag_known || msg_tag != tag_last) begin
+        restart_prior       <= restart_last;
+        restart_prior_valid <= restart_last_valid;
+        restart_last        <= open_stamp + INDEX_BITS'(RESTART_LEAD);
+        restart_last_valid  <= 1'b1;
+      end
+    end
+    if (flush)
+      tag_known <= 1'b0;
+
+    if (report) begin
+      peak_last <= report_peak;
+      peak_seen <= 1'b1;
+    end
+
+    if (rst) begin
+      stamp_fresh         <= 1'b0;
+      tag_known           <= 1'b0;
+      restart_last_valid  <= 1'b0;
+      restart_prior_valid <= 1'b0;
+      peak_seen           <= 1'b0;
+    end
+  end
+
+  // taken at the report, decided in the two cycles after it
+  logic                   take_last_valid, take_prior_valid, take_seen;
+  logic [INDEX_BITS-1:0]  take_last, take_prior, take_peak_last;
+  logic                   last_passed, prior_passed, last_after, prior_after;
+  logic                   sweep_restart;
+
+  always_ff @(posedge clk) begin
+    if (report) begin
+      take_last_valid  <= restart_last_valid;
+      take_last        <= restart_last;
+      take_prior_valid <= restart_prior_valid;
+      take_prior       <= restart_prior;
+      take_seen        <= peak_seen;
+      take_peak_last   <= peak_last;
+    end
+
+    last_passed  <= take_last_valid && !restart_before(estimate_peak, take_last);
+    prior_passed <= take_prior_valid && !restart_before(estimate_peak, take_prior);
+    last_after   <= !take_seen || restart_before(take_peak_last, take_last);
+    prior_after  <= !take_seen || restart_before(take_peak_last, take_prior);
+
+    sweep_restart <= last_passed ? last_after : (prior_passed && prior_after);
+  end
+
+  // ==========================================================================
+  // Noise average
+  // ==========================================================================
+  // The gap log enters an average kept with NOISE_AVERAGE_FRAC more bits.
+  // Its weight is 1 for the first gap after a restart and halves at counts
+  // 2, 4, 8, ... down to 2^-NOISE_AVERAGE_SHIFT. A sweep restart, or a gap
+  // more than NOISE_GATE from the average, starts it again from that gap.
+  // Reports are at least 36 cycles apart, so the state is read in one stage
+  // and written two stages later.
+
+  localparam int AVERAGE_BITS = NOISE_LOG_BITS + NOISE_AVERAGE_FRAC;
+  localparam int COUNT_FULL   = 1 << NOISE_AVERAGE_SHIFT;
+  localparam int COUNT_BITS   = NOISE_AVERAGE_SHIFT + 1;
+  localparam int WEIGHT_BITS  = $clog2(NOISE_AVERAGE_SHIFT + 1);
+  localparam int GATE         = NOISE_GATE << NOISE_AVERAGE_FRAC;
+
+  logic [4:0]                     average_step;
+  logic [AVERAGE_BITS-1:0]        average;
+  logic [COUNT_BITS-1:0]          average_count;
+  logic [AVERAGE_BITS-1:0]        a1_value, a2_value;
+  logic signed [AVERAGE_BITS:0]   a1_difference, a2_difference;
+  logic                           a2_restart;
+  logic [COUNT_BITS-1:0]          a2_count;
+  logic [WEIGHT_BITS-1:0]         a2_weight;
+  logic signed [NOISE_LOG_BITS:0] noise_log;
+
+  function automatic logic [COUNT_BITS-1:0] next_count(input logic [COUNT_BITS-1:0] count);
+    return (count >= COUNT_BITS'(COUNT_FULL)) ? COUNT_BITS'(COUNT_FULL) : count + 1'b1;
+  endfunction
+
+  // the position of the leading one of a count of 1 to COUNT_FULL
+  function automatic logic [WEIGHT_BITS-1:0] weight(input logic [COUNT_BITS-1:0] count);
+    logic [WEIGHT_BITS-1:0] position;
+    position = '0;
+    for (int i = 1; i < COUNT_BITS; i++)
+      if (count[i]) position = WEIGHT_BITS'(i);
+    return position;
+  endfunction
+
+  always_ff @(posedge clk) begin
+    average_step <= {average_step[3:0], report};
+
+    a1_value      <= {gap_held, NOISE_AVERAGE_FRAC'(0)};
+    a1_difference <= $signed({1'b0, gap_held, NOISE_AVERAGE_FRAC'(0)}) - $signed({1'b0, average});
+
+    a2_value      <= a1_value;
+    a2_difference <= a1_difference;
+    a2_restart    <= sweep_restart || average_count == '0 ||
+                     (NOISE_GATE > 0 && (a1_difference > (AVERAGE_BITS + 1)'(GATE) ||
+                                         a1_difference < -(AVERAGE_BITS + 1)'(GATE)));
+    a2_count      <= next_count(average_count);
+    a2_weight     <= weight(next_count(average_count));
+
+    // early peaks keep the average and report no noise
+    if (average_step[4]) begin
+      if (noise_zero) begin
+        if (sweep_restart)
+          average_count <= '0;
+      end else if (a2_restart) begin
+        average       <= a2_value;
+        average_count <= COUNT_BITS'(1);
+      end else begin
+        average       <= AVERAGE_BITS'($signed(a2_difference) >>> a2_weight) + average;
+        average_count <= a2_count;
+      end
+    end
+
+    if (noise_zero)
+      noise_log <= '0;
+    else
+      noise_log <= $signed({1'b0, NOISE_LOG_BITS'((average + AVERAGE_BITS'(ROUND_HALF)) >>
+                                                  NOISE_AVERAGE_FRAC)}) -
+                   (NOISE_LOG_BITS + 1)'(128 * NOISE_FRAC);
+
+    if (rst) begin
+      average_step  <= '0;
+      average       <= '0;
+      average_count <= '0;
+    end
   end
 
   // ==========================================================================
   // SNR
   // ==========================================================================
-  // L(x) is found by normalizing x in six shift stages, one per cycle, with
-  // the leading one ending at bit 63. The shifts taken give 63 - e, and an
-  // all-zero x takes every shift, which gives e = 0, m = 0 and L = 0.
+  // L(|M|^2) is found by normalizing in six shift stages, one per cycle,
+  // with the leading one ending at bit 63. The shifts taken give 63 - e, and
+  // an all-zero value takes every shift, which gives e = 0, m = 0 and L = 0.
 
   localparam int NORM_BITS   = 64;
   localparam int NORM_STAGES = 6;
 
-  logic [INDEX_BITS-1:0]           estimate_peak;
-  logic                            noise_zero;
-  logic [NORM_BITS-1:0]            norm_m [NORM_STAGES+1], norm_n [NORM_STAGES+1];
-  logic [LEAD_BITS-1:0]            shift_m [NORM_STAGES+1], shift_n [NORM_STAGES+1];
-  logic [LOG_BITS-1:0]             log_m, log_n;
+  logic [NORM_BITS-1:0]            norm_m [NORM_STAGES+1];
+  logic [LEAD_BITS-1:0]            shift_m [NORM_STAGES+1];
+  logic [LOG_BITS-1:0]             log_m;
   logic signed [LOG_DIFF_BITS-1:0] log_difference;
   logic signed [SCALED_BITS-1:0]   scaled;
   logic signed [SCALED_BITS-1:0]   snr_raw;
@@ -598,7 +822,7 @@ module frame_detector
   for (genvar k = 0; k < NORM_STAGES; k++) begin : g_normalize
     localparam int STEP = 32 >> k;
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge clk)
       if (norm_m[k][NORM_BITS-1 -: STEP] == '0) begin
         norm_m[k+1]  <= norm_m[k] << STEP;
         shift_m[k+1] <= shift_m[k] | LEAD_BITS'(STEP);
@@ -606,14 +830,6 @@ module frame_detector
         norm_m[k+1]  <= norm_m[k];
         shift_m[k+1] <= shift_m[k];
       end
-      if (norm_n[k][NORM_BITS-1 -: STEP] == '0) begin
-        norm_n[k+1]  <= norm_n[k] << STEP;
-        shift_n[k+1] <= shift_n[k] | LEAD_BITS'(STEP);
-      end else begin
-        norm_n[k+1]  <= norm_n[k];
-        shift_n[k+1] <= shift_n[k];
-      end
-    end
   end
 
   always_ff @(posedge clk) begin
@@ -622,17 +838,13 @@ module frame_detector
       norm_m[0]     <= NORM_BITS'(report_mag2);
       noise_zero    <= report_early;
     end
-    norm_n[0]  <= noise_zero ? '0 : NORM_BITS'(noise_held);
     shift_m[0] <= '0;
-    shift_n[0] <= '0;
 
     // 64 e + T[m]
     log_m <= {~shift_m[NORM_STAGES], 6'd0} +
              LOG_BITS'(log2_frac(norm_m[NORM_STAGES][NORM_BITS-2 -: 6]));
-    log_n <= {~shift_n[NORM_STAGES], 6'd0} +
-             LOG_BITS'(log2_frac(norm_n[NORM_STAGES][NORM_BITS-2 -: 6]));
 
-    log_difference <= $signed({2'b00, log_m}) - $signed({1'b0, log_n, 1'b0});
+    log_difference <= $signed({2'b00, log_m}) - (LOG_DIFF_BITS'(noise_log) <<< 1);
     scaled         <= times_scale(log_difference) + SCALED_BITS'(2048);
 
     if (snr_raw < 0)        snr <= 8'd0;

@@ -10,7 +10,8 @@ module rx_frontend
   input  logic [INDEX_BITS-1:0]   in_index,
   input  logic [LANES*16-1:0]     in_words,
   output logic [INDEX_BITS-1:0]   out_index,
-  output logic [LANES*16-1:0]     out_f
+  output logic [LANES*16-1:0]     out_f,
+  output logic [LANES*2*(SAMPLE_BITS+NOISE_FRAC)-1:0] out_fine
 );
 
   // ==========================================================================
@@ -25,6 +26,8 @@ module rx_frontend
   localparam int HISTORY      = FIR_TAPS - 1;
   localparam int WINDOW       = LANES + HISTORY;
   localparam int LATENCY      = 8;
+  localparam int FINE_BITS    = SAMPLE_BITS + NOISE_FRAC;
+  localparam int FINE_SHIFT   = FIR_SHIFT - NOISE_FRAC;
 
   function automatic logic signed [TAP_BITS-1:0] tap(input int k);
     case (k)
@@ -119,6 +122,7 @@ module rx_frontend
   logic signed [ACC_BITS-1:0]     half   [2][LANES][2];
   logic signed [ACC_BITS-1:0]     sum    [2][LANES];
   logic signed [SAMPLE_BITS-1:0]  f      [2][LANES];
+  logic signed [FINE_BITS-1:0]    fine   [2][LANES];
 
   always_comb
     for (int rail = 0; rail < 2; rail++) begin
@@ -162,6 +166,23 @@ module rx_frontend
       return SAMPLE_BITS'(rounded);
   endfunction
 
+  // the same with NOISE_FRAC more bits, for the noise sums only
+  function automatic logic signed [FINE_BITS-1:0] round_clamp_fine(
+    input logic signed [ACC_BITS-1:0] value
+  );
+    localparam logic signed [ACC_BITS-FINE_SHIFT:0] HIGH = (128 << NOISE_FRAC) - 1;
+    localparam logic signed [ACC_BITS-FINE_SHIFT:0] LOW  = -(128 << NOISE_FRAC);
+    logic signed [ACC_BITS-FINE_SHIFT:0] rounded;
+    rounded = (ACC_BITS-FINE_SHIFT+1)'(value >>> FINE_SHIFT) +
+              (ACC_BITS-FINE_SHIFT+1)'(value[FINE_SHIFT-1]);
+    if (rounded > HIGH)
+      return FINE_BITS'(HIGH);
+    else if (rounded < LOW)
+      return FINE_BITS'(LOW);
+    else
+      return FINE_BITS'(rounded);
+  endfunction
+
   always_ff @(posedge clk)
     for (int rail = 0; rail < 2; rail++) begin
       for (int j = 0; j < HISTORY; j++)
@@ -177,16 +198,20 @@ module rx_frontend
           half[rail][lane][1] <= '0;
           sum[rail][lane]     <= '0;
           f[rail][lane]       <= '0;
+          fine[rail][lane]    <= '0;
         end else begin
           half[rail][lane][0] <= term(rail, lane, 0) + term(rail, lane, 1);
           half[rail][lane][1] <= term(rail, lane, 2) + term(rail, lane, 3);
           sum[rail][lane]     <= half[rail][lane][0] + half[rail][lane][1];
           f[rail][lane]       <= round_clamp_filter(sum[rail][lane]);
+          fine[rail][lane]    <= round_clamp_fine(sum[rail][lane]);
         end
     end
 
   always_comb
-    for (int lane = 0; lane < LANES; lane++)
-      out_f[16*lane +: 16] = {f[0][lane], f[1][lane]};
+    for (int lane = 0; lane < LANES; lane++) begin
+      out_f[16*lane +: 16]                      = {f[0][lane], f[1][lane]};
+      out_fine[2*FINE_BITS*lane +: 2*FINE_BITS] = {fine[0][lane], fine[1][lane]};
+    end
 
 endmodule

@@ -10,6 +10,13 @@ module stream_dsp
   input  logic [INDEX_BITS-1:0]   in_index,
   input  logic [16*LANES-1:0]     in_words,
 
+  // window messages and stamps
+  input  logic                    stamp_valid,
+  input  logic [INDEX_BITS-1:0]   stamp,
+  input  logic                    msg_valid,
+  input  logic [TAG_BITS-1:0]     msg_tag,
+  input  logic                    flush,
+
   output logic                    det_valid,
   output logic [INDEX_BITS-1:0]   det_peak,
   output logic [7:0]              det_snr,
@@ -17,12 +24,13 @@ module stream_dsp
   output logic [INDEX_BITS-1:0]   progress_index
 );
 
-  logic [INDEX_BITS-1:0]           f_index;
-  logic [16*LANES-1:0]             f;
-  logic [INDEX_BITS-1:0]           m_index;
-  logic [METRIC_BITS*LANES-1:0]    mi;
-  logic [METRIC_BITS*LANES-1:0]    mq;
-  logic [ENERGY_BITS*LANES-1:0]    energy;
+  logic [INDEX_BITS-1:0]                         f_index;
+  logic [16*LANES-1:0]                           f;
+  logic [2*(SAMPLE_BITS+NOISE_FRAC)*LANES-1:0]   fine;
+  logic [INDEX_BITS-1:0]                         m_index;
+  logic [METRIC_BITS*LANES-1:0]                  mi;
+  logic [METRIC_BITS*LANES-1:0]                  mq;
+  logic [ENERGY_BITS*LANES-1:0]                  energy;
 
   rx_frontend u_frontend (
     .clk       (clk),
@@ -30,7 +38,8 @@ module stream_dsp
     .in_index  (in_index),
     .in_words  (in_words),
     .out_index (f_index),
-    .out_f     (f)
+    .out_f     (f),
+    .out_fine  (fine)
   );
 
   golay_correlator u_correlator (
@@ -48,7 +57,12 @@ module stream_dsp
     .clk            (clk),
     .rst            (rst),
     .f_index        (f_index),
-    .f              (f),
+    .fine           (fine),
+    .stamp_valid    (stamp_valid),
+    .stamp          (stamp),
+    .msg_valid      (msg_valid),
+    .msg_tag        (msg_tag),
+    .flush          (flush),
     .m_index        (m_index),
     .mi             (mi),
     .mq             (mq),

@@ -62,7 +62,9 @@ package sweep_pkg;
   localparam int LOOKAHEAD      = 16;    // samples searched from the crossing
   localparam int HOLDOFF        = 128;   // samples after a peak
   localparam int NOISE_LAG      = 66;    // blocks between noise sum and peak
-  localparam int NOISE_BITS     = 23;
+  localparam int NOISE_BITS     = 27;
+  localparam int NOISE_FRAC     = 2;     // filter output fraction bits in the noise sums
+  localparam int NOISE_FLOOR    = 136;   // quantization noise of the input and filter
 
   // ==========================================================================
   // Estimation
@@ -72,6 +74,11 @@ package sweep_pkg;
   localparam int SNR_OFFSET     = 122;   // code of 0 dB input SNR is 64
   localparam int CORDIC_ITERS   = 14;
   localparam int CORDIC_BITS    = 20;
+
+  // noise log averaged over a sweep, weight 1, 1/2, ... down to 2^-SHIFT
+  localparam int NOISE_AVERAGE_SHIFT = 4;
+  localparam int NOISE_AVERAGE_FRAC  = 4;
+  localparam int NOISE_GATE          = 48;  // restart beyond this distance, 1/64 octave
 
   // ==========================================================================
   // Windows and sweep

@@ -113,12 +113,14 @@ def dc_removal(rail):
     return out, state_trace
 
 
-def channel_filter(rail):
+def channel_filter(rail, extra_bits=0):
+    # extra_bits more fraction bits give the fine output g of the noise sums
     taps = (-4, 6, 34, 56, 34, 6, -4)
     out = []
     for n in range(len(rail)):
         acc = sum(taps[k] * at(rail, n - k) for k in range(7))
-        out.append(clamp(round_shift(acc, 7), -128, 127))
+        out.append(clamp(round_shift(acc, 7 - extra_bits), -128 << extra_bits,
+                         (128 << extra_bits) - 1))
     return out
 
 
@@ -227,8 +229,35 @@ def log2_reference(x):
 
 
 def snr_reference(mag2, noise):
-    lm, ln = log2_reference(mag2), log2_reference(noise)
-    return clamp((((lm - 2 * ln) * 385 + 2048) >> 12) + K["SNR_OFFSET"], 0, 255)
+    return snr_from_log(mag2, log2_reference(noise))
+
+
+def snr_from_log(mag2, noise_log):
+    lm = log2_reference(mag2)
+    return clamp((((lm - 2 * noise_log) * 385 + 2048) >> 12) + K["SNR_OFFSET"], 0, 255)
+
+
+def noise_logs(peaks, r, restarts=()):
+    # Gap logs averaged over each sweep, one detection at a time
+    frac = K["NOISE_AVERAGE_FRAC"]
+    full = 2 ** K["NOISE_AVERAGE_SHIFT"]
+    average, count, previous, logs = 0, 0, None, []
+    for peak in peaks:
+        if any((previous is None or r_index > previous) and r_index <= peak
+               for r_index in restarts):
+            count = 0
+        previous = peak
+        if peak // 4 < K["NOISE_LAG"]:
+            logs.append(0)
+            continue
+        value = log2_reference(max(noise_for_peak(r, peak), K["NOISE_FLOOR"])) * 2 ** frac
+        if count > 0 and K["NOISE_GATE"] > 0 and abs(value - average) > K["NOISE_GATE"] * 2 ** frac:
+            count = 0
+        count = min(count + 1, full)
+        weight = int(math.floor(math.log2(count)))
+        average = average + math.floor((value - average) / 2 ** weight)
+        logs.append(math.floor((average + 2 ** frac / 2) / 2 ** frac) - 128 * K["NOISE_FRAC"])
+    return logs
 
 
 def to_signed(value, bits):
@@ -268,24 +297,26 @@ def timing_offset(peak, stamp, stream):
 # Whole chain
 # ============================================================================
 
-def receive_reference(samples, events=None):
+def receive_reference(samples, events=None, restarts=()):
     xi = [int(v) for v in samples[:, 0]]
     xq = [int(v) for v in samples[:, 1]]
     yi, state_i = dc_removal(xi)
     yq, state_q = dc_removal(xq)
     fi, fq = channel_filter(yi), channel_filter(yq)
+    gi, gq = channel_filter(yi, K["NOISE_FRAC"]), channel_filter(yq, K["NOISE_FRAC"])
     di, dq = diff_product(fi, fq)
     cai, cbi = golay_correlator(di)
     caq, cbq = golay_correlator(dq)
     mi, mq = frame_metric(cai, cbi), frame_metric(caq, cbq)
     mag2 = [i * i + q * q for i, q in zip(mi, mq)]
     energy = product_energy(di, dq)
-    r_energy, r = noise_sums(fi, fq)
+    r_energy, r = noise_sums(gi, gq)
     detections = []
-    for peak in detection_search(mag2, energy, events):
+    peaks = detection_search(mag2, energy, events)
+    for peak, noise_log in zip(peaks, noise_logs(peaks, r, restarts)):
         noise = noise_for_peak(r, peak)
         detections.append(dict(peak=peak, mag2=mag2[peak], mi=mi[peak], mq=mq[peak],
-                               noise=noise, snr=snr_reference(mag2[peak], noise),
+                               noise=noise, snr=snr_from_log(mag2[peak], noise_log),
                                cfo=cordic_reference(mi[peak], mq[peak])))
     return dict(y=(yi, yq), dc_state=(state_i, state_q), f=(fi, fq), d=(di, dq),
                 ca=(cai, caq), cb=(cbi, cbq), mi=mi, mq=mq, mag2=mag2, energy=energy,

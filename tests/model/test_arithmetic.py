@@ -9,7 +9,7 @@ import pytest
 from model.rx import ReceiveChain, cordic_angle, log2_q6, snr_code
 
 from model_reference import (K, cordic_reference, dc_removal, frame_chips_reference,
-                             log2_reference, quantize, receive_reference,
+                             log2_reference, noise_logs, quantize, receive_reference,
                              rectangular_frame, snr_reference)
 
 CHIPS = frame_chips_reference()
@@ -83,6 +83,7 @@ STIMULI = {
     "lookahead_end":     lambda: frames_stream([(320, 20, 0.0, 0), (335, 27, 1.3, 0)], 1024, 0, 13),
     "lookahead_beyond":  lambda: frames_stream([(320, 20, 0.0, 0), (336, 27, 1.3, 0)], 1024, 0, 14),
     "frame_early_noise": lambda: frames_stream([(0, 30, 0.5, 0), (600, 30, 1.5, 0)], 1024, 3, 15),
+    "frame_early_clean": lambda: frames_stream([(0, 60, 0.5, 0)], 1024, 0, 20),
     "frame_lanes":       lambda: frames_stream([(321, 30, 0.4, 0), (802, 25, 1.1, 5e-4)],
                                                1280, 3, 19),
     "frame_strong":      lambda: frames_stream([(320, 100, 0.9, 0)], 1024, 0, 18),
@@ -140,8 +141,9 @@ def test_ranges(runs, name):
         assert all(-(1 << 16) <= v < (1 << 16) for v in values), "M is 17 bits"
     assert all(0 <= v < (1 << 33) for v in reference["mag2"]), "|M|^2 is 33 bits"
     assert all(0 <= v < (1 << 26) for v in reference["energy"]), "P is 26 bits"
-    assert all(0 <= v < (1 << 23) for v in reference["r_energy"]), "R is 23 bits"
-    assert all(0 <= v < (1 << 23) for v in reference["r"]), "N is 23 bits, never negative"
+    noise_bits = K["NOISE_BITS"]
+    assert all(0 <= v < (1 << noise_bits) for v in reference["r_energy"]), "R width"
+    assert all(0 <= v < (1 << noise_bits) for v in reference["r"]), "N width, never negative"
     assert np.all(trace.mag2 <= 128 * trace.energy), "Cauchy-Schwarz bound"
 
 
@@ -180,6 +182,43 @@ def test_search_corner_outcomes(runs):
     early = runs["frame_early_noise"][2].detections
     assert len(early) == 2 and early[0].peak >> 2 < K["NOISE_LAG"]
     assert early[0].noise == 0 and early[1].noise > 0
+
+
+def noise_step_stream():
+    # Twenty frames 420 samples apart, then the input halved
+    specs = [(320 + 420 * k, 20, 0.3 * k, 0) for k in range(20)]
+    samples = frames_stream(specs, 320 + 420 * 20 + 480, 4, 21)
+    samples[320 + 420 * 19 - 300:] //= 2
+    return samples
+
+
+def test_noise_average_against_reference():
+    # A sweep restart after the weight has reached its end, then a gate restart
+    samples = noise_step_stream()
+    restarts = [320 + 420 * 18 + 100]
+    events = {}
+    trace = ReceiveChain().run(samples, restarts, events)
+    reference = receive_reference(samples, restarts=restarts)
+    assert len(trace.detections) == 20
+    assert [(d.peak, d.noise, d.snr) for d in trace.detections] == \
+        [(d["peak"], d["noise"], d["snr"]) for d in reference["detections"]]
+    if K["NOISE_AVERAGE_SHIFT"]:
+        assert events == {"full weight": 2, "sweep restart": 1, "gate restart": 1}, events
+
+
+def test_noise_average_restart_rule():
+    # A restart index acts at the first peak at or after it, once
+    samples = noise_step_stream()
+    peaks = [d.peak for d in ReceiveChain().run(samples).detections]
+    for restarts in ([peaks[5]], [peaks[5] + 1], [peaks[5] - 1, peaks[5]], [0], [peaks[-1] + 1],
+                     [peaks[2], peaks[3] + 5, peaks[3] + 9]):
+        events = {}
+        trace = ReceiveChain().run(samples, restarts, events)
+        expected = noise_logs(peaks, trace.r.tolist(), restarts)
+        assert [d.noise_log for d in trace.detections] == expected, restarts
+        assert events.get("sweep restart", 0) == sum(
+            1 for k, peak in enumerate(peaks)
+            if any((k == 0 or index > peaks[k - 1]) and index <= peak for index in restarts))
 
 
 def test_incomplete_search_not_reported():

@@ -5,7 +5,7 @@
 #            [--build DIR] [--plant] [--verilator-arg ARG ...]
 #
 # Builds the unit testbench with Verilator, runs every case and compares
-# each output sample of rx_frontend (f) and golay_correlator (M and P) with
+# each output sample of rx_frontend (f and g) and golay_correlator (M and P) with
 # model.rx. Cases marked direct drive the correlator alone, because the
 # filter keeps f from holding full scale on every sample. --plant corrupts
 # one expected sample, and the run must then fail.
@@ -165,7 +165,7 @@ def parse_output(path):
     with open(path) as lines:
         for line in lines:
             fields = line.split()
-            if len(fields) != 8:
+            if len(fields) != 9:
                 raise SystemExit(f"FAIL: unparsed output line: {line.strip()}")
             rows.append([int(fields[0])] + [int(v, 16) for v in fields[1:]])
     return rows
@@ -194,7 +194,7 @@ def direct_trace(chain, x):
     # methods, which are outside its fixed interface.
     d = chain.diff_product(x)
     metric = chain.correlate(d)
-    return argparse.Namespace(f=None, mi=metric[:, 0], mq=metric[:, 1],
+    return argparse.Namespace(f=None, fine=None, mi=metric[:, 0], mq=metric[:, 1],
                               energy=chain.product_energy(d))
 
 
@@ -204,7 +204,8 @@ def check_segment(checker, rows, expected, length, data_length):
     latency = CORRELATOR_LATENCY + (FRONTEND_LATENCY if filtered else 0)
     f_seen = np.zeros(length, dtype=bool)
     m_seen = np.zeros(length, dtype=bool)
-    for cycle, (rst, in_index, f_index, f, m_index, mi, mq, energy) in enumerate(rows):
+    fine_bits = p.SAMPLE_BITS + p.NOISE_FRAC
+    for cycle, (rst, in_index, f_index, f, fine, m_index, mi, mq, energy) in enumerate(rows):
         assert rst == 0
 
         # Each output index is derived from its unit's input index, so it is
@@ -221,6 +222,10 @@ def check_segment(checker, rows, expected, length, data_length):
                 want = (0, 0) if n < 0 else tuple(int(v) for v in expected.f[n])
                 checker.expect("f", n, got, want)
                 f_seen[max(n, 0)] |= n >= 0
+                got = (signed(fine >> (2 * fine_bits * lane + fine_bits), fine_bits),
+                       signed(fine >> (2 * fine_bits * lane), fine_bits))
+                want = (0, 0) if n < 0 else tuple(int(v) for v in expected.fine[n])
+                checker.expect("g", n, got, want)
 
             n = signed(m_index, 32) + lane
             if n < length:

@@ -3,7 +3,7 @@
 // ----------------------------------------------------------------------------
 // One stimulus line per clk_a cycle, "<rst> <words as 16 hex digits>". Each
 // cycle writes one line in hex of what both units see and give in that
-// cycle: rst in_index f_index f m_index mi mq energy. With +direct the words
+// cycle: rst in_index f_index f fine m_index mi mq energy. With +direct the words
 // go straight to the correlator as f, so that its full range can be driven.
 
 module tb_frontend_correlator;
@@ -15,6 +15,7 @@ module tb_frontend_correlator;
   logic [LANES*16-1:0]                 words;
   logic [INDEX_BITS-1:0]               f_index;
   logic [LANES*16-1:0]                 f;
+  logic [LANES*2*(SAMPLE_BITS+NOISE_FRAC)-1:0] fine;
   logic                                direct;
   logic [INDEX_BITS-1:0]               correlator_index;
   logic [LANES*16-1:0]                 correlator_f;
@@ -29,7 +30,8 @@ module tb_frontend_correlator;
     .in_index  (sample_index),
     .in_words  (words),
     .out_index (f_index),
-    .out_f     (f)
+    .out_f     (f),
+    .out_fine  (fine)
   );
 
   golay_correlator u_correlator (
@@ -96,8 +98,8 @@ module tb_frontend_correlator;
       @(negedge clk);
       rst   = (line_rst != 0);
       words = line_words;
-      $fwrite(results, "%0d %h %h %h %h %h %h %h\n",
-              rst, sample_index, f_index, f, m_index, mi, mq, energy);
+      $fwrite(results, "%0d %h %h %h %h %h %h %h %h\n",
+              rst, sample_index, f_index, f, fine, m_index, mi, mq, energy);
     end
 
     $fclose(stimulus);
