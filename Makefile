@@ -93,11 +93,12 @@ flow-test:
 # Unit testbenches, each in its own folder. CI runs a few seeds each.
 UNIT_SEEDS ?= 5
 
-UNIT_TARGETS := unit-sys unit-cdc unit-capture unit-detector unit-frontend
+UNIT_TARGETS := unit-sys unit-cdc unit-capture unit-detector unit-frontend \
+                unit-host unit-ecc unit-snippet unit-monitor
 .PHONY: $(UNIT_TARGETS)
 
 unit-test:
-	$(MAKE) --no-print-directory -j5 $(UNIT_TARGETS)
+	$(MAKE) --no-print-directory -j$(words $(UNIT_TARGETS)) $(UNIT_TARGETS)
 
 unit-sys:
 	$(MAKE) --no-print-directory -C tests/unit/sys test
@@ -113,6 +114,18 @@ unit-detector:
 
 unit-frontend:
 	$(PYTHON) tests/unit/frontend_correlator/run_frontend_correlator_test.py
+
+unit-host:
+	$(MAKE) --no-print-directory -C tests/unit/host
+
+unit-ecc:
+	$(MAKE) --no-print-directory -C tests/unit/ecc
+
+unit-snippet:
+	$(MAKE) --no-print-directory -C tests/unit/snippet
+
+unit-monitor:
+	$(MAKE) --no-print-directory -C tests/unit/monitor
 
 # Planted faults: every drawn fault must be caught by its check.
 faults:
@@ -173,6 +186,7 @@ pack: tools $(PACK_DIR)/done
 PNR_DIR := $(BUILD)/pnr
 
 PNR_CHECKS := scripts/pnr_report.py scripts/check_crossings.py scripts/io_budget.py \
+              scripts/floorplan.py scripts/placement_dump.py scripts/check_floorplan.py \
               doc/specification.rst
 
 $(PNR_DIR)/seed%/inputs.sha: $(SYNTH_DIR)/done FORCE
@@ -180,9 +194,11 @@ $(PNR_DIR)/seed%/inputs.sha: $(SYNTH_DIR)/done FORCE
 
 $(PNR_DIR)/seed%/done: $(PNR_DIR)/seed%/inputs.sha
 	@command -v rsvg-convert > /dev/null || { apt-get update -qq && apt-get install -y -qq librsvg2-bin; }
-	@rm -f $(@D)/report.json $(@D)/placed.svg $(@D)/top.config
+	@rm -f $(@D)/report.json $(@D)/placed.svg $(@D)/top.config $(@D)/ebr_placement.txt $(@D)/top.sdf
 	status=0; \
-	$(NEXTPNR) $(DEVICE) --json $(SYNTH_JSON) --lpf $(LPF) --placer static --seed $* \
+	EBR_PLACEMENT=$(@D)/ebr_placement.txt \
+	$(NEXTPNR) $(DEVICE) --json $(SYNTH_JSON) --lpf $(LPF) --placer static --router router2 --seed $* \
+	  --pre-place scripts/floorplan.py --post-route scripts/placement_dump.py --sdf $(@D)/top.sdf \
 	  --report $(@D)/report.json --detailed-timing-report --placed-svg $(@D)/placed.svg --textcfg $(@D)/top.config \
 	  -l $(@D)/pnr.log > $(@D)/stdout.txt 2>&1 || status=$$?; \
 	$(PYTHON) scripts/pnr_report.py --log $(@D)/pnr.log --report $(@D)/report.json \
@@ -191,16 +207,18 @@ $(PNR_DIR)/seed%/done: $(PNR_DIR)/seed%/inputs.sha
 	$(PYTHON) scripts/check_crossings.py --report $(@D)/report.json --log $(@D)/pnr.log \
 	  --spec doc/specification.rst --lpf $(LPF) --out $(@D)/crossings.txt || status=1; \
 	$(PYTHON) scripts/io_budget.py --log $(@D)/pnr.log --report $(@D)/report.json \
-	  --lpf $(LPF) --out $(@D)/io_budget.txt || status=1; \
+	  --lpf $(LPF) --sdf $(@D)/top.sdf --out $(@D)/io_budget.txt || status=1; \
+	$(PYTHON) scripts/check_floorplan.py --placement $(@D)/ebr_placement.txt \
+	  --out $(@D)/floorplan.txt || status=1; \
 	if [ $$status -ne 0 ]; then \
-	  cat $(@D)/summary.txt $(@D)/crossings.txt $(@D)/io_budget.txt 2>/dev/null || true; \
+	  cat $(@D)/summary.txt $(@D)/crossings.txt $(@D)/io_budget.txt $(@D)/floorplan.txt 2>/dev/null || true; \
 	  echo "pnr: seed $* failed"; exit 1; \
 	fi
 	@touch $@
 
 pnr: tools $(PNR_DIR)/seed$(SEED)/done
 	@cat $(PNR_DIR)/seed$(SEED)/summary.txt $(PNR_DIR)/seed$(SEED)/crossings.txt \
-	  $(PNR_DIR)/seed$(SEED)/io_budget.txt
+	  $(PNR_DIR)/seed$(SEED)/io_budget.txt $(PNR_DIR)/seed$(SEED)/floorplan.txt
 
 pnr-seed-%: $(PNR_DIR)/seed%/done
 	@true

@@ -36,6 +36,19 @@ module b_crossing (
   logic [63:0]          rd_data;
   logic                 recentre;
 
+  // Local copy of the clk_a reset
+  // rst_a reaches most of the die, and the read side's reset feeds a long
+  // chain of logic into the word gating, so the read side takes a registered
+  // copy, kept apart from the receive core's copies. It enters and leaves
+  // reset with the receive core, one clk_a cycle after rst_a.
+  /* verilator lint_off PROCASSINIT */
+  logic                 rst_read = 1'b1;
+  /* verilator lint_on PROCASSINIT */
+
+  (* keep *)
+  always_ff @(posedge clk_a)
+    rst_read <= rst_a;
+
   async_fifo #(
     .WIDTH     (64),
     .ADDR_BITS (ADDR_BITS)
@@ -48,7 +61,7 @@ module b_crossing (
     .wr_peer_reset (peer_reset),
     .wr_level (wr_level),
     .rd_clk   (clk_a),
-    .rd_rst   (rst_a | recentre),
+    .rd_rst   (rst_read | recentre),
     .rd_en    (rd_en),
     .rd_data  (rd_data),
     .rd_empty (rd_empty),
@@ -60,7 +73,9 @@ module b_crossing (
   // ==========================================================================
   // wr_full also stands for the pair reset, when the level reads zero, so
   // only a full FIFO with a non-zero level is an overflow.
-  logic overflow_toggle;
+  /* verilator lint_off PROCASSINIT */
+  logic overflow_toggle = 1'b0;
+  /* verilator lint_on PROCASSINIT */
 
   always_ff @(posedge clk_b) begin
     if (rst_b)
@@ -112,7 +127,7 @@ module b_crossing (
     live      <= reading && !rd_empty && !overflow;
     words_out <= (reading && !rd_empty && !overflow) ? rd_data : '0;
 
-    if (rst_a) begin
+    if (rst_read) begin
       reading       <= 1'b0;
       live          <= 1'b0;
       slip          <= 1'b0;

@@ -1,17 +1,32 @@
 // ----------------------------------------------------------------------------
-// clock_activity.sv  Forwarded-clock stop detector for clk_sys
+// clock_activity.sv  Forwarded-clock stop and frequency monitor for clk_sys
 // ----------------------------------------------------------------------------
 
 module clock_activity #(
-  parameter int DIV_BITS = 3,
-  parameter int LIMIT    = 8
+  parameter int DIV_BITS  = 3,
+  parameter int LIMIT     = 8,
+  parameter int WINDOW    = 90,
+  parameter int GOOD_MIN  = 29,
+  parameter int GOOD_MAX  = 31
 ) (
-  input  logic src_clk,
-  input  logic por,
-  input  logic clk,
-  input  logic rst,
-  output logic stopped
+  input  logic       src_clk,
+  input  logic       por,
+  input  logic       clk,
+  input  logic       rst,
+  input  logic       ignore,
+  output logic       stopped,
+  output logic       lost,
+  output logic [7:0] edges,
+  output logic       loss_event
 );
+
+  localparam int QUIET_BITS  = $clog2(LIMIT + 1);
+  localparam int WINDOW_BITS = $clog2(WINDOW);
+  localparam int COUNT_BITS  = $clog2(WINDOW + 1);
+
+  if (COUNT_BITS > 8) begin : g_check_window
+    $error("clock_activity: WINDOW must fit the 8-bit edge count");
+  end
 
   // Divider in the source domain
   // Cleared at power-on only, so it runs again as soon as its clock returns.
@@ -23,9 +38,16 @@ module clock_activity #(
     else
       divider <= divider + 1'b1;
 
-  // Edge watch in clk_sys
-  logic                       toggle, toggle_prev;
-  logic [$clog2(LIMIT+1)-1:0] quiet;
+  // ==========================================================================
+  // Stop detector
+  // ==========================================================================
+  // toggle_prev follows the synchronizer through reset, so the first cycle
+  // after a reset does not count a false edge. The capture start-up stops the
+  // edge clock on purpose, and ignore holds the detector off meanwhile.
+
+  logic                  toggle, toggle_prev;
+  logic                  change;
+  logic [QUIET_BITS-1:0] quiet;
 
   sync_bits #(.WIDTH(1)) u_sync (
     .clk (clk),
@@ -33,18 +55,72 @@ module clock_activity #(
     .q   (toggle)
   );
 
+  assign change = toggle != toggle_prev;
+
   always_ff @(posedge clk)
     if (rst) begin
-      toggle_prev <= 1'b0;
-      quiet       <= ($clog2(LIMIT+1))'(LIMIT);
+      toggle_prev <= toggle;
+      quiet       <= QUIET_BITS'(LIMIT);
     end else begin
       toggle_prev <= toggle;
-      if (toggle != toggle_prev)
+      if (change || ignore)
         quiet <= '0;
-      else if (quiet != ($clog2(LIMIT+1))'(LIMIT))
+      else if (quiet != QUIET_BITS'(LIMIT))
         quiet <= quiet + 1'b1;
     end
 
-  assign stopped = quiet == ($clog2(LIMIT+1))'(LIMIT);
+  assign stopped = quiet == QUIET_BITS'(LIMIT);
+
+  // ==========================================================================
+  // Edge count per window
+  // ==========================================================================
+  // A window in which the stop detector fired or the start-up was ignored
+  // decides nothing. A stop clears the frequency verdict, so a clock that
+  // returns is taken back at once and judged again by its first whole window,
+  // which keeps the resume time of a plain stop short.
+
+  logic [WINDOW_BITS-1:0] window_cycle;
+  logic [COUNT_BITS-1:0]  count, window_edges;
+  logic                   window_end;
+  logic                   stop_seen;
+  logic                   bad;
+  logic                   lost_prev;
+
+  assign window_end   = window_cycle == WINDOW_BITS'(WINDOW - 1);
+  assign window_edges = count + COUNT_BITS'(change);
+
+  always_ff @(posedge clk)
+    if (rst) begin
+      window_cycle <= '0;
+      count        <= '0;
+      edges        <= '0;
+      stop_seen    <= 1'b0;
+      bad          <= 1'b1;
+    end else begin
+      window_cycle <= window_end ? '0 : window_cycle + 1'b1;
+      count        <= window_end ? '0 : window_edges;
+      stop_seen    <= !window_end && (stop_seen || stopped || ignore);
+
+      if (window_end)
+        edges <= 8'(window_edges);
+
+      if (stopped)
+        bad <= 1'b0;
+      else if (window_end && !stop_seen && !ignore)
+        bad <= window_edges < COUNT_BITS'(GOOD_MIN) || window_edges > COUNT_BITS'(GOOD_MAX);
+    end
+
+  // Loss flag and event
+  // lost starts high, so a reset raises no event.
+  assign lost = stopped || bad;
+
+  always_ff @(posedge clk)
+    if (rst) begin
+      lost_prev  <= 1'b1;
+      loss_event <= 1'b0;
+    end else begin
+      lost_prev  <= lost;
+      loss_event <= lost && !lost_prev;
+    end
 
 endmodule

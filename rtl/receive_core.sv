@@ -14,6 +14,7 @@ module receive_core
   input  logic [RESTART_BITS-1:0] restart_a,
   input  logic [RESTART_BITS-1:0] restart_b,
   input  logic                    frame_start_pin,
+  output logic [INDEX_BITS-1:0]   index,
   input  logic                    record_peer_reset,
 
   input  logic                    msg_valid,
@@ -41,11 +42,33 @@ module receive_core
   // Sample index
   // ==========================================================================
 
+  // ==========================================================================
+  // Reset copies
+  // ==========================================================================
+  // rst reaches both receive chains, which are placed far apart, so each
+  // part takes a registered copy of its own. Every copy is one cycle late,
+  // so the whole core leaves reset on one edge. keep stops synthesis from
+  // merging the copies back into one flop.
+  /* verilator lint_off PROCASSINIT */
+  logic rst_index = 1'b1;
+  logic rst_a     = 1'b1;
+  logic rst_b     = 1'b1;
+  /* verilator lint_on PROCASSINIT */
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    rst_index <= rst;
+    rst_a     <= rst;
+    rst_b     <= rst;
+  end
+
   logic [INDEX_BITS-1:0] sample_index;
 
   always_ff @(posedge clk)
-    if (rst) sample_index <= '0;
+    if (rst_index) sample_index <= '0;
     else     sample_index <= sample_index + INDEX_BITS'(LANES);
+
+  assign index = sample_index;
 
   // ==========================================================================
   // Streams
@@ -56,12 +79,19 @@ module receive_core
   logic [7:0]            det_snr_a, det_snr_b;
   logic [15:0]           det_cfo_a, det_cfo_b;
   logic [INDEX_BITS-1:0] progress_a, progress_b;
+  logic                  stamp_valid;
+  logic [INDEX_BITS-1:0] stamp;
 
   stream_dsp u_dsp_a (
     .clk            (clk),
-    .rst            (rst),
+    .rst            (rst_a),
     .in_index       (sample_index),
     .in_words       (words_a),
+    .stamp_valid    (stamp_valid),
+    .stamp          (stamp),
+    .msg_valid      (msg_valid),
+    .msg_tag        (msg.tag),
+    .flush          (record_peer_reset),
     .det_valid      (det_valid_a),
     .det_peak       (det_peak_a),
     .det_snr        (det_snr_a),
@@ -71,9 +101,14 @@ module receive_core
 
   stream_dsp u_dsp_b (
     .clk            (clk),
-    .rst            (rst),
+    .rst            (rst_b),
     .in_index       (sample_index),
     .in_words       (words_b),
+    .stamp_valid    (stamp_valid),
+    .stamp          (stamp),
+    .msg_valid      (msg_valid),
+    .msg_tag        (msg.tag),
+    .flush          (record_peer_reset),
     .det_valid      (det_valid_b),
     .det_peak       (det_peak_b),
     .det_snr        (det_snr_b),
@@ -82,7 +117,7 @@ module receive_core
   );
 
   always_ff @(posedge clk)
-    if (rst) begin
+    if (rst_index) begin
       detect_count_a <= '0;
       detect_count_b <= '0;
     end else begin
@@ -94,17 +129,11 @@ module receive_core
   // Windows and records
   // ==========================================================================
 
-  // stamps are read by the top-level testbench only
-  /* verilator lint_off UNUSEDSIGNAL */
-  logic                  stamp_valid;
-  logic [INDEX_BITS-1:0] stamp;
-  /* verilator lint_on UNUSEDSIGNAL */
-
   window_unit #(
     .COUNT_BITS (COUNT_BITS)
   ) u_windows (
     .clk                (clk),
-    .rst                (rst),
+    .rst                (rst_index),
     .sample_index       (sample_index),
     .flush              (record_peer_reset),
     .frame_start_pin    (frame_start_pin),

@@ -40,6 +40,7 @@ module sweep_detector_top
   logic clk_b;
 
   logic por_sys;
+  logic por_bus;
   logic rst_sys;
   logic rst_bus;
   logic rst_a;
@@ -56,7 +57,17 @@ module sweep_detector_top
   logic stopped_a;
   logic down_a;
   logic stopped_b;
+  logic lost_a;
+  logic lost_b;
+  logic loss_event_a;
+  logic loss_event_b;
+  logic [7:0] edges_a;
+  logic [7:0] edges_b;
   logic [7:0] restart_a;
+  logic hold_a;
+  logic hold_b;
+  logic hold_sys;
+  logic hold_bus;
 
   clock_gen u_clocks (
     .ref_clk (ref_clk),
@@ -72,14 +83,15 @@ module sweep_detector_top
     .clk_bus       (clk_bus),
     .clk_a         (clk_a),
     .clk_b         (clk_b),
-    .hold_sys      (1'b0),
-    .hold_bus      (1'b0),
-    .hold_a        (1'b0),
-    .hold_b        (1'b0),
-    .stopped_a     (stopped_a),
+    .hold_sys      (hold_sys),
+    .hold_bus      (hold_bus),
+    .hold_a        (hold_a),
+    .hold_b        (hold_b),
+    .stopped_a     (lost_a),
     .down_a        (down_a),
-    .stopped_b     (stopped_b),
+    .stopped_b     (lost_b),
     .por_sys       (por_sys),
+    .por_bus       (por_bus),
     .rst_sys       (rst_sys),
     .rst_bus       (rst_bus),
     .rst_a         (rst_a),
@@ -96,25 +108,54 @@ module sweep_detector_top
   );
 
   // Forwarded clock monitors
-  // A stopped clock holds its stream's domain in reset until it returns, and
-  // the reset controller then restarts the capture. The monitors run on the
-  // power-on reset of clk_sys, so that a reset of clk_sys alone does not
-  // report a stop.
+  // A stopped clock, or one off its frequency, holds its stream's domain in
+  // reset until it returns, and the reset controller then restarts the
+  // capture. The start-up stops the edge clock itself, so the monitor ignores
+  // the clock while it does. The monitors run on the power-on reset of
+  // clk_sys, so that a reset of clk_sys alone does not report a loss.
   clock_activity u_mon_a (
-    .src_clk (clk_a),
-    .por     (por_monitor_a),
-    .clk     (clk_sys),
-    .rst     (por_sys),
-    .stopped (stopped_a)
+    .src_clk    (clk_a),
+    .por        (por_monitor_a),
+    .clk        (clk_sys),
+    .rst        (por_sys),
+    .ignore     (eclk_stop_a),
+    .stopped    (stopped_a),
+    .lost       (lost_a),
+    .edges      (edges_a),
+    .loss_event (loss_event_a)
   );
 
   clock_activity u_mon_b (
-    .src_clk (clk_b),
-    .por     (por_monitor_b),
-    .clk     (clk_sys),
-    .rst     (por_sys),
-    .stopped (stopped_b)
+    .src_clk    (clk_b),
+    .por        (por_monitor_b),
+    .clk        (clk_sys),
+    .rst        (por_sys),
+    .ignore     (eclk_stop_b),
+    .stopped    (stopped_b),
+    .lost       (lost_b),
+    .edges      (edges_b),
+    .loss_event (loss_event_b)
   );
+
+  // Loss flags and counts
+  logic       loss_flag_a;
+  logic       loss_flag_b;
+  logic       clear_loss;
+  logic [7:0] loss_count_a;
+  logic [7:0] loss_count_b;
+
+  always_ff @(posedge clk_sys)
+    if (rst_sys) begin
+      loss_flag_a  <= 1'b0;
+      loss_flag_b  <= 1'b0;
+      loss_count_a <= '0;
+      loss_count_b <= '0;
+    end else begin
+      loss_flag_a  <= loss_event_a || (loss_flag_a && !clear_loss);
+      loss_flag_b  <= loss_event_b || (loss_flag_b && !clear_loss);
+      loss_count_a <= loss_count_a + 8'(loss_event_a);
+      loss_count_b <= loss_count_b + 8'(loss_event_b);
+    end
 
   // ==========================================================================
   // Stream A capture
@@ -128,6 +169,7 @@ module sweep_detector_top
   logic        valid_a;
   logic        calibrated_a;
   logic        cal_error_a;
+  logic        cal_start_a;
 
   lvds_rx_phy u_phy_a (
     .clk_in          (lvds_a_clk),
@@ -153,7 +195,7 @@ module sweep_detector_top
     .delay_move      (delay_move_a),
     .delay_direction (delay_direction_a),
     .delay_cflag     (delay_cflag_a),
-    .cal_start       (1'b0),
+    .cal_start       (cal_start_a),
     .words           (words_a),
     .valid           (valid_a),
     .calibrated      (calibrated_a),
@@ -172,6 +214,7 @@ module sweep_detector_top
   logic        valid_b;
   logic        calibrated_b;
   logic        cal_error_b;
+  logic        cal_start_b;
   logic [63:0] words_b;
   logic        live_b;
   logic [7:0]  restart_b;
@@ -201,7 +244,7 @@ module sweep_detector_top
     .delay_move      (delay_move_b),
     .delay_direction (delay_direction_b),
     .delay_cflag     (delay_cflag_b),
-    .cal_start       (1'b0),
+    .cal_start       (cal_start_b),
     .words           (words_b_capture),
     .valid           (valid_b),
     .calibrated      (calibrated_b),
@@ -234,6 +277,7 @@ module sweep_detector_top
   logic          record_full;
   logic          record_peer_reset;
   logic [15:0]   receive_counts [11];
+  logic [INDEX_BITS-1:0] sample_index;
 
   receive_core u_receive (
     .clk                (clk_a),
@@ -243,6 +287,7 @@ module sweep_detector_top
     .restart_a          (restart_a),
     .restart_b          (restart_b),
     .frame_start_pin    (radio_frame_start),
+    .index              (sample_index),
     .msg_valid          (msg_valid_a),
     .msg                (msg_a),
     .record_valid       (record_valid),
@@ -305,14 +350,109 @@ module sweep_detector_top
   );
 
   // ==========================================================================
+  // Snippet stores, write side in clk_a
+  // ==========================================================================
+  // Each store copies its stream's detections out of a sample history. The
+  // A store is placed on the left of the die and the B store on the right
+  // (scripts/floorplan.py). Both report by their idle levels, which the
+  // metric table waits for before it publishes a sweep.
+  logic        record_taken;
+  logic        snip_idle_a;
+  logic        snip_idle_b;
+  logic        snip_idle;
+  logic [15:0] snip_cut_a;
+  logic [15:0] snip_cut_b;
+  logic        snip_rd_en;
+  logic        snip_rd_buffer;
+  logic [SLOT_BITS-1:0] snip_rd_slot;
+  logic [6:0]  snip_rd_word;
+  logic [31:0] snip_a_rd_data;
+  logic [31:0] snip_b_rd_data;
+
+  assign record_taken = record_valid && !record_full;
+
+  snippet_store #(
+    .SLOTS  (SLOTS_MAX),
+    .STREAM (1'b0)
+  ) u_snip_a (
+    .clk          (clk_a),
+    .rst          (rst_a),
+    .flush        (record_peer_reset),
+    .sample_index (sample_index),
+    .words        (words_a),
+    .msg_valid    (msg_valid_a),
+    .msg          (msg_a),
+    .record_valid (record_taken),
+    .record       (record),
+    .idle         (snip_idle_a),
+    .cut_count    (snip_cut_a),
+    .rd_clk       (clk_bus),
+    .rd_en        (snip_rd_en),
+    .rd_buffer    (snip_rd_buffer),
+    .rd_slot      (snip_rd_slot),
+    .rd_word      (snip_rd_word),
+    .rd_data      (snip_a_rd_data)
+  );
+
+  snippet_store #(
+    .SLOTS  (SLOTS_MAX),
+    .STREAM (1'b1)
+  ) u_snip_b (
+    .clk          (clk_a),
+    .rst          (rst_a),
+    .flush        (record_peer_reset),
+    .sample_index (sample_index),
+    .words        (words_b),
+    .msg_valid    (msg_valid_a),
+    .msg          (msg_a),
+    .record_valid (record_taken),
+    .record       (record),
+    .idle         (snip_idle_b),
+    .cut_count    (snip_cut_b),
+    .rd_clk       (clk_bus),
+    .rd_en        (snip_rd_en),
+    .rd_buffer    (snip_rd_buffer),
+    .rd_slot      (snip_rd_slot),
+    .rd_word      (snip_rd_word),
+    .rd_data      (snip_b_rd_data)
+  );
+
+  always_ff @(posedge clk_a)
+    snip_idle <= snip_idle_a && snip_idle_b;
+
+  // Slips of the B crossing
+  logic [15:0] slip_count_b;
+
+  always_ff @(posedge clk_a)
+    if (rst_a)
+      slip_count_b <= '0;
+    else if (slip_b && slip_count_b != '1)
+      slip_count_b <= slip_count_b + 1'b1;
+
+  // ==========================================================================
   // Sweep scheduler in clk_sys
   // ==========================================================================
-  // The slot count register gets its host write port with the register bus,
-  // and the host is taken to release every table buffer until then.
   logic [7:0]  slot_count;
+  logic        release_level;
+  logic        snip_idle_sys;
+  logic        snippets_done;
   logic        host_buffer;
+  logic        host_holds;
+  logic        handover_busy;
+  logic [TAG_BITS-1:0]  host_tag;
+  logic [SLOT_BITS-1:0] host_slots;
+  logic [15:0] handover_count;
+  logic        sweep_active;
   logic        table_published;
+  logic        inject_arm;
+  logic [15:0] inject_bits;
+  logic [1:0]  inject_word;
+  logic        inject_armed;
+  logic        table_rd_en;
+  logic [$clog2(SLOTS_MAX)+2:0] table_rd_addr;
   logic [63:0] table_rd_data;
+  logic        table_rd_single;
+  logic        table_rd_double;
   logic        sweep_done;
   logic        sweep_abort;
   logic        abort_flag;
@@ -323,8 +463,15 @@ module sweep_detector_top
   logic [15:0] count_unmatched;
   logic [15:0] count_overwrite;
 
-  always_ff @(posedge clk_sys)
-    if (rst_sys) slot_count <= 8'(SLOT_COUNT_RESET);
+  // The writers' idle level reports every window whose record has passed
+  // them. A clk_a domain that is down writes nothing, so it counts as done.
+  sync_bits #(.WIDTH(1)) u_sync_snip_idle (
+    .clk (clk_sys),
+    .d   (snip_idle),
+    .q   (snip_idle_sys)
+  );
+
+  assign snippets_done = snip_idle_sys || down_a;
 
   sweep_scheduler u_sys (
     .clk               (clk_sys),
@@ -345,13 +492,26 @@ module sweep_detector_top
     .bs_sector         (bs_sector),
     .bs_snr            (bs_snr),
     .bs_strobe         (bs_strobe),
-    .host_release      (1'b1),
+    .host_release      (release_level),
+    .snippets_done     (snippets_done),
     .host_buffer       (host_buffer),
+    .host_holds        (host_holds),
+    .handover_busy     (handover_busy),
+    .host_tag          (host_tag),
+    .host_slots        (host_slots),
+    .handover_count    (handover_count),
+    .sweep_active      (sweep_active),
     .table_published   (table_published),
+    .inject_arm        (inject_arm),
+    .inject_bits       (inject_bits),
+    .inject_word       (inject_word),
+    .inject_armed      (inject_armed),
     .table_rd_clk      (clk_bus),
-    .table_rd_en       (1'b0),
-    .table_rd_addr     ('0),
+    .table_rd_en       (table_rd_en),
+    .table_rd_addr     (table_rd_addr),
     .table_rd_data     (table_rd_data),
+    .table_rd_single   (table_rd_single),
+    .table_rd_double   (table_rd_double),
     .sweep_done        (sweep_done),
     .sweep_abort       (sweep_abort),
     .abort_flag        (abort_flag),
@@ -366,35 +526,136 @@ module sweep_detector_top
   // ==========================================================================
   // Host port
   // ==========================================================================
-  // The quad-SPI target is not built yet. Its pins are kept so that the
-  // pinout and the board stay fixed, IO[3:0] stay released and no
-  // interrupt is raised. The buffers are instantiated because the SystemVerilog
-  // front end of the synthesis flow does not infer tristate drivers.
-  logic [3:0] qspi_io_in;
+  logic [3:0]  qspi_io_in;
+  logic [3:0]  qspi_io_out;
+  logic        qspi_io_oe;
+  logic        cmd_valid;
+  logic        cmd_write;
+  logic [23:0] cmd_addr;
+  logic [31:0] cmd_data;
+  logic        cmd_end;
+  logic        rd_push;
+  logic [31:0] rd_word;
+  logic        rd_full;
 
+  // The buffers are instantiated because the SystemVerilog front end of the
+  // synthesis flow does not infer tristate drivers.
   for (genvar line = 0; line < 4; line++) begin : g_qspi_io
     BB u_buffer (
-      .I (1'b0),
-      .T (1'b1),
+      .I (qspi_io_out[line]),
+      .T (!qspi_io_oe),
       .O (qspi_io_in[line]),
       .B (qspi_io[line])
     );
   end
 
-  assign host_irq = 1'b0;
+  qspi_target u_qspi (
+    .sck       (qspi_sck),
+    .cs_n      (qspi_cs_n),
+    .io_in     (qspi_io_in),
+    .io_out    (qspi_io_out),
+    .io_oe     (qspi_io_oe),
+    .clk       (clk_bus),
+    .rst       (rst_bus),
+    .cmd_valid (cmd_valid),
+    .cmd_write (cmd_write),
+    .cmd_addr  (cmd_addr),
+    .cmd_data  (cmd_data),
+    .cmd_end   (cmd_end),
+    .rd_push   (rd_push),
+    .rd_word   (rd_word),
+    .rd_full   (rd_full)
+  );
 
-  // Status without a reader until the register bus exists
+  // Status and counters by source domain, at their STATUS bit positions
+  logic [15:0] status_sys;
+  logic [15:0] status_a;
+  logic [15:0] status_b;
+  logic [15:0] counters_sys [10];
+  logic [15:0] counters_a [12];
+
+  assign status_sys = {abort_flag, sweep_active, handover_busy, host_holds, host_buffer,
+                       loss_flag_b, loss_flag_a, 4'b0000, !lost_b, !lost_a, 3'b000};
+  assign status_a   = {8'h00, cal_error_a, 1'b0, calibrated_a, live_b, 4'b0000};
+  assign status_b   = {7'h00, cal_error_b, 1'b0, calibrated_b, 6'b000000};
+
+  assign counters_sys[0] = {host_slots, 6'b000000, host_tag};
+  assign counters_sys[1] = handover_count;
+  assign counters_sys[2] = count_abort;
+  assign counters_sys[3] = count_extra;
+  assign counters_sys[4] = count_dropped;
+  assign counters_sys[5] = count_lost;
+  assign counters_sys[6] = count_unmatched;
+  assign counters_sys[7] = count_overwrite;
+  assign counters_sys[8] = {loss_count_b, loss_count_a};
+  assign counters_sys[9] = {edges_b, edges_a};
+
+  for (genvar k = 0; k < 11; k++) begin : g_counts_a
+    assign counters_a[k] = receive_counts[k];
+  end
+  assign counters_a[11] = slip_count_b;
+
+  host_bus #(
+    .SLOTS            (SLOTS_MAX),
+    .SLOT_COUNT_RESET (SLOT_COUNT_RESET)
+  ) u_host (
+    .clk_bus          (clk_bus),
+    .rst_bus          (rst_bus),
+    .por_bus          (por_bus),
+    .host_irq         (host_irq),
+    .hold_a           (hold_a),
+    .hold_b           (hold_b),
+    .hold_sys         (hold_sys),
+    .hold_bus         (hold_bus),
+    .cmd_valid        (cmd_valid),
+    .cmd_write        (cmd_write),
+    .cmd_addr         (cmd_addr),
+    .cmd_data         (cmd_data),
+    .cmd_end          (cmd_end),
+    .rd_push          (rd_push),
+    .rd_word          (rd_word),
+    .rd_full          (rd_full),
+    .clk_sys          (clk_sys),
+    .rst_sys          (rst_sys),
+    .por_sys          (por_sys),
+    .slot_count_sys   (slot_count),
+    .release_level    (release_level),
+    .inject_arm_sys   (inject_arm),
+    .inject_bits_sys  (inject_bits),
+    .inject_word_sys  (inject_word),
+    .clear_loss_sys   (clear_loss),
+    .inject_armed_sys (inject_armed),
+    .published_sys    (table_published),
+    .host_buffer_sys  (host_buffer),
+    .status_sys       (status_sys),
+    .counters_sys     (counters_sys),
+    .clk_a            (clk_a),
+    .rst_a            (rst_a),
+    .cal_start_a      (cal_start_a),
+    .status_a         (status_a),
+    .counters_a       (counters_a),
+    .restarts_a       ({restart_b, restart_a}),
+    .clk_b            (clk_b),
+    .rst_b            (rst_b),
+    .cal_start_b      (cal_start_b),
+    .status_b         (status_b),
+    .table_rd_en      (table_rd_en),
+    .table_rd_addr    (table_rd_addr),
+    .table_rd_data    (table_rd_data),
+    .table_rd_single  (table_rd_single),
+    .table_rd_double  (table_rd_double),
+    .snip_rd_en       (snip_rd_en),
+    .snip_rd_buffer   (snip_rd_buffer),
+    .snip_rd_slot     (snip_rd_slot),
+    .snip_rd_word     (snip_rd_word),
+    .snip_a_rd_data   (snip_a_rd_data),
+    .snip_b_rd_data   (snip_b_rd_data)
+  );
+
+  // Signals kept for the testbench and for bring-up
   logic unused_status;
 
-  assign unused_status = &{1'b0, qspi_sck, qspi_cs_n, qspi_io_in, rst_bus,
-                           record_level_a, record_level_sys, valid_a, calibrated_a,
-                           cal_error_a, calibrated_b, cal_error_b, live_b, slip_b,
-                           host_buffer, table_published, table_rd_data, sweep_done,
-                           sweep_abort, abort_flag, count_abort, count_extra,
-                           count_dropped, count_lost, count_unmatched, count_overwrite,
-                           receive_counts[0], receive_counts[1], receive_counts[2],
-                           receive_counts[3], receive_counts[4], receive_counts[5],
-                           receive_counts[6], receive_counts[7], receive_counts[8],
-                           receive_counts[9], receive_counts[10]};
+  assign unused_status = &{1'b0, record_level_a, record_level_sys, valid_a, stopped_a,
+                           stopped_b, sweep_done, sweep_abort, snip_cut_a, snip_cut_b};
 
 endmodule

@@ -61,12 +61,25 @@ module sweep_scheduler
 
   // table, host side
   input  logic                       host_release,
+  input  logic                       snippets_done,
   output logic                       host_buffer,
+  output logic                       host_holds,
+  output logic                       handover_busy,
+  output logic [TAG_BITS-1:0]        host_tag,
+  output logic [SLOT_BITS-1:0]       host_slots,
+  output logic [15:0]                handover_count,
+  output logic                       sweep_active,
   output logic                       table_published,
+  input  logic                       inject_arm,
+  input  logic [15:0]                inject_bits,
+  input  logic [1:0]                 inject_word,
+  output logic                       inject_armed,
   input  logic                       table_rd_clk,
   input  logic                       table_rd_en,
   input  logic [TABLE_ADDR_BITS-1:0] table_rd_addr,
   output logic [63:0]                table_rd_data,
+  output logic                       table_rd_single,
+  output logic                       table_rd_double,
 
   // status
   output logic                       sweep_done,
@@ -223,7 +236,12 @@ module sweep_scheduler
   logic [QUEUE-1:0]    head, tail, send_index;
   logic [QUEUE:0]      used, unsent;
 
-  logic                head_done, retire;
+  logic                head_done;
+  // keep holds retire as its own net. Without it the enables of the
+  // retirement registers were merged with the table port arbitration into
+  // one deep cone that missed 90 MHz in place.
+  (* keep *)
+  logic                retire;
   logic                send, stale;
   logic                ret_valid;
 
@@ -355,6 +373,8 @@ module sweep_scheduler
 
   window_t             ret_win;
   result_t             ret_a, ret_b;
+  result_t             ret_held_a, ret_held_b;
+  logic                ret_lost_a, ret_lost_b;
   logic                ret_new;
   logic [1:0]          ret_word;
   logic                ret_written, ret_inserted;
@@ -376,8 +396,10 @@ module sweep_scheduler
       if (retire) begin
         ret_valid    <= 1'b1;
         ret_win      <= head_window;
-        ret_a        <= got_a[head] ? res_a[head] : LOST_RESULT;
-        ret_b        <= got_b[head] ? res_b[head] : LOST_RESULT;
+        ret_held_a   <= res_a[head];
+        ret_held_b   <= res_b[head];
+        ret_lost_a   <= !got_a[head];
+        ret_lost_b   <= !got_b[head];
         ret_word     <= '0;
         ret_written  <= 1'b0;
         ret_inserted <= 1'b0;
@@ -394,6 +416,12 @@ module sweep_scheduler
           ret_valid <= 1'b0;
       end
     end
+
+  // A missing record is replaced after the register, so that the result
+  // registers load plain data and synthesis builds no reset term for them
+  // out of the retirement logic.
+  assign ret_a        = ret_lost_a ? LOST_RESULT : ret_held_a;
+  assign ret_b        = ret_lost_b ? LOST_RESULT : ret_held_b;
 
   assign snr_a        = ret_a.kind == KIND_DETECT ? ret_a.snr : 8'd0;
   assign snr_b        = ret_b.kind == KIND_DETECT ? ret_b.snr : 8'd0;
@@ -564,17 +592,43 @@ module sweep_scheduler
     .sweep_ranked   (wb_advance && wb_last),
     .ranked_tag     (wb_tag),
     .host_release   (host_release),
+    .snippets_done  (snippets_done),
     .write_buffer   (write_buffer),
     .host_buffer    (host_buffer),
     .published      (published),
     .overwrite      (overwrite),
+    .host_holds     (host_holds),
+    .handover_busy  (handover_busy),
+    .host_tag       (host_tag),
+    .handover_count (handover_count),
+    .inject_arm     (inject_arm),
+    .inject_bits    (inject_bits),
+    .inject_word    (inject_word),
+    .inject_armed   (inject_armed),
     .rd_clk         (table_rd_clk),
     .rd_en          (table_rd_en),
     .rd_addr        (table_rd_addr),
-    .rd_data        (table_rd_data)
+    .rd_data        (table_rd_data),
+    .rd_single      (table_rd_single),
+    .rd_double      (table_rd_double)
   );
 
   assign table_published = published;
+
+  // Slot count of each tag's sweep, for the host's view of its buffer
+  logic [SLOT_BITS-1:0] tag_slots [2**TAG_BITS];
+
+  always_ff @(posedge clk)
+    if (sweep_rise && !rst)
+      tag_slots[tag + 1'b1] <= count_clamped;
+
+  always_ff @(posedge clk)
+    if (por)
+      host_slots <= '0;
+    else if (published)
+      host_slots <= tag_slots[host_tag];
+
+  assign sweep_active = active;
 
   // ==========================================================================
   // Beam-select port

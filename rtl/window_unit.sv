@@ -80,13 +80,21 @@ module window_unit
     .q   (frame_start)
   );
 
-  // Seen starts high so that a level held through reset gives no stamp
+  // Seen starts high so that a level held through reset gives no stamp.
+  // The stamp is registered with the index of its edge cycle, because the
+  // synchronizer sits by the pin and the windows' adders by the receive
+  // core. It arrives one cycle later with the same value.
   always_ff @(posedge clk)
-    if (rst) frame_start_seen <= 1'b1;
-    else     frame_start_seen <= frame_start;
+    if (rst) begin
+      frame_start_seen <= 1'b1;
+      stamp_valid      <= 1'b0;
+    end else begin
+      frame_start_seen <= frame_start;
+      stamp_valid      <= frame_start && !frame_start_seen;
+    end
 
-  assign stamp_valid = frame_start && !frame_start_seen;
-  assign stamp       = sample_index;
+  always_ff @(posedge clk)
+    stamp <= sample_index;
 
   logic                  stamp_fresh;
   logic [INDEX_BITS-1:0] stamp_last;

@@ -32,6 +32,8 @@ SINK_RE      = re.compile(r"^Info:\s+Sink\s+(\S+)\.([A-Z0-9_]+)$")
 ROW_RE       = re.compile(r"^C\d+$")
 NS_RE        = re.compile(r"^([0-9.]+) ns$")
 
+NO_ARRAY_PATH = "no path through the array"
+
 # The log's worst path of a pair includes the endpoint's setup time, which
 # is at most 0.29 ns in the speed grade 8 model, the report's arrival not
 LOG_SETUP_NS     = 0.35
@@ -51,15 +53,18 @@ class CheckError(Exception):
 # stands for the pins and unclocked primitive inputs, which nextpnr reports
 # as <async>. Kinds: gray is a Gray pointer bit, checked for bus skew as
 # well, toggle a toggle or its held payload, bit a single-bit synchronizer,
-# reset a reset synchronizer input.
+# reset a reset synchronizer input, array a path through a dual-clock EBR.
 class Rule:
-    def __init__(self, row, kind, launch, capture, endpoint, driver=None, group=None):
+    def __init__(self, row, kind, launch, capture, endpoint, driver=None, group=None,
+                 driver_port=None, endpoint_port=None):
         self.row = row
         self.kind = kind
         self.launch = set(launch.split())
         self.capture = set(capture.split())
         self.endpoint = re.compile(endpoint)
         self.driver = re.compile(driver) if driver else None
+        self.driver_port = driver_port
+        self.endpoint_port = endpoint_port
         self.group = group
 
     def matches(self, path):
@@ -67,11 +72,51 @@ class Rule:
             return False
         if path.capture not in self.capture or not self.endpoint.search(path.cell):
             return False
+        if self.driver_port is not None and path.port != self.driver_port:
+            return False
+        if self.endpoint_port is not None and path.cell_port != self.endpoint_port:
+            return False
         return self.driver is None or bool(self.driver.search(path.driver))
 
     def group_of(self, path):
         match = re.search(self.group, path.cell) if self.group else None
         return match.group(0) if match else f"into {path.capture}"
+
+
+def flop(name):
+    return rf"^(?:{name})_TRELLIS_FF_Q(?:_\d+)?$"
+
+
+def sync_rule(row, instance, launch, capture, driver, kind="bit"):
+    return Rule(row, kind, launch, capture, rf"^{instance}\.stage\[0\]_TRELLIS_FF_Q",
+                driver=flop(driver), driver_port="Q", group=rf"^{instance}")
+
+
+def handshake_rules(row, instance, source, destination):
+    return [
+        Rule(row, "toggle", source, destination, rf"^{instance}\.u_sync_to_dst\.stage\[0\]",
+             driver=flop(rf"{instance}\.src_(?:req|ack|toggle)"), driver_port="Q",
+             group=rf"^{instance}\.u_sync_to_dst"),
+        Rule(row, "toggle", destination, source, rf"^{instance}\.u_sync_to_src\.stage\[0\]",
+             driver=flop(rf"{instance}\.dst_(?:req|ack|open|echo)"), driver_port="Q",
+             group=rf"^{instance}\.u_sync_to_src"),
+        Rule(row, "toggle", source, destination, rf"^{instance}\.dst_data_TRELLIS_FF_Q",
+             driver=flop(rf"{instance}\.src_hold"), driver_port="Q",
+             group=rf"^{instance}\.dst_data"),
+    ]
+
+
+# nextpnr times each port of a DP16KD against its own clock, and in the
+# 36-bit mode the write pins against CLKA and the read pins against CLKB,
+# so it reports nothing from one port through the array to the other. A
+# path that starts or ends at one of these EBRs in the other domain is a
+# signal of one clock reaching the port of the other, which the row does
+# not allow.
+def array_rules(row, memory, clocks):
+    return [
+        Rule(row, "array", clocks, clocks, memory),
+        Rule(row, "array", clocks, clocks, r"", driver=memory),
+    ]
 
 
 def fifo_rules(row, instance, clocks):
@@ -97,20 +142,78 @@ RULES = [
          driver=r"^radio_(?:sweep|frame)_start\$tr_io$"),
     Rule("C6", "bit", "pins", "clk_sys", r"^u_sys\.u_sync_sector\.stage\[0\]",
          driver=r"^radio_sector_id\[\d\]\$tr_io$"),
-    Rule("C7", "reset", "pins clk_sys", "clk_sys clk_bus clk_a clk_b",
-         r"^(?:u_resets\.u_sync_\w+\.stage_|rst_[ab]_|por_[ab]_|por_sys_|rst_sys_|rst_bus_)"),
+    # The board reset and the PLL lock reach the power-on synchronizer only.
+    # Every other reset synchronizer must be driven by its own request flop,
+    # so a LUT on one of those routes is an unknown crossing.
+    Rule("C7", "reset", "pins", "clk_sys", r"^(?:u_resets\.u_sync_por_sys\.stage_|por_sys_)"),
+    Rule("C7", "reset", "clk_sys", "clk_bus clk_a clk_b",
+         r"^(?:u_resets\.u_sync_\w+\.stage_|rst_[ab]_|por_[ab]_|por_monitor_[ab]_|rst_bus_|por_bus_)",
+         driver=r"^u_resets\.request_\w+_TRELLIS_FF_Q(?:_\d+)?$", driver_port="Q"),
+    Rule("C7", "bit", "clk_bus", "clk_sys", r"^u_resets\.u_sync_hold\.stage\[0\]",
+         driver=flop(r"hold_[ab]|hold_sys|u_host\.u_registers\.hold_bus"), driver_port="Q"),
     Rule("C8", "bit", "clk_sys", "clk_a clk_b", r"^lvds_[ab]_(?:data\[\d+\]|clk)\$tr_io\$IOL$",
          driver=r"^div_rst_[ab]_"),
     Rule("C8", "bit", "clk_sys", "pins", r"^u_phy_[ab]\.(?:u_clkdiv|u_eclksync)$",
          driver=r"^(?:div_rst|eclk_stop)_[ab]_"),
     Rule("C9", "bit", "clk_a clk_b", "clk_sys", r"^u_mon_[ab]\.u_sync\.stage\[0\]",
          driver=r"^u_mon_[ab]\.u_sync\.d_"),
+    *array_rules("C10", r"^u_sys\.u_table\.mem\.", "clk_sys clk_bus"),
+    *array_rules("C11", r"^u_snip_[ab]\.g_lane\[\d+\]\.lane\.", "clk_a clk_bus"),
+
+    # Host requests and the buffer release
+    *handshake_rules("C12", r"u_host\.u_command_sys", "clk_bus", "clk_sys"),
+    *handshake_rules("C12", r"u_host\.u_calibrate_a", "clk_bus", "clk_a"),
+    *handshake_rules("C12", r"u_host\.u_calibrate_b", "clk_bus", "clk_b"),
+    sync_rule("C12", r"u_sys\.u_table\.u_sync_release", "clk_bus", "clk_sys",
+              r"u_host\.u_registers\.release_level"),
+
+    # Snapshots, restart counts and clk_bus resets
+    *handshake_rules("C13", r"u_host\.u_snapshot_sys\.u_handshake", "clk_sys", "clk_bus"),
+    sync_rule("C13", r"u_host\.u_snapshot_sys\.u_sync_reset", "clk_sys", "clk_bus", "rst_sys"),
+    *handshake_rules("C13", r"u_host\.u_snapshot_a\.u_handshake", "clk_a", "clk_bus"),
+    sync_rule("C13", r"u_host\.u_snapshot_a\.u_sync_reset", "clk_a", "clk_bus", "rst_a"),
+    sync_rule("C13", r"u_host\.u_sync_b", "clk_b", "clk_bus",
+              r"rst_b|u_cap_b\.calibrated|u_cap_b\.cal_error"),
+    sync_rule("C13", r"u_host\.u_sync_publish", "clk_sys", "clk_bus",
+              r"u_host\.publish_toggle_sys|u_sys\.u_table\.host_buffer"),
+    *handshake_rules("C13", r"u_host\.u_restarts", "clk_a", "clk_sys"),
+    sync_rule("C13", r"u_host\.u_sync_bus_reset", "clk_bus", "clk_sys", "rst_bus"),
+
+    # Quad-SPI target
+    sync_rule("C14", r"u_qspi\.u_sync_toggle", "qspi_sck", "clk_bus", r"u_qspi\.hold_toggle",
+              kind="toggle"),
+    Rule("C14", "toggle", "qspi_sck", "clk_bus", r"^u_qspi\.cmd_(?:write|addr|data)_TRELLIS_FF_Q",
+         driver=flop(r"u_qspi\.hold_(?:write|address|data)"), driver_port="Q",
+         group=r"^u_qspi\.cmd_[a-z]+"),
+    # The top pointer bit is the same in Gray and binary, so yosys keeps one
+    # flop for both and may name it after either.
+    Rule("C15", "gray", "clk_bus", "qspi_sck", r"^u_qspi\.u_fifo\.u_sync_to_rd\.stage\[0\]",
+         driver=flop(r"u_qspi\.u_fifo\.wr_(?:gray|bin)"), driver_port="Q",
+         group=r"^u_qspi\.u_fifo\.u_sync_to_rd"),
+    Rule("C15", "gray", "qspi_sck", "clk_bus", r"^u_qspi\.u_fifo\.u_sync_to_wr\.stage\[0\]",
+         driver=flop(r"u_qspi\.u_fifo\.rd_(?:gray|bin)"), driver_port="Q",
+         group=r"^u_qspi\.u_fifo\.u_sync_to_wr"),
+    Rule("C16", "bit", "pins", "clk_bus", r"^u_qspi\.u_sync_deselect\.stage\[0\]",
+         driver=r"^qspi_cs_n\$tr_io$"),
+    # CS_n high is also the asynchronous reset of every SCK flop
+    Rule("C16", "reset", "pins", "qspi_sck", r"", driver=r"^qspi_cs_n\$tr_io$",
+         endpoint_port="LSR"),
+
+    sync_rule("C17", r"u_sync_snip_idle", "clk_a", "clk_sys", "snip_idle"),
 ]
 
-# Register-to-pin paths are I/O, budgeted by io_budget.py
-OUTPUT_PIN_RE = re.compile(r"\$tr_io$")
+# Register-to-pin paths are I/O, budgeted by io_budget.py. The quad-SPI
+# data pins use instantiated bidirectional buffers, which keep their
+# instance names.
+OUTPUT_PIN_RE = re.compile(r"\$tr_io$|^g_qspi_io\[\d\]\.u_buffer$")
 
-KNOWN_ROWS = {f"C{number}" for number in range(1, 17)}
+# The host drives IO[3:0] on SCK, so IO into the SCK flops is the host
+# interface and no crossing. Through a LUT shared with SCK flops the path is
+# reached from several domains and is known by its endpoint alone.
+HOST_INPUT_RE   = re.compile(r"^g_qspi_io\[\d\]\.u_buffer$")
+SCK_REGISTER_RE = re.compile(r"^(?:u_qspi\.|g_qspi_io\[\d\]\.u_buffer_)")
+
+KNOWN_ROWS = {f"C{number}" for number in range(1, 18)}
 
 
 class Path:
@@ -185,7 +288,7 @@ def bound_for(row, capture, periods):
         if capture not in periods:
             raise CheckError(f"{row['row']}: no period for domain {capture}")
         return periods[capture]
-    if text == "no path through the array":
+    if text == NO_ARRAY_PATH:
         return 0.0
     raise CheckError(f"{row['row']}: bound '{text}' not recognised")
 
@@ -208,7 +311,9 @@ def domain(event):
     match = re.match(r"^(posedge|negedge) (.+)$", event)
     if not match:
         raise CheckError(f"clock event '{event}' not recognised")
-    return match.group(2).replace("$glbnet$", "")
+    # SCK reaches the global network from a pin without a PCLK input, so its
+    # net keeps the name of the input buffer output
+    return match.group(2).replace("$glbnet$", "").removesuffix("$TRELLIS_IO_IN")
 
 
 def read_paths(path):
@@ -286,6 +391,15 @@ def read_log(path):
 # ============================================================================
 # Check
 # ============================================================================
+def is_host_input(path):
+    if path.capture != "qspi_sck" or path.cell_port == "LSR":
+        return False
+    if path.launch == "pins":
+        return bool(HOST_INPUT_RE.search(path.driver))
+    return (path.launch is None and bool(SCK_REGISTER_RE.search(path.cell))
+            and "u_sync_" not in path.cell)
+
+
 def check(spec_rows, paths, endpoints, log_pairs, log_worst, periods):
     out, problems, notes = [], [], []
 
@@ -296,10 +410,13 @@ def check(spec_rows, paths, endpoints, log_pairs, log_worst, periods):
         if rule.row not in spec_rows:
             problems.append(f"rule for {rule.row} but the specification has no such row")
 
-    by_row, outputs = defaultdict(list), []
+    by_row, outputs, host_inputs = defaultdict(list), [], []
     for path in paths:
         if path.capture == "pins" and OUTPUT_PIN_RE.search(path.cell):
             outputs.append(path)
+            continue
+        if is_host_input(path):
+            host_inputs.append(path)
             continue
         found = [rule for rule in RULES if rule.matches(path)]
         rows = {rule.row for rule in found}
@@ -329,17 +446,21 @@ def check(spec_rows, paths, endpoints, log_pairs, log_worst, periods):
         if pair not in log_pairs:
             problems.append(f"log's worst path {pair[0]} -> {pair[1]} has no 'Max delay' line")
 
-    out.append(f"{'Row':<5}{'Kind':<8}{'Group':<28}{'Paths':>6}{'Worst ns':>10}{'Skew ns':>9}"
+    out.append(f"{'Row':<5}{'Kind':<8}{'Group':<50}{'Paths':>6}{'Worst ns':>10}{'Skew ns':>9}"
                f"{'Bound ns':>10}  {'Result':<7}Worst path")
     for row_name, row in spec_rows.items():
         entries = by_row.get(row_name, [])
+        if not entries and row["bound"] == NO_ARRAY_PATH:
+            out.append(f"{row_name:<5}{'array':<8}{'-':<50}{0:>6}{'-':>10}{'-':>9}{'-':>10}  "
+                       f"{'PASS':<7}no path through the array")
+            continue
         if not entries:
             if row["state"] == "built":
                 problems.append(f"{row_name} is built but the routed design has no path for it")
                 result = "FAIL   no path"
             else:
                 result = "-      not built"
-            out.append(f"{row_name:<5}{'-':<8}{'-':<28}{0:>6}{'-':>10}{'-':>9}{'-':>10}  {result}")
+            out.append(f"{row_name:<5}{'-':<8}{'-':<50}{0:>6}{'-':>10}{'-':>9}{'-':>10}  {result}")
             continue
         if row["state"] != "built":
             notes.append(f"{row_name} is marked not built in the specification, "
@@ -352,18 +473,26 @@ def check(spec_rows, paths, endpoints, log_pairs, log_worst, periods):
             top = max(members, key=lambda p: p.high)
             skew = max(p.high for p in members) - min(p.low for p in members)
             failed = top.high > bound or (kind == "gray" and skew > bound)
-            if failed:
+            if row["bound"] == NO_ARRAY_PATH:
+                failed = True
+                problems.append(f"{row_name} {group}: {len(members)} paths between the clocks of "
+                                f"the array, none allowed, worst {top.high:.2f} ns at {top.name()}")
+            elif failed:
                 figure = f"skew {skew:.2f} ns, worst" if kind == "gray" else "worst"
                 problems.append(f"{row_name} {group}: {figure} {top.high:.2f} ns against "
                                 f"{bound:.3f} ns at {top.name()}")
             skew_text = f"{skew:.2f}" if kind == "gray" else "-"
-            out.append(f"{row_name:<5}{kind:<8}{group:<28}{len(members):>6}{top.high:>10.2f}"
+            out.append(f"{row_name:<5}{kind:<8}{group:<50}{len(members):>6}{top.high:>10.2f}"
                        f"{skew_text:>9}{bound:>10.3f}  {'FAIL' if failed else 'PASS':<7}{top.name()}")
 
     if outputs:
         top = max(outputs, key=lambda p: p.high)
-        notes.append(f"{len(outputs)} register-to-pin paths from fabric flip-flops, worst "
+        notes.append(f"{len(outputs)} paths to output pins, worst "
                      f"{top.high:.2f} ns at {top.name()} (I/O, not a crossing)")
+    if host_inputs:
+        top = max(host_inputs, key=lambda p: p.high)
+        notes.append(f"{len(host_inputs)} paths from the quad-SPI data pins into SCK flops, worst "
+                     f"{top.high:.2f} ns at {top.name()} (host interface, not a crossing)")
     ambiguous = sum(1 for path in paths if path.launch is None)
     if ambiguous:
         notes.append(f"{ambiguous} endpoints are reached from several domains and were checked "
@@ -377,7 +506,7 @@ def main():
     parser.add_argument("--log", required=True, help="nextpnr log of the same run")
     parser.add_argument("--spec", required=True, help="specification holding the crossing table")
     parser.add_argument("--lpf", required=True)
-    parser.add_argument("--out", required=True)
+    parser.add_argument("--out", help="result file, standard output if not given")
     args = parser.parse_args()
 
     out, problems, notes = [], [], []
@@ -395,8 +524,11 @@ def main():
     text += [f"NOTE: {note}" for note in notes]
     text += [f"PROBLEM: {problem}" for problem in problems]
     text.append("Result: " + ("FAIL" if problems else "PASS"))
-    with open(args.out, "w") as handle:
-        handle.write("\n".join(text) + "\n")
+    if args.out:
+        with open(args.out, "w") as handle:
+            handle.write("\n".join(text) + "\n")
+    else:
+        print("\n".join(text))
     for problem in problems:
         print(f"check_crossings: {problem}", file=sys.stderr)
     return 1 if problems else 0

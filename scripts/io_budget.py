@@ -207,8 +207,8 @@ def main():
         route = sck_route(args.sdf)
         if route is None:
             route, source = SCK_ROUTE_PROBE
-            open_items.append("SCK is not a clock net of the image (host port not built), "
-                              "so its routing is taken from a probe route")
+            open_items.append("no SDF of the routed design was given, "
+                              "so the SCK routing is taken from a probe route")
         else:
             source = "routed design"
         out += table("QSPI read data at the host", qspi_budget(route, source)) + [""]

@@ -87,6 +87,7 @@ module reset_ctrl_tb;
     .por     (por_monitor_a),
     .clk     (clk_sys),
     .rst     (por_sys),
+    .ignore  (eclk_stop_a),
     .stopped (stopped_a)
   );
 

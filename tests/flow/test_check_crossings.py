@@ -10,7 +10,8 @@ SCRIPT = ROOT / "scripts" / "check_crossings.py"
 SPEC = ROOT / "doc" / "specification.rst"
 
 CLOCK = {"clk_a": "posedge $glbnet$clk_a", "clk_b": "posedge $glbnet$clk_b",
-         "clk_sys": "posedge $glbnet$clk_sys", "pins": "<async>"}
+         "clk_sys": "posedge $glbnet$clk_sys", "clk_bus": "posedge $glbnet$clk_bus",
+         "qspi_sck": "posedge $glbnet$qspi_sck$TRELLIS_IO_IN", "pins": "<async>"}
 
 
 # ============================================================================
@@ -48,15 +49,71 @@ def good_nets():
                     [("u_sys.u_sync_sector.stage[0]_TRELLIS_FF_Q", "M", "clk_sys", 2.4)]))
     nets.append(net("u_mon_a.u_sync.d", "u_mon_a.u_sync.d_TRELLIS_FF_Q", "Q", "clk_a",
                     [("u_mon_a.u_sync.stage[0]_TRELLIS_FF_Q", "M", "clk_sys", 0.9)]))
-    # Reset synchronizer input reached from the board reset pin and from clk_sys
-    nets.append(net("rst_a_lsr", "rst_a_LUT4_Z", "F", "clk_sys",
+    nets += host_nets()
+    # Power-on synchronizer reached from the board reset pin on two routes,
+    # and a stream reset synchronizer driven by its request flop in clk_sys
+    nets.append(net("board_rst_n_LUT4_C_Z", "board_rst_n_LUT4_C", "F", "pins",
+                    [("por_sys_TRELLIS_FF_Q", "LSR", "clk_sys", 7.74),
+                     ("por_sys_TRELLIS_FF_Q", "LSR", "clk_sys", 2.10),
+                     ("u_resets.u_sync_por_sys.stage_TRELLIS_FF_Q", "LSR", "clk_sys", 7.70)]))
+    nets.append(net("u_resets.request_a", "u_resets.request_a_TRELLIS_FF_Q", "Q", "clk_sys",
                     [("rst_a_TRELLIS_FF_Q", "LSR", "clk_a", 2.03),
-                     ("rst_a_TRELLIS_FF_Q", "LSR", "clk_a", 7.74)]))
+                     ("u_resets.u_sync_a.stage_TRELLIS_FF_Q", "LSR", "clk_a", 1.98)]))
     nets.append(net("div_rst_a", "div_rst_a_TRELLIS_FF_Q", "Q", "clk_sys",
                     [("lvds_a_data[0]$tr_io$IOL", "LSR", "clk_a", 1.45)]))
     # A path inside one domain, which is no crossing
     nets.append(net("u_sys.count[0]", "u_sys.count_TRELLIS_FF_Q", "Q", "clk_sys",
                     [("u_sys.count_TRELLIS_FF_Q_1", "DI", "clk_sys", 3.0)]))
+    return nets
+
+
+def host_nets():
+    nets = []
+    # Requests, release and snapshots between clk_bus and the other domains
+    nets.append(net("u_host.u_command_sys.src_toggle", "u_host.u_command_sys.src_toggle_TRELLIS_FF_Q",
+                    "Q", "clk_bus", [("u_host.u_command_sys.u_sync_to_dst.stage[0]_TRELLIS_FF_Q_2",
+                                      "M", "clk_sys", 1.31)]))
+    nets.append(net("u_host.u_command_sys.src_hold[3]", "u_host.u_command_sys.src_hold_TRELLIS_FF_Q_3",
+                    "Q", "clk_bus", [("u_host.u_command_sys.dst_data_TRELLIS_FF_Q_3", "M", "clk_sys",
+                                      1.62)]))
+    nets.append(net("u_host.u_calibrate_b.dst_echo", "u_host.u_calibrate_b.dst_echo_TRELLIS_FF_Q",
+                    "Q", "clk_b", [("u_host.u_calibrate_b.u_sync_to_src.stage[0]_TRELLIS_FF_Q", "M",
+                                    "clk_bus", 0.95)]))
+    nets.append(net("release_level", "u_host.u_registers.release_level_TRELLIS_FF_Q", "Q", "clk_bus",
+                    [("u_sys.u_table.u_sync_release.stage[0]_TRELLIS_FF_Q", "M", "clk_sys", 2.21)]))
+    nets.append(net("u_host.u_snapshot_sys.u_handshake.src_hold[40]",
+                    "u_host.u_snapshot_sys.u_handshake.src_hold_TRELLIS_FF_Q_40", "Q", "clk_sys",
+                    [("u_host.u_snapshot_sys.u_handshake.dst_data_TRELLIS_FF_Q_40", "M", "clk_bus",
+                      1.44)]))
+    nets.append(net("rst_b", "rst_b_TRELLIS_FF_Q", "Q", "clk_b",
+                    [("u_host.u_sync_b.stage[0]_TRELLIS_FF_Q_1", "M", "clk_bus", 1.92),
+                     ("u_cap_b.calibrated_TRELLIS_FF_Q", "LSR", "clk_b", 2.60)]))
+    nets.append(net("u_host.u_restarts.src_req", "u_host.u_restarts.src_req_TRELLIS_FF_Q", "Q",
+                    "clk_a", [("u_host.u_restarts.u_sync_to_dst.stage[0]_TRELLIS_FF_Q_1", "M",
+                               "clk_sys", 1.08)]))
+    nets.append(net("rst_bus", "rst_bus_TRELLIS_FF_Q", "Q", "clk_bus",
+                    [("u_host.u_sync_bus_reset.stage[0]_TRELLIS_FF_Q", "M", "clk_sys", 2.47)]))
+    nets.append(net("snip_idle", "snip_idle_TRELLIS_FF_Q", "Q", "clk_a",
+                    [("u_sync_snip_idle.stage[0]_TRELLIS_FF_Q", "M", "clk_sys", 1.63)]))
+    # Quad-SPI command toggle, held address, readout FIFO pointers and CS_n
+    nets.append(net("u_qspi.hold_toggle", "u_qspi.hold_toggle_TRELLIS_FF_Q", "Q", "qspi_sck",
+                    [("u_qspi.u_sync_toggle.stage[0]_TRELLIS_FF_Q", "M", "clk_bus", 1.13)]))
+    nets.append(net("u_qspi.hold_address[5]", "u_qspi.hold_address_TRELLIS_FF_Q_5", "Q", "qspi_sck",
+                    [("u_qspi.cmd_addr_TRELLIS_FF_Q_4", "M", "clk_bus", 0.96)]))
+    nets.append(net("u_qspi.u_fifo.wr_gray[0]", "u_qspi.u_fifo.wr_gray_TRELLIS_FF_Q_3", "Q",
+                    "clk_bus", [("u_qspi.u_fifo.u_sync_to_rd.stage[0]_TRELLIS_FF_Q_4", "M",
+                                 "qspi_sck", 0.92)]))
+    nets.append(net("u_qspi.u_fifo.rd_bin[4]", "u_qspi.u_fifo.rd_bin_TRELLIS_FF_Q_1", "Q",
+                    "qspi_sck", [("u_qspi.u_fifo.u_sync_to_wr.stage[0]_TRELLIS_FF_Q_4", "M",
+                                  "clk_bus", 0.95)]))
+    nets.append(net("qspi_cs_n", "qspi_cs_n$tr_io", "O", "pins",
+                    [("u_qspi.u_sync_deselect.stage[0]_TRELLIS_FF_Q", "M", "clk_bus", 1.95),
+                     ("u_qspi.u_fifo.rd_gray_TRELLIS_FF_Q_2", "LSR", "qspi_sck", 2.28)]))
+    # Host data into the shifter and out of the IO drivers
+    nets.append(net("qspi_io_in[0]", "g_qspi_io[0].u_buffer", "O", "pins",
+                    [("u_qspi.shift_TRELLIS_FF_Q_1", "M", "qspi_sck", 2.29)]))
+    nets.append(net("u_qspi.drive_nibble[1]", "u_qspi.drive_nibble_TRELLIS_FF_Q_1", "Q", "qspi_sck",
+                    [("g_qspi_io[0].u_buffer", "I", "pins", 2.17)]))
     return nets
 
 
@@ -73,7 +130,7 @@ def worst_block(launch, capture, sink, port, total):
 def good_log():
     worst = [("clk_a", "clk_sys", "u_rec_fifo.u_sync_to_rd.stage[0]_TRELLIS_FF_Q_4", "M", 1.20),
              ("clk_sys", "clk_a", "rst_a_TRELLIS_FF_Q", "LSR", 2.32),
-             ("pins", "clk_a", "rst_a_TRELLIS_FF_Q", "LSR", 8.03)]
+             ("pins", "clk_sys", "por_sys_TRELLIS_FF_Q", "LSR", 8.03)]
     lines = ["Info: Routing complete.", ""]
     for item in worst:
         lines += worst_block(*item)
@@ -85,16 +142,33 @@ def good_log():
     return "\n".join(lines) + "\n"
 
 
-def check(tmp_path, nets, log=None, drop_section=False):
+def check(tmp_path, nets, log=None, drop_section=False, spec=SPEC):
     report = {"utilization": {}, "fmax": {}, "critical_paths": []}
     if not drop_section:
         report["detailed_net_timings"] = nets
     (tmp_path / "report.json").write_text(json.dumps(report))
     (tmp_path / "pnr.log").write_text(log if log is not None else good_log())
     result = run([sys.executable, str(SCRIPT), "--report", str(tmp_path / "report.json"),
-                  "--log", str(tmp_path / "pnr.log"), "--spec", str(SPEC), "--lpf", str(LPF),
+                  "--log", str(tmp_path / "pnr.log"), "--spec", str(spec), "--lpf", str(LPF),
                   "--out", str(tmp_path / "crossings.txt")], check=False)
     return result.returncode, (tmp_path / "crossings.txt").read_text()
+
+
+def replace_net(nets, name, **changes):
+    """Copy of the nets with one net's driver or first endpoint changed."""
+    nets = [dict(item) for item in nets]
+    for item in nets:
+        if item["net"] == name:
+            item.update({key: value for key, value in changes.items() if key != "delay"})
+            if "delay" in changes:
+                item["endpoints"] = [dict(item["endpoints"][0], delay=changes["delay"]),
+                                     *item["endpoints"][1:]]
+            return nets
+    raise AssertionError(f"no net {name}")
+
+
+def result_line(text, row, group):
+    return next(line for line in text.splitlines() if line.split()[:1] == [row] and group in line)
 
 
 # ============================================================================
@@ -105,6 +179,98 @@ def test_good_report_passes(tmp_path):
     assert status == 0, text
     assert "Result: PASS" in text
     assert "u_rec_fifo.u_sync_to_rd" in text and "1 endpoints are reached from several" in text
+
+
+def test_host_crossings_match_their_rows(tmp_path):
+    status, text = check(tmp_path, good_nets())
+    assert status == 0, text
+    for row, group in [("C12", "u_host.u_command_sys.u_sync_to_dst"),
+                       ("C12", "u_sys.u_table.u_sync_release"),
+                       ("C13", "u_host.u_snapshot_sys.u_handshake.dst_data"),
+                       ("C13", "u_host.u_sync_bus_reset"),
+                       ("C14", "u_qspi.u_sync_toggle"), ("C14", "u_qspi.cmd_addr"),
+                       ("C15", "u_qspi.u_fifo.u_sync_to_wr"), ("C16", "into qspi_sck"),
+                       ("C17", "u_sync_snip_idle")]:
+        assert "PASS" in result_line(text, row, group), (row, group)
+    for row in ("C10", "C11"):
+        assert "no path through the array" in result_line(text, row, "array")
+    assert "paths from the quad-SPI data pins into SCK flops" in text
+    assert "unknown crossing" not in text
+
+
+def test_snapshot_payload_over_bound_fails(tmp_path):
+    nets = replace_net(good_nets(), "u_host.u_snapshot_sys.u_handshake.src_hold[40]",
+                       delay=[8.3, 8.4])
+    status, text = check(tmp_path, nets)
+    assert status == 1
+    assert "C13 u_host.u_snapshot_sys.u_handshake.dst_data: worst 8.40 ns against 8.333 ns" in text
+
+
+def test_command_toggle_bound_is_the_clk_bus_period(tmp_path):
+    nets = replace_net(good_nets(), "u_qspi.hold_toggle", delay=[16.6, 16.7])
+    status, text = check(tmp_path, nets)
+    assert status == 1
+    assert "C14 u_qspi.u_sync_toggle: worst 16.70 ns against 16.667 ns" in text
+
+
+def test_snippet_idle_over_bound_fails(tmp_path):
+    nets = replace_net(good_nets(), "snip_idle", delay=[8.4, 8.5])
+    status, text = check(tmp_path, nets)
+    assert status == 1
+    assert "C17 u_sync_snip_idle: worst 8.50 ns against 8.333 ns" in text
+
+
+def test_status_bit_without_synchronizer_fails(tmp_path):
+    nets = good_nets() + [net("abort_flag", "u_sys.abort_flag_TRELLIS_FF_Q", "Q", "clk_sys",
+                              [("u_host.value_1_TRELLIS_FF_Q_15", "DI", "clk_bus", 2.1)])]
+    status, text = check(tmp_path, nets)
+    assert status == 1
+    assert "unknown crossing clk_sys -> clk_bus" in text
+
+
+def test_release_through_a_lut_fails(tmp_path):
+    nets = replace_net(good_nets(), "release_level",
+                       driver="u_host.u_registers.release_level_LUT4_Z", port="F")
+    status, text = check(tmp_path, nets)
+    assert status == 1
+    assert "unknown crossing clk_bus -> clk_sys" in text
+
+
+def test_bus_data_into_the_shifter_fails(tmp_path):
+    nets = good_nets() + [net("u_qspi.cmd_write", "u_qspi.cmd_write_TRELLIS_FF_Q", "Q", "clk_bus",
+                              [("u_qspi.shift_TRELLIS_FF_Q_3", "DI", "qspi_sck", 1.4)])]
+    status, text = check(tmp_path, nets)
+    assert status == 1
+    assert "unknown crossing clk_bus -> qspi_sck" in text
+
+
+def test_path_through_the_table_array_fails(tmp_path):
+    nets = good_nets() + [net("table_rd_data[5]", "u_sys.u_table.mem.0.0", "DOB5", "clk_sys",
+                              [("u_host.held_high_TRELLIS_FF_Q_5", "DI", "clk_bus", 3.2)])]
+    status, text = check(tmp_path, nets)
+    assert status == 1
+    assert "C10 into clk_bus: 1 paths between the clocks of the array, none allowed" in text
+    assert "FAIL" in result_line(text, "C10", "into clk_bus")
+
+
+def test_snippet_read_address_from_clk_a_fails(tmp_path):
+    nets = good_nets() + [net("u_snip_b.host_address[4]", "u_snip_b.copy_slot_TRELLIS_FF_Q_2", "Q",
+                              "clk_a", [("u_snip_b.g_lane[2].lane.0.1", "ADB7", "clk_bus", 2.6)])]
+    status, text = check(tmp_path, nets)
+    assert status == 1
+    assert "C11 into clk_bus: 1 paths between the clocks of the array, none allowed" in text
+    assert "FAIL" in result_line(text, "C11", "into clk_bus")
+
+
+def test_specification_without_the_snippet_idle_row_fails(tmp_path):
+    lines = SPEC.read_text().splitlines()
+    start = next(i for i, line in enumerate(lines) if line.startswith("C17 "))
+    end = next(i for i in range(start + 1, len(lines)) if lines[i][:1] in ("=", "C"))
+    spec = tmp_path / "specification.rst"
+    spec.write_text("\n".join(lines[:start] + lines[end:]) + "\n")
+    status, text = check(tmp_path, good_nets(), spec=spec)
+    assert status == 1
+    assert "rule for C17 but the specification has no such row" in text
 
 
 def test_missing_section_fails(tmp_path):
@@ -131,12 +297,39 @@ def test_gray_bound_exceeded_fails(tmp_path):
 
 def test_reset_bound_is_the_capturing_period(tmp_path):
     nets = good_nets()
-    nets[-3]["endpoints"][1]["delay"] = [8.4, 8.5]
-    log = good_log().replace("8.03 ns", "8.79 ns").replace("  8.03 Source", "  8.79 Source")
-    log = log.replace("7.63  8.03", "8.39  8.79")
+    nets[-3]["endpoints"][0]["delay"] = [8.4, 8.5]
+    log = good_log().replace("2.32 ns", "8.79 ns").replace("  2.32 Source", "  8.79 Source")
+    log = log.replace("1.92  2.32", "8.39  8.79")
     status, text = check(tmp_path, nets, log)
     assert status == 1
     assert "C7 into clk_a" in text and "against 8.333 ns" in text
+
+
+def test_power_on_bound_is_the_clk_sys_period(tmp_path):
+    nets = good_nets()
+    nets[-4]["endpoints"][0]["delay"] = [11.0, 11.2]
+    log = good_log().replace("8.03 ns", "11.49 ns").replace("  8.03 Source", "  11.49 Source")
+    log = log.replace("7.63  8.03", "11.09  11.49")
+    status, text = check(tmp_path, nets, log)
+    assert status == 1
+    assert "C7 into clk_sys" in text and "against 11.111 ns" in text
+
+
+def test_reset_term_through_a_lut_fails(tmp_path):
+    nets = good_nets() + [net("rst_b_lsr", "rst_b_TRELLIS_FF_Q_LSR_LUT4_Z", "F", "clk_sys",
+                              [("rst_b_TRELLIS_FF_Q", "LSR", "clk_b", 1.4)])]
+    status, text = check(tmp_path, nets)
+    assert status == 1
+    assert "unknown crossing clk_sys -> clk_b" in text
+
+
+def test_stream_reset_from_the_pin_fails(tmp_path):
+    nets = good_nets()
+    nets[-4]["endpoints"].append({"cell": "por_b_TRELLIS_FF_Q", "port": "LSR",
+                                  "event": CLOCK["clk_b"], "delay": [6.0, 6.1]})
+    status, text = check(tmp_path, nets)
+    assert status == 1
+    assert "unknown crossing pins -> clk_b" in text
 
 
 def test_built_row_without_paths_fails(tmp_path):
@@ -147,10 +340,10 @@ def test_built_row_without_paths_fails(tmp_path):
 
 
 def test_worst_path_missing_from_report_fails(tmp_path):
-    nets = [item for item in good_nets() if item["net"] != "rst_a_lsr"]
+    nets = [item for item in good_nets() if item["net"] != "board_rst_n_LUT4_C_Z"]
     status, text = check(tmp_path, nets)
     assert status == 1
-    assert "path to rst_a_TRELLIS_FF_Q.LSR (8.03 ns) is not in the report" in text
+    assert "path to por_sys_TRELLIS_FF_Q.LSR (8.03 ns) is not in the report" in text
 
 
 def test_log_without_pairs_fails(tmp_path):

@@ -47,7 +47,7 @@ def budget(tmp_path, log, report):
 def test_registers_in_io_cells_pass(tmp_path):
     status, text = budget(tmp_path, good_log(), good_report())
     assert status == 0, text
-    assert "setup margin" in text and "OPEN: SCK is not a clock net" in text
+    assert "setup margin" in text and "OPEN: no SDF of the routed design" in text
     assert "4.111" in text
 
 

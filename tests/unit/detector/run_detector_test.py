@@ -27,6 +27,9 @@ TB = Path(__file__).resolve().parent / "tb_receive_core.sv"
 SYNC_CYCLES  = 2          # pin to stamp, two flops
 MSG_DELAY    = 12         # clk_a cycles from pin to window message
 SLOT_SPACING = 640        # samples between slots
+SWEEP_SLOTS  = 28         # windows per sweep tag
+QUIET_SLOTS  = (30, 36)   # slots whose input is halved, a 6 dB noise step each way
+BLANK_SLOT   = 3          # its gap is all zero, so the noise floor acts
 RESTART      = (0, 5)     # restart counts driven on stream A and B
 NOMINAL      = (P.T_NOM_A, P.T_NOM_B)
 B_DELAY      = P.T_NOM_B - P.T_NOM_A   # stream B's crossing, ahead of the receive core
@@ -100,7 +103,11 @@ def build_streams(slots, seed, length):
                 starts.append(nominal_start(k) + (B_DELAY if stream else 0))
                 specs.append(tx.FrameSpec(sector=k, snr_db=snr_db, offset=offset, cfo_hz=cfo,
                                           multipath=multipath))
-        streams.append(tx.make_stream(starts, specs, length, seed=seed + stream, noise_rms=4.0))
+        samples = tx.make_stream(starts, specs, length, seed=seed + stream, noise_rms=4.0)
+        quiet = slice(nominal_start(QUIET_SLOTS[0]) - 200, nominal_start(QUIET_SLOTS[1]) - 200)
+        samples[quiet] >>= 1
+        samples[nominal_start(BLANK_SLOT) - 300:nominal_start(BLANK_SLOT)] = 0
+        streams.append(samples)
     return streams
 
 
@@ -138,7 +145,7 @@ def write_stimulus(path, streams, pins, slots, cycles, rng, stress=False):
         pins = pins + [(len(slots) + j, burst + 16 * j) for j in range(5)]
     for k, pin in pins:
         control[pin:pin + 5] |= 1
-        message = ((k & 0xFF) << 3) | ((k & 3) << 1) | (k & 1)
+        message = ((k & 0xFF) << 3) | (((k // SWEEP_SLOTS) & 3) << 1) | (k & 1)
         control[pin + MSG_DELAY] |= 2 | (message << 2)
         if k < len(slots) and slots[k].kind == "repeat":
             control[pin + MSG_DELAY + 40] |= 2 | (message << 2)
@@ -302,6 +309,11 @@ def main():
         else:
             unstamped += 1
 
+    # the model again, with the sweep restarts of these windows
+    noise_events = {}
+    restarts = rx.sweep_restarts(windows)
+    traces = [rx.ReceiveChain().run(x, restarts, noise_events) for x in streams]
+
     # detections and records per stream
     latencies, input_latencies, record_latencies = [], [], []
     for stream in range(2):
@@ -378,6 +390,7 @@ def main():
         "starts within 8 samples after a hold-off end": near_holdoff,
         "unstamped messages": unstamped,
         "miss records": sum(1 for r in log["R"] if r[4] == 1),
+        "noise average events, both streams": noise_events,
     }
     check(lanes == [0, 1, 2, 3], "not every start lane covered")
     low, high = EDGE_LOW[0], EDGE_HIGH[0]
@@ -389,6 +402,10 @@ def main():
           "two-in-a-window case not covered")
     check(un_a > 0, "no-window case not covered")
     check(blocked_a + blocked_b > 0, "hold-off never blocked a start")
+    check(P.NOISE_AVERAGE_SHIFT == 0 or
+          all(noise_events.get(event, 0) > 0
+              for event in ("sweep restart", "gate restart", "full weight", "noise floor")),
+          "noise average: sweep restart, gate restart, full weight or noise floor not covered")
 
     print(f"seed {args.seed}: {cycles} cycles, {len(windows)} windows, "
           f"{len(traces[0].detections)} + {len(traces[1].detections)} detections, "

@@ -91,6 +91,10 @@ module tb_receive_core;
 
     repeat (4) @(negedge clk);
 
+    // The core takes its reset through a register, so it leaves reset one
+    // cycle after rst falls and cycle 0 is its first cycle out of reset
+    rst = 1'b0;
+
     for (int cycle = 0; cycle < cycles; cycle++) begin
       @(negedge clk);
       rst = 1'b0;

@@ -7,7 +7,7 @@ RTL   := $(ROOT)/rtl
 BUILD ?= $(ROOT)/build/sys/unit
 HERE  := $(abspath .)
 
-SOURCES := $(RTL)/sweep_pkg.sv $(RTL)/sync_bits.sv $(RTL)/ranker.sv \
+SOURCES := $(RTL)/sweep_pkg.sv $(RTL)/sync_bits.sv $(RTL)/secded.sv $(RTL)/ranker.sv \
            $(RTL)/metric_table.sv $(RTL)/beam_select.sv $(RTL)/sweep_scheduler.sv
 TOPS    := sweep_scheduler ranker metric_table beam_select
 

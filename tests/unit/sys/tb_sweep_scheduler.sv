@@ -47,6 +47,8 @@ module tb_sweep_scheduler
   logic                  table_rd_en       = 1'b0;
   logic [TABLE_BITS-1:0] table_rd_addr     = '0;
   logic [63:0]           table_rd_data;
+  logic                  table_rd_single, table_rd_double;
+  logic                  inject_armed;
   logic                  sweep_done, sweep_abort, abort_flag;
   logic [15:0]           count_abort, count_extra, count_dropped;
   logic [15:0]           count_lost, count_unmatched, count_overwrite;
@@ -71,12 +73,19 @@ module tb_sweep_scheduler
     .bs_snr            (bs_snr),
     .bs_strobe         (bs_strobe),
     .host_release      (host_release),
+    .snippets_done     (1'b1),
     .host_buffer       (host_buffer),
     .table_published   (table_published),
+    .inject_arm        (1'b0),
+    .inject_bits       (16'd0),
+    .inject_word       (2'd0),
+    .inject_armed      (inject_armed),
     .table_rd_clk      (clk),
     .table_rd_en       (table_rd_en),
     .table_rd_addr     (table_rd_addr),
     .table_rd_data     (table_rd_data),
+    .table_rd_single   (table_rd_single),
+    .table_rd_double   (table_rd_double),
     .sweep_done        (sweep_done),
     .sweep_abort       (sweep_abort),
     .abort_flag        (abort_flag),
@@ -1024,11 +1033,14 @@ module tb_sweep_scheduler
       @(negedge clk);
       table_rd_en   = 1'b1;
       table_rd_addr = TABLE_BITS'((buffer << ($clog2(SLOTS) + 2)) | a);
+      @(negedge clk);
+      table_rd_en   = 1'b0;
       @(posedge clk);
       #1;
-      if (table_rd_data !== table_model[table_rd_addr])
-        fail($sformatf("read port address %0d gives %h, expected %h", table_rd_addr,
-                       table_rd_data, table_model[table_rd_addr]));
+      if (table_rd_data !== table_model[table_rd_addr] || table_rd_single || table_rd_double)
+        fail($sformatf("read port address %0d gives %h (single %b, double %b), expected %h",
+                       table_rd_addr, table_rd_data, table_rd_single, table_rd_double,
+                       table_model[table_rd_addr]));
     end
     table_rd_en = 1'b0;
 
