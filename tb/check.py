@@ -20,9 +20,14 @@ if ROOT not in sys.path:
     sys.path.insert(0, ROOT)
 
 from model.params import PARAMS as P                                   # noqa: E402
-from model.rx import KIND_DETECT, KIND_LOST, ReceiveChain, Record, Window, assign_windows  # noqa: E402
+from model.rx import (KIND_DETECT, KIND_LOST, ReceiveChain, Record, Window,  # noqa: E402
+                      assign_windows, sweep_restarts)
 from model.sweep import SlotResult, beam_select, rank                  # noqa: E402
 from model.tx import from_words                                        # noqa: E402
+
+sys.path.insert(0, os.path.join(ROOT, "tb"))
+import host_check                                                      # noqa: E402
+import host_map as H                                                   # noqa: E402
 
 FRAME_SAMPLES   = 258
 PEAK_AFTER_CHIP = 259.5     # first chip to the metric peak, filter delay included
@@ -138,6 +143,11 @@ class Checker:
         self.logs = Logs(folder)
         self.checks = self.expect.get("checks", {})
         self.late_reported = set()
+        try:
+            self.host = host_check.HostLog(folder)
+        except host_check.CheckError as error:
+            raise CheckError(str(error))
+        self.host_checker = host_check.HostChecker(self, self.host)
 
     def fail(self, message):
         self.failures.append(message)
@@ -205,6 +215,10 @@ class Checker:
     def check_words(self):
         self.word_offset = {}
         for number, (begin, end) in enumerate(self.segments):
+            # A power-on reset during training leaves segments without payload
+            if self.logs.cycle_time[end - 1] < self.expect["payload_ps"]:
+                self.note(f"clk_a segment {number} ends in the training, not compared")
+                continue
             for s, stream in enumerate("ab"):
                 captured = self.logs.words[s][begin:end].reshape(-1)
                 restart = self.logs.restart[s][begin:end]
@@ -235,7 +249,8 @@ class Checker:
         while True:
             found, offset = self.acquire(captured, position, table, sent)
             if found is None:
-                if np.count_nonzero(captured[position:]) > GARBAGE_LIMIT:
+                if np.count_nonzero(captured[position:]) > GARBAGE_LIMIT and \
+                        not self.wrong_clock(stream, number, position, len(captured)):
                     self.fail(f"{label}: captured samples from index {position} match no "
                               f"place in the sent stream")
                 break
@@ -249,7 +264,8 @@ class Checker:
                     self.fail(f"{label}: {len(stray)} nonzero samples before the stream follows "
                               f"the sent one at index {start}, the first at index "
                               f"{position + stray[0]} (0x{captured[position + stray[0]]:04x})")
-            elif not self.legal_gap(captured, restart, pieces[-1][1], start):
+            elif not self.legal_gap(captured, restart, pieces[-1][1], start,
+                                    self.wrong_clock(stream, number, pieces[-1][1], start)):
                 stop, last = pieces[-1][1], pieces[-1][2]
                 self.fail(f"{label}: sample index {stop} is 0x{captured[stop]:04x}, sent "
                           f"0x{sent[stop + last]:04x}; the stream goes on at index {start} "
@@ -268,15 +284,25 @@ class Checker:
             self.note(f"{label}: {checked} samples equal the sent ones: {ranges}")
         return pieces
 
-    def legal_gap(self, captured, restart, stop, start):
+    def legal_gap(self, captured, restart, stop, start, garbage=False):
         # Zeros, with a few stale samples next to them, at a restart count step
         gap = captured[stop:start]
-        if np.count_nonzero(gap) > GARBAGE_LIMIT or len(gap) == 0:
+        if np.count_nonzero(gap) > GARBAGE_LIMIT and not garbage or len(gap) == 0:
             return False
         low = max(0, stop // 4 - SLIP_MARGIN)
         high = min(len(restart), start // 4 + SLIP_MARGIN)
         window = restart[low:high]
         return len(window) > 0 and window.min() != window.max()
+
+    def wrong_clock(self, stream, number, first, last):
+        # A clock at a wrong frequency gives garbage until its monitor flags it
+        begin = self.segments[number][0]
+        cycles = len(self.logs.cycle_time) - 1
+        t_first = self.logs.cycle_time[min(cycles, begin + first // 4)]
+        t_last = self.logs.cycle_time[min(cycles, begin + last // 4)]
+        info = self.expect["streams"][stream]
+        return any(mhz and start - 1e6 <= t_last and end >= t_first
+                   for (start, end), mhz in zip(info["stops"], info.get("stop_mhz", [])))
 
     def acquire(self, captured, position, table, sent):
         # First payload run from position on that has one place in the sent
@@ -330,7 +356,6 @@ class Checker:
     # ------------------------------------------------------------------------
     def build_sweeps(self):
         # Slot numbering of the specification, from the control lines as driven
-        slots = self.expect["slots"]
         payload = self.expect["payload_ps"]
         events = [(t, 1, line) for t, line in self.logs.edges("sweep_start")]
         events += [(t, 2, line) for t, line in self.logs.edges("frame_start")]
@@ -355,7 +380,8 @@ class Checker:
                 if current is not None and not current["complete"]:
                     current["aborted"] = True
                 current = dict(start=t, slots=[], complete=False, aborted=False, dropped=False,
-                               number=len(self.sweeps), epoch=epoch)
+                               number=len(self.sweeps), epoch=epoch,
+                               slot_count=self.host_checker.slot_count_at(t))
                 self.sweeps.append(current)
                 last_sweep_start = t
                 continue
@@ -371,7 +397,7 @@ class Checker:
                     frame = candidate
             slot = len(current["slots"])
             current["slots"].append(dict(slot=slot, time=t, sector=int(line[3]), frame=frame))
-            if slot == slots - 1:
+            if slot == current["slot_count"] - 1:
                 current["complete"] = True
         for sweep in self.sweeps:
             if sweep["aborted"]:
@@ -401,8 +427,9 @@ class Checker:
         for reset in self.expect.get("resets", []):
             if reset["domain"] not in names:
                 continue
-            frame = flat[reset["sweep"]]["frames"][reset["frame"]]
-            begin = payload + (frame["time_ns"] + reset.get("at_ns", 0.0)) * 1e3
+            begin = payload + reset.get("at_ns", 0.0) * 1e3
+            if "sweep" in reset:
+                begin += flat[reset["sweep"]]["frames"][reset["frame"]]["time_ns"] * 1e3
             end = begin + reset["length_ns"] * 1e3
             own = names[reset["domain"]]
             rises = [t for t, _ in self.logs.edges(own) if begin <= t <= begin + 200000.0]
@@ -437,13 +464,22 @@ class Checker:
                     return True
         return False
 
+    def segment_restarts(self, number):
+        # The noise average restarts at each sweep's first window, since every
+        # sweep start steps the tag
+        windows = [Window(slot=entry["slot"], tag=sweep["number"], stamp=entry["stamp"])
+                   for sweep in self.sweeps for entry in sweep["slots"]
+                   if entry["stamp"] is not None and entry["segment"] == number]
+        return sweep_restarts(sorted(windows, key=lambda window: window.stamp))
+
     def check_records(self):
         chain = ReceiveChain()
         self.detections = {}
         for number, (begin, end) in enumerate(self.segments):
+            restarts = self.segment_restarts(number)
             for s, stream in enumerate("ab"):
                 words = self.logs.words[s][begin:end].reshape(-1)
-                trace = chain.run(from_words(words))
+                trace = chain.run(from_words(words), restarts)
                 self.detections[(number, stream)] = trace.detections
                 self.compare_detections(number, s, trace.detections)
 
@@ -638,7 +674,6 @@ class Checker:
                 bursts[-1].append((t, sector, snr))
             else:
                 bursts.append([(t, sector, snr)])
-        count = min(P.BEAMS, self.expect["slots"])
         self.bursts = {}
         used = set()
         equal = 0
@@ -657,7 +692,8 @@ class Checker:
                 continue
             used.add(found)
             burst = bursts[found]
-            want = beam_select(self.slot_results(sweep), self.expect["slots"])
+            want = beam_select(self.slot_results(sweep), sweep["slot_count"])
+            count = min(P.BEAMS, sweep["slot_count"])
             got = [(sector, snr) for _, sector, snr in burst]
             if got != want:
                 self.fail(f"sweep {sweep['number']} beam-select differs from the model\n"
@@ -762,38 +798,52 @@ class Checker:
         data = entry["table"][0][2]
         return [(data >> 32) & 3, (data >> 34) & 3]
 
+    def expected_entry(self, sweep, entry, rank=None):
+        # Entry words of the Sweep Detector Interface, section 4.4, as (value,
+        # mask) pairs, before the rank write-back or with the given rank
+        result = self.slot_results(sweep)[entry["slot"]]
+        records = [result.rec_a, result.rec_b]
+        if any(record is None for record in records):
+            return None
+        detected = any(r.kind == KIND_DETECT for r in records)
+        snr = max(r.snr if r.kind == KIND_DETECT else 0 for r in records)
+        last = 1 if entry["slot"] == sweep["slot_count"] - 1 else 0
+        ranked = 0 if rank is None else 1
+        rank = 0xFF if rank is None else rank
+        want = [entry["sector"] | entry["slot"] << 8 | rank << 16 | snr << 24 |
+                records[0].kind << 32 | records[1].kind << 34 | sweep["tag"] << 36 |
+                int(detected) << 38 | 1 << 39 | ranked << 40 | last << 41]
+        for r in records:
+            if r.kind == KIND_DETECT:
+                want.append(r.restart | r.snr << 8 | (r.cfo & 0xFFFF) << 16 |
+                            (r.offset & 0xFFFF) << 32)
+            else:
+                want.append(r.restart)
+        want.append((records[0].peak if records[0].kind == KIND_DETECT else 0) |
+                    (records[1].peak if records[1].kind == KIND_DETECT else 0) << 32)
+        full = (1 << 64) - 1
+        # Restart counts of lost records are the scheduler's choice
+        masks = [full] + [full & ~0xFF if r.kind == KIND_LOST else full for r in records] + [full]
+        return list(zip(want, masks))
+
+    @staticmethod
+    def model_rank(results):
+        return rank(results)
+
     def check_table_contents(self):
         compared = 0
         for sweep in self.sweeps:
             for entry in sweep["slots"]:
                 if entry.get("table") is None or sweep["dropped"]:
                     continue
-                results = self.slot_results(sweep)
-                result = results[entry["slot"]]
-                records = [result.rec_a, result.rec_b]
-                if any(record is None for record in records):
+                words = self.expected_entry(sweep, entry)
+                if words is None:
                     continue
-                detected = any(r.kind == KIND_DETECT for r in records)
-                snr = max(r.snr if r.kind == KIND_DETECT else 0 for r in records)
-                last = 1 if entry["slot"] == self.expect["slots"] - 1 else 0
-                want = [entry["sector"] | entry["slot"] << 8 | 0xFF << 16 | snr << 24 |
-                        records[0].kind << 32 | records[1].kind << 34 | sweep["tag"] << 36 |
-                        int(detected) << 38 | 1 << 39 | last << 41]
-                for r in records:
-                    if r.kind == KIND_DETECT:
-                        want.append(r.restart | r.snr << 8 | (r.cfo & 0xFFFF) << 16 |
-                                    (r.offset & 0xFFFF) << 32)
-                    else:
-                        want.append(r.restart)
-                want.append((records[0].peak if records[0].kind == KIND_DETECT else 0) |
-                            (records[1].peak if records[1].kind == KIND_DETECT else 0) << 32)
-                for word in range(4):
+                for word, (want, mask) in enumerate(words):
                     got = entry["table"][word][2]
-                    # Restart counts of lost records are the scheduler's choice
-                    mask = ~0xFF if word in (1, 2) and records[word - 1].kind == KIND_LOST else ~0
-                    if got & mask != want[word] & mask:
+                    if got & mask != want & mask:
                         self.fail(f"sweep {sweep['number']} slot {entry['slot']}: table word "
-                                  f"{word} is 0x{got:016x}, expected 0x{want[word]:016x}")
+                                  f"{word} is 0x{got:016x}, expected 0x{want:016x}")
                         break
                 else:
                     compared += 1
@@ -827,8 +877,10 @@ class Checker:
             # Deadline: the next frame's detection leaving receive_core
             next_entry = order[position + 1][1]
             deadline = None
+            # Stamps repeat after a clk_a restart, so only records after the stamp count
             for t, record, _ in self.logs.receive:
-                if record.stamp == next_entry["stamp"] and record.kind == KIND_DETECT:
+                if record.stamp == next_entry["stamp"] and record.kind == KIND_DETECT and \
+                        t > next_entry["stamp_time"]:
                     deadline = t if deadline is None else min(deadline, t)
             if deadline is None:
                 continue
@@ -961,6 +1013,7 @@ class Checker:
             self.check_order()
         if self.checks.get("table_ranks"):
             self.check_table_ranks()
+        self.host_checker.run()
 
 
 def main():
@@ -971,6 +1024,9 @@ def main():
         checker = Checker(args.folder)
         checker.run()
     except CheckError as error:
+        print(f"FAIL {error}")
+        return 1
+    except host_check.CheckError as error:
         print(f"FAIL {error}")
         return 1
     except (OSError, ValueError, IndexError, KeyError) as error:

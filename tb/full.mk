@@ -15,7 +15,7 @@ COVERAGE_MIN       ?= 90
 # its own data file, and only the lines of rtl/*.sv are reported.
 COVERAGE_DIR := $(RELEASE_BUILD)/coverage
 
-$(COVERAGE_DIR)/obj_s%/Vtb: $(TB_SOURCES) tb/tb_resets.svh
+$(COVERAGE_DIR)/obj_s%/Vtb: $(TB_SOURCES) tb/tb_resets.svh tb/qspi_host.sv
 	@mkdir -p $(COVERAGE_DIR)
 	$(TB_VERILATOR) --coverage-line -GSLOT_COUNT=$* --Mdir $(COVERAGE_DIR)/obj_s$* -o Vtb \
 	    $(TB_SOURCES) > $(COVERAGE_DIR)/build_s$*.log 2>&1 \
@@ -55,7 +55,7 @@ $(GATE_DIR)/netlist.v: $(RTL) $(IO_CELLS) tb/gate/synth_gate.ys
 	  --keep-hierarchy $(RTL) > $(GATE_DIR)/sources.f
 	$(YOSYS) -q -l $(GATE_DIR)/synth.log -s tb/gate/synth_gate.ys
 
-$(GATE_DIR)/obj_s$(GATE_SLOTS)/Vtb: $(GATE_DIR)/netlist.v $(GATE_MODELS) tb/tb_top.sv tb/tb_resets.svh
+$(GATE_DIR)/obj_s$(GATE_SLOTS)/Vtb: $(GATE_DIR)/netlist.v $(GATE_MODELS) tb/tb_top.sv tb/tb_resets.svh tb/qspi_host.sv
 	$(TB_VERILATOR) -DGATE_NETLIST -GSLOT_COUNT=$(GATE_SLOTS) -I$(ECP5_DATDIR) \
 	    --Mdir $(GATE_DIR)/obj_s$(GATE_SLOTS) -o Vtb $(GATE_MODELS) $(ECP5_DATDIR)/cells_sim.v \
 	    $(GATE_DIR)/netlist.v tb/tb_top.sv > $(GATE_DIR)/build_s$(GATE_SLOTS).log 2>&1 \
@@ -65,23 +65,33 @@ tb-gate: tools $(GATE_DIR)/obj_s$(GATE_SLOTS)/Vtb
 	$(PYTHON) tb/run.py --build $(GATE_DIR) --timeout $(GATE_LIMIT) $(GATE_CASE)
 
 # ==========================================================================
-# Four-state run in Icarus
+# Four-state runs in Icarus
 # ==========================================================================
+# One build serves three runs: both forwarded clocks, clock A absent and
+# clock B absent. The log check also fails on an output pin of the top
+# level that the testbench does not check.
 FOURSTATE_DIR   := $(RELEASE_BUILD)/fourstate
 FOURSTATE_EXTRA ?=
+FOURSTATE_RUNS  := tb-fourstate tb-fourstate-no-a tb-fourstate-no-b
 
-tb-fourstate: tools
-	@mkdir -p $(FOURSTATE_DIR)
-	$(IVERILOG) -g2012 -o $(FOURSTATE_DIR)/fourstate.vvp -s fourstate_tb $(FOURSTATE_EXTRA) \
+$(FOURSTATE_DIR)/fourstate.vvp: $(RTL) $(SIM_MODELS) tb/fourstate/fourstate_tb.sv
+	@mkdir -p $(@D)
+	$(IVERILOG) -g2012 -o $@ -s fourstate_tb $(FOURSTATE_EXTRA) \
 	  $(RTL) $(SIM_MODELS) tb/fourstate/fourstate_tb.sv
-	$(VVP) -n $(FOURSTATE_DIR)/fourstate.vvp > $(FOURSTATE_DIR)/sim.log 2>&1 || true
-	@tail -30 $(FOURSTATE_DIR)/sim.log
-	@grep -q '^fourstate: PASS' $(FOURSTATE_DIR)/sim.log && ! grep -q '^fourstate: FAIL' $(FOURSTATE_DIR)/sim.log \
-	  || { echo "tb-fourstate: failed, see $(FOURSTATE_DIR)/sim.log"; exit 1; }
+
+tb-fourstate:      FOURSTATE_ABSENT :=
+tb-fourstate-no-a: FOURSTATE_ABSENT := +absent=a
+tb-fourstate-no-b: FOURSTATE_ABSENT := +absent=b
+
+$(FOURSTATE_RUNS): tools $(FOURSTATE_DIR)/fourstate.vvp
+	$(VVP) -n $(FOURSTATE_DIR)/fourstate.vvp $(FOURSTATE_ABSENT) > $(FOURSTATE_DIR)/$@.log 2>&1 || true
+	@tail -30 $(FOURSTATE_DIR)/$@.log
+	@$(PYTHON) tb/fourstate/check_fourstate.py --top rtl/sweep_detector_top.sv \
+	  --log $(FOURSTATE_DIR)/$@.log || { echo "$@: failed, see $(FOURSTATE_DIR)/$@.log"; exit 1; }
 
 COVERAGE_TARGETS  += tb-coverage
 GATE_TARGETS      += tb-gate
-FOURSTATE_TARGETS += tb-fourstate
+FOURSTATE_TARGETS += $(FOURSTATE_RUNS)
 
-.PHONY: tb-coverage tb-gate tb-fourstate
+.PHONY: tb-coverage tb-gate $(FOURSTATE_RUNS)
 .PRECIOUS: $(COVERAGE_DIR)/obj_s%/Vtb $(GATE_DIR)/obj_s$(GATE_SLOTS)/Vtb $(GATE_DIR)/netlist.v

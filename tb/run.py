@@ -75,7 +75,8 @@ def run_case(case, coverage=False, timeout=None):
         lines = [line for line in (check.stdout + check.stderr).splitlines()
                  if line.startswith("FAIL") or "Error" in line]
         result["figures"] = [line.strip() for line in check.stdout.splitlines()
-                             if "last chip to last strobe" in line or "before the next" in line]
+                             if "last chip to last strobe" in line or "before the next" in line
+                             or "sweep readout" in line]
         passed = check.returncode == 0 and sim.returncode == 0
         if sim.returncode != 0:
             lines.insert(0, f"simulation exit code {sim.returncode}, see {folder}/sim.log")

@@ -12,6 +12,8 @@
 #   expect.json      the expanded scenario, frame positions and checks
 #   sent_a.npy       words as driven at the pins (bits skipped by a stop removed)
 #   sent_b.npy
+#   host.txt         host operations for tb/qspi_host.sv, one per line
+#   host.json        the same operations with their checks, for tb/check.py
 #
 # Scenario file (JSON). "slots" selects the compiled model (SLOT_COUNT_RESET)
 # and "set" is ci or full. "clocks" gives ppm_a (stream A against the 30 MHz
@@ -25,9 +27,14 @@
 # and strobe, where a key ending in _a or _b applies to that stream only.
 # "generate" names a parameter generator for long sweeps. "stops" and
 # "resets" name a sweep and frame and give at_ns and length_ns; a reset may
-# add then_pulse (sweep_start or frame_start at its release). "checks" turns
-# on the scenario's own checks in tb/check.py, and "expect_fail" marks a
-# known failure with its reason.
+# add then_pulse (sweep_start or frame_start at its release). A stop or
+# reset without a sweep is placed at at_ns from the end of training, a reset
+# with repeat and step_ns is copied, and a stop with clock_mhz runs the
+# stream's fabric clock at that frequency in place of stopping it. "host"
+# lists the host's quad-SPI operations (see expand_host), and a sweep's
+# slot_count is the count the host writes for it. "checks" turns on the
+# scenario's own checks in tb/check.py, and "expect_fail" marks a known
+# failure with its reason.
 #
 # Time base. Bit n of stream s starts at bit_start + n * bit_period +
 # wander_amp * sin(2 pi n / wander_len) ps. Frame k has a first-chip time T_k
@@ -43,11 +50,15 @@ import sys
 
 import numpy as np
 
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 if ROOT not in sys.path:
     sys.path.insert(0, ROOT)
 
 from model.tx import FrameSpec, make_stream, to_words, training_words  # noqa: E402
+
+import host_map as H  # noqa: E402
 
 BIT_PS          = 1e6 / 480
 REF_HALF_PS     = 1e6 / 30 / 2
@@ -201,6 +212,153 @@ def frame_by_ref(sweeps, ref):
     return sweeps[ref["sweep"]]["frames"][ref["frame"]]
 
 # ============================================================================
+# Host operations
+# ============================================================================
+# Each entry of "host" is one operation or {"group": [...], "repeat": n}.
+# A value {"from": a, "step": b} becomes a + k * b in copy k of a repeat.
+# Trigger: at_ns (from the end of training), after_ns (after the previous
+# operation's CS_n high time, the default), or on "irq" / "bus_release" with
+# delay_ns and timeout_us, waited for from at_ns or from the last frame of
+# wait_sweep. Kind: read (address, bytes), write (address, data, edges more
+# SCK), command (an unknown command byte, then edges more SCK), release
+# (CONTROL bit 0) or sweep_read (sweep n, slots, whole burst or by region).
+# An address is a number, a register name or {"table" | "snippet_a" |
+# "snippet_b": slot, "offset": bytes}.
+# Options: cut_edges (CS_n rises after that SCK rise), pauses [[edge, ns]],
+# tail_ns (last SCK rise to CS_n rise), cs_high_ns, release_edge, period_ns,
+# retries. Checks: sweep (expected contents), expect (register values),
+# refused (a ready byte must not come), label.
+
+HOST_DEFAULTS = dict(tail_ns=10.0, cs_high_ns=100.0, release_edge=H.ADDRESS_EDGE,
+                     period_ns=20.0, retries=2, cut_edges=-1, pauses=[])
+
+
+def unroll(value, copy):
+    if isinstance(value, dict) and "step" in value:
+        return value["from"] + copy * value["step"]
+    return value
+
+
+def sweep_reads(op, slots):
+    base = {key: value for key, value in op.items() if key not in ("sweep_read", "whole", "slots")}
+    sweep = op["sweep_read"]
+    if op.get("whole"):
+        return [dict(base, read=0, bytes=H.SWEEP_BYTES, sweep=sweep, whole=True)]
+    follow = {key: value for key, value in base.items()
+              if key not in ("at_ns", "after_ns", "on", "delay_ns", "timeout_us", "label")}
+    return [dict(base, read=0, bytes=H.TABLE_BASE + H.ENTRY_BYTES * slots, sweep=sweep),
+            dict(follow, read=H.SNIPPET_A_BASE, bytes=H.SNIPPET_BYTES * slots, sweep=sweep,
+                 after_ns=0.0),
+            dict(follow, read=H.SNIPPET_B_BASE, bytes=H.SNIPPET_BYTES * slots, sweep=sweep,
+                 after_ns=0.0)]
+
+
+def expand_host(case, sweeps, payload_ps):
+    flat = []
+    for item in case.get("host", []):
+        for copy in range(item.get("repeat", 1)):
+            for op in item.get("group", [item]):
+                op = {key: unroll(value, copy) for key, value in op.items()
+                      if key not in ("group", "repeat")}
+                if "label" in op and item.get("repeat", 1) > 1:
+                    op["label"] = f"{op['label']}#{copy}"
+                if "sweep_read" in op:
+                    slots = op.get("slots", sweep_slot_count(case, op["sweep_read"]))
+                    flat += sweep_reads(op, slots)
+                elif op.get("release"):
+                    flat.append(dict({k: v for k, v in op.items() if k != "release"},
+                                     write="CONTROL", data=H.CONTROL_RELEASE))
+                else:
+                    flat.append(op)
+
+    # An event trigger waits from at_ns, or from its sweep's last frame
+    waited = []
+    for op in flat:
+        if "on" in op and ("at_ns" in op or "wait_sweep" in op):
+            start = op["at_ns"] if "at_ns" in op else sweeps[op["wait_sweep"]]["frames"][-1]["time_ns"]
+            waited.append(dict(wait=True, at_ns=start))
+            op = {key: value for key, value in op.items() if key != "at_ns"}
+        waited.append(op)
+    flat = waited
+
+    ops = []
+    for number, op in enumerate(flat):
+        full = dict(HOST_DEFAULTS, **op)
+        full["id"] = number
+        if "at_ns" in op:
+            full["trigger"], full["trigger_ps"] = H.ON_TIME, payload_ps + op["at_ns"] * 1e3
+        elif "on" in op:
+            full["trigger"] = {"irq": H.ON_IRQ, "bus_release": H.ON_RELEASE}[op["on"]]
+            full["trigger_ps"] = op.get("delay_ns", 0.0) * 1e3
+        else:
+            full["trigger"], full["trigger_ps"] = H.ON_AFTER, op.get("after_ns", 0.0) * 1e3
+        full["timeout_ps"] = op.get("timeout_us", 100.0) * 1e6
+        if "read" in op:
+            full["kind"], full["address"], full["count"], full["data"] = \
+                H.KIND_READ, H.address_of(op["read"]), op.get("bytes", 4), 0
+        elif "write" in op:
+            full["kind"], full["address"], full["count"], full["data"] = \
+                H.KIND_WRITE, H.address_of(op["write"]), op.get("edges", 0), op["data"]
+        elif op.get("wait"):
+            full["kind"], full["address"], full["count"], full["data"] = H.KIND_WAIT, 0, 0, 0
+        elif "command" in op:
+            full["kind"], full["address"], full["count"], full["data"] = \
+                H.KIND_OTHER, H.address_of(op.get("address", 0)), op.get("edges", 16), op["command"]
+        else:
+            raise ValueError(f"host operation {number} has no read, write or command: {op}")
+        ops.append(full)
+    return ops
+
+
+def sweep_slot_count(case, number):
+    return case["sweeps"][number].get("slot_count", case["slots"])
+
+
+def host_duration_ps(op):
+    if op["kind"] == H.KIND_WAIT:
+        return 0.0
+    period = op["period_ns"] * 1e3
+    edges = H.transfer_edges(op["kind"], op["count"], op["cut_edges"])
+    busy = (edges + 0.5) * period + op["tail_ns"] * 1e3 + op["cs_high_ns"] * 1e3
+    busy += sum(pause for _, pause in op["pauses"]) * 1e3
+    # A read answered not ready is cut after eight data bytes and repeated
+    return busy + op["retries"] * (H.READ_EDGES + 16) * period
+
+
+def host_end_ps(ops, sweeps, payload_ps):
+    # Rough end of the host's operations, so that the streams outlast them;
+    # an interrupt is taken to come 5 us after its sweep's last frame
+    cursor = 0.0
+    for op in ops:
+        if op["trigger"] == H.ON_TIME:
+            cursor = max(cursor, op["trigger_ps"])
+        elif op["trigger"] == H.ON_AFTER:
+            cursor += op["trigger_ps"]
+        else:
+            number = op.get("sweep", op.get("wait_sweep"))
+            if number is not None:
+                last = sweeps[number]["frames"][-1]["time_ns"]
+                cursor = max(cursor, payload_ps + (last + 5000.0) * 1e3)
+            cursor += op["trigger_ps"] + 2e6
+        cursor += host_duration_ps(op)
+    return cursor
+
+
+def write_host(ops, out):
+    with open(os.path.join(out, "stim", "host.txt"), "w") as handle:
+        for op in ops:
+            fields = [op["id"], op["trigger"], f"{op['trigger_ps']:.3f}", f"{op['timeout_ps']:.3f}",
+                      op["kind"], f"{op['address']:06x}", op["count"], f"{op['data'] & 0xFFFFFFFF:08x}",
+                      op["cut_edges"], f"{op['tail_ns'] * 1e3:.3f}", f"{op['cs_high_ns'] * 1e3:.3f}",
+                      op["release_edge"], f"{op['period_ns'] * 1e3:.3f}", op["retries"],
+                      len(op["pauses"])]
+            for edge, pause in op["pauses"]:
+                fields += [edge, f"{pause * 1e3:.3f}"]
+            handle.write(" ".join(str(field) for field in fields) + "\n")
+    with open(os.path.join(out, "stim", "host.json"), "w") as handle:
+        json.dump(ops, handle, indent=1)
+
+# ============================================================================
 # Build
 # ============================================================================
 
@@ -223,6 +381,10 @@ def build(case, out):
     sweeps = expand(case)
     last_ns = max(frame["time_ns"] for sweep in sweeps for frame in sweep["frames"])
     end_ps = payload_ps + (last_ns + case.get("tail_ns", 3000.0)) * 1e3
+    host_ops = expand_host(case, sweeps, payload_ps)
+    if host_ops:
+        end_ps = max(end_ps, host_end_ps(host_ops, sweeps, payload_ps) +
+                     case.get("host_tail_us", 5.0) * 1e6)
 
     # Lane skew: fractional and whole bits, drawn per lane
     skew_cfg = case.get("skew", {})
@@ -236,10 +398,14 @@ def build(case, out):
 
     # Clock stops, absolute ps
     stops = {"a": [], "b": []}
+    periods = {"a": [], "b": []}
     for stop in case.get("stops", []):
-        frame = frame_by_ref(sweeps, stop)
-        begin = payload_ps + frame["time_ns"] * 1e3 + stop.get("at_ns", 0.0) * 1e3
+        begin = payload_ps + stop.get("at_ns", 0.0) * 1e3
+        if "sweep" in stop:
+            begin += frame_by_ref(sweeps, stop)["time_ns"] * 1e3
         stops[stop["stream"]].append((begin, begin + stop["length_ns"] * 1e3))
+        # The forwarded clock toggles once per bit, four bits per fabric cycle
+        periods[stop["stream"]].append(1e6 / (4 * stop["clock_mhz"]) if stop.get("clock_mhz") else 0.0)
 
     # Samples per stream
     config = [("slot_count", slots), ("ref_half", REF_HALF_PS), ("payload_time", payload_ps),
@@ -286,12 +452,16 @@ def build(case, out):
                    (f"{stream}_wander_amp", clock.wander_amp),
                    (f"{stream}_wander_len", clock.wander_len), (f"{stream}_samples", total)]
         config += [(f"{stream}_skew_{k}", value) for k, value in enumerate(skews[stream])]
-        for begin, end in stops[stream]:
+        for (begin, end), bit in zip(stops[stream], periods[stream]):
             config += [(f"{stream}_stop_begin", begin), (f"{stream}_stop_end", end)]
+            if bit:
+                config.append((f"{stream}_stop_period", bit))
         expect_streams[stream] = dict(train=train, total=total, first_chip=first_chip,
                                       bit_start=clock.bit_start, bit_period=clock.bit_period,
                                       wander_amp=clock.wander_amp, wander_len=clock.wander_len,
-                                      stops=stops[stream])
+                                      stops=stops[stream],
+                                      stop_mhz=[1e6 / (4 * bit) if bit else 0.0
+                                                for bit in periods[stream]])
 
     # Radio control and resets
     # The board reset falls after time zero, so that every asynchronous reset sees an edge
@@ -306,9 +476,15 @@ def build(case, out):
             # A frame without its own strobe gets one from a reset release
             if frame["strobe"]:
                 events += [(t, EV_FRAME_START, 1), (t + STROBE_HIGH_PS, EV_FRAME_START, 0)]
+    resets = []
     for reset in case.get("resets", []):
-        frame = frame_by_ref(sweeps, reset)
-        t = payload_ps + (frame["time_ns"] + reset.get("at_ns", 0.0)) * 1e3
+        for copy in range(reset.get("repeat", 1)):
+            resets.append(dict({k: v for k, v in reset.items() if k not in ("repeat", "step_ns")},
+                               at_ns=reset.get("at_ns", 0.0) + copy * reset.get("step_ns", 0.0)))
+    for reset in resets:
+        t = payload_ps + reset.get("at_ns", 0.0) * 1e3
+        if "sweep" in reset:
+            t += frame_by_ref(sweeps, reset)["time_ns"] * 1e3
         if reset["domain"] == "board":
             events += [(t, EV_BOARD_RESET, 0), (t + reset["length_ns"] * 1e3, EV_BOARD_RESET, 1)]
             continue
@@ -326,11 +502,14 @@ def build(case, out):
             handle.write(f"{t:.3f} {code} {value}\n")
     with open(os.path.join(out, "stim", "config.txt"), "w") as handle:
         for key, value in config:
-            handle.write(f"{key} {float(value):.6f}\n")
+            handle.write(f"{key} {float(value):.9f}\n")
 
+    write_host(host_ops, out)
+    for number, sweep in enumerate(sweeps):
+        sweep["slot_count"] = sweep_slot_count(case, number)
     expect = dict(name=case["name"], slots=slots, payload_ps=payload_ps, end_ps=end_ps,
                   sweeps=sweeps, streams=expect_streams, stops=case.get("stops", []),
-                  resets=case.get("resets", []), checks=case.get("checks", {}),
+                  resets=resets, checks=case.get("checks", {}),
                   expect_fail=case.get("expect_fail"))
     with open(os.path.join(out, "stim", "expect.json"), "w") as handle:
         json.dump(expect, handle, indent=1)

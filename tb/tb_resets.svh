@@ -3,20 +3,24 @@
 // ----------------------------------------------------------------------------
 // A domain is reset alone through its hold input of the reset controller,
 // the path that the host soft-reset bits take. domain_reset bits are a, b,
-// sys and bus. The hold is forced back to 0 rather than released, because a
-// release in the Verilator model does not restore a net tied to a constant.
+// sys and bus. The hold is released again after the reset, so that the host
+// port's soft-reset bits drive it in between.
 
   always @(domain_reset[0])
-    force u_dut.u_resets.hold_a = domain_reset[0];
+    if (domain_reset[0]) force u_dut.u_resets.hold_a = 1'b1;
+    else                 release u_dut.u_resets.hold_a;
 
   always @(domain_reset[1])
-    force u_dut.u_resets.hold_b = domain_reset[1];
+    if (domain_reset[1]) force u_dut.u_resets.hold_b = 1'b1;
+    else                 release u_dut.u_resets.hold_b;
 
   always @(domain_reset[2])
-    force u_dut.u_resets.hold_sys = domain_reset[2];
+    if (domain_reset[2]) force u_dut.u_resets.hold_sys = 1'b1;
+    else                 release u_dut.u_resets.hold_sys;
 
   always @(domain_reset[3])
-    force u_dut.u_resets.hold_bus = domain_reset[3];
+    if (domain_reset[3]) force u_dut.u_resets.hold_bus = 1'b1;
+    else                 release u_dut.u_resets.hold_bus;
 
   // Access on release
   // Waits for the domain reset to end and raises a radio control line at

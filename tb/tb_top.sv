@@ -7,12 +7,14 @@
 
 `timescale 1ps/1fs
 
+`include "qspi_host.sv"
+
 module tb_top #(
   parameter int SLOT_COUNT = 8,
   parameter int CAL_DWELL  = 8
 );
 
-  localparam int  MAX_SAMPLES = 1 << 20;
+  localparam int  MAX_SAMPLES = 1 << 22;
   localparam int  MAX_STOPS   = 16;
   localparam real TWO_PI      = 6.283185307179586;
 
@@ -31,10 +33,15 @@ module tb_top #(
   logic [7:0]  bs_sector;
   logic [7:0]  bs_snr;
   logic        bs_strobe;
-  logic        qspi_sck          = 1'b0;
-  logic        qspi_cs_n         = 1'b1;
+  logic        qspi_sck;
+  logic        qspi_cs_n;
   wire  [3:0]  qspi_io;
   logic        host_irq;
+
+  pullup (qspi_io[0]);
+  pullup (qspi_io[1]);
+  pullup (qspi_io[2]);
+  pullup (qspi_io[3]);
 
   // A synthesized netlist has no parameters: its slot count and calibration
   // dwell are set at synthesis and must match SLOT_COUNT and CAL_DWELL.
@@ -65,6 +72,22 @@ module tb_top #(
   );
 
   // ==========================================================================
+  // Host
+  // ==========================================================================
+  logic host_idle;
+
+  qspi_host u_host (
+    .sck         (qspi_sck),
+    .cs_n        (qspi_cs_n),
+    .io          (qspi_io),
+    .irq         (host_irq),
+    .bus_reset   (u_dut.u_resets.rst_bus),
+    .published   (u_dut.u_sys.table_published),
+    .host_buffer (u_dut.u_sys.host_buffer),
+    .idle        (host_idle)
+  );
+
+  // ==========================================================================
   // Scenario configuration
   // ==========================================================================
   string dir;
@@ -78,6 +101,7 @@ module tb_top #(
   int    stop_count   [2];
   real   stop_begin   [2][MAX_STOPS];
   real   stop_end     [2][MAX_STOPS];
+  real   stop_period  [2][MAX_STOPS];
   real   ref_half     = 16666.666666667;
   real   payload_time = 0.0;
   real   time_limit   = 0.0;
@@ -124,8 +148,12 @@ module tb_top #(
           stop_begin[stream][stop_count[stream]] = value;
         end
         else if (name == "stop_end") begin
-          stop_end[stream][stop_count[stream]] = value;
+          stop_end[stream][stop_count[stream]]    = value;
+          stop_period[stream][stop_count[stream]] = 0.0;
           stop_count[stream]++;
+        end else if (name == "stop_period") begin
+          if (stop_count[stream] == 0) fail("stop_period before its stop");
+          stop_period[stream][stop_count[stream] - 1] = value;
         end else fail({"unknown stream key ", name});
       end else if (name == "ref_half") ref_half     = value;
       else if (name == "payload_time") payload_time = value;
@@ -197,6 +225,23 @@ module tb_top #(
     end
   endtask
 
+  // Wrong-frequency clock in place of a stop
+  // The stream's own drivers skip the stop, so this one toggles the
+  // forwarded clock at its own bit period and holds the data lanes at zero.
+  task automatic drive_wrong_clock(input int s, input int i);
+    real t;
+    t = stop_begin[s][i];
+    if (t > $realtime) #(t - $realtime);
+    if (s == 0) lvds_a_data = '0;
+    else        lvds_b_data = '0;
+    while (t + stop_period[s][i] < stop_end[s][i]) begin
+      t += stop_period[s][i];
+      #(t - $realtime);
+      if (s == 0) lvds_a_clk = ~lvds_a_clk;
+      else        lvds_b_clk = ~lvds_b_clk;
+    end
+  endtask
+
   // 30 MHz reference
   task automatic drive_reference();
     real t;
@@ -247,6 +292,10 @@ module tb_top #(
             pulse_on_release(domain, line);
           join_none
         EV_END: begin
+          if (!host_idle) begin
+            $fwrite(log_status, "host_busy %0.3f\n", $realtime);
+            wait (host_idle);
+          end
           finish_run("end");
           return;
         end
@@ -298,8 +347,9 @@ module tb_top #(
   always @(posedge u_dut.u_receive.rst)
     reset_seen_a = 1'b1;
 
+  // The receive core leaves reset one cycle after its rst input, on its own copy
   always @(posedge u_dut.u_receive.clk) begin
-    if (logging && reset_seen_a && !u_dut.u_receive.rst) begin
+    if (logging && reset_seen_a && !u_dut.u_receive.rst_index) begin
       $fwrite(log_cycles, "%0.3f %0d %h %h %0d %0d\n", $realtime,
               u_dut.u_receive.sample_index, u_dut.u_receive.words_a, u_dut.u_receive.words_b,
               u_dut.u_receive.restart_a, u_dut.u_receive.restart_b);
@@ -381,6 +431,14 @@ module tb_top #(
       note_calibration();
       play_events();
     join_none
+    for (int s = 0; s < 2; s++)
+      for (int i = 0; i < stop_count[s]; i++)
+        if (stop_period[s][i] > 0.0)
+          fork
+            automatic int stream = s;
+            automatic int stop   = i;
+            drive_wrong_clock(stream, stop);
+          join_none
     for (int k = 0; k < 16; k++) begin
       fork
         automatic int lane = k;

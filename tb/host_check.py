@@ -1,0 +1,1053 @@
+# ----------------------------------------------------------------------------
+# host_check.py  Host port checks for tb/check.py
+# ----------------------------------------------------------------------------
+# Reads <folder>/stim/host.json and <folder>/log/host.txt. Register values
+# are held as timelines of exact changes, each with the latency within
+# which the host may still see the value before it.
+
+import json
+import math
+import os
+from dataclasses import dataclass, field
+
+import host_map as H
+from host_map import P
+
+LATENCY_CROSS  = 1.0e6    # a change in clk_sys or clk_a reaching a host read
+LATENCY_LOSS   = 2.5e6    # clock stop or wrong frequency to its loss flag
+LATENCY_RESUME = 5.0e6    # clock return to live and ready again
+LATENCY_READY  = 1.5e6    # domain reset release to its crossings unblocked
+SETTLE_WRITE   = 1.0e6    # a write this close to a reset edge may or may not be taken
+READ_LIMIT_PS  = 5e9      # the 5 ms limit of a whole sweep's readout
+
+# Domains that STATUS bits come from, clk_sys where not listed
+STATUS_OWNERS = {"ready_a": ("sys", "a"), "ready_b": ("sys", "a", "b"), "live_b": ("sys", "a", "b"),
+                 "calibrated_a": ("a",), "cal_error_a": ("a",), "calibrated_b": ("a", "b"),
+                 "cal_error_b": ("a", "b")}
+
+
+class CheckError(Exception):
+    pass
+
+# ============================================================================
+# Host log
+# ============================================================================
+
+@dataclass
+class Transfer:
+    op:           dict
+    attempt:      int
+    start:        float
+    end:          float = None
+    edges:        int = 0
+    address_done: float = -1.0
+    last_rise:    float = -1.0
+    ready:        int = None
+    ready_time:   float = None
+    data:         list = field(default_factory=list)
+    nibble:       int = None
+    errors:       list = field(default_factory=list)
+
+    @property
+    def kind(self):
+        return self.op["kind"]
+
+    @property
+    def complete_write(self):
+        return self.kind == H.KIND_WRITE and self.edges >= H.WRITE_EDGES
+
+
+class HostLog:
+
+    def __init__(self, folder):
+        path = os.path.join(folder, "stim", "host.json")
+        self.ops = []
+        if os.path.exists(path):
+            with open(path) as handle:
+                self.ops = json.load(handle)
+        by_id = {op["id"]: op for op in self.ops}
+        self.transfers = []
+        self.irq = []
+        self.publishes = []
+        self.host_buffer = []
+        self.timeouts = []
+        self.done = None
+        path = os.path.join(folder, "log", "host.txt")
+        if not os.path.exists(path):
+            raise CheckError(f"missing log {path}")
+        current = {}
+        with open(path) as handle:
+            for line in handle:
+                f = line.split()
+                if not f:
+                    continue
+                tag = f[0]
+                if tag == "start":
+                    transfer = Transfer(op=by_id[int(f[1])], attempt=int(f[2]), start=float(f[3]))
+                    current[(int(f[1]), int(f[2]))] = transfer
+                    self.transfers.append(transfer)
+                elif tag in ("ready", "byte", "nibble", "end", "error"):
+                    transfer = current[(int(f[1]), int(f[2]))]
+                    if tag == "ready":
+                        transfer.ready, transfer.ready_time = int(f[3], 16), float(f[4])
+                    elif tag == "byte":
+                        transfer.data.append((int(f[4], 16), float(f[5])))
+                    elif tag == "nibble":
+                        transfer.nibble = int(f[4], 16)
+                    elif tag == "end":
+                        transfer.end, transfer.edges = float(f[3]), int(f[4])
+                        transfer.address_done, transfer.last_rise = float(f[5]), float(f[6])
+                    else:
+                        transfer.errors.append((float(f[3]), " ".join(f[4:])))
+                elif tag == "irq":
+                    self.irq.append((float(f[2]), int(f[1])))
+                elif tag == "publish":
+                    self.publishes.append(float(f[1]))
+                elif tag == "host_buffer":
+                    self.host_buffer.append((float(f[2]), int(f[1])))
+                elif tag == "timeout":
+                    self.timeouts.append((int(f[1]), float(f[2])))
+                elif tag == "done":
+                    self.done = float(f[1])
+                elif tag == "wait":
+                    pass
+                else:
+                    raise CheckError(f"unparsed line in host.txt: {line.strip()}")
+
+    def transfers_of(self, op):
+        return [t for t in self.transfers if t.op is op or t.op["id"] == op["id"]]
+
+    def final(self, op):
+        own = self.transfers_of(op)
+        return own[-1] if own else None
+
+# ============================================================================
+# Timelines
+# ============================================================================
+
+def choices(value):
+    # A value, a frozenset of possible values, or None for unknown
+    if isinstance(value, frozenset):
+        return set(value)
+    return {value}
+
+
+class Timeline:
+    # Piecewise constant, each change with the latency within which the
+    # previous value may still be seen. None stands for unknown, and a
+    # frozenset for a value that is one of its members.
+
+    def __init__(self, initial):
+        self.points = [(-math.inf, initial, 0.0)]
+
+    def set(self, t, value, latency=0.0):
+        if t < self.points[-1][0]:
+            raise CheckError("timeline change out of order")
+        self.points.append((t, value, latency))
+
+    def allowed(self, t0, t1):
+        values = set()
+        index = 0
+        for number, (t, _, _) in enumerate(self.points):
+            if t <= t0:
+                index = number
+        values |= choices(self.points[index][1])
+        back = index
+        while back > 0 and self.points[back][0] + self.points[back][2] > t0:
+            values |= choices(self.points[back - 1][1])
+            back -= 1
+        for t, value, _ in self.points[index + 1:]:
+            if t > t1:
+                break
+            values |= choices(value)
+        return values
+
+
+class Levels:
+    # A logged signal level as a list of (time, level) changes
+
+    def __init__(self, changes, initial=0):
+        self.changes = sorted(changes)
+        self.initial = initial
+
+    def at(self, t):
+        level = self.initial
+        for when, value in self.changes:
+            if when > t:
+                break
+            level = value
+        return level
+
+    def high_during(self, t0, t1):
+        return self.at(t0) == 1 or any(t0 <= t <= t1 and v == 1 for t, v in self.changes)
+
+    def high_throughout(self, t0, t1):
+        return self.at(t0) == 1 and not any(t0 <= t <= t1 and v == 0 for t, v in self.changes)
+
+    def rises(self):
+        return [t for t, v in self.changes if v == 1]
+
+    def falls(self):
+        return [t for t, v in self.changes if v == 0]
+
+# ============================================================================
+# Checker
+# ============================================================================
+
+class HostChecker:
+
+    def __init__(self, checker, log):
+        self.main = checker
+        self.log = log
+        self.fail = checker.fail
+        self.note = checker.note
+        self.payload = checker.expect["payload_ps"]
+        control = checker.logs.control
+        self.resets = {name: Levels([(float(c[0]), int(c[2])) for c in control if c[1] == name])
+                       for name in ("rst_a", "rst_b", "rst_sys", "rst_bus")}
+        self.board = Levels([(float(c[0]), int(c[2])) for c in control if c[1] == "board_rst_n"],
+                            initial=1)
+        self.calibrated = {s: Levels([(float(c[0]), int(c[2])) for c in control if c[1] == f"cal_{s}"])
+                           for s in "ab"}
+        self.reads_by_label = {}
+
+    # ------------------------------------------------------------------------
+    # Reset state
+    # ------------------------------------------------------------------------
+    def in_reset(self, domain, t0, t1=None):
+        # Logic of the domain held in reset at any time in [t0, t1]
+        t1 = t0 if t1 is None else t1
+        if self.board.at(t0) == 0 or any(t0 <= t <= t1 for t in self.board.falls()):
+            return True
+        return self.resets[f"rst_{domain}"].high_during(t0, t1)
+
+    def board_low(self, t0, t1):
+        # Board reset, or the power-on reset before the PLL first locks
+        falls = self.resets["rst_bus"].falls()
+        if not falls or t0 < falls[0]:
+            return True
+        return self.board.at(t0) == 0 or any(t0 <= t <= t1 for t in self.board.falls())
+
+    def reset_near(self, domain, t, before, after=0.0):
+        levels = self.resets[f"rst_{domain}"]
+        edges = [when for when, _ in levels.changes] + [when for when, _ in self.board.changes]
+        return self.in_reset(domain, t) or any(t - before <= e <= t + after for e in edges)
+
+    def write_fate(self, transfer):
+        # taken, refused (counted or not) or unknown, for a write transfer
+        op = transfer.op
+        if not transfer.complete_write:
+            return "cut"
+        toggle = transfer.last_rise
+        if self.reset_near("bus", toggle, SETTLE_WRITE, 0.3e6):
+            return "dropped" if self.in_reset("bus", toggle) and \
+                not self.reset_near("bus", toggle, 0.3e6, 0.3e6) else "unknown"
+        name = H.NAMES.get(op["address"] & ~3)
+        domain = self.write_domain(name, op["data"])
+        if domain is None:
+            return "taken"
+        if self.reset_near(domain, toggle, SETTLE_WRITE, SETTLE_WRITE):
+            if self.resets[f"rst_{domain}"].high_throughout(toggle - SETTLE_WRITE, toggle + SETTLE_WRITE):
+                return "refused"
+            return "unknown"
+        return "taken"
+
+    def slot_count_at(self, t):
+        # Slot count taken by a sweep start at t: the reset value, or the last
+        # SLOT_COUNT write taken at least 1 us before, as the scheduler clamps it
+        value = self.main.expect["slots"]
+        events = [(when, "reset", None) for when in self.resets["rst_sys"].rises()]
+        events += [(when, "reset", None) for when in self.board.falls()]
+        events += [(transfer.end, "write", transfer) for transfer in self.log.transfers
+                   if transfer.complete_write and
+                   transfer.op["address"] == H.REGISTERS["SLOT_COUNT"]]
+        for when, kind, transfer in sorted(events, key=lambda event: event[0]):
+            if when + 1e6 > t:
+                break
+            if kind == "reset":
+                value = self.main.expect["slots"]
+            elif self.write_fate(transfer) == "taken":
+                value = transfer.op["data"] & 0xFF
+        return min(max(value, 1), P.SLOTS_MAX)
+
+    @staticmethod
+    def write_domain(name, data):
+        if name in ("SLOT_COUNT", "ECC_INJECT"):
+            return "sys"
+        if name == "CONTROL":
+            if data & H.CONTROL_CALIBRATE_A:
+                return "a"
+            if data & H.CONTROL_CALIBRATE_B:
+                return "b"
+            return "sys"
+        return None
+
+    # ------------------------------------------------------------------------
+    # Register timelines
+    # ------------------------------------------------------------------------
+    def build_timelines(self):
+        main = self.main
+        slot_reset = main.expect["slots"]
+        names = H.REGISTERS
+        self.lines = {name: Timeline(None) for name in names}
+        self.status = {bit: Timeline(None) for bit in H.STATUS_BITS}
+        self.irq_expected = Timeline(None)
+        self.holder = Timeline(None)
+        state = {}
+        status = {}
+
+        def power_on():
+            state.update({name: 0 for name in names})
+            state["ID"] = H.ID_VALUE
+            state["IRQ_MASK"] = 1
+            state["SLOT_COUNT"] = slot_reset
+            state["HOST_SWEEP"] = None
+            state["CONTROL"] = None
+            for name in ("FRAMES_EXTRA", "FRAMES_DROPPED", "RECORDS_LOST", "RECORDS_UNMATCHED",
+                         "SWEEPS_OVERWRITTEN", "EXTRA_A", "EXTRA_B", "UNASSIGNED_A",
+                         "UNASSIGNED_B", "WINDOW_OVERFLOW_A", "WINDOW_OVERFLOW_B",
+                         "RECORD_DROP_A", "RECORD_DROP_B", "UNSTAMPED", "SLIPS_B", "RESTARTS",
+                         "ECC_CORRECTED", "ECC_UNCORRECTABLE", "CLOCK_EDGES"):
+                state[name] = None
+            status.update({bit: None for bit in H.STATUS_BITS})
+            status.update(loss_a=0, loss_b=0, host_holds=0, cal_error_a=0, cal_error_b=0)
+            state["_publishes"] = 0
+
+        events = []
+        for when, level in self.board.changes:
+            events.append((when, 0, "board", level))
+        for name, levels in self.resets.items():
+            for when, level in levels.changes:
+                events.append((when, 1, name, level))
+        for when in self.log.publishes:
+            events.append((when, 2, "publish", None))
+        for transfer in self.log.transfers:
+            if transfer.kind == H.KIND_WRITE and transfer.end is not None:
+                events.append((transfer.end, 3, "write", transfer))
+            if self.reads_double_error(transfer):
+                events.append((transfer.start, 3, "ecc_double", transfer))
+        for s, stream in enumerate("ab"):
+            for number, (begin, end) in enumerate(main.expect["streams"][stream]["stops"]):
+                events.append((begin, 4, "loss", s))
+                events.append((end, 4, "return", s))
+        for when in self.inject_landings:
+            events.append((when, 5, "inject_done", None))
+        for sweep in main.sweeps:
+            if sweep["aborted"]:
+                later = [s["start"] for s in main.sweeps if s["start"] > sweep["start"]]
+                if later:
+                    events.append((min(later), 6, "abort", None))
+        for when, stream in self.detection_times():
+            events.append((when, 7, "detect", stream))
+        events.sort(key=lambda event: (event[0], event[1]))
+
+        power_on()
+        down = {"a": False, "b": False}
+
+        def emit(t, latency, names_changed=None, bits=None):
+            for name in names_changed or []:
+                self.lines[name].set(t, state[name], latency)
+            for bit in bits or []:
+                self.status[bit].set(t, status[bit], latency)
+            self.irq_expected.set(t, irq_level(), latency)
+
+        def irq_level():
+            if state["_bus_reset"]:
+                return 0
+            if state["IRQ_STATUS"] is None or state["IRQ_MASK"] is None:
+                return None
+            levels = {int(state["IRQ_STATUS"] & mask != 0) for mask in choices(state["IRQ_MASK"])}
+            return levels.pop() if len(levels) == 1 else frozenset(levels)
+
+        state["_bus_reset"] = True
+        all_bits = list(H.STATUS_BITS)
+        for t, _, kind, value in events:
+            if kind == "board":
+                if value == 0:
+                    power_on()
+                    state["_bus_reset"] = True
+                    for bit in ("ready_sys", "ready_a", "ready_b"):
+                        status[bit] = 0
+                    emit(t, 0.0, list(names), all_bits)
+                continue
+            if kind.startswith("rst_"):
+                domain = kind[4:]
+                ready_bit = {"sys": "ready_sys", "a": "ready_a", "b": "ready_b"}.get(domain)
+                if value == 1:
+                    if domain == "bus":
+                        state["_bus_reset"] = True
+                        if self.board.at(t) == 1 and state["BUS_RESETS"] is not None:
+                            state["BUS_RESETS"] = (state["BUS_RESETS"] + 1) & 0xFFFF
+                        for name in ("IRQ_STATUS", "WRITES_REFUSED", "ECC_CORRECTED",
+                                     "ECC_UNCORRECTABLE"):
+                            state[name] = 0
+                        state["IRQ_MASK"] = 1
+                        emit(t, 0.0, ["IRQ_STATUS", "IRQ_MASK", "WRITES_REFUSED", "BUS_RESETS",
+                                      "ECC_CORRECTED", "ECC_UNCORRECTABLE"])
+                    elif domain == "sys":
+                        state["SLOT_COUNT"] = slot_reset
+                        state["_publishes"] = 0
+                        for name in ("SWEEPS_ABORTED", "ECC_INJECT"):
+                            state[name] = 0
+                        # Not fixed by the documents for a clk_sys reset alone
+                        for name in ("HOST_SWEEP", "CLOCK_LOSSES", "BUS_RESETS"):
+                            state[name] = None
+                        status["loss_a"] = status["loss_b"] = None
+                        status[ready_bit] = 0
+                        emit(t, LATENCY_CROSS, ["SLOT_COUNT", "SWEEPS_ABORTED", "ECC_INJECT",
+                                                "HOST_SWEEP", "CLOCK_LOSSES", "BUS_RESETS"],
+                             [ready_bit, "loss_a", "loss_b"])
+                    elif domain == "a":
+                        state["DETECTIONS_A"] = state["DETECTIONS_B"] = 0
+                        status[ready_bit] = 0
+                        emit(t, LATENCY_CROSS, ["DETECTIONS_A", "DETECTIONS_B"], [ready_bit])
+                    else:
+                        status[ready_bit] = 0
+                        emit(t, LATENCY_CROSS, [], [ready_bit])
+                else:
+                    if domain == "bus":
+                        state["_bus_reset"] = False
+                        emit(t, 0.0)
+                    elif ready_bit and self.board.at(t) == 1:
+                        status[ready_bit] = 1
+                        changed = [ready_bit]
+                        if domain in down and not down[domain]:
+                            status[f"live_{domain}"] = 1
+                            changed.append(f"live_{domain}")
+                        emit(t, LATENCY_RESUME, [], changed)
+                continue
+            if kind == "publish":
+                state["_publishes"] += 1
+                sweep = self.published_sweep(t)
+                state["HOST_SWEEP"] = None if sweep is None else \
+                    sweep["tag"] | sweep["slot_count"] << 8 | (state["_publishes"] & 0xFFFF) << 16
+                if state["IRQ_STATUS"] is not None:
+                    state["IRQ_STATUS"] |= H.IRQ_PUBLISH
+                status["host_holds"] = 1
+                self.holder.set(t, sweep["number"] if sweep else None, LATENCY_CROSS)
+                emit(t, LATENCY_CROSS, ["HOST_SWEEP", "IRQ_STATUS"], ["host_holds"])
+                continue
+            if kind == "write":
+                transfer = value
+                fate = self.write_fate(transfer)
+                transfer.fate = fate
+                name = H.NAMES.get(transfer.op["address"] & ~3)
+                data = transfer.op["data"]
+                if fate == "refused":
+                    if state["WRITES_REFUSED"] is not None:
+                        state["WRITES_REFUSED"] += 1
+                    emit(t, 0.0, ["WRITES_REFUSED"])
+                    continue
+                if fate in ("cut", "dropped") or name is None:
+                    continue
+                if fate == "unknown":
+                    state["WRITES_REFUSED"] = None
+                    if name in ("SLOT_COUNT", "IRQ_MASK") and state[name] is not None:
+                        new = data & (0xFF if name == "SLOT_COUNT" else 0xF)
+                        state[name] = frozenset(choices(state[name]) | {new})
+                    elif name in ("ECC_INJECT", "SOFT_RESET", "IRQ_STATUS"):
+                        state[name] = None
+                    if name == "CONTROL":
+                        state["IRQ_STATUS"] = None
+                        status["host_holds"] = status["loss_a"] = status["loss_b"] = None
+                    emit(t, 0.0, ["WRITES_REFUSED", name, "IRQ_STATUS"],
+                         ["host_holds", "loss_a", "loss_b"])
+                    continue
+                if name == "SLOT_COUNT":
+                    state[name] = data & 0xFF
+                    emit(t, LATENCY_CROSS, [name])
+                elif name == "IRQ_MASK":
+                    state[name] = data & 0xF
+                    emit(t, 0.0, [name])
+                elif name == "IRQ_STATUS":
+                    if state[name] is not None:
+                        state[name] &= ~data & 0xF
+                    emit(t, 0.0, [name])
+                elif name == "SOFT_RESET":
+                    state[name] = data & 0x7
+                    emit(t, 0.0, [name])
+                elif name == "ECC_INJECT":
+                    armed = 1 if data & 0x8080 else 0
+                    state[name] = data & 0x3FFFF | armed << 31
+                    emit(t, LATENCY_CROSS, [name])
+                elif name == "CONTROL":
+                    bits = []
+                    if data & H.CONTROL_RELEASE:
+                        if state["IRQ_STATUS"] is not None:
+                            state["IRQ_STATUS"] &= ~H.IRQ_PUBLISH
+                        status["host_holds"] = 0
+                        bits.append("host_holds")
+                    if data & H.CONTROL_CLEAR_LOSS:
+                        status["loss_a"] = status["loss_b"] = 0
+                        bits += ["loss_a", "loss_b"]
+                    # The release clears the interrupt in clk_bus at once
+                    emit(t, 0.0, ["IRQ_STATUS"])
+                    emit(t, LATENCY_CROSS, [], bits)
+                continue
+            if kind == "ecc_double":
+                if state["IRQ_STATUS"] is not None:
+                    state["IRQ_STATUS"] |= H.IRQ_ECC
+                emit(t, value.end - t + 0.5e6, ["IRQ_STATUS"])
+                continue
+            if kind in ("loss", "return"):
+                stream = "ab"[value]
+                live = f"live_{stream}"
+                if kind == "loss":
+                    down[stream] = True
+                    if state["CLOCK_LOSSES"] is not None:
+                        state["CLOCK_LOSSES"] += 1 << (8 * value)
+                    if state["IRQ_STATUS"] is not None:
+                        state["IRQ_STATUS"] |= H.IRQ_LOSS_A << value
+                    status[f"loss_{stream}"] = 1
+                    status[live] = 0
+                    emit(t, LATENCY_LOSS, ["CLOCK_LOSSES", "IRQ_STATUS"], [f"loss_{stream}", live])
+                else:
+                    down[stream] = False
+                    status[live] = 1
+                    emit(t, LATENCY_RESUME, [], [live])
+                continue
+            if kind == "inject_done":
+                if state["ECC_INJECT"] is not None:
+                    state["ECC_INJECT"] &= 0x3FFFF
+                emit(t, LATENCY_CROSS, ["ECC_INJECT"])
+                continue
+            if kind == "abort":
+                if state["SWEEPS_ABORTED"] is not None:
+                    state["SWEEPS_ABORTED"] = (state["SWEEPS_ABORTED"] + 1) & 0xFFFF
+                emit(t, LATENCY_CROSS, ["SWEEPS_ABORTED"])
+                continue
+            if kind == "detect":
+                name = f"DETECTIONS_{'AB'[value]}"
+                if state[name] is not None:
+                    state[name] = min(0xFFFF, state[name] + 1)
+                emit(t, LATENCY_CROSS, [name])
+                continue
+
+    def reads_double_error(self, transfer):
+        # A ready read over a table word planted with two flipped bits, in the
+        # sweep that the host buffer holds
+        if transfer.kind != H.KIND_READ or transfer.ready != H.READY or transfer.end is None:
+            return False
+        first = transfer.op["address"] & ~3
+        last = first + len(transfer.data)
+        publishes = [t for t in self.log.publishes if t < transfer.start]
+        holder = self.published_sweep(publishes[-1]) if publishes else None
+        for planted in self.injections:
+            if planted["single"] or planted["owner"] is None or holder is None or \
+                    planted["owner"][0] != holder["number"]:
+                continue
+            address = H.TABLE_BASE + H.ENTRY_BYTES * planted["owner"][1] + 8 * planted["word"]
+            if first <= address and address + 8 <= last:
+                return True
+        return False
+
+    def detection_times(self):
+        return [(t, stream) for t, stream, _, _, _ in self.main.logs.detect]
+
+    def published_sweep(self, t):
+        # The newest sweep complete before the publish
+        best = None
+        for sweep in self.main.sweeps:
+            if sweep["complete"] and not sweep["aborted"] and not sweep["dropped"] and \
+                    sweep["slots"] and sweep["slots"][-1]["time"] < t:
+                best = sweep
+        return best
+
+    # ------------------------------------------------------------------------
+    # Planted ECC errors
+    # ------------------------------------------------------------------------
+    def find_injections(self):
+        # The first table write of the chosen word index after an ECC_INJECT write
+        self.injections = []
+        self.inject_landings = []
+        table = self.main.logs.table
+        for transfer in self.log.transfers:
+            op = transfer.op
+            if op["kind"] != H.KIND_WRITE or op["address"] != H.REGISTERS["ECC_INJECT"] or \
+                    not transfer.complete_write or not op["data"] & 0x8080:
+                continue
+            data = op["data"]
+            word = (data >> 16) & 3
+            bits = [data & 0x7F] if data & 0x80 else []
+            if data & 0x8000:
+                bits.append((data >> 8) & 0x7F)
+            later = [(t, address, value) for t, address, value in table
+                     if t > transfer.end and address & 3 == word]
+            if not later:
+                self.fail(f"ECC_INJECT write at {transfer.end / 1e6:.3f} us: no table word {word} "
+                          f"written afterwards")
+                continue
+            hit = later[0]
+            if hit[0] - transfer.end < 1.0e6:
+                self.fail(f"ECC_INJECT write at {transfer.end / 1e6:.3f} us: table word {word} "
+                          f"written {(hit[0] - transfer.end) / 1e3:.0f} ns later, too close to "
+                          f"tell whether it was planted")
+                continue
+            owner = None
+            for sweep in self.main.sweeps:
+                for entry in sweep["slots"]:
+                    if entry.get("table") and entry["table"].get(word) == hit:
+                        owner = (sweep["number"], entry["slot"])
+            self.inject_landings.append(hit[0])
+            self.injections.append(dict(time=hit[0], word=word, bits=bits, owner=owner,
+                                        single=len(bits) == 1 or len(set(bits)) == 1))
+            self.note(f"ECC_INJECT bits {bits} planted in word {word} of "
+                      f"{'sweep %d slot %d' % owner if owner else 'no known slot'} at "
+                      f"{hit[0] / 1e6:.3f} us")
+
+    # ------------------------------------------------------------------------
+    # Expected sweep contents
+    # ------------------------------------------------------------------------
+    def expected_sweep(self, number):
+        main = self.main
+        sweeps = [s for s in main.sweeps if s["number"] == number]
+        if not sweeps:
+            self.fail(f"host read names sweep {number}, which never started")
+            return {}
+        sweep = sweeps[0]
+        if sweep["dropped"] or sweep["aborted"] or not sweep["complete"]:
+            self.fail(f"host read names sweep {number}, which did not complete")
+            return {}
+        results = main.slot_results(sweep)
+        order = {slot: position for position, slot in enumerate(main.model_rank(results))}
+        expected = {}
+        for entry in sweep["slots"]:
+            words = main.expected_entry(sweep, entry, rank=order[entry["slot"]])
+            if words is None:
+                continue
+            for word, (value, mask) in enumerate(words):
+                for planted in self.injections:
+                    if planted["owner"] == (number, entry["slot"]) and planted["word"] == word \
+                            and not planted["single"]:
+                        for bit in planted["bits"]:
+                            if bit < 64:
+                                value ^= 1 << bit
+                base = H.TABLE_BASE + H.ENTRY_BYTES * entry["slot"] + 8 * word
+                for k in range(8):
+                    if (mask >> (8 * k)) & 0xFF == 0xFF:
+                        expected[base + k] = (value >> (8 * k)) & 0xFF
+                    elif (mask >> (8 * k)) & 0xFF:
+                        expected[base + k] = ((value >> (8 * k)) & 0xFF, (mask >> (8 * k)) & 0xFF)
+        self.expected_snippets(sweep, results, expected)
+        return expected
+
+    def expected_snippets(self, sweep, results, expected):
+        try:
+            from model.snippet import snippet_bytes
+        except ImportError as error:
+            if not getattr(self, "snippet_missing", False):
+                self.fail(f"snippet model not available ({error}): snippet bytes cannot be checked")
+                self.snippet_missing = True
+            return
+        main = self.main
+        for entry, result in zip(sweep["slots"], results):
+            for s, record in enumerate((result.rec_a, result.rec_b)):
+                if record is None or record.kind != 0:
+                    continue
+                number = entry["segment"]
+                if number is None:
+                    continue
+                begin, end = main.segments[number]
+                samples = main.logs.words[s][begin:end].reshape(-1)
+                first = 4 * ((record.peak - 156) >> 2)
+                if first + 192 > len(samples):
+                    self.note(f"sweep {sweep['number']} slot {entry['slot']} stream {'AB'[s]}: "
+                              f"snippet outside the logged samples, not compared")
+                    continue
+                data = bytes(snippet_bytes(samples, record.peak))
+                if len(data) != H.SNIPPET_BYTES:
+                    self.fail(f"snippet model gave {len(data)} bytes, expected {H.SNIPPET_BYTES}")
+                    return
+                base = (H.SNIPPET_A_BASE, H.SNIPPET_B_BASE)[s] + H.SNIPPET_BYTES * entry["slot"]
+                for k, value in enumerate(data):
+                    expected[base + k] = value
+
+    # ------------------------------------------------------------------------
+    # Transfers
+    # ------------------------------------------------------------------------
+    def check_protocol(self):
+        if self.log.done is None:
+            self.fail("host did not finish its operations before the run ended")
+        for op_id, t in self.log.timeouts:
+            self.fail(f"host operation {op_id}: its trigger did not come (timed out at "
+                      f"{t / 1e6:.3f} us)")
+        for transfer in self.log.transfers:
+            for t, text in transfer.errors[:3]:
+                self.fail(f"host operation {self.label(transfer)} at {t / 1e6:.3f} us: {text}")
+            if transfer.end is None:
+                self.fail(f"host operation {self.label(transfer)}: transfer never ended")
+        streams_end = self.main.expect["end_ps"]
+        if self.log.done is not None and self.log.done > streams_end:
+            self.fail(f"host finished at {self.log.done / 1e6:.3f} us, after the streams ended at "
+                      f"{streams_end / 1e6:.3f} us (raise host_tail_us)")
+
+    @staticmethod
+    def label(transfer):
+        op = transfer.op
+        name = op.get("label", f"#{op['id']}")
+        return f"{name} (attempt {transfer.attempt})" if transfer.attempt else name
+
+    def check_reads(self):
+        expected_cache = {}
+        self.not_ready_quiet = 0
+        self.settle_figures = []
+        for transfer in self.log.transfers:
+            op = transfer.op
+            if transfer.kind != H.KIND_READ or transfer.end is None:
+                continue
+            if "label" in op:
+                self.reads_by_label.setdefault(op["label"], transfer)
+            if transfer.ready is None:
+                continue
+            name = self.label(transfer)
+            # The target decides on the ready byte at the last dummy cycle
+            decision = transfer.ready_time - 2 * op["period_ns"] * 1e3
+            por = self.board_low(transfer.start - 0.1e6, transfer.ready_time)
+            refused_reset = self.in_reset("bus", decision)
+
+            # Ready byte
+            if transfer.ready not in (H.READY, H.NOT_READY) and not (por and transfer.ready == 0xFF):
+                self.fail(f"{name}: ready byte 0x{transfer.ready:02x}, expected 0xa5 or 0x00")
+                continue
+            if transfer.ready != H.READY:
+                stray = [b for b, _ in transfer.data if b != 0]
+                if stray and transfer.ready == H.NOT_READY:
+                    self.fail(f"{name}: {len(stray)} nonzero data bytes after a not-ready byte")
+                if not refused_reset and not por and not op.get("refused") and \
+                        not self.reset_near("bus", transfer.address_done, LATENCY_READY):
+                    self.not_ready_quiet += 1
+                    if transfer is self.log.final(op):
+                        self.fail(f"{name}: not ready with clk_bus out of reset, "
+                                  f"{op['retries']} retries")
+                continue
+            if refused_reset:
+                self.fail(f"{name}: ready byte 0xa5 with clk_bus in reset at the last dummy "
+                          f"cycle ({decision / 1e6:.4f} us)")
+                continue
+            if op.get("refused"):
+                self.fail(f"{name}: accepted, the scenario expects it refused")
+
+            # Bytes received before a clk_bus reset cut the burst
+            cut = [t for t in self.resets["rst_bus"].rises() + self.board.falls()
+                   if transfer.start <= t <= transfer.end]
+            valid = [(b, t) for b, t in transfer.data if not cut or t < cut[0]]
+            if cut:
+                self.note(f"{name}: clk_bus reset at {cut[0] / 1e6:.4f} us cut the burst after "
+                          f"{len(valid)} of {len(transfer.data)} bytes")
+            transfer.valid = valid
+            self.check_registers(transfer, valid)
+            if "sweep" in op:
+                number = op["sweep"]
+                if number not in expected_cache:
+                    expected_cache[number] = self.expected_sweep(number)
+                self.check_contents(transfer, valid, expected_cache[number], number)
+                self.check_holder(transfer, number)
+        if self.not_ready_quiet:
+            self.note(f"{self.not_ready_quiet} reads answered not ready with clk_bus out of reset")
+        if self.settle_figures:
+            self.note(f"STATUS read zero up to {max(self.settle_figures) / 1e3:.0f} ns after a "
+                      f"clk_bus reset ended ({len(self.settle_figures)} reads)")
+
+    def check_contents(self, transfer, valid, expected, number):
+        base = transfer.op["address"] & ~3
+        compared = 0
+        wrong = []
+        for k, (value, t) in enumerate(valid):
+            address = base + k
+            want = expected.get(address)
+            if want is None:
+                continue
+            if isinstance(want, tuple):
+                good = value & want[1] == want[0] & want[1]
+            else:
+                good = value == want
+            compared += 1
+            if not good:
+                wrong.append((address, value, want))
+        name = self.label(transfer)
+        if wrong:
+            first = ", ".join(f"0x{a:06x}: 0x{v:02x} (model {w if isinstance(w, int) else w[0]:#04x})"
+                              for a, v, w in wrong[:4])
+            self.fail(f"{name}: {len(wrong)} of {compared} bytes of sweep {number} differ from "
+                      f"the model, first {first}")
+        elif compared == 0:
+            self.fail(f"{name}: no byte of sweep {number} could be compared")
+        else:
+            self.note(f"{name}: {compared} bytes of sweep {number} equal the model")
+        transfer.compared = compared
+
+    def check_holder(self, transfer, number):
+        allowed = self.holder.allowed(transfer.address_done, transfer.end)
+        if None in allowed:
+            return
+        if number not in allowed:
+            self.fail(f"{self.label(transfer)}: reads sweep {number}, but the host buffer holds "
+                      f"sweep {sorted(allowed)} (from the publishes)")
+
+    # ------------------------------------------------------------------------
+    # Registers
+    # ------------------------------------------------------------------------
+    def register_words(self, transfer, valid):
+        base = transfer.op["address"] & ~3
+        for index in range(len(valid) // 4):
+            address = base + 4 * index
+            if address >= H.REGISTER_BYTES:
+                break
+            value = sum(valid[4 * index + k][0] << (8 * k) for k in range(4))
+            yield address, value, valid[4 * index][1]
+
+    def check_registers(self, transfer, valid):
+        transfer.registers = {}
+        name = self.label(transfer)
+        for address, value, t in self.register_words(transfer, valid):
+            register = H.NAMES.get(address)
+            transfer.registers[register or address] = value
+            t0 = transfer.address_done
+            # Values from clk_sys and clk_a read zero until their crossings
+            # have passed a snapshot again after a clk_bus reset
+            settling = [t - fall for fall in self.resets["rst_bus"].falls()
+                        if t0 - LATENCY_READY <= fall <= t]
+            if register is None:
+                if H.RESERVED_FIRST <= address <= H.RESERVED_LAST and value:
+                    self.fail(f"{name}: reserved address 0x{address:02x} reads 0x{value:08x}")
+                continue
+            if register in H.COUNTERS and value >> 16:
+                self.fail(f"{name}: {register} 0x{value:08x} has bits above 15")
+            if value & H.ZERO_BITS.get(register, 0):
+                self.fail(f"{name}: {register} 0x{value:08x} sets bits that read zero")
+            domain = H.DOMAIN[register]
+            if domain != "bus" and register != "CONTROL":
+                lag = LATENCY_CROSS
+                if self.resets[f"rst_{domain}"].high_throughout(t0 - lag, t) and \
+                        self.board.at(t0) == 1:
+                    if value != 0:
+                        self.fail(f"{name}: {register} reads 0x{value:08x} while {domain} is in "
+                                  f"reset, expected 0")
+                    continue
+                if self.reset_near(domain, t0, LATENCY_READY + lag, 0.0):
+                    continue
+            else:
+                lag = 0.0
+            if register == "STATUS":
+                if settling and value & 1 == 0 and not self.in_reset("sys", t0 - LATENCY_CROSS, t):
+                    self.settle_figures.append(settling[-1])
+                self.check_status(name, value, t0, t, zero_allowed=bool(settling))
+                continue
+            if register == "RESTARTS":
+                self.check_restarts(name, value, t0 - LATENCY_CROSS, t)
+                continue
+            if register == "CLOCK_EDGES":
+                self.check_edges(name, value, t0, t)
+                continue
+            allowed = self.lines[register].allowed(t0 - lag, t)
+            if None in allowed:
+                continue
+            if settling and domain != "bus":
+                allowed.add(0)
+            if register == "SLOT_COUNT":
+                allowed |= {min(v, P.SLOTS_MAX) if v else 1 for v in allowed}
+            if value not in allowed:
+                listed = ", ".join(f"0x{v:x}" for v in sorted(allowed))
+                self.fail(f"{name}: {register} reads 0x{value:x} at {t / 1e6:.4f} us, expected "
+                          f"{listed}")
+
+    def check_status(self, name, value, t0, t1, zero_allowed=False):
+        for bit, label in enumerate(H.STATUS_BITS):
+            got = (value >> bit) & 1
+            if label in ("ready_sys", "ready_a", "ready_b"):
+                allowed = self.status[label].allowed(t0 - LATENCY_CROSS, t1)
+            elif label in ("calibrated_a", "calibrated_b"):
+                levels = self.calibrated[label[-1]]
+                allowed = {levels.at(t0 - LATENCY_CROSS), levels.at(t1)}
+            elif label == "host_buffer":
+                levels = Levels(self.log.host_buffer, initial=1)
+                allowed = {levels.at(t0 - LATENCY_CROSS), levels.at(t1)} | \
+                    {v for when, v in levels.changes if t0 - LATENCY_CROSS <= when <= t1}
+            elif label in ("handover", "sweep_active", "abort_flag"):
+                continue
+            else:
+                allowed = self.status[label].allowed(t0 - LATENCY_CROSS, t1)
+            # A bit reads zero while a domain that it comes from is held
+            if any(self.reset_near(domain, t0, LATENCY_READY + LATENCY_CROSS, t1 - t0)
+                   for domain in STATUS_OWNERS.get(label, ("sys",))):
+                allowed = set(allowed) | {0}
+            # Stream B is live only once calibrated and centred
+            if label == "live_b":
+                levels = self.calibrated["b"]
+                if levels.at(t0 - LATENCY_RESUME) != 1:
+                    continue
+            if label.startswith("live_") or label.startswith("ready_") and label != "ready_sys":
+                stream_events = [e for s in "ab" for stop in self.main.expect["streams"][s]["stops"]
+                                 for e in stop]
+                if any(t0 - LATENCY_RESUME <= e <= t1 for e in stream_events) or \
+                        self.reset_near("a", t0, LATENCY_RESUME) or \
+                        self.reset_near("b", t0, LATENCY_RESUME):
+                    continue
+            if None in allowed:
+                continue
+            if zero_allowed:
+                allowed.add(0)
+            if got not in allowed:
+                self.fail(f"{name}: STATUS 0x{value:04x} bit {bit} ({label}) is {got} at "
+                          f"{t1 / 1e6:.4f} us, expected {sorted(allowed)}")
+
+    def check_restarts(self, name, value, t0, t1):
+        main = self.main
+        first = main.cycle_at(t0)
+        last = main.cycle_at(t1)
+        if main.logs.cycle_time[first] > t0 or last <= first:
+            return
+        counts = set()
+        for k in range(first, last + 1):
+            counts.add(int(main.logs.restart[0][k]) | int(main.logs.restart[1][k]) << 8)
+        if value not in counts:
+            self.fail(f"{name}: RESTARTS 0x{value:04x}, the receive core had "
+                      f"{', '.join(f'0x{c:04x}' for c in sorted(counts))}")
+
+    def check_edges(self, name, value, t0, t1):
+        # Edges of the divided clock per 1 us: 2 x f / 8 for a fabric clock f
+        for s, stream in enumerate("ab"):
+            got = (value >> (8 * s)) & 0xFF
+            info = self.main.expect["streams"][stream]
+            events = [e for stop in info["stops"] for e in stop]
+            if any(t0 - 2.5e6 <= e <= t1 for e in events) or t0 < self.payload:
+                continue
+            rate = 120.0
+            for (begin, end), mhz in zip(info["stops"], info.get("stop_mhz", [])):
+                if begin <= t0 <= end:
+                    rate = mhz
+            want = 2 * rate / 8
+            low, high = math.floor(want) - 1, math.ceil(want) + 1
+            if rate == 120.0:
+                low, high = 29, 31
+            if not low <= got <= high:
+                self.fail(f"{name}: CLOCK_EDGES of clock {stream.upper()} is {got} with the clock "
+                          f"at {rate:.0f} MHz, expected {low} to {high}")
+
+    # ------------------------------------------------------------------------
+    # Interrupt line
+    # ------------------------------------------------------------------------
+    def check_irq(self):
+        levels = Levels(self.log.irq)
+        checked = 0
+        for t, level in self.log.irq:
+            allowed = self.irq_expected.allowed(t - 0.2e6, t)
+            if None in allowed or t < self.payload - 500e6:
+                continue
+            checked += 1
+            if level not in allowed:
+                self.fail(f"host_irq {'rose' if level else 'fell'} at {t / 1e6:.4f} us, "
+                          f"expected {sorted(allowed)}")
+        for transfer in self.log.transfers:
+            t = transfer.start
+            allowed = self.irq_expected.allowed(t - 0.3e6, t)
+            if None in allowed:
+                continue
+            checked += 1
+            if levels.at(t) not in allowed:
+                self.fail(f"host_irq is {levels.at(t)} at {self.label(transfer)} "
+                          f"({t / 1e6:.4f} us), expected {sorted(allowed)}")
+        for t in self.resets["rst_bus"].rises():
+            fall = [when for when in self.resets["rst_bus"].falls() if when > t]
+            end = fall[0] if fall else t
+            if levels.high_during(t + 0.1e6, end) and end > t + 0.1e6:
+                self.fail(f"host_irq high while clk_bus is in reset ({t / 1e6:.3f} us)")
+        self.note(f"host_irq: {len(self.log.irq)} changes, {checked} points checked")
+
+    # ------------------------------------------------------------------------
+    # Scenario expectations
+    # ------------------------------------------------------------------------
+    def check_expectations(self):
+        for op in self.log.ops:
+            spec = op.get("expect")
+            if not spec:
+                continue
+            transfer = self.log.final(op)
+            name = op.get("label", f"#{op['id']}")
+            if transfer is None or transfer.ready != H.READY or not hasattr(transfer, "registers"):
+                self.fail(f"{name}: no ready read to check its expectations on")
+                continue
+            for register, rule in spec.items():
+                if register == "irq":
+                    level = Levels(self.log.irq).at(transfer.ready_time)
+                    if level != rule:
+                        self.fail(f"{name}: host_irq {level}, expected {rule}")
+                    continue
+                if register not in transfer.registers:
+                    self.fail(f"{name}: {register} not in the read")
+                    continue
+                value = transfer.registers[register]
+                self.apply_rule(name, register, value, rule)
+
+    def apply_rule(self, name, register, value, rule):
+        if isinstance(rule, int):
+            if value != rule:
+                self.fail(f"{name}: {register} 0x{value:x}, expected 0x{rule:x}")
+            return
+        shift, mask = rule.get("shift", 0), rule.get("mask", 0xFFFFFFFF)
+        field = (value >> shift) & mask
+        if "bits" in rule:
+            for bit, level in rule["bits"].items():
+                if (value >> int(bit)) & 1 != level:
+                    self.fail(f"{name}: {register} 0x{value:x} bit {bit} is "
+                              f"{(value >> int(bit)) & 1}, expected {level}")
+        if "equals" in rule and field != rule["equals"]:
+            self.fail(f"{name}: {register} field 0x{field:x}, expected 0x{rule['equals']:x}")
+        if "range" in rule and not rule["range"][0] <= field <= rule["range"][1]:
+            self.fail(f"{name}: {register} field {field}, expected {rule['range']}")
+        if "since" in rule:
+            earlier = self.reads_by_label.get(rule["since"])
+            if earlier is None or not hasattr(earlier, "registers") or \
+                    register not in earlier.registers:
+                self.fail(f"{name}: no earlier read {rule['since']} of {register}")
+                return
+            before = (earlier.registers[register] >> shift) & mask
+            delta = (field - before) & mask
+            low, high = rule.get("delta", [0, 0]) if isinstance(rule.get("delta"), list) else \
+                (rule.get("delta", 0), rule.get("delta", 0))
+            if not low <= delta <= high:
+                self.fail(f"{name}: {register} field went from {before} to {field} "
+                          f"(+{delta}), expected +{low}..{high}")
+            else:
+                self.note(f"{name}: {register} +{delta} since {rule['since']}")
+
+    # ------------------------------------------------------------------------
+    # Readout time
+    # ------------------------------------------------------------------------
+    def check_read_time(self):
+        for transfer in self.log.transfers:
+            op = transfer.op
+            if not op.get("whole") or transfer.ready != H.READY or transfer.end is None:
+                continue
+            burst = transfer.end - transfer.start
+            sequence = burst
+            previous = [t for t in self.log.transfers if t.end is not None and t.end <= transfer.start]
+            following = [t for t in self.log.transfers if t.start >= transfer.end]
+            status = [t for t in previous if t.kind == H.KIND_READ][-1:]
+            release = [t for t in following if t.kind == H.KIND_WRITE and
+                       t.op["address"] == H.REGISTERS["CONTROL"]][:1]
+            if status and release:
+                sequence = release[0].end - status[0].start
+            self.note(f"sweep readout: burst of {len(transfer.data)} bytes in {burst / 1e9:.4f} "
+                      f"ms, status read to release {sequence / 1e9:.4f} ms, limit "
+                      f"{READ_LIMIT_PS / 1e9:.0f} ms")
+            if len(transfer.data) != H.SWEEP_BYTES:
+                self.fail(f"sweep readout: {len(transfer.data)} bytes read, the sweep burst is "
+                          f"{H.SWEEP_BYTES}")
+            if sequence > READ_LIMIT_PS:
+                self.fail(f"sweep readout took {sequence / 1e9:.4f} ms, limit 5 ms")
+
+    # ------------------------------------------------------------------------
+    def run(self):
+        self.check_protocol()
+        self.find_injections()
+        self.build_timelines()
+        self.check_reads()
+        self.check_irq()
+        self.check_expectations()
+        self.check_read_time()
+        reads = sum(1 for t in self.log.transfers if t.kind == H.KIND_READ)
+        writes = sum(1 for t in self.log.transfers if t.kind == H.KIND_WRITE)
+        ready = sum(1 for t in self.log.transfers if t.ready == H.READY)
+        self.note(f"host: {reads} reads ({ready} ready), {writes} writes, "
+                  f"{sum(len(t.data) for t in self.log.transfers)} bytes read")
