@@ -3,14 +3,16 @@ Sweep Detector Design Review
 ==============================
 
 The architecture plan, *Sweep Detector Image Architecture*, was reviewed before design work by
-reviewers who had only the requirements and the plan. They worked concrete cases through it
-(rates, buffer depths, clock crossings, resources and pins), recomputed its budgets and reported
-only faults they could show with a failing case. Rows DR-1 to DR-12 are their findings. Rows DR-13
-to DR-18 are later faults found in the plan the same way, which changed the sweep-detect format,
-the detection test and the buffer and host-port rules. Rows DR-19 and DR-20 were found by reading
-the RTL against the specification and the measured latencies. Rows MC-1 to MC-10 are the
-counterexamples of the protocol models (*Sweep Detector Specification*, section 12.3), each given
-by an earlier rule of the RTL or of the specification as first written.
+reviewers who had only the requirements and the plan. They worked concrete cases through it (rates,
+buffer depths, clock crossings, resources and pins), recomputed its budgets and reported only faults
+they could show with a failing case. Rows DR-1 to DR-12 are their findings. Rows DR-13 to DR-18 are
+later faults found in the plan the same way, which changed the sweep-detect format, the detection
+test and the buffer and host-port rules. Rows DR-19 and DR-20 were found by reading the RTL against
+the specification and the measured latencies. Rows DR-21 to DR-28 are faults found later in the
+routed runs, the flow scripts and CI setup, the budgets, the release checks, the building of the
+units and the model runs, each shown with its failing case. Rows MC-1 to MC-10 are the
+counterexamples of the protocol models (*Sweep Detector Specification*, section 12.3), each given by
+an earlier rule of the RTL or of the specification as first written.
 
 The table keeps each failing case, its severity, the fix or the reason for none, and the test or
 run that covers it. Scenario names are the files in ``tests/cases/`` without their extension, run
@@ -36,19 +38,24 @@ DR-1  In the plan's frame the cross terms of the   high     A sample passes only
       short look-ahead reports it 18 dB low and             \|M\|^2 in the look-ahead, and a         (run_detector_test.py)
       173 samples early, and the true peak gives a          hold-off follows each peak.
       second record.
-DR-2  At 1 us spacing every output of the          high     The noise is summed on the filter output dr2_alternating and dr2_full,
-      256-sample correlator overlaps a frame, so a          over 128 samples in the gap before the   both known failures.
-      noise estimate taken from it includes                 frame, less its mean. The target is not  test_requirements.py
-      sidelobes. A 41 dB sector reads 30.7 dB and           met: strong sectors next to weak ones    test_dr2_order passes,
-      a 51 dB one 31.1 dB, and a weak sector after          read up to 2.3 dB low (dr2_alternating)  test_dr2_snr_within_1db and
-      a strong one is missed.                               and up to 5.3 dB low (dr2_full), with    test_dr2_snr_mean_within_1db
-                                                            RTL and model equal bit for bit.         are expected failures.
+DR-2  At 1 us spacing every output of the          high     The noise is summed over 128 samples in  dr2_alternating and dr2_full,
+      256-sample correlator overlaps a frame, so a          the gap before the frame, less its mean, both known failures.
+      noise estimate taken from it includes                 on the filter output with two more       test_requirements.py
+      sidelobes. A 41 dB sector reads 30.7 dB and           fraction bits, and its log is averaged   test_dr2_order,
+      a 51 dB one 31.1 dB, and a weak sector after          over the sweep. The target is not met:   test_dr2_snr_within_1db and
+      a strong one is missed.                               strong sectors next to weak ones read up test_dr2_snr_mean_within_1db are
+                                                            to 1.5 dB low in dr2_alternating         expected failures. Run
+                                                            (dr2_full not rerun), with RTL and model model-snr-2026-12-21.
+                                                            equal bit for bit.
 DR-3  A divide-by-two toggle of clk_a (60 MHz)     high     Each clock is divided by eight in its    stop_a_last, stop_b_last,
       sampled at 90 MHz aliases. A 120 MHz clock            own domain and the divider is reset at   dr5_phase (stop and return),
-      reads as half its edges and a 240 MHz one as          power-on only (built, stop detection     test_reset_ctrl.py. Frequency
-      the same count, so a lost stream never                only). The edge count per 1 us window    check planned (T-U8).
-      returns or a wrong clock passes.                      that rejects a wrong frequency is not
-                                                            built.
+      reads as half its edges and a 240 MHz one as          power-on only. The divided clock's       test_reset_ctrl.py,
+      the same count, so a lost stream never                changes are counted in 1 us windows of   tb_clock_activity.sv (stops,
+      returns or a wrong clock passes.                      clk_sys, 29 to 31 are good, and a whole  frequencies from 0 to 180 MHz,
+                                                            window outside that holds the domain     planted faults short_window and
+                                                            like a stop (specification, section 9).  wide_good_range)
+                                                                                                     host_clock (clock A at 100 MHz,
+                                                                                                     clock B at 140 MHz, stop)
 DR-4  With a window opened per strobe, stream B's  high     Windows are in sample time from the      dr4_late_b, dr4_full (full
       record of frame k arrives 31 to 50 ns before          frame-start stamp, centred per stream    set), test_requirements.py
       window k+1 opens. A frame more than about 27          (T_NOM_A 277, T_NOM_B 322), accept -48   test_dr4_windows,
@@ -65,15 +72,26 @@ DR-6  A reset of one domain alone corrupts a       high     Every crossing is re
       five records a clk_a reset zeroes the write           moves until both have released, and a    tb_b_crossing.sv, reset_a,
       pointer and clk_sys pops 27 stale entries, a          toggle receiver takes its reference at   reset_b, reset_sys, reset_bus,
       toggle reset to 0 against a 1 replays a               release. The toggle sender also waits    pipeline_a and pipeline_sys
-      window, and a clk_bus soft reset replays its          for the receiver's open flag.            (make model). clk_bus side
-      own write.                                                                                     planned (T-U9).
-DR-7  SCK runs only during transfers, so a         high     CS_n high is the SCK domain's            planned, T-U9 (port not
-      synchronous release of the SCK-domain reset           asynchronous reset. A reset behind the   built)
-      completes on the first edges of the next              port shows as a not-ready byte.
+      window, and a clk_bus soft reset replays its          for the receiver's open flag.            (make model). clk_bus side in
+      own write.                                                                                     tb_qspi_target.sv (commands
+                                                                                                     during and after a clk_bus
+                                                                                                     reset, planted fault
+                                                                                                     replay_after_reset)
+DR-7  SCK runs only during transfers, so a         high     CS_n high is the SCK domain's            tb_qspi_target.sv (reads cut
+      synchronous release of the SCK-domain reset           asynchronous reset. A reset behind the   after one nibble anywhere, then
+      completes on the first edges of the next              port shows as a not-ready byte.          the next access), planted
+                                                                                                     fault synchronous_cs_reset
+                                                                                                     host_transfers (top level)
       command and misdecodes it.
-DR-8  A read cut short by CS_n leaves prefetched   high     The rise of CS_n, and any new command,   planned, T-U9 (port not
-      words in the readout FIFO, and the next read          flushes the readout FIFO in clk_bus      built)
-      returns them first, which hits every short            before the next command is taken.
+DR-8  A read cut short by CS_n leaves prefetched   high     The rise of CS_n, and any new command,   tb_qspi_target.sv (read X then
+      words in the readout FIFO, and the next read          flushes the readout FIFO in clk_bus      Y with one SCK period of CS_n
+      returns them first, which hits every short            before the next command is taken.        high, bursts cut mid-word),
+                                                                                                     planted faults
+                                                                                                     no_flush_at_deselect and
+                                                                                                     fifo_not_flushed
+                                                                                                     host_transfers (18 cut reads,
+                                                                                                     each then a read after 20 ns
+                                                                                                     of CS_n high)
       register read.
 DR-9  At minimum spacing the next sweep's start    medium   A sweep is complete at its last frame    dr9_sweep_start,
       arrives before the last record of the                 start and drains under its sweep tag.    tb_sweep_scheduler.sv cases
@@ -103,18 +121,25 @@ DR-14 Buffers swap only at a sweep's end. If the   medium   The hand-over also s
       host still holds its buffer when the last             releases its buffer while a completed    waiting and after-wait,
       sweep of a burst ends, that sweep is never            sweep waits and no newer sweep has       ownership and ownership_built
       handed over and never becomes readable.               started, decided in clk_sys (built).     (make model), MC-2, MC-3.
-                                                                                                     Host-side test planned (T-S15).
-DR-15 The rise of CS_n resets the SCK domain right high     The write holding registers and the      planned, T-U9 (port not
-      after the last write nibble, often before             write toggle are kept out of the CS_n    built)
-      clk_bus has sampled the write toggle, so the          reset, and clk_bus finishes a write
-      last write (a buffer release, for example)            before it takes the next command.
-      is lost or an earlier one replayed.
+                                                                                                     Host side in tb_host_ownership.sv
+                                                                                                     (T-U7), host_handover (T-S15).
+DR-15 The rise of CS_n resets the SCK domain right high     The write holding registers and the      tb_qspi_target.sv (a write
+      after the last write nibble, often before             write toggle are kept out of the CS_n    with CS_n rising half a period
+      clk_bus has sampled the write toggle, so the          reset, and clk_bus finishes a write      after its last edge, then at
+      last write (a buffer release, for example)            before it takes the next command.        once another access, writes
+      is lost or an earlier one replayed.                                                            back to back), planted fault
+                                                                                                     toggle_cleared_by_cs
+                                                                                                     host_transfers (top level)
 DR-16 Buffer ownership of the snippet store kept   high     One ownership state for tables and       ownership (make model),
       in clk_a is cleared when clock A is lost, so          snippets is kept in clk_sys, reset at    MC-1, MC-4 to MC-7,
       the next sweep writes into the buffer the             power-on only, and each window message   tb_sweep_scheduler.sv case
-      host is reading.                                      carries the buffer number to clk_a       after-cancel. Loss of clock A
-                                                            (built, snippet store not built).        during a host read planned
-                                                                                                     (T-S15).
+      host is reading.                                      carries the buffer number to clk_a.      after-cancel,
+                                                                                                     tb_host_ownership.sv,
+                                                                                                     tb_snippet_store.sv (planted
+                                                                                                     fault
+                                                                                                     buffer_of_latest_message). Loss
+                                                                                                     of clock A during a host read
+                                                                                                     is host_handover (T-S15).
 DR-17 Clock B stops during the last frame. The     high     Stream B then presents zero samples and  stop_b_last, stop_a_last,
       plan's timeout of one frame period plus the           its windows close on time in clk_a.      tb_sweep_scheduler.sv case
       latency closes the window about 1.5 us after          Windows of a stopped clk_a close as soon latest-record
@@ -140,6 +165,64 @@ DR-19 A frame that one stream detects early while  medium   Windows are centred 
 DR-20 The capture start-up sequencer was cleared   medium   The sequencers run on the power-on reset reset_sys, test_reset_ctrl.py
       by the clk_sys reset, so a reset of clk_sys           of clk_sys only.
       alone also restarted both stream domains.
+DR-21 On the landing RTL the reset term of each    medium   The board reset and the PLL lock meet    check_crossings.py on the
+      stream domain was one LUT that combined the           only at the power-on synchronizer of     routed design (record
+      board reset, the PLL lock and the capture             clk_sys. Every other reset synchronizer  pnr-2026-12-21-reset-requests,
+      ready flag. Nothing held its placement, and           is driven by a request flop of its own   C7 into clk_b 1.06 to 1.36 ns
+      the route from the board reset pin through            in clk_sys, set asynchronously by the    on four seeds),
+      the LUT to the clk_b reset synchronizer               power-on reset, so the route is one flop test_check_crossings.py (a
+      measured 8.84 to 11.75 ns on four seeds               output with no logic. The check accepts  reset term through a LUT and a
+      against one clk_b period (8.333 ns), so the           a C7 path into a stream or clk_bus       stream reset from the pin fail)
+      crossing check failed on C7.                          synchronizer only from a request flop.
+DR-22 The release needs hold met on every seed,    medium   pnr_report.py fails on the hold          test_pnr_report.py
+      but nextpnr reports hold only as a section            violation section, whether nextpnr       test_hold_violation_fails
+      of violations, which it writes only when it           writes it as an error or a warning, and  (error and warning) and
+      finds one. The report check did not read it,          on a log without the critical path       test_hold_check_without_path_reports_fails
+      so a run with a hold violation passed, and a          reports, which shows that the timing
+      run whose timing analysis had not run looked          analysis did not run.
+      clean.
+DR-23 A record lost while the clk_a domain is up   low      None needed. Neither loss happens in     tb_sweep_scheduler.sv cases
+      (a window message past its send limit, a              legal operation (specification, section  timeout and latest-record. Every
+      record dropped at a full record FIFO) closes          5.2). The record FIFO holds at most two  top-level scenario without a
+      its slot at the backstop timeout, and the             records and shows full only while a      stop or reset compares each
+      eighth strobe comes 1122.5 ns after the last          reset blocks it, and a message waits     slot's record kinds with the
+      chip, after the 1 us limit.                           about 6 clk_sys cycles against the       model.
+                                                            64-cycle send limit. The row is an
+                                                            error case.
+DR-24 The clock A stop case and the early-frame    medium   No change to the design. Full-set        stop_a_steps_full,
+      case meet the 1 us limit by derived                   scenarios step the point, with clock A   stop_a_fine_full and
+      worst-case margins of 15.8 ns and 13.1 ns             stopped 0 to 1300 ns after the last      early_steps_full (full set,
+      only, and stop_a_latest and early_missed              frame start in steps of 100 ns and from  worst figures not yet recorded)
+      each try points that are not shown to be the          1000 to 1300 ns in steps of 20 ns, and
+      worst.                                                the last frame 0 to 48 samples early in
+                                                            steps of 4 on either stream.
+DR-25 With a forwarded clock held low from         medium   Power-up values are given. The reset     tb-fourstate-no-a and
+      power-on, the four-state run showed rst_b,            synchronizers and request flops start    tb-fourstate-no-b (four-state
+      por_b and por_monitor_b unknown and the               set, the flops of async_fifo,            runs with either clock absent,
+      domain never released (record                         toggle_handshake and b_crossing that     check_fourstate.py fails on any
+      release-checks-2026-12-21), because the               the other side reads start at their      output port not checked)
+      synchronizers and the crossing flops had no           reset values, and the QSPI target and
+      value before their first clock edge.                  readout FIFO start as CS_n leaves them.
+DR-26 CI installed only pytest, while the model,   low      .ci/run installs numpy with pytest.      make ci through .ci/run
+      the testbench's stimulus and checker and the
+      model tests import numpy, so CI passed only
+      on an image that already had numpy.
+DR-27 With the frequency window in the monitor,    high     The capture sequencer's eclk_stop drives tb_clock_activity.sv (the
+      the capture start-up's own stop of the edge           the monitor's ignore input, which holds  start-up's stop of 24 cycles
+      clock was taken as a loss. The loss held the          the stop detector off and keeps the      ignored, planted fault
+      domain for about 4.8 us until a whole good            windows from deciding while the          ignore_dropped)
+      window had passed, and each release ran the           sequence stops the clock (specification,
+      start-up again, which raised the next loss.           section 9.4).
+DR-28 The SNR of a detection came from one         high     The noise sums take the filter output    run model-snr-2026-12-21,
+      128-sample gap. One gap scatters the noise            with two more fraction bits, the gap     run_detector_test.py (receive
+      log by about 0.6 dB of SNR, so about one              noise is floored at the quantization     core, seeds 1 and 2),
+      frame in ten fell outside 1 dB at any SNR,            noise of an 8-bit input, and the gap     run_frontend_correlator_test.py
+      and rounding the filter output to whole LSB           log is averaged over the sweep with a    (fine filter output).
+      read the gap 30 to 40% high and the SNR 1 to          gate (data formats, sections 3.2, 3.6    Per-frame target still missed,
+      1.4 dB low at 30 to 33 dB.                            and 3.6.1). At constant noise 98.4 to    see DR-2.
+                                                            99.0% of frames read within 1 dB from 5
+                                                            to 20 dB, 96.6 to 98.4% at 25 dB and
+                                                            63.3 to 91.8% at 30 dB.
 MC-1  A clk_sys reset clears the ownership state   medium   Ownership is cleared at power-on only.   rtl_owner_reset (make
       and moves the host buffer while the host                                                       model-rtl), ownership,
       reads it.                                                                                      tb_sweep_scheduler.sv case
@@ -151,13 +234,15 @@ MC-3  A publish on the end pulse of the rank       high     The ranked flag is l
       write-back misses a waiting sweep that was                                                     tb_sweep_scheduler.sv case
       ranked before its hand-over started, so the                                                    waiting
       hand-over is never published.
-MC-4  A publish that ignores the snippet writes    high     The publish waits for every window's     rtl_no_snippet_report. RTL test
-      lets a late snippet write into the buffer             snippet report. Until the snippet store  planned with the snippet store
-      the host holds.                                       exists, snippets count as written        (T-U11, T-S15).
-                                                            (ownership_built).
-MC-5  With one snippet report at the sweep's last  medium   A report per window, and a clk_a reset   spec_last_slot_report. RTL test
-      slot, a clk_a reset that clears that window           reports every window it clears.          planned (T-U11).
-      leaves the hand-over never published.
+MC-4  A publish that ignores the snippet writes    high     The publish waits for every window's     rtl_no_snippet_report,
+      lets a late snippet write into the buffer             snippet report, which the writers give   tb_snippet_store.sv (every slot
+      the host holds.                                       as one idle level (specification,        read at each rise of idle,
+                                                            section 7.3).                            planted fault idle_during_copy)
+MC-5  With one snippet report at the sweep's last  medium   A report per window, and a clk_a reset   spec_last_slot_report,
+      slot, a clk_a reset that clears that window           reports every window it clears. In the   tb_snippet_store.sv (clk_a
+      leaves the hand-over never published.                 RTL the reset clears the pending copies  reset and flush with the last
+                                                            and sets the idle level.                 slot's copy pending, planted
+                                                                                                     fault reset_keeps_copy)
 MC-6  A clk_sys reset during a hand-over loses the medium   A clk_sys reset cancels a hand-over not  spec_keep_handover,
       ranker's state, so a kept hand-over is never          yet published, and the host stays        tb_sweep_scheduler.sv case
       published.                                            released.                                after-cancel
@@ -186,22 +271,14 @@ The following faults are known and not yet fixed, or fixed only in part. They ar
 they are fixed or moved into the table.
 
 - The SNR estimate misses the 1 dB target of DR-2 for strong sectors next to weak ones (up to
-  2.3 dB low in dr2_alternating, up to 5.3 dB low in dr2_full). The RTL and the model agree bit for
-  bit, so the estimator itself misses the target.
-- The routed C7 path is not held by a constraint: the board reset reaches the ``clk_b`` reset
-  synchronizer in 8.84 to 11.75 ns on the four seeds of the landing RTL, against its bound of one
-  ``clk_b`` period (8.333 ns). Whether an asynchronously
-  asserted reset needs that bound is discussed in the specification's section 2.2. The bound has
-  not been changed.
-- A record lost while the ``clk_a`` domain is up (a message past its send limit or a record dropped
-  at a full record FIFO) closes its slot at the backstop timeout, and the push then ends about
-  1.12 us after the last chip. A ``clk_a`` soft-reset hold closes the windows at once, like a stop.
-- The clock A stop case (DR-17) and the early-frame case (DR-19) meet the 1 us limit by derived
-  worst-case margins of 15.8 ns and 13.1 ns. The scenarios stop_a_latest and early_missed measure
-  912.5 ns and 948.6 ns at the points they try.
-- The stop detector does not check the clock's frequency (DR-3).
-- The host port, the register bus, the snippet store and the ECC (DR-7, DR-8, DR-15, and the host
-  side of DR-14 and DR-16) are not built, so their rows are covered only by planned tests or by the
-  protocol models.
+  1.5 dB low in dr2_alternating; dr2_full read up to 5.3 dB low before the fine noise path and
+  the sweep noise average and was not rerun). The RTL and the model agree bit for bit, so the
+  estimator itself misses the target.
+- The clock A stop case and the early-frame case meet the 1 us limit by derived worst-case margins
+  of 15.8 ns and 13.1 ns (DR-24). The scenarios stop_a_latest and early_missed measure 912.5 ns and
+  948.6 ns at the points they try, and the worst figures of the stepped full-set scenarios are not
+  yet recorded.
+- A clock A stop of 5 us in mid-sweep (DR-10) is covered by unit tests and the protocol models,
+  and at the top level only by the planned part of T-S17.
 - The model's window assignment does not wrap with the 32-bit sample index while the window unit
   does (test_windows.py test_window_across_index_wrap, an expected failure).

@@ -8,8 +8,7 @@ what is seen at each of them, at the pins and in the host's address space, fully
 verify from. The sweep-detect format, the sample word, the records and the beam-select entry
 timing are fixed in *Sweep Detector Data Formats and Arithmetic*, and the internal rules behind
 the ports in *Sweep Detector Specification*. Figures marked assumed are the radio's or the host's
-side and are to be confirmed against their datasheets. Parts marked not built are specified here
-and tied off in the current image.
+side and are to be confirmed against their datasheets.
 
 1 Pins
 ======
@@ -139,11 +138,19 @@ training pattern after power-on or a request     about 20 ms           assumed
 Either forwarded clock may stop while the radio retunes, and restart at any phase. The image
 detects the stop, holds the stream's domain in reset, keeps its tables and resumes capture within
 10 us of the clock's return without a host reset and without a training pattern (*Sweep Detector
-Specification*, sections 9 and 10.5). The top-level testbench measures the resume at 769 ns for
-clock A (scenario stop_a_last) and 859 to 881 ns for clock B (stop_b_last, dr5_phase). Samples are
-lost from the stop until the resume, and the slots of frames in that time are completed with lost
-records (clock A) or miss records (clock B). The loss flags and counts of section 4.6 belong to
-the register bus and are not built.
+Specification*, sections 9 and 10.5). The resume is counted at 0.79 us for clock A and about
+0.89 us for clock B. The top-level testbench measured 769 ns for clock A (scenario stop_a_last) and
+859 to 881 ns for clock B (stop_b_last, dr5_phase) on the earlier RTL of commit 81cc40b, before the
+frequency check was added. Samples are lost from the stop until the resume, and the slots of frames
+in that time are completed with lost records (clock A) or miss records (clock B).
+
+A clock counts as lost while it is stopped, from 78 to 122 ns after its last edge, or while its last
+whole 1 us window counted other than 29 to 31 edges of the clock divided by eight. A clock from 116
+to 124 MHz never does that, and one below 112 MHz or from 128 to 360 MHz always does. Each loss sets
+the stream's sticky loss flag (STATUS bit 9 or 10), increments its count in CLOCK_LOSSES and sets
+IRQ_STATUS bit 1 or 2. CLOCK_EDGES shows the edge counts of the last window. A clock that returns
+from a stop is taken back at once and judged by its first whole window, and a clock that ran off its
+frequency is taken back after one whole good window.
 
 3 Radio Control and Beam-Select
 ===============================
@@ -172,8 +179,9 @@ edge of bs_strobe. After the last entry bs_strobe stays low and the data lines h
 An aborted sweep gives no push. The eighth strobe reaches the pin within 1 us of the last chip of
 the sweep's last frame, in the cases derived in *Sweep Detector Specification*, section 10.1. The
 exception is a slot closed by the backstop timeout because a record was lost while the ``clk_a``
-domain was up, whose push ends about 1.12 us after the last chip. The figures of the port are given in the
-following table.
+domain was up, whose push ends about 1.12 us after the last chip. That needs frame starts less than
+1 us apart or a reset, so it is an error case outside legal operation. The figures of the port are
+given in the following table.
 
 ================================================ ===================== ==========
 Figure                                           Value                 Source
@@ -194,8 +202,13 @@ their I/O cells, and the budget script (``scripts/io_budget.py``, seed 1 of the 
 named in *Sweep Detector Specification*, section 2.2) derives 4.1 ns of setup and of hold margin
 at the radio from the figures above, with the skew and the radio's figures assumed.
 
-4 Host Port (not built)
-=======================
+4 Host Port
+===========
+
+The host reads the metric table, the snippets and the registers, and writes the registers, through
+a quad-SPI target with a register bus behind it on ``clk_bus`` (*Sweep Detector Specification*,
+section 8). host_irq tells the host that a sweep has been handed over or that an event of
+IRQ_STATUS occurred.
 
 4.1 Electrical and timing
 -------------------------
@@ -226,7 +239,10 @@ IO released after CS_n rise                      10 ns max             estimate
 
 The output budget is one SCK period less the host's setup and the board delay,
 20 - 2 - 1 = 17 ns, from the SCK pin to the IO pins, and the minimum of 2 ns covers the host's hold
-with 1 ns for the board. The routed design must show both.
+with 1 ns for the board. The routed design must show both. The four output bits and the output
+enable come straight from registers clocked by SCK, which are meant for the output registers of
+the I/O cells of bank 4. The enable drives the tristate control of the four IO buffers, so IO[3:0]
+change only just after a rising SCK edge or at the rise of CS_n.
 
 4.2 Commands
 ------------
@@ -243,17 +259,23 @@ Code    Command   Sequence after the command byte
 other   none      ignored until CS_n rises, IO[3:0] stay released
 ======= ========= ===============================================================================
 
-A read needs 8 + 6 + 10 + 2 = 26 SCK before its first data nibble. The ready byte is 0xA5 when the
-first data word is ready, and 0x00 when the register bus is in reset or the word is late. The data
-that follow a ready byte of 0x00 are zero and are to be discarded, and the host repeats the read.
-The target drives IO[3:0] from the last dummy cycle on, so the host must release IO[3:0] before
-then.
+The command byte is taken from IO0 alone, and IO1 to IO3 are ignored during it. A read needs
+8 + 6 + 10 + 2 = 26 SCK before its first data nibble. The ready byte is 0xA5 when the first data
+word is ready, and 0x00 when the register bus is in reset or the word is late. The data that follow
+a ready byte of 0x00 are zero and are to be discarded, and the host repeats the read. If a later
+word of a burst is not ready when its first nibble is due, that word and the rest of the transfer
+read zero. This happens only when a ``clk_bus`` reset cuts the burst, which BUS_RESETS shows. The
+target turns its drivers on at the rising SCK edge that ends the last dummy cycle, so the host must
+have released IO[3:0] by then.
 
 Addresses are word aligned. Address bits 1 and 0 are ignored, and a read continues with the next
-word until CS_n rises, across region boundaries. A word goes out as its four bytes in address
-order, bits 7 to 0 first, and each byte as its high nibble first (IO3 carries bits 7 and 3). A
-write takes effect when its eighth data nibble is sampled, and a write cut short by CS_n has no
-effect. Reads have no side effects.
+word until CS_n rises, across region boundaries and from 0xFFFFFC to 0x000000. A word goes out as
+its four bytes in address order, bits 7 to 0 first, and each byte as its high nibble first (IO3
+carries bits 7 and 3). The data word of a write goes in the same order, so its first nibble is
+bits 7 to 4 and its eighth bits 27 to 24. A write takes effect when its eighth data nibble is
+sampled, and a write cut short by CS_n has no effect. A write outside the register range is
+ignored. Reads have no side effects, except that table reads are counted by the ECC counters and
+can set IRQ_STATUS bit 3 (section 4.4).
 
 4.3 Address map
 ---------------
@@ -306,41 +328,56 @@ Word   Bits    Field            Content
 3      63:32   peak_b           peak index of stream B
 ====== ======= ================ ==================================================================
 
-The stamp is not stored. For a detection it equals peak - offset - T_NOM. The table has no ECC
-yet. With ECC (not built) each word carries its check bits in the EBR, and the host sees only the
-corrected data and the counters.
+The stamp is not stored. For a detection it equals peak - offset - T_NOM.
+
+Each 64-bit word is stored with 8 check bits of a SECDED code (*Sweep Detector Specification*,
+section 6.3), and the host sees only the corrected data. A word with a single-bit error reads
+corrected and increments ECC_CORRECTED. A word with a double-bit error reads as stored, increments
+ECC_UNCORRECTABLE and sets IRQ_STATUS bit 3. Three or more flipped bits may read either way. The
+stored word is never rewritten by a read, so every read of a damaged word counts again. The counts
+are made per 64-bit word fetched from the table for a host read, once for both of its 32-bit
+halves, and they include words that the read prefetched but the host did not take before CS_n rose.
 
 4.5 Snippet layout
 ------------------
 
-A slot's snippet is 192 samples of 16 bits in time order. Sample j is at byte offset 2j, Q[7:0] at
-the even byte and I[7:0] at the odd one, and it is the sample with index 4q + j for
+A slot's snippet is 192 samples of 16 bits in time order, 96 words. Sample j is at byte offset 2j,
+Q[7:0] at the even byte and I[7:0] at the odd one, so word m holds sample 2m in bits 15 to 0 and
+sample 2m + 1 in bits 31 to 16. Sample j is the sample with index 4q + j for
 q = (p - 156) >> 2, where p is the slot's peak index in that stream's record, so it covers
 samples p - 156 to p + 32. A slot whose record in that stream is a miss or lost has no snippet,
-and its bytes are not defined.
+and its bytes are not defined. Nor are those of a slot whose copy a ``clk_a`` or ``clk_sys`` reset
+cut short.
 
 4.6 Registers
 -------------
 
-All registers are 32 bits wide. Counters are 16 bits in bits 15 to 0 and read zero above. A
-counter is cleared by the reset of the domain that counts it, and those counted in ``clk_a``
-saturate while those counted in ``clk_sys`` wrap, as the RTL has them. SOFT_RESET is cleared at
-power-on only, so that a ``clk_bus`` reset does not release a held domain. The registers are given
-in the following table.
+All registers are 32 bits wide. Counters are 16 bits in bits 15 to 0 and read zero above, except
+the two 8-bit counts each of RESTARTS and CLOCK_LOSSES. The counters kept in ``clk_a`` and in
+``clk_bus`` saturate, and those kept in ``clk_sys`` wrap, as do the 8-bit counts. A counter is
+cleared by the reset of the domain that counts it, except that BUS_RESETS and the restart count of
+stream A are cleared at power-on only and the restart count of stream B by the ``clk_a`` reset.
+SOFT_RESET is cleared at power-on only, so that a ``clk_bus`` reset does not release a held domain.
+The registers are given in the following table.
 
 ========= ================== ==== ======== =============================================================
 Address   Name               Type Domain   Content
 ========= ================== ==== ======== =============================================================
 0x000000  ID                 RO   clk_bus  0x53570001
 0x000004  STATUS             RO   several  status bits, see below
-0x000008  CONTROL            WO   several  bit 0 release the host buffer, bit 1 calibrate stream A,
-                                           bit 2 calibrate stream B, bit 3 clear the loss flags
+0x000008  CONTROL            WO   several  bit 0 release the host buffer (clk_bus), bit 1 calibrate
+                                           stream A (clk_a), bit 2 calibrate stream B (clk_b), bit 3
+                                           clear the loss flags (clk_sys), reads zero
 0x00000C  SOFT_RESET         RW   power-on bit 0 hold clk_a, bit 1 hold clk_b, bit 2 hold clk_sys, bit 3
                                            pulse a clk_bus reset (reads 0)
 0x000010  SLOT_COUNT         RW   clk_sys  slot count of the next sweep, bits 7 to 0, 0 counts as 1 and
-                                           values above SLOTS_MAX as SLOTS_MAX
+                                           values above SLOTS_MAX as SLOTS_MAX, reset value 128
 0x000014  HOST_SWEEP         RO   clk_sys  bits 1 to 0 tag of the sweep in the host buffer, bits 15 to 8
                                            its slot count, bits 31 to 16 hand-over count
+0x000018  IRQ_STATUS         RW1C clk_bus  bit 0 publish, bit 1 loss of clock A, bit 2 loss of clock B,
+                                           bit 3 uncorrectable ECC error on a host read, each set by its
+                                           event and cleared by writing one, bit 0 also by a release
+0x00001C  IRQ_MASK           RW   clk_bus  bit n enables IRQ_STATUS bit n onto host_irq, reset value 0x1
 0x000020  SWEEPS_ABORTED     RO   clk_sys  sweep starts that aborted a sweep
 0x000024  FRAMES_EXTRA       RO   clk_sys  frame starts outside a sweep, beyond the slot count, or with
                                            a sweep start
@@ -348,8 +385,8 @@ Address   Name               Type Domain   Content
 0x00002C  RECORDS_LOST       RO   clk_sys  records replaced by lost records at a timeout or clock A stop
 0x000030  RECORDS_UNMATCHED  RO   clk_sys  records that matched no open window
 0x000034  SWEEPS_OVERWRITTEN RO   clk_sys  completed sweeps that found the host holding its buffer
-0x000038  DETECTIONS_A       RO   clk_a    detections of stream A (saturating)
-0x00003C  DETECTIONS_B       RO   clk_a    detections of stream B (saturating)
+0x000038  DETECTIONS_A       RO   clk_a    detections of stream A
+0x00003C  DETECTIONS_B       RO   clk_a    detections of stream B
 0x000040  EXTRA_A            RO   clk_a    later detections in a window that already has one, stream A
 0x000044  EXTRA_B            RO   clk_a    the same for stream B
 0x000048  UNASSIGNED_A       RO   clk_a    detections outside every open window, stream A
@@ -359,32 +396,43 @@ Address   Name               Type Domain   Content
 0x000058  RECORD_DROP_A      RO   clk_a    records of stream A dropped at a full record FIFO
 0x00005C  RECORD_DROP_B      RO   clk_a    the same for stream B
 0x000060  UNSTAMPED          RO   clk_a    window messages without a new stamp
-0x000064  RESTARTS           RO   clk_sys  bits 7 to 0 restarts of stream A, bits 15 to 8 of stream B
+0x000064  RESTARTS           RO   clk_sys  bits 7 to 0 restarts of stream A, bits 15 to 8 of stream B,
+                                           kept in clk_sys so that they read while clock A is stopped
 0x000068  SLIPS_B            RO   clk_a    slips of the B crossing
-0x00006C  ECC_CORRECTED      RO   clk_bus  single-bit errors corrected on host reads
-0x000070  ECC_UNCORRECTABLE  RO   clk_bus  double-bit errors seen on host reads
-0x000074  WRITES_REFUSED     RO   clk_bus  register writes refused because the domain was in reset
+0x00006C  ECC_CORRECTED      RO   clk_bus  table words with a single-bit error fetched for host reads
+0x000070  ECC_UNCORRECTABLE  RO   clk_bus  table words with a double-bit error fetched for host reads
+0x000074  WRITES_REFUSED     RO   clk_bus  register writes refused because their domain was not ready
 0x000078  BUS_RESETS         RO   clk_sys  clk_bus resets since power-on
 0x00007C  CLOCK_LOSSES       RO   clk_sys  bits 7 to 0 losses of clock A, bits 15 to 8 of clock B
+0x000080  ECC_INJECT         RW   clk_sys  bits 6 to 0 first bit to flip (64 to 71 are check bits), bit 7
+                                           its enable, bits 14 to 8 second bit, bit 15 its enable, bits 17
+                                           to 16 word of the entry, bit 31 armed (read only)
+0x000084  CLOCK_EDGES        RO   clk_sys  bits 7 to 0 edges of divided clock A in the last 1 us window,
+                                           bits 15 to 8 the same for clock B
 ========= ================== ==== ======== =============================================================
 
-Addresses from 0x000018 to 0x00001F and from 0x000080 to 0x0000FF read zero and ignore writes. The
-STATUS bits are given in the following table.
+Addresses from 0x000088 to 0x0000FF read zero and ignore writes. A write to ECC_INJECT with bit 7
+or bit 15 set arms it, and the next metric table word written whose word index equals bits 17 to 16
+is stored with the chosen bits flipped, after which armed clears. A bit number above 71 flips
+nothing, and the same number in both fields flips its bit once. A write with neither enable set
+leaves an armed injection as it was, while bits 17 to 0 read back the value written. The rank
+write-back rewrites word 0 of every slot, so an error planted in word 0 is overwritten when the
+slot is ranked. The STATUS bits are given in the following table.
 
 ==== ================= =========================================================================
 Bit  Name              Meaning
 ==== ================= =========================================================================
-0    ready_sys         clk_sys out of reset and its crossings unblocked
-1    ready_a           clk_a out of reset and its crossings unblocked
-2    ready_b           clk_b out of reset and the B crossing unblocked
+0    ready_sys         clk_sys out of reset, its write crossing open and its snapshot fresh
+1    ready_a           clk_a out of reset, its write crossing open and its snapshot fresh
+2    ready_b           clk_b out of reset and its write crossing open
 3    live_a            clock A good
 4    live_b            clock B good and stream B live in clk_a
 5    calibrated_a      stream A calibrated
 6    calibrated_b      stream B calibrated
 7    cal_error_a       stream A calibration found no error-free run on some lane
 8    cal_error_b       the same for stream B
-9    loss_a            clock A was lost since the flags were cleared (sticky)
-10   loss_b            clock B was lost since the flags were cleared (sticky)
+9    loss_a            clock A was lost since the flags were cleared or clk_sys reset (sticky)
+10   loss_b            clock B was lost since the flags were cleared or clk_sys reset (sticky)
 11   host_buffer       number of the host buffer
 12   host_holds        the host has not released the host buffer
 13   handover          a completed sweep is being handed over
@@ -392,17 +440,44 @@ Bit  Name              Meaning
 15   abort_flag        the last sweep was aborted
 ==== ================= =========================================================================
 
-host_irq is high while the host holds a buffer that was handed over since its last release, and
-falls at the release. A burst read from address 0 thus starts with ID and STATUS, which tell the
+Bits 0 to 2 are made in ``clk_bus``. Bits 3, 4 and 9 to 15 come from ``clk_sys``, bits 5 and 7
+from ``clk_a`` and bits 6 and 8 from ``clk_b``, and each reads zero while its domain is not ready.
+Bit 4 needs both ``clk_sys`` and ``clk_a`` ready.
+
+host_irq is high while any bit of IRQ_STATUS is set whose bit in IRQ_MASK is set, and low while
+``clk_bus`` is in reset. With the reset mask it is high from a publish until the host releases its
+buffer or clears bit 0. A burst read from address 0 thus starts with ID and STATUS, which tell the
 host whether the rest of the burst is valid. BUS_RESETS read before and after a burst shows
 whether a ``clk_bus`` reset cut it.
+
+The following rules hold at the edges of the domains:
+
+- A register of ``clk_sys`` or ``clk_a`` reads zero until STATUS shows its domain ready, and so do
+  STATUS bits 6 and 8 for ``clk_b``. A register of ``clk_sys`` or ``clk_a`` shows its source as it
+  was at the last snapshot, a fraction of a microsecond earlier (estimate).
+- A write to SLOT_COUNT or ECC_INJECT, or of CONTROL bit 3, while the write crossing into
+  ``clk_sys`` is not open, and a write of CONTROL bit 1 or 2 while the crossing into ``clk_a`` or
+  ``clk_b`` is not open, is not performed and increments WRITES_REFUSED. A crossing is not open
+  while its domain is in reset and for a short time after the release (*Sweep Detector
+  Specification*, section 3.4). The other parts of the same CONTROL write are performed.
+- IRQ_STATUS bits 1 and 2 are set when a new snapshot shows CLOCK_LOSSES changed. The first snapshot
+  after a ``clk_sys`` or ``clk_bus`` reset only takes the reference, so a loss during either reset
+  sets no bit, and a publish during a ``clk_bus`` reset sets no bit 0. CLOCK_LOSSES and the loss
+  flags themselves are cleared by a ``clk_sys`` reset.
+- A ``clk_bus`` reset clears IRQ_STATUS, IRQ_MASK (to 0x1), the ECC counts and WRITES_REFUSED,
+  lowers the release level and drops a command that crosses during it. A release written before
+  the reset and not yet taken in ``clk_sys`` is lost. After a ``clk_bus`` reset the host must
+  therefore read HOST_SWEEP and STATUS bit 12 before it releases. A hand-over count that differs
+  from the last one read means that a new sweep is in the host buffer, and bit 12 high means that
+  the host still holds that buffer and must release it once it has read it.
+- ECC_CORRECTED and ECC_UNCORRECTABLE count every table word fetched for a host read, prefetched
+  words included (section 4.4).
 
 5 Where Requests Meet
 =====================
 
 The following table gives the outcome wherever two requests can meet on one address or resource,
-or states that their order is free. An outcome that begins with "Not built" belongs to a part that
-is specified only.
+or states that their order is free.
 
 ============================================== ==========================================================
 Requests                                       Outcome
@@ -422,19 +497,33 @@ release and completion in one clk_sys cycle    Completion first. The sweep waits
 release during a hand-over                     Not taken. The release level is taken only while the host
                                                holds a buffer and no hand-over runs.
 release level still high at a publish          Ignored for 32 clk_sys cycles after the publish. The
-                                               register bus must lower the level within that time (not
-                                               built, the top level holds it high).
+                                               register bus lowers the level 4 to 5 clk_bus cycles after
+                                               the publish, seen in clk_sys about 10 clk_sys cycles
+                                               after it at worst.
+release write and a publish in one clk_bus     The publish wins and the level stays low, because that
+cycle                                          release cannot be for the buffer just published.
+publish during a host read                     Order free. Words fetched before the new host buffer
+                                               number reaches clk_bus come from the old buffer and later
+                                               ones from the new, so a read of a released buffer may
+                                               mix two sweeps.
 clk_sys reset during a hand-over               The hand-over is cancelled if it is not yet published. The
                                                host stays released and keeps its buffer number, and the
                                                write buffer keeps its flip.
-ECC correction during a host read              Not built. The host gets the corrected word, the counter
-                                               increments, and the stored word is left as it is.
-register write to a domain in reset or stopped Not built. The write is not performed. WRITES_REFUSED
-                                               increments and STATUS shows the domain not ready.
-soft reset of a domain whose clock is stopped  Asserted at once, released two edges after the clock
-                                               returns.
-calibration request with the clock stopped     Not built. Refused as a register write to a domain in
-                                               reset.
+ECC correction during a host read              The host gets the corrected word and ECC_CORRECTED
+                                               increments. The stored word is left as it is, so a later
+                                               read of it counts again.
+ECC_INJECT arming and a matching table write   The table write takes the injection armed before, if
+in one clk_sys cycle                           any, and the new one waits for the next matching word.
+register write to a domain in reset or stopped The write is not performed. WRITES_REFUSED increments
+                                               and STATUS shows the domain not ready.
+soft reset of a domain whose clock is stopped  Asserted about 3 clk_sys cycles after the write, without
+                                               an edge of the stopped clock. The domain is released
+                                               once the hold is lifted and the clock is back, through
+                                               the capture start-up for a clock that returned.
+calibration request with the clock stopped     Refused as a register write to a domain in reset and
+                                               counted in WRITES_REFUSED.
+loss flag clear and a new loss in one clk_sys  The loss wins, and its flag stays set.
+cycle
 slot count write during a sweep                Takes effect at the next sweep start.
 sweep start before the sweep is complete       The sweep is aborted, flagged and counted, and a new one
                                                starts at slot 0.
@@ -459,10 +548,16 @@ window message held by a busy crossing         Sent while its window is younger 
 clk_sys reset with records in flight           The record FIFO's pair reset flushes the window unit in
                                                clk_a, so no record of an old window reaches a window
                                                opened after the reset.
-command before the last write is done          Not built. The write completes in clk_bus first.
-CS_n rise during a read                        Not built. The read ends and the prefetched words are
-                                               flushed before the next read.
-CS_n rise before a write's last nibble         Not built. No write.
+command before the last write is done          The write completes in clk_bus first. clk_bus takes its
+                                               payload within 50 ns, and the next command's toggle comes
+                                               at least 290 ns after CS_n rises.
+CS_n rise during a read                        The read ends, the prefetch stops and the readout FIFO is
+                                               flushed, so the next read returns only its own words. A
+                                               CS_n high time too short for clk_bus to see is covered by
+                                               the next command, which flushes first.
+CS_n rise before a write's last nibble         No write.
+command during a clk_bus reset                 Dropped, and never replayed after the release. A read
+                                               answers the ready byte 0x00.
 ============================================== ==========================================================
 
 

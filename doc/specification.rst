@@ -11,18 +11,15 @@ a quad-SPI port.
 
 The sweep-detect format, the sample words, the receive arithmetic, the records and the beam-select
 timing are fixed in *Sweep Detector Data Formats and Arithmetic* and are not repeated here. The
-ports, the host commands and the register map are given in *Sweep Detector Interface*. Parts
-marked not built are specified as rules that their RTL must follow. Until they are built the top
-level ties their ports off: ``qspi_io`` is released, ``host_irq`` is low, the slot count stays at its
-reset value, the soft-reset holds are low and the host release is held high, so the host counts as
-always released.
+ports, the host commands and the register map are given in *Sweep Detector Interface*.
 
 Every measured figure names the run or test that produced it. Top-level figures come from the
 self-checking testbench (``make tb``, CI scenarios of ``tests/cases/``) at commit 81cc40b, unit
 figures from the unit testbenches (``make unit-test``), synthesis figures from ``make synth`` and
 ``make pack`` on a clean checkout of commit 81cc40b, and routed figures from the run named with
-them. Figures marked (estimate) have not been measured. Figures marked (counted) were counted from
-the registers in the RTL source.
+them. Commit 81cc40b had no host port, snippet store, ECC or frequency check, so a top-level figure
+that those units can change says so where it is given. Figures marked (estimate) have not been
+measured. Figures marked (counted) were counted from the registers in the RTL source.
 
 1 Design
 ========
@@ -35,15 +32,18 @@ filter, lag-two differential product and Golay correlator pair, and frame detect
 CFO estimation. Stream B crosses into stream A's fabric clock directly after capture, so both
 receive chains, the window unit and the snippet writers run on ``clk_a``. Records cross into
 ``clk_sys``, where the sweep scheduler pairs them by slot, writes the metric table and feeds the
-ranker and the beam-select port. The host reads the tables and snippets through a register bus on
-``clk_bus``. The units and their clocks are listed in the following table.
+ranker and the beam-select port. Each stream's snippet writers copy the samples around every
+detection from a sample history into that stream's snippet store. The host reads the tables and
+snippets through the quad-SPI target and a register bus on ``clk_bus``. The units and their
+clocks are listed in the following table.
 
 =============================================== ===================== ================ ===========
 Unit                                            Instance              Clock            State
 =============================================== ===================== ================ ===========
 PLL for the system and bus clocks               u_clocks              reference        built
 Power-on reset, domain resets, capture start-up u_resets              all              built
-Forwarded-clock stop detectors                  u_mon_a, u_mon_b      clk_a/b, clk_sys built
+Forwarded-clock stop and frequency monitors     u_mon_a, u_mon_b      clk_a/b, clk_sys built
+Loss flags and counts                           top level             clk_sys          built
 LVDS input delay, 1:4 gearing, fabric clock     u_phy_a, u_phy_b      eclk, clk_a/b    built
 Deskew calibration and lane alignment           u_cap_a, u_cap_b      clk_a, clk_b     built
 Stream B crossing                               u_cross_b             clk_b to clk_a   built
@@ -56,18 +56,14 @@ Window message crossing                         u_msg_cdc             clk_sys to
 Record crossing                                 u_rec_fifo            clk_a to clk_sys built
 Sweep scheduler and window timeouts             u_sys                 clk_sys          built
 Ranker                                          u_sys.u_ranker        clk_sys          built
-Metric table, double-buffered, without ECC      u_sys.u_table         clk_sys, clk_bus built
+Metric table, double-buffered, SECDED ECC       u_sys.u_table         clk_sys, clk_bus built
 Buffer ownership                                u_sys.u_table         clk_sys          built
 Beam-select port                                u_sys.u_beam          clk_sys          built
-SECDED ECC of the metric table                  (none yet)            clk_sys, clk_bus not built
-Snippet store and writers                       (none yet)            clk_a, clk_bus   not built
-Quad-SPI target and readout FIFO                (none yet)            SCK, clk_bus     not built
-Register bus and registers                      (none yet)            clk_bus          not built
-Clock frequency monitor (edge count per window) (none yet)            clk_sys          not built
+Sample history, snippet writers and store, A    u_snip_a              clk_a, clk_bus   built
+Sample history, snippet writers and store, B    u_snip_b              clk_a, clk_bus   built
+Quad-SPI target and readout FIFO                u_qspi                SCK, clk_bus     built
+Register bus, registers and host crossings      u_host                all but SCK      built
 =============================================== ===================== ================ ===========
-
-The metric table's read port is in the RTL but has no reader until the register bus exists, so
-synthesis removes the table's memory (section 10.6).
 
 2 Clocks
 ========
@@ -89,16 +85,19 @@ Clock        Source                                  Frequency Period    Logic
 eclk_a/b     forwarded clock through ECLKSYNCB       240 MHz   4.167 ns  IDDRX2F only
 clk_a        CLKDIVF of eclk_a                       120 MHz   8.333 ns  capture A, read side of the
                                                                          B crossing, both receive
-                                                                         chains, windows, snippet
-                                                                         writers
+                                                                         chains, windows, sample
+                                                                         histories, snippet writers
 clk_b        CLKDIVF of eclk_b                       120 MHz   8.333 ns  capture B, write side of
                                                                          the B crossing
 clk_sys      EHXPLLL CLKOP                           90 MHz    11.111 ns scheduler, tables, ranker,
                                                                          beam-select, radio control,
                                                                          ownership, clock monitors,
-                                                                         capture start-up
-clk_bus      EHXPLLL CLKOS                           60 MHz    16.667 ns register bus, host-side RAM
-                                                                         ports, QSPI back end
+                                                                         loss flags, capture
+                                                                         start-up
+clk_bus      EHXPLLL CLKOS                           60 MHz    16.667 ns register bus and registers,
+                                                                         host-side RAM ports, QSPI
+                                                                         back end, write side of the
+                                                                         readout FIFO
 qspi_sck     host                                    50 MHz    20.000 ns QSPI shifter, read side of
                                                                          the readout FIFO
 ============ ======================================= ========= ========= ===========================
@@ -106,7 +105,7 @@ qspi_sck     host                                    50 MHz    20.000 ns QSPI sh
 The PLL takes the 30 MHz reference with CLKI_DIV 1 and CLKFB_DIV 3, fed back from CLKOP, so the
 VCO runs at 30 MHz x 3 x 8 = 720 MHz, inside the 400 to 800 MHz range. CLKOP divides by 8
 (90 MHz) and CLKOS by 12 (60 MHz). Every pair of clocks other than ``clk_a`` and ``clk_b`` is
-treated as asynchronous, ``clk_sys`` and ``clk_bus`` included. No logic runs on ``clk_bus`` yet.
+treated as asynchronous, ``clk_sys`` and ``clk_bus`` included.
 
 Because ``clk_a`` runs both receive chains, a loss of clock A stops detection on both streams,
 while a loss of clock B stops stream B only. SCK runs only while the host transfers, so no logic in
@@ -143,32 +142,58 @@ C6  sector ID pins to clk_sys    u_sys            two flops, taken one cycle aft
                                                   synchronized frame-start edge while
                                                   the pins are stable
 C7  power-on, holds and capture  u_resets         reset_sync, asserted asynchronously,    one period  built
-    ready to every domain                         released through two flops              of the
-                                                                                          domain
+    ready to every domain                         released through two flops, its input   of the
+                                                  from one request flop in clk_sys set    domain
+                                                  by the power-on reset, holds through
+                                                  two flops into clk_sys
 C8  capture start-up, clk_sys to u_resets         ECLKSYNCB STOP and CLKDIVF RST from     11.111 ns   built
     the capture primitives                        registers, each step held 8 cycles
 C9  forwarded clocks to clk_sys  u_mon_a, u_mon_b divide-by-8 counter in the source       8.333 ns    built
-    (stop detectors)                              domain, cleared at power-on only, MSB
+    (clock monitors)                              domain, cleared at power-on only, MSB
                                                   through two flops in clk_sys
-C10 tables, clk_sys to clk_bus   metric table     dual-clock EBR, one port per clock,     no path     not built
-                                                  ownership by the state in clk_sys       through
-                                                                                          the array
-C11 snippets, clk_a to clk_bus   snippet store    dual-clock EBR, one port per clock,     no path     not built
-                                                  buffer number in each window message    through
-                                                                                          the array
-C12 buffer release, slot count,  register bus     toggle with held payload and pair       8.333 ns    not built
-    soft resets, calibration                      reset (soft resets enter reset_sync
-    request, clk_bus to clk_sys,                  asynchronously), the buffer release
-    clk_a, clk_b                                  as a level through two flops
-C13 status and counters to       register bus     quasi-static bits through two flops,    8.333 ns    not built
-    clk_bus                                       counters by a toggle snapshot with
-                                                  held payload
-C14 command, address and write   QSPI target      toggle through two flops in clk_bus,    16.667 ns   not built
-    data, SCK to clk_bus                          payload in holding registers outside
-                                                  the CS_n reset
-C15 read data, clk_bus to SCK    QSPI target      asynchronous FIFO, Gray pointers, pair  16.667 ns   not built
-                                                  reset at every transfer end
-C16 CS_n to clk_bus              QSPI target      two flops, the rise starts the flush    16.667 ns   not built
+C10 tables, clk_sys to clk_bus   u_sys.u_table    dual-clock EBR, write port in clk_sys,  no path     built
+                                                  read port in clk_bus, the host reads    through
+                                                  only the host buffer, whose owner is    the array
+                                                  kept in clk_sys
+C11 snippets, clk_a to clk_bus   u_snip_a,        dual-clock EBR, write side in clk_a,    no path     built
+                                 u_snip_b         read port in clk_bus, buffer number in  through
+                                                  each window message, the host reads     the array
+                                                  only the host buffer
+C12 buffer release, slot count,  u_host           toggle with held payload and pair       8.333 ns    built
+    ECC injection, loss flag                      reset, u_command_sys (SLOT_COUNT,
+    clear, calibration                            ECC_INJECT, loss flag clear) into
+    requests, clk_bus to                          clk_sys, u_calibrate_a into clk_a,
+    clk_sys, clk_a, clk_b                         u_calibrate_b into clk_b. The release
+                                                  is a level through two flops
+                                                  (u_sys.u_table.u_sync_release). The
+                                                  soft-reset holds are row C7.
+C13 status and counters to       u_host           free-running toggle with held payload   8.333 ns    built
+    clk_bus, restart counts and                   and pair reset per domain
+    clk_bus resets to clk_sys                     (u_snapshot_sys, u_snapshot_a), each
+                                                  with its source's reset through two
+                                                  flops. Two flops each for clk_b status
+                                                  and reset (u_sync_b), publish toggle
+                                                  and host buffer (u_sync_publish) and
+                                                  rst_bus into clk_sys
+                                                  (u_sync_bus_reset). Restart counts from
+                                                  clk_a to clk_sys by toggle
+                                                  (u_restarts).
+C14 command, address and write   u_qspi           one toggle through two flops in clk_bus 16.667 ns   built
+    data, SCK to clk_bus                          (u_sync_toggle), payload in holding
+                                                  registers outside the CS_n reset with
+                                                  power-up values, reference taken while
+                                                  rst_bus is high
+C15 read data, clk_bus to SCK    u_qspi.u_fifo    asynchronous FIFO, 16 words of LUT RAM, 16.667 ns   built
+                                                  Gray pointers through two flops, read
+                                                  side reset by CS_n, write side flushed
+                                                  in clk_bus (row C16) and held full
+                                                  until the read pointer is seen at zero
+C16 CS_n to clk_bus              u_qspi           two flops (u_sync_deselect), the rise   16.667 ns   built
+                                                  starts the flush, and so does a new
+                                                  command while a read may have words
+                                                  in the FIFO
+C17 snippet writers' idle        u_sync_snip_idle two flops, a level                      8.333 ns    built
+    level, clk_a to clk_sys
 === ============================ ================ ======================================= =========== ============
 
 A Gray pointer and a toggle must each arrive within one period of the faster of their two clocks,
@@ -177,15 +202,17 @@ destination cycles after its toggle changes, so the same bound leaves it at leas
 period of margin. nextpnr ignores false-path constraints, so every path between two clock domains
 appears in its report. The flow script ``scripts/check_crossings.py`` takes each such path from the
 routed report, matches it to a row of this table and checks it against the row's bound. A path
-that belongs to no row, and a row marked built without a path, are errors. The metric table's read
-port (C10) is in the RTL, but synthesis removes the memory while nothing reads it, so the row stays
-not built.
+that belongs to no row is an error, and so is a built row without a path, except rows C10 and C11,
+whose bound is that no path crosses the array. The two ports of each of those EBRs never meet on one
+address, because the host reads only the host buffer and no write reaches it (section 6.4).
 
 The result of the check on the routed design of seed 1 is given in the following table. The run
 was ``make pnr`` on the design of commit 69555c2 with the frame detector of the timing-closure
-work, and it has no run record in ``runs/``. On the four seeds of the landing RTL (record
-pnr-2026-12-21-landing-four-seeds) every built row passed except C7 into ``clk_b``, at 8.84 to
-11.75 ns. One placement in between (record pnr-2026-12-21-final-seed1) had it at 6.86 ns.
+work, and it has no run record in ``runs/``. Its C7 rows are replaced by those of the reset
+requests of section 3.1 on seed 1 (record pnr-2026-12-21-reset-requests), a run in which every
+built row passed. On the four seeds of that record the worst C7 path measured 1.50 to 2.24 ns
+into ``clk_a`` and 1.06 to 1.36 ns into ``clk_b`` against 8.333 ns, and 3.56 to 5.88 ns from the
+board reset pin to the power-on synchronizer against 11.111 ns.
 
 ==== ========================================== ======== ========== ============== ======
 Row  Worst path                                 Paths    Worst (ns) Bound (ns)     Result
@@ -196,22 +223,23 @@ C3   held payload into clk_a                    17       1.42       8.333       
 C4   frame-start pin into clk_a                 1        2.95       8.333          pass
 C5   frame-start pin into clk_sys               2        2.72       11.111         pass
 C6   sector ID pin into clk_sys                 8        2.43       11.111         pass
-C7   board reset into the clk_a synchronizer    4        7.14       8.333          pass
-C7   board reset into the clk_b synchronizer    4        10.53      8.333          fail
-C7   board reset into the clk_sys synchronizer  2        7.63       11.111         pass
+C7   request flop into the clk_a synchronizer   4        1.50       8.333          pass
+C7   request flop into the clk_b synchronizer   4        1.36       8.333          pass
+C7   board reset into the power-on synchronizer 2        5.88       11.111         pass
 C8   capture start-up into the IDDRX2F cells    36       2.67       11.111         pass
 C9   divided clock A into clk_sys               2        0.94       8.333          pass
 ==== ========================================== ======== ========== ============== ======
 
-The failing C7 path runs from the LUT that combines the board reset, the PLL lock and the capture
-ready flag into the asynchronous set of the ``clk_b`` reset synchronizer. The one-period bound makes
-every domain enter reset within a known number of its own cycles of the event. An asynchronously
-asserted reset whose release passes two flops does not need it for correctness. A release that
-arrives at any time is resolved by the second flop, a late assertion only delays the reset, and
-the pair resets of section 3.4 accept the two sides of a crossing in either order. A bound taken
-from the reset timing that the design relies on, such as the resume budget of section 10.5, would
-be far looser. The bound has not been changed, so the check fails, and the point stands as an open
-item of section 13.
+On the landing RTL the reset term of each stream domain was one LUT that combined the board
+reset, the PLL lock and the capture ready flag. Nothing held its placement, and the route from
+the board reset pin through the LUT to the ``clk_b`` synchronizer measured 8.84 to 11.75 ns
+against 8.333 ns. The board reset and the PLL lock now meet only at the power-on synchronizer of
+``clk_sys``, whose bound is 11.111 ns. Every other synchronizer takes its asynchronous input from a
+request flop of its own in ``clk_sys`` (section 3.1). The route is then one flop output with no
+logic, and the placer keeps the flop beside the two synchronizer flops that it alone drives. The
+one-period bound is kept, so every domain enters reset within a known number of its own cycles of
+the event. The check accepts a C7 path into ``clk_a``, ``clk_b`` or ``clk_bus`` only from a request
+flop, so a LUT on one of these routes is reported as an unknown crossing.
 
 3 Resets
 ========
@@ -221,73 +249,97 @@ item of section 13.
 
 The power-on reset is asserted while ``board_rst_n`` is low or the PLL is not locked. It resets
 every domain. Each domain also has its own reset synchronizer (``reset_sync``), which asserts
-asynchronously and releases after two edges of the domain's clock. The host can hold each domain
-in reset alone with a soft-reset bit (not built, the hold inputs of ``reset_ctrl`` are tied low).
-A stopped forwarded clock holds its stream's domain in reset (section 9). CS_n high is the
-asynchronous reset of the SCK domain.
+asynchronously and releases after two edges of the domain's clock. The host can hold ``clk_a``,
+``clk_b`` or ``clk_sys`` in reset alone with a SOFT_RESET bit, and bit 3 pulses a ``clk_bus`` reset
+of 4 ``clk_bus`` cycles. A forwarded clock that stops or runs off its frequency holds its stream's
+domain in reset (section 9). CS_n high is the asynchronous reset of the SCK domain.
+
+The board reset and the PLL lock are combined only at the asynchronous input of the power-on
+synchronizer of ``clk_sys`` (``por_sys``). Every other synchronizer is driven by a request flop in
+``clk_sys`` that ``por_sys`` sets asynchronously, so every domain still enters reset without a
+clock. The soft-reset holds are levels from ``clk_bus`` registers, cleared by the power-on reset of
+``clk_bus`` (``por_bus``) only, and pass two flops in ``clk_sys`` (``u_sync_hold``) before they reach
+a request flop or a capture sequencer. A release of a power-on reset or of a hold
+therefore reaches the domain's synchronizer three ``clk_sys`` cycles later than the event, while a
+stream's release keeps the timing of section 10.5. The synchronizers and request flops start set at
+power-up, and the flops of the crossing cells that the other side reads start at their reset
+values. A domain whose forwarded clock never starts therefore stays in reset, and its crossings
+stay blocked.
 
 A stream domain is released through the capture start-up sequence in ``clk_sys``: CLKDIVF held in
 reset, ECLKSYNCB stopped, CLKDIVF released, ECLKSYNCB running again, each step 8 ``clk_sys``
 cycles (``STEP_CYCLES``), then 32 cycles of settling (``SETTLE_CYCLES``), and only then the
 stream's domain reset is released through its own synchronizer. The sequence starts every
 IDDRX2F and the CLKDIVF on the same edge. It runs at power-on and after a stopped clock returns,
-while a soft reset only holds the domain. The settling time lets the stop detector see the
-restarted clock, so that the sequence's own stop of the edge clock is not taken as a loss. The
-sequencers are cleared by the power-on reset of ``clk_sys`` only, so a ``clk_sys`` reset alone
-leaves both streams running.
+while a soft reset only holds the domain. The clock monitor ignores the clock while the sequence
+stops the edge clock (section 9.4), and the settling time lets it see the restarted clock before
+the domain is released. The sequencers are cleared by the power-on reset of ``clk_sys`` only, so a
+``clk_sys`` reset alone leaves both streams running.
 
 3.2 Reset of one domain alone
 -----------------------------
 
-A reset of one domain clears that domain's logic and the near ends of its crossings. The far end
-of each crossing is cleared by the pair reset of section 3.4, and no other logic outside the domain
-changes, except that a ``clk_sys`` reset also flushes the window unit through the record FIFO. The
-effect of each reset is given in the following table.
+A reset of one domain clears that domain's logic and the near ends of its crossings. The far end of
+each crossing is cleared by the pair reset of section 3.4, and no other logic outside the domain
+changes, except that a ``clk_sys`` reset also flushes the window unit and the snippet writers
+through the record FIFO. The effect of each reset is given in the following table.
 
 =========== ================================ ============================== ===========================
 Reset       Cleared                          Kept                           Seen from outside
 =========== ================================ ============================== ===========================
 power-on    every domain, calibration,       nothing                        beam-select low, IO[3:0]
-            DELAYF taps, stop detectors,                                    released, host_irq low,
-            capture sequencers, buffer                                      status not ready until
-            ownership (host owns buffer 1,                                  every domain is released
-            writes go to buffer 0)
+            DELAYF taps, clock monitors,                                    released, host_irq low,
+            capture sequencers, buffer                                      STATUS shows each domain
+            ownership (host owns buffer 1,                                  not ready until it is
+            writes go to buffer 0),                                         released and its
+            soft-reset holds, restart and                                   crossings are open
+            clk_bus reset counts
 clk_a       capture A pipeline, B crossing   calibration and DELAYF taps of Records of the open
             read side, both receive chains,  A, everything in clk_sys and   windows stop, and their
             sample index (restarts at 0),    clk_bus, buffer ownership,     slots close lost at once,
-            stamps, windows, snippet         tables                         because the scheduler sees
-            writers, C2 and C3 ends                                         the domain down
-                                                                            (section 5.2).
-                                                                            The sample index restarts
+            stamps, windows, snippet         tables, snippet stores         because the scheduler sees
+            writers and their pending                                       the domain down
+            copies, C2, C3, C12 and C13                                     (section 5.2).
+            ends, restart count of B                                        The sample index restarts
                                                                             at 0 and the restart count
-                                                                            of A increments.
+                                                                            of A increments. Registers
+                                                                            counted in clk_a read 0
+                                                                            until STATUS shows clk_a
+                                                                            ready again.
 clk_b       capture B pipeline, B crossing   calibration and DELAYF taps of Stream B presents zero
-            write side                       B, all of clk_a                samples, so its windows
+            write side, C12 end              B, all of clk_a                samples, so its windows
                                                                             close with miss records.
                                                                             The restart count of B
                                                                             increments at the next
                                                                             centring.
 clk_sys     scheduler and its counters,      buffer ownership (power-on     A sweep in progress is
             ranker, beam-select, radio       only, section 6.4), capture    dropped, and a hand-over
-            control synchronizers, C2 and    sequencers, stop detectors,    not yet published is
-            C3 ends, and through the record  receive path, tables already   cancelled. Frame starts are
-            FIFO the window unit's windows,  written                        ignored until the next
-            holds and record queue                                          sweep start. The
-                                                                            beam-select port stops
-                                                                            and stays low.
-clk_bus     register bus, host RAM ports,    all of clk_sys, register       Reads answer not ready
-            QSPI back end, C12 to C16 ends   values held in clk_sys         (section 8.3), writes are
-                                                                            dropped.
-SCK (CS_n)  QSPI shifter, command decode,    write holding registers and    IO[3:0] released at once.
-            nibble count, IO drivers, C15    write toggle                   The next transfer starts
+            control synchronizers, loss      sequencers, clock monitors,    not yet published is
+            flags and counts, slot count,    receive path, tables and       cancelled. Frame starts are
+            ECC injection, hand-over count,  snippets already written       ignored until the next
+            C2, C3, C12 and C13 ends, and                                   sweep start. The
+            through the record FIFO the                                     beam-select port stops
+            window unit's windows, holds and                                and stays low. Registers
+            record queue and the snippet                                    held in clk_sys read 0
+            writers' pending copies                                         until STATUS shows clk_sys
+                                                                            ready again.
+clk_bus     register bus, IRQ_STATUS,        soft-reset holds (power-on     host_irq low. A read
+            IRQ_MASK, ECC and refused-write  only), all of clk_sys, clk_a   answers not ready
+            counts, release level, host      and clk_b, tables and          (section 8.3), and a
+            read pipeline, QSPI back end,    snippets                       command that crosses
+            C12 to C16 ends                                                 during the reset is
+                                                                            dropped. BUS_RESETS
+                                                                            increments.
+SCK (CS_n)  QSPI shifter, command decode,    command holding registers and  IO[3:0] released at once.
+            nibble count, IO drivers, C15    command toggle                 The next transfer starts
             read side                                                       from idle.
 =========== ================================ ============================== ===========================
 
 The ownership state of section 6.4 is reset at power-on only, so that no reset of a single domain
-takes a buffer away from the host or gives it one that is still being written. The stop detectors'
-dividers are reset at power-on only, so that they count again as soon as their clock returns. The
-top-level scenarios reset_a, reset_b, reset_sys and reset_bus reset each domain alone in
-mid-traffic through its hold input and pass.
+takes a buffer away from the host or gives it one that is still being written. The clock
+monitors' dividers are reset at power-on only, so that they count again as soon as their clock
+returns. The top-level scenarios reset_a, reset_b, reset_sys and reset_bus reset each domain alone
+in mid-traffic through its hold input and passed at commit 81cc40b.
 
 3.3 How a port refuses a transfer
 ---------------------------------
@@ -310,18 +362,24 @@ Window message             clk_a            src_ready stays low and the message 
 Record FIFO                clk_sys or clk_a the FIFO shows full, the window unit holds one
                                             record per stream in its queue, drops and counts
                                             further detections and delays window closes, and
-                                            a clk_sys reset flushes the window unit
+                                            a clk_sys reset flushes the window unit and the
+                                            snippet writers
+Snippet copy               clk_a            pending copies are dropped and the writers report
+                                            idle, so a slot whose copy was cut is left partly
+                                            written
 Radio sweep control        clk_sys          edges are ignored, and after release frame starts
                                             are ignored until a sweep start
 Beam-select                clk_sys          bs_strobe low, bs_sector and bs_snr zero, a push in
                                             progress stops without further strobes
-Register write             owning domain    the write is not performed, a refused-write count
-                                            increments and the status shows the domain not
-                                            ready (not built)
-Register read              owning domain    the read returns zero and the status shows the
-                                            domain not ready (not built)
-Table and snippet read     clk_bus          the QSPI read answers not ready (not built)
-QSPI transfer              SCK (CS_n high)  IO[3:0] released, nothing is decoded (not built)
+Register write             owning domain    the write is not performed, WRITES_REFUSED
+                                            increments and STATUS shows the domain not ready
+Register read              owning domain    the read returns zero and STATUS shows the domain
+                                            not ready
+Release level              clk_bus          the level is low, and a release not yet taken in
+                                            clk_sys is lost
+Table and snippet read     clk_bus          the command is dropped and the readout FIFO stays
+                                            blocked, so the ready byte is 0x00
+QSPI transfer              SCK (CS_n high)  IO[3:0] released, nothing is decoded
 ========================== ================ ===================================================
 
 A window message must never open a window on the stamp of a later frame. The window unit opens a
@@ -332,6 +390,14 @@ window is younger than ``SEND_LIMIT`` (64 ``clk_sys`` cycles, 711 ns). The windo
 0.79 us after the edge (estimate), before the next frame's stamp, which comes at least 1 us after
 it. A message past the limit is never sent, and its window closes lost at the backstop timeout.
 The limit must stay below the timeout, which the scheduler checks at elaboration.
+
+A register write is refused when the crossing into its domain is not ready or the domain's reset is
+seen in ``clk_bus``, and each part of a CONTROL write goes ahead on its own crossing, so a
+calibration of A can start while the one of B is refused. A domain reads as ready in STATUS once its
+reset is seen over in ``clk_bus`` and its write crossing has been seen open since, and for
+``clk_sys`` and ``clk_a`` once its snapshot (row C13) has also been refreshed since. Table and
+snippet reads need only ``clk_bus``, so they are answered while ``clk_sys`` or a stream domain is in
+reset.
 
 3.4 Crossing pair reset and the first access
 --------------------------------------------
@@ -359,6 +425,17 @@ settle count). Ports without a crossing behind them (the sample index, the beam-
 from the first cycle after release. The unit testbenches of both cells (``tests/unit/cdc``) reset
 either side alone after odd and even numbers of transfers and access the crossing in the first
 cycle after release.
+
+Three crossings of the host port differ from the cells above. A snapshot (``host_snapshot``) is a
+toggle handshake whose sender offers a new payload as soon as the last one is taken. Its source's
+reset also reaches ``clk_bus`` through two flops of its own, because a stopped source clock leaves
+the pair reset waiting for an edge, and the snapshot counts as fresh only from the first transfer
+after that reset was seen low. The QSPI command toggle (row C14) has no pair reset, because SCK
+stops between transfers. Its holding registers and toggle are never reset and start at their
+power-up values, and ``clk_bus`` copies the toggle into its echo while ``rst_bus`` is high, so a
+command that crosses during a ``clk_bus`` reset is dropped and none is replayed at the release. The
+readout FIFO (row C15) has no pair reset for the same reason. Its read side is cleared by CS_n, and
+its write side is flushed in ``clk_bus`` at the end of every read (section 8.3).
 
 4 Receive Path
 ==============
@@ -442,6 +519,21 @@ A window expires in two ways:
 - When its age reaches ``TIMEOUT_CYCLES``, 125 cycles. This backstop acts only on a record lost in
   another way: a message past its send limit, or a record dropped at a full record FIFO.
 
+Neither loss can happen in legal operation, with frame starts at least 1 us apart and no reset.
+The scheduler pops a record in every ``clk_sys`` cycle in which the record FIFO is not empty, while
+a frame gives one record per stream against 90 ``clk_sys`` cycles between frames, so the 16-deep
+FIFO holds at most two records. It shows full only while its pair reset blocks it, after a reset
+of ``clk_a`` or ``clk_sys``. A window message waits only for the toggle round trip of the message
+before it, about 3 ``clk_a`` and 3 ``clk_sys`` cycles (6 ``clk_sys`` cycles, counted from the
+registers of ``toggle_handshake``), far inside the 64-cycle send limit, unless a reset blocks the
+crossing. A reset or stop of ``clk_a`` takes the domain down and closes its windows at once, and a
+``clk_sys`` reset drops the sweep, so the backstop is reached only on frame starts less than 1 us
+apart or on a crossing blocked by a reset for longer than the domain is down (about 16 cycles of
+the slower clock after the release, section 3.4, against the 64-cycle limit). Both are error
+cases. The slot then closes with lost records, counted in RECORDS_LOST, and the push ends after
+the 1 us limit (section 10.1). Every scenario of the top-level testbench without a stop or reset
+compares each slot's record kinds with the model, so a lost record in legal operation fails it.
+
 The backstop must fire after the latest legal record, which is a miss held back by a search that
 starts on the late edge of stream B's window. The scheduler derives the timeout from that record,
 as given in the following table.
@@ -512,15 +604,47 @@ one word per cycle. A slot's four words are written when its window retires, wit
 at 0xFF. The rank write-back then rewrites word 0 of every slot with its rank, in rank order, from
 a copy of word 0 kept per sweep tag and slot, so no word is ever read back. The first eight ranks
 take the port ahead of a slot write, because they also feed the beam-select port, and the others
-take it when no slot write waits. The read port is on ``clk_bus``.
+take it when no slot write waits.
 
-6.3 ECC (not built)
--------------------
+A registered write stage sits ahead of the ECC encoder, so a word is stored one ``clk_sys`` cycle
+after it is presented. It was added because the rank write-back's data comes straight from the
+slot-information EBR, and the scheduler closed at 91.4 MHz out of context without the stage and at
+143.5 MHz with it (section 10.8). The per-frame margins of section 10.3 were measured before the
+stage was added and shrink by one ``clk_sys`` cycle (11.1 ns). The read port is on ``clk_bus``. It
+registers the stored word at the EBR output and the decoded word after the ECC decoder, so the
+data and the error flags of a read come exactly 2 ``clk_bus`` cycles after it.
 
-Each 64-bit word is to be stored with an 8-bit SECDED code. The host read path in ``clk_bus``
-corrects a single-bit error in the data it returns and counts it, and returns a double-bit error
-as stored and counts it. The stored word is not rewritten, because the host's buffer has no writer
-until it is handed back. Since every write is a whole word, ECC needs no read-modify-write.
+6.3 ECC
+-------
+
+Each 64-bit word is stored with 8 check bits of a Hsiao (72,64) SECDED code (``secded``). Data
+bits 0 to 55 take the 56 check-matrix columns of weight 3 in ascending order of their value. Data
+bits 56 to 59 take 0xF0 with bit k added (0xF1, 0xF2, 0xF4, 0xF8), and bits 60 to 63 take 0x0F
+with bit k + 4 added (0x1F, 0x2F, 0x4F, 0x8F), for k = 0 to 3. Check bit j is column 1 << j. Every
+row of the matrix covers 26 data bits, so the eight parity trees are equally deep. The stored word
+is {check[7:0], data[63:0]}, so stored bits 64 to 71 are check bits 0 to 7, which is the numbering
+of ECC_INJECT.
+
+The decoder takes the syndrome of the stored word. An odd syndrome that equals a column or a check
+bit is a single error, and the data bit it names is corrected. Every other non-zero syndrome is
+reported as a double error, and the data are returned as stored. With the weight-5 columns chosen
+as above, an odd syndrome is a column or a check bit unless both of its nibbles have two or more
+bits set, which only three or more flipped bits give. Three or more flipped bits may also be taken
+for a single error. Every write is a whole word, so no read-modify-write is needed, and a read
+never rewrites the stored word, because the host's buffer has no writer until it is handed back.
+
+The host read path in ``clk_bus`` returns the corrected data. Every table word fetched on the RAM
+port for a host read is counted, in ECC_CORRECTED for a single error and in ECC_UNCORRECTABLE for
+a double error, and a double error also sets IRQ_STATUS bit 3. A word prefetched and then dropped
+at the end of the read is counted too. The two 32-bit halves of a word are fetched once per read.
+
+The ECC_INJECT register plants errors for test. A write with bit 7 or bit 15 set arms it with the
+one or two bit numbers of its fields (0 to 71, a number above 71 flips nothing) and a word index
+(0 to 3). The next word written in ``clk_sys`` whose word index (address bits 1 to 0) matches is
+stored with those bits flipped, and the injection then disarms. The register lives in ``clk_sys``
+and is cleared by its reset. A write with neither enable set leaves an armed injection as it was.
+Since the rank write-back rewrites word 0 of every slot, an error planted in word 0 by a slot write
+is overwritten when the slot is ranked.
 
 6.4 Buffer ownership
 --------------------
@@ -542,9 +666,11 @@ own. The RTL follows these rules:
   hand-over starts when the host releases its buffer, unless a newer sweep starts first, which
   overwrites it.
 - The hand-over is published, and the completed sweep's buffer becomes the host buffer, once the
-  sweep's rank write-back has finished and its snippets are written. The ranked flag is latched
-  per sweep, because a waiting sweep is often ranked before its hand-over starts. The snippet
-  store is not built, so its completion is taken as true.
+  sweep's rank write-back has finished and ``snippets_done`` is high. The ranked flag is latched
+  per sweep, because a waiting sweep is often ranked before its hand-over starts.
+  ``snippets_done`` is the snippet writers' idle level seen in ``clk_sys``, or the ``clk_a`` domain
+  being down. Seen after the rank write-back, it stands for a report of every window of the sweep
+  (section 7.3).
 - A ``clk_sys`` reset cancels a hand-over that is not yet published. The write buffer has already
   moved to the released buffer, so the host simply stays released. The reset also ends the wait of
   a completed sweep, because that sweep's rank write-back is lost with the ranker.
@@ -554,10 +680,21 @@ own. The RTL follows these rules:
   high from the previous release is not taken for the release of the buffer just published. The
   host port must lower it within 32 cycles (356 ns) of ``table_published``.
 
-The top level holds the release high until the host port exists, so every completed sweep is
-handed over and published (``release-held`` case of the scheduler's unit testbench). A sweep that
-completes while the host holds its buffer is counted as overwritten at its completion, also when
-it is later handed over at the release.
+The level is a ``clk_bus`` flop of the register bus. A write of CONTROL bit 0 raises it, and the
+next publish lowers it. The publish reaches ``clk_bus`` as a toggle through two flops
+(``u_sync_publish``), and the level falls 4 to 5 ``clk_bus`` cycles after ``table_published``. The
+metric table's synchronizer sees it low at most about 10 ``clk_sys`` cycles after the publish
+(counted), well inside the guard. A sweep that completes while the host holds its buffer is counted
+as overwritten at its completion, also when it is later handed over at the release.
+
+The host sees the state in STATUS (bit 11 host buffer, bit 12 host holds, bit 13 hand-over
+running) and in HOST_SWEEP (tag and slot count of the sweep in the host buffer, and the hand-over
+count). A publish sets IRQ_STATUS bit 0, which a release also clears. A ``clk_bus`` reset clears
+IRQ_STATUS and lowers the release level, a publish during it sets no bit, and a release written
+before it but not yet taken in ``clk_sys`` is lost. After a ``clk_bus`` reset the host must
+therefore read HOST_SWEEP and STATUS bit 12 before it releases. A hand-over count that differs from
+the last one it read means that a new sweep is in the host buffer, and bit 12 high means that the
+host still holds that buffer and must release it once it has read it.
 
 The host reads only the host buffer, through a fixed address range, so a host read never reaches
 the buffer being written. Between a release and the next hand-over the host buffer is the
@@ -565,89 +702,290 @@ released one, and a read returns whatever it holds at that moment. The rules wer
 protocol models of section 12, and each rule that replaced an earlier one is listed there with the
 counterexample that the earlier one gave.
 
-7 Snippet Store (not built)
-===========================
+7 Snippet Store
+===============
 
-Each stream has a snippet store of two buffers of ``SLOTS_MAX`` slots of 192 samples. The samples
-are taken as the receive path sees them (``words_a``, ``words_b``) through a delay line of at
-least the detection latency plus 160 samples, so that a slot can be written in time order once
-its detection is known. For a detection with peak p the slot holds the 48 four-sample words
-(192 samples) from index 4q, with q = (p - 156) >> 2, which always include samples p - 156 to
-p + 32. A slot whose record is a miss or lost is not written, and its contents are not defined.
+Each stream has a snippet store (``snippet_store``, ``u_snip_a`` and ``u_snip_b``) with its write
+side on ``clk_a`` and its read port on ``clk_bus``. It holds a sample history, the snippet writer
+with its copy queue, and two buffers of ``SLOTS_MAX`` slots of 192 samples. For a detection with
+peak p the slot holds the 48 four-sample blocks (192 samples) from index 4q, with
+q = (p - 156) >> 2, which always include samples p - 156 to p + 32. A slot whose record is a miss
+or lost is not written, and its contents are not defined.
 
-The record is not held back for its snippet, because the delay line would add about 400 ns to the
-sweep-end budget of section 10.1. Instead the snippet writers report each window in ``clk_a`` when
-its snippet is written or the window has ended without one, and a ``clk_a`` reset reports every
-window it clears. A hand-over is published only after every window of its sweep has been reported
-and the rank write-back has finished, so the host never sees a slot without its snippet. A single
-report at the sweep's last slot is not enough (section 12.3).
+The record is not held back for its snippet, because a delay line long enough to write the slot
+before the record leaves would add about 400 ns to the sweep-end budget of section 10.1. The
+samples are kept in a history instead, and each detection's snippet is copied out of it once the
+record has left.
 
-Each store is four lanes wide of 1K x 16 EBRs, lane i holding the samples whose index is i modulo
-4, so a slot takes 48 words per lane. The A stores are placed on the left of the die and the B
-stores on the right.
+7.1 Sample history
+------------------
 
-8 Host Port and Register Bus (not built)
-========================================
+The history is a ring of 512 blocks of four samples (64 bits), 2,048 samples or 4.27 us of each
+stream as the receive path sees it (``words_a``, ``words_b``). It is written every ``clk_a`` cycle
+at block address index[10:2], one register after the inputs, and takes 2 DP16KD (512 x 36) per
+stream. After a ``clk_a`` reset the ring still holds blocks from before the reset until it has been
+filled once, and a copy that would read such a block is cut.
+
+A detection record leaves the window unit 53 to 57 ``clk_a`` cycles after its peak sample (section
+4), and its snippet starts 39 blocks before the peak, so the first block of a copy is about 100
+blocks old when the copy starts (counted). A copy may start with a first block up to 510 blocks
+old. In legal operation a stream gives one record per frame, and two records of one stream come
+about 90 ``clk_a`` cycles apart at least (1 us less the 104-sample window, less the spread of the
+record latency), so a copy never waits for another and the ring has about 410 blocks of margin.
+
+7.2 Copies
+----------
+
+A detection record of the store's stream that the record FIFO accepts (``record_valid`` and not
+``record_full`` at the window unit's output) starts a copy of 48 blocks from block q into
+{buffer, slot, block}. The buffer is that of the record's sweep tag, from a four-entry map from tag
+to buffer that every window message arriving in ``clk_a`` writes. Miss and lost records need no
+copy. The record passes three register stages (take, age, ring test) into a queue of four copies.
+The copy engine then reads one block per cycle from the ring and writes it one register later
+into the store, with one gap cycle between copies.
+
+A copy is cut at the ring test when its first block has not been written since the reset, is more
+than 511 blocks old or finds the queue full, and at the load when its first block is more than 510
+blocks old, which a copy that waited too long in the queue reaches. A cut copy writes nothing and is
+counted in ``cut_count`` (16 bits, saturating), which is not in the register map. None of these
+happens in legal operation. The latencies are given in the following table (counted from the RTL).
+
+=================================================== ================== ==========
+From a detection record accepted to idle high       clk_a cycles       Time
+=================================================== ================== ==========
+copy with an empty queue                            56                 466.7 ns
+each further copy already queued                    49 more            408.3 ns
+copy cut at the ring test or at a full queue        5                  41.7 ns
+copy cut at the load                                7                  58.3 ns
+=================================================== ================== ==========
+
+7.3 Report to the ownership state
+---------------------------------
+
+A hand-over is published only after every window of its sweep has been reported and the rank
+write-back has finished, so the host never sees a slot without its snippet. A window is reported
+when its snippet is written or the window has ended without one, and a ``clk_a`` reset reports every
+window it clears. A single report at the sweep's last slot is not enough (section 12.3).
+
+The writers give this report as one level. Each store's ``idle`` is a register that falls at the
+edge at which a detection record is accepted, which is the edge at which the record enters the
+record FIFO, and rises when no copy is queued or running. Both stores' ``idle``, ANDed and
+registered in ``clk_a``, reach ``clk_sys`` through two flops (``u_sync_snip_idle``, row C17), and
+``snippets_done`` is that level or the ``clk_a`` domain being down (``down_a``). The level stands
+for the per-window report for the following reasons:
+
+- Copies run in record order, and a miss or lost record needs none, so a window whose record has
+  passed the writers is reported as soon as ``idle`` is high.
+- The fall of ``idle`` reaches ``clk_sys`` (one ``clk_a`` flop and two ``clk_sys`` flops) no later
+  than the record itself can be popped (two synchronizer flops and the conversion register of the
+  record FIFO), and the hand-over waits for the sweep's last record to be popped and ranked. A high
+  ``snippets_done`` seen then means that every copy taken up to that record has ended, which is
+  every window of the sweep reported.
+- A ``clk_a`` reset, and the record FIFO's peer reset at a ``clk_sys`` reset, clear every pending
+  copy and set ``idle``, which reports the windows they clear. A slot whose copy is cleared is left
+  partly written, and its contents are not defined, as for a miss slot.
+- A ``clk_a`` domain that is down writes nothing, so ``down_a`` counts as done.
+
+The level also rises between frames. The first record of a frame comes at least about 78 ``clk_a``
+cycles after the last record of the frame before (the late edge of stream B's window, s + 378,
+against the early edge of stream A's next one, s + 480 + 229, less the spread of the record
+latency), and each store finishes a copy 56 cycles after its record. A hand-over therefore waits for
+the writers at most 56 ``clk_a`` cycles (466.7 ns) after the sweep's last detection record in legal
+operation. That wait comes after the ranking and does not delay the beam-select push.
+
+7.4 Store and read port
+-----------------------
+
+Each store is four lanes of 16 bits, lane i holding the samples whose index is i modulo 4, so a
+slot takes 48 words per lane. A lane holds 2 x ``SLOTS_MAX`` x 48 words, addressed as
+buffer x ``SLOTS_MAX`` x 48 + slot x 48 + block, with the products made by shifts and adds. Yosys
+maps a store to 48 DP16KD (4K x 4) at 128 slots and to 56 DP16KD (2K x 9) at 140 slots.
+
+The read port on ``clk_bus`` takes a buffer, a slot and a host word m (0 to 95). It reads block
+m >> 1 and returns samples 2m and 2m + 1 of the slot in bits 15 to 0 and 31 to 16, exactly 2
+``clk_bus`` cycles after the read. The host reads only the host buffer, which no copy writes, so
+the two clocks never meet on one address (row C11).
+
+7.5 Placement
+-------------
+
+Each store is placed on the side of the die of its stream's LVDS bank. The flow script
+``scripts/floorplan.py``, run by nextpnr before placement, constrains every DP16KD of ``u_snip_a``,
+history included, to columns 0 to 37 and every one of ``u_snip_b`` to columns 87 to 125. Each region
+holds 64 EBR sites in the four EBR rows (y = 22, 46, 70 and 82), for the 50 that a store takes at
+128 slots and the 58 it takes at 140. After routing ``scripts/placement_dump.py`` lists the site of every DP16KD, and
+``scripts/check_floorplan.py`` fails the place-and-route stage unless every store EBR lies on its
+side and each store has at least 48.
+
+8 Host Port and Register Bus
+============================
 
 8.1 Transfers
 -------------
 
-The quad-SPI target decodes a read and a write command with a 24-bit byte address, given in
-*Sweep Detector Interface*. CS_n high is the asynchronous reset of the SCK domain, so every
-transfer starts from idle and IO[3:0] is released at once when CS_n rises. Command, address and
-write data cross into ``clk_bus`` by toggles with held payload (C14), and read data by the readout
-FIFO (C15). The back end on ``clk_bus`` drives a 32-bit register bus to the registers and to the
-host-side RAM ports.
+The quad-SPI target (``qspi_target``, ``u_qspi``) decodes a read and a write command with a 24-bit
+byte address, given in *Sweep Detector Interface*. CS_n high is the asynchronous reset of its
+sequence state (phase, nibble count, output enable and output nibble), which also starts at the
+same values at power-up because CS_n may be high from configuration on without a rising edge. Every
+transfer therefore starts from idle, and IO[3:0] is released at once when CS_n rises. The output
+nibble and the output enable are registers clocked by SCK, meant for the output registers of the
+I/O cells. The back end on ``clk_bus`` (``host_bus``, ``u_host``) performs the writes, prefetches
+the reads and holds the registers of *Sweep Detector Interface*, section 4.6.
+
+Command, address and write data cross into ``clk_bus`` by one toggle with held payload (C14). A
+read flips the toggle at the SCK edge that takes its last address nibble, and a write at the edge
+that takes its eighth data nibble. ``clk_bus`` sees the toggle through two flops. At the next edge
+it copies the held payload into its command registers and raises ``cmd_valid`` for one cycle, at
+most 3 ``clk_bus`` cycles (50 ns) after the SCK edge (counted). Read data cross to SCK through the
+readout FIFO (C15).
 
 8.2 Writes
 ----------
 
 At the SCK edge that completes the write data, the target loads the address and data into holding
-registers and flips the write toggle. The holding registers and the toggle are not cleared by
-CS_n, because CS_n usually rises before ``clk_bus`` has sampled the toggle, and a cleared toggle
-would either lose the write or replay an earlier one. ``clk_bus`` completes the write before it
-takes the next command from the SCK side. A write is complete within 6 ``clk_bus`` cycles of the
-toggle, synchronizer included (100 ns, estimate), while the next command needs at least 8 + 6 SCK
-periods (280 ns) after CS_n falls before its address is known, so the holding registers are never
-overwritten while still needed. A buffer release written by the host sets the release level of
-section 6.4, which the register bus lowers again at the next publish.
+registers and flips the toggle. The holding registers and the toggle are not cleared by CS_n,
+because CS_n usually rises before ``clk_bus`` has sampled the toggle, and a cleared toggle would
+either lose the write or replay an earlier one. ``clk_bus`` copies the payload within 50 ns of the
+toggle, while the next command needs at least 8 + 6 SCK periods (280 ns) after CS_n falls before its
+toggle flips, so the holding registers are never overwritten while still needed. A write to the
+register range is performed in the cycle after ``cmd_valid``. Writes outside the register range
+are ignored.
+
+A write to a register of another domain is passed on through that domain's toggle crossing (C12):
+SLOT_COUNT, ECC_INJECT and the loss flag clear share ``u_command_sys`` into ``clk_sys``, and the
+calibration requests take ``u_calibrate_a`` and ``u_calibrate_b``. It is refused and counted when
+its crossing is not ready (section 3.3). The buffer release (CONTROL bit 0), IRQ_STATUS, IRQ_MASK
+and SOFT_RESET are ``clk_bus`` registers. The soft-reset holds leave the register bus straight from
+flops cleared only by ``por_bus``, and SOFT_RESET bit 3 raises ``hold_bus`` for 4 ``clk_bus`` cycles,
+long enough for the two ``clk_sys`` flops of ``u_sync_hold`` to see it.
 
 8.3 Reads and not-ready
 -----------------------
 
-After the address, ``clk_bus`` prefetches words into the readout FIFO at least two words ahead of
-the shifter. The SCK side takes no read data before the last dummy cycle. If ``clk_bus`` is in
-reset, or the first word is not in the FIFO by then, the target sends the not-ready byte of
-*Sweep Detector Interface* and the host repeats the read. The rise of CS_n is synchronized into
-``clk_bus``, where it stops the prefetch and flushes the readout FIFO as a pair. A new command toggle
-also ends the previous transfer in ``clk_bus``, in case a very short CS_n high time was not seen. A
-flush finishes within 4 ``clk_bus`` cycles and two SCK edges (107 ns, estimate), before the end of
-the next read's address phase, so a read never returns words prefetched for an earlier one.
+The back end decodes the start address of a read once, into a region, a slot and a word, and then
+steps counters. The slot and word of a snippet address come from a restoring division of the block
+number by three, two steps per LUT, so no multiplier or long divider path is needed. It issues one
+word per ``clk_bus`` cycle into a two-cycle read pipeline that matches the RAM ports, and from there
+into a four-word output queue and the 16-word readout FIFO. A table word's two halves are fetched
+once per read. The first word is pushed into the FIFO 3 ``clk_bus`` cycles after ``cmd_valid``, and
+the back end then keeps the FIFO full, one word per cycle, far ahead of the host's one word per
+8 SCK periods. A burst that passes 0xFFFFFC continues at 0x000000.
+
+The SCK side takes no read data before the last dummy cycle. At the SCK edge that ends it, the
+target looks at the FIFO's write pointer, which it sees through two SCK flops. If a word is there
+it sends the ready byte 0xA5 and then the data, and otherwise 0x00 and zeros to the end of the
+transfer, and the host repeats the read. A word missing later at a word boundary also makes the
+rest of the transfer read zero. That happens only after a ``clk_bus`` reset in mid-burst, which
+BUS_RESETS shows. During a ``clk_bus`` reset the command is dropped and the FIFO's write side is held
+full, so the read answers 0x00. The first-word budget is derived in section 10.4.
+
+A read ends in ``clk_bus`` at the rise of CS_n, seen through two flops (C16), or at a new command
+toggle while the FIFO may still hold words of the last read, in case a very short CS_n high time
+was not seen. Either gives ``cmd_end``, which stops the back end and drops its queue, and flushes
+the FIFO's write side. The flush sets the write pointer to zero and holds the write side full for
+3 cycles and then until the read pointer, cleared by CS_n, is seen at zero in ``clk_bus``. For a
+CS_n rise the pointer is zero at most 3 ``clk_bus`` cycles (50 ns) and the write side open at most
+6 cycles (100 ns) after the rise (counted). The next read's address takes at least 20 + 10 + 13 x 20
+= 290 ns after that rise, and the SCK side first looks at the pointer at the end of its dummy
+cycles, so a read never returns words prefetched for an earlier one. When a new command does the
+flush, the flush takes the cycle before the command is accepted.
+
+8.4 Registers and host crossings
+--------------------------------
+
+The registers are kept in ``host_registers`` on ``clk_bus``. Values owned by ``clk_sys`` and
+``clk_a`` reach ``clk_bus`` by free-running snapshots (C13), each a toggle handshake that carries
+every counter and status bit of its domain and is offered again as soon as the last one is taken.
+The status bits of ``clk_b`` and its reset cross through two flops. A register of a domain that is
+not ready reads zero (section 3.3). The publish reaches ``clk_bus`` as a toggle through two flops
+with the host buffer number (``u_sync_publish``). A publish seen during a ``clk_bus`` reset is
+dropped, because the last value follows the toggle while the reset lasts. The restart counts of
+both streams are carried from ``clk_a`` into ``clk_sys`` by their own toggle (``u_restarts``), so
+RESTARTS still reads while clock A is stopped. BUS_RESETS counts the rises of ``rst_bus`` seen in
+``clk_sys`` and is cleared at power-on only.
+
+IRQ_STATUS bit 0 is set by a publish, bits 1 and 2 when a new snapshot shows the loss count of
+clock A or B changed, and bit 3 by a double error on a host table read. The first snapshot after a
+``clk_sys`` or ``clk_bus`` reset only takes the reference, so a loss during either reset sets no bit.
+``host_irq`` is driven from a ``clk_bus`` register, cleared asynchronously by ``rst_bus``.
 
 9 Clock Loss and Restart
 ========================
 
-Each forwarded clock has a stop detector (``clock_activity``). A 3-bit counter in the clock's own
-domain divides it by eight, and its most significant bit crosses into ``clk_sys`` through two
-flops. The counter is cleared at power-on only, so it runs again as soon as its clock returns. The
-divided clock's half period (33.3 ns) is three ``clk_sys`` cycles, so two flops sample every level
-and only clocks above about 360 MHz could alias. The detector flags a stop when the synchronized
-bit has not changed for 8 ``clk_sys`` cycles. A running clock changes the bit every 3 cycles and is
-never flagged. A stop is flagged 78 to 122 ns after the clock stops, one cycle more if the
-synchronizer resolves late (counted).
+Each forwarded clock has a monitor (``clock_activity``, ``u_mon_a`` and ``u_mon_b``) in
+``clk_sys``, with a stop detector and a frequency check. Its output ``lost`` is high while the clock
+is stopped or off its frequency, and it holds the stream's domain in reset through the capture
+sequencer, while the tables, the ranker and the calibration are kept. The monitors are cleared by
+the power-on reset of ``clk_sys`` only, so a ``clk_sys`` reset alone reports no loss.
 
-A flagged stop holds the stream's domain in reset through the capture sequencer, while the tables,
-the ranker and the calibration are kept. A stop of clock A also makes the scheduler close every
-open window at once (section 5.2). A stop of clock B needs no action in ``clk_sys``, because stream
-B then presents zero samples and its windows close with miss records. When the divided clock
-changes again, the flag falls and the capture start-up sequence of section 3.1 runs and releases
-the domain reset. The B crossing recentres on its own after the release and marks stream B live.
+9.1 Stop detector
+-----------------
 
-The stop detector does not check the frequency. The monitor of the plan, which counts the divided
-clock's edges in 1 us windows and takes a window with 29 to 31 edges as good (120 MHz
-+-200 ppm always good, below 108 MHz or above 132 MHz always bad), is not built, so a clock that
-runs at the wrong frequency is not flagged. The loss flags and counts of the register map are not
-built either.
+A 3-bit counter in the clock's own domain divides it by eight, and its most significant bit
+crosses into ``clk_sys`` through two flops. The counter is cleared at power-on only, so it runs
+again as soon as its clock returns. The divided clock's half period (33.3 ns) is three ``clk_sys``
+cycles, so two flops sample every level and only clocks above 360 MHz could alias. The detector
+flags a stop when the synchronized bit has not changed for 8 ``clk_sys`` cycles. A running clock
+changes the bit every 3 cycles and is never flagged. A stop is flagged 78 to 122 ns after the clock
+stops, one cycle more if the synchronizer resolves late (counted).
+
+9.2 Frequency check
+-------------------
+
+The changes of the synchronized bit are counted over windows of 90 ``clk_sys`` cycles (1 us). A
+window with 29 to 31 changes is good. ``edges`` holds the count of the last window, which CLOCK_EDGES
+shows. A clock of frequency f changes the bit every 4 / f, and at 90 MHz every change is seen while
+f is below 360 MHz, so a window counts f / 4 per microsecond rounded down or up, depending on its
+phase. The resulting ranges are given in the following table.
+
+=============================================== ================================================
+Clock frequency                                 Verdict of a whole window
+=============================================== ================================================
+116 to 124 MHz                                  always good (120 MHz +-200 ppm counts 29 to 31
+                                                with about 3.3% of margin)
+112 to 116 MHz and 124 to 128 MHz               good or bad, depending on the window's phase
+112 MHz or less, 128 to 360 MHz                 always bad
+592 to 608 MHz and 832 to 848 MHz               may alias to a good count (beyond what the
+                                                ECP5 edge clock carries)
+=============================================== ================================================
+
+The plan asked for every clock below 108 MHz or above 132 MHz to be rejected, which the ranges above
+meet. A window decides only when it is whole, so a window in which the stop detector fired or the
+monitor's ``ignore`` input was high changes nothing. A whole window outside 29 to 31 sets the
+monitor's bad flag, and a whole good window clears it.
+
+9.3 Loss flags and counts
+-------------------------
+
+``lost`` is the stop flag or the bad flag, and it starts high after the power-on reset, so
+power-on raises no loss. ``loss_event`` is a one-cycle pulse at each rise of ``lost``. The top level
+keeps in ``clk_sys``, per stream, a sticky loss flag set by ``loss_event`` (STATUS bits 9 and 10) and
+an 8-bit loss count that wraps (CLOCK_LOSSES). A write of CONTROL bit 3 clears both flags, and a
+``clk_sys`` reset clears flags and counts. A loss also sets IRQ_STATUS bit 1 or 2 through the
+register bus (section 8.4). STATUS bits 3 and 4 show the clocks good (``lost`` low), bit 4 only
+while stream B is also live in ``clk_a``.
+
+9.4 Resume
+----------
+
+A stop clears the bad flag, so a clock that returns after a stop is taken back at once. ``lost``
+falls at its first change, the capture start-up sequence of section 3.1 runs and releases the
+domain reset, and the clock is judged again by its first whole window. A clock that ran off its
+frequency without stopping is taken back after one whole good window, and the start-up sequence
+then runs in the same way. A clock that returns from a stop at a wrong frequency is therefore
+released, and held again by its first whole window, which is a second loss.
+
+The start-up sequence itself stops the edge clock for 24 ``clk_sys`` cycles. The sequencer's
+``eclk_stop`` drives the monitor's ``ignore`` input, which holds the stop detector off and keeps the
+windows from deciding while it is high, so the sequence's own stop is not taken as a loss. When
+the sequence releases the edge clock, the divided bit changes again within about 5 ``clk_sys``
+cycles (four ``clk_a`` cycles and the synchronizer), inside the 8 quiet cycles that flag a stop, and
+the 32 settling cycles let the monitor see the clock before the domain is released.
+
+A stop of clock A also makes the scheduler close every open window at once (section 5.2). A stop of
+clock B needs no action in ``clk_sys``, because stream B then presents zero samples and its windows
+close with miss records. The B crossing recentres on its own after the release and marks stream B
+live.
 
 10 Budgets
 ==========
@@ -696,8 +1034,8 @@ leaves clk_a                                    clk_sys                         
                                                                                                to 912.5
 frame late by 56 samples, at the window edge    B detection at 850.8 to 902.8 at least 97.2    dr4_late_b, plus 5 ns
                                                 the late edge
-record lost otherwise, backstop timeout         timeout, 125   1122.5         -122.5           scheduler unit testbench,
-                                                cycles                                         timeout case, plus 5 ns
+record lost otherwise, backstop timeout         timeout, 125   1122.5         error case,      scheduler unit testbench,
+(error case, section 5.2)                       cycles                        not legal        timeout case, plus 5 ns
 =============================================== ============== ============== ================ ==============================
 
 A frame early on one stream and missed on the other waits for the other stream's miss record,
@@ -724,8 +1062,9 @@ the timeout fires no earlier than 1422 ns after the pin edge.
 The backstop timeout does not meet the limit. The scheduler's unit testbench measures the eighth
 strobe 1655 ns after the last frame start when records never come. This happens only when a
 record is lost while the ``clk_a`` domain is up: a message past its send limit or a record
-dropped at a full record FIFO. A ``clk_a`` soft-reset hold closes the windows at once like a clock
-stop.
+dropped at a full record FIFO. Section 5.2 shows that neither happens in legal operation, so the
+row is an error case and not a miss of the limit. A ``clk_a`` soft-reset hold closes the windows
+at once like a clock stop.
 
 10.2 Accepted timing offset
 ---------------------------
@@ -778,10 +1117,32 @@ are exactly 100 KiB). At 140 slots the sweep grows to about 109 KiB, and the 5 m
 holds.
 
 The back end has ample rate. The host takes a 32-bit word every 8 SCK (160 ns), while ``clk_bus``
-reads one in 3 cycles (50 ns, estimate). The 10 dummy cycles cover the first word: the address
-toggle takes 4 ``clk_bus`` cycles (66.7 ns), the RAM read 2 (33.3 ns), the FIFO write 1 (16.7 ns)
-and the write pointer 3 SCK edges (60 ns), 176.7 ns against 200 ns (estimate). The margin is
-small, so the dummy count is to be confirmed on the built port.
+pushes one word per cycle (16.7 ns) into the 16-word readout FIFO. The first word must be in the
+FIFO when the SCK side decides on the ready byte, at the SCK edge that ends the last dummy cycle.
+It sees the write pointer through two SCK flops, so the pointer must have changed before the
+second-last dummy edge, 8 SCK periods (160 ns) after the edge that flips the command toggle. The
+steps in ``clk_bus`` are given in the following table (counted from the RTL, each step up to one
+``clk_bus`` period).
+
+=================================================== ================== ==========
+Step after the SCK edge of the last address nibble  clk_bus cycles     Time
+=================================================== ================== ==========
+toggle taken by the first synchronizer flop         up to 1            16.7 ns
+second synchronizer flop                            1                  16.7 ns
+command registers and ``cmd_valid``                 1                  16.7 ns
+start address taken by the back end                 1                  16.7 ns
+RAM read issued, address registered at the port     1                  16.7 ns
+RAM output register                                 1                  16.7 ns
+push into the FIFO, write pointer changes           1                  16.7 ns
+total                                               7                  116.7 ns
+=================================================== ================== ==========
+
+The first word is in time with 43.3 ns of margin against 160 ns, less the routed delays of rows
+C14 and C15. When a new command itself has to flush the FIFO (section 8.3), the flush adds one
+cycle, 133.3 ns in all and 26.7 ns of margin. The 10 dummy cycles are therefore kept. The unit
+testbench of the target (``tests/unit/host``) runs with the back end answering 3 ``clk_bus`` cycles
+after ``cmd_valid`` and a ``clk_bus`` clock whose phase against SCK drifts through every value, and
+it fails on a not-ready byte outside a ``clk_bus`` reset.
 
 10.5 Resume after a clock returns
 ---------------------------------
@@ -792,51 +1153,61 @@ are given in the following table (counted from the RTL unless marked).
 =============================================================== ===================
 Step                                                            Time
 =============================================================== ===================
-first change of the divided clock, synchronized, flag falls     at most 0.067 us
+first change of the divided clock, synchronized, lost falls     at most 0.067 us
 capture start-up sequence, three steps of 8 clk_sys cycles      0.267 us
 settling, 32 clk_sys cycles                                     0.356 us
-ready register and reset_sync release, 1 clk_sys + 2 clk_a      0.028 us
+request flop and reset_sync release, 1 clk_sys + 2 clk_a        0.028 us
 capture refill, calibration kept (8 clk_a cycles)               0.067 us
 B crossing fill to its start level (stream B only)              about 0.1 us (estimate)
 total                                                           0.79 us (A), about 0.89 us (B)
 =============================================================== ===================
 
-The top-level testbench measures capture following the sent stream again 769 ns after clock A
-returns (stop_a_last) and 859 to 881 ns after clock B returns (stop_b_last, dr5_phase), against
-the 10 us limit. Detection of the first complete frame needs its 258 samples and the receive
-pipeline on top, and the DC removal of stream A starts again from zero after a ``clk_a`` reset.
-Its time constant of 1024 blocks (8.5 us) does not delay capture, but a large DC offset at the
-input reduces the detection margin of the first frames.
+The frequency check does not lengthen this, because a stop clears its verdict and the start-up's
+own stop is ignored (section 9.4). A clock that ran off its frequency without stopping resumes at
+most two windows (2 us) after it is back on frequency, plus the same start-up, about 2.7 us for A
+and 2.8 us for B (counted). The request flop of section 3.1 takes the place of the ready register
+that released the domain before, so the counted steps are unchanged by it.
+
+The top-level testbench measured capture following the sent stream again 769 ns after clock A
+returned (stop_a_last) and 859 to 881 ns after clock B returned (stop_b_last, dr5_phase), against
+the 10 us limit. These figures are from commit 81cc40b, before the frequency check, the start-up
+ignore and the request flops were added. Detection of the first complete frame needs its 258
+samples and the receive pipeline on top, and the DC removal of stream A starts again from zero
+after a ``clk_a`` reset. Its time constant of 1024 blocks (8.5 us) does not delay capture, but a
+large DC offset at the input reduces the detection margin of the first frames.
 
 10.6 Memories and multipliers
 -----------------------------
 
-The snippet store sets the EBR count. A slot needs 192 / 4 = 48 words per lane. At 128 slots a lane
-needs 128 x 48 = 6,144 words per buffer, six 1K x 16 EBRs, and at 140 slots it needs 6,720
-words, seven EBRs with 448 words spare. The whole design was synthesized (``make synth``, Yosys
-``synth_ecp5``) and packed (``make pack``, nextpnr-ecp5) from a clean checkout of commit 81cc40b.
-The EBR counts are given in the following table.
+The snippet stores set the EBR count. A slot needs 192 / 4 = 48 words per lane. At 128 slots a
+lane holds 2 x 128 x 48 = 12,288 words of 16 bits, which Yosys maps to twelve EBRs in 4K x 4 mode,
+and at 140 slots 13,440 words, fourteen EBRs in 2K x 9 mode. The whole design was last synthesized
+(``make synth``, Yosys ``synth_ecp5``) and packed (``make pack``, nextpnr-ecp5) from a clean checkout
+of commit 81cc40b, before the host port, the snippet stores, the ECC and the frequency check were
+built. The EBR counts of the current RTL are given in the following table, those of the new units
+from Yosys runs of each unit alone.
 
 ============================================= ========= ========= ===============================
 Memory                                        128 slots 140 slots Source
 ============================================= ========= ========= ===============================
-receive core, both streams                    24        24        synthesis
+receive core, both streams                    24        24        synthesis of the design
 slot information of the scheduler             1         2         synthesis, 140 slots derived
-metric table                                  4         8         derived, removed by synthesis
-                                                                  while nothing reads it
-snippet stores, 4 lanes x 2 buffers x 2       96        112       derived, not built
-ECC check bits                                0         0         derived, not built
-readout FIFO                                  0         0         LUT RAM, not built
-total                                         125       146       sum of the rows
+metric table with ECC, 72-bit words           4         8         synthesis of the unit
+snippet stores, 4 lanes x 2 buffers x 2       96        112       synthesis of the unit
+sample histories, 512 x 64 bits x 2           4         4         synthesis of the unit
+readout FIFO, 16 x 32 bits                    0         0         LUT RAM
+total                                         129       150       sum of the rows
 device                                        208       208       LFE5U-85F
 ============================================= ========= ========= ===============================
 
 Each stream's 12 EBRs in the receive core hold the Ca delay (4), the longest correlator stage
 delay (4), the product energy delay (3) and the noise ring (1). The metric table is addressed by
 {buffer, slot, word} with a power-of-two slot field, so 140 slots take the space of 256, and the
-table grows from 4 to 8 EBRs and the slot information from 1 to 2. SECDED adds 8 bits to each
-64-bit word, which the 18-bit-wide EBR columns hold at no extra count. The total of 146 at 140
-slots is 70% of the device. The synthesized design has 25 EBRs.
+table grows from 4 to 8 EBRs (512 x 36, two wide and two or four deep) and the slot information
+from 1 to 2. SECDED adds 8 bits to each 64-bit word, which the 36-bit-wide EBR mode holds at no
+extra count. The total of 129 at 128 slots is 62% of the device, and 150 at 140 slots is 72%. The
+requirements estimate 128 RAMs, with 16 for the tables and 4 for the readout FIFOs, where the
+design takes 4 and none.
 
 The multipliers per stream are given in the following table, as synthesis mapped them. Every
 product in the list becomes a MULT18X18D, the channel filter's constant taps included, and the
@@ -850,7 +1221,7 @@ lag-two product, 4 lanes x 4              16          8 x 8 signed
 product energy \|d\|^2, 4 lanes x 2       8           10 x 10
 \|M\|^2, 4 lanes x 2 squarers             8           17 x 17 signed
 noise mean, squares of the two rail sums  2           the mean removal of the format
-noise f^2, 4 lanes x 2                    0           partial-product adders in the RTL
+noise g^2, 4 lanes x 2                    0           partial-product adders in the RTL
 SNR scale x 385                           0           shift-and-add in the RTL
 total                                     66          132 for both streams
 ========================================= =========== ====================================
@@ -861,8 +1232,9 @@ while \|M\|^2 takes eight per stream, the product energy eight more and the nois
 filter's taps (-4, 6, 34, 56) can be built from two or three adders each if the multipliers are
 needed elsewhere.
 
-The logic and I/O counts of the same run are given in the following table. The LUT4 figure is
-nextpnr's packed count, which includes each CCU2C as two LUT4 and the LUTs of the distributed RAM.
+The logic and I/O counts of the run at commit 81cc40b are given in the following table. The LUT4
+figure is nextpnr's packed count, which includes each CCU2C as two LUT4 and the LUTs of the
+distributed RAM.
 
 =================== ========= ========= ====== ==========================================
 Resource            Used      Device    Use    Note
@@ -874,9 +1246,11 @@ MULT18X18D          132       156       85%
 I/O cells           70        365       19%    34 LVDS pairs and 36 single-ended, 104 pins
 =================== ========= ========= ====== ==========================================
 
-The requirements estimate about 43,800 LUTs for the whole image. Capture, the B crossing, the
-receive core and the scheduler are built, while the host port, the snippet store, the ECC and the
-frequency monitor are not built and not counted.
+The requirements estimate about 43,800 LUTs for the whole image. The table above is from commit
+81cc40b and does not count the host port, the snippet stores, the ECC or the frequency check. Yosys
+maps one snippet store at 128 slots to 253 LUT4, 83 CCU2C, 5 DPR16X4 and 413 flip-flops with 50
+DP16KD, and the register bus (``host_bus``) to 961 to 965 LUT4, 85 CCU2C, 8 DPR16X4 and 1,409
+flip-flops with no EBR.
 
 10.7 I/O per bank
 -----------------
@@ -901,6 +1275,34 @@ The 17 beam-select registers are placed in the output registers of their I/O cel
 the routed design of section 2.2, ``scripts/io_budget.py``), so data and strobe leave on the same
 ``clk_sys`` edge.
 
+10.8 Out-of-context timing of the new units
+-------------------------------------------
+
+Each new unit was placed and routed alone with nextpnr-ecp5, on one to three seeds (a range gives
+the seeds' spread), with its clocks a third above their targets, so 160 MHz for ``clk_a`` and
+``clk_b``, 120 MHz for ``clk_sys`` and 80 MHz for ``clk_bus``. These runs have no record in
+``runs/``, and the routed whole design remains the reference. The results are given in the following
+table.
+
+========================================= ============ ==================== ====================
+Unit                                      Clock        Run at (MHz)         Fmax (MHz)
+========================================= ============ ==================== ====================
+snippet store, 128 slots                  clk_a        160                  174 to 197
+snippet store, 128 slots                  clk_bus      80                   276 to 308
+snippet store, every port registered      clk_a        160                  186 to 194
+snippet store, every port registered      clk_bus      80                   139 to 152
+snippet store, 140 slots                  clk_a        160                  180
+snippet store, 140 slots                  clk_bus      80                   117
+metric table with ECC                     clk_sys      120                  216 to 232
+metric table with ECC                     clk_bus      80                   97 to 105
+sweep scheduler, with the write stage     clk_sys      120                  143.5 (91.4 without)
+clock monitor                             clk_sys      120                  204
+register bus (host_bus)                   clk_bus      80                   131 to 153
+register bus (host_bus)                   clk_sys      120                  201 to 224
+register bus (host_bus)                   clk_a        160                  215 to 271
+register bus (host_bus)                   clk_b        160                  331 to 395
+========================================= ============ ==================== ====================
+
 11 Changes Against the Architecture Plan
 ========================================
 
@@ -915,10 +1317,11 @@ points, each for the reason given.
   level, and \|M\|^2 <= 128 x P always holds. The plan's \|M\|^2 >= rho x P^2 compares quantities
   that scale with the fourth and eighth power, so it passes every weak frame and rejects strong
   ones.
-- The noise is measured on the filter output in a 128-sample gap before the frame, which lies
-  after the previous frame at 1 us spacing. The plan's alternative, the frame energy less the
-  peak's signal energy, subtracts two nearly equal numbers at high SNR, so multipath, filter
-  distortion and rounding would set the result.
+- The noise is measured on the filter output, with two more fraction bits, in a 128-sample gap
+  before the frame, which lies after the previous frame at 1 us spacing, and its log is averaged
+  over the sweep (*Sweep Detector Data Formats and Arithmetic*, sections 3.6 and 3.6.1). The plan's
+  alternative, the frame energy less the peak's signal energy, subtracts two nearly equal numbers
+  at high SNR, so multipath, filter distortion and rounding would set the result.
 - Both streams share one sample index in ``clk_a``, and a stream without valid data presents zero
   samples while the index advances. The receive path then never stalls, windows close on time
   when a stream has no data, and the model compares the RTL sample for sample.
@@ -936,6 +1339,21 @@ points, each for the reason given.
 - One ownership state for tables and snippets is kept in ``clk_sys`` and is not reset by stream
   resets, and the buffer number reaches ``clk_a`` in every window message, so a loss of clock A
   cannot clear the host's ownership while it reads.
+- The snippet writers report to the ownership state by one idle level instead of one report per
+  window. Copies run in record order and the level falls with the record, so the level seen after
+  the sweep's last record is ranked stands for every window's report (section 7.3), and no report
+  queue has to cross into ``clk_sys``.
+- An ECC_INJECT register plants one or two bit errors in the next metric table word of a chosen
+  index, so the ECC and its counters can be tested in the image itself.
+- The clock monitor ignores its clock while the capture start-up stops the edge clock. Without it
+  the start-up's own stop raised a loss, and with the frequency window that loss held the domain
+  for about 4.8 us, against the 10 us resume limit.
+- The board reset and the PLL lock meet only at the power-on synchronizer of ``clk_sys``, and every
+  other reset synchronizer is driven by a request flop of its own in ``clk_sys``. The plan's
+  combined reset term was a LUT that nothing placed, and its route into the ``clk_b`` synchronizer
+  missed the one-period bound of row C7.
+- The readout FIFO is 16 words of LUT RAM instead of EBRs, and it has no pair reset, because SCK
+  stops between transfers (section 3.4).
 
 12 Protocol Models
 ==================
@@ -959,15 +1377,24 @@ readable after a release. The pipeline model checks that every message opens its
 frame's stamp, that every record is booked to the window of its own frame, and that every window
 retires and the pipeline drains. Both run with rumur's deadlock detection.
 
+The ownership model keeps the snippet report per window (a window's report is set when its snippet
+is written, when it ends without one, and when a ``clk_a`` reset clears it), and the hand-over waits
+until every window of its sweep is reported. The RTL gives the same report as one level, the
+writers' ``idle`` seen in ``clk_sys`` after the sweep's last record has been ranked. Section 7.3
+shows why that level is high only when every window of the sweep would be reported, so the model's
+rule holds for the RTL. The level, the copy queue and its order are checked in the snippet store's
+unit testbench (``tests/unit/snippet``), with the cases of MC-4 (a copy still writing after the level
+has risen) and MC-5 (a ``clk_a`` reset that clears the last slot's copy).
+
 The models leave out the following, and the RTL relies on other checks for them:
 
 - sample time and the clock ratio. A detection belongs to the window of its frame, and frames are
   held apart only by the next frame start waiting for the previous message.
 - the backstop timeout's value. It fires only when no record of the window can come any more,
   which section 5.2 derives.
-- the two streams and two snippet stores (folded into one in the ownership model), the window
-  queue depth and sweep tags (sweep numbers instead), slot counts other than two, ECC and the host
-  port's own resets.
+- the two streams and two snippet stores (folded into one in the ownership model), the snippet
+  report as one level (section 7.3), the window queue depth and sweep tags (sweep numbers instead),
+  slot counts other than two, ECC and the host port's own resets.
 - in the pipeline model, synchronizers one flop deep, queues and FIFO two deep, two tags, record
   data, counters, the table, ranker and beam-select, and a retirement that is busy one cycle.
 - both domain resets in one pipeline run, which takes more than five minutes. The pipeline is
@@ -984,7 +1411,7 @@ The runs of ``make model`` are given in the following table, from a run on the c
 Run                      Configuration                                    States       Time   Result
 ======================== ================================================ ============ ====== ====================
 ownership                rules of section 6.4 with the snippet store      1,178,600    21 s   no error
-ownership_built          the RTL as built, snippets taken as done         1,029,412    18 s   no error
+ownership_built          the RTL before the snippet store, snippets done  1,029,412    18 s   no error
 pipeline_a               two frames, one sweep, one clk_a reset           1,094,314    69 s   no error
 pipeline_sys             two frames, one clk_sys reset, B not detecting   360,369      18 s   no error
 planted_ownership        hand-over keeps the write buffer                 4,299        0 s    violation reported
@@ -1037,18 +1464,17 @@ uses. The 10 runs of ``make model-rtl`` took 64 s in all and reported every viol
 13 Open Items
 =============
 
-The following points are not met or not built. Each is also in the design review.
+The following points are not met or not yet shown. Each is also in the design review.
 
-- The routed C7 path into the ``clk_b`` reset synchronizer is not held by a constraint. It measured
-  8.84 to 11.75 ns on the four seeds of the landing RTL against its bound of one ``clk_b`` period
-  (8.333 ns), so the crossing check fails (section 2.2). Either the placement
-  of the reset LUT is fixed or the bound for an asynchronously asserted reset is derived anew and
-  recorded.
-- A record lost with the ``clk_a`` domain up (a message past its send limit, a record dropped at a
-  full record FIFO) closes its slot at the backstop timeout, and the push then ends 1122.5 ns
-  after the last chip.
 - The clock A stop case has a derived worst-case margin of 15.8 ns and the early-frame case
   13.1 ns. The scenarios stop_a_latest and early_missed measured 912.5 ns and 948.6 ns at the
-  points they try, which are not proven to be the worst ones.
-- The frequency monitor, the loss flags, the snippet store, the ECC, the register bus and the host
-  port are not built.
+  points they try, which are not proven to be the worst ones. The full-set scenarios
+  stop_a_steps_full, stop_a_fine_full and early_steps_full step the point across the frame, and
+  their worst figures are not yet recorded here.
+- The whole design with the host port, the snippet stores, the ECC and the frequency check has not
+  yet been synthesized, placed and routed as one. The routed crossing figures of section 2.2, the
+  measured resume times of section 10.5 and the logic counts of section 10.6 are from the earlier
+  RTL named there.
+- Copies cut by the snippet writers are counted (``cut_count``) but cannot be read by the host.
+- The per-frame SNR misses the 1 dB target for strong sectors next to weak ones (DR-2), with the
+  RTL and the model equal bit for bit.

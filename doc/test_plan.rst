@@ -11,14 +11,17 @@ full-size runs complete the plan. A test that cannot run counts as failed.
 
 The state column says whether a test exists in the repository or is planned. Where a result is
 given, it names the run. The CI figures are from the run of ``make tb`` and ``make unit-test`` on
-the design of commit 81cc40b.
+the design of commit 81cc40b, which had no host port, snippet store, ECC or frequency check. The
+unit tests of those parts (T-U7, the frequency part of T-U8, T-U9 to T-U11) came later and have no
+result recorded here yet.
 
 ``make ci`` runs lint, the model tests, the flow tests, the unit testbenches (``make unit-test``),
 the top-level scenarios of the ci set (``make tb``), the planted faults (``make faults``),
 synthesis and packing. ``make model`` and ``make model-rtl`` run the protocol models outside CI.
 ``make full`` runs place and route on four seeds with their comparison, the bitstream of the
 committed seed, the full-length scenarios (``tb-full``) and the release checks ``tb-coverage``,
-``tb-gate`` and ``tb-fourstate`` (record release-checks-2026-12-21).
+``tb-gate``, ``tb-fourstate``, ``tb-fourstate-no-a`` and ``tb-fourstate-no-b`` (record
+release-checks-2026-12-21 for the first three).
 
 1 Model Tests
 =============
@@ -69,8 +72,10 @@ T-M10 Ranking (test_sweep.py)    Equal keys keep slot order, detected slots rank
 
 Unit testbenches cover the crossings, the receive core and the blocks whose ordering rules can be
 tried more widely alone than through the whole image. ``make unit-test`` runs them in CI, the
-crossing cells with five seeds each under both an ideal and a skewed synchronizer model. They are
-given in the following table.
+crossing cells with five seeds each under both an ideal and a skewed synchronizer model. Each unit
+folder with a ``planted.sh`` also has ``make planted``, which copies the RTL with one fault at a
+time and fails unless the unit's testbench catches every fault. The tests are given in the
+following table.
 
 ===== ======================================== ======================================================== ==============
 ID    Test                                     What it shows                                            State
@@ -106,28 +111,47 @@ T-U6  Scheduler                                At 128 and 140 slots, with the ra
                                                (DR-14, MC-2, MC-3), after-cancel (MC-1, MC-6, MC-7),
                                                release-held, and the release guard at a publish
                                                (MC-7).
-T-U7  Buffer ownership, host side              Every order of completion, release and next sweep start  planned (host
-                                               through the register bus, and a release cut by a         port not
-                                               clk_bus reset. The clk_sys side is in T-U6 and in the    built)
-                                               protocol models.
-T-U8  Clock monitor                            Stop detection, domain held and the start-up sequence    stop: exists
-      (tests/flow/test_reset_ctrl.py)          rerun on return, a clk_sys reset alone leaving the       (Icarus and
-                                               streams running (DR-20). Frequency check at 0, 60, 114,  Verilator),
-                                               120, 126 and 180 MHz and 120 MHz +-200 ppm (DR-3).       frequency:
-                                                                                                        planned
-T-U9  Quad-SPI target                          Read X then Y with one SCK period of CS_n high, a read   planned (unit
-                                               cut after one nibble, a burst cut mid-word, a write      not built)
-                                               followed at once by CS_n rise, a command during a
-                                               clk_bus reset (not-ready byte), and each following
-                                               access correct (DR-7, DR-8, DR-15).
-T-U10 ECC                                      Single and double bit errors planted in table words:     planned (unit
-                                               corrected data and counts on host reads, stored words    not built)
-                                               unchanged.
-T-U11 Snippet writer                           Snippets of samples p - 156 to p + 32 in time order into planned (unit
-                                               the buffer named by the window message, miss slots       not built)
-                                               untouched, a report per window, and the traces of MC-4
-                                               and MC-5 (a late write after publish, a clk_a reset
-                                               that clears the last slot's window).
+T-U7  Buffer ownership, host side              Sweeps with gaps of none to 20 us against a host that    exists
+      (tests/unit/host/tb_host_ownership.sv)   waits for the hand-over through the quad-SPI port and    (make
+                                               the register bus, reads the whole host buffer, and       unit-host)
+                                               releases in every order against completions and sweep
+                                               starts. Every slot read must come from one sweep and
+                                               the host buffer, the release level must be low 32
+                                               clk_sys cycles after a publish and rise only after a
+                                               release written by the host, and a clk_bus reset may
+                                               cut a release (DR-14, DR-16, MC-7). The clk_sys side is
+                                               also in T-U6 and in the protocol models.
+T-U8  Clock monitor                            Stop detection, domain held and the start-up sequence    exists
+      (tests/flow/test_reset_ctrl.py,          rerun on return, a clk_sys reset alone leaving the       (make
+      tests/unit/monitor/                      streams running (DR-20). Frequency check at 0, 60, 107,  unit-monitor,
+      tb_clock_activity.sv)                    114, 120, 126, 133 and 180 MHz and 120 MHz +-200 ppm,    Icarus and
+                                               a stop shorter than a window, the start-up's own stop    Verilator)
+                                               ignored, and a clk_sys reset alone, checking the
+                                               verdict of every whole window, lost and loss_event,
+                                               with an ideal and a skewed synchronizer (DR-3).
+T-U9  Quad-SPI target                          Read X then Y with one SCK period of CS_n high, a read   exists
+      (tests/unit/host/tb_qspi_target.sv)      cut after one nibble anywhere, a burst cut mid-word, a   (make
+                                               write followed half a period later by CS_n rise and at   unit-host)
+                                               once by another access, a write cut before its eighth
+                                               nibble, an unknown command, long bursts, commands
+                                               during a clk_bus reset and each following access, a
+                                               clk_bus reset in mid-burst, slower SCK and back-to-back
+                                               writes, with the clk_bus phase drifting against SCK
+                                               and an ideal and a skewed synchronizer (DR-6, DR-7,
+                                               DR-8, DR-15).
+T-U10 ECC                                      Every single and double error of the code on random and  exists
+      (tests/unit/ecc/tb_secded.sv,            corner words (Verilator and Icarus), and errors planted  (make
+      tb_metric_table_ecc.sv)                  through the injection of the metric table at every bit   unit-ecc)
+                                               and every pair of bits. Only the chosen word index is
+                                               hit, reads give the corrected data and the single and
+                                               double flags, and stored words stay unchanged.
+T-U11 Snippet writer                           Both stores on one record bus at 128 and 140 slots, with exists
+      (tests/unit/snippet/                     snippets of samples p - 156 to p + 32 in the buffer of   (make
+      tb_snippet_store.sv)                     the record's tag, miss slots untouched, every slot read  unit-snippet)
+                                               back at each rise of idle so that a copy still writing
+                                               shows (MC-4), a clk_a reset and a flush with the last
+                                               slot's copy pending (MC-5), and records closer, later
+                                               and older than legal, each written or counted as cut.
 T-U12 B crossing                               Drifting clk_b until a slip, recentring, restart count,  exists
       (tests/unit/cdc/tb_b_crossing.sv)        zero samples while not live, clock stops and a reset
                                                from either side.
@@ -185,26 +209,46 @@ T-S11 reset_a, reset_b, reset_sys,   Each of the clk_a, clk_b, clk_sys and clk_b
       reset_bus                      reset alone in mid-traffic through its hold input, with
                                      a frame start or sweep start at the release (DR-6,
                                      DR-20, MC-1, MC-8, MC-10).
-T-S12 Power-on and SCK resets, idle  Power-on reset in mid-traffic, the CS_n reset of the SCK planned
-      resets                         domain, and each domain reset alone while idle, each
-                                     followed by an access at every port in the first cycle
-                                     after release.
+T-S12 host_power_on, host_resets,    Power-on reset in mid-traffic with reads staggered       exists
+      host_transfers                 around its release, clk_bus reset alone by SOFT_RESET
+                                     bit 3 and by its hold, soft holds of clk_sys and clk_a
+                                     with writes refused and counted, reads and writes inside
+                                     a reset and at its release, and the CS_n reset of the
+                                     SCK domain after every cut transfer, each followed by an
+                                     access.
 T-S13 sweep_corners                  Frame starts beyond the slot count and outside a sweep,  exists
                                      an aborted sweep and repeated sector IDs.
-T-S14 Host readout                   A whole sweep read at 50 MHz SCK for 128 and 140 slots   planned (port
-                                     in under 5 ms, every byte equal to the model's table and not built)
-                                     snippets.
-T-S15 Buffer hand-over               Release and hand-over orders, the last sweep of a burst, planned (port
-                                     and a loss of clock A while the host reads its buffer    not built)
-                                     (DR-14, DR-16).
+T-S14 host_readout,                  A whole sweep's table and snippets read at 50 MHz SCK,   exists at 8
+      host_readout_full              every byte equal to the model, 8 slots in CI and 128     and 128 slots,
+                                     slots in the full set with the burst time against 5 ms.  140 planned
+T-S15 host_handover,                 Release and hand-over orders, the last sweep of a burst  exists
+      host_handover_full             released after the burst ends, and a loss of clock A
+                                     while the host reads its buffer (mid-read in CI, 1 ms
+                                     into the 128-slot burst in the full set), the host
+                                     buffer never moving (DR-14, DR-16).
 T-S16 Early frame missed on the      A frame 44 and 36 samples early on stream A and missed   exists
-      other stream                   on stream B: result within 1 us of its early last chip   (early_missed)
-                                     (DR-19).
+      other stream                   on stream B: result within 1 us of its early last chip   (early_missed,
+                                     (DR-19). In the full set, early_steps_full steps the     early_steps_full)
+                                     offset from 0 to 48 samples in steps of 4 on either
+                                     stream, and its worst figure bounds the case (DR-24).
 T-S17 Clock stops of 5 us at slot 5  Clock A, and separately clock B, stopped for 5 us at     part exists
-                                     slot 5 (planned), and clock A stopped just before the    (stop_a_latest)
-                                     last record leaves clk_a (stop_a_latest, three points).
-T-S18 Sweep control limits           Sweep start and frame start in one clk_sys cycle, slot   planned
-                                     counts 1 and SLOTS_MAX at the top level.
+                                     slot 5 (planned), and clock A stopped just before the    (stop_a_latest,
+                                     last record leaves clk_a (stop_a_latest, three points).  stop_a_steps_full,
+                                     In the full set, stop_a_steps_full and                   stop_a_fine_full)
+                                     stop_a_fine_full step the stop from 0 to 1300 ns after
+                                     the last frame start, in steps of 100 ns and of 20 ns
+                                     from 1000 ns on, and their worst figure bounds the case
+                                     (DR-24).
+T-S18 host_sweep_limits              Frame start one clk_sys period before a sweep start,     exists
+                                     slot counts written as 0, 1 and 255 over QSPI (taken as
+                                     1, 1 and SLOTS_MAX), a slot count write during a sweep.
+T-S19 host_transfers, host_ecc,      DR-8 reads cut mid-word and mid-nibble followed by a     exists
+      host_clock                     read after 20 ns of CS_n high, DR-15 writes with CS_n
+                                     rising half an SCK period after the last edge, SCK
+                                     paused mid-transfer, single and double ECC errors
+                                     planted through ECC_INJECT and read back, clock A at
+                                     100 MHz and clock B at 140 MHz with their loss flags,
+                                     counts and interrupt seen by the host.
 ===== ============================== ======================================================== =============
 
 4 Resets
@@ -216,17 +260,23 @@ at every port behind it. The tests that cover each case are given in the followi
 ========== ======================== ================= =======================================
 Reset      Alone                    In mid-traffic    Access in the first cycle after release
 ========== ======================== ================= =======================================
-power-on   T-S1 (every run)         T-S12 (planned)   T-S12 (planned), T-R5 (no X after reset)
+power-on   T-S1 (every run)         host_power_on     host_power_on, T-R5 (no X after reset)
 clk_a      T-U1, T-U2, T-U4         reset_a (T-S11)   T-U1, T-U2, reset_a (T-S11)
 clk_b      T-U4, T-U12              reset_b (T-S11)   T-U12
 clk_sys    T-U1, T-U2, T-U6, T-U8   reset_sys (T-S11) T-U1, T-U2, T-U6 after-reset, reset_sys
                                                       (T-S11)
-clk_bus    T-S12 (planned)          reset_bus (T-S11) T-U9 (planned)
-SCK (CS_n) T-U9 (planned)           T-U9 (planned)    T-U9 (planned)
+clk_bus    T-U7, T-U9, host_resets  reset_bus (T-S11) T-U9, host_resets
+                                    T-U7, T-U9,
+                                    host_resets
+SCK (CS_n) T-U9                     T-U9,             T-U9, host_transfers
+                                    host_transfers
 ========== ======================== ================= =======================================
 
-No logic runs on ``clk_bus`` yet, so reset_bus shows only that a ``clk_bus`` reset leaves records,
-tables and beam-select alone.
+reset_bus shows that a ``clk_bus`` reset leaves records, tables and beam-select alone, and
+host_resets that the host port refuses transfers while ``clk_bus`` is in reset. Registers owned by
+``clk_sys`` and ``clk_a`` read zero for up to about 550 ns after a ``clk_bus`` reset ends, until
+their snapshots are fresh again, and a read whose address completes just before the release is
+answered, because the target decides at the last dummy cycle.
 
 5 Protocol Models
 =================
@@ -250,42 +300,54 @@ T-X2  make model-rtl                   Each of the 10 earlier rules (MC-1 to MC-
 
 The flow checks run on the synthesized and routed design. They are given in the following table.
 
-==== ================================ ======================================================== ==============
-ID   Test                             What it shows                                            State
-==== ================================ ======================================================== ==============
-T-F1 Lint (make lint)                 Every RTL module lints in Verilator with -Wall, and the  exists
-                                      whole design elaborates in Icarus (-g2012) and Yosys
-                                      read_slang.
-T-F2 Synthesis (make synth,           synth_ecp5 of the whole design and its cell counts, to   exists, count
-     scripts/synth_report.py)         be held against the LUT, EBR and MULT18X18D figures of   limits planned
-                                      the specification's section 10.6 (DR-12).
-T-F3 Place and route (make pnr,       nextpnr on the committed seed and three others, every    exists, seeds
-     make full,                       clock and hold met on the committed seed and at least    3 and 4 not
-     scripts/pnr_report.py)           one other, all four reported, no allow-fail or           yet run
-                                      allow-unconstrained option. The report fails while
-                                      clk_bus has no Fmax line (no logic on clk_bus).
-T-F4 Pins (scripts/pinout.py,         The committed constraint file matches the pin plan from  exists
-     tests/flow/test_pinout.py)       the device database, broken copies fail, and every
-                                      netlist port must be placed.
-T-F5 Clock crossings                  Every path between two clock domains in the routed       exists, fails
-     (scripts/check_crossings.py,     timing report belongs to a row of the specification's    on C7
-     tests/flow/                      crossing table and meets its bound. A missing report
-     test_check_crossings.py)         section, an unknown crossing and a built row without a
-                                      path fail.
-T-F6 I/O timing                       The beam-select registers are in their I/O cells and the exists, SCK
-     (scripts/io_budget.py,           radio's setup and hold margins are derived, with the     budget on a
-     tests/flow/test_io_budget.py)    assumed figures marked. The SCK-to-IO budget of 2 to 17  probe route
-                                      ns is taken from a probe route until the port exists.
-T-F7 Pack (make pack, make bit)       The design packs for the device and ecppack writes a     exists
-                                      bitstream, which is not committed.
-T-F8 I/O primitive models             The project's behavioural models of the ECP5 I/O         exists
-     (tests/flow/test_ecp5_models.py, primitives behave as the testbench assumes.
-     ecp5_models_tb.sv)
-T-F9 Flow scripts                     The report script passes a good run and fails on a       exists
-     (tests/flow/test_pnr_report.py)  truncated report or log, a report without Fmax, an
-                                      ignored constraint, a clock without paths and a missing
-                                      picture.
-==== ================================ ======================================================== ==============
+===== ================================ ======================================================== ==============
+ID    Test                             What it shows                                            State
+===== ================================ ======================================================== ==============
+T-F1  Lint (make lint)                 Every RTL module lints in Verilator with -Wall, and the  exists
+                                       whole design elaborates in Icarus (-g2012) and Yosys
+                                       read_slang.
+T-F2  Synthesis (make synth,           synth_ecp5 of the whole design and its cell counts, to   exists, count
+      scripts/synth_report.py)         be held against the LUT, EBR and MULT18X18D figures of   limits planned
+                                       the specification's section 10.6 (DR-12).
+T-F3  Place and route (make pnr,       nextpnr on the committed seed and three others, every    exists
+      make full,                       clock and hold met on the committed seed and at least
+      scripts/pnr_report.py)           one other, all four reported, no allow-fail or
+                                       allow-unconstrained option. nextpnr writes a hold
+                                       section only when it finds a violation, so the report
+                                       fails on that section and also on a log without the
+                                       critical path reports that show the check ran.
+T-F4  Pins (scripts/pinout.py,         The committed constraint file matches the pin plan from  exists
+      tests/flow/test_pinout.py)       the device database, broken copies fail, and every
+                                       netlist port must be placed.
+T-F5  Clock crossings                  Every path between two clock domains in the routed       exists
+      (scripts/check_crossings.py,     timing report belongs to a row of the specification's
+      tests/flow/                      crossing table and meets its bound. A missing report
+      test_check_crossings.py)         section, an unknown crossing and a built row without a
+                                       path fail. A reset synchronizer of clk_a, clk_b or
+                                       clk_bus must be driven by its request flop, so a LUT on
+                                       a C7 route fails as an unknown crossing.
+T-F6  I/O timing                       The beam-select registers are in their I/O cells and the exists, SCK
+      (scripts/io_budget.py,           radio's setup and hold margins are derived, with the     budget last
+      tests/flow/test_io_budget.py)    assumed figures marked. The SCK-to-IO budget of 2 to 17  on a probe
+                                       ns is taken from the routed SCK net, or from a probe     route
+                                       route when the routed design has no SCK clock net.
+T-F7  Pack (make pack, make bit)       The design packs for the device and ecppack writes a     exists
+                                       bitstream, which is not committed.
+T-F8  I/O primitive models             The project's behavioural models of the ECP5 I/O         exists
+      (tests/flow/test_ecp5_models.py, primitives behave as the testbench assumes.
+      ecp5_models_tb.sv)
+T-F9  Flow scripts                     The report script passes a good run and fails on a       exists
+      (tests/flow/test_pnr_report.py)  truncated report or log, a report without Fmax, an
+                                       ignored constraint, a clock without paths, a missing
+                                       picture, a hold violation reported as an error or a
+                                       warning, and a log without the critical path reports.
+T-F10 Snippet store floorplan          Every DP16KD of u_snip_a lies in columns 0 to 34 and     exists
+      (scripts/floorplan.py,           every one of u_snip_b in columns 90 to 125, with at
+      scripts/placement_dump.py,       least 48 each, or the place-and-route stage fails. The
+      scripts/check_floorplan.py,      check passes both sides and fails on a store in the
+      tests/flow/                      middle or on the wrong side, too few blocks, a missing
+      test_check_floorplan.py)         store, an unparsed line and a missing file.
+===== ================================ ======================================================== ==============
 
 7 Planted Faults
 ================
@@ -326,24 +388,21 @@ T-R1 dr1_full, dr2_full, dr4_full, Sweeps of 128 frames 1 us apart through the w
                                    before the next detection and the eighth strobe within 1 fail
                                    us of the last chip.
 T-R2 140-slot build                The same with SLOTS_MAX = 140, the image closed again.   planned
-                                   The scheduler and ranker unit tests already run at 140
-                                   slots.
+                                   The scheduler, ranker and snippet store unit tests
+                                   already run at 140 slots, and each floorplan region
+                                   holds the 58 EBRs of a store at 140 slots.
 T-R3 Coverage                      The testbench covers at least 90% of the RTL's lines.    exists,
                                                                                             95.3%
 T-R4 Gate-level smoke              basic runs on the synthesized netlist.                   exists, pass
 T-R5 Four-state run                A short Icarus run shows no unknown control output after exists, pass
-                                   reset.
+                                   reset, with both forwarded clocks (tb-fourstate) and     (tb-fourstate,
+                                   with clock A or clock B absent from power-on             commit 81cc40b)
+                                   (tb-fourstate-no-a, tb-fourstate-no-b, DR-25). The
+                                   check also fails on an output port of the top level
+                                   that the run does not check.
 T-R6 Place and route, four seeds   make full places and routes seeds 1 to 4 side by side    exists
                                    and compares them (T-F3).
 ==== ============================= ======================================================== ============
 
 The last full-length run passed dr1_full, dr4_full and dr11_full, and dr2_full failed as expected
 (DR-2).
-
-9 Parts Not Built
-=================
-
-The quad-SPI target, the register bus, the snippet store, the ECC and the clock frequency monitor
-are not built. Their tests (T-U7, the frequency part of T-U8, T-U9 to T-U11, T-S14, T-S15) are
-planned against the rules in *Sweep Detector Specification* and *Sweep Detector Interface*, and
-none of them can pass until the part exists.
