@@ -31,6 +31,20 @@ module capture #(
   output logic        cal_error
 );
 
+  // Local reset copies
+  // The capture sits by its LVDS bank while the reset synchronizers do not,
+  // so both resets are taken through a register of their own, one cycle late.
+  /* verilator lint_off PROCASSINIT */
+  logic rst_local = 1'b1;
+  logic por_local = 1'b1;
+  /* verilator lint_on PROCASSINIT */
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    rst_local <= rst;
+    por_local <= rst_por;
+  end
+
   localparam int         DATA_LANES = 16;
   localparam int         SETTLE     = 15;
   localparam int         LOAD_TIME  = 7;
@@ -71,7 +85,7 @@ module capture #(
   assign valid_next = calibrated && fill == FILL[$clog2(FILL+1)-1:0];
 
   always_ff @(posedge clk) begin
-    if (rst || !calibrated) fill <= '0;
+    if (rst_local || !calibrated) fill <= '0;
     else if (!valid_next)   fill <= fill + 1'b1;
 
     valid <= valid_next;
@@ -79,7 +93,7 @@ module capture #(
       for (int k = 0; k < DATA_LANES; k++)
         words[16*i + k] <= valid_next & lane_out[k][i];
 
-    if (rst) begin
+    if (rst_local) begin
       valid <= 1'b0;
       words <= '0;
     end
@@ -290,7 +304,7 @@ module capture #(
       default: state <= IDLE;
     endcase
 
-    if (cal_start && !rst) begin
+    if (cal_start && !rst_local) begin
       cal_pending <= 1'b1;
       calibrated  <= 1'b0;
       cal_error   <= 1'b0;
@@ -298,7 +312,7 @@ module capture #(
     end
 
     // rst keeps the result and any pending request
-    if (rst || rst_por) begin
+    if (rst_local || por_local) begin
       state           <= IDLE;
       count           <= '0;
       delay_loadn     <= 1'b1;
@@ -309,7 +323,7 @@ module capture #(
       pulse           <= '0;
     end
 
-    if (rst_por) begin
+    if (por_local) begin
       cal_pending <= 1'b1;
       calibrated  <= 1'b0;
       cal_error   <= 1'b0;

@@ -50,16 +50,24 @@ module receive_core
   // so the whole core leaves reset on one edge. keep stops synthesis from
   // merging the copies back into one flop.
   /* verilator lint_off PROCASSINIT */
-  logic rst_index = 1'b1;
-  logic rst_a     = 1'b1;
-  logic rst_b     = 1'b1;
+  logic rst_index        = 1'b1;
+  logic rst_frontend_a   = 1'b1;
+  logic rst_correlator_a = 1'b1;
+  logic rst_detector_a   = 1'b1;
+  logic rst_frontend_b   = 1'b1;
+  logic rst_correlator_b = 1'b1;
+  logic rst_detector_b   = 1'b1;
   /* verilator lint_on PROCASSINIT */
 
   (* keep *)
   always_ff @(posedge clk) begin
-    rst_index <= rst;
-    rst_a     <= rst;
-    rst_b     <= rst;
+    rst_index        <= rst;
+    rst_frontend_a   <= rst;
+    rst_correlator_a <= rst;
+    rst_detector_a   <= rst;
+    rst_frontend_b   <= rst;
+    rst_correlator_b <= rst;
+    rst_detector_b   <= rst;
   end
 
   logic [INDEX_BITS-1:0] sample_index;
@@ -84,7 +92,9 @@ module receive_core
 
   stream_dsp u_dsp_a (
     .clk            (clk),
-    .rst            (rst_a),
+    .rst_frontend   (rst_frontend_a),
+    .rst_correlator (rst_correlator_a),
+    .rst_detector   (rst_detector_a),
     .in_index       (sample_index),
     .in_words       (words_a),
     .stamp_valid    (stamp_valid),
@@ -101,7 +111,9 @@ module receive_core
 
   stream_dsp u_dsp_b (
     .clk            (clk),
-    .rst            (rst_b),
+    .rst_frontend   (rst_frontend_b),
+    .rst_correlator (rst_correlator_b),
+    .rst_detector   (rst_detector_b),
     .in_index       (sample_index),
     .in_words       (words_b),
     .stamp_valid    (stamp_valid),

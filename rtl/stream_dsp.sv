@@ -6,7 +6,9 @@ module stream_dsp
   import sweep_pkg::*;
 (
   input  logic                    clk,
-  input  logic                    rst,
+  input  logic                    rst_frontend,
+  input  logic                    rst_correlator,
+  input  logic                    rst_detector,
   input  logic [INDEX_BITS-1:0]   in_index,
   input  logic [16*LANES-1:0]     in_words,
 
@@ -34,7 +36,7 @@ module stream_dsp
 
   rx_frontend u_frontend (
     .clk       (clk),
-    .rst       (rst),
+    .rst       (rst_frontend),
     .in_index  (in_index),
     .in_words  (in_words),
     .out_index (f_index),
@@ -44,7 +46,7 @@ module stream_dsp
 
   golay_correlator u_correlator (
     .clk        (clk),
-    .rst        (rst),
+    .rst        (rst_correlator),
     .in_index   (f_index),
     .in_f       (f),
     .out_index  (m_index),
@@ -55,7 +57,7 @@ module stream_dsp
 
   frame_detector u_detector (
     .clk            (clk),
-    .rst            (rst),
+    .rst            (rst_detector),
     .f_index        (f_index),
     .fine           (fine),
     .stamp_valid    (stamp_valid),

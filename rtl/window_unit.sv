@@ -343,13 +343,30 @@ module window_unit
     assign tail      = head + WINDOW_BITS'(count);
     assign open_here = open_window && (count != (WINDOW_BITS + 1)'(WINDOWS));
 
+    // Window edges of the current and of the last stamp
+    // The sums are formed on the index beside the stamp register, so that
+    // opening a window takes a multiplexer and no adder after stamp_valid.
+    logic [INDEX_BITS-1:0] stamp_low, stamp_nominal, stamp_finish;
+    logic [INDEX_BITS-1:0] last_low, last_nominal, last_finish;
+
+    always_ff @(posedge clk) begin
+      stamp_low     <= sample_index + INDEX_BITS'(EARLY_EDGE);
+      stamp_nominal <= sample_index + INDEX_BITS'(T_NOM);
+      stamp_finish  <= sample_index + INDEX_BITS'(CLOSE_AFTER);
+      if (stamp_valid) begin
+        last_low     <= stamp_low;
+        last_nominal <= stamp_nominal;
+        last_finish  <= stamp_finish;
+      end
+    end
+
     always_ff @(posedge clk) begin
       // open
       if (open_here) begin
-        low[tail]     <= open_stamp + INDEX_BITS'(EARLY_EDGE);
-        nominal[tail] <= open_stamp + INDEX_BITS'(T_NOM);
+        low[tail]     <= stamp_valid ? stamp_low : last_low;
+        nominal[tail] <= stamp_valid ? stamp_nominal : last_nominal;
         start[tail]   <= open_stamp;
-        finish[tail]  <= open_stamp + INDEX_BITS'(CLOSE_AFTER);
+        finish[tail]  <= stamp_valid ? stamp_finish : last_finish;
         slot[tail]    <= msg.slot;
         tag[tail]     <= msg.tag;
         found[tail]   <= 1'b0;
