@@ -7,44 +7,20 @@
 # seed fails. An edit that no longer applies is an error.
 
 set -u
-root=$(cd "$(dirname "$0")/../../.." && pwd)
-rtl=$root/rtl
+source "$(dirname "$0")/../plant_common.sh"
 here=$root/tests/unit/cdc
 build=${BUILD:-$root/build/unit_cdc/planted}
 sync=${SYNC:-$here/sync_bits_skew.sv}
 seeds=${SEEDS:-10}
-status=0
 
+# plant NAME TESTBENCH FILE FROM TO RTL...
 plant() {
   local name=$1 tb=$2 file=$3 from=$4 to=$5
   shift 5
-  local dir=$build/$name
-  rm -rf "$dir" && mkdir -p "$dir"
-  python3 - "$rtl/$file" "$dir/$file" "$from" "$to" <<'PY' || { echo "$name: edit does not apply"; status=1; return; }
-import sys
-src, dst, old, new = sys.argv[1:5]
-text = open(src).read()
-if text.count(old) != 1:
-    sys.exit(1)
-open(dst, "w").write(text.replace(old, new))
-PY
-  local files="$here/$tb.sv $sync"
-  for f in "$@"; do
-    if [ "$f" = "$file" ]; then files="$files $dir/$f"; else files="$files $rtl/$f"; fi
-  done
-  verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --top-module "$tb" \
-    -Mdir "$dir/obj" -o ../tb $files > "$dir/build.log" 2>&1 || { echo "$name: build failed"; status=1; return; }
-  local failed=0
-  for s in $(seq 1 "$seeds"); do
-    "$dir/tb" +seed=$s > "$dir/seed$s.log" 2>&1
-    grep -q '^PASS' "$dir/seed$s.log" || failed=$((failed+1))
-  done
-  if [ $failed -gt 0 ]; then
-    echo "$name: caught on $failed of $seeds seeds ($(grep -h -m1 ERROR "$dir"/seed*.log | head -1))"
-  else
-    echo "$name: NOT caught"
-    status=1
-  fi
+  plant_copy "$name" "$file" "$from" "$to" || return
+  plant_build "$tb" "$here/$tb.sv" "$sync" "${@/#/$rtl/}" || return
+  plant_run "$seeds"
+  plant_report "on $plant_failed of $seeds seeds"
 }
 
 # ============================================================================
