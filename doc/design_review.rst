@@ -192,7 +192,7 @@ DR-23 A record lost while the clk_a domain is up   low      None needed. Neither
 DR-24 The clock A stop case and the early-frame    medium   No change to the design. Full-set        stop_a_steps_full,
       case meet the 1 us limit by derived                   scenarios step the point, with clock A   stop_a_fine_full and
       worst-case margins of 15.8 ns and 13.1 ns             stopped 0 to 1300 ns after the last      early_steps_full (full set,
-      only, and stop_a_latest and early_missed              frame start in steps of 100 ns and from  worst figures not yet recorded)
+      only, and stop_a_latest and early_missed              frame start in steps of 100 ns and from  worst 934.7 and 957.0 ns)
       each try points that are not shown to be the          1000 to 1300 ns in steps of 20 ns, and
       worst.                                                the last frame 0 to 48 samples early in
                                                             steps of 4 on either stream.
@@ -275,9 +275,10 @@ they are fixed or moved into the table.
   the sweep noise average and was not rerun). The RTL and the model agree bit for bit, so the
   estimator itself misses the target.
 - The clock A stop case and the early-frame case meet the 1 us limit by derived worst-case margins
-  of 15.8 ns and 13.1 ns (DR-24). The scenarios stop_a_latest and early_missed measure 912.5 ns and
-  948.6 ns at the points they try, and the worst figures of the stepped full-set scenarios are not
-  yet recorded.
+  of 15.8 ns and 13.1 ns (DR-24). The stepped full-set scenarios measure at most 934.7 ns and
+  957.0 ns (runs/tb-margins-2026-12-21), and the derived figures stay the bound.
+- ``clk_a`` misses 120 MHz in place and route of the whole image (94.8 to 106.6 MHz on four seeds,
+  runs/pnr-2026-12-21-whole-image).
 - A clock A stop of 5 us in mid-sweep (DR-10) is covered by unit tests and the protocol models,
   and at the top level only by the planned part of T-S17.
 - The model's window assignment does not wrap with the 32-bit sample index while the window unit

@@ -139,9 +139,10 @@ Either forwarded clock may stop while the radio retunes, and restart at any phas
 detects the stop, holds the stream's domain in reset, keeps its tables and resumes capture within
 10 us of the clock's return without a host reset and without a training pattern (*Sweep Detector
 Specification*, sections 9 and 10.5). The resume is counted at 0.79 us for clock A and about
-0.89 us for clock B. The top-level testbench measured 769 ns for clock A (scenario stop_a_last) and
-859 to 881 ns for clock B (stop_b_last, dr5_phase) on the earlier RTL of commit 81cc40b, before the
-frequency check was added. Samples are lost from the stop until the resume, and the slots of frames
+0.89 us for clock B. The top-level testbench measures 767 to 793 ns for clock A (scenarios
+stop_a_last, stop_a_latest, host_clock) and 859 to 889 ns for clock B (stop_b_last, dr5_phase) on
+the RTL of commit d135aab, and 1.81 us and 1.90 us after clock A and clock B come back from 100 MHz
+and 140 MHz (host_clock). Samples are lost from the stop until the resume, and the slots of frames
 in that time are completed with lost records (clock A) or miss records (clock B).
 
 A clock counts as lost while it is stopped, from 78 to 122 ns after its last edge, or while its last

@@ -14,12 +14,11 @@ timing are fixed in *Sweep Detector Data Formats and Arithmetic* and are not rep
 ports, the host commands and the register map are given in *Sweep Detector Interface*.
 
 Every measured figure names the run or test that produced it. Top-level figures come from the
-self-checking testbench (``make tb``, CI scenarios of ``tests/cases/``) at commit 81cc40b, unit
-figures from the unit testbenches (``make unit-test``), synthesis figures from ``make synth`` and
-``make pack`` on a clean checkout of commit 81cc40b, and routed figures from the run named with
-them. Commit 81cc40b had no host port, snippet store, ECC or frequency check, so a top-level figure
-that those units can change says so where it is given. Figures marked (estimate) have not been
-measured. Figures marked (counted) were counted from the registers in the RTL source.
+self-checking testbench (``make tb``, CI scenarios of ``tests/cases/``) at commit d135aab unless
+another commit is named with them, unit figures from the unit testbenches (``make unit-test``),
+synthesis figures from ``make synth`` at commit d135aab, and routed figures from the run named with
+them. Figures marked (estimate) have not been measured. Figures marked (counted) were counted from
+the registers in the RTL source.
 
 1 Design
 ========
@@ -206,28 +205,36 @@ that belongs to no row is an error, and so is a built row without a path, except
 whose bound is that no path crosses the array. The two ports of each of those EBRs never meet on one
 address, because the host reads only the host buffer and no write reaches it (section 6.4).
 
-The result of the check on the routed design of seed 1 is given in the following table. The run
-was ``make pnr`` on the design of commit 69555c2 with the frame detector of the timing-closure
-work, and it has no run record in ``runs/``. Its C7 rows are replaced by those of the reset
-requests of section 3.1 on seed 1 (record pnr-2026-12-21-reset-requests), a run in which every
-built row passed. On the four seeds of that record the worst C7 path measured 1.50 to 2.24 ns
-into ``clk_a`` and 1.06 to 1.36 ns into ``clk_b`` against 8.333 ns, and 3.56 to 5.88 ns from the
-board reset pin to the power-on synchronizer against 11.111 ns.
+The result of the check on the routed design of seed 1 of the whole image is given in the
+following table (record pnr-2026-12-21-whole-image, RTL of commit d135aab). Every row passed on
+seeds 1 to 4. On the four seeds of record pnr-2026-12-21-reset-requests, the landing RTL with the
+reset requests of section 3.1, the worst C7 path measured 1.50 to 2.24 ns into ``clk_a`` and 1.06
+to 1.36 ns into ``clk_b``.
 
 ==== ========================================== ======== ========== ============== ======
 Row  Worst path                                 Paths    Worst (ns) Bound (ns)     Result
 ==== ========================================== ======== ========== ============== ======
-C1   Gray pointer into clk_b                    15       1.19       8.333          pass
-C2   request into clk_a                         14       1.37       8.333          pass
-C3   held payload into clk_a                    17       1.42       8.333          pass
-C4   frame-start pin into clk_a                 1        2.95       8.333          pass
-C5   frame-start pin into clk_sys               2        2.72       11.111         pass
-C6   sector ID pin into clk_sys                 8        2.43       11.111         pass
-C7   request flop into the clk_a synchronizer   4        1.50       8.333          pass
-C7   request flop into the clk_b synchronizer   4        1.36       8.333          pass
-C7   board reset into the power-on synchronizer 2        5.88       11.111         pass
-C8   capture start-up into the IDDRX2F cells    36       2.67       11.111         pass
-C9   divided clock A into clk_sys               2        0.94       8.333          pass
+C1   request into the clk_b synchronizer        15       1.63       8.333          pass
+C2   Gray pointer into clk_a                    14       1.37       8.333          pass
+C3   request into clk_a                         18       1.58       8.333          pass
+C4   frame-start pin into clk_a                 1        3.92       8.333          pass
+C5   frame-start pin into clk_sys               2        4.43       11.111         pass
+C6   sector ID pin into clk_sys                 8        4.08       11.111         pass
+C7   hold levels into clk_sys                   4        1.55       11.111         pass
+C7   request flop into the clk_a synchronizer   4        1.86       8.333          pass
+C7   request flop into the clk_b synchronizer   4        2.62       8.333          pass
+C7   request flop into the clk_bus synchronizer 4        1.84       16.667         pass
+C7   board reset into the power-on synchronizer 2        5.85       11.111         pass
+C8   capture start-up into the IDDRX2F cells    36       6.13       11.111         pass
+C9   divided clock into clk_sys                 2        0.94       8.333          pass
+C10  through the table EBRs                     0        none       no path        pass
+C11  through the snippet store EBRs             0        none       no path        pass
+C12  held command payload into clk_sys          43       2.05       8.333          pass
+C13  snapshot payload into clk_bus              460      2.93       8.333          pass
+C14  held write data into clk_bus               42       1.44       16.667         pass
+C15  Gray pointer into clk_bus                  10       1.54       16.667         pass
+C16  CS_n pin into clk_bus                      24       5.18       16.667         pass
+C17  snippet writers' idle into clk_sys         1        1.41       8.333          pass
 ==== ========================================== ======== ========== ============== ======
 
 On the landing RTL the reset term of each stream domain was one LUT that combined the board
@@ -265,6 +272,14 @@ stream's release keeps the timing of section 10.5. The synchronizers and request
 power-up, and the flops of the crossing cells that the other side reads start at their reset
 values. A domain whose forwarded clock never starts therefore stays in reset, and its crossings
 stay blocked.
+
+Within ``clk_a`` the reset of the domain reaches both captures' logic, both receive chains and the
+B crossing's read side, which are placed on both sides of the die. Each capture, the B crossing's
+read side, the receive core's index and windows, and the front end, correlator and detector of
+each stream take a registered copy of the reset of their own, kept as separate flops. Every copy
+is one ``clk_a`` cycle late, so these parts enter and leave reset together, one cycle after the
+domain's synchronizer, and the sample index still starts at 0 on the first cycle that the receive
+path runs.
 
 A stream domain is released through the capture start-up sequence in ``clk_sys``: CLKDIVF held in
 reset, ECLKSYNCB stopped, CLKDIVF released, ECLKSYNCB running again, each step 8 ``clk_sys``
@@ -339,7 +354,8 @@ The ownership state of section 6.4 is reset at power-on only, so that no reset o
 takes a buffer away from the host or gives it one that is still being written. The clock
 monitors' dividers are reset at power-on only, so that they count again as soon as their clock
 returns. The top-level scenarios reset_a, reset_b, reset_sys and reset_bus reset each domain alone
-in mid-traffic through its hold input and passed at commit 81cc40b.
+in mid-traffic through its hold input, and host_resets and host_power_on reset ``clk_bus``,
+``clk_sys``, ``clk_a`` and the whole chip through the register bus and the board reset.
 
 3.3 How a port refuses a transfer
 ---------------------------------
@@ -486,10 +502,12 @@ window unit opens one window per stream with the most recent stamp s, accepting 
 measured at the top level, so the top-level scenarios show timing offsets of 0 to 1 sample for
 frames on time on both streams (dr4_late_b, missing_last).
 
-The stamp always reaches the window unit before its message. The stamp takes two or three
-``clk_a`` cycles after the pin (at most 25 ns), while the message takes at least two ``clk_sys``
-cycles of synchronizer, one of scheduler and two ``clk_a`` cycles of toggle synchronizer (at least
-50 ns). A message sent at the send limit of section 3.3 reaches ``clk_a`` about 0.79 us after the
+The stamp always reaches the window unit before its message. The stamp holds the sample index
+two or three ``clk_a`` cycles after the pin (at most 25 ns) and is registered once with that index
+before the windows use it, so it is delivered at most 33.3 ns after the pin. The register keeps the
+pin's synchronizer, which is placed by the pin, apart from the window adders, which are formed
+beside the stamp register. The message takes at least two ``clk_sys`` cycles of synchronizer, one
+of scheduler and two ``clk_a`` cycles of toggle synchronizer (at least 50 ns). A message sent at the send limit of section 3.3 reaches ``clk_a`` about 0.79 us after the
 pin edge. The earliest detection that a window accepts (peak at s + 229 on stream A) is reported
 no earlier than about 0.86 us after it (estimate), so the window is open before any detection it
 accepts. Consecutive windows do not overlap, since window k of stream B ends at s + 378 and window
@@ -1168,10 +1186,10 @@ most two windows (2 us) after it is back on frequency, plus the same start-up, a
 and 2.8 us for B (counted). The request flop of section 3.1 takes the place of the ready register
 that released the domain before, so the counted steps are unchanged by it.
 
-The top-level testbench measured capture following the sent stream again 769 ns after clock A
-returned (stop_a_last) and 859 to 881 ns after clock B returned (stop_b_last, dr5_phase), against
-the 10 us limit. These figures are from commit 81cc40b, before the frequency check, the start-up
-ignore and the request flops were added. Detection of the first complete frame needs its 258
+The top-level testbench measures capture following the sent stream again 767 to 793 ns after
+clock A returns from a stop (stop_a_last, stop_a_latest, host_clock), 859 to 889 ns after clock B
+returns (stop_b_last, dr5_phase), and 1.81 us and 1.90 us after clock A and clock B come back from
+100 MHz and 140 MHz (host_clock), against the 10 us limit, on the RTL of commit d135aab. Detection of the first complete frame needs its 258
 samples and the receive pipeline on top, and the DC removal of stream A starts again from zero
 after a ``clk_a`` reset. Its time constant of 1024 blocks (8.5 us) does not delay capture, but a
 large DC offset at the input reduces the detection margin of the first frames.
@@ -1181,11 +1199,9 @@ large DC offset at the input reduces the detection margin of the first frames.
 
 The snippet stores set the EBR count. A slot needs 192 / 4 = 48 words per lane. At 128 slots a
 lane holds 2 x 128 x 48 = 12,288 words of 16 bits, which Yosys maps to twelve EBRs in 4K x 4 mode,
-and at 140 slots 13,440 words, fourteen EBRs in 2K x 9 mode. The whole design was last synthesized
-(``make synth``, Yosys ``synth_ecp5``) and packed (``make pack``, nextpnr-ecp5) from a clean checkout
-of commit 81cc40b, before the host port, the snippet stores, the ECC and the frequency check were
-built. The EBR counts of the current RTL are given in the following table, those of the new units
-from Yosys runs of each unit alone.
+and at 140 slots 13,440 words, fourteen EBRs in 2K x 9 mode. The whole design was synthesized (``make synth``,
+Yosys ``synth_ecp5``) at commit d135aab with 129 DP16KD. The EBR counts are given in the following
+table, those of the single units from Yosys runs of each unit alone.
 
 ============================================= ========= ========= ===============================
 Memory                                        128 slots 140 slots Source
@@ -1232,23 +1248,21 @@ while \|M\|^2 takes eight per stream, the product energy eight more and the nois
 filter's taps (-4, 6, 34, 56) can be built from two or three adders each if the multipliers are
 needed elsewhere.
 
-The logic and I/O counts of the run at commit 81cc40b are given in the following table. The LUT4
-figure is nextpnr's packed count, which includes each CCU2C as two LUT4 and the LUTs of the
-distributed RAM.
+The logic and I/O counts of the whole image are given in the following table, from seed 1 of
+record pnr-2026-12-21-whole-image (commit d135aab). The LUT4 figure is nextpnr's packed count,
+which includes each CCU2C as two LUT4 and the LUTs of the distributed RAM.
 
 =================== ========= ========= ====== ==========================================
 Resource            Used      Device    Use    Note
 =================== ========= ========= ====== ==========================================
-LUT4                26,099    83,640    31%    Yosys: 9,155 LUT4, 6,501 CCU2C, 90 DPR16X4
-flip-flops          22,797    83,640    27%
-EBR (DP16KD)        25        208       12%
+LUT4                38,887    83,640    46%    Yosys: 14,767 LUT4, 9,195 CCU2C, 162 DPR16X4
+flip-flops          32,688    83,640    39%
+EBR (DP16KD)        129       208       62%
 MULT18X18D          132       156       85%
 I/O cells           70        365       19%    34 LVDS pairs and 36 single-ended, 104 pins
 =================== ========= ========= ====== ==========================================
 
-The requirements estimate about 43,800 LUTs for the whole image. The table above is from commit
-81cc40b and does not count the host port, the snippet stores, the ECC or the frequency check. Yosys
-maps one snippet store at 128 slots to 253 LUT4, 83 CCU2C, 5 DPR16X4 and 413 flip-flops with 50
+The requirements estimate about 43,800 LUTs for the whole image. Yosys maps one snippet store at 128 slots to 253 LUT4, 83 CCU2C, 5 DPR16X4 and 413 flip-flops with 50
 DP16KD, and the register bus (``host_bus``) to 961 to 965 LUT4, 85 CCU2C, 8 DPR16X4 and 1,409
 flip-flops with no EBR.
 
@@ -1467,14 +1481,15 @@ uses. The 10 runs of ``make model-rtl`` took 64 s in all and reported every viol
 The following points are not met or not yet shown. Each is also in the design review.
 
 - The clock A stop case has a derived worst-case margin of 15.8 ns and the early-frame case
-  13.1 ns. The scenarios stop_a_latest and early_missed measured 912.5 ns and 948.6 ns at the
-  points they try, which are not proven to be the worst ones. The full-set scenarios
-  stop_a_steps_full, stop_a_fine_full and early_steps_full step the point across the frame, and
-  their worst figures are not yet recorded here.
-- The whole design with the host port, the snippet stores, the ECC and the frequency check has not
-  yet been synthesized, placed and routed as one. The routed crossing figures of section 2.2, the
-  measured resume times of section 10.5 and the logic counts of section 10.6 are from the earlier
-  RTL named there.
+  13.1 ns. The full-set scenarios stop_a_steps_full, stop_a_fine_full and early_steps_full step the
+  point across the frame and measure at most 934.7 ns and 957.0 ns (record tb-margins-2026-12-21),
+  so the derived figures stay the bound.
+- ``clk_a`` misses its 120 MHz in place and route of the whole image, at 94.8 to 106.6 MHz on seeds
+  1 to 4, and ``clk_b`` reaches 116.7 MHz on seed 1 (record pnr-2026-12-21-whole-image). Every
+  failing path has under 2.1 ns of logic and 7.5 to 9 ns of routing. A floorplan of the receive
+  chains and pipeline registers before the correlator's multipliers are still to be tried.
+- On three of the four seeds one EBR of the B snippet store lay outside its region. The EBRs are
+  now bound to sites by ``scripts/floorplan.py``, which has not yet been routed.
 - Copies cut by the snippet writers are counted (``cut_count``) but cannot be read by the host.
 - The per-frame SNR misses the 1 dB target for strong sectors next to weak ones (DR-2), with the
   RTL and the model equal bit for bit.

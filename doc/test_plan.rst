@@ -11,9 +11,7 @@ full-size runs complete the plan. A test that cannot run counts as failed.
 
 The state column says whether a test exists in the repository or is planned. Where a result is
 given, it names the run. The CI figures are from the run of ``make tb`` and ``make unit-test`` on
-the design of commit 81cc40b, which had no host port, snippet store, ECC or frequency check. The
-unit tests of those parts (T-U7, the frequency part of T-U8, T-U9 to T-U11) came later and have no
-result recorded here yet.
+the design of commit d135aab, where every unit test passes.
 
 ``make ci`` runs lint, the model tests, the flow tests, the unit testbenches (``make unit-test``),
 the top-level scenarios of the ci set (``make tb``), the planted faults (``make faults``),
@@ -166,7 +164,7 @@ Each scenario is a file in ``tests/cases/``, named in the table without its exte
 testbench's stimulus generator expands it, Verilator runs it, and the checker compares the log
 with the model. It also times every beam-select burst from the last chip at the pins, every table
 entry against the next detection, and the resume after a clock stop. The scenarios are given in
-the following table. At commit 81cc40b all 16 scenarios of the ci set passed except dr2_alternating,
+the following table. At commit d135aab all 26 scenarios of the ci set passed except dr2_alternating,
 which is an expected failure (DR-2).
 
 ===== ============================== ======================================================== =============
@@ -360,10 +358,11 @@ ID   Test                             What it shows                             
 T-P1 Planted faults (make faults,     CI draws faults from a fixed list of operators into    exists
      scripts/plant_faults.py,         copies of the design and flow, from a table committed
      tests/faults/table.csv)          before the run, and fails unless its checks catch
-                                      each one. A run on commit 81cc40b caught all six
+                                      each one. A run on commit 79d9347 caught all eleven
                                       active faults, two of them in the constraints and flow
-                                      settings. F002 is shown equivalent (F007) and F008
-                                      retired (F009).
+                                      settings. F002 is shown equivalent (F007), F008
+                                      retired (F009), and F015 and F016 equivalent (F017,
+                                      F018).
 T-P2 Planted protocol bugs            A hand-over that keeps the write buffer and a          exists
      (make model)                     receiver that stops copying its toggle while blocked
                                       are each reported by the models.
@@ -395,8 +394,8 @@ T-R3 Coverage                      The testbench covers at least 90% of the RTL'
                                                                                             95.3%
 T-R4 Gate-level smoke              basic runs on the synthesized netlist.                   exists, pass
 T-R5 Four-state run                A short Icarus run shows no unknown control output after exists, pass
-                                   reset, with both forwarded clocks (tb-fourstate) and     (tb-fourstate,
-                                   with clock A or clock B absent from power-on             commit 81cc40b)
+                                   reset, with both forwarded clocks (tb-fourstate) and     (all three,
+                                   with clock A or clock B absent from power-on             commit d135aab)
                                    (tb-fourstate-no-a, tb-fourstate-no-b, DR-25). The
                                    check also fails on an output port of the top level
                                    that the run does not check.

@@ -53,116 +53,128 @@ Other targets:
 | `make bit` | ecppack of the routed design |
 | `make ooc UNIT=name FREQ=mhz` | out-of-context place and route of one unit |
 | `make model` | Murphi protocol models, outside CI (needs Debian's `rumur` package) |
-| `make full` | full-size runs for a release: place and route on seeds 1 to 4, full-length scenarios, coverage, gate-level smoke test, four-state run |
+| `make full` | full-size runs for a release: place and route on seeds 1 to 4, full-length scenarios, coverage, gate-level smoke test, four-state runs with both forwarded clocks and with either one absent |
 
 `build/` holds every generated file and is not committed. Stages are redone when the content of
 their inputs changes.
 
 ## Status
 
-The figures below come from commit f0781a5 (its CI run on a clean clone took 8.2 minutes) unless a
-row names another run. Each names the run or test that produced it. The four-seed place and
-route ran on f0781a5 itself. The release checks ran on the RTL of commit ec4e0b4; the RTL changed
-after them only by instantiating the DSP multipliers through one module (same 132 DSP cells and
-nets, 27 LUT4 fewer).
+The figures below come from the RTL of commit d135aab unless a row names another run, and each
+names the run or test that produced it. The whole image is built: both receive streams, the
+snippet stores, the ECC of the metric table, the quad-SPI host port with its register bus, and the
+clock-loss monitors with the frequency check.
 
 | Target | State | Figure and source |
 |---|---|---|
 | Frame found at -3 dB per-sample SNR and up | met on the model | Pd 1.000 from -3 dB at level 32, about 1e-3 missed at -3 dB over levels 8 to 90 (runs/model-rates-2026-12-21-b) |
 | False alarms on noise only | measured | 0 to 5e-4 per 480-sample window (runs/model-rates-2026-12-21-b) |
 | One record per frame, peak on the last chip, levels 8 to 90 | met | model: runs/model-rates-2026-12-21-b; RTL: scenario dr1_levels |
-| RTL bit for bit against the model | met | every detection, record, table entry and beam-select burst of the 18 CI scenarios (`make tb`) |
-| Last chip to eighth beam-select strobe within 1 us | met in every scenario run | 845.8 to 948.6 ns over the CI scenarios (stop_a_last pushes 32 ns before the halted frame's last chip, because its slot closes at the stop), including clock A and clock B stops in the last frame, a missed last frame, an early frame missed on one stream, late B frames and two sweeps back to back |
-| Metrics in the table before the next frame is detected | met | at least 651 ns ahead in every CI scenario |
-| SNR accuracy | partly met | median within 0.5 dB from -3 to 20 dB (levels 32 and 90); per-frame 1 dB (DR-2) missed, see known issues |
+| RTL bit for bit against the model | met | every detection, record, table entry and beam-select burst of the 26 CI scenarios (`make tb`), and every table and snippet byte read over QSPI in the host scenarios |
+| Last chip to eighth beam-select strobe within 1 us | met in every scenario run | at most 912.5 ns in the CI scenarios; the stepped full-set scenarios give at most 957.0 ns for an early frame missed on the other stream and 934.7 ns for a clock A stop (runs/tb-margins-2026-12-21), against derived worst cases of 986.9 and 984.2 ns (specification, section 10.1) |
+| Metrics in the table before the next frame is detected | met | at least 647 ns ahead in every CI scenario |
+| SNR accuracy | partly met | median within 0.5 dB from -3 to 20 dB; per-frame 1 dB (DR-2) missed, see known issues |
 | Ranking independent of sampling phase | met | 20 dB sector above 5 dB sector at every 1/8-sample delay (model run b, scenario frac_phase) |
-| Resume after a forwarded clock returns, within 10 us | met | capture follows the stream again 758 to 785 ns after clock A returns and 863 to 881 ns after clock B returns (scenarios stop_a_last, stop_a_latest, stop_b_last); the frequency check of the monitor is not built |
-| Reset of one domain alone, access right after release | met for the built ports | scenarios reset_a, reset_b, reset_sys, reset_bus; unit tests of every crossing |
-| Out-of-context Fmax, a third over the clock | met | correlator 194-220 MHz, detector 167-177, capture 181-197, ranker 150-164 at 90 MHz (runs/ooc-*) |
-| Full place and route, every clock met | met for every clock with logic | landing RTL, seeds 1 to 4: clk_a 125.2 to 136.9, clk_b 153.7 to 160.3, clk_sys 118.4 to 131.9 MHz (runs/pnr-2026-12-21-landing-four-seeds). `make pnr` still fails, because clk_bus has no logic and on C7 below |
-| Multipliers, block RAM, logic | measured | MULT18X18D 132 of 156 (85%), DP16KD 25 of 208, LUT4 about 26,000 of 83,640 (31%), FF 22,800 (make synth, make pack) |
+| Host reads a sweep's table and snippets in under 5 ms | met | 102,656-byte burst of a 128-slot sweep in 4.107 ms at 50 MHz SCK, every byte equal to the model (host_readout_full, RTL of commit f927a7a); 8 slots in CI (host_readout) |
+| Clock loss flagged, tables held, capture resumed within 10 us without a host reset | met | stop, 100 MHz and 140 MHz clocks flagged with loss flag, count and interrupt seen by the host; capture resumed 767 to 793 ns after clock A returned from a stop, 859 to 889 ns after clock B, 1.81 us after clock A came back from 100 MHz and 1.90 us after clock B from 140 MHz (host_clock, stop_a_last, stop_a_latest, stop_b_last, dr5_phase) |
+| Reset of one domain alone, access right after release | met | reset_a, reset_b, reset_sys, reset_bus, host_resets, host_power_on, host_transfers; unit tests of every crossing and of the QSPI target |
+| Out-of-context Fmax, a third over the clock | met | correlator 194-220 MHz, detector 170-179, capture 181-197, ranker 150-164 at 90 MHz (runs/ooc-*, runs/model-snr-2026-12-21); snippet store, ECC table, host bus and QSPI target in the specification, section 10.8 |
+| Full place and route, every clock met | not met | whole image, seeds 1 to 4 (router2): clk_a 94.8 to 106.6 MHz against 120 on all four, clk_b 116.7 on seed 1 and 137.6 to 143.2 on the others, clk_sys 94.1 to 109.9, clk_bus 61.7 to 81.7, qspi_sck 165 to 183, no hold violation reported (runs/pnr-2026-12-21-whole-image); `make pnr` fails on clk_a |
+| Every crossing bounded in the routed design | met | C1 to C17 within their bounds on all four seeds, C7 into clk_b 2.49 ns on seed 3 (1.06 to 2.24 ns on the reset-request seeds, runs/pnr-2026-12-21-reset-requests) |
+| Snippet stores beside their capture paths | not met on three seeds | store A's 50 EBRs in columns 4 to 37 on every seed; on seeds 1 to 3 one of store B's 50 EBRs lay at column 78 to 84, outside its region; the EBRs are now bound to sites, which is not yet routed |
+| Multipliers, block RAM, logic | measured | MULT18X18D 132 of 156 (85%), DP16KD 129 of 208 (62%), LUT4 14,767 plus 9,195 CCU2C (about 33,200 LUT4 in all, 40%), FF 32,421 (39%) (make synth) |
 | Every port on its pin and I/O standard | met | constraints/sweep_detector.lpf, checked against the Trellis database by scripts/pinout.py |
-| Every crossing bounded in the routed design | not met | C1 to C9 within bounds except C7 into clk_b: 8.84 to 11.75 ns against 8.333 ns on the four landing seeds (6.86 ns on one earlier placement) |
 | Protocols model-checked | met for the built rules | `make model`: ownership and window/record pipeline, no violation; `make model-rtl` shows the earlier rules failing |
-| Planted faults caught by CI | met | 6 of 6 active faults, 2 in constraints or flow settings (`make faults`) |
-| Coverage 90%, gate-level smoke, four-state run | met, run once | 95.3% of RTL lines, basic passes on the netlist, no X or Z after reset (runs/release-checks-2026-12-21, RTL of commit ec4e0b4) |
-| Host readout of a sweep within 5 ms | not built | 4.106 ms at 128 slots and 4.490 ms at 140 derived in the specification |
+| Planted faults caught by CI | met | 11 of 11 active faults, 2 in constraints or flow settings; F015 and F016 of the new units shown equivalent and redrawn (`make faults`) |
+| Coverage 90%, gate-level smoke, four-state run | run on earlier RTL | 95.3% of RTL lines, basic passes on the netlist, no X or Z after reset (runs/release-checks-2026-12-21, RTL of commit ec4e0b4, before the host port); four-state runs with both clocks, clock A absent and clock B absent pass on the RTL of this change (make tb-fourstate, tb-fourstate-no-a, tb-fourstate-no-b) |
 
 
 ## Known issues
 
 Missed targets, failing tests and parts not yet built, each with its reason.
 
-Not built:
-
-1. The quad-SPI host port, the register bus on clk_bus and the readout FIFOs. The pins are in the
-   top level (`qspi_io` released, `host_irq` low). The slot count stays at its reset value, set by
-   the top-level parameter `SLOT_COUNT_RESET`, and the host counts as having released its buffer.
-   clk_bus has no logic yet, so `make pnr` reports no Fmax for it and fails on that alone.
-2. The snippet store and writers (the sample history of 24K samples per stream). The window
-   message already carries the buffer number, and publishing treats the snippets as written.
-3. SECDED ECC of the metric table. With no read port in use, synthesis removes the table's four
-   EBRs, so the EBR count excludes them.
-4. The clock-loss frequency monitor and loss flags (DR-3). Only the stop detectors are built: a
-   stopped clock holds its stream's domain in reset and reruns the restart sequence on return, and
-   a stop of clock A closes the open windows at once.
-5. The QSPI rules found by review (a write kept out of the CS_n reset, DR-15) are in the
-   specification and the test plan only.
-
 Missed targets and failing tests:
 
-6. Per-frame SNR within 1 dB (DR-2). A 128-sample gap window scatters single-frame SNR by about
-   +-1.25 dB (5th to 95th percentile), and above 27 dB the 8-bit input and the filter rounding pull
-   the median 1 to 2 dB low. Scenarios dr2_alternating (CI) and dr2_full run as expected failures,
-   and so do the model tests test_dr2_snr_within_1db, test_dr2_snr_mean_within_1db and
-   test_snr_independent_of_level[20.0] (at level 8 and 20 dB the reading is up to 1.9 dB low).
-7. The routed bound of crossing C7 into clk_b is missed on all four seeds of the landing RTL:
-   the LUT that combines the board reset, the PLL lock and stream B's ready flag reaches the
-   asynchronous set of the clk_b reset synchronizer in 8.84 to 11.75 ns against one clk_b period
-   (8.333 ns). Nothing constrains its placement. The reset is asserted asynchronously and released
-   through two flops, so the specification argues the bound is not needed for correctness; it has
-   not been changed, and a floorplan constraint or a derived bound is still to be chosen.
-8. A record lost while the clk_a domain is up (a window message past its send limit, a record
-   dropped at a full record FIFO) closes its slot at the backstop timeout, and the push then ends
-   about 1.12 us after the last chip.
-9. Two budget cases have thin derived worst-case margins: an early frame missed on the other
-   stream (about 13 ns) and clock A stopping just before the last record (about 16 ns). The
-   scenarios early_missed and stop_a_latest measure 949 ns and 913 ns at the points they try.
-10. The CFO estimate reads about 4% low (the channel filter tilts the chips' spectrum), and the
-    CORDIC loses precision for small |M| (up to 184 codes at |M| = 128).
-11. A detection in the first 264 samples after a clk_a reset has no gap noise (N = 0) and reports a
-    falsely high SNR.
-12. The model does not wrap the sample index at 32 bits; the test of a window across the wrap runs
-    as an expected failure. The RTL compares modulo 2^32.
-13. Multipliers are at 85% (132 of 156) against the plan's 72%: the correlator's energy squarers
-    (8 per stream) and the noise squarers (2 per stream) were added.
+1. clk_a misses 120 MHz in place and route of the whole image: 94.8 to 106.6 MHz on seeds 1 to 4,
+   and clk_b 116.7 MHz on seed 1 (runs/pnr-2026-12-21-whole-image). The failing paths have under
+   2.1 ns of logic and 7.5 to 9 ns of routing, and each fix tried (local reset copies, stamp sums,
+   scheduler reset term) moved the worst path to another unit at much the same delay. A floorplan of
+   the receive chains or pipeline registers before the correlator's multipliers and in the window
+   search are still to be tried. `make pnr` and therefore `make bit` fail, and no bitstream of the
+   whole image was packed. The floorplan check failed on seeds 1 to 3 (one store B EBR outside its
+   region); the EBRs are now bound to sites, a change not yet routed.
+2. Per-frame SNR within 1 dB (DR-2). The gap noise is taken with two more fraction bits and its
+   log is averaged over each sweep, which puts 98.4 to 99.0 % of frames within 1 dB from 5 to
+   20 dB at constant noise, 96.6 to 98.4 % at 25 dB and 63 to 92 % at 30 dB
+   (runs/model-snr-2026-12-21). The first frames of a sweep have only their own gap, and above
+   25 dB the 8-bit input and the steps of the integer DC estimate in the gap still pull the
+   reading 0.5 to 1 dB low. Where the noise changes from frame to frame, as in the DR-2 scenarios,
+   nothing is averaged. Scenarios dr2_alternating (CI) and dr2_full run as expected failures, and
+   so do the model tests test_dr2_order (a 33 dB frame reads below a 30 dB one on seed 31),
+   test_dr2_snr_within_1db, test_dr2_snr_mean_within_1db and test_snr_independent_of_level[20.0]
+   (at level 8 and 20 dB the reading is up to 1.5 dB low).
+3. The CFO estimate reads about 4% low (the channel filter tilts the chips' spectrum), and the
+   CORDIC loses precision for small |M| (up to 184 codes at |M| = 128).
+4. A detection in the first 264 samples after a clk_a reset has no gap noise and reports a
+   falsely high SNR.
+5. The model does not wrap the sample index at 32 bits; the test of a window across the wrap runs
+   as an expected failure. The RTL compares modulo 2^32.
+6. Multipliers are at 85% (132 of 156) against the plan's 72%: the correlator's energy squarers
+   (8 per stream) and the noise squarers (2 per stream) were added.
+
+Not built or not run:
+
+7. The 140-slot build (the requirement after the first release) is not built or closed. The unit
+   tests of the scheduler, ranker and snippet store run at 140 slots, and the floorplan regions
+   hold the 58 EBRs a store takes then.
+8. Copies cut by the snippet writers are counted (`cut_count` of each store) but the count has no
+   register.
+9. The release checks (coverage, gate-level smoke test) were not rerun on this RTL; their figures
+   are from commit ec4e0b4, before the host port. The gate-level testbench now reads some signals
+   by hierarchical name (`u_receive.rst_index`, `u_sys.table_published`) that the netlist must
+   keep. `make full` has not been run from a clean checkout, and `make bit` waits for a passing
+   pnr stage.
+10. QSPI input timing (IO pins into SCK flops, 8.0 ns routed) and CS_n fall to the first SCK rise
+    (10 ns minimum at the interface, 6.6 ns CS_n route to the SCK flops) have no budget check;
+    scripts/io_budget.py covers the beam-select outputs and the QSPI read data out.
+11. The QSPI output drivers are fabric flops. The IO-cell output registers were tried with
+    `syn_useioff`, but the attribute on the sequencer block made nextpnr try to pack every flop of
+    it and stop, so the four data flops would need a block of their own.
 
 Weaknesses and unchecked points:
 
-14. nextpnr-ecp5 reports no hold analysis, and the I/O cells' delays are not modelled; the I/O
-    budgets use assumed radio and host figures (scripts/io_budget.py lists them).
-15. The DELAYF tap of 25 ps, the meaning of its DIRECTION input and the IDDRX2F setup window in
-    the simulation models could not be checked against the vendor documents in this session.
-16. Calibration takes about 17.8 ms at `CAL_DWELL` 1024 and needs the radio's training pattern
+12. Hold is checked only as far as nextpnr-ecp5 0.11.1 analyses it. After routing it compares
+    every register input with the launching registers of the same clock, using the minimum cell
+    delays, the routed net delays (the same figures as for setup, no fast corner) and the
+    clock-network skew, and counts zero slack as a violation. It prints a hold section only when
+    it finds a violation. scripts/pnr_report.py fails on any reported violation and on a log
+    without the routed critical-path reports that carry that section. The analysis leaves out
+    paths from and to the I/O cells, because a pin is an unclocked start or end point, so hold at
+    the radio, beam-select and QSPI pins rests on the I/O budget's assumed figures. It leaves out
+    the IDDRX2F gearing: the IOLOGIC registers are timed against the fabric clock only, with a
+    fixed 0.1 ns setup and zero hold, and nothing on the edge-clock side. It leaves out every path
+    between two clock domains, because nextpnr checks hold across domains only for clocks that
+    trace back to one common driver, and none of the image's clocks does. For clocks it does
+    relate, this version applies the delay between them with the wrong sign.
+13. The DELAYF tap of 25 ps, the meaning of its DIRECTION input and the IDDRX2F setup window in
+    the simulation models could not be checked against the vendor documents.
+14. Calibration takes about 17.8 ms at `CAL_DWELL` 1024 and needs the radio's training pattern
     for that long after power-on (assumed for the radio).
-17. Planted fault F002 is marked equivalent by reading the code, not by a proof.
-18. The Icarus runs of the scheduler unit testbench fail to compile (queues of structs), so those
-    testbenches run in Verilator only.
-19. The window unit needs each window message within about 87 clk_a cycles of its stamp; the
+15. Planted faults F002, F015 and F016 are marked equivalent by reading the code, not by a proof.
+16. The Icarus runs of the scheduler, snippet store and QSPI testbenches do not compile (queues
+    and arrays of structs), so those testbenches and the host model of the top-level testbench run
+    in Verilator only.
+17. The window unit needs each window message within about 87 clk_a cycles of its stamp; the
     scheduler's send limit of 64 clk_sys cycles keeps it there, which is a timing argument checked
-    by the testbench, not by the Murphi model.
-20. The host release is a level that the table ignores for 32 clk_sys cycles after a publish; the
-    host port, when built, must lower it within that time.
-21. Router convergence: on earlier netlists three seeds stalled near 100,000 arcs and were stopped,
-    and two seeds of one run needed 26 and 34 minutes in the router. The four landing seeds
-    finished within 21 minutes.
-22. `make bit` waits for a passing pnr stage, which items 1 and 7 block, so ecppack was run by
-    hand on one placement (record pnr-2026-12-21-final-seed1, it packed). The whole of `make full`
-    has not been run from a clean checkout.
-23. In the four-state run a forwarded clock that never starts leaves its domain's reset
-    synchronizer X in Icarus (the device's flops start set); the four-state check therefore runs
-    with both forwarded clocks present.
-24. The gate-level smoke test covers the basic scenario only, at zero delay, with models of the
-    DP16KD and MULT18X18D written for the modes the netlist uses (Yosys declares them only).
-25. Line coverage counts procedural lines only; continuous assignments and instances are not
+    by the testbench, not by the Murphi model. The Murphi models fold the snippet report per
+    window, which the RTL implements as the writers' idle level (specification, section 12).
+18. A clk_bus reset clears IRQ_STATUS and the release level, so a publish or a release around a
+    clk_bus reset can be lost; the host must read HOST_SWEEP and STATUS after one (interface,
+    section 4.6). Registers of clk_sys and clk_a read zero for up to about 550 ns after a clk_bus
+    reset ends.
+19. An ECC_INJECT write with neither enable set does not disarm a pending injection.
+20. Line coverage counts procedural lines only; continuous assignments and instances are not
     measured by Verilator's line coverage.
+21. Not mended in this change: the Gray-code conversion of `readout_fifo` repeats that of
+    `async_fifo`, and the pair-reset side logic is written out twice in `async_fifo` and again in
+    `toggle_handshake`; the testbenches of the host port repeat parts of the top-level wiring.
