@@ -314,6 +314,9 @@ module snippet_store
   end
 
   // host word m is half m & 1 of block m >> 1
+  // keep stops synthesis from sharing these registers between the two
+  // stores, which sit on opposite sides of the die.
+  (* keep *)
   always_ff @(posedge rd_clk) begin
     if (rd_en) begin
       host_address <= slot_base(rd_buffer, rd_slot) + ADDRESS_BITS'(rd_word[6:1]);
