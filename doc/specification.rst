@@ -206,35 +206,35 @@ whose bound is that no path crosses the array. The two ports of each of those EB
 address, because the host reads only the host buffer and no write reaches it (section 6.4).
 
 The result of the check on the routed design of seed 1 of the whole image is given in the
-following table (record pnr-2026-12-21-whole-image, RTL of commit d135aab). Every row passed on
-seeds 1 to 4. On the four seeds of record pnr-2026-12-21-reset-requests, the landing RTL with the
-reset requests of section 3.1, the worst C7 path measured 1.50 to 2.24 ns into ``clk_a`` and 1.06
-to 1.36 ns into ``clk_b``.
+following table (record pnr-2026-12-21-whole-image, final set, RTL of the commit that adds set h to
+that record). Every row passed on seeds 1 to 4. On the four seeds of record
+pnr-2026-12-21-reset-requests, the landing RTL with the reset requests of section 3.1, the worst C7
+path measured 1.50 to 2.24 ns into ``clk_a`` and 1.06 to 1.36 ns into ``clk_b``.
 
 ==== ========================================== ======== ========== ============== ======
 Row  Worst path                                 Paths    Worst (ns) Bound (ns)     Result
 ==== ========================================== ======== ========== ============== ======
-C1   request into the clk_b synchronizer        15       1.63       8.333          pass
-C2   Gray pointer into clk_a                    14       1.37       8.333          pass
-C3   request into clk_a                         18       1.58       8.333          pass
-C4   frame-start pin into clk_a                 1        3.92       8.333          pass
-C5   frame-start pin into clk_sys               2        4.43       11.111         pass
-C6   sector ID pin into clk_sys                 8        4.08       11.111         pass
-C7   hold levels into clk_sys                   4        1.55       11.111         pass
+C1   B crossing pointers and requests           15       1.43       8.333          pass
+C2   record FIFO pointers and requests          14       2.03       8.333          pass
+C3   window message toggle and payload          18       1.41       8.333          pass
+C4   frame-start pin into clk_a                 1        4.83       8.333          pass
+C5   sweep and frame-start pins into clk_sys    2        5.99       11.111         pass
+C6   sector ID pins into clk_sys                8        4.74       11.111         pass
+C7   hold levels into clk_sys                   4        1.59       11.111         pass
 C7   request flop into the clk_a synchronizer   4        1.86       8.333          pass
-C7   request flop into the clk_b synchronizer   4        2.62       8.333          pass
-C7   request flop into the clk_bus synchronizer 4        1.84       16.667         pass
-C7   board reset into the power-on synchronizer 2        5.85       11.111         pass
-C8   capture start-up into the IDDRX2F cells    36       6.13       11.111         pass
-C9   divided clock into clk_sys                 2        0.94       8.333          pass
+C7   request flop into the clk_b synchronizer   4        1.88       8.333          pass
+C7   request flop into the clk_bus synchronizer 4        1.36       16.667         pass
+C7   board reset into the power-on synchronizer 2        1.85       11.111         pass
+C8   capture start-up into the IDDRX2F cells    36       5.93       11.111         pass
+C9   divided clocks into clk_sys                2        1.11       8.333          pass
 C10  through the table EBRs                     0        none       no path        pass
 C11  through the snippet store EBRs             0        none       no path        pass
-C12  held command payload into clk_sys          43       2.05       8.333          pass
-C13  snapshot payload into clk_bus              460      2.93       8.333          pass
-C14  held write data into clk_bus               42       1.44       16.667         pass
-C15  Gray pointer into clk_bus                  10       1.54       16.667         pass
-C16  CS_n pin into clk_bus                      24       5.18       16.667         pass
-C17  snippet writers' idle into clk_sys         1        1.41       8.333          pass
+C12  commands into clk_sys, clk_a and clk_b     43       1.64       8.333          pass
+C13  snapshots and status into clk_bus          460      2.27       8.333          pass
+C14  command toggle and held payload            42       1.84       16.667         pass
+C15  readout FIFO pointers                      10       1.11       16.667         pass
+C16  CS_n pin into clk_bus and the SCK flops    24       2.56       16.667         pass
+C17  snippet writers' idle into clk_sys         1        0.97       8.333          pass
 ==== ========================================== ======== ========== ============== ======
 
 On the landing RTL the reset term of each stream domain was one LUT that combined the board
@@ -828,12 +828,17 @@ the two clocks never meet on one address (row C11).
 -------------
 
 Each store is placed on the side of the die of its stream's LVDS bank. The flow script
-``scripts/floorplan.py``, run by nextpnr before placement, constrains every DP16KD of ``u_snip_a``,
-history included, to columns 0 to 37 and every one of ``u_snip_b`` to columns 87 to 125. Each region
-holds 64 EBR sites in the four EBR rows (y = 22, 46, 70 and 82), for the 50 that a store takes at
-128 slots and the 58 it takes at 140. After routing ``scripts/placement_dump.py`` lists the site of every DP16KD, and
+``scripts/floorplan.py``, run by nextpnr before placement, binds every DP16KD of ``u_snip_a``,
+history included, to a site in columns 0 to 37 and every one of ``u_snip_b`` to a site in columns 87
+to 125, taking the sites column by column from the die's edge. Each side holds 64 EBR sites in the
+four EBR rows (y = 22, 46, 70 and 82), for the 50 that a store takes at 128 slots and the 58 it
+takes at 140. A region constraint alone let the static placer leave one block outside it on three
+of four seeds. After routing ``scripts/placement_dump.py`` lists the site of every DP16KD, and
 ``scripts/check_floorplan.py`` fails the place-and-route stage unless every store EBR lies on its
-side and each store has at least 48.
+side and each store has at least 48. On the four seeds of the final set of record
+pnr-2026-12-21-whole-image the A store lies in columns 4 to 31 and the B store in columns 93 to
+120. Each store keeps its own host read address register, because one register shared by both
+stores would drive EBRs on both edges of the die.
 
 8 Host Port and Register Bus
 ============================
@@ -1200,7 +1205,7 @@ large DC offset at the input reduces the detection margin of the first frames.
 The snippet stores set the EBR count. A slot needs 192 / 4 = 48 words per lane. At 128 slots a
 lane holds 2 x 128 x 48 = 12,288 words of 16 bits, which Yosys maps to twelve EBRs in 4K x 4 mode,
 and at 140 slots 13,440 words, fourteen EBRs in 2K x 9 mode. The whole design was synthesized (``make synth``,
-Yosys ``synth_ecp5``) at commit d135aab with 129 DP16KD. The EBR counts are given in the following
+Yosys ``synth_ecp5``) with 129 DP16KD (record pnr-2026-12-21-whole-image). The EBR counts are given in the following
 table, those of the single units from Yosys runs of each unit alone.
 
 ============================================= ========= ========= ===============================
@@ -1249,14 +1254,14 @@ filter's taps (-4, 6, 34, 56) can be built from two or three adders each if the 
 needed elsewhere.
 
 The logic and I/O counts of the whole image are given in the following table, from seed 1 of
-record pnr-2026-12-21-whole-image (commit d135aab). The LUT4 figure is nextpnr's packed count,
+record pnr-2026-12-21-whole-image (final set). The LUT4 figure is nextpnr's packed count,
 which includes each CCU2C as two LUT4 and the LUTs of the distributed RAM.
 
 =================== ========= ========= ====== ==========================================
 Resource            Used      Device    Use    Note
 =================== ========= ========= ====== ==========================================
-LUT4                38,887    83,640    46%    Yosys: 14,767 LUT4, 9,195 CCU2C, 162 DPR16X4
-flip-flops          32,688    83,640    39%
+LUT4                38,866    83,640    46%    Yosys: 14,894 LUT4, 9,191 CCU2C, 162 DPR16X4
+flip-flops          32,707    83,640    39%
 EBR (DP16KD)        129       208       62%
 MULT18X18D          132       156       85%
 I/O cells           70        365       19%    34 LVDS pairs and 36 single-ended, 104 pins
@@ -1484,12 +1489,10 @@ The following points are not met or not yet shown. Each is also in the design re
   13.1 ns. The full-set scenarios stop_a_steps_full, stop_a_fine_full and early_steps_full step the
   point across the frame and measure at most 934.7 ns and 957.0 ns (record tb-margins-2026-12-21),
   so the derived figures stay the bound.
-- ``clk_a`` misses its 120 MHz in place and route of the whole image, at 94.8 to 106.6 MHz on seeds
-  1 to 4, and ``clk_b`` reaches 116.7 MHz on seed 1 (record pnr-2026-12-21-whole-image). Every
-  failing path has under 2.1 ns of logic and 7.5 to 9 ns of routing. A floorplan of the receive
-  chains and pipeline registers before the correlator's multipliers are still to be tried.
-- On three of the four seeds one EBR of the B snippet store lay outside its region. The EBRs are
-  now bound to sites by ``scripts/floorplan.py``, which has not yet been routed.
+- ``clk_a`` misses its 120 MHz in place and route of the whole image, at 90.8 to 109.5 MHz on seeds
+  1 to 4, and ``clk_sys`` reaches 87.0 MHz on seed 3 (record pnr-2026-12-21-whole-image, final
+  set). Every failing path has about 2 ns of logic and 7.5 to 9 ns of routing. A floorplan of the
+  receive chains and pipeline registers before the correlator's multipliers are still to be tried.
 - Copies cut by the snippet writers are counted (``cut_count``) but cannot be read by the host.
 - The per-frame SNR misses the 1 dB target for strong sectors next to weak ones (DR-2), with the
   RTL and the model equal bit for bit.

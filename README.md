@@ -60,7 +60,7 @@ their inputs changes.
 
 ## Status
 
-The figures below come from the RTL of commit d135aab unless a row names another run, and each
+The figures below come from the RTL of commit d135aab, and the place and route from the final set of runs/pnr-2026-12-21-whole-image, whose RTL adds one keep attribute to the snippet stores' read address, unless a row names another run, and each
 names the run or test that produced it. The whole image is built: both receive streams, the
 snippet stores, the ECC of the metric table, the quad-SPI host port with its register bus, and the
 clock-loss monitors with the frequency check.
@@ -79,10 +79,10 @@ clock-loss monitors with the frequency check.
 | Clock loss flagged, tables held, capture resumed within 10 us without a host reset | met | stop, 100 MHz and 140 MHz clocks flagged with loss flag, count and interrupt seen by the host; capture resumed 767 to 793 ns after clock A returned from a stop, 859 to 889 ns after clock B, 1.81 us after clock A came back from 100 MHz and 1.90 us after clock B from 140 MHz (host_clock, stop_a_last, stop_a_latest, stop_b_last, dr5_phase) |
 | Reset of one domain alone, access right after release | met | reset_a, reset_b, reset_sys, reset_bus, host_resets, host_power_on, host_transfers; unit tests of every crossing and of the QSPI target |
 | Out-of-context Fmax, a third over the clock | met | correlator 194-220 MHz, detector 170-179, capture 181-197, ranker 150-164 at 90 MHz (runs/ooc-*, runs/model-snr-2026-12-21); snippet store, ECC table, host bus and QSPI target in the specification, section 10.8 |
-| Full place and route, every clock met | not met | whole image, seeds 1 to 4 (router2): clk_a 94.8 to 106.6 MHz against 120 on all four, clk_b 116.7 on seed 1 and 137.6 to 143.2 on the others, clk_sys 94.1 to 109.9, clk_bus 61.7 to 81.7, qspi_sck 165 to 183, no hold violation reported (runs/pnr-2026-12-21-whole-image); `make pnr` fails on clk_a |
-| Every crossing bounded in the routed design | met | C1 to C17 within their bounds on all four seeds, C7 into clk_b 2.49 ns on seed 3 (1.06 to 2.24 ns on the reset-request seeds, runs/pnr-2026-12-21-reset-requests) |
-| Snippet stores beside their capture paths | not met on three seeds | store A's 50 EBRs in columns 4 to 37 on every seed; on seeds 1 to 3 one of store B's 50 EBRs lay at column 78 to 84, outside its region; the EBRs are now bound to sites, which is not yet routed |
-| Multipliers, block RAM, logic | measured | MULT18X18D 132 of 156 (85%), DP16KD 129 of 208 (62%), LUT4 14,767 plus 9,195 CCU2C (about 33,200 LUT4 in all, 40%), FF 32,421 (39%) (make synth) |
+| Full place and route, every clock met | not met | whole image, seeds 1 to 4 (router2): clk_a 90.8 to 109.5 MHz against 120 on all four, clk_sys 87.0 on seed 3 and 95.7 to 103.3 on the others, clk_b 127.6 to 137.6, clk_bus 74.4 to 77.9, qspi_sck 165 to 203, no hold violation reported (runs/pnr-2026-12-21-whole-image, final set); `make pnr` fails on clk_a |
+| Every crossing bounded in the routed design | met | C1 to C17 within their bounds on all four seeds, C7 into clk_b 1.88 ns on seed 1 (1.06 to 1.36 ns on the reset-request seeds, runs/pnr-2026-12-21-reset-requests) |
+| Snippet stores beside their capture paths | met | store EBRs bound to sites: A in columns 4 to 31 beside bank 6, B in columns 93 to 120 beside bank 3, on all four seeds (scripts/check_floorplan.py) |
+| Multipliers, block RAM, logic | measured | MULT18X18D 132 of 156 (85%), DP16KD 129 of 208 (62%), 38,866 LUT4 packed (46%) against the 43,800 estimated, FF 32,707 (39%) (seed 1 of the final set) |
 | Every port on its pin and I/O standard | met | constraints/sweep_detector.lpf, checked against the Trellis database by scripts/pinout.py |
 | Protocols model-checked | met for the built rules | `make model`: ownership and window/record pipeline, no violation; `make model-rtl` shows the earlier rules failing |
 | Planted faults caught by CI | met | 11 of 11 active faults, 2 in constraints or flow settings; F015 and F016 of the new units shown equivalent and redrawn (`make faults`) |
@@ -95,14 +95,13 @@ Missed targets, failing tests and parts not yet built, each with its reason.
 
 Missed targets and failing tests:
 
-1. clk_a misses 120 MHz in place and route of the whole image: 94.8 to 106.6 MHz on seeds 1 to 4,
-   and clk_b 116.7 MHz on seed 1 (runs/pnr-2026-12-21-whole-image). The failing paths have under
-   2.1 ns of logic and 7.5 to 9 ns of routing, and each fix tried (local reset copies, stamp sums,
+1. clk_a misses 120 MHz in place and route of the whole image: 90.8 to 109.5 MHz on seeds 1 to 4,
+   and clk_sys 87.0 MHz on seed 3 (runs/pnr-2026-12-21-whole-image). The failing paths have about
+   2 ns of logic and 7.5 to 9 ns of routing, and each fix tried (local reset copies, stamp sums,
    scheduler reset term) moved the worst path to another unit at much the same delay. A floorplan of
    the receive chains or pipeline registers before the correlator's multipliers and in the window
    search are still to be tried. `make pnr` and therefore `make bit` fail, and no bitstream of the
-   whole image was packed. The floorplan check failed on seeds 1 to 3 (one store B EBR outside its
-   region); the EBRs are now bound to sites, a change not yet routed.
+   whole image was packed.
 2. Per-frame SNR within 1 dB (DR-2). The gap noise is taken with two more fraction bits and its
    log is averaged over each sweep, which puts 98.4 to 99.0 % of frames within 1 dB from 5 to
    20 dB at constant noise, 96.6 to 98.4 % at 25 dB and 63 to 92 % at 30 dB

@@ -8,8 +8,7 @@ nextpnr-ecp5 0.11.1 using the commands of `make pnr` (static placer, `scripts/fl
 placement, `scripts/placement_dump.py` after routing, no allow-fail option), on seeds 1 to 4 side by
 side, several times while the RTL was changed. Each routed report was checked with
 scripts/pnr_report.py, scripts/check_crossings.py, scripts/io_budget.py (with the SDF) and
-scripts/check_floorplan.py. The final runs (set f below) are on the RTL of commit d135aab, whose
-RTL is the one of this record's commit.
+scripts/check_floorplan.py. The final runs (set h below) are on the RTL of this record's commit.
 
 The first run used nextpnr's default router, router1. After 22 minutes it had 157,899 of 161,851
 arcs left and routed about 1,000 arcs a minute, so it was stopped. router2 finished every later run
@@ -32,25 +31,34 @@ clk_b 120, clk_sys 90, clk_bus 60 and qspi_sck 50 MHz.
 | f | | 2 | 94.84 | 143.23 | 95.87 | 81.68 | 181.29 |
 | f | | 3 | 95.71 | 141.60 | 99.20 | 61.67 | 183.12 |
 | f | | 4 | 105.10 | 137.61 | 94.14 | 64.90 | 166.61 |
+| g | store EBRs bound to sites from the die's edges | 1 | 98.24 | 136.80 | 96.66 | 51.37 | 172.18 |
+| h | each store keeps its own host read address register | 1 | 90.76 | 129.82 | 103.30 | 77.90 | 197.67 |
+| h | | 2 | 105.57 | 137.59 | 96.24 | 75.55 | 165.34 |
+| h | | 3 | 97.23 | 127.62 | 86.98 | 75.52 | 202.63 |
+| h | | 4 | 109.46 | 131.87 | 95.73 | 74.38 | 174.89 |
 
-On the final set clk_a fails on all four seeds (94.8 to 106.6 MHz against 120), clk_b fails on
-seed 1 (116.7 MHz), and clk_sys, clk_bus and qspi_sck meet on all four. `make pnr` therefore fails.
-Every other check of the stage passes on all four seeds except the floorplan check on three.
+On the final set clk_a fails on all four seeds (90.8 to 109.5 MHz against 120) and clk_sys on
+seed 3 (87.0 MHz), while clk_b, clk_bus and qspi_sck meet on all four. `make pnr` therefore fails.
+Every other check of the stage passes on all four seeds.
 
-| Check, set f | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+| Check, set h | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
 |--------------|--------|--------|--------|--------|
 | crossings C1 to C17 within their bounds, no unknown path | pass | pass | pass | pass |
 | hold violations reported by nextpnr | none | none | none | none |
 | I/O budget (beam-select, QSPI read data, SCK route from the SDF) | pass | pass | pass | pass |
-| floorplan: every store EBR on its side | fail, 1 of 50 B EBRs at column 84 | fail, 1 at 80 | fail, 1 at 78 | pass |
+| floorplan: every store EBR on its side | pass | pass | pass | pass |
 
-The region constraints of `scripts/floorplan.py` left one B store EBR just inside the die on three
-seeds, so the script now binds every store EBR to a site, taken column by column from the die's
-edge. A run of seed 1 with the bound sites was started and is not recorded here.
+In set f the region constraints of `scripts/floorplan.py` left one B store EBR outside its region
+on three seeds (columns 78 to 84 against 87 and up), and the floorplan check failed there. The
+script now binds every store EBR to a site, column by column from its stream's edge of the die, and
+every store EBR lies in columns 4 to 31 (A) and 93 to 120 (B) on all four seeds of set h. The first
+run with bound sites (set g) failed clk_bus at 51.4 MHz, because synthesis had merged the two
+stores' host read address registers into one, which then drove EBRs on both edges (18.90 ns of
+routing); each store now keeps its own register, and clk_bus meets at 74.4 to 77.9 MHz.
 
 ## 3 Where clk_a fails
 
-The worst clk_a path of each final seed, from the routed report:
+The worst clk_a path of each seed of set f, from the routed report:
 
 ```
 seed 1  rst_a_TRELLIS_FF_Q.Q -> ...                       1.29 ns logic, 8.09 ns routing
@@ -59,7 +67,7 @@ seed 3  u_receive.u_windows.g_stream[1].det_peak -> near_far, 23 levels, 10.45 n
 seed 4  u_cross_b.rst_read_TRELLIS_FF_Q.Q -> ...          1.76 ns logic, 7.75 ns routing
 ```
 
-Every failing path has 7.5 to 9 ns of routing and under 2.1 ns of logic; out of context the same
+Every failing path has 7.5 to 9 ns of routing and about 2 ns of logic; out of context the same
 units meet 160 MHz (correlator 194-220, detector 170-179, capture 181-197 MHz). Between sets a and
 f each fix removed the path it aimed at (the B crossing's reset chain, the scheduler's retirement
 reset term, the stamp adders, the capture's power-on reset), and the next worst path of a
@@ -77,8 +85,8 @@ the following table against the customer's unit estimates.
 
 | Resource | Estimate | Synthesis | Packed (seed 1) | Device |
 |----------|---------:|----------:|----------------:|-------:|
-| LUT4 | 43,800 | 14,767 LUT4, 9,195 CCU2C, 162 DPR16X4 | 38,887 | 83,640 |
-| FF | - | 32,421 | 32,688 | 83,640 |
+| LUT4 | 43,800 | 14,894 LUT4, 9,191 CCU2C, 162 DPR16X4 | 38,866 | 83,640 |
+| FF | - | 32,724 | 32,707 | 83,640 |
 | DP16KD | 128 | 129 | 129 | 208 |
 | MULT18X18D | 104 | 132 | 132 | 156 |
 
@@ -92,5 +100,4 @@ snippet store keeps a two-EBR sample history beside its 48 store EBRs, and the t
 
 ## 5 Not checked
 
-The seed-1 run with EBRs bound to sites was not finished when this record was written. No
-bitstream was packed (`make bit` waits for a passing stage). The 140-slot build was not placed.
+No bitstream was packed (`make bit` waits for a passing stage). The 140-slot build was not placed.
