@@ -63,7 +63,8 @@ their inputs changes.
 The figures below come from the RTL of commit d135aab, and the place and route from the final set of runs/pnr-2026-12-21-whole-image, whose RTL adds one keep attribute to the snippet stores' read address, unless a row names another run, and each
 names the run or test that produced it. The whole image is built: both receive streams, the
 snippet stores, the ECC of the metric table, the quad-SPI host port with its register bus, and the
-clock-loss monitors with the frequency check.
+clock-loss monitors with the frequency check. The CI test command passed on a clean clone of
+commit 9908745 with an empty HOME in 12.0 minutes.
 
 | Target | State | Figure and source |
 |---|---|---|
