@@ -39,10 +39,6 @@ module receive_core
 );
 
   // ==========================================================================
-  // Sample index
-  // ==========================================================================
-
-  // ==========================================================================
   // Reset copies
   // ==========================================================================
   // rst reaches both receive chains, which are placed far apart, so each
@@ -70,11 +66,15 @@ module receive_core
     rst_detector_b   <= rst;
   end
 
+  // ==========================================================================
+  // Sample index
+  // ==========================================================================
+
   logic [INDEX_BITS-1:0] sample_index;
 
   always_ff @(posedge clk)
     if (rst_index) sample_index <= '0;
-    else     sample_index <= sample_index + INDEX_BITS'(LANES);
+    else           sample_index <= sample_index + INDEX_BITS'(LANES);
 
   assign index = sample_index;
 
