@@ -176,7 +176,8 @@ module frame_detector
   logic                   report;
   logic [INDEX_BITS-1:0]  report_peak;
   logic [MAG2_BITS-1:0]   report_mag2;
-  logic [METRIC_BITS-1:0] report_mi, report_mq;
+  logic                   report_turn;
+  logic [CORDIC_BITS-1:0] report_x, report_y;
   logic [RING_BITS-1:0]   noise_address;
   logic [INDEX_BITS-1:0]  estimate_peak;
   logic                   noise_zero;
@@ -405,10 +406,12 @@ module frame_detector
   // Running best. Only |M|^2 is in the loop. The index and M of the best
   // follow a cycle later from a registered take, which keeps the select's
   // fanout small. The report is the cycle after the last compare. Whether
-  // the peak's block is below NOISE_LAG is tested a stage early as well.
+  // the peak's block is below NOISE_LAG is tested a stage early as well, and
+  // so is the half-turn that brings M into the CORDIC's right half-plane.
   logic                   s5_take, s5_last, s5_early, best_early, report_early;
+  logic                   s5_turn, best_turn;
   logic [INDEX_BITS-1:0]  s5_index, best_index;
-  logic [METRIC_BITS-1:0] s5_mi, s5_mq, best_mi, best_mq;
+  logic [CORDIC_BITS-1:0] s5_x, s5_y, best_x, best_y;
 
   assign take = s4_start || (s4_active && (took ? s4_above_prior : s4_above_best));
 
@@ -421,14 +424,21 @@ module frame_detector
     s5_last  <= s4_last;
     s5_index <= s4_index;
     s5_early <= s4_index[INDEX_BITS-1:2] < BLOCK_BITS'(NOISE_LAG);
-    s5_mi    <= s4_mi;
-    s5_mq    <= s4_mq;
+    s5_turn  <= s4_mi[METRIC_BITS-1];
+    if (s4_mi[METRIC_BITS-1]) begin
+      s5_x <= -CORDIC_BITS'($signed(s4_mi));
+      s5_y <= -CORDIC_BITS'($signed(s4_mq));
+    end else begin
+      s5_x <= CORDIC_BITS'($signed(s4_mi));
+      s5_y <= CORDIC_BITS'($signed(s4_mq));
+    end
 
     if (s5_take) begin
       best_index <= s5_index;
       best_early <= s5_early;
-      best_mi    <= s5_mi;
-      best_mq    <= s5_mq;
+      best_turn  <= s5_turn;
+      best_x     <= s5_x;
+      best_y     <= s5_y;
     end
 
     if (rst) begin
@@ -443,8 +453,9 @@ module frame_detector
   assign report_peak  = s5_take ? s5_index : best_index;
   assign report_early = s5_take ? s5_early : best_early;
   assign report_mag2  = best_mag2;
-  assign report_mi    = s5_take ? s5_mi : best_mi;
-  assign report_mq    = s5_take ? s5_mq : best_mq;
+  assign report_turn  = s5_take ? s5_turn : best_turn;
+  assign report_x     = s5_take ? s5_x : best_x;
+  assign report_y     = s5_take ? s5_y : best_y;
 
   // ==========================================================================
   // Noise N_b and its log
@@ -867,15 +878,9 @@ module frame_detector
   always_ff @(posedge clk) begin
     cordic_valid[0] <= report;
     cordic_busy     <= report || cordic_valid[CORDIC_ITERS-1:0] != '0;
-    if (report_mi[METRIC_BITS-1]) begin
-      cordic_x[0] <= -CORDIC_BITS'($signed(report_mi));
-      cordic_y[0] <= -CORDIC_BITS'($signed(report_mq));
-      cordic_z[0] <= 16'h8000;
-    end else begin
-      cordic_x[0] <= CORDIC_BITS'($signed(report_mi));
-      cordic_y[0] <= CORDIC_BITS'($signed(report_mq));
-      cordic_z[0] <= 16'h0000;
-    end
+    cordic_x[0]     <= report_x;
+    cordic_y[0]     <= report_y;
+    cordic_z[0]     <= report_turn ? 16'h8000 : 16'h0000;
 
     if (rst) begin
       cordic_valid[0] <= 1'b0;

@@ -56,6 +56,12 @@ module rx_frontend
   logic signed [DC_STATE_BITS-1:0] state  [2];
   logic signed [ERROR_BITS-1:0]    error  [2];
   logic signed [Y_BITS-1:0]        y      [2][LANES];
+  logic signed [Y_BITS-1:0]        y_next [2][LANES];
+
+  always_comb
+    for (int rail = 0; rail < 2; rail++)
+      for (int lane = 0; lane < LANES; lane++)
+        y_next[rail][lane] = Y_BITS'(x_held[rail][lane]) - Y_BITS'(state[rail] >>> DC_FRAC);
 
   always_comb
     for (int rail = 0; rail < 2; rail++)
@@ -71,7 +77,7 @@ module rx_frontend
         end else begin
           x[rail][lane]      <= in_words[16*lane + 8*(1-rail) +: 8];
           x_held[rail][lane] <= x[rail][lane];
-          y[rail][lane]      <= Y_BITS'(x_held[rail][lane]) - Y_BITS'(state[rail] >>> DC_FRAC);
+          y[rail][lane]      <= y_next[rail][lane];
         end
 
       // Block sum, then the state update for the block in block[]
@@ -116,13 +122,14 @@ module rx_frontend
   // Channel filter
   // ==========================================================================
   // Window entry j holds sample 4c - HISTORY + j of the current cycle c
-  logic signed [Y_BITS-1:0]       past   [2][HISTORY];
-  logic signed [Y_BITS-1:0]       window [2][WINDOW];
-  logic signed [PAIR_BITS-1:0]    pair   [2][LANES][4];
-  logic signed [ACC_BITS-1:0]     half   [2][LANES][2];
-  logic signed [ACC_BITS-1:0]     sum    [2][LANES];
-  logic signed [SAMPLE_BITS-1:0]  f      [2][LANES];
-  logic signed [FINE_BITS-1:0]    fine   [2][LANES];
+  logic signed [Y_BITS-1:0]       past        [2][HISTORY];
+  logic signed [Y_BITS-1:0]       window      [2][WINDOW];
+  logic signed [Y_BITS-1:0]       window_next [2][WINDOW];
+  logic signed [PAIR_BITS-1:0]    pair        [2][LANES][4];
+  logic signed [ACC_BITS-1:0]     half        [2][LANES][2];
+  logic signed [ACC_BITS-1:0]     sum         [2][LANES];
+  logic signed [SAMPLE_BITS-1:0]  f           [2][LANES];
+  logic signed [FINE_BITS-1:0]    fine        [2][LANES];
 
   always_comb
     for (int rail = 0; rail < 2; rail++) begin
@@ -132,19 +139,38 @@ module rx_frontend
         window[rail][HISTORY+lane] = y[rail][lane];
     end
 
-  // Symmetric pairs, tap 3 alone
+  // Symmetric pairs, tap 3 alone. Each pair is formed a cycle early from the
+  // next window and registered, so that the multiplier's input register is
+  // fed by a flop and not by the adder. The pair of cycle c is the same as
+  // the one the window of cycle c would give, and the latency is unchanged.
+  always_comb
+    for (int rail = 0; rail < 2; rail++) begin
+      for (int j = 0; j < HISTORY; j++)
+        window_next[rail][j] = window[rail][j+LANES];
+      for (int lane = 0; lane < LANES; lane++)
+        window_next[rail][HISTORY+lane] = y_next[rail][lane];
+    end
+
+  always_ff @(posedge clk)
+    for (int rail = 0; rail < 2; rail++)
+      for (int lane = 0; lane < LANES; lane++)
+        if (rst)
+          for (int k = 0; k < 4; k++)
+            pair[rail][lane][k] <= '0;
+        else begin
+          for (int k = 0; k < 3; k++)
+            pair[rail][lane][k] <= PAIR_BITS'(window_next[rail][lane+HISTORY-k]) +
+                                   PAIR_BITS'(window_next[rail][lane+k]);
+          pair[rail][lane][3] <= PAIR_BITS'(window_next[rail][lane+3]);
+        end
+
   always_comb
     for (int rail = 0; rail < 2; rail++)
-      for (int lane = 0; lane < LANES; lane++) begin
-        for (int k = 0; k < 3; k++)
-          pair[rail][lane][k] = PAIR_BITS'(window[rail][lane+HISTORY-k]) +
-                                PAIR_BITS'(window[rail][lane+k]);
-        pair[rail][lane][3] = PAIR_BITS'(window[rail][lane+3]);
+      for (int lane = 0; lane < LANES; lane++)
         for (int k = 0; k < 4; k++) begin
           mult_a[(rail*LANES+lane)*4+k] = 18'(pair[rail][lane][k]);
           mult_b[(rail*LANES+lane)*4+k] = 18'(tap(k));
         end
-      end
 
   function automatic logic signed [ACC_BITS-1:0] term(input int rail, input int lane, input int k);
     return $signed(mult_p[(rail*LANES+lane)*4+k][ACC_BITS-1:0]);

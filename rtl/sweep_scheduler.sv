@@ -356,15 +356,22 @@ module sweep_scheduler
         if (age[e] == AGE_BITS'(TIMEOUT_CYCLES - 1)
             || (a_down && rec_empty && !rec_valid))
           expired[e] <= 1'b1;
-        if (match[e] && !rec.stream) begin
+        if (match[e] && !rec.stream)
           got_a[e] <= 1'b1;
-          res_a[e] <= {rec.kind, rec.peak, rec.restart, rec.snr, rec.cfo, rec.offset};
-        end
-        if (match[e] && rec.stream) begin
+        if (match[e] && rec.stream)
           got_b[e] <= 1'b1;
-          res_b[e] <= {rec.kind, rec.peak, rec.restart, rec.snr, rec.cfo, rec.offset};
-        end
       end
+
+    // A window opens only below a full queue, and tail is always head plus
+    // used, so the opening window is never occupied and never matches. The
+    // results therefore load on the match alone, which keeps the open and
+    // reset terms out of their wide enable.
+    always_ff @(posedge clk) begin
+      if (match[e] && !rec.stream)
+        res_a[e] <= {rec.kind, rec.peak, rec.restart, rec.snr, rec.cfo, rec.offset};
+      if (match[e] && rec.stream)
+        res_b[e] <= {rec.kind, rec.peak, rec.restart, rec.snr, rec.cfo, rec.offset};
+    end
   end
 
   // ==========================================================================

@@ -378,6 +378,15 @@ module tb_top #(
     end
   end
 
+`ifndef GATE_NETLIST
+  // The scheduler loads a result on its match alone, which holds only while
+  // no record matches the window opening in the same cycle.
+  always @(posedge u_dut.u_sys.clk)
+    if (!u_dut.u_sys.rst && u_dut.u_sys.open_window
+        && u_dut.u_sys.match[u_dut.u_sys.tail])
+      fail("record matched the window opening in the same cycle");
+`endif
+
   // Beam-select entries as the radio takes them
   always @(posedge bs_strobe) begin
     if (logging)

@@ -134,6 +134,11 @@ module tb_sweep_scheduler
     rec_data  = '0;
   end
 
+  // results load on the match alone
+  always @(posedge clk)
+    if (!rst && dut.open_window && dut.match[dut.tail])
+      fail("record matched the window opening in the same cycle");
+
   always @(posedge clk)
     if (rec_en) begin
       if (rec_empty)
