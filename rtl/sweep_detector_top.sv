@@ -267,6 +267,24 @@ module sweep_detector_top
   // ==========================================================================
   // Receive path in clk_a
   // ==========================================================================
+  // The record FIFO's write side and each snippet store take a registered
+  // copy of rst_a, like the parts of the receive core. The FIFO's full flag
+  // gates the record path of the window unit and both stores, and rst_a
+  // itself comes from a synchronizer across the die. Every copy is one
+  // cycle late, so all of them leave reset with the window unit.
+  /* verilator lint_off PROCASSINIT */
+  logic rst_record_a = 1'b1;
+  logic rst_snip_a   = 1'b1;
+  logic rst_snip_b   = 1'b1;
+  /* verilator lint_on PROCASSINIT */
+
+  (* keep *)
+  always_ff @(posedge clk_a) begin
+    rst_record_a <= rst_a;
+    rst_snip_a   <= rst_a;
+    rst_snip_b   <= rst_a;
+  end
+
   window_msg_t   msg_sys;
   logic          msg_valid_sys;
   logic          msg_ready_sys;
@@ -335,7 +353,7 @@ module sweep_detector_top
     .ADDR_BITS (4)
   ) u_rec_fifo (
     .wr_clk   (clk_a),
-    .wr_rst   (rst_a),
+    .wr_rst   (rst_record_a),
     .wr_en    (record_valid),
     .wr_data  (record),
     .wr_full  (record_full),
@@ -376,7 +394,7 @@ module sweep_detector_top
     .STREAM (1'b0)
   ) u_snip_a (
     .clk          (clk_a),
-    .rst          (rst_a),
+    .rst          (rst_snip_a),
     .flush        (record_peer_reset),
     .sample_index (sample_index),
     .words        (words_a),
@@ -399,7 +417,7 @@ module sweep_detector_top
     .STREAM (1'b1)
   ) u_snip_b (
     .clk          (clk_a),
-    .rst          (rst_a),
+    .rst          (rst_snip_b),
     .flush        (record_peer_reset),
     .sample_index (sample_index),
     .words        (words_b),
@@ -590,8 +608,18 @@ module sweep_detector_top
   assign counters_sys[8] = {loss_count_b, loss_count_a};
   assign counters_sys[9] = {edges_b, edges_a};
 
+  // Each receive counter feeds one register beside it rather than the
+  // snapshot's payload flops by the host port. The counters are held at
+  // zero for the whole of a clk_a reset, so the copies read zero when the
+  // snapshot restarts.
+  logic [15:0] receive_counts_held [11];
+
+  always_ff @(posedge clk_a)
+    for (int k = 0; k < 11; k++)
+      receive_counts_held[k] <= receive_counts[k];
+
   for (genvar k = 0; k < 11; k++) begin : g_counts_a
-    assign counters_a[k] = receive_counts[k];
+    assign counters_a[k] = receive_counts_held[k];
   end
   assign counters_a[11] = slip_count_b;
 

@@ -96,19 +96,26 @@ module window_unit
   always_ff @(posedge clk)
     stamp <= sample_index;
 
+  // The stamp a window opens on is the current one while stamp_valid is
+  // high and the last one after it. open_stamp loads in the same edge as
+  // stamp_valid rises, so it holds that choice as a register and the open
+  // writes a flop to the window entries through no multiplexer. Before the
+  // first stamp after reset no window opens, so it needs no reset.
   logic                  stamp_fresh;
-  logic [INDEX_BITS-1:0] stamp_last;
+  logic                  stamp_take;
   logic                  open_window;
   logic [INDEX_BITS-1:0] open_stamp;
 
+  assign stamp_take  = frame_start && !frame_start_seen;
   assign open_window = msg_valid && (stamp_fresh || stamp_valid);
-  assign open_stamp  = stamp_valid ? stamp : stamp_last;
+
+  always_ff @(posedge clk)
+    if (stamp_take)
+      open_stamp <= sample_index;
 
   always_ff @(posedge clk) begin
-    if (stamp_valid) begin
-      stamp_last  <= stamp;
+    if (stamp_valid)
       stamp_fresh <= 1'b1;
-    end
     if (msg_valid)
       stamp_fresh <= 1'b0;
     if (msg_valid && !open_window)
@@ -181,25 +188,32 @@ module window_unit
     logic [15:0]           det_cfo;
     logic [INDEX_BITS-1:0] progress;
 
+    // Distances, then the owner, then the record, one stage each. The
+    // distances are taken as the detection is registered, and tested in the
+    // next stage. The end test takes two stages after the same input delay,
+    // so a window never closes ahead of a detection in its range, and no
+    // window closes in the two cycles after a close, because that test was
+    // made on the old head. A window opened in either cycle a detection is
+    // in flight was measured on its old edges and is left out of the owner
+    // search. Detections of one stream are many cycles apart, so the owner's
+    // found flag can be read a stage early.
+    localparam int NEAR_BITS = $clog2(WIDTH + 1);
+
+    logic [INDEX_BITS-1:0]  distance [WINDOWS];
+    logic [15:0]            lateness [WINDOWS];
+
     always_ff @(posedge clk) begin
       det_valid <= det_valid_in[s] && !rst && !flush;
       det_peak  <= det_peak_in[s];
       det_snr   <= det_snr_in[s];
       det_cfo   <= det_cfo_in[s];
       progress  <= progress_in[s];
+      for (int e = 0; e < WINDOWS; e++) begin
+        distance[e] <= det_peak_in[s] - low[e];
+        lateness[e] <= 16'(det_peak_in[s] - nominal[e]);
+      end
     end
 
-    // Distances, then the owner, then the record, one stage each. The end
-    // test takes two stages after the same input delay, so a window never
-    // closes ahead of a detection in its range, and no window closes in the
-    // two cycles after a close, because that test was made on the old head.
-    // A window opened while a detection is in flight is left out of the
-    // owner search. Detections of one stream are many cycles apart, so the
-    // owner's found flag can be read a stage early.
-    localparam int NEAR_BITS = $clog2(WIDTH + 1);
-
-    logic [INDEX_BITS-1:0]  distance [WINDOWS];
-    logic [INDEX_BITS-1:0]  lateness [WINDOWS];
     logic [WINDOWS-1:0]     near_far, near_short;
     logic [15:0]            near_offset [WINDOWS];
     logic                   near_valid;
@@ -207,15 +221,9 @@ module window_unit
     logic [7:0]             near_snr;
     logic [15:0]            near_cfo;
     logic [INDEX_BITS-1:0]  near_progress;
-    logic [WINDOWS-1:0]     opened_early;
+    logic [WINDOWS-1:0]     opened_early, opened_last;
     logic [WINDOW_BITS-1:0] tail;
     logic                   open_here;
-
-    always_comb
-      for (int e = 0; e < WINDOWS; e++) begin
-        distance[e] = det_peak - low[e];
-        lateness[e] = det_peak - nominal[e];
-      end
 
     always_ff @(posedge clk) begin
       near_valid    <= det_valid;
@@ -226,8 +234,9 @@ module window_unit
       for (int e = 0; e < WINDOWS; e++) begin
         near_far[e]     <= distance[e][INDEX_BITS-1:NEAR_BITS] != '0;
         near_short[e]   <= distance[e][NEAR_BITS-1:0] <= NEAR_BITS'(WIDTH);
-        near_offset[e]  <= 16'(lateness[e]);
-        opened_early[e] <= open_here && tail == WINDOW_BITS'(e);
+        near_offset[e]  <= lateness[e];
+        opened_last[e]  <= open_here && tail == WINDOW_BITS'(e);
+        opened_early[e] <= open_here && tail == WINDOW_BITS'(e) || opened_last[e];
       end
 
       if (rst || flush)
@@ -340,33 +349,25 @@ module window_unit
       end
     end
 
-    assign tail      = head + WINDOW_BITS'(count);
     assign open_here = open_window && (count != (WINDOW_BITS + 1)'(WINDOWS));
 
-    // Window edges of the current and of the last stamp
-    // The sums are formed on the index beside the stamp register, so that
-    // opening a window takes a multiplexer and no adder after stamp_valid.
-    logic [INDEX_BITS-1:0] stamp_low, stamp_nominal, stamp_finish;
-    logic [INDEX_BITS-1:0] last_low, last_nominal, last_finish;
+    // Window edges of the stamp in open_stamp, loaded with it
+    logic [INDEX_BITS-1:0] open_low, open_nominal, open_finish;
 
-    always_ff @(posedge clk) begin
-      stamp_low     <= sample_index + INDEX_BITS'(EARLY_EDGE);
-      stamp_nominal <= sample_index + INDEX_BITS'(T_NOM);
-      stamp_finish  <= sample_index + INDEX_BITS'(CLOSE_AFTER);
-      if (stamp_valid) begin
-        last_low     <= stamp_low;
-        last_nominal <= stamp_nominal;
-        last_finish  <= stamp_finish;
+    always_ff @(posedge clk)
+      if (stamp_take) begin
+        open_low     <= sample_index + INDEX_BITS'(EARLY_EDGE);
+        open_nominal <= sample_index + INDEX_BITS'(T_NOM);
+        open_finish  <= sample_index + INDEX_BITS'(CLOSE_AFTER);
       end
-    end
 
     always_ff @(posedge clk) begin
       // open
       if (open_here) begin
-        low[tail]     <= stamp_valid ? stamp_low : last_low;
-        nominal[tail] <= stamp_valid ? stamp_nominal : last_nominal;
+        low[tail]     <= open_low;
+        nominal[tail] <= open_nominal;
         start[tail]   <= open_stamp;
-        finish[tail]  <= stamp_valid ? stamp_finish : last_finish;
+        finish[tail]  <= open_finish;
         slot[tail]    <= msg.slot;
         tag[tail]     <= msg.tag;
         found[tail]   <= 1'b0;
@@ -393,6 +394,10 @@ module window_unit
       end
       count <= count + (WINDOW_BITS + 1)'(open_here) - (WINDOW_BITS + 1)'(close);
 
+      // tail is head plus count, kept as a register of its own
+      if (open_here)
+        tail <= tail + 1'b1;
+
       // record hold
       if (hold_taken[s])
         held_valid <= 1'b0;
@@ -403,6 +408,7 @@ module window_unit
 
       if (rst || flush) begin
         head       <= '0;
+        tail       <= '0;
         count      <= '0;
         live       <= '0;
         held_valid <= 1'b0;
