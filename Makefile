@@ -194,9 +194,9 @@ $(PNR_DIR)/seed%/inputs.sha: $(SYNTH_DIR)/done FORCE
 
 $(PNR_DIR)/seed%/done: $(PNR_DIR)/seed%/inputs.sha
 	@command -v rsvg-convert > /dev/null || { apt-get update -qq && apt-get install -y -qq librsvg2-bin; }
-	@rm -f $(@D)/report.json $(@D)/placed.svg $(@D)/top.config $(@D)/ebr_placement.txt $(@D)/top.sdf
+	@rm -f $(@D)/report.json $(@D)/placed.svg $(@D)/top.config $(@D)/placement.txt $(@D)/top.sdf
 	status=0; \
-	EBR_PLACEMENT=$(@D)/ebr_placement.txt \
+	SITE_LIST=$(@D)/placement.txt \
 	$(NEXTPNR) $(DEVICE) --json $(SYNTH_JSON) --lpf $(LPF) --placer static --router router2 --seed $* \
 	  --pre-place scripts/floorplan.py --post-route scripts/placement_dump.py --sdf $(@D)/top.sdf \
 	  --report $(@D)/report.json --detailed-timing-report --placed-svg $(@D)/placed.svg --textcfg $(@D)/top.config \
@@ -208,7 +208,7 @@ $(PNR_DIR)/seed%/done: $(PNR_DIR)/seed%/inputs.sha
 	  --spec doc/specification.rst --lpf $(LPF) --out $(@D)/crossings.txt || status=1; \
 	$(PYTHON) scripts/io_budget.py --log $(@D)/pnr.log --report $(@D)/report.json \
 	  --lpf $(LPF) --sdf $(@D)/top.sdf --out $(@D)/io_budget.txt || status=1; \
-	$(PYTHON) scripts/check_floorplan.py --placement $(@D)/ebr_placement.txt \
+	$(PYTHON) scripts/check_floorplan.py --placement $(@D)/placement.txt \
 	  --out $(@D)/floorplan.txt || status=1; \
 	if [ $$status -ne 0 ]; then \
 	  cat $(@D)/summary.txt $(@D)/crossings.txt $(@D)/io_budget.txt $(@D)/floorplan.txt 2>/dev/null || true; \

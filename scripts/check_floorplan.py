@@ -1,25 +1,33 @@
 #!/usr/bin/env python3
 # ----------------------------------------------------------------------------
-# check_floorplan.py  Snippet store block RAMs on their stream's side
+# check_floorplan.py  Stores and multipliers on their stream's side
 # ----------------------------------------------------------------------------
 # Usage: check_floorplan.py --placement FILE [--out FILE]
 #
-# Reads the "name x y" lines of scripts/placement_dump.py. Every block RAM of
-# the stream A snippet store must lie left of column LEFT_LIMIT and every one
-# of stream B right of RIGHT_LIMIT, and each store must have at least
-# MIN_BLOCKS of them. A missing file, an unparsed line or a store without
-# block RAMs fails.
+# Reads the "name type x y" lines of scripts/placement_dump.py. Every block
+# RAM of a snippet store and every multiplier of a receive chain must lie on
+# its stream's side of the die, and each group must have at least its
+# minimum count. A missing file, an unparsed line or an empty group fails.
 
 import argparse
 import sys
 
-LEFT_LIMIT  = 37
-RIGHT_LIMIT = 87
-MIN_BLOCKS  = 48
+LEFT_LIMIT   = 37
+RIGHT_LIMIT  = 87
+MIN_BLOCKS   = 48
+CENTRE_LEFT  = 63
+CENTRE_RIGHT = 69
+MIN_MULTS    = 66
 
-STORES = (
-    ("u_snip_a.", "stream A", lambda x: x <= LEFT_LIMIT, f"column {LEFT_LIMIT} or less"),
-    ("u_snip_b.", "stream B", lambda x: x >= RIGHT_LIMIT, f"column {RIGHT_LIMIT} or more"),
+GROUPS = (
+    ("u_snip_a.", "DP16KD", "stream A store", lambda x: x <= LEFT_LIMIT,
+     f"column {LEFT_LIMIT} or less", MIN_BLOCKS),
+    ("u_snip_b.", "DP16KD", "stream B store", lambda x: x >= RIGHT_LIMIT,
+     f"column {RIGHT_LIMIT} or more", MIN_BLOCKS),
+    ("u_receive.u_dsp_a.", "MULT18X18D", "stream A chain", lambda x: x <= CENTRE_LEFT,
+     f"column {CENTRE_LEFT} or less", MIN_MULTS),
+    ("u_receive.u_dsp_b.", "MULT18X18D", "stream B chain", lambda x: x >= CENTRE_RIGHT,
+     f"column {CENTRE_RIGHT} or more", MIN_MULTS),
 )
 
 
@@ -28,27 +36,28 @@ def read_placement(path):
     with open(path) as handle:
         for number, line in enumerate(handle, 1):
             fields = line.split()
-            if len(fields) != 3 or not fields[1].isdigit() or not fields[2].isdigit():
+            if len(fields) != 4 or not fields[2].isdigit() or not fields[3].isdigit():
                 raise ValueError(f"{path}:{number}: unparsed line {line.strip()!r}")
-            sites.append((fields[0], int(fields[1]), int(fields[2])))
+            sites.append((fields[0], fields[1], int(fields[2]), int(fields[3])))
     return sites
 
 
 def check(sites):
     lines, failed = [], False
-    for prefix, label, inside, where in STORES:
-        mine = [(name, x, y) for name, x, y in sites if name.startswith(prefix)]
+    for prefix, kind, label, inside, where, minimum in GROUPS:
+        mine = [(name, x, y) for name, cell, x, y in sites
+                if name.startswith(prefix) and cell == kind]
         outside = [(name, x, y) for name, x, y in mine if not inside(x)]
         if not mine:
-            lines.append(f"FAIL {label}: no block RAM of {prefix.rstrip('.')} placed")
+            lines.append(f"FAIL {label}: no {kind} under {prefix.rstrip('.')} placed")
             failed = True
             continue
         columns = sorted({x for _, x, _ in mine})
         result = "pass"
-        if outside or len(mine) < MIN_BLOCKS:
+        if outside or len(mine) < minimum:
             result, failed = "FAIL", True
-        lines.append(f"{result} {label}: {len(mine)} block RAMs in columns {columns[0]} to "
-                     f"{columns[-1]}, required {where} and at least {MIN_BLOCKS}")
+        lines.append(f"{result} {label}: {len(mine)} {kind} in columns {columns[0]} to "
+                     f"{columns[-1]}, required {where} and at least {minimum}")
         for name, x, y in outside[:5]:
             lines.append(f"  {name} at X{x}/Y{y}")
     return failed, lines
@@ -63,7 +72,7 @@ def main():
         failed, lines = check(read_placement(args.placement))
     except (OSError, ValueError) as error:
         failed, lines = True, [f"FAIL {error}"]
-    text = "\n".join(["Snippet store floorplan"] + lines) + "\n"
+    text = "\n".join(["Floorplan"] + lines) + "\n"
     if args.out:
         with open(args.out, "w") as out:
             out.write(text)

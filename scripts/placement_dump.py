@@ -1,16 +1,16 @@
 # ----------------------------------------------------------------------------
-# placement_dump.py  nextpnr post-route list of block RAM sites
+# placement_dump.py  nextpnr post-route list of RAM and multiplier sites
 # ----------------------------------------------------------------------------
-# Run by nextpnr-ecp5 --post-route. Writes "name x y" for every DP16KD to the
-# file named by the environment variable EBR_PLACEMENT, which
-# scripts/check_floorplan.py reads.
+# Run by nextpnr-ecp5 --post-route. Writes "name type x y" for every DP16KD
+# and MULT18X18D to the file named by the environment variable
+# SITE_LIST, which scripts/check_floorplan.py reads.
 
 import os
 
-with open(os.environ["EBR_PLACEMENT"], "w") as out:
+with open(os.environ["SITE_LIST"], "w") as out:
     for item in ctx.cells:
         name, cell = item.first, item.second
-        if cell.type != "DP16KD":
+        if cell.type not in ("DP16KD", "MULT18X18D"):
             continue
         loc = ctx.getBelLocation(cell.bel)
-        out.write(f"{name} {loc.x} {loc.y}\n")
+        out.write(f"{name} {cell.type} {loc.x} {loc.y}\n")

@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# test_check_floorplan.py  Snippet store floorplan check
+# test_check_floorplan.py  Store and multiplier floorplan check
 # ----------------------------------------------------------------------------
 
 import subprocess
@@ -17,10 +17,12 @@ def run(tmp_path, lines):
                           capture_output=True, text=True)
 
 
-def stores(a_column=10, b_column=100, count=50):
-    lines = [f"u_snip_a.lane{k} {a_column} 22" for k in range(count)]
-    lines += [f"u_snip_b.lane{k} {b_column} 46" for k in range(count)]
-    return lines + ["u_receive.ring 60 70"]
+def stores(a_column=10, b_column=100, count=50, chain_a=30, chain_b=90, mults=66):
+    lines = [f"u_snip_a.lane{k} DP16KD {a_column} 22" for k in range(count)]
+    lines += [f"u_snip_b.lane{k} DP16KD {b_column} 46" for k in range(count)]
+    lines += [f"u_receive.u_dsp_a.mult{k} MULT18X18D {chain_a} 34" for k in range(mults)]
+    lines += [f"u_receive.u_dsp_b.mult{k} MULT18X18D {chain_b} 58" for k in range(mults)]
+    return lines + ["u_receive.ring DP16KD 60 70", "u_receive.u_dsp_a.ring DP16KD 100 70"]
 
 
 def test_both_sides_pass(tmp_path):
@@ -30,7 +32,7 @@ def test_both_sides_pass(tmp_path):
 
 def test_store_a_in_the_middle_fails(tmp_path):
     lines = stores()
-    lines[3] = "u_snip_a.lane3 60 22"
+    lines[3] = "u_snip_a.lane3 DP16KD 60 22"
     result = run(tmp_path, lines)
     assert result.returncode == 1
     assert "FAIL stream A" in result.stdout
@@ -50,7 +52,7 @@ def test_too_few_blocks_fail(tmp_path):
 def test_missing_store_fails(tmp_path):
     result = run(tmp_path, [line for line in stores() if not line.startswith("u_snip_b")])
     assert result.returncode == 1
-    assert "no block RAM" in result.stdout
+    assert "no DP16KD" in result.stdout
 
 
 def test_unparsed_line_fails(tmp_path):
@@ -61,4 +63,28 @@ def test_unparsed_line_fails(tmp_path):
 def test_missing_file_fails(tmp_path):
     result = subprocess.run([sys.executable, str(SCRIPT), "--placement",
                              str(tmp_path / "absent.txt")], capture_output=True, text=True)
+    assert result.returncode == 1
+
+
+def test_chain_a_multiplier_on_the_right_fails(tmp_path):
+    lines = stores()
+    lines[120] = "u_receive.u_dsp_a.mult20 MULT18X18D 70 34"
+    result = run(tmp_path, lines)
+    assert result.returncode == 1
+    assert "FAIL stream A chain" in result.stdout
+
+
+def test_chain_b_on_the_left_fails(tmp_path):
+    result = run(tmp_path, stores(chain_b=50))
+    assert result.returncode == 1
+    assert "FAIL stream B chain" in result.stdout
+
+
+def test_missing_multipliers_fail(tmp_path):
+    result = run(tmp_path, stores(mults=60))
+    assert result.returncode == 1
+
+
+def test_old_three_field_line_fails(tmp_path):
+    result = run(tmp_path, stores() + ["u_snip_a.extra 10 22"])
     assert result.returncode == 1
