@@ -348,14 +348,15 @@ sample 2m + 1 in bits 31 to 16. Sample j is the sample with index 4q + j for
 q = (p - 156) >> 2, where p is the slot's peak index in that stream's record, so it covers
 samples p - 156 to p + 32. A slot whose record in that stream is a miss or lost has no snippet,
 and its bytes are not defined. Nor are those of a slot whose copy a ``clk_a`` or ``clk_sys`` reset
-cut short.
+cut short, or whose copy the snippet writer cut and counted in SNIPPETS_CUT (section 4.6).
 
 4.6 Registers
 -------------
 
 All registers are 32 bits wide. Counters are 16 bits in bits 15 to 0 and read zero above, except
-the two 8-bit counts each of RESTARTS and CLOCK_LOSSES. The counters kept in ``clk_a`` and in
-``clk_bus`` saturate, and those kept in ``clk_sys`` wrap, as do the 8-bit counts. A counter is
+the two 8-bit counts each of RESTARTS and CLOCK_LOSSES and the two 16-bit counts of SNIPPETS_CUT.
+The counters kept in ``clk_a`` and in ``clk_bus`` saturate, and those kept in ``clk_sys`` wrap, as
+do the 8-bit counts. A counter is
 cleared by the reset of the domain that counts it, except that BUS_RESETS and the restart count of
 stream A are cleared at power-on only and the restart count of stream B by the ``clk_a`` reset.
 SOFT_RESET is cleared at power-on only, so that a ``clk_bus`` reset does not release a held domain.
@@ -410,15 +411,26 @@ Address   Name               Type Domain   Content
                                            to 16 word of the entry, bit 31 armed (read only)
 0x000084  CLOCK_EDGES        RO   clk_sys  bits 7 to 0 edges of divided clock A in the last 1 us window,
                                            bits 15 to 8 the same for clock B
+0x000088  SNIPPETS_CUT       RO   clk_a    bits 15 to 0 snippet copies cut by the writer of stream A,
+                                           bits 31 to 16 the same for stream B
 ========= ================== ==== ======== =============================================================
 
-Addresses from 0x000088 to 0x0000FF read zero and ignore writes. A write to ECC_INJECT with bit 7
+Addresses from 0x00008C to 0x0000FF read zero and ignore writes. A write to ECC_INJECT with bit 7
 or bit 15 set arms it, and the next metric table word written whose word index equals bits 17 to 16
 is stored with the chosen bits flipped, after which armed clears. A bit number above 71 flips
 nothing, and the same number in both fields flips its bit once. A write with neither enable set
 leaves an armed injection as it was, while bits 17 to 0 read back the value written. The rank
 write-back rewrites word 0 of every slot, so an error planted in word 0 is overwritten when the
-slot is ranked. The STATUS bits are given in the following table.
+slot is ranked.
+
+SNIPPETS_CUT counts the copies that each stream's snippet writer cut instead of writing them
+(*Sweep Detector Specification*, section 7.2). A copy is cut when the first block of its snippet
+is no longer or not yet in the sample history, or when the writer's queue of four copies is full.
+The slot's snippet in that stream is then not defined, although its record is a detection. None of
+this happens in legal operation, so a count other than zero means that some slots detected since the
+last ``clk_a`` reset have no snippet in that stream.
+
+The STATUS bits are given in the following table.
 
 ==== ================= =========================================================================
 Bit  Name              Meaning

@@ -424,7 +424,11 @@ with an acknowledge, and the requester clears its own only when the acknowledge 
 pointer never jumps while the other side still uses it. Each side stays blocked (FIFO full or
 empty with level zero, ``src_ready`` low) until request and acknowledge have both fallen, and then
 for three more cycles (``SETTLE``) so that the cleared pointer has passed its synchronizer and the
-register that converts it to binary.
+register that converts it to binary. Both cells take the blocking and clearing terms and the settle
+count of each side from one module (``pair_reset_side``), and keep the request and acknowledge flops
+themselves, because the other side reads them and the crossing check of section 2.2 knows them by
+name. The Gray conversions of ``async_fifo`` and of the readout FIFO come from one package
+(``gray_pkg``).
 
 The toggle receiver copies the toggle into its echo while blocked, so it takes its reference at
 release and drops a transfer that was in flight rather than replaying it. The sender also waits
@@ -765,8 +769,10 @@ into the store, with one gap cycle between copies.
 A copy is cut at the ring test when its first block has not been written since the reset, is more
 than 511 blocks old or finds the queue full, and at the load when its first block is more than 510
 blocks old, which a copy that waited too long in the queue reaches. A cut copy writes nothing and is
-counted in ``cut_count`` (16 bits, saturating), which is not in the register map. None of these
-happens in legal operation. The latencies are given in the following table (counted from the RTL).
+counted in ``cut_count`` (16 bits, saturating, cleared by the ``clk_a`` reset). Both stores' counts
+travel in the ``clk_a`` snapshot (row C13) and read as SNIPPETS_CUT (*Sweep Detector Interface*,
+section 4.6). None of these happens in legal operation. The latencies are given in the following
+table (counted from the RTL).
 
 =================================================== ================== ==========
 From a detection record accepted to idle high       clk_a cycles       Time
@@ -919,6 +925,8 @@ flush, the flush takes the cycle before the command is accepted.
 The registers are kept in ``host_registers`` on ``clk_bus``. Values owned by ``clk_sys`` and
 ``clk_a`` reach ``clk_bus`` by free-running snapshots (C13), each a toggle handshake that carries
 every counter and status bit of its domain and is offered again as soon as the last one is taken.
+The ``clk_a`` snapshot carries 240 bits: the eleven receive-path counters, SLIPS_B, the two snippet
+cut counts and the ``clk_a`` status bits.
 The status bits of ``clk_b`` and its reset cross through two flops. A register of a domain that is
 not ready reads zero (section 3.3). The publish reaches ``clk_bus`` as a toggle through two flops
 with the host buffer number (``u_sync_publish``). A publish seen during a ``clk_bus`` reset is
@@ -1493,6 +1501,5 @@ The following points are not met or not yet shown. Each is also in the design re
   1 to 4, and ``clk_sys`` reaches 87.0 MHz on seed 3 (record pnr-2026-12-21-whole-image, final
   set). Every failing path has about 2 ns of logic and 7.5 to 9 ns of routing. A floorplan of the
   receive chains and pipeline registers before the correlator's multipliers are still to be tried.
-- Copies cut by the snippet writers are counted (``cut_count``) but cannot be read by the host.
 - The per-frame SNR misses the 1 dB target for strong sectors next to weak ones (DR-2), with the
   RTL and the model equal bit for bit.

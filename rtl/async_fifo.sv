@@ -11,7 +11,9 @@
 // that converts it to binary. The write side shows the read side's request
 // as wr_peer_reset, so that its writer can drop what it keeps for that side.
 
-module async_fifo #(
+module async_fifo
+  import gray_pkg::*;
+#(
   parameter int WIDTH     = 8,
   parameter int ADDR_BITS = 4
 ) (
@@ -31,20 +33,9 @@ module async_fifo #(
   output logic [ADDR_BITS:0]   rd_level
 );
 
-  localparam int DEPTH  = 1 << ADDR_BITS;
-  localparam int SETTLE = 3;
-
-  function automatic logic [ADDR_BITS:0] to_gray(input logic [ADDR_BITS:0] b);
-    return b ^ (b >> 1);
-  endfunction
-
-  function automatic logic [ADDR_BITS:0] from_gray(input logic [ADDR_BITS:0] g);
-    logic [ADDR_BITS:0] b;
-    b[ADDR_BITS] = g[ADDR_BITS];
-    for (int i = ADDR_BITS - 1; i >= 0; i--)
-      b[i] = b[i+1] ^ g[i];
-    return b;
-  endfunction
+  localparam int DEPTH        = 1 << ADDR_BITS;
+  localparam int POINTER_BITS = ADDR_BITS + 1;
+  localparam int SETTLE       = 3;
 
   logic [WIDTH-1:0] mem [DEPTH];
 
@@ -68,9 +59,8 @@ module async_fifo #(
   // ==========================================================================
   // Write side
   // ==========================================================================
-  logic       wr_busy, wr_block, wr_clear, wr_push;
-  logic [1:0] wr_settle;
-  logic [ADDR_BITS:0] wr_used;
+  logic               wr_block, wr_clear, wr_push;
+  logic [ADDR_BITS:0] wr_used, wr_next;
 
   sync_bits #(.WIDTH(ADDR_BITS+3)) u_sync_to_wr (
     .clk (wr_clk),
@@ -78,19 +68,23 @@ module async_fifo #(
     .q   ({wr_rd_req, wr_rd_ack, wr_rd_gray})
   );
 
-  assign wr_busy  = wr_rst | wr_req | wr_ack | wr_rd_req | wr_rd_ack;
-  assign wr_block = wr_busy | (wr_settle != 2'd0);
-  assign wr_clear = (wr_req & wr_rd_ack) | wr_rd_req;
+  pair_reset_side #(.SETTLE(SETTLE)) u_wr_pair (
+    .clk      (wr_clk),
+    .rst      (wr_rst),
+    .req      (wr_req),
+    .ack      (wr_ack),
+    .peer_req (wr_rd_req),
+    .peer_ack (wr_rd_ack),
+    .block    (wr_block),
+    .clear    (wr_clear)
+  );
 
   always_ff @(posedge wr_clk) begin
     if (wr_rst)         wr_req <= 1'b1;
     else if (wr_rd_ack) wr_req <= 1'b0;
 
     wr_ack    <= wr_rd_req;
-    wr_rd_bin <= from_gray(wr_rd_gray);
-
-    if (wr_busy)                wr_settle <= 2'(SETTLE);
-    else if (wr_settle != 2'd0) wr_settle <= wr_settle - 2'd1;
+    wr_rd_bin <= POINTER_BITS'(from_gray(GRAY_BITS'(wr_rd_gray)));
   end
 
   assign wr_peer_reset = wr_rd_req;
@@ -99,14 +93,15 @@ module async_fifo #(
   assign wr_full  = wr_block | (wr_bin == {~wr_rd_bin[ADDR_BITS], wr_rd_bin[ADDR_BITS-1:0]});
   assign wr_level = wr_block ? '0 : wr_used;
   assign wr_push  = wr_en & ~wr_full;
+  assign wr_next  = wr_bin + 1'b1;
 
   always_ff @(posedge wr_clk) begin
     if (wr_clear) begin
       wr_bin  <= '0;
       wr_gray <= '0;
     end else if (wr_push) begin
-      wr_bin  <= wr_bin + 1'b1;
-      wr_gray <= to_gray(wr_bin + 1'b1);
+      wr_bin  <= wr_next;
+      wr_gray <= POINTER_BITS'(to_gray(GRAY_BITS'(wr_next)));
     end
 
     if (wr_push)
@@ -116,9 +111,8 @@ module async_fifo #(
   // ==========================================================================
   // Read side
   // ==========================================================================
-  logic       rd_busy, rd_block, rd_clear;
-  logic [1:0] rd_settle;
-  logic [ADDR_BITS:0] rd_used;
+  logic               rd_block, rd_clear;
+  logic [ADDR_BITS:0] rd_used, rd_next;
 
   sync_bits #(.WIDTH(ADDR_BITS+3)) u_sync_to_rd (
     .clk (rd_clk),
@@ -126,33 +120,38 @@ module async_fifo #(
     .q   ({rd_wr_req, rd_wr_ack, rd_wr_gray})
   );
 
-  assign rd_busy  = rd_rst | rd_req | rd_ack | rd_wr_req | rd_wr_ack;
-  assign rd_block = rd_busy | (rd_settle != 2'd0);
-  assign rd_clear = (rd_req & rd_wr_ack) | rd_wr_req;
+  pair_reset_side #(.SETTLE(SETTLE)) u_rd_pair (
+    .clk      (rd_clk),
+    .rst      (rd_rst),
+    .req      (rd_req),
+    .ack      (rd_ack),
+    .peer_req (rd_wr_req),
+    .peer_ack (rd_wr_ack),
+    .block    (rd_block),
+    .clear    (rd_clear)
+  );
 
   always_ff @(posedge rd_clk) begin
     if (rd_rst)         rd_req <= 1'b1;
     else if (rd_wr_ack) rd_req <= 1'b0;
 
     rd_ack    <= rd_wr_req;
-    rd_wr_bin <= from_gray(rd_wr_gray);
-
-    if (rd_busy)                rd_settle <= 2'(SETTLE);
-    else if (rd_settle != 2'd0) rd_settle <= rd_settle - 2'd1;
+    rd_wr_bin <= POINTER_BITS'(from_gray(GRAY_BITS'(rd_wr_gray)));
   end
 
   assign rd_used  = rd_wr_bin - rd_bin;
   assign rd_empty = rd_block | (rd_wr_bin == rd_bin);
   assign rd_level = rd_block ? '0 : rd_used;
   assign rd_data  = mem[rd_bin[ADDR_BITS-1:0]];
+  assign rd_next  = rd_bin + 1'b1;
 
   always_ff @(posedge rd_clk) begin
     if (rd_clear) begin
       rd_bin  <= '0;
       rd_gray <= '0;
     end else if (rd_en && !rd_empty) begin
-      rd_bin  <= rd_bin + 1'b1;
-      rd_gray <= to_gray(rd_bin + 1'b1);
+      rd_bin  <= rd_next;
+      rd_gray <= POINTER_BITS'(to_gray(GRAY_BITS'(rd_next)));
     end
   end
 

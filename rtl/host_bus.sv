@@ -52,7 +52,8 @@ module host_bus
   input  logic                       rst_a,
   output logic                       cal_start_a,
   input  logic [15:0]                status_a,          // STATUS bit positions
-  input  logic [15:0]                counters_a [12],   // 0x38 to 0x60, SLIPS_B
+  input  logic [15:0]                counters_a [14],   // 0x38 to 0x60, SLIPS_B,
+                                                        // snippet copies cut A and B
   input  logic [15:0]                restarts_a,        // RESTARTS, held in clk_sys
 
   // clk_b
@@ -408,7 +409,7 @@ module host_bus
   // ==========================================================================
   // Payloads: counters, STATUS bits, then the registers kept in clk_sys
   localparam int SYS_WIDTH = 16 * 10 + 16 + 16 + 8 + 16 + 19;
-  localparam int A_WIDTH   = 16 * 12 + 16;
+  localparam int A_WIDTH   = 16 * 14 + 16;
 
   logic [15:0]          bus_resets_sys;
   logic [15:0]          restarts_sys;
@@ -449,11 +450,11 @@ module host_bus
   logic               a_fresh, a_down;
   logic               a_update;
   logic [15:0]        a_status_bus;
-  logic [15:0]        a_counts_bus [12];
+  logic [15:0]        a_counts_bus [14];
 
-  assign a_payload[A_WIDTH-1:192] = status_a;
+  assign a_payload[A_WIDTH-1:224] = status_a;
 
-  for (genvar i = 0; i < 12; i++) begin : g_a_counts
+  for (genvar i = 0; i < 14; i++) begin : g_a_counts
     assign a_payload[16*i +: 16] = counters_a[i];
     assign a_counts_bus[i]       = a_held[16*i +: 16];
   end
@@ -470,7 +471,7 @@ module host_bus
     .dst_src_down (a_down)
   );
 
-  assign a_status_bus = a_held[A_WIDTH-1:192];
+  assign a_status_bus = a_held[A_WIDTH-1:224];
 
   // Quasi-static status of clk_b and the domain's reset
   logic [1:0]  b_bits;

@@ -34,7 +34,7 @@ module host_registers #(
 
   // held values from clk_a and clk_b
   input  logic [15:0] a_status,
-  input  logic [15:0] a_counts [12],
+  input  logic [15:0] a_counts [14],
   input  logic [15:0] b_status,
 
   // host reads of the metric table
@@ -79,6 +79,7 @@ module host_registers #(
   localparam logic [5:0] LOSSES_INDEX        = 6'h1F;
   localparam logic [5:0] ECC_INJECT_INDEX    = 6'h20;
   localparam logic [5:0] EDGES_INDEX         = 6'h21;
+  localparam logic [5:0] CUTS_INDEX          = 6'h22;   // SNIPPETS_CUT
 
   // Array entries read out of address order
   localparam int HOST_SWEEP_LOW  = 0;
@@ -87,6 +88,8 @@ module host_registers #(
   localparam int LOSSES_COUNT    = 8;
   localparam int EDGES_COUNT     = 9;
   localparam int SLIPS_B_COUNT   = 11;
+  localparam int CUTS_A_COUNT    = 12;
+  localparam int CUTS_B_COUNT    = 13;
 
   // STATUS bits owned by each domain
   localparam logic [15:0] SYS_STATUS_BITS = 16'hFE08;
@@ -269,6 +272,10 @@ module host_registers #(
         end
         RESTARTS_INDEX:      begin domain = 3'b001; value = {16'b0, restarts}; end
         SLIPS_B_INDEX:       begin domain = 3'b010; value = {16'b0, a_counts[SLIPS_B_COUNT]}; end
+        CUTS_INDEX:          begin
+          domain = 3'b010;
+          value  = {a_counts[CUTS_B_COUNT], a_counts[CUTS_A_COUNT]};
+        end
         BUS_RESETS_INDEX:    begin domain = 3'b001; value = {16'b0, bus_resets}; end
         LOSSES_INDEX:        begin domain = 3'b001; value = {16'b0, sys_counts[LOSSES_COUNT]}; end
         ECC_INJECT_INDEX:    begin domain = 3'b001; value = ecc_inject_word; end

@@ -7,7 +7,9 @@
 // is in reset or has not yet looked at the write pointer. After a flush the
 // write side stays full until its copy of the read pointer is zero again.
 
-module readout_fifo #(
+module readout_fifo
+  import gray_pkg::*;
+#(
   parameter int WIDTH     = 32,
   parameter int ADDR_BITS = 4
 ) (
@@ -26,19 +28,8 @@ module readout_fifo #(
 );
 
   localparam int DEPTH        = 1 << ADDR_BITS;
+  localparam int POINTER_BITS = ADDR_BITS + 1;
   localparam int FLUSH_CYCLES = 3;
-
-  function automatic logic [ADDR_BITS:0] to_gray(input logic [ADDR_BITS:0] b);
-    return b ^ (b >> 1);
-  endfunction
-
-  function automatic logic [ADDR_BITS:0] from_gray(input logic [ADDR_BITS:0] g);
-    logic [ADDR_BITS:0] b;
-    b[ADDR_BITS] = g[ADDR_BITS];
-    for (int i = ADDR_BITS - 1; i >= 0; i--)
-      b[i] = b[i+1] ^ g[i];
-    return b;
-  endfunction
 
   logic [WIDTH-1:0] mem [DEPTH];
 
@@ -61,7 +52,8 @@ module readout_fifo #(
   // ==========================================================================
   // Write side
   // ==========================================================================
-  logic flushing, wr_push;
+  logic               flushing, wr_push;
+  logic [ADDR_BITS:0] wr_next;
 
   sync_bits #(.WIDTH(ADDR_BITS+1)) u_sync_to_wr (
     .clk (wr_clk),
@@ -73,9 +65,10 @@ module readout_fifo #(
   assign wr_full  = wr_rst | flushing
                   | (wr_bin == {~wr_rd_bin[ADDR_BITS], wr_rd_bin[ADDR_BITS-1:0]});
   assign wr_push  = wr_en & ~wr_full;
+  assign wr_next  = wr_bin + 1'b1;
 
   always_ff @(posedge wr_clk) begin
-    wr_rd_bin <= from_gray(wr_rd_gray);
+    wr_rd_bin <= POINTER_BITS'(from_gray(GRAY_BITS'(wr_rd_gray)));
 
     if (wr_flush)
       flush_count <= 2'(FLUSH_CYCLES);
@@ -86,8 +79,8 @@ module readout_fifo #(
       wr_bin  <= '0;
       wr_gray <= '0;
     end else if (wr_push) begin
-      wr_bin  <= wr_bin + 1'b1;
-      wr_gray <= to_gray(wr_bin + 1'b1);
+      wr_bin  <= wr_next;
+      wr_gray <= POINTER_BITS'(to_gray(GRAY_BITS'(wr_next)));
     end
 
     if (wr_push)
@@ -97,6 +90,8 @@ module readout_fifo #(
   // ==========================================================================
   // Read side
   // ==========================================================================
+  logic [ADDR_BITS:0] rd_next;
+
   sync_bits #(.WIDTH(ADDR_BITS+1)) u_sync_to_rd (
     .clk (rd_clk),
     .d   (wr_gray),
@@ -105,14 +100,15 @@ module readout_fifo #(
 
   assign rd_empty = rd_wr_gray == rd_gray;
   assign rd_data  = mem[rd_bin[ADDR_BITS-1:0]];
+  assign rd_next  = rd_bin + 1'b1;
 
   always_ff @(posedge rd_clk or posedge rd_rst)
     if (rd_rst) begin
       rd_bin  <= '0;
       rd_gray <= '0;
     end else if (rd_en && !rd_empty) begin
-      rd_bin  <= rd_bin + 1'b1;
-      rd_gray <= to_gray(rd_bin + 1'b1);
+      rd_bin  <= rd_next;
+      rd_gray <= POINTER_BITS'(to_gray(GRAY_BITS'(rd_next)));
     end
 
 endmodule

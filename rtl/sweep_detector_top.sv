@@ -572,7 +572,7 @@ module sweep_detector_top
   logic [15:0] status_a;
   logic [15:0] status_b;
   logic [15:0] counters_sys [10];
-  logic [15:0] counters_a [12];
+  logic [15:0] counters_a [14];
 
   assign status_sys = {abort_flag, sweep_active, handover_busy, host_holds, host_buffer,
                        loss_flag_b, loss_flag_a, 4'b0000, !lost_b, !lost_a, 3'b000};
@@ -594,6 +594,8 @@ module sweep_detector_top
     assign counters_a[k] = receive_counts[k];
   end
   assign counters_a[11] = slip_count_b;
+  assign counters_a[12] = snip_cut_a;
+  assign counters_a[13] = snip_cut_b;
 
   host_bus #(
     .SLOTS            (SLOTS_MAX),
@@ -656,6 +658,6 @@ module sweep_detector_top
   logic unused_status;
 
   assign unused_status = &{1'b0, record_level_a, record_level_sys, valid_a, stopped_a,
-                           stopped_b, sweep_done, sweep_abort, snip_cut_a, snip_cut_b};
+                           stopped_b, sweep_done, sweep_abort};
 
 endmodule

@@ -45,8 +45,7 @@ module toggle_handshake #(
   // ==========================================================================
   // Source side
   // ==========================================================================
-  logic       src_busy, src_block, src_clear;
-  logic [1:0] src_settle;
+  logic src_block, src_clear;
 
   sync_bits #(.WIDTH(4)) u_sync_to_src (
     .clk (src_clk),
@@ -54,9 +53,17 @@ module toggle_handshake #(
     .q   ({src_dst_req, src_dst_ack, src_dst_open, src_echo})
   );
 
-  assign src_busy  = src_rst | src_req | src_ack | src_dst_req | src_dst_ack;
-  assign src_block = src_busy | (src_settle != 2'd0);
-  assign src_clear = (src_req & src_dst_ack) | src_dst_req;
+  pair_reset_side #(.SETTLE(SETTLE)) u_src_pair (
+    .clk      (src_clk),
+    .rst      (src_rst),
+    .req      (src_req),
+    .ack      (src_ack),
+    .peer_req (src_dst_req),
+    .peer_ack (src_dst_ack),
+    .block    (src_block),
+    .clear    (src_clear)
+  );
+
   assign src_ready = ~src_block & src_dst_open & (src_toggle == src_echo);
 
   always_ff @(posedge src_clk) begin
@@ -64,9 +71,6 @@ module toggle_handshake #(
     else if (src_dst_ack) src_req <= 1'b0;
 
     src_ack <= src_dst_req;
-
-    if (src_busy)                src_settle <= 2'(SETTLE);
-    else if (src_settle != 2'd0) src_settle <= src_settle - 2'd1;
 
     if (src_clear)
       src_toggle <= 1'b0;
@@ -80,8 +84,7 @@ module toggle_handshake #(
   // ==========================================================================
   // Destination side
   // ==========================================================================
-  logic       dst_busy, dst_block;
-  logic [1:0] dst_settle;
+  logic dst_block;
 
   sync_bits #(.WIDTH(3)) u_sync_to_dst (
     .clk (dst_clk),
@@ -89,17 +92,26 @@ module toggle_handshake #(
     .q   ({dst_src_req, dst_src_ack, dst_toggle})
   );
 
-  assign dst_busy  = dst_rst | dst_req | dst_ack | dst_src_req | dst_src_ack;
-  assign dst_block = dst_busy | (dst_settle != 2'd0);
+  // The receiver clears nothing of its own, because its echo follows the
+  // toggle while it is blocked.
+  /* verilator lint_off PINCONNECTEMPTY */
+  pair_reset_side #(.SETTLE(SETTLE)) u_dst_pair (
+    .clk      (dst_clk),
+    .rst      (dst_rst),
+    .req      (dst_req),
+    .ack      (dst_ack),
+    .peer_req (dst_src_req),
+    .peer_ack (dst_src_ack),
+    .block    (dst_block),
+    .clear    ()
+  );
+  /* verilator lint_on PINCONNECTEMPTY */
 
   always_ff @(posedge dst_clk) begin
     if (dst_rst)          dst_req <= 1'b1;
     else if (dst_src_ack) dst_req <= 1'b0;
 
     dst_ack <= dst_src_req;
-
-    if (dst_busy)                dst_settle <= 2'(SETTLE);
-    else if (dst_settle != 2'd0) dst_settle <= dst_settle - 2'd1;
 
     dst_open  <= ~dst_block;
     dst_echo  <= dst_toggle;

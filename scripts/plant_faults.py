@@ -63,15 +63,17 @@ def unit_testbench(top, sources):
 
 
 CDC_SKEW = "tests/unit/cdc/sync_bits_skew.sv"
+PAIR     = "rtl/pair_reset_side.sv"
+FIFO     = f"rtl/gray_pkg.sv {PAIR} rtl/async_fifo.sv"
 CHECKS = {
     "sys":      "make -s -C tests/unit/sys test",
     "fifo":     unit_testbench("tb_async_fifo",
-                               f"{CDC_SKEW} rtl/async_fifo.sv tests/unit/cdc/tb_async_fifo.sv"),
+                               f"{CDC_SKEW} {FIFO} tests/unit/cdc/tb_async_fifo.sv"),
     "toggle":   unit_testbench("tb_toggle_handshake",
-                               f"{CDC_SKEW} rtl/toggle_handshake.sv "
+                               f"{CDC_SKEW} {PAIR} rtl/toggle_handshake.sv "
                                "tests/unit/cdc/tb_toggle_handshake.sv"),
     "bcross":   unit_testbench("tb_b_crossing",
-                               f"{CDC_SKEW} rtl/async_fifo.sv rtl/b_crossing.sv "
+                               f"{CDC_SKEW} {FIFO} rtl/b_crossing.sv "
                                "tests/unit/cdc/tb_b_crossing.sv"),
     "capture":  unit_testbench("tb_capture",
                                "rtl/sweep_pkg.sv sim/ecp5/*.sv rtl/sync_bits.sv "
@@ -96,6 +98,7 @@ FILE_CHECKS = {
     "rtl/metric_table.sv":            "sys",
     "rtl/beam_select.sv":             "sys",
     "rtl/async_fifo.sv":              "fifo",
+    "rtl/pair_reset_side.sv":         "fifo",
     "rtl/toggle_handshake.sv":        "toggle",
     "rtl/b_crossing.sv":              "bcross",
     "rtl/capture.sv":                 "capture",

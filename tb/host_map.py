@@ -70,6 +70,7 @@ REGISTERS = {
     "CLOCK_LOSSES":       0x7C,
     "ECC_INJECT":         0x80,
     "CLOCK_EDGES":        0x84,
+    "SNIPPETS_CUT":       0x88,
 }
 NAMES = {address: name for name, address in REGISTERS.items()}
 
@@ -81,7 +82,7 @@ DOMAIN.update({name: "bus" for name in ("ID", "STATUS", "CONTROL", "SOFT_RESET",
 DOMAIN.update({name: "a" for name in ("DETECTIONS_A", "DETECTIONS_B", "EXTRA_A", "EXTRA_B",
                                        "UNASSIGNED_A", "UNASSIGNED_B", "WINDOW_OVERFLOW_A",
                                        "WINDOW_OVERFLOW_B", "RECORD_DROP_A", "RECORD_DROP_B",
-                                       "UNSTAMPED", "SLIPS_B")})
+                                       "UNSTAMPED", "SLIPS_B", "SNIPPETS_CUT")})
 
 # Counters are 16 bits wide and read zero above
 COUNTERS = [name for name, address in REGISTERS.items() if 0x20 <= address <= 0x7C]
@@ -91,7 +92,7 @@ ZERO_BITS = {"SLOT_COUNT": 0xFFFFFF00, "IRQ_STATUS": 0xFFFFFFF0, "IRQ_MASK": 0xF
              "SOFT_RESET": 0xFFFFFFF8, "ECC_INJECT": 0x7FFC0000, "CLOCK_EDGES": 0xFFFF0000,
              "HOST_SWEEP": 0x000000FC, "STATUS": 0xFFFF0000}
 
-RESERVED_FIRST = 0x88
+RESERVED_FIRST = 0x8C
 RESERVED_LAST  = 0xFC
 
 STATUS_BITS = ["ready_sys", "ready_a", "ready_b", "live_a", "live_b", "calibrated_a",

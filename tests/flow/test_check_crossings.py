@@ -4,6 +4,7 @@
 import json
 import sys
 
+import pytest
 from conftest import LPF, ROOT, run
 
 SCRIPT = ROOT / "scripts" / "check_crossings.py"
@@ -167,6 +168,33 @@ def replace_net(nets, name, **changes):
     raise AssertionError(f"no net {name}")
 
 
+def with_net(*extra):
+    return good_nets() + list(extra)
+
+
+def with_delay(index, delay):
+    nets = good_nets()
+    nets[index]["endpoints"][0]["delay"] = delay
+    return nets
+
+
+def with_worst(old, new):
+    """Log whose worst path of total old ns is new ns instead."""
+    log = good_log()
+    for before, after in [(f"{old:.2f} ns", f"{new:.2f} ns"),
+                          (f"  {old:.2f} Source", f"  {new:.2f} Source"),
+                          (f"{old - 0.40:.2f}  {old:.2f}", f"{new - 0.40:.2f}  {new:.2f}")]:
+        log = log.replace(before, after)
+    return log
+
+
+def with_pin_endpoint(cell, capture, delay):
+    nets = good_nets()
+    nets[-4]["endpoints"].append({"cell": cell, "port": "LSR", "event": CLOCK[capture],
+                                  "delay": delay})
+    return nets
+
+
 def result_line(text, row, group):
     return next(line for line in text.splitlines() if line.split()[:1] == [row] and group in line)
 
@@ -198,68 +226,79 @@ def test_host_crossings_match_their_rows(tmp_path):
     assert "unknown crossing" not in text
 
 
-def test_snapshot_payload_over_bound_fails(tmp_path):
-    nets = replace_net(good_nets(), "u_host.u_snapshot_sys.u_handshake.src_hold[40]",
-                       delay=[8.3, 8.4])
-    status, text = check(tmp_path, nets)
-    assert status == 1
-    assert "C13 u_host.u_snapshot_sys.u_handshake.dst_data: worst 8.40 ns against 8.333 ns" in text
+# Each case doctors one crossing of the good report: the nets, the log if it
+# must change with them, the lines the result must hold and the rows whose
+# group must read FAIL.
+FAILING_CASES = [
+    pytest.param(lambda: replace_net(good_nets(), "u_host.u_snapshot_sys.u_handshake.src_hold[40]",
+                                     delay=[8.3, 8.4]), None,
+                 ["C13 u_host.u_snapshot_sys.u_handshake.dst_data: worst 8.40 ns against 8.333 ns"],
+                 [], id="snapshot_payload_over_bound"),
+    pytest.param(lambda: replace_net(good_nets(), "u_qspi.hold_toggle", delay=[16.6, 16.7]), None,
+                 ["C14 u_qspi.u_sync_toggle: worst 16.70 ns against 16.667 ns"],
+                 [], id="command_toggle_bound_is_the_clk_bus_period"),
+    pytest.param(lambda: replace_net(good_nets(), "snip_idle", delay=[8.4, 8.5]), None,
+                 ["C17 u_sync_snip_idle: worst 8.50 ns against 8.333 ns"],
+                 [], id="snippet_idle_over_bound"),
+    pytest.param(lambda: with_net(net("abort_flag", "u_sys.abort_flag_TRELLIS_FF_Q", "Q", "clk_sys",
+                                      [("u_host.value_1_TRELLIS_FF_Q_15", "DI", "clk_bus", 2.1)])),
+                 None, ["unknown crossing clk_sys -> clk_bus"],
+                 [], id="status_bit_without_synchronizer"),
+    pytest.param(lambda: replace_net(good_nets(), "release_level",
+                                     driver="u_host.u_registers.release_level_LUT4_Z", port="F"),
+                 None, ["unknown crossing clk_bus -> clk_sys"],
+                 [], id="release_through_a_lut"),
+    pytest.param(lambda: with_net(net("u_qspi.cmd_write", "u_qspi.cmd_write_TRELLIS_FF_Q", "Q",
+                                      "clk_bus", [("u_qspi.shift_TRELLIS_FF_Q_3", "DI", "qspi_sck",
+                                                   1.4)])),
+                 None, ["unknown crossing clk_bus -> qspi_sck"],
+                 [], id="bus_data_into_the_shifter"),
+    pytest.param(lambda: with_net(net("table_rd_data[5]", "u_sys.u_table.mem.0.0", "DOB5", "clk_sys",
+                                      [("u_host.held_high_TRELLIS_FF_Q_5", "DI", "clk_bus", 3.2)])),
+                 None, ["C10 into clk_bus: 1 paths between the clocks of the array, none allowed"],
+                 [("C10", "into clk_bus")], id="path_through_the_table_array"),
+    pytest.param(lambda: with_net(net("u_snip_b.host_address[4]", "u_snip_b.copy_slot_TRELLIS_FF_Q_2",
+                                      "Q", "clk_a", [("u_snip_b.g_lane[2].lane.0.1", "ADB7",
+                                                      "clk_bus", 2.6)])),
+                 None, ["C11 into clk_bus: 1 paths between the clocks of the array, none allowed"],
+                 [("C11", "into clk_bus")], id="snippet_read_address_from_clk_a"),
+    pytest.param(lambda: with_net(net("u_sys.flag", "u_sys.flag_TRELLIS_FF_Q", "Q", "clk_sys",
+                                      [("u_receive.flag_TRELLIS_FF_Q", "DI", "clk_a", 1.0)])),
+                 None, ["unknown crossing clk_sys -> clk_a"],
+                 [], id="unknown_crossing"),
+    pytest.param(lambda: with_delay(0, [9.0, 9.1]), None,
+                 ["C2 u_rec_fifo.u_sync_to_rd", "against 8.333 ns"],
+                 [], id="gray_bound_exceeded"),
+    pytest.param(lambda: with_delay(-3, [8.4, 8.5]), lambda: with_worst(2.32, 8.79),
+                 ["C7 into clk_a", "against 8.333 ns"],
+                 [], id="reset_bound_is_the_capturing_period"),
+    pytest.param(lambda: with_delay(-4, [11.0, 11.2]), lambda: with_worst(8.03, 11.49),
+                 ["C7 into clk_sys", "against 11.111 ns"],
+                 [], id="power_on_bound_is_the_clk_sys_period"),
+    pytest.param(lambda: with_net(net("rst_b_lsr", "rst_b_TRELLIS_FF_Q_LSR_LUT4_Z", "F", "clk_sys",
+                                      [("rst_b_TRELLIS_FF_Q", "LSR", "clk_b", 1.4)])),
+                 None, ["unknown crossing clk_sys -> clk_b"],
+                 [], id="reset_term_through_a_lut"),
+    pytest.param(lambda: with_pin_endpoint("por_b_TRELLIS_FF_Q", "clk_b", [6.0, 6.1]), None,
+                 ["unknown crossing pins -> clk_b"],
+                 [], id="stream_reset_from_the_pin"),
+    pytest.param(lambda: [item for item in good_nets() if not item["net"].startswith("u_msg_cdc.")],
+                 None, ["C3 is built but the routed design has no path for it"],
+                 [], id="built_row_without_paths"),
+    pytest.param(lambda: [item for item in good_nets() if item["net"] != "board_rst_n_LUT4_C_Z"],
+                 None, ["path to por_sys_TRELLIS_FF_Q.LSR (8.03 ns) is not in the report"],
+                 [], id="worst_path_missing_from_report"),
+]
 
 
-def test_command_toggle_bound_is_the_clk_bus_period(tmp_path):
-    nets = replace_net(good_nets(), "u_qspi.hold_toggle", delay=[16.6, 16.7])
-    status, text = check(tmp_path, nets)
-    assert status == 1
-    assert "C14 u_qspi.u_sync_toggle: worst 16.70 ns against 16.667 ns" in text
-
-
-def test_snippet_idle_over_bound_fails(tmp_path):
-    nets = replace_net(good_nets(), "snip_idle", delay=[8.4, 8.5])
-    status, text = check(tmp_path, nets)
-    assert status == 1
-    assert "C17 u_sync_snip_idle: worst 8.50 ns against 8.333 ns" in text
-
-
-def test_status_bit_without_synchronizer_fails(tmp_path):
-    nets = good_nets() + [net("abort_flag", "u_sys.abort_flag_TRELLIS_FF_Q", "Q", "clk_sys",
-                              [("u_host.value_1_TRELLIS_FF_Q_15", "DI", "clk_bus", 2.1)])]
-    status, text = check(tmp_path, nets)
-    assert status == 1
-    assert "unknown crossing clk_sys -> clk_bus" in text
-
-
-def test_release_through_a_lut_fails(tmp_path):
-    nets = replace_net(good_nets(), "release_level",
-                       driver="u_host.u_registers.release_level_LUT4_Z", port="F")
-    status, text = check(tmp_path, nets)
-    assert status == 1
-    assert "unknown crossing clk_bus -> clk_sys" in text
-
-
-def test_bus_data_into_the_shifter_fails(tmp_path):
-    nets = good_nets() + [net("u_qspi.cmd_write", "u_qspi.cmd_write_TRELLIS_FF_Q", "Q", "clk_bus",
-                              [("u_qspi.shift_TRELLIS_FF_Q_3", "DI", "qspi_sck", 1.4)])]
-    status, text = check(tmp_path, nets)
-    assert status == 1
-    assert "unknown crossing clk_bus -> qspi_sck" in text
-
-
-def test_path_through_the_table_array_fails(tmp_path):
-    nets = good_nets() + [net("table_rd_data[5]", "u_sys.u_table.mem.0.0", "DOB5", "clk_sys",
-                              [("u_host.held_high_TRELLIS_FF_Q_5", "DI", "clk_bus", 3.2)])]
-    status, text = check(tmp_path, nets)
-    assert status == 1
-    assert "C10 into clk_bus: 1 paths between the clocks of the array, none allowed" in text
-    assert "FAIL" in result_line(text, "C10", "into clk_bus")
-
-
-def test_snippet_read_address_from_clk_a_fails(tmp_path):
-    nets = good_nets() + [net("u_snip_b.host_address[4]", "u_snip_b.copy_slot_TRELLIS_FF_Q_2", "Q",
-                              "clk_a", [("u_snip_b.g_lane[2].lane.0.1", "ADB7", "clk_bus", 2.6)])]
-    status, text = check(tmp_path, nets)
-    assert status == 1
-    assert "C11 into clk_bus: 1 paths between the clocks of the array, none allowed" in text
-    assert "FAIL" in result_line(text, "C11", "into clk_bus")
+@pytest.mark.parametrize("nets, log, expected, failed_rows", FAILING_CASES)
+def test_doctored_report_fails(tmp_path, nets, log, expected, failed_rows):
+    status, text = check(tmp_path, nets(), log() if log else None)
+    assert status == 1, text
+    for line in expected:
+        assert line in text
+    for row, group in failed_rows:
+        assert "FAIL" in result_line(text, row, group)
 
 
 def test_specification_without_the_snippet_idle_row_fails(tmp_path):
@@ -277,73 +316,6 @@ def test_missing_section_fails(tmp_path):
     status, text = check(tmp_path, good_nets(), drop_section=True)
     assert status == 1
     assert "no 'detailed_net_timings' section" in text
-
-
-def test_unknown_crossing_fails(tmp_path):
-    nets = good_nets() + [net("u_sys.flag", "u_sys.flag_TRELLIS_FF_Q", "Q", "clk_sys",
-                              [("u_receive.flag_TRELLIS_FF_Q", "DI", "clk_a", 1.0)])]
-    status, text = check(tmp_path, nets)
-    assert status == 1
-    assert "unknown crossing clk_sys -> clk_a" in text
-
-
-def test_gray_bound_exceeded_fails(tmp_path):
-    nets = good_nets()
-    nets[0]["endpoints"][0]["delay"] = [9.0, 9.1]
-    status, text = check(tmp_path, nets)
-    assert status == 1
-    assert "C2 u_rec_fifo.u_sync_to_rd" in text and "against 8.333 ns" in text
-
-
-def test_reset_bound_is_the_capturing_period(tmp_path):
-    nets = good_nets()
-    nets[-3]["endpoints"][0]["delay"] = [8.4, 8.5]
-    log = good_log().replace("2.32 ns", "8.79 ns").replace("  2.32 Source", "  8.79 Source")
-    log = log.replace("1.92  2.32", "8.39  8.79")
-    status, text = check(tmp_path, nets, log)
-    assert status == 1
-    assert "C7 into clk_a" in text and "against 8.333 ns" in text
-
-
-def test_power_on_bound_is_the_clk_sys_period(tmp_path):
-    nets = good_nets()
-    nets[-4]["endpoints"][0]["delay"] = [11.0, 11.2]
-    log = good_log().replace("8.03 ns", "11.49 ns").replace("  8.03 Source", "  11.49 Source")
-    log = log.replace("7.63  8.03", "11.09  11.49")
-    status, text = check(tmp_path, nets, log)
-    assert status == 1
-    assert "C7 into clk_sys" in text and "against 11.111 ns" in text
-
-
-def test_reset_term_through_a_lut_fails(tmp_path):
-    nets = good_nets() + [net("rst_b_lsr", "rst_b_TRELLIS_FF_Q_LSR_LUT4_Z", "F", "clk_sys",
-                              [("rst_b_TRELLIS_FF_Q", "LSR", "clk_b", 1.4)])]
-    status, text = check(tmp_path, nets)
-    assert status == 1
-    assert "unknown crossing clk_sys -> clk_b" in text
-
-
-def test_stream_reset_from_the_pin_fails(tmp_path):
-    nets = good_nets()
-    nets[-4]["endpoints"].append({"cell": "por_b_TRELLIS_FF_Q", "port": "LSR",
-                                  "event": CLOCK["clk_b"], "delay": [6.0, 6.1]})
-    status, text = check(tmp_path, nets)
-    assert status == 1
-    assert "unknown crossing pins -> clk_b" in text
-
-
-def test_built_row_without_paths_fails(tmp_path):
-    nets = [item for item in good_nets() if not item["net"].startswith("u_msg_cdc.")]
-    status, text = check(tmp_path, nets)
-    assert status == 1
-    assert "C3 is built but the routed design has no path for it" in text
-
-
-def test_worst_path_missing_from_report_fails(tmp_path):
-    nets = [item for item in good_nets() if item["net"] != "board_rst_n_LUT4_C_Z"]
-    status, text = check(tmp_path, nets)
-    assert status == 1
-    assert "path to por_sys_TRELLIS_FF_Q.LSR (8.03 ns) is not in the report" in text
 
 
 def test_log_without_pairs_fails(tmp_path):

@@ -15,9 +15,11 @@ VFLAGS := --binary --timing -Wno-fatal -Wno-lint -Wno-style
 SYNC_ideal := $(RTL)/sync_bits.sv
 SYNC_skew  := $(HERE)/sync_bits_skew.sv
 
-RTL_async_fifo       := $(RTL)/async_fifo.sv
-RTL_toggle_handshake := $(RTL)/toggle_handshake.sv
-RTL_b_crossing       := $(RTL)/b_crossing.sv $(RTL)/async_fifo.sv
+RTL_pair_reset       := $(RTL)/pair_reset_side.sv
+RTL_async_fifo       := $(RTL)/gray_pkg.sv $(RTL_pair_reset) $(RTL)/async_fifo.sv
+RTL_toggle_handshake := $(RTL_pair_reset) $(RTL)/toggle_handshake.sv
+RTL_b_crossing       := $(RTL)/gray_pkg.sv $(RTL_pair_reset) $(RTL)/b_crossing.sv \
+                        $(RTL)/async_fifo.sv
 
 TESTS := async_fifo toggle_handshake b_crossing
 RUNS  := $(foreach t,$(TESTS),$(foreach s,ideal skew,run-$(t)-$(s)))

@@ -26,40 +26,42 @@ plant() {
 # ============================================================================
 # async_fifo
 # ============================================================================
-plant fifo_no_peer_clear tb_async_fifo async_fifo.sv \
-  "assign rd_clear = (rd_req & rd_wr_ack) | rd_wr_req;" \
-  "assign rd_clear = rd_req & rd_wr_ack;" async_fifo.sv
+fifo_rtl=(gray_pkg.sv pair_reset_side.sv async_fifo.sv)
+plant fifo_no_peer_clear tb_async_fifo pair_reset_side.sv \
+  "assign clear = (req & peer_ack) | peer_req;" \
+  "assign clear = req & peer_ack;" "${fifo_rtl[@]}"
 plant fifo_request_not_held tb_async_fifo async_fifo.sv \
   "    else if (wr_rd_ack) wr_req <= 1'b0;" \
-  "    else                wr_req <= 1'b0;" async_fifo.sv
+  "    else                wr_req <= 1'b0;" "${fifo_rtl[@]}"
 plant fifo_peer_reset_never tb_async_fifo async_fifo.sv \
   "assign wr_peer_reset = wr_rd_req;" \
-  "assign wr_peer_reset = 1'b0;" async_fifo.sv
+  "assign wr_peer_reset = 1'b0;" "${fifo_rtl[@]}"
 plant fifo_peer_reset_own tb_async_fifo async_fifo.sv \
   "assign wr_peer_reset = wr_rd_req;" \
-  "assign wr_peer_reset = wr_rd_ack;" async_fifo.sv
+  "assign wr_peer_reset = wr_rd_ack;" "${fifo_rtl[@]}"
 
 # ============================================================================
 # toggle_handshake
 # ============================================================================
+toggle_rtl=(pair_reset_side.sv toggle_handshake.sv)
 plant toggle_no_reference tb_toggle_handshake toggle_handshake.sv \
   "    dst_echo  <= dst_toggle;" \
-  "    if (!dst_block) dst_echo <= dst_toggle;" toggle_handshake.sv
+  "    if (!dst_block) dst_echo <= dst_toggle;" "${toggle_rtl[@]}"
 plant toggle_no_open tb_toggle_handshake toggle_handshake.sv \
   "assign src_ready = ~src_block & src_dst_open & (src_toggle == src_echo);" \
-  "assign src_ready = ~src_block & (src_toggle == src_echo);" toggle_handshake.sv
-plant toggle_clear_at_reset tb_toggle_handshake toggle_handshake.sv \
-  "assign src_clear = (src_req & src_dst_ack) | src_dst_req;" \
-  "assign src_clear = src_rst | src_dst_req;" toggle_handshake.sv
+  "assign src_ready = ~src_block & (src_toggle == src_echo);" "${toggle_rtl[@]}"
+plant toggle_clear_at_reset tb_toggle_handshake pair_reset_side.sv \
+  "assign clear = (req & peer_ack) | peer_req;" \
+  "assign clear = rst | peer_req;" "${toggle_rtl[@]}"
 
 # ============================================================================
 # b_crossing
 # ============================================================================
 plant bx_no_overflow tb_b_crossing b_crossing.sv \
   "assign overflow = reading && (overflow_sync != overflow_seen);" \
-  "assign overflow = 1'b0;" b_crossing.sv async_fifo.sv
+  "assign overflow = 1'b0;" "${fifo_rtl[@]}" b_crossing.sv
 plant bx_count_first tb_b_crossing b_crossing.sv \
   "recentred    <= centred_once;" \
-  "recentred    <= 1'b1;" b_crossing.sv async_fifo.sv
+  "recentred    <= 1'b1;" "${fifo_rtl[@]}" b_crossing.sv
 
 exit $status

@@ -20,8 +20,10 @@ VFLAGS += -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0"
 SYNC_ideal := $(RTL)/sync_bits.sv
 SYNC_skew  := $(ROOT)/tests/unit/cdc/sync_bits_skew.sv
 SWEEPS ?= 40
-export QSPI_SOURCES := $(RTL)/readout_fifo.sv $(RTL)/qspi_target.sv $(HERE)/tb_qspi_target.sv
-export OWNERSHIP_SOURCES := $(RTL)/sweep_pkg.sv $(RTL)/sync_bits.sv $(RTL)/toggle_handshake.sv \
+export QSPI_SOURCES := $(RTL)/gray_pkg.sv $(RTL)/readout_fifo.sv $(RTL)/qspi_target.sv \
+                       $(HERE)/tb_qspi_target.sv
+export OWNERSHIP_SOURCES := $(RTL)/sweep_pkg.sv $(RTL)/gray_pkg.sv $(RTL)/sync_bits.sv \
+                            $(RTL)/pair_reset_side.sv $(RTL)/toggle_handshake.sv \
                             $(RTL)/host_snapshot.sv $(RTL)/host_registers.sv $(RTL)/host_bus.sv \
                             $(RTL)/readout_fifo.sv $(RTL)/qspi_target.sv $(RTL)/secded.sv \
                             $(RTL)/metric_table.sv $(HERE)/tb_host_ownership.sv

@@ -20,11 +20,12 @@ plant() {
   [ -n "${ONLY:-}" ] && [[ $name != $ONLY ]] && return
   plant_copy "$name" "$file" "$from" "$to" || return
   if [ "$tb" = tb_qspi_target ]; then
-    plant_build "$tb" "$root/tests/unit/cdc/sync_bits_skew.sv" "$rtl/readout_fifo.sv" \
-      "$rtl/qspi_target.sv" "$here/tb_qspi_target.sv" || return
+    plant_build "$tb" "$root/tests/unit/cdc/sync_bits_skew.sv" "$rtl/gray_pkg.sv" \
+      "$rtl/readout_fifo.sv" "$rtl/qspi_target.sv" "$here/tb_qspi_target.sv" || return
     plant_run "$seeds" "+rounds=$rounds"
   else
-    plant_build "$tb" "$rtl/sweep_pkg.sv" "$rtl/sync_bits.sv" "$rtl/toggle_handshake.sv" \
+    plant_build "$tb" "$rtl/sweep_pkg.sv" "$rtl/gray_pkg.sv" "$rtl/sync_bits.sv" \
+      "$rtl/pair_reset_side.sv" "$rtl/toggle_handshake.sv" \
       "$rtl/host_snapshot.sv" "$rtl/host_registers.sv" "$rtl/host_bus.sv" \
       "$rtl/readout_fifo.sv" "$rtl/qspi_target.sv" "$rtl/secded.sv" "$rtl/metric_table.sv" \
       "$here/tb_host_ownership.sv" || return

@@ -77,7 +77,7 @@ module tb_host_ownership;
   logic        published, host_buffer, write_buffer, overwrite;
   logic [15:0] status_sys;
   logic [15:0] counters_sys [10];
-  logic [15:0] counters_a [12];
+  logic [15:0] counters_a [14];
   int          published_count = 0;
 
   logic                 table_rd_en;

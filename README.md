@@ -127,8 +127,6 @@ Not built or not run:
 7. The 140-slot build (the requirement after the first release) is not built or closed. The unit
    tests of the scheduler, ranker and snippet store run at 140 slots, and the floorplan regions
    hold the 58 EBRs a store takes then.
-8. Copies cut by the snippet writers are counted (`cut_count` of each store) but the count has no
-   register.
 9. The release checks (coverage, gate-level smoke test) were not rerun on this RTL; their figures
    are from commit ec4e0b4, before the host port. The gate-level testbench now reads some signals
    by hierarchical name (`u_receive.rst_index`, `u_sys.table_published`) that the netlist must
@@ -175,6 +173,5 @@ Weaknesses and unchecked points:
 19. An ECC_INJECT write with neither enable set does not disarm a pending injection.
 20. Line coverage counts procedural lines only; continuous assignments and instances are not
     measured by Verilator's line coverage.
-21. Not mended in this change: the Gray-code conversion of `readout_fifo` repeats that of
-    `async_fifo`, and the pair-reset side logic is written out twice in `async_fifo` and again in
-    `toggle_handshake`; the testbenches of the host port repeat parts of the top-level wiring.
+21. Not mended in this change: the testbenches of the host port repeat parts of the top-level
+    wiring.
