@@ -608,22 +608,22 @@ module sweep_detector_top
   assign counters_sys[8] = {loss_count_b, loss_count_a};
   assign counters_sys[9] = {edges_b, edges_a};
 
-  // Each receive counter feeds one register beside it rather than the
+  // Each clk_a counter feeds one register beside it rather than the
   // snapshot's payload flops by the host port. The counters are held at
   // zero for the whole of a clk_a reset, so the copies read zero when the
   // snapshot restarts.
-  logic [15:0] receive_counts_held [11];
-
-  always_ff @(posedge clk_a)
-    for (int k = 0; k < 11; k++)
-      receive_counts_held[k] <= receive_counts[k];
+  logic [15:0] counts_a [14];
 
   for (genvar k = 0; k < 11; k++) begin : g_counts_a
-    assign counters_a[k] = receive_counts_held[k];
+    assign counts_a[k] = receive_counts[k];
   end
-  assign counters_a[11] = slip_count_b;
-  assign counters_a[12] = snip_cut_a;
-  assign counters_a[13] = snip_cut_b;
+  assign counts_a[11] = slip_count_b;
+  assign counts_a[12] = snip_cut_a;
+  assign counts_a[13] = snip_cut_b;
+
+  always_ff @(posedge clk_a)
+    for (int k = 0; k < 14; k++)
+      counters_a[k] <= counts_a[k];
 
   host_bus #(
     .SLOTS            (SLOTS_MAX),
