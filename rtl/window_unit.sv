@@ -361,17 +361,41 @@ module window_unit
         open_finish  <= sample_index + INDEX_BITS'(CLOSE_AFTER);
       end
 
+    // open_slot is the one-hot of the entry the next open writes, empty
+    // while the queue is full. It is registered from the next tail and
+    // count, so each entry's wide registers load on one gate after the
+    // message valid.
+    logic [WINDOWS-1:0]     open_slot;
+    logic [WINDOW_BITS-1:0] tail_next;
+    logic [WINDOW_BITS:0]   count_next;
+
+    assign tail_next  = tail + WINDOW_BITS'(open_here);
+    assign count_next = count + (WINDOW_BITS + 1)'(open_here) - (WINDOW_BITS + 1)'(close);
+
+    always_ff @(posedge clk)
+      for (int e = 0; e < WINDOWS; e++)
+        if (rst || flush)
+          open_slot[e] <= e == 0;
+        else
+          open_slot[e] <= tail_next == WINDOW_BITS'(e)
+                          && count_next != (WINDOW_BITS + 1)'(WINDOWS);
+
+    always_ff @(posedge clk)
+      for (int e = 0; e < WINDOWS; e++)
+        if (open_window && open_slot[e]) begin
+          low[e]     <= open_low;
+          nominal[e] <= open_nominal;
+          start[e]   <= open_stamp;
+          finish[e]  <= open_finish;
+          slot[e]    <= msg.slot;
+          tag[e]     <= msg.tag;
+        end
+
     always_ff @(posedge clk) begin
       // open
       if (open_here) begin
-        low[tail]     <= open_low;
-        nominal[tail] <= open_nominal;
-        start[tail]   <= open_stamp;
-        finish[tail]  <= open_finish;
-        slot[tail]    <= msg.slot;
-        tag[tail]     <= msg.tag;
-        found[tail]   <= 1'b0;
-        live[tail]    <= 1'b1;
+        found[tail] <= 1'b0;
+        live[tail]  <= 1'b1;
       end
       if (open_window && !open_here)
         overflow_count[s] <= bump(overflow_count[s]);
@@ -392,11 +416,10 @@ module window_unit
         head       <= head + 1'b1;
         live[head] <= 1'b0;
       end
-      count <= count + (WINDOW_BITS + 1)'(open_here) - (WINDOW_BITS + 1)'(close);
+      count <= count_next;
 
       // tail is head plus count, kept as a register of its own
-      if (open_here)
-        tail <= tail + 1'b1;
+      tail <= tail_next;
 
       // record hold
       if (hold_taken[s])
