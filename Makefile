@@ -194,7 +194,7 @@ $(PNR_DIR)/seed%/inputs.sha: $(SYNTH_DIR)/done FORCE
 
 $(PNR_DIR)/seed%/done: $(PNR_DIR)/seed%/inputs.sha
 	@command -v rsvg-convert > /dev/null || { apt-get update -qq && apt-get install -y -qq librsvg2-bin; }
-	@rm -f $(@D)/report.json $(@D)/placed.svg $(@D)/top.config $(@D)/placement.txt $(@D)/top.sdf
+	@rm -f $@ $(@D)/report.json $(@D)/placed.svg $(@D)/top.config $(@D)/placement.txt $(@D)/top.sdf
 	status=0; \
 	SITE_LIST=$(@D)/placement.txt \
 	$(NEXTPNR) $(DEVICE) --json $(SYNTH_JSON) --lpf $(LPF) --placer static --router router2 --seed $* \

@@ -4,9 +4,12 @@
 
 module golay_correlator
   import sweep_pkg::*;
+#(
+  parameter int RESETS = 1
+)
 (
   input  logic                                  clk,
-  input  logic                                  rst,
+  input  logic [RESETS-1:0]                     rst,
   input  logic [INDEX_BITS-1:0]                 in_index,
   input  logic [LANES*16-1:0]                   in_f,
   output logic [INDEX_BITS-1:0]                 out_index,
@@ -27,6 +30,14 @@ module golay_correlator
   localparam int CA_CYCLES    = CA_DELAY / LANES;
   localparam int TERM_CYCLES  = DIFF_LAG * 2 * GOLAY_LEN / LANES;
   localparam int LATENCY      = 12;
+
+  // Reset copies
+  // The receive core hands over RESETS copies of one reset, all equally
+  // late. Stage k takes copy k modulo RESETS and the rest of the unit the
+  // last copy, so no one copy reaches the whole correlator.
+  logic rst_main;
+
+  assign rst_main = rst[RESETS-1];
 
   // Stage delays in chips and weights
   function automatic int stage_delay(input int stage);
@@ -85,7 +96,7 @@ module golay_correlator
   logic [5:0] ram_count;
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (rst_main) begin
       age       <= '0;
       ram_count <= '0;
     end else begin
@@ -205,10 +216,10 @@ module golay_correlator
     logic empty;
 
     always_ff @(posedge clk)
-      empty <= rst || age < 7'(CYCLES - 2);
+      empty <= rst_main || age < 7'(CYCLES - 2);
 
     always_ff @(posedge clk)
-      if (rst || empty)
+      if (rst_main || empty)
         out <= '0;
       else
         out <= rd_data;
@@ -240,7 +251,7 @@ module golay_correlator
       .USE_RESET (1'b1)
     ) unit (
       .clk (clk),
-      .rst (rst),
+      .rst (rst_main),
       .a   (mult_a[m]),
       .b   (mult_b[m]),
       .p   (mult_p[m])
@@ -297,7 +308,7 @@ module golay_correlator
   // Input register, then sample pairs one chip apart
   always_ff @(posedge clk)
     for (int lane = 0; lane < LANES; lane++)
-      if (rst) begin
+      if (rst_main) begin
         f_i[lane] <= '0;
         f_q[lane] <= '0;
       end else begin
@@ -307,7 +318,7 @@ module golay_correlator
 
   always_ff @(posedge clk)
     for (int j = 0; j < 2; j++)
-      if (rst) begin
+      if (rst_main) begin
         held_i[j] <= '0;
         held_q[j] <= '0;
       end else begin
@@ -344,7 +355,7 @@ module golay_correlator
   // chain of the round.
   always_ff @(posedge clk)
     for (int lane = 0; lane < LANES; lane++)
-      if (rst) begin
+      if (rst_main) begin
         sum_i[lane]   <= '0;
         sum_q[lane]   <= '0;
         round_i[lane] <= '0;
@@ -369,6 +380,13 @@ module golay_correlator
   // DIFF_BITS + k bits. Stage 0 is the differential product.
   for (genvar k = 0; k <= GOLAY_STAGES; k++) begin : stage
     localparam int WIDTH = DIFF_BITS + k;
+
+    // stage 0 takes no reset
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic rst_stage;
+    /* verilator lint_on UNUSEDSIGNAL */
+
+    assign rst_stage = rst[k % RESETS];
 
     logic signed [WIDTH-1:0] a [2][LANES];
     logic signed [WIDTH-1:0] b [2][LANES];
@@ -405,7 +423,7 @@ module golay_correlator
           for (int rail = 0; rail < 2; rail++)
             for (int lane = 0; lane < LANES; lane++)
               for (int c = 0; c < CYCLES; c++)
-                if (rst)
+                if (rst_stage)
                   line[c][rail][lane] <= '0;
                 else if (c == 0)
                   line[c][rail][lane] <= stage[k-1].b[rail][lane];
@@ -439,7 +457,7 @@ module golay_correlator
         always_ff @(posedge clk)
           for (int rail = 0; rail < 2; rail++)
             for (int lane = 0; lane < LANES; lane++)
-              if (rst)
+              if (rst_stage)
                 extra[rail][lane] <= '0;
               else
                 extra[rail][lane] <= whole[rail][lane];
@@ -455,7 +473,7 @@ module golay_correlator
       always_ff @(posedge clk)
         for (int rail = 0; rail < 2; rail++)
           for (int lane = 0; lane < LANES; lane++)
-            if (rst) begin
+            if (rst_stage) begin
               a[rail][lane] <= '0;
               b[rail][lane] <= '0;
             end else begin
@@ -493,7 +511,7 @@ module golay_correlator
   // M[n] = Ca[n-128] + Cb[n]
   always_ff @(posedge clk)
     for (int lane = 0; lane < LANES; lane++)
-      if (rst) begin
+      if (rst_main) begin
         out_mi[lane] <= '0;
         out_mq[lane] <= '0;
       end else begin
@@ -518,7 +536,7 @@ module golay_correlator
 
   always_ff @(posedge clk)
     for (int lane = 0; lane < LANES; lane++)
-      if (rst) begin
+      if (rst_main) begin
         term[lane]     <= '0;
         term_pad[lane] <= '0;
       end else begin
@@ -537,14 +555,14 @@ module golay_correlator
   // always fits in ENERGY_BITS.
   always_ff @(posedge clk) begin
     for (int lane = 0; lane < LANES; lane++)
-      if (rst)
+      if (rst_main)
         delta[lane] <= '0;
       else
         delta[lane] <= DELTA_BITS'(term_pad[lane]) -
                        DELTA_BITS'(delay_out[TERM_BASE + lane*TERM_BITS +: TERM_BITS]);
 
     for (int phase = 0; phase < 2; phase++)
-      if (rst) begin
+      if (rst_main) begin
         pair[phase]    <= '0;
         first[phase]   <= '0;
         partial[phase] <= '0;

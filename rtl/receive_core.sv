@@ -44,25 +44,26 @@ module receive_core
   // rst reaches both receive chains, which are placed far apart, so each
   // part takes a registered copy of its own. Every copy is one cycle late,
   // so the whole core leaves reset on one edge. keep stops synthesis from
-  // merging the copies back into one flop.
+  // merging the copies back into one flop. Each correlator takes several,
+  // because one copy did not reach its 4,000 flops within the period.
   /* verilator lint_off PROCASSINIT */
-  logic rst_index        = 1'b1;
-  logic rst_frontend_a   = 1'b1;
-  logic rst_correlator_a = 1'b1;
-  logic rst_detector_a   = 1'b1;
-  logic rst_frontend_b   = 1'b1;
-  logic rst_correlator_b = 1'b1;
-  logic rst_detector_b   = 1'b1;
+  logic                         rst_index        = 1'b1;
+  logic                         rst_frontend_a   = 1'b1;
+  logic [CORRELATOR_RESETS-1:0] rst_correlator_a = '1;
+  logic                         rst_detector_a   = 1'b1;
+  logic                         rst_frontend_b   = 1'b1;
+  logic [CORRELATOR_RESETS-1:0] rst_correlator_b = '1;
+  logic                         rst_detector_b   = 1'b1;
   /* verilator lint_on PROCASSINIT */
 
   (* keep *)
   always_ff @(posedge clk) begin
     rst_index        <= rst;
     rst_frontend_a   <= rst;
-    rst_correlator_a <= rst;
+    rst_correlator_a <= {CORRELATOR_RESETS{rst}};
     rst_detector_a   <= rst;
     rst_frontend_b   <= rst;
-    rst_correlator_b <= rst;
+    rst_correlator_b <= {CORRELATOR_RESETS{rst}};
     rst_detector_b   <= rst;
   end
 

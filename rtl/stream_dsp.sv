@@ -7,7 +7,7 @@ module stream_dsp
 (
   input  logic                    clk,
   input  logic                    rst_frontend,
-  input  logic                    rst_correlator,
+  input  logic [CORRELATOR_RESETS-1:0] rst_correlator,
   input  logic                    rst_detector,
   input  logic [INDEX_BITS-1:0]   in_index,
   input  logic [16*LANES-1:0]     in_words,
@@ -44,7 +44,9 @@ module stream_dsp
     .out_fine  (fine)
   );
 
-  golay_correlator u_correlator (
+  golay_correlator #(
+    .RESETS (CORRELATOR_RESETS)
+  ) u_correlator (
     .clk        (clk),
     .rst        (rst_correlator),
     .in_index   (f_index),

@@ -106,8 +106,22 @@ module window_unit
   logic                  open_window;
   logic [INDEX_BITS-1:0] open_stamp;
 
+  // The window message is registered once on arrival, because it comes from
+  // the crossing's flops between the domains and enables every window entry
+  // of both streams. A message reaches the unit within about 0.8 us of its
+  // frame start pin edge, still well before the next stamp.
+  logic                 msg_here;
+  logic [SLOT_BITS-1:0] msg_slot;
+  logic [TAG_BITS-1:0]  msg_tag;
+
+  always_ff @(posedge clk) begin
+    msg_here <= msg_valid && !rst;
+    msg_slot <= msg.slot;
+    msg_tag  <= msg.tag;
+  end
+
   assign stamp_take  = frame_start && !frame_start_seen;
-  assign open_window = msg_valid && (stamp_fresh || stamp_valid);
+  assign open_window = msg_here && (stamp_fresh || stamp_valid);
 
   always_ff @(posedge clk)
     if (stamp_take)
@@ -116,9 +130,9 @@ module window_unit
   always_ff @(posedge clk) begin
     if (stamp_valid)
       stamp_fresh <= 1'b1;
-    if (msg_valid)
+    if (msg_here)
       stamp_fresh <= 1'b0;
-    if (msg_valid && !open_window)
+    if (msg_here && !open_window)
       unstamped_count <= bump(unstamped_count);
 
     if (rst) begin
@@ -387,8 +401,8 @@ module window_unit
           nominal[e] <= open_nominal;
           start[e]   <= open_stamp;
           finish[e]  <= open_finish;
-          slot[e]    <= msg.slot;
-          tag[e]     <= msg.tag;
+          slot[e]    <= msg_slot;
+          tag[e]     <= msg_tag;
         end
 
     always_ff @(posedge clk) begin
