@@ -240,10 +240,10 @@ IO released after CS_n rise                      10 ns max             estimate
 
 The output budget is one SCK period less the host's setup and the board delay,
 20 - 2 - 1 = 17 ns, from the SCK pin to the IO pins, and the minimum of 2 ns covers the host's hold
-with 1 ns for the board. The routed design must show both. The four output bits and the output
-enable come straight from registers clocked by SCK, which are meant for the output registers of
-the I/O cells of bank 4. The enable drives the tristate control of the four IO buffers, so IO[3:0]
-change only just after a rising SCK edge or at the rise of CS_n.
+with 1 ns for the board. The routed design must show both. The four output bits and a release
+bit per line are the output and tristate registers of the I/O cells of bank 4, clocked by SCK and
+set to release by CS_n, so IO[3:0] change only just after a rising SCK edge or at the rise of CS_n.
+The input and output budgets are derived in *Sweep Detector Specification*, section 10.9.
 
 4.2 Commands
 ------------

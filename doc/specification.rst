@@ -848,12 +848,12 @@ stores would drive EBRs on both edges of the die.
 
 The quad-SPI target (``qspi_target``, ``u_qspi``) decodes a read and a write command with a 24-bit
 byte address, given in *Sweep Detector Interface*. CS_n high is the asynchronous reset of its
-sequence state (phase, nibble count, output enable and output nibble), which also starts at the
+sequence state (phase, nibble count, output release and output nibble), which also starts at the
 same values at power-up because CS_n may be high from configuration on without a rising edge. Every
 transfer therefore starts from idle, and IO[3:0] is released at once when CS_n rises. The output
-nibble and the output enable are registers clocked by SCK, meant for the output registers of the
-I/O cells. The back end on ``clk_bus`` (``host_bus``, ``u_host``) performs the writes, prefetches
-the reads and holds the registers of *Sweep Detector Interface*, section 4.6.
+nibble and one release flop per line are placed in the output and tristate registers of the I/O
+cells (section 10.9). The back end on ``clk_bus`` (``host_bus``, ``u_host``) performs the writes,
+prefetches the reads and holds the registers of *Sweep Detector Interface*, section 4.6.
 
 Command, address and write data cross into ``clk_bus`` by one toggle with held payload (C14). A
 read flips the toggle at the SCK edge that takes its last address nibble, and a write at the edge
@@ -1321,6 +1321,88 @@ register bus (host_bus)                   clk_sys      120                  201 
 register bus (host_bus)                   clk_a        160                  215 to 271
 register bus (host_bus)                   clk_b        160                  331 to 395
 ========================================= ============ ==================== ====================
+
+10.9 Quad-SPI pin timing
+------------------------
+
+SCK enters bank 4 on pin AA22, which has no PCLK connection, and reaches its global buffer through
+general routing. IO[3:0] are taken by fabric registers on SCK, some of them through up to four LUT
+levels of the command and address decode, and CS_n is the asynchronous reset of every SCK
+register. The four data bits and the four release flops leave from the output and tristate
+registers of the I/O cells, which share SCK and the CS_n reset. nextpnr-ecp5 times none of these
+paths against the host, because a pin is an unclocked start or end point. ``scripts/io_budget.py``
+therefore traces each of them through the SDF of the routed design, from the output of the pin's
+I/O cell through every net and LUT to the register input, and from the pad register to the pin,
+and checks them against the budgets below. The worst pin path of the routed timing report must be
+one of the traced paths with the same delay. A missing SDF, a cell input with neither a delay arc
+nor a timing check, a pad without a register and a pad register in the fabric fail the check.
+
+The figures that the routed design does not give are listed in the following table, each with its
+source. The host and board figures of *Sweep Detector Interface*, section 4.1, are repeated here
+where a budget uses them.
+
+================================================ ================ ===========================
+Figure                                           Value            Source
+================================================ ================ ===========================
+SCK period                                       20 ns            constraint file, 50 MHz
+SCK high and low time                            9 ns min         assumed, 45 % of the period
+host IO output delay after SCK fall              0 to 3 ns        interface (3 ns max),
+                                                                  0 ns min assumed
+CS_n fall to first SCK rise                      10 ns min        interface, assumed
+last SCK rise to CS_n rise                       10 ns min        interface, assumed
+host setup and hold at SCK rise                  2 ns and 1 ns    interface, assumed
+board delay on each host line                    0 to 1 ns        interface (1 ns max),
+                                                                  0 ns min assumed
+input buffer spread between two bank 4 pins      0.3 ns           assumed
+SCK global buffer and tree insertion             0 to 3 ns        assumed, not modelled
+I/O buffer delays, I/O register clock-to-out     not modelled     data sheet, open
+================================================ ================ ===========================
+
+The host launches IO at the falling SCK edge, so a nibble is valid 9 - 3 = 6 ns before the next
+rising edge at the host's pins and held 9 ns after it. The board and the input buffers can skew
+SCK against any other host line by 1 + 0.3 = 1.3 ns. The setup budget takes the tree as 0 ns and
+the hold budget as 3 ns, the worst case for each. With the routed delays from the SCK pin to the
+register clock (minimum and maximum) and from the pin to the register input, the four margins are
+
+- IO setup: 6 - 1.3 - pin to register (max) - register setup + SCK to register (min),
+- IO hold: 9 - 1.3 + pin to register (min) - register hold - SCK to register (max) - 3,
+- CS_n release: 10 - 1.3 - CS_n to register (max) - release setup + SCK to register (min),
+- CS_n assertion: 10 - 1.3 + CS_n to register (min) - removal - SCK to register (max) - 3.
+
+With the SCK route of 2.15 ns, the worst IO path may therefore take up to 6.85 ns less the
+register's setup time.
+
+The read data must be valid 20 - 2 - 1 = 17 ns after the SCK edge at the pin and must not change
+within 2 ns of it (*Sweep Detector Interface*, section 4.1). The routed SCK route and the path from
+the pad register to the pin are taken from that, and what is left must cover the SCK input
+buffer, the global tree, the register's clock-to-out and the output buffer, which nextpnr does
+not model.
+
+The results are given in the following table for two seeds of this design (record
+pnr-2026-12-21-qspi-io) and for seed 1 of the earlier design with the pad registers in the fabric
+(record pnr-2026-12-21-whole-image, set h), whose pad path includes the clock-to-out of the fabric
+registers.
+
+================================================ ================ ================ ================
+Figure (ns)                                      Seed 1           Seed 2           Set h, seed 1
+================================================ ================ ================ ================
+worst IO pin to SCK register, maximum            4.561            3.687            4.895
+IO setup margin                                  2.288            3.162            1.954
+IO hold margin                                   3.568            3.244            3.588
+CS_n pin to SCK register, maximum                2.778            2.191            2.562
+CS_n release margin                              7.784            8.371            8.000
+CS_n assertion margin                            4.006            4.069            4.690
+SCK pin to global buffer                         2.149 to 2.321   2.149 to 2.321   2.149 to 2.321
+pad register to pin                              0.050 to 0.100   0.050 to 0.100   1.951 to 2.867
+pad registers                                    I/O cells        I/O cells        fabric
+left of 17 ns for the unmodelled figures         14.579           14.579           11.812
+================================================ ================ ================ ================
+
+The IO paths are not constrained during placement, so their delay follows wherever the placer
+puts the shift and decode registers. Checked with the same script, the four seeds of set h of the
+earlier design leave 0.85 to 3.21 ns of IO setup margin, while the four seeds of set f, with worst
+IO paths of 7.22 to 9.81 ns, miss it by 0.37 to 2.96 ns (record pnr-2026-12-21-whole-image). Every
+place and route must therefore pass the check, which ``make pnr`` runs on each seed.
 
 11 Changes Against the Architecture Plan
 ========================================

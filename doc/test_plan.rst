@@ -324,11 +324,15 @@ T-F5  Clock crossings                  Every path between two clock domains in t
                                        path fail. A reset synchronizer of clk_a, clk_b or
                                        clk_bus must be driven by its request flop, so a LUT on
                                        a C7 route fails as an unknown crossing.
-T-F6  I/O timing                       The beam-select registers are in their I/O cells and the exists, SCK
-      (scripts/io_budget.py,           radio's setup and hold margins are derived, with the     budget last
-      tests/flow/test_io_budget.py)    assumed figures marked. The SCK-to-IO budget of 2 to 17  on a probe
-                                       ns is taken from the routed SCK net, or from a probe     route
-                                       route when the routed design has no SCK clock net.
+T-F6  I/O timing                       The beam-select registers are in their I/O cells and the exists
+      (scripts/io_budget.py,           radio's setup and hold margins are derived, with the
+      tests/flow/test_io_budget.py,    assumed figures marked. Every QSPI path is traced in the
+      tests/flow/test_qspi_pads.py)    routed SDF: IO[3:0] and CS_n into the SCK registers
+                                       (setup, hold, CS_n lead and lag), and the pad registers,
+                                       which must sit in the I/O cells, to the pins (2 to
+                                       17 ns). A missing SDF, a path it cannot trace and a
+                                       worst pin path of the report that it does not match
+                                       fail.
 T-F7  Pack (make pack, make bit)       The design packs for the device and ecppack writes a     exists
                                        bitstream, which is not committed.
 T-F8  I/O primitive models             The project's behavioural models of the ECP5 I/O         exists

@@ -10,7 +10,7 @@ module qspi_target (
   /* verilator lint_on SYNCASYNCNET */
   input  logic [3:0]  io_in,
   output logic [3:0]  io_out,
-  output logic        io_oe,
+  output logic [3:0]  io_tristate,
 
   input  logic        clk,
   input  logic        rst,
@@ -67,8 +67,8 @@ module qspi_target (
   logic [3:0]  count         = '0;
   logic        write_command = 1'b0;
   logic        sending       = 1'b0;
-  logic        drive         = 1'b0;
   logic [3:0]  drive_nibble  = '0;
+  logic [3:0]  release_lines = '1;
   /* verilator lint_on PROCASSINIT */
 
   // Command holding registers (C14)
@@ -94,11 +94,8 @@ module qspi_target (
       count         <= '0;
       write_command <= 1'b0;
       sending       <= 1'b0;
-      drive         <= 1'b0;
-      drive_nibble  <= '0;
     end else begin
-      count        <= count + 4'd1;
-      drive_nibble <= '0;
+      count <= count + 4'd1;
 
       case (phase)
         COMMAND:
@@ -129,31 +126,62 @@ module qspi_target (
         // give the first word the most time.
         DUMMY:
           if (count == 4'(DUMMY_CYCLES - 1)) begin
-            sending      <= !fifo_empty;
-            drive        <= 1'b1;
-            drive_nibble <= fifo_empty ? 4'h0 : READY_BYTE[7:4];
-            phase        <= READY;
+            sending <= !fifo_empty;
+            phase   <= READY;
           end
 
         READY: begin
-          count        <= '0;
-          drive_nibble <= sending ? READY_BYTE[3:0] : 4'h0;
-          phase        <= READ_DATA;
+          count <= '0;
+          phase <= READ_DATA;
         end
 
         // Once a word is missing the rest of the transfer reads zero
+        READ_DATA:
+          sending <= word_ready;
+
+        default: ;
+      endcase
+    end
+
+  // Pad registers
+  // Only this block carries syn_useioff, so nextpnr places just these eight
+  // flops in the output and tristate registers of the IO cells. Each line
+  // has a tristate flop of its own, because an IO cell register must drive
+  // its pad alone, and keep stops synthesis from merging the four. The
+  // release is decoded from the phase at every edge rather than held,
+  // because the registers of one IO cell share a single clock enable.
+  (* syn_useioff, keep *)
+  always_ff @(posedge sck or posedge cs_n)
+    if (cs_n) begin
+      drive_nibble  <= '0;
+      release_lines <= '1;
+    end else begin
+      drive_nibble  <= '0;
+      release_lines <= '1;
+
+      case (phase)
+        DUMMY:
+          if (count == 4'(DUMMY_CYCLES - 1)) begin
+            release_lines <= '0;
+            drive_nibble  <= fifo_empty ? 4'h0 : READY_BYTE[7:4];
+          end
+
+        READY: begin
+          release_lines <= '0;
+          drive_nibble  <= sending ? READY_BYTE[3:0] : 4'h0;
+        end
+
         READ_DATA: begin
-          sending      <= word_ready;
-          drive_nibble <= word_ready ? nibble : 4'h0;
+          release_lines <= '0;
+          drive_nibble  <= word_ready ? nibble : 4'h0;
         end
 
         default: ;
       endcase
     end
 
-  // Output registers
-  assign io_out = drive_nibble;
-  assign io_oe  = drive;
+  assign io_out      = drive_nibble;
+  assign io_tristate = release_lines;
 
   // Read data
   assign word_ready = sending && (count[2:0] != 3'd0 || !fifo_empty);

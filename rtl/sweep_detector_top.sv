@@ -528,7 +528,7 @@ module sweep_detector_top
   // ==========================================================================
   logic [3:0]  qspi_io_in;
   logic [3:0]  qspi_io_out;
-  logic        qspi_io_oe;
+  logic [3:0]  qspi_io_tristate;
   logic        cmd_valid;
   logic        cmd_write;
   logic [23:0] cmd_addr;
@@ -543,28 +543,28 @@ module sweep_detector_top
   for (genvar line = 0; line < 4; line++) begin : g_qspi_io
     BB u_buffer (
       .I (qspi_io_out[line]),
-      .T (!qspi_io_oe),
+      .T (qspi_io_tristate[line]),
       .O (qspi_io_in[line]),
       .B (qspi_io[line])
     );
   end
 
   qspi_target u_qspi (
-    .sck       (qspi_sck),
-    .cs_n      (qspi_cs_n),
-    .io_in     (qspi_io_in),
-    .io_out    (qspi_io_out),
-    .io_oe     (qspi_io_oe),
-    .clk       (clk_bus),
-    .rst       (rst_bus),
-    .cmd_valid (cmd_valid),
-    .cmd_write (cmd_write),
-    .cmd_addr  (cmd_addr),
-    .cmd_data  (cmd_data),
-    .cmd_end   (cmd_end),
-    .rd_push   (rd_push),
-    .rd_word   (rd_word),
-    .rd_full   (rd_full)
+    .sck         (qspi_sck),
+    .cs_n        (qspi_cs_n),
+    .io_in       (qspi_io_in),
+    .io_out      (qspi_io_out),
+    .io_tristate (qspi_io_tristate),
+    .clk         (clk_bus),
+    .rst         (rst_bus),
+    .cmd_valid   (cmd_valid),
+    .cmd_write   (cmd_write),
+    .cmd_addr    (cmd_addr),
+    .cmd_data    (cmd_data),
+    .cmd_end     (cmd_end),
+    .rd_push     (rd_push),
+    .rd_word     (rd_word),
+    .rd_full     (rd_full)
   );
 
   // Status and counters by source domain, at their STATUS bit positions

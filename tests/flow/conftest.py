@@ -46,7 +46,7 @@ def probe_run(tmp_path_factory):
          "--pack-only", "-l", str(folder / "pack.log")])
     run(["nextpnr-ecp5", *DEVICE, "--json", str(folder / "probe.json"), "--lpf", str(LPF),
          "--placer", "static", "--seed", "1", "--report", str(folder / "report.json"),
-         "--detailed-timing-report",
+         "--detailed-timing-report", "--sdf", str(folder / "probe.sdf"),
          "--placed-svg", str(folder / "placed.svg"), "--textcfg", str(folder / "probe.config"),
          "-l", str(folder / "pnr.log")])
     return folder

@@ -76,8 +76,8 @@ plant nibble_order tb_qspi_target qspi_target.sv \
 
 # ready byte sent without a word in the FIFO
 plant always_ready tb_qspi_target qspi_target.sv \
-  "sending      <= !fifo_empty;" \
-  "sending      <= 1'b1;"
+  "sending <= !fifo_empty;" \
+  "sending <= 1'b1;"
 
 # a write taken at its seventh data nibble
 plant write_one_early tb_qspi_target qspi_target.sv \

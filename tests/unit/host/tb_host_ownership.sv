@@ -61,8 +61,9 @@ module tb_host_ownership;
   logic [3:0]  host_io = '0;
   logic        host_oe = 1'b0;
   logic [3:0]  io_out;
-  logic        io_oe;
-  wire  [3:0]  io_in = host_oe ? host_io : (io_oe ? io_out : 4'b0000);
+  logic [3:0]  io_tristate;
+  wire         io_oe = io_tristate == 4'b0000;
+  wire  [3:0]  io_in = host_oe ? host_io : io_out & ~io_tristate;
 
   logic        cmd_valid, cmd_write, cmd_end, rd_full, rd_push;
   logic [23:0] cmd_addr;
@@ -93,21 +94,21 @@ module tb_host_ownership;
   assign rst_bus = rst_bus_in | hold_bus;
 
   qspi_target u_target (
-    .sck       (sck),
-    .cs_n      (cs_n),
-    .io_in     (io_in),
-    .io_out    (io_out),
-    .io_oe     (io_oe),
-    .clk       (clk_bus),
-    .rst       (rst_bus),
-    .cmd_valid (cmd_valid),
-    .cmd_write (cmd_write),
-    .cmd_addr  (cmd_addr),
-    .cmd_data  (cmd_data),
-    .cmd_end   (cmd_end),
-    .rd_push   (rd_push),
-    .rd_word   (rd_word),
-    .rd_full   (rd_full)
+    .sck         (sck),
+    .cs_n        (cs_n),
+    .io_in       (io_in),
+    .io_out      (io_out),
+    .io_tristate (io_tristate),
+    .clk         (clk_bus),
+    .rst         (rst_bus),
+    .cmd_valid   (cmd_valid),
+    .cmd_write   (cmd_write),
+    .cmd_addr    (cmd_addr),
+    .cmd_data    (cmd_data),
+    .cmd_end     (cmd_end),
+    .rd_push     (rd_push),
+    .rd_word     (rd_word),
+    .rd_full     (rd_full)
   );
 
   always_comb begin

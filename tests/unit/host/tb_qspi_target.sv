@@ -32,8 +32,9 @@ module tb_qspi_target;
   logic [3:0]  host_io = '0;
   logic        host_oe = 1'b0;
   logic [3:0]  io_out;
-  logic        io_oe;
-  wire  [3:0]  io_in = host_oe ? host_io : (io_oe ? io_out : 4'b0000);
+  logic [3:0]  io_tristate;
+  wire         io_oe = io_tristate == 4'b0000;
+  wire  [3:0]  io_in = host_oe ? host_io : io_out & ~io_tristate;
 
   logic        clk = 1'b0, rst = 1'b1;
   logic        cmd_valid, cmd_write, cmd_end, rd_full;
@@ -43,22 +44,27 @@ module tb_qspi_target;
   logic [31:0] rd_word = '0;
 
   qspi_target u_target (
-    .sck       (sck),
-    .cs_n      (cs_n),
-    .io_in     (io_in),
-    .io_out    (io_out),
-    .io_oe     (io_oe),
-    .clk       (clk),
-    .rst       (rst),
-    .cmd_valid (cmd_valid),
-    .cmd_write (cmd_write),
-    .cmd_addr  (cmd_addr),
-    .cmd_data  (cmd_data),
-    .cmd_end   (cmd_end),
-    .rd_push   (rd_push),
-    .rd_word   (rd_word),
-    .rd_full   (rd_full)
+    .sck         (sck),
+    .cs_n        (cs_n),
+    .io_in       (io_in),
+    .io_out      (io_out),
+    .io_tristate (io_tristate),
+    .clk         (clk),
+    .rst         (rst),
+    .cmd_valid   (cmd_valid),
+    .cmd_write   (cmd_write),
+    .cmd_addr    (cmd_addr),
+    .cmd_data    (cmd_data),
+    .cmd_end     (cmd_end),
+    .rd_push     (rd_push),
+    .rd_word     (rd_word),
+    .rd_full     (rd_full)
   );
+
+  // Each line has its own tristate register, so all four must agree
+  always @(io_tristate)
+    if (io_tristate != 4'b0000 && io_tristate != 4'b1111)
+      fail($sformatf("IO lines released apart (%b)", io_tristate));
 
   // clk_bus near 60 MHz, its period wandering so that the phase against SCK
   // drifts through every value

@@ -134,12 +134,23 @@ Not built or not run:
    by hierarchical name (`u_receive.rst_index`, `u_sys.table_published`) that the netlist must
    keep. `make full` has not been run from a clean checkout, and `make bit` waits for a passing
    pnr stage.
-10. QSPI input timing (IO pins into SCK flops, 8.0 ns routed) and CS_n fall to the first SCK rise
-    (10 ns minimum at the interface, 6.6 ns CS_n route to the SCK flops) have no budget check;
-    scripts/io_budget.py covers the beam-select outputs and the QSPI read data out.
-11. The QSPI output drivers are fabric flops. The IO-cell output registers were tried with
-    `syn_useioff`, but the attribute on the sequencer block made nextpnr try to pack every flop of
-    it and stop, so the four data flops would need a block of their own.
+10. QSPI pin timing is checked on the routed SDF by scripts/io_budget.py (specification, section
+    10.9): IO[3:0] setup and hold at the SCK registers, CS_n fall to the first SCK rise, last SCK
+    rise to the CS_n rise, and the read data at the host. Seeds 1 and 2 of
+    runs/pnr-2026-12-21-qspi-io pass, with 2.29 and 3.16 ns of IO setup margin and at least
+    3.24 ns of hold and 4.01 ns of CS_n margin. nextpnr does not constrain a path that starts at a
+    pin, so the IO paths follow the placement of the decode registers. The same check misses the
+    IO setup budget by 0.37 to 2.96 ns on the four set f seeds of runs/pnr-2026-12-21-whole-image,
+    and seeds 3 and 4 of this design were not run. The host and board figures, an SCK high and
+    low time of 45 % of the period, 0.3 ns of input buffer spread and 0 to 3 ns of SCK global tree
+    are assumed.
+11. The QSPI read data and output enables leave from the output and tristate registers of the I/O
+    cells, eight flops in four SIOLOGIC cells on both seeds of runs/pnr-2026-12-21-qspi-io, which
+    tests/flow/test_qspi_pads.py also checks at packing. The register to pin path is 0.05 to
+    0.10 ns, which leaves 14.58 ns of the 17 ns read budget, against 11.81 ns with the fabric
+    registers of set h, seed 1. That remainder must cover the SCK input buffer, the global tree,
+    the I/O register clock-to-out and the output buffer, which nextpnr does not model and which
+    are still to be taken from the data sheet.
 
 Weaknesses and unchecked points:
 
