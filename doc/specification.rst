@@ -506,16 +506,22 @@ window unit opens one window per stream with the most recent stamp s, accepting 
 measured at the top level, so the top-level scenarios show timing offsets of 0 to 1 sample for
 frames on time on both streams (dr4_late_b, missing_last).
 
-The stamp always reaches the window unit before its message. The stamp holds the sample index
-two or three ``clk_a`` cycles after the pin (at most 25 ns) and is registered once with that index
-before the windows use it, so it is delivered at most 33.3 ns after the pin. The register keeps the
-pin's synchronizer, which is placed by the pin, apart from the window adders, which are formed
-beside the stamp register. The message takes at least two ``clk_sys`` cycles of synchronizer, one
-of scheduler and two ``clk_a`` cycles of toggle synchronizer (at least 50 ns). A message sent at the send limit of section 3.3 reaches ``clk_a`` about 0.79 us after the
-pin edge. The earliest detection that a window accepts (peak at s + 229 on stream A) is reported
-no earlier than about 0.86 us after it (estimate), so the window is open before any detection it
-accepts. Consecutive windows do not overlap, since window k of stream B ends at s + 378 and window
-k+1 starts at s + 476 + 274 at the earliest.
+The stamp always reaches the window unit before its message. The stamp holds the sample index two or
+three ``clk_a`` cycles after the pin (at most 25 ns) and is registered once with that index before
+the windows use it, so it is delivered at most 33.3 ns after the pin. The register keeps the pin's
+synchronizer, which is placed by the pin, apart from the window edges, whose sums are loaded in
+the same edge as the stamp and held until the next one, so that an open writes registers to the
+window entries through no multiplexer. The message takes at least two ``clk_sys`` cycles of synchronizer, one of scheduler
+and two ``clk_a`` cycles of toggle synchronizer (at least 50 ns). A message sent at the send limit
+of section 3.3 reaches ``clk_a`` about 0.79 us after the pin edge, and the window unit registers it
+once on arrival, so it opens its window about 0.80 us after the pin edge. The earliest detection
+that a window accepts (peak at s + 229 on stream A) is reported no earlier than about 0.86 us after
+it (estimate), about 7 ``clk_a`` cycles later. The window unit takes the distances to the window
+edges as a detection is registered and tests them in the next stage, so the owner search leaves out
+a window opened in either of those two cycles, because its distances were taken on its old edges.
+The window is therefore open, and in the search, before any detection it accepts. Consecutive
+windows do not overlap, since window k of stream B ends at s + 378 and window k+1 starts at s + 476
++ 274 at the earliest.
 
 A window with no detection closes once the detector's search has passed s + T + ``WIN_LATE`` +
 ``LOOKAHEAD``, with a miss record. A detection whose search has started inside the window holds the

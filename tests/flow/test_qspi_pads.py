@@ -6,7 +6,7 @@ import re
 
 from conftest import DEVICE, LPF, ROOT, require, run
 
-SOURCES = ["sync_bits.sv", "clock_gen.sv", "readout_fifo.sv", "qspi_target.sv"]
+SOURCES = ["gray_pkg.sv", "sync_bits.sv", "clock_gen.sv", "readout_fifo.sv", "qspi_target.sv"]
 PAD_BELS = {"X110/Y95/PIOA", "X110/Y95/PIOB", "X112/Y95/PIOA", "X112/Y95/PIOB"}
 
 
