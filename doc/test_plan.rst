@@ -19,7 +19,7 @@ synthesis and packing. ``make model`` and ``make model-rtl`` run the protocol mo
 ``make full`` runs place and route on four seeds with their comparison, the bitstream of the
 committed seed, the full-length scenarios (``tb-full``) and the release checks ``tb-coverage``,
 ``tb-gate``, ``tb-fourstate``, ``tb-fourstate-no-a`` and ``tb-fourstate-no-b`` (record
-release-checks-2026-12-21 for the first three).
+tb-release-checks-2026-12-21, commit 713aa93).
 
 1 Model Tests
 =============
@@ -391,11 +391,11 @@ T-R2 140-slot build                The same with SLOTS_MAX = 140, the image clos
                                    already run at 140 slots, and each floorplan region
                                    holds the 58 EBRs of a store at 140 slots.
 T-R3 Coverage                      The testbench covers at least 90% of the RTL's lines.    exists,
-                                                                                            95.3%
+                                                                                            95.6%
 T-R4 Gate-level smoke              basic runs on the synthesized netlist.                   exists, pass
 T-R5 Four-state run                A short Icarus run shows no unknown control output after exists, pass
                                    reset, with both forwarded clocks (tb-fourstate) and     (all three,
-                                   with clock A or clock B absent from power-on             commit d135aab)
+                                   with clock A or clock B absent from power-on             commit 713aa93)
                                    (tb-fourstate-no-a, tb-fourstate-no-b, DR-25). The
                                    check also fails on an output port of the top level
                                    that the run does not check.
@@ -403,5 +403,5 @@ T-R6 Place and route, four seeds   make full places and routes seeds 1 to 4 side
                                    and compares them (T-F3).
 ==== ============================= ======================================================== ============
 
-The last full-length run passed dr1_full, dr4_full and dr11_full, and dr2_full failed as expected
-(DR-2).
+The last full-length run (record tb-release-checks-2026-12-21, commit 713aa93) passed every
+scenario of the full set but dr2_full, which failed as expected (DR-2).

@@ -72,11 +72,11 @@ commit 9908745 with an empty HOME in 12.0 minutes.
 | False alarms on noise only | measured | 0 to 5e-4 per 480-sample window (runs/model-rates-2026-12-21-b) |
 | One record per frame, peak on the last chip, levels 8 to 90 | met | model: runs/model-rates-2026-12-21-b; RTL: scenario dr1_levels |
 | RTL bit for bit against the model | met | every detection, record, table entry and beam-select burst of the 26 CI scenarios (`make tb`), and every table and snippet byte read over QSPI in the host scenarios |
-| Last chip to eighth beam-select strobe within 1 us | met in every scenario run | at most 912.5 ns in the CI scenarios; the stepped full-set scenarios give at most 957.0 ns for an early frame missed on the other stream and 934.7 ns for a clock A stop (runs/tb-margins-2026-12-21), against derived worst cases of 986.9 and 984.2 ns (specification, section 10.1) |
+| Last chip to eighth beam-select strobe within 1 us | met in every scenario run | at most 912.5 ns in the CI scenarios; the stepped full-set scenarios give at most 957.0 ns for an early frame missed on the other stream and 934.7 ns for a clock A stop (runs/tb-margins-2026-12-21, the same on the RTL of commit 713aa93 in runs/tb-release-checks-2026-12-21), against derived worst cases of 986.9 and 984.2 ns (specification, section 10.1) |
 | Metrics in the table before the next frame is detected | met | at least 647 ns ahead in every CI scenario |
 | SNR accuracy | partly met | median within 0.5 dB from -3 to 20 dB; per-frame 1 dB (DR-2) missed, see known issues |
 | Ranking independent of sampling phase | met | 20 dB sector above 5 dB sector at every 1/8-sample delay (model run b, scenario frac_phase) |
-| Host reads a sweep's table and snippets in under 5 ms | met | 102,656-byte burst of a 128-slot sweep in 4.107 ms at 50 MHz SCK, every byte equal to the model (host_readout_full, RTL of commit f927a7a); 8 slots in CI (host_readout) |
+| Host reads a sweep's table and snippets in under 5 ms | met | 102,656-byte burst of a 128-slot sweep in 4.107 ms at 50 MHz SCK, every byte equal to the model (host_readout_full and host_handover_full, runs/tb-release-checks-2026-12-21, RTL of commit 713aa93); 8 slots in CI (host_readout) |
 | Clock loss flagged, tables held, capture resumed within 10 us without a host reset | met | stop, 100 MHz and 140 MHz clocks flagged with loss flag, count and interrupt seen by the host; capture resumed 767 to 793 ns after clock A returned from a stop, 859 to 889 ns after clock B, 1.81 us after clock A came back from 100 MHz and 1.90 us after clock B from 140 MHz (host_clock, stop_a_last, stop_a_latest, stop_b_last, dr5_phase) |
 | Reset of one domain alone, access right after release | met | reset_a, reset_b, reset_sys, reset_bus, host_resets, host_power_on, host_transfers; unit tests of every crossing and of the QSPI target |
 | Out-of-context Fmax, a third over the clock | met | correlator 194-220 MHz, detector 170-179, capture 181-197, ranker 150-164 at 90 MHz (runs/ooc-*, runs/model-snr-2026-12-21); snippet store, ECC table, host bus and QSPI target in the specification, section 10.8 |
@@ -87,7 +87,8 @@ commit 9908745 with an empty HOME in 12.0 minutes.
 | Every port on its pin and I/O standard | met | constraints/sweep_detector.lpf, checked against the Trellis database by scripts/pinout.py |
 | Protocols model-checked | met for the built rules | `make model`: ownership and window/record pipeline, no violation; `make model-rtl` shows the earlier rules failing |
 | Planted faults caught by CI | met | 11 of 11 active faults, 2 in constraints or flow settings; F015 and F016 of the new units shown equivalent and redrawn (`make faults`) |
-| Coverage 90%, gate-level smoke, four-state run | run on earlier RTL | 95.3% of RTL lines, basic passes on the netlist, no X or Z after reset (runs/release-checks-2026-12-21, RTL of commit ec4e0b4, before the host port); four-state runs with both clocks, clock A absent and clock B absent pass on the RTL of this change (make tb-fourstate, tb-fourstate-no-a, tb-fourstate-no-b) |
+| Coverage 90%, gate-level smoke, four-state run | met | 95.6% of RTL lines (2077 of 2172) over the 26 CI scenarios, basic passes on the netlist with every log equal to the RTL run, no X or Z on 38 control nets and pins after reset with both clocks, clock A absent and clock B absent (runs/tb-release-checks-2026-12-21, RTL of commit 713aa93) |
+| Full-length scenarios | met except DR-2 | 8 of the 9 full-set scenarios pass and dr2_full fails as expected (`make tb-full`, runs/tb-release-checks-2026-12-21, RTL of commit 713aa93) |
 
 
 ## Known issues
@@ -129,11 +130,17 @@ Not built or not run:
    hold the 58 EBRs a store takes then.
 8. Copies cut by the snippet writers are counted (`cut_count` of each store) but the count has no
    register.
-9. The release checks (coverage, gate-level smoke test) were not rerun on this RTL; their figures
-   are from commit ec4e0b4, before the host port. The gate-level testbench now reads some signals
-   by hierarchical name (`u_receive.rst_index`, `u_sys.table_published`) that the netlist must
-   keep. `make full` has not been run from a clean checkout, and `make bit` waits for a passing
-   pnr stage.
+9. `make full` has not been run from a clean checkout, and `make bit` waits for a passing pnr
+   stage. Its checks outside place and route pass on the RTL of commit 713aa93
+   (runs/tb-release-checks-2026-12-21). The gate-level smoke test runs `basic`, which reads
+   neither the host port nor the snippet stores, on a netlist with five unit boundaries and seven
+   probed nets kept and eight slots. `host_readout` passed once on the same netlist, outside the
+   make target. A probed net left off the keep list of tb/gate/synth_gate.ys can read zero in the
+   two-state simulation where synthesis leaves bits of it undriven. The CI scenarios do not
+   provoke host reads of the unmapped space, a read that starts on the high word of a table
+   entry, an accepted calibration request or a calibration failure (both covered by the capture
+   unit test), a detection without gap noise (item 4), a hold while a restarted capture settles,
+   or the window unit's error counters.
 10. QSPI input timing (IO pins into SCK flops, 8.0 ns routed) and CS_n fall to the first SCK rise
     (10 ns minimum at the interface, 6.6 ns CS_n route to the SCK flops) have no budget check;
     scripts/io_budget.py covers the beam-select outputs and the QSPI read data out.
