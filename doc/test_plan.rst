@@ -343,12 +343,16 @@ T-F9  Flow scripts                     The report script passes a good run and f
                                        ignored constraint, a clock without paths, a missing
                                        picture, a hold violation reported as an error or a
                                        warning, and a log without the critical path reports.
-T-F10 Snippet store floorplan          Every DP16KD of u_snip_a lies in columns 0 to 34 and     exists
-      (scripts/floorplan.py,           every one of u_snip_b in columns 90 to 125, with at
-      scripts/placement_dump.py,       least 48 each, or the place-and-route stage fails. The
-      scripts/check_floorplan.py,      check passes both sides and fails on a store in the
-      tests/flow/                      middle or on the wrong side, too few blocks, a missing
-      test_check_floorplan.py)         store, an unparsed line and a missing file.
+T-F10 Store and chain floorplan        Every DP16KD of u_snip_a lies in columns 0 to 37 and     exists
+      (scripts/floorplan.py,           every one of u_snip_b in columns 87 to 125, with at
+      scripts/placement_dump.py,       least 48 each, and every MULT18X18D of receive chain A
+      scripts/check_floorplan.py,      lies in columns 63 or less and of chain B in 69 or more,
+      tests/flow/                      with 66 each, or the place-and-route stage fails. The
+      test_check_floorplan.py)         check passes both sides and fails on a store in the
+                                       middle or on the wrong side, a chain multiplier on the
+                                       wrong side, too few blocks or multipliers, a missing
+                                       store, an old three-field line, an unparsed line and a
+                                       missing file.
 ===== ================================ ======================================================== ==============
 
 7 Planted Faults
