@@ -13,9 +13,11 @@
 #
 # The receive chain's multipliers take DSP columns from the same edge, in
 # the order of the data: channel filter, correlator, detector. Each unit
-# gets a band of whole columns across the three DSP rows, filled row by row,
-# so a unit's four-tap groups sit side by side and the detector ends by the
-# window unit in the middle.
+# gets a band of whole columns, filled row by row, so a unit's four-tap
+# groups sit side by side and the detector ends by the window unit in the
+# middle. The filter and correlator span the three DSP rows. The detector
+# takes the two lower rows only, because its magnitude-to-compare paths
+# missed clk_a between the top row and its search logic.
 
 import re
 
@@ -29,6 +31,7 @@ CHAINS = {
     "u_receive.u_dsp_b.": True,
 }
 CHAIN_UNITS = ("u_frontend", "u_correlator", "u_detector")
+SKIPPED_ROWS = {"u_detector": 1}
 CENTRE = 66
 
 
@@ -82,7 +85,7 @@ for prefix, found in store_cells.items():
 for prefix, from_right in CHAINS.items():
     pool = [site for site in dsp_sites if (site[0] > CENTRE) == from_right]
     columns = sorted({site[0] for site in pool}, key=lambda x: -x if from_right else x)
-    rows = len({site[1] for site in pool})
+    rows = sorted({site[1] for site in pool})
     units = {unit: sorted([pair for pair in chain_cells[prefix] if f".{unit}." in pair[0]],
                           key=lambda pair: natural(pair[0]))
              for unit in CHAIN_UNITS}
@@ -94,9 +97,10 @@ for prefix, from_right in CHAINS.items():
         found = units[unit]
         if not found:
             raise RuntimeError(f"floorplan: no multiplier found under {prefix}{unit}")
-        band = columns[first:first + -(-len(found) // rows)]
+        unit_rows = rows[SKIPPED_ROWS.get(unit, 0):]
+        band = columns[first:first + -(-len(found) // len(unit_rows))]
         first += len(band)
-        sites = sorted([site for site in pool if site[0] in band],
+        sites = sorted([site for site in pool if site[0] in band and site[1] in unit_rows],
                        key=lambda site: (site[1], columns.index(site[0])))
         if len(found) > len(sites):
             raise RuntimeError(f"floorplan: {len(found)} multipliers under {prefix}{unit}, "
