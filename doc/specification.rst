@@ -205,36 +205,36 @@ that belongs to no row is an error, and so is a built row without a path, except
 whose bound is that no path crosses the array. The two ports of each of those EBRs never meet on one
 address, because the host reads only the host buffer and no write reaches it (section 6.4).
 
-The result of the check on the routed design of seed 1 of the whole image is given in the
-following table (record pnr-2026-12-21-whole-image, final set, RTL of the commit that adds set h to
-that record). Every row passed on seeds 1 to 4. On the four seeds of record
+The result of the check on the routed design of seed 1, the committed seed, of the whole image is
+given in the following table (record pnr-2026-12-21-chain-floorplan, final run). Every row passed
+on seeds 1 to 4. On the four seeds of record
 pnr-2026-12-21-reset-requests, the landing RTL with the reset requests of section 3.1, the worst C7
 path measured 1.50 to 2.24 ns into ``clk_a`` and 1.06 to 1.36 ns into ``clk_b``.
 
 ==== ========================================== ======== ========== ============== ======
 Row  Worst path                                 Paths    Worst (ns) Bound (ns)     Result
 ==== ========================================== ======== ========== ============== ======
-C1   B crossing pointers and requests           15       1.43       8.333          pass
-C2   record FIFO pointers and requests          14       2.03       8.333          pass
-C3   window message toggle and payload          18       1.41       8.333          pass
-C4   frame-start pin into clk_a                 1        4.83       8.333          pass
-C5   sweep and frame-start pins into clk_sys    2        5.99       11.111         pass
-C6   sector ID pins into clk_sys                8        4.74       11.111         pass
-C7   hold levels into clk_sys                   4        1.59       11.111         pass
-C7   request flop into the clk_a synchronizer   4        1.86       8.333          pass
-C7   request flop into the clk_b synchronizer   4        1.88       8.333          pass
-C7   request flop into the clk_bus synchronizer 4        1.36       16.667         pass
-C7   board reset into the power-on synchronizer 2        1.85       11.111         pass
-C8   capture start-up into the IDDRX2F cells    36       5.93       11.111         pass
-C9   divided clocks into clk_sys                2        1.11       8.333          pass
+C1   B crossing pointers and requests           15       1.12       8.333          pass
+C2   record FIFO pointers and requests          14       1.74       8.333          pass
+C3   window message toggle and payload          18       1.57       8.333          pass
+C4   frame-start pin into clk_a                 1        3.41       8.333          pass
+C5   sweep and frame-start pins into clk_sys    2        4.09       11.111         pass
+C6   sector ID pins into clk_sys                8        2.10       11.111         pass
+C7   hold levels into clk_sys                   4        1.37       11.111         pass
+C7   request flop into the clk_a synchronizer   4        1.38       8.333          pass
+C7   request flop into the clk_b synchronizer   4        1.58       8.333          pass
+C7   request flop into the clk_bus synchronizer 4        1.30       16.667         pass
+C7   board reset into the power-on synchronizer 2        4.04       11.111         pass
+C8   capture start-up into the IDDRX2F cells    36       4.08       11.111         pass
+C9   divided clocks into clk_sys                2        1.13       8.333          pass
 C10  through the table EBRs                     0        none       no path        pass
 C11  through the snippet store EBRs             0        none       no path        pass
-C12  commands into clk_sys, clk_a and clk_b     43       1.64       8.333          pass
-C13  snapshots and status into clk_bus          460      2.27       8.333          pass
-C14  command toggle and held payload            42       1.84       16.667         pass
-C15  readout FIFO pointers                      10       1.11       16.667         pass
-C16  CS_n pin into clk_bus and the SCK flops    24       2.56       16.667         pass
-C17  snippet writers' idle into clk_sys         1        0.97       8.333          pass
+C12  commands into clk_sys, clk_a and clk_b     43       1.78       8.333          pass
+C13  snapshots and status into clk_bus          492      2.85       8.333          pass
+C14  command toggle and held payload            42       1.56       16.667         pass
+C15  readout FIFO pointers                      10       1.18       16.667         pass
+C16  CS_n pin into clk_bus and the SCK flops    23       2.87       16.667         pass
+C17  snippet writers' idle into clk_sys         1        0.91       8.333          pass
 ==== ========================================== ======== ========== ============== ======
 
 On the landing RTL the reset term of each stream domain was one LUT that combined the board
@@ -850,7 +850,8 @@ of four seeds. After routing ``scripts/placement_dump.py`` lists the site of eve
 side and each store has at least 48. On the four seeds of the final set of record
 pnr-2026-12-21-whole-image the A store lies in columns 4 to 31 and the B store in columns 93 to
 120. Each store keeps its own host read address register, because one register shared by both
-stores would drive EBRs on both edges of the die.
+stores would drive EBRs on both edges of the die. The receive chains' multipliers are bound in the
+same way (section 10.10).
 
 8 Host Port and Register Bus
 ============================
@@ -1268,14 +1269,14 @@ filter's taps (-4, 6, 34, 56) can be built from two or three adders each if the 
 needed elsewhere.
 
 The logic and I/O counts of the whole image are given in the following table, from seed 1 of
-record pnr-2026-12-21-whole-image (final set). The LUT4 figure is nextpnr's packed count,
+record pnr-2026-12-21-chain-floorplan (final run). The LUT4 figure is nextpnr's packed count,
 which includes each CCU2C as two LUT4 and the LUTs of the distributed RAM.
 
 =================== ========= ========= ====== ==========================================
 Resource            Used      Device    Use    Note
 =================== ========= ========= ====== ==========================================
-LUT4                38,866    83,640    46%    Yosys: 14,894 LUT4, 9,191 CCU2C, 162 DPR16X4
-flip-flops          32,707    83,640    39%
+LUT4                38,834    83,640    46%    Yosys: 14,912 LUT4, 9,224 CCU2C, 140 DPR16X4
+flip-flops          33,865    83,640    40%    and 25 in I/O cells (beam select, QSPI pads)
 EBR (DP16KD)        129       208       62%
 MULT18X18D          132       156       85%
 I/O cells           70        365       19%    34 LVDS pairs and 36 single-ended, 104 pins
@@ -1334,6 +1335,9 @@ register bus (host_bus)                   clk_bus      80                   131 
 register bus (host_bus)                   clk_sys      120                  201 to 224
 register bus (host_bus)                   clk_a        160                  215 to 271
 register bus (host_bus)                   clk_b        160                  331 to 395
+channel filter, pair registers            clk_a        160                  191.2
+frame detector, half-turn in s5           clk_a        160                  179.0
+window unit, registered message           clk_a        160                  170.7
 ========================================= ============ ==================== ====================
 
 10.9 Quad-SPI pin timing
@@ -1416,7 +1420,51 @@ The IO paths are not constrained during placement, so their delay follows wherev
 puts the shift and decode registers. Checked with the same script, the four seeds of set h of the
 earlier design leave 0.85 to 3.21 ns of IO setup margin, while the four seeds of set f, with worst
 IO paths of 7.22 to 9.81 ns, miss it by 0.37 to 2.96 ns (record pnr-2026-12-21-whole-image). Every
-place and route must therefore pass the check, which ``make pnr`` runs on each seed.
+place and route must therefore pass the check, which ``make pnr`` runs on each seed. On the four
+seeds of the final run of section 10.10 the IO setup margin is 1.04, 1.60 and 1.79 ns on seeds 1
+to 3, and seed 4 misses it by 0.39 ns, with a 7.24 ns path from IO[0] through five LUT levels of
+the command and address decode (record pnr-2026-12-21-chain-floorplan).
+
+10.10 Floorplan and clock closure
+---------------------------------
+
+Each stream's logic is kept on its own half of the die. The flow script ``scripts/floorplan.py``,
+run by nextpnr before placement, binds the snippet store EBRs (section 7.5) and the 66 multipliers
+of each receive chain to sites, and the placer gathers the rest of each chain around them. The
+device has 156 MULT18X18D in three DSP rows (y = 10, 34 and 58), 28 columns left of the centre and
+24 right of it. Chain A takes DSP columns from the left edge and chain B from the right edge, in
+the order of the data: channel filter (32), correlator (24) and detector (10). Each unit takes a
+band of whole columns, filled row by row, so that a unit's groups of four taps sit side by side
+and both detectors end by the window unit in the middle. The filter and the correlator span the
+three rows. The detector takes the two lower rows only, because with its multipliers in all three
+its paths from \|M\|^2 to the candidate compare were the worst of ``clk_a``. Chain A then lies in
+columns 4 to 54 and chain B in columns 69 to 119. Region constraints on the logic cells were not
+used, because the static placer's legaliser and HeAP's analytic stage did not finish on them
+within 20 minutes. After routing, ``scripts/check_floorplan.py`` fails the place-and-route stage
+unless every chain multiplier lies on its side of the centre and each chain has 66.
+
+Without the binding the placer spread both chains over the die, and ``clk_a`` reached 90.8 to
+109.5 MHz (record pnr-2026-12-21-whole-image). With it, the paths that still failed were taken off
+the clock by registers that keep every latency: the channel filter's pairs, the CORDIC's
+half-turn, the window edges and entry enables (section 5.1), reset copies for the record FIFO,
+the snippet stores and four per correlator, and a copy of each ``clk_a`` counter before the host
+snapshot. The design is placed with HeAP and routed with router2 and its timing-driven rip-up.
+The results of the final run, on seeds 1 to 4 with every check of ``make pnr``, are given in the
+following table (record pnr-2026-12-21-chain-floorplan), in MHz.
+
+====== ======= ======= ======= ======= ======== ==========================================
+Seed   clk_a   clk_b   clk_sys clk_bus qspi_sck Stage
+====== ======= ======= ======= ======= ======== ==========================================
+1      124.1   134.8   101.0   79.9    132.6    passes (committed seed)
+2      126.4   143.2   108.0   78.8    139.0    passes
+3      121.6   122.7   103.7   79.8    130.7    passes
+4      121.7   129.8   94.2    76.9    134.1    fails the QSPI IO setup budget by 0.39 ns
+====== ======= ======= ======= ======= ======== ==========================================
+
+Every clock meets its target on all four seeds, and hold, the crossing check and the floorplan
+check pass on all four. The seeds of one netlist spread by about 4% in ``clk_a``, and earlier
+netlists spread by up to 10%, so the margin of 1.3 to 5.4% can be lost to a change in the receive
+chains.
 
 11 Changes Against the Architecture Plan
 ========================================
@@ -1585,9 +1633,9 @@ The following points are not met or not yet shown. Each is also in the design re
   13.1 ns. The full-set scenarios stop_a_steps_full, stop_a_fine_full and early_steps_full step the
   point across the frame and measure at most 934.7 ns and 957.0 ns (record tb-margins-2026-12-21),
   so the derived figures stay the bound.
-- ``clk_a`` misses its 120 MHz in place and route of the whole image, at 90.8 to 109.5 MHz on seeds
-  1 to 4, and ``clk_sys`` reaches 87.0 MHz on seed 3 (record pnr-2026-12-21-whole-image, final
-  set). Every failing path has about 2 ns of logic and 7.5 to 9 ns of routing. A floorplan of the
-  receive chains and pipeline registers before the correlator's multipliers are still to be tried.
+- Every clock meets its target on seeds 1 to 4, with a ``clk_a`` margin of 1.3 to 5.4% that a
+  change in the receive chains can move (record pnr-2026-12-21-chain-floorplan). Seed 4 misses
+  the QSPI IO setup budget by 0.39 ns, because no constraint holds the IO paths to the SCK
+  registers (section 10.9).
 - The per-frame SNR misses the 1 dB target for strong sectors next to weak ones (DR-2), with the
   RTL and the model equal bit for bit.

@@ -49,11 +49,11 @@ Other targets:
 
 | Target | What it runs |
 |---|---|
-| `make pnr SEED=n` | full place and route of the whole design on one seed, no allow-fail options |
-| `make bit` | ecppack of the routed design |
+| `make pnr SEED=n` | full place and route of the whole design on one seed (committed seed 3), no allow-fail options |
+| `make bit` | ecppack of the routed design of the committed seed |
 | `make ooc UNIT=name FREQ=mhz` | out-of-context place and route of one unit |
 | `make model` | Murphi protocol models, outside CI (needs Debian's `rumur` package) |
-| `make full` | full-size runs for a release: place and route on seeds 1 to 4, full-length scenarios, coverage, gate-level smoke test, four-state runs with both forwarded clocks and with either one absent |
+| `make full` | full-size runs for a release: place and route on seeds 1 to 4 (the committed seed and at least one other must meet every clock), the bitstream, full-length scenarios, coverage, gate-level smoke test, four-state runs with both forwarded clocks and with either one absent |
 
 `build/` holds every generated file and is not committed. Stages are redone when the content of
 their inputs changes.
@@ -80,10 +80,11 @@ commit 9908745 with an empty HOME in 12.0 minutes.
 | Clock loss flagged, tables held, capture resumed within 10 us without a host reset | met | stop, 100 MHz and 140 MHz clocks flagged with loss flag, count and interrupt seen by the host; capture resumed 767 to 793 ns after clock A returned from a stop, 859 to 889 ns after clock B, 1.81 us after clock A came back from 100 MHz and 1.90 us after clock B from 140 MHz (host_clock, stop_a_last, stop_a_latest, stop_b_last, dr5_phase) |
 | Reset of one domain alone, access right after release | met | reset_a, reset_b, reset_sys, reset_bus, host_resets, host_power_on, host_transfers; unit tests of every crossing and of the QSPI target |
 | Out-of-context Fmax, a third over the clock | met | correlator 194-220 MHz, detector 170-179, capture 181-197, ranker 150-164 at 90 MHz (runs/ooc-*, runs/model-snr-2026-12-21); snippet store, ECC table, host bus and QSPI target in the specification, section 10.8 |
-| Full place and route, every clock met | not met | whole image, seeds 1 to 4 (router2): clk_a 90.8 to 109.5 MHz against 120 on all four, clk_sys 87.0 on seed 3 and 95.7 to 103.3 on the others, clk_b 127.6 to 137.6, clk_bus 74.4 to 77.9, qspi_sck 165 to 203, no hold violation reported (runs/pnr-2026-12-21-whole-image, final set); `make pnr` fails on clk_a |
-| Every crossing bounded in the routed design | met | C1 to C17 within their bounds on all four seeds, C7 into clk_b 1.88 ns on seed 1 (1.06 to 1.36 ns on the reset-request seeds, runs/pnr-2026-12-21-reset-requests) |
-| Snippet stores beside their capture paths | met | store EBRs bound to sites: A in columns 4 to 31 beside bank 6, B in columns 93 to 120 beside bank 3, on all four seeds (scripts/check_floorplan.py) |
-| Multipliers, block RAM, logic | measured | MULT18X18D 132 of 156 (85%), DP16KD 129 of 208 (62%), 38,866 LUT4 packed (46%) against the 43,800 estimated, FF 32,707 (39%) (seed 1 of the final set) |
+| Full place and route, every clock met | met | seeds 1 to 4 (HeAP, router2 with timing-driven rip-up): clk_a 121.6 to 126.4 MHz, clk_b 122.7 to 143.2, clk_sys 94.2 to 108.0, clk_bus 76.9 to 79.9, qspi_sck 130.7 to 139.0, no hold violation reported; `make pnr` passes on the committed seed 1 and `make bit` packs (runs/pnr-2026-12-21-chain-floorplan) |
+| External interface timing budgets | met on three of four seeds | beam-select outputs, QSPI read data, IO setup and hold and CS_n timing pass on seeds 1 to 3 with assumed host and board figures marked; seed 4 misses the QSPI IO setup budget by 0.39 ns (scripts/io_budget.py, runs/pnr-2026-12-21-chain-floorplan) |
+| Every crossing bounded in the routed design | met | C1 to C17 within their bounds on all four seeds, C7 into clk_b 1.58 ns on seed 1 (runs/pnr-2026-12-21-chain-floorplan) |
+| Snippet stores and receive chains on their stream's side | met | store EBRs bound to sites, A in columns 4 to 31 beside bank 6 and B in 93 to 120 beside bank 3; chain multipliers bound, A in columns 4 to 54 and B in 69 to 119; on all four seeds (scripts/check_floorplan.py) |
+| Multipliers, block RAM, logic | measured | MULT18X18D 132 of 156 (85%), DP16KD 129 of 208 (62%), 38,834 LUT4 packed (46%) against the 43,800 estimated, FF 33,865 (40%) (seed 1 of runs/pnr-2026-12-21-chain-floorplan) |
 | Every port on its pin and I/O standard | met | constraints/sweep_detector.lpf, checked against the Trellis database by scripts/pinout.py |
 | Protocols model-checked | met for the built rules | `make model`: ownership and window/record pipeline, no violation; `make model-rtl` shows the earlier rules failing |
 | Planted faults caught by CI | met | 11 of 11 active faults, 2 in constraints or flow settings; F015 and F016 of the new units shown equivalent and redrawn (`make faults`) |
@@ -97,13 +98,12 @@ Missed targets, failing tests and parts not yet built, each with its reason.
 
 Missed targets and failing tests:
 
-1. clk_a misses 120 MHz in place and route of the whole image: 90.8 to 109.5 MHz on seeds 1 to 4,
-   and clk_sys 87.0 MHz on seed 3 (runs/pnr-2026-12-21-whole-image). The failing paths have about
-   2 ns of logic and 7.5 to 9 ns of routing, and each fix tried (local reset copies, stamp sums,
-   scheduler reset term) moved the worst path to another unit at much the same delay. A floorplan of
-   the receive chains or pipeline registers before the correlator's multipliers and in the window
-   search are still to be tried. `make pnr` and therefore `make bit` fail, and no bitstream of the
-   whole image was packed.
+1. The QSPI IO setup budget (specification, section 10.9) is missed on seed 4 of the final run by
+   0.39 ns: IO[0] reaches an SCK register through five LUT levels of the command and address
+   decode in 7.24 ns, and no constraint holds these paths. Seeds 1 to 3 pass with 1.04 to 1.79 ns
+   of margin (runs/pnr-2026-12-21-chain-floorplan). Registering IO[3:0] in the I/O cells would
+   fix the paths but add an SCK cycle to the protocol, and a floorplan of the QSPI target beside
+   bank 4 was not tried.
 2. Per-frame SNR within 1 dB (DR-2). The gap noise is taken with two more fraction bits and its
    log is averaged over each sweep, which puts 98.4 to 99.0 % of frames within 1 dB from 5 to
    20 dB at constant noise, 96.6 to 98.4 % at 25 dB and 63 to 92 % at 30 dB
@@ -128,7 +128,7 @@ Not built or not run:
 7. The 140-slot build (the requirement after the first release) is not built or closed. The unit
    tests of the scheduler, ranker and snippet store run at 140 slots, and the floorplan regions
    hold the 58 EBRs a store takes then.
-9. `make full` has not been run from a clean checkout, and `make bit` waits for a passing pnr
+8. `make full` has not been run from a clean checkout, and `make bit` waits for a passing pnr
    stage. Its checks outside place and route pass on the RTL of commit 713aa93
    (runs/tb-release-checks-2026-12-21). The gate-level smoke test runs `basic`, which reads
    neither the host port nor the snippet stores, on a netlist with five unit boundaries and seven
@@ -139,14 +139,18 @@ Not built or not run:
    entry, an accepted calibration request or a calibration failure (both covered by the capture
    unit test), a detection without gap noise (item 4), a hold while a restarted capture settles,
    or the window unit's error counters.
+Weaknesses and unchecked points:
+
+9. The clk_a margin is 1.3 to 5.4% on seeds 1 to 4 (121.6 to 126.4 MHz), and the seeds of
+    one netlist spread by 4 to 10%, so a change in the receive chains can take clk_a below 120 MHz
+    on some seeds (runs/pnr-2026-12-21-chain-floorplan). The worst paths sit in the detectors and
+    the window unit.
 10. QSPI pin timing is checked on the routed SDF by scripts/io_budget.py (specification, section
     10.9): IO[3:0] setup and hold at the SCK registers, CS_n fall to the first SCK rise, last SCK
-    rise to the CS_n rise, and the read data at the host. Seeds 1 and 2 of
-    runs/pnr-2026-12-21-qspi-io pass, with 2.29 and 3.16 ns of IO setup margin and at least
-    3.24 ns of hold and 4.01 ns of CS_n margin. nextpnr does not constrain a path that starts at a
+    rise to the CS_n rise, and the read data at the host. Seeds 1 to 3 of the final run
+    pass (runs/pnr-2026-12-21-chain-floorplan) and seed 4 misses the IO setup budget (item 1). nextpnr does not constrain a path that starts at a
     pin, so the IO paths follow the placement of the decode registers. The same check misses the
-    IO setup budget by 0.37 to 2.96 ns on the four set f seeds of runs/pnr-2026-12-21-whole-image,
-    and seeds 3 and 4 of this design were not run. The host and board figures, an SCK high and
+    IO setup budget by 0.37 to 2.96 ns on the four set f seeds of runs/pnr-2026-12-21-whole-image. The host and board figures, an SCK high and
     low time of 45 % of the period, 0.3 ns of input buffer spread and 0 to 3 ns of SCK global tree
     are assumed.
 11. The QSPI read data and output enables leave from the output and tristate registers of the I/O
@@ -156,8 +160,6 @@ Not built or not run:
     registers of set h, seed 1. That remainder must cover the SCK input buffer, the global tree,
     the I/O register clock-to-out and the output buffer, which nextpnr does not model and which
     are still to be taken from the data sheet.
-
-Weaknesses and unchecked points:
 
 12. Hold is checked only as far as nextpnr-ecp5 0.11.1 analyses it. After routing it compares
     every register input with the launching registers of the same clock, using the minimum cell
@@ -180,10 +182,12 @@ Weaknesses and unchecked points:
 16. The Icarus runs of the scheduler, snippet store and QSPI testbenches do not compile (queues
     and arrays of structs), so those testbenches and the host model of the top-level testbench run
     in Verilator only.
-17. The window unit needs each window message within about 87 clk_a cycles of its stamp; the
-    scheduler's send limit of 64 clk_sys cycles keeps it there, which is a timing argument checked
-    by the testbench, not by the Murphi model. The Murphi models fold the snippet report per
-    window, which the RTL implements as the writers' idle level (specification, section 12).
+17. A window must open at least two clk_a cycles before the earliest detection it accepts, because
+    the owner search leaves out a window opened while a detection is in flight. At the
+    scheduler's send limit of 64 clk_sys cycles the margin is about 7 clk_a cycles
+    (specification, section 5.1), a timing argument checked by the testbench, not by the Murphi
+    model. The Murphi models fold the snippet report per window, which the RTL implements as the
+    writers' idle level (specification, section 12).
 18. A clk_bus reset clears IRQ_STATUS and the release level, so a publish or a release around a
     clk_bus reset can be lost; the host must read HOST_SWEEP and STATUS after one (interface,
     section 4.6). Registers of clk_sys and clk_a read zero for up to about 550 ns after a clk_bus
