@@ -18,6 +18,12 @@
 # middle. The filter and correlator span the three DSP rows. The detector
 # takes the two lower rows only, because its magnitude-to-compare paths
 # missed clk_a between the top row and its search logic.
+#
+# The quad-SPI target is kept in a region beside bank 4, whose pins it
+# samples through up to five LUT levels with no constraint on the path.
+# Left to the placer, those paths missed the IO setup budget on one seed
+# in four. The region holds only this unit's few hundred cells, which
+# HeAP legalises without trouble.
 
 import re
 
@@ -33,6 +39,10 @@ CHAINS = {
 CHAIN_UNITS = ("u_frontend", "u_correlator", "u_detector")
 SKIPPED_ROWS = {"u_detector": 1}
 CENTRE = 66
+
+QSPI_PREFIX = "u_qspi."
+QSPI_REGION = (96, 78, 124, 94)
+QSPI_CELLS  = ("TRELLIS_COMB", "TRELLIS_FF", "TRELLIS_RAMW")
 
 
 def natural(name):
@@ -109,3 +119,16 @@ for prefix, from_right in CHAINS.items():
             ctx.bindBel(bel, cell, STRENGTH_USER)
         print(f"floorplan: {len(found)} MULT18X18D of {prefix}{unit} bound to columns "
               f"{band[0]} to {band[-1]}")
+
+# Quad-SPI target beside bank 4
+ctx.createRectangularRegion("qspi_bank4", *QSPI_REGION)
+qspi_count = 0
+for item in ctx.cells:
+    name, cell = item.first, item.second
+    if name.startswith(QSPI_PREFIX) and cell.type in QSPI_CELLS:
+        ctx.constrainCellToRegion(name, "qspi_bank4")
+        qspi_count += 1
+if qspi_count == 0:
+    raise RuntimeError(f"floorplan: no logic cell found under {QSPI_PREFIX}")
+print(f"floorplan: {qspi_count} cells of {QSPI_PREFIX.rstrip('.')} kept in columns "
+      f"{QSPI_REGION[0]} to {QSPI_REGION[2]}, rows {QSPI_REGION[1]} to {QSPI_REGION[3]}")
