@@ -277,9 +277,9 @@ they are fixed or moved into the table.
 - The clock A stop case and the early-frame case meet the 1 us limit by derived worst-case margins
   of 15.8 ns and 13.1 ns (DR-24). The stepped full-set scenarios measure at most 934.7 ns and
   957.0 ns (runs/tb-margins-2026-12-21), and the derived figures stay the bound.
-- Every clock meets its target on seeds 1 to 4 with the receive chains' multipliers bound to their
-  halves of the die, but the ``clk_a`` margin is only 1.3 to 5.4%, and seed 4 misses the QSPI IO
-  setup budget by 0.39 ns (runs/pnr-2026-12-21-chain-floorplan).
+- Every clock and every I/O budget meets its target on seeds 1 to 4 with the receive chains'
+  multipliers bound to their halves of the die and the quad-SPI target beside bank 4, but the
+  ``clk_a`` margin is only 0.3 to 5.3% (runs/pnr-2026-12-21-chain-floorplan).
 - A clock A stop of 5 us in mid-sweep (DR-10) is covered by unit tests and the protocol models,
   and at the top level only by the planned part of T-S17.
 - The model's window assignment does not wrap with the 32-bit sample index while the window unit

@@ -214,27 +214,27 @@ path measured 1.50 to 2.24 ns into ``clk_a`` and 1.06 to 1.36 ns into ``clk_b``.
 ==== ========================================== ======== ========== ============== ======
 Row  Worst path                                 Paths    Worst (ns) Bound (ns)     Result
 ==== ========================================== ======== ========== ============== ======
-C1   B crossing pointers and requests           15       1.12       8.333          pass
-C2   record FIFO pointers and requests          14       1.74       8.333          pass
-C3   window message toggle and payload          18       1.57       8.333          pass
-C4   frame-start pin into clk_a                 1        3.41       8.333          pass
-C5   sweep and frame-start pins into clk_sys    2        4.09       11.111         pass
-C6   sector ID pins into clk_sys                8        2.10       11.111         pass
-C7   hold levels into clk_sys                   4        1.37       11.111         pass
-C7   request flop into the clk_a synchronizer   4        1.38       8.333          pass
-C7   request flop into the clk_b synchronizer   4        1.58       8.333          pass
-C7   request flop into the clk_bus synchronizer 4        1.30       16.667         pass
-C7   board reset into the power-on synchronizer 2        4.04       11.111         pass
-C8   capture start-up into the IDDRX2F cells    36       4.08       11.111         pass
-C9   divided clocks into clk_sys                2        1.13       8.333          pass
+C1   B crossing pointers and requests           15       1.14       8.333          pass
+C2   record FIFO pointers and requests          14       1.17       8.333          pass
+C3   window message toggle and payload          18       1.90       8.333          pass
+C4   frame-start pin into clk_a                 1        4.40       8.333          pass
+C5   sweep and frame-start pins into clk_sys    2        4.58       11.111         pass
+C6   sector ID pins into clk_sys                8        2.23       11.111         pass
+C7   hold levels into clk_sys                   4        1.88       11.111         pass
+C7   request flop into the clk_a synchronizer   4        0.88       8.333          pass
+C7   request flop into the clk_b synchronizer   4        1.07       8.333          pass
+C7   request flop into the clk_bus synchronizer 4        1.05       16.667         pass
+C7   board reset into the power-on synchronizer 2        4.29       11.111         pass
+C8   capture start-up into the IDDRX2F cells    36       5.43       11.111         pass
+C9   divided clocks into clk_sys                2        0.94       8.333          pass
 C10  through the table EBRs                     0        none       no path        pass
 C11  through the snippet store EBRs             0        none       no path        pass
-C12  commands into clk_sys, clk_a and clk_b     43       1.78       8.333          pass
-C13  snapshots and status into clk_bus          492      2.85       8.333          pass
-C14  command toggle and held payload            42       1.56       16.667         pass
-C15  readout FIFO pointers                      10       1.18       16.667         pass
-C16  CS_n pin into clk_bus and the SCK flops    23       2.87       16.667         pass
-C17  snippet writers' idle into clk_sys         1        0.91       8.333          pass
+C12  commands into clk_sys, clk_a and clk_b     43       2.31       8.333          pass
+C13  snapshots and status into clk_bus          492      2.04       8.333          pass
+C14  command toggle and held payload            42       1.46       16.667         pass
+C15  readout FIFO pointers                      10       1.12       16.667         pass
+C16  CS_n pin into clk_bus and the SCK flops    23       2.40       16.667         pass
+C17  snippet writers' idle into clk_sys         1        0.97       8.333          pass
 ==== ========================================== ======== ========== ============== ======
 
 On the landing RTL the reset term of each stream domain was one LUT that combined the board
@@ -1421,9 +1421,11 @@ puts the shift and decode registers. Checked with the same script, the four seed
 earlier design leave 0.85 to 3.21 ns of IO setup margin, while the four seeds of set f, with worst
 IO paths of 7.22 to 9.81 ns, miss it by 0.37 to 2.96 ns (record pnr-2026-12-21-whole-image). Every
 place and route must therefore pass the check, which ``make pnr`` runs on each seed. On the four
-seeds of the final run of section 10.10 the IO setup margin is 1.04, 1.60 and 1.79 ns on seeds 1
-to 3, and seed 4 misses it by 0.39 ns, with a 7.24 ns path from IO[0] through five LUT levels of
-the command and address decode (record pnr-2026-12-21-chain-floorplan).
+seeds of the final run of section 10.10, with the quad-SPI target kept beside bank 4, the IO setup
+margin is 0.83, 2.05, 1.53 and 2.86 ns and the IO hold margin 3.35 to 3.76 ns. Before the region
+was added, seed 4 of the same netlist missed the IO setup budget by 0.39 ns, with a 7.24 ns path
+from IO[0] through five LUT levels of the command and address decode (record
+pnr-2026-12-21-chain-floorplan).
 
 10.10 Floorplan and clock closure
 ---------------------------------
@@ -1452,19 +1454,21 @@ snapshot. The design is placed with HeAP and routed with router2 and its timing-
 The results of the final run, on seeds 1 to 4 with every check of ``make pnr``, are given in the
 following table (record pnr-2026-12-21-chain-floorplan), in MHz.
 
-====== ======= ======= ======= ======= ======== ==========================================
+====== ======= ======= ======= ======= ======== =========================
 Seed   clk_a   clk_b   clk_sys clk_bus qspi_sck Stage
-====== ======= ======= ======= ======= ======== ==========================================
-1      124.1   134.8   101.0   79.9    132.6    passes (committed seed)
-2      126.4   143.2   108.0   78.8    139.0    passes
-3      121.6   122.7   103.7   79.8    130.7    passes
-4      121.7   129.8   94.2    76.9    134.1    fails the QSPI IO setup budget by 0.39 ns
-====== ======= ======= ======= ======= ======== ==========================================
+====== ======= ======= ======= ======= ======== =========================
+1      124.5   144.9   101.4   75.9    169.1    passes (committed seed)
+2      120.3   134.1   94.6    80.7    161.4    passes
+3      126.3   154.1   94.1    80.8    163.3    passes
+4      121.4   143.0   93.9    81.0    153.1    passes
+====== ======= ======= ======= ======= ======== =========================
 
-Every clock meets its target on all four seeds, and hold, the crossing check and the floorplan
-check pass on all four. The seeds of one netlist spread by about 4% in ``clk_a``, and earlier
-netlists spread by up to 10%, so the margin of 1.3 to 5.4% can be lost to a change in the receive
-chains.
+Every clock meets its target on all four seeds, and hold, the crossing check, the I/O budgets and
+the floorplan check pass on all four. The seeds of one netlist spread by about 5% in ``clk_a``,
+and earlier netlists spread by up to 10%, so the margin of 0.3 to 5.3% can be lost to a change in
+the receive chains. The quad-SPI target is kept in a region beside bank 4 (columns 96 to 124,
+rows 78 to 94) for the IO budget of section 10.9. HeAP legalises a region of its 569 cells without
+trouble.
 
 11 Changes Against the Architecture Plan
 ========================================
@@ -1633,9 +1637,7 @@ The following points are not met or not yet shown. Each is also in the design re
   13.1 ns. The full-set scenarios stop_a_steps_full, stop_a_fine_full and early_steps_full step the
   point across the frame and measure at most 934.7 ns and 957.0 ns (record tb-margins-2026-12-21),
   so the derived figures stay the bound.
-- Every clock meets its target on seeds 1 to 4, with a ``clk_a`` margin of 1.3 to 5.4% that a
-  change in the receive chains can move (record pnr-2026-12-21-chain-floorplan). Seed 4 misses
-  the QSPI IO setup budget by 0.39 ns, because no constraint holds the IO paths to the SCK
-  registers (section 10.9).
+- Every clock meets its target on seeds 1 to 4, but the ``clk_a`` margin is 0.3 to 5.3%, which a
+  change in the receive chains can move (record pnr-2026-12-21-chain-floorplan).
 - The per-frame SNR misses the 1 dB target for strong sectors next to weak ones (DR-2), with the
   RTL and the model equal bit for bit.

@@ -60,8 +60,9 @@ their inputs changes.
 
 ## Status
 
-The figures below come from the RTL of commit d135aab, and the place and route from the final set of runs/pnr-2026-12-21-whole-image, whose RTL adds one keep attribute to the snippet stores' read address, unless a row names another run, and each
-names the run or test that produced it. The whole image is built: both receive streams, the
+The figures below come from the RTL of commit 8f6e9d7 (the same RTL as commit fecb2dd, on which
+`make full` ran) unless a row names another run, and each names the run or test that produced it.
+The whole image is built: both receive streams, the
 snippet stores, the ECC of the metric table, the quad-SPI host port with its register bus, and the
 clock-loss monitors with the frequency check. The CI test command passed on a clean clone of
 commit 9908745 with an empty HOME in 12.0 minutes.
@@ -72,7 +73,7 @@ commit 9908745 with an empty HOME in 12.0 minutes.
 | False alarms on noise only | measured | 0 to 5e-4 per 480-sample window (runs/model-rates-2026-12-21-b) |
 | One record per frame, peak on the last chip, levels 8 to 90 | met | model: runs/model-rates-2026-12-21-b; RTL: scenario dr1_levels |
 | RTL bit for bit against the model | met | every detection, record, table entry and beam-select burst of the 26 CI scenarios (`make tb`), and every table and snippet byte read over QSPI in the host scenarios |
-| Last chip to eighth beam-select strobe within 1 us | met in every scenario run | at most 912.5 ns in the CI scenarios; the stepped full-set scenarios give at most 957.0 ns for an early frame missed on the other stream and 934.7 ns for a clock A stop (runs/tb-margins-2026-12-21, the same on the RTL of commit 713aa93 in runs/tb-release-checks-2026-12-21), against derived worst cases of 986.9 and 984.2 ns (specification, section 10.1) |
+| Last chip to eighth beam-select strobe within 1 us | met in every scenario run | at most 948.6 ns in the CI scenarios (early_missed); the stepped full-set scenarios give at most 957.0 ns for an early frame missed on the other stream and 934.7 ns for a clock A stop (runs/tb-margins-2026-12-21, the same on the RTL of commit 713aa93 in runs/tb-release-checks-2026-12-21), against derived worst cases of 986.9 and 984.2 ns (specification, section 10.1) |
 | Metrics in the table before the next frame is detected | met | at least 647 ns ahead in every CI scenario |
 | SNR accuracy | partly met | median within 0.5 dB from -3 to 20 dB; per-frame 1 dB (DR-2) missed, see known issues |
 | Ranking independent of sampling phase | met | 20 dB sector above 5 dB sector at every 1/8-sample delay (model run b, scenario frac_phase) |
@@ -80,16 +81,16 @@ commit 9908745 with an empty HOME in 12.0 minutes.
 | Clock loss flagged, tables held, capture resumed within 10 us without a host reset | met | stop, 100 MHz and 140 MHz clocks flagged with loss flag, count and interrupt seen by the host; capture resumed 767 to 793 ns after clock A returned from a stop, 859 to 889 ns after clock B, 1.81 us after clock A came back from 100 MHz and 1.90 us after clock B from 140 MHz (host_clock, stop_a_last, stop_a_latest, stop_b_last, dr5_phase) |
 | Reset of one domain alone, access right after release | met | reset_a, reset_b, reset_sys, reset_bus, host_resets, host_power_on, host_transfers; unit tests of every crossing and of the QSPI target |
 | Out-of-context Fmax, a third over the clock | met | correlator 194-220 MHz, detector 170-179, capture 181-197, ranker 150-164 at 90 MHz (runs/ooc-*, runs/model-snr-2026-12-21); snippet store, ECC table, host bus and QSPI target in the specification, section 10.8 |
-| Full place and route, every clock met | met | seeds 1 to 4 (HeAP, router2 with timing-driven rip-up): clk_a 121.6 to 126.4 MHz, clk_b 122.7 to 143.2, clk_sys 94.2 to 108.0, clk_bus 76.9 to 79.9, qspi_sck 130.7 to 139.0, no hold violation reported; `make pnr` passes on the committed seed 1 and `make bit` packs (runs/pnr-2026-12-21-chain-floorplan) |
-| External interface timing budgets | met on three of four seeds | beam-select outputs, QSPI read data, IO setup and hold and CS_n timing pass on seeds 1 to 3 with assumed host and board figures marked; seed 4 misses the QSPI IO setup budget by 0.39 ns (scripts/io_budget.py, runs/pnr-2026-12-21-chain-floorplan) |
-| Every crossing bounded in the routed design | met | C1 to C17 within their bounds on all four seeds, C7 into clk_b 1.58 ns on seed 1 (runs/pnr-2026-12-21-chain-floorplan) |
+| Full place and route, every clock met | met | seeds 1 to 4 (HeAP, router2 with timing-driven rip-up): clk_a 120.3 to 126.3 MHz, clk_b 134.1 to 154.1, clk_sys 93.9 to 101.4, clk_bus 75.9 to 81.0, qspi_sck 153.1 to 169.1, no hold violation reported; `make pnr` passes on the committed seed 1 and on the three others, and `make bit` packs (runs/pnr-2026-12-21-chain-floorplan, set s) |
+| External interface timing budgets | met | beam-select outputs, QSPI read data, IO setup (0.83 to 2.86 ns margin) and hold and CS_n timing pass on all four seeds, with the assumed host and board figures marked (scripts/io_budget.py, runs/pnr-2026-12-21-chain-floorplan, set s) |
+| Every crossing bounded in the routed design | met | C1 to C17 within their bounds on all four seeds, C7 into clk_b 1.07 ns on seed 1 (runs/pnr-2026-12-21-chain-floorplan, set s) |
 | Snippet stores and receive chains on their stream's side | met | store EBRs bound to sites, A in columns 4 to 31 beside bank 6 and B in 93 to 120 beside bank 3; chain multipliers bound, A in columns 4 to 54 and B in 69 to 119; on all four seeds (scripts/check_floorplan.py) |
-| Multipliers, block RAM, logic | measured | MULT18X18D 132 of 156 (85%), DP16KD 129 of 208 (62%), 38,834 LUT4 packed (46%) against the 43,800 estimated, FF 33,865 (40%) (seed 1 of runs/pnr-2026-12-21-chain-floorplan) |
+| Multipliers, block RAM, logic | measured | MULT18X18D 132 of 156 (85%), DP16KD 129 of 208 (62%), 38,834 LUT4 packed (46%) against the 43,800 estimated, FF 33,865 (40%) (seed 1 of runs/pnr-2026-12-21-chain-floorplan, set s) |
 | Every port on its pin and I/O standard | met | constraints/sweep_detector.lpf, checked against the Trellis database by scripts/pinout.py |
 | Protocols model-checked | met for the built rules | `make model`: ownership and window/record pipeline, no violation; `make model-rtl` shows the earlier rules failing |
 | Planted faults caught by CI | met | 11 of 11 active faults, 2 in constraints or flow settings; F015 and F016 of the new units shown equivalent and redrawn (`make faults`) |
-| Coverage 90%, gate-level smoke, four-state run | met | 95.6% of RTL lines (2077 of 2172) over the 26 CI scenarios, basic passes on the netlist with every log equal to the RTL run, no X or Z on 38 control nets and pins after reset with both clocks, clock A absent and clock B absent (runs/tb-release-checks-2026-12-21, RTL of commit 713aa93) |
-| Full-length scenarios | met except DR-2 | 8 of the 9 full-set scenarios pass and dr2_full fails as expected (`make tb-full`, runs/tb-release-checks-2026-12-21, RTL of commit 713aa93) |
+| Coverage 90%, gate-level smoke, four-state run | met | 95.7% of RTL lines (2116 of 2211) over the 26 CI scenarios, basic passes on the netlist, no X or Z on the control nets and output pins after reset with both clocks, clock A absent and clock B absent (`make full` on commit fecb2dd, runs/tb-release-checks-2026-12-21) |
+| Full-length scenarios | met except DR-2 | 8 of the 9 full-set scenarios pass and dr2_full fails as expected (`make full` on commit fecb2dd, runs/tb-release-checks-2026-12-21) |
 
 
 ## Known issues
@@ -98,13 +99,7 @@ Missed targets, failing tests and parts not yet built, each with its reason.
 
 Missed targets and failing tests:
 
-1. The QSPI IO setup budget (specification, section 10.9) is missed on seed 4 of the final run by
-   0.39 ns: IO[0] reaches an SCK register through five LUT levels of the command and address
-   decode in 7.24 ns, and no constraint holds these paths. Seeds 1 to 3 pass with 1.04 to 1.79 ns
-   of margin (runs/pnr-2026-12-21-chain-floorplan). Registering IO[3:0] in the I/O cells would
-   fix the paths but add an SCK cycle to the protocol, and a floorplan of the QSPI target beside
-   bank 4 was not tried.
-2. Per-frame SNR within 1 dB (DR-2). The gap noise is taken with two more fraction bits and its
+1. Per-frame SNR within 1 dB (DR-2). The gap noise is taken with two more fraction bits and its
    log is averaged over each sweep, which puts 98.4 to 99.0 % of frames within 1 dB from 5 to
    20 dB at constant noise, 96.6 to 98.4 % at 25 dB and 63 to 92 % at 30 dB
    (runs/model-snr-2026-12-21). The first frames of a sweep have only their own gap, and above
@@ -114,46 +109,48 @@ Missed targets and failing tests:
    so do the model tests test_dr2_order (a 33 dB frame reads below a 30 dB one on seed 31),
    test_dr2_snr_within_1db, test_dr2_snr_mean_within_1db and test_snr_independent_of_level[20.0]
    (at level 8 and 20 dB the reading is up to 1.5 dB low).
-3. The CFO estimate reads about 4% low (the channel filter tilts the chips' spectrum), and the
+2. The CFO estimate reads about 4% low (the channel filter tilts the chips' spectrum), and the
    CORDIC loses precision for small |M| (up to 184 codes at |M| = 128).
-4. A detection in the first 264 samples after a clk_a reset has no gap noise and reports a
+3. A detection in the first 264 samples after a clk_a reset has no gap noise and reports a
    falsely high SNR.
-5. The model does not wrap the sample index at 32 bits; the test of a window across the wrap runs
+4. The model does not wrap the sample index at 32 bits; the test of a window across the wrap runs
    as an expected failure. The RTL compares modulo 2^32.
-6. Multipliers are at 85% (132 of 156) against the plan's 72%: the correlator's energy squarers
+5. Multipliers are at 85% (132 of 156) against the plan's 72%: the correlator's energy squarers
    (8 per stream) and the noise squarers (2 per stream) were added.
 
 Not built or not run:
 
-7. The 140-slot build (the requirement after the first release) is not built or closed. The unit
-   tests of the scheduler, ranker and snippet store run at 140 slots, and the floorplan regions
+6. The 140-slot build (the requirement after the first release) is not built or closed. The unit
+   tests of the scheduler, ranker and snippet store run at 140 slots, and the floorplan sites
    hold the 58 EBRs a store takes then.
-8. `make full` has not been run from a clean checkout, and `make bit` waits for a passing pnr
-   stage. Its checks outside place and route pass on the RTL of commit 713aa93
-   (runs/tb-release-checks-2026-12-21). The gate-level smoke test runs `basic`, which reads
-   neither the host port nor the snippet stores, on a netlist with five unit boundaries and seven
-   probed nets kept and eight slots. `host_readout` passed once on the same netlist, outside the
-   make target. A probed net left off the keep list of tb/gate/synth_gate.ys can read zero in the
-   two-state simulation where synthesis leaves bits of it undriven. The CI scenarios do not
-   provoke host reads of the unmapped space, a read that starts on the high word of a table
-   entry, an accepted calibration request or a calibration failure (both covered by the capture
-   unit test), a detection without gap noise (item 4), a hold while a restarted capture settles,
-   or the window unit's error counters.
+7. `make full` has not been run from a clean checkout. It passed as a whole on the working tree of
+   commit fecb2dd (runs/tb-release-checks-2026-12-21), whose RTL is that of the final place and
+   route. The gate-level smoke test runs `basic`, which reads neither the host port nor the
+   snippet stores, on a netlist with five unit boundaries and seven probed nets kept and eight
+   slots. `host_readout` passed once on a netlist of commit 713aa93, outside the make target. A
+   probed net left off the keep list of tb/gate/synth_gate.ys can read zero in the two-state
+   simulation where synthesis leaves bits of it undriven. The CI scenarios do not provoke host
+   reads of the unmapped space, a read that starts on the high word of a table entry, an accepted
+   calibration request or a calibration failure (both covered by the capture unit test), a
+   detection without gap noise (item 3), a hold while a restarted capture settles, or the window
+   unit's error counters.
+
 Weaknesses and unchecked points:
 
-9. The clk_a margin is 1.3 to 5.4% on seeds 1 to 4 (121.6 to 126.4 MHz), and the seeds of
-    one netlist spread by 4 to 10%, so a change in the receive chains can take clk_a below 120 MHz
-    on some seeds (runs/pnr-2026-12-21-chain-floorplan). The worst paths sit in the detectors and
-    the window unit.
-10. QSPI pin timing is checked on the routed SDF by scripts/io_budget.py (specification, section
+8. The clk_a margin is 0.3 to 5.3% on seeds 1 to 4 (120.3 to 126.3 MHz), and the seeds of one
+   netlist spread by 4 to 10%, so a change in the receive chains can take clk_a below 120 MHz on
+   some seeds (runs/pnr-2026-12-21-chain-floorplan). The worst paths sit in the detectors, from
+   the squared magnitude to the candidate compare.
+9. QSPI pin timing is checked on the routed SDF by scripts/io_budget.py (specification, section
     10.9): IO[3:0] setup and hold at the SCK registers, CS_n fall to the first SCK rise, last SCK
-    rise to the CS_n rise, and the read data at the host. Seeds 1 to 3 of the final run
-    pass (runs/pnr-2026-12-21-chain-floorplan) and seed 4 misses the IO setup budget (item 1). nextpnr does not constrain a path that starts at a
-    pin, so the IO paths follow the placement of the decode registers. The same check misses the
-    IO setup budget by 0.37 to 2.96 ns on the four set f seeds of runs/pnr-2026-12-21-whole-image. The host and board figures, an SCK high and
-    low time of 45 % of the period, 0.3 ns of input buffer spread and 0 to 3 ns of SCK global tree
-    are assumed.
-11. The QSPI read data and output enables leave from the output and tristate registers of the I/O
+    rise to the CS_n rise, and the read data at the host. nextpnr does not constrain a path that
+    starts at a pin, and IO[0] reaches an SCK register through up to five LUT levels of the
+    command and address decode, so the quad-SPI target is kept in a region beside bank 4. With it
+    the IO setup margin is 0.83 to 2.86 ns on the four seeds; without it seed 4 missed the budget
+    by 0.39 ns (runs/pnr-2026-12-21-chain-floorplan). No check confirms that the cells stayed in
+    the region. The host and board figures, an SCK high and low time of 45 % of the period,
+    0.3 ns of input buffer spread and 0 to 3 ns of SCK global tree are assumed.
+10. The QSPI read data and output enables leave from the output and tristate registers of the I/O
     cells, eight flops in four SIOLOGIC cells on both seeds of runs/pnr-2026-12-21-qspi-io, which
     tests/flow/test_qspi_pads.py also checks at packing. The register to pin path is 0.05 to
     0.10 ns, which leaves 14.58 ns of the 17 ns read budget, against 11.81 ns with the fabric
@@ -161,7 +158,7 @@ Weaknesses and unchecked points:
     the I/O register clock-to-out and the output buffer, which nextpnr does not model and which
     are still to be taken from the data sheet.
 
-12. Hold is checked only as far as nextpnr-ecp5 0.11.1 analyses it. After routing it compares
+11. Hold is checked only as far as nextpnr-ecp5 0.11.1 analyses it. After routing it compares
     every register input with the launching registers of the same clock, using the minimum cell
     delays, the routed net delays (the same figures as for setup, no fast corner) and the
     clock-network skew, and counts zero slack as a violation. It prints a hold section only when
@@ -174,26 +171,26 @@ Weaknesses and unchecked points:
     between two clock domains, because nextpnr checks hold across domains only for clocks that
     trace back to one common driver, and none of the image's clocks does. For clocks it does
     relate, this version applies the delay between them with the wrong sign.
-13. The DELAYF tap of 25 ps, the meaning of its DIRECTION input and the IDDRX2F setup window in
+12. The DELAYF tap of 25 ps, the meaning of its DIRECTION input and the IDDRX2F setup window in
     the simulation models could not be checked against the vendor documents.
-14. Calibration takes about 17.8 ms at `CAL_DWELL` 1024 and needs the radio's training pattern
+13. Calibration takes about 17.8 ms at `CAL_DWELL` 1024 and needs the radio's training pattern
     for that long after power-on (assumed for the radio).
-15. Planted faults F002, F015 and F016 are marked equivalent by reading the code, not by a proof.
-16. The Icarus runs of the scheduler, snippet store and QSPI testbenches do not compile (queues
+14. Planted faults F002, F015 and F016 are marked equivalent by reading the code, not by a proof.
+15. The Icarus runs of the scheduler, snippet store and QSPI testbenches do not compile (queues
     and arrays of structs), so those testbenches and the host model of the top-level testbench run
     in Verilator only.
-17. A window must open at least two clk_a cycles before the earliest detection it accepts, because
+16. A window must open at least two clk_a cycles before the earliest detection it accepts, because
     the owner search leaves out a window opened while a detection is in flight. At the
     scheduler's send limit of 64 clk_sys cycles the margin is about 7 clk_a cycles
     (specification, section 5.1), a timing argument checked by the testbench, not by the Murphi
     model. The Murphi models fold the snippet report per window, which the RTL implements as the
     writers' idle level (specification, section 12).
-18. A clk_bus reset clears IRQ_STATUS and the release level, so a publish or a release around a
+17. A clk_bus reset clears IRQ_STATUS and the release level, so a publish or a release around a
     clk_bus reset can be lost; the host must read HOST_SWEEP and STATUS after one (interface,
     section 4.6). Registers of clk_sys and clk_a read zero for up to about 550 ns after a clk_bus
     reset ends.
-19. An ECC_INJECT write with neither enable set does not disarm a pending injection.
-20. Line coverage counts procedural lines only; continuous assignments and instances are not
+18. An ECC_INJECT write with neither enable set does not disarm a pending injection.
+19. Line coverage counts procedural lines only; continuous assignments and instances are not
     measured by Verilator's line coverage.
-21. Not mended in this change: the testbenches of the host port repeat parts of the top-level
+20. Not mended in this change: the testbenches of the host port repeat parts of the top-level
     wiring.

@@ -40,6 +40,7 @@ latency. Each fix was made after reading that run's failing endpoints.
 | correlator registers behind its one reset copy | four reset copies per correlator, one per stage group |
 | window entry enables behind the crossing's message flop | message registered once on arrival |
 | detector \|M\|^2 to candidate compare across the three DSP rows (set q) | detector multipliers in the two lower DSP rows |
+| QSPI IO setup budget on seed 4 of set r, IO[0] through five LUT levels | quad-SPI target kept in a region beside bank 4 |
 
 ## 3 Runs
 
@@ -64,6 +65,7 @@ following table, in MHz.
 | q | QSPI pad registers merged, static placer with rip-up | 122.4 | 119.6 | 119.1 | 121.1 |
 | q | the same, HeAP with rip-up (`make pnr`, commit 1966dff) | 119.4 | 119.8 | 124.0 | 124.0 |
 | r | the same netlist, detector multipliers in two rows (`make full`, commit fecb2dd) | 124.1 | 126.4 | 121.6 | 121.7 |
+| s | the same netlist, quad-SPI target beside bank 4 (`make pnr`, commit 8f6e9d7) | 124.5 | 120.3 | 126.3 | 121.4 |
 
 Sets n to q show a spread of about 10% between seeds of one netlist, and the failing endpoints
 moved between units from run to run (4 to 104 of them). With the chains bound, the failing
@@ -74,44 +76,26 @@ to the candidate compare by the window unit, with 3.9 to 5.4 ns of routing, so s
 detector's ten multipliers in the two lower rows. The flow now places with HeAP and routes with
 router2's timing-driven rip-up, and the committed seed stays 1.
 
-## 4 Final run
+## 4 Final runs
 
-The final run is set r, the place-and-route part of `make full` on seeds 1 to 4, RTL and flow of
-commit fecb2dd. The results are given in the following table, in MHz. The targets are 120 for
-clk_a and clk_b, 90 for clk_sys, 60 for clk_bus and 50 for qspi_sck.
+Set r is the place-and-route part of `make full` on seeds 1 to 4, RTL and flow of commit fecb2dd.
+Set s is `make pnr-seed-1` to `-4` on the same netlist after the quad-SPI region was added (commit
+8f6e9d7), and is the final run. The results are given in the following table, in MHz. The targets
+are 120 for clk_a and clk_b, 90 for clk_sys, 60 for clk_bus and 50 for qspi_sck.
 
-| Seed | clk_a | clk_b | clk_sys | clk_bus | qspi_sck | Hold | Crossings | I/O budget | Floorplan | Stage |
-|-----:|------:|------:|--------:|--------:|---------:|------|-----------|------------|-----------|-------|
-| 1 | 124.1 | 134.8 | 101.0 | 79.9 | 132.6 | none | pass | pass | pass | pass |
-| 2 | 126.4 | 143.2 | 108.0 | 78.8 | 139.0 | none | pass | pass | pass | pass |
-| 3 | 121.6 | 122.7 | 103.7 | 79.8 | 130.7 | none | pass | pass | pass | pass |
-| 4 | 121.7 | 129.8 | 94.2 | 76.9 | 134.1 | none | pass | fail | pass | fail (QSPI IO setup) |
+| Set | Seed | clk_a | clk_b | clk_sys | clk_bus | qspi_sck | IO setup (ns) | Hold | Crossings | Floorplan | Stage |
+|-----|-----:|------:|------:|--------:|--------:|---------:|--------------:|------|-----------|-----------|-------|
+| r | 1 | 124.1 | 134.8 | 101.0 | 79.9 | 132.6 | 1.04 | none | pass | pass | pass |
+| r | 2 | 126.4 | 143.2 | 108.0 | 78.8 | 139.0 | 1.60 | none | pass | pass | pass |
+| r | 3 | 121.6 | 122.7 | 103.7 | 79.8 | 130.7 | 1.79 | none | pass | pass | pass |
+| r | 4 | 121.7 | 129.8 | 94.2 | 76.9 | 134.1 | -0.39 | none | pass | pass | fail |
+| s | 1 | 124.5 | 144.9 | 101.4 | 75.9 | 169.1 | 0.83 | none | pass | pass | pass |
+| s | 2 | 120.3 | 134.1 | 94.6 | 80.7 | 161.4 | 2.05 | none | pass | pass | pass |
+| s | 3 | 126.3 | 154.1 | 94.1 | 80.8 | 163.3 | 1.53 | none | pass | pass | pass |
+| s | 4 | 121.4 | 143.0 | 93.9 | 81.0 | 153.1 | 2.86 | none | pass | pass | pass |
 
-Every clock meets its target on all four seeds. The seed comparison of `make full` passes and
-ecppack wrote the bitstream of seed 1 (not committed). From the summary of seed 1 and the seed
-comparison:
-
-```
-Fmax after routing
-  clk_a                   124.05     120.00      3.4  PASS
-  clk_b                   134.75     120.00     12.3  PASS
-  clk_bus                  79.87      60.00     33.1  PASS
-  clk_sys                 101.03      90.00     12.3  PASS
-  qspi_sck$TRELLIS_IO_IN    132.59      50.00    165.2  PASS
-Hold after routing
-  no hold violation reported
-Seeds
-  seed1    124.05  134.75   79.87  101.03  132.59  PASS
-  seed2    126.44  143.18   78.78  107.98  139.04  PASS
-  seed3    121.55  122.73   79.76  103.67  130.67  PASS
-  seed4    121.65  129.80   76.92   94.24  134.12  PASS
-Result: PASS
-Floorplan
-pass stream A chain: 66 MULT18X18D in columns 4 to 54, required column 63 or less and at least 66
-pass stream B chain: 66 MULT18X18D in columns 69 to 119, required column 69 or more and at least 66
-```
-
-Seed 4 misses the QSPI IO setup budget of *Sweep Detector Specification*, section 10.9:
+In set r every clock met its target on all four seeds, and seed 4 missed the QSPI IO setup budget
+of *Sweep Detector Specification*, section 10.9:
 
 ```
   pin to register, worst path, maximum                                        7.235  routed design, SDF
@@ -119,14 +103,42 @@ Seed 4 misses the QSPI IO setup budget of *Sweep Detector Specification*, sectio
   Worst path: qspi_io[0] -> u_qspi.hold_write_TRELLIS_FF_Q_DI_LUT4_Z_D_LUT4_Z_C_LUT4_A_Z_LUT4_C_Z_LUT4_Z_B_TRELLIS_FF_DI_Q_TRELLIS_FF_Q.DI
 ```
 
-The IO setup margin on seeds 1 to 3 is 1.04, 1.60 and 1.79 ns. The packed design uses 38,834
-LUT4, 33,865 flip-flops, 129 DP16KD and 132 MULT18X18D. `placed-seed1.png` is nextpnr's placement
-picture of seed 1.
+Set s keeps the target's 569 logic cells in columns 96 to 124, rows 78 to 94, and every check of
+the stage passes on all four seeds. `make bit` packs seed 1 (not committed). From the summary of
+seed 1 and the seed comparison of set s:
+
+```
+Fmax after routing
+  clk_a                   124.52     120.00      3.8  PASS
+  clk_b                   144.86     120.00     20.7  PASS
+  clk_bus                  75.90      60.00     26.5  PASS
+  clk_sys                 101.40      90.00     12.7  PASS
+  qspi_sck$TRELLIS_IO_IN    169.06      50.00    238.1  PASS
+Hold after routing
+  no hold violation reported
+  posedge clk_a -> posedge clk_a: 8.03 ns, 33 logic levels
+      u_receive.u_dsp_b.u_detector.m2_mag2[0]_TRELLIS_FF_Q_10 -> u_receive.u_dsp_b.u_detector.candidate_TRELLIS_FF_Q
+Seeds
+  seed1    124.52  144.86   75.90  101.40  169.06  PASS
+  seed2    120.31  134.12   80.66   94.58  161.39  PASS
+  seed3    126.31  154.11   80.76   94.14  163.35  PASS
+  seed4    121.36  143.04   80.96   93.85  153.09  PASS
+Result: PASS
+Floorplan
+pass stream A chain: 66 MULT18X18D in columns 4 to 54, required column 63 or less and at least 66
+pass stream B chain: 66 MULT18X18D in columns 69 to 119, required column 69 or more and at least 66
+```
+
+The packed design uses 38,834 LUT4, 33,865 flip-flops, 129 DP16KD and 132 MULT18X18D.
+`placed-seed1.png` is nextpnr's placement picture of seed 1 of set s.
 
 ## 5 Not checked
 
-The QSPI IO paths run from the pins through up to five LUT levels of the command and address
-decode to the SCK registers, and no constraint holds them, so their margin follows the placement
-(seed 4 misses it). The clk_a margin of 1.3 to 5.4% can be lost to a change in the receive
-chains. The layouts were compared on the seeds above only. The out-of-context runs of the changed units (channel filter 191.2,
-detector 179.0 and window unit 170.7 MHz at 160 MHz, seed 1) have no record of their own.
+The clk_a margin of set s is 0.3 to 5.3%, and the seeds of one netlist spread by 4 to 10% in
+these sets, so a change in the receive chains can take a seed below 120 MHz. The worst clk_a path
+is still a detector's compare after its squared magnitude. No check confirms that the quad-SPI
+cells stayed in their region; the I/O budget checks the timing that the region is for. The
+layouts were compared on the seeds above only. The out-of-context runs of the changed units
+(channel filter 191.2, detector 179.0 and window unit 170.7 MHz at 160 MHz, seed 1) have no record
+of their own. The rest of `make full` (full-length scenarios, coverage, gate-level smoke test and
+four-state runs) ran on set r and is recorded in runs/tb-release-checks-2026-12-21.

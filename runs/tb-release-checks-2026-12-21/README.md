@@ -219,9 +219,35 @@ were kept outside the repository.
 The coverage minimum and the planted netlist fault of the earlier record were not repeated, since
 neither coverage_report.py nor the checker changed.
 
-## 7 Not Checked
+## 7 make full on Commit fecb2dd
 
-- `make full` from a clean checkout, place and route, and the bitstream.
+`make full` was then run as a whole on the working tree of commit fecb2dd (not a clean
+checkout), after the receive chain floorplan and the latency-neutral register changes of record
+pnr-2026-12-21-chain-floorplan. Its place-and-route seeds are set r of that record, and the seed
+comparison passed with every clock met on seeds 1 to 4. ecppack wrote the bitstream of seed 1,
+which is not committed. The other checks gave the following results.
+
+| Target              | Commit fecb2dd                                                            |
+|---------------------|---------------------------------------------------------------------------|
+| tb-full             | 8 of 9 PASS, dr2_full XFAIL; 957.0 ns (early_steps_full) and 934.7 ns (stop_a_fine_full) worst, 102,656 bytes in 4.1068 ms |
+| tb-coverage         | 95.7% (2116 of 2211 lines), PASS                                          |
+| tb-gate             | `basic` PASS on the netlist                                               |
+| tb-fourstate, -no-a, -no-b | PASS, 5 output pins checked each                                   |
+
+```
+coverage: PASS 95.7% of 2211 RTL lines, minimum 90.0%
+basic                        PASS     124.8    126.6
+check_fourstate: 5 output pins, 5 checked, PASS
+9 scenarios in 324.4 s
+```
+
+The uncovered lines are those of section 2, shifted by the changed files, and four lines of
+window_unit.sv (136, 415, 419 and 425: the unstamped, overflow, extra and drop counters). The RTL of
+commit fecb2dd is also the RTL of commit 8f6e9d7, which changes only the floorplan script.
+
+## 8 Not Checked
+
+- `make full` from a clean checkout.
 - Timing and unknown states on the netlist, which runs in two states with zero delay.
 - The image's own netlist. Kept boundaries, kept probes and eight slots give a netlist of 57,711
   cells that differs from the one placed and routed.
