@@ -13,7 +13,8 @@ from pathlib import Path
 ROOT = Path(__file__).resolve().parents[1]
 
 DEVICE    = {"--85k": None, "--package": "CABGA554", "--speed": "8"}
-PLACER    = "static"
+PLACERS   = {"place": "heap", "ooc": "static"}
+ROUTE     = {"--router": ["router2"], "--tmg-ripup": [None]}
 FORBIDDEN = ["--timing-allow-fail", "--lpf-allow-unconstrained", "--force"]
 LPF       = "constraints/sweep_detector.lpf"
 SYNTH_OPTIONS = ["-nowidelut"]
@@ -109,8 +110,15 @@ def check_nextpnr(stage, words, problems):
         if option in found:
             problems.append(f"{stage}: nextpnr has {option}")
     kind = "pack" if "--pack-only" in found else "ooc" if "--out-of-context" in found else "place"
-    if kind != "pack" and found.get("--placer") != [PLACER]:
-        problems.append(f"{stage}: nextpnr --placer {found.get('--placer')}, must be {PLACER}")
+    if kind != "pack" and found.get("--placer") != [PLACERS[kind]]:
+        problems.append(f"{stage}: nextpnr --placer {found.get('--placer')}, "
+                        f"must be {PLACERS[kind]}")
+    if kind == "place":
+        for option, value in ROUTE.items():
+            if found.get(option) != value:
+                wanted = " ".join([option] + [item for item in value if item])
+                problems.append(f"{stage}: nextpnr {option} {found.get(option)}, "
+                                f"must be {wanted}")
     if kind != "ooc" and found.get("--lpf") != [LPF]:
         problems.append(f"{stage}: nextpnr --lpf {found.get('--lpf')}, must be {LPF}")
     return kind
