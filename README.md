@@ -62,10 +62,9 @@ their inputs changes.
 
 The figures below come from the RTL of commit 8f6e9d7 (the same RTL as commit fecb2dd, on which
 `make full` ran) unless a row names another run, and each names the run or test that produced it.
-The whole image is built: both receive streams, the
-snippet stores, the ECC of the metric table, the quad-SPI host port with its register bus, and the
-clock-loss monitors with the frequency check. The CI test command passed on a clean clone of
-commit 9908745 with an empty HOME in 12.0 minutes.
+The whole image is built: both receive streams, the snippet stores, the ECC of the metric table, the
+quad-SPI host port with its register bus, and the clock-loss monitors with the frequency check. The
+CI test command passed on a clean clone of commit 14ee146 with an empty HOME in 11.7 minutes.
 
 | Target | State | Figure and source |
 |---|---|---|
