@@ -18,8 +18,8 @@ the top-level scenarios of the ci set (``make tb``), the planted faults (``make 
 synthesis and packing. ``make model`` and ``make model-rtl`` run the protocol models outside CI.
 ``make full`` runs place and route on four seeds with their comparison, the bitstream of the
 committed seed, the full-length scenarios (``tb-full``) and the release checks ``tb-coverage``,
-``tb-gate``, ``tb-fourstate``, ``tb-fourstate-no-a`` and ``tb-fourstate-no-b`` (record
-tb-release-checks-2026-12-21, commit 713aa93).
+``tb-gate``, ``tb-fourstate``, ``tb-fourstate-no-a`` and ``tb-fourstate-no-b``. It passed on a
+clean checkout of commit 55ad2cb (record tb-release-checks-2026-12-21).
 
 1 Model Tests
 =============
@@ -396,20 +396,21 @@ T-R1 dr1_full, dr2_full, dr4_full, Sweeps of 128 frames 1 us apart through the w
                                    us of the last chip.
 T-R2 140-slot build                The same with SLOTS_MAX = 140, the image closed again.   planned
                                    The scheduler, ranker and snippet store unit tests
-                                   already run at 140 slots, and each floorplan region
+                                   already run at 140 slots, and each side of the floorplan
                                    holds the 58 EBRs of a store at 140 slots.
 T-R3 Coverage                      The testbench covers at least 90% of the RTL's lines.    exists,
-                                                                                            95.6%
+                                                                                            95.7%
 T-R4 Gate-level smoke              basic runs on the synthesized netlist.                   exists, pass
 T-R5 Four-state run                A short Icarus run shows no unknown control output after exists, pass
                                    reset, with both forwarded clocks (tb-fourstate) and     (all three,
-                                   with clock A or clock B absent from power-on             commit 713aa93)
+                                   with clock A or clock B absent from power-on             commit 55ad2cb)
                                    (tb-fourstate-no-a, tb-fourstate-no-b, DR-25). The
                                    check also fails on an output port of the top level
                                    that the run does not check.
-T-R6 Place and route, four seeds   make full places and routes seeds 1 to 4 side by side    exists
-                                   and compares them (T-F3).
+T-R6 Place and route, four seeds   make full places and routes seeds 1 to 4 side by side    exists, every
+                                   and compares them (T-F3).                                clock met on
+                                                                                            all four
 ==== ============================= ======================================================== ============
 
-The last full-length run (record tb-release-checks-2026-12-21, commit 713aa93) passed every
+The last full-length run (record tb-release-checks-2026-12-21, commit 55ad2cb) passed every
 scenario of the full set but dr2_full, which failed as expected (DR-2).

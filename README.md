@@ -60,8 +60,9 @@ their inputs changes.
 
 ## Status
 
-The figures below come from the RTL of commit 8f6e9d7 (the same RTL as commit fecb2dd, on which
-`make full` ran) unless a row names another run, and each names the run or test that produced it.
+The figures below come from the RTL of commit 8f6e9d7 unless a row names another run, and each
+names the run or test that produced it. `make full` passed on a clean checkout of commit 55ad2cb,
+which has the same RTL and flow (runs/tb-release-checks-2026-12-21).
 The whole image is built: both receive streams, the snippet stores, the ECC of the metric table, the
 quad-SPI host port with its register bus, and the clock-loss monitors with the frequency check. The
 CI test command passed on a clean clone of commit 14ee146 with an empty HOME in 11.7 minutes.
@@ -88,8 +89,8 @@ CI test command passed on a clean clone of commit 14ee146 with an empty HOME in 
 | Every port on its pin and I/O standard | met | constraints/sweep_detector.lpf, checked against the Trellis database by scripts/pinout.py |
 | Protocols model-checked | met for the built rules | `make model`: ownership and window/record pipeline, no violation; `make model-rtl` shows the earlier rules failing |
 | Planted faults caught by CI | met | 11 of 11 active faults, 2 in constraints or flow settings; F015 and F016 of the new units shown equivalent and redrawn (`make faults`) |
-| Coverage 90%, gate-level smoke, four-state run | met | 95.7% of RTL lines (2116 of 2211) over the 26 CI scenarios, basic passes on the netlist, no X or Z on the control nets and output pins after reset with both clocks, clock A absent and clock B absent (`make full` on commit fecb2dd, runs/tb-release-checks-2026-12-21) |
-| Full-length scenarios | met except DR-2 | 8 of the 9 full-set scenarios pass and dr2_full fails as expected (`make full` on commit fecb2dd, runs/tb-release-checks-2026-12-21) |
+| Coverage 90%, gate-level smoke, four-state run | met | 95.7% of RTL lines (2116 of 2211) over the 26 CI scenarios, basic passes on the netlist, no X or Z on the control nets and output pins after reset with both clocks, clock A absent and clock B absent (`make full` on a clean checkout of commit 55ad2cb, runs/tb-release-checks-2026-12-21) |
+| Full-length scenarios | met except DR-2 | 8 of the 9 full-set scenarios pass and dr2_full fails as expected (`make full` on a clean checkout of commit 55ad2cb, runs/tb-release-checks-2026-12-21) |
 
 
 ## Known issues
@@ -122,20 +123,17 @@ Not built or not run:
 6. The 140-slot build (the requirement after the first release) is not built or closed. The unit
    tests of the scheduler, ranker and snippet store run at 140 slots, and the floorplan sites
    hold the 58 EBRs a store takes then.
-7. `make full` has not been run from a clean checkout. It passed as a whole on the working tree of
-   commit fecb2dd (runs/tb-release-checks-2026-12-21), whose RTL is that of the final place and
-   route. The gate-level smoke test runs `basic`, which reads neither the host port nor the
-   snippet stores, on a netlist with five unit boundaries and seven probed nets kept and eight
-   slots. `host_readout` passed once on a netlist of commit 713aa93, outside the make target. A
-   probed net left off the keep list of tb/gate/synth_gate.ys can read zero in the two-state
-   simulation where synthesis leaves bits of it undriven. The CI scenarios do not provoke host
-   reads of the unmapped space, a read that starts on the high word of a table entry, an accepted
-   calibration request or a calibration failure (both covered by the capture unit test), a
-   detection without gap noise (item 3), a hold while a restarted capture settles, or the window
-   unit's error counters.
-
 Weaknesses and unchecked points:
 
+7. The gate-level smoke test runs `basic`, which reads neither the host port nor the snippet
+   stores, on a netlist with five unit boundaries and seven probed nets kept and eight slots.
+   `host_readout` passed once on a netlist of commit 713aa93, outside the make target. A probed
+   net left off the keep list of tb/gate/synth_gate.ys can read zero in the two-state simulation
+   where synthesis leaves bits of it undriven. The CI scenarios do not provoke host reads of the
+   unmapped space, a read that starts on the high word of a table entry, an accepted calibration
+   request or a calibration failure (both covered by the capture unit test), a detection without
+   gap noise (item 3), a hold while a restarted capture settles, or the window unit's error
+   counters.
 8. The clk_a margin is 0.3 to 5.3% on seeds 1 to 4 (120.3 to 126.3 MHz), and the seeds of one
    netlist spread by 4 to 10%, so a change in the receive chains can take clk_a below 120 MHz on
    some seeds (runs/pnr-2026-12-21-chain-floorplan). The worst paths sit in the detectors, from

@@ -245,9 +245,17 @@ The uncovered lines are those of section 2, shifted by the changed files, and fo
 window_unit.sv (136, 415, 419 and 425: the unstamped, overflow, extra and drop counters). The RTL of
 commit fecb2dd is also the RTL of commit 8f6e9d7, which changes only the floorplan script.
 
+The same `make full` then ran from a clean checkout of commit 55ad2cb, in a fresh build folder
+with an empty HOME, in 32 minutes, and passed with exit status 0. Its RTL and flow are those of
+commit 8f6e9d7, the final run of record pnr-2026-12-21-chain-floorplan (set s), whose four seeds
+it reproduced to the last digit (clk_a 124.52, 120.31, 126.31 and 121.36 MHz, every stage
+passing), and its other results are those of the table above: 8 of 9 full-length scenarios with
+dr2_full as the expected failure and the worst strobes at 957.0 and 934.7 ns, coverage 95.7%,
+`basic` on the netlist and the three four-state runs passing. ecppack wrote the bitstream of
+seed 1.
+
 ## 8 Not Checked
 
-- `make full` from a clean checkout.
 - Timing and unknown states on the netlist, which runs in two states with zero delay.
 - The image's own netlist. Kept boundaries, kept probes and eight slots give a netlist of 57,711
   cells that differs from the one placed and routed.
