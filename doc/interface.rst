@@ -419,7 +419,8 @@ Addresses from 0x00008C to 0x0000FF read zero and ignore writes. A write to ECC_
 or bit 15 set arms it, and the next metric table word written whose word index equals bits 17 to 16
 is stored with the chosen bits flipped, after which armed clears. A bit number above 71 flips
 nothing, and the same number in both fields flips its bit once. A write with neither enable set
-leaves an armed injection as it was, while bits 17 to 0 read back the value written. The rank
+disarms a pending injection, and a new write with an enable set replaces it. Bits 17 to 0 read back
+the value written. The rank
 write-back rewrites word 0 of every slot, so an error planted in word 0 is overwritten when the
 slot is ranked.
 

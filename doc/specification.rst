@@ -670,7 +670,7 @@ The ECC_INJECT register plants errors for test. A write with bit 7 or bit 15 set
 one or two bit numbers of its fields (0 to 71, a number above 71 flips nothing) and a word index
 (0 to 3). The next word written in ``clk_sys`` whose word index (address bits 1 to 0) matches is
 stored with those bits flipped, and the injection then disarms. The register lives in ``clk_sys``
-and is cleared by its reset. A write with neither enable set leaves an armed injection as it was.
+and is cleared by its reset. A write with neither enable set disarms a pending injection.
 Since the rank write-back rewrites word 0 of every slot, an error planted in word 0 by a slot write
 is overwritten when the slot is ranked.
 

@@ -574,7 +574,7 @@ module host_bus
         if (command_sys.inject) begin
           inject_bits_sys <= command_sys.data[15:0];
           inject_word_sys <= command_sys.data[17:16];
-          inject_arm_sys  <= command_sys.data[7] || command_sys.data[15];
+          inject_arm_sys  <= 1'b1;
         end
         if (command_sys.clear_loss)
           clear_loss_sys <= 1'b1;
