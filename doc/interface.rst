@@ -365,7 +365,7 @@ The registers are given in the following table.
 ========= ================== ==== ======== =============================================================
 Address   Name               Type Domain   Content
 ========= ================== ==== ======== =============================================================
-0x000000  ID                 RO   clk_bus  0x53570001
+0x000000  ID                 RO   clk_bus  0x53570100, see below
 0x000004  STATUS             RO   several  status bits, see below
 0x000008  CONTROL            WO   several  bit 0 release the host buffer (clk_bus), bit 1 calibrate
                                            stream A (clk_a), bit 2 calibrate stream B (clk_b), bit 3
@@ -415,7 +415,18 @@ Address   Name               Type Domain   Content
                                            bits 31 to 16 the same for stream B
 ========= ================== ==== ======== =============================================================
 
-Addresses from 0x00008C to 0x0000FF read zero and ignore writes. A write to ECC_INJECT with bit 7
+Addresses from 0x00008C to 0x0000FF read zero and ignore writes. ID holds the image's signature
+and release, encoded as in the following table. This release is 1.0, which reads 0x53570100.
+
+======== ================= ==========================================
+Bits     Field             Value
+======== ================= ==========================================
+31:16    signature         0x5357, the ASCII characters "SW"
+15:8     major release     1
+7:0      minor release     0
+======== ================= ==========================================
+
+A write to ECC_INJECT with bit 7
 or bit 15 set arms it, and the next metric table word written whose word index equals bits 17 to 16
 is stored with the chosen bits flipped, after which armed clears. A bit number above 71 flips
 nothing, and the same number in both fields flips its bit once. A write with neither enable set

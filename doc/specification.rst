@@ -291,6 +291,33 @@ stops the edge clock (section 9.4), and the settling time lets it see the restar
 the domain is released. The sequencers are cleared by the power-on reset of ``clk_sys`` only, so a
 ``clk_sys`` reset alone leaves both streams running.
 
+At power-on the resets are released in the order of the following table, counted in the RTL of
+``reset_ctrl`` from the edge of ``clk_sys`` on which ``por_sys`` falls (cycle 0). The stream
+domains are released last, through their capture start-up, and each capture then calibrates
+(*Sweep Detector Interface*, section 2.2) before its stream carries samples.
+
+==== ================================ ===================================== ========================
+Step Reset                            Released                              Condition
+==== ================================ ===================================== ========================
+1    ``por_sys``                      2 ``clk_sys`` edges after             ``board_rst_n`` high and
+                                      the condition                         PLL locked
+2    request flops of ``clk_sys``,    ``clk_sys`` cycle 1                   ``por_sys`` low, no
+     ``clk_bus``, ``por_bus``,                                              SOFT_RESET hold
+     ``por_a``, ``por_b``
+3    ``rst_sys``                      ``clk_sys`` cycle 3                   step 2
+4    ``rst_bus``, ``por_bus``         2 ``clk_bus`` edges after step 2      step 2
+5    ``por_a``, ``por_b``, clock      2 edges of the stream clock after     the stream clock runs
+     monitor resets                   step 2
+6    capture start-up, A and B        ``clk_sys`` cycles 1 to 56: edge      ``por_sys`` low
+                                      clock stopped, CLKDIVF reset and
+                                      released (3 x 8 cycles), 32 cycles
+                                      settling
+7    ``rst_a``, ``rst_b``             request cleared in ``clk_sys`` cycle  stream running, no hold
+                                      58, then 2 stream clock edges, and    and no clock loss
+                                      one more for the unit copies
+                                      (about 0.66 us after step 1)
+==== ================================ ===================================== ========================
+
 3.2 Reset of one domain alone
 -----------------------------
 
@@ -1468,7 +1495,7 @@ the floorplan check pass on all four. The seeds of one netlist spread by about 5
 and earlier netlists spread by up to 10%, so the margin of 0.3 to 5.3% can be lost to a change in
 the receive chains. The quad-SPI target is kept in a region beside bank 4 (columns 96 to 124,
 rows 78 to 94) for the IO budget of section 10.9. HeAP legalises a region of its 569 cells without
-trouble.
+trouble, and ``scripts/check_floorplan.py`` also fails the stage if one of them lies outside it.
 
 11 Changes Against the Architecture Plan
 ========================================

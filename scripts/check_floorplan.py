@@ -6,8 +6,10 @@
 #
 # Reads the "name type x y" lines of scripts/placement_dump.py. Every block
 # RAM of a snippet store and every multiplier of a receive chain must lie on
-# its stream's side of the die, and each group must have at least its
-# minimum count. A missing file, an unparsed line or an empty group fails.
+# its stream's side of the die, every logic cell of the quad-SPI target
+# must lie in its region beside bank 4, and each group must have at least
+# its minimum count. A missing file, an unparsed line or an empty group
+# fails.
 
 import argparse
 import sys
@@ -18,16 +20,29 @@ MIN_BLOCKS   = 48
 CENTRE_LEFT  = 63
 CENTRE_RIGHT = 69
 MIN_MULTS    = 66
+MIN_QSPI     = 1
+
+# The region bound in scripts/floorplan.py, columns then rows
+QSPI_REGION  = (96, 78, 124, 94)
+QSPI_CELLS   = ("TRELLIS_COMB", "TRELLIS_FF", "TRELLIS_RAMW")
+
+
+def in_qspi_region(x, y):
+    return QSPI_REGION[0] <= x <= QSPI_REGION[2] and QSPI_REGION[1] <= y <= QSPI_REGION[3]
+
 
 GROUPS = (
-    ("u_snip_a.", "DP16KD", "stream A store", lambda x: x <= LEFT_LIMIT,
+    ("u_snip_a.", ("DP16KD",), "stream A store", lambda x, y: x <= LEFT_LIMIT,
      f"column {LEFT_LIMIT} or less", MIN_BLOCKS),
-    ("u_snip_b.", "DP16KD", "stream B store", lambda x: x >= RIGHT_LIMIT,
+    ("u_snip_b.", ("DP16KD",), "stream B store", lambda x, y: x >= RIGHT_LIMIT,
      f"column {RIGHT_LIMIT} or more", MIN_BLOCKS),
-    ("u_receive.u_dsp_a.", "MULT18X18D", "stream A chain", lambda x: x <= CENTRE_LEFT,
+    ("u_receive.u_dsp_a.", ("MULT18X18D",), "stream A chain", lambda x, y: x <= CENTRE_LEFT,
      f"column {CENTRE_LEFT} or less", MIN_MULTS),
-    ("u_receive.u_dsp_b.", "MULT18X18D", "stream B chain", lambda x: x >= CENTRE_RIGHT,
+    ("u_receive.u_dsp_b.", ("MULT18X18D",), "stream B chain", lambda x, y: x >= CENTRE_RIGHT,
      f"column {CENTRE_RIGHT} or more", MIN_MULTS),
+    ("u_qspi.", QSPI_CELLS, "quad-SPI target", in_qspi_region,
+     f"columns {QSPI_REGION[0]} to {QSPI_REGION[2]}, rows {QSPI_REGION[1]} to {QSPI_REGION[3]}",
+     MIN_QSPI),
 )
 
 
@@ -44,10 +59,11 @@ def read_placement(path):
 
 def check(sites):
     lines, failed = [], False
-    for prefix, kind, label, inside, where, minimum in GROUPS:
+    for prefix, kinds, label, inside, where, minimum in GROUPS:
+        kind = "/".join(kinds)
         mine = [(name, x, y) for name, cell, x, y in sites
-                if name.startswith(prefix) and cell == kind]
-        outside = [(name, x, y) for name, x, y in mine if not inside(x)]
+                if name.startswith(prefix) and cell in kinds]
+        outside = [(name, x, y) for name, x, y in mine if not inside(x, y)]
         if not mine:
             lines.append(f"FAIL {label}: no {kind} under {prefix.rstrip('.')} placed")
             failed = True

@@ -22,7 +22,10 @@ def stores(a_column=10, b_column=100, count=50, chain_a=30, chain_b=90, mults=66
     lines += [f"u_snip_b.lane{k} DP16KD {b_column} 46" for k in range(count)]
     lines += [f"u_receive.u_dsp_a.mult{k} MULT18X18D {chain_a} 34" for k in range(mults)]
     lines += [f"u_receive.u_dsp_b.mult{k} MULT18X18D {chain_b} 58" for k in range(mults)]
-    return lines + ["u_receive.ring DP16KD 60 70", "u_receive.u_dsp_a.ring DP16KD 100 70"]
+    lines += [f"u_qspi.cell{k} TRELLIS_COMB {100 + k % 20} {80 + k % 10}" for k in range(40)]
+    lines += [f"u_qspi.flop{k} TRELLIS_FF 124 94" for k in range(4)]
+    return lines + ["u_receive.ring DP16KD 60 70", "u_receive.u_dsp_a.ring DP16KD 100 70",
+                    "u_qspi.io0 TRELLIS_IO 126 95"]
 
 
 def test_both_sides_pass(tmp_path):
@@ -88,3 +91,26 @@ def test_missing_multipliers_fail(tmp_path):
 def test_old_three_field_line_fails(tmp_path):
     result = run(tmp_path, stores() + ["u_snip_a.extra 10 22"])
     assert result.returncode == 1
+
+
+def test_qspi_cell_outside_region_fails(tmp_path):
+    lines = stores()
+    index = lines.index("u_qspi.cell5 TRELLIS_COMB 105 85")
+    lines[index] = "u_qspi.cell5 TRELLIS_COMB 105 70"
+    result = run(tmp_path, lines)
+    assert result.returncode == 1
+    assert "FAIL quad-SPI target" in result.stdout
+    assert "u_qspi.cell5" in result.stdout
+
+
+def test_qspi_flop_left_of_region_fails(tmp_path):
+    lines = stores()
+    lines = [line.replace("TRELLIS_FF 124 94", "TRELLIS_FF 95 94") for line in lines]
+    result = run(tmp_path, lines)
+    assert result.returncode == 1
+
+
+def test_missing_qspi_cells_fail(tmp_path):
+    result = run(tmp_path, [line for line in stores() if not line.startswith("u_qspi.")])
+    assert result.returncode == 1
+    assert "no TRELLIS_COMB/TRELLIS_FF/TRELLIS_RAMW under u_qspi" in result.stdout

@@ -49,7 +49,7 @@ Other targets:
 
 | Target | What it runs |
 |---|---|
-| `make pnr SEED=n` | full place and route of the whole design on one seed (committed seed 3), no allow-fail options |
+| `make pnr SEED=n` | full place and route of the whole design on one seed (committed seed 1), no allow-fail options |
 | `make bit` | ecppack of the routed design of the committed seed |
 | `make ooc UNIT=name FREQ=mhz` | out-of-context place and route of one unit |
 | `make model` | Murphi protocol models, outside CI (needs Debian's `rumur` package) |
@@ -57,6 +57,18 @@ Other targets:
 
 `build/` holds every generated file and is not committed. Stages are redone when the content of
 their inputs changes.
+
+## Hand-off
+
+The board and system documents of the release are the following. Each is complete where it lies.
+
+| Item | Where |
+|---|---|
+| Pin and bank plan | Interface, section 1 (every port with its pin, bank, I/O standard and termination) and Specification, section 10.7 (pins per bank); `constraints/sweep_detector.lpf`, checked against the Trellis database by `scripts/pinout.py` |
+| Clock plan | Specification, section 2.1 (PLL settings with the VCO, both captures' edge clocks and dividers) and section 2.2 (every crossing) |
+| Reset plan | Specification, section 3.1 (every reset source and the power-on release order) and sections 3.2 to 3.4 (a reset of one domain, refused transfers, crossing pair resets) |
+| Floorplan | Specification, sections 7.5 and 10.10, applied by `scripts/floorplan.py` and checked by `scripts/check_floorplan.py`; placement of the release run in `runs/release-1.0-2026-12-22/placed-seed1.png` |
+| External timing | Specification, section 10.9, and Interface, sections 2 to 4 |
 
 ## Status
 
