@@ -211,7 +211,8 @@ $(PNR_DIR)/seed%/done: $(PNR_DIR)/seed%/inputs.sha
 	$(PYTHON) scripts/check_crossings.py --report $(@D)/report.json --log $(@D)/pnr.log \
 	  --spec doc/specification.rst --lpf $(LPF) --out $(@D)/crossings.txt || status=1; \
 	$(PYTHON) scripts/io_budget.py --log $(@D)/pnr.log --report $(@D)/report.json \
-	  --lpf $(LPF) --sdf $(@D)/top.sdf --out $(@D)/io_budget.txt || status=1; \
+	  --lpf $(LPF) --sdf $(@D)/top.sdf --spec doc/specification.rst --package rtl/sweep_pkg.sv \
+	  --out $(@D)/io_budget.txt || status=1; \
 	$(PYTHON) scripts/check_floorplan.py --placement $(@D)/placement.txt \
 	  --out $(@D)/floorplan.txt || status=1; \
 	if [ $$status -ne 0 ]; then \

@@ -8,7 +8,7 @@ buffer depths, clock crossings, resources and pins), recomputed its budgets and 
 they could show with a failing case. Rows DR-1 to DR-12 are their findings. Rows DR-13 to DR-18 are
 later faults found in the plan the same way, which changed the sweep-detect format, the detection
 test and the buffer and host-port rules. Rows DR-19 and DR-20 were found by reading the RTL against
-the specification and the measured latencies. Rows DR-21 to DR-28 are faults found later in the
+the specification and the measured latencies. Rows DR-21 to DR-30 are faults found later in the
 routed runs, the flow scripts and CI setup, the budgets, the release checks, the building of the
 units and the model runs, each shown with its failing case. Rows MC-1 to MC-10 are the
 counterexamples of the protocol models (*Sweep Detector Specification*, section 12.3), each given by
@@ -223,6 +223,26 @@ DR-28 The SNR of a detection came from one         high     The noise sums take 
                                                             99.0% of frames read within 1 dB from 5
                                                             to 20 dB, 96.6 to 98.4% at 25 dB and
                                                             63.3 to 91.8% at 30 dB.
+DR-29 The calibration accepted a lane whose widest medium   The stream input budget sets the         test_io_budget.py
+      error-free run was 4 DELAYF taps, about 100           acceptance (specification, section       test_lvds_four_tap_acceptance_fails
+      ps of the 2.083 ns bit, and set it with one           10.9.2). The drift of 0.290 ns needs 12  and test_lvds_narrow_eye_fails.
+      good tap (25 ps) on its short side. A drift           good taps on each side of the chosen     A capture unit case with a
+      of the data path or of the radio after                tap, so EYE_MIN_TAPS in sweep_pkg is 25. 24-tap eye, planned (T-U4).
+      calibration larger than that gives bit                io_budget.py fails when the constant
+      errors on the lane while STATUS shows the             keeps less than the drift or exceeds the
+      stream calibrated.                                    expected run of 34 taps. A lane that
+                                                            passes keeps its tap.
+DR-30 The quad-SPI read budget left 14.58 ns of 17 low      Every figure has a value and a source in test_io_budget.py (read data
+      ns to the SCK input buffer, the global tree,          the tables of the specification's        late and early, missing,
+      the I/O register clock-to-out and the output          section 10.9, which io_budget.py reads   unparsed and sourceless figures,
+      buffer, which had no values, so no device             by symbol. It fails on a negative        beam-select skew, slow sector
+      figure could make it fail. The 17 ns counted          margin, on a figure that is missing, has route, short pulse, radio pin
+      the board delay once, although SCK reaches            no source or is not a number, and on an  without a path), record
+      the image and the data return to the host             untraced path. The read data leave 4.579 io-budget-2026-12-21 (four
+      through it, so the limit is 16 ns. The                ns of 16 ns and 0.999 ns over the 2 ns   seeds).
+      beam-select skew of 2 ns was a single                 minimum, and the radio control inputs
+      estimate, and the sector ID window of 11 to           are budgeted on their routes.
+      33 ns had no routes.
 MC-1  A clk_sys reset clears the ownership state   medium   Ownership is cleared at power-on only.   rtl_owner_reset (make
       and moves the host buffer while the host                                                       model-rtl), ownership,
       reads it.                                                                                      tb_sweep_scheduler.sv case
@@ -284,3 +304,9 @@ they are fixed or moved into the table.
   and at the top level only by the planned part of T-S17.
 - The model's window assignment does not wrap with the 32-bit sample index while the window unit
   does (test_windows.py test_window_across_index_wrap, an expected failure).
+- The device figures of the interface budgets (DR-29, DR-30) are allowances not yet checked against
+  the ECP5 data sheet. The stream acceptance keeps 0.010 ns over its drift allowance and the read
+  data hold 0.999 ns over its minimum.
+- A calibration that fails on a lane's run leaves the DELAYF direction set for a decrease until a
+  reset of the stream's domain, so a new request without that reset steps the lines the wrong way
+  (specification, section 13). No test covers a request after a failed calibration.

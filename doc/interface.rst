@@ -114,14 +114,17 @@ bank's PCLKT pin.
 During training every data pair carries the same PRBS-7 sequence (x^7 + x^6 + 1), in phase at the
 radio's pins, so each training word is 0x0000 or 0xFFFF. The capture takes the lanes in turn. For
 each lane it steps the DELAYF through its 128 taps, counts PRBS self-check errors for
-``CAL_DWELL`` cycles at each tap, and sets the lane to the centre of its widest error-free run of
-at least 4 taps. It then delays each lane by whole bits until it matches lane 0, which corrects
-offsets of -8 to +7 bits. Calibration runs once after power-on and again on a host request
-(CONTROL register), and the result is kept through every reset other than power-on. With
-``CAL_DWELL`` at 1024 ``clk_a`` cycles, the tap sweep takes about 16 x 128 x 1044 = 2.14 million
-cycles and the alignment up to 0.25 million more, about 20 ms in all (counted from the RTL), and
-the radio must send the training pattern for all of it. The figures the calibration relies on are
-given in the following table.
+``CAL_DWELL`` cycles at each tap, and finds the widest run of taps without an error. A lane passes
+when that run is at least ``EYE_MIN_TAPS`` taps long (``rtl/sweep_pkg.sv``, 25 taps), so the
+shortest run that passes is 25 taps and a run of 24 fails. A lane that passes is set to tap
+best_start + floor(L / 2) of its run of L taps, which keeps at least 12 good taps on either side
+(*Sweep Detector Specification*, section 10.9.2). The capture then delays each lane by whole bits
+until it matches lane 0, which corrects offsets of -8 to +7 bits. Calibration runs once after
+power-on and again on a host request (CONTROL register), and the result is kept through every
+reset other than power-on. With ``CAL_DWELL`` at 1024 ``clk_a`` cycles, the tap sweep takes about
+16 x 128 x 1044 = 2.14 million cycles and the alignment up to 0.25 million more, about 20 ms in all
+(counted from the RTL), and the radio must send the training pattern for all of it. The figures
+the calibration relies on are given in the following table.
 
 ================================================ ===================== ==========
 Figure                                           Value                 Source
@@ -129,8 +132,33 @@ Figure                                           Value                 Source
 bit period                                       2.083 ns              format
 skew of any data pair against pair 0 at the pins -8 to +7 bit periods  assumed
 forwarded clock to data at the pins              edges aligned         assumed
+radio clock-to-data skew, change between the     0.200 ns max          assumed
+rising and falling edges of one pair
+radio data jitter against the forwarded clock    0.150 ns peak to peak assumed
+radio clock-to-data drift after calibration      0.100 ns max each way assumed
 training pattern after power-on or a request     about 20 ms           assumed
 ================================================ ===================== ==========
+
+The outcome of a calibration as the host sees it is given in the following table. STATUS bits 5
+and 7 belong to stream A and bits 6 and 8 to stream B (section 4.6).
+
+======================================== =========== =========== ===========================
+Outcome                                  calibrated  cal_error   Sample words of the stream
+======================================== =========== =========== ===========================
+calibration running                      0           0           none, the stream is zero
+every lane passes and matches lane 0     1           0           valid
+a lane's widest run is shorter than      0           1           none, the stream is zero
+``EYE_MIN_TAPS``, or a lane matches lane
+0 at no whole-bit delay
+======================================== =========== =========== ===========================
+
+A run is judged at the end of that lane's sweep. The first lane that fails stops the calibration, so
+cal_error is set no later than the end of the tap sweep of all 16 lanes, and the lanes after it are
+not swept. No register shows the failing lane, its run or the DELAYF settings. A stream that failed
+stays without samples, also through a reset of its domain alone, until a new request passes or the
+next power-on. A request after a failed run must follow a reset of the stream's domain, for example
+a SOFT_RESET hold of ``clk_a`` or ``clk_b`` and its release, because the failed run leaves the
+DELAYF direction set for a decrease (*Sweep Detector Specification*, section 13).
 
 2.3 Clock stop
 --------------
@@ -159,16 +187,18 @@ frequency is taken back after one whole good window.
 3.1 Sweep control
 -----------------
 
-The radio drives sweep start, frame start and the 8-bit sector ID on 1.8 V LVCMOS, asynchronous
-to every clock of the image. A sweep begins at a rising edge of sweep start, and each following
-rising edge of frame start marks one frame and gives its sector ID. The timing figures are the
-ones in *Sweep Detector Data Formats and Arithmetic*, section 6. The image takes the sector ID 11
-to 33 ns after the rising edge of frame start, inside the assumed stable window of 10 ns before
-to 80 ns after it. The first chip of each frame is assumed to reach the LVDS pins together with
-the rising edge of frame start. A frame is booked to its slot when it arrives from 48 samples
-(100.0 ns) early to 56 samples (116.7 ns) late at the pins, on each stream, and the whole of that
-range meets the 1 us result limit (*Sweep Detector Specification*, sections 10.1 and 10.2). A
-frame outside the range gives a miss record for that stream and is counted as unassigned.
+The radio drives sweep start, frame start and the 8-bit sector ID on 1.8 V LVCMOS, asynchronous to
+every clock of the image. A sweep begins at a rising edge of sweep start, and each following rising
+edge of frame start marks one frame and gives its sector ID. The timing figures are the ones in
+*Sweep Detector Data Formats and Arithmetic*, section 6. On the four routed seeds the image needs
+the sector ID stable from 11.7 to 27.1 ns after the rising edge of frame start at its pins, inside
+the assumed stable window of 10 ns before to 80 ns after it, with at least 20.7 ns to spare before
+and 51.9 ns after (*Sweep Detector Specification*, section 10.9.6). The first chip of each frame is
+assumed to reach the LVDS pins together with the rising edge of frame start. A frame is booked to
+its slot when it arrives from 48 samples (100.0 ns) early to 56 samples (116.7 ns) late at the pins,
+on each stream, and the whole of that range meets the 1 us result limit (*Sweep Detector
+Specification*, sections 10.1 and 10.2). A frame outside the range gives a miss record for that
+stream and is counted as unassigned.
 
 3.2 Beam-select
 ---------------
@@ -190,7 +220,7 @@ Figure                                           Value                 Source
 entry period                                     22.2 ns               design
 data stable before bs_strobe rises               11.1 ns less skew     design
 data stable after bs_strobe rises                11.1 ns less skew     design
-output skew between any two beam-select pins     2 ns max              estimate
+output skew between any two beam-select pins     2.0 ns max            budget
 radio setup time to bs_strobe                    5 ns max              assumed
 radio hold time after bs_strobe                  5 ns max              assumed
 bs_snr step                                      0.25 dB, code 64 is   format
@@ -198,10 +228,10 @@ bs_snr step                                      0.25 dB, code 64 is   format
 ================================================ ===================== ==========
 
 All three outputs come from registers placed in the I/O cells and clocked by ``clk_sys``, so the
-skew is that of the output buffers and the board. The routed design places all 17 registers in
-their I/O cells, and the budget script (``scripts/io_budget.py``, seed 1 of the routed design
-named in *Sweep Detector Specification*, section 2.2) derives 4.1 ns of setup and of hold margin
-at the radio from the figures above, with the skew and the radio's figures assumed.
+skew is that of the clock tree, the I/O registers, the output buffers and the board. The routed
+design places all 17 registers in their I/O cells. From the assumed device and board figures the
+budget derives a skew of 2.0 ns and 4.111 ns of setup and of hold margin at the radio on each of
+the four routed seeds (*Sweep Detector Specification*, section 10.9.5).
 
 4 Host Port
 ===========
@@ -233,14 +263,15 @@ host IO output delay after SCK fall              3 ns max              assumed
 host setup before SCK rise                       2 ns                  assumed
 host hold after SCK rise                         1 ns                  assumed
 board delay, each way                            1 ns max              assumed
-target SCK rise to IO valid                      17 ns max             budget
+target SCK rise to IO valid                      16 ns max             budget
 target SCK rise to IO change                     2 ns min              budget
 IO released after CS_n rise                      10 ns max             estimate
 ================================================ ===================== ==========
 
-The output budget is one SCK period less the host's setup and the board delay,
-20 - 2 - 1 = 17 ns, from the SCK pin to the IO pins, and the minimum of 2 ns covers the host's hold
-with 1 ns for the board. The routed design must show both. The four output bits and a release
+The output budget from the SCK pin to the IO pins is one SCK period less the host's setup and the
+board delay each way, 20 - 2 - 1 - 1 = 16 ns, and the minimum of 2 ns covers the host's hold with 1
+ns in hand. With the assumed device figures the routed seeds leave 4.579 ns and 0.999 ns of margin
+(*Sweep Detector Specification*, section 10.9.4). The four output bits and a release
 bit per line are the output and tristate registers of the I/O cells of bank 4, clocked by SCK and
 set to release by CS_n, so IO[3:0] change only just after a rising SCK edge or at the rise of CS_n.
 The input and output budgets are derived in *Sweep Detector Specification*, section 10.9.
@@ -443,7 +474,7 @@ Bit  Name              Meaning
 4    live_b            clock B good and stream B live in clk_a
 5    calibrated_a      stream A calibrated
 6    calibrated_b      stream B calibrated
-7    cal_error_a       stream A calibration found no error-free run on some lane
+7    cal_error_a       stream A calibration failed on a lane (section 2.2)
 8    cal_error_b       the same for stream B
 9    loss_a            clock A was lost since the flags were cleared or clk_sys reset (sticky)
 10   loss_b            clock B was lost since the flags were cleared or clk_sys reset (sticky)

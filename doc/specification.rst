@@ -468,9 +468,11 @@ crossing latency, which stays constant between recentrings and changes by whole 
 slip. Every record carries the stream's restart count, so that the host can tell which offsets are
 comparable.
 
-Deskew calibration is run once after power-on and again only on host request. Its DELAYF taps and
-whole-bit lane delays are kept through every reset other than power-on, because the board skew
-does not change while the radio retunes and the radio sends no training pattern then. With pair k
+Deskew calibration is run once after power-on and again only on host request. A lane passes only
+with an error-free run of at least ``EYE_MIN_TAPS`` DELAYF taps, which the stream input budget of
+section 10.9.2 sets. Its DELAYF taps and whole-bit lane delays are kept through every reset other
+than power-on, because the board skew does not change while the radio retunes and the radio sends
+no training pattern then. With pair k
 carrying bit k of the sample word, a different gearbox phase after a restart only regroups the
 samples into cycles, so no retraining is needed to resume.
 
@@ -593,8 +595,9 @@ frame of a sweep is therefore the missed-frame case of section 10.1 (scenario st
 A sweep begins at a rising edge of sweep start, and the slot count is taken from its register at
 that edge. A value of 0 counts as 1 and a value above ``SLOTS_MAX`` as ``SLOTS_MAX``, and a later
 write takes effect at the next sweep start. Each following frame start takes the next slot and
-the sector ID on the control lines one ``clk_sys`` cycle after the synchronized edge, 11 to 33 ns
-after the pin edge and inside its stable window. The sweep is complete at the frame start that
+the sector ID on the control lines one ``clk_sys`` cycle after the synchronized edge. On the
+routed seeds the sector ID must be stable from 11.7 to 27.1 ns after the pin edge, inside its
+stable window (section 10.9.6). The sweep is complete at the frame start that
 fills the slot count, and its last windows drain under its sweep tag while the next sweep starts.
 
 The following cases are counted and otherwise have no effect: a frame start outside a sweep, a
@@ -1340,45 +1343,166 @@ frame detector, half-turn in s5           clk_a        160                  179.
 window unit, registered message           clk_a        160                  170.7
 ========================================= ============ ==================== ====================
 
-10.9 Quad-SPI pin timing
-------------------------
+10.9 External interface timing
+------------------------------
+
+nextpnr-ecp5 times no path that starts or ends at a pin against the device at the other end, and it
+gives no delay for the I/O buffers, the global clock trees, the clock-to-out of an I/O cell register
+or the edge clock side of the IDDRX2F. Each external interface therefore has its budget in this
+section. ``scripts/io_budget.py`` traces every pin path of the quad-SPI port, the beam-select port
+and the radio control inputs through the SDF of the routed design, takes every other figure by its
+symbol from the tables of this section, and checks ``EYE_MIN_TAPS`` of ``rtl/sweep_pkg.sv`` against
+the stream input budget. ``make pnr`` runs it on every seed. It fails on a negative margin, on a
+figure that a budget uses and that is missing, has no source or is not a number, and on a path that
+it cannot trace.
+
+Device figures marked assumed have not been read from the *ECP5 and ECP5-5G Family Data Sheet* or
+from the *ECP5 and ECP5-5G High-Speed I/O Interface* technical note. Each is an allowance, and the
+section named with it is where it is to be confirmed. Radio, host and board figures marked assumed
+are to be confirmed against the radio's and the host's datasheets and the board design.
+
+10.9.1 Device figures
+^^^^^^^^^^^^^^^^^^^^^
+
+The figures of the device's single-ended buffers, clock trees and I/O registers are given in the
+following table. A spread is the largest difference of a figure between two pins or cells of one
+bank, or between the two edges of one pin.
+
+=============== ================================================ ====== ====== ===== ==============================
+Symbol          Figure                                           Min    Max    Unit  Source
+=============== ================================================ ====== ====== ===== ==============================
+in_buffer       LVCMOS18 input buffer, pin to fabric             0.2    1.5    ns    assumed, data sheet, DC and
+                                                                                     switching characteristics
+in_spread       LVCMOS18 input buffer spread                     -      0.3    ns    assumed, as in_buffer
+global_tree     DCCA and primary clock tree insertion            0.0    3.0    ns    assumed, data sheet, External
+                                                                                     Switching Characteristics
+tree_skew       primary clock skew between two registers         -      0.5    ns    assumed, as global_tree
+io_clock_to_out I/O cell output register, clock to pad input     0.1    1.0    ns    assumed, as global_tree
+io_out_spread   io_clock_to_out spread                           -      0.2    ns    assumed, as global_tree
+out_buffer      LVCMOS18 output buffer at the default drive, pad 0.5    3.5    ns    assumed, as in_buffer
+                input to pin with the board's load
+out_spread      LVCMOS18 output buffer spread                    -      0.3    ns    assumed, as in_buffer
+=============== ================================================ ====== ====== ===== ==============================
+
+10.9.2 Stream input and calibration acceptance
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Each data pair passes through its DELAYF into an IDDRX2F on the edge clock of the stream's
+forwarded clock (section 4). The calibration sets the DELAYF of each lane on its own, which removes
+every fixed offset between a pair and the edge clock: the board skew, the radio's fixed
+clock-to-data skew, the input buffers, the edge clock tree and the DELAYF's own delay. Whatever it
+cannot remove either narrows the eye of a lane or moves the eye after calibration. The figures of
+this budget are given in the following table.
+
+=============== ================================================ ====== ====== ===== ==============================
+Symbol          Figure                                           Min    Max    Unit  Source
+=============== ================================================ ====== ====== ===== ==============================
+lvds_bit        bit period at 480 Mb/s                           2.083  2.083  ns    data formats, section 1
+radio_edge_skew radio clock-to-data skew, change between the     -      0.200  ns    assumed
+                rising and falling edges of one pair
+radio_jitter    radio data jitter against its forwarded clock,   -      0.150  ns    assumed
+                peak to peak
+board_isi       intersymbol interference and crosstalk of one    -      0.050  ns    assumed
+                pair on the board
+lvds_in_jitter  LVDS input buffer duty-cycle distortion and      -      0.100  ns    assumed, data sheet, DC and
+                jitter, data against clock                                           switching characteristics
+eclk_jitter     jitter added by ECLKSYNCB and the edge clock     -      0.050  ns    assumed, data sheet, External
+                tree                                                                 Switching Characteristics
+delayf_jitter   DELAYF jitter                                    -      0.020  ns    assumed, technical note
+iddr_window     IDDRX2F sampling window, setup and hold          -      0.640  ns    assumed, technical note,
+                                                                                     section 5.13.2, 0.320 ns each
+                                                                                     for a centred receive interface
+                                                                                     at 400 MHz
+delayf_step     DELAYF step                                      0.025  0.025  ns    assumed, technical note
+delayf_steps    DELAYF steps from setting 0 to setting 127       127    127    steps design, capture
+fpga_drift      drift of the data path against the edge clock    -      0.150  ns    assumed
+                over voltage and temperature, each way
+radio_drift     drift of the radio's clock-to-data skew, each    -      0.100  ns    assumed
+                way
+dwell_jitter    jitter beyond what one dwell of 4,096 bits       -      0.040  ns    assumed, 10 ps rms random
+                shows, each way                                                      jitter, 7 against 3.5 sigma
+=============== ================================================ ====== ====== ===== ==============================
+
+The data-valid window at the IDDRX2F is the bit period less every term that closes the eye of one
+lane, 2.083 - 0.200 - 0.150 - 0.050 - 0.100 - 0.050 - 0.020 = 1.513 ns. The calibration counts a tap
+good only when the IDDRX2F samples the lane without error for a whole dwell, so its widest run is
+that window less the IDDRX2F sampling window, 1.513 - 0.640 = 0.873 ns or 34 whole taps. The
+sampling window is the figure for an interface without calibration, which includes the spread of
+the clock and data paths over process. It is kept in full, although the calibration removes that
+part.
+
+Nothing moves the tap after calibration, so the chosen tap must keep good taps on each side for the
+drift of the data path against the edge clock (0.150 ns), the radio's drift (0.100 ns) and the
+jitter that one dwell does not show (0.040 ns), 0.290 ns in all. That takes 12 good taps on each
+side, so the widest run must be at least 2 x 12 + 1 = 25 taps (0.625 ns).
+
+The calibration places a lane at tap best_start + floor(L / 2) of its widest error-free run of L
+taps, the centre for an odd L and half a tap late for an even one, which keeps floor((L - 1) / 2)
+good taps on the short side. A lane passes when L is at least ``EYE_MIN_TAPS``, 25 taps, so every
+calibrated lane keeps at least 12 good taps (0.300 ns) on each side. A run of 24 taps or fewer on
+any lane fails the calibration. The widest run is taken over settings 0 to 127, 3.175 ns, which
+holds one bit and the expected run (2.956 ns), so a whole eye of the expected width always lies
+inside the sweep. A wider eye can be cut by either end of the sweep, but its widest run is then
+longer than 3.175 - 2.083 = 1.092 ns (43 taps) and passes. The results are given in the following
+table (``scripts/io_budget.py``).
+
+================================================ ========== ========
+Figure                                           ns         Taps
+================================================ ========== ========
+data-valid window at the IDDRX2F                 1.513
+error-free run expected at calibration           0.873      34
+drift to cover on each side of the chosen tap    0.290      12
+shortest run that passes, EYE_MIN_TAPS           0.625      25
+kept on the short side at EYE_MIN_TAPS           0.300      12
+margin of the acceptance over the drift          0.010
+expected run less EYE_MIN_TAPS                   0.225      9
+sweep less one bit and the expected run          0.219
+================================================ ========== ========
+
+Until this budget the acceptance was 4 taps. A lane with a 100 ps run then passed and was set with
+one good tap (25 ps) on its short side, so a drift of more than 25 ps after calibration gave bit
+errors (design review, DR-29).
+
+A calibration that fails leaves the stream uncalibrated, with no valid sample words. A lane's run is
+judged at the end of its own sweep, so ``cal_error`` is set and the engine stops when the sweep of
+the first failing lane ends, at most 16 x 128 x (``CAL_DWELL`` + 20) cycles and the moves back to
+the chosen taps after the start (counted from the RTL). The failing lane's DELAYF is then left at
+setting 127, the lanes before it at their chosen taps and the lanes after it at setting 0. What the
+host sees is given in *Sweep Detector Interface*, section 2.2.
+
+10.9.3 Quad-SPI inputs
+^^^^^^^^^^^^^^^^^^^^^^
 
 SCK enters bank 4 on pin AA22, which has no PCLK connection, and reaches its global buffer through
 general routing. IO[3:0] are taken by fabric registers on SCK, some of them through up to four LUT
-levels of the command and address decode, and CS_n is the asynchronous reset of every SCK
-register. The four data bits and the four release flops leave from the output and tristate
-registers of the I/O cells, which share SCK and the CS_n reset. nextpnr-ecp5 times none of these
-paths against the host, because a pin is an unclocked start or end point. ``scripts/io_budget.py``
-therefore traces each of them through the SDF of the routed design, from the output of the pin's
-I/O cell through every net and LUT to the register input, and from the pad register to the pin,
-and checks them against the budgets below. The worst pin path of the routed timing report must be
-one of the traced paths with the same delay. A missing SDF, a cell input with neither a delay arc
-nor a timing check, a pad without a register and a pad register in the fabric fail the check.
+levels of the command and address decode, and CS_n is the asynchronous reset of every SCK register.
+The four data bits and the four release flops leave from the output and tristate registers of the
+I/O cells, which share SCK and the CS_n reset. ``scripts/io_budget.py`` traces each input from the
+output of the pin's I/O cell through every net and LUT to the register input, and each output from
+the pad register to the pin. The worst pin path of the routed timing report must be one of the
+traced paths with the same delay. A cell input with neither a delay arc nor a timing check, a pad
+without a register and a pad register in the fabric fail the check. The host and board figures of
+*Sweep Detector Interface*, section 4.1, are repeated in the following table, with the minimum
+figures that the interface does not give.
 
-The figures that the routed design does not give are listed in the following table, each with its
-source. The host and board figures of *Sweep Detector Interface*, section 4.1, are repeated here
-where a budget uses them.
-
-================================================ ================ ===========================
-Figure                                           Value            Source
-================================================ ================ ===========================
-SCK period                                       20 ns            constraint file, 50 MHz
-SCK high and low time                            9 ns min         assumed, 45 % of the period
-host IO output delay after SCK fall              0 to 3 ns        interface (3 ns max),
-                                                                  0 ns min assumed
-CS_n fall to first SCK rise                      10 ns min        interface, assumed
-last SCK rise to CS_n rise                       10 ns min        interface, assumed
-host setup and hold at SCK rise                  2 ns and 1 ns    interface, assumed
-board delay on each host line                    0 to 1 ns        interface (1 ns max),
-                                                                  0 ns min assumed
-input buffer spread between two bank 4 pins      0.3 ns           assumed
-SCK global buffer and tree insertion             0 to 3 ns        assumed, not modelled
-I/O buffer delays, I/O register clock-to-out     not modelled     data sheet, open
-================================================ ================ ===========================
+=============== ================================================ ====== ====== ===== ==============================
+Symbol          Figure                                           Min    Max    Unit  Source
+=============== ================================================ ====== ====== ===== ==============================
+sck_half        SCK high and low time                            9.0    -      ns    assumed, 45 % of the 20 ns
+                                                                                     period
+host_out        host IO output delay after SCK fall              0.0    3.0    ns    assumed, interface, section
+                                                                                     4.1, 0 ns min
+host_setup      host setup before SCK rise                       -      2.0    ns    assumed, interface, section 4.1
+host_hold       host hold after SCK rise                         -      1.0    ns    assumed, interface, section 4.1
+board_host      board delay on each host line                    0.0    1.0    ns    assumed, interface, section
+                                                                                     4.1, 0 ns min
+cs_lead         CS_n fall to first SCK rise                      10.0   -      ns    assumed, interface, section 4.1
+cs_lag          last SCK rise to CS_n rise                       10.0   -      ns    assumed, interface, section 4.1
+=============== ================================================ ====== ====== ===== ==============================
 
 The host launches IO at the falling SCK edge, so a nibble is valid 9 - 3 = 6 ns before the next
-rising edge at the host's pins and held 9 ns after it. The board and the input buffers can skew
-SCK against any other host line by 1 + 0.3 = 1.3 ns. The setup budget takes the tree as 0 ns and
+rising edge at the host's pins and held 9 ns after it. The board and the input buffers can skew SCK
+against any other host line by 1 + 0.3 = 1.3 ns. The setup budget takes the global tree as 0 ns and
 the hold budget as 3 ns, the worst case for each. With the routed delays from the SCK pin to the
 register clock (minimum and maximum) and from the pin to the register input, the four margins are
 
@@ -1388,44 +1512,130 @@ register clock (minimum and maximum) and from the pin to the register input, the
 - CS_n assertion: 10 - 1.3 + CS_n to register (min) - removal - SCK to register (max) - 3.
 
 With the SCK route of 2.15 ns, the worst IO path may therefore take up to 6.85 ns less the
-register's setup time.
-
-The read data must be valid 20 - 2 - 1 = 17 ns after the SCK edge at the pin and must not change
-within 2 ns of it (*Sweep Detector Interface*, section 4.1). The routed SCK route and the path from
-the pad register to the pin are taken from that, and what is left must cover the SCK input
-buffer, the global tree, the register's clock-to-out and the output buffer, which nextpnr does
-not model.
-
-The results are given in the following table for two seeds of this design (record
-pnr-2026-12-21-qspi-io) and for seed 1 of the earlier design with the pad registers in the fabric
-(record pnr-2026-12-21-whole-image, set h), whose pad path includes the clock-to-out of the fabric
-registers.
-
-================================================ ================ ================ ================
-Figure (ns)                                      Seed 1           Seed 2           Set h, seed 1
-================================================ ================ ================ ================
-worst IO pin to SCK register, maximum            4.561            3.687            4.895
-IO setup margin                                  2.288            3.162            1.954
-IO hold margin                                   3.568            3.244            3.588
-CS_n pin to SCK register, maximum                2.778            2.191            2.562
-CS_n release margin                              7.784            8.371            8.000
-CS_n assertion margin                            4.006            4.069            4.690
-SCK pin to global buffer                         2.149 to 2.321   2.149 to 2.321   2.149 to 2.321
-pad register to pin                              0.050 to 0.100   0.050 to 0.100   1.951 to 2.867
-pad registers                                    I/O cells        I/O cells        fabric
-left of 17 ns for the unmodelled figures         14.579           14.579           11.812
-================================================ ================ ================ ================
-
-The IO paths are not constrained during placement, so their delay follows wherever the placer
-puts the shift and decode registers. Checked with the same script, the four seeds of set h of the
-earlier design leave 0.85 to 3.21 ns of IO setup margin, while the four seeds of set f, with worst
-IO paths of 7.22 to 9.81 ns, miss it by 0.37 to 2.96 ns (record pnr-2026-12-21-whole-image). Every
-place and route must therefore pass the check, which ``make pnr`` runs on each seed. On the four
-seeds of the final run of section 10.10, with the quad-SPI target kept beside bank 4, the IO setup
-margin is 0.83, 2.05, 1.53 and 2.86 ns and the IO hold margin 3.35 to 3.76 ns. Before the region
-was added, seed 4 of the same netlist missed the IO setup budget by 0.39 ns, with a 7.24 ns path
-from IO[0] through five LUT levels of the command and address decode (record
+register's setup time. The IO paths are not constrained during placement, so their delay follows
+wherever the placer puts the shift and decode registers. Checked with the same script, the four
+seeds of set h of an earlier design leave 0.85 to 3.21 ns of IO setup margin, while the four seeds
+of set f, with worst IO paths of 7.22 to 9.81 ns, miss it by 0.37 to 2.96 ns (record
+pnr-2026-12-21-whole-image). Before the quad-SPI target was kept in a region beside bank 4, seed 4
+of the final netlist missed the IO setup budget by 0.39 ns, with a 7.24 ns path from IO[0] through
+five LUT levels of the command and address decode (section 10.10, record
 pnr-2026-12-21-chain-floorplan).
+
+10.9.4 Quad-SPI read data
+^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The host samples each read nibble on the rising SCK edge after the one that launched it. SCK reaches
+the image and the data return to the host through up to 1 ns of board each way, so the read data
+must be valid 20 - 2 - 1 - 1 = 16 ns after the SCK edge at the image's pin. They must not change
+within 2 ns of it, which covers the host's hold of 1 ns and keeps 1 ns in hand, because the board
+delay can only add to the hold. The path from the SCK pin to the IO pins is the SCK input buffer,
+the general routing to the global buffer (routed), the global tree, the clock-to-out of the I/O cell
+register, the register to the pad (routed) and the output buffer. At its longest it takes
+1.5 + 2.321 + 3.0 + 1.0 + 0.100 + 3.5 = 11.421 ns on the routed designs of section 10.9.7, which
+leaves 4.579 ns of the 16 ns. At its shortest it takes 0.2 + 2.149 + 0.0 + 0.1 + 0.050 + 0.5 =
+2.999 ns, 0.999 ns above the 2 ns minimum.
+
+Earlier versions of this budget allowed 20 - 2 - 1 = 17 ns, counting the board delay once, and left
+14.58 ns of it to the four device figures, which had no values (design review, DR-30).
+
+10.9.5 Beam-select
+^^^^^^^^^^^^^^^^^^
+
+Every beam-select output leaves from the output register of its I/O cell on ``clk_sys``, and data
+and strobe change on the same edge, so only the spread of their clock-to-out and buffers enters the
+skew at the radio. ``scripts/io_budget.py`` checks from the log and the routed report that all 17
+registers are in their I/O cells and that no beam-select pin is driven from the fabric, and takes
+each register's pad path and clock arrival from the SDF. The radio and board figures of this budget
+and of the radio control budget are given in the following table.
+
+=============== ================================================ ====== ====== ===== ==============================
+Symbol          Figure                                           Min    Max    Unit  Source
+=============== ================================================ ====== ====== ===== ==============================
+radio_setup     radio setup time to the bs_strobe rise           -      5.0    ns    assumed, interface, section 3.2
+radio_hold      radio hold time after the bs_strobe rise         -      5.0    ns    assumed, interface, section 3.2
+board_skew      board skew between two beam-select lines or two  -      1.0    ns    assumed
+                radio control lines
+pin_allowance   output register to pin in the sweep-end budget   -      5.0    ns    estimate, section 10.1
+ctrl_high       sweep start and frame start high time            30.0   -      ns    assumed, data formats, section 6
+sweep_lead      sweep start to the first frame start             100.0  -      ns    assumed, data formats, section 6
+sector_before   sector ID stable before the frame start rises    10.0   -      ns    assumed, data formats, section 6
+sector_after    sector ID stable after the frame start rises     80.0   -      ns    assumed, data formats, section 6
+=============== ================================================ ====== ====== ===== ==============================
+
+The skew between any two beam-select pins at the radio is the clock skew, the routed spread of clock
+arrival and pad path, the spreads of the register and the output buffer and the board skew,
+0.5 + 0.0 + 0.2 + 0.0 + 0.3 + 1.0 = 2.0 ns on every routed seed. Data change one ``clk_sys`` period
+before the strobe rises and one period after it, which leaves 11.111 - 2.0 - 5.0 = 4.111 ns of setup
+and of hold margin at the radio. The output register to the pin takes at most 1.0 + 0.100 + 3.5 =
+4.6 ns, within the 5 ns counted in section 10.1.
+
+10.9.6 Radio control
+^^^^^^^^^^^^^^^^^^^^
+
+Sweep start and frame start each pass through two flops into ``clk_sys``, and the sector ID bits
+through two flops of their own. The sector ID is taken at the edge on which the frame start's second
+flop first reads high (section 5.3). That edge comes one to two ``clk_sys`` periods after the frame
+start reaches its first flop, less the flop's hold or plus its setup. It can be two periods because a
+transition inside the first flop's setup and hold window may be missed by one edge. The sector ID
+must then be stable at its own first flop through that flop's setup and hold window.
+``scripts/io_budget.py`` takes the route from each pin to its flop and the flops' setup and hold
+from the SDF, and adds the input buffer spread, the clock skew and the board skew of the tables
+above. The radio must hold the sector ID from 10 ns before to 80 ns after the rise of frame start,
+so the margins are
+
+- before: period - frame hold - spreads + frame start route (min) - sector route (max) - sector
+  setup + 10 - board skew,
+- after: 80 - board skew - 2 x period - frame setup - spreads - frame start route (max) + sector
+  route (min) - sector hold,
+- pulse: 30 - period - setup - hold - input spread, so that a high pulse holds one whole sampling
+  window,
+- sweep lead: 100 - board skew - period - setup - hold - spreads - sweep start route (max) + frame
+  start route (min), so that the sweep start reads high no later than the frame start,
+
+where the spreads are the input buffer spread, the clock skew and the routed spread of clock arrival.
+On seed 1 the sector ID must be stable from 11.989 ns to 26.799 ns after the frame start edge at
+the pins, which leaves 20.989 ns before and 52.201 ns after it.
+
+The frame start also passes through two flops into ``clk_a`` for its stamp (crossing C4). That path
+sets the stamp's resolution of one ``clk_a`` cycle (section 10.2) and has no margin of its own to
+meet.
+
+10.9.7 Results
+^^^^^^^^^^^^^^
+
+The margins on the routed designs of the four seeds of the final run of section 10.10 (record
+pnr-2026-12-21-chain-floorplan, set s) are given in the following table in ns. They come from
+``scripts/io_budget.py`` of this section run on each seed's log, report and SDF (record
+io-budget-2026-12-21). The RTL of those runs still had the acceptance of 4 taps, which changes one
+compare of the calibration engine and no pin path. The stream input budget does not depend on the
+seed.
+
+========================================== ========== ========== ========== ==========
+Figure (ns)                                Seed 1     Seed 2     Seed 3     Seed 4
+========================================== ========== ========== ========== ==========
+worst IO pin to SCK register (routed)      6.019      4.803      5.324      3.992
+QSPI IO setup                              0.830      2.046      1.525      2.857
+QSPI IO hold                               3.489      3.351      3.756      3.590
+CS_n release                               8.830      8.646      8.528      8.662
+CS_n assertion                             4.003      4.017      4.017      4.003
+QSPI read data valid, of 16 ns             4.579      4.579      4.579      4.579
+QSPI read data held, over 2 ns             0.999      0.999      0.999      0.999
+beam-select setup at the radio             4.111      4.111      4.111      4.111
+beam-select hold at the radio              4.111      4.111      4.111      4.111
+beam-select register to pin, of 5 ns       0.400      0.400      0.400      0.400
+sector ID stable needed after frame start  11.989 to  11.701 to  11.799 to  12.002 to
+                                           26.799     27.076     26.970     26.322
+sector ID before frame start               20.989     20.701     20.799     21.002
+sector ID after frame start                52.201     51.924     52.030     52.678
+sweep start and frame start pulse          18.358     18.358     18.358     18.358
+sweep start lead                           88.667     87.620     87.439     87.880
+stream acceptance over the drift           0.010      0.010      0.010      0.010
+========================================== ========== ========== ========== ==========
+
+Every margin is positive on the four seeds, so the check passes on all four. The QSPI IO setup
+margin is the only one that depends much on placement. The smallest margins are the acceptance over
+the drift, which the rounding to whole taps sets, and the read data hold, which rests on the
+assumed minimum delays of the device.
 
 10.10 Floorplan and clock closure
 ---------------------------------
@@ -1641,3 +1851,11 @@ The following points are not met or not yet shown. Each is also in the design re
   change in the receive chains can move (record pnr-2026-12-21-chain-floorplan).
 - The per-frame SNR misses the 1 dB target for strong sectors next to weak ones (DR-2), with the
   RTL and the model equal bit for bit.
+- The device figures of the budgets of section 10.9 are allowances that have not been checked
+  against the *ECP5 and ECP5-5G Family Data Sheet* or its technical note. The stream acceptance
+  keeps 0.010 ns over its drift allowance and the read data hold 0.999 ns, so a data sheet figure
+  larger than its allowance can make either negative.
+- A calibration that fails on a lane's run leaves the DELAYF direction of every lane set for a
+  decrease, and only a reset of the stream's domain clears it. A new request before such a reset
+  steps the lines the wrong way, so the host must reset the domain first (interface, section 2.2).
+  No test covers a request after a failed calibration.

@@ -91,10 +91,12 @@ T-U3  Receive core against the model           Every detection, record and count
       tb_receive_core.sv, tb_window_unit.sv)   section 4. Directed window edges of both streams,
                                                extra and unassigned detections, and a flush with a
                                                record queued and a window open (MC-10).
-T-U4  Capture calibration                      PRBS-7 training with whole and fractional lane skew:     exists
-      (tests/unit/capture/tb_capture.sv)       every lane centred and aligned, a domain reset alone, a
+T-U4  Capture calibration                      PRBS-7 training with whole and fractional lane skew:     exists, narrow
+      (tests/unit/capture/tb_capture.sv)       every lane centred and aligned, a domain reset alone, a  eye planned
                                                clock stop with the restart sequence, a recalibration,
-                                               and a dead lane flagged.
+                                               and a dead lane flagged. A lane whose widest run is
+                                               ``EYE_MIN_TAPS`` - 1 taps fails with cal_error and
+                                               calibrated low (DR-29, planned).
 T-U5  Ranker (tests/unit/sys/tb_ranker.sv)     Random keys with ties, clear and back-to-back sweeps     exists
                                                with the shadow copy, 60 sweeps at 128 and 140 slots
                                                (DR-11).
@@ -324,15 +326,16 @@ T-F5  Clock crossings                  Every path between two clock domains in t
                                        path fail. A reset synchronizer of clk_a, clk_b or
                                        clk_bus must be driven by its request flop, so a LUT on
                                        a C7 route fails as an unknown crossing.
-T-F6  I/O timing                       The beam-select registers are in their I/O cells and the exists
-      (scripts/io_budget.py,           radio's setup and hold margins are derived, with the
-      tests/flow/test_io_budget.py,    assumed figures marked. Every QSPI path is traced in the
-      tests/flow/test_qspi_pads.py)    routed SDF: IO[3:0] and CS_n into the SCK registers
-                                       (setup, hold, CS_n lead and lag), and the pad registers,
-                                       which must sit in the I/O cells, to the pins (2 to
-                                       17 ns). A missing SDF, a path it cannot trace and a
-                                       worst pin path of the report that it does not match
-                                       fail.
+T-F6  I/O timing                       Every budget of the specification's section 10.9, with   exists
+      (scripts/io_budget.py,           its figures read by symbol from the specification's
+      tests/flow/test_io_budget.py,    tables and EYE_MIN_TAPS from sweep_pkg. The beam-select
+      tests/flow/test_qspi_pads.py)    registers must be in their I/O cells. Every QSPI,
+                                       beam-select and radio control pin path is traced in the
+                                       routed SDF. A negative margin, a missing, sourceless or
+                                       unparsed figure, a missing SDF, a path it cannot trace
+                                       and a worst pin path of the report that it does not
+                                       match fail, and so does an acceptance of 4 taps (DR-29,
+                                       DR-30).
 T-F7  Pack (make pack, make bit)       The design packs for the device and ecppack writes a     exists
                                        bitstream, which is not committed.
 T-F8  I/O primitive models             The project's behavioural models of the ECP5 I/O         exists

@@ -14,7 +14,7 @@
 
 module capture #(
   parameter int CAL_DWELL    = 1024,
-  parameter int EYE_MIN_TAPS = 4
+  parameter int EYE_MIN_TAPS = sweep_pkg::EYE_MIN_TAPS
 ) (
   input  logic        clk,
   input  logic        rst,

@@ -14,6 +14,11 @@ package sweep_pkg;
   localparam int INDEX_BITS     = 32;    // sample index width
 
   // ==========================================================================
+  // Stream calibration
+  // ==========================================================================
+  localparam int EYE_MIN_TAPS   = 25;    // shortest error-free run that passes, DELAYF taps
+
+  // ==========================================================================
   // DC removal and channel filter
   // ==========================================================================
   localparam int DC_FRAC        = 12;    // state scale 2^12 per sample LSB

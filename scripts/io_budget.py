@@ -1,19 +1,22 @@
 #!/usr/bin/env python3
 # ----------------------------------------------------------------------------
-# io_budget.py  Beam-select and QSPI pin timing budgets
+# io_budget.py  Pin timing budgets of every external interface
 # ----------------------------------------------------------------------------
 # nextpnr-ecp5 0.11 gives no delay for the I/O buffers, for the global clock
-# tree or from the clock of an I/O cell register to its pad, so those
-# figures are assumed and marked so. The placement of the beam-select
-# output registers is read from the log. Every QSPI path, pin to register
-# and register to pad, is traced through the SDF of the routed design, and
-# the worst pin path of the routed report must be among them.
+# tree, from the clock of an I/O cell register to its pad, or on the edge
+# clock side of the IDDRX2F. Those figures, and the radio's, the host's and
+# the board's, are read by symbol from the tables of the specification's
+# section 10.9, where each carries its source. Every pin path of the quad-SPI
+# port, the beam-select port and the radio control inputs is traced through
+# the SDF of the routed design. Any negative margin, and any figure or path
+# that cannot be read, fails the check.
 import argparse
 import json
+import math
 import os
 import re
 import sys
-from collections import defaultdict
+from collections import defaultdict, namedtuple
 
 PIN_BEL_RE  = re.compile(r"^Info: pin '([^']+)\$tr_io' constrained to Bel '([^']+)'")
 PIO_BEL_RE  = re.compile(r"^Info: pin '([^']+)' constrained to Bel '([^']+)'")
@@ -21,6 +24,7 @@ FEEDS_RE    = re.compile(r"^Info: (\S+) feeds TRELLIS_IO (\S+), removing")
 IOLOGIC_RE  = re.compile(r"^Info: IOLOGIC component (\S+) connected to PIO Bel (\S+)")
 LPF_FREQ_RE = re.compile(r'^FREQUENCY\s+(PORT|NET)\s+"([^"]+)"\s+([0-9.]+)\s+MHZ\s*;')
 LPF_SITE_RE = re.compile(r'^LOCATE\s+COMP\s+"([^"]+)"\s+SITE\s+"([^"]+)"\s*;')
+PACKAGE_RE  = re.compile(r"^\s*localparam\s+int\s+(\w+)\s*=\s*(-?\d+)\s*;\s*(//.*)?$")
 
 SDF_TRIPLE       = r"\((-?\d+):-?\d+:(-?\d+)\)"
 SDF_INTERCONNECT = re.compile(rf"^\(INTERCONNECT (\S+) (\S+) {SDF_TRIPLE} {SDF_TRIPLE}\)$")
@@ -39,30 +43,18 @@ SCK_PIN   = "qspi_sck"
 CS_PIN    = "qspi_cs_n"
 DATA_PINS = [f"qspi_io[{bit}]" for bit in range(4)]
 
+SWEEP_PIN  = "radio_sweep_start"
+FRAME_PIN  = "radio_frame_start"
+SECTOR_PINS = [f"radio_sector_id[{bit}]" for bit in range(8)]
+
 # The SDF of nextpnr 0.11.1 and its report round to the picosecond
 ROUNDING_NS = 0.002
 
-# ============================================================================
-# Figures not given by the routed design
-# ============================================================================
-# Each is (value, source). The radio and host figures are those of the
-# interface document, which marks them assumed or estimate. The board
-# delay of 0 to 1 ns on every host line is also the skew between two of
-# them at the image's pins.
-BEAM_SKEW      = (2.0, "estimate: output skew between any two beam-select pins, "
-                       "I/O cell clock-to-out spread and board")
-RADIO_SETUP    = (5.0, "assumed: radio setup time to bs_strobe")
-RADIO_HOLD     = (5.0, "assumed: radio hold time after bs_strobe")
-HOST_SETUP     = (2.0, "assumed: host setup before SCK rise")
-HOST_HOLD      = (1.0, "assumed: host hold after SCK rise")
-BOARD_DELAY    = (1.0, "assumed: board delay 0 to 1 ns on each host line")
-HOST_OUT_MAX   = (3.0, "assumed: host IO output delay after SCK fall, maximum")
-HOST_OUT_MIN   = (0.0, "assumed: host IO output delay after SCK fall, minimum")
-SCK_DUTY       = (0.45, "assumed: SCK high and low time, 45 % of the period at least")
-CS_LEAD        = (10.0, "assumed: CS_n fall to first SCK rise, minimum")
-CS_LAG         = (10.0, "assumed: last SCK rise to CS_n rise, minimum")
-INPUT_SPREAD   = (0.3, "assumed: input buffer delay spread between two bank 4 pins")
-TREE_MAX       = (3.0, "assumed: SCK global buffer and tree insertion, not modelled, maximum")
+SPEC_SECTION = "10.9 External interface timing"
+SPEC_NEXT_RE = re.compile(r"^10\.10 ")
+TABLE_HEADER = ["Symbol", "Figure", "Min", "Max", "Unit", "Source"]
+
+Entry = namedtuple("Entry", "symbol name low high unit source")
 
 
 class BudgetError(Exception):
@@ -88,6 +80,111 @@ def clock_period(lpf, name):
 def lpf_sites(lpf):
     return {match.group(1): match.group(2) for line in read_lines(lpf)
             if (match := LPF_SITE_RE.match(line.strip()))}
+
+
+def package_constant(path, name):
+    for line in read_lines(path):
+        if (match := PACKAGE_RE.match(line)) and match.group(1) == name:
+            return int(match.group(2))
+    raise BudgetError(f"{path} has no 'localparam int {name} = <value>;' line")
+
+
+def figure_value(text, symbol, column):
+    if text == "-":
+        return None
+    try:
+        return float(text)
+    except ValueError:
+        raise BudgetError(f"figure {symbol}: {column} '{text}' is not a number") from None
+
+
+def read_figures(path):
+    """Figures of the symbol tables in the specification's section 10.9."""
+    lines = read_lines(path)
+    try:
+        start = next(i for i, line in enumerate(lines) if line.strip() == SPEC_SECTION)
+    except StopIteration:
+        raise BudgetError(f"specification has no section '{SPEC_SECTION}'") from None
+    end = next((i for i in range(start + 1, len(lines)) if SPEC_NEXT_RE.match(lines[i])),
+               len(lines))
+    borders = [i for i in range(start, end) if re.match(r"^=+( +=+)+$", lines[i])]
+
+    figures, tables = {}, 0
+    while len(borders) >= 3:
+        top, rule, bottom = borders[:3]
+        columns = [(m.start(), m.end()) for m in re.finditer(r"=+", lines[top])]
+
+        def split(line):
+            return [line[a:b if k + 1 < len(columns) else None].strip()
+                    for k, (a, b) in enumerate(columns)]
+
+        header = split(lines[top + 1])
+        if header[0] != "Symbol":
+            borders = borders[3:]
+            continue
+        if header != TABLE_HEADER:
+            raise BudgetError(f"figure table header not recognised: {header}")
+        tables += 1
+        current = None
+        for line in lines[rule + 1:bottom]:
+            if not line.strip():
+                continue
+            symbol, name, low, high, unit, source = split(line)
+            if symbol:
+                if not re.match(r"^[a-z][a-z0-9_]*$", symbol):
+                    raise BudgetError(f"figure symbol '{symbol}' not recognised")
+                if symbol in figures:
+                    raise BudgetError(f"figure {symbol} defined twice")
+                current = {"symbol": symbol, "name": [name], "source": [source],
+                           "low": figure_value(low, symbol, "minimum"),
+                           "high": figure_value(high, symbol, "maximum"), "unit": unit}
+                figures[symbol] = current
+            elif current is None:
+                raise BudgetError(f"figure table line before its first row: {line.strip()}")
+            elif low or high or unit:
+                raise BudgetError(f"figure {current['symbol']}: value on a continuation line")
+            else:
+                current["name"].append(name)
+                current["source"].append(source)
+        borders = borders[3:]
+    if not tables:
+        raise BudgetError(f"specification section {SPEC_SECTION.split()[0]} has no figure table")
+
+    out = {}
+    for symbol, row in figures.items():
+        source = " ".join(part for part in row["source"] if part)
+        if not source:
+            raise BudgetError(f"figure {symbol} has no source")
+        if row["low"] is None and row["high"] is None:
+            raise BudgetError(f"figure {symbol} has no value")
+        out[symbol] = Entry(symbol, " ".join(part for part in row["name"] if part),
+                             row["low"], row["high"], row["unit"], source)
+    return out
+
+
+class Figures:
+    """The specification's figures, each taken by symbol, side and unit."""
+
+    def __init__(self, table):
+        self.table = table
+        self.used = {}
+
+    def __call__(self, symbol, side, unit="ns"):
+        if symbol not in self.table:
+            raise BudgetError(f"figure {symbol} is not in the tables of specification "
+                              f"section {SPEC_SECTION.split()[0]}")
+        figure = self.table[symbol]
+        if figure.unit != unit:
+            raise BudgetError(f"figure {symbol} is given in '{figure.unit}', not '{unit}'")
+        value = figure.low if side == "min" else figure.high
+        if value is None:
+            raise BudgetError(f"figure {symbol} has no {side}imum")
+        self.used[symbol] = figure
+        return value
+
+    def row(self, symbol, side, name=None, unit="ns"):
+        value = self(symbol, side, unit)
+        return (name or self.table[symbol].name, value, f"{symbol}, {self.table[symbol].source}")
 
 
 def beam_placement(log_lines):
@@ -383,40 +480,171 @@ def report_worst_pin_path(report_path):
     raise BudgetError(f"report {report_path} has no critical path from the pins to SCK")
 
 
-# ============================================================================
-# Budgets
-# ============================================================================
-def beam_budget(period, placement_ok):
-    skew = BEAM_SKEW[0]
-    setup = period - skew
-    hold = period - skew
-    rows = [
-        ("clk_sys period", period, "constraint file"),
-        ("data launched, strobe rises one period later", period, "protocol, two cycles per entry"),
-        ("data held after the strobe rises", period, "protocol, next entry one period later"),
-        ("skew between any two beam-select pins", skew, BEAM_SKEW[1]),
-        ("setup at the radio, period less skew", setup, "derived"),
-        ("radio setup requirement", RADIO_SETUP[0], RADIO_SETUP[1]),
-        ("setup margin", setup - RADIO_SETUP[0], "derived"),
-        ("hold at the radio, period less skew", hold, "derived"),
-        ("radio hold requirement", RADIO_HOLD[0], RADIO_HOLD[1]),
-        ("hold margin", hold - RADIO_HOLD[0], "derived"),
-    ]
-    problems = []
-    if setup - RADIO_SETUP[0] < 0 or hold - RADIO_HOLD[0] < 0:
-        problems.append("beam-select margin negative")
-    if not placement_ok:
-        problems.append("beam-select skew figure assumes registers in the I/O cells, "
-                        "which the routed design does not show")
+def clocked_by(delays, cell, clock_port, name):
+    """Routed arrival of the named global clock at a register, or None."""
+    driver, delay = delays.clock_of(cell, clock_port)
+    return delay if name in driver[0] else None
+
+
+def beam_pads(delays):
+    """Pad path and clk_sys arrival of the register behind each beam-select pin."""
+    rows, problems = [], []
+    for pin in BEAM_PINS:
+        cell = f"{pin}$tr_io"
+        driven = [port for port in ("I", "IOLDO") if delays.fanin.get((cell, port))]
+        if len(driven) != 1:
+            problems.append(f"{pin}: data input of {cell} has no single driver in the SDF")
+            continue
+        registers, loose = delays.backward((cell, driven[0]))
+        for source in loose:
+            problems.append(f"{pin}: path from {source[0]}.{source[1]} not understood")
+        if len(registers) != 1:
+            problems.append(f"{pin}: {len(registers)} registers drive the pad in the SDF, not one")
+            continue
+        register, pad = next(iter(registers.items()))
+        if delays.types.get(register) not in ("IOLOGIC", "SIOLOGIC"):
+            problems.append(f"{pin}: register {register} is in the fabric, not in the I/O cell")
+            continue
+        clock = clocked_by(delays, register, "CLK", "clk_sys")
+        if clock is None:
+            problems.append(f"{pin}: register {register} is not clocked by clk_sys")
+            continue
+        rows.append((pin, register, pad, clock))
     return rows, problems
 
 
-def input_budget(period, paths):
+def radio_inputs(delays):
+    """Route from each radio control pin to its clk_sys synchronizer."""
+    routes, others, problems = {}, [], []
+    for pin in [SWEEP_PIN, FRAME_PIN] + SECTOR_PINS:
+        endpoints, loose = delays.forward((f"{pin}$tr_io", "O"))
+        for sink in loose:
+            problems.append(f"{pin}: path into {sink[0]}.{sink[1]} not understood "
+                            f"(no arc and no timing check)")
+        found = []
+        direct = {sink for sink, _ in delays.fanout.get((f"{pin}$tr_io", "O"), [])}
+        for (sink, port), arrival in sorted(endpoints.items()):
+            clock_port, setup, hold = delays.checks[(sink, port)]
+            clock = clocked_by(delays, sink, clock_port, "clk_sys")
+            if clock is None:
+                others.append((pin, f"{sink}.{port}", delays.clock_of(sink, clock_port)[0][0]))
+                continue
+
+            # Logic in front of a synchronizer can glitch, so only a bare net is accepted
+            if (sink, port) not in direct:
+                problems.append(f"{pin}: logic between the pin and {sink}.{port}")
+            found.append((f"{sink}.{port}", arrival, setup, hold, clock))
+        if len(found) != 1:
+            problems.append(f"{pin}: {len(found)} clk_sys register inputs in the SDF, not one")
+            continue
+        routes[pin] = found[0]
+    return routes, others, problems
+
+
+# ============================================================================
+# Budgets
+# ============================================================================
+def lvds_budget(figure, eye_min_taps):
+    """Eye at the IDDRX2F, drift after calibration and the calibration's acceptance."""
+    bit = figure("lvds_bit", "max")
+    closing = ["radio_edge_skew", "radio_jitter", "board_isi", "lvds_in_jitter", "eclk_jitter",
+               "delayf_jitter"]
+    window = bit - sum(figure(symbol, "max") for symbol in closing)
+    aperture = figure("iddr_window", "max")
+    step = figure("delayf_step", "max")
+    steps = figure("delayf_steps", "max", unit="steps")
+    run = window - aperture
+    run_taps = math.floor(run / step + 1e-9)
+
+    drift = ["fpga_drift", "radio_drift", "dwell_jitter"]
+    side = sum(figure(symbol, "max") for symbol in drift)
+    side_taps = math.ceil(side / step - 1e-9)
+    minimum = 2 * side_taps + 1
+    kept = (eye_min_taps - 1) // 2 * step
+
+    rows = [figure.row("lvds_bit", "max")]
+    rows += [figure.row(symbol, "max") for symbol in closing]
+    rows += [
+        ("data valid window at the IDDRX2F", window, "derived"),
+        figure.row("iddr_window", "max"),
+        ("error-free run expected at calibration", run, "derived"),
+        ("error-free run expected, whole taps", run_taps, "derived, taps"),
+        figure.row("delayf_step", "max"),
+    ]
+    rows += [figure.row(symbol, "max") for symbol in drift]
+    rows += [
+        ("drift to cover on each side of the chosen tap", side, "derived"),
+        ("good taps needed on each side", side_taps, "derived, taps"),
+        ("shortest run that leaves them, 2 x side + 1", minimum, "derived, taps"),
+        ("EYE_MIN_TAPS", eye_min_taps, "sweep_pkg.sv, taps"),
+        ("kept on the short side at EYE_MIN_TAPS", kept, "derived"),
+        ("acceptance margin, kept less drift", kept - side, "derived"),
+        ("expected run less EYE_MIN_TAPS", run_taps - eye_min_taps, "derived, taps"),
+        figure.row("delayf_steps", "max", unit="steps"),
+        ("sweep length less a bit and the expected run", steps * step - bit - run, "derived"),
+    ]
+    problems = []
+    if kept - side < 0:
+        problems.append(f"LVDS acceptance: EYE_MIN_TAPS {eye_min_taps} keeps {kept:.3f} ns on the "
+                        f"short side against {side:.3f} ns of drift, {minimum} taps needed")
+    if run_taps < eye_min_taps:
+        problems.append(f"LVDS eye: the expected run of {run_taps} taps is below EYE_MIN_TAPS "
+                        f"{eye_min_taps}")
+    if steps * step < bit + run:
+        problems.append(f"LVDS sweep: {steps * step:.3f} ns of delay line holds no whole eye "
+                        f"({bit + run:.3f} ns needed)")
+    return rows, problems
+
+
+def beam_budget(period, figure, pads):
+    """Skew of the beam-select pins against the radio's setup and hold."""
+    clocks = [clock for *_, clock in pads]
+    paths = [pad for _, _, pad, _ in pads]
+    clock_spread = max(high for _, high in clocks) - min(low for low, _ in clocks)
+    pad_spread = max(high for _, high in paths) - min(low for low, _ in paths)
+    pad_high = max(high for _, high in paths)
+    skew = (figure("tree_skew", "max") + clock_spread + figure("io_out_spread", "max")
+            + pad_spread + figure("out_spread", "max") + figure("board_skew", "max"))
+    to_pin = figure("io_clock_to_out", "max") + pad_high + figure("out_buffer", "max")
+    allowance = figure("pin_allowance", "max")
+    setup = period - skew - figure("radio_setup", "max")
+    hold = period - skew - figure("radio_hold", "max")
+    rows = [
+        ("clk_sys period, data to strobe rise and strobe rise to next data", period,
+         "constraint file, two cycles per entry"),
+        figure.row("tree_skew", "max"),
+        ("clk_sys arrival spread at the 17 I/O cells", clock_spread, "routed design, SDF"),
+        figure.row("io_out_spread", "max"),
+        ("register to pad spread over the 17 pins", pad_spread, "routed design, SDF"),
+        figure.row("out_spread", "max"),
+        figure.row("board_skew", "max"),
+        ("skew between any two beam-select pins at the radio", skew, "derived"),
+        figure.row("radio_setup", "max"),
+        ("setup margin", setup, "derived"),
+        figure.row("radio_hold", "max"),
+        ("hold margin", hold, "derived"),
+        figure.row("io_clock_to_out", "max"),
+        ("register to pad, maximum", pad_high, "routed design, SDF"),
+        figure.row("out_buffer", "max"),
+        ("register clock to pin", to_pin, "derived"),
+        figure.row("pin_allowance", "max"),
+        ("pin allowance margin", allowance - to_pin, "derived"),
+    ]
+    problems = [f"beam-select {name}: margin {value:.3f} ns"
+                for name, value in (("setup", setup), ("hold", hold),
+                                    ("register to pin", allowance - to_pin)) if value < 0]
+    return rows, problems
+
+
+def input_budget(period, paths, figure):
     """Setup and hold of IO[3:0] and CS_n at the SCK registers, worst first."""
-    low_time = SCK_DUTY[0] * period
-    skew = BOARD_DELAY[0] + INPUT_SPREAD[0]
-    data_valid = low_time - HOST_OUT_MAX[0]
-    data_held = low_time + HOST_OUT_MIN[0]
+    half = figure("sck_half", "min")
+    board = figure("board_host", "max") - figure("board_host", "min")
+    spread = figure("in_spread", "max")
+    skew = board + spread
+    tree = figure("global_tree", "max")
+    data_valid = half - figure("host_out", "max")
+    data_held = half + figure("host_out", "min")
 
     def worst(pins, window, kind):
         candidates = []
@@ -426,21 +654,20 @@ def input_budget(period, paths):
                     margin = window - skew - path_high - setup + clock_low
                     candidates.append((margin, pin, sink, path_high, setup, clock_low))
                 else:
-                    margin = window - skew + path_low - hold - clock_high - TREE_MAX[0]
+                    margin = window - skew + path_low - hold - clock_high - tree
                     candidates.append((margin, pin, sink, path_low, hold, clock_high))
         return min(candidates)
 
     common = [
-        ("board skew between SCK and another host line", BOARD_DELAY[0], BOARD_DELAY[1]),
-        ("input buffer spread between SCK and another host line", INPUT_SPREAD[0],
-         INPUT_SPREAD[1]),
+        ("board skew between SCK and another host line", board, "board_host, maximum less minimum"),
+        figure.row("in_spread", "max"),
     ]
     sections = []
 
     margin, pin, sink, path, setup, clock = worst(DATA_PINS, data_valid, "setup")
     sections.append(("QSPI IO into the SCK registers, setup", f"{pin} -> {sink}", margin, [
-        ("SCK low time, minimum", low_time, SCK_DUTY[1]),
-        ("host IO output delay after SCK fall, maximum", HOST_OUT_MAX[0], HOST_OUT_MAX[1]),
+        figure.row("sck_half", "min", "SCK low time, minimum"),
+        figure.row("host_out", "max", "host IO output delay after SCK fall, maximum"),
         ("IO valid at the host pins before SCK rises", data_valid, "derived"),
         *common,
         ("pin to register, worst path, maximum", path, "routed design, SDF"),
@@ -451,20 +678,20 @@ def input_budget(period, paths):
 
     margin, pin, sink, path, hold, clock = worst(DATA_PINS, data_held, "hold")
     sections.append(("QSPI IO into the SCK registers, hold", f"{pin} -> {sink}", margin, [
-        ("SCK high time, minimum", low_time, SCK_DUTY[1]),
-        ("host IO output delay after SCK fall, minimum", HOST_OUT_MIN[0], HOST_OUT_MIN[1]),
+        figure.row("sck_half", "min", "SCK high time, minimum"),
+        figure.row("host_out", "min", "host IO output delay after SCK fall, minimum"),
         ("IO held at the host pins after SCK rises", data_held, "derived"),
         *common,
         ("pin to register, worst path, minimum", path, "routed design, SDF"),
         ("register hold", hold, "routed design, SDF"),
         ("SCK pin to register clock, maximum", clock, "routed design, SDF"),
-        ("SCK global buffer and tree", TREE_MAX[0], TREE_MAX[1]),
+        figure.row("global_tree", "max"),
         ("IO hold margin", margin, "derived"),
     ]))
 
-    margin, pin, sink, path, setup, clock = worst([CS_PIN], CS_LEAD[0], "setup")
+    margin, pin, sink, path, setup, clock = worst([CS_PIN], figure("cs_lead", "min"), "setup")
     sections.append(("CS_n fall to the first SCK rise", f"{pin} -> {sink}", margin, [
-        ("CS_n fall to first SCK rise at the host pins", CS_LEAD[0], CS_LEAD[1]),
+        figure.row("cs_lead", "min"),
         *common,
         ("CS_n pin to SCK register, worst path, maximum", path, "routed design, SDF"),
         ("reset release or data setup", setup, "routed design, SDF"),
@@ -472,60 +699,187 @@ def input_budget(period, paths):
         ("release margin", margin, "derived"),
     ]))
 
-    margin, pin, sink, path, hold, clock = worst([CS_PIN], CS_LAG[0], "hold")
+    margin, pin, sink, path, hold, clock = worst([CS_PIN], figure("cs_lag", "min"), "hold")
     sections.append(("Last SCK rise to the CS_n rise", f"{pin} -> {sink}", margin, [
-        ("last SCK rise to CS_n rise at the host pins", CS_LAG[0], CS_LAG[1]),
+        figure.row("cs_lag", "min"),
         *common,
         ("CS_n pin to SCK register, worst path, minimum", path, "routed design, SDF"),
         ("reset removal or data hold", hold, "routed design, SDF"),
         ("SCK pin to register clock, maximum", clock, "routed design, SDF"),
-        ("SCK global buffer and tree", TREE_MAX[0], TREE_MAX[1]),
+        figure.row("global_tree", "max"),
         ("assertion margin", margin, "derived"),
     ]))
     return sections
 
 
-def output_budget(period, route, pads):
+def output_budget(period, route, pads, figure):
+    """SCK pin to IO at the pins against the host's setup and hold."""
     low, high = route
-    limit = period - HOST_SETUP[0] - BOARD_DELAY[0]
-    floor = HOST_HOLD[0] + BOARD_DELAY[0]
+    in_cells = all(in_cell for _, _, _, in_cell, _ in pads)
     pad_low = min(delay[0] for *_, delay in pads)
     pad_high = max(delay[1] for *_, delay in pads)
-    in_cells = all(in_cell for _, _, _, in_cell, _ in pads)
     source = "routed design, SDF, " + ("I/O cell registers" if in_cells
                                        else "fabric registers, clock-to-out included")
-    left = limit - high - pad_high
+
+    # A fabric register's clock-to-out is already in its pad path
+    if in_cells:
+        clock_to_out = (figure("io_clock_to_out", "min"), figure("io_clock_to_out", "max"))
+        late_row = figure.row("io_clock_to_out", "max", "I/O register clock to pad input, maximum")
+        early_row = figure.row("io_clock_to_out", "min", "I/O register clock to pad input, minimum")
+    else:
+        clock_to_out = (0.0, 0.0)
+        late_row = ("I/O register clock to pad input, maximum", 0.0, "in the pad path")
+        early_row = ("I/O register clock to pad input, minimum", 0.0, "in the pad path")
+    limit = period - figure("host_setup", "max") - 2 * figure("board_host", "max")
+    floor = figure("host_hold", "max") + figure("board_host", "max")
+    latest = (figure("in_buffer", "max") + high + figure("global_tree", "max") + clock_to_out[1]
+              + pad_high + figure("out_buffer", "max"))
+    earliest = (figure("in_buffer", "min") + low + figure("global_tree", "min") + clock_to_out[0]
+                + pad_low + figure("out_buffer", "min"))
     rows = [
         ("SCK period", period, "constraint file"),
-        ("host setup", HOST_SETUP[0], HOST_SETUP[1]),
-        ("host hold", HOST_HOLD[0], HOST_HOLD[1]),
-        ("board delay", BOARD_DELAY[0], BOARD_DELAY[1]),
-        ("SCK pin to IO valid, allowed maximum", limit, "derived, period less setup and board"),
-        ("SCK pin to IO change, allowed minimum", floor, "derived, host hold and board"),
-        ("SCK pin to global buffer, general routing, max", high, "routed design, SDF"),
-        ("SCK pin to global buffer, general routing, min", low, "routed design, SDF"),
+        figure.row("host_setup", "max"),
+        figure.row("board_host", "max", "board delay, SCK in and IO out, each"),
+        ("SCK pin to IO valid, allowed maximum", limit, "derived, period less setup and board twice"),
+        figure.row("in_buffer", "max", "SCK input buffer, maximum"),
+        ("SCK pin to global buffer, general routing, maximum", high, "routed design, SDF"),
+        figure.row("global_tree", "max"),
+        late_row,
         ("register to pad, data and tristate, max", pad_high, source),
+        figure.row("out_buffer", "max"),
+        ("SCK pin to IO valid", latest, "derived"),
+        ("read data margin, maximum", limit - latest, "derived"),
+        figure.row("host_hold", "max"),
+        ("SCK pin to IO change, allowed minimum", floor, "derived, host hold and board"),
+        figure.row("in_buffer", "min", "SCK input buffer, minimum"),
+        ("SCK pin to global buffer, general routing, minimum", low, "routed design, SDF"),
+        figure.row("global_tree", "min"),
+        early_row,
         ("register to pad, data and tristate, min", pad_low, source),
-        ("left for SCK input buffer, global tree, clock-to-out and output buffer",
-         left, "derived, to be met by the data sheet figures"),
-        ("needed from the same figures at minimum", max(0.0, floor - low - pad_low),
-         "derived, to be met by the data sheet figures"),
+        figure.row("out_buffer", "min"),
+        ("SCK pin to IO change", earliest, "derived"),
+        ("read data margin, minimum", earliest - floor, "derived"),
     ]
-    return rows, left
+    return rows, limit - latest, earliest - floor
+
+
+def radio_budget(period, routes, figure):
+    """Sector ID sampling window, pulse width and sweep-start lead in clk_sys."""
+    sweep, frame = routes[SWEEP_PIN], routes[FRAME_PIN]
+    sectors = [routes[pin] for pin in SECTOR_PINS]
+    spread = figure("in_spread", "max")
+    skew = figure("tree_skew", "max")
+    board = figure("board_skew", "max")
+    sector_low = min(entry[1][0] for entry in sectors)
+    sector_high = max(entry[1][1] for entry in sectors)
+    sector_setup = max(entry[2] for entry in sectors)
+    sector_hold = max(entry[3] for entry in sectors)
+    frame_setup, frame_hold = frame[2], frame[3]
+    clocks = [entry[4] for entry in [sweep, frame] + sectors]
+    clock_spread = max(high for _, high in clocks) - min(low for low, _ in clocks)
+    skew += clock_spread
+
+    # The sector ID is taken at the edge where the frame start's second
+    # synchronizer flop first reads high, one to two periods after it arrives
+    earliest = (period - frame_hold - spread - skew - sector_setup + frame[1][0] - sector_high)
+    latest = (2 * period + frame_setup + spread + skew + sector_hold + frame[1][1] - sector_low)
+    before = earliest + figure("sector_before", "min") - board
+    after = figure("sector_after", "min") - board - latest
+
+    setup = max(sweep[2], frame[2])
+    hold = max(sweep[3], frame[3])
+    pulse = figure("ctrl_high", "min") - period - setup - hold - spread
+    needed = period + sweep[2] + frame_hold + skew + spread + sweep[1][1] - frame[1][0]
+    lead = figure("sweep_lead", "min") - board - needed
+
+    rows = [
+        ("clk_sys period", period, "constraint file"),
+        ("frame start pin to its synchronizer", frame[1][1], f"routed design, SDF, "
+         f"min {frame[1][0]:.3f}"),
+        ("sweep start pin to its synchronizer", sweep[1][1], f"routed design, SDF, "
+         f"min {sweep[1][0]:.3f}"),
+        ("sector ID pins to their synchronizers", sector_high, f"routed design, SDF, "
+         f"min {sector_low:.3f}"),
+        ("synchronizer setup and hold", max(setup, sector_setup) + max(hold, sector_hold),
+         "routed design, SDF"),
+        figure.row("in_spread", "max"),
+        figure.row("tree_skew", "max"),
+        ("clk_sys arrival spread at the synchronizers", clock_spread, "routed design, SDF"),
+        figure.row("board_skew", "max"),
+        ("sector ID stable needed from, after frame start", earliest, "derived"),
+        ("sector ID stable needed to, after frame start", latest, "derived"),
+        figure.row("sector_before", "min"),
+        ("sector ID margin before frame start", before, "derived"),
+        figure.row("sector_after", "min"),
+        ("sector ID margin after frame start", after, "derived"),
+        figure.row("ctrl_high", "min"),
+        ("pulse margin, one period and the flop window", pulse, "derived"),
+        figure.row("sweep_lead", "min"),
+        ("sweep start seen no later than the frame start, lead needed", needed, "derived"),
+        ("sweep start lead margin", lead, "derived"),
+    ]
+    problems = [f"radio control {name}: margin {value:.3f} ns"
+                for name, value in (("sector ID before frame start", before),
+                                    ("sector ID after frame start", after),
+                                    ("pulse width", pulse), ("sweep start lead", lead))
+                if value < 0]
+    return rows, problems
 
 
 def table(title, rows):
-    out = [title, f"  {'Figure':<72} {'ns':>8}  Source"]
+    width = max(len(name) for name, _, _ in rows)
+    out = [title, f"  {'Figure':<{width}} {'Value':>8}  Source"]
     for name, value, source in rows:
-        out.append(f"  {name:<72} {value:>8.3f}  {source}")
+        shown = f"{value:>8d}" if isinstance(value, int) else f"{value:>8.3f}"
+        out.append(f"  {name:<{width}} {shown}  {source}")
     return out
 
 
-def qspi_checks(args, log_lines):
+# ============================================================================
+# Sections of the check
+# ============================================================================
+def lvds_checks(args, figure):
+    eye_min_taps = package_constant(args.package, "EYE_MIN_TAPS")
+    rows, problems = lvds_budget(figure, eye_min_taps)
+    return table("LVDS stream input and calibration acceptance", rows) + [""], problems
+
+
+def beam_checks(args, figure, log_lines, delays):
+    out, problems = [], []
+    period = clock_period(args.lpf, "clk_sys")
+    placement, found = beam_placement(log_lines)
+    problems += found
+    fabric, feeds = beam_fabric_paths(args.report)
+    for driver, cell, delay in fabric:
+        problems.append(f"{cell} is driven from the fabric by {driver} (arrival {delay:.2f} ns)")
+
+    out.append("Beam-select output registers")
+    out.append(f"  {'Pin':<14} {'PIO bel':<16} Register in the I/O cell")
+    out += [f"  {pin:<14} {bel:<16} {register}" for pin, bel, register in placement]
+    if feeds:
+        worst = max(feeds, key=lambda feed: feed[3])
+        out.append(f"  Worst fabric path into an I/O cell register: {worst[3]:.2f} ns, "
+                   f"{worst[0]} -> {worst[1]}.{worst[2]} (timed in clk_sys)")
+    out.append("")
+
+    if delays is None:
+        return out, problems
+    pads, found = beam_pads(delays)
+    problems += found
+    if found or len(pads) != len(BEAM_PINS):
+        return out, problems
+    rows, found = beam_budget(period, figure, pads)
+    problems += found
+    out += table("Beam-select at the radio", rows)
+    out += ["  Data and strobe leave I/O cell registers on the same clk_sys edge, so only",
+            "  the spread of their clock-to-out enters the skew.", ""]
+    return out, problems
+
+
+def qspi_checks(args, figure, log_lines, delays):
     out, problems = [], []
     period = clock_period(args.lpf, SCK_PIN)
     pins = host_pins(log_lines, lpf_sites(args.lpf))
-    delays = RoutedDelays(args.sdf)
     buffer, route, arrivals = sck_network(delays, pins[SCK_PIN][0])
     paths, others, found = pin_paths(delays, pins, arrivals)
     problems += found
@@ -562,7 +916,7 @@ def qspi_checks(args, log_lines):
     out.append("")
 
     if all(paths.values()):
-        for title, worst, margin, rows in input_budget(period, paths):
+        for title, worst, margin, rows in input_budget(period, paths, figure):
             out += table(title, rows)
             out.append(f"  Worst path: {worst}")
             out.append("")
@@ -578,61 +932,88 @@ def qspi_checks(args, log_lines):
                    f"{delay[1]:>8.3f}")
     out.append("")
     if pads:
-        rows, left = output_budget(period, route, pads)
+        rows, late, early = output_budget(period, route, pads, figure)
         out += table("QSPI read data at the host", rows) + [""]
-        if left < 0:
-            problems.append(f"QSPI read data: {-left:.3f} ns over the budget before the "
-                            f"unmodelled figures")
+        if late < 0:
+            problems.append(f"QSPI read data valid: margin {late:.3f} ns")
+        if early < 0:
+            problems.append(f"QSPI read data held: margin {early:.3f} ns")
+    return out, problems
+
+
+def radio_checks(args, figure, delays):
+    out, problems = [], []
+    period = clock_period(args.lpf, "clk_sys")
+    routes, others, found = radio_inputs(delays)
+    problems += found
+    out.append("Radio control pins into their clk_sys synchronizers")
+    out.append(f"  {'Pin':<20} {'Min ns':>8} {'Max ns':>8}  Register input")
+    for pin, (sink, (low, high), *_) in routes.items():
+        out.append(f"  {pin:<20} {low:>8.3f} {high:>8.3f}  {sink}")
+    for pin, sink, driver in others:
+        out.append(f"  {pin} also reaches {sink}, clocked from {driver} (not budgeted here)")
+    out.append("")
+    if found:
+        return out, problems
+    rows, found = radio_budget(period, routes, figure)
+    problems += found
+    out += table("Radio control at the image's pins", rows) + [""]
     return out, problems
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Beam-select and QSPI pin budgets")
+    parser = argparse.ArgumentParser(description="Pin timing budgets of the external interfaces")
     parser.add_argument("--log", required=True, help="nextpnr log of the routed design")
     parser.add_argument("--report", required=True, help="nextpnr JSON report with detailed net timing")
     parser.add_argument("--lpf", required=True)
     parser.add_argument("--sdf", required=True, help="SDF of the routed design")
+    parser.add_argument("--spec", required=True, help="specification holding the figure tables")
+    parser.add_argument("--package", required=True, help="package holding EYE_MIN_TAPS")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
-    out, problems, open_items = [], [], []
-    try:
-        period = clock_period(args.lpf, "clk_sys")
-        log_lines = read_lines(args.log)
-        placement, found = beam_placement(log_lines)
-        problems += found
-        fabric, feeds = beam_fabric_paths(args.report)
-        for driver, cell, delay in fabric:
-            problems.append(f"{cell} is driven from the fabric by {driver} (arrival {delay:.2f} ns)")
+    out, problems = [], []
+    errors = (BudgetError, OSError, json.JSONDecodeError, KeyError, TypeError, IndexError,
+              ValueError)
 
-        out.append("Beam-select output registers")
-        out.append(f"  {'Pin':<14} {'PIO bel':<16} Register in the I/O cell")
-        out += [f"  {pin:<14} {bel:<16} {register}" for pin, bel, register in placement]
-        if feeds:
-            worst = max(feeds, key=lambda feed: feed[3])
-            out.append(f"  Worst fabric path into an I/O cell register: {worst[3]:.2f} ns, "
-                       f"{worst[0]} -> {worst[1]}.{worst[2]} (timed in clk_sys)")
+    def attempt(name, step):
+        try:
+            return step()
+        except errors as error:
+            problems.append(f"{name}: {error}")
+            return None
+
+    # Inputs
+    figure = attempt("figures", lambda: Figures(read_figures(args.spec)))
+    log_lines = attempt("log", lambda: read_lines(args.log))
+    delays = attempt("SDF", lambda: RoutedDelays(args.sdf))
+
+    # Each budget runs on its own, so that one unreadable input hides no other result
+    sections = [
+        ("LVDS", (figure,), lambda: lvds_checks(args, figure)),
+        ("beam-select", (figure, log_lines), lambda: beam_checks(args, figure, log_lines, delays)),
+        ("QSPI", (figure, log_lines, delays), lambda: qspi_checks(args, figure, log_lines, delays)),
+        ("radio control", (figure, delays), lambda: radio_checks(args, figure, delays)),
+    ]
+    for name, inputs, section in sections:
+        if any(item is None for item in inputs):
+            problems.append(f"{name}: not checked, an input is missing")
+            continue
+        result = attempt(name, section)
+        if result is not None:
+            out += result[0]
+            problems += result[1]
+
+    if figure is not None:
+        out.append("Figures used, from the specification's section 10.9")
+        for symbol, entry in sorted(figure.used.items()):
+            low = "-" if entry.low is None else f"{entry.low:g}"
+            high = "-" if entry.high is None else f"{entry.high:g}"
+            out.append(f"  {symbol:<16} {low:>7} {high:>7} {entry.unit:<5}  {entry.source}")
         out.append("")
 
-        rows, found = beam_budget(period, not found and not fabric)
-        problems += found
-        out += table("Beam-select at the radio", rows)
-        out += ["  Data and strobe leave identical I/O cell registers on the same clk_sys edge",
-                "  tree, so their clock-to-out cancels and only its spread enters the skew.", ""]
-
-        found_out, found = qspi_checks(args, log_lines)
-        out += found_out
-        problems += found
-        open_items.append("clock-to-out of the I/O cell registers, the I/O buffers and the global "
-                          "clock tree are not modelled by nextpnr and must come from the data sheet")
-        open_items.append("the beam-select skew and every radio, host and board figure are assumed")
-    except (BudgetError, OSError, json.JSONDecodeError, KeyError, TypeError, IndexError,
-            ValueError) as error:
-        problems.append(str(error))
-
-    out += [f"OPEN: {item}" for item in open_items]
     out += [f"PROBLEM: {problem}" for problem in problems]
-    out.append("Result: " + ("FAIL" if problems else "PASS, with the open figures above assumed"))
+    out.append("Result: " + ("FAIL" if problems else "PASS"))
     with open(args.out, "w") as handle:
         handle.write("\n".join(out) + "\n")
     for problem in problems:

@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# test_io_budget.py  Beam-select and QSPI pin budgets on doctored runs
+# test_io_budget.py  External interface budgets on doctored runs
 # ----------------------------------------------------------------------------
 import json
 import re
@@ -9,6 +9,8 @@ from conftest import LPF, ROOT, run
 
 SCRIPT = ROOT / "scripts" / "io_budget.py"
 SDF = ROOT / "tests" / "cases" / "qspi_routed.sdf"
+SPEC = ROOT / "doc" / "specification.rst"
+PACKAGE = ROOT / "rtl" / "sweep_pkg.sv"
 
 PINS = [f"bs_sector[{bit}]" for bit in range(8)] + [f"bs_snr[{bit}]" for bit in range(8)] \
        + ["bs_strobe"]
@@ -63,15 +65,40 @@ def good_report(steps=IO0_PATH):
             "detailed_net_timings": nets}
 
 
-def budget(tmp_path, log=None, report=None, sdf=None):
+def command(folder, spec=SPEC, package=PACKAGE, sdf=None):
+    return [sys.executable, str(SCRIPT), "--log", str(folder / "pnr.log"),
+            "--report", str(folder / "report.json"), "--lpf", str(LPF),
+            "--sdf", str(sdf or folder / "top.sdf"), "--spec", str(spec),
+            "--package", str(package), "--out", str(folder / "io_budget.txt")]
+
+
+def budget(tmp_path, log=None, report=None, sdf=None, spec=None, package=None):
     (tmp_path / "pnr.log").write_text(good_log() if log is None else log)
     (tmp_path / "report.json").write_text(json.dumps(good_report() if report is None else report))
     (tmp_path / "top.sdf").write_text(SDF.read_text() if sdf is None else sdf)
-    result = run([sys.executable, str(SCRIPT), "--log", str(tmp_path / "pnr.log"),
-                  "--report", str(tmp_path / "report.json"), "--lpf", str(LPF),
-                  "--sdf", str(tmp_path / "top.sdf"),
-                  "--out", str(tmp_path / "io_budget.txt")], check=False)
+    (tmp_path / "spec.rst").write_text(SPEC.read_text() if spec is None else spec)
+    (tmp_path / "pkg.sv").write_text(PACKAGE.read_text() if package is None else package)
+    result = run(command(tmp_path, tmp_path / "spec.rst", tmp_path / "pkg.sv"), check=False)
     return result.returncode, (tmp_path / "io_budget.txt").read_text()
+
+
+def set_figure(symbol, column, value, text=None):
+    """The specification with one cell of a figure table rewritten in place."""
+    lines = (SPEC.read_text() if text is None else text).split("\n")
+    header = next(line for line in lines if line.startswith("Symbol ") and " Min " in line)
+    start = header.index(column)
+    rows = [index for index, line in enumerate(lines) if line.startswith(symbol + " ")]
+    assert len(rows) == 1, symbol
+    line = lines[rows[0]]
+    lines[rows[0]] = line[:start] + f"{value:<6}" + line[start + 6:]
+    return "\n".join(lines)
+
+
+def without_line(text, start):
+    lines = text.split("\n")
+    kept = [line for line in lines if not line.startswith(start)]
+    assert len(kept) == len(lines) - 1, start
+    return "\n".join(kept)
 
 
 def figure(text, name):
@@ -112,10 +139,9 @@ def test_report_without_section_fails(tmp_path):
 
 
 def test_probe_outputs_in_fabric_fail(probe_run, tmp_path):
-    result = run([sys.executable, str(SCRIPT), "--log", str(probe_run / "pnr.log"),
-                  "--report", str(probe_run / "report.json"), "--lpf", str(LPF),
-                  "--sdf", str(probe_run / "probe.sdf"),
-                  "--out", str(tmp_path / "io_budget.txt")], check=False)
+    arguments = command(probe_run, sdf=probe_run / "probe.sdf")
+    arguments[-1] = str(tmp_path / "io_budget.txt")
+    result = run(arguments, check=False)
     text = (tmp_path / "io_budget.txt").read_text()
     assert result.returncode == 1
     assert "bs_strobe: no register in the I/O cell" in text
@@ -127,11 +153,12 @@ def test_probe_outputs_in_fabric_fail(probe_run, tmp_path):
 # ============================================================================
 # Margins of the good SDF, with SCK low and high 9 ns, 1.3 ns of board skew
 # and input spread, SCK at the registers 2.149 to 2.321 ns and a 3 ns tree:
-#   IO setup    9 - 3 - 1.3 - 2.584 - 0 + 2.149         = 4.265
-#   IO hold     9 - 1.3 + 1.489 - 0.231 - 2.321 - 3     = 3.637
-#   CS_n lead   10 - 1.3 - 1.704 - 0.287 + 2.149        = 8.858
-#   CS_n lag    10 - 1.3 + 0.780 - 0 - 2.321 - 3        = 4.159
-#   read data   17 - 2.321 - 0.100                      = 14.579
+#   IO setup    9 - 3 - 1.3 - 2.584 - 0 + 2.149                  = 4.265
+#   IO hold     9 - 1.3 + 1.489 - 0.231 - 2.321 - 3              = 3.637
+#   CS_n lead   10 - 1.3 - 1.704 - 0.287 + 2.149                 = 8.858
+#   CS_n lag    10 - 1.3 + 0.780 - 0 - 2.321 - 3                 = 4.159
+#   read valid  20 - 2 - 2 x 1 - (1.5 + 2.321 + 3 + 1 + 0.1 + 3.5) = 4.579
+#   read held   0.2 + 2.149 + 0 + 0.1 + 0.05 + 0.5 - (1 + 1)     = 0.999
 def test_qspi_budgets_pass(tmp_path):
     status, text = budget(tmp_path)
     assert status == 0, text
@@ -139,7 +166,9 @@ def test_qspi_budgets_pass(tmp_path):
     assert figure(text, "IO hold margin") == 3.637
     assert figure(text, "release margin") == 8.858
     assert figure(text, "assertion margin") == 4.159
-    assert figure(text, "left for SCK input buffer, global tree") == 14.579
+    assert figure(text, "SCK pin to IO valid, allowed maximum") == 16.0
+    assert figure(text, "read data margin, maximum") == 4.579
+    assert figure(text, "read data margin, minimum") == 0.999
     assert "Report's worst pin path, 2.584 ns, matches the SDF" in text
     assert "u_sync_deselect.stage[0]_TRELLIS_FF_Q.M, clocked from $gbuf$clk_bus" in text
     pads = [line for line in text.splitlines() if re.match(r"  qspi_io\[\d\] +(data|tristate) ", line)]
@@ -202,10 +231,7 @@ def test_qspi_report_disagreeing_with_sdf_fails(tmp_path):
 def test_qspi_missing_sdf_fails(tmp_path):
     budget(tmp_path)
     (tmp_path / "top.sdf").unlink()
-    result = run([sys.executable, str(SCRIPT), "--log", str(tmp_path / "pnr.log"),
-                  "--report", str(tmp_path / "report.json"), "--lpf", str(LPF),
-                  "--sdf", str(tmp_path / "top.sdf"),
-                  "--out", str(tmp_path / "io_budget.txt")], check=False)
+    result = run(command(tmp_path), check=False)
     text = (tmp_path / "io_budget.txt").read_text()
     assert result.returncode == 1
     assert "top.sdf missing" in text and "Result: FAIL" in text
@@ -216,3 +242,178 @@ def test_qspi_pin_without_placement_fails(tmp_path):
     status, text = budget(tmp_path, log=log)
     assert status == 1
     assert "qspi_cs_n: no pin placement of qspi_cs_n$tr_io in the log" in text
+
+
+def test_qspi_read_data_late_fails(tmp_path):
+    status, text = budget(tmp_path, spec=set_figure("out_buffer", "Max", "8.5"))
+    assert status == 1
+    assert figure(text, "read data margin, maximum") == -0.421
+    assert "PROBLEM: QSPI read data valid: margin -0.421 ns" in text
+
+
+def test_qspi_read_data_early_fails(tmp_path):
+    status, text = budget(tmp_path, spec=set_figure("host_hold", "Max", "2.5"))
+    assert status == 1
+    assert "PROBLEM: QSPI read data held: margin -0.501 ns" in text
+
+
+# ============================================================================
+# Figures of the specification
+# ============================================================================
+def test_every_figure_used_has_a_source(tmp_path):
+    status, text = budget(tmp_path)
+    assert status == 0, text
+    used = text.split("Figures used")[1].split("Result")[0].strip().splitlines()[1:]
+    assert len(used) == 36
+    assert all(re.search(r" (ns|steps)  +\S", line) for line in used)
+
+
+def test_missing_figure_fails(tmp_path):
+    spec = without_line(SPEC.read_text(), "out_buffer ")
+    status, text = budget(tmp_path, spec=spec)
+    assert status == 1
+    assert "figure out_buffer is not in the tables of specification section 10.9" in text
+    assert "Result: FAIL" in text
+
+
+def test_unparsed_figure_fails(tmp_path):
+    status, text = budget(tmp_path, spec=set_figure("global_tree", "Max", "about"))
+    assert status == 1
+    assert "PROBLEM: figures: figure global_tree: maximum 'about' is not a number" in text
+    assert "LVDS: not checked, an input is missing" in text
+
+
+def test_figure_without_needed_side_fails(tmp_path):
+    status, text = budget(tmp_path, spec=set_figure("in_buffer", "Min", "-"))
+    assert status == 1
+    assert "QSPI: figure in_buffer has no minimum" in text
+
+
+def test_figure_without_source_fails(tmp_path):
+    lines = SPEC.read_text().split("\n")
+    header = next(line for line in lines if line.startswith("Symbol ") and " Min " in line)
+    index = next(index for index, line in enumerate(lines) if line.startswith("board_skew "))
+    lines[index] = lines[index][:header.index("Source")].rstrip()
+    status, text = budget(tmp_path, spec="\n".join(lines))
+    assert status == 1
+    assert "figure board_skew has no source" in text
+
+
+def test_specification_without_section_fails(tmp_path):
+    spec = SPEC.read_text().replace("10.9 External interface timing", "10.9 Pin timing")
+    status, text = budget(tmp_path, spec=spec)
+    assert status == 1
+    assert "specification has no section '10.9 External interface timing'" in text
+
+
+# ============================================================================
+# LVDS stream input and calibration acceptance
+# ============================================================================
+#   window   2.083 - 0.200 - 0.150 - 0.050 - 0.100 - 0.050 - 0.020  = 1.513
+#   run      1.513 - 0.640 = 0.873, 34 taps of 25 ps
+#   drift    0.150 + 0.100 + 0.040 = 0.290, 12 taps a side, 25 taps in all
+def test_lvds_acceptance_passes(tmp_path):
+    status, text = budget(tmp_path)
+    assert status == 0, text
+    assert figure(text, "data valid window at the IDDRX2F") == 1.513
+    assert figure(text, "error-free run expected at calibration") == 0.873
+    assert figure(text, "acceptance margin, kept less drift") == 0.010
+    assert re.search(r"expected run less EYE_MIN_TAPS +9  ", text)
+    assert re.search(r"shortest run that leaves them, 2 x side \+ 1 +25  ", text)
+
+
+def test_lvds_four_tap_acceptance_fails(tmp_path):
+    package = PACKAGE.read_text().replace("EYE_MIN_TAPS   = 25;", "EYE_MIN_TAPS   = 4;")
+    status, text = budget(tmp_path, package=package)
+    assert status == 1
+    assert ("LVDS acceptance: EYE_MIN_TAPS 4 keeps 0.025 ns on the short side against "
+            "0.290 ns of drift, 25 taps needed") in text
+
+
+def test_lvds_narrow_eye_fails(tmp_path):
+    status, text = budget(tmp_path, spec=set_figure("radio_jitter", "Max", "0.400"))
+    assert status == 1
+    assert "LVDS eye: the expected run of 24 taps is below EYE_MIN_TAPS 25" in text
+
+
+def test_package_without_acceptance_fails(tmp_path):
+    package = PACKAGE.read_text().replace("EYE_MIN_TAPS", "EYE_MINIMUM")
+    status, text = budget(tmp_path, package=package)
+    assert status == 1
+    assert "has no 'localparam int EYE_MIN_TAPS = <value>;' line" in text
+
+
+# ============================================================================
+# Beam-select skew and radio control
+# ============================================================================
+def test_beam_select_skew_fails(tmp_path):
+    status, text = budget(tmp_path, spec=set_figure("board_skew", "Max", "7.0"))
+    assert status == 1
+    assert figure(text, "skew between any two beam-select pins at the radio") == 8.0
+    assert "PROBLEM: beam-select setup: margin -1.889 ns" in text
+    assert "PROBLEM: beam-select hold: margin -1.889 ns" in text
+
+
+def test_beam_select_pad_without_register_fails(tmp_path):
+    sdf = without_line(SDF.read_text(), "        (INTERCONNECT bs_strobe\\$tr_io\\$IOL/IOLDO")
+    status, text = budget(tmp_path, sdf=sdf)
+    assert status == 1
+    assert "bs_strobe: data input of bs_strobe$tr_io has no single driver in the SDF" in text
+
+
+# Seed 1 routes: frame start 4.135 to 4.577 ns, sector ID 1.031 to 2.226 ns,
+# sweep start 2.081 to 2.326 ns, flop hold 0.231 ns and setup 0
+#   before  11.111 - 0.231 - 0.3 - 0.5 - 0 + 4.135 - 2.226 + 10 - 1 = 20.989
+#   after   80 - 1 - 22.222 - 0 - 0.3 - 0.5 - 0.231 - 4.577 + 1.031 = 52.201
+#   pulse   30 - 11.111 - 0 - 0.231 - 0.3                          = 18.358
+#   lead    100 - 1 - (11.111 + 0.231 + 0.5 + 0.3 + 2.326 - 4.135)  = 88.667
+def test_radio_control_passes(tmp_path):
+    status, text = budget(tmp_path)
+    assert status == 0, text
+    assert figure(text, "sector ID margin before frame start") == 20.989
+    assert figure(text, "sector ID margin after frame start") == 52.201
+    assert figure(text, "pulse margin, one period and the flop window") == 18.358
+    assert figure(text, "sweep start lead margin") == 88.667
+    assert "radio_frame_start also reaches u_receive.u_windows.u_frame_start_sync" in text
+
+
+def test_radio_slow_sector_route_fails(tmp_path):
+    sdf = SDF.read_text().replace("stage\\[0\\]_TRELLIS_FF_Q_7/M (1031:1114:1198) (1031:1114:1198)",
+                                  "stage\\[0\\]_TRELLIS_FF_Q_7/M (1031:15000:30000) "
+                                  "(1031:15000:30000)")
+    status, text = budget(tmp_path, sdf=sdf)
+    assert status == 1
+    assert "PROBLEM: radio control sector ID before frame start: margin -6.785 ns" in text
+
+
+def test_radio_short_pulse_fails(tmp_path):
+    status, text = budget(tmp_path, spec=set_figure("ctrl_high", "Min", "10.0"))
+    assert status == 1
+    assert "PROBLEM: radio control pulse width: margin -1.642 ns" in text
+
+
+def test_radio_pin_without_path_fails(tmp_path):
+    sdf = without_line(SDF.read_text(), "        (INTERCONNECT radio_sector_id\\[5\\]")
+    status, text = budget(tmp_path, sdf=sdf)
+    assert status == 1
+    assert "radio_sector_id[5]: 0 clk_sys register inputs in the SDF, not one" in text
+
+
+def test_radio_logic_before_synchronizer_fails(tmp_path):
+    direct = ("        (INTERCONNECT radio_sector_id\\[6\\]\\$tr_io/O "
+              "u_sys.u_sync_sector.stage\\[0\\]_TRELLIS_FF_Q_9/M (1074:1156:1238) (1074:1156:1238))")
+    through = ("        (INTERCONNECT radio_sector_id\\[6\\]\\$tr_io/O glue_LUT4/A (500:500:500) "
+               "(500:500:500))\n"
+               "        (INTERCONNECT glue_LUT4/F u_sys.u_sync_sector.stage\\[0\\]_TRELLIS_FF_Q_9/M "
+               "(500:500:500) (500:500:500))")
+    lut = ('  (CELL\n    (CELLTYPE "TRELLIS_COMB")\n    (INSTANCE glue_LUT4)\n    (DELAY\n'
+           '      (ABSOLUTE\n        (IOPATH A F (153:166:180) (153:166:180))\n      )\n    )\n'
+           '    )\n')
+    sdf = SDF.read_text()
+    assert sdf.count(direct) == 1
+    sdf = sdf.replace(direct, through)
+    sdf = sdf[:sdf.rindex(")")] + lut + ")\n"
+    status, text = budget(tmp_path, sdf=sdf)
+    assert status == 1
+    assert ("radio_sector_id[6]: logic between the pin and "
+            "u_sys.u_sync_sector.stage[0]_TRELLIS_FF_Q_9.M") in text

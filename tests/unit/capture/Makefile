@@ -13,7 +13,8 @@ VFLAGS := --binary --timing -Wno-fatal -Wno-lint -Wno-style
 
 MODELS := $(ROOT)/sim/ecp5/DELAYF.sv $(ROOT)/sim/ecp5/IDDRX2F.sv $(ROOT)/sim/ecp5/CLKDIVF.sv \
           $(ROOT)/sim/ecp5/ECLKSYNCB.sv
-export CAPTURE_FILES := $(HERE)/tb_capture.sv $(RTL)/capture.sv $(RTL)/lvds_rx_phy.sv $(MODELS)
+export CAPTURE_FILES := $(RTL)/sweep_pkg.sv $(HERE)/tb_capture.sv $(RTL)/capture.sv \
+                        $(RTL)/lvds_rx_phy.sv $(MODELS)
 
 .PHONY: all planted
 all: $(BUILD)/tb
