@@ -243,6 +243,11 @@ DR-30 The quad-SPI read budget left 14.58 ns of 17 low      Every figure has a v
       beam-select skew of 2 ns was a single                 minimum, and the radio control inputs
       estimate, and the sector ID window of 11 to           are budgeted on their routes.
       33 ns had no routes.
+DR-31 A calibration that failed on a lane's run    low      A calibration clears the DELAYF          tb_capture.sv (request after a
+      left the DELAYF direction set for a                   direction as it starts, together with    failed calibration)
+      decrease, and a host request without a                the load of setting 0.
+      reset of the stream's domain then stepped
+      the lines the wrong way.
 MC-1  A clk_sys reset clears the ownership state   medium   Ownership is cleared at power-on only.   rtl_owner_reset (make
       and moves the host buffer while the host                                                       model-rtl), ownership,
       reads it.                                                                                      tb_sweep_scheduler.sv case
@@ -307,6 +312,3 @@ they are fixed or moved into the table.
 - The device figures of the interface budgets (DR-29, DR-30) are allowances not yet checked against
   the ECP5 data sheet. The stream acceptance keeps 0.010 ns over its drift allowance and the read
   data hold 0.999 ns over its minimum.
-- A calibration that fails on a lane's run leaves the DELAYF direction set for a decrease until a
-  reset of the stream's domain, so a new request without that reset steps the lines the wrong way
-  (specification, section 13). No test covers a request after a failed calibration.

@@ -156,9 +156,8 @@ A run is judged at the end of that lane's sweep. The first lane that fails stops
 cal_error is set no later than the end of the tap sweep of all 16 lanes, and the lanes after it are
 not swept. No register shows the failing lane, its run or the DELAYF settings. A stream that failed
 stays without samples, also through a reset of its domain alone, until a new request passes or the
-next power-on. A request after a failed run must follow a reset of the stream's domain, for example
-a SOFT_RESET hold of ``clk_a`` or ``clk_b`` and its release, because the failed run leaves the
-DELAYF direction set for a decrease (*Sweep Detector Specification*, section 13).
+next power-on. A new request starts from every DELAYF at setting 0 with its direction set for an
+increase, so it needs no reset of the stream's domain first.
 
 2.3 Clock stop
 --------------

@@ -1882,7 +1882,3 @@ The following points are not met or not yet shown. Each is also in the design re
   against the *ECP5 and ECP5-5G Family Data Sheet* or its technical note. The stream acceptance
   keeps 0.010 ns over its drift allowance and the read data hold 0.999 ns, so a data sheet figure
   larger than its allowance can make either negative.
-- A calibration that fails on a lane's run leaves the DELAYF direction of every lane set for a
-  decrease, and only a reset of the stream's domain clears it. A new request before such a reset
-  steps the lines the wrong way, so the host must reset the domain first (interface, section 2.2).
-  No test covers a request after a failed calibration.

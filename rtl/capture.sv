@@ -156,11 +156,12 @@ module capture #(
     case (state)
       IDLE: begin
         if (cal_pending) begin
-          state       <= LOAD;
-          count       <= '0;
-          delay_loadn <= 1'b0;
-          lane        <= '0;
-          aligning    <= 1'b0;
+          state           <= LOAD;
+          count           <= '0;
+          delay_loadn     <= 1'b0;
+          delay_direction <= '0;
+          lane            <= '0;
+          aligning        <= 1'b0;
           for (int k = 0; k < DATA_LANES; k++) lane_sel[k] <= SEL_REF;
         end
       end
