@@ -10,9 +10,10 @@ later faults found in the plan the same way, which changed the sweep-detect form
 test and the buffer and host-port rules. Rows DR-19 and DR-20 were found by reading the RTL against
 the specification and the measured latencies. Rows DR-21 to DR-28 are faults found later in the
 routed runs, the flow scripts and CI setup, the budgets, the release checks, the building of the
-units and the model runs, each shown with its failing case. Rows MC-1 to MC-10 are the
-counterexamples of the protocol models (*Sweep Detector Specification*, section 12.3), each given by
-an earlier rule of the RTL or of the specification as first written.
+units and the model runs, each shown with its failing case. Row DR-29 was found at the wrap of the
+sample index, which a top-level scenario reaches by loading the index in the testbench. Rows MC-1
+to MC-10 are the counterexamples of the protocol models (*Sweep Detector Specification*, section
+12.3), each given by an earlier rule of the RTL or of the specification as first written.
 
 The table keeps each failing case, its severity, the fix or the reason for none, and the test or
 run that covers it. Scenario names are the files in ``tests/cases/`` without their extension, run
@@ -223,6 +224,18 @@ DR-28 The SNR of a detection came from one         high     The noise sums take 
                                                             99.0% of frames read within 1 dB from 5
                                                             to 20 dB, 96.6 to 98.4% at 25 dB and
                                                             63.3 to 91.8% at 30 dB.
+DR-29 The 32-bit sample index wraps every 8.9 s.   medium   The detector sets gap_known once the     index_wrap (the testbench loads
+      The detector took every peak in blocks 0 to           index passes block 66 after the clk_a    the index so that it wraps in a
+      65 as one without a gap, also after a wrap,           reset, and the test for a peak without   sweep, stream B peak 31 after
+      so a frame peaking in the 264 samples after           a gap needs it clear. The model forms    it), test_windows.py (three
+      the wrap read a noise log of 0. In                    and compares every index modulo 2^32     index wrap tests),
+      index_wrap stream B's record of sweep 1 slot          (data formats, section 2) and counts the test_index_wrap.py
+      0 (peak 31) read SNR code 244 against the             span without a gap from the clk_a reset.
+      model's 150 (set 21 dB), and the slot went
+      out first on the beam-select port instead
+      of third. The model compared unbounded
+      integers, so its window stamped just before
+      the wrap never booked a peak after it.
 MC-1  A clk_sys reset clears the ownership state   medium   Ownership is cleared at power-on only.   rtl_owner_reset (make
       and moves the host buffer while the host                                                       model-rtl), ownership,
       reads it.                                                                                      tb_sweep_scheduler.sv case
@@ -282,5 +295,9 @@ they are fixed or moved into the table.
   ``clk_a`` margin is only 0.3 to 5.3% (runs/pnr-2026-12-21-chain-floorplan).
 - A clock A stop of 5 us in mid-sweep (DR-10) is covered by unit tests and the protocol models,
   and at the top level only by the planned part of T-S17.
-- The model's window assignment does not wrap with the 32-bit sample index while the window unit
-  does (test_windows.py test_window_across_index_wrap, an expected failure).
+- A detection in the first 264 samples after a ``clk_a`` reset has no gap noise and reads a falsely
+  high SNR. Clock A's return resets ``clk_a``, so the first frame after a retune can land there,
+  and in stop_a_first_frame (an expected failure) a 5 dB frame reads 35.25 dB and ranks above the
+  20 dB sectors. Stream B's copy of such a frame takes its gap over the zero samples that stream B
+  presents until its crossing is live again, so its noise is floored and its SNR also reads high.
+  No scenario covers that case yet.

@@ -53,12 +53,18 @@ at the radio's pins, so each training sample word is 0x0000 or 0xFFFF.
 Both streams enter the receive path in clk_a, four samples per cycle. Lane i of a cycle carries
 the sample with index n = 4b + i, where b counts clk_a cycles from the release of the clk_a domain
 reset. Lane 0 is the oldest sample of the cycle. The index counter is shared by both streams, is
-``INDEX_BITS`` wide and wraps. Every unit of the receive path runs every clk_a cycle without a
-stall. A stream that has no valid data in a cycle (before its calibration ends, or while stream B's
-crossing is empty or being recentred) presents zero samples in that cycle, and the index still
-advances. All receive-path state is cleared by the clk_a domain reset and only by it.
+``INDEX_BITS`` wide and wraps (every 8.9 s). Every unit of the receive path runs every clk_a cycle
+without a stall. A stream that has no valid data in a cycle (before its calibration ends, or while
+stream B's crossing is empty or being recentred) presents zero samples in that cycle, and the index
+still advances. All receive-path state is cleared by the clk_a domain reset and only by it.
 
 A data word in clk_a is 64 bits, lane i in bits [16i+15:16i].
+
+Two indices are compared through their difference modulo 2^``INDEX_BITS``, read as a signed
+number, so that index a lies at or after index b when (a - b) mod 2^32 is below 2^31. The hold-off
+end, the noise block, the restart indices, the timing offset and the window edges and close below
+are all formed and compared in this way. None of them spans more than a few thousand samples, so a
+sweep that crosses the wrap gives the same records as one that does not.
 
 3 Receive Arithmetic
 ====================
@@ -149,7 +155,9 @@ the 128 samples ending with block b less their mean:
 - N_b = R_b - ((SI_b^2 + SQ_b^2) >> 7), 27 bits unsigned (``NOISE_BITS``), never negative
 
 The gap of a detection with peak p in block b_p = p >> 2 is N = N_(b_p - 66) (``NOISE_LAG``).
-A detection with b_p < 66 has no gap. The window ends at least 261 samples before the peak, so it
+A detection whose peak lies in the first 66 blocks after the clk_a reset (b_p < 66 before the index
+first wraps) has no gap. A peak in blocks 0 to 65 after a wrap has its gap like any other, because
+the blocks before it were measured. The window ends at least 261 samples before the peak, so it
 lies before the frame, and starts at most 391 samples before it, so it lies after the previous
 frame when frames are at least 480 samples apart. The mean is removed because the DC removal
 leaves a residue of a few LSB after each frame (the frame's chips do not sum to zero), which at

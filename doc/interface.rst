@@ -329,7 +329,8 @@ Word   Bits    Field            Content
 3      63:32   peak_b           peak index of stream B
 ====== ======= ================ ==================================================================
 
-The stamp is not stored. For a detection it equals peak - offset - T_NOM.
+The stamp is not stored. For a detection it equals peak - offset - T_NOM, modulo 2^32, because
+the sample index wraps every 8.9 s and a frame's stamp and peak can lie on either side of the wrap.
 
 Each 64-bit word is stored with 8 check bits of a SECDED code (*Sweep Detector Specification*,
 section 6.3), and the host sees only the corrected data. A word with a single-bit error reads
@@ -345,10 +346,11 @@ halves, and they include words that the read prefetched but the host did not tak
 A slot's snippet is 192 samples of 16 bits in time order, 96 words. Sample j is at byte offset 2j,
 Q[7:0] at the even byte and I[7:0] at the odd one, so word m holds sample 2m in bits 15 to 0 and
 sample 2m + 1 in bits 31 to 16. Sample j is the sample with index 4q + j for
-q = (p - 156) >> 2, where p is the slot's peak index in that stream's record, so it covers
-samples p - 156 to p + 32. A slot whose record in that stream is a miss or lost has no snippet,
-and its bytes are not defined. Nor are those of a slot whose copy a ``clk_a`` or ``clk_sys`` reset
-cut short, or whose copy the snippet writer cut and counted in SNIPPETS_CUT (section 4.6).
+q = (p - 156) >> 2, taken modulo 2^30, where p is the slot's peak index in that stream's record,
+so it covers samples p - 156 to p + 32, also when they straddle the wrap of the index. A slot whose
+record in that stream is a miss or lost has no snippet, and its bytes are not defined. Nor are
+those of a slot whose copy a ``clk_a`` or ``clk_sys`` reset cut short, or whose copy the snippet
+writer cut and counted in SNIPPETS_CUT (section 4.6).
 
 4.6 Registers
 -------------

@@ -468,6 +468,14 @@ crossing latency, which stays constant between recentrings and changes by whole 
 slip. Every record carries the stream's restart count, so that the host can tell which offsets are
 comparable.
 
+The index is 32 bits wide and wraps every 8.9 s. The units compare indices through their
+difference modulo 2^32 (the window unit's distances and close, the detector's hold-off end and
+restart indices, the snippet store's ages), and the noise ring and the sample history are addressed
+by low block bits, which run on across the wrap. Only the test for a peak without a gap needs a
+state of its own. The detector sets ``gap_known`` when the index passes block 66 after the ``clk_a``
+reset, which turns the test off, so a peak in the first 264 samples after a wrap keeps its gap. The
+scenario index_wrap has the testbench load the index so that it wraps inside a sweep.
+
 Deskew calibration is run once after power-on and again only on host request. Its DELAYF taps and
 whole-bit lane delays are kept through every reset other than power-on, because the board skew
 does not change while the radio retunes and the radio sends no training pattern then. With pair k
@@ -737,8 +745,9 @@ Each stream has a snippet store (``snippet_store``, ``u_snip_a`` and ``u_snip_b`
 side on ``clk_a`` and its read port on ``clk_bus``. It holds a sample history, the snippet writer
 with its copy queue, and two buffers of ``SLOTS_MAX`` slots of 192 samples. For a detection with
 peak p the slot holds the 48 four-sample blocks (192 samples) from index 4q, with
-q = (p - 156) >> 2, which always include samples p - 156 to p + 32. A slot whose record is a miss
-or lost is not written, and its contents are not defined.
+q = (p - 156) >> 2 taken modulo 2^30 blocks, which always include samples p - 156 to p + 32, across
+the index wrap too. A slot whose record is a miss or lost is not written, and its contents are not
+defined.
 
 The record is not held back for its snippet, because a delay line long enough to write the slot
 before the record leaves would add about 400 ns to the sweep-end budget of section 10.1. The

@@ -26,7 +26,7 @@ clean checkout of commit 55ad2cb (record tb-release-checks-2026-12-21).
 
 The model tests run the Python model alone (``make model-test``, ``tests/model/``), and are given in
 the following table. Tests marked slow run only with ``pytest -m slow``, which no make target does
-yet. The last run passed 124 tests with 4 expected failures and 20 slow tests deselected.
+yet. The last run passed 160 tests with 4 expected failures and 20 slow tests deselected.
 
 ===== ========================== ======================================================== ==================
 ID    Test                       What it shows                                            State
@@ -57,12 +57,20 @@ T-M7  Detection and false-alarm  Detection rate against per-sample SNR, false al
 T-M8  CFO                        The CFO code has the sign and scale of the format, and   exists
       (test_cfo_code_sign        the CORDIC is bit-exact and near atan2.
       _and_scale, test_cordic_*)
-T-M9  Window assignment          Peaks at -WIN_EARLY, +WIN_LATE and one sample beyond     exists, expected
-      (test_windows.py,          each are booked or counted as unassigned, the first      failure across the
-      test_dr4_windows)          detection wins, and a missed frame gives a miss record.  index wrap
+T-M9  Window assignment          Peaks at -WIN_EARLY, +WIN_LATE and one sample beyond     exists
+      (test_windows.py,          each are booked or counted as unassigned, the first
+      test_dr4_windows)          detection wins, and a missed frame gives a miss record.
+                                 Windows stamped 1 to 400 samples before the index wraps
+                                 book exactly the peaks and offsets of unwrapped ones.
 T-M10 Ranking (test_sweep.py)    Equal keys keep slot order, detected slots rank above    exists
                                  misses, repeated sectors are kept, and min(8, slot
                                  count) entries go out.
+T-M11 Index wrap                 With the index wrapping anywhere in a stream, every      exists
+      (test_index_wrap.py)       detection keeps its noise, SNR and CFO and its peak
+                                 moves by the start index alone, a peak just after the
+                                 wrap keeps its gap, the span without a gap follows the
+                                 clk_a reset, a restart index before the wrap acts on the
+                                 first peak after it, and snippets straddle the wrap.
 ===== ========================== ======================================================== ==================
 
 2 Unit Tests
@@ -165,7 +173,9 @@ testbench's stimulus generator expands it, Verilator runs it, and the checker co
 with the model. It also times every beam-select burst from the last chip at the pins, every table
 entry against the next detection, and the resume after a clock stop. The scenarios are given in
 the following table. At commit d135aab all 26 scenarios of the ci set passed except dr2_alternating,
-which is an expected failure (DR-2).
+which is an expected failure (DR-2). A later run of ``make tb`` with index_wrap and
+stop_a_first_frame added passed 26 of the 28 scenarios, and dr2_alternating and stop_a_first_frame
+failed as expected.
 
 ===== ============================== ======================================================== =============
 ID    Test                           What it shows                                            State
@@ -247,6 +257,22 @@ T-S19 host_transfers, host_ecc,      DR-8 reads cut mid-word and mid-nibble foll
                                      planted through ECC_INJECT and read back, clock A at
                                      100 MHz and clock B at 140 MHz with their loss flags,
                                      counts and interrupt seen by the host.
+T-S20 index_wrap                     The testbench loads the sample index so that it wraps    exists
+                                     in mid-traffic, with the first window of the second
+                                     sweep stamped about 290 samples before the wrap. Both
+                                     streams' windows straddle it, stream A peaks just
+                                     before it with its snippet across it and stream B just
+                                     after it. Records, table entries, ranks, snippets read
+                                     over QSPI and both beam-select bursts match the model,
+                                     and the check fails unless a peak lands in the first
+                                     264 samples after the wrap (DR-29).
+T-S21 stop_a_first_frame             Clock A stops after slot 2 and returns so that the       exists,
+                                     first frame after it, 5 dB and on stream A only, peaks   expected to
+                                     in the first 264 samples after the clk_a reset (the      fail
+                                     check prints the sample and fails outside that span).
+                                     Every record matches the model, and the 20 dB sectors
+                                     must rank above the weak one. Only that ranking check
+                                     may fail while the scenario is a known failure.
 ===== ============================== ======================================================== =============
 
 4 Resets

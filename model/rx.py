@@ -43,6 +43,19 @@ def wrap_signed(value, bits):
     value &= (1 << bits) - 1
     return value - (1 << bits) if value >> (bits - 1) else value
 
+# ============================================================================
+# Sample index
+# ============================================================================
+# The index is INDEX_BITS wide and wraps. Two indices are compared by their
+# difference modulo 2^INDEX_BITS, read as signed, as the RTL does.
+
+def wrap_index(index, params=PARAMS):
+    return index & ((1 << params.INDEX_BITS) - 1)
+
+
+def index_distance(later, earlier, params=PARAMS):
+    return wrap_signed(later - earlier, params.INDEX_BITS)
+
 
 def log2_q6(x):
     x = int(x)
@@ -196,7 +209,7 @@ def sweep_restarts(windows, params=PARAMS):
     restarts, tag = [], None
     for window in windows:
         if window.tag != tag:
-            restarts.append(window.stamp + restart_lead(params))
+            restarts.append(wrap_index(window.stamp + restart_lead(params), params))
             tag = window.tag
     return restarts
 
@@ -286,15 +299,22 @@ class ReceiveChain:
         return power_sum - ((rail_sum[:, 0] ** 2 + rail_sum[:, 1] ** 2) >> 7)
 
     # Detection search
-    def detect(self, mi, mq, mag2, energy, r, restarts=(), events=None):
+    # Positions count samples of x. Sample 0 has the index first_index and
+    # lies reset_offset samples after the clk_a reset, and a peak has a gap
+    # only from NOISE_LAG blocks after that reset, whatever its index.
+    def detect(self, mi, mq, mag2, energy, r, restarts=(), events=None, first_index=0,
+               reset_offset=0):
         p = self.params
+        if first_index % p.LANES or reset_offset % p.LANES:
+            raise ValueError("first_index and reset_offset must be multiples of LANES")
         passes = (energy >= p.P_MIN) & ((mag2 << p.RHO_SHIFT) >= p.RHO_NUM * 128 * energy)
         detections = []
         holdoff_end = -1
         idle_from = 0
         length = len(mag2)
         average = NoiseAverage(p, events)
-        pending = sorted(restarts)
+        pending = sorted((wrap_index(index, p) for index in restarts),
+                         key=lambda index: index_distance(index, first_index, p))
         for n0 in np.flatnonzero(passes).tolist():
             if n0 <= holdoff_end or n0 < idle_from:
                 continue
@@ -302,14 +322,15 @@ class ReceiveChain:
             if last >= length:
                 break
             peak = n0 + int(np.argmax(mag2[n0:last + 1]))
+            peak_index = wrap_index(first_index + peak, p)
 
             # noise log, averaged within the sweep
-            if pending and pending[0] <= peak:
+            if pending and index_distance(peak_index, pending[0], p) >= 0:
                 average.restart()
-                pending = [index for index in pending if index > peak]
-            block = peak >> 2
-            if block >= p.NOISE_LAG:
-                noise = int(r[block - p.NOISE_LAG])
+                pending = [index for index in pending if index_distance(index, peak_index, p) > 0]
+            if (reset_offset + peak) >> 2 >= p.NOISE_LAG:
+                block = (peak >> 2) - p.NOISE_LAG
+                noise = int(r[block]) if block >= 0 else 0
                 if noise < p.NOISE_FLOOR:
                     average.note("noise floor")
                 log_gap = log2_q6(max(noise, p.NOISE_FLOOR))
@@ -319,14 +340,14 @@ class ReceiveChain:
 
             peak_mi, peak_mq, peak_mag2 = int(mi[peak]), int(mq[peak]), int(mag2[peak])
             detections.append(Detection(
-                peak=peak, mag2=peak_mag2, mi=peak_mi, mq=peak_mq, noise=noise,
+                peak=peak_index, mag2=peak_mag2, mi=peak_mi, mq=peak_mq, noise=noise,
                 snr=snr_from_logs(log2_q6(peak_mag2), noise_log, p),
                 cfo=cordic_angle(peak_mi, peak_mq, p), noise_log=noise_log))
             holdoff_end = peak + p.HOLDOFF
             idle_from = last + 1
         return detections
 
-    def run(self, x, restarts=(), events=None):
+    def run(self, x, restarts=(), events=None, first_index=0, reset_offset=0):
         p = self.params
         x = np.asarray(x, dtype=np.int64)
         if x.ndim != 2 or x.shape[1] != 2 or len(x) % p.LANES:
@@ -344,7 +365,8 @@ class ReceiveChain:
         energy = self.product_energy(d)
         r = self.noise_sums(fine)
         trace = Trace(y=y, f=f, fine=fine, d=d, mi=mi, mq=mq, mag2=mag2, energy=energy, r=r)
-        trace.detections = self.detect(mi, mq, mag2, energy, r, restarts, events)
+        trace.detections = self.detect(mi, mq, mag2, energy, r, restarts, events, first_index,
+                                       reset_offset)
         return trace
 
 # ============================================================================
@@ -361,9 +383,10 @@ def assign_windows(detections, windows, stream, restart=0, params=PARAMS):
     records = [None] * len(windows)
     for detection in detections:
         for index, window in enumerate(windows):
-            if window.stamp + low_edge <= detection.peak <= window.stamp + high_edge:
+            distance = index_distance(detection.peak, window.stamp, params)
+            if low_edge <= distance <= high_edge:
                 if records[index] is None:
-                    offset = clamp(detection.peak - window.stamp - nominal, -32768, 32767)
+                    offset = clamp(distance - nominal, -32768, 32767)
                     records[index] = Record(
                         stream=stream, slot=window.slot, tag=window.tag, kind=KIND_DETECT,
                         peak=detection.peak, stamp=window.stamp, restart=restart,

@@ -408,7 +408,11 @@ module frame_detector
   // fanout small. The report is the cycle after the last compare. Whether
   // the peak's block is below NOISE_LAG is tested a stage early as well, and
   // so is the half-turn that brings M into the CORDIC's right half-plane.
+  // Only the first NOISE_LAG blocks after reset lack a gap, so gap_known is
+  // set once the index has passed them, and the test stays off when the
+  // index wraps to those blocks again.
   logic                   s5_take, s5_last, s5_early, best_early, report_early;
+  logic                   gap_known;
   logic                   s5_turn, best_turn;
   logic [INDEX_BITS-1:0]  s5_index, best_index;
   logic [CORDIC_BITS-1:0] s5_x, s5_y, best_x, best_y;
@@ -423,7 +427,9 @@ module frame_detector
     s5_take  <= take;
     s5_last  <= s4_last;
     s5_index <= s4_index;
-    s5_early <= s4_index[INDEX_BITS-1:2] < BLOCK_BITS'(NOISE_LAG);
+    s5_early <= !gap_known && s4_index[INDEX_BITS-1:2] < BLOCK_BITS'(NOISE_LAG);
+    if (s4_index[INDEX_BITS-1:2] == BLOCK_BITS'(NOISE_LAG))
+      gap_known <= 1'b1;
     s5_turn  <= s4_mi[METRIC_BITS-1];
     if (s4_mi[METRIC_BITS-1]) begin
       s5_x <= -CORDIC_BITS'($signed(s4_mi));
@@ -446,6 +452,7 @@ module frame_detector
       best_mag2 <= '0;
       s5_take   <= 1'b0;
       s5_last   <= 1'b0;
+      gap_known <= 1'b0;
     end
   end
 

@@ -41,6 +41,8 @@ SLIP_MARGIN     = 64        # clk_a cycles between a zero run and its restart co
 RESTART_CYCLES  = 8         # cycles before a record in which it may take the restart count
 RECORD_LIMIT_PS = 5e6       # frame-start edge to the latest record taken for it
 BURST_LIMIT_PS  = 3e6       # last frame-start edge of a sweep to its beam-select burst
+INDEX_SPAN      = 1 << P.INDEX_BITS
+WRAP_LIMIT_PS   = 10000     # asked wrap time to the logged one
 
 
 class CheckError(Exception):
@@ -95,6 +97,7 @@ class Logs:
         self.payload = [line for line in status if line[0] == "payload"]
         self.bit_marks = [(int(line[1]), int(line[2]), float(line[3]))
                           for line in status if line[0] == "bit"]
+        self.presets = [(float(line[1]), int(line[2])) for line in status if line[0] == "preset"]
 
         cycles = read_lines(folder, "cycles.txt")
         if not cycles:
@@ -135,6 +138,8 @@ class Checker:
     def __init__(self, folder):
         self.folder = folder
         self.failures = []
+        self.failed_stages = set()
+        self.stage = "setup"
         self.notes = []
         with open(os.path.join(folder, "stim", "expect.json")) as handle:
             self.expect = json.load(handle)
@@ -151,6 +156,7 @@ class Checker:
 
     def fail(self, message):
         self.failures.append(message)
+        self.failed_stages.add(self.stage)
 
     def note(self, message):
         self.notes.append(message)
@@ -187,17 +193,73 @@ class Checker:
     # Segments between clk_a resets
     # ------------------------------------------------------------------------
     def split_segments(self):
+        # The index steps by four modulo its width, so a wrap is no break. A
+        # segment with an index preset is compared from the preset on, with
+        # the samples since its reset for the model's gap rule.
         index = self.logs.index
-        breaks = np.flatnonzero(np.diff(index) != 4) + 1
-        bounds = [0] + breaks.tolist() + [len(index)]
+        steps = np.diff(index) % INDEX_SPAN
+        preset = self.preset_line()
+        breaks = [b for b in (np.flatnonzero(steps != 4) + 1).tolist() if b != preset]
+        bounds = [0] + breaks + [len(index)]
         self.segments = []
+        self.origins = []
         for begin, end in zip(bounds[:-1], bounds[1:]):
             if index[begin] != 0:
                 self.fail(f"clk_a segment at log line {begin + 1} starts at sample index "
                           f"{index[begin]}, not 0")
+            origin = (0, 0)
+            if preset is not None and begin < preset < end:
+                for number, stream in enumerate("ab"):
+                    stray = np.count_nonzero(self.logs.words[number][begin:preset])
+                    if stray:
+                        self.fail(f"stream {stream.upper()}: {stray} nonzero words before the "
+                                  f"index preset, so the model cannot start there")
+                origin = (int(index[preset]), 4 * (preset - begin))
+                begin = preset
             self.segments.append((begin, end))
+            self.origins.append(origin)
         if len(self.segments) > 1:
             self.note(f"{len(self.segments)} clk_a segments (clk_a domain resets)")
+        self.check_wraps()
+
+    def preset_line(self):
+        # Log line that first shows the preset index, or None without a preset
+        asked = self.expect.get("index_wrap_ps")
+        presets = self.logs.presets
+        if asked is None:
+            if presets:
+                self.fail(f"index preset logged at {presets[0][0] / 1e6:.3f} us, none asked")
+            return None
+        if len(presets) != 1:
+            self.fail(f"index wrap asked, {len(presets)} index presets logged")
+            return None
+        t, value = presets[0]
+        line = int(np.searchsorted(self.logs.cycle_time, t, side="right"))
+        if line >= len(self.logs.index) or self.logs.index[line] != value:
+            self.fail(f"index preset {value} at {t / 1e6:.3f} us not seen in the next logged cycle")
+            return None
+        self.note(f"sample index preset to {value} at {t / 1e6:.3f} us")
+        return line
+
+    def check_wraps(self):
+        index = self.logs.index
+        wraps = [line for begin, end in self.segments for line in range(begin + 1, end)
+                 if index[line] < index[line - 1]]
+        self.wraps = [self.logs.cycle_time[line] for line in wraps]
+        for t in self.wraps:
+            self.note(f"sample index wrapped at {t / 1e6:.3f} us")
+        asked = self.expect.get("index_wrap_ps")
+        if asked is None:
+            return
+        if len(self.wraps) != 1:
+            self.fail(f"index wrap asked at {asked / 1e6:.3f} us, {len(self.wraps)} wraps logged")
+        elif abs(self.wraps[0] - asked) > WRAP_LIMIT_PS:
+            self.fail(f"index wrapped at {self.wraps[0] / 1e6:.4f} us, asked at "
+                      f"{asked / 1e6:.4f} us")
+
+    def position(self, number, index):
+        # Sample index to its place in the segment's compared samples
+        return (index - self.origins[number][0]) % INDEX_SPAN
 
     def segment_at(self, t):
         # Segment whose cycles cover time t
@@ -466,20 +528,25 @@ class Checker:
 
     def segment_restarts(self, number):
         # The noise average restarts at each sweep's first window, since every
-        # sweep start steps the tag
-        windows = [Window(slot=entry["slot"], tag=sweep["number"], stamp=entry["stamp"])
-                   for sweep in self.sweeps for entry in sweep["slots"]
-                   if entry["stamp"] is not None and entry["segment"] == number]
-        return sweep_restarts(sorted(windows, key=lambda window: window.stamp))
+        # sweep start steps the tag. Windows go in stamp time order, because
+        # the stamps themselves wrap.
+        entries = sorted(((entry["stamp_time"], sweep["number"], entry)
+                          for sweep in self.sweeps for entry in sweep["slots"]
+                          if entry["stamp"] is not None and entry["segment"] == number),
+                         key=lambda item: item[0])
+        return sweep_restarts([Window(slot=entry["slot"], tag=tag, stamp=entry["stamp"])
+                               for _, tag, entry in entries])
 
     def check_records(self):
         chain = ReceiveChain()
         self.detections = {}
         for number, (begin, end) in enumerate(self.segments):
             restarts = self.segment_restarts(number)
+            first_index, reset_offset = self.origins[number]
             for s, stream in enumerate("ab"):
                 words = self.logs.words[s][begin:end].reshape(-1)
-                trace = chain.run(from_words(words), restarts)
+                trace = chain.run(from_words(words), restarts, first_index=first_index,
+                                  reset_offset=reset_offset)
                 self.detections[(number, stream)] = trace.detections
                 self.compare_detections(number, s, trace.detections)
 
@@ -593,6 +660,9 @@ class Checker:
         begin, end = self.segments[number]
         t_begin = self.logs.cycle_time[begin]
         t_end = self.logs.cycle_time[end - 1] + 2e6
+        # a clk_a reset clears the detectors, so nothing of this segment comes after the next
+        if number + 1 < len(self.segments):
+            t_end = min(t_end, self.logs.cycle_time[self.segments[number + 1][0]])
         last_index = len(self.logs.words[s][begin:end].reshape(-1))
         rtl = [(peak, snr, cfo) for t, stream, peak, snr, cfo in self.logs.detect
                if stream == s and t_begin <= t <= t_end]
@@ -602,7 +672,8 @@ class Checker:
         # ended at least the detector's latency before the end must be there,
         # and the RTL's list must be the model's in order, so it may only stop
         # early inside that last stretch.
-        want = [w for w in every if w[0] + P.LOOKAHEAD + DETECT_LATENCY_SAMPLES < last_index]
+        want = [w for w in every if self.position(number, w[0]) + P.LOOKAHEAD +
+                DETECT_LATENCY_SAMPLES < last_index]
         label = f"stream {'AB'[s]}, clk_a segment {number}"
         if len(rtl) >= len(want) and rtl == every[:len(rtl)]:
             self.note(f"{label}: {len(rtl)} detections equal the model")
@@ -920,9 +991,9 @@ class Checker:
                 self.fail(f"slot {record.slot} stream {stream.upper()}: frame not in the captured data")
                 continue
             want = place + PEAK_AFTER_CHIP
-            if abs(record.peak - want) > tolerance:
+            if abs(self.position(item["entry"]["segment"], record.peak) - want) > tolerance:
                 self.fail(f"slot {record.slot} stream {stream.upper()}: peak {record.peak}, "
-                          f"last chip puts it at {want:.1f}")
+                          f"last chip puts it at {want:.1f} samples into the segment")
             count += 1
         self.note(f"{count} peaks on the last chip (+-{tolerance} samples)")
 
@@ -990,33 +1061,86 @@ class Checker:
                               f"model rank {position}")
                     break
 
+    def slot_item(self, ref, stream):
+        for item in self.pending:
+            if item["sweep"]["number"] == ref["sweep"] and item["entry"]["slot"] == ref["slot"] \
+                    and item["stream"] == stream:
+                return item
+        return None
+
+    def check_across_wrap(self):
+        # The slot's stamp lies just before the wrap and a peak it books after it
+        ref = self.checks["across_wrap"]
+        label = f"sweep {ref['sweep']} slot {ref['slot']}"
+        below = ref.get("peak_below", INDEX_SPAN // 2)
+        after = []
+        for s in range(2):
+            item = self.slot_item(ref, s)
+            if item is None or item["got"] is None:
+                self.fail(f"{label} stream {'AB'[s]}: no record to check the wrap on")
+                continue
+            record = item["got"]
+            self.note(f"{label} stream {'AB'[s]} across the wrap: stamp {record.stamp}, kind "
+                      f"{record.kind}, peak {record.peak}, offset {record.offset}")
+            if not INDEX_SPAN - 1024 <= record.stamp < INDEX_SPAN:
+                self.fail(f"{label} stream {'AB'[s]}: stamp {record.stamp} is not within 1024 "
+                          f"samples before the wrap")
+            if record.kind == KIND_DETECT and record.peak < below:
+                after.append(s)
+        if not after:
+            self.fail(f"{label}: no detection with its peak below {below} after the wrap")
+
+    def check_early_peak(self):
+        # The slot's peak on one stream lies in the span after a clk_a reset
+        # in which a detection has no gap
+        ref = self.checks["early_peak"]
+        stream = ref.get("stream", "a")
+        span = ref.get("samples", 4 * P.NOISE_LAG)
+        label = f"sweep {ref['sweep']} slot {ref['slot']} stream {stream.upper()}"
+        item = self.slot_item(ref, "ab".index(stream))
+        if item is None or item["got"] is None or item["got"].kind != KIND_DETECT:
+            self.fail(f"{label}: no detection record, so its peak cannot be placed")
+            return
+        number = item["entry"]["segment"]
+        first_cycle = self.logs.cycle_time[self.segments[number][0] -
+                                           self.origins[number][1] // 4]
+        samples = self.position(number, item["got"].peak) + self.origins[number][1]
+        releases = [t for t, _ in self.logs.edges("rst_a", 0) if t <= first_cycle]
+        after = f", {(first_cycle - releases[-1]) / 1e3:.1f} ns after rst_a fell at " \
+            f"{releases[-1] / 1e6:.3f} us" if releases else ""
+        self.note(f"{label}: peak at sample {samples} after the clk_a reset (sample 0 is the "
+                  f"receive path's first cycle{after}), no gap below sample {span}")
+        if samples >= span:
+            self.fail(f"{label}: peak at sample {samples} after the clk_a reset, outside the "
+                      f"first {span} samples that the scenario is about")
+
     # ------------------------------------------------------------------------
     def run(self):
-        self.check_run()
-        self.split_segments()
-        self.check_words()
-        self.check_resume()
-        self.build_sweeps()
-        self.check_reset_alone()
-        self.check_records()
-        self.find_table_entries()
-        self.check_table_contents()
-        self.check_early_timeout()
-        self.check_beams()
-        self.check_latency()
-        self.check_table_deadline()
-        if "peak_on_last_chip" in self.checks:
-            self.check_peaks()
-        if "snr_within_db" in self.checks:
-            self.check_snr()
-        if "order_by_set_snr" in self.checks:
-            self.check_order()
-        if self.checks.get("table_ranks"):
-            self.check_table_ranks()
+        # Each failure is booked to the step or scenario check that found it
+        steps = [self.check_run, self.split_segments, self.check_words, self.check_resume,
+                 self.build_sweeps, self.check_reset_alone, self.check_records,
+                 self.find_table_entries, self.check_table_contents, self.check_early_timeout,
+                 self.check_beams, self.check_latency, self.check_table_deadline]
+        for step in steps:
+            self.stage = step.__name__
+            step()
+        scenario_checks = [("peak_on_last_chip", self.check_peaks),
+                           ("snr_within_db", self.check_snr),
+                           ("order_by_set_snr", self.check_order),
+                           ("table_ranks", self.check_table_ranks),
+                           ("across_wrap", self.check_across_wrap),
+                           ("early_peak", self.check_early_peak)]
+        for name, step in scenario_checks:
+            if name in self.checks and self.checks[name] is not False:
+                self.stage = name
+                step()
+        self.stage = "host"
         self.host_checker.run()
 
 
 def main():
+    # Exit code 1 is a failure of the checks, 2 a run that could not be
+    # checked or, in a known failure, a failure outside its listed checks
     parser = argparse.ArgumentParser(description="Check one testbench run against the model")
     parser.add_argument("folder")
     args = parser.parse_args()
@@ -1025,13 +1149,13 @@ def main():
         checker.run()
     except CheckError as error:
         print(f"FAIL {error}")
-        return 1
+        return 2
     except host_check.CheckError as error:
         print(f"FAIL {error}")
-        return 1
+        return 2
     except (OSError, ValueError, IndexError, KeyError) as error:
         print(f"FAIL cannot read the run: {type(error).__name__}: {error}")
-        return 1
+        return 2
     for note in checker.notes:
         print(f"  {note}")
     for failure in checker.failures[:40]:
@@ -1039,6 +1163,13 @@ def main():
     if len(checker.failures) > 40:
         print(f"FAIL ... and {len(checker.failures) - 40} more")
     print("PASS" if not checker.failures else f"{len(checker.failures)} failures")
+    allowed = checker.expect.get("expect_fail_checks")
+    if allowed is not None:
+        stray = sorted(checker.failed_stages - set(allowed))
+        if stray:
+            print(f"FAIL failures outside the known failure's checks ({', '.join(allowed)}): "
+                  f"{', '.join(stray)}")
+            return 2
     return 1 if checker.failures else 0
 
 

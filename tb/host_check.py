@@ -633,7 +633,8 @@ class HostChecker:
 
     def expected_snippets(self, sweep, results, expected):
         try:
-            from model.snippet import snippet_bytes
+            from model.rx import index_distance
+            from model.snippet import SNIPPET_SAMPLES, snippet_bytes, snippet_start
         except ImportError as error:
             if not getattr(self, "snippet_missing", False):
                 self.fail(f"snippet model not available ({error}): snippet bytes cannot be checked")
@@ -649,12 +650,12 @@ class HostChecker:
                     continue
                 begin, end = main.segments[number]
                 samples = main.logs.words[s][begin:end].reshape(-1)
-                first = 4 * ((record.peak - 156) >> 2)
-                if first + 192 > len(samples):
+                first = index_distance(snippet_start(record.peak), main.origins[number][0])
+                if first + SNIPPET_SAMPLES > len(samples):
                     self.note(f"sweep {sweep['number']} slot {entry['slot']} stream {'AB'[s]}: "
                               f"snippet outside the logged samples, not compared")
                     continue
-                data = bytes(snippet_bytes(samples, record.peak))
+                data = bytes(snippet_bytes(samples, record.peak, main.origins[number][0]))
                 if len(data) != H.SNIPPET_BYTES:
                     self.fail(f"snippet model gave {len(data)} bytes, expected {H.SNIPPET_BYTES}")
                     return

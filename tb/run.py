@@ -8,7 +8,9 @@
 # tb/scenario.py, simulated by build/tb/obj_s<slots>/Vtb and checked by
 # tb/check.py. A scenario with "expect_fail" is a known failure: it still
 # runs, a failure is reported as XFAIL and a pass as XPASS, which fails the
-# run so that the list is kept up to date.
+# run so that the list is kept up to date. A simulation that does not end,
+# a run the checker cannot read and a failure outside the known failure's
+# listed checks are a FAIL all the same.
 
 import argparse
 import concurrent.futures
@@ -76,8 +78,10 @@ def run_case(case, coverage=False, timeout=None):
                  if line.startswith("FAIL") or "Error" in line]
         result["figures"] = [line.strip() for line in check.stdout.splitlines()
                              if "last chip to last strobe" in line or "before the next" in line
-                             or "sweep readout" in line]
+                             or "sweep readout" in line or "across the wrap" in line
+                             or "after the clk_a reset" in line]
         passed = check.returncode == 0 and sim.returncode == 0
+        unchecked = check.returncode not in (0, 1) or sim.returncode != 0
         if sim.returncode != 0:
             lines.insert(0, f"simulation exit code {sim.returncode}, see {folder}/sim.log")
         if coverage and not os.path.exists(os.path.join(folder, "coverage.dat")):
@@ -85,13 +89,13 @@ def run_case(case, coverage=False, timeout=None):
             lines.insert(0, "no coverage data written")
         result["detail"] = "\n".join(lines[:6])
     except subprocess.TimeoutExpired as error:
-        passed = False
+        passed, unchecked = False, True
         result["detail"] = f"time-out after {error.timeout:.0f} s"
     except Exception as error:  # any crash of the flow is a failure of the scenario
-        passed = False
+        passed, unchecked = False, True
         result["detail"] = f"{type(error).__name__}: {error}"
     result["time_s"] = time.time() - start
-    if case.get("expect_fail"):
+    if case.get("expect_fail") and not unchecked:
         result["status"] = "XPASS" if passed else "XFAIL"
     else:
         result["status"] = "PASS" if passed else "FAIL"

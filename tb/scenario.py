@@ -30,11 +30,14 @@
 # add then_pulse (sweep_start or frame_start at its release). A stop or
 # reset without a sweep is placed at at_ns from the end of training, a reset
 # with repeat and step_ns is copied, and a stop with clock_mhz runs the
-# stream's fabric clock at that frequency in place of stopping it. "host"
+# stream's fabric clock at that frequency in place of stopping it.
+# "index_wrap" (at_ns, from a sweep and frame or from the end of training)
+# has the testbench load the sample index so that it wraps then. "host"
 # lists the host's quad-SPI operations (see expand_host), and a sweep's
 # slot_count is the count the host writes for it. "checks" turns on the
 # scenario's own checks in tb/check.py, and "expect_fail" marks a known
-# failure with its reason.
+# failure with its reason. "expect_fail_checks" names the checks that may
+# fail in it, and a failure of any other counts.
 #
 # Time base. Bit n of stream s starts at bit_start + n * bit_period +
 # wander_amp * sin(2 pi n / wander_len) ps. Frame k has a first-chip time T_k
@@ -410,6 +413,13 @@ def build(case, out):
     # Samples per stream
     config = [("slot_count", slots), ("ref_half", REF_HALF_PS), ("payload_time", payload_ps),
               ("time_limit", end_ps + case.get("time_limit_us", 40.0) * 1e6)]
+    wrap_ps = None
+    if "index_wrap" in case:
+        wrap = case["index_wrap"]
+        wrap_ps = payload_ps + wrap.get("at_ns", 0.0) * 1e3
+        if "sweep" in wrap:
+            wrap_ps += frame_by_ref(sweeps, wrap)["time_ns"] * 1e3
+        config.append(("index_wrap", wrap_ps))
     expect_streams = {}
     os.makedirs(os.path.join(out, "stim"), exist_ok=True)
     for number, stream in enumerate("ab"):
@@ -509,8 +519,9 @@ def build(case, out):
         sweep["slot_count"] = sweep_slot_count(case, number)
     expect = dict(name=case["name"], slots=slots, payload_ps=payload_ps, end_ps=end_ps,
                   sweeps=sweeps, streams=expect_streams, stops=case.get("stops", []),
-                  resets=resets, checks=case.get("checks", {}),
-                  expect_fail=case.get("expect_fail"))
+                  resets=resets, index_wrap_ps=wrap_ps, checks=case.get("checks", {}),
+                  expect_fail=case.get("expect_fail"),
+                  expect_fail_checks=case.get("expect_fail_checks"))
     with open(os.path.join(out, "stim", "expect.json"), "w") as handle:
         json.dump(expect, handle, indent=1)
     return expect

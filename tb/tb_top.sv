@@ -105,6 +105,7 @@ module tb_top #(
   real   ref_half     = 16666.666666667;
   real   payload_time = 0.0;
   real   time_limit   = 0.0;
+  real   wrap_time    = 0.0;
 
   logic [15:0] samples_a [MAX_SAMPLES];
   logic [15:0] samples_b [MAX_SAMPLES];
@@ -158,6 +159,7 @@ module tb_top #(
       end else if (name == "ref_half") ref_half     = value;
       else if (name == "payload_time") payload_time = value;
       else if (name == "time_limit")   time_limit   = value;
+      else if (name == "index_wrap")   wrap_time    = value;
       else if (name == "slot_count") begin
         if (int'(value) != SLOT_COUNT)
           fail($sformatf("scenario needs slot count %0d, model built with %0d",
@@ -424,6 +426,37 @@ module tb_top #(
   endtask
 
   // ==========================================================================
+  // Sample index preset
+  // ==========================================================================
+  // Testbench only. The receive core's index is loaded once, PRESET_CYCLES
+  // after the core first leaves reset, with the value that makes it wrap at
+  // wrap_time. Both streams still present zero samples then, so the receive
+  // path holds only a zero history, the same at any index, and the checker
+  // starts the model at the preset.
+  localparam int PRESET_CYCLES = 1024;
+
+  task automatic preset_index();
+    longint      cycles;
+    logic [31:0] value;
+
+    if (wrap_time == 0.0) return;
+`ifdef GATE_NETLIST
+    fail("index_wrap needs the RTL: a netlist has no sample index to load");
+`else
+    wait (reset_seen_a && !u_dut.u_receive.rst_index);
+    repeat (PRESET_CYCLES) @(posedge u_dut.u_receive.clk);
+    @(negedge u_dut.u_receive.clk);
+
+    // The value loaded is the index logged at the next rising edge
+    cycles = longint'($floor((wrap_time - $realtime) / (4.0 * bit_period[0])));
+    if (cycles <= 0) fail("index_wrap lies before the index preset");
+    value = 32'(-4 * cycles);
+    u_dut.u_receive.sample_index = value;
+    $fwrite(log_status, "preset %0.3f %0d\n", $realtime, value);
+`endif
+  endtask
+
+  // ==========================================================================
   // Run
   // ==========================================================================
   initial begin
@@ -439,6 +472,7 @@ module tb_top #(
       drive_clock(1);
       note_calibration();
       play_events();
+      preset_index();
     join_none
     for (int s = 0; s < 2; s++)
       for (int i = 0; i < stop_count[s]; i++)

@@ -290,8 +290,13 @@ def nominal(stream):
     return K["T_NOM_B"] if stream else K["T_NOM_A"]
 
 
+def index_difference(a, b):
+    # Indices wrap, so a - b is taken modulo 2^INDEX_BITS and read as signed
+    return to_signed(a - b, K["INDEX_BITS"])
+
+
 def timing_offset(peak, stamp, stream):
-    return clamp(peak - stamp - nominal(stream), -32768, 32767)
+    return clamp(index_difference(peak, stamp) - nominal(stream), -32768, 32767)
 
 # ============================================================================
 # Whole chain
@@ -332,7 +337,7 @@ def assign_reference(peaks, stamps, stream):
     booked = [None] * len(stamps)
     for index, peak in enumerate(peaks):
         for window, stamp in enumerate(stamps):
-            if stamp + low <= peak <= stamp + high:
+            if low <= index_difference(peak, stamp) <= high:
                 if booked[window] is None:
                     booked[window] = index
                 break

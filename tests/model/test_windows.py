@@ -129,16 +129,51 @@ def test_no_window():
 # Index wrap
 # ============================================================================
 
-@pytest.mark.xfail(strict=True, reason=(
-    "The sample index is INDEX_BITS wide and wraps (Data Formats, section 2), and the "
-    "window range and offset are taken from the stamp (sections 3.9 and 4.1). The model "
-    "compares unbounded integers, so a window stamped just before the wrap never books a "
-    "peak after it, while the window unit compares modulo 2^32."))
+SPAN = 1 << K["INDEX_BITS"]
+
+
 def test_window_across_index_wrap():
-    span = 1 << K["INDEX_BITS"]
-    stamp = span - 200
+    stamp = SPAN - 200
     window = windows_at([stamp])[0]
-    peak = (stamp + nominal(0)) % span
+    peak = (stamp + nominal(0)) % SPAN
     records = assign_windows([detection(peak)], [window], stream=0)
     assert records[0].kind == KIND_DETECT
     assert records[0].offset == 0
+    assert (records[0].peak, records[0].stamp) == (peak, stamp)
+
+
+@pytest.mark.parametrize("stream", [0, 1])
+@pytest.mark.parametrize("before", [1, 4, 100, 232, 300, 400])
+def test_window_edges_across_index_wrap(stream, before):
+    # The window of a stamp that many samples before the wrap books exactly
+    # the peaks the unbounded reference books, at the same offsets.
+    stamp = SPAN - before
+    window = windows_at([stamp], first_slot=5)[0]
+    for delta in range(LOW[stream] - 3, HIGH[stream] + 4):
+        found = detection((stamp + delta) % SPAN)
+        record = assign_windows([found], [window], stream=stream, restart=7)[0]
+        if LOW[stream] <= delta <= HIGH[stream]:
+            check_detect(record, window, found, stream, 7)
+            assert record.offset == delta - nominal(stream)
+        else:
+            check_miss(record, window, stream, 7)
+
+
+def test_random_assignment_across_index_wrap():
+    # Shifting every stamp and peak to straddle the wrap changes no booking
+    rng = np.random.default_rng(43)
+    for trial in range(200):
+        count = int(rng.integers(1, 7))
+        stamps = [4 * int(v) for v in np.cumsum(rng.integers(120, 200, size=count))]
+        peaks = sorted(int(v) for v in
+                       rng.integers(0, stamps[-1] + 600, size=int(rng.integers(0, 9))))
+        shift = SPAN - 4 * int(rng.integers(1, (stamps[-1] + 600) // 4))
+        found = [detection((p + shift) % SPAN, snr=int(rng.integers(0, 256))) for p in peaks]
+        windows = windows_at([(s + shift) % SPAN for s in stamps], tag=trial % 4)
+        records = assign_windows(found, windows, stream=trial % 2)
+        for record, window, index in zip(records, windows,
+                                         assign_reference(peaks, stamps, trial % 2)):
+            if index is None:
+                check_miss(record, window, trial % 2, 0)
+            else:
+                check_detect(record, window, found[index], trial % 2, 0)
