@@ -10,9 +10,10 @@ later faults found in the plan the same way, which changed the sweep-detect form
 test and the buffer and host-port rules. Rows DR-19 and DR-20 were found by reading the RTL against
 the specification and the measured latencies. Rows DR-21 to DR-28 are faults found later in the
 routed runs, the flow scripts and CI setup, the budgets, the release checks, the building of the
-units and the model runs, each shown with its failing case. Rows MC-1 to MC-10 are the
-counterexamples of the protocol models (*Sweep Detector Specification*, section 12.3), each given by
-an earlier rule of the RTL or of the specification as first written.
+units and the model runs, each shown with its failing case. Row DR-29 is a register rule of the host
+port that left an armed error injection in place. Rows MC-1 to MC-10 are the counterexamples of the
+protocol models (*Sweep Detector Specification*, section 12.3), each given by an earlier rule of the
+RTL or of the specification as first written.
 
 The table keeps each failing case, its severity, the fix or the reason for none, and the test or
 run that covers it. Scenario names are the files in ``tests/cases/`` without their extension, run
@@ -223,6 +224,14 @@ DR-28 The SNR of a detection came from one         high     The noise sums take 
                                                             99.0% of frames read within 1 dB from 5
                                                             to 20 dB, 96.6 to 98.4% at 25 dB and
                                                             63.3 to 91.8% at 30 dB.
+DR-29 A host arms ECC_INJECT and then writes it    medium   Every ECC_INJECT write reaches the       tb_metric_table_ecc.sv (disarm
+      with neither enable set to cancel the                 metric table, which takes the enables of and replace, planted faults
+      injection. The host bus passed only a write           the write as its armed state, so a write disarm_ignored and
+      with an enable on to clk_sys, so the next             without an enable disarms and a write    replace_ignored), host_ecc
+      table word of the chosen index was still              with one replaces the armed injection    (disarm and replace)
+      stored with its bits flipped. With that rule          (interface, section 4.6).
+      host_ecc reads two bytes of sweep 3 flipped,
+      ECC_UNCORRECTABLE +1 and IRQ_STATUS bit 3.
 MC-1  A clk_sys reset clears the ownership state   medium   Ownership is cleared at power-on only.   rtl_owner_reset (make
       and moves the host buffer while the host                                                       model-rtl), ownership,
       reads it.                                                                                      tb_sweep_scheduler.sv case

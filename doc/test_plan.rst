@@ -142,7 +142,12 @@ T-U10 ECC                                      Every single and double error of 
       tb_metric_table_ecc.sv)                  through the injection of the metric table at every bit   unit-ecc)
                                                and every pair of bits. Only the chosen word index is
                                                hit, reads give the corrected data and the single and
-                                               double flags, and stored words stay unchanged.
+                                               double flags, and stored words stay unchanged. An arm
+                                               without enables while armed disarms, and a second arm
+                                               with enables replaces the first, also in the cycle of a
+                                               matching table write, which takes the earlier
+                                               injection (DR-29, planted faults disarm_ignored,
+                                               replace_ignored and arm_lost_at_hit).
 T-U11 Snippet writer                           Both stores on one record bus at 128 and 140 slots, with exists
       (tests/unit/snippet/                     snippets of samples p - 156 to p + 32 in the buffer of   (make
       tb_snippet_store.sv)                     the record's tag, miss slots untouched, every slot read  unit-snippet)
@@ -165,7 +170,8 @@ testbench's stimulus generator expands it, Verilator runs it, and the checker co
 with the model. It also times every beam-select burst from the last chip at the pins, every table
 entry against the next detection, and the resume after a clock stop. The scenarios are given in
 the following table. At commit d135aab all 26 scenarios of the ci set passed except dr2_alternating,
-which is an expected failure (DR-2).
+which is an expected failure (DR-2). With host_map_edges the ci set holds 27 scenarios, and its last
+run of ``make tb`` passed all of them but dr2_alternating, again as expected.
 
 ===== ============================== ======================================================== =============
 ID    Test                           What it shows                                            State
@@ -244,9 +250,20 @@ T-S19 host_transfers, host_ecc,      DR-8 reads cut mid-word and mid-nibble foll
       host_clock                     read after 20 ns of CS_n high, DR-15 writes with CS_n
                                      rising half an SCK period after the last edge, SCK
                                      paused mid-transfer, single and double ECC errors
-                                     planted through ECC_INJECT and read back, clock A at
-                                     100 MHz and clock B at 140 MHz with their loss flags,
-                                     counts and interrupt seen by the host.
+                                     planted through ECC_INJECT and read back, an armed
+                                     injection disarmed by a write without enables and one
+                                     replaced by a second enabled write, neither planted
+                                     (DR-29), clock A at 100 MHz and clock B at 140 MHz with
+                                     their loss flags, counts and interrupt seen by the host.
+T-S20 host_map_edges                 Reads that start beyond the map and a burst past         exists
+                                     snippet B read zero there, a burst from 0xFFFFF0 wraps
+                                     to the registers and the table, reads that start on the
+                                     high word of a table entry return it and the words
+                                     after it, one over a word with a double-bit error that
+                                     counts once, and a calibration request for both streams
+                                     is accepted during training: it is not refused, each
+                                     stream calibrates again and reads zero meanwhile, and
+                                     the sweep that follows matches the model.
 ===== ============================== ======================================================== =============
 
 4 Resets
@@ -400,7 +417,12 @@ T-R2 140-slot build                The same with SLOTS_MAX = 140, the image clos
                                    holds the 58 EBRs of a store at 140 slots.
 T-R3 Coverage                      The testbench covers at least 90% of the RTL's lines.    exists,
                                                                                             95.7%
-T-R4 Gate-level smoke              basic runs on the synthesized netlist.                   exists, pass
+T-R4 Gate-level smoke              basic and host_readout run on the synthesized netlist,   exists, pass
+                                   host_readout reading the registers, the table and both
+                                   snippet stores over the quad-SPI port, every byte
+                                   checked against the model (make tb-gate, 3.0 min for
+                                   both runs after a 1.5 min synthesis and a 16 min
+                                   Verilator build).
 T-R5 Four-state run                A short Icarus run shows no unknown control output after exists, pass
                                    reset, with both forwarded clocks (tb-fourstate) and     (all three,
                                    with clock A or clock B absent from power-on             commit 55ad2cb)

@@ -260,7 +260,15 @@ class Checker:
                 start -= 1
             if not pieces:
                 stray = np.flatnonzero(captured[position:start])
+                gap = None
                 if len(stray):
+                    gap = self.calibration_gap(stream, number, captured, position, start, offset)
+                if gap is not None:
+                    pieces.append((position, gap, offset))
+                    checked += gap - position
+                    self.note(f"{label}: zero from index {gap} to {start} while the requested "
+                              f"calibration ran")
+                elif len(stray):
                     self.fail(f"{label}: {len(stray)} nonzero samples before the stream follows "
                               f"the sent one at index {start}, the first at index "
                               f"{position + stray[0]} (0x{captured[position + stray[0]]:04x})")
@@ -283,6 +291,54 @@ class Checker:
             ranges = ", ".join(f"[{a}, {b}) at sent offset {o}" for a, b, o in pieces)
             self.note(f"{label}: {checked} samples equal the sent ones: {ranges}")
         return pieces
+
+    def calibration_reruns(self, stream):
+        # Calibrations that follow a finished one without a board reset, as
+        # (fall, rise) of the calibrated level, rise inf while still running
+        events = [(float(line[0]), 1, int(line[2])) for line in self.logs.control
+                  if line[1] == f"cal_{stream}"]
+        events += [(float(line[0]), 0, None) for line in self.logs.control
+                   if line[1] == "board_rst_n" and int(line[2]) == 0]
+        reruns = []
+        calibrated = False
+        fall = None
+        for t, kind, level in sorted(events, key=lambda event: event[:2]):
+            if kind == 0:
+                calibrated, fall = False, None
+            elif level == 1:
+                if fall is not None:
+                    reruns.append((fall, t))
+                calibrated, fall = True, None
+            elif calibrated:
+                calibrated, fall = False, t
+        if fall is not None:
+            reruns.append((fall, math.inf))
+        return reruns
+
+    def calibration_gap(self, stream, number, captured, position, start, offset):
+        # Samples before a requested calibration follow the sent training at
+        # the offset found after it, and read zero while it runs. Returns the
+        # index where the zeros begin.
+        begin = self.segments[number][0]
+        last = len(self.logs.cycle_time) - 1
+
+        def time_of(index):
+            return self.logs.cycle_time[min(last, begin + index // 4)]
+
+        sent = self.sent[stream]
+        for fall, rise in self.calibration_reruns(stream):
+            if not time_of(position) < fall < time_of(start) or rise > time_of(start):
+                continue
+            gap = start
+            while gap > position and captured[gap - 1] == 0:
+                gap -= 1
+            first = gap
+            while first > position and first + offset - 1 >= 0 and \
+                    captured[first - 1] == sent[first + offset - 1]:
+                first -= 1
+            if first == position and abs(time_of(gap) - fall) < 0.2e6:
+                return gap
+        return None
 
     def legal_gap(self, captured, restart, stop, start, garbage=False):
         # Zeros, with a few stale samples next to them, at a restart count step

@@ -39,12 +39,14 @@ tb-coverage: $(COVERAGE_DIR)/obj_s8/Vtb
 # ==========================================================================
 # The netlist is synthesized with the testbench's slot count and
 # calibration dwell as top-level parameters, because a netlist has none.
+# host_readout reads the table and both snippet stores over the quad-SPI
+# port, which basic leaves untouched.
 # The Yosys cell models are read where they are installed, after the
 # models of tb/gate, which replace or add to them. The netlist holds
 # TRELLIS_IO in place of BB, so the project's BB model is left out.
 GATE_DIR    := $(RELEASE_BUILD)/gate
 GATE_SLOTS  := 8
-GATE_CASE   := basic
+GATE_CASE   := basic host_readout
 GATE_MODELS := tb/gate/TRELLIS_IO.sv tb/gate/DP16KD.sv tb/gate/MULT18X18D.sv \
                $(filter-out sim/ecp5/BB.sv,$(SIM_MODELS))
 GATE_LIMIT  ?= 3600

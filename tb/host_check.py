@@ -524,8 +524,9 @@ class HostChecker:
                 continue
 
     def reads_double_error(self, transfer):
-        # A ready read over a table word planted with two flipped bits, in the
-        # sweep that the host buffer holds
+        # A ready read that takes either half of a table word planted with two
+        # flipped bits, in the sweep that the host buffer holds. Both halves
+        # come from one fetch, so a read that starts on the high half counts.
         if transfer.kind != H.KIND_READ or transfer.ready != H.READY or transfer.end is None:
             return False
         first = transfer.op["address"] & ~3
@@ -533,11 +534,11 @@ class HostChecker:
         publishes = [t for t in self.log.publishes if t < transfer.start]
         holder = self.published_sweep(publishes[-1]) if publishes else None
         for planted in self.injections:
-            if planted["single"] or planted["owner"] is None or holder is None or \
+            if len(planted["bits"]) != 2 or planted["owner"] is None or holder is None or \
                     planted["owner"][0] != holder["number"]:
                 continue
             address = H.TABLE_BASE + H.ENTRY_BYTES * planted["owner"][1] + 8 * planted["word"]
-            if first <= address and address + 8 <= last:
+            if any(first <= place < last for place in (address, address + 4)):
                 return True
         return False
 
@@ -554,46 +555,126 @@ class HostChecker:
         return best
 
     # ------------------------------------------------------------------------
+    # Calibration requests
+    # ------------------------------------------------------------------------
+    def request_fate(self, transfer, stream):
+        # The fate of the calibration part of a CONTROL write for one stream
+        toggle = transfer.last_rise
+        if self.reset_near("bus", toggle, SETTLE_WRITE, 0.3e6):
+            return "unknown"
+        if self.reset_near(stream, toggle, SETTLE_WRITE, SETTLE_WRITE):
+            if self.resets[f"rst_{stream}"].high_throughout(toggle - SETTLE_WRITE,
+                                                            toggle + SETTLE_WRITE):
+                return "refused"
+            return "unknown"
+        return "taken"
+
+    def check_calibrations(self):
+        # An accepted request starts the stream's calibration again, and
+        # nothing else does
+        for s, stream in enumerate("ab"):
+            bit = (H.CONTROL_CALIBRATE_A, H.CONTROL_CALIBRATE_B)[s]
+            causes, accepted = [], []
+            for transfer in self.log.transfers:
+                op = transfer.op
+                if op["kind"] != H.KIND_WRITE or op["address"] & ~3 != H.REGISTERS["CONTROL"] or \
+                        not transfer.complete_write or not op["data"] & bit:
+                    continue
+                fate = self.request_fate(transfer, stream)
+                if fate != "refused":
+                    causes.append(transfer.end)
+                if fate == "taken":
+                    accepted.append(transfer.end)
+            reruns = self.main.calibration_reruns(stream)
+            for fall, rise in reruns:
+                if not any(0 <= fall - t <= LATENCY_CROSS for t in causes):
+                    self.fail(f"stream {stream.upper()}: calibration started again at "
+                              f"{fall / 1e6:.3f} us without a host request")
+            for t in accepted:
+                started = [(fall, rise) for fall, rise in reruns if 0 <= fall - t <= LATENCY_CROSS]
+                if not started:
+                    self.fail(f"stream {stream.upper()}: calibration request at {t / 1e6:.3f} us "
+                              f"was accepted but no calibration started")
+                    continue
+                fall, rise = started[0]
+                took = "still running at the end" if rise == math.inf else \
+                    f"calibrated again after {(rise - fall) / 1e6:.1f} us"
+                self.note(f"stream {stream.upper()}: calibration request at {t / 1e6:.3f} us "
+                          f"started at {fall / 1e6:.3f} us, {took}")
+
+    # ------------------------------------------------------------------------
     # Planted ECC errors
     # ------------------------------------------------------------------------
     def find_injections(self):
-        # The first table write of the chosen word index after an ECC_INJECT write
+        # ECC_INJECT holds one injection. A write with an enable arms it or
+        # replaces the armed one, a write with neither enable and a clk_sys
+        # reset disarm it, and the first table write of its word index after
+        # arming plants it.
         self.injections = []
         self.inject_landings = []
         table = self.main.logs.table
+        events = []
         for transfer in self.log.transfers:
             op = transfer.op
-            if op["kind"] != H.KIND_WRITE or op["address"] != H.REGISTERS["ECC_INJECT"] or \
-                    not transfer.complete_write or not op["data"] & 0x8080:
+            if op["kind"] != H.KIND_WRITE or op["address"] & ~3 != H.REGISTERS["ECC_INJECT"] or \
+                    not transfer.complete_write:
                 continue
-            data = op["data"]
-            word = (data >> 16) & 3
-            bits = [data & 0x7F] if data & 0x80 else []
-            if data & 0x8000:
-                bits.append((data >> 8) & 0x7F)
-            later = [(t, address, value) for t, address, value in table
-                     if t > transfer.end and address & 3 == word]
-            if not later:
-                self.fail(f"ECC_INJECT write at {transfer.end / 1e6:.3f} us: no table word {word} "
-                          f"written afterwards")
-                continue
-            hit = later[0]
-            if hit[0] - transfer.end < 1.0e6:
-                self.fail(f"ECC_INJECT write at {transfer.end / 1e6:.3f} us: table word {word} "
-                          f"written {(hit[0] - transfer.end) / 1e3:.0f} ns later, too close to "
-                          f"tell whether it was planted")
-                continue
-            owner = None
-            for sweep in self.main.sweeps:
-                for entry in sweep["slots"]:
-                    if entry.get("table") and entry["table"].get(word) == hit:
-                        owner = (sweep["number"], entry["slot"])
-            self.inject_landings.append(hit[0])
-            self.injections.append(dict(time=hit[0], word=word, bits=bits, owner=owner,
-                                        single=len(bits) == 1 or len(set(bits)) == 1))
-            self.note(f"ECC_INJECT bits {bits} planted in word {word} of "
-                      f"{'sweep %d slot %d' % owner if owner else 'no known slot'} at "
-                      f"{hit[0] / 1e6:.3f} us")
+            fate = self.write_fate(transfer)
+            if fate == "unknown":
+                self.fail(f"ECC_INJECT write at {transfer.end / 1e6:.3f} us: too close to a reset "
+                          f"to tell whether it was taken")
+            if fate == "taken":
+                events.append((transfer.end, "write", op["data"]))
+        events += [(when, "reset", None) for when in self.resets["rst_sys"].rises()]
+        events += [(when, "reset", None) for when in self.board.falls()]
+        events.sort(key=lambda event: event[0])
+        events.append((math.inf, "end", None))
+
+        armed = None
+        for when, kind, data in events:
+            if armed is not None:
+                later = [(t, address, value) for t, address, value in table
+                         if t > armed["time"] and address & 3 == armed["word"]]
+                hit = later[0] if later else None
+                if hit is None and kind == "end":
+                    self.fail(f"ECC_INJECT write at {armed['time'] / 1e6:.3f} us: no table word "
+                              f"{armed['word']} written afterwards")
+                elif hit is not None and hit[0] - armed["time"] < SETTLE_WRITE:
+                    self.fail(f"ECC_INJECT write at {armed['time'] / 1e6:.3f} us: table word "
+                              f"{armed['word']} written {(hit[0] - armed['time']) / 1e3:.0f} ns "
+                              f"later, too close to tell whether it was planted")
+                elif hit is not None and hit[0] < when:
+                    self.plant_injection(armed, hit)
+                elif hit is not None and kind == "write" and hit[0] - when < SETTLE_WRITE:
+                    self.fail(f"ECC_INJECT write at {when / 1e6:.3f} us: table word "
+                              f"{armed['word']} written {(hit[0] - when) / 1e3:.0f} ns later, too "
+                              f"close to tell whether the armed injection was replaced first")
+                elif hit is not None:
+                    self.note(f"ECC_INJECT of {armed['time'] / 1e6:.3f} us "
+                              f"{'replaced' if kind == 'write' and data & 0x8080 else 'disarmed'} "
+                              f"at {when / 1e6:.3f} us, before table word {armed['word']} was "
+                              f"written")
+                armed = None
+            if kind == "write" and data & 0x8080:
+                bits = [data & 0x7F] if data & 0x80 else []
+                if data & 0x8000:
+                    bits.append((data >> 8) & 0x7F)
+                armed = dict(time=when, word=(data >> 16) & 3, bits=bits)
+
+    def plant_injection(self, armed, hit):
+        word, bits = armed["word"], armed["bits"]
+        owner = None
+        for sweep in self.main.sweeps:
+            for entry in sweep["slots"]:
+                if entry.get("table") and entry["table"].get(word) == hit:
+                    owner = (sweep["number"], entry["slot"])
+        self.inject_landings.append(hit[0])
+        # Bit numbers above 71 flip nothing
+        flipped = sorted({bit for bit in bits if bit < 72})
+        self.injections.append(dict(time=hit[0], word=word, bits=flipped, owner=owner))
+        self.note(f"ECC_INJECT bits {bits} planted in word {word} of "
+                  f"{'sweep %d slot %d' % owner if owner else 'no known slot'} at "
+                  f"{hit[0] / 1e6:.3f} us")
 
     # ------------------------------------------------------------------------
     # Expected sweep contents
@@ -618,7 +699,7 @@ class HostChecker:
             for word, (value, mask) in enumerate(words):
                 for planted in self.injections:
                     if planted["owner"] == (number, entry["slot"]) and planted["word"] == word \
-                            and not planted["single"]:
+                            and len(planted["bits"]) == 2:
                         for bit in planted["bits"]:
                             if bit < 64:
                                 value ^= 1 << bit
@@ -736,6 +817,7 @@ class HostChecker:
                           f"{len(valid)} of {len(transfer.data)} bytes")
             transfer.valid = valid
             self.check_registers(transfer, valid)
+            self.check_unmapped(transfer, valid)
             if "sweep" in op:
                 number = op["sweep"]
                 if number not in expected_cache:
@@ -748,12 +830,30 @@ class HostChecker:
             self.note(f"STATUS read zero up to {max(self.settle_figures) / 1e3:.0f} ns after a "
                       f"clk_bus reset ended ({len(self.settle_figures)} reads)")
 
+    def check_unmapped(self, transfer, valid):
+        base = transfer.op["address"] & ~3
+        read = 0
+        wrong = []
+        for k, (value, _) in enumerate(valid):
+            address = (base + k) & H.ADDRESS_MASK
+            if address < H.MAP_END:
+                continue
+            read += 1
+            if value:
+                wrong.append((address, value))
+        if wrong:
+            listed = ", ".join(f"0x{a:06x}: 0x{v:02x}" for a, v in wrong[:4])
+            self.fail(f"{self.label(transfer)}: {len(wrong)} of {read} unmapped bytes are not "
+                      f"zero, first {listed}")
+        elif read:
+            self.note(f"{self.label(transfer)}: {read} unmapped bytes read zero")
+
     def check_contents(self, transfer, valid, expected, number):
         base = transfer.op["address"] & ~3
         compared = 0
         wrong = []
         for k, (value, t) in enumerate(valid):
-            address = base + k
+            address = (base + k) & H.ADDRESS_MASK
             want = expected.get(address)
             if want is None:
                 continue
@@ -788,11 +888,12 @@ class HostChecker:
     # Registers
     # ------------------------------------------------------------------------
     def register_words(self, transfer, valid):
+        # A burst reaches the registers again after 0xFFFFFC
         base = transfer.op["address"] & ~3
         for index in range(len(valid) // 4):
-            address = base + 4 * index
+            address = (base + 4 * index) & H.ADDRESS_MASK
             if address >= H.REGISTER_BYTES:
-                break
+                continue
             value = sum(valid[4 * index + k][0] << (8 * k) for k in range(4))
             yield address, value, valid[4 * index][1]
 
@@ -871,10 +972,11 @@ class HostChecker:
             if any(self.reset_near(domain, t0, LATENCY_READY + LATENCY_CROSS, t1 - t0)
                    for domain in STATUS_OWNERS.get(label, ("sys",))):
                 allowed = set(allowed) | {0}
-            # Stream B is live only once calibrated and centred
+            # Stream B is live only once calibrated and centred. The documents
+            # do not say what live_b reads while a requested calibration runs.
             if label == "live_b":
                 levels = self.calibrated["b"]
-                if levels.at(t0 - LATENCY_RESUME) != 1:
+                if not levels.high_throughout(t0 - LATENCY_RESUME, t1):
                     continue
             if label.startswith("live_") or label.startswith("ready_") and label != "ready_sys":
                 stream_events = [e for s in "ab" for stop in self.main.expect["streams"][s]["stops"]
@@ -1044,6 +1146,7 @@ class HostChecker:
         self.build_timelines()
         self.check_reads()
         self.check_irq()
+        self.check_calibrations()
         self.check_expectations()
         self.check_read_time()
         reads = sum(1 for t in self.log.transfers if t.kind == H.KIND_READ)

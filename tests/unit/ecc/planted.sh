@@ -41,5 +41,14 @@ plant stays_armed tb_metric_table_ecc metric_table.sv \
   "    end else if (inject_hit)
       inject_armed <= 1'b0;" \
   "    end"
+plant disarm_ignored tb_metric_table_ecc metric_table.sv \
+  "inject_armed  <= inject_bits[7] || inject_bits[15];" \
+  "inject_armed  <= inject_armed || inject_bits[7] || inject_bits[15];"
+plant replace_ignored tb_metric_table_ecc metric_table.sv \
+  "else if (inject_arm) begin" \
+  "else if (inject_arm && !inject_armed) begin"
+plant arm_lost_at_hit tb_metric_table_ecc metric_table.sv \
+  "else if (inject_arm) begin" \
+  "else if (inject_arm && !inject_hit) begin"
 
 exit $status

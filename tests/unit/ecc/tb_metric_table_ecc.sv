@@ -104,7 +104,8 @@ module tb_metric_table_ecc;
     wr_en = 1'b0;
   endtask
 
-  task automatic arm(input logic [15:0] bits, input logic [1:0] word);
+  // One register write as clk_sys passes it on, enables set or not
+  task automatic arm_write(input logic [15:0] bits, input logic [1:0] word);
     @(posedge clk);
     #1;
     inject_arm  = 1'b1;
@@ -116,6 +117,10 @@ module tb_metric_table_ecc;
     @(posedge clk);
     @(posedge clk);
     #1;
+  endtask
+
+  task automatic arm(input logic [15:0] bits, input logic [1:0] word);
+    arm_write(bits, word);
     if (!inject_armed) fail($sformatf("not armed after inject_bits 0x%04h", bits));
   endtask
 
@@ -210,6 +215,113 @@ module tb_metric_table_ecc;
   endtask
 
   // ==========================================================================
+  // A write with neither enable disarms, and a new enabled write replaces
+  // the pending injection; then one word of every index, twice, is written
+  // ==========================================================================
+  function automatic logic [71:0] flips_of(input logic [15:0] bits);
+    logic [71:0] flip;
+    flip = '0;
+    if (bits[7] && bits[6:0] < 72)   flip[bits[6:0]]  = 1'b1;
+    if (bits[15] && bits[14:8] < 72) flip[bits[14:8]] = 1'b1;
+    return flip;
+  endfunction
+
+  function automatic logic [15:0] random_bits(input bit single);
+    logic [6:0] first, second;
+    first  = 7'($urandom_range(71));
+    second = 7'($urandom_range(71));
+    if (second == first) second = 7'((first + 1) % 72);
+    return single ? {8'h00, 1'b1, first} : {1'b1, second, 1'b1, first};
+  endfunction
+
+  int cancelled = 0;
+  int replaced  = 0;
+
+  task automatic write_every_index(input logic [1:0] word, input logic [71:0] flip);
+    int group [$];
+    int address;
+    bit hit;
+    next_address = (next_address + 4 - next_address % 4) % WORDS;
+    hit = 1'b0;
+    for (int n = 0; n < 8; n++) begin
+      address      = next_address;
+      next_address = (next_address + 1) % WORDS;
+      group.push_back(address);
+      if (address[1:0] == word && !hit) begin
+        write_word(address, random_word(), flip);
+        hit = 1'b1;
+      end else
+        write_word(address, random_word(), '0);
+    end
+    write_end();
+    @(posedge clk);
+    @(posedge clk);
+    #1;
+    if (inject_armed) fail($sformatf("still armed after every word index was written"));
+    read_all(group);
+  endtask
+
+  task automatic cancel(input logic [15:0] bits, input logic [15:0] cancel_bits);
+    logic [1:0] word;
+    word = 2'($urandom_range(3));
+    arm(bits, word);
+    arm_write(cancel_bits, 2'($urandom_range(3)));
+    if (inject_armed)
+      fail($sformatf("still armed after inject_bits 0x%04h without enables", cancel_bits));
+    cancelled++;
+    write_every_index(word, '0);
+  endtask
+
+  task automatic replace(input logic [15:0] first_bits, input logic [15:0] second_bits);
+    logic [1:0] first_word, second_word;
+    first_word  = 2'($urandom_range(3));
+    second_word = 2'($urandom_range(3));
+    arm(first_bits, first_word);
+    arm(second_bits, second_word);
+    replaced++;
+    write_every_index(second_word, flips_of(second_bits));
+  endtask
+
+  // A write of the register in the cycle of a matching table write: the
+  // table write takes the injection armed before, and the new state holds
+  // for the words after it
+  int coincident = 0;
+
+  task automatic arm_during_write(input logic [15:0] first_bits, input logic [15:0] second_bits);
+    logic [1:0] first_word, second_word;
+    int         address;
+    first_word  = 2'($urandom_range(3));
+    second_word = 2'($urandom_range(3));
+    arm(first_bits, first_word);
+    next_address = (next_address + 4 - next_address % 4) % WORDS;
+    address      = next_address + first_word;
+    next_address = (next_address + 4) % WORDS;
+
+    @(posedge clk);
+    #1;
+    wr_en   = 1'b1;
+    wr_addr = ADDR_BITS'(address);
+    wr_data = random_word();
+    stored_data[address] = wr_data;
+    stored_flip[address] = flips_of(first_bits);
+    inject_arm  = 1'b1;
+    inject_bits = second_bits;
+    inject_word = second_word;
+    @(posedge clk);
+    #1;
+    wr_en      = 1'b0;
+    inject_arm = 1'b0;
+    @(posedge clk);
+    #1;
+    if (inject_armed !== (second_bits[7] || second_bits[15]))
+      fail($sformatf("armed %b after inject_bits 0x%04h in the cycle of a table write",
+                     inject_armed, second_bits));
+    coincident++;
+    read_all('{address});
+    write_every_index(second_word, flips_of(second_bits));
+  endtask
+
+  // ==========================================================================
   // Sequence
   // ==========================================================================
   initial begin
@@ -255,6 +367,25 @@ module tb_metric_table_ecc;
         plant(bits);
       end
     $display("double errors read: %0d", doubles);
+
+    // a second enabled write replaces the first, double by single and back
+    for (int n = 0; n < 24; n++)
+      replace(random_bits(n % 2 == 0), random_bits(n % 2 == 1));
+
+    // disarm by a write without enables, the bit fields kept or changed
+    for (int n = 0; n < 24; n++) begin
+      bits = random_bits(n % 2 == 0);
+      cancel(bits, (n % 3 == 0) ? (bits & 16'h7F7F) : (random_bits(1'b0) & 16'h7F7F));
+    end
+
+    // the same two cases in the cycle of a matching table write
+    for (int n = 0; n < 24; n++) begin
+      bits = random_bits(n % 2 == 0);
+      arm_during_write(bits, (n % 4 < 2) ? (random_bits(n % 2 == 1) & 16'h7F7F)
+                                         : random_bits(n % 2 == 1));
+    end
+    $display("disarmed %0d, replaced %0d, in the cycle of a write %0d", cancelled, replaced,
+             coincident);
 
     // nothing written since the clean pass was touched again, so one more
     // full read shows every stored word as it was left
