@@ -11,7 +11,8 @@ test and the buffer and host-port rules. Rows DR-19 and DR-20 were found by read
 the specification and the measured latencies. Rows DR-21 to DR-31 are faults found later in the
 routed runs, the flow scripts and CI setup, the budgets, the release checks, the building of the
 units and the model runs, each shown with its failing case. Row DR-32 was found at the wrap of the
-sample index, which a top-level scenario reaches by loading the index in the testbench. Rows MC-1
+sample index, which a top-level scenario reaches by loading the index in the testbench, and row
+DR-33 is a register rule of the host port that left an armed error injection in place. Rows MC-1
 to MC-10 are the counterexamples of the protocol models (*Sweep Detector Specification*, section
 12.3), each given by an earlier rule of the RTL or of the specification as first written.
 
@@ -261,6 +262,14 @@ DR-32 The 32-bit sample index wraps every 8.9 s.   medium   The detector sets ga
       of third. The model compared unbounded
       integers, so its window stamped just before
       the wrap never booked a peak after it.
+DR-33 A host arms ECC_INJECT and then writes it    medium   Every ECC_INJECT write reaches the       tb_metric_table_ecc.sv (disarm
+      with neither enable set to cancel the                 metric table, which takes the enables of and replace, planted faults
+      injection. The host bus passed only a write           the write as its armed state, so a write disarm_ignored and
+      with an enable on to clk_sys, so the next             without an enable disarms and a write    replace_ignored), host_ecc
+      table word of the chosen index was still              with one replaces the armed injection    (disarm and replace)
+      stored with its bits flipped. With that rule          (interface, section 4.6).
+      host_ecc reads two bytes of sweep 3 flipped,
+      ECC_UNCORRECTABLE +1 and IRQ_STATUS bit 3.
 MC-1  A clk_sys reset clears the ownership state   medium   Ownership is cleared at power-on only.   rtl_owner_reset (make
       and moves the host buffer while the host                                                       model-rtl), ownership,
       reads it.                                                                                      tb_sweep_scheduler.sv case
