@@ -152,6 +152,11 @@ a lane's widest run is shorter than      0           1           none, the strea
 0 at no whole-bit delay
 ======================================== =========== =========== ===========================
 
+A request clears calibrated and cal_error of its stream at once, and the stream is zero until the
+calibration ends. While stream B calibrates its crossing carries no words, so STATUS bit 4 (live_b)
+reads 0 until stream B is live again. A request while a calibration of the same stream runs starts
+it again from the first lane, so the calibration then takes its whole time from the later request.
+
 A run is judged at the end of that lane's sweep. The first lane that fails stops the calibration, so
 cal_error is set no later than the end of the tap sweep of all 16 lanes, and the lanes after it are
 not swept. No register shows the failing lane, its run or the DELAYF settings. A stream that failed
@@ -579,6 +584,8 @@ soft reset of a domain whose clock is stopped  Asserted about 3 clk_sys cycles a
                                                the capture start-up for a clock that returned.
 calibration request with the clock stopped     Refused as a register write to a domain in reset and
                                                counted in WRITES_REFUSED.
+calibration request while the same stream      The calibration starts again from the first lane
+calibrates                                     (section 2.2).
 loss flag clear and a new loss in one clk_sys  The loss wins, and its flag stays set.
 cycle
 slot count write during a sweep                Takes effect at the next sweep start.
