@@ -226,8 +226,8 @@ DR-28 The SNR of a detection came from one         high     The noise sums take 
 DR-29 The calibration accepted a lane whose widest medium   The stream input budget sets the         test_io_budget.py
       error-free run was 4 DELAYF taps, about 100           acceptance (specification, section       test_lvds_four_tap_acceptance_fails
       ps of the 2.083 ns bit, and set it with one           10.9.2). The drift of 0.290 ns needs 12  and test_lvds_narrow_eye_fails.
-      good tap (25 ps) on its short side. A drift           good taps on each side of the chosen     A capture unit case with a
-      of the data path or of the radio after                tap, so EYE_MIN_TAPS in sweep_pkg is 25. 24-tap eye, planned (T-U4).
+      good tap (25 ps) on its short side. A drift           good taps on each side of the chosen     tb_capture.sv, narrow_eye_pass
+      of the data path or of the radio after                tap, so EYE_MIN_TAPS in sweep_pkg is 25. and narrow_eye_fail.
       calibration larger than that gives bit                io_budget.py fails when the constant
       errors on the lane while STATUS shows the             keeps less than the drift or exceeds the
       stream calibrated.                                    expected run of 34 taps. A lane that
@@ -243,8 +243,8 @@ DR-30 The quad-SPI read budget left 14.58 ns of 17 low      Every figure has a v
       beam-select skew of 2 ns was a single                 minimum, and the radio control inputs
       estimate, and the sector ID window of 11 to           are budgeted on their routes.
       33 ns had no routes.
-DR-31 A calibration that failed on a lane's run    low      A calibration clears the DELAYF          tb_capture.sv (request after a
-      left the DELAYF direction set for a                   direction as it starts, together with    failed calibration)
+DR-31 A calibration that failed on a lane's run    low      A calibration clears the DELAYF          tb_capture.sv,
+      left the DELAYF direction set for a                   direction as it starts, together with    request_after_failure
       decrease, and a host request without a                the load of setting 0.
       reset of the stream's domain then stepped
       the lines the wrong way.

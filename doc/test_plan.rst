@@ -91,12 +91,25 @@ T-U3  Receive core against the model           Every detection, record and count
       tb_receive_core.sv, tb_window_unit.sv)   section 4. Directed window edges of both streams,
                                                extra and unassigned detections, and a flush with a
                                                record queued and a window open (MC-10).
-T-U4  Capture calibration                      PRBS-7 training with whole and fractional lane skew:     exists, narrow
-      (tests/unit/capture/tb_capture.sv)       every lane centred and aligned, a domain reset alone, a  eye planned
-                                               clock stop with the restart sequence, a recalibration,
-                                               and a dead lane flagged. A lane whose widest run is
-                                               ``EYE_MIN_TAPS`` - 1 taps fails with cal_error and
-                                               calibrated low (DR-29, planned).
+T-U4  Capture calibration                      PRBS-7 training with whole and fractional lane skew and  exists
+      (tests/unit/capture/tb_capture.sv)       a ``CAL_DWELL`` of 16 cycles: every lane centred and
+                                               aligned, a domain reset alone, a clock stop with the
+                                               restart sequence, a recalibration, and a dead lane
+                                               flagged. The narrow eye cases invert one lane at the
+                                               pins while its DELAYF setting lies outside a window of
+                                               taps. In narrow_eye_pass a window of ``EYE_MIN_TAPS``
+                                               taps passes with the lane at best_start + floor(L / 2)
+                                               exactly. In narrow_eye_fail one tap less sets cal_error
+                                               and leaves calibrated low and the sample words zero
+                                               (STATUS bits 7 and 5 for stream A, 8 and 6 for stream B)
+                                               by the end of that lane's sweep, with the DELAYF
+                                               settings of the specification's section 10.9.2. In
+                                               request_after_failure a request without a reset of the
+                                               domain loads setting 0 with the direction cleared, and
+                                               every lane ends at its expected tap. A domain reset
+                                               alone keeps a failure (DR-29, DR-31). Seed 1 must fail
+                                               on each planted fault (``make planted`` in the test
+                                               folder).
 T-U5  Ranker (tests/unit/sys/tb_ranker.sv)     Random keys with ties, clear and back-to-back sweeps     exists
                                                with the shadow copy, 60 sweeps at 128 and 140 slots
                                                (DR-11).

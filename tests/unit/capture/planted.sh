@@ -32,5 +32,18 @@ plant rst_clears_calibration \
       cal_pending <= 1'b1;" \
   "    if (por_local || rst_local) begin
       cal_pending <= 1'b1;"
+plant eye_accepts_short_run \
+  "if (best_length < 8'(EYE_MIN_TAPS)) state <= FAIL;" \
+  "if (best_length < 8'(EYE_MIN_TAPS - 1)) state <= FAIL;"
+plant eye_rejects_minimum \
+  "if (best_length < 8'(EYE_MIN_TAPS)) state <= FAIL;" \
+  "if (best_length <= 8'(EYE_MIN_TAPS)) state <= FAIL;"
+plant centre_rounds_up \
+  "target             <= best_start + 7'(best_length >> 1);" \
+  "target             <= best_start + 7'((best_length + 8'd1) >> 1);"
+plant direction_kept_after_failure \
+  "          delay_direction <= '0;
+          lane            <= '0;" \
+  "          lane            <= '0;"
 
 exit $status

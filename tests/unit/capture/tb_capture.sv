@@ -5,17 +5,18 @@
 // zero skew. Each lane gets its own skew of whole and fractional bits. The
 // lanes carry PRBS-7 until calibration ends and then random sample words,
 // and every valid output sample must equal the sent sample a constant
-// number of samples earlier. The run then checks a domain reset alone, a
-// forwarded clock stop with the phy restart sequence, a recalibration on
-// cal_start and a dead lane, which must give cal_error.
+// number of samples earlier.
 
 `timescale 1ps/1ps
 
 module tb_capture;
 
-  localparam int UI        = 2083;
-  localparam int CAL_DWELL = 32;
-  localparam int LANES     = 16;
+  localparam int UI           = 2083;
+  localparam int CAL_DWELL    = 16;
+  localparam int LANES        = 16;
+  localparam int TAPS         = 128;
+  localparam int EYE_MIN_TAPS = sweep_pkg::EYE_MIN_TAPS;
+  localparam int LANE_SWEEP   = TAPS * (CAL_DWELL + 20);
 
   int unsigned rng;
   int unsigned seed = 1;
@@ -32,6 +33,15 @@ module tb_capture;
   int          dead_lane = -1;
   int          skew_ps [LANES];
 
+  // Narrow eye
+  // The narrow lane is inverted at the pins while its DELAYF setting lies
+  // outside the window. Inverted PRBS-7 fails the self-check on every bit,
+  // so no tap outside the window can pass its dwell.
+  int          narrow_lane = -1;
+  int          window_draw = 0;
+  int          window_low  = 0;
+  int          window_taps = 0;
+
   logic prbs_table [127];
 
   function automatic logic [15:0] sample(input longint n);
@@ -42,10 +52,17 @@ module tb_capture;
     return h[31:16] ^ h[15:0];
   endfunction
 
+  function automatic bit in_window(input int k, input int tap);
+    if (k != narrow_lane || window_taps == 0) return 1'b1;
+    return tap >= window_low && tap < window_low + window_taps;
+  endfunction
+
   function automatic logic pin_bit(input int k, input longint n);
-    if (k == dead_lane)  return 1'b0;
-    if (n < data_from)   return prbs_table[n % 127];
-    return sample(n)[k];
+    logic value;
+    if (k == dead_lane) return 1'b0;
+    value = (n < data_from) ? prbs_table[n % 127] : sample(n)[k];
+    if (!in_window(k, tap_of(k))) value = ~value;
+    return value;
   endfunction
 
   // forwarded clock edges coincide with bit boundaries at zero skew
@@ -198,16 +215,19 @@ module tb_capture;
              checked - checked_before, errors);
   endtask
 
-  // Centre of the widest run of taps whose edges keep SETUP_PS and HOLD_PS
-  // of the IDDRX2F model (100 ps each) away from the sampling edges.
-  function automatic int expected_tap(input int k);
-    int phase, run, run_start, best, best_start;
-    run = 0;
-    best = 0;
+  // Widest run of taps whose edges keep SETUP_PS and HOLD_PS of the IDDRX2F
+  // model (100 ps each) plus margin_ps away from the sampling edges, and
+  // inside the window on the narrow lane.
+  function automatic void widest_run(input int k, input int margin_ps, output int best_start,
+                                     output int best);
+    int phase, run, run_start;
+    run        = 0;
+    run_start  = 0;
+    best       = 0;
     best_start = 0;
-    for (int t = 0; t < 128; t++) begin
+    for (int t = 0; t < TAPS; t++) begin
       phase = ((skew_ps[k] + 25 * t) % UI + UI) % UI;
-      if (phase >= 100 && phase <= UI - 100) begin
+      if (phase >= 100 + margin_ps && phase <= UI - 100 - margin_ps && in_window(k, t)) begin
         if (run == 0) run_start = t;
         run++;
         if (run > best) begin
@@ -218,12 +238,17 @@ module tb_capture;
         run = 0;
       end
     end
+  endfunction
+
+  function automatic int expected_tap(input int k);
+    int best_start, best;
+    widest_run(k, 0, best_start, best);
     return best_start + best / 2;
   endfunction
 
-  task automatic report_lanes();
+  task automatic report_lanes(input int last = LANES - 1);
     int expected;
-    for (int k = 0; k < LANES; k++) begin
+    for (int k = 0; k <= last; k++) begin
       expected = expected_tap(k);
       $display("  lane %2d skew %6d ps  tap %3d (expected %3d)  sel %2d", k, skew_ps[k],
                tap_of(k), expected, u_cap.lane_sel[k]);
@@ -252,6 +277,28 @@ module tb_capture;
       default: return int'(u_phy.g_lane[15].u_delay.step);
     endcase
   endfunction
+
+  task automatic request_calibration();
+    data_from = 64'h7fff_ffff_ffff;
+    @(posedge sclk) cal_start <= 1'b1;
+    @(posedge sclk) cal_start <= 1'b0;
+    @(posedge sclk);
+    if (valid || calibrated || cal_error)
+      fail("cal_start left valid, calibrated or cal_error set");
+  endtask
+
+  // calibrated and cal_error feed STATUS bits 5 and 7 for stream A and bits
+  // 6 and 8 for stream B.
+  task automatic expect_failed(input string what, input int cycles);
+    repeat (cycles) begin
+      @(posedge sclk);
+      if (!cal_error || calibrated || valid || words != '0) begin
+        fail($sformatf("%s: cal_error %0d calibrated %0d valid %0d words %h", what, cal_error,
+                       calibrated, valid, words));
+        break;
+      end
+    end
+  endtask
 
   // phy restart as the clock-loss monitor runs it
   task automatic clock_stop_and_restart(input int stop_ps);
@@ -286,6 +333,9 @@ module tb_capture;
     for (int k = 0; k < LANES; k++)
       skew_ps[k] = int'($urandom_range(0, 6 * UI)) - 3 * UI;
     void'($value$plusargs("dead_lane=%d", dead_lane));
+    narrow_lane = int'($urandom_range(1, LANES - 2));
+    window_draw = int'($urandom_range(0, 1023));
+    void'($value$plusargs("narrow_lane=%d", narrow_lane));
 
     #(40 * UI);
     div_rst = 1'b0;
@@ -314,19 +364,80 @@ module tb_capture;
     check_data("after clock restart", 3000);
 
     // recalibration on request
-    data_from = 64'h7fff_ffff_ffff;
     wait_cycles(100);
-    @(posedge sclk) cal_start <= 1'b1;
-    @(posedge sclk) cal_start <= 1'b0;
-    @(posedge sclk);
-    if (valid || calibrated) fail("cal_start left valid or calibrated set");
+    request_calibration();
     calibrate_and_check("cal_start");
 
+    // narrow_eye_pass: a run of exactly EYE_MIN_TAPS on one lane
+    // The window is kept 50 ps inside the model's eye, so that both of its
+    // edges read the same on every dwell.
+    begin
+      int start, length;
+      widest_run(narrow_lane, 50, start, length);
+      window_low = start;
+      if (length < EYE_MIN_TAPS) fail($sformatf("lane %0d has no room for the window", narrow_lane));
+      else window_low += window_draw % (length - EYE_MIN_TAPS + 1);
+    end
+    window_taps = EYE_MIN_TAPS;
+    $display("%0t: lane %0d eye cut to taps %0d to %0d", $time, narrow_lane, window_low,
+             window_low + window_taps - 1);
+    request_calibration();
+    calibrate_and_check("narrow_eye_pass");
+    if (tap_of(narrow_lane) != window_low + EYE_MIN_TAPS / 2)
+      fail($sformatf("narrow_eye_pass: lane %0d at tap %0d, not best_start + floor(L / 2) = %0d",
+                     narrow_lane, tap_of(narrow_lane), window_low + EYE_MIN_TAPS / 2));
+
+    // narrow_eye_fail: the same lane with one tap less
+    window_taps = EYE_MIN_TAPS - 1;
+    $display("%0t: lane %0d eye cut to taps %0d to %0d", $time, narrow_lane, window_low,
+             window_low + window_taps - 1);
+    begin
+      longint cycles, limit;
+
+      // outcome by the end of the failing lane's sweep
+      cycles = 0;
+      limit  = longint'(narrow_lane + 1) * LANE_SWEEP + narrow_lane * (3 * TAPS + 2) + 16;
+      request_calibration();
+      while (!calibrated && !cal_error && cycles < 2 * limit) begin
+        @(posedge sclk);
+        cycles++;
+        if (valid || words != '0) fail("narrow_eye_fail: samples during the calibration");
+      end
+      $display("%0t: narrow_eye_fail: cal_error %0d calibrated %0d after %0d cycles (limit %0d)",
+               $time, cal_error, calibrated, cycles, limit);
+      if (cycles > limit)
+        fail($sformatf("narrow_eye_fail: outcome after %0d cycles, limit %0d", cycles, limit));
+    end
+    expect_failed("narrow_eye_fail", 2000);
+
+    // Lanes before the failing one keep their taps, the failing lane is left
+    // at setting 127 and the lanes after it were never swept.
+    report_lanes(narrow_lane - 1);
+    if (tap_of(narrow_lane) != TAPS - 1)
+      fail($sformatf("narrow_eye_fail: lane %0d at tap %0d, not %0d", narrow_lane,
+                     tap_of(narrow_lane), TAPS - 1));
+    for (int k = narrow_lane + 1; k < LANES; k++)
+      if (tap_of(k) != 0) fail($sformatf("narrow_eye_fail: lane %0d at tap %0d, not 0", k, tap_of(k)));
+
+    // request_after_failure: wide eye again, no reset of the domain first
+    window_taps = 0;
+    request_calibration();
+    fork
+      @(posedge delay_loadn);
+      wait_cycles(100);
+    join_any
+    disable fork;
+    if (!delay_loadn) fail("request_after_failure: no load of setting 0");
+    for (int k = 0; k < LANES; k++)
+      if (tap_of(k) != 0)
+        fail($sformatf("request_after_failure: lane %0d at tap %0d after the load", k, tap_of(k)));
+    if (delay_direction != '0)
+      fail($sformatf("request_after_failure: direction %h after the load", delay_direction));
+    calibrate_and_check("request_after_failure");
+
     // dead lane
-    data_from = 64'h7fff_ffff_ffff;
     dead_lane = 5;
-    @(posedge sclk) cal_start <= 1'b1;
-    @(posedge sclk) cal_start <= 1'b0;
+    request_calibration();
     fork
       wait (cal_error);
       #(64'd4_000_000_000);
@@ -335,6 +446,12 @@ module tb_capture;
     if (!cal_error) fail("dead lane did not give cal_error");
     if (calibrated || valid || words != '0) fail("outputs active after cal_error");
     $display("%0t: dead lane 5 gave cal_error %0d", $time, cal_error);
+
+    // a domain reset alone keeps the failure
+    rst = 1'b1;
+    wait_cycles(10);
+    rst = 1'b0;
+    expect_failed("after rst", 200);
 
     if (errors == 0) $display("PASS tb_capture seed %0d", seed);
     else             $display("FAIL tb_capture seed %0d: %0d errors", seed, errors);
