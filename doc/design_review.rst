@@ -8,7 +8,7 @@ buffer depths, clock crossings, resources and pins), recomputed its budgets and 
 they could show with a failing case. Rows DR-1 to DR-12 are their findings. Rows DR-13 to DR-18 are
 later faults found in the plan the same way, which changed the sweep-detect format, the detection
 test and the buffer and host-port rules. Rows DR-19 and DR-20 were found by reading the RTL against
-the specification and the measured latencies. Rows DR-21 to DR-28 are faults found later in the
+the specification and the measured latencies. Rows DR-21 to DR-29 are faults found later in the
 routed runs, the flow scripts and CI setup, the budgets, the release checks, the building of the
 units and the model runs, each shown with its failing case. Rows MC-1 to MC-10 are the
 counterexamples of the protocol models (*Sweep Detector Specification*, section 12.3), each given by
@@ -223,6 +223,20 @@ DR-28 The SNR of a detection came from one         high     The noise sums take 
                                                             99.0% of frames read within 1 dB from 5
                                                             to 20 dB, 96.6 to 98.4% at 25 dB and
                                                             63.3 to 91.8% at 30 dB.
+DR-29 The CFO code read 4.2% low, because the      medium   The CORDIC's angle constants carry the   test_cfo_accuracy (planned,
+      channel filter pulls the chips' phase step            gain CFO_GAIN / 4096 (1.04395), fitted   T-M8), test_arithmetic.py
+      toward zero. At 20 MHz, 30 dB and level 32            on the model from +-5 to +-40 MHz, with  test_cordic_* and
+      the mean of 512 frames read 222 codes (812            the rounding half in the start value and test_cfo_saturates_at_the_code_range,
+      kHz) low, and the CORDIC lost up to 184               a saturating output (data formats,       run_detector_test.py (half-turns
+      codes at \|M\| = 128.                                 section 3.8). No stage or multiplier is  and saturated codes), run
+                                                            added. At levels 32 to 90 and 10 dB and  model-cfo-2026-12-22
+                                                            up the mean error inside +-20 MHz is 16
+                                                            codes at most. Below level 32 the
+                                                            product's rounding sets the error and no
+                                                            bound is given. Guard bits in the CORDIC
+                                                            were not added, because they take at
+                                                            most 2.1 codes off the rms error from
+                                                            level 24 (specification, section 4.1).
 MC-1  A clk_sys reset clears the ownership state   medium   Ownership is cleared at power-on only.   rtl_owner_reset (make
       and moves the host buffer while the host                                                       model-rtl), ownership,
       reads it.                                                                                      tb_sweep_scheduler.sv case
@@ -284,3 +298,6 @@ they are fixed or moved into the table.
   and at the top level only by the planned part of T-S17.
 - The model's window assignment does not wrap with the 32-bit sample index while the window unit
   does (test_windows.py test_window_across_index_wrap, an expected failure).
+- The CFO estimate has no accuracy bound below input level 32, where the rounding of the product
+  sets the error (up to 2,264 codes, 8.29 MHz, at level 8), and none at 0 and -3 dB beyond its rms
+  error (DR-29).

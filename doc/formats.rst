@@ -210,16 +210,31 @@ The SNR code is in 0.25 dB steps, and code 64 stands for 0 dB per-sample SNR at 
 3.8 Frequency offset
 --------------------
 
-The CFO is the angle of M[p], found by CORDIC vectoring in ``CORDIC_ITERS`` iterations. x and y
-are ``CORDIC_BITS`` signed, z is 16 bits and wraps (2^16 is a full turn).
+The CFO is the angle of M[p] times the gain G = ``CFO_GAIN`` / 4096, found by CORDIC vectoring in
+``CORDIC_ITERS`` iterations. The gain takes out the low reading that the channel filter causes
+(*Sweep Detector Specification*, section 4.1), and it is carried by the angle constants. x and y
+are ``CORDIC_BITS`` signed and wrap. The angle z counts in 2^-(16+F) of a turn, with F =
+``CFO_FRAC`` (4), and is held in 17 + F signed bits. Its constants are the following.
 
-- Start: if MI < 0, x = -MI, y = -MQ, z = 0x8000, else x = MI, y = MQ, z = 0.
+- a_i = round(2^(16+F) * G * atan(2^-i) / (2*pi)) for i = 0..13, and
+- H = round(2^(15+F) * G), half a turn times the gain.
+
+The steps are the following.
+
+- Start: if MI < 0, x = -MI and y = -MQ, with z = 2^(F-1) + H when MQ > 0 and z = 2^(F-1) - H
+  otherwise. Else x = MI, y = MQ and z = 2^(F-1).
 - Iteration i = 0..13, from the previous x, y: if y >= 0, x += y >>> i, y -= x >>> i,
-  z += a_i, else x -= y >>> i, y += x >>> i, z -= a_i, with a_i = round(65536 * atan(2^-i) / (2*pi)).
-- cfo = z.
+  z += a_i, else x -= y >>> i, y += x >>> i, z -= a_i.
+- cfo = clamp(z >>> F, -32768, 32767).
 
-The product spans two samples, so one code step is 480 MHz / 2 / 65536 = 3.662 kHz, and the range
-is +-120 MHz.
+The 2^(F-1) in the start value rounds the result to the nearest code. Because the scaled half-turns
+either way differ, the start takes the sign of MQ. An angle within 1/(2G) of a turn gives its code
+directly, and a larger one saturates at the end of its own sign instead of wrapping. The sums in z
+stay below 0.82 of a turn, inside its 17 + F bits.
+
+The product spans two samples, so one code step is 480 MHz / 2 / 65536 = 3.662 kHz, and the code
+covers +-120 MHz. With G = 4276/4096 the end codes (32767 and -32768) stand for every angle beyond
++-114.9 MHz before the gain.
 
 3.9 Timing offset
 -----------------

@@ -491,6 +491,110 @@ Stamp cycle to the miss record, stream B                     130 to 131      no 
 Stamp cycle to the miss record, either stream                up to 142       search or queued record
 ============================================================ =============== ======================
 
+4.1 Frequency offset
+--------------------
+
+The CFO code of a detection is the CORDIC angle of M at its peak times the gain ``CFO_GAIN`` / 4096
+(1.04395), rounded to the nearest code and saturated at the ends of the code range (*Sweep Detector
+Data Formats and Arithmetic*, section 3.8). The gain lives in the CORDIC's angle constants and the
+rounding half in its start value, so the path keeps its 14 iteration stages and output register, and
+the latencies above are unchanged. No multiplier is added. The angle register grows from 16 to 21
+bits, and each angle stage has one adder with a constant chosen by the sign of y in place of a sum
+and a difference under a select, which more than pays for the wider angle. Out of context at 160 MHz
+the frame detector routes at 162.2 to 183.4 MHz on seeds 1 to 5 (174.5 MHz on seed 1) with 7,189
+LUT4 and 6,100 flip-flops, against 179.0 to 185.8 MHz, 7,444 LUT4 and 6,017 flip-flops before the
+change (record model-cfo-2026-12-22). The worst path of every seed lies in the noise path, which did
+not change.
+
+Without the gain the angle reads 4.2% low. The channel filter's response falls across the chips'
+band, and an offset moves that band off centre, so the filter weakens the far side of the spectrum
+more than the near side and the phase step between chips falls short of the offset. The ratio of
+reading to offset is 0.956 to 0.961 from 10 to 60 MHz at 30 dB on levels 32 and 90, so one gain
+corrects that span. Beyond it the filter cuts into the band itself, and the ratio rises to 0.978 at
+90 MHz and 1.018 at 110 MHz. ``CFO_GAIN`` is 4096 divided by the least-squares ratio of 30,720
+frames at +-5 to +-40 MHz, 30 dB and levels 32, 64 and 90 (0.95790), rounded.
+
+The requirements name no CFO range. A product of samples one chip apart measures +-120 MHz without
+ambiguity, but the channel filter narrows the offsets at which frames are found at the -3 dB
+detection limit. The share of frames found at -3 dB SNR is given in the following table, for 1,024
+frames of each offset, half of them negative (512 at 0 MHz).
+
+=========== ========== ========== ========== ========== ========== ==========
+Level (rms) 0 MHz      10 MHz     20 MHz     30 MHz     40 MHz     60 MHz
+=========== ========== ========== ========== ========== ========== ==========
+8           0.9961     0.9980     0.9922     0.9912     0.9580     0.6357
+32          0.9980     1.0000     1.0000     0.9971     0.9863     0.7998
+90          0.9980     0.9980     0.9961     0.9932     0.9795     0.8066
+=========== ========== ========== ========== ========== ========== ==========
+
+The specified CFO range is therefore +-20 MHz, inside which at least 99.2% of frames are found at -3
+dB. The CFO accuracy below holds for frames of the transmitter model (raised-cosine chips with
+roll-off 0.5, 1 us apart), each with a fractional delay uniform over one sample and a uniform
+carrier phase, and one fixed offset per set of frames. The error of a frame is its code less the
+offset in codes, and a frame counts when its detection peak lies within 2 samples of its last chip.
+Inside +-20 MHz at input levels of 32 to 90 (run at 32, 48, 64 and 90), every set of at least 256
+frames at one offset and one SNR of the following table must meet the bounds given for that SNR.
+
+=========== ============================= =============================
+SNR (dB)    Mean error of the set         Rms error of the set
+=========== ============================= =============================
+20, 30, 35  within +-40 codes (146 kHz)   at most 80 codes (293 kHz)
+10          within +-40 codes (146 kHz)   at most 128 codes (469 kHz)
+5           within +-80 codes (293 kHz)   at most 224 codes (820 kHz)
+0           not bounded                   at most 512 codes (1.875 MHz)
+-3          not bounded                   at most 900 codes (3.296 MHz)
+=========== ============================= =============================
+
+The bounds were set with margin from record model-cfo-2026-12-22, which ran 512 frames at each of
+-20, -10, -5, -2, 0, 2, 5, 10 and 20 MHz. The largest values over those offsets are given in the
+following table, in codes, before and after the gain.
+
+=========== ======== ================ ================ ================ ================
+Level (rms) SNR (dB) Mean, before     Mean, after      Rms, before      Rms, after
+=========== ======== ================ ================ ================ ================
+32 to 90    20 to 35 220.2 to 227.0   8.2 to 13.3      222.9 to 231.6   39.3 to 60.2
+32 to 90    10       216.5 to 238.1   7.0 to 15.6      235.7 to 255.1   96.5 to 103.5
+32 to 90    5        216.8 to 260.5   21.6 to 31.7     283.6 to 315.5   177.8 to 191.3
+32 to 90    0        213.7 to 336.2   46.8 to 110.8    446.5 to 532.7   422.0 to 445.4
+32 to 90    -3       282.6 to 407.2   58.8 to 184.9    776.1 to 825.5   765.1 to 788.8
+24          10 to 35 218.5 to 237.1   13.2 to 48.8     225.3 to 258.8   67.3 to 108.2
+16          10 to 35 244.5 to 360.3   28.1 to 281.4    268.6 to 372.4   141.4 to 292.7
+8           10 to 35 1479.9 to 2283.0 1425.2 to 2263.7 1520.4 to 2295.6 1470.9 to 2277.5
+=========== ======== ================ ================ ================ ================
+
+The mean also depends on the sampling phase of the chips. Sets at one fixed fractional delay read
+-25 to +92 codes off at 20 MHz, 30 dB and level 32 (up to 1.7% of the offset), so the bounds hold
+for a delay uniform over one sample and not for each phase alone.
+
+At 0 and -3 dB the noise also pulls the reading toward zero at level 32, by up to 111 and 185 codes
+at +-20 MHz, which the gain does not take out. Below level 32 no bound is given. The product d is
+rounded by ``DIFF_SHIFT`` to a few LSB at low levels (about 1 LSB at level 8), so its quadrature
+part at small offsets is lost in the rounding, and the reading follows the offset in a way that no
+gain can correct, with mean errors of up to 2,264 codes (8.29 MHz) at level 8.
+
+Outside the specified range the gain helps up to 60 MHz. From 30 to 60 MHz at levels 32 and 90 and
+10 to 30 dB, the mean error of each offset is within 51 codes (187 kHz) after the gain, against 337
+to 733 codes before. At 70 to 110 MHz the reading runs high, by up to 1,891 codes (6.93 MHz) at 110
+MHz. At 90 MHz the gain does no better than the plain angle did, and above it does worse (1,065 to
+1,080 against 115 to 129 codes at 100 MHz, and up to 1,891 against 547 at 110 MHz), because the
+plain ratio has come back to 1 there. At +-120 MHz the codes sit at the saturated ends.
+
+The CORDIC keeps no guard bits below the integer M, so its own error grows as \|M\| falls. The
+largest difference between the code and the exact angle of the integer M times the gain, over 4096
+angles at each magnitude, is given in the following table.
+
+=========== ====== ====== ====== ====== ====== ====== ====== ====== ======
+\|M\|       32     64     128    256    512    1024   2048   4096   65536
+=========== ====== ====== ====== ====== ====== ====== ====== ====== ======
+Codes       805    376    194    117    52     37     15     8      2
+kHz         2948   1376   709    429    191    136    56     29     8
+=========== ====== ====== ====== ====== ====== ====== ====== ====== ======
+
+The median \|M\| at a peak is about 90 at level 8, 370 at level 16 and 1,490 at level 32. With the
+exact angle in place of the CORDIC, the rms error of the same detections at 10 and 30 dB falls by at
+most 55 codes at level 8, 12 codes at level 16 and 2.1 codes from level 24, because the rounding of
+the product dominates wherever \|M\| is small. Guard bits were therefore not added.
+
 5 Windows, Scheduler and Timeouts
 =================================
 
@@ -1312,11 +1416,11 @@ the routed design of section 2.2, ``scripts/io_budget.py``), so data and strobe 
 10.8 Out-of-context timing of the new units
 -------------------------------------------
 
-Each new unit was placed and routed alone with nextpnr-ecp5, on one to three seeds (a range gives
+Each new unit was placed and routed alone with nextpnr-ecp5, on one to five seeds (a range gives
 the seeds' spread), with its clocks a third above their targets, so 160 MHz for ``clk_a`` and
-``clk_b``, 120 MHz for ``clk_sys`` and 80 MHz for ``clk_bus``. These runs have no record in
-``runs/``, and the routed whole design remains the reference. The results are given in the following
-table.
+``clk_b``, 120 MHz for ``clk_sys`` and 80 MHz for ``clk_bus``. Only the last row has a record in
+``runs/`` (model-cfo-2026-12-22), and the routed whole design remains the reference. The results are
+given in the following table.
 
 ========================================= ============ ==================== ====================
 Unit                                      Clock        Run at (MHz)         Fmax (MHz)
@@ -1337,6 +1441,7 @@ register bus (host_bus)                   clk_a        160                  215 
 register bus (host_bus)                   clk_b        160                  331 to 395
 channel filter, pair registers            clk_a        160                  191.2
 frame detector, half-turn in s5           clk_a        160                  179.0
+frame detector, CFO gain in the CORDIC    clk_a        160                  162.2 to 183.4
 window unit, registered message           clk_a        160                  170.7
 ========================================= ============ ==================== ====================
 
@@ -1641,3 +1746,5 @@ The following points are not met or not yet shown. Each is also in the design re
   change in the receive chains can move (record pnr-2026-12-21-chain-floorplan).
 - The per-frame SNR misses the 1 dB target for strong sectors next to weak ones (DR-2), with the
   RTL and the model equal bit for bit.
+- The CFO estimate has no accuracy bound below input level 32, where the rounding of the product
+  sets the error, and its mean is not bounded at 0 and -3 dB (section 4.1, DR-29).

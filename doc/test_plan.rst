@@ -26,7 +26,7 @@ clean checkout of commit 55ad2cb (record tb-release-checks-2026-12-21).
 
 The model tests run the Python model alone (``make model-test``, ``tests/model/``), and are given in
 the following table. Tests marked slow run only with ``pytest -m slow``, which no make target does
-yet. The last run passed 124 tests with 4 expected failures and 20 slow tests deselected.
+yet. The last run passed 129 tests with 5 expected failures and 20 slow tests deselected.
 
 ===== ========================== ======================================================== ==================
 ID    Test                       What it shows                                            State
@@ -54,9 +54,13 @@ T-M6  Input level                Frames at input levels of 8 to 90 rms detect al
 T-M7  Detection and false-alarm  Detection rate against per-sample SNR, false alarms on   exists, figures in
       rates                      noise alone and the estimate errors, measured on the     model-rates-
       (scripts/measure_rates.py) model.                                                   2026-12-21-b
-T-M8  CFO                        The CFO code has the sign and scale of the format, and   exists
-      (test_cfo_code_sign        the CORDIC is bit-exact and near atan2.
-      _and_scale, test_cordic_*)
+T-M8  CFO                        The CFO code has the sign and scale of the format, the   exists, accuracy
+      (test_cfo_code_sign        CORDIC with its gain is bit-exact and near the scaled    test planned
+      _and_scale, test_cordic_*, atan2, angles past the code range saturate, and the
+      test_cfo_saturates_at_the  RTL's tables equal the model's. The planned
+      _code_range, test_rtl      test_cfo_accuracy checks the error bounds of the
+      _tables_match_model,       specification, section 4.1.
+      test_cfo_accuracy)
 T-M9  Window assignment          Peaks at -WIN_EARLY, +WIN_LATE and one sample beyond     exists, expected
       (test_windows.py,          each are booked or counted as unassigned, the first      failure across the
       test_dr4_windows)          detection wins, and a missed frame gives a miss record.  index wrap
@@ -89,8 +93,10 @@ T-U3  Receive core against the model           Every detection, record and count
       (tests/unit/detector/                    matches the bit-exact model on model streams, seeds 1
       run_detector_test.py,                    and 2, with the latencies of the specification's
       tb_receive_core.sv, tb_window_unit.sv)   section 4. Directed window edges of both streams,
-                                               extra and unassigned detections, and a flush with a
-                                               record queued and a window open (MC-10).
+                                               extra and unassigned detections, a flush with a
+                                               record queued and a window open (MC-10), and CFOs of
+                                               +-90 and +-114 MHz that take both half-turns of the
+                                               CORDIC and both saturated codes.
 T-U4  Capture calibration                      PRBS-7 training with whole and fractional lane skew:     exists
       (tests/unit/capture/tb_capture.sv)       every lane centred and aligned, a domain reset alone, a
                                                clock stop with the restart sequence, a recalibration,

@@ -7,7 +7,7 @@ import argparse
 import sys
 
 from model.params import PARAMS
-from model.rx import ATAN_TABLE, LOG_TABLE
+from model.rx import ATAN_TABLE, HALF_TURN, LOG_TABLE
 
 RULE = "// " + "-" * 76
 
@@ -17,6 +17,8 @@ def render():
     iterations = PARAMS.CORDIC_ITERS
     index_bits = max(1, (iterations - 1).bit_length())
     log_bits = max(LOG_TABLE).bit_length()
+    angle_bits = 17 + PARAMS.CFO_FRAC
+    gain = f"{PARAMS.CFO_GAIN}/4096"
     lines = [
         RULE,
         "// sweep_tables_pkg.sv  Log2 mantissa and CORDIC arctangent tables",
@@ -39,15 +41,19 @@ def render():
         "  endfunction",
         "",
         "  // " + "=" * 74,
-        f"  // a_i = round(65536 * atan(2^-i) / (2*pi)), i = 0..{iterations - 1}",
+        f"  // a_i = round(2^{16 + PARAMS.CFO_FRAC} * {gain} * atan(2^-i) / (2*pi)), "
+        f"i = 0..{iterations - 1}",
         "  // " + "=" * 74,
-        f"  function automatic logic [15:0] cordic_atan(input logic [{index_bits - 1}:0] i);",
+        f"  localparam logic [{angle_bits - 1}:0] CORDIC_HALF_TURN = {angle_bits}'d{HALF_TURN};",
+        "",
+        f"  function automatic logic [{angle_bits - 1}:0] cordic_atan("
+        f"input logic [{index_bits - 1}:0] i);",
         "    case (i)",
     ]
     for i, value in enumerate(ATAN_TABLE):
-        lines.append(f"      {index_bits}'d{i:<2d}: cordic_atan = 16'd{value};")
+        lines.append(f"      {index_bits}'d{i:<2d}: cordic_atan = {angle_bits}'d{value};")
     lines += [
-        "      default: cordic_atan = 16'd0;",
+        f"      default: cordic_atan = {angle_bits}'d0;",
         "    endcase",
         "  endfunction",
         "",

@@ -23,13 +23,24 @@ def log_table(frac_bits=PARAMS.LOG_FRAC):
     return [int(math.floor(size * math.log2(1 + m / size) + 0.5)) for m in range(size)]
 
 
-def atan_table(iterations=PARAMS.CORDIC_ITERS):
-    return [int(math.floor(65536 * math.atan(2.0 ** -i) / (2 * math.pi) + 0.5))
-            for i in range(iterations)]
+# Angles in units of 2^-(16 + CFO_FRAC) turn, times the gain CFO_GAIN / 4096
+def angle_scale(params=PARAMS):
+    return (1 << (16 + params.CFO_FRAC)) * params.CFO_GAIN / 4096
+
+
+def atan_table(params=PARAMS):
+    scale = angle_scale(params)
+    return [int(math.floor(scale * math.atan(2.0 ** -i) / (2 * math.pi) + 0.5))
+            for i in range(params.CORDIC_ITERS)]
+
+
+def half_turn(params=PARAMS):
+    return int(math.floor(angle_scale(params) / 2 + 0.5))
 
 
 LOG_TABLE  = log_table()
 ATAN_TABLE = atan_table()
+HALF_TURN  = half_turn()
 
 # ============================================================================
 # Scalar arithmetic
@@ -67,20 +78,28 @@ def snr_from_logs(log_metric, log_noise, params=PARAMS):
 
 
 def cordic_angle(mi, mq, params=PARAMS):
+    # The angle of M times CFO_GAIN / 4096, in codes of 2^-16 turn. The gain
+    # is carried by the arctangent table, and the rounding half by the start.
     mi, mq = int(mi), int(mq)
-    bits = params.CORDIC_BITS
+    bits, frac = params.CORDIC_BITS, params.CFO_FRAC
+    angle_bits = 17 + frac
+    table, turn = atan_table(params), half_turn(params)
+
+    z = 1 << (frac - 1)
     if mi < 0:
-        x, y, z = -mi, -mq, 0x8000
+        x, y = -mi, -mq
+        z += turn if mq > 0 else -turn
     else:
-        x, y, z = mi, mq, 0
+        x, y = mi, mq
     x, y = wrap_signed(x, bits), wrap_signed(y, bits)
+
     for i in range(params.CORDIC_ITERS):
         if y >= 0:
-            x, y, z = x + (y >> i), y - (x >> i), z + ATAN_TABLE[i]
+            x, y, z = x + (y >> i), y - (x >> i), z + table[i]
         else:
-            x, y, z = x - (y >> i), y + (x >> i), z - ATAN_TABLE[i]
-        x, y, z = wrap_signed(x, bits), wrap_signed(y, bits), z & 0xFFFF
-    return wrap_signed(z, 16)
+            x, y, z = x - (y >> i), y + (x >> i), z - table[i]
+        x, y, z = wrap_signed(x, bits), wrap_signed(y, bits), wrap_signed(z, angle_bits)
+    return clamp(z >> frac, -32768, 32767)
 
 # ============================================================================
 # Records

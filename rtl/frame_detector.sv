@@ -868,19 +868,39 @@ module frame_detector
   // ==========================================================================
   // One stage per iteration, each with its own fixed shift. The variable
   // shifter of a one-stage loop does not close at 160 MHz.
+  //
+  // The arctangent table carries the gain CFO_GAIN / 4096 that undoes the
+  // channel filter's tilt, and the start value carries the rounding half, so
+  // the correction costs no stage. The half-turn takes the sign of MQ (-y
+  // after the turn), because the scaled half-turns either way no longer meet
+  // modulo the angle width.
+
+  localparam int ANGLE_BITS = 17 + CFO_FRAC;
+
+  localparam logic [ANGLE_BITS-1:0] ANGLE_ROUND = ANGLE_BITS'(1) << (CFO_FRAC - 1);
+  localparam logic [ANGLE_BITS-1:0] START_UP    = ANGLE_ROUND + CORDIC_HALF_TURN;
+  localparam logic [ANGLE_BITS-1:0] START_DOWN  = ANGLE_ROUND - CORDIC_HALF_TURN;
+
+  if (CFO_FRAC < 1) begin : g_cfo_check
+    $error("frame_detector needs CFO_FRAC of at least 1");
+  end
 
   logic signed [CORDIC_BITS-1:0] cordic_x [CORDIC_ITERS+1];
   logic signed [CORDIC_BITS-1:0] cordic_y [CORDIC_ITERS+1];
-  logic [15:0]                   cordic_z [CORDIC_ITERS+1];
+  logic [ANGLE_BITS-1:0]         cordic_z [CORDIC_ITERS+1];
   logic [CORDIC_ITERS:0]         cordic_valid;
   logic                          cordic_busy;
+  logic [ANGLE_BITS-1:0]         angle;
+  logic [15:0]                   cfo;
 
   always_ff @(posedge clk) begin
     cordic_valid[0] <= report;
     cordic_busy     <= report || cordic_valid[CORDIC_ITERS-1:0] != '0;
     cordic_x[0]     <= report_x;
     cordic_y[0]     <= report_y;
-    cordic_z[0]     <= report_turn ? 16'h8000 : 16'h0000;
+    if (!report_turn)                 cordic_z[0] <= ANGLE_ROUND;
+    else if (report_y[CORDIC_BITS-1]) cordic_z[0] <= START_UP;
+    else                              cordic_z[0] <= START_DOWN;
 
     if (rst) begin
       cordic_valid[0] <= 1'b0;
@@ -889,31 +909,39 @@ module frame_detector
   end
 
   for (genvar i = 0; i < CORDIC_ITERS; i++) begin : g_cordic
-    localparam logic [15:0] ANGLE = cordic_atan(4'(i));
+    localparam logic [ANGLE_BITS-1:0] ANGLE      = cordic_atan(4'(i));
+    localparam logic [ANGLE_BITS-1:0] ANGLE_BACK = -ANGLE;
 
+    // The angle takes one adder with a selected constant, because a sum and
+    // a difference under a select map to two carry chains.
     always_ff @(posedge clk) begin
       cordic_valid[i+1] <= cordic_valid[i];
       if (!cordic_y[i][CORDIC_BITS-1]) begin
         cordic_x[i+1] <= cordic_x[i] + (cordic_y[i] >>> i);
         cordic_y[i+1] <= cordic_y[i] - (cordic_x[i] >>> i);
-        cordic_z[i+1] <= cordic_z[i] + ANGLE;
       end else begin
         cordic_x[i+1] <= cordic_x[i] - (cordic_y[i] >>> i);
         cordic_y[i+1] <= cordic_y[i] + (cordic_x[i] >>> i);
-        cordic_z[i+1] <= cordic_z[i] - ANGLE;
       end
+      cordic_z[i+1] <= cordic_z[i] + (cordic_y[i][CORDIC_BITS-1] ? ANGLE_BACK : ANGLE);
 
       if (rst)
         cordic_valid[i+1] <= 1'b0;
     end
   end
 
+  // saturate to the 16-bit code
+  assign angle = cordic_z[CORDIC_ITERS];
+
+  assign cfo = (angle[ANGLE_BITS-1] == angle[ANGLE_BITS-2]) ? angle[ANGLE_BITS-2 -: 16] :
+               angle[ANGLE_BITS-1]                         ? 16'h8000 : 16'h7FFF;
+
   always_ff @(posedge clk) begin
     det_valid <= cordic_valid[CORDIC_ITERS];
     if (cordic_valid[CORDIC_ITERS]) begin
       det_peak <= estimate_peak;
       det_snr  <= snr;
-      det_cfo  <= cordic_z[CORDIC_ITERS];
+      det_cfo  <= cfo;
     end
 
     if (rst)

@@ -75,6 +75,8 @@ package sweep_pkg;
   localparam int SNR_OFFSET     = 122;   // code of 0 dB input SNR is 64
   localparam int CORDIC_ITERS   = 14;
   localparam int CORDIC_BITS    = 20;
+  localparam int CFO_GAIN       = 4276;  // angle gain x 4096, undoes the filter's tilt
+  localparam int CFO_FRAC       = 4;     // fraction bits of the CORDIC angle
 
   // noise log averaged over a sweep, weight 1, 1/2, ... down to 2^-SHIFT
   localparam int NOISE_AVERAGE_SHIFT = 4;

@@ -79,25 +79,27 @@ package sweep_tables_pkg;
   endfunction
 
   // ==========================================================================
-  // a_i = round(65536 * atan(2^-i) / (2*pi)), i = 0..13
+  // a_i = round(2^20 * 4276/4096 * atan(2^-i) / (2*pi)), i = 0..13
   // ==========================================================================
-  function automatic logic [15:0] cordic_atan(input logic [3:0] i);
+  localparam logic [20:0] CORDIC_HALF_TURN = 21'd547328;
+
+  function automatic logic [20:0] cordic_atan(input logic [3:0] i);
     case (i)
-      4'd0 : cordic_atan = 16'd8192;
-      4'd1 : cordic_atan = 16'd4836;
-      4'd2 : cordic_atan = 16'd2555;
-      4'd3 : cordic_atan = 16'd1297;
-      4'd4 : cordic_atan = 16'd651;
-      4'd5 : cordic_atan = 16'd326;
-      4'd6 : cordic_atan = 16'd163;
-      4'd7 : cordic_atan = 16'd81;
-      4'd8 : cordic_atan = 16'd41;
-      4'd9 : cordic_atan = 16'd20;
-      4'd10: cordic_atan = 16'd10;
-      4'd11: cordic_atan = 16'd5;
-      4'd12: cordic_atan = 16'd3;
-      4'd13: cordic_atan = 16'd1;
-      default: cordic_atan = 16'd0;
+      4'd0 : cordic_atan = 21'd136832;
+      4'd1 : cordic_atan = 21'd80777;
+      4'd2 : cordic_atan = 21'd42680;
+      4'd3 : cordic_atan = 21'd21665;
+      4'd4 : cordic_atan = 21'd10875;
+      4'd5 : cordic_atan = 21'd5443;
+      4'd6 : cordic_atan = 21'd2722;
+      4'd7 : cordic_atan = 21'd1361;
+      4'd8 : cordic_atan = 21'd681;
+      4'd9 : cordic_atan = 21'd340;
+      4'd10: cordic_atan = 21'd170;
+      4'd11: cordic_atan = 21'd85;
+      4'd12: cordic_atan = 21'd43;
+      4'd13: cordic_atan = 21'd21;
+      default: cordic_atan = 21'd0;
     endcase
   endfunction
 

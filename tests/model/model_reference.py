@@ -266,19 +266,24 @@ def to_signed(value, bits):
 
 
 def cordic_reference(mi, mq):
-    bits = K["CORDIC_BITS"]
+    # The CFO code as a 16-bit unsigned word. z is left unbounded here, so a
+    # model angle too narrow for its sums would differ.
+    bits, frac = K["CORDIC_BITS"], K["CFO_FRAC"]
+    unit = 2 ** (16 + frac) * K["CFO_GAIN"] / 4096
+    z = 2 ** (frac - 1)
     if mi < 0:
-        x, y, z = -mi, -mq, 0x8000
+        x, y = -mi, -mq
+        z += (1 if mq > 0 else -1) * math.floor(unit / 2 + 0.5)
     else:
-        x, y, z = mi, mq, 0
+        x, y = mi, mq
     for i in range(K["CORDIC_ITERS"]):
-        step = round(65536 * math.atan(2.0 ** -i) / (2 * math.pi))
+        step = math.floor(unit * math.atan(2.0 ** -i) / (2 * math.pi) + 0.5)
         if y >= 0:
             x, y, z = x + (y >> i), y - (x >> i), z + step
         else:
             x, y, z = x - (y >> i), y + (x >> i), z - step
-        x, y, z = to_signed(x, bits), to_signed(y, bits), z & 0xFFFF
-    return z
+        x, y = to_signed(x, bits), to_signed(y, bits)
+    return clamp(math.floor(z / 2 ** frac), -32768, 32767) & 0xFFFF
 
 
 def noise_for_peak(r, peak):

@@ -2,13 +2,15 @@
 # test_arithmetic.py  Receive arithmetic against a per-sample reference
 # ----------------------------------------------------------------------------
 import math
+import os
 
 import numpy as np
 import pytest
 
+from model import gen_rtl_tables
 from model.rx import ReceiveChain, cordic_angle, log2_q6, snr_code
 
-from model_reference import (K, cordic_reference, dc_removal, frame_chips_reference,
+from model_reference import (K, ROOT, cordic_reference, dc_removal, frame_chips_reference,
                              log2_reference, noise_logs, quantize, receive_reference,
                              rectangular_frame, snr_reference)
 
@@ -327,6 +329,10 @@ def test_cordic_bit_exact():
         assert angle & 0xFFFF == cordic_reference(mi, mq), (mi, mq)
 
 
+def gain():
+    return K["CFO_GAIN"] / 4096
+
+
 def test_cordic_near_atan2():
     # The iterations keep no guard bits below the integer M, so the angle is
     # within a few codes only for large |M| (about 16384 and up).
@@ -334,7 +340,8 @@ def test_cordic_near_atan2():
     for mi, mq in cordic_arguments():
         if mi * mi + mq * mq < 16384 * 16384:
             continue
-        exact = math.atan2(mq, mi) / (2 * math.pi) * 65536
+        exact = gain() * math.atan2(mq, mi) / (2 * math.pi) * 65536
+        exact = min(max(exact, -32768), 32767)
         error = (cordic_angle(mi, mq) - exact + 32768) % 65536 - 32768
         worst = max(worst, abs(error))
     assert worst <= 4, worst
@@ -342,7 +349,31 @@ def test_cordic_near_atan2():
 
 def test_cordic_axes():
     limit = 128 * K["DIFF_MAX"]
+    quarter = round(16384 * gain())
     assert cordic_angle(limit, 0) in range(-2, 3)
-    assert cordic_angle(0, limit) in range(16384 - 2, 16384 + 3)
-    assert (cordic_angle(-limit, 0) & 0xFFFF) in range(32768 - 2, 32768 + 3)
-    assert (cordic_angle(0, -limit) & 0xFFFF) in range(49152 - 2, 49152 + 3)
+    assert cordic_angle(0, limit) in range(quarter - 2, quarter + 3)
+    assert cordic_angle(-limit, 0) == -32768
+    assert cordic_angle(0, -limit) in range(-quarter - 2, -quarter + 3)
+
+
+def test_cfo_saturates_at_the_code_range():
+    # Angles beyond half a turn over the gain clamp to the end of their sign
+    # and never wrap to the other one. Half a turn itself may give either end.
+    limit = 128 * K["DIFF_MAX"]
+    edge = math.pi / gain()
+    for fraction in np.linspace(0.0, 0.995, 200):
+        for sign in (1, -1):
+            angle = sign * (edge + fraction * (math.pi - edge))
+            mi, mq = round(limit * math.cos(angle)), round(limit * math.sin(angle))
+            code = cordic_angle(mi, mq)
+            if fraction > 0.02:
+                assert code == (32767 if sign > 0 else -32768), (angle, code)
+            else:
+                assert sign * code > 32700, (angle, code)
+
+
+def test_rtl_tables_match_model():
+    # The RTL's log and arctangent tables are generated from the model's
+    expected = gen_rtl_tables.render()
+    with open(os.path.join(ROOT, "rtl", "sweep_tables_pkg.sv")) as handle:
+        assert handle.read() == expected, "run python3 -m model.gen_rtl_tables"

@@ -87,7 +87,19 @@ def build_slots(rng):
 
     # strong frames, sidelobes well above the noise
     slots.append(Slot("frame", [frame(35.0, 3.0)], [frame(35.0, -3.0, 1e6)]))
+
+    # CFO past a quarter turn either way, and past the saturated ends of the code
+    for cfo in (90e6, 114e6):
+        slots.append(Slot("frame", [frame(30.0, 1.0, cfo)], [frame(30.0, 2.0, -cfo)]))
     return slots
+
+
+def cfo_cases(detections):
+    # half-turn up (MI < 0 and MQ > 0), half-turn down, saturated high and low
+    return {"half-turn up":   sum(d.mi < 0 and d.mq > 0 for d in detections),
+            "half-turn down": sum(d.mi < 0 and d.mq <= 0 for d in detections),
+            "saturated high": sum(d.cfo == 32767 for d in detections),
+            "saturated low":  sum(d.cfo == -32768 for d in detections)}
 
 
 def nominal_start(slot_index):
@@ -391,6 +403,7 @@ def main():
         "unstamped messages": unstamped,
         "miss records": sum(1 for r in log["R"] if r[4] == 1),
         "noise average events, both streams": noise_events,
+        "CFO cases, both streams": cfo_cases(traces[0].detections + traces[1].detections),
     }
     check(lanes == [0, 1, 2, 3], "not every start lane covered")
     low, high = EDGE_LOW[0], EDGE_HIGH[0]
@@ -406,6 +419,8 @@ def main():
           all(noise_events.get(event, 0) > 0
               for event in ("sweep restart", "gate restart", "full weight", "noise floor")),
           "noise average: sweep restart, gate restart, full weight or noise floor not covered")
+    check(all(coverage["CFO cases, both streams"].values()),
+          "CFO half-turns or saturated codes not covered")
 
     print(f"seed {args.seed}: {cycles} cycles, {len(windows)} windows, "
           f"{len(traces[0].detections)} + {len(traces[1].detections)} detections, "
