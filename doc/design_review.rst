@@ -8,7 +8,7 @@ buffer depths, clock crossings, resources and pins), recomputed its budgets and 
 they could show with a failing case. Rows DR-1 to DR-12 are their findings. Rows DR-13 to DR-18 are
 later faults found in the plan the same way, which changed the sweep-detect format, the detection
 test and the buffer and host-port rules. Rows DR-19 and DR-20 were found by reading the RTL against
-the specification and the measured latencies. Rows DR-21 to DR-28 are faults found later in the
+the specification and the measured latencies. Rows DR-21 to DR-30 are faults found later in the
 routed runs, the flow scripts and CI setup, the budgets, the release checks, the building of the
 units and the model runs, each shown with its failing case. Rows MC-1 to MC-10 are the
 counterexamples of the protocol models (*Sweep Detector Specification*, section 12.3), each given by
@@ -42,11 +42,12 @@ DR-2  At 1 us spacing every output of the          high     The noise is summed 
       256-sample correlator overlaps a frame, so a          the gap before the frame, less its mean, both known failures.
       noise estimate taken from it includes                 on the filter output with two more       test_requirements.py
       sidelobes. A 41 dB sector reads 30.7 dB and           fraction bits, and its log is averaged   test_dr2_order,
-      a 51 dB one 31.1 dB, and a weak sector after          over the sweep. The target is not met:   test_dr2_snr_within_1db and
-      a strong one is missed.                               strong sectors next to weak ones read up test_dr2_snr_mean_within_1db are
-                                                            to 1.5 dB low in dr2_alternating         expected failures. Run
-                                                            (dr2_full not rerun), with RTL and model model-snr-2026-12-21.
-                                                            equal bit for bit.
+      a 51 dB one 31.1 dB, and a weak sector after          over the sweep. The target is not met    test_dr2_snr_within_1db and
+      a strong one is missed.                               after three methods (DR-28, DR-29): 3 of test_dr2_snr_mean_within_1db are
+                                                            32 records of dr2_alternating and 57 of  expected failures. Runs
+                                                            256 of dr2_full read outside 1 dB, from  model-snr-2026-12-21 and
+                                                            4.75 dB low to 1.56 dB high, with RTL    model-snr-2026-12-21-c.
+                                                            and model equal bit for bit.
 DR-3  A divide-by-two toggle of clk_a (60 MHz)     high     Each clock is divided by eight in its    stop_a_last, stop_b_last,
       sampled at 90 MHz aliases. A 120 MHz clock            own domain and the divider is reset at   dr5_phase (stop and return),
       reads as half its edges and a 240 MHz one as          power-on only. The divided clock's       test_reset_ctrl.py,
@@ -223,6 +224,26 @@ DR-28 The SNR of a detection came from one         high     The noise sums take 
                                                             99.0% of frames read within 1 dB from 5
                                                             to 20 dB, 96.6 to 98.4% at 25 dB and
                                                             63.3 to 91.8% at 30 dB.
+DR-29 The noise of a detection taken from the      high     None built. No form of the frame energy  run model-snr-2026-12-21-c,
+      frame itself, 128 P - \|M\|^2 at the peak,            gains on the gap estimate, so the gap    dr2_alternating and dr2_full
+      as the third attempt at DR-2. The signal's            estimate stays (specification, section   (expected failures),
+      own spread from chip to chip is 0.15 to 0.39          4.1). Above 25 dB most of the remaining  test_dr2_order (expected
+      of \|M\|^2 / 128 over the sampling phase and          error is the floor of the 8-bit input,   failure).
+      sets the difference above about 5 dB, so a            which no receiver can remove
+      20 dB frame reads 11 to 15 dB low and 29 of           (section 4.2). The target stays missed
+      32 records of dr2_alternating fall outside 1          after three methods.
+      dB.
+DR-30 A detection whose noise window held cycles   high     A detection has gap noise only when its  stop_b_last (first stream B
+      in which its stream had no data, or samples           window lies after the clk_a reset and    frame after the return),
+      from before the clk_a reset, read a quiet             its stream had data in every cycle of    run_detector_test.py (cycles
+      gap. A peak below index 264 after a clk_a             it. Any other detection reports SNR      without data in and beside a
+      reset took a noise of zero, and the first             code 0, a measured SNR is at least code  window, a window before index
+      stream B frame after clock B returned in              1, so the slot ranks below every         0), test_arithmetic.py
+      stop_b_last read 36.75 dB against 31 dB set.          measured SNR (specification, section     test_first_gap_at_index_zero and
+      The first frame after a retune could be               4.3).                                    test_no_gap_where_the_stream
+      ranked first and pushed as the best beam.                                                      _had_no_data. Clock A return
+                                                                                                     with the first peak in the span
+                                                                                                     planned (T-S20).
 MC-1  A clk_sys reset clears the ownership state   medium   Ownership is cleared at power-on only.   rtl_owner_reset (make
       and moves the host buffer while the host                                                       model-rtl), ownership,
       reads it.                                                                                      tb_sweep_scheduler.sv case
@@ -270,10 +291,10 @@ MC-10 After a clk_sys reset the scheduler restarts medium   The record FIFO's pe
 The following faults are known and not yet fixed, or fixed only in part. They are listed here until
 they are fixed or moved into the table.
 
-- The SNR estimate misses the 1 dB target of DR-2 for strong sectors next to weak ones (up to
-  1.5 dB low in dr2_alternating; dr2_full read up to 5.3 dB low before the fine noise path and
-  the sweep noise average and was not rerun). The RTL and the model agree bit for bit, so the
-  estimator itself misses the target.
+- The SNR estimate misses the 1 dB target of DR-2 for strong sectors next to weak ones after three
+  methods (DR-28, DR-29). dr2_alternating reads up to 1.5 dB low and dr2_full from 4.75 dB low to
+  1.56 dB high. The RTL and the model agree bit for bit, so the estimator itself misses the
+  target.
 - The clock A stop case and the early-frame case meet the 1 us limit by derived worst-case margins
   of 15.8 ns and 13.1 ns (DR-24). The stepped full-set scenarios measure at most 934.7 ns and
   957.0 ns (runs/tb-margins-2026-12-21), and the derived figures stay the bound.

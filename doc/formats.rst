@@ -55,8 +55,10 @@ the sample with index n = 4b + i, where b counts clk_a cycles from the release o
 reset. Lane 0 is the oldest sample of the cycle. The index counter is shared by both streams, is
 ``INDEX_BITS`` wide and wraps. Every unit of the receive path runs every clk_a cycle without a
 stall. A stream that has no valid data in a cycle (before its calibration ends, or while stream B's
-crossing is empty or being recentred) presents zero samples in that cycle, and the index still
-advances. All receive-path state is cleared by the clk_a domain reset and only by it.
+crossing is empty or being recentred) presents zero samples in that cycle and marks the cycle as
+one without data, and the index still advances. The marks are the capture's valid flag for
+stream A and the B crossing's live flag for stream B. All receive-path state is cleared by the
+clk_a domain reset and only by it.
 
 A data word in clk_a is 64 bits, lane i in bits [16i+15:16i].
 
@@ -148,12 +150,17 @@ the 128 samples ending with block b less their mean:
 - SI_b = sum of gI[n] and SQ_b = sum of gQ[n] over the same samples
 - N_b = R_b - ((SI_b^2 + SQ_b^2) >> 7), 27 bits unsigned (``NOISE_BITS``), never negative
 
-The gap of a detection with peak p in block b_p = p >> 2 is N = N_(b_p - 66) (``NOISE_LAG``).
-A detection with b_p < 66 has no gap. The window ends at least 261 samples before the peak, so it
-lies before the frame, and starts at most 391 samples before it, so it lies after the previous
+The gap of a detection with peak p in block b_p = p >> 2 is the window of N_g with
+g = b_p - 66 (``NOISE_LAG``), and N = N_g. The window ends at least 261 samples before the peak, so
+it lies before the frame, and starts at most 391 samples before it, so it lies after the previous
 frame when frames are at least 480 samples apart. The mean is removed because the DC removal
 leaves a residue of a few LSB after each frame (the frame's chips do not sum to zero), which at
 25 dB and above would otherwise dominate the noise and pull the SNR several dB low.
+
+A detection has gap noise only when its window lies at or after index 0 (g >= 31, so p >= 388) and
+its stream had data in every cycle g - 31 to g (section 2). Every other detection has no gap
+noise, whatever its window holds. Zero samples that a stream presents without data would otherwise
+read as a quiet gap and give an SNR far too high.
 
 The log of a gap is G = L(max(N, ``NOISE_FLOOR``)), with L of section 3.7. ``NOISE_FLOOR`` (136)
 is the quantization noise that the gap of an 8-bit input holds at least: 1/12 LSB^2 per rail at
@@ -171,7 +178,7 @@ c. Both are 0 after the ``clk_a`` reset. The detections of a stream are taken in
 for each one with peak p:
 
 - When a restart index r lies after the previous detection's peak and r <= p, c = 0.
-- A detection with no gap keeps A and c, and its noise log is Ln = 0.
+- A detection without gap noise keeps A and c.
 - Otherwise, with v = G * 16, c = 0 when c > 0 and \|v - A\| > ``NOISE_GATE`` * 16 (48 * 16).
   Then c = min(c + 1, 16), 16 being 2 to the power ``NOISE_AVERAGE_SHIFT``, and
   A = A + ((v - A) >>> e_c), with e_c the position of the leading one of c. The noise log is
@@ -200,12 +207,14 @@ T[m] = round(64 * log2(1 + m/64)) for m = 0..63:
 
 - L(x) = 64*e + T[m]
 
-With Lm = L(``|M[p]|^2``) and the noise log Ln of section 3.6.1:
+With Lm = L(``|M[p]|^2``) and the noise log Ln of section 3.6.1, a detection with gap noise takes
 
-- snr = clamp((((Lm - 2*Ln) * 385 + 2048) >>> 12) + ``SNR_OFFSET``, 0, 255)
+- snr = clamp((((Lm - 2*Ln) * 385 + 2048) >>> 12) + ``SNR_OFFSET``, 1, 255)
 
-The SNR code is in 0.25 dB steps, and code 64 stands for 0 dB per-sample SNR at the input
-(``SNR_OFFSET`` holds the calibration measured on the model).
+and a detection without gap noise takes snr = 0 (``SNR_NO_GAP``). The lower clamp
+(``SNR_MEASURED_MIN``) keeps code 0 for the detections whose SNR was not measured. The SNR code is
+in 0.25 dB steps, and code 64 stands for 0 dB per-sample SNR at the input (``SNR_OFFSET`` holds the
+calibration measured on the model).
 
 3.8 Frequency offset
 --------------------
@@ -276,7 +285,7 @@ kind       2      0 detect, 1 miss, 2 lost (set by the scheduler at a clock A st
 peak       32     peak index p (0 for miss and lost)
 stamp      32     stamp of the window
 restart    8      restart count of the stream at the record
-snr        8      SNR code (0 for miss and lost)
+snr        8      SNR code (0 for miss and lost, and for a detection without gap noise)
 cfo        16     CFO code (0 for miss and lost)
 offset     16     timing offset (0 for miss and lost)
 ========== ====== ===================================================================
@@ -299,7 +308,8 @@ A slot's key is formed once both streams' records are in (a lost record stands i
 one). A slot is detected when either stream's record is a detection. Its SNR is the larger of the
 two streams' SNR codes, counting 0 for a miss or lost record. The key is {detected, snr}, 9 bits.
 Slots are ranked by key, higher first, and equal keys by slot, lower first. The rank of a slot is
-its position in that order, from 0.
+its position in that order, from 0. A slot whose only detection has no gap noise has the key
+{1, 0}, so it ranks below every slot with a measured SNR and above every slot without a detection.
 
 At the end of the sweep the first min(8, slot count) slots of the order go out on the beam-select
 port as {sector ID, SNR} pairs, best first.

@@ -143,7 +143,10 @@ Specification*, sections 9 and 10.5). The resume is counted at 0.79 us for clock
 stop_a_last, stop_a_latest, host_clock) and 859 to 889 ns for clock B (stop_b_last, dr5_phase) on
 the RTL of commit d135aab, and 1.81 us and 1.90 us after clock A and clock B come back from 100 MHz
 and 140 MHz (host_clock). Samples are lost from the stop until the resume, and the slots of frames
-in that time are completed with lost records (clock A) or miss records (clock B).
+in that time are completed with lost records (clock A) or miss records (clock B). A frame found in
+the first samples after the resume, before its stream has had data for the whole noise window
+ahead of the frame, gives a detect record with SNR code 0 (*Sweep Detector Specification*, section
+4.3).
 
 A clock counts as lost while it is stopped, from 78 to 122 ns after its last edge, or while its last
 whole 1 us window counted other than 29 to 31 edges of the clock divided by eight. A clock from 116
@@ -177,12 +180,15 @@ Once every slot of a sweep has its records, the image pushes min(8, slot count) 
 first. Each entry takes two 90 MHz cycles. In the first, bs_sector and bs_snr change to the entry
 and bs_strobe is low, and in the second bs_strobe is high. The radio takes the entry on the rising
 edge of bs_strobe. After the last entry bs_strobe stays low and the data lines hold their values.
-An aborted sweep gives no push. The eighth strobe reaches the pin within 1 us of the last chip of
-the sweep's last frame, in the cases derived in *Sweep Detector Specification*, section 10.1. The
-exception is a slot closed by the backstop timeout because a record was lost while the ``clk_a``
-domain was up, whose push ends about 1.12 us after the last chip. That needs frame starts less than
-1 us apart or a reset, so it is an error case outside legal operation. The figures of the port are
-given in the following table.
+An aborted sweep gives no push. An entry with bs_snr 0 is a slot that was detected without a
+measured SNR. It comes after every slot with a measured SNR, and only when fewer than
+min(8, slot count) slots have one (*Sweep Detector Specification*, section 4.3). The eighth
+strobe reaches the pin within 1 us of the last chip of the sweep's last frame, in the cases
+derived in *Sweep Detector Specification*, section 10.1. The exception is a slot closed by the
+backstop timeout because a record was lost while the ``clk_a`` domain was up, whose push ends
+about 1.12 us after the last chip. That needs frame starts less than 1 us apart or a reset, so it
+is an error case outside legal operation. The figures of the port are given in the following
+table.
 
 ================================================ ===================== ==========
 Figure                                           Value                 Source
@@ -310,7 +316,7 @@ Word   Bits    Field            Content
 0      7:0     sector           sector ID taken at the slot's frame start
 0      15:8    slot             slot number
 0      23:16   rank             position in the sweep's order from 0, 0xFF until ranked
-0      31:24   snr              slot SNR code, the larger of the two streams' detections
+0      31:24   snr              slot SNR code, the larger of the two streams' codes
 0      33:32   kind_a           record kind of stream A (0 detect, 1 miss, 2 lost)
 0      35:34   kind_b           record kind of stream B
 0      37:36   tag              sweep tag
@@ -320,7 +326,8 @@ Word   Bits    Field            Content
 0      41      last             last slot of the sweep
 0      63:42   reserved         zero
 1      7:0     restart_a        restart count of stream A
-1      15:8    snr_a            SNR code of stream A (0 unless a detection)
+1      15:8    snr_a            SNR code of stream A, 1 to 255 when measured, 0 for a miss, a
+                                loss or a detection without gap noise
 1      31:16   cfo_a            CFO code of stream A
 1      47:32   offset_a         timing offset of stream A, signed samples
 1      63:48   reserved         zero

@@ -491,6 +491,142 @@ Stamp cycle to the miss record, stream B                     130 to 131      no 
 Stamp cycle to the miss record, either stream                up to 142       search or queued record
 ============================================================ =============== ======================
 
+4.1 SNR estimation
+------------------
+
+The SNR code of a detection compares the signal energy at the peak, \|M[p]\|^2, with the noise of
+the 128-sample gap before the frame. The gap is measured on the filter output with two more
+fraction bits, and its log is averaged over the sweep with a gate (*Sweep Detector Data Formats and
+Arithmetic*, sections 3.6 and 3.7). The per-frame error on the model, with the noise constant over
+each stream and sweeps of 16 frames, is given in the following table (1024 frames per point,
+record model-snr-2026-12-21-c). Each cell gives the percentage of frames within 1 dB of the set
+SNR and, after the slash, within 1 dB of the SNR of the 8-bit samples (section 4.2).
+
+======== ============ ============ ============ ============ ============
+Set SNR  Level 8      Level 16     Level 32     Level 48     Level 90
+======== ============ ============ ============ ============ ============
+5 dB     91.4 / 90.6  98.4 / 97.8  98.8 / 97.9  98.5 / 97.7  94.5 / 94.5
+10 dB    90.4 / 89.9  98.2 / 97.9  98.6 / 98.2  99.4 / 98.9  99.1 / 99.0
+15 dB    82.6 / 91.1  97.6 / 97.4  98.9 / 98.3  99.1 / 98.6  98.8 / 98.5
+20 dB    16.7 / 87.5  94.7 / 97.8  98.5 / 98.3  99.1 / 98.7  98.4 / 97.9
+25 dB    29.1 / 32.4  43.4 / 94.5  96.7 / 96.5  97.9 / 97.6  99.6 / 99.1
+30 dB    0.0 / 97.7   13.7 / 84.2  57.8 / 91.8  91.6 / 97.0  99.0 / 98.8
+35 dB    0.0 / 78.9   0.0 / 81.9   4.1 / 92.8   17.9 / 87.5  91.6 / 97.5
+======== ============ ============ ============ ============ ============
+
+Where the noise is set per frame, as in the DR-2 cases, the gate restarts the average at almost
+every frame, and one gap of 128 samples sets each frame's noise with a scatter of about 0.6 dB.
+The DR-2 target of 1 dB per frame is then missed (section 13).
+
+The frame's own energy was measured as a third way to take the noise, with the same detections
+(record model-snr-2026-12-21-c). With the 128 products of the peak written as
+d_j = c_j a_j e^(j phi) + e_j, where a_j >= 0 is the signal part of term j and e_j its noise, and
+a_m the mean of the a_j, the excess of the frame energy over the signal energy is
+
+- P - \|M\|^2 / 128 = 128 var(a) + 2 sum (a_j - a_m) Re(c_j e_j e^(-j phi)) + sum \|e_j\|^2 - \|sum c_j e_j\|^2 / 128
+
+The first part is the signal's own spread. With the chip pulse and the channel filter the
+products of a clean frame differ from chip to chip, and \|M\|^2 reaches only 0.72 to 0.87 of
+128 P over the sampling phase, so this part is 0.15 to 0.39 of \|M\|^2 / 128. The second part
+holds the first-order products of signal and noise. They cancel between P and \|M\|^2 only where
+every a_j is equal, and here they remain with the weight a_j - a_m. The third part is the noise
+energy with 127 degrees of freedom, 127 (2 S N + N^2) for signal S and noise N per sample of the
+filter output, about 2 / SNR of the signal term. The signal's spread is therefore as large as
+the noise at a filter output SNR of 7 to 9 dB. At high SNR the noise is a small difference of two
+large numbers. P and \|M\|^2 are exact integers, so nothing is lost in the subtraction, but the
+spread and not the noise sets the difference. Three forms were measured, and their errors are
+given in the following table.
+
+=========================== ============================================ =========================
+Form                        Error at levels 8 to 90                      dr2_alternating outside
+=========================== ============================================ =========================
+excess as above             -2.8 to -5.5 dB at 10 dB, -11.3 to -14.9 dB  29 of 32
+                            at 20 dB, -26.1 to -29.8 dB at 35 dB
+less a fixed share          negative where the spread is below the       30 of 32
+\|M\|^2 / 4                 share, scatter 4.6 to 34 dB from 10 dB at
+                            levels 16 to 90
+energy at right angles      -1.1 to -2.0 dB at 20 dB and -8.9 to -12.8   19 of 32
+to M (needs sum d^2)        dB at 35 dB at levels 32 to 90, erratic at
+                            levels 8 and 16
+=========================== ============================================ =========================
+
+The part at right angles to M holds no signal spread, but it needs a second energy sum in the
+correlator. A carrier offset turns the filtered chips against each other, and at 2 MHz a clean
+frame at level 90 puts 3.8e-4 to 4.7e-4 of P into that part, against 1.6e-4 to 1.8e-4 without an
+offset, as much as the noise at about 30 dB. None of the forms gains on the gap estimate, so the
+gap estimate stays.
+
+4.2 Quantization floor
+----------------------
+
+The 8-bit input rounds each rail to a whole LSB, which adds 1/12 LSB^2 per rail, 1/6 LSB^2 per
+complex sample, to the set noise sigma^2 = L^2 / 10^(S/10) of a frame at level L (rms, in LSB) and
+set SNR S. The SNR of the 8-bit samples is therefore
+
+- SNR_8 = 10 log10(L^2 / (sigma^2 + 1/6)), at most 10 log10(6 L^2)
+
+which is 25.8 dB at level 8, 31.9 dB at 16, 37.9 dB at 32, 41.4 dB at 48 and 46.9 dB at 90. No
+receiver behind the pins can remove the rounding, so a reading that follows the samples lies
+10 log10(1 + 10^(S/10) / (6 L^2)) dB below the set SNR in the mean, as given in the following
+table.
+
+========== ========= ========= ========= =========
+Level      20 dB     25 dB     30 dB     35 dB
+========== ========= ========= ========= =========
+8          1.01      2.61      5.57      9.65
+16         0.27      0.81      2.18      4.86
+32         0.07      0.22      0.65      1.80
+48         0.03      0.10      0.30      0.89
+90         0.01      0.03      0.09      0.27
+========== ========= ========= ========= =========
+
+At level 90, 2.7% of the samples of a 35 dB frame sit at full scale, so clipping adds to the
+rounding, and the SNR measured on the 8-bit samples of such frames is 33.5 dB against the 34.7 dB
+of the formula. The pass criterion of DR-2 stays the set SNR. Above 25 dB most of the residual is this floor, for example 57.8% of
+frames within 1 dB of the set SNR and 91.8% of the SNR of the 8-bit samples at level 32 and 30 dB
+(section 4.1).
+
+4.3 Detections without gap noise
+--------------------------------
+
+A detection has gap noise only when every sample of its noise window was taken since the last
+``clk_a`` reset and its stream had data in every cycle of the window. The window of a peak p
+covers the cycles (p >> 2) - 97 to (p >> 2) - 66, which start 388 to 391 samples and end 261 to
+264 samples before the peak, so a frame has gap noise when its stream had data for about 130
+samples before its first chip. Every other detection reports SNR code 0 and leaves the sweep's noise average as
+it was. Its peak, CFO and timing offset are measured as usual. A measured SNR is never below
+code 1, so code 0 in a detect record always means that the SNR was not measured. The slot of such
+a detection ranks below every slot in which either stream measured an SNR and above every slot
+without a detection, and equal keys go by slot, lower first, as for every key. It reaches the
+beam-select port, with bs_snr 0, only when fewer than min(8, slot count) slots have a measured
+SNR.
+
+The cases in which a stream has no data are given in the following table. The cycles with data
+are those in which the capture's valid flag (stream A) or the B crossing's live flag (stream B)
+is high at the receive core.
+
+================================== ============================== ==================================
+Event                              Cycles without data            Detections without gap noise
+================================== ============================== ==================================
+``clk_a`` reset (power-on, a reset the index restarts at 0, and     peaks below index 420 on stream A
+of ``clk_a`` alone, the return of  stream A has data from cycle 8 and 456 on stream B
+clock A)                           and stream B from cycle 17
+                                   (reset_a, stop_a_last)
+return of clock B, or a slip of    from the crossing's underrun   stream B peaks whose window
+the B crossing                     until it has refilled          reaches into those cycles
+end of a calibration (power-on or  every cycle before             peaks whose window starts before
+host request)                      calibration ends               the first cycle with data
+wrap of the sample index at 2^32,  none                           peaks below index 264 after the
+every 8.95 s                                                      wrap
+================================== ============================== ==================================
+
+At the wrap the detector still tests the peak's block against ``NOISE_LAG``, which keeps the
+noise ring entries written before a ``clk_a`` reset from being read. The top-level testbench shows
+the clock B case in stop_b_last. The first stream B frame of the fourth sweep, set at 31 dB, has
+cycles without data in its window after clock B returns. It read 36.75 dB under the earlier rule
+and now reads code 0. Its slot takes stream A's reading of 29.75 dB and is still ranked first. The model takes the
+cycles with data as an input, and the testbench passes it the flags it logs at the receive core.
+
 5 Windows, Scheduler and Timeouts
 =================================
 
@@ -1487,8 +1623,12 @@ points, each for the reason given.
 - The noise is measured on the filter output, with two more fraction bits, in a 128-sample gap
   before the frame, which lies after the previous frame at 1 us spacing, and its log is averaged
   over the sweep (*Sweep Detector Data Formats and Arithmetic*, sections 3.6 and 3.6.1). The plan's
-  alternative, the frame energy less the peak's signal energy, subtracts two nearly equal numbers
-  at high SNR, so multipath, filter distortion and rounding would set the result.
+  alternative, the frame energy less the peak's signal energy, was measured. The signal's own
+  spread from chip to chip sets that difference above about 5 dB, and it reads 2.8 to 5.5 dB low
+  at 10 dB and 26 to 30 dB low at 35 dB (section 4.1).
+- A detection whose noise window holds cycles without data, or samples from before the ``clk_a``
+  reset, reports SNR code 0 and ranks below every measured SNR (section 4.3). The plan took a
+  noise of zero for it, which gave the highest SNR of the sweep.
 - Both streams share one sample index in ``clk_a``, and a stream without valid data presents zero
   samples while the index advances. The receive path then never stalls, windows close on time
   when a stream has no data, and the model compares the RTL sample for sample.
@@ -1640,4 +1780,5 @@ The following points are not met or not yet shown. Each is also in the design re
 - Every clock meets its target on seeds 1 to 4, but the ``clk_a`` margin is 0.3 to 5.3%, which a
   change in the receive chains can move (record pnr-2026-12-21-chain-floorplan).
 - The per-frame SNR misses the 1 dB target for strong sectors next to weak ones (DR-2), with the
-  RTL and the model equal bit for bit.
+  RTL and the model equal bit for bit. Three methods were measured (section 4.1), and above 25 dB
+  most of the residual is the floor of the 8-bit input (section 4.2).

@@ -26,7 +26,7 @@ clean checkout of commit 55ad2cb (record tb-release-checks-2026-12-21).
 
 The model tests run the Python model alone (``make model-test``, ``tests/model/``), and are given in
 the following table. Tests marked slow run only with ``pytest -m slow``, which no make target does
-yet. The last run passed 124 tests with 4 expected failures and 20 slow tests deselected.
+yet. The last run passed 135 tests with 5 expected failures and 20 slow tests deselected.
 
 ===== ========================== ======================================================== ==================
 ID    Test                       What it shows                                            State
@@ -38,13 +38,15 @@ T-M1  Golay pair and frame chips Ga and Gb from the stage delays and weights are
 T-M2  Arithmetic ranges          Every intermediate fits its width at full-scale input,   exists
       (test_arithmetic.py)       \|M\|^2 <= 128 x P holds, the chain matches the
                                  reference, and the search, log2, SNR code and CORDIC
-                                 behave at their corners.
+                                 behave at their corners. A peak at 387 and 388, and
+                                 blocks without data inside and beside a noise window,
+                                 give SNR code 0 exactly where the format says (DR-30).
 T-M3  One record per frame       Frames 1 us apart at -3 to 35 dB per-sample SNR give     exists (long form
       (test_requirements.py      exactly one detection each, with the peak on the last    slow)
       test_dr1_*)                chip (DR-1).
-T-M4  SNR with strong and weak   Strong and weak sectors alternating read within 1 dB of  exists, two
+T-M4  SNR with strong and weak   Strong and weak sectors alternating read within 1 dB of  exists, three
       neighbours                 their set SNR, in the correct order (DR-2).              expected failures
-      (test_dr2_*)                                                                        (SNR within 1 dB)
+      (test_dr2_*)                                                                        (DR-2, DR-29)
 T-M5  Sampling phase             Frames at fractional offsets across one chip read the    exists
       (test_phase_*)             same SNR within 1 dB and keep their order (DR-13).
 T-M6  Input level                Frames at input levels of 8 to 90 rms detect alike and   exists, expected
@@ -63,6 +65,10 @@ T-M9  Window assignment          Peaks at -WIN_EARLY, +WIN_LATE and one sample b
 T-M10 Ranking (test_sweep.py)    Equal keys keep slot order, detected slots rank above    exists
                                  misses, repeated sectors are kept, and min(8, slot
                                  count) entries go out.
+T-M11 SNR methods                The gap estimate, the one-gap estimate and the frame's   exists, figures in
+      (scripts/measure_snr.py)   own energy side by side at levels 8 to 90 and 5 to 35    model-snr-
+                                 dB, against the set SNR and the SNR of the 8-bit         2026-12-21-c
+                                 samples, and on the DR-2 cases (DR-29).
 ===== ========================== ======================================================== ==================
 
 2 Unit Tests
@@ -90,7 +96,10 @@ T-U3  Receive core against the model           Every detection, record and count
       run_detector_test.py,                    and 2, with the latencies of the specification's
       tb_receive_core.sv, tb_window_unit.sv)   section 4. Directed window edges of both streams,
                                                extra and unassigned detections, and a flush with a
-                                               record queued and a window open (MC-10).
+                                               record queued and a window open (MC-10). Cycles
+                                               without data at the first and last block of a noise
+                                               window and beside it, and a peak whose window starts
+                                               before index 0, against the model (DR-30).
 T-U4  Capture calibration                      PRBS-7 training with whole and fractional lane skew:     exists
       (tests/unit/capture/tb_capture.sv)       every lane centred and aligned, a domain reset alone, a
                                                clock stop with the restart sequence, a recalibration,
@@ -188,6 +197,9 @@ T-S4  missing_last                   Stream A, then both streams, missing the la
 T-S5  stop_b_last                    Clock B stopped through the last frame of a sweep, from  exists
                                      before it and from three points within it: slots
                                      complete, result within 1 us, capture resumed (DR-17).
+                                     The first stream B frame of the fourth sweep has
+                                     cycles without data in its noise window and reports
+                                     SNR code 0 (DR-30).
 T-S6  stop_a_last, dr5_phase         Clock A stopped during the last frame: the slot closes   exists
                                      at once with lost records and capture resumes. Clock B
                                      stopped for 250 and 300 ns in mid-sweep with later
@@ -247,6 +259,10 @@ T-S19 host_transfers, host_ecc,      DR-8 reads cut mid-word and mid-nibble foll
                                      planted through ECC_INJECT and read back, clock A at
                                      100 MHz and clock B at 140 MHz with their loss flags,
                                      counts and interrupt seen by the host.
+T-S20 Clock A return with the first  Clock A returns and the first frame's peak on stream A   planned
+      frame early                    lies below index 420: a detect record with SNR code 0
+                                     whose slot ranks below every measured slot, and
+                                     bs_snr 0 if it is pushed (DR-30).
 ===== ============================== ======================================================== =============
 
 4 Resets

@@ -14,6 +14,8 @@ KIND_DETECT = 0
 KIND_MISS   = 1
 KIND_LOST   = 2
 
+GAP_SAMPLES = 128        # samples in a noise window
+
 # ============================================================================
 # Tables
 # ============================================================================
@@ -62,8 +64,9 @@ def snr_code(mag2, noise, params=PARAMS):
 
 
 def snr_from_logs(log_metric, log_noise, params=PARAMS):
+    # Code 0 is kept for a detection without gap noise
     scaled = ((log_metric - 2 * log_noise) * params.SNR_SCALE + 2048) >> 12
-    return clamp(scaled + params.SNR_OFFSET, 0, 255)
+    return clamp(scaled + params.SNR_OFFSET, params.SNR_MEASURED_MIN, 255)
 
 
 def cordic_angle(mi, mq, params=PARAMS):
@@ -130,6 +133,7 @@ class Trace:
     mag2:       np.ndarray
     energy:     np.ndarray
     r:          np.ndarray
+    complete:   np.ndarray
     detections: list = field(default_factory=list)
 
 # ============================================================================
@@ -280,13 +284,22 @@ class ReceiveChain:
         running = np.concatenate([[0], np.cumsum(power)])
         sums = np.concatenate([[[0, 0]], np.cumsum(f, axis=0)])
         ends = np.arange(p.LANES - 1, len(f), p.LANES) + 1
-        starts = np.maximum(ends - 128, 0)
+        starts = np.maximum(ends - GAP_SAMPLES, 0)
         power_sum = running[ends] - running[starts]
         rail_sum = sums[ends] - sums[starts]
         return power_sum - ((rail_sum[:, 0] ** 2 + rail_sum[:, 1] ** 2) >> 7)
 
+    # A noise window is complete when it starts at or after index 0 and the
+    # stream presented data in every block of it
+    def complete_windows(self, present):
+        span = GAP_SAMPLES // self.params.LANES
+        absent = np.concatenate([[0], np.cumsum(~present)])
+        ends = np.arange(1, len(present) + 1)
+        starts = ends - span
+        return (starts >= 0) & (absent[ends] == absent[np.maximum(starts, 0)])
+
     # Detection search
-    def detect(self, mi, mq, mag2, energy, r, restarts=(), events=None):
+    def detect(self, mi, mq, mag2, energy, r, complete, restarts=(), events=None):
         p = self.params
         passes = (energy >= p.P_MIN) & ((mag2 << p.RHO_SHIFT) >= p.RHO_NUM * 128 * energy)
         detections = []
@@ -307,32 +320,41 @@ class ReceiveChain:
             if pending and pending[0] <= peak:
                 average.restart()
                 pending = [index for index in pending if index > peak]
-            block = peak >> 2
-            if block >= p.NOISE_LAG:
-                noise = int(r[block - p.NOISE_LAG])
+            peak_mi, peak_mq, peak_mag2 = int(mi[peak]), int(mq[peak]), int(mag2[peak])
+            gap = (peak >> 2) - p.NOISE_LAG
+            if gap >= 0 and complete[gap]:
+                noise = int(r[gap])
                 if noise < p.NOISE_FLOOR:
                     average.note("noise floor")
                 log_gap = log2_q6(max(noise, p.NOISE_FLOOR))
                 noise_log = average.update(log_gap) - 128 * p.NOISE_FRAC
+                snr = snr_from_logs(log2_q6(peak_mag2), noise_log, p)
             else:
+                average.note("no gap")
                 noise = noise_log = 0
+                snr = p.SNR_NO_GAP
 
-            peak_mi, peak_mq, peak_mag2 = int(mi[peak]), int(mq[peak]), int(mag2[peak])
             detections.append(Detection(
-                peak=peak, mag2=peak_mag2, mi=peak_mi, mq=peak_mq, noise=noise,
-                snr=snr_from_logs(log2_q6(peak_mag2), noise_log, p),
+                peak=peak, mag2=peak_mag2, mi=peak_mi, mq=peak_mq, noise=noise, snr=snr,
                 cfo=cordic_angle(peak_mi, peak_mq, p), noise_log=noise_log))
             holdoff_end = peak + p.HOLDOFF
             idle_from = last + 1
         return detections
 
-    def run(self, x, restarts=(), events=None):
+    def run(self, x, restarts=(), events=None, present=None):
+        # present holds one flag per block of four samples, False where the
+        # stream had no data and presented zeros; by default every block has data
         p = self.params
         x = np.asarray(x, dtype=np.int64)
         if x.ndim != 2 or x.shape[1] != 2 or len(x) % p.LANES:
             raise ValueError("samples must be an (N, 2) array with N a multiple of four")
         if x.min(initial=0) < -128 or x.max(initial=0) > 127:
             raise ValueError("samples outside the 8-bit range")
+        blocks = len(x) // p.LANES
+        present = np.ones(blocks, dtype=bool) if present is None else \
+            np.asarray(present, dtype=bool)
+        if present.shape != (blocks,):
+            raise ValueError("present must hold one flag per block of four samples")
         y = self.dc_remove(x)
         acc = self.filter_sums(y)
         f = self.round_filter(acc)
@@ -343,8 +365,10 @@ class ReceiveChain:
         mag2 = mi * mi + mq * mq
         energy = self.product_energy(d)
         r = self.noise_sums(fine)
-        trace = Trace(y=y, f=f, fine=fine, d=d, mi=mi, mq=mq, mag2=mag2, energy=energy, r=r)
-        trace.detections = self.detect(mi, mq, mag2, energy, r, restarts, events)
+        complete = self.complete_windows(present)
+        trace = Trace(y=y, f=f, fine=fine, d=d, mi=mi, mq=mq, mag2=mag2, energy=energy, r=r,
+                      complete=complete)
+        trace.detections = self.detect(mi, mq, mag2, energy, r, complete, restarts, events)
         return trace
 
 # ============================================================================

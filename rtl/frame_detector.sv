@@ -9,9 +9,12 @@ module frame_detector
   input  logic                                        clk,
   input  logic                                        rst,
 
+  // in_index and present come with the words at the front end's input
   /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [INDEX_BITS-1:0]                       in_index,
   input  logic [INDEX_BITS-1:0]                       f_index,
   /* verilator lint_on UNUSEDSIGNAL */
+  input  logic                                        present,
   input  logic [2*(SAMPLE_BITS+NOISE_FRAC)*LANES-1:0] fine,
 
   // window messages and stamps, for the sweep restarts of the noise average
@@ -180,7 +183,7 @@ module frame_detector
   logic [CORDIC_BITS-1:0] report_x, report_y;
   logic [RING_BITS-1:0]   noise_address;
   logic [INDEX_BITS-1:0]  estimate_peak;
-  logic                   noise_zero;
+  logic                   peak_early, no_gap;
 
   // a is before b, modulo the index width
   function automatic logic restart_before(input logic [INDEX_BITS-1:0] a,
@@ -465,7 +468,8 @@ module frame_detector
   // does not depend on the correlator latency and the report starts from
   // the log. The squares of the samples are sums of shifted partial
   // products, one adder level per stage. The squares of the rail sums take
-  // two multipliers.
+  // two multipliers. Each ring entry also holds whether the stream had data
+  // in every block of the window.
 
   localparam int NOISE_STAGES = 22;
   localparam int PARTIALS     = 16;
@@ -492,6 +496,30 @@ module frame_detector
   logic [MEAN_BITS-1:0]              n12_square [2];
   logic [NOISE_BITS-1:0]             n13_mean;
   logic [NOISE_BITS-1:0]             n14_noise;
+
+  // The present flags are written by the input index and read by the filter
+  // output's index, which trails it by the front end's 7 blocks, so 16
+  // entries are enough. The ring reads absent after a reset, so the blocks
+  // ahead of index 0 enter the span without data and a window that starts
+  // before index 0 is never complete.
+  localparam int PRESENT_BITS = 4;
+  localparam int ABSENT_BITS  = $clog2(SPAN_BLOCKS) + 1;
+
+  logic [2**PRESENT_BITS-1:0]        present_ring;
+  logic [8:0]                        present_stage;
+  logic                              n9_absent_in, n9_absent_out;
+  logic [ABSENT_BITS-1:0]            n10_absent;
+  logic [NOISE_STAGES-12:0]          complete_stage;
+
+  always_ff @(posedge clk) begin
+    present_ring[in_index[PRESENT_BITS+1:2]] <= present;
+    present_stage <= {present_stage[7:0], present_ring[f_index[PRESENT_BITS+1:2]]};
+
+    if (rst) begin
+      present_ring  <= '0;
+      present_stage <= '0;
+    end
+  end
 
   function automatic logic [SQUARE_BITS-1:0] partial(input logic [FINE_BITS-1:0] a,
                                                      input int bit_index);
@@ -538,8 +566,8 @@ module frame_detector
     end
   end
 
-  // block sums of the last SPAN_BLOCKS cycles
-  localparam int SPAN_BITS = BLOCK_ENERGY_BITS + 2 * RAIL_BITS;
+  // block sums of the last SPAN_BLOCKS cycles, and the blocks without data
+  localparam int SPAN_BITS = 1 + BLOCK_ENERGY_BITS + 2 * RAIL_BITS;
 
   logic [SPAN_BITS-1:0]           span [SPAN_BLOCKS];
   logic [$clog2(SPAN_BLOCKS)-1:0] span_pointer;
@@ -549,12 +577,12 @@ module frame_detector
   logic signed [RAIL_BITS-1:0]    oldest_rail [2];
 
   assign span_oldest    = span_fill[$clog2(SPAN_BLOCKS)] ? span[span_pointer] : '0;
-  assign oldest_energy  = span_oldest[SPAN_BITS-1 -: BLOCK_ENERGY_BITS];
+  assign oldest_energy  = span_oldest[SPAN_BITS-2 -: BLOCK_ENERGY_BITS];
   assign oldest_rail[0] = span_oldest[2*RAIL_BITS-1 -: RAIL_BITS];
   assign oldest_rail[1] = span_oldest[RAIL_BITS-1:0];
 
   always_ff @(posedge clk) begin
-    span[span_pointer] <= {n8_energy, rail_sum[0][8], rail_sum[1][8]};
+    span[span_pointer] <= {!present_stage[8], n8_energy, rail_sum[0][8], rail_sum[1][8]};
     span_pointer       <= span_pointer + 1'b1;
     if (!span_fill[$clog2(SPAN_BLOCKS)])
       span_fill <= span_fill + 1'b1;
@@ -562,6 +590,10 @@ module frame_detector
     // running sums over 128 samples
     n9_change  <= $signed({1'b0, n8_energy}) - $signed({1'b0, oldest_energy});
     n10_energy <= n10_energy + NOISE_BITS'(n9_change);
+    n9_absent_in  <= !present_stage[8];
+    n9_absent_out <= span_oldest[SPAN_BITS-1];
+    n10_absent    <= n10_absent + ABSENT_BITS'(n9_absent_in) - ABSENT_BITS'(n9_absent_out);
+    complete_stage <= {complete_stage[NOISE_STAGES-13:0], n10_absent == '0};
     for (int r = 0; r < 2; r++) begin
       n9_rail_change[r] <= (RAIL_BITS + 1)'(rail_sum[r][8]) - (RAIL_BITS + 1)'(oldest_rail[r]);
       n10_rail[r]       <= n10_rail[r] + TOTAL_BITS'(n9_rail_change[r]);
@@ -579,6 +611,9 @@ module frame_detector
       span_fill    <= '0;
       n9_change    <= '0;
       n10_energy   <= '0;
+      n9_absent_in  <= 1'b0;
+      n9_absent_out <= 1'b0;
+      n10_absent    <= '0;
       for (int r = 0; r < 2; r++) begin
         n9_rail_change[r] <= '0;
         n10_rail[r]       <= '0;
@@ -620,8 +655,11 @@ module frame_detector
       end
   end
 
-  logic [NOISE_LOG_BITS-1:0]  noise_ring [2**RING_BITS];
-  logic [NOISE_LOG_BITS-1:0]  gap_read, gap_held;
+  logic [NOISE_LOG_BITS:0]    noise_ring [2**RING_BITS];
+  logic [NOISE_LOG_BITS:0]    gap_read, gap_held;
+  logic [NOISE_LOG_BITS-1:0]  gap_held_log;
+
+  assign gap_held_log = gap_held[NOISE_LOG_BITS-1:0];
 
   // The address is registered and the read data is registered again in the
   // fabric, because the EBR has no output register here and its 4.1 ns
@@ -629,7 +667,7 @@ module frame_detector
   always_ff @(posedge clk) begin
     if (report)
       noise_address <= report_peak[RING_BITS+1:2] - RING_BITS'(NOISE_LAG);
-    noise_ring[noise_block[NOISE_STAGES-1]] <= gap_log;
+    noise_ring[noise_block[NOISE_STAGES-1]] <= {complete_stage[NOISE_STAGES-12], gap_log};
     gap_read <= noise_ring[noise_address];
     gap_held <= gap_read;
   end
@@ -762,8 +800,9 @@ module frame_detector
   always_ff @(posedge clk) begin
     average_step <= {average_step[3:0], report};
 
-    a1_value      <= {gap_held, NOISE_AVERAGE_FRAC'(0)};
-    a1_difference <= $signed({1'b0, gap_held, NOISE_AVERAGE_FRAC'(0)}) - $signed({1'b0, average});
+    a1_value      <= {gap_held_log, NOISE_AVERAGE_FRAC'(0)};
+    a1_difference <= $signed({1'b0, gap_held_log, NOISE_AVERAGE_FRAC'(0)}) -
+                     $signed({1'b0, average});
 
     a2_value      <= a1_value;
     a2_difference <= a1_difference;
@@ -773,9 +812,12 @@ module frame_detector
     a2_count      <= next_count(average_count);
     a2_weight     <= weight(next_count(average_count));
 
-    // early peaks keep the average and report no noise
+    // a detection without gap noise keeps the average and reports code 0
+    if (average_step[2])
+      no_gap <= peak_early || !gap_held[NOISE_LOG_BITS];
+
     if (average_step[4]) begin
-      if (noise_zero) begin
+      if (no_gap) begin
         if (sweep_restart)
           average_count <= '0;
       end else if (a2_restart) begin
@@ -787,12 +829,9 @@ module frame_detector
       end
     end
 
-    if (noise_zero)
-      noise_log <= '0;
-    else
-      noise_log <= $signed({1'b0, NOISE_LOG_BITS'((average + AVERAGE_BITS'(ROUND_HALF)) >>
-                                                  NOISE_AVERAGE_FRAC)}) -
-                   (NOISE_LOG_BITS + 1)'(128 * NOISE_FRAC);
+    noise_log <= $signed({1'b0, NOISE_LOG_BITS'((average + AVERAGE_BITS'(ROUND_HALF)) >>
+                                                NOISE_AVERAGE_FRAC)}) -
+                 (NOISE_LOG_BITS + 1)'(128 * NOISE_FRAC);
 
     if (rst) begin
       average_step  <= '0;
@@ -807,6 +846,8 @@ module frame_detector
   // L(|M|^2) is found by normalizing in six shift stages, one per cycle,
   // with the leading one ending at bit 63. The shifts taken give 63 - e, and
   // an all-zero value takes every shift, which gives e = 0, m = 0 and L = 0.
+  // The no-gap decision is ready four cycles after the report, well ahead
+  // of the clamp.
 
   localparam int NORM_BITS   = 64;
   localparam int NORM_STAGES = 6;
@@ -847,7 +888,7 @@ module frame_detector
     if (report) begin
       estimate_peak <= report_peak;
       norm_m[0]     <= NORM_BITS'(report_mag2);
-      noise_zero    <= report_early;
+      peak_early    <= report_early;
     end
     shift_m[0] <= '0;
 
@@ -858,9 +899,10 @@ module frame_detector
     log_difference <= $signed({2'b00, log_m}) - (LOG_DIFF_BITS'(noise_log) <<< 1);
     scaled         <= times_scale(log_difference) + SCALED_BITS'(2048);
 
-    if (snr_raw < 0)        snr <= 8'd0;
-    else if (snr_raw > 255) snr <= 8'd255;
-    else                    snr <= 8'(snr_raw);
+    if (no_gap)                                          snr <= 8'(SNR_NO_GAP);
+    else if (snr_raw < SCALED_BITS'(SNR_MEASURED_MIN))  snr <= 8'(SNR_MEASURED_MIN);
+    else if (snr_raw > 255)                              snr <= 8'd255;
+    else                                                 snr <= 8'(snr_raw);
   end
 
   // ==========================================================================

@@ -11,6 +11,7 @@ module stream_dsp
   input  logic                    rst_detector,
   input  logic [INDEX_BITS-1:0]   in_index,
   input  logic [16*LANES-1:0]     in_words,
+  input  logic                    in_present,
 
   // window messages and stamps
   input  logic                    stamp_valid,
@@ -60,7 +61,9 @@ module stream_dsp
   frame_detector u_detector (
     .clk            (clk),
     .rst            (rst_detector),
+    .in_index       (in_index),
     .f_index        (f_index),
+    .present        (in_present),
     .fine           (fine),
     .stamp_valid    (stamp_valid),
     .stamp          (stamp),

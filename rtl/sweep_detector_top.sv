@@ -302,6 +302,8 @@ module sweep_detector_top
     .rst                (rst_a),
     .words_a            (words_a),
     .words_b            (words_b),
+    .present_a          (valid_a),
+    .present_b          (live_b),
     .restart_a          (restart_a),
     .restart_b          (restart_b),
     .frame_start_pin    (radio_frame_start),
@@ -685,7 +687,7 @@ module sweep_detector_top
   // Signals kept for the testbench and for bring-up
   logic unused_status;
 
-  assign unused_status = &{1'b0, record_level_a, record_level_sys, valid_a, stopped_a,
-                           stopped_b, sweep_done, sweep_abort};
+  assign unused_status = &{1'b0, record_level_a, record_level_sys, stopped_a, stopped_b,
+                           sweep_done, sweep_abort};
 
 endmodule

@@ -73,6 +73,8 @@ package sweep_pkg;
   localparam int LOG_FRAC       = 6;     // log2 in 1/64 octave
   localparam int SNR_SCALE      = 385;   // 4 * 10*log10(2) / 2 / 64 * 2^12
   localparam int SNR_OFFSET     = 122;   // code of 0 dB input SNR is 64
+  localparam int SNR_NO_GAP     = 0;     // code of a detection without gap noise
+  localparam int SNR_MEASURED_MIN = 1;   // lowest code of a measured SNR
   localparam int CORDIC_ITERS   = 14;
   localparam int CORDIC_BITS    = 20;
 

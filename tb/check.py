@@ -107,6 +107,8 @@ class Logs:
                           for s in range(2)]
             self.restart = [np.array([int(c[4]) for c in cycles]),
                             np.array([int(c[5]) for c in cycles])]
+            self.present = [np.array([int(c[6 + s]) for c in cycles], dtype=bool)
+                            for s in range(2)]
         except (ValueError, IndexError) as error:
             raise CheckError(f"unparsed line in cycles.txt: {error}")
 
@@ -479,7 +481,8 @@ class Checker:
             restarts = self.segment_restarts(number)
             for s, stream in enumerate("ab"):
                 words = self.logs.words[s][begin:end].reshape(-1)
-                trace = chain.run(from_words(words), restarts)
+                trace = chain.run(from_words(words), restarts,
+                                  present=self.logs.present[s][begin:end])
                 self.detections[(number, stream)] = trace.detections
                 self.compare_detections(number, s, trace.detections)
 

@@ -350,9 +350,10 @@ module tb_top #(
   // The receive core leaves reset one cycle after its rst input, on its own copy
   always @(posedge u_dut.u_receive.clk) begin
     if (logging && reset_seen_a && !u_dut.u_receive.rst_index) begin
-      $fwrite(log_cycles, "%0.3f %0d %h %h %0d %0d\n", $realtime,
+      $fwrite(log_cycles, "%0.3f %0d %h %h %0d %0d %0d %0d\n", $realtime,
               u_dut.u_receive.sample_index, u_dut.u_receive.words_a, u_dut.u_receive.words_b,
-              u_dut.u_receive.restart_a, u_dut.u_receive.restart_b);
+              u_dut.u_receive.restart_a, u_dut.u_receive.restart_b,
+              u_dut.u_receive.present_a, u_dut.u_receive.present_b);
       if (u_dut.u_receive.stamp_valid)
         $fwrite(log_stamps, "%0.3f %0d\n", $realtime, u_dut.u_receive.stamp);
       if (u_dut.u_receive.u_dsp_a.det_valid)

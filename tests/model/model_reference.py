@@ -234,10 +234,21 @@ def snr_reference(mag2, noise):
 
 def snr_from_log(mag2, noise_log):
     lm = log2_reference(mag2)
-    return clamp((((lm - 2 * noise_log) * 385 + 2048) >> 12) + K["SNR_OFFSET"], 0, 255)
+    return clamp((((lm - 2 * noise_log) * 385 + 2048) >> 12) + K["SNR_OFFSET"],
+                 K["SNR_MEASURED_MIN"], 255)
 
 
-def noise_logs(peaks, r, restarts=()):
+def has_gap(peak, present=None):
+    # The 128-sample window ending with block p // 4 - NOISE_LAG lies at or
+    # after index 0, and every block of it had data
+    end = peak // 4 - K["NOISE_LAG"]
+    first = end - 31
+    if first < 0:
+        return False
+    return present is None or all(present[b] for b in range(first, end + 1))
+
+
+def noise_logs(peaks, r, restarts=(), present=None):
     # Gap logs averaged over each sweep, one detection at a time
     frac = K["NOISE_AVERAGE_FRAC"]
     full = 2 ** K["NOISE_AVERAGE_SHIFT"]
@@ -247,8 +258,8 @@ def noise_logs(peaks, r, restarts=()):
                for r_index in restarts):
             count = 0
         previous = peak
-        if peak // 4 < K["NOISE_LAG"]:
-            logs.append(0)
+        if not has_gap(peak, present):
+            logs.append(None)
             continue
         value = log2_reference(max(noise_for_peak(r, peak), K["NOISE_FLOOR"])) * 2 ** frac
         if count > 0 and K["NOISE_GATE"] > 0 and abs(value - average) > K["NOISE_GATE"] * 2 ** frac:
@@ -281,9 +292,8 @@ def cordic_reference(mi, mq):
     return z
 
 
-def noise_for_peak(r, peak):
-    block = peak >> 2
-    return r[block - K["NOISE_LAG"]] if block >= K["NOISE_LAG"] else 0
+def noise_for_peak(r, peak, present=None):
+    return r[peak // 4 - K["NOISE_LAG"]] if has_gap(peak, present) else 0
 
 
 def nominal(stream):
@@ -297,7 +307,7 @@ def timing_offset(peak, stamp, stream):
 # Whole chain
 # ============================================================================
 
-def receive_reference(samples, events=None, restarts=()):
+def receive_reference(samples, events=None, restarts=(), present=None):
     xi = [int(v) for v in samples[:, 0]]
     xq = [int(v) for v in samples[:, 1]]
     yi, state_i = dc_removal(xi)
@@ -313,10 +323,10 @@ def receive_reference(samples, events=None, restarts=()):
     r_energy, r = noise_sums(gi, gq)
     detections = []
     peaks = detection_search(mag2, energy, events)
-    for peak, noise_log in zip(peaks, noise_logs(peaks, r, restarts)):
-        noise = noise_for_peak(r, peak)
+    for peak, noise_log in zip(peaks, noise_logs(peaks, r, restarts, present)):
+        snr = K["SNR_NO_GAP"] if noise_log is None else snr_from_log(mag2[peak], noise_log)
         detections.append(dict(peak=peak, mag2=mag2[peak], mi=mi[peak], mq=mq[peak],
-                               noise=noise, snr=snr_from_log(mag2[peak], noise_log),
+                               noise=noise_for_peak(r, peak, present), snr=snr,
                                cfo=cordic_reference(mi[peak], mq[peak])))
     return dict(y=(yi, yq), dc_state=(state_i, state_q), f=(fi, fq), d=(di, dq),
                 ca=(cai, caq), cb=(cbi, cbq), mi=mi, mq=mq, mag2=mag2, energy=energy,

@@ -87,6 +87,8 @@ STIMULI = {
     "frame_lanes":       lambda: frames_stream([(321, 30, 0.4, 0), (802, 25, 1.1, 5e-4)],
                                                1280, 3, 19),
     "frame_strong":      lambda: frames_stream([(320, 100, 0.9, 0)], 1024, 0, 18),
+    "frame_full_scale":  lambda: frames_stream([(320, 180, 0.785, 0)], 1024, 0, 22),
+    "frame_partial_gap": lambda: frames_stream([(60, 30, 0.5, 0), (560, 30, 1.5, 0)], 1024, 3, 23),
     "frame_at_end":      lambda: frames_stream([(320, 30, 0.5, 0), (760, 30, 1.5, 0)], 1024, 2, 16),
 }
 
@@ -182,6 +184,10 @@ def test_search_corner_outcomes(runs):
     early = runs["frame_early_noise"][2].detections
     assert len(early) == 2 and early[0].peak >> 2 < K["NOISE_LAG"]
     assert early[0].noise == 0 and early[1].noise > 0
+    assert early[0].snr == K["SNR_NO_GAP"] and early[1].snr >= K["SNR_MEASURED_MIN"]
+    partial = runs["frame_partial_gap"][2].detections
+    assert len(partial) == 2 and K["NOISE_LAG"] <= partial[0].peak >> 2 < K["NOISE_LAG"] + 31
+    assert partial[0].snr == K["SNR_NO_GAP"] and partial[1].snr >= K["SNR_MEASURED_MIN"]
 
 
 def noise_step_stream():
@@ -214,11 +220,48 @@ def test_noise_average_restart_rule():
                      [peaks[2], peaks[3] + 5, peaks[3] + 9]):
         events = {}
         trace = ReceiveChain().run(samples, restarts, events)
-        expected = noise_logs(peaks, trace.r.tolist(), restarts)
+        logs = noise_logs(peaks, trace.r.tolist(), restarts)
+        expected = [0 if log is None else log for log in logs]
         assert [d.noise_log for d in trace.detections] == expected, restarts
         assert events.get("sweep restart", 0) == sum(
             1 for k, peak in enumerate(peaks)
             if any((k == 0 or index > peaks[k - 1]) and index <= peak for index in restarts))
+
+
+@pytest.mark.parametrize("start, measured", [(127, False), (128, True)])
+def test_first_gap_at_index_zero(start, measured):
+    # A peak at 387 has its noise window start at index -4, one at 388 at 0
+    samples = frames_stream([(start, 30, 0.0, 0)], 1024, 0, 24)
+    trace = ReceiveChain().run(samples)
+    reference = receive_reference(samples)
+    assert [d.peak for d in trace.detections] == [start + 260]
+    assert [d.snr for d in trace.detections] == [d["snr"] for d in reference["detections"]]
+    assert (trace.detections[0].snr != K["SNR_NO_GAP"]) == measured
+
+
+def test_no_gap_where_the_stream_had_no_data():
+    # Blocks without data inside the noise window of the second frame, and
+    # before and after the window of the third
+    samples = frames_stream([(320, 30, 0.3, 0), (800, 30, 1.1, 0), (1280, 30, 2.0, 0)], 1792, 3, 25)
+    peaks = [d.peak for d in ReceiveChain().run(samples).detections]
+    assert len(peaks) == 3
+    window = [(peak // 4 - K["NOISE_LAG"] - 31, peak // 4 - K["NOISE_LAG"]) for peak in peaks]
+    present = np.ones(len(samples) // 4, dtype=bool)
+    present[window[1][0] + 5] = False
+    present[window[2][0] - 1] = False
+    present[window[2][1] + 1] = False
+    samples[4 * window[1][0] + 20:4 * window[1][0] + 24] = 0
+    trace = ReceiveChain().run(samples, present=present)
+    reference = receive_reference(samples, present=present)
+    assert [(d.peak, d.noise, d.snr) for d in trace.detections] == \
+        [(d["peak"], d["noise"], d["snr"]) for d in reference["detections"]]
+    codes = [d.snr for d in trace.detections]
+    assert codes[1] == K["SNR_NO_GAP"] and codes[0] != K["SNR_NO_GAP"] != codes[2]
+
+
+def test_present_flags_checked():
+    with pytest.raises(ValueError):
+        ReceiveChain().run(constant(512, 0, 0), present=np.ones(10, dtype=bool))
 
 
 def test_incomplete_search_not_reported():
@@ -294,7 +337,7 @@ def test_snr_code():
         code = snr_code(mag2, noise)
         assert code == snr_reference(mag2, noise), (mag2, noise)
         codes.append(code)
-    assert 0 in codes and 255 in codes, "both clamps reached"
+    assert K["SNR_MEASURED_MIN"] in codes and 255 in codes, "both clamps reached"
     assert any(0 < c < 255 for c in codes)
 
 

@@ -114,7 +114,8 @@ def dr2_run(seed, sweeps=DR2_SWEEPS):
 
 @pytest.mark.xfail(strict=True, reason="known miss: the gap of the first 33 dB frame holds two "
                    "steps of the integer DC estimate, so it reads 29.25 dB and ranks below the "
-                   "30 dB frame (29.75 dB); the noise is set per frame, so no gaps are averaged")
+                   "30 dB frame (29.75 dB); the noise is set per frame, so no gaps are averaged, "
+                   "and the frame's own energy breaks the order too (specification, section 4.1)")
 def test_dr2_order():
     set_values, records = dr2_run(31)
     assert all(r.kind == KIND_DETECT for r in records)
@@ -126,7 +127,8 @@ def test_dr2_order():
 
 @pytest.mark.xfail(strict=True, reason="known miss: with the noise set per frame every gap "
                    "restarts the noise average, so one 128-sample gap sets each frame's noise and "
-                   "scatters its SNR by about 0.6 dB rms, and 3 of 16 frames fall outside 1 dB")
+                   "scatters its SNR by about 0.6 dB rms, and 3 of 16 frames fall outside 1 dB; "
+                   "the frame's own energy puts 14 of 16 outside (specification, section 4.1)")
 def test_dr2_snr_within_1db():
     set_values, records = dr2_run(31)
     errors = [(snr, snr_db(r.snr) - snr) for snr, r in zip(set_values, records)]
@@ -134,9 +136,10 @@ def test_dr2_snr_within_1db():
     assert all(abs(error) <= 1.0 for _, error in errors), str(errors)
 
 
-@pytest.mark.xfail(strict=True, reason="known miss: at 33 dB the quantization of the 8-bit input "
-                   "and the steps of the integer DC estimate in the gap add noise, so the mean "
-                   "reads 1.08 dB low")
+@pytest.mark.xfail(strict=True, reason="known miss: at 33 dB the mean reads 1.08 dB low, of which "
+                   "0.58 dB is the quantization floor of the 8-bit input at level 48 "
+                   "(specification, section 4.2) and the rest the steps of the integer DC "
+                   "estimate in the gap")
 def test_dr2_snr_mean_within_1db():
     # The mean over 32 frames per set value takes out the scatter of the
     # 128-sample noise window and leaves the systematic error.

@@ -30,6 +30,8 @@ SLOT_SPACING = 640        # samples between slots
 SWEEP_SLOTS  = 28         # windows per sweep tag
 QUIET_SLOTS  = (30, 36)   # slots whose input is halved, a 6 dB noise step each way
 BLANK_SLOT   = 3          # its gap is all zero, so the noise floor acts
+START_ABSENT = (9, 20)    # first cycles of stream A and B without data, as after a reset
+EARLY_START  = (40, 220)  # one frame per stream ahead of slot 0: no gap on A, measured on B
 RESTART      = (0, 5)     # restart counts driven on stream A and B
 NOMINAL      = (P.T_NOM_A, P.T_NOM_B)
 B_DELAY      = P.T_NOM_B - P.T_NOM_A   # stream B's crossing, ahead of the receive core
@@ -87,17 +89,50 @@ def build_slots(rng):
 
     # strong frames, sidelobes well above the noise
     slots.append(Slot("frame", [frame(35.0, 3.0)], [frame(35.0, -3.0, 1e6)]))
+
+    # blocks without data at and next to the noise window, see ABSENT
+    for _ in ABSENT:
+        slots.append(Slot("absent", [frame(20.0, 0.3)], [frame(20.0, 0.6)]))
     return slots
+
+
+# Blocks without data per stream, relative to the first (w0) and last (w1)
+# block of the noise window of the slot's detection: one block either side
+# of the window (measured), the window's first or last block (no gap), and a
+# long stop that ends before the window or inside it
+ABSENT = [
+    (("w0", -1, -1),   ("w0", 0, 0)),
+    (("w1", 0, 0),     ("w1", 1, 1)),
+    (("w0", -50, -1),  ("w0", -50, 10)),
+]
 
 
 def nominal_start(slot_index):
     return 1000 + slot_index * SLOT_SPACING
 
 
+def absent_blocks(slots, traces, length):
+    # present flags per stream, from the windows of a first run with every block present
+    present = [np.ones(length // 4, dtype=bool) for _ in range(2)]
+    for stream in range(2):
+        present[stream][:START_ABSENT[stream]] = False
+    absent_slots = [k for k, slot in enumerate(slots) if slot.kind == "absent"]
+    for k, spans in zip(absent_slots, ABSENT):
+        for stream in range(2):
+            start = nominal_start(k) + (B_DELAY if stream else 0)
+            peaks = [d.peak for d in traces[stream].detections if start < d.peak < start + 400]
+            last = peaks[0] // 4 - P.NOISE_LAG
+            edges = {"w0": last - 31, "w1": last}
+            anchor, low, high = spans[stream]
+            present[stream][edges[anchor] + low:edges[anchor] + high + 1] = False
+    return present
+
+
 def build_streams(slots, seed, length):
     streams = []
     for stream in range(2):
-        starts, specs = [], []
+        starts = [EARLY_START[stream]]
+        specs = [tx.FrameSpec(sector=0, snr_db=20.0, offset=0.0)]
         for k, slot in enumerate(slots):
             for snr_db, offset, cfo, multipath in (slot.frames_a if stream == 0 else slot.frames_b):
                 starts.append(nominal_start(k) + (B_DELAY if stream else 0))
@@ -137,7 +172,7 @@ def choose_pins(slots, detections_a, rng):
     return pins, edge_cases
 
 
-def write_stimulus(path, streams, pins, slots, cycles, rng, stress=False):
+def write_stimulus(path, streams, present, pins, slots, cycles, rng, stress=False):
     control = np.zeros(cycles, dtype=np.int64)
     if stress:
         # five windows opened 16 cycles apart, the fifth finds four open
@@ -155,6 +190,8 @@ def write_stimulus(path, streams, pins, slots, cycles, rng, stress=False):
         stall = nominal_start(4) // 4
         ready[stall:stall + 1200] = False
     control |= ready.astype(np.int64) << 13
+    control |= present[0][:cycles].astype(np.int64) << 14
+    control |= present[1][:cycles].astype(np.int64) << 15
 
     def words(x):
         raw = ((x[:, 0] & 0xFF) << 8) | (x[:, 1] & 0xFF)
@@ -268,11 +305,15 @@ def main():
     length = 4 * ((nominal_start(len(slots)) + 1600) // 4)
     streams = build_streams(slots, args.seed * 10, length)
     traces = [rx.ReceiveChain().run(x) for x in streams]
+    present = absent_blocks(slots, traces, length)
+    for x, flags in zip(streams, present):
+        x[np.repeat(~flags, 4)] = 0
+    traces = [rx.ReceiveChain().run(x, present=flags) for x, flags in zip(streams, present)]
     pins, edge_cases = choose_pins(slots, traces[0].detections, rng)
     cycles = length // 4
     name = f"{'stress_' if args.stress else ''}{args.seed}"
     stim = out / f"stim_{name}.txt"
-    write_stimulus(stim, streams, pins, slots, cycles, rng, args.stress)
+    write_stimulus(stim, streams, present, pins, slots, cycles, rng, args.stress)
 
     binary = build(out / "obj", Path(args.rtl))
     log_path = out / f"log_{name}.txt"
@@ -312,7 +353,8 @@ def main():
     # the model again, with the sweep restarts of these windows
     noise_events = {}
     restarts = rx.sweep_restarts(windows)
-    traces = [rx.ReceiveChain().run(x, restarts, noise_events) for x in streams]
+    traces = [rx.ReceiveChain().run(x, restarts, noise_events, flags)
+              for x, flags in zip(streams, present)]
 
     # detections and records per stream
     latencies, input_latencies, record_latencies = [], [], []
@@ -381,6 +423,25 @@ def main():
     lanes = sorted({n0 % 4 for n0, _, _ in all_starts})
     near_holdoff = [n0 - hold for n0, _, hold in all_starts if hold >= 0 and n0 - hold <= 8]
     ex_a, un_a = expected_counts(traces[0].detections, windows, 0)
+    # detections beside and inside blocks without data
+    gap_cases = set()
+    for stream in range(2):
+        absent = np.flatnonzero(~present[stream][START_ABSENT[stream]:]) + START_ABSENT[stream]
+        for d in traces[stream].detections:
+            last = d.peak // 4 - P.NOISE_LAG
+            inside = any(last - 31 <= block <= last for block in absent)
+            beside = any(block in (last - 32, last + 1) for block in absent)
+            if inside:
+                gap_cases.add("no gap" if d.snr == P.SNR_NO_GAP else "measured inside")
+            elif beside:
+                gap_cases.add("measured beside")
+    early = [[d for d in trace.detections if d.peak < nominal_start(0)] for trace in traces]
+    gap_start = 4 * (P.NOISE_LAG + 31)
+    if len(early[0]) == 1 and 4 * P.NOISE_LAG <= early[0][0].peak < gap_start and \
+            early[0][0].snr == P.SNR_NO_GAP:
+        gap_cases.add("window before index 0")
+    if len(early[1]) == 1 and early[1][0].peak >= gap_start and early[1][0].snr != P.SNR_NO_GAP:
+        gap_cases.add("measured after the first blocks without data")
     coverage = {
         "start lanes": lanes,
         "window edge relations": sorted(set(edge_cases)),
@@ -391,6 +452,7 @@ def main():
         "unstamped messages": unstamped,
         "miss records": sum(1 for r in log["R"] if r[4] == 1),
         "noise average events, both streams": noise_events,
+        "no-gap cases of blocks without data": sorted(gap_cases),
     }
     check(lanes == [0, 1, 2, 3], "not every start lane covered")
     low, high = EDGE_LOW[0], EDGE_HIGH[0]
@@ -402,6 +464,9 @@ def main():
           "two-in-a-window case not covered")
     check(un_a > 0, "no-window case not covered")
     check(blocked_a + blocked_b > 0, "hold-off never blocked a start")
+    check(gap_cases == {"no gap", "measured beside", "window before index 0",
+                        "measured after the first blocks without data"},
+          f"no-gap cases not all covered: {sorted(gap_cases)}")
     check(P.NOISE_AVERAGE_SHIFT == 0 or
           all(noise_events.get(event, 0) > 0
               for event in ("sweep restart", "gate restart", "full weight", "noise floor")),

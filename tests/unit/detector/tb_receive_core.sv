@@ -3,7 +3,8 @@
 // ----------------------------------------------------------------------------
 // Each stimulus line holds one clk_a cycle: words_a, words_b and a control
 // word (bit 0 frame start, bit 1 msg_valid, bits 12:2 msg, bit 13
-// record_ready), all in hex. Cycle 0 is the first cycle after reset.
+// record_ready, bits 14 and 15 stream A and B present), all in hex. Cycle 0
+// is the first cycle after reset.
 
 `timescale 1ns/1ps
 
@@ -15,6 +16,8 @@ module tb_receive_core;
   logic          rst = 1'b1;
   logic [63:0]   words_a = '0;
   logic [63:0]   words_b = '0;
+  logic          present_a = 1'b0;
+  logic          present_b = 1'b0;
   logic          frame_start_pin = 1'b0;
   logic          msg_valid = 1'b0;
   window_msg_t   msg = '0;
@@ -33,6 +36,8 @@ module tb_receive_core;
     .rst                (rst),
     .words_a            (words_a),
     .words_b            (words_b),
+    .present_a          (present_a),
+    .present_b          (present_b),
     .restart_a          (8'd0),
     .restart_b          (8'd5),
     .frame_start_pin    (frame_start_pin),
@@ -65,7 +70,7 @@ module tb_receive_core;
   int          cycles;
   int          errors;
   logic [63:0] next_a, next_b;
-  logic [13:0] control;
+  logic [15:0] control;
   logic [31:0] progress_seen [2];
 
   task automatic check_detection(input int stream, input logic [31:0] peak,
@@ -106,6 +111,8 @@ module tb_receive_core;
       msg_valid       = control[1];
       msg             = control[12:2];
       record_ready    = control[13];
+      present_a       = control[14];
+      present_b       = control[15];
       #1;
 
       if (u_core.sample_index != 32'(4 * cycle)) begin
