@@ -26,7 +26,7 @@ clean checkout of commit 55ad2cb (record tb-release-checks-2026-12-21).
 
 The model tests run the Python model alone (``make model-test``, ``tests/model/``), and are given in
 the following table. Tests marked slow run only with ``pytest -m slow``, which no make target does
-yet. The last run passed 160 tests with 4 expected failures and 20 slow tests deselected.
+yet. The last run's figures are given in the README's status table.
 
 ===== ========================== ======================================================== ==================
 ID    Test                       What it shows                                            State
@@ -38,13 +38,15 @@ T-M1  Golay pair and frame chips Ga and Gb from the stage delays and weights are
 T-M2  Arithmetic ranges          Every intermediate fits its width at full-scale input,   exists
       (test_arithmetic.py)       \|M\|^2 <= 128 x P holds, the chain matches the
                                  reference, and the search, log2, SNR code and CORDIC
-                                 behave at their corners.
+                                 behave at their corners. A peak at 387 and 388, and
+                                 blocks without data inside and beside a noise window,
+                                 give SNR code 0 exactly where the format says (DR-36).
 T-M3  One record per frame       Frames 1 us apart at -3 to 35 dB per-sample SNR give     exists (long form
       (test_requirements.py      exactly one detection each, with the peak on the last    slow)
       test_dr1_*)                chip (DR-1).
-T-M4  SNR with strong and weak   Strong and weak sectors alternating read within 1 dB of  exists, two
+T-M4  SNR with strong and weak   Strong and weak sectors alternating read within 1 dB of  exists, three
       neighbours                 their set SNR, in the correct order (DR-2).              expected failures
-      (test_dr2_*)                                                                        (SNR within 1 dB)
+      (test_dr2_*)                                                                        (DR-2, DR-35)
 T-M5  Sampling phase             Frames at fractional offsets across one chip read the    exists
       (test_phase_*)             same SNR within 1 dB and keep their order (DR-13).
 T-M6  Input level                Frames at input levels of 8 to 90 rms detect alike and   exists, expected
@@ -59,7 +61,7 @@ T-M8  CFO                        The CFO code has the sign and scale of the form
       _and_scale, test_cordic_*, atan2, angles past the code range saturate, and the
       test_cfo_saturates_at_the  RTL's tables equal the model's. The planned
       _code_range, test_rtl      test_cfo_accuracy checks the error bounds of the
-      _tables_match_model,       specification, section 4.1.
+      _tables_match_model,       specification, section 4.4.
       test_cfo_accuracy)
 T-M9  Window assignment          Peaks at -WIN_EARLY, +WIN_LATE and one sample beyond     exists
       (test_windows.py,          each are booked or counted as unassigned, the first
@@ -75,6 +77,10 @@ T-M11 Index wrap                 With the index wrapping anywhere in a stream, e
                                  wrap keeps its gap, the span without a gap follows the
                                  clk_a reset, a restart index before the wrap acts on the
                                  first peak after it, and snippets straddle the wrap.
+T-M12 SNR methods                The gap estimate, the one-gap estimate and the frame's   exists, figures in
+      (scripts/measure_snr.py)   own energy side by side at levels 8 to 90 and 5 to 35    model-snr-
+                                 dB, against the set SNR and the SNR of the 8-bit         2026-12-21-c
+                                 samples, and on the DR-2 cases (DR-35).
 ===== ========================== ======================================================== ==================
 
 2 Unit Tests
@@ -105,6 +111,9 @@ T-U3  Receive core against the model           Every detection, record and count
                                                record queued and a window open (MC-10), and CFOs of
                                                +-90 and +-114 MHz that take both half-turns of the
                                                CORDIC and both saturated codes.
+                                               Cycles without data at the first and last block of a
+                                               noise window and beside it, and a peak whose window
+                                               starts before index 0, against the model (DR-36).
 T-U4  Capture calibration                      PRBS-7 training with whole and fractional lane skew and  exists
       (tests/unit/capture/tb_capture.sv)       a ``CAL_DWELL`` of 16 cycles: every lane centred and
                                                aligned, a domain reset alone, a clock stop with the
@@ -198,10 +207,8 @@ Each scenario is a file in ``tests/cases/``, named in the table without its exte
 testbench's stimulus generator expands it, Verilator runs it, and the checker compares the log
 with the model. It also times every beam-select burst from the last chip at the pins, every table
 entry against the next detection, and the resume after a clock stop. The scenarios are given in
-the following table. At commit d135aab all 26 scenarios of the ci set passed except dr2_alternating,
-which is an expected failure (DR-2). The scenarios index_wrap, stop_a_first_frame and
-host_map_edges were added to the ci set later, and each passed on its own run except
-stop_a_first_frame, which failed as expected.
+the following table. The last run of ``make tb`` passed all 29 scenarios of the ci set except
+dr2_alternating, which is an expected failure (DR-2).
 
 ===== ============================== ======================================================== =============
 ID    Test                           What it shows                                            State
@@ -224,6 +231,9 @@ T-S4  missing_last                   Stream A, then both streams, missing the la
 T-S5  stop_b_last                    Clock B stopped through the last frame of a sweep, from  exists
                                      before it and from three points within it: slots
                                      complete, result within 1 us, capture resumed (DR-17).
+                                     The first stream B frame of the fourth sweep has
+                                     cycles without data in its noise window and reports
+                                     SNR code 0 (DR-36).
 T-S6  stop_a_last, dr5_phase         Clock A stopped during the last frame: the slot closes   exists
                                      at once with lost records and capture resumes. Clock B
                                      stopped for 250 and 300 ns in mid-sweep with later
@@ -294,13 +304,14 @@ T-S20 index_wrap                     The testbench loads the sample index so tha
                                      over QSPI and both beam-select bursts match the model,
                                      and the check fails unless a peak lands in the first
                                      264 samples after the wrap (DR-32).
-T-S21 stop_a_first_frame             Clock A stops after slot 2 and returns so that the       exists,
-                                     first frame after it, 5 dB and on stream A only, peaks   expected to
-                                     in the first 264 samples after the clk_a reset (the      fail
+T-S21 stop_a_first_frame             Clock A stops after slot 2 and returns so that the       exists
+                                     first frame after it, 5 dB and on stream A only, peaks
+                                     in the first 264 samples after the clk_a reset (the
                                      check prints the sample and fails outside that span).
-                                     Every record matches the model, and the 20 dB sectors
-                                     must rank above the weak one. Only that ranking check
-                                     may fail while the scenario is a known failure.
+                                     Every record matches the model, the weak frame reports
+                                     SNR code 0, and the 20 dB sectors rank above it
+                                     (DR-36). On the RTL before DR-36 it read code 205 and
+                                     ranked first.
 T-S22 host_map_edges                 Reads that start beyond the map and a burst past         exists
                                      snippet B read zero there, a burst from 0xFFFFF0 wraps
                                      to the registers and the table, reads that start on the

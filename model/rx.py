@@ -14,6 +14,8 @@ KIND_DETECT = 0
 KIND_MISS   = 1
 KIND_LOST   = 2
 
+GAP_SAMPLES = 128        # samples in a noise window
+
 # ============================================================================
 # Tables
 # ============================================================================
@@ -86,8 +88,9 @@ def snr_code(mag2, noise, params=PARAMS):
 
 
 def snr_from_logs(log_metric, log_noise, params=PARAMS):
+    # Code 0 is kept for a detection without gap noise
     scaled = ((log_metric - 2 * log_noise) * params.SNR_SCALE + 2048) >> 12
-    return clamp(scaled + params.SNR_OFFSET, 0, 255)
+    return clamp(scaled + params.SNR_OFFSET, params.SNR_MEASURED_MIN, 255)
 
 
 def cordic_angle(mi, mq, params=PARAMS):
@@ -162,6 +165,7 @@ class Trace:
     mag2:       np.ndarray
     energy:     np.ndarray
     r:          np.ndarray
+    complete:   np.ndarray
     detections: list = field(default_factory=list)
 
 # ============================================================================
@@ -312,20 +316,29 @@ class ReceiveChain:
         running = np.concatenate([[0], np.cumsum(power)])
         sums = np.concatenate([[[0, 0]], np.cumsum(f, axis=0)])
         ends = np.arange(p.LANES - 1, len(f), p.LANES) + 1
-        starts = np.maximum(ends - 128, 0)
+        starts = np.maximum(ends - GAP_SAMPLES, 0)
         power_sum = running[ends] - running[starts]
         rail_sum = sums[ends] - sums[starts]
         return power_sum - ((rail_sum[:, 0] ** 2 + rail_sum[:, 1] ** 2) >> 7)
 
+    # A noise window is complete when it starts at or after index 0 and the
+    # stream presented data in every block of it
+    def complete_windows(self, present):
+        span = GAP_SAMPLES // self.params.LANES
+        absent = np.concatenate([[0], np.cumsum(~present)])
+        ends = np.arange(1, len(present) + 1)
+        starts = ends - span
+        return (starts >= 0) & (absent[ends] == absent[np.maximum(starts, 0)])
+
     # Detection search
-    # Positions count samples of x. Sample 0 has the index first_index and
-    # lies reset_offset samples after the clk_a reset, and a peak has a gap
-    # only from NOISE_LAG blocks after that reset, whatever its index.
-    def detect(self, mi, mq, mag2, energy, r, restarts=(), events=None, first_index=0,
-               reset_offset=0):
+    # Positions count samples of x, and sample 0 has the index first_index.
+    # A peak has gap noise only when its noise window lies inside the run and
+    # the stream had data in every block of it (complete).
+    def detect(self, mi, mq, mag2, energy, r, complete, restarts=(), events=None,
+               first_index=0):
         p = self.params
-        if first_index % p.LANES or reset_offset % p.LANES:
-            raise ValueError("first_index and reset_offset must be multiples of LANES")
+        if first_index % p.LANES:
+            raise ValueError("first_index must be a multiple of LANES")
         passes = (energy >= p.P_MIN) & ((mag2 << p.RHO_SHIFT) >= p.RHO_NUM * 128 * energy)
         detections = []
         holdoff_end = -1
@@ -347,32 +360,41 @@ class ReceiveChain:
             if pending and index_distance(peak_index, pending[0], p) >= 0:
                 average.restart()
                 pending = [index for index in pending if index_distance(index, peak_index, p) > 0]
-            if (reset_offset + peak) >> 2 >= p.NOISE_LAG:
-                block = (peak >> 2) - p.NOISE_LAG
-                noise = int(r[block]) if block >= 0 else 0
+            peak_mi, peak_mq, peak_mag2 = int(mi[peak]), int(mq[peak]), int(mag2[peak])
+            gap = (peak >> 2) - p.NOISE_LAG
+            if gap >= 0 and complete[gap]:
+                noise = int(r[gap])
                 if noise < p.NOISE_FLOOR:
                     average.note("noise floor")
                 log_gap = log2_q6(max(noise, p.NOISE_FLOOR))
                 noise_log = average.update(log_gap) - 128 * p.NOISE_FRAC
+                snr = snr_from_logs(log2_q6(peak_mag2), noise_log, p)
             else:
+                average.note("no gap")
                 noise = noise_log = 0
+                snr = p.SNR_NO_GAP
 
-            peak_mi, peak_mq, peak_mag2 = int(mi[peak]), int(mq[peak]), int(mag2[peak])
             detections.append(Detection(
-                peak=peak_index, mag2=peak_mag2, mi=peak_mi, mq=peak_mq, noise=noise,
-                snr=snr_from_logs(log2_q6(peak_mag2), noise_log, p),
+                peak=peak_index, mag2=peak_mag2, mi=peak_mi, mq=peak_mq, noise=noise, snr=snr,
                 cfo=cordic_angle(peak_mi, peak_mq, p), noise_log=noise_log))
             holdoff_end = peak + p.HOLDOFF
             idle_from = last + 1
         return detections
 
-    def run(self, x, restarts=(), events=None, first_index=0, reset_offset=0):
+    def run(self, x, restarts=(), events=None, present=None, first_index=0):
+        # present holds one flag per block of four samples, False where the
+        # stream had no data and presented zeros; by default every block has data
         p = self.params
         x = np.asarray(x, dtype=np.int64)
         if x.ndim != 2 or x.shape[1] != 2 or len(x) % p.LANES:
             raise ValueError("samples must be an (N, 2) array with N a multiple of four")
         if x.min(initial=0) < -128 or x.max(initial=0) > 127:
             raise ValueError("samples outside the 8-bit range")
+        blocks = len(x) // p.LANES
+        present = np.ones(blocks, dtype=bool) if present is None else \
+            np.asarray(present, dtype=bool)
+        if present.shape != (blocks,):
+            raise ValueError("present must hold one flag per block of four samples")
         y = self.dc_remove(x)
         acc = self.filter_sums(y)
         f = self.round_filter(acc)
@@ -383,9 +405,11 @@ class ReceiveChain:
         mag2 = mi * mi + mq * mq
         energy = self.product_energy(d)
         r = self.noise_sums(fine)
-        trace = Trace(y=y, f=f, fine=fine, d=d, mi=mi, mq=mq, mag2=mag2, energy=energy, r=r)
-        trace.detections = self.detect(mi, mq, mag2, energy, r, restarts, events, first_index,
-                                       reset_offset)
+        complete = self.complete_windows(present)
+        trace = Trace(y=y, f=f, fine=fine, d=d, mi=mi, mq=mq, mag2=mag2, energy=energy, r=r,
+                      complete=complete)
+        trace.detections = self.detect(mi, mq, mag2, energy, r, complete, restarts, events,
+                                       first_index)
         return trace
 
 # ============================================================================

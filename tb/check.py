@@ -110,6 +110,8 @@ class Logs:
                           for s in range(2)]
             self.restart = [np.array([int(c[4]) for c in cycles]),
                             np.array([int(c[5]) for c in cycles])]
+            self.present = [np.array([int(c[6 + s]) for c in cycles], dtype=bool)
+                            for s in range(2)]
         except (ValueError, IndexError) as error:
             raise CheckError(f"unparsed line in cycles.txt: {error}")
 
@@ -598,11 +600,12 @@ class Checker:
         self.detections = {}
         for number, (begin, end) in enumerate(self.segments):
             restarts = self.segment_restarts(number)
-            first_index, reset_offset = self.origins[number]
+            first_index = self.origins[number][0]
             for s, stream in enumerate("ab"):
                 words = self.logs.words[s][begin:end].reshape(-1)
-                trace = chain.run(from_words(words), restarts, first_index=first_index,
-                                  reset_offset=reset_offset)
+                trace = chain.run(from_words(words), restarts,
+                                  present=self.logs.present[s][begin:end],
+                                  first_index=first_index)
                 self.detections[(number, stream)] = trace.detections
                 self.compare_detections(number, s, trace.detections)
 
@@ -1165,10 +1168,13 @@ class Checker:
         after = f", {(first_cycle - releases[-1]) / 1e3:.1f} ns after rst_a fell at " \
             f"{releases[-1] / 1e6:.3f} us" if releases else ""
         self.note(f"{label}: peak at sample {samples} after the clk_a reset (sample 0 is the "
-                  f"receive path's first cycle{after}), no gap below sample {span}")
+                  f"receive path's first cycle{after}), SNR code {item['got'].snr}")
         if samples >= span:
             self.fail(f"{label}: peak at sample {samples} after the clk_a reset, outside the "
                       f"first {span} samples that the scenario is about")
+        if item["got"].snr != P.SNR_NO_GAP:
+            self.fail(f"{label}: SNR code {item['got'].snr} for a detection without gap noise, "
+                      f"not {P.SNR_NO_GAP}")
 
     # ------------------------------------------------------------------------
     def run(self):

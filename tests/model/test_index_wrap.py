@@ -53,14 +53,15 @@ def test_gap_kept_just_after_wrap(stream, unwrapped):
 
 
 def test_no_gap_follows_reset(stream):
-    # The span without a gap counts from the clk_a reset, not from index 0
+    # The span without a gap counts from the start of the run, not from index 0
     early = make_stream([0, 600], [FrameSpec(0, 20.0, 0.5), FrameSpec(1, 20.0, 0.0)], 1280,
                         seed=6, noise_rms=3.0)
     plain = ReceiveChain().run(early).detections
     assert plain[0].peak < GAP_SAMPLES and plain[0].noise_log == 0
-    later = ReceiveChain().run(early, first_index=wrap_index(-4096), reset_offset=4096)
-    assert later.detections[0].noise_log != 0
-    assert [d.peak for d in later.detections] == [wrap_index(d.peak - 4096) for d in plain]
+    later = ReceiveChain().run(early, first_index=wrap_index(-4096)).detections
+    assert later[0].noise_log == 0 and later[0].snr == K["SNR_NO_GAP"]
+    assert later[1].noise_log != 0
+    assert [d.peak for d in later] == [wrap_index(d.peak - 4096) for d in plain]
 
 
 def test_start_index_on_lane_zero(stream):

@@ -41,7 +41,7 @@ instead of wrapping. The gain is 4096 divided by the least-squares ratio of 30,7
 The same measurement after the change gives a ratio of 1.00001. Each angle stage now uses one
 adder with a constant chosen by the sign of y, where the old code had a sum and a difference under
 a select. That saves more than the five extra angle bits cost. The specified CFO range of +-20 MHz,
-the error bounds and the CORDIC's precision are in *Sweep Detector Specification*, section 4.1, and
+the error bounds and the CORDIC's precision are in *Sweep Detector Specification*, section 4.4, and
 the arithmetic in *Sweep Detector Data Formats and Arithmetic*, section 3.8.
 
 ## 3 Figures
