@@ -156,7 +156,7 @@ $(SYNTH_DIR)/done: $(SYNTH_DIR)/inputs.sha
 	@touch $@
 
 synth: tools $(SYNTH_DIR)/done
-	@$(PYTHON) scripts/synth_report.py $(SYNTH_DIR)/stat.txt
+	@$(PYTHON) scripts/synth_report.py $(SYNTH_DIR)/stat.txt --log $(SYNTH_DIR)/synth.log
 
 # ============================================================================
 # Packing

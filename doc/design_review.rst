@@ -8,7 +8,7 @@ buffer depths, clock crossings, resources and pins), recomputed its budgets and 
 they could show with a failing case. Rows DR-1 to DR-12 are their findings. Rows DR-13 to DR-18 are
 later faults found in the plan the same way, which changed the sweep-detect format, the detection
 test and the buffer and host-port rules. Rows DR-19 and DR-20 were found by reading the RTL against
-the specification and the measured latencies. Rows DR-21 to DR-31 and DR-34 to DR-36 are faults found later in the
+the specification and the measured latencies. Rows DR-21 to DR-31 and DR-34 to DR-37 are faults found later in the
 routed runs, the flow scripts and CI setup, the budgets, the release checks, the building of the
 units and the model runs, each shown with its failing case. Row DR-32 was found at the wrap of the
 sample index, which a top-level scenario reaches by loading the index in the testbench, and row
@@ -307,6 +307,12 @@ DR-36 A detection whose noise window held cycles   high     A detection has gap 
                                                                                                      the clk_a reset read code 205
                                                                                                      and ranked first before, code 0
                                                                                                      now).
+DR-37 A register assigned from two always_ff       medium   make synth fails when any CHECK pass of  test_synth_report.py (a log with
+      blocks passed make lint (Verilator -Wall,             the synthesis log reports a problem, or  the warning, a log without the
+      Icarus and read_slang) and the detector's             when the log holds no CHECK pass         pass, and Yosys on
+      unit test. Only the CHECK pass of Yosys               (scripts/synth_report.py).               tests/cases/two_drivers.sv)
+      reported it, as multiple conflicting
+      drivers, and nothing read that log.
 MC-1  A clk_sys reset clears the ownership state   medium   Ownership is cleared at power-on only.   rtl_owner_reset (make
       and moves the host buffer while the host                                                       model-rtl), ownership,
       reads it.                                                                                      tb_sweep_scheduler.sv case
