@@ -55,7 +55,7 @@ FORCE:
 # ============================================================================
 # Continuous integration
 # ============================================================================
-.PHONY: ci lint model-test flow-test unit-test tb faults synth pack pnr bit ooc full tools
+.PHONY: ci lint model-test model-cfo-full flow-test unit-test tb faults synth pack pnr bit ooc full tools
 
 ci: lint model-test flow-test unit-test tb faults synth pack
 
@@ -86,6 +86,13 @@ lint: tools
 # ============================================================================
 model-test:
 	$(PYTHON) -m pytest -q tests/model
+
+# Every CFO accuracy set of the specification takes about 90 s, so CI runs
+# a subset and the whole set runs at a release.
+model-cfo-full:
+	$(PYTHON) -m pytest -q -m slow tests/model/test_cfo_accuracy.py
+
+LONG_SIM_TARGETS += model-cfo-full
 
 flow-test:
 	$(PYTHON) -m pytest -q tests/flow
@@ -301,7 +308,7 @@ full: tools
 	    FOURSTATE) targets="$(FOURSTATE_TARGETS)" ;; \
 	  esac; \
 	  if [ -z "$$targets" ]; then echo "full: no $${group}_TARGETS defined"; status=1; \
-	  else $(MAKE) --no-print-directory $$targets || status=1; fi; \
+	  else $(MAKE) --no-print-directory -k $$targets || status=1; fi; \
 	done; \
 	exit $$status
 

@@ -271,14 +271,14 @@ DR-33 A host arms ECC_INJECT and then writes it    medium   Every ECC_INJECT wri
       stored with its bits flipped. With that rule          (interface, section 4.6).
       host_ecc reads two bytes of sweep 3 flipped,
       ECC_UNCORRECTABLE +1 and IRQ_STATUS bit 3.
-DR-34 The CFO code read 4.2% low, because the      medium   The CORDIC's angle constants carry the   test_cfo_accuracy (planned,
-      channel filter pulls the chips' phase step            gain CFO_GAIN / 4096 (1.04395), fitted   T-M8), test_arithmetic.py
-      toward zero. At 20 MHz, 30 dB and level 32            on the model from +-5 to +-40 MHz, with  test_cordic_* and
-      the mean of 512 frames read 222 codes (812            the rounding half in the start value and test_cfo_saturates_at_the_code_range,
-      kHz) low, and the CORDIC lost up to 184               a saturating output (data formats,       run_detector_test.py (half-turns
-      codes at \|M\| = 128.                                 section 3.8). No stage or multiplier is  and saturated codes), run
-                                                            added. At levels 32 to 90 and 10 dB and  model-cfo-2026-12-22
-                                                            up the mean error inside +-20 MHz is 16
+DR-34 The CFO code read 4.2% low, because the      medium   The CORDIC's angle constants carry the   test_cfo_accuracy.py (T-M8, whole
+      channel filter pulls the chips' phase step            gain CFO_GAIN / 4096 (1.04395), fitted   set in make model-cfo-full),
+      toward zero. At 20 MHz, 30 dB and level 32            on the model from +-5 to +-40 MHz, with  test_arithmetic.py
+      the mean of 512 frames read 222 codes (812            the rounding half in the start value and test_cordic_* and
+      kHz) low, and the CORDIC lost up to 184               a saturating output (data formats,       test_cfo_saturates_at_the_code_range,
+      codes at \|M\| = 128.                                 section 3.8). No stage or multiplier is  run_detector_test.py (half-turns
+                                                            added. At levels 32 to 90 and 10 dB and  and saturated codes), run
+                                                            up the mean error inside +-20 MHz is 16  model-cfo-2026-12-22
                                                             codes at most. Below level 32 the
                                                             product's rounding sets the error and no
                                                             bound is given. Guard bits in the CORDIC

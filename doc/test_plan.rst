@@ -17,16 +17,18 @@ the design of commit d135aab, where every unit test passes.
 the top-level scenarios of the ci set (``make tb``), the planted faults (``make faults``),
 synthesis and packing. ``make model`` and ``make model-rtl`` run the protocol models outside CI.
 ``make full`` runs place and route on four seeds with their comparison, the bitstream of the
-committed seed, the full-length scenarios (``tb-full``) and the release checks ``tb-coverage``,
-``tb-gate``, ``tb-fourstate``, ``tb-fourstate-no-a`` and ``tb-fourstate-no-b``. It passed on a
-clean checkout of commit 55ad2cb (record tb-release-checks-2026-12-21).
+committed seed, the full-length scenarios (``tb-full``), the whole set of CFO accuracy conditions
+(``model-cfo-full``) and the release checks ``tb-coverage``, ``tb-gate``, ``tb-fourstate``,
+``tb-fourstate-no-a`` and ``tb-fourstate-no-b``. It passed on a clean checkout of commit 55ad2cb
+(record tb-release-checks-2026-12-21), before ``model-cfo-full`` was added.
 
 1 Model Tests
 =============
 
 The model tests run the Python model alone (``make model-test``, ``tests/model/``), and are given in
-the following table. Tests marked slow run only with ``pytest -m slow``, which no make target does
-yet. The last run's figures are given in the README's status table.
+the following table. Tests marked slow run only with ``pytest -m slow``. ``make model-cfo-full``
+runs the slow part of test_cfo_accuracy, and no make target runs the long form of T-M3. The last
+run's figures are given in the README's status table.
 
 ===== ========================== ======================================================== ==================
 ID    Test                       What it shows                                            State
@@ -56,13 +58,17 @@ T-M6  Input level                Frames at input levels of 8 to 90 rms detect al
 T-M7  Detection and false-alarm  Detection rate against per-sample SNR, false alarms on   exists, figures in
       rates                      noise alone and the estimate errors, measured on the     model-rates-
       (scripts/measure_rates.py) model.                                                   2026-12-21-b
-T-M8  CFO                        The CFO code has the sign and scale of the format, the   exists, accuracy
-      (test_cfo_code_sign        CORDIC with its gain is bit-exact and near the scaled    test planned
+T-M8  CFO                        The CFO code has the sign and scale of the format, the   exists, whole set
+      (test_cfo_code_sign        CORDIC with its gain is bit-exact and near the scaled    in make full
       _and_scale, test_cordic_*, atan2, angles past the code range saturate, and the
-      test_cfo_saturates_at_the  RTL's tables equal the model's. The planned
-      _code_range, test_rtl      test_cfo_accuracy checks the error bounds of the
-      _tables_match_model,       specification, section 4.4.
-      test_cfo_accuracy)
+      test_cfo_saturates_at_the  RTL's tables equal the model's. test_cfo_accuracy
+      _code_range, test_rtl      checks every bound of the specification, section 4.4,
+      _tables_match_model,       on sets of 272 frames of the transmitter model, at
+      test_cfo_accuracy.py)      least 256 of them found on their last chip. CI runs
+                                 level 32 at -20 and +20 MHz from 5 to 35 dB. The whole
+                                 set of levels 32, 48, 64 and 90, seven offsets from -20
+                                 to +20 MHz and every SNR of the bounds table runs in
+                                 ``make model-cfo-full``.
 T-M9  Window assignment          Peaks at -WIN_EARLY, +WIN_LATE and one sample beyond     exists
       (test_windows.py,          each are booked or counted as unassigned, the first
       test_dr4_windows)          detection wins, and a missed frame gives a miss record.

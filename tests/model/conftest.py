@@ -15,7 +15,7 @@ if HERE not in sys.path:
 # Slow tests
 # ============================================================================
 # Tests marked slow run only when the marker expression names them
-# (make full passes -m slow), so the default run stays short.
+# (make model-cfo-full passes -m slow), so the default run stays short.
 
 def pytest_configure(config):
     config.addinivalue_line("markers", "slow: long model runs, selected with -m slow")

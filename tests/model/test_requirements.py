@@ -340,8 +340,8 @@ def test_beam_select_from_chain():
 # ============================================================================
 
 def test_cfo_code_sign_and_scale():
-    # No CFO accuracy is stated, so this checks the sign and the code step of
-    # 480 MHz / 2 / 65536 at a level and SNR where the estimate is clean.
+    # Sign and code step of 480 MHz / 2 / 65536 on single frames. The error
+    # bounds of the specified range are checked in test_cfo_accuracy.py.
     step = 480e6 / 2 / 65536
     offsets = [-20e6, -3e6, -1e6, -0.2e6, 0.0, 0.2e6, 1e6, 3e6, 20e6]
     frames = [FrameSpec(sector=k, snr_db=20.0, offset=0.3, cfo_hz=cfo, level_rms=48.0)

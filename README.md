@@ -53,7 +53,7 @@ Other targets:
 | `make bit` | ecppack of the routed design of the committed seed |
 | `make ooc UNIT=name FREQ=mhz` | out-of-context place and route of one unit |
 | `make model` | Murphi protocol models, outside CI (needs Debian's `rumur` package) |
-| `make full` | full-size runs for a release: place and route on seeds 1 to 4 (the committed seed and at least one other must meet every clock), the bitstream, full-length scenarios, coverage, gate-level smoke test, four-state runs with both forwarded clocks and with either one absent |
+| `make full` | full-size runs for a release: place and route on seeds 1 to 4 (the committed seed and at least one other must meet every clock), the bitstream, full-length scenarios, every CFO accuracy set of the model (`make model-cfo-full`), coverage, gate-level smoke test, four-state runs with both forwarded clocks and with either one absent |
 
 `build/` holds every generated file and is not committed. Stages are redone when the content of
 their inputs changes.
@@ -88,6 +88,7 @@ CI test command passed on a clean clone of commit 14ee146 with an empty HOME in 
 | Last chip to eighth beam-select strobe within 1 us | met in every scenario run | at most 948.6 ns in the CI scenarios (early_missed); the stepped full-set scenarios give at most 957.0 ns for an early frame missed on the other stream and 934.7 ns for a clock A stop (runs/tb-margins-2026-12-21, the same on the RTL of commit 713aa93 in runs/tb-release-checks-2026-12-21), against derived worst cases of 986.9 and 984.2 ns (specification, section 10.1) |
 | Metrics in the table before the next frame is detected | met | at least 647 ns ahead in every CI scenario |
 | SNR accuracy | partly met | median within 0.5 dB from -3 to 20 dB; per-frame 1 dB (DR-2) missed, see known issues |
+| CFO accuracy inside +-20 MHz at levels 32 to 90 | met on the model | every bound of the specification, section 4.4, in 196 sets of 272 frames (levels 32 to 90, -20 to +20 MHz, -3 to 35 dB): largest mean error 13.1 codes from 20 to 35 dB, 22.3 at 10 dB and 41.1 at 5 dB against 40, 40 and 80, largest rms error 48.4, 101.2, 185.5, 450.9 and 791.7 codes from 20 to 35, 10, 5, 0 and -3 dB against 80, 128, 224, 512 and 900 (test_cfo_accuracy_full, `make model-cfo-full` on the model of commit 7e06465) |
 | Ranking independent of sampling phase | met | 20 dB sector above 5 dB sector at every 1/8-sample delay (model run b, scenario frac_phase) |
 | Host reads a sweep's table and snippets in under 5 ms | met | 102,656-byte burst of a 128-slot sweep in 4.107 ms at 50 MHz SCK, every byte equal to the model (host_readout_full and host_handover_full, runs/tb-release-checks-2026-12-21, RTL of commit 713aa93); 8 slots in CI (host_readout) |
 | Clock loss flagged, tables held, capture resumed within 10 us without a host reset | met | stop, 100 MHz and 140 MHz clocks flagged with loss flag, count and interrupt seen by the host; capture resumed 767 to 793 ns after clock A returned from a stop, 859 to 889 ns after clock B, 1.81 us after clock A came back from 100 MHz and 1.90 us after clock B from 140 MHz (host_clock, stop_a_last, stop_a_latest, stop_b_last, dr5_phase) |
@@ -121,8 +122,10 @@ Missed targets and failing tests:
    so do the model tests test_dr2_order (a 33 dB frame reads below a 30 dB one on seed 31),
    test_dr2_snr_within_1db, test_dr2_snr_mean_within_1db and test_snr_independent_of_level[20.0]
    (at level 8 and 20 dB the reading is up to 1.5 dB low).
-2. The CFO estimate reads about 4% low (the channel filter tilts the chips' spectrum), and the
-   CORDIC loses precision for small |M| (up to 184 codes at |M| = 128).
+2. The CFO estimate is bounded only inside +-20 MHz and at input levels 32 to 90 (specification,
+   section 4.4). Below level 32 the rounding of the product sets the error, with mean errors of up
+   to 2,264 codes (8.29 MHz) at level 8, and from 90 MHz the gain reads worse than the plain angle.
+   The CORDIC keeps no guard bits and loses up to 194 codes at |M| = 128.
 3. A detection in the first 264 samples after a clk_a reset has no gap noise and reports a
    falsely high SNR.
 4. The model does not wrap the sample index at 32 bits; the test of a window across the wrap runs
