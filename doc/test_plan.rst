@@ -26,9 +26,9 @@ committed seed, the full-length scenarios (``tb-full``), the whole set of CFO ac
 =============
 
 The model tests run the Python model alone (``make model-test``, ``tests/model/``), and are given in
-the following table. Tests marked slow run only with ``pytest -m slow``. ``make model-cfo-full``
-runs the slow part of test_cfo_accuracy, and no make target runs the long form of T-M3. The last
-run's figures are given in the README's status table.
+the following table. Tests marked slow run only with ``pytest -m slow``, and ``make model-cfo-full``
+runs them, the whole set of test_cfo_accuracy, at a release. The last run's figures are given in
+the README's status table.
 
 ===== ========================== ======================================================== ==================
 ID    Test                       What it shows                                            State
@@ -43,9 +43,10 @@ T-M2  Arithmetic ranges          Every intermediate fits its width at full-scale
                                  behave at their corners. A peak at 387 and 388, and
                                  blocks without data inside and beside a noise window,
                                  give SNR code 0 exactly where the format says (DR-36).
-T-M3  One record per frame       Frames 1 us apart at -3 to 35 dB per-sample SNR give     exists (long form
-      (test_requirements.py      exactly one detection each, with the peak on the last    slow)
-      test_dr1_*)                chip (DR-1).
+T-M3  One record per frame       Frames 1 us apart at -3 to 35 dB per-sample SNR give     exists, two
+      (test_requirements.py      exactly one detection each, with the peak on the last    expected failures
+      test_dr1_*)                chip (DR-1), on 22 seeds. Seeds 7 and 17 each miss one
+                                 -3 dB frame, at levels 12 and 16.
 T-M4  SNR with strong and weak   Strong and weak sectors alternating read within 1 dB of  exists, three
       neighbours                 their set SNR, in the correct order (DR-2).              expected failures
       (test_dr2_*)                                                                        (DR-2, DR-35)
