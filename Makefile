@@ -187,7 +187,7 @@ PNR_DIR := $(BUILD)/pnr
 
 PNR_CHECKS := scripts/pnr_report.py scripts/check_crossings.py scripts/io_budget.py \
               scripts/floorplan.py scripts/placement_dump.py scripts/check_floorplan.py \
-              doc/specification.rst
+              scripts/endpoint_report.py doc/specification.rst
 
 # HeAP placement and timing-driven rip-up in router2 met clk_a with more
 # margin than the static placer (record pnr-2026-12-21-chain-floorplan).
@@ -198,7 +198,8 @@ $(PNR_DIR)/seed%/inputs.sha: $(SYNTH_DIR)/done FORCE
 
 $(PNR_DIR)/seed%/done: $(PNR_DIR)/seed%/inputs.sha
 	@command -v rsvg-convert > /dev/null || { apt-get update -qq && apt-get install -y -qq librsvg2-bin; }
-	@rm -f $@ $(@D)/report.json $(@D)/placed.svg $(@D)/top.config $(@D)/placement.txt $(@D)/top.sdf
+	@rm -f $@ $(@D)/report.json $(@D)/placed.svg $(@D)/top.config $(@D)/placement.txt $(@D)/top.sdf \
+	  $(@D)/endpoints.txt
 	status=0; \
 	SITE_LIST=$(@D)/placement.txt \
 	$(NEXTPNR) $(DEVICE) --json $(SYNTH_JSON) --lpf $(LPF) $(PNR_OPTIONS) --seed $* \
@@ -214,8 +215,11 @@ $(PNR_DIR)/seed%/done: $(PNR_DIR)/seed%/inputs.sha
 	  --lpf $(LPF) --sdf $(@D)/top.sdf --out $(@D)/io_budget.txt || status=1; \
 	$(PYTHON) scripts/check_floorplan.py --placement $(@D)/placement.txt \
 	  --out $(@D)/floorplan.txt || status=1; \
+	$(PYTHON) scripts/endpoint_report.py --sdf $(@D)/top.sdf --report $(@D)/report.json \
+	  --out $(@D)/endpoints.txt > /dev/null || status=1; \
 	if [ $$status -ne 0 ]; then \
-	  cat $(@D)/summary.txt $(@D)/crossings.txt $(@D)/io_budget.txt $(@D)/floorplan.txt 2>/dev/null || true; \
+	  cat $(@D)/summary.txt $(@D)/crossings.txt $(@D)/io_budget.txt $(@D)/floorplan.txt \
+	    $(@D)/endpoints.txt 2>/dev/null || true; \
 	  echo "pnr: seed $* failed"; exit 1; \
 	fi
 	@touch $@

@@ -279,7 +279,8 @@ they are fixed or moved into the table.
   957.0 ns (runs/tb-margins-2026-12-21), and the derived figures stay the bound.
 - Every clock and every I/O budget meets its target on seeds 1 to 4 with the receive chains'
   multipliers bound to their halves of the die and the quad-SPI target beside bank 4, but the
-  ``clk_a`` margin is only 0.3 to 5.3% (runs/pnr-2026-12-21-chain-floorplan).
+  ``clk_a`` margin is only 1.6% on seed 4, against 7.7 to 12.6% on seeds 1 to 3
+  (runs/pnr-2026-12-22-clk-a-margin).
 - A clock A stop of 5 us in mid-sweep (DR-10) is covered by unit tests and the protocol models,
   and at the top level only by the planned part of T-S17.
 - The model's window assignment does not wrap with the 32-bit sample index while the window unit

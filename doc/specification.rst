@@ -1269,14 +1269,14 @@ filter's taps (-4, 6, 34, 56) can be built from two or three adders each if the 
 needed elsewhere.
 
 The logic and I/O counts of the whole image are given in the following table, from seed 1 of
-record pnr-2026-12-21-chain-floorplan (final run). The LUT4 figure is nextpnr's packed count,
+record pnr-2026-12-22-clk-a-margin (final run). The LUT4 figure is nextpnr's packed count,
 which includes each CCU2C as two LUT4 and the LUTs of the distributed RAM.
 
 =================== ========= ========= ====== ==========================================
 Resource            Used      Device    Use    Note
 =================== ========= ========= ====== ==========================================
-LUT4                38,834    83,640    46%    Yosys: 14,912 LUT4, 9,224 CCU2C, 140 DPR16X4
-flip-flops          33,865    83,640    40%    and 25 in I/O cells (beam select, QSPI pads)
+LUT4                39,139    83,640    47%    Yosys: 15,587 LUT4, 9,087 CCU2C, 140 DPR16X4
+flip-flops          34,393    83,640    41%    and 25 in I/O cells (beam select, QSPI pads)
 EBR (DP16KD)        129       208       62%
 MULT18X18D          132       156       85%
 I/O cells           70        365       19%    34 LVDS pairs and 36 single-ended, 104 pins
@@ -1314,9 +1314,9 @@ the routed design of section 2.2, ``scripts/io_budget.py``), so data and strobe 
 
 Each new unit was placed and routed alone with nextpnr-ecp5, on one to three seeds (a range gives
 the seeds' spread), with its clocks a third above their targets, so 160 MHz for ``clk_a`` and
-``clk_b``, 120 MHz for ``clk_sys`` and 80 MHz for ``clk_bus``. These runs have no record in
-``runs/``, and the routed whole design remains the reference. The results are given in the following
-table.
+``clk_b``, 120 MHz for ``clk_sys`` and 80 MHz for ``clk_bus``. Only the last seven rows have a
+record in ``runs/``, and the routed whole design remains the reference. The results are given in
+the following table.
 
 ========================================= ============ ==================== ====================
 Unit                                      Clock        Run at (MHz)         Fmax (MHz)
@@ -1338,7 +1338,21 @@ register bus (host_bus)                   clk_b        160                  331 
 channel filter, pair registers            clk_a        160                  191.2
 frame detector, half-turn in s5           clk_a        160                  179.0
 window unit, registered message           clk_a        160                  170.7
+frame detector, pass test on the squares  clk_a        160                  185.8
+capture, registered calibration tests     clk_a        160                  216.2
+window unit, registered head tests        clk_a        160                  176.9
+channel filter, clamps by bit tests       clk_a        160                  225.1
+stream B crossing, registered FIFO flags  clk_a        160                  183.3
+stream B crossing, registered FIFO flags  clk_b        160                  239.1
+ranker, reset copy per group              clk_sys      120                  157.5
 ========================================= ============ ==================== ====================
+
+The last seven rows are seed 1 of record pnr-2026-12-22-clk-a-margin. On the RTL before that
+record the same runs gave 179.0, 199.7, 186.6, 191.2, 199.0, 216.5 and 150.6 MHz, so the window
+unit and the stream B crossing lost out of context some of what they gained in the whole design.
+The receive core alone reaches only 136.4 MHz at 160 MHz, because its multipliers are not bound
+to sites out of context, and the sweep scheduler does not pack alone, because its beam-select
+registers must go into I/O cells.
 
 10.9 Quad-SPI pin timing
 ------------------------
@@ -1449,26 +1463,54 @@ Without the binding the placer spread both chains over the die, and ``clk_a`` re
 109.5 MHz (record pnr-2026-12-21-whole-image). With it, the paths that still failed were taken off
 the clock by registers that keep every latency: the channel filter's pairs, the CORDIC's
 half-turn, the window edges and entry enables (section 5.1), reset copies for the record FIFO,
-the snippet stores and four per correlator, and a copy of each ``clk_a`` counter before the host
+the snippet stores and the correlators, and a copy of each ``clk_a`` counter before the host
 snapshot. The design is placed with HeAP and routed with router2 and its timing-driven rip-up.
+
+After routing, ``scripts/endpoint_report.py`` times every register-to-register path of the routed
+SDF and lists the worst twenty endpoints of each clock. The stage fails unless its worst path of
+each clock equals nextpnr's critical path and Fmax, and every endpoint arrival equals nextpnr's
+own. The paths it showed next were taken off the clock in the same way, again with no change of
+latency (record pnr-2026-12-22-clk-a-margin). The changes are given in the following table.
+
+======================================== ===================================================
+Path                                     Change
+======================================== ===================================================
+detector \|M\|^2 to the candidate        pass test made on the two squares, in the stage
+compare                                  that adds them, with the energy test in the limit
+detector lane compares                   each lane pair compares registered copies of its own
+capture calibration run to best          run length, compare and lane decodes registered
+correlator resets                        a copy for each adder stage and one for the rest, each
+                                         in its own process, because synthesis had merged the
+                                         four copies into one
+record FIFO and B crossing flags         full and empty compares made on the next pointers and
+                                         registered
+window closing and entry enables         head tests registered, a copy of the stamp and of
+                                         det_ready, and one entry enable per field group
+channel filter clamp                     bit tests instead of compares
+scheduler retirement                     held window and results load while no retirement is
+                                         in progress, instead of on the retire cone
+ranker cell clear                        a registered reset copy per group of sixteen cells
+======================================== ===================================================
+
 The results of the final run, on seeds 1 to 4 with every check of ``make pnr``, are given in the
-following table (record pnr-2026-12-21-chain-floorplan), in MHz.
+following table (record pnr-2026-12-22-clk-a-margin), in MHz.
 
 ====== ======= ======= ======= ======= ======== =========================
 Seed   clk_a   clk_b   clk_sys clk_bus qspi_sck Stage
 ====== ======= ======= ======= ======= ======== =========================
-1      124.5   144.9   101.4   75.9    169.1    passes (committed seed)
-2      120.3   134.1   94.6    80.7    161.4    passes
-3      126.3   154.1   94.1    80.8    163.3    passes
-4      121.4   143.0   93.9    81.0    153.1    passes
+1      135.2   140.5   108.3   78.4    145.7    passes (committed seed)
+2      134.1   153.3   108.3   79.9    142.1    passes
+3      129.2   139.0   107.3   80.9    141.6    passes
+4      121.9   139.7   111.1   80.2    154.5    passes
 ====== ======= ======= ======= ======= ======== =========================
 
 Every clock meets its target on all four seeds, and hold, the crossing check, the I/O budgets and
-the floorplan check pass on all four. The seeds of one netlist spread by about 5% in ``clk_a``,
-and earlier netlists spread by up to 10%, so the margin of 0.3 to 5.3% can be lost to a change in
-the receive chains. The quad-SPI target is kept in a region beside bank 4 (columns 96 to 124,
-rows 78 to 94) for the IO budget of section 10.9. HeAP legalises a region of its 569 cells without
-trouble.
+the floorplan check pass on all four. ``clk_a`` has 7.7 to 12.6% margin on seeds 1 to 3 and 1.6%
+on seed 4, whose worst paths run in stream B's detector from the span pointer of the noise sums to
+the rail change. ``clk_sys`` has 19.2 to 23.4%. The seeds of one netlist spread by about 10% in
+``clk_a``, so the margin of one seed can be lost to a change in the receive chains. The quad-SPI
+target is kept in a region beside bank 4 (columns 96 to 124, rows 78 to 94) for the IO budget of
+section 10.9. HeAP legalises a region of its 569 cells without trouble.
 
 11 Changes Against the Architecture Plan
 ========================================
@@ -1637,7 +1679,8 @@ The following points are not met or not yet shown. Each is also in the design re
   13.1 ns. The full-set scenarios stop_a_steps_full, stop_a_fine_full and early_steps_full step the
   point across the frame and measure at most 934.7 ns and 957.0 ns (record tb-margins-2026-12-21),
   so the derived figures stay the bound.
-- Every clock meets its target on seeds 1 to 4, but the ``clk_a`` margin is 0.3 to 5.3%, which a
-  change in the receive chains can move (record pnr-2026-12-21-chain-floorplan).
+- Every clock meets its target on seeds 1 to 4, but ``clk_a`` has only 1.6% margin on seed 4,
+  where the detector's noise sums are the worst paths, and the seeds of one netlist spread by about
+  10% (record pnr-2026-12-22-clk-a-margin).
 - The per-frame SNR misses the 1 dB target for strong sectors next to weak ones (DR-2), with the
   RTL and the model equal bit for bit.

@@ -88,9 +88,13 @@ T-U2  Toggle handshake                         The same reset cases for the wind
 T-U3  Receive core against the model           Every detection, record and counter of the receive core  exists
       (tests/unit/detector/                    matches the bit-exact model on model streams, seeds 1
       run_detector_test.py,                    and 2, with the latencies of the specification's
-      tb_receive_core.sv, tb_window_unit.sv)   section 4. Directed window edges of both streams,
-                                               extra and unassigned detections, and a flush with a
-                                               record queued and a window open (MC-10).
+      tb_receive_core.sv, tb_window_unit.sv,   section 4. Directed window edges of both streams,
+      prove_pass_test.py)                      extra and unassigned detections, and a flush with a
+                                               record queued and a window open (MC-10). Yosys proves
+                                               that the detector's pass test on the two squares
+                                               equals the compare of the wrapped 33-bit \|M\|^2 for
+                                               every square pair and energy, and that the same proof
+                                               fails without the top-bit clear.
 T-U4  Capture calibration                      PRBS-7 training with whole and fractional lane skew:     exists
       (tests/unit/capture/tb_capture.sv)       every lane centred and aligned, a domain reset alone, a
                                                clock stop with the restart sequence, a recalibration,
@@ -353,6 +357,16 @@ T-F10 Store and chain floorplan        Every DP16KD of u_snip_a lies in columns 
                                        wrong side, too few blocks or multipliers, a missing
                                        store, an old three-field line, an unparsed line and a
                                        missing file.
+T-F11 Worst endpoints                  Every register-to-register path of the routed SDF is     exists
+      (scripts/endpoint_report.py,     timed, and the worst endpoints of each clock are listed
+      tests/flow/                      with their start, route and logic delay. The stage fails
+      test_endpoint_report.py)         unless the worst path of each clock equals nextpnr's
+                                       critical path and Fmax and every endpoint arrival equals
+                                       the report's net timings. The test fails a changed
+                                       critical path, Fmax or arrival, missing net timings, an
+                                       unknown clock, an unparsed SDF line, a missing SDF, a
+                                       combinational loop and a clock from the fabric, and
+                                       agrees with nextpnr on the routed flow probe.
 ===== ================================ ======================================================== ==============
 
 7 Planted Faults

@@ -10,6 +10,11 @@
 // so that the cleared pointer has passed its synchronizer and the register
 // that converts it to binary. The write side shows the read side's request
 // as wr_peer_reset, so that its writer can drop what it keeps for that side.
+//
+// The full and empty compares are made a cycle ahead, on the next pointers,
+// and registered beside the binary pointers, which keeps them off the users'
+// enables and word gating. They see a cleared pointer in the same cycle as
+// the binary register, so the block covers them too.
 
 module async_fifo
   import gray_pkg::*;
@@ -59,8 +64,8 @@ module async_fifo
   // ==========================================================================
   // Write side
   // ==========================================================================
-  logic               wr_block, wr_clear, wr_push;
-  logic [ADDR_BITS:0] wr_used, wr_next;
+  logic               wr_block, wr_clear, wr_push, wr_at_limit;
+  logic [ADDR_BITS:0] wr_used, wr_next, wr_bin_next, wr_rd_bin_next;
 
   sync_bits #(.WIDTH(ADDR_BITS+3)) u_sync_to_wr (
     .clk (wr_clk),
@@ -83,14 +88,18 @@ module async_fifo
     if (wr_rst)         wr_req <= 1'b1;
     else if (wr_rd_ack) wr_req <= 1'b0;
 
-    wr_ack    <= wr_rd_req;
-    wr_rd_bin <= POINTER_BITS'(from_gray(GRAY_BITS'(wr_rd_gray)));
+    wr_ack      <= wr_rd_req;
+    wr_rd_bin   <= wr_rd_bin_next;
+    wr_at_limit <= wr_bin_next == {~wr_rd_bin_next[ADDR_BITS], wr_rd_bin_next[ADDR_BITS-1:0]};
   end
 
   assign wr_peer_reset = wr_rd_req;
 
+  assign wr_rd_bin_next = POINTER_BITS'(from_gray(GRAY_BITS'(wr_rd_gray)));
+  assign wr_bin_next    = wr_clear ? '0 : wr_push ? wr_next : wr_bin;
+
   assign wr_used  = wr_bin - wr_rd_bin;
-  assign wr_full  = wr_block | (wr_bin == {~wr_rd_bin[ADDR_BITS], wr_rd_bin[ADDR_BITS-1:0]});
+  assign wr_full  = wr_block | wr_at_limit;
   assign wr_level = wr_block ? '0 : wr_used;
   assign wr_push  = wr_en & ~wr_full;
   assign wr_next  = wr_bin + 1'b1;
@@ -111,8 +120,8 @@ module async_fifo
   // ==========================================================================
   // Read side
   // ==========================================================================
-  logic               rd_block, rd_clear;
-  logic [ADDR_BITS:0] rd_used, rd_next;
+  logic               rd_block, rd_clear, rd_same;
+  logic [ADDR_BITS:0] rd_used, rd_next, rd_bin_next, rd_wr_bin_next;
 
   sync_bits #(.WIDTH(ADDR_BITS+3)) u_sync_to_rd (
     .clk (rd_clk),
@@ -136,11 +145,15 @@ module async_fifo
     else if (rd_wr_ack) rd_req <= 1'b0;
 
     rd_ack    <= rd_wr_req;
-    rd_wr_bin <= POINTER_BITS'(from_gray(GRAY_BITS'(rd_wr_gray)));
+    rd_wr_bin <= rd_wr_bin_next;
+    rd_same   <= rd_bin_next == rd_wr_bin_next;
   end
 
+  assign rd_wr_bin_next = POINTER_BITS'(from_gray(GRAY_BITS'(rd_wr_gray)));
+  assign rd_bin_next    = rd_clear ? '0 : (rd_en && !rd_empty) ? rd_next : rd_bin;
+
   assign rd_used  = rd_wr_bin - rd_bin;
-  assign rd_empty = rd_block | (rd_wr_bin == rd_bin);
+  assign rd_empty = rd_block | rd_same;
   assign rd_level = rd_block ? '0 : rd_used;
   assign rd_data  = mem[rd_bin[ADDR_BITS-1:0]];
   assign rd_next  = rd_bin + 1'b1;

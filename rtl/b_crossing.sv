@@ -34,20 +34,26 @@ module b_crossing (
   /* verilator lint_on UNUSEDSIGNAL */
   logic [ADDR_BITS:0]   wr_level, rd_level;
   logic [63:0]          rd_data;
-  logic                 recentre;
 
   // Local copy of the clk_a reset
   // rst_a reaches most of the die, and the read side's reset feeds a long
   // chain of logic into the word gating, so the read side takes a registered
   // copy, kept apart from the receive core's copies. It enters and leaves
-  // reset with the receive core, one clk_a cycle after rst_a.
+  // reset with the receive core, one clk_a cycle after rst_a. The FIFO's own
+  // read reset, rst_read or a recentre, is registered as one flop, which
+  // keeps the OR of the two off the path into the word gating.
   /* verilator lint_off PROCASSINIT */
   logic                 rst_read = 1'b1;
+  logic                 rd_reset = 1'b1;
   /* verilator lint_on PROCASSINIT */
+  logic                 overflow, reading;
 
   (* keep *)
   always_ff @(posedge clk_a)
     rst_read <= rst_a;
+
+  always_ff @(posedge clk_a)
+    rd_reset <= rst_a || (!rst_read && reading && (rd_empty || overflow));
 
   async_fifo #(
     .WIDTH     (64),
@@ -61,7 +67,7 @@ module b_crossing (
     .wr_peer_reset (peer_reset),
     .wr_level (wr_level),
     .rd_clk   (clk_a),
-    .rd_rst   (rst_read | recentre),
+    .rd_rst   (rd_reset),
     .rd_en    (rd_en),
     .rd_data  (rd_data),
     .rd_empty (rd_empty),
@@ -87,8 +93,8 @@ module b_crossing (
   // ==========================================================================
   // Read control in clk_a
   // ==========================================================================
-  logic overflow_sync, overflow_seen, overflow;
-  logic reading, centred_once, recentred, half_full;
+  logic overflow_sync, overflow_seen;
+  logic centred_once, recentred, half_full;
 
   sync_bits u_sync_overflow (
     .clk (clk_a),
@@ -104,7 +110,6 @@ module b_crossing (
   always_ff @(posedge clk_a) begin
     overflow_seen <= overflow_sync;
     slip          <= 1'b0;
-    recentre      <= 1'b0;
 
     if (recentred) restart_count <= restart_count + 1'b1;
     recentred <= 1'b0;
@@ -121,7 +126,6 @@ module b_crossing (
     end else if (rd_empty || overflow) begin
       reading  <= 1'b0;
       slip     <= 1'b1;
-      recentre <= 1'b1;
     end
 
     live      <= reading && !rd_empty && !overflow;
@@ -131,7 +135,6 @@ module b_crossing (
       reading       <= 1'b0;
       live          <= 1'b0;
       slip          <= 1'b0;
-      recentre      <= 1'b0;
       centred_once  <= 1'b0;
       recentred     <= 1'b0;
       half_full     <= 1'b0;

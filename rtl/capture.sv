@@ -143,7 +143,8 @@ module capture #(
   logic [3:0]           trial_sel;
   logic                 seen_error, seen_active;
   logic [6:0]           run_start, best_start;
-  logic [7:0]           run_length, best_length;
+  logic [7:0]           run_length, best_length, run_next;
+  logic                 run_empty, run_longer;
   logic                 tap_good;
 
   assign tap_good = !seen_error && seen_active;
@@ -151,6 +152,25 @@ module capture #(
   // The tap count of the line is fixed, so CFLAG carries nothing new here.
   logic unused_cflag;
   assign unused_cflag = ^delay_cflag;
+
+  // The run's next length and its compare with the best are registered
+  // every cycle, to keep the add and compare off the best registers' enable,
+  // and so are the decodes of the lane under test and of the next lane, for
+  // the lane delay enables and the last-lane tests. The lengths change only
+  // at EYE_STEP, LOAD and NEXT_LANE and the lane only at NEXT_LANE and
+  // ALIGN_STEP, and at least SETTLE + CAL_DWELL cycles pass before the next
+  // EYE_STEP, NEXT_LANE or ALIGN_STEP reads them.
+  logic [DATA_LANES-1:0] lane_hot, next_lane_hot;
+
+  always_ff @(posedge clk) begin
+    run_next   <= run_length + 1'b1;
+    run_empty  <= run_length == 8'd0;
+    run_longer <= run_length + 8'd1 > best_length;
+    for (int k = 0; k < DATA_LANES; k++) begin
+      lane_hot[k]      <= lane == 4'(k);
+      next_lane_hot[k] <= lane + 4'd1 == 4'(k);
+    end
+  end
 
   always_ff @(posedge clk) begin
     case (state)
@@ -203,11 +223,11 @@ module capture #(
       // widest error-free run of taps
       EYE_STEP: begin
         if (tap_good) begin
-          run_length <= run_length + 1'b1;
-          if (run_length == 8'd0) run_start <= tap;
-          if (run_length + 8'd1 > best_length) begin
-            best_length <= run_length + 1'b1;
-            best_start  <= (run_length == 8'd0) ? tap : run_start;
+          run_length <= run_next;
+          if (run_empty) run_start <= tap;
+          if (run_longer) begin
+            best_length <= run_next;
+            best_start  <= run_empty ? tap : run_start;
           end
         end else begin
           run_length <= '0;
@@ -259,7 +279,7 @@ module capture #(
         best_length <= '0;
         count       <= '0;
         state       <= SETTLING;
-        if (lane == 4'd15) begin
+        if (lane_hot[15]) begin
           aligning    <= 1'b1;
           lane        <= 4'd1;
           trial_sel   <= '0;
@@ -274,18 +294,20 @@ module capture #(
         count <= '0;
         state <= SETTLING;
         if (!seen_error && seen_active) begin
-          if (lane == 4'd15) begin
+          if (lane_hot[15]) begin
             state <= FINISH;
           end else begin
-            lane               <= lane + 1'b1;
-            trial_sel          <= '0;
-            lane_sel[lane + 1] <= '0;
+            lane      <= lane + 1'b1;
+            trial_sel <= '0;
+            for (int k = 0; k < DATA_LANES; k++)
+              if (next_lane_hot[k]) lane_sel[k] <= '0;
           end
         end else if (trial_sel == 4'd15) begin
           state <= FAIL;
         end else begin
-          trial_sel      <= trial_sel + 1'b1;
-          lane_sel[lane] <= trial_sel + 1'b1;
+          trial_sel <= trial_sel + 1'b1;
+          for (int k = 0; k < DATA_LANES; k++)
+            if (lane_hot[k]) lane_sel[k] <= trial_sel + 1'b1;
         end
       end
 

@@ -89,9 +89,8 @@ module frame_detector
   logic [BLOCK_BITS-1:0]   m0_block, m1_block, m2_block, m3_block;
   logic [METRIC_BITS-1:0]  m0_mi [LANES], m1_mi [LANES], m2_mi [LANES], m3_mi [LANES];
   logic [METRIC_BITS-1:0]  m0_mq [LANES], m1_mq [LANES], m2_mq [LANES], m3_mq [LANES];
-  logic [ENERGY_BITS-1:0]  m0_energy [LANES], m1_energy [LANES];
+  logic [ENERGY_BITS-1:0]  m0_energy [LANES];
   logic [MAG2_BITS-1:0]    m2_mag2 [LANES], m3_mag2 [LANES];
-  logic [LANES-1:0]        m3_later [LANES];
 
   // The zero bits common to both sides of the pass test are dropped, which
   // keeps the compare at 33 bits, and the threshold RHO_NUM * 128 * P is
@@ -101,9 +100,17 @@ module frame_detector
   localparam int LHS_BITS     = MAG2_BITS + RHO_SHIFT - COMMON_SHIFT;
   localparam int RHS_BITS     = ENERGY_BITS + 7 - COMMON_SHIFT + RHO_BITS;
   localparam int PASS_BITS    = (LHS_BITS > RHS_BITS) ? LHS_BITS : RHS_BITS;
+  localparam int SUM_BITS     = PASS_BITS + 1;
 
-  logic [PASS_BITS-1:0]    m2_threshold [LANES];
-  logic [LANES-1:0]        m2_energy_ok;
+  // a limit above every |M|^2, taken when the energy is below P_MIN
+  localparam logic [SUM_BITS-1:0] UNREACHED = SUM_BITS'(1) << PASS_BITS;
+
+  if (MAG2_BITS != 2 * METRIC_BITS - 1) begin : g_square_check
+    $error("frame_detector: the pass test needs MAG2_BITS = 2 * METRIC_BITS - 1");
+  end
+
+  logic [SUM_BITS-1:0]     m1_limit [LANES];
+  logic [LANES-1:0]        m2_pass;
 
   function automatic logic [PASS_BITS-1:0] threshold(input logic [ENERGY_BITS-1:0] p);
     logic [PASS_BITS-1:0] sum;
@@ -111,6 +118,34 @@ module frame_detector
     for (int i = 0; i < RHO_BITS; i++)
       if (RHO_NUM[i]) sum = sum + (PASS_BITS'(p) << (7 - COMMON_SHIFT + i));
     return sum;
+  endfunction
+
+  // The pass test is made in the stage that adds the squares, on the squares
+  // themselves: one carry chain on the carry-save sum of both squares and the
+  // inverted limit, whose carry out is the result. The compare after the add
+  // did not fit in the clk_a period behind the route from the lower DSP row
+  // to the search logic. The energy test is folded into the limit a stage
+  // ahead, to keep a gate off the end of the chain. Both squares reach their
+  // top bit only when both rails are -2^16, where the add wraps |M|^2 to
+  // zero, so that bit is cleared on both to match.
+  function automatic logic passes(input logic [MAG2_BITS-1:0] square_i,
+                                  input logic [MAG2_BITS-1:0] square_q,
+                                  input logic [SUM_BITS-1:0]  limit);
+    logic [MAG2_BITS-1:0] first, second;
+    logic [SUM_BITS-1:0]  x, y, z, sum;
+    logic [SUM_BITS:0]    carry, total;
+    first               = square_i;
+    second              = square_q;
+    first[MAG2_BITS-1]  = square_i[MAG2_BITS-1] && !square_q[MAG2_BITS-1];
+    second[MAG2_BITS-1] = square_q[MAG2_BITS-1] && !square_i[MAG2_BITS-1];
+
+    x     = SUM_BITS'(first) << (RHO_SHIFT - COMMON_SHIFT);
+    y     = SUM_BITS'(second) << (RHO_SHIFT - COMMON_SHIFT);
+    z     = ~limit;
+    sum   = x ^ y ^ z;
+    carry = {(x & y) | (x & z) | (y & z), 1'b1};
+    total = {1'b0, sum} + carry;
+    return total[SUM_BITS];
   endfunction
 
   // lane i squares MI in multiplier 2i and MQ in 2i + 1
@@ -130,22 +165,48 @@ module frame_detector
       m0_mq[i]     <= mq[METRIC_BITS*i +: METRIC_BITS];
       m0_energy[i] <= energy[ENERGY_BITS*i +: ENERGY_BITS];
 
-      m1_mi[i]     <= m0_mi[i];
-      m1_mq[i]     <= m0_mq[i];
-      m1_energy[i] <= m0_energy[i];
+      m1_mi[i]        <= m0_mi[i];
+      m1_mq[i]        <= m0_mq[i];
+      m1_limit[i]     <= (m0_energy[i] >= ENERGY_BITS'(P_MIN)) ? SUM_BITS'(threshold(m0_energy[i]))
+                                                              : UNREACHED;
 
-      m2_mi[i]        <= m1_mi[i];
-      m2_mq[i]        <= m1_mq[i];
-      m2_mag2[i]      <= mult_p[2*i][MAG2_BITS-1:0] + mult_p[2*i + 1][MAG2_BITS-1:0];
-      m2_threshold[i] <= threshold(m1_energy[i]);
-      m2_energy_ok[i] <= m1_energy[i] >= ENERGY_BITS'(P_MIN);
+      m2_mi[i]   <= m1_mi[i];
+      m2_mq[i]   <= m1_mq[i];
+      m2_mag2[i] <= mult_p[2*i][MAG2_BITS-1:0] + mult_p[2*i + 1][MAG2_BITS-1:0];
+      m2_pass[i] <= passes(mult_p[2*i][MAG2_BITS-1:0], mult_p[2*i + 1][MAG2_BITS-1:0],
+                           m1_limit[i]);
 
-      // which later lane beats which earlier lane
       m3_mi[i]   <= m2_mi[i];
       m3_mq[i]   <= m2_mq[i];
       m3_mag2[i] <= m2_mag2[i];
-      for (int k = 0; k < LANES; k++)
-        m3_later[i][k] <= (k > i) && (m2_mag2[k] > m2_mag2[i]);
+    end
+  end
+
+  // Which later lane beats which earlier lane. Each pair of lanes compares
+  // copies of its own, so that the compare sits by its operands and not
+  // across the fanout of the four lanes. keep stops synthesis from merging
+  // the copies.
+  logic [LANES*LANES-1:0] s2_later;
+
+  for (genvar i = 0; i < LANES; i++) begin : g_earlier
+    for (genvar k = 0; k < LANES; k++) begin : g_later
+      if (k > i) begin : g_pair
+        logic [MAG2_BITS-1:0] m3_earlier_mag2, m3_later_mag2;
+        logic                 beats;
+
+        (* keep *)
+        always_ff @(posedge clk) begin
+          m3_earlier_mag2 <= m2_mag2[i];
+          m3_later_mag2   <= m2_mag2[k];
+        end
+
+        always_ff @(posedge clk)
+          beats <= m3_later_mag2 > m3_earlier_mag2;
+
+        assign s2_later[LANES*i + k] = beats;
+      end else begin : g_none
+        assign s2_later[LANES*i + k] = 1'b0;
+      end
     end
   end
 
@@ -219,9 +280,7 @@ module frame_detector
 
   always_ff @(posedge clk)
     for (int i = 0; i < LANES; i++)
-      candidate[i] <= settle_clear && m2_energy_ok[i] &&
-                      (PASS_BITS'(m2_mag2[i]) << (RHO_SHIFT - COMMON_SHIFT)) >= m2_threshold[i] &&
-                      (!armed || (m2_hit && 2'(i) >= free_lane));
+      candidate[i] <= settle_clear && m2_pass[i] && (!armed || (m2_hit && 2'(i) >= free_lane));
 
   // control
   logic                  open_search;
@@ -249,7 +308,6 @@ module frame_detector
   logic [BLOCK_BITS-1:0]  s2_block;
   logic [MAG2_BITS-1:0]   s2_mag2 [LANES];
   logic [METRIC_BITS-1:0] s2_mi [LANES], s2_mq [LANES];
-  logic [LANES-1:0]       s2_later [LANES];
 
   always_ff @(posedge clk) begin
     if (start) begin
@@ -287,7 +345,6 @@ module frame_detector
       s2_mag2[i]  <= m3_mag2[i];
       s2_mi[i]    <= m3_mi[i];
       s2_mq[i]    <= m3_mq[i];
-      s2_later[i] <= m3_later[i];
     end
 
     if (s2_start)
@@ -317,8 +374,8 @@ module frame_detector
     for (int j = 0; j < LANES; j++) begin
       wins[j] = s2_mask[j];
       for (int k = 0; k < LANES; k++) begin
-        if (k < j && s2_mask[k] && !s2_later[k][j]) wins[j] = 1'b0;
-        if (k > j && s2_mask[k] &&  s2_later[j][k]) wins[j] = 1'b0;
+        if (k < j && s2_mask[k] && !s2_later[LANES*k + j]) wins[j] = 1'b0;
+        if (k > j && s2_mask[k] &&  s2_later[LANES*j + k]) wins[j] = 1'b0;
       end
     end
     win_lane = 2'd0;
@@ -353,17 +410,27 @@ module frame_detector
     end
   end
 
+  // The selected |M|^2 is registered twice, one copy for the compare with
+  // the running best and one for the rest. keep stops synthesis from
+  // merging the two.
   logic                   s3_start, s3_last, s3_active;
   logic [INDEX_BITS-1:0]  s3_index;
-  logic [MAG2_BITS-1:0]   s3_mag2;
+  logic [MAG2_BITS-1:0]   s3_mag2, s3_mag2_best;
   logic [METRIC_BITS-1:0] s3_mi, s3_mq;
+
+  (* keep *)
+  always_ff @(posedge clk)
+    s3_mag2 <= pick_mag2[pick_lane];
+
+  (* keep *)
+  always_ff @(posedge clk)
+    s3_mag2_best <= pick_mag2[pick_lane];
 
   always_ff @(posedge clk) begin
     s3_start  <= pick_start;
     s3_last   <= pick_last;
     s3_active <= pick_active;
     s3_index  <= {pick_block, pick_lane};
-    s3_mag2   <= pick_mag2[pick_lane];
     s3_mi     <= pick_mi[pick_lane];
     s3_mq     <= pick_mq[pick_lane];
 
@@ -389,7 +456,7 @@ module frame_detector
     s4_start       <= s3_start;
     s4_active      <= s3_active;
     s4_last        <= s3_last;
-    s4_above_best  <= s3_mag2 > best_mag2;
+    s4_above_best  <= s3_mag2_best > best_mag2;
     s4_above_prior <= s3_mag2 > s4_mag2;
     s4_index       <= s3_index;
     s4_mag2        <= s3_mag2;
@@ -408,7 +475,11 @@ module frame_detector
   // fanout small. The report is the cycle after the last compare. Whether
   // the peak's block is below NOISE_LAG is tested a stage early as well, and
   // so is the half-turn that brings M into the CORDIC's right half-plane.
-  logic                   s5_take, s5_last, s5_early, best_early, report_early;
+  // The take is registered twice, one copy for the best registers and one
+  // for the peak select, which feeds the progress index and the noise ring
+  // address. keep stops synthesis from merging the two.
+  logic                   s5_take, s5_take_peak;
+  logic                   s5_last, s5_early, best_early, report_early;
   logic                   s5_turn, best_turn;
   logic [INDEX_BITS-1:0]  s5_index, best_index;
   logic [CORDIC_BITS-1:0] s5_x, s5_y, best_x, best_y;
@@ -420,7 +491,6 @@ module frame_detector
     if (take)
       best_mag2 <= s4_mag2;
 
-    s5_take  <= take;
     s5_last  <= s4_last;
     s5_index <= s4_index;
     s5_early <= s4_index[INDEX_BITS-1:2] < BLOCK_BITS'(NOISE_LAG);
@@ -444,13 +514,20 @@ module frame_detector
     if (rst) begin
       took      <= 1'b0;
       best_mag2 <= '0;
-      s5_take   <= 1'b0;
       s5_last   <= 1'b0;
     end
   end
 
+  (* keep *)
+  always_ff @(posedge clk)
+    s5_take <= take && !rst;
+
+  (* keep *)
+  always_ff @(posedge clk)
+    s5_take_peak <= take && !rst;
+
   assign report       = s5_last;
-  assign report_peak  = s5_take ? s5_index : best_index;
+  assign report_peak  = s5_take_peak ? s5_index : best_index;
   assign report_early = s5_take ? s5_early : best_early;
   assign report_mag2  = best_mag2;
   assign report_turn  = s5_take ? s5_turn : best_turn;

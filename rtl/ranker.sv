@@ -87,6 +87,13 @@ module ranker
   // shift enable, so neither fan-out sits on a critical path. The copies are
   // local to the group and their processes carry keep, because synthesis
   // would otherwise merge them back into one.
+  //
+  // The cells are cleared by a registered copy of rst as well, one cycle
+  // late. The shared reset missed 90 MHz in place on the route to the
+  // cells. Nothing reads the cells in the cycle after rst rises, because
+  // copy_stage and the group registers are cleared by rst itself, and in the
+  // cycle after rst falls insert is still low, so the cells hold their
+  // cleared value either way.
 
   logic [WIDTH-1:0]     entry_n [SLOTS];
   logic [SLOTS-1:0]     better;
@@ -100,6 +107,11 @@ module ranker
     logic             flush;
     logic             copy;
     logic             shift;
+    logic             rst_cells;
+
+    (* keep *)
+    always_ff @(posedge clk)
+      rst_cells <= rst;
 
     (* keep *)
     always_ff @(posedge clk)
@@ -126,7 +138,7 @@ module ranker
       assign better[k] = sum[WIDTH];
 
       always_ff @(posedge clk)
-        if (rst || flush || copy)
+        if (rst_cells || flush || copy)
           entry_n[k] <= '1;
         else if (insert && better[k]) begin
           if (k > 0 && better[(k > 0) ? k - 1 : 0])

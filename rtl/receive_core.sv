@@ -45,7 +45,9 @@ module receive_core
   // part takes a registered copy of its own. Every copy is one cycle late,
   // so the whole core leaves reset on one edge. keep stops synthesis from
   // merging the copies back into one flop. Each correlator takes several,
-  // because one copy did not reach its 4,000 flops within the period.
+  // because one copy did not reach its 4,000 flops within the period. Each
+  // correlator copy has a process of its own, because synthesis reduces
+  // equal bits of one register to a single flop, keep or not.
   /* verilator lint_off PROCASSINIT */
   logic                         rst_index        = 1'b1;
   logic                         rst_frontend_a   = 1'b1;
@@ -58,13 +60,19 @@ module receive_core
 
   (* keep *)
   always_ff @(posedge clk) begin
-    rst_index        <= rst;
-    rst_frontend_a   <= rst;
-    rst_correlator_a <= {CORRELATOR_RESETS{rst}};
-    rst_detector_a   <= rst;
-    rst_frontend_b   <= rst;
-    rst_correlator_b <= {CORRELATOR_RESETS{rst}};
-    rst_detector_b   <= rst;
+    rst_index      <= rst;
+    rst_frontend_a <= rst;
+    rst_detector_a <= rst;
+    rst_frontend_b <= rst;
+    rst_detector_b <= rst;
+  end
+
+  for (genvar k = 0; k < CORRELATOR_RESETS; k++) begin : g_correlator_reset
+    (* keep *)
+    always_ff @(posedge clk) begin
+      rst_correlator_a[k] <= rst;
+      rst_correlator_b[k] <= rst;
+    end
   end
 
   // ==========================================================================

@@ -176,37 +176,42 @@ module rx_frontend
     return $signed(mult_p[(rail*LANES+lane)*4+k][ACC_BITS-1:0]);
   endfunction
 
+  // The clamps test the bits above the result instead of comparing, to keep
+  // a second carry chain off the path into f and fine. A rounded value fits
+  // when those bits and its sign are all equal. The limits are 127 and -128,
+  // and NOISE_FRAC bits more for fine.
+  localparam int FILTER_ROUND_BITS = ACC_BITS - FIR_SHIFT + 1;
+  localparam int FINE_ROUND_BITS   = ACC_BITS - FINE_SHIFT + 1;
+
   function automatic logic signed [SAMPLE_BITS-1:0] round_clamp_filter(
     input logic signed [ACC_BITS-1:0] value
   );
-    localparam logic signed [ACC_BITS-FIR_SHIFT:0] HIGH = 127;
-    localparam logic signed [ACC_BITS-FIR_SHIFT:0] LOW  = -128;
-    logic signed [ACC_BITS-FIR_SHIFT:0] rounded;
-    rounded = (ACC_BITS-FIR_SHIFT+1)'(value >>> FIR_SHIFT) +
-              (ACC_BITS-FIR_SHIFT+1)'(value[FIR_SHIFT-1]);
-    if (rounded > HIGH)
-      return SAMPLE_BITS'(HIGH);
-    else if (rounded < LOW)
-      return SAMPLE_BITS'(LOW);
-    else
+    logic signed [FILTER_ROUND_BITS-1:0]             rounded;
+    logic [FILTER_ROUND_BITS-SAMPLE_BITS:0]          upper;
+    rounded = FILTER_ROUND_BITS'(value >>> FIR_SHIFT) + FILTER_ROUND_BITS'(value[FIR_SHIFT-1]);
+    upper   = rounded[FILTER_ROUND_BITS-1:SAMPLE_BITS-1];
+    if (upper == '0 || upper == '1)
       return SAMPLE_BITS'(rounded);
+    else if (rounded[FILTER_ROUND_BITS-1])
+      return {1'b1, (SAMPLE_BITS-1)'(0)};
+    else
+      return {1'b0, {(SAMPLE_BITS-1){1'b1}}};
   endfunction
 
   // the same with NOISE_FRAC more bits, for the noise sums only
   function automatic logic signed [FINE_BITS-1:0] round_clamp_fine(
     input logic signed [ACC_BITS-1:0] value
   );
-    localparam logic signed [ACC_BITS-FINE_SHIFT:0] HIGH = (128 << NOISE_FRAC) - 1;
-    localparam logic signed [ACC_BITS-FINE_SHIFT:0] LOW  = -(128 << NOISE_FRAC);
-    logic signed [ACC_BITS-FINE_SHIFT:0] rounded;
-    rounded = (ACC_BITS-FINE_SHIFT+1)'(value >>> FINE_SHIFT) +
-              (ACC_BITS-FINE_SHIFT+1)'(value[FINE_SHIFT-1]);
-    if (rounded > HIGH)
-      return FINE_BITS'(HIGH);
-    else if (rounded < LOW)
-      return FINE_BITS'(LOW);
-    else
+    logic signed [FINE_ROUND_BITS-1:0]               rounded;
+    logic [FINE_ROUND_BITS-FINE_BITS:0]              upper;
+    rounded = FINE_ROUND_BITS'(value >>> FINE_SHIFT) + FINE_ROUND_BITS'(value[FINE_SHIFT-1]);
+    upper   = rounded[FINE_ROUND_BITS-1:FINE_BITS-1];
+    if (upper == '0 || upper == '1)
       return FINE_BITS'(rounded);
+    else if (rounded[FINE_ROUND_BITS-1])
+      return {1'b1, (FINE_BITS-1)'(0)};
+    else
+      return {1'b0, {(FINE_BITS-1){1'b1}}};
   endfunction
 
   always_ff @(posedge clk)

@@ -402,11 +402,6 @@ module sweep_scheduler
 
       if (retire) begin
         ret_valid    <= 1'b1;
-        ret_win      <= head_window;
-        ret_held_a   <= res_a[head];
-        ret_held_b   <= res_b[head];
-        ret_lost_a   <= !got_a[head];
-        ret_lost_b   <= !got_b[head];
         ret_word     <= '0;
         ret_written  <= 1'b0;
         ret_inserted <= 1'b0;
@@ -422,6 +417,19 @@ module sweep_scheduler
             && (ret_inserted || (rank_in_valid && rank_in_ready && !rank_in_clear)))
           ret_valid <= 1'b0;
       end
+    end
+
+  // The head's window and results are loaded in every cycle without a
+  // retirement in progress, so the cycle that retires the head loads them
+  // too. Their wide enable is then one register and not the retire cone.
+  // Every reader of these registers is gated by ret_valid or ret_new.
+  always_ff @(posedge clk)
+    if (!ret_valid) begin
+      ret_win    <= head_window;
+      ret_held_a <= res_a[head];
+      ret_held_b <= res_b[head];
+      ret_lost_a <= !got_a[head];
+      ret_lost_b <= !got_b[head];
     end
 
   // A missing record is replaced after the register, so that the result

@@ -83,7 +83,17 @@ module window_unit
   // Seen starts high so that a level held through reset gives no stamp.
   // The stamp is registered with the index of its edge cycle, because the
   // synchronizer sits by the pin and the windows' adders by the receive
-  // core. It arrives one cycle later with the same value.
+  // core. It arrives one cycle later with the same value. stamp_here is a
+  // copy of stamp_valid for the window opening, because stamp_valid also
+  // reaches both detectors and its route to the entry enables missed the
+  // period. keep stops synthesis from merging the two.
+  logic stamp_here;
+
+  (* keep *)
+  always_ff @(posedge clk)
+    stamp_here <= !rst && frame_start && !frame_start_seen;
+
+  (* keep *)
   always_ff @(posedge clk)
     if (rst) begin
       frame_start_seen <= 1'b1;
@@ -121,14 +131,14 @@ module window_unit
   end
 
   assign stamp_take  = frame_start && !frame_start_seen;
-  assign open_window = msg_here && (stamp_fresh || stamp_valid);
+  assign open_window = msg_here && (stamp_fresh || stamp_here);
 
   always_ff @(posedge clk)
     if (stamp_take)
       open_stamp <= sample_index;
 
   always_ff @(posedge clk) begin
-    if (stamp_valid)
+    if (stamp_here)
       stamp_fresh <= 1'b1;
     if (msg_here)
       stamp_fresh <= 1'b0;
@@ -281,7 +291,10 @@ module window_unit
       occupied  <= count != '0 && !flush;
     end
 
-    logic                   det_ready;
+    // det_ready is registered twice, one copy for the close and the counts
+    // and one for the record's wide select, which is kept off the close
+    // path. keep stops synthesis from merging the two.
+    logic                   det_ready, ready_pick;
     logic [INDEX_BITS-1:0]  ready_peak;
     logic [7:0]             ready_snr;
     logic [15:0]            ready_cfo;
@@ -293,6 +306,11 @@ module window_unit
     logic                   closed, closed_before;
     logic                   close;
 
+    (* keep *)
+    always_ff @(posedge clk)
+      ready_pick <= near_valid && !rst && !flush;
+
+    (* keep *)
     always_ff @(posedge clk) begin
       det_ready     <= near_valid;
       ready_peak    <= near_peak;
@@ -318,8 +336,9 @@ module window_unit
     // A miss waits for an empty hold, a detection also takes a hold that
     // empties in the same cycle.
     logic                   hold_free;
-    logic                   record_detect;
+    logic                   record_detect, record_pick;
     logic                   record_miss;
+    logic                   found_head, owner_is_head;
     logic                   end_reached;
     frame_record_t          next_record;
     frame_record_t          held;
@@ -329,9 +348,24 @@ module window_unit
       end_reached   = passed && !closed && !closed_before;
       hold_free     = !held_valid || hold_taken[s];
       record_detect = det_ready && owned && !owner_found;
-      record_miss   = end_reached && !found[head] && !record_detect;
-      close         = end_reached && !(det_ready && owned && owner == head) &&
-                      (found[head] || (record_miss && !held_valid));
+      record_pick   = ready_pick && owned && !owner_found;
+      record_miss   = end_reached && !found_head && !record_detect;
+      close         = end_reached && !(det_ready && owned && owner_is_head) &&
+                      (found_head || (record_miss && !held_valid));
+    end
+
+    // found[head] and owner == head are registered on the present head.
+    // close reads them only when no close, reset or flush came in the cycle
+    // before, so head has not moved and they hold the live values. This
+    // keeps the head multiplexer and compare off the close path.
+    always_ff @(posedge clk) begin
+      if (record_detect && owner == head)
+        found_head <= 1'b1;
+      else if (open_here && tail == head)
+        found_head <= 1'b0;
+      else
+        found_head <= found[head];
+      owner_is_head <= owner_next == head;
     end
 
     // record
@@ -341,7 +375,7 @@ module window_unit
     always_comb begin
       next_record.stream  = 1'(s);
       next_record.restart = restart_in[s];
-      if (record_detect) begin
+      if (record_pick) begin
         // the window holds the offset within -WIN_EARLY..WIN_LATE, so no clamp acts
         next_record.slot   = slot[owner];
         next_record.tag    = tag[owner];
@@ -378,32 +412,50 @@ module window_unit
     // open_slot is the one-hot of the entry the next open writes, empty
     // while the queue is full. It is registered from the next tail and
     // count, so each entry's wide registers load on one gate after the
-    // message valid.
-    logic [WINDOWS-1:0]     open_slot;
+    // message valid. There is one copy for each of the four field groups
+    // of an entry, so that no enable drives more than about 40 flops, and
+    // keep stops synthesis from merging the copies. The full test is made on
+    // the count after the open, for both outcomes of close, and close only
+    // selects. Through the count's adder, close ended a cone from head that
+    // missed the period.
+    localparam int FIELD_GROUPS = 4;
+
     logic [WINDOW_BITS-1:0] tail_next;
-    logic [WINDOW_BITS:0]   count_next;
+    logic [WINDOW_BITS:0]   count_open, count_next;
+    logic                   full_next;
 
     assign tail_next  = tail + WINDOW_BITS'(open_here);
-    assign count_next = count + (WINDOW_BITS + 1)'(open_here) - (WINDOW_BITS + 1)'(close);
+    assign count_open = count + (WINDOW_BITS + 1)'(open_here);
+    assign count_next = count_open - (WINDOW_BITS + 1)'(close);
+    assign full_next  = close ? count_open == (WINDOW_BITS + 1)'(WINDOWS + 1)
+                              : count_open == (WINDOW_BITS + 1)'(WINDOWS);
+
+    for (genvar g = 0; g < FIELD_GROUPS; g++) begin : g_open
+      logic [WINDOWS-1:0] open_slot;
+
+      (* keep *)
+      always_ff @(posedge clk)
+        for (int e = 0; e < WINDOWS; e++)
+          if (rst || flush)
+            open_slot[e] <= e == 0;
+          else
+            open_slot[e] <= tail_next == WINDOW_BITS'(e) && !full_next;
+    end
 
     always_ff @(posedge clk)
-      for (int e = 0; e < WINDOWS; e++)
-        if (rst || flush)
-          open_slot[e] <= e == 0;
-        else
-          open_slot[e] <= tail_next == WINDOW_BITS'(e)
-                          && count_next != (WINDOW_BITS + 1)'(WINDOWS);
-
-    always_ff @(posedge clk)
-      for (int e = 0; e < WINDOWS; e++)
-        if (open_window && open_slot[e]) begin
-          low[e]     <= open_low;
+      for (int e = 0; e < WINDOWS; e++) begin
+        if (open_window && g_open[0].open_slot[e])
+          low[e] <= open_low;
+        if (open_window && g_open[1].open_slot[e])
           nominal[e] <= open_nominal;
-          start[e]   <= open_stamp;
-          finish[e]  <= open_finish;
-          slot[e]    <= msg_slot;
-          tag[e]     <= msg_tag;
+        if (open_window && g_open[2].open_slot[e])
+          start[e] <= open_stamp;
+        if (open_window && g_open[3].open_slot[e]) begin
+          finish[e] <= open_finish;
+          slot[e]   <= msg_slot;
+          tag[e]    <= msg_tag;
         end
+      end
 
     always_ff @(posedge clk) begin
       // open

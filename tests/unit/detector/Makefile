@@ -1,6 +1,7 @@
 # ----------------------------------------------------------------------------
 # Makefile  Window unit and receive core unit tests
 # ----------------------------------------------------------------------------
+# make pass       detector pass test against the plain compare, proved by Yosys
 # make window     directed window edges, extra detections and flush
 # make detector   receive core against the bit-exact model, seeds 1 and 2
 
@@ -13,9 +14,12 @@ SEEDS ?= 1 2
 WINDOW_SOURCES := $(RTL)/sweep_pkg.sv $(RTL)/sync_bits.sv $(RTL)/window_unit.sv \
                   $(HERE)/tb_window_unit.sv
 
-.PHONY: all window detector
+.PHONY: all pass window detector
 
-all: window detector
+all: pass window detector
+
+pass:
+	python3 $(HERE)/prove_pass_test.py --out $(BUILD)/pass
 
 window: $(BUILD)/window/tb
 	$(BUILD)/window/tb | tee $(BUILD)/window/run.log
