@@ -60,7 +60,7 @@ FORCE:
 ci: lint model-test flow-test unit-test tb faults synth pack
 
 tools:
-	@for tool in $(YOSYS) $(NEXTPNR) $(ECPPACK) $(VERILATOR) $(IVERILOG) sha256sum; do \
+	@for tool in $(YOSYS) $(NEXTPNR) $(ECPPACK) $(VERILATOR) $(IVERILOG) sha256sum timeout; do \
 	  command -v $$tool > /dev/null || { echo "missing tool: $$tool"; exit 1; }; \
 	done
 
@@ -200,6 +200,11 @@ PNR_CHECKS := scripts/pnr_report.py scripts/check_crossings.py scripts/io_budget
 # margin than the static placer (record pnr-2026-12-21-chain-floorplan).
 PNR_OPTIONS := --placer heap --router router2 --tmg-ripup
 
+# The timing-driven rip-up of nextpnr 0.11.1 has no iteration limit and
+# loops on a seed whose placement cannot meet clk_a, so a run is stopped
+# after PNR_TIMEOUT and its seed fails. A good run takes 14 to 22 minutes.
+PNR_TIMEOUT ?= 45m
+
 $(PNR_DIR)/seed%/inputs.sha: $(SYNTH_DIR)/done FORCE
 	$(call hash_inputs,$(SYNTH_JSON) $(LPF) $(PNR_CHECKS),$(shell $(NEXTPNR) --version 2>&1) $(PNR_OPTIONS) seed $*)
 
@@ -209,10 +214,11 @@ $(PNR_DIR)/seed%/done: $(PNR_DIR)/seed%/inputs.sha
 	  $(@D)/endpoints.txt
 	status=0; \
 	SITE_LIST=$(@D)/placement.txt \
-	$(NEXTPNR) $(DEVICE) --json $(SYNTH_JSON) --lpf $(LPF) $(PNR_OPTIONS) --seed $* \
+	timeout $(PNR_TIMEOUT) $(NEXTPNR) $(DEVICE) --json $(SYNTH_JSON) --lpf $(LPF) $(PNR_OPTIONS) --seed $* \
 	  --pre-place scripts/floorplan.py --post-route scripts/placement_dump.py --sdf $(@D)/top.sdf \
 	  --report $(@D)/report.json --detailed-timing-report --placed-svg $(@D)/placed.svg --textcfg $(@D)/top.config \
 	  -l $(@D)/pnr.log > $(@D)/stdout.txt 2>&1 || status=$$?; \
+	if [ $$status -eq 124 ]; then echo "pnr: seed $* stopped after $(PNR_TIMEOUT)"; fi; \
 	$(PYTHON) scripts/pnr_report.py --log $(@D)/pnr.log --report $(@D)/report.json \
 	  --lpf $(LPF) --svg $(@D)/placed.svg --png $(@D)/placed.png --out $(@D)/summary.txt \
 	  || status=1; \

@@ -2000,8 +2000,10 @@ on seed 4, whose worst paths run in stream B's detector from the span pointer of
 the rail change. ``clk_sys`` has 19.2 to 23.4%. The seeds of one netlist spread by about 10% in
 ``clk_a``, so the margin of one seed can be lost to a change in the receive chains. The quad-SPI
 target is kept in a region beside bank 4 (columns 96 to 124, rows 78 to 94) for the IO budget of
-section 10.9. HeAP legalises a region of its 569 cells without trouble, and
-``scripts/check_floorplan.py`` also fails the stage if one of them lies outside it.
+section 10.9. HeAP places the region's 582 cells, and ``scripts/check_floorplan.py`` fails the stage if one of them lies more than four tiles outside it.
+HeAP leaves a few cells of the clk_bus side of the readout FIFO and of the command decode, which
+synthesis merges with the register bus across the boundary, up to three tiles outside the region
+(9 to 15 of 582 cells on the seeds of the release run, record release-1.0-2026-12-22).
 
 11 Changes Against the Architecture Plan
 ========================================

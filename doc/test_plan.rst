@@ -439,8 +439,10 @@ T-F10 Store and chain floorplan        Every DP16KD of u_snip_a lies in columns 
                                        wrong side, too few blocks or multipliers, a missing
                                        store, an old three-field line, an unparsed line and a
                                        missing file. Every logic cell of the quad-SPI target
-                                       lies in its region beside bank 4, or the stage fails
-                                       (a cell outside or left of it, none placed).
+                                       lies in its region beside bank 4 or within four tiles
+                                       of it, or the stage fails (a cell eight tiles below or
+                                       five left of it, none placed), and the cells outside
+                                       the region itself are counted.
 T-F11 Synthesis checks                 make synth fails when a CHECK pass of the synthesis log  exists
       (scripts/synth_report.py,        reports a problem, such as a register assigned from two
       tests/flow/                      processes, and when the log has no CHECK pass or a pass

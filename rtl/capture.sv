@@ -147,7 +147,12 @@ module capture #(
   logic                 run_empty, run_longer;
   logic                 tap_good;
 
-  assign tap_good = !seen_error && seen_active;
+  // The verdict of a dwell is registered with its last cycle, so that the
+  // steps after it read one flop and not the error and activity terms.
+  always_ff @(posedge clk)
+    if (state == DWELL && count == COUNT_BITS'(CAL_DWELL - 1))
+      tap_good <= !(seen_error || (aligning ? lane_mismatch : prbs_error))
+                  && (seen_active || lane_active);
 
   // The tap count of the line is fixed, so CFLAG carries nothing new here.
   logic unused_cflag;
@@ -294,7 +299,7 @@ module capture #(
       ALIGN_STEP: begin
         count <= '0;
         state <= SETTLING;
-        if (!seen_error && seen_active) begin
+        if (tap_good) begin
           if (lane_hot[15]) begin
             state <= FINISH;
           end else begin

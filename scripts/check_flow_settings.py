@@ -79,6 +79,16 @@ def strip_assignments(words):
     return words[index:]
 
 
+def unwrap(words):
+    # A run under timeout is checked as the command it runs
+    if words and Path(words[0]).name == "timeout":
+        index = 1
+        while index < len(words) and words[index].startswith("-"):
+            index += 2 if words[index] in ("-k", "-s", "--kill-after", "--signal") else 1
+        return words[index + 1:]
+    return words
+
+
 def options(words):
     found = {}
     for index, word in enumerate(words):
@@ -153,6 +163,9 @@ def synth_commands(text):
 def check_stage(root, stage, variables, required):
     problems, kinds = [], []
     for words in commands(dry_run(root, stage, variables)):
+        words = unwrap(words)
+        if not words:
+            continue
         name = Path(words[0]).name
         if name.startswith("nextpnr"):
             kinds.append((check_nextpnr(stage, words, problems), tuple(words)))

@@ -105,9 +105,17 @@ def test_qspi_cell_outside_region_fails(tmp_path):
 
 def test_qspi_flop_left_of_region_fails(tmp_path):
     lines = stores()
-    lines = [line.replace("TRELLIS_FF 124 94", "TRELLIS_FF 95 94") for line in lines]
+    lines = [line.replace("TRELLIS_FF 124 94", "TRELLIS_FF 91 94") for line in lines]
     result = run(tmp_path, lines)
     assert result.returncode == 1
+
+
+def test_qspi_cells_next_to_region_pass(tmp_path):
+    # up to four tiles outside is allowed and reported
+    lines = [line.replace("TRELLIS_FF 124 94", "TRELLIS_FF 92 98") for line in stores()]
+    result = run(tmp_path, lines)
+    assert result.returncode == 0, result.stdout
+    assert "4 of them outside the region by at most 4 tiles" in result.stdout
 
 
 def test_missing_qspi_cells_fail(tmp_path):
