@@ -1550,14 +1550,14 @@ filter's taps (-4, 6, 34, 56) can be built from two or three adders each if the 
 needed elsewhere.
 
 The logic and I/O counts of the whole image are given in the following table, from seed 1 of
-record pnr-2026-12-22-clk-a-margin (final run). The LUT4 figure is nextpnr's packed count,
-which includes each CCU2C as two LUT4 and the LUTs of the distributed RAM.
+record release-1.0-2026-12-22. The LUT4 figure is nextpnr's packed count, which includes each
+CCU2C as two LUT4 and the LUTs of the distributed RAM.
 
 =================== ========= ========= ====== ==========================================
 Resource            Used      Device    Use    Note
 =================== ========= ========= ====== ==========================================
-LUT4                39,139    83,640    47%    Yosys: 15,587 LUT4, 9,087 CCU2C, 140 DPR16X4
-flip-flops          34,393    83,640    41%    and 25 in I/O cells (beam select, QSPI pads)
+LUT4                38,722    83,640    46%    Yosys: 15,388 LUT4, 9,010 CCU2C, 140 DPR16X4
+flip-flops          34,660    83,640    41%    and 25 in I/O cells (beam select, QSPI pads)
 EBR (DP16KD)        129       208       62%
 MULT18X18D          132       156       85%
 I/O cells           70        365       19%    34 LVDS pairs and 36 single-ended, 104 pins
@@ -1595,9 +1595,10 @@ the routed design of section 2.2, ``scripts/io_budget.py``), so data and strobe 
 
 Each new unit was placed and routed alone with nextpnr-ecp5, on one to five seeds (a range gives
 the seeds' spread), with its clocks a third above their targets, so 160 MHz for ``clk_a`` and
-``clk_b``, 120 MHz for ``clk_sys`` and 80 MHz for ``clk_bus``. Only the last eight rows have a
+``clk_b``, 120 MHz for ``clk_sys`` and 80 MHz for ``clk_bus``. Only the last nine rows have a
 record in ``runs/`` (model-cfo-2026-12-22 for the CFO row, pnr-2026-12-22-clk-a-margin for the seven
-after it), and the routed whole design remains the reference. The results are given in the
+after it and release-1.0-2026-12-22 for the detector with the CFO gain, the no-gap rule and the
+pass test together), and the routed whole design remains the reference. The results are given in the
 following table.
 
 ========================================= ============ ==================== ====================
@@ -1628,6 +1629,7 @@ channel filter, clamps by bit tests       clk_a        160                  225.
 stream B crossing, registered FIFO flags  clk_a        160                  183.3
 stream B crossing, registered FIFO flags  clk_b        160                  239.1
 ranker, reset copy per group              clk_sys      120                  157.5
+frame detector, release 1.0               clk_a        160                  177.9
 ========================================= ============ ==================== ====================
 
 The last seven rows are seed 1 of record pnr-2026-12-22-clk-a-margin. On the RTL before that
@@ -1982,28 +1984,35 @@ scheduler retirement                     held window and results load while no r
 ranker cell clear                        a registered reset copy per group of sixteen cells
 ======================================== ===================================================
 
-The results of the final run, on seeds 1 to 4 with every check of ``make pnr``, are given in the
-following table (record pnr-2026-12-22-clk-a-margin), in MHz.
+The margins of record pnr-2026-12-22-clk-a-margin (``clk_a`` 121.9 to 135.2 MHz) were measured
+before the CFO gain and the no-gap rule of section 4 were merged. With them, and with the dwell
+verdict of the capture registered, the release run on seeds 1 to 4 with every check of ``make pnr``
+gave the results of the following table (record release-1.0-2026-12-22), in MHz.
 
 ====== ======= ======= ======= ======= ======== =========================
 Seed   clk_a   clk_b   clk_sys clk_bus qspi_sck Stage
 ====== ======= ======= ======= ======= ======== =========================
-1      135.2   140.5   108.3   78.4    145.7    passes (committed seed)
-2      134.1   153.3   108.3   79.9    142.1    passes
-3      129.2   139.0   107.3   80.9    141.6    passes
-4      121.9   139.7   111.1   80.2    154.5    passes
+1      124.9   138.3   109.7   83.3    153.1    passes (committed seed)
+2      120.8   136.3   95.3    80.5    145.5    passes
+3      124.9   148.1   110.0   82.7    156.3    passes
+4      124.7   124.2   113.4   81.0    148.2    passes
 ====== ======= ======= ======= ======= ======== =========================
 
-Every clock meets its target on all four seeds, and hold, the crossing check, the I/O budgets and
-the floorplan check pass on all four. ``clk_a`` has 7.7 to 12.6% margin on seeds 1 to 3 and 1.6%
-on seed 4, whose worst paths run in stream B's detector from the span pointer of the noise sums to
-the rail change. ``clk_sys`` has 19.2 to 23.4%. The seeds of one netlist spread by about 10% in
-``clk_a``, so the margin of one seed can be lost to a change in the receive chains. The quad-SPI
+Every clock meets its target on all four seeds, and hold, the crossing check, the I/O budgets, the
+floorplan check and the endpoint check pass on all four. ``clk_a`` has 0.7 to 4.1% margin, short
+of the 5% aimed at, and ``clk_sys`` 5.9 to 26.0%. The worst ``clk_a`` endpoints of the release run
+are single registers that drive many loads across a long route, with 6.4 to 7.3 ns of routing:
+the snippet writers' copy valid to the write enables of their 50 EBRs,
+the B crossing's read reset to its empty compare, the window unit's held valid, the correlator's
+RAM address and the reset of the clk_a snapshot's hold registers. Copies of these registers, one
+per group of loads, are the next step. The seeds of one netlist spread by about 4 to 10% in
+``clk_a``, so the margin of a seed can be lost to a change in the receive chains. The quad-SPI
 target is kept in a region beside bank 4 (columns 96 to 124, rows 78 to 94) for the IO budget of
-section 10.9. HeAP places the region's 582 cells, and ``scripts/check_floorplan.py`` fails the stage if one of them lies more than four tiles outside it.
-HeAP leaves a few cells of the clk_bus side of the readout FIFO and of the command decode, which
-synthesis merges with the register bus across the boundary, up to three tiles outside the region
-(9 to 15 of 582 cells on the seeds of the release run, record release-1.0-2026-12-22).
+section 10.9. HeAP places the region's 405 cells, and ``scripts/check_floorplan.py`` fails the
+stage if one of them lies more than four tiles outside it. HeAP leaves a few cells of the clk_bus
+side of the readout FIFO and of the command decode, which synthesis merges with the register bus
+across the boundary, outside the region (1 to 5 of the 405 cells, at most four tiles out, on the
+seeds of record release-1.0-2026-12-22).
 
 11 Changes Against the Architecture Plan
 ========================================
@@ -2176,9 +2185,10 @@ The following points are not met or not yet shown. Each is also in the design re
   13.1 ns. The full-set scenarios stop_a_steps_full, stop_a_fine_full and early_steps_full step the
   point across the frame and measure at most 934.7 ns and 957.0 ns (record tb-margins-2026-12-21),
   so the derived figures stay the bound.
-- Every clock meets its target on seeds 1 to 4, but ``clk_a`` has only 1.6% margin on seed 4,
-  where the detector's noise sums are the worst paths, and the seeds of one netlist spread by about
-  10% (record pnr-2026-12-22-clk-a-margin).
+- Every clock meets its target on seeds 1 to 4, but ``clk_a`` has only 0.7 to 4.1% margin against
+  the 5% aimed at. Its worst paths are single registers with many loads across long routes
+  (section 10.10), and the seeds of one netlist spread by about 4 to 10% (record
+  release-1.0-2026-12-22).
 - The per-frame SNR misses the 1 dB target for strong sectors next to weak ones (DR-2), with the
   RTL and the model equal bit for bit. Three methods were measured (section 4.1), and above 25 dB
   most of the residual is the floor of the 8-bit input (section 4.2).

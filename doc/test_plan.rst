@@ -19,8 +19,8 @@ synthesis and packing. ``make model`` and ``make model-rtl`` run the protocol mo
 ``make full`` runs place and route on four seeds with their comparison, the bitstream of the
 committed seed, the full-length scenarios (``tb-full``), the whole set of CFO accuracy conditions
 (``model-cfo-full``) and the release checks ``tb-coverage``, ``tb-gate``, ``tb-fourstate``,
-``tb-fourstate-no-a`` and ``tb-fourstate-no-b``. It passed on a clean checkout of commit 55ad2cb
-(record tb-release-checks-2026-12-21), before ``model-cfo-full`` was added.
+``tb-fourstate-no-a`` and ``tb-fourstate-no-b``. It passed on a clean checkout of commit 2672630,
+release 1.0 (record release-1.0-2026-12-22).
 
 1 Model Tests
 =============
@@ -503,7 +503,7 @@ T-R2 140-slot build                The same with SLOTS_MAX = 140, the image clos
                                    already run at 140 slots, and each side of the floorplan
                                    holds the 58 EBRs of a store at 140 slots.
 T-R3 Coverage                      The testbench covers at least 90% of the RTL's lines.    exists,
-                                                                                            95.7%
+                                                                                            96.6%
 T-R4 Gate-level smoke              basic and host_readout run on the synthesized netlist,   exists, pass
                                    host_readout reading the registers, the table and both
                                    snippet stores over the quad-SPI port, every byte
@@ -512,7 +512,7 @@ T-R4 Gate-level smoke              basic and host_readout run on the synthesized
                                    Verilator build).
 T-R5 Four-state run                A short Icarus run shows no unknown control output after exists, pass
                                    reset, with both forwarded clocks (tb-fourstate) and     (all three,
-                                   with clock A or clock B absent from power-on             commit 55ad2cb)
+                                   with clock A or clock B absent from power-on             commit 2672630)
                                    (tb-fourstate-no-a, tb-fourstate-no-b, DR-25). The
                                    check also fails on an output port of the top level
                                    that the run does not check.
@@ -521,5 +521,5 @@ T-R6 Place and route, four seeds   make full places and routes seeds 1 to 4 side
                                                                                             all four
 ==== ============================= ======================================================== ============
 
-The last full-length run (record tb-release-checks-2026-12-21, commit 55ad2cb) passed every
-scenario of the full set but dr2_full, which failed as expected (DR-2).
+The last full-length run (record release-1.0-2026-12-22, commit 2672630) passed every scenario
+of the full set but dr2_full, which failed as expected (DR-2).
