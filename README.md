@@ -77,7 +77,7 @@ that commit with an empty build folder (runs/release-1.0-2026-12-22), and the fi
 from that run unless a row names another run or test. Later commits change documents only. The
 whole image is built: both receive streams, the snippet stores, the ECC of the metric table, the
 quad-SPI host port with its register bus, and the clock-loss monitors with the frequency check.
-The CI test command passed on a clean clone of commit CI_COMMIT with an empty HOME in CI_MINUTES minutes.
+The CI test command passed on a clean clone of commit 3c97a60 with an empty HOME in 9.6 minutes.
 
 | Target | State | Figure and source |
 |---|---|---|
