@@ -6,7 +6,7 @@ module host_bus
   import sweep_pkg::*;
 #(
   parameter int SLOTS            = SLOTS_MAX,
-  parameter int SLOT_COUNT_RESET = 128,
+  parameter int SLOT_COUNT_RESET = 140,
   parameter int TABLE_ADDR_BITS  = $clog2(SLOTS) + 3
 ) (
   // clk_bus

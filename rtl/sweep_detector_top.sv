@@ -5,7 +5,7 @@
 module sweep_detector_top
   import sweep_pkg::*;
 #(
-  parameter int SLOT_COUNT_RESET = 128,
+  parameter int SLOT_COUNT_RESET = 140,
   parameter int CAL_DWELL        = 1024
 ) (
   input  logic        ref_clk,

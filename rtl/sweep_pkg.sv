@@ -97,7 +97,7 @@ package sweep_pkg;
   localparam int T_NOM_B        = 322;   // stream B, through its crossing
   localparam int WIN_EARLY      = 48;
   localparam int WIN_LATE       = 56;
-  localparam int SLOTS_MAX      = 128;
+  localparam int SLOTS_MAX      = 140;
   localparam int SLOT_BITS      = 8;
   localparam int TAG_BITS       = 2;
   localparam int RESTART_BITS   = 8;

@@ -897,7 +897,7 @@ class Checker:
     def find_table_entries(self):
         # Entry writes by the layout of the Sweep Detector Interface, section 4.4:
         # word 0 names slot and tag with the ranked bit clear, words 1 to 3 follow
-        slot_mask = P.SLOTS_MAX - 1
+        slot_mask = (1 << (P.SLOTS_MAX - 1).bit_length()) - 1
         tag_mask = (1 << P.TAG_BITS) - 1
         for sweep in self.sweeps:
             for entry in sweep["slots"]:

@@ -252,7 +252,7 @@ module tb_host_ownership;
   task automatic write_slot(input int sweep, input int buffer, input int slot);
     for (int w = 0; w < 4; w++) begin
       wr_en   = 1'b1;
-      wr_addr = {1'(buffer), 7'(slot), 2'(w)};
+      wr_addr = {1'(buffer), (ADDR_BITS-3)'(slot), 2'(w)};
       wr_data = entry_word(sweep, slot, w);
       sys_cycles(1);
     end
