@@ -243,6 +243,40 @@ design places all 17 registers in their I/O cells. From the assumed device and b
 budget derives a skew of 2.0 ns and 4.111 ns of setup and of hold margin at the radio on each of
 the four routed seeds (*Sweep Detector Specification*, section 10.9.5).
 
+3.3 Sweep length and sector IDs
+-------------------------------
+
+A sweep has from 1 to 140 slots. Its slot count is taken from SLOT_COUNT at the sweep start, and
+its frames take slots 0, 1, 2 and so on in the order of their frame starts. The sector ID is
+stored with its slot as given, and the slot number, not the sector ID, names the table entry and
+the snippets. What the radio and the host see for each length and for the special cases is given
+in the following table. Scenario names are those of the top-level testbench.
+
+=========================== ================================== ======================================== ====================
+Case                        Beam-select port                   Host                                     Scenario
+=========================== ================================== ======================================== ====================
+1 frame (SLOT_COUNT 0 or 1) one entry, the slot's sector and   HOST_SWEEP slot count 1, entry 0 with    TBD
+                            SNR, within 1 us of its last chip  rank 0 and last set
+128 frames                  eight entries, best first          slot count 128, entries 0 to 127 ranked  TBD
+                                                               0 to 127
+139 frames                  eight entries, best first          slot count 139, entries 0 to 138, entry  TBD
+                                                               139 not written by this sweep
+140 frames (reset value)    eight entries, best first          slot count 140, entries 0 to 139         TBD
+141st frame start           none for it, the push of the 140   counted in FRAMES_EXTRA. Its frame gives TBD
+                            slots is unchanged                 no record, and a detection of it is
+                                                               counted in UNASSIGNED_A or UNASSIGNED_B
+SLOT_COUNT above 140        as for 140 frames                  slot count 140                           TBD
+repeated sector ID          each slot is an entry of its own,  two entries with the same sector field,  TBD
+                            so the sector can be pushed twice  each ranked on its own
+sector IDs out of order     the IDs as given, in rank order    entries in frame order, each with its    TBD
+                                                               own sector field, equal keys ranked in
+                                                               slot order
+=========================== ================================== ======================================== ====================
+
+The order of equal keys is slot order (*Sweep Detector Data Formats and Arithmetic*, section 5),
+never sector order. Entries above the sweep's slot count in the host buffer are not written by
+that sweep and hold whatever an earlier sweep left in that buffer.
+
 4 Host Port
 ===========
 
@@ -324,20 +358,25 @@ can set IRQ_STATUS bit 3 (section 4.4).
 
 The registers, the metric table and both snippet stores lie in one contiguous range, so that a
 whole sweep reads in one burst from address 0. The table and the stores show the host buffer
-only. The regions depend on ``SLOTS_MAX`` as given in the following table.
+only. The image is built with ``SLOTS_MAX`` = 140, and the regions are given in the following
+table.
 
-======================== ============================ ======================= =======================
-Region                   Size                         128 slots               140 slots
-======================== ============================ ======================= =======================
-registers                256 bytes                    0x000000 - 0x0000FF     0x000000 - 0x0000FF
-metric table             32 bytes x SLOTS_MAX         0x000100 - 0x0010FF     0x000100 - 0x00127F
-snippets, stream A       384 bytes x SLOTS_MAX        0x001100 - 0x00D0FF     0x001280 - 0x00E47F
-snippets, stream B       384 bytes x SLOTS_MAX        0x00D100 - 0x0190FF     0x00E480 - 0x01B67F
-unmapped, reads zero     to 0xFFFFFF                  from 0x019100           from 0x01B680
-======================== ============================ ======================= =======================
+======================== ============================ =======================
+Region                   Size                         Address range
+======================== ============================ =======================
+registers                256 bytes                    0x000000 - 0x0000FF
+metric table             32 bytes x 140               0x000100 - 0x00127F
+snippets, stream A       384 bytes x 140              0x001280 - 0x00E47F
+snippets, stream B       384 bytes x 140              0x00E480 - 0x01B67F
+unmapped, reads zero     to 0xFFFFFF                  from 0x01B680
+======================== ============================ =======================
 
 Slot k's table entry starts at 0x000100 + 32k, and its snippet at the stream's base + 384k. The
-burst for a whole sweep is 102,656 bytes at 128 slots and 112,256 bytes at 140 slots.
+burst for a whole sweep is 112,256 bytes. The map always spans 140 slots, whatever the slot count
+of the sweep, so a sweep of n slots is read as the first n entries of the table and the first n
+snippets of each stream, and the rest of each region holds older data. Release 1.0 was built with
+128 slots, with the table at 0x000100 - 0x0010FF, the stream A snippets at 0x001100 - 0x00D0FF,
+the stream B snippets at 0x00D100 - 0x0190FF and a 102,656-byte sweep.
 
 4.4 Metric table entry
 ----------------------
@@ -409,7 +448,7 @@ The registers are given in the following table.
 ========= ================== ==== ======== =============================================================
 Address   Name               Type Domain   Content
 ========= ================== ==== ======== =============================================================
-0x000000  ID                 RO   clk_bus  0x53570100, see below
+0x000000  ID                 RO   clk_bus  0x53570101, see below
 0x000004  STATUS             RO   several  status bits, see below
 0x000008  CONTROL            WO   several  bit 0 release the host buffer (clk_bus), bit 1 calibrate
                                            stream A (clk_a), bit 2 calibrate stream B (clk_b), bit 3
@@ -417,7 +456,7 @@ Address   Name               Type Domain   Content
 0x00000C  SOFT_RESET         RW   power-on bit 0 hold clk_a, bit 1 hold clk_b, bit 2 hold clk_sys, bit 3
                                            pulse a clk_bus reset (reads 0)
 0x000010  SLOT_COUNT         RW   clk_sys  slot count of the next sweep, bits 7 to 0, 0 counts as 1 and
-                                           values above SLOTS_MAX as SLOTS_MAX, reset value 128
+                                           values above SLOTS_MAX as SLOTS_MAX, reset value 140
 0x000014  HOST_SWEEP         RO   clk_sys  bits 1 to 0 tag of the sweep in the host buffer, bits 15 to 8
                                            its slot count, bits 31 to 16 hand-over count
 0x000018  IRQ_STATUS         RW1C clk_bus  bit 0 publish, bit 1 loss of clock A, bit 2 loss of clock B,
@@ -460,14 +499,14 @@ Address   Name               Type Domain   Content
 ========= ================== ==== ======== =============================================================
 
 Addresses from 0x00008C to 0x0000FF read zero and ignore writes. ID holds the image's signature
-and release, encoded as in the following table. This release is 1.0, which reads 0x53570100.
+and release, encoded as in the following table. This release is 1.1, which reads 0x53570101.
 
 ======== ================= ==========================================
 Bits     Field             Value
 ======== ================= ==========================================
 31:16    signature         0x5357, the ASCII characters "SW"
 15:8     major release     1
-7:0      minor release     0
+7:0      minor release     1
 ======== ================= ==========================================
 
 A write to ECC_INJECT with bit 7
@@ -541,6 +580,32 @@ The following rules hold at the edges of the domains:
   the host still holds that buffer and must release it once it has read it.
 - ECC_CORRECTED and ECC_UNCORRECTABLE count every table word fetched for a host read, prefetched
   words included (section 4.4).
+
+4.7 Reading a sweep while the next ones run
+-------------------------------------------
+
+The host reads the host buffer while later sweeps write the other buffer, the write buffer. A
+140-slot sweep takes at least 140 us and its readout 4.49 ms, so many sweeps can complete during
+one read. They never reach the host buffer, and what the host sees is given in the following
+table, for a host that holds sweep 1 and has not released it.
+
+================================== ========================================================== ====================
+Event while the host holds sweep 1 What the host and the radio see                            Scenario
+================================== ========================================================== ====================
+sweep 2 runs                       Every read of sweep 1 returns sweep 1's bytes. Sweep 2 is  TBD
+                                   ranked and pushed to the radio as usual.
+sweep 2 completes                  Sweep 2 waits in the write buffer and is counted in        TBD
+                                   SWEEPS_OVERWRITTEN at its completion. No publish,
+                                   HOST_SWEEP unchanged.
+release with sweep 2 waiting       Sweep 2 is handed over and published: IRQ_STATUS bit 0,    TBD
+                                   HOST_SWEEP with sweep 2's tag and slot count and the hand-
+                                   over count one higher.
+sweep 3 starts before release      Sweep 3 writes the write buffer over sweep 2, which is     TBD
+                                   never handed over. A release then hands over nothing until
+                                   sweep 3 completes, which is published at once.
+sweep 3 completes before release   Sweep 3 waits in place of sweep 2 and is counted in        TBD
+                                   SWEEPS_OVERWRITTEN too. The release hands over sweep 3.
+================================== ========================================================== ====================
 
 5 Where Requests Meet
 =====================

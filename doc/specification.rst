@@ -892,16 +892,32 @@ sweep_corners).
 6.1 Ranker
 ----------
 
-The ranker is a sorted register array with one cell per slot (``SLOTS_MAX`` cells). A cell holds
-the valid bit, the 9-bit key and the inverted slot number, so one unsigned compare gives the order
-of *Sweep Detector Data Formats and Arithmetic*, section 5, including slot order for equal keys.
-A new key is compared with every cell at once and inserted. The key broadcast is registered per
-group of 16 cells so that the compare-and-insert loop closes at 90 MHz. When the last slot is
-inserted, the order is copied to a shadow in one cycle and the array is free for the next sweep
-at once. The order then streams out of the shadow, best first, to the rank write-back and to the
-beam-select port. From the pop of the sweep's last record to the eighth beam-select strobe takes
-22 ``clk_sys`` cycles (244.4 ns), checked in the scheduler's unit testbench (cases full,
-b2b-coincident, b2b-ahead, b-not-live and after-reset).
+The ranker is a sorted register array with one cell per slot (``SLOTS_MAX`` cells, 140). A cell
+holds the valid bit, the 9-bit key and the inverted slot number, so one unsigned compare gives the
+order of *Sweep Detector Data Formats and Arithmetic*, section 5, including slot order for equal
+keys. A new key is compared with every cell at once and inserted. The key broadcast is registered
+per group of 16 cells (nine groups, the last of 12) so that the compare-and-insert loop closes at
+90 MHz. When the last slot is inserted, the order is copied in one cycle to one of two shadow
+arrays, and the array is free for the next sweep at once. The order then streams out of the
+shadow, best first, one entry per cycle, to the rank write-back and to the beam-select port. From
+the pop of the sweep's last record to the eighth beam-select strobe takes 22 ``clk_sys`` cycles
+(244.4 ns), checked in the scheduler's unit testbench (cases full, b2b-coincident, b2b-ahead,
+b-not-live, after-reset and long-then-single).
+
+Ranks 8 and up take the table's write port only when no slot write waits, so a 140-slot order
+takes about 153 cycles (1.70 us) to stream out. With one shadow, the copy of a one-slot sweep that
+follows within about 1 us waited for that drain, and its push ended about 1.43 us after its last
+chip (design review, DR-38). The copy therefore goes to the shadow that is empty, and the newer
+order streams out ahead of what is left of the older one, which resumes once the newer is out.
+Before the copy the ranker stops streaming and lets its two-entry output stage empty, at most a
+few cycles. A copy finds both shadows busy only if three sweeps end within about 1.7 us, which
+needs frames less than 1 us apart, and then waits for the older one to finish.
+
+When the two orders belong to the same table buffer, the older sweep was waiting for the host's
+release and the newer one has overwritten it (section 6.4), so it will never be handed over. The
+copy then drops what is left of the older order, because its late rank write-back would rewrite
+word 0 of slots that the newer sweep has already written. Orders of different buffers are both
+written back in full, each to its own buffer.
 
 6.2 Metric table
 ----------------
@@ -1109,8 +1125,9 @@ operation. That wait comes after the ranking and does not delay the beam-select 
 
 Each store is four lanes of 16 bits, lane i holding the samples whose index is i modulo 4, so a
 slot takes 48 words per lane. A lane holds 2 x ``SLOTS_MAX`` x 48 words, addressed as
-buffer x ``SLOTS_MAX`` x 48 + slot x 48 + block, with the products made by shifts and adds. Yosys
-maps a store to 48 DP16KD (4K x 4) at 128 slots and to 56 DP16KD (2K x 9) at 140 slots.
+buffer x ``SLOTS_MAX`` x 48 + slot x 48 + block, with the products made by shifts and adds. At
+140 slots a lane holds 13,440 words, and Yosys maps each lane to 14 DP16KD in 2K x 9 mode, seven
+deep and two wide, so a store takes 56 (release 1.0 at 128 slots took 48 in 4K x 4 mode).
 
 The read port on ``clk_bus`` takes a buffer, a slot and a host word m (0 to 95). It reads block
 m >> 1 and returns samples 2m and 2m + 1 of the slot in bits 15 to 0 and 31 to 16, exactly 2
@@ -1124,8 +1141,7 @@ Each store is placed on the side of the die of its stream's LVDS bank. The flow 
 ``scripts/floorplan.py``, run by nextpnr before placement, binds every DP16KD of ``u_snip_a``,
 history included, to a site in columns 0 to 37 and every one of ``u_snip_b`` to a site in columns 87
 to 125, taking the sites column by column from the die's edge. Each side holds 64 EBR sites in the
-four EBR rows (y = 22, 46, 70 and 82), for the 50 that a store takes at 128 slots and the 58 it
-takes at 140. A region constraint alone let the static placer leave one block outside it on three
+four EBR rows (y = 22, 46, 70 and 82), for the 58 that a store takes at 140 slots. A region constraint alone let the static placer leave one block outside it on three
 of four seeds. After routing ``scripts/placement_dump.py`` lists the site of every DP16KD, and
 ``scripts/check_floorplan.py`` fails the place-and-route stage unless every store EBR lies on its
 side and each store has at least 48. On the four seeds of the final set of record
@@ -1416,24 +1432,24 @@ scenarios 687.5 ns (dr4_full). Two records per frame against 90 ``clk_sys`` cycl
 A sweep's readout holds both streams' snippets and the metric table. The byte counts are given
 in the following table.
 
-====================== ===================================== =============== ===============
-Part                   Size                                  128 slots       140 slots
-====================== ===================================== =============== ===============
-snippets               192 samples x 2 bytes x slots x 2     98,304 bytes    107,520 bytes
-metric table           32 bytes x slots                      4,096 bytes     4,480 bytes
-registers              256 bytes, read in the same burst     256 bytes       256 bytes
-total                  sum                                   102,656 bytes   112,256 bytes
-====================== ===================================== =============== ===============
+====================== ===================================== ===============
+Part                   Size                                  140 slots
+====================== ===================================== ===============
+snippets               192 samples x 2 bytes x 140 x 2       107,520 bytes
+metric table           32 bytes x 140                        4,480 bytes
+registers              256 bytes, read in the same burst     256 bytes
+total                  sum                                   112,256 bytes
+====================== ===================================== ===============
 
 The quad-SPI port moves one nibble per SCK cycle, 25 MB/s at 50 MHz. The burst needs 8 SCK for
 the command, 6 for the address, 10 dummy cycles and 2 for the ready byte, 26 SCK (0.52 us) in
-all. The 128-slot sweep then reads in 102,656 x 2 = 205,312 SCK periods, 4.106 ms, and the
-140-slot sweep in 224,512 periods, 4.490 ms. A status read before and a release write after add
-26 + 8 and 8 + 6 + 8 SCK, about 1.1 us. Both stay under 5 ms, with 0.89 ms and 0.51 ms of margin.
+all. The 140-slot sweep then reads in 112,256 x 2 = 224,512 SCK periods, 4.490 ms. A status read
+before and a release write after add 26 + 8 and 8 + 6 + 8 SCK, about 1.1 us, which leaves 0.51 ms
+of the 5 ms limit. A sweep of fewer slots can be read in less time, since its table entries and
+snippets are the first of each region (*Sweep Detector Interface*, section 4.3).
 
-The requirement's "about 100 KB" matches the 128-slot figure (102,400 bytes of snippets and table
-are exactly 100 KiB). At 140 slots the sweep grows to about 109 KiB, and the 5 ms limit still
-holds.
+The requirement's "about 100 KB" is the 128-slot figure of release 1.0 (102,400 bytes of snippets
+and table are exactly 100 KiB, read in 4.106 ms). At 140 slots the sweep grows to about 109 KiB.
 
 The back end has ample rate. The host takes a 32-bit word every 8 SCK (160 ns), while ``clk_bus``
 pushes one word per cycle (16.7 ns) into the 16-word readout FIFO. The first word must be in the
@@ -1498,33 +1514,32 @@ large DC offset at the input reduces the detection margin of the first frames.
 10.6 Memories and multipliers
 -----------------------------
 
-The snippet stores set the EBR count. A slot needs 192 / 4 = 48 words per lane. At 128 slots a
-lane holds 2 x 128 x 48 = 12,288 words of 16 bits, which Yosys maps to twelve EBRs in 4K x 4 mode,
-and at 140 slots 13,440 words, fourteen EBRs in 2K x 9 mode. The whole design was synthesized (``make synth``,
-Yosys ``synth_ecp5``) with 129 DP16KD (record pnr-2026-12-21-whole-image). The EBR counts are given in the following
-table, those of the single units from Yosys runs of each unit alone.
+The snippet stores set the EBR count. A slot needs 192 / 4 = 48 words per lane, and at 140 slots a
+lane holds 2 x 140 x 48 = 13,440 words of 16 bits, which Yosys maps to fourteen EBRs in 2K x 9
+mode. The whole design was synthesized at 140 slots (``make synth``, Yosys ``synth_ecp5``) with
+150 DP16KD, the sum of the rows of the following table, which also gives the 128-slot counts of
+release 1.0 (record release-1.0-2026-12-22, 129 in all).
 
 ============================================= ========= ========= ===============================
 Memory                                        128 slots 140 slots Source
 ============================================= ========= ========= ===============================
 receive core, both streams                    24        24        synthesis of the design
-slot information of the scheduler             1         2         synthesis, 140 slots derived
-metric table with ECC, 72-bit words           4         8         synthesis of the unit
-snippet stores, 4 lanes x 2 buffers x 2       96        112       synthesis of the unit
-sample histories, 512 x 64 bits x 2           4         4         synthesis of the unit
+slot information of the scheduler             1         2         synthesis of the design
+metric table with ECC, 72-bit words           4         8         synthesis of the design
+snippet stores, 4 lanes x 2 buffers x 2       96        112       synthesis of the design
+sample histories, 512 x 64 bits x 2           4         4         synthesis of the design
 readout FIFO, 16 x 32 bits                    0         0         LUT RAM
-total                                         129       150       sum of the rows
+total                                         129       150       synthesis of the design
 device                                        208       208       LFE5U-85F
 ============================================= ========= ========= ===============================
 
 Each stream's 12 EBRs in the receive core hold the Ca delay (4), the longest correlator stage
 delay (4), the product energy delay (3) and the noise ring (1). The metric table is addressed by
 {buffer, slot, word} with a power-of-two slot field, so 140 slots take the space of 256, and the
-table grows from 4 to 8 EBRs (512 x 36, two wide and two or four deep) and the slot information
-from 1 to 2. SECDED adds 8 bits to each 64-bit word, which the 36-bit-wide EBR mode holds at no
-extra count. The total of 129 at 128 slots is 62% of the device, and 150 at 140 slots is 72%. The
-requirements estimate 128 RAMs, with 16 for the tables and 4 for the readout FIFOs, where the
-design takes 4 and none.
+table takes 8 EBRs (512 x 36, two wide and four deep) against 4 at 128 slots, and the slot
+information 2 against 1. SECDED adds 8 bits to each 64-bit word, which the 36-bit-wide EBR mode
+holds at no extra count. The 150 EBRs are 72% of the device. The requirements estimate 128 RAMs,
+with 16 for the tables and 4 for the readout FIFOs, where the design takes 10 and none.
 
 The multipliers per stream are given in the following table, as synthesis mapped them. Every
 product in the list becomes a MULT18X18D, the channel filter's constant taps included, and the
