@@ -50,14 +50,23 @@ module ranker
   logic                 copy_pending;
   logic [INFO_BITS-1:0] pending_info;
   logic [SLOT_BITS:0]   inserted;
-  logic [SLOT_BITS:0]   remaining;
+  logic [1:0][SLOT_BITS:0] remaining;
+  logic                 copy_wait;
   logic [1:0]           held;
   logic                 copy_issue;
+  logic                 copy_bank;
+  logic                 drop_other;
   logic                 accept;
+  logic                 shift_control;
 
+  // Copy target
+  // A copy goes to the empty shadow. Before it the stream stops and the
+  // output stage empties, so the stage never holds entries of two orders.
   assign in_ready   = !copy_pending;
   assign accept     = in_valid && in_ready;
-  assign copy_issue = copy_pending && remaining == 0 && held == 0;
+  assign copy_bank  = remaining[0] != 0;
+  assign copy_wait  = copy_pending && (remaining[0] == 0 || remaining[1] == 0);
+  assign copy_issue = copy_wait && held == 0 && !shift_control;
 
   always_ff @(posedge clk)
     if (rst) begin
@@ -84,7 +93,7 @@ module ranker
   // Cell groups
   // ==========================================================================
   // Each group has its own copy of the broadcast registers and of the shadow
-  // shift enable, so neither fan-out sits on a critical path. The copies are
+  // shift enables, so neither fan-out sits on a critical path. The copies are
   // local to the group and their processes carry keep, because synthesis
   // would otherwise merge them back into one.
   //
@@ -97,8 +106,9 @@ module ranker
 
   logic [WIDTH-1:0]     entry_n [SLOTS];
   logic [SLOTS-1:0]     better;
-  logic [SLOT_BITS-1:0] shadow  [SLOTS];
+  logic [SLOT_BITS-1:0] shadow  [2][SLOTS];
   logic                 shift_next;
+  logic                 shift_bank_next;
   logic                 copy_stage;
 
   for (genvar g = 0; g < GROUPS; g++) begin : g_group
@@ -106,7 +116,8 @@ module ranker
     logic             insert;
     logic             flush;
     logic             copy;
-    logic             shift;
+    logic [1:0]       load;
+    logic [1:0]       shift;
     logic             rst_cells;
 
     (* keep *)
@@ -119,12 +130,14 @@ module ranker
         insert <= 1'b0;
         flush  <= 1'b0;
         copy   <= 1'b0;
-        shift  <= 1'b0;
+        load   <= '0;
+        shift  <= '0;
       end else begin
         insert <= accept && !in_clear;
         flush  <= accept && in_clear;
         copy   <= copy_issue;
-        shift  <= shift_next;
+        load   <= {copy_issue && copy_bank, copy_issue && !copy_bank};
+        shift  <= {shift_next && shift_bank_next, shift_next && !shift_bank_next};
       end
 
     (* keep *)
@@ -147,11 +160,13 @@ module ranker
             entry_n[k] <= ~value;
         end
 
-      always_ff @(posedge clk)
-        if (copy)
-          shadow[k] <= (k + 1 < SLOTS) ? entry_n[(k + 1 < SLOTS) ? k + 1 : k][SLOT_BITS-1:0] : '0;
-        else if (shift)
-          shadow[k] <= (k + 1 < SLOTS) ? shadow[(k + 1 < SLOTS) ? k + 1 : k] : '0;
+      for (genvar b = 0; b < 2; b++) begin : g_bank
+        always_ff @(posedge clk)
+          if (load[b])
+            shadow[b][k] <= (k + 1 < SLOTS) ? entry_n[(k + 1 < SLOTS) ? k + 1 : k][SLOT_BITS-1:0] : '0;
+          else if (shift[b])
+            shadow[b][k] <= (k + 1 < SLOTS) ? shadow[b][(k + 1 < SLOTS) ? k + 1 : k] : '0;
+      end
     end
   end
 
@@ -161,22 +176,51 @@ module ranker
   // The best entry goes straight to the output stage at the copy and the
   // shadow takes the rest. The shadow then shifts into a two-entry output
   // stage on a registered enable, which keeps the consumer's ready off the
-  // 1,000-flop enable net.
+  // 1,000-flop enable net. The newest order streams first, and an older
+  // one resumes when it is out. A copy into the buffer of the other order
+  // drops the rest of that order, a waiting sweep that was overwritten.
 
   logic [SLOT_BITS:0]   copy_count;
-  logic                 shift_control;
+  logic                 stage_bank;
+  logic                 bank;
+  logic                 push_bank;
   logic                 push, take;
   logic [1:0]           held_next;
-  logic [SLOT_BITS:0]   remaining_next;
-  logic [SLOT_BITS-1:0] next_rank;
+  logic [1:0][SLOT_BITS:0]   remaining_next;
+  logic [1:0][SLOT_BITS-1:0] next_rank;
+  logic [1:0][INFO_BITS-1:0] bank_info;
   logic [SLOT_BITS-1:0] skid_slot, skid_rank;
+  logic [INFO_BITS-1:0] skid_info;
   logic                 skid_last;
+  logic                 push_last;
 
-  assign push           = shift_control;
-  assign take           = held != 0 && out_ready;
-  assign held_next      = copy_stage ? 2'd1 : held + 2'(push) - 2'(take);
-  assign remaining_next = copy_stage ? copy_count - 1'b1 : remaining - (SLOT_BITS+1)'(push);
-  assign shift_next     = remaining_next != 0 && held_next != 2'd2;
+  logic [SLOT_BITS:0]   other_remaining;
+  logic [INFO_BITS-1:0] other_info;
+
+  assign other_remaining = copy_bank ? remaining[0] : remaining[1];
+  assign other_info      = copy_bank ? bank_info[0] : bank_info[1];
+  assign drop_other      = other_remaining != 0 && other_info[0] == pending_info[0];
+  assign push       = shift_control;
+  assign take       = held != 0 && out_ready;
+  assign held_next  = copy_stage ? 2'd1 : held + 2'(push) - 2'(take);
+  assign push_last  = remaining[push_bank] == 1;
+
+  always_comb
+    for (int b = 0; b < 2; b++)
+      if (copy_stage && int'(stage_bank) == b)
+        remaining_next[b] = copy_count - 1'b1;
+      else if (copy_issue && drop_other && int'(copy_bank) != b)
+        remaining_next[b] = '0;
+      else
+        remaining_next[b] = remaining[b] - (SLOT_BITS+1)'(push && int'(push_bank) == b);
+
+  // The stream follows the bank of the last copy and turns to the other
+  // bank once that one is out. It pauses while a copy waits for the output
+  // stage, but not while the copy waits for a shadow to empty.
+  assign shift_bank_next = copy_stage ? stage_bank
+                           : (remaining_next[bank] == 0 ? !bank : bank);
+  assign shift_next      = !copy_wait && remaining_next[shift_bank_next] != 0
+                           && held_next != 2'd2;
 
   always_ff @(posedge clk)
     if (rst) begin
@@ -185,44 +229,55 @@ module ranker
       shift_control <= 1'b0;
       copy_stage    <= 1'b0;
       copied        <= 1'b0;
+      bank          <= 1'b0;
     end else begin
       copy_stage    <= copy_issue;
       copied        <= copy_stage;
       shift_control <= shift_next;
       remaining     <= remaining_next;
       held          <= held_next;
+      bank          <= shift_bank_next;
+    end
 
-      if (copy_issue) begin
-        copy_count <= inserted;
-        out_info   <= pending_info;
+  always_ff @(posedge clk) begin
+    push_bank <= shift_bank_next;
+
+    if (copy_issue) begin
+      copy_count            <= inserted;
+      stage_bank            <= copy_bank;
+      bank_info[copy_bank]  <= pending_info;
+    end
+
+    if (copy_stage) begin
+      out_slot              <= entry_n[0][SLOT_BITS-1:0];
+      out_rank              <= '0;
+      out_last              <= copy_count == 1;
+      out_info              <= bank_info[stage_bank];
+      next_rank[stage_bank] <= 1;
+    end else begin
+      if (push)
+        next_rank[push_bank] <= next_rank[push_bank] + 1'b1;
+
+      // head and skid registers
+      if (take && (held == 2'd2 || !push)) begin
+        out_slot  <= skid_slot;
+        out_rank  <= skid_rank;
+        out_last  <= skid_last;
+        out_info  <= skid_info;
       end
-
-      if (copy_stage) begin
-        out_slot  <= entry_n[0][SLOT_BITS-1:0];
-        out_rank  <= '0;
-        out_last  <= copy_count == 1;
-        next_rank <= 1;
-      end else begin
-        if (push)
-          next_rank <= next_rank + 1'b1;
-
-        // head and skid registers
-        if (take && (held == 2'd2 || !push)) begin
-          out_slot  <= skid_slot;
-          out_rank  <= skid_rank;
-          out_last  <= skid_last;
-        end
-        if (push && (held == 2'd0 || (held == 2'd1 && take))) begin
-          out_slot  <= shadow[0];
-          out_rank  <= next_rank;
-          out_last  <= remaining == 1;
-        end else if (push) begin
-          skid_slot <= shadow[0];
-          skid_rank <= next_rank;
-          skid_last <= remaining == 1;
-        end
+      if (push && (held == 2'd0 || (held == 2'd1 && take))) begin
+        out_slot  <= shadow[push_bank][0];
+        out_rank  <= next_rank[push_bank];
+        out_last  <= push_last;
+        out_info  <= bank_info[push_bank];
+      end else if (push) begin
+        skid_slot <= shadow[push_bank][0];
+        skid_rank <= next_rank[push_bank];
+        skid_last <= push_last;
+        skid_info <= bank_info[push_bank];
       end
     end
+  end
 
   assign out_valid = held != 0;
 
