@@ -195,11 +195,11 @@ module ranker
   logic                 push_last;
 
   logic [SLOT_BITS:0]   other_remaining;
-  logic [INFO_BITS-1:0] other_info;
+  logic                 other_buffer;
 
   assign other_remaining = copy_bank ? remaining[0] : remaining[1];
-  assign other_info      = copy_bank ? bank_info[0] : bank_info[1];
-  assign drop_other      = other_remaining != 0 && other_info[0] == pending_info[0];
+  assign other_buffer    = copy_bank ? bank_info[0][0] : bank_info[1][0];
+  assign drop_other      = other_remaining != 0 && other_buffer == pending_info[0];
   assign push       = shift_control;
   assign take       = held != 0 && out_ready;
   assign held_next  = copy_stage ? 2'd1 : held + 2'(push) - 2'(take);
