@@ -162,15 +162,29 @@ $(SYNTH_DIR)/done: $(SYNTH_DIR)/inputs.sha
 	$(YOSYS) -q -l $(SYNTH_DIR)/synth.log -s scripts/synth.ys
 	@touch $@
 
-synth: tools $(SYNTH_DIR)/done
+# Synthesis merges equal registers, even some in processes marked keep, so
+# the listed register copies are counted before the netlist is placed.
+COPIES := scripts/register_copies.txt
+
+$(SYNTH_DIR)/copies.sha: $(SYNTH_DIR)/done FORCE
+	$(call hash_inputs,$(SYNTH_JSON) $(COPIES) scripts/check_copies.py,)
+
+$(SYNTH_DIR)/copies.done: $(SYNTH_DIR)/copies.sha
+	@rm -f $@
+	$(PYTHON) scripts/check_copies.py --netlist $(SYNTH_JSON) --list $(COPIES) \
+	  --out $(SYNTH_DIR)/copies.txt
+	@touch $@
+
+synth: tools $(SYNTH_DIR)/copies.done
 	@$(PYTHON) scripts/synth_report.py $(SYNTH_DIR)/stat.txt --log $(SYNTH_DIR)/synth.log
+	@cat $(SYNTH_DIR)/copies.txt
 
 # ============================================================================
 # Packing
 # ============================================================================
 PACK_DIR := $(BUILD)/pack
 
-$(PACK_DIR)/inputs.sha: $(SYNTH_DIR)/done FORCE
+$(PACK_DIR)/inputs.sha: $(SYNTH_DIR)/copies.done FORCE
 	$(call hash_inputs,$(SYNTH_JSON) $(LPF) scripts/pinout.py scripts/pnr_report.py,$(shell $(NEXTPNR) --version 2>&1))
 
 $(PACK_DIR)/done: $(PACK_DIR)/inputs.sha
@@ -205,7 +219,7 @@ PNR_OPTIONS := --placer heap --router router2 --tmg-ripup
 # after PNR_TIMEOUT and its seed fails. A good run takes 14 to 22 minutes.
 PNR_TIMEOUT ?= 45m
 
-$(PNR_DIR)/seed%/inputs.sha: $(SYNTH_DIR)/done FORCE
+$(PNR_DIR)/seed%/inputs.sha: $(SYNTH_DIR)/copies.done FORCE
 	$(call hash_inputs,$(SYNTH_JSON) $(LPF) $(PNR_CHECKS),$(shell $(NEXTPNR) --version 2>&1) $(PNR_OPTIONS) seed $*)
 
 $(PNR_DIR)/seed%/done: $(PNR_DIR)/seed%/inputs.sha

@@ -2006,13 +2006,54 @@ the snippet writers' copy valid to the write enables of their 50 EBRs,
 the B crossing's read reset to its empty compare, the window unit's held valid, the correlator's
 RAM address and the reset of the clk_a snapshot's hold registers. Copies of these registers, one
 per group of loads, are the next step. The seeds of one netlist spread by about 4 to 10% in
-``clk_a``, so the margin of a seed can be lost to a change in the receive chains. The quad-SPI
-target is kept in a region beside bank 4 (columns 96 to 124, rows 78 to 94) for the IO budget of
-section 10.9. HeAP places the region's 405 cells, and ``scripts/check_floorplan.py`` fails the
-stage if one of them lies more than four tiles outside it. HeAP leaves a few cells of the clk_bus
-side of the readout FIFO and of the command decode, which synthesis merges with the register bus
-across the boundary, outside the region (1 to 5 of the 405 cells, at most four tiles out, on the
-seeds of record release-1.0-2026-12-22).
+``clk_a``, so the margin of a seed can be lost to a change in the receive chains.
+
+Synthesis merges registers of equal function, and keep on their processes does not stop it in
+every case. Equal bits of one register in a kept process can be reduced to one flop, and a copy
+without keep can be merged into a kept one. ``make synth`` therefore counts the distinct flops behind every group of
+copies listed in ``scripts/register_copies.txt`` (``scripts/check_copies.py``), and the netlist
+goes to packing and placement only if every group has its count and no flop stands for two
+groups. Copy 0 of each correlator's resets has no load, because stage 0 of the correlator takes no
+reset, so synthesis removes it and 7 of the 8 copies remain.
+
+The quad-SPI target is kept in a region beside bank 4 (columns 96 to 124, rows 78 to 94) for the
+IO setup budget of section 10.9.3. HeAP places the region's 405 cells, but leaves a few cells of
+the clk_bus side of the readout FIFO and of the command decode, which synthesis merges with the
+register bus across the boundary, outside the region (1 to 5 of the 405 cells, at most four tiles
+out, on the seeds of record release-1.0-2026-12-22). ``scripts/check_floorplan.py`` fails the
+stage if a cell of ``u_qspi`` lies more than three tiles outside the region.
+
+10.10.1 Quad-SPI region allowance
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The region exists for the paths from IO[3:0] through the command and address decode to the SCK
+registers. Their delay is the term "pin to register, worst path, maximum" of the IO setup margin
+(section 10.9.3). nextpnr does not time a path that starts at a pin, but ``scripts/io_budget.py``
+follows every net and cell arc of the routed SDF from each input pin to every register input that
+it reaches, fails on a cell input with neither a delay arc nor a timing check, and requires the
+worst pin path of nextpnr's report to be one of the traced paths with the same delay. A cell on a
+pin path is therefore timed with its routed delays wherever it is placed, and the allowance of
+the region check only limits how far a cell may lie from the region. A cell d tiles outside the
+region, with its driver and its load inside, adds up to 2d tiles of routing to a path through it.
+The allowance is the largest d whose routing fits in the smallest IO setup margin of the routed
+seeds, from the figures of the following table.
+
+============================================ ========== =============================================
+Figure                                       Value      Source
+============================================ ========== =============================================
+smallest IO setup margin                     1.099 ns   seed 3 of record release-1.0-2026-12-22
+routing delay of one tile, up to five tiles  0.152 ns   nextpnr-ecp5 routing delay estimate for speed
+                                                        grade 8, two steps of 76 ps per tile
+routing of 2d tiles at the allowance         0.912 ns   derived, 2 x 3 x 0.152
+allowance outside the region                 3 tiles    derived, floor(1.099 / (2 x 0.152))
+============================================ ========== =============================================
+
+The estimate is above the routed delays. In the speed grade 8 timing database of Project Trellis,
+a span-2 wire continued by another takes 0.157 to 0.195 ns for two tiles (0.079 to 0.097 ns per
+tile). On seed 4 of record release-1.0-2026-12-22 the farthest cell outside the region lay four
+tiles out, which this allowance fails. The region and the check hold only the cells under
+``u_qspi``. Some LUTs of the pin paths take their names from the top-level net ``qspi_io_in`` and
+lie outside ``u_qspi``, so only ``scripts/io_budget.py`` times their routes.
 
 11 Changes Against the Architecture Plan
 ========================================

@@ -439,10 +439,13 @@ T-F10 Store and chain floorplan        Every DP16KD of u_snip_a lies in columns 
                                        wrong side, too few blocks or multipliers, a missing
                                        store, an old three-field line, an unparsed line and a
                                        missing file. Every logic cell of the quad-SPI target
-                                       lies in its region beside bank 4 or within four tiles
-                                       of it, or the stage fails (a cell eight tiles below or
-                                       five left of it, none placed), and the cells outside
-                                       the region itself are counted.
+                                       lies in its region beside bank 4 or within three tiles
+                                       of it, the allowance of the specification's section
+                                       10.10.1, or the stage fails (a cell three tiles out
+                                       passes, one four tiles left, above or both fails, as
+                                       do cells eight tiles above or five left and none
+                                       placed), and the cells outside the region itself are
+                                       counted.
 T-F11 Synthesis checks                 make synth fails when a CHECK pass of the synthesis log  exists
       (scripts/synth_report.py,        reports a problem, such as a register assigned from two
       tests/flow/                      processes, and when the log has no CHECK pass or a pass
@@ -457,6 +460,15 @@ T-F12 Worst endpoints                  Every register-to-register path of the ro
                                        unknown clock, an unparsed SDF line, a missing SDF, a
                                        combinational loop and a clock from the fabric, and
                                        agrees with nextpnr on the routed flow probe.
+T-F13 Register copies                  make synth counts the distinct flops behind every group  exists
+      (scripts/check_copies.py,        of kept register copies in scripts/register_copies.txt
+      tests/flow/                      and fails before packing on a group with no register,
+      test_check_copies.py)            fewer or more flops than listed, or a flop shared by
+                                       two groups. On a case synthesized in the test it passes
+                                       two kept copies and fails on two copies without keep
+                                       and on two kept bits of one process, which synthesis
+                                       merges, and on unparsed lines, an empty list and a
+                                       missing or broken netlist.
 ===== ================================ ======================================================== ==============
 
 7 Planted Faults

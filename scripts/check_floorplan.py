@@ -7,9 +7,9 @@
 # Reads the "name type x y" lines of scripts/placement_dump.py. Every block
 # RAM of a snippet store and every multiplier of a receive chain must lie on
 # its stream's side of the die, every logic cell of the quad-SPI target
-# must lie in or next to its region beside bank 4, and each group must have at least
-# its minimum count. A missing file, an unparsed line or an empty group
-# fails.
+# must lie in its region beside bank 4 or within QSPI_SLACK tiles of it, and
+# each group must have at least its minimum count. A missing file, an
+# unparsed line or an empty group fails.
 
 import argparse
 import sys
@@ -24,10 +24,12 @@ MIN_QSPI     = 1
 
 # The region bound in scripts/floorplan.py, columns then rows. HeAP leaves a
 # few cells of the clk_bus side, which synthesis merges with the register bus
-# across the boundary, up to three tiles outside it, so four are allowed.
+# across the boundary, outside it. A cell three tiles out on a pin path would
+# take 0.91 ns of the smallest IO setup margin of 1.099 ns, so three tiles
+# are allowed (Sweep Detector Specification, section 10.10.1).
 QSPI_REGION  = (96, 78, 124, 94)
 QSPI_CELLS   = ("TRELLIS_COMB", "TRELLIS_FF", "TRELLIS_RAMW")
-QSPI_SLACK   = 4
+QSPI_SLACK   = 3
 
 
 def qspi_distance(x, y):

@@ -2,12 +2,18 @@
 # test_check_floorplan.py  Store and multiplier floorplan check
 # ----------------------------------------------------------------------------
 
+import re
 import subprocess
 import sys
 from pathlib import Path
 
+import pytest
+
 ROOT   = Path(__file__).resolve().parents[2]
 SCRIPT = ROOT / "scripts" / "check_floorplan.py"
+
+sys.path.insert(0, str(ROOT / "scripts"))
+from check_floorplan import QSPI_SLACK  # noqa: E402
 
 
 def run(tmp_path, lines):
@@ -110,12 +116,29 @@ def test_qspi_flop_left_of_region_fails(tmp_path):
     assert result.returncode == 1
 
 
-def test_qspi_cells_next_to_region_pass(tmp_path):
-    # up to four tiles outside is allowed and reported
-    lines = [line.replace("TRELLIS_FF 124 94", "TRELLIS_FF 92 98") for line in stores()]
+def test_qspi_cells_just_inside_the_allowance_pass(tmp_path):
+    # three tiles left of the region and three above it
+    lines = [line.replace("TRELLIS_FF 124 94", "TRELLIS_FF 93 75") for line in stores()]
     result = run(tmp_path, lines)
     assert result.returncode == 0, result.stdout
-    assert "4 of them outside the region by at most 4 tiles" in result.stdout
+    assert "4 of them outside the region by at most 3 tiles" in result.stdout
+
+
+@pytest.mark.parametrize("x, y", [(92, 85), (100, 74), (92, 74)])
+def test_qspi_cell_just_outside_the_allowance_fails(tmp_path, x, y):
+    lines = stores()
+    index = lines.index("u_qspi.cell5 TRELLIS_COMB 105 85")
+    lines[index] = f"u_qspi.cell5 TRELLIS_COMB {x} {y}"
+    result = run(tmp_path, lines)
+    assert result.returncode == 1
+    assert f"u_qspi.cell5 at X{x}/Y{y}" in result.stdout
+
+
+def test_allowance_is_the_specification_figure():
+    text = (ROOT / "doc" / "specification.rst").read_text()
+    section = text.split("10.10.1 Quad-SPI region allowance", 1)[1].split("\n11 ", 1)[0]
+    found = re.findall(r"^allowance outside the region\s.*?\s(\d+)\s+tiles\s", section, re.M)
+    assert found == [str(QSPI_SLACK)]
 
 
 def test_missing_qspi_cells_fail(tmp_path):

@@ -180,8 +180,11 @@ Weaknesses and unchecked points:
    allowance can make either negative. The host and board figures (SCK high and low time of 45 %
    of the period, host output delay 0 to 3 ns, board 0 to 1 ns) and the radio figures are assumed
    too. nextpnr does not constrain a path that starts at a pin, so the quad-SPI target is kept in a
-   region beside bank 4. The floorplan check allows its cells four tiles outside the region, and on
-   seed 4 of the release run five cells lay outside it, the farthest exactly four tiles out.
+   region beside bank 4. The floorplan check allows its cells three tiles outside the region, the
+   distance whose routing fits in the smallest IO setup margin of the release run (Specification,
+   section 10.10.1). Seed 4 of the release run had a cell four tiles out, which the check now fails.
+   The region and the check hold only the cells under u_qspi, and some LUTs of the pin paths lie
+   outside it, so only the I/O budget times their routes.
 10. Hold is checked only as far as nextpnr-ecp5 0.11.1 analyses it. After routing it compares
     every register input with the launching registers of the same clock, using the minimum cell
     delays, the routed net delays (the same figures as for setup, no fast corner) and the
