@@ -95,16 +95,15 @@ module golay_correlator
   logic [6:0] age;
   logic [5:0] ram_count;
 
-  always_ff @(posedge clk) begin
-    if (rst_main) begin
-      age       <= '0;
-      ram_count <= '0;
-    end else begin
-      if (age != '1)
-        age <= age + 7'd1;
-      ram_count <= ram_count + 6'd1;
-    end
-  end
+  always_ff @(posedge clk)
+    if (rst_main)       age <= '0;
+    else if (age != '1) age <= age + 7'd1;
+
+  // Each RAM slice has a copy of ram_count, and keep holds this one apart
+  (* keep *)
+  always_ff @(posedge clk)
+    if (rst_main) ram_count <= '0;
+    else          ram_count <= ram_count + 6'd1;
 
   // ==========================================================================
   // Block RAM delays
@@ -146,11 +145,20 @@ module golay_correlator
     logic [SLICE_BITS-1:0] wr_data;
     logic [SLICE_BITS-1:0] rd_data;
     logic [SLICE_BITS-1:0] out;
+    logic [5:0]            slice_count;
+
+    // Each slice takes its own copy of ram_count, because one counter drove
+    // the address pins of every slice and the slices are placed apart. keep
+    // stops synthesis from merging the copies.
+    (* keep *)
+    always_ff @(posedge clk)
+      if (rst_main) slice_count <= '0;
+      else          slice_count <= ram_count + 6'd1;
 
     // 36-bit mode: address in bits 13:5, byte enables in bits 3:0. Read data
     // bits 17:0 leave on DOA, so both ports get the output register.
-    assign wr_addr = {3'b000, ram_count, 1'b0, 4'b1111};
-    assign rd_addr = {3'b000, ram_count + 6'(READ_CYCLES - CYCLES), 5'b00000};
+    assign wr_addr = {3'b000, slice_count, 1'b0, 4'b1111};
+    assign rd_addr = {3'b000, slice_count + 6'(READ_CYCLES - CYCLES), 5'b00000};
     assign wr_data = delay_in[s*SLICE_BITS +: SLICE_BITS];
 
 `ifdef SYNTHESIS

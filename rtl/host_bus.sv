@@ -459,7 +459,11 @@ module host_bus
     assign a_counts_bus[i]       = a_held[16*i +: 16];
   end
 
-  host_snapshot #(.WIDTH(A_WIDTH)) u_snapshot_a (
+  // The clk_a payload loads in groups of 16, each on its own enable
+  host_snapshot #(
+    .WIDTH      (A_WIDTH),
+    .HOLD_GROUP (16)
+  ) u_snapshot_a (
     .src_clk      (clk_a),
     .src_rst      (rst_a),
     .src_data     (a_payload),

@@ -8,7 +8,8 @@
 // after the pair reset carries data taken after the source's reset.
 
 module host_snapshot #(
-  parameter int WIDTH = 8
+  parameter int WIDTH      = 8,
+  parameter int HOLD_GROUP = WIDTH
 ) (
   input  logic             src_clk,
   input  logic             src_rst,
@@ -25,7 +26,10 @@ module host_snapshot #(
   logic src_ready;
   logic dst_valid;
 
-  toggle_handshake #(.WIDTH(WIDTH)) u_handshake (
+  toggle_handshake #(
+    .WIDTH      (WIDTH),
+    .HOLD_GROUP (HOLD_GROUP)
+  ) u_handshake (
     .src_clk   (src_clk),
     .src_rst   (src_rst),
     .src_valid (1'b1),

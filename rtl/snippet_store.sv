@@ -248,15 +248,18 @@ module snippet_store
   always_ff @(posedge clk) begin
     fetch_valid   <= running;
     fetch_address <= store_address;
-    copy_valid    <= fetch_valid;
     copy_address  <= fetch_address;
     copy_words    <= fetch_words;
 
-    if (rst || flush) begin
+    if (rst || flush)
       fetch_valid <= 1'b0;
-      copy_valid  <= 1'b0;
-    end
   end
+
+  // Each lane has a copy of copy_valid, and keep holds this one apart
+  (* keep *)
+  always_ff @(posedge clk)
+    if (rst || flush) copy_valid <= 1'b0;
+    else              copy_valid <= fetch_valid;
 
   // ==========================================================================
   // Status
@@ -301,9 +304,18 @@ module snippet_store
   for (genvar i = 0; i < LANES; i++) begin : g_lane
     logic [15:0] lane [LANE_WORDS];
     logic [15:0] lane_read;
+    logic        lane_valid;
+
+    // Each lane writes on its own copy of copy_valid, because one flop drove
+    // the write enables of every store EBR and the floorplan places the
+    // EBRs lane by lane. keep stops synthesis from merging the copies.
+    (* keep *)
+    always_ff @(posedge clk)
+      if (rst || flush) lane_valid <= 1'b0;
+      else              lane_valid <= fetch_valid;
 
     always_ff @(posedge clk)
-      if (copy_valid)
+      if (lane_valid)
         lane[copy_address] <= copy_words[16*i +: 16];
 
     always_ff @(posedge rd_clk)

@@ -10,7 +10,8 @@
 // transfer as a reference.
 
 module toggle_handshake #(
-  parameter int WIDTH = 8
+  parameter int WIDTH      = 8,
+  parameter int HOLD_GROUP = WIDTH
 ) (
   input  logic             src_clk,
   input  logic             src_rst,
@@ -24,7 +25,8 @@ module toggle_handshake #(
   output logic [WIDTH-1:0] dst_data
 );
 
-  localparam int SETTLE = 3;
+  localparam int SETTLE      = 3;
+  localparam int HOLD_GROUPS = (WIDTH + HOLD_GROUP - 1) / HOLD_GROUP;
 
   logic [WIDTH-1:0] src_hold;
 
@@ -46,6 +48,7 @@ module toggle_handshake #(
   // Source side
   // ==========================================================================
   logic src_block, src_clear;
+  logic src_toggle_next;
 
   sync_bits #(.WIDTH(4)) u_sync_to_src (
     .clk (src_clk),
@@ -64,21 +67,52 @@ module toggle_handshake #(
     .clear    (src_clear)
   );
 
-  assign src_ready = ~src_block & src_dst_open & (src_toggle == src_echo);
+  assign src_ready       = ~src_block & src_dst_open & (src_toggle == src_echo);
+  assign src_toggle_next = src_clear ? 1'b0 : (src_valid && src_ready) ? ~src_toggle : src_toggle;
 
   always_ff @(posedge src_clk) begin
     if (src_rst)          src_req <= 1'b1;
     else if (src_dst_ack) src_req <= 1'b0;
 
     src_ack <= src_dst_req;
+  end
 
-    if (src_clear)
-      src_toggle <= 1'b0;
-    else if (src_valid && src_ready)
-      src_toggle <= ~src_toggle;
+  // The toggle's copies in the hold groups share its D, and keep holds the
+  // toggle apart from them, because the crossing check finds it by name.
+  (* keep *)
+  always_ff @(posedge src_clk)
+    src_toggle <= src_toggle_next;
 
-    if (src_valid && src_ready)
-      src_hold <= src_data;
+  // Held payload
+  // With more than one group, each group of HOLD_GROUP bits loads on its
+  // own copy of src_toggle, so that no single enable spans a wide payload.
+  // keep stops synthesis from merging the copies.
+  for (genvar g = 0; g < HOLD_GROUPS; g++) begin : g_hold
+    localparam int LOW  = HOLD_GROUP * g;
+    localparam int BITS = (LOW + HOLD_GROUP <= WIDTH) ? HOLD_GROUP : WIDTH - LOW;
+
+    logic toggle;
+    logic load;
+
+    if (HOLD_GROUPS == 1) begin : g_shared
+      assign toggle = src_toggle;
+    end else begin : g_copy
+      /* verilator lint_off PROCASSINIT */
+      logic copy = 1'b0;
+      /* verilator lint_on PROCASSINIT */
+
+      (* keep *)
+      always_ff @(posedge src_clk)
+        copy <= src_toggle_next;
+
+      assign toggle = copy;
+    end
+
+    assign load = src_valid & ~src_block & src_dst_open & (toggle == src_echo);
+
+    always_ff @(posedge src_clk)
+      if (load)
+        src_hold[LOW +: BITS] <= src_data[LOW +: BITS];
   end
 
   // ==========================================================================

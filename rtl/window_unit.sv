@@ -60,6 +60,11 @@ module window_unit
   localparam int QUEUE_BITS  = $clog2(QUEUE_DEPTH);
   localparam int WIDTH       = WIN_EARLY + WIN_LATE;
 
+  // record groups of the hold and the queue write
+  localparam int RECORD_BITS   = $bits(frame_record_t);
+  localparam int RECORD_GROUP  = 16;
+  localparam int RECORD_GROUPS = (RECORD_BITS + RECORD_GROUP - 1) / RECORD_GROUP;
+
   function automatic logic [COUNT_BITS-1:0] bump(input logic [COUNT_BITS-1:0] count);
     return (count == '1) ? count : count + 1'b1;
   endfunction
@@ -397,6 +402,47 @@ module window_unit
       end
     end
 
+    // Record hold
+    // The hold loads in groups of RECORD_GROUP bits, each group on its own
+    // copy of held_valid, which also selects that group's queue write. One
+    // held_valid drove the load enables and selects of both whole records.
+    // keep stops synthesis from merging the copies with held_valid or with
+    // each other.
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (hold_taken[s])
+        held_valid <= 1'b0;
+      if (hold_free && (record_detect || close && record_miss))
+        held_valid <= 1'b1;
+      if (rst || flush)
+        held_valid <= 1'b0;
+    end
+
+    for (genvar g = 0; g < RECORD_GROUPS; g++) begin : g_hold
+      localparam int LOW  = RECORD_GROUP * g;
+      localparam int BITS = (LOW + RECORD_GROUP <= RECORD_BITS) ? RECORD_GROUP
+                                                                : RECORD_BITS - LOW;
+
+      logic valid;
+      logic load;
+
+      (* keep *)
+      always_ff @(posedge clk) begin
+        if (hold_taken[s])
+          valid <= 1'b0;
+        if (hold_free && (record_detect || close && record_miss))
+          valid <= 1'b1;
+        if (rst || flush)
+          valid <= 1'b0;
+      end
+
+      assign load = !valid || g_write[g].taken[s];
+
+      always_ff @(posedge clk)
+        if (load)
+          held[LOW +: BITS] <= next_record[LOW +: BITS];
+    end
+
     assign open_here = open_window && (count != (WINDOW_BITS + 1)'(WINDOWS));
 
     // Window edges of the stamp in open_stamp, loaded with it
@@ -487,20 +533,11 @@ module window_unit
       // tail is head plus count, kept as a register of its own
       tail <= tail_next;
 
-      // record hold
-      if (hold_taken[s])
-        held_valid <= 1'b0;
-      if (hold_free && (record_detect || close && record_miss))
-        held_valid <= 1'b1;
-      if (hold_free)
-        held <= next_record;
-
       if (rst || flush) begin
-        head       <= '0;
-        tail       <= '0;
-        count      <= '0;
-        live       <= '0;
-        held_valid <= 1'b0;
+        head  <= '0;
+        tail  <= '0;
+        count <= '0;
+        live  <= '0;
       end
       if (rst) begin
         extra_count[s]      <= '0;
@@ -529,6 +566,7 @@ module window_unit
   // the window close path.
 
   frame_record_t           queue [QUEUE_DEPTH];
+  frame_record_t           queue_word;
   logic [QUEUE_BITS-1:0]   queue_read, queue_write;
   logic [QUEUE_BITS:0]     queue_count, queue_count_next;
   logic                    queue_room;
@@ -547,9 +585,29 @@ module window_unit
   assign record_valid     = pop;
   assign record           = queue[queue_read];
 
+  // Queue write, one select per record group
+  for (genvar g = 0; g < RECORD_GROUPS; g++) begin : g_write
+    localparam int LOW  = RECORD_GROUP * g;
+    localparam int BITS = (LOW + RECORD_GROUP <= RECORD_BITS) ? RECORD_GROUP
+                                                              : RECORD_BITS - LOW;
+
+    logic       valid_a, valid_b;
+    logic       pick_b, pushed;
+    logic [1:0] taken;
+
+    assign valid_a = g_stream[0].g_hold[g].valid;
+    assign valid_b = g_stream[1].g_hold[g].valid;
+    assign pick_b  = valid_b && (!valid_a || favour_b);
+    assign pushed  = queue_room && (valid_a || valid_b);
+    assign taken   = {pushed && pick_b, pushed && !pick_b};
+
+    assign queue_word[LOW +: BITS] = pick_b ? hold_record[1][LOW +: BITS]
+                                            : hold_record[0][LOW +: BITS];
+  end
+
   always_ff @(posedge clk) begin
     if (push) begin
-      queue[queue_write] <= take_b ? hold_record[1] : hold_record[0];
+      queue[queue_write] <= queue_word;
       queue_write        <= queue_write + 1'b1;
       favour_b           <= !take_b;
     end
