@@ -21,7 +21,8 @@ $(COVERAGE_DIR)/obj_s%/Vtb: $(TB_SOURCES) tb/tb_resets.svh tb/qspi_host.sv
 	    $(TB_SOURCES) > $(COVERAGE_DIR)/build_s$*.log 2>&1 \
 	    || (tail -40 $(COVERAGE_DIR)/build_s$*.log; exit 1)
 
-tb-coverage: $(COVERAGE_DIR)/obj_s8/Vtb
+tb-coverage:
+	$(call tb_models,ci,$(COVERAGE_DIR))
 	@rm -rf $(COVERAGE_DIR)/*/coverage.dat $(COVERAGE_DIR)/merged.* $(COVERAGE_DIR)/annotated
 	status=0; \
 	$(PYTHON) tb/run.py --set ci --jobs $(TB_JOBS) --build $(COVERAGE_DIR) --coverage || status=1; \
@@ -37,21 +38,33 @@ tb-coverage: $(COVERAGE_DIR)/obj_s8/Vtb
 # ==========================================================================
 # Gate-level smoke test
 # ==========================================================================
-# The netlist is synthesized with the testbench's slot count and
-# calibration dwell as top-level parameters, because a netlist has none.
-# host_readout reads the table and both snippet stores over the quad-SPI
-# port, which basic leaves untouched.
+# The netlist is synthesized with the slot-count reset value of the RTL,
+# which ships, and with the testbench's calibration dwell, because a
+# netlist has no parameters. The reset value is read from the RTL.
+# basic_140 and host_readout_140 are basic and host_readout on that reset
+# value. Each reads SLOT_COUNT at 140 and writes 8 before its first sweep,
+# so the sweeps stay short and every slot that the host reads was filled.
+# host_readout_140 reads the table and both snippet stores over the
+# quad-SPI port, which basic_140 leaves untouched.
 # The Yosys cell models are read where they are installed, after the
 # models of tb/gate, which replace or add to them. The netlist holds
 # TRELLIS_IO in place of BB, so the project's BB model is left out.
 GATE_DIR    := $(RELEASE_BUILD)/gate
-GATE_SLOTS  := 8
-GATE_CASE   := basic host_readout
+GATE_SLOTS  := $(shell sed -n 's/^ *parameter int SLOT_COUNT_RESET *= *\([0-9][0-9]*\).*/\1/p' \
+                 rtl/sweep_detector_top.sv)
+GATE_CASE   := basic_140 host_readout_140
 GATE_MODELS := tb/gate/TRELLIS_IO.sv tb/gate/DP16KD.sv tb/gate/MULT18X18D.sv \
                $(filter-out sim/ecp5/BB.sv,$(SIM_MODELS))
 GATE_LIMIT  ?= 3600
 
-$(GATE_DIR)/netlist.v: $(RTL) $(IO_CELLS) tb/gate/synth_gate.ys
+# Rewritten only when a value changes, so that the netlist follows it
+$(GATE_DIR)/parameters.txt: FORCE
+	@mkdir -p $(@D)
+	@if [ -z "$(GATE_SLOTS)" ]; then echo "tb-gate: no SLOT_COUNT_RESET in rtl/sweep_detector_top.sv"; exit 1; fi
+	@echo 'SLOT_COUNT_RESET=$(GATE_SLOTS) CAL_DWELL=$(TB_CAL_DWELL)' > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; fi
+
+$(GATE_DIR)/netlist.v: $(RTL) $(IO_CELLS) tb/gate/synth_gate.ys $(GATE_DIR)/parameters.txt
 	@mkdir -p $(@D)
 	@printf '%s\n' $(SLANG_CELLS) -G SLOT_COUNT_RESET=$(GATE_SLOTS) -G CAL_DWELL=$(TB_CAL_DWELL) \
 	  --keep-hierarchy $(RTL) > $(GATE_DIR)/sources.f

@@ -122,21 +122,25 @@ MAP_END        = SWEEP_BYTES
 ADDRESS_MASK   = 0xFFFFFF
 
 
+REGIONS = (("table", TABLE_BASE, ENTRY_BYTES), ("snippet_a", SNIPPET_A_BASE, SNIPPET_BYTES),
+           ("snippet_b", SNIPPET_B_BASE, SNIPPET_BYTES))
+
+
 def address_of(value):
-    # An integer, a register name, or {"table" | "snippet_a" | "snippet_b": slot, "offset": n}
+    # An integer, a register name, MAP_END, or {"table" | "snippet_a" |
+    # "snippet_b": slot, "offset": n}, where slot "last" is SLOTS_MAX - 1
     if isinstance(value, int):
         return value
     if isinstance(value, str):
         if value in REGISTERS:
             return REGISTERS[value]
+        if value == "MAP_END":
+            return MAP_END
         return int(value, 0)
-    offset = value.get("offset", 0)
-    if "table" in value:
-        return TABLE_BASE + ENTRY_BYTES * value["table"] + offset
-    if "snippet_a" in value:
-        return SNIPPET_A_BASE + SNIPPET_BYTES * value["snippet_a"] + offset
-    if "snippet_b" in value:
-        return SNIPPET_B_BASE + SNIPPET_BYTES * value["snippet_b"] + offset
+    for region, base, size in REGIONS:
+        if region in value:
+            slot = P.SLOTS_MAX - 1 if value[region] == "last" else value[region]
+            return base + size * slot + value.get("offset", 0)
     raise ValueError(f"unknown address {value}")
 
 

@@ -2,7 +2,7 @@
 # run.py  Scenario runner for the top-level testbench
 # ----------------------------------------------------------------------------
 # Usage: python3 tb/run.py --set ci|full [--jobs N] [--cases DIR] [--build DIR]
-#                          [--coverage] [--timeout S] [scenario ...]
+#                          [--coverage] [--timeout S] [--slot-counts] [scenario ...]
 #
 # Each scenario of tests/cases/*.json in the set is expanded by
 # tb/scenario.py, simulated by build/tb/obj_s<slots>/Vtb and checked by
@@ -10,7 +10,8 @@
 # runs, a failure is reported as XFAIL and a pass as XPASS, which fails the
 # run so that the list is kept up to date. A simulation that does not end,
 # a run the checker cannot read and a failure outside the known failure's
-# listed checks are a FAIL all the same.
+# listed checks are a FAIL all the same. --slot-counts only lists the slot
+# counts of the selected scenarios, one compiled model each.
 
 import argparse
 import concurrent.futures
@@ -27,7 +28,7 @@ sys.path.insert(0, os.path.join(ROOT, "tb"))
 import scenario  # noqa: E402
 
 BUILD     = os.path.join(ROOT, "build", "tb")
-TIMEOUT_S = {"ci": 300, "full": 1200}
+TIMEOUT_S = {"ci": 300, "full": 1200, "gate": 3600}
 
 
 def load_cases(folder, selected_set, names):
@@ -111,6 +112,7 @@ def main():
     parser.add_argument("--build", default=BUILD)
     parser.add_argument("--coverage", action="store_true")
     parser.add_argument("--timeout", type=float)
+    parser.add_argument("--slot-counts", action="store_true")
     parser.add_argument("names", nargs="*")
     args = parser.parse_args()
     BUILD = os.path.abspath(args.build)
@@ -118,6 +120,9 @@ def main():
     cases = load_cases(args.cases, args.set, args.names)
     if not cases:
         raise SystemExit(f"no scenario in set {args.set}")
+    if args.slot_counts:
+        print(" ".join(str(slots) for slots in sorted({int(case["slots"]) for case in cases})))
+        return 0
     start = time.time()
     with concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs) as pool:
         results = list(pool.map(lambda case: run_case(case, args.coverage, args.timeout),

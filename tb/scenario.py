@@ -16,7 +16,7 @@
 #   host.json        the same operations with their checks, for tb/check.py
 #
 # Scenario file (JSON). "slots" selects the compiled model (SLOT_COUNT_RESET)
-# and "set" is ci or full. "clocks" gives ppm_a (stream A against the 30 MHz
+# and "set" is ci, full or gate (run by name only, as on the netlist). "clocks" gives ppm_a (stream A against the 30 MHz
 # reference), phase_b_ns and the sinusoidal wander of B against A (wander_ppm
 # peak frequency offset, wander_period_us). "skew" draws every lane's skew
 # from +-frac_ps plus +-bits whole bits. Each entry of "sweeps" has "frames"
@@ -225,8 +225,9 @@ def frame_by_ref(sweeps, ref):
 # wait_sweep. Kind: read (address, bytes), write (address, data, edges more
 # SCK), command (an unknown command byte, then edges more SCK), release
 # (CONTROL bit 0) or sweep_read (sweep n, slots, whole burst or by region).
-# An address is a number, a register name or {"table" | "snippet_a" |
-# "snippet_b": slot, "offset": bytes}.
+# An address is a number, a register name, MAP_END (the first unmapped
+# byte) or {"table" | "snippet_a" | "snippet_b": slot, "offset": bytes},
+# where slot "last" is SLOTS_MAX - 1.
 # Options: cut_edges (CS_n rises after that SCK rise), pauses [[edge, ns]],
 # tail_ns (last SCK rise to CS_n rise), cs_high_ns, release_edge, period_ns,
 # retries. Checks: sweep (expected contents), expect (register values),

@@ -35,15 +35,25 @@ $(TB_BUILD)/obj_s%/Vtb: $(TB_SOURCES) tb/tb_resets.svh tb/qspi_host.sv
 	$(TB_VERILATOR) -GSLOT_COUNT=$* --Mdir $(TB_BUILD)/obj_s$* -o Vtb $(TB_SOURCES) \
 	    > $(TB_BUILD)/build_s$*.log 2>&1 || (tail -40 $(TB_BUILD)/build_s$*.log; exit 1)
 
+# Models of the slot counts that the scenarios of set $(1) name, under $(2).
+# The list is read from the scenario files when the target runs.
+define tb_models
++slots="$$($(PYTHON) tb/run.py --set $(1) --slot-counts)"; \
+	$(MAKE) --no-print-directory $$(for count in $$slots; do echo $(2)/obj_s$$count/Vtb; done)
+endef
+
 # ==========================================================================
 # Scenario runs
 # ==========================================================================
-tb-build: $(TB_BUILD)/obj_s8/Vtb
+tb-build:
+	$(call tb_models,ci,$(TB_BUILD))
 
-tb-ci: $(TB_BUILD)/obj_s8/Vtb
+tb-ci:
+	$(call tb_models,ci,$(TB_BUILD))
 	$(PYTHON) tb/run.py --set ci --jobs $(TB_JOBS)
 
-tb-full: $(TB_BUILD)/obj_s8/Vtb $(TB_BUILD)/obj_s128/Vtb
+tb-full:
+	$(call tb_models,full,$(TB_BUILD))
 	$(PYTHON) tb/run.py --set full --jobs $(TB_JOBS)
 
 TB_TARGETS       := tb-ci

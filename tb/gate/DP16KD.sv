@@ -2,14 +2,16 @@
 // DP16KD.sv  Gate-level model of the ECP5 16 kbit block RAM
 // ----------------------------------------------------------------------------
 // The Yosys cell library declares DP16KD as a blackbox only. This model
-// covers the three forms found in the netlist. At 18 bits both ports read
-// and write 1024 words, with byte enables on AD[1:0]. At 4 bits both ports
-// read and write 4096 words addressed by AD[13:2], on DI[3:0] and DO[3:0].
+// covers the four forms found in the netlist. At 18 bits both ports read
+// and write 1024 words, with byte enables on AD[1:0]. At 9 bits both ports
+// read and write 2048 words addressed by AD[13:3], on DI[8:0] and DO[8:0],
+// and at 4 bits 4096 words addressed by AD[13:2], on DI[3:0] and DO[3:0].
 // At 36 bits port A writes and port B reads 512 words, with byte enables on
 // ADA[3:0], write data on DIB:DIA and read data on DOB:DOA, and the whole
 // read path follows CLKB, CEB, OCEB and RSTB. Other widths, chip-select
 // decodes, inverted controls, a 36-bit read path whose two halves are set
-// differently and initial contents in the 4-bit form stop the simulation.
+// differently and initial contents in the 9-bit and 4-bit forms stop the
+// simulation.
 // WRITEMODE follows the Yosys memory library: NORMAL holds the output
 // during a write, WRITETHROUGH shows the new word and READBEFOREWRITE the
 // old one. A reset clears the output registers and blocks a write on its
@@ -232,11 +234,13 @@ module DP16KD #(
   // Settings
   // ==========================================================================
   localparam bit WIDE   = DATA_WIDTH_A == 36;
-  localparam bit NIBBLE = DATA_WIDTH_A == 4;
+  localparam bit SLIM   = DATA_WIDTH_A == 9 || DATA_WIDTH_A == 4;
+  localparam int SLIM_W = DATA_WIDTH_A == 9 ? 9 : 4;
+  localparam int LOW    = DATA_WIDTH_A == 9 ? 3 : 2;
 
   initial begin
     if (!((DATA_WIDTH_A == 18 && DATA_WIDTH_B == 18) || (DATA_WIDTH_A == 36 && DATA_WIDTH_B == 36) ||
-          (DATA_WIDTH_A == 4 && DATA_WIDTH_B == 4)))
+          (DATA_WIDTH_A == 9 && DATA_WIDTH_B == 9) || (DATA_WIDTH_A == 4 && DATA_WIDTH_B == 4)))
       $fatal(1, "DP16KD model: widths %0d and %0d are not modelled", DATA_WIDTH_A, DATA_WIDTH_B);
     if (CSDECODE_A != "0b000" || CSDECODE_B != "0b000")
       $fatal(1, "DP16KD model: only chip-select decode 0b000 is modelled");
@@ -326,11 +330,12 @@ module DP16KD #(
     load_init(6'h3E, INITVAL_3E);
     load_init(6'h3F, INITVAL_3F);
 
-    // The bit order of a 4-bit word in INITVAL is not modelled
-    if (NIBBLE)
+    // The bit order of a 9-bit or 4-bit word in INITVAL is not modelled
+    if (SLIM)
       foreach (memory[row])
         if (memory[row] != '0)
-          $fatal(1, "DP16KD model: initial contents of the 4-bit form are not modelled");
+          $fatal(1, "DP16KD model: initial contents of the %0d-bit form are not modelled",
+                 DATA_WIDTH_A);
   end
 
   // ==========================================================================
@@ -388,60 +393,60 @@ module DP16KD #(
             DOA4, DOA3, DOA2, DOA1, DOA0} = REGMODE_B == "OUTREG" ? out_a : latch_a;
     assign {DOB17, DOB16, DOB15, DOB14, DOB13, DOB12, DOB11, DOB10, DOB9, DOB8, DOB7, DOB6, DOB5,
             DOB4, DOB3, DOB2, DOB1, DOB0} = REGMODE_B == "OUTREG" ? out_b : latch_b;
-  end else if (NIBBLE) begin : g_nibble
-    logic [3:0]  nibbles [4096];
-    logic [11:0] word_a;
-    logic [11:0] word_b;
-    logic [3:0]  nibble_a, nibble_b;
-    logic [3:0]  held_a, held_b;
+  end else if (SLIM) begin : g_slim
+    logic [SLIM_W-1:0] cells [1 << (14 - LOW)];
+    logic [13-LOW:0]   word_a;
+    logic [13-LOW:0]   word_b;
+    logic [SLIM_W-1:0] cell_a, cell_b;
+    logic [SLIM_W-1:0] held_a, held_b;
 
-    assign word_a = ad_a[13:2];
-    assign word_b = ad_b[13:2];
+    assign word_a = ad_a[13:LOW];
+    assign word_b = ad_b[13:LOW];
 
     initial
-      foreach (nibbles[word])
-        nibbles[word] = '0;
+      foreach (cells[word])
+        cells[word] = '0;
 
     always @(posedge CLKA)
       if (RSTA)
-        nibble_a <= '0;
+        cell_a <= '0;
       else if (CEA && sel_a) begin
         if (WEA) begin
-          nibbles[word_a] <= di_a[3:0];
+          cells[word_a] <= di_a[SLIM_W-1:0];
           if (WRITEMODE_A == "WRITETHROUGH")
-            nibble_a <= di_a[3:0];
+            cell_a <= di_a[SLIM_W-1:0];
           else if (WRITEMODE_A == "READBEFOREWRITE")
-            nibble_a <= nibbles[word_a];
+            cell_a <= cells[word_a];
         end else
-          nibble_a <= nibbles[word_a];
+          cell_a <= cells[word_a];
       end
 
     always @(posedge CLKB)
       if (RSTB)
-        nibble_b <= '0;
+        cell_b <= '0;
       else if (CEB && sel_b) begin
         if (WEB) begin
-          nibbles[word_b] <= di_b[3:0];
+          cells[word_b] <= di_b[SLIM_W-1:0];
           if (WRITEMODE_B == "WRITETHROUGH")
-            nibble_b <= di_b[3:0];
+            cell_b <= di_b[SLIM_W-1:0];
           else if (WRITEMODE_B == "READBEFOREWRITE")
-            nibble_b <= nibbles[word_b];
+            cell_b <= cells[word_b];
         end else
-          nibble_b <= nibbles[word_b];
+          cell_b <= cells[word_b];
       end
 
     always @(posedge CLKA)
       if (RSTA)      held_a <= '0;
-      else if (OCEA) held_a <= nibble_a;
+      else if (OCEA) held_a <= cell_a;
 
     always @(posedge CLKB)
       if (RSTB)      held_b <= '0;
-      else if (OCEB) held_b <= nibble_b;
+      else if (OCEB) held_b <= cell_b;
 
-    assign latch_a = {14'd0, nibble_a};
-    assign latch_b = {14'd0, nibble_b};
-    assign out_a   = {14'd0, held_a};
-    assign out_b   = {14'd0, held_b};
+    assign latch_a = 18'(cell_a);
+    assign latch_b = 18'(cell_b);
+    assign out_a   = 18'(held_a);
+    assign out_b   = 18'(held_b);
 
     assign {DOA17, DOA16, DOA15, DOA14, DOA13, DOA12, DOA11, DOA10, DOA9, DOA8, DOA7, DOA6, DOA5,
             DOA4, DOA3, DOA2, DOA1, DOA0} = REGMODE_A == "OUTREG" ? out_a : latch_a;
