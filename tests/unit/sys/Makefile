@@ -30,13 +30,17 @@ lint:
 # Testbench, at the current slot count and at 140
 # ============================================================================
 
+# Every run goes ahead after a failure, and the target fails at the end
 test: $(BUILD)/slots128/tb $(BUILD)/slots140/tb $(BUILD)/ranker128/tb $(BUILD)/ranker140/tb
-	cd $(BUILD)/ranker128 && ./tb | tee run.log && grep -q "^PASS" run.log
-	cd $(BUILD)/ranker140 && ./tb | tee run.log && grep -q "^PASS" run.log
-	cd $(BUILD)/slots128 && ./tb | tee run.log && grep -q "^PASS" run.log
-	python3 $(HERE)/check_ranking.py $(BUILD)/slots128/sweep_log.txt
-	cd $(BUILD)/slots140 && ./tb | tee run.log && grep -q "^PASS" run.log
-	python3 $(HERE)/check_ranking.py $(BUILD)/slots140/sweep_log.txt
+	failed=""; \
+	for run in ranker128 ranker140 slots128 slots140; do \
+	  (cd $(BUILD)/$$run && rm -f run.log && ./tb | tee run.log && grep -q "^PASS" run.log) \
+	    || failed="$$failed $$run"; \
+	done; \
+	for run in slots128 slots140; do \
+	  python3 $(HERE)/check_ranking.py $(BUILD)/$$run/sweep_log.txt || failed="$$failed $$run-model"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "FAIL unit-sys:$$failed"; exit 1; fi
 
 $(BUILD)/slots%/tb: $(SOURCES) $(HERE)/tb_sweep_scheduler.sv
 	mkdir -p $(@D)

@@ -16,6 +16,9 @@ module tb_sweep_scheduler
   localparam int  NEVER      = -1;
   localparam int  TABLE_BITS = $clog2(SLOTS) + 3;
   localparam int  LATENCY    = 22;      // last record pop to eighth strobe, cycles
+  localparam int  ENTRY_CYCLES = 2;     // beam-select cycles per entry
+  localparam int  EXACT      = 1;       // latency checks of check_sweep
+  localparam int  WITHIN     = 2;
   localparam int  LATEST_RECORD = 1383;  // ns, late-edge miss on stream B
 
   // ==========================================================================
@@ -421,8 +424,29 @@ module tb_sweep_scheduler
   // Sweep check
   // ==========================================================================
 
-  task automatic check_sweep(int tag, int buffer, int burst_start, bit check_latency,
-                             string name);
+  // Word of a slot as the table must hold it once the sweep is ranked
+  function automatic logic [63:0] expected_word(int tag, int slot, int rank, int word);
+    frame_record_t record [2];
+    int key = slot_key(tag, slot);
+    for (int stream = 0; stream < 2; stream++) begin
+      record[stream] = make_record(tag, slot, stream);
+      if (effective_kind(tag, slot, stream) == KIND_LOST)
+        record[stream] = '0;
+    end
+    case (word)
+      0: return {22'd0, slot == sweep_count[tag] - 1, 1'b1, sweep_b_live[tag], key[8],
+                 2'(tag), 2'(effective_kind(tag, slot, 1)), 2'(effective_kind(tag, slot, 0)),
+                 8'(slot_snr(tag, slot)), 8'(rank), 8'(slot), 8'(spec_sector[tag][slot])};
+      1: return {16'd0, record[0].offset, record[0].cfo, record[0].snr, record[0].restart};
+      2: return {16'd0, record[1].offset, record[1].cfo, record[1].snr, record[1].restart};
+      default: return {record[1].peak, record[0].peak};
+    endcase
+  endfunction
+
+  // A later burst may follow the checked one when followed is set. An
+  // overwritten sweep is never handed over, so its table is not checked.
+  task automatic check_sweep(int tag, int buffer, int burst_start, int check_latency,
+                             string name, bit followed = 1'b0, bit check_table = 1'b1);
     int order [$];
     int count = sweep_count[tag];
     int beams = count < BEAMS ? count : BEAMS;
@@ -431,7 +455,8 @@ module tb_sweep_scheduler
 
     // beam-select entries; a later burst may follow in back-to-back sweeps
     if (bs_sectors.size() - burst_start != beams
-        && !(bs_sectors.size() - burst_start > beams && name.substr(0, 2) == "b2b"))
+        && !(bs_sectors.size() - burst_start > beams
+             && (followed || name.substr(0, 2) == "b2b")))
       fail($sformatf("%s: %0d beam entries, expected %0d", name,
                      bs_sectors.size() - burst_start, beams));
     else
@@ -442,7 +467,7 @@ module tb_sweep_scheduler
           fail($sformatf("%s: beam entry %0d is sector %0d snr %0d, expected %0d %0d",
                          name, r, bs_sectors[burst_start + r], bs_snrs[burst_start + r],
                          spec_sector[tag][s], slot_snr(tag, s)));
-        if (r > 0 && bs_cycles[burst_start + r] - bs_cycles[burst_start + r - 1] != 2)
+        if (r > 0 && bs_cycles[burst_start + r] - bs_cycles[burst_start + r - 1] != ENTRY_CYCLES)
           fail($sformatf("%s: beam entry %0d strobe %0d cycles after the previous", name, r,
                          bs_cycles[burst_start + r] - bs_cycles[burst_start + r - 1]));
       end
@@ -451,45 +476,38 @@ module tb_sweep_scheduler
       longint last_frame = frame_time[tag][count - 1];
       longint last_strobe = bs_strobe_time[burst_start + beams - 1];
       latency = bs_cycles[burst_start + beams - 1] - last_pop[tag];
-      if (check_latency) begin
-        $display("%-18s last record pop to strobe %0d: %0d cycles (%0d ns)",
+      // A push of fewer than eight entries ends two cycles earlier per entry.
+      // A sweep copied while an older order streams out may first wait for
+      // the ranker's output stage to empty, so its push need only end
+      // within the eighth-strobe figure.
+      if (check_latency != 0) begin
+        int want = LATENCY - ENTRY_CYCLES * (BEAMS - beams);
+        $display("%-24s last record pop to strobe %0d: %0d cycles (%0d ns)",
                  name, beams, latency, latency * PERIOD / 1000);
-        if (beams == BEAMS && latency != LATENCY)
+        if (check_latency == EXACT && latency != want)
           fail($sformatf("%s: %0d cycles from the last record to the last strobe, expected %0d",
+                         name, latency, want));
+        if (check_latency == WITHIN && latency > LATENCY)
+          fail($sformatf("%s: %0d cycles from the last record to the last strobe, at most %0d",
                          name, latency, LATENCY));
       end
-      $display("%-18s last frame start to strobe %0d: %0d ns", name, beams,
+      $display("%-24s last frame start to strobe %0d: %0d ns", name, beams,
                (last_strobe - last_frame) / 1000);
     end
+
+    if (!check_table)
+      return;
 
     // table contents
     for (int r = 0; r < count; r++) begin
       int s = order[r];
-      logic [TABLE_BITS-1:0] base;
-      logic [63:0] w0, w1, w2, w3;
-      int key = slot_key(tag, s);
-      base = TABLE_BITS'((buffer << ($clog2(SLOTS) + 2)) | (s << 2));
-      w0 = table_model[base];
-      w1 = table_model[base + 1];
-      w2 = table_model[base + 2];
-      w3 = table_model[base + 3];
-      if (w0[7:0] != 8'(spec_sector[tag][s]) || w0[15:8] != 8'(s) || w0[23:16] != 8'(r)
-          || w0[31:24] != 8'(slot_snr(tag, s))
-          || w0[33:32] != 2'(effective_kind(tag, s, 0))
-          || w0[35:34] != 2'(effective_kind(tag, s, 1))
-          || w0[37:36] != 2'(tag) || w0[38] != key[8]
-          || w0[39] != sweep_b_live[tag] || w0[40] != 1'b1
-          || w0[41] != (s == count - 1) || w0[63:42] != '0)
-        fail($sformatf("%s: slot %0d word 0 %h (rank %0d)", name, s, w0, r));
-      for (int stream = 0; stream < 2; stream++) begin
-        frame_record_t e = make_record(tag, s, stream);
-        logic [63:0] w = stream == 0 ? w1 : w2;
-        if (effective_kind(tag, s, stream) == KIND_LOST)
-          e = '0;
-        if (w != {16'd0, e.offset, e.cfo, e.snr, e.restart})
-          fail($sformatf("%s: slot %0d word %0d %h", name, s, stream + 1, w));
-        if ((stream == 0 ? w3[31:0] : w3[63:32]) != e.peak)
-          fail($sformatf("%s: slot %0d peak %0d %h", name, s, stream, w3));
+      for (int word = 0; word < 4; word++) begin
+        logic [TABLE_BITS-1:0] address;
+        logic [63:0] want = expected_word(tag, s, r, word);
+        address = TABLE_BITS'((buffer << ($clog2(SLOTS) + 2)) | (s << 2) | word);
+        if (table_model[address] !== want)
+          fail($sformatf("%s: slot %0d (rank %0d) word %0d is %h, expected %h", name, s, r, word,
+                         table_model[address], want));
       end
     end
 
@@ -507,6 +525,30 @@ module tb_sweep_scheduler
     for (int r = burst_start; r < bs_sectors.size() && r < burst_start + beams; r++)
       $fdisplay(log_fd, "beam %0d %0d", bs_sectors[r], bs_snrs[r]);
     $fdisplay(log_fd, "end");
+  endtask
+
+  // The host's view of a handed-over sweep, every word through the read port
+  task automatic check_host_view(int tag, string name);
+    int order [$];
+    int count = sweep_count[tag];
+    reference_order(tag, order);
+    expect_equal({name, ": host sweep tag"}, int'(dut.host_tag), tag);
+    expect_equal({name, ": host sweep slot count"}, int'(dut.host_slots), count);
+    for (int r = 0; r < count; r++)
+      for (int word = 0; word < 4; word++) begin
+        logic [63:0] want = expected_word(tag, order[r], r, word);
+        @(negedge clk);
+        table_rd_en   = 1'b1;
+        table_rd_addr = TABLE_BITS'((host_buffer << ($clog2(SLOTS) + 2)) | (order[r] << 2) | word);
+        @(negedge clk);
+        table_rd_en   = 1'b0;
+        @(posedge clk);
+        #1;
+        if (table_rd_data !== want || table_rd_single || table_rd_double)
+          fail($sformatf("%s: host reads slot %0d (rank %0d) word %0d as %h (single %b, double %b), expected %h",
+                         name, order[r], r, word, table_rd_data, table_rd_single,
+                         table_rd_double, want));
+      end
   endtask
 
   // ==========================================================================
@@ -1030,6 +1072,74 @@ module tb_sweep_scheduler
                handover_cycles[$] - publish_cycles[$ - 1]);
     expect_equal("host buffer after the waiting sweep", host_buffer, held_buffer);
     host_release = 1'b0;
+
+    // ------------------------------------------------------------------------
+    // 15 Long sweep, then a one-slot sweep 1 us after its last frame
+    // ------------------------------------------------------------------------
+    // The one-slot sweep completes while the long order still streams out.
+    // With the host released the two sweeps write different buffers. With
+    // the host holding its buffer both write the same one, the long sweep
+    // waits and is overwritten, and the one-slot sweep is handed over at the
+    // release. Slot 0 of the long sweep ranks last, so a write-back of the
+    // overwritten order after the newer sweep's would reach the slot the
+    // host then reads.
+    for (int holds = 0; holds < 2; holds++) begin
+      automatic string name = holds ? "long-then-single-held" : "long-then-single";
+      int tag_long, tag_single;
+      int buffer_long, buffer_single;
+      int burst_long;
+      if (holds == 0)
+        free_host();
+      else if (dut.u_table.host_free)
+        fail({name, ": host holds no buffer"});
+      overwrite_before = count_overwrite;
+      publish_before = publishes;
+
+      tag_long = upcoming_tag();
+      slot_count = 8'(SLOTS);
+      random_sweep(tag_long, SLOTS, 40);
+      set_stream(tag_long, 0, 0, KIND_MISS, 0);
+      set_stream(tag_long, 0, 1, KIND_MISS, 0);
+      for (int s = 1; s < SLOTS; s++)
+        if (spec_kind[tag_long][s][0] != KIND_DETECT && spec_kind[tag_long][s][1] != KIND_DETECT)
+          set_stream(tag_long, s, 0, KIND_DETECT, 60);
+      burst_long = bs_sectors.size();
+      sweep_start_buffer(buffer_long);
+      #(200ns);
+      run_frames(tag_long, 0, SLOTS - 2);
+      expect_msg_slot.push_back(SLOTS - 1);
+      expect_msg_tag.push_back(tag_long);
+      frame_start(tag_long, SLOTS - 1, spec_sector[tag_long][SLOTS - 1]);
+
+      // sweep start 280 ns and its frame 1 us after the last frame start
+      #(200ns);
+      tag_single = upcoming_tag();
+      slot_count = 8'd1;
+      random_sweep(tag_single, 1, 100);
+      sweep_start_buffer(buffer_single);
+      #(frame_time[tag_long][SLOTS - 1] + 1000000 - 10000 - $time);
+      run_frames(tag_single, 0, 0);
+      settle();
+
+      check_sweep(tag_long, buffer_long, burst_long, EXACT, {name, "-1"}, 1'b1, holds == 0);
+      check_sweep(tag_single, buffer_single, burst_long + BEAMS, WITHIN, {name, "-2"});
+      expect_equal({name, ": beam entries of both sweeps"}, bs_sectors.size() - burst_long,
+                   BEAMS + 1);
+      if (holds == 0) begin
+        if (buffer_long == buffer_single)
+          fail({name, ": the sweeps share a table buffer after a release"});
+        expect_equal({name, ": host buffer"}, host_buffer, buffer_long);
+      end else begin
+        expect_equal({name, ": buffer of the one-slot sweep"}, buffer_single, buffer_long);
+        expect_equal({name, ": overwritten sweeps"}, count_overwrite - overwrite_before, 2);
+        expect_equal({name, ": publishes before the release"}, publishes - publish_before, 0);
+        release_host_buffer();
+        wait_cycles(20);
+        expect_equal({name, ": publishes at the release"}, publishes - publish_before, 1);
+        expect_equal({name, ": host buffer after the release"}, host_buffer, buffer_single);
+        check_host_view(tag_single, name);
+      end
+    end
 
     // ------------------------------------------------------------------------
     // Read port and summary
