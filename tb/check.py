@@ -573,16 +573,21 @@ class Checker:
     # Records against the model
     # ------------------------------------------------------------------------
     def disturbed(self, t_begin, t_end):
-        # A clock stop of A, or a reset of clk_a or clk_sys, during the window
+        # A clock stop of A, or a reset of clk_a or clk_sys, during the window or
+        # held through it
         payload = self.expect["payload_ps"]
         for begin, end in self.expect["streams"]["a"]["stops"]:
             if begin < t_end and end > t_begin:
                 return True
+        held = {"rst_a": 0, "rst_sys": 0}
         for line in self.logs.control:
             if line[1] in ("rst_a", "rst_sys", "board_rst_n") and t_begin <= float(line[0]) <= t_end:
                 if float(line[0]) > payload:
                     return True
-        return False
+            if line[1] in held and float(line[0]) <= t_begin:
+                held[line[1]] = int(line[2])
+        # A hold that spans the whole window closes it as an edge in it would
+        return t_begin > payload and any(held.values())
 
     def segment_restarts(self, number):
         # The noise average restarts at each sweep's first window, since every

@@ -19,6 +19,11 @@ LATENCY_RESUME = 5.0e6    # clock return to live and ready again
 LATENCY_READY  = 1.5e6    # domain reset release to its crossings unblocked
 SETTLE_WRITE   = 1.0e6    # a write this close to a reset edge may or may not be taken
 READ_LIMIT_PS  = 5e9      # the 5 ms limit of a whole sweep's readout
+CAL_EARLY      = 0.5e6    # a restarted calibration against its whole time
+CAL_LATE       = 2.0e6
+HOLD_TAKEN     = 0.2e6    # SOFT_RESET write to the stream domain's reset, either edge
+STARTUP_MIN    = 56 * 1e6 / 90.0    # capture start-up, three steps of 8 and 32 cycles
+STARTUP_MAX    = 0.72e6   # clock return to the domain's release, the start-up included
 
 # Domains that STATUS bits come from, clk_sys where not listed
 STATUS_OWNERS = {"ready_a": ("sys", "a"), "ready_b": ("sys", "a", "b"), "live_b": ("sys", "a", "b"),
@@ -571,7 +576,9 @@ class HostChecker:
 
     def check_calibrations(self):
         # An accepted request starts the stream's calibration again, and
-        # nothing else does
+        # nothing else does. A request that finds the calibration running
+        # starts it again from the first lane, so that run then ends its whole
+        # time after the later request.
         for s, stream in enumerate("ab"):
             bit = (H.CONTROL_CALIBRATE_A, H.CONTROL_CALIBRATE_B)[s]
             causes, accepted = [], []
@@ -590,7 +597,10 @@ class HostChecker:
                 if not any(0 <= fall - t <= LATENCY_CROSS for t in causes):
                     self.fail(f"stream {stream.upper()}: calibration started again at "
                               f"{fall / 1e6:.3f} us without a host request")
+            runs = self.calibration_runs(stream, reruns, accepted)
             for t in accepted:
+                if any(begin < t < end and t != cause for begin, end, cause, _ in runs):
+                    continue
                 started = [(fall, rise) for fall, rise in reruns if 0 <= fall - t <= LATENCY_CROSS]
                 if not started:
                     self.fail(f"stream {stream.upper()}: calibration request at {t / 1e6:.3f} us "
@@ -601,6 +611,139 @@ class HostChecker:
                     f"calibrated again after {(rise - fall) / 1e6:.1f} us"
                 self.note(f"stream {stream.upper()}: calibration request at {t / 1e6:.3f} us "
                           f"started at {fall / 1e6:.3f} us, {took}")
+            self.check_restarts_of_calibration(stream, runs, accepted)
+
+    def calibration_runs(self, stream, reruns, accepted):
+        # Each calibration as (begin, end, cause, requested): from the stream
+        # domain's first release after a board reset, or from the accepted
+        # request that lowered the calibrated level, to the level's rise
+        levels = self.calibrated[stream]
+        releases = self.resets[f"rst_{stream}"].falls()
+        runs = []
+        starts = set()
+        for board in [-math.inf] + self.board.rises():
+            first = [t for t in releases if t > board]
+            if not first or first[0] in starts or levels.at(first[0]) == 1:
+                continue
+            starts.add(first[0])
+            rise = [t for t in levels.rises() if t > first[0]]
+            runs.append((first[0], rise[0] if rise else math.inf, None, False))
+        for fall, rise in reruns:
+            cause = [t for t in accepted if 0 <= fall - t <= LATENCY_CROSS]
+            if cause:
+                runs.append((cause[-1], rise, cause[-1], True))
+        return runs
+
+    def check_restarts_of_calibration(self, stream, runs, accepted):
+        # The whole time of a calibration is taken from the runs of the same
+        # stream that no request restarted
+        label = f"stream {stream.upper()}"
+        whole = [end - begin for begin, end, cause, _ in runs if end != math.inf and
+                 not any(begin < t < end and t != cause for t in accepted)]
+        for begin, end, cause, _ in runs:
+            restarts = [t for t in accepted if begin < t < end and t != cause]
+            if not restarts:
+                continue
+            later = max(restarts)
+            if end == math.inf:
+                self.fail(f"{label}: calibration restarted at {later / 1e6:.3f} us did not end "
+                          f"before the run ended")
+                continue
+            if not whole:
+                self.fail(f"{label}: calibration restarted at {later / 1e6:.3f} us, but no "
+                          f"calibration of the stream ran without a restart to give its whole time")
+                continue
+            took = end - later
+            reference = min(whole)
+            self.note(f"{label}: calibration begun at {begin / 1e6:.3f} us restarted at "
+                      f"{later / 1e6:.3f} us ({len(restarts)} restarts), ended "
+                      f"{took / 1e6:.3f} us after it, whole time {reference / 1e6:.3f} us")
+            if not reference - CAL_EARLY <= took <= reference + CAL_LATE:
+                self.fail(f"{label}: calibration restarted at {later / 1e6:.3f} us ended "
+                          f"{took / 1e6:.3f} us after the restart, its whole time is "
+                          f"{reference / 1e6:.3f} us")
+
+    # ------------------------------------------------------------------------
+    # Stream holds and clock returns
+    # ------------------------------------------------------------------------
+    def stream_holds(self, bit):
+        # SOFT_RESET hold intervals of one stream, from the writes taken
+        holds = []
+        begin = None
+        writes = [t for t in self.log.transfers if t.complete_write and
+                  t.op["address"] & ~3 == H.REGISTERS["SOFT_RESET"]]
+        events = [(t.end, "write", t) for t in writes] + \
+            [(t, "board", None) for t in self.board.falls()]
+        for when, kind, transfer in sorted(events, key=lambda event: event[0]):
+            if kind == "board" or self.write_fate(transfer) != "taken":
+                level = 0 if kind == "board" else None
+            else:
+                level = (transfer.op["data"] >> bit) & 1
+            if level is None:
+                continue
+            if level and begin is None:
+                begin = when
+            elif not level and begin is not None:
+                holds.append((begin, when))
+                begin = None
+        if begin is not None:
+            holds.append((begin, math.inf))
+        return holds
+
+    def check_holds(self):
+        # A hold keeps the stream's domain in reset. A stopped clock that
+        # returns releases it only through the capture start-up, which a hold
+        # set while the clock is stopped defers until the hold is lifted.
+        cases = []
+        for bit, stream in enumerate("ab"):
+            resets = self.resets[f"rst_{stream}"]
+            info = self.main.expect["streams"][stream]
+            stops = [stop for stop, mhz in zip(info["stops"], info.get("stop_mhz", [])) if not mhz]
+            label = f"stream {stream.upper()}"
+            for begin, end in stops:
+                early = [t for t in resets.falls() if begin <= t < end + STARTUP_MIN]
+                if early:
+                    self.fail(f"{label}: domain released at {early[0] / 1e6:.4f} us, before the "
+                              f"capture start-up after the clock returned at {end / 1e6:.4f} us")
+            for h0, h1 in self.stream_holds(bit):
+                if h1 - h0 > HOLD_TAKEN:
+                    if resets.at(h0 + HOLD_TAKEN) != 1:
+                        self.fail(f"{label}: domain not in reset {HOLD_TAKEN / 1e3:.0f} ns after "
+                                  f"the hold written at {h0 / 1e6:.4f} us")
+                    early = [t for t in resets.falls() if h0 + HOLD_TAKEN <= t <= h1]
+                    if early:
+                        self.fail(f"{label}: domain released at {early[0] / 1e6:.4f} us while "
+                                  f"the hold of {h0 / 1e6:.4f} us was still set")
+                if h1 == math.inf:
+                    cases.append("held")
+                    continue
+                case, low, high = "alone", h1, h1 + HOLD_TAKEN
+                for s0, s1 in stops:
+                    if h0 < s1 and h1 > s0 and h1 >= s1:
+                        case, low, high = "stop", h1 + STARTUP_MIN, h1 + HOLD_TAKEN + STARTUP_MAX
+                    elif h0 < s1 and h1 > s0:
+                        case = "within stop"
+                        low, high = s1 + STARTUP_MIN, max(h1 + HOLD_TAKEN, s1 + STARTUP_MAX)
+                    elif s1 <= h0 < s1 + STARTUP_MIN:
+                        case = "start-up"
+                        low = max(h1, s1 + STARTUP_MIN)
+                        high = max(h1 + HOLD_TAKEN, s1 + STARTUP_MAX)
+                cases.append(case)
+                release = [t for t in resets.falls() if t > h1 - HOLD_TAKEN]
+                if not release:
+                    self.fail(f"{label}: domain never released after the hold lifted at "
+                              f"{h1 / 1e6:.4f} us")
+                    continue
+                self.note(f"{label}: hold {h0 / 1e6:.4f} to {h1 / 1e6:.4f} us ({case}), domain "
+                          f"released at {release[0] / 1e6:.4f} us, expected {low / 1e6:.4f} to "
+                          f"{high / 1e6:.4f} us")
+                if not low <= release[0] <= high:
+                    self.fail(f"{label}: domain released at {release[0] / 1e6:.4f} us after the "
+                              f"hold lifted at {h1 / 1e6:.4f} us ({case}), expected "
+                              f"{low / 1e6:.4f} to {high / 1e6:.4f} us")
+        wanted = self.main.checks.get("hold_cases")
+        if wanted is not None and cases != wanted:
+            self.fail(f"stream holds fell in the cases {cases}, the scenario is about {wanted}")
 
     # ------------------------------------------------------------------------
     # Planted ECC errors
@@ -1148,6 +1291,7 @@ class HostChecker:
         self.check_reads()
         self.check_irq()
         self.check_calibrations()
+        self.check_holds()
         self.check_expectations()
         self.check_read_time()
         reads = sum(1 for t in self.log.transfers if t.kind == H.KIND_READ)
