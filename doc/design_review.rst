@@ -12,7 +12,7 @@ the specification and the measured latencies. Rows DR-21 to DR-31 and DR-34 to D
 routed runs, the flow scripts and CI setup, the budgets, the release checks, the building of the
 units and the model runs, each shown with its failing case. Row DR-32 was found at the wrap of the
 sample index, which a top-level scenario reaches by loading the index in the testbench, and row
-DR-33 is a register rule of the host port that left an armed error injection in place. Rows MC-1
+DR-33 is a register rule of the host port that left an armed error injection in place. Rows DR-38 to DR-42 are the findings of the same kind of review of the change to 140 slots, made on its plan and the RTL it relies on, each shown with its failing case. Rows MC-1
 to MC-10 are the counterexamples of the protocol models (*Sweep Detector Specification*, section
 12.3), each given by an earlier rule of the RTL or of the specification as first written.
 
@@ -313,6 +313,33 @@ DR-37 A register assigned from two always_ff       medium   make synth fails whe
       unit test. Only the CHECK pass of Yosys               (scripts/synth_report.py).               tests/cases/two_drivers.sv)
       reported it, as multiple conflicting
       drivers, and nothing read that log.
+DR-38 A one-slot sweep that starts right after a   medium   Two shadow arrays. The newest order      tb_sweep_scheduler.sv cases
+      140-slot sweep (slot count lowered by the             streams first and an older one resumes   long-then-single and long-then-
+      host, its frame 1 us after the long sweep's           after it, and a copy into the buffer of  single-held at 128 and 140 slots
+      last) waits for the long order to stream out          the other order drops that order's rest, (93 and 49 cycles before the
+      of the ranker's single shadow, about 153              because that sweep was overwritten       fix, at most 22 after),
+      cycles, so its strobe reaches the pin about           (Sweep Detector Specification, section   tb_ranker.sv (resumed and
+      1.35 to 1.43 us after its last chip. The              6.1).                                    dropped orders)
+      same case waits 74 cycles at 128 slots.
+DR-39 The table-entry check of the top-level       low      The mask is taken from the table's       every scenario at 140 slots
+      testbench masked the address with SLOTS_MAX           power-of-two slot field.                 (dr11_140_full and the other
+      - 1, which at 140 is 10001011 in binary, so                                                    full-length 140-slot scenarios)
+      124 of 140 slots read as never written.
+DR-40 The ownership unit testbench built table     low      The slot field takes the table's address tb_host_ownership.sv at 140
+      addresses with a 7-bit slot field, so at 140          width.                                   slots
+      slots every write landed in buffer 0 and all
+      three seeds failed.
+DR-41 host_sweep_limits and host_map_edges were    low      Both scenarios rewritten for the         host_sweep_limits,
+      written for 128 slots. At 140 a 129-frame             140-slot map (141 frames, reads at       host_map_edges
+      sweep never completed, and the reads meant            0x01B680, slot 139).
+      for the end of the map, the end of snippet B
+      and the last table entry fell inside the
+      map, where the unmapped-read check compared
+      no byte.
+DR-42 The floorplan check required at least 48     low      The minimum is the 140-slot count of 58. test_check_floorplan.py
+      EBRs per snippet store, while a store takes
+      58 at 140 slots, so a store that lost up to
+      ten blocks to the placer would pass.
 MC-1  A clk_sys reset clears the ownership state   medium   Ownership is cleared at power-on only.   rtl_owner_reset (make
       and moves the host buffer while the host                                                       model-rtl), ownership,
       reads it.                                                                                      tb_sweep_scheduler.sv case

@@ -255,20 +255,20 @@ in the following table. Scenario names are those of the top-level testbench.
 =========================== ================================== ======================================== ====================
 Case                        Beam-select port                   Host                                     Scenario
 =========================== ================================== ======================================== ====================
-1 frame (SLOT_COUNT 0 or 1) one entry, the slot's sector and   HOST_SWEEP slot count 1, entry 0 with    TBD
+1 frame (SLOT_COUNT 0 or 1) one entry, the slot's sector and   HOST_SWEEP slot count 1, entry 0 with    sweep_one_frame
                             SNR, within 1 us of its last chip  rank 0 and last set
-128 frames                  eight entries, best first          slot count 128, entries 0 to 127 ranked  TBD
+128 frames                  eight entries, best first          slot count 128, entries 0 to 127 ranked  sweep_lengths_full
                                                                0 to 127
-139 frames                  eight entries, best first          slot count 139, entries 0 to 138, entry  TBD
+139 frames                  eight entries, best first          slot count 139, entries 0 to 138, entry  sweep_lengths_full
                                                                139 not written by this sweep
-140 frames (reset value)    eight entries, best first          slot count 140, entries 0 to 139         TBD
-141st frame start           none for it, the push of the 140   counted in FRAMES_EXTRA. Its frame gives TBD
+140 frames (reset value)    eight entries, best first          slot count 140, entries 0 to 139         sweep_lengths_full
+141st frame start           none for it, the push of the 140   counted in FRAMES_EXTRA. Its frame gives sweep_lengths_full
                             slots is unchanged                 no record, and a detection of it is
                                                                counted in UNASSIGNED_A or UNASSIGNED_B
-SLOT_COUNT above 140        as for 140 frames                  slot count 140                           TBD
-repeated sector ID          each slot is an entry of its own,  two entries with the same sector field,  TBD
+SLOT_COUNT above 140        as for 140 frames                  slot count 140                           host_sweep_limits
+repeated sector ID          each slot is an entry of its own,  two entries with the same sector field,  sweep_corners, sweep_one_frame
                             so the sector can be pushed twice  each ranked on its own
-sector IDs out of order     the IDs as given, in rank order    entries in frame order, each with its    TBD
+sector IDs out of order     the IDs as given, in rank order    entries in frame order, each with its    sweep_one_frame
                                                                own sector field, equal keys ranked in
                                                                slot order
 =========================== ================================== ======================================== ====================
@@ -592,18 +592,18 @@ table, for a host that holds sweep 1 and has not released it.
 ================================== ========================================================== ====================
 Event while the host holds sweep 1 What the host and the radio see                            Scenario
 ================================== ========================================================== ====================
-sweep 2 runs                       Every read of sweep 1 returns sweep 1's bytes. Sweep 2 is  TBD
+sweep 2 runs                       Every read of sweep 1 returns sweep 1's bytes. Sweep 2 is  host_handover_140_full
                                    ranked and pushed to the radio as usual.
-sweep 2 completes                  Sweep 2 waits in the write buffer and is counted in        TBD
+sweep 2 completes                  Sweep 2 waits in the write buffer and is counted in        host_handover_140_full
                                    SWEEPS_OVERWRITTEN at its completion. No publish,
                                    HOST_SWEEP unchanged.
-release with sweep 2 waiting       Sweep 2 is handed over and published: IRQ_STATUS bit 0,    TBD
+release with sweep 2 waiting       Sweep 2 is handed over and published: IRQ_STATUS bit 0,    host_handover, sweep_one_frame
                                    HOST_SWEEP with sweep 2's tag and slot count and the hand-
                                    over count one higher.
-sweep 3 starts before release      Sweep 3 writes the write buffer over sweep 2, which is     TBD
+sweep 3 starts before release      Sweep 3 writes the write buffer over sweep 2, which is     host_handover_140_full
                                    never handed over. A release then hands over nothing until
                                    sweep 3 completes, which is published at once.
-sweep 3 completes before release   Sweep 3 waits in place of sweep 2 and is counted in        TBD
+sweep 3 completes before release   Sweep 3 waits in place of sweep 2 and is counted in        sweep_one_frame
                                    SWEEPS_OVERWRITTEN too. The release hands over sweep 3.
 ================================== ========================================================== ====================
 

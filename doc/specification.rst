@@ -1144,7 +1144,7 @@ to 125, taking the sites column by column from the die's edge. Each side holds 6
 four EBR rows (y = 22, 46, 70 and 82), for the 58 that a store takes at 140 slots. A region constraint alone let the static placer leave one block outside it on three
 of four seeds. After routing ``scripts/placement_dump.py`` lists the site of every DP16KD, and
 ``scripts/check_floorplan.py`` fails the place-and-route stage unless every store EBR lies on its
-side and each store has at least 48. On the four seeds of the final set of record
+side and each store has all 58. On the four seeds of the final set of record
 pnr-2026-12-21-whole-image the A store lies in columns 4 to 31 and the B store in columns 93 to
 120. Each store keeps its own host read address register, because one register shared by both
 stores would drive EBRs on both edges of the die. The receive chains' multipliers are bound in the

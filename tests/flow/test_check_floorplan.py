@@ -23,7 +23,7 @@ def run(tmp_path, lines):
                           capture_output=True, text=True)
 
 
-def stores(a_column=10, b_column=100, count=50, chain_a=30, chain_b=90, mults=66):
+def stores(a_column=10, b_column=100, count=58, chain_a=30, chain_b=90, mults=66):
     lines = [f"u_snip_a.lane{k} DP16KD {a_column} 22" for k in range(count)]
     lines += [f"u_snip_b.lane{k} DP16KD {b_column} 46" for k in range(count)]
     lines += [f"u_receive.u_dsp_a.mult{k} MULT18X18D {chain_a} 34" for k in range(mults)]
@@ -54,7 +54,7 @@ def test_store_b_on_the_left_fails(tmp_path):
 
 
 def test_too_few_blocks_fail(tmp_path):
-    result = run(tmp_path, stores(count=40))
+    result = run(tmp_path, stores(count=57))
     assert result.returncode == 1
 
 
