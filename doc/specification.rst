@@ -1565,15 +1565,16 @@ filter's taps (-4, 6, 34, 56) can be built from two or three adders each if the 
 needed elsewhere.
 
 The logic and I/O counts of the whole image are given in the following table, from seed 1 of
-record release-1.0-2026-12-22. The LUT4 figure is nextpnr's packed count, which includes each
-CCU2C as two LUT4 and the LUTs of the distributed RAM.
+record pnr-2026-12-22-140-slots (140 slots, with the register copies and the two ranker shadows).
+The LUT4 figure is nextpnr's packed count, which includes each CCU2C as two LUT4 and the LUTs of
+the distributed RAM. Release 1.0 at 128 slots took 38,722 LUT4, 34,660 flip-flops and 129 EBRs.
 
 =================== ========= ========= ====== ==========================================
 Resource            Used      Device    Use    Note
 =================== ========= ========= ====== ==========================================
-LUT4                38,722    83,640    46%    Yosys: 15,388 LUT4, 9,010 CCU2C, 140 DPR16X4
-flip-flops          34,660    83,640    41%    and 25 in I/O cells (beam select, QSPI pads)
-EBR (DP16KD)        129       208       62%
+LUT4                41,347    83,640    49%    Yosys: 17,545 LUT4, 9,180 CCU2C, 140 DPR16X4
+flip-flops          36,327    83,640    43%    and 25 in I/O cells (beam select, QSPI pads)
+EBR (DP16KD)        150       208       72%
 MULT18X18D          132       156       85%
 I/O cells           70        365       19%    34 LVDS pairs and 36 single-ended, 104 pins
 =================== ========= ========= ====== ==========================================

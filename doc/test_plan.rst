@@ -510,10 +510,11 @@ T-R1 dr1_full, dr2_full, dr4_full, Sweeps of 128 frames 1 us apart through the w
                                    two sweeps back to back: per-frame records in the table  expected to
                                    before the next detection and the eighth strobe within 1 fail
                                    us of the last chip.
-T-R2 140-slot build                The same with SLOTS_MAX = 140, the image closed again.   planned
-                                   The scheduler, ranker and snippet store unit tests
-                                   already run at 140 slots, and each side of the floorplan
-                                   holds the 58 EBRs of a store at 140 slots.
+T-R2 140-slot build                The image with SLOTS_MAX = 140 placed and routed on      exists,
+                                   seeds 1 to 4, and the full-length 140-slot scenarios     release
+                                   dr11_140_full, host_readout_140_full,                    run
+                                   host_handover_140_full, stop_140_full and                planned
+                                   sweep_lengths_full in the full set.
 T-R3 Coverage                      The testbench covers at least 90% of the RTL's lines.    exists,
                                                                                             96.6%
 T-R4 Gate-level smoke              basic and host_readout run on the synthesized netlist,   exists, pass
