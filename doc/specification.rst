@@ -1536,7 +1536,7 @@ device                                        208       208       LFE5U-85F
 Each stream's 12 EBRs in the receive core hold the Ca delay (4), the longest correlator stage
 delay (4), the product energy delay (3) and the noise ring (1). The metric table is addressed by
 {buffer, slot, word} with a power-of-two slot field, so 140 slots take the space of 256, and the
-table takes 8 EBRs (512 x 36, two wide and four deep) against 4 at 128 slots, and the slot
+table takes 8 EBRs (2K x 9, eight wide) against 4 at 128 slots, and the slot
 information 2 against 1. SECDED adds 8 bits to each 64-bit word, which the 36-bit-wide EBR mode
 holds at no extra count. The 150 EBRs are 72% of the device. The requirements estimate 128 RAMs,
 with 16 for the tables and 4 for the readout FIFOs, where the design takes 10 and none.

@@ -72,12 +72,18 @@ The board and system documents of the release are the following. Each is complet
 
 ## Status
 
-Release 1.0 (ID register 0x53570100) is commit 2672630. `make full` passed on a clean checkout of
-that commit with an empty build folder (runs/release-1.0-2026-12-22), and the figures below come
-from that run unless a row names another run or test. Later commits change documents only. The
-whole image is built: both receive streams, the snippet stores, the ECC of the metric table, the
-quad-SPI host port with its register bus, and the clock-loss monitors with the frequency check.
-The CI test command passed on a clean clone of commit 3c97a60 with an empty HOME in 9.6 minutes.
+The image is built for sweeps of up to 140 slots, the requirement after the first release, and
+reads ID 0x53570101. Release 1.0 (ID 0x53570100, 128 slots) is commit 2672630, and `make full`
+passed on a clean checkout of it (runs/release-1.0-2026-12-22). The 140-slot image has not yet
+been through `make full` from a clean checkout, so release 1.1 is not made (known issue 6). Rows
+that name the 140-slot run give figures of the 140-slot image: place and route of commit 55a9ec4
+on four seeds (runs/pnr-2026-12-22-140-slots), the full-length 140-slot scenarios and the
+gate-level smoke test at 140 slots on the RTL of commit 5905b11 (before the register copies and
+the ranker's second shadow), and the CI scenarios and unit tests of the current commit. Other
+rows still give release 1.0's figures at 128 slots. The whole image is built: both receive
+streams, the snippet stores, the ECC of the metric table, the quad-SPI host port with its register
+bus, and the clock-loss monitors with the frequency check. The CI test command passed on a clean
+clone of commit 55a9ec4 with an empty HOME.
 
 | Target | State | Figure and source |
 |---|---|---|
@@ -85,28 +91,28 @@ The CI test command passed on a clean clone of commit 3c97a60 with an empty HOME
 | False alarms on noise only | measured | 0 to 5e-4 per 480-sample window (runs/model-rates-2026-12-21-b) |
 | One record per frame, peak on the last chip, levels 8 to 90 | met | model: runs/model-rates-2026-12-21-b; RTL: scenario dr1_levels, dr1_full |
 | RTL bit for bit against the model | met | every detection, record, table entry and beam-select burst of the 29 CI scenarios (`make tb`) and the 9 full-length ones, every table and snippet byte read over QSPI in the host scenarios, across the 2^32 index wrap (index_wrap) |
-| Last chip to eighth beam-select strobe within 1 us | met in every scenario run | at most 948.6 ns in the CI scenarios (early_missed); the stepped full-length scenarios give at most 957.0 ns for an early frame missed on the other stream and 934.7 ns for a clock A stop, against derived worst cases of 986.9 and 984.2 ns (specification, section 10.1) |
+| Last chip to eighth beam-select strobe within 1 us | met in every scenario run | at most 948.6 ns in the CI scenarios (early_missed); the stepped full-length scenarios of release 1.0 give at most 957.0 ns for an early frame missed on the other stream and 934.7 ns for a clock A stop, against derived worst cases of 986.9 and 984.2 ns (specification, section 10.1), which no step of the push changes at 140 slots; 875.9 to 887.7 ns in the 140-slot full-length scenarios; a one-slot sweep right after a 140-slot sweep at most 22 clk_sys cycles from its last record to its strobe (tb_sweep_scheduler.sv long-then-single, 93 cycles before DR-38) |
 | Metrics in the table before the next frame is detected | met | at least 647 ns ahead in every CI scenario |
 | SNR accuracy | not met per frame (DR-2) after three methods | median within 0.5 dB from -3 to 20 dB; per frame at constant noise 94.5 to 99.4 % within 1 dB from 5 to 20 dB at levels 16 to 90; 3 of 32 records of dr2_alternating and 57 of 256 of dr2_full outside 1 dB (runs/model-snr-2026-12-21-c; known issue 1) |
 | A detection without gap noise never ranks above a measured SNR | met | SNR code 0 for a detection whose noise window holds cycles without data or samples from before the clk_a reset (specification, section 4.3): stop_a_first_frame (a 5 dB frame 254 samples after a clock A return), stop_b_last (the first stream B frame after clock B returned), receive core unit test |
 | CFO accuracy inside +-20 MHz at levels 32 to 90 | met on the model | every bound of the specification, section 4.4, in 196 sets of 272 frames (levels 32 to 90, -20 to +20 MHz, -3 to 35 dB): largest mean error 13.1 codes from 20 to 35 dB, 22.3 at 10 dB and 41.1 at 5 dB against 40, 40 and 80, largest rms error 48.4, 101.2, 185.5, 450.9 and 791.7 codes from 20 to 35, 10, 5, 0 and -3 dB against 80, 128, 224, 512 and 900 (test_cfo_accuracy_full in `make full`) |
 | Ranking independent of sampling phase | met | 20 dB sector above 5 dB sector at every 1/8-sample delay (model run b, scenario frac_phase) |
-| Host reads a sweep's table and snippets in under 5 ms | met | 102,656-byte burst of a 128-slot sweep in 4.107 ms at 50 MHz SCK, every byte equal to the model (host_readout_full and host_handover_full); 8 slots in CI (host_readout) |
+| Host reads a sweep's table and snippets in under 5 ms | met | 112,256-byte burst of a 140-slot sweep in 4.4908 ms at 50 MHz SCK, status read to release 4.4919 ms, every byte equal to the model (host_readout_140_full); 8 slots in CI (host_readout) |
 | Clock loss flagged, tables held, capture resumed within 10 us without a host reset | met | stop, 100 MHz and 140 MHz clocks flagged with loss flag, count and interrupt seen by the host; capture resumed 767 to 793 ns after clock A returned from a stop, 859 to 889 ns after clock B, 1.81 us after clock A came back from 100 MHz and 1.90 us after clock B from 140 MHz (host_clock, stop_a_last, stop_a_latest, stop_b_last, dr5_phase) |
 | Reset of one domain alone, access right after release | met | reset_a, reset_b, reset_sys, reset_bus, host_resets, host_power_on, host_transfers; unit tests of every crossing and of the QSPI target |
 | Host port cases of the interface document | met | unmapped reads, a burst past snippet B and across 0xFFFFFC, reads that start on a table entry's high word and an accepted calibration request (host_map_edges); ECC_INJECT arm, disarm and replace (host_ecc, ECC unit test) |
 | Out-of-context Fmax, a third over the clock | met | frame detector 177.9 MHz at 160 (runs/release-1.0-2026-12-22), capture 216.2, window unit 176.9, channel filter 225.1, B crossing 183.3 and 239.1, ranker 157.5 at 120 MHz (runs/pnr-2026-12-22-clk-a-margin); correlator 194-220 (runs/ooc-correlator-2026-12-21, before its reset copies were split); other units in the specification, section 10.8 |
-| Full place and route, every clock met | met on all four seeds | HeAP, router2 with timing-driven rip-up: clk_a 124.9, 120.8, 124.9 and 124.7 MHz on seeds 1 to 4, clk_b 124.2 to 148.1, clk_sys 95.3 to 113.4, clk_bus 80.5 to 83.3, qspi_sck 145.5 to 156.3, no hold violation reported; every stage check passes on the committed seed 1 and on the three others, and the bitstream packs |
-| clk_a and clk_sys margin of 5% on every seed | not met for clk_a | clk_a 0.7 to 4.1 %, clk_sys 5.9 to 26.0 % (known issue 3) |
+| Full place and route, every clock met | met on all four seeds, seed 1 fails the quad-SPI region check | 140 slots (runs/pnr-2026-12-22-140-slots): clk_a 129.8, 136.5, 124.4 and 137.2 MHz on seeds 1 to 4, clk_b 133.9 to 150.7, clk_sys 100.3 to 102.7, clk_bus 68.7 to 72.9, qspi_sck 136.2 to 146.4, no hold violation reported; crossings, I/O budgets and the endpoint check pass on all four; seed 1 fails the quad-SPI region allowance of 3 tiles (known issue 9); no bitstream packed at 140 slots |
+| clk_a and clk_sys margin of 5% on every seed | not met for clk_a on one seed | clk_a 3.6 to 14.3 %, clk_sys 11.5 to 14.2 % at 140 slots (known issue 3) |
 | External interface timing budgets | met with assumed device figures | every budget of the specification, section 10.9, has a value and a source for each term, and scripts/io_budget.py fails on a negative margin or a missing, sourceless or unparsed figure; on seeds 1 to 4 QSPI IO setup 1.10 to 2.30 ns, hold 3.35 to 3.64, read data 4.579 ns of 16 and 0.999 ns over the 2 ns minimum, beam-select setup and hold 4.111, sector ID 20.90 before and 52.31 after frame start, stream acceptance of 25 taps with 0.010 ns over its drift allowance (runs/io-budget-2026-12-21 for the derivation) |
 | Every crossing bounded in the routed design | met | C1 to C17 within their bounds on all four seeds |
-| Snippet stores, receive chains and quad-SPI target where the floorplan puts them | met | store EBRs bound to sites, A in columns 4 to 31 beside bank 6 and B in 93 to 120 beside bank 3; chain multipliers bound, A in columns 4 to 54 and B in 69 to 119; quad-SPI cells in their region beside bank 4 or at most four tiles out (1 to 5 of 405 out); on all four seeds (scripts/check_floorplan.py) |
-| Multipliers, block RAM, logic | measured | MULT18X18D 132 of 156 (85%), DP16KD 129 of 208 (62%), 38,722 LUT4 packed (46%) against the 43,800 estimated, FF 34,660 (41%) (seed 1) |
+| Snippet stores, receive chains and quad-SPI target where the floorplan puts them | met on seeds 2 to 4 of the 140-slot run, not on seed 1 | all 58 EBRs of each store on their side (A in columns 4 to 35, B in 89 to 120 on seed 1), chain multipliers bound, A in columns 4 to 54 and B in 69 to 119; quad-SPI cells in their region or at most 3 tiles out on seeds 2 to 4, two cells 4 and 5 tiles out on seed 1 (runs/pnr-2026-12-22-140-slots, scripts/check_floorplan.py) |
+| Multipliers, block RAM, logic | measured | 140 slots, seed 1: MULT18X18D 132 of 156 (85%), DP16KD 150 of 208 (72%), 41,347 LUT4 packed (49%) against the 43,800 estimated, FF 36,327 (43%) |
 | Every port on its pin and I/O standard | met | constraints/sweep_detector.lpf, checked against the Trellis database by scripts/pinout.py |
 | Protocols model-checked | met for the built rules | `make model`: ownership and window/record pipeline, no violation; `make model-rtl` shows the earlier rules failing |
 | Planted faults caught by CI | met | 11 of 11 active faults, 2 in constraints or flow settings; F015 and F016 shown equivalent and redrawn (`make faults`) |
-| Coverage 90%, gate-level smoke, four-state run | met | 96.6% of RTL lines (2217 of 2294) over the 29 CI scenarios; basic and host_readout pass on the synthesized netlist, the latter reading the registers, the metric table and both snippet stores byte for byte; no X or Z on the control nets and output pins after reset with both clocks, clock A absent and clock B absent |
-| Full-length scenarios | met except DR-2 | 8 of the 9 full-length scenarios pass and dr2_full fails as expected |
+| Coverage 90%, gate-level smoke, four-state run | met at release 1.0; gate level also at 140 slots | release 1.0: 96.6% of RTL lines (2217 of 2294) over the 29 CI scenarios, basic and host_readout pass on the synthesized netlist, no X or Z on the control nets and output pins after reset with both clocks, clock A absent and clock B absent; 140 slots: basic_140 and host_readout_140 pass on a netlist synthesized with SLOT_COUNT_RESET 140 (RTL of commit 5905b11); coverage and four-state runs not repeated at 140 slots |
+| Full-length scenarios | met except DR-2 | release 1.0: 8 of 9 pass and dr2_full fails as expected; 140 slots on the RTL of commit 5905b11: dr11_140_full, host_readout_140_full, host_handover_140_full (a third sweep overwriting the waiting one), stop_140_full (clocks A and B stopped during 140-frame sweeps) and sweep_lengths_full (128, 139, 140 frames and a 141st frame start) pass |
 
 
 ## Known issues
@@ -132,18 +138,17 @@ Missed targets and failing tests:
    seeds 7 and 17 of 22) each miss one -3 dB frame, at levels 12 and 16. They run in CI as
    expected failures. The model's rate runs give about 1e-3 missed at -3 dB over levels 8 to 90
    (runs/model-rates-2026-12-21-b).
-3. The clk_a margin is 0.7 to 4.1 % on seeds 1 to 4 (120.8 to 124.9 MHz), against the 5 % aimed
-   at, while clk_sys has 5.9 to 26.0 % (runs/release-1.0-2026-12-22). Before the CFO gain and the
-   no-gap rule were merged, the same timing fixes gave clk_a 7.7 to 12.6 % on seeds 1 to 3 and
-   1.6 % on seed 4 (runs/pnr-2026-12-22-clk-a-margin). The worst clk_a endpoints of the release run
-   are single registers driving many loads over 6.4 to 7.3 ns of routing (the snippet writers' copy
-   valid to the write enables of their 50 EBRs, the B crossing's read reset, the window unit's held
-   valid, a correlator RAM address, the clk_a snapshot's hold enables); copies per group of loads are
-   the next step. The seeds of one netlist spread by 4 to 10 %, so a change in the receive chains
-   can take a seed below 120 MHz. nextpnr 0.11.1's timing-driven rip-up has no iteration limit and
-   looped past 650 iterations on one seed of an earlier netlist, so each run is stopped after
-   45 minutes and its seed fails. Duplicated registers rely on `keep` on separate processes, and no
-   check fails if synthesis merges them again.
+3. The clk_a margin at 140 slots is 8.2, 13.8, 3.6 and 14.3 % on seeds 1 to 4 (124.4 to 137.2
+   MHz), so seed 3 misses the 5 % aimed at, while clk_sys has 11.5 to 14.2 %
+   (runs/pnr-2026-12-22-140-slots). Register copies per group of loads were made for the
+   correlator RAM address, the snippet write enables, the window unit's record hold and the clk_a
+   snapshot's hold enables. The B crossing's read reset, named with them, has no copy yet, and it
+   and a correlator stage reset copy lead the remaining endpoint lists. The seeds of one netlist
+   spread by up to 10 %. nextpnr 0.11.1's timing-driven rip-up has no iteration limit, so each run
+   is stopped after 45 minutes and its seed fails. The synthesis stage now counts the listed
+   register copies and fails on a merged or missing one (scripts/check_copies.py); a merge into a
+   register that is not on the list is not detected, and copy 0 of each correlator's reset copies
+   has no load and is removed, so 7 of 8 remain.
 4. The CFO estimate is bounded only inside +-20 MHz and at input levels 32 to 90 (specification,
    section 4.4). Below level 32 the rounding of the product sets the error (mean errors up to
    2,264 codes, 8.29 MHz, at level 8), and from 90 MHz the gain reads worse than the plain angle.
@@ -154,24 +159,30 @@ Missed targets and failing tests:
 
 Not built or not run:
 
-6. The 140-slot build (the requirement after the first release) is not built or closed. The unit
-   tests of the scheduler, ranker and snippet store run at 140 slots, and the floorplan sites
-   hold the 58 EBRs a store takes then.
+6. Release 1.1 is not made. `make full` has not been run on the 140-slot image from a clean
+   checkout, no bitstream was packed at 140 slots, and line coverage and the four-state runs were
+   not repeated. The full-length 140-slot scenarios and the gate-level smoke test at 140 slots
+   ran on the RTL of commit 5905b11, before the register copies and the ranker's second shadow;
+   that change is covered by the unit tests and the CI scenarios only. No top-level scenario runs
+   a one-slot sweep right after a 140-slot sweep (DR-38), which the scheduler's unit test covers.
+   The out-of-context figures of the specification, section 10.8, were not measured again for
+   the changed units.
 
 Weaknesses and unchecked points:
 
-7. The gate-level smoke test (`make tb-gate`) runs basic and host_readout on a netlist with five
-   unit boundaries and seven probed nets kept and eight slots. host_readout reads the registers,
+7. The gate-level smoke test (`make tb-gate`) runs basic_140 and host_readout_140 on a netlist
+   with five unit boundaries and seven probed nets kept, synthesized with the shipped slot-count
+   reset of 140 (short sweeps, and a readout of the slots they filled). host_readout_140 reads the registers,
    the metric table and both snippet stores over QSPI and compares every byte with the model. The
    run is two-state with zero delay, and the netlist differs from the one placed and routed. A
    probed net left off the keep list of tb/gate/synth_gate.ys can read zero where synthesis
    leaves bits of it undriven. index_wrap cannot run on a netlist, which has no index to preset.
-8. The CI scenarios do not provoke a calibration failure (covered by the capture unit test), a
-   calibration request while one runs, a hold while a restarted capture settles, the window unit's
-   error counters, or stream B's copy of the first frame after a clock A return (the no-gap rule
+8. The CI scenarios do not provoke a calibration failure (covered by the capture unit test), the
+   window unit's error counters, or stream B's copy of the first frame after a clock A return (the no-gap rule
    covers it, shown by the receive core's unit test). index_wrap loads the index once, 1024 clk_a
    cycles after reset while the streams are still zero, so it does not show a unit that has run
-   for 8.9 s.
+   for 8.9 s. A calibration request while a calibration runs (host_calibrate_restart) and a hold
+   while a restarted capture settles (hold_at_resume) run in CI.
 9. The device figures of the external budgets (input and output buffers, global clock tree, I/O
    register clock-to-out, IDDRX2F sampling window, DELAYF step and jitter) are allowances marked
    assumed and were not read from the ECP5 data sheet or its technical note (specification,
@@ -180,11 +191,14 @@ Weaknesses and unchecked points:
    allowance can make either negative. The host and board figures (SCK high and low time of 45 %
    of the period, host output delay 0 to 3 ns, board 0 to 1 ns) and the radio figures are assumed
    too. nextpnr does not constrain a path that starts at a pin, so the quad-SPI target is kept in a
-   region beside bank 4. The floorplan check allows its cells three tiles outside the region, the
-   distance whose routing fits in the smallest IO setup margin of the release run (Specification,
-   section 10.10.1). Seed 4 of the release run had a cell four tiles out, which the check now fails.
-   The region and the check hold only the cells under u_qspi, and some LUTs of the pin paths lie
-   outside it, so only the I/O budget times their routes.
+   region beside bank 4, and io_budget.py times every pin path from the routed SDF. The floorplan
+   check allows quad-SPI cells 3 tiles outside the region, derived from the smallest IO setup
+   margin of release 1.0, 1.099 ns, and 0.152 ns of routing per tile (Specification, section
+   10.10.1). In the 140-slot run seed 1 fails it, with two cells that are not on a pin path 4 and 5
+   tiles out, and seed 2 has an IO setup margin of only 0.672 ns, which would give 2 tiles. The
+   check applies to every cell under u_qspi, not to the pin-path cells that the region is for, and
+   some pin-path LUTs named after the top-level net qspi_io_in lie outside u_qspi, so only the I/O
+   budget times their routes.
 10. Hold is checked only as far as nextpnr-ecp5 0.11.1 analyses it. After routing it compares
     every register input with the launching registers of the same clock, using the minimum cell
     delays, the routed net delays (the same figures as for setup, no fast corner) and the
@@ -224,3 +238,10 @@ Weaknesses and unchecked points:
     measured by Verilator's line coverage.
 19. Not mended in this change: the testbenches of the host port repeat parts of the top-level
     wiring.
+20. The documents do not say what a soft-reset hold that arrives during a capture start-up does,
+    how long after a lifted hold the domain is released, whether windows closed by a clk_a hold
+    count in RECORDS_LOST, or what happens to the detection of a frame beyond the slot count
+    (counted in UNASSIGNED_A or UNASSIGNED_B); hold_at_resume checks the behaviour seen against
+    bounds derived from the specification, section 3.1. stop_140_full gives a table margin of
+    564.1 ns for the first slot after clock A returns, below the 687.5 ns of the specification,
+    section 10.3.
