@@ -1537,8 +1537,8 @@ Each stream's 12 EBRs in the receive core hold the Ca delay (4), the longest cor
 delay (4), the product energy delay (3) and the noise ring (1). The metric table is addressed by
 {buffer, slot, word} with a power-of-two slot field, so 140 slots take the space of 256, and the
 table takes 8 EBRs (2K x 9, eight wide) against 4 at 128 slots, and the slot
-information 2 against 1. SECDED adds 8 bits to each 64-bit word, which the 36-bit-wide EBR mode
-holds at no extra count. The 150 EBRs are 72% of the device. The requirements estimate 128 RAMs,
+information 2 against 1. SECDED adds 8 bits to each 64-bit word, which the eight 9-bit-wide
+blocks hold at no extra count. The 150 EBRs are 72% of the device. The requirements estimate 128 RAMs,
 with 16 for the tables and 4 for the readout FIFOs, where the design takes 10 and none.
 
 The multipliers per stream are given in the following table, as synthesis mapped them. Every
