@@ -1,10 +1,11 @@
 # ----------------------------------------------------------------------------
-# placement_dump.py  nextpnr post-route list of RAM and multiplier sites
+# placement_dump.py  nextpnr post-route list of cell sites
 # ----------------------------------------------------------------------------
-# Run by nextpnr-ecp5 --post-route. Writes "name type x y" for every DP16KD
-# and MULT18X18D, and for the logic cells of the quad-SPI target, to the
-# file named by the environment variable SITE_LIST, which
-# scripts/check_floorplan.py reads.
+# Run by nextpnr-ecp5 --post-route. Writes "name type x y" for every DP16KD,
+# MULT18X18D and logic cell to the file named by the environment variable
+# SITE_LIST, which scripts/check_floorplan.py reads. Logic cells of every
+# hierarchy are listed, because cells of the quad-SPI pin paths also take
+# names from top-level nets.
 
 import os
 
@@ -13,8 +14,7 @@ LOGIC_CELLS = ("TRELLIS_COMB", "TRELLIS_FF", "TRELLIS_RAMW")
 with open(os.environ["SITE_LIST"], "w") as out:
     for item in ctx.cells:
         name, cell = item.first, item.second
-        logic = name.startswith("u_qspi.") and cell.type in LOGIC_CELLS
-        if cell.type not in ("DP16KD", "MULT18X18D") and not logic:
+        if cell.type not in ("DP16KD", "MULT18X18D") and cell.type not in LOGIC_CELLS:
             continue
         loc = ctx.getBelLocation(cell.bel)
         out.write(f"{name} {cell.type} {loc.x} {loc.y}\n")
