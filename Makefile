@@ -241,8 +241,8 @@ $(PNR_DIR)/seed%/done: $(PNR_DIR)/seed%/inputs.sha
 	$(PYTHON) scripts/io_budget.py --log $(@D)/pnr.log --report $(@D)/report.json \
 	  --lpf $(LPF) --sdf $(@D)/top.sdf --spec doc/specification.rst --package rtl/sweep_pkg.sv \
 	  --out $(@D)/io_budget.txt || status=1; \
-	$(PYTHON) scripts/check_floorplan.py --placement $(@D)/placement.txt \
-	  --out $(@D)/floorplan.txt || status=1; \
+	$(PYTHON) scripts/check_floorplan.py --placement $(@D)/placement.txt --sdf $(@D)/top.sdf \
+	  --log $(@D)/pnr.log --lpf $(LPF) --out $(@D)/floorplan.txt || status=1; \
 	$(PYTHON) scripts/endpoint_report.py --sdf $(@D)/top.sdf --report $(@D)/report.json \
 	  --out $(@D)/endpoints.txt > /dev/null || status=1; \
 	if [ $$status -ne 0 ]; then \

@@ -2037,7 +2037,8 @@ IO setup budget of section 10.9.3. HeAP places the region's 405 cells, but leave
 the clk_bus side of the readout FIFO and of the command decode, which synthesis merges with the
 register bus across the boundary, outside the region (1 to 5 of the 405 cells, at most four tiles
 out, on the seeds of record release-1.0-2026-12-22). ``scripts/check_floorplan.py`` fails the
-stage if a cell of ``u_qspi`` lies more than three tiles outside the region.
+stage if a logic cell on a quad-SPI pin path lies more than three tiles outside the region
+(section 10.10.1).
 
 10.10.1 Quad-SPI region allowance
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
@@ -2066,10 +2067,31 @@ allowance outside the region                 3 tiles    derived, floor(1.099 / (
 
 The estimate is above the routed delays. In the speed grade 8 timing database of Project Trellis,
 a span-2 wire continued by another takes 0.157 to 0.195 ns for two tiles (0.079 to 0.097 ns per
-tile). On seed 4 of record release-1.0-2026-12-22 the farthest cell outside the region lay four
-tiles out, which this allowance fails. The region and the check hold only the cells under
-``u_qspi``. Some LUTs of the pin paths take their names from the top-level net ``qspi_io_in`` and
-lie outside ``u_qspi``, so only ``scripts/io_budget.py`` times their routes.
+tile). On seed 4 of record release-1.0-2026-12-22 the farthest cell of ``u_qspi`` lay four tiles
+outside the region. That run did not record whether the cell was on a pin path.
+
+The check holds exactly the cells on the pin paths, because the allowance protects only them.
+``scripts/check_floorplan.py`` takes the I/O cells of CS_n and IO[3:0] from the constraint file
+and the nextpnr log, as ``scripts/io_budget.py`` does, and traces the routed SDF from each of them
+to the inputs of the registers clocked by SCK. Every LUT, flop and distributed RAM cell on a path
+that ends at one of those inputs is held to the allowance, whatever its hierarchy, so the LUTs
+named after ``qspi_io_in`` are held with the cells of ``u_qspi``. The CS_n paths are held to the
+same allowance, although their margins in section 10.9.7 are several times the IO setup margin.
+I/O cells with their registers, and global buffers, are not held, because their sites are fixed.
+The SDF escapes ``$``, ``[``, ``]``, ``:`` and ``\`` in a cell name with a backslash, which the
+check removes before it looks the cell up in the placement dump.
+
+The other cells of ``u_qspi`` lie on paths between registers, which nextpnr times on their own
+clocks (``qspi_sck`` and ``clk_bus``) against the targets of section 10.10. The check reports how
+many of them there are, how many lie outside the region and the farthest one's distance, but does
+not fail on them. The check fails on a missing file, an unparsed line of the placement dump or the
+SDF, a pin or I/O cell that the constraint file or the log does not give, a pin path that the
+trace cannot follow or that reaches no SCK register, a trace with no cell on it, and a traced cell
+that is missing from the placement dump.
+
+The region constraint of ``scripts/floorplan.py`` is applied before placement and binds only the
+cells under ``u_qspi``. A pin-path LUT named after a top-level net is kept near the region only by
+its connections.
 
 11 Changes Against the Architecture Plan
 ========================================

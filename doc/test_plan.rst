@@ -429,23 +429,29 @@ T-F9  Flow scripts                     The report script passes a good run and f
                                        ignored constraint, a clock without paths, a missing
                                        picture, a hold violation reported as an error or a
                                        warning, and a log without the critical path reports.
-T-F10 Store and chain floorplan        Every DP16KD of u_snip_a lies in columns 0 to 37 and     exists
-      (scripts/floorplan.py,           every one of u_snip_b in columns 87 to 125, with at
-      scripts/placement_dump.py,       least 48 each, and every MULT18X18D of receive chain A
+T-F10 Store, chain and quad-SPI        Every DP16KD of u_snip_a lies in columns 0 to 37 and     exists, trace
+      floorplan (scripts/floorplan.py, every one of u_snip_b in columns 87 to 125, with at      cases planned
+      scripts/placement_dump.py,       least 58 each, and every MULT18X18D of receive chain A
       scripts/check_floorplan.py,      lies in columns 63 or less and of chain B in 69 or more,
-      tests/flow/                      with 66 each, or the place-and-route stage fails. The
-      test_check_floorplan.py)         check passes both sides and fails on a store in the
-                                       middle or on the wrong side, a chain multiplier on the
-                                       wrong side, too few blocks or multipliers, a missing
+      scripts/io_budget.py,            with 66 each, or the place-and-route stage fails. The
+      tests/flow/                      check passes both sides and fails on a store in the
+      test_check_floorplan.py,         middle or on the wrong side, a chain multiplier on the
+      tests/cases/qspi_routed.sdf)     wrong side, too few blocks or multipliers, a missing
                                        store, an old three-field line, an unparsed line and a
-                                       missing file. Every logic cell of the quad-SPI target
-                                       lies in its region beside bank 4 or within three tiles
-                                       of it, the allowance of the specification's section
-                                       10.10.1, or the stage fails (a cell three tiles out
-                                       passes, one four tiles left, above or both fails, as
-                                       do cells eight tiles above or five left and none
-                                       placed), and the cells outside the region itself are
-                                       counted.
+                                       missing file. Every logic cell on a path of the routed
+                                       SDF from CS_n or IO[3:0] to an SCK register input, in
+                                       u_qspi or not, lies in the quad-SPI region beside bank 4
+                                       or within three tiles of it, the allowance of the
+                                       specification's section 10.10.1, or the stage fails. On
+                                       the routed case, a pin-path cell three tiles out passes,
+                                       and one four tiles left, above or both fails, as does
+                                       the pin-path LUT outside u_qspi when it is moved out.
+                                       The cells of u_qspi off the pin paths are counted with
+                                       the farthest one's distance and never fail the check.
+                                       The check fails without the SDF, the log or the
+                                       constraint file, on an unparsed SDF line, a pin that the
+                                       log does not place, a trace with no cell on it and a
+                                       traced cell missing from the placement dump.
 T-F11 Synthesis checks                 make synth fails when a CHECK pass of the synthesis log  exists
       (scripts/synth_report.py,        reports a problem, such as a register assigned from two
       tests/flow/                      processes, and when the log has no CHECK pass or a pass

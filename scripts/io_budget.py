@@ -390,6 +390,39 @@ class RoutedDelays:
                         pending.append(into)
         return registers, loose
 
+    def path_cells(self, start, ends):
+        """Cells on the paths from an output pin to a set of register inputs."""
+        def after(node):
+            cell, port = node
+            if port in self.clocks.get(cell, ()):
+                return []
+            return [sink for sink, _ in self.fanout.get(node, [])] + \
+                   [(cell, to) for source, to, _ in self.arcs.get(cell, []) if source == port]
+
+        def before(node):
+            cell, port = node
+            return [source for source, _ in self.fanin.get(node, [])] + \
+                   [(cell, source) for source, to, _ in self.arcs.get(cell, [])
+                    if to == port and source not in self.clocks.get(cell, ())]
+
+        ahead = self.reach([start], after)
+        missing = [end for end in ends if end not in ahead]
+        if missing:
+            raise BudgetError(f"{missing[0][0]}.{missing[0][1]} is not reached from "
+                              f"{start[0]}.{start[1]}")
+        behind = self.reach(ends, lambda node: [item for item in before(node) if item in ahead])
+        return {cell for cell, _ in behind}
+
+    @staticmethod
+    def reach(starts, step):
+        seen, pending = set(starts), list(starts)
+        while pending:
+            for node in step(pending.pop()):
+                if node not in seen:
+                    seen.add(node)
+                    pending.append(node)
+        return seen
+
     def clock_of(self, cell, clock_port):
         drivers = self.fanin.get((cell, clock_port), [])
         if len(drivers) != 1:

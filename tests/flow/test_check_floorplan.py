@@ -14,13 +14,23 @@ SCRIPT = ROOT / "scripts" / "check_floorplan.py"
 
 sys.path.insert(0, str(ROOT / "scripts"))
 from check_floorplan import QSPI_SLACK  # noqa: E402
+from conftest import LPF  # noqa: E402
+from test_io_budget import SDF, good_log  # noqa: E402
+
+# Logic cells on the pin paths of the routed case, one of them outside u_qspi
+PIN_PATH_CELLS = ["io_in_LUT4_B TRELLIS_COMB 110 86"] + \
+                 [f"u_qspi.{name} TRELLIS_FF 124 94" for name in
+                  ("shift_TRELLIS_FF_Q", "address_TRELLIS_FF_Q_1", "address_TRELLIS_FF_Q_2",
+                   "address_TRELLIS_FF_Q_3", "phase_TRELLIS_FF_Q")]
 
 
 def run(tmp_path, lines):
     placement = tmp_path / "ebr.txt"
     placement.write_text("".join(line + "\n" for line in lines))
-    return subprocess.run([sys.executable, str(SCRIPT), "--placement", str(placement)],
-                          capture_output=True, text=True)
+    (tmp_path / "pnr.log").write_text(good_log())
+    return subprocess.run([sys.executable, str(SCRIPT), "--placement", str(placement),
+                           "--sdf", str(SDF), "--log", str(tmp_path / "pnr.log"),
+                           "--lpf", str(LPF)], capture_output=True, text=True)
 
 
 def stores(a_column=10, b_column=100, count=58, chain_a=30, chain_b=90, mults=66):
@@ -29,7 +39,7 @@ def stores(a_column=10, b_column=100, count=58, chain_a=30, chain_b=90, mults=66
     lines += [f"u_receive.u_dsp_a.mult{k} MULT18X18D {chain_a} 34" for k in range(mults)]
     lines += [f"u_receive.u_dsp_b.mult{k} MULT18X18D {chain_b} 58" for k in range(mults)]
     lines += [f"u_qspi.cell{k} TRELLIS_COMB {100 + k % 20} {80 + k % 10}" for k in range(40)]
-    lines += [f"u_qspi.flop{k} TRELLIS_FF 124 94" for k in range(4)]
+    lines += [f"u_qspi.flop{k} TRELLIS_FF 124 94" for k in range(4)] + PIN_PATH_CELLS
     return lines + ["u_receive.ring DP16KD 60 70", "u_receive.u_dsp_a.ring DP16KD 100 70",
                     "u_qspi.io0 TRELLIS_IO 126 95"]
 
@@ -101,12 +111,12 @@ def test_old_three_field_line_fails(tmp_path):
 
 def test_qspi_cell_outside_region_fails(tmp_path):
     lines = stores()
-    index = lines.index("u_qspi.cell5 TRELLIS_COMB 105 85")
-    lines[index] = "u_qspi.cell5 TRELLIS_COMB 105 70"
+    index = lines.index("io_in_LUT4_B TRELLIS_COMB 110 86")
+    lines[index] = "io_in_LUT4_B TRELLIS_COMB 105 70"
     result = run(tmp_path, lines)
     assert result.returncode == 1
-    assert "FAIL quad-SPI target" in result.stdout
-    assert "u_qspi.cell5" in result.stdout
+    assert "FAIL quad-SPI pin paths" in result.stdout
+    assert "io_in_LUT4_B" in result.stdout
 
 
 def test_qspi_flop_left_of_region_fails(tmp_path):
@@ -121,17 +131,17 @@ def test_qspi_cells_just_inside_the_allowance_pass(tmp_path):
     lines = [line.replace("TRELLIS_FF 124 94", "TRELLIS_FF 93 75") for line in stores()]
     result = run(tmp_path, lines)
     assert result.returncode == 0, result.stdout
-    assert "4 of them outside the region by at most 3 tiles" in result.stdout
+    assert "5 of them outside the region by at most 3 tiles" in result.stdout
 
 
 @pytest.mark.parametrize("x, y", [(92, 85), (100, 74), (92, 74)])
 def test_qspi_cell_just_outside_the_allowance_fails(tmp_path, x, y):
     lines = stores()
-    index = lines.index("u_qspi.cell5 TRELLIS_COMB 105 85")
-    lines[index] = f"u_qspi.cell5 TRELLIS_COMB {x} {y}"
+    index = lines.index("io_in_LUT4_B TRELLIS_COMB 110 86")
+    lines[index] = f"io_in_LUT4_B TRELLIS_COMB {x} {y}"
     result = run(tmp_path, lines)
     assert result.returncode == 1
-    assert f"u_qspi.cell5 at X{x}/Y{y}" in result.stdout
+    assert f"io_in_LUT4_B at X{x}/Y{y}" in result.stdout
 
 
 def test_allowance_is_the_specification_figure():
@@ -144,4 +154,4 @@ def test_allowance_is_the_specification_figure():
 def test_missing_qspi_cells_fail(tmp_path):
     result = run(tmp_path, [line for line in stores() if not line.startswith("u_qspi.")])
     assert result.returncode == 1
-    assert "no TRELLIS_COMB/TRELLIS_FF/TRELLIS_RAMW under u_qspi" in result.stdout
+    assert "traced cells not in the placement dump" in result.stdout
