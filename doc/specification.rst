@@ -2037,7 +2037,7 @@ IO setup budget of section 10.9.3. HeAP places the region's 405 cells, but leave
 the clk_bus side of the readout FIFO and of the command decode, which synthesis merges with the
 register bus across the boundary, outside the region (1 to 5 of the 405 cells, at most four tiles
 out, on the seeds of record release-1.0-2026-12-22). ``scripts/check_floorplan.py`` fails the
-stage if a logic cell on a quad-SPI pin path lies more than three tiles outside the region
+stage if a logic cell on a quad-SPI pin path lies more than two tiles outside the region
 (section 10.10.1).
 
 10.10.1 Quad-SPI region allowance
@@ -2058,17 +2058,19 @@ seeds, from the figures of the following table.
 ============================================ ========== =============================================
 Figure                                       Value      Source
 ============================================ ========== =============================================
-smallest IO setup margin                     1.099 ns   seed 3 of record release-1.0-2026-12-22
+smallest IO setup margin                     0.672 ns   seed 2 of record pnr-2026-12-22-140-slots
 routing delay of one tile, up to five tiles  0.152 ns   nextpnr-ecp5 routing delay estimate for speed
                                                         grade 8, two steps of 76 ps per tile
-routing of 2d tiles at the allowance         0.912 ns   derived, 2 x 3 x 0.152
-allowance outside the region                 3 tiles    derived, floor(1.099 / (2 x 0.152))
+routing of 2d tiles at the allowance         0.608 ns   derived, 2 x 2 x 0.152
+allowance outside the region                 2 tiles    derived, floor(0.672 / (2 x 0.152))
 ============================================ ========== =============================================
 
 The estimate is above the routed delays. In the speed grade 8 timing database of Project Trellis,
 a span-2 wire continued by another takes 0.157 to 0.195 ns for two tiles (0.079 to 0.097 ns per
-tile). On seed 4 of record release-1.0-2026-12-22 the farthest cell of ``u_qspi`` lay four tiles
-outside the region. That run did not record whether the cell was on a pin path.
+tile). The allowance was 3 tiles while the smallest margin was release 1.0's 1.099 ns (seed 3 of
+record release-1.0-2026-12-22), and the 140-slot image brought it down to 0.672 ns. On seed 4 of
+record release-1.0-2026-12-22 the farthest cell of ``u_qspi`` lay four tiles outside the region.
+That run did not record whether the cell was on a pin path.
 
 The check holds exactly the cells on the pin paths, because the allowance protects only them.
 ``scripts/check_floorplan.py`` takes the I/O cells of CS_n and IO[3:0] from the constraint file

@@ -441,10 +441,10 @@ T-F10 Store, chain and quad-SPI        Every DP16KD of u_snip_a lies in columns 
                                        missing file. Every logic cell on a path of the routed
                                        SDF from CS_n or IO[3:0] to an SCK register input, in
                                        u_qspi or not, lies in the quad-SPI region beside bank 4
-                                       or within three tiles of it, the allowance of the
+                                       or within two tiles of it, the allowance of the
                                        specification's section 10.10.1, or the stage fails. On
-                                       the routed case, a pin-path cell three tiles out passes,
-                                       and one four tiles left, above or both fails, as does
+                                       the routed case, a pin-path cell two tiles out passes,
+                                       and one three tiles left, above or both fails, as does
                                        the pin-path LUT outside u_qspi when it is moved out.
                                        The cells of u_qspi off the pin paths are counted with
                                        the farthest one's distance and never fail the check.

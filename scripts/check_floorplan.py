@@ -18,14 +18,14 @@ CENTRE_RIGHT = 69
 MIN_MULTS    = 66
 MIN_QSPI     = 1
 
-# The region bound in scripts/floorplan.py, columns then rows. A cell three
-# tiles out on a pin path would take 0.91 ns of the smallest IO setup margin
-# of 1.099 ns, so three tiles are allowed (Sweep Detector Specification,
+# The region bound in scripts/floorplan.py, columns then rows. A cell two
+# tiles out on a pin path would take 0.61 ns of the smallest IO setup margin
+# of 0.672 ns, so two tiles are allowed (Sweep Detector Specification,
 # section 10.10.1).
 QSPI_REGION  = (96, 78, 124, 94)
 QSPI_PREFIX  = "u_qspi."
 QSPI_CELLS   = ("TRELLIS_COMB", "TRELLIS_FF", "TRELLIS_RAMW")
-QSPI_SLACK   = 3
+QSPI_SLACK   = 2
 
 # Sites fixed by the pins and the clock network, not by the placer
 FIXED_CELLS  = ("TRELLIS_IO", "IOLOGIC", "SIOLOGIC", "DCCA")

@@ -127,14 +127,14 @@ def test_qspi_flop_left_of_region_fails(tmp_path):
 
 
 def test_qspi_cells_just_inside_the_allowance_pass(tmp_path):
-    # three tiles left of the region and three above it
-    lines = [line.replace("TRELLIS_FF 124 94", "TRELLIS_FF 93 75") for line in stores()]
+    # two tiles left of the region and two above it
+    lines = [line.replace("TRELLIS_FF 124 94", "TRELLIS_FF 94 76") for line in stores()]
     result = run(tmp_path, lines)
     assert result.returncode == 0, result.stdout
-    assert "5 of them outside the region by at most 3 tiles" in result.stdout
+    assert "5 of them outside the region by at most 2 tiles" in result.stdout
 
 
-@pytest.mark.parametrize("x, y", [(92, 85), (100, 74), (92, 74)])
+@pytest.mark.parametrize("x, y", [(93, 85), (100, 75), (93, 75)])
 def test_qspi_cell_just_outside_the_allowance_fails(tmp_path, x, y):
     lines = stores()
     index = lines.index("io_in_LUT4_B TRELLIS_COMB 110 86")

@@ -192,11 +192,11 @@ Weaknesses and unchecked points:
    of the period, host output delay 0 to 3 ns, board 0 to 1 ns) and the radio figures are assumed
    too. nextpnr does not constrain a path that starts at a pin, so the quad-SPI target is kept in a
    region beside bank 4, and io_budget.py times every pin path from the routed SDF. The floorplan
-   check allows quad-SPI pin-path cells 3 tiles outside the region, derived from the smallest IO
-   setup margin of release 1.0, 1.099 ns, and 0.152 ns of routing per tile (Specification, section
-   10.10.1). In the 140-slot run seed 1 failed the earlier form of the check, which held every cell
-   under u_qspi, with two cells that are not on a pin path 4 and 5 tiles out. Seed 2 of that run
-   has an IO setup margin of only 0.672 ns, which would give 2 tiles. The check now traces the pin
+   check allows quad-SPI pin-path cells 2 tiles outside the region, derived from the smallest IO
+   setup margin seen, 0.672 ns on seed 2 of the 140-slot run, and 0.152 ns of routing per tile
+   (Specification, section 10.10.1). The routing figure is nextpnr's estimate, not a routed
+   delay. In the 140-slot run seed 1 failed the earlier form of the check, which held every cell
+   under u_qspi, with two cells that are not on a pin path 4 and 5 tiles out. The check now traces the pin
    paths through the routed SDF and holds every cell on them, the LUTs named after the top-level
    net qspi_io_in included, and only reports the other cells of u_qspi. The placer's region still
    binds only the cells under u_qspi.
