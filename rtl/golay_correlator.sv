@@ -33,8 +33,9 @@ module golay_correlator
 
   // Reset copies
   // The receive core hands over RESETS copies of one reset, all equally
-  // late. Stage k takes copy k modulo RESETS and the rest of the unit the
-  // last copy, so no one copy reaches the whole correlator.
+  // late. Rail r of stage k takes copy 2(k - 1) + r modulo RESETS and the
+  // rest of the unit the last copy, so no one copy reaches the whole
+  // correlator. One copy per stage still spanned 7.4 ns of routing.
   logic rst_main;
 
   assign rst_main = rst[RESETS-1];
@@ -389,13 +390,6 @@ module golay_correlator
   for (genvar k = 0; k <= GOLAY_STAGES; k++) begin : stage
     localparam int WIDTH = DIFF_BITS + k;
 
-    // stage 0 takes no reset
-    /* verilator lint_off UNUSEDSIGNAL */
-    logic rst_stage;
-    /* verilator lint_on UNUSEDSIGNAL */
-
-    assign rst_stage = rst[k % RESETS];
-
     logic signed [WIDTH-1:0] a [2][LANES];
     logic signed [WIDTH-1:0] b [2][LANES];
 
@@ -415,6 +409,11 @@ module golay_correlator
       localparam int COEF_B   = kept_sign(k - 1, 1'b1);
       localparam int IN_WIDTH = WIDTH - 1;
 
+      // Reset copy per rail
+      logic [1:0] rst_rail;
+
+      assign rst_rail = {rst[(2*k - 1) % RESETS], rst[(2*k - 2) % RESETS]};
+
       logic signed [IN_WIDTH-1:0] whole [2][LANES];
       logic signed [IN_WIDTH-1:0] late  [2][LANES];
 
@@ -431,7 +430,7 @@ module golay_correlator
           for (int rail = 0; rail < 2; rail++)
             for (int lane = 0; lane < LANES; lane++)
               for (int c = 0; c < CYCLES; c++)
-                if (rst_stage)
+                if (rst_rail[rail])
                   line[c][rail][lane] <= '0;
                 else if (c == 0)
                   line[c][rail][lane] <= stage[k-1].b[rail][lane];
@@ -465,7 +464,7 @@ module golay_correlator
         always_ff @(posedge clk)
           for (int rail = 0; rail < 2; rail++)
             for (int lane = 0; lane < LANES; lane++)
-              if (rst_stage)
+              if (rst_rail[rail])
                 extra[rail][lane] <= '0;
               else
                 extra[rail][lane] <= whole[rail][lane];
@@ -481,7 +480,7 @@ module golay_correlator
       always_ff @(posedge clk)
         for (int rail = 0; rail < 2; rail++)
           for (int lane = 0; lane < LANES; lane++)
-            if (rst_stage) begin
+            if (rst_rail[rail]) begin
               a[rail][lane] <= '0;
               b[rail][lane] <= '0;
             end else begin
