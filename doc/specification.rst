@@ -1987,9 +1987,9 @@ detector \|M\|^2 to the candidate        pass test made on the two squares, in t
 compare                                  that adds them, with the energy test in the limit
 detector lane compares                   each lane pair compares registered copies of its own
 capture calibration run to best          run length, compare and lane decodes registered
-correlator resets                        a copy for each adder stage and one for the rest, each
-                                         in its own process, because synthesis had merged the
-                                         four copies into one
+correlator resets                        a copy for each rail of each adder stage and one for
+                                         the rest, each in its own process, because synthesis
+                                         had merged the four copies into one
 record FIFO and B crossing flags         full and empty compares made on the next pointers and
                                          registered
 window closing and entry enables         head tests registered, a copy of the stamp and of
@@ -2029,8 +2029,7 @@ every case. Equal bits of one register in a kept process can be reduced to one f
 without keep can be merged into a kept one. ``make synth`` therefore counts the distinct flops behind every group of
 copies listed in ``scripts/register_copies.txt`` (``scripts/check_copies.py``), and the netlist
 goes to packing and placement only if every group has its count and no flop stands for two
-groups. Copy 0 of each correlator's resets has no load, because stage 0 of the correlator takes no
-reset, so synthesis removes it and 7 of the 8 copies remain.
+groups.
 
 The quad-SPI target is kept in a region beside bank 4 (columns 96 to 124, rows 78 to 94) for the
 IO setup budget of section 10.9.3. HeAP places the region's 405 cells, but leaves a few cells of
