@@ -429,29 +429,39 @@ T-F9  Flow scripts                     The report script passes a good run and f
                                        ignored constraint, a clock without paths, a missing
                                        picture, a hold violation reported as an error or a
                                        warning, and a log without the critical path reports.
-T-F10 Store, chain and quad-SPI        Every DP16KD of u_snip_a lies in columns 0 to 37 and     exists, trace
-      floorplan (scripts/floorplan.py, every one of u_snip_b in columns 87 to 125, with at      cases planned
+T-F10 Store, chain and quad-SPI        Every DP16KD of u_snip_a lies in columns 0 to 37 and     exists, two
+      floorplan (scripts/floorplan.py, every one of u_snip_b in columns 87 to 125, with at      expected failures
       scripts/placement_dump.py,       least 58 each, and every MULT18X18D of receive chain A
       scripts/check_floorplan.py,      lies in columns 63 or less and of chain B in 69 or more,
       scripts/io_budget.py,            with 66 each, or the place-and-route stage fails. The
       tests/flow/                      check passes both sides and fails on a store in the
       test_check_floorplan.py,         middle or on the wrong side, a chain multiplier on the
-      tests/cases/qspi_routed.sdf)     wrong side, too few blocks or multipliers, a missing
-                                       store, an old three-field line, an unparsed line and a
-                                       missing file. Every logic cell on a path of the routed
+      tests/flow/                      wrong side, too few blocks or multipliers, a missing
+      test_qspi_floorplan.py,          store, an old three-field line, an unparsed line and a
+      tests/cases/qspi_routed.sdf)     missing file. Every logic cell on a path of the routed
                                        SDF from CS_n or IO[3:0] to an SCK register input, in
                                        u_qspi or not, lies in the quad-SPI region beside bank 4
                                        or within two tiles of it, the allowance of the
                                        specification's section 10.10.1, or the stage fails. On
-                                       the routed case, a pin-path cell two tiles out passes,
-                                       and one three tiles left, above or both fails, as does
-                                       the pin-path LUT outside u_qspi when it is moved out.
-                                       The cells of u_qspi off the pin paths are counted with
-                                       the farthest one's distance and never fail the check.
-                                       The check fails without the SDF, the log or the
-                                       constraint file, on an unparsed SDF line, a pin that the
-                                       log does not place, a trace with no cell on it and a
-                                       traced cell missing from the placement dump.
+                                       the routed case, the LUT outside u_qspi and the CS_n
+                                       register pass two tiles left of or above the region and
+                                       fail three tiles out, and the LUT also fails three tiles
+                                       left and above at once. A distributed RAM cell, a
+                                       register behind a global buffer and a cell whose SDF
+                                       name is escaped fail three tiles out, and the escaped
+                                       cell is found in the placement dump. Cells of u_qspi
+                                       behind an SCK register or on the path to a clk_bus
+                                       register are not held. They pass ten tiles out, counted
+                                       with the farthest one's distance. I/O cells and global
+                                       buffers on the pin paths are not held. The check fails
+                                       without the SDF, the log or the constraint file, on a
+                                       malformed SDF delay line, a pin missing from the
+                                       constraint file or the log, a path into a cell input
+                                       without an arc, a pin that reaches no SCK register, a
+                                       trace with no cell on it and a traced cell missing from
+                                       the placement dump. An SDF line that is not a delay
+                                       entry is skipped instead of failed, and its two cases
+                                       run as expected failures.
 T-F11 Synthesis checks                 make synth fails when a CHECK pass of the synthesis log  exists
       (scripts/synth_report.py,        reports a problem, such as a register assigned from two
       tests/flow/                      processes, and when the log has no CHECK pass or a pass
