@@ -2050,7 +2050,8 @@ it reaches, fails on a cell input with neither a delay arc nor a timing check, a
 worst pin path of nextpnr's report to be one of the traced paths with the same delay. A cell on a
 pin path is therefore timed with its routed delays wherever it is placed, and the allowance of
 the region check only limits how far a cell may lie from the region. A cell d tiles outside the
-region, with its driver and its load inside, adds up to 2d tiles of routing to a path through it.
+region, with its driver and its load inside, adds up to 2d tiles of routing to a path through it,
+where d counts the columns and the rows that lie between the cell and the region.
 The allowance is the largest d whose routing fits in the smallest IO setup margin of the routed
 seeds, from the figures of the following table.
 

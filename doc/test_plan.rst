@@ -429,8 +429,8 @@ T-F9  Flow scripts                     The report script passes a good run and f
                                        ignored constraint, a clock without paths, a missing
                                        picture, a hold violation reported as an error or a
                                        warning, and a log without the critical path reports.
-T-F10 Store, chain and quad-SPI        Every DP16KD of u_snip_a lies in columns 0 to 37 and     exists, two
-      floorplan (scripts/floorplan.py, every one of u_snip_b in columns 87 to 125, with at      expected failures
+T-F10 Store, chain and quad-SPI        Every DP16KD of u_snip_a lies in columns 0 to 37 and     exists
+      floorplan (scripts/floorplan.py, every one of u_snip_b in columns 87 to 125, with at
       scripts/placement_dump.py,       least 58 each, and every MULT18X18D of receive chain A
       scripts/check_floorplan.py,      lies in columns 63 or less and of chain B in 69 or more,
       scripts/io_budget.py,            with 66 each, or the place-and-route stage fails. The
@@ -445,9 +445,12 @@ T-F10 Store, chain and quad-SPI        Every DP16KD of u_snip_a lies in columns 
                                        specification's section 10.10.1, or the stage fails. On
                                        the routed case, the LUT outside u_qspi and the CS_n
                                        register pass two tiles left of or above the region and
-                                       fail three tiles out, and the LUT also fails three tiles
-                                       left and above at once. A distributed RAM cell, a
-                                       register behind a global buffer and a cell whose SDF
+                                       fail three tiles out. Beyond a corner the columns and
+                                       rows add: the LUT passes one tile left and one above
+                                       and fails two left and one above, one left and two
+                                       above, and three left and above. A distributed RAM
+                                       cell, a register behind a global buffer and a cell
+                                       whose SDF
                                        name is escaped fail three tiles out, and the escaped
                                        cell is found in the placement dump. Cells of u_qspi
                                        behind an SCK register or on the path to a clk_bus
@@ -459,9 +462,9 @@ T-F10 Store, chain and quad-SPI        Every DP16KD of u_snip_a lies in columns 
                                        constraint file or the log, a path into a cell input
                                        without an arc, a pin that reaches no SCK register, a
                                        trace with no cell on it and a traced cell missing from
-                                       the placement dump. An SDF line that is not a delay
-                                       entry is skipped instead of failed, and its two cases
-                                       run as expected failures.
+                                       the placement dump, and on an SDF line that is neither
+                                       a delay entry it reads nor part of the file's frame
+                                       (stray text or a PORT delay).
 T-F11 Synthesis checks                 make synth fails when a CHECK pass of the synthesis log  exists
       (scripts/synth_report.py,        reports a problem, such as a register assigned from two
       tests/flow/                      processes, and when the log has no CHECK pass or a pass

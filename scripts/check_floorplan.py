@@ -34,10 +34,12 @@ QSPI_WHERE   = (f"columns {QSPI_REGION[0]} to {QSPI_REGION[2]}, rows {QSPI_REGIO
                 f"{QSPI_REGION[3]} or within {QSPI_SLACK} tiles")
 
 
+# Columns plus rows, because a cell beyond a corner of the region adds
+# routing in both directions
 def qspi_distance(x, y):
     across = max(QSPI_REGION[0] - x, x - QSPI_REGION[2], 0)
     down = max(QSPI_REGION[1] - y, y - QSPI_REGION[3], 0)
-    return max(across, down)
+    return across + down
 
 
 GROUPS = (

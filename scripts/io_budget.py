@@ -34,6 +34,11 @@ SDF_SETUPHOLD    = re.compile(r"^\(SETUPHOLD \((?:posedge|negedge) (\S+)\) "
                               rf"{SDF_TRIPLE} {SDF_TRIPLE}\)$")
 SDF_CELLTYPE     = re.compile(r'^\(CELLTYPE "([^"]*)"\)$')
 SDF_INSTANCE     = re.compile(r"^\(INSTANCE ?(.*)\)$")
+# Header, block openings, closings and comments: every other line is a
+# delay or check that the reader takes, or an error
+SDF_FRAME        = re.compile(r'^(|//.*|\)+|\((DELAYFILE|CELL|DELAY|ABSOLUTE|TIMINGCHECK)'
+                              r'|\((SDFVERSION|DESIGN|VENDOR|PROGRAM|VERSION) "[^"]*"\)'
+                              r'|\(DIVIDER [./]\))$')
 
 BEAM_PINS = [f"bs_sector[{bit}]" for bit in range(8)] + [f"bs_snr[{bit}]" for bit in range(8)] \
             + ["bs_strobe"]
@@ -309,6 +314,8 @@ class RoutedDelays:
                         setup, hold = max(setup, old[1]), max(hold, old[2])
                     self.checks[data] = (clock, setup, hold)
                     self.clocks[cell].add(clock)
+                elif not SDF_FRAME.match(text):
+                    raise BudgetError(f"SDF {path} line {number} not understood: {text[:100]}")
         if scale != "(TIMESCALE 1ps)":
             raise BudgetError(f"SDF {path} does not give its delays in ps")
 

@@ -127,8 +127,8 @@ def test_qspi_flop_left_of_region_fails(tmp_path):
 
 
 def test_qspi_cells_just_inside_the_allowance_pass(tmp_path):
-    # two tiles left of the region and two above it
-    lines = [line.replace("TRELLIS_FF 124 94", "TRELLIS_FF 94 76") for line in stores()]
+    # one tile left of the region and one above it, two tiles in all
+    lines = [line.replace("TRELLIS_FF 124 94", "TRELLIS_FF 95 77") for line in stores()]
     result = run(tmp_path, lines)
     assert result.returncode == 0, result.stdout
     assert "5 of them outside the region by at most 2 tiles" in result.stdout

@@ -94,6 +94,15 @@ def test_pin_path_cell_past_the_allowance_fails(tmp_path, name, side):
     assert f"{name} at X{x}/Y{y}" in output
 
 
+@pytest.mark.parametrize("left, up, status", [(1, 1, 0), (2, 1, 1), (1, 2, 1)],
+                         ids=["one-one", "two-one", "one-two"])
+def test_pin_path_cell_beyond_a_corner_counts_columns_and_rows(tmp_path, left, up, status):
+    # a corner site adds routing along both the columns and the rows
+    x, y = LEFT - left, TOP - up
+    result, output = floorplan(tmp_path, place(stores(), TOP_LUT, x, y))
+    assert result == status, output
+
+
 def test_distributed_ram_on_a_pin_path_is_held(tmp_path):
     sdf = rewire(SDF.read_text(), f'(CELLTYPE "TRELLIS_COMB")\n    (INSTANCE {TOP_LUT})',
                  f'(CELLTYPE "TRELLIS_RAMW")\n    (INSTANCE {TOP_LUT})')
@@ -220,9 +229,6 @@ def test_malformed_sdf_line_fails(tmp_path):
     assert line.startswith("FAIL") and "(1489:1616)" in line
 
 
-@pytest.mark.xfail(strict=True, reason="the SDF reader skips a line that is not a delay entry "
-                                       "it knows, where the Sweep Detector Specification, "
-                                       "section 10.10.1, fails an unparsed SDF line")
 @pytest.mark.parametrize("foreign", ["routing lost here",
                                      f"(PORT {TOP_LUT}/A (2000:2000:2000) (2000:2000:2000))"],
                          ids=["text", "port delay"])

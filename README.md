@@ -246,7 +246,3 @@ Weaknesses and unchecked points:
     bounds derived from the specification, section 3.1. stop_140_full gives a table margin of
     564.1 ns for the first slot after clock A returns, below the 687.5 ns of the specification,
     section 10.3.
-21. The SDF reader shared by scripts/io_budget.py and scripts/check_floorplan.py fails on a
-    malformed delay line but skips a line that is not a delay entry it knows (stray text or a
-    PORT delay), where the floorplan check must fail on any unparsed SDF line (specification,
-    section 10.10.1). tests/flow/test_qspi_floorplan.py runs both cases as expected failures.
