@@ -132,8 +132,7 @@ Figure                                           Value                 Source
 bit period                                       2.083 ns              format
 skew of any data pair against pair 0 at the pins -8 to +7 bit periods  assumed
 forwarded clock to data at the pins              edges aligned         assumed
-radio clock-to-data skew, change between the     0.200 ns max          assumed
-rising and falling edges of one pair
+radio clock-to-data skew, rise against fall      0.200 ns max          assumed
 radio data jitter against the forwarded clock    0.150 ns peak to peak assumed
 radio clock-to-data drift after calibration      0.100 ns max each way assumed
 training pattern after power-on or a request     about 20 ms           assumed
@@ -142,15 +141,14 @@ training pattern after power-on or a request     about 20 ms           assumed
 The outcome of a calibration as the host sees it is given in the following table. STATUS bits 5
 and 7 belong to stream A and bits 6 and 8 to stream B (section 4.6).
 
-======================================== =========== =========== ===========================
-Outcome                                  calibrated  cal_error   Sample words of the stream
-======================================== =========== =========== ===========================
-calibration running                      0           0           none, the stream is zero
-every lane passes and matches lane 0     1           0           valid
-a lane's widest run is shorter than      0           1           none, the stream is zero
-``EYE_MIN_TAPS``, or a lane matches lane
-0 at no whole-bit delay
-======================================== =========== =========== ===========================
+============================================ =========== =========== ===========================
+Outcome                                      calibrated  cal_error   Sample words of the stream
+============================================ =========== =========== ===========================
+calibration running                          0           0           none, the stream is zero
+every lane passes and matches lane 0         1           0           valid
+a lane's widest run below ``EYE_MIN_TAPS``   0           1           none, the stream is zero
+a lane matches lane 0 at no whole-bit delay  0           1           none, the stream is zero
+============================================ =========== =========== ===========================
 
 A request clears calibrated and cal_error of its stream at once, and the stream is zero until the
 calibration ends. While stream B calibrates its crossing carries no words, so STATUS bit 4 (live_b)
@@ -163,6 +161,11 @@ not swept. No register shows the failing lane, its run or the DELAYF settings. A
 stays without samples, also through a reset of its domain alone, until a new request passes or the
 next power-on. A new request starts from every DELAYF at setting 0 with its direction set for an
 increase, so it needs no reset of the stream's domain first.
+
+A reset of the stream's domain during a calibration, by a SOFT_RESET hold or a clock loss, cuts it
+short but keeps the request. The calibration starts again from the first lane once the domain is
+released, takes its whole time from then and needs the training pattern for all of it. calibrated
+and cal_error read 0 meanwhile. No scenario or unit test checks a reset during a calibration.
 
 2.3 Clock stop
 --------------
@@ -188,6 +191,10 @@ IRQ_STATUS bit 1 or 2. CLOCK_EDGES shows the edge counts of the last window. A c
 from a stop is taken back at once and judged by its first whole window, and a clock that ran off its
 frequency is taken back after one whole good window.
 
+A stream that is still calibrating when its clock stops does not resume without training. Its
+calibration starts again after the clock returns (section 2.2). A SOFT_RESET hold of the stream
+combines with a clock stop as given in section 4.7.
+
 3 Radio Control and Beam-Select
 ===============================
 
@@ -207,6 +214,12 @@ on each stream, and the whole of that range meets the 1 us result limit (*Sweep 
 Specification*, sections 10.1 and 10.2). A frame outside the range gives a miss record for that
 stream and is counted as unassigned.
 
+A frame start outside a sweep, which includes every frame start after the one that filled the
+slot count, takes no slot and is counted in FRAMES_EXTRA. Its frame is still stamped and searched
+in ``clk_a``, so each stream that detects it counts it in DETECTIONS_A and UNASSIGNED_A or in
+DETECTIONS_B and UNASSIGNED_B. It gives no record, no table entry, rank or snippet, and no
+beam-select entry, and the sweep that it follows is ranked and pushed as if it had not come.
+
 3.2 Beam-select
 ---------------
 
@@ -214,9 +227,10 @@ Once every slot of a sweep has its records, the image pushes min(8, slot count) 
 first. Each entry takes two 90 MHz cycles. In the first, bs_sector and bs_snr change to the entry
 and bs_strobe is low, and in the second bs_strobe is high. The radio takes the entry on the rising
 edge of bs_strobe. After the last entry bs_strobe stays low and the data lines hold their values.
-An aborted sweep gives no push. An entry with bs_snr 0 is a slot that was detected without a
-measured SNR. It comes after every slot with a measured SNR, and only when fewer than
-min(8, slot count) slots have one (*Sweep Detector Specification*, section 4.3). The eighth
+An aborted sweep gives no push. An entry with bs_snr 0 is a slot without a measured SNR. A slot
+detected without one comes after every slot with a measured SNR (*Sweep Detector Specification*,
+section 4.3), and a slot missed or lost on both streams comes after every detected slot, so such
+entries go out only when fewer than min(8, slot count) slots have a measured SNR. The eighth
 strobe reaches the pin within 1 us of the last chip of the sweep's last frame, in the cases
 derived in *Sweep Detector Specification*, section 10.1. The exception is a slot closed by the
 backstop timeout because a record was lost while the ``clk_a`` domain was up, whose push ends
@@ -262,9 +276,11 @@ Case                        Beam-select port                   Host             
 139 frames                  eight entries, best first          slot count 139, entries 0 to 138, entry  sweep_lengths_full
                                                                139 not written by this sweep
 140 frames (reset value)    eight entries, best first          slot count 140, entries 0 to 139         sweep_lengths_full
-141st frame start           none for it, the push of the 140   counted in FRAMES_EXTRA. Its frame gives sweep_lengths_full
-                            slots is unchanged                 no record, and a detection of it is
-                                                               counted in UNASSIGNED_A or UNASSIGNED_B
+141st frame start           none for it, the 140 slots are     FRAMES_EXTRA, UNASSIGNED_A and           sweep_lengths_full
+                            pushed as without it               UNASSIGNED_B one higher, slot count 140,
+                                                               entries 0 to 139 ranked 0 to 139 and no
+                                                               entry for the frame
+frame start outside a sweep none                               as for the 141st frame start             sweep_corners
 SLOT_COUNT above 140        as for 140 frames                  slot count 140                           host_sweep_limits
 repeated sector ID          each slot is an entry of its own,  two entries with the same sector field,  sweep_corners, sweep_one_frame
                             so the sector can be pushed twice  each ranked on its own
@@ -274,8 +290,12 @@ sector IDs out of order     the IDs as given, in rank order    entries in frame 
 =========================== ================================== ======================================== ====================
 
 The order of equal keys is slot order (*Sweep Detector Data Formats and Arithmetic*, section 5),
-never sector order. Entries above the sweep's slot count in the host buffer are not written by
-that sweep and hold whatever an earlier sweep left in that buffer.
+never sector order. Entries above the sweep's slot count in the host buffer are not written by that
+sweep and hold whatever an earlier sweep left in that buffer. sweep_lengths_full (full set) reads
+FRAMES_EXTRA, UNASSIGNED_A and UNASSIGNED_B and the ranks of the sweep with the 141st frame start.
+sweep_corners (ci set) checks that its frame starts outside a sweep give no record and leave the
+records, table entries and bursts of the sweeps around them equal to the model, and reads no
+counter.
 
 4 Host Port
 ===========
@@ -395,7 +415,7 @@ Word   Bits    Field            Content
 0      35:34   kind_b           record kind of stream B
 0      37:36   tag              sweep tag
 0      38      detected         either stream detected
-0      39      b_expected       stream B was live when the window opened
+0      39      b_expected       1, stream B is expected in every slot of this image
 0      40      ranked           rank field valid
 0      41      last             last slot of the sweep
 0      63:42   reserved         zero
@@ -467,7 +487,8 @@ Address   Name               Type Domain   Content
 0x000024  FRAMES_EXTRA       RO   clk_sys  frame starts outside a sweep, beyond the slot count, or with
                                            a sweep start
 0x000028  FRAMES_DROPPED     RO   clk_sys  frame starts with four windows already open
-0x00002C  RECORDS_LOST       RO   clk_sys  records replaced by lost records at a timeout or clock A stop
+0x00002C  RECORDS_LOST       RO   clk_sys  records replaced by lost records at the backstop timeout or
+                                           while clk_a is down (clock A lost, restarting or held)
 0x000030  RECORDS_UNMATCHED  RO   clk_sys  records that matched no open window
 0x000034  SWEEPS_OVERWRITTEN RO   clk_sys  completed sweeps that found the host holding its buffer
 0x000038  DETECTIONS_A       RO   clk_a    detections of stream A
@@ -581,7 +602,94 @@ The following rules hold at the edges of the domains:
 - ECC_CORRECTED and ECC_UNCORRECTABLE count every table word fetched for a host read, prefetched
   words included (section 4.4).
 
-4.7 Reading a sweep while the next ones run
+4.7 Soft-reset holds
+--------------------
+
+SOFT_RESET bits 0, 1 and 2 hold ``clk_a``, ``clk_b`` and ``clk_sys`` in reset for as long as they
+are set. Every write of SOFT_RESET loads all three bits, so a write that pulses the ``clk_bus``
+reset with bits 2 to 0 at zero also lifts every hold. The register belongs to ``clk_bus``, and a
+write to it is never refused. A hold of a stream domain acts through the stream's capture sequencer
+in ``clk_sys``, the path of a clock loss (*Sweep Detector Specification*, section 3.1), so the
+domain is released only when the hold is lifted and its clock is good. While a domain is held, its
+STATUS ready bit and the bits that it owns read 0 (section 4.6). During a hold of ``clk_a`` bit 3
+still shows clock A, and during a hold of either stream domain bit 4 reads 0, because stream B is
+not live in ``clk_a``. A hold is not a clock loss, and CLOCK_LOSSES, the loss flags and IRQ_STATUS
+do not change.
+
+The delays from the SCK edge that samples the write's eighth data nibble to the domain's reset are
+given in the following table, counted from the RTL at the nominal clock frequencies. The
+SOFT_RESET register changes 4 to 5 ``clk_bus`` cycles after that edge, or one cycle later when the
+rise of CS_n is seen in ``clk_bus`` in the same cycle as the write, and the paths of the table
+start there. In the device a synchronizer that resolves late adds one cycle of its own clock. The
+measured times are those of the top-level testbench on the RTL of commit c11fec0.
+
+===================== ======================================= ============= ================== ===============
+Case                  Path after the SOFT_RESET register      Bound         Measured           Scenario
+===================== ======================================= ============= ================== ===============
+hold set              3 ``clk_sys`` edges, then the reset     89 to 133 ns  97.8 ns            host_resets
+                      asserts at once, also without a clock
+clk_sys released      5 ``clk_sys`` edges                     111 to 156 ns 126.7 ns           host_resets
+stream released       4 ``clk_sys`` edges, then 2 edges of    108 to 161 ns 115.3, 119.1 and   hold_at_resume,
+                      the stream's clock                                    158.3 ns           host_resets
+start-up after lift   55 more ``clk_sys`` cycles for the      719 to 772 ns 742.2 and 749.1 ns hold_at_resume
+                      capture start-up
+lifted during a stop  released by the clock's return          0.72 us after 684 ns after the   hold_at_resume
+                      (section 2.3)                           the return    return
+===================== ======================================= ============= ================== ===============
+
+The stream release of the table applies when the stream's clock is good at the lift and no
+start-up is due. The start-up is due when the stream's clock stopped and returned while the hold
+was set, because the sequencer runs it only once the hold is lifted. A hold lifted while the clock
+is still stopped leaves the release to the clock's return, as without a hold. hold_at_resume and
+host_resets fail a stream domain whose reset does not follow the write within 0.2 us, and
+hold_at_resume fails a release through the start-up outside 0.62 to 0.92 us after the end of the
+write. No scenario checks the timing of a ``clk_sys`` hold beyond its STATUS bit.
+
+A capture start-up runs after power-on and after a clock returns. A hold that arrives during it does
+not stop it. The sequencer looks at the hold only at the end of the 32 settling cycles, and if the
+hold is set then, the domain stays in reset. The release after the lift then takes the stream path
+of the table, because the start-up has already restarted the divider. A hold lifted again before the
+end of settling has no effect. A hold of ``clk_sys`` leaves the start-up alone, because the
+sequencers are cleared by the power-on reset only. hold_at_resume sets a hold in the settling cycles
+of a start-up for stream A and for stream B, and no scenario sets one in the first 24 cycles or
+lifts one before the end of settling. A hold also cuts short a calibration of its stream, which
+starts again from the first lane at the release (section 2.2).
+
+While ``clk_a`` is held, both receive chains are stopped and the sweep scheduler sees the domain
+down. Every window that is open when the hold takes effect, and every window that a frame start
+opens during the hold, closes as soon as the record FIFO has drained, with a lost record for each
+stream whose record has not arrived. RECORDS_LOST counts every lost record, so a slot whose frame
+starts during the hold adds 2 to it. Frame starts still take slots, so the sweep completes and is
+pushed as usual. A slot lost on both streams is ranked after every detected slot, and goes out with
+bs_snr 0 when it is among the pushed entries. Such a slot does not wait for its frame, so a sweep
+whose last frame starts during the hold is pushed before that frame's last chip reaches the pins.
+hold_at_resume accepts lost records only in slots that a hold or a clock stop disturbs, checks the
+table entries and bursts made from them, and shows the eighth strobe 254 ns before the last chip in
+two sweeps that end under a hold. It reads RECORDS_LOST but does not check it, and no other scenario
+does. A hold of ``clk_b`` gives miss records for stream B instead, as a stopped clock B does, and
+adds nothing to RECORDS_LOST.
+
+The release of ``clk_a`` has the following effects at the registers and ports:
+
+- The release counts as a restart of stream A in RESTARTS and in the restart field of later records.
+  A hold that ends while clock A is stopped gives a single restart, at the clock's return. Like
+  every ``clk_a`` reset, the hold clears the counters kept in ``clk_a`` and the restart count of
+  stream B.
+- Stream A carries samples again 8 ``clk_a`` cycles after the release, and stream B about 0.1 us
+  after it (estimate), once its crossing has refilled. STATUS shows the domain ready once its
+  crossings are open and its snapshot is fresh (section 4.6). hold_at_resume reads STATUS 3 us
+  after the write.
+- A frame whose slot closed during the hold is still detected when enough of it reaches the capture
+  after the release. The detection finds no window and is counted in UNASSIGNED_A and
+  UNASSIGNED_B. hold_at_resume reads one on each after its second hold but does not check them.
+- A frame start in about the last 50 ns before the release (estimate) finds the scheduler already
+  seeing the domain up but the window unit still in reset, so the frame is not stamped. Its window
+  message is counted in UNSTAMPED, its detections in UNASSIGNED_A and UNASSIGNED_B, and its slot
+  closes with two lost records at the backstop timeout, 1.42 to 1.43 us after the frame start. A
+  sweep that ends with it is pushed after the 1 us limit. The same applies to the release after a
+  clock A return, and no scenario checks it.
+
+4.8 Reading a sweep while the next ones run
 -------------------------------------------
 
 The host reads the host buffer while later sweeps write the other buffer, the write buffer. A
@@ -634,8 +742,8 @@ release level still high at a publish          Ignored for 32 clk_sys cycles aft
                                                register bus lowers the level 4 to 5 clk_bus cycles after
                                                the publish, seen in clk_sys about 10 clk_sys cycles
                                                after it at worst.
-release write and a publish in one clk_bus     The publish wins and the level stays low, because that
-cycle                                          release cannot be for the buffer just published.
+release write and a publish, one clk_bus cycle The publish wins and the level stays low, because that
+                                               release cannot be for the buffer just published.
 publish during a host read                     Order free. Words fetched before the new host buffer
                                                number reaches clk_bus come from the old buffer and later
                                                ones from the new, so a read of a released buffer may
@@ -646,37 +754,43 @@ clk_sys reset during a hand-over               The hand-over is cancelled if it 
 ECC correction during a host read              The host gets the corrected word and ECC_CORRECTED
                                                increments. The stored word is left as it is, so a later
                                                read of it counts again.
-ECC_INJECT arming and a matching table write   The table write takes the injection armed before, if
-in one clk_sys cycle                           any, and the new one waits for the next matching word.
+ECC_INJECT arm with a matching table write     In one clk_sys cycle, the table write takes the
+                                               injection armed before, if any, and the new one waits
+                                               for the next matching word.
 register write to a domain in reset or stopped The write is not performed. WRITES_REFUSED increments
                                                and STATUS shows the domain not ready.
-soft reset of a domain whose clock is stopped  Asserted about 3 clk_sys cycles after the write, without
-                                               an edge of the stopped clock. The domain is released
-                                               once the hold is lifted and the clock is back, through
-                                               the capture start-up for a clock that returned.
+soft reset of a domain whose clock is stopped  Asserted 3 clk_sys edges after SOFT_RESET changes,
+                                               without an edge of the stopped clock. The domain is
+                                               released once the hold is lifted and the clock is back,
+                                               through the capture start-up for a clock that returned
+                                               (section 4.7).
+soft reset during a capture start-up           The start-up runs to its end, and the hold is obeyed
+                                               after its settling cycles (section 4.7).
 calibration request with the clock stopped     Refused as a register write to a domain in reset and
                                                counted in WRITES_REFUSED.
-calibration request while the same stream      The calibration starts again from the first lane
-calibrates                                     (section 2.2).
-loss flag clear and a new loss in one clk_sys  The loss wins, and its flag stays set.
-cycle
+calibration request during a calibration       The calibration of that stream starts again from the
+                                               first lane (section 2.2).
+loss flag clear and a loss, one clk_sys cycle  The loss wins, and its flag stays set.
 slot count write during a sweep                Takes effect at the next sweep start.
 sweep start before the sweep is complete       The sweep is aborted, flagged and counted, and a new one
                                                starts at slot 0.
 sweep start while the last windows drain       A new sweep starts, and the old one drains under its own
                                                tag and is ranked and pushed.
-sweep start and frame start in one clk_sys     The sweep start is taken. The frame start takes no slot
-cycle                                          and is counted in FRAMES_EXTRA.
+sweep and frame start in one clk_sys cycle     The sweep start is taken. The frame start takes no slot
+                                               and is counted in FRAMES_EXTRA.
 repeated sector ID within a sweep              Each slot is kept and ranked on its own, and the sector
                                                can appear twice on the beam-select port.
 more frame starts than the slot count          The extra ones take no slot and are counted in
-                                               FRAMES_EXTRA.
+                                               FRAMES_EXTRA. Their frames are detected and counted
+                                               in UNASSIGNED_A and UNASSIGNED_B (section 3.1).
 frame start with four windows open             Takes no slot, counted in FRAMES_DROPPED.
 two detections in one window                   The first gives the record, the later ones are counted in
                                                EXTRA_A or EXTRA_B.
 record after its window timed out              Dropped and counted in RECORDS_UNMATCHED, also when it
                                                arrives in the cycle its window retires.
 window message with no new stamp               Opens no window, counted in UNSTAMPED.
+frame start just before a clk_a release        Not stamped. The slot closes lost at the backstop
+                                               timeout (section 4.7).
 window message held by a busy crossing         Sent while its window is younger than 64 clk_sys cycles,
                                                never after, so it never opens on a newer frame's stamp.
                                                A window whose message was not sent closes with lost

@@ -265,13 +265,15 @@ The board reset and the PLL lock are combined only at the asynchronous input of 
 synchronizer of ``clk_sys`` (``por_sys``). Every other synchronizer is driven by a request flop in
 ``clk_sys`` that ``por_sys`` sets asynchronously, so every domain still enters reset without a
 clock. The soft-reset holds are levels from ``clk_bus`` registers, cleared by the power-on reset of
-``clk_bus`` (``por_bus``) only, and pass two flops in ``clk_sys`` (``u_sync_hold``) before they reach
-a request flop or a capture sequencer. A release of a power-on reset or of a hold
-therefore reaches the domain's synchronizer three ``clk_sys`` cycles later than the event, while a
-stream's release keeps the timing of section 10.5. The synchronizers and request flops start set at
-power-up, and the flops of the crossing cells that the other side reads start at their reset
-values. A domain whose forwarded clock never starts therefore stays in reset, and its crossings
-stay blocked.
+``clk_bus`` (``por_bus``) only, and pass two flops in ``clk_sys`` (``u_sync_hold``) before they
+reach a request flop or a capture sequencer. A release of a power-on reset or of a hold of
+``clk_sys`` or ``clk_bus`` therefore reaches the domain's synchronizer three ``clk_sys`` cycles
+later than the event. A lifted hold of a stream domain takes four, because the sequencer first steps
+from its held state to running, or 59 when the clock returned during the hold and the start-up is
+still due (*Sweep Detector Interface*, section 4.7), while a stream's release after a clock return
+keeps the timing of section 10.5. The synchronizers and request flops start set at power-up, and the
+flops of the crossing cells that the other side reads start at their reset values. A domain whose
+forwarded clock never starts therefore stays in reset, and its crossings stay blocked.
 
 Within ``clk_a`` the reset of the domain reaches both captures' logic, both receive chains and the
 B crossing's read side, which are placed on both sides of the die. Each capture, the B crossing's

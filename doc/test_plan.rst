@@ -218,8 +218,8 @@ Each scenario is a file in ``tests/cases/``, named in the table without its exte
 testbench's stimulus generator expands it, Verilator runs it, and the checker compares the log
 with the model. It also times every beam-select burst from the last chip at the pins, every table
 entry against the next detection, and the resume after a clock stop. The scenarios are given in
-the following table. The last run of ``make tb`` passed all 29 scenarios of the ci set except
-dr2_alternating, which is an expected failure (DR-2).
+the following table. The ci set holds 32 scenarios, and dr2_alternating among them is an
+expected failure (DR-2).
 
 ===== ============================== ======================================================== =============
 ID    Test                           What it shows                                            State
@@ -273,27 +273,47 @@ T-S12 host_power_on, host_resets,    Power-on reset in mid-traffic with reads st
                                      access.
 T-S13 sweep_corners                  Frame starts beyond the slot count and outside a sweep,  exists
                                      an aborted sweep and repeated sector IDs.
-T-S14 host_readout,                  A whole sweep's table and snippets read at 50 MHz SCK,   exists at 8
-      host_readout_full              every byte equal to the model, 8 slots in CI and 128     and 128 slots,
-                                     slots in the full set with the burst time against 5 ms.  140 planned
+T-S14 host_readout,                  A whole sweep's table and snippets read at 50 MHz SCK,   exists at 8,
+      host_readout_full,             every byte equal to the model, 8 slots in CI, and 128    128 and 140
+      host_readout_140_full          slots and 140 slots in the full set with the burst time  slots
+                                     against 5 ms. At 140 slots the sweep is read in one
+                                     112,256-byte burst from address 0, and the time from the
+                                     status read to the release is checked against 5 ms as
+                                     well.
 T-S15 host_handover,                 Release and hand-over orders, the last sweep of a burst  exists
-      host_handover_full             released after the burst ends, and a loss of clock A
-                                     while the host reads its buffer (mid-read in CI, 1 ms
+      host_handover_full,            released after the burst ends, and a loss of clock A
+      host_handover_140_full         while the host reads its buffer (mid-read in CI, 1 ms
                                      into the 128-slot burst in the full set), the host
-                                     buffer never moving (DR-14, DR-16).
+                                     buffer never moving (DR-14, DR-16). At 140 slots, two
+                                     sweeps run back to back while the host reads the first
+                                     one's table, so the second waits and is counted as
+                                     overwritten, and a third sweep started before the
+                                     release overwrites the waiting one. The host buffer
+                                     reads equal to the first sweep while the third writes,
+                                     the release during the third sweep hands nothing over,
+                                     and the third sweep is handed over at its completion.
 T-S16 Early frame missed on the      A frame 44 and 36 samples early on stream A and missed   exists
       other stream                   on stream B: result within 1 us of its early last chip   (early_missed,
                                      (DR-19). In the full set, early_steps_full steps the     early_steps_full)
                                      offset from 0 to 48 samples in steps of 4 on either
                                      stream, and its worst figure bounds the case (DR-24).
-T-S17 Clock stops of 5 us at slot 5  Clock A, and separately clock B, stopped for 5 us at     part exists
-                                     slot 5 (planned), and clock A stopped just before the    (stop_a_latest,
-                                     last record leaves clk_a (stop_a_latest, three points).  stop_a_steps_full,
-                                     In the full set, stop_a_steps_full and                   stop_a_fine_full)
-                                     stop_a_fine_full step the stop from 0 to 1300 ns after
-                                     the last frame start, in steps of 100 ns and of 20 ns
-                                     from 1000 ns on, and their worst figure bounds the case
-                                     (DR-24).
+T-S17 Clock stops of 5 us in         Clock A, and separately clock B, stopped for 5 us in     part exists
+      mid-sweep                      mid-sweep. In the full set, stop_140_full stops clock A  (stop_140_full,
+                                     at slot 85 of one 140-frame sweep and clock B at slot    stop_a_latest,
+                                     132 of the next, each while the host reads its buffer.   stop_a_steps_full,
+                                     Each loss is flagged, counted and interrupts the host,   stop_a_fine_full)
+                                     the host buffer reads equal to the model before and
+                                     after it, the write buffer keeps the slots written
+                                     before it, and capture resumes within 10 us of the
+                                     clock's return. The 5 us stops at slot 5 of a CI sweep
+                                     are not built, and in CI only hold_at_resume (T-S25)
+                                     stops clock A for 5 us, at slot 2 with a hold inside the
+                                     stop. Clock A stopped just before the last record leaves
+                                     clk_a (stop_a_latest, three points). In the full set,
+                                     stop_a_steps_full and stop_a_fine_full step the stop
+                                     from 0 to 1300 ns after the last frame start, in steps
+                                     of 100 ns and of 20 ns from 1000 ns on, and their worst
+                                     figure bounds the case (DR-24).
 T-S18 host_sweep_limits              Frame start one clk_sys period before a sweep start,     exists
                                      slot counts written as 0, 1 and 255 over QSPI (taken as
                                      1, 1 and SLOTS_MAX), a slot count write during a sweep.
@@ -332,6 +352,46 @@ T-S22 host_map_edges                 Reads that start beyond the map and a burst
                                      is accepted during training: it is not refused, each
                                      stream calibrates again and reads zero meanwhile, and
                                      the sweep that follows matches the model.
+T-S23 sweep_one_frame                An eight-slot sweep with sector IDs out of order, 255    exists
+                                     and 0 among them, a repeated ID and three slots missed
+                                     on both streams, whose equal keys are ranked and pushed
+                                     in slot order. Then four one-frame sweeps 1 us apart,
+                                     one of them missed on both streams, with SLOT_COUNT 1
+                                     written during the eight-slot sweep, which keeps its
+                                     eight slots. Each one-frame sweep pushes one entry
+                                     within 1 us of its last chip and completes while the
+                                     host holds its buffer, SWEEPS_OVERWRITTEN counts all
+                                     four, and the release hands over the last one, whose
+                                     HOST_SWEEP slot count of 1, table entry and snippets
+                                     read equal to the model. Every record, table rank and
+                                     burst matches the model.
+T-S24 host_calibrate_restart         A calibration request for both streams once both are     exists
+                                     calibrated clears calibrated and cal_error and takes
+                                     live_b low, and no write is refused. A second request 10
+                                     us later, while both calibrations run, starts both again
+                                     from the first lane. STATUS still shows them running
+                                     when a calibration from the first request would have
+                                     ended, and each calibration then takes its whole time
+                                     from the second request, within -0.5 and +2 us of the
+                                     time of its power-on calibration (Sweep Detector
+                                     Interface, section 2.2). The sweep that follows matches
+                                     the model.
+T-S25 hold_at_resume                 SOFT_RESET holds of a stream domain around clock stops:  exists
+                                     set in the settling cycles of the capture start-up after
+                                     clock A and after clock B return, set while clock A is
+                                     stopped and lifted about 0.35 us and 2.9 us after its
+                                     return, and set and lifted while it is stopped. The
+                                     domain is in reset within 0.2 us of each hold and stays
+                                     there while held, with STATUS showing the domain not
+                                     ready, its calibrated bit at 0 and the clock good once
+                                     it is back. Each release falls in the bounds of its case
+                                     (Sweep Detector Interface, section 4.7), through the
+                                     capture start-up where the clock returned under the
+                                     hold, the calibration is kept, CLOCK_LOSSES counts the
+                                     stops alone and no write is refused. Lost records are
+                                     accepted only in slots that a hold or a stop disturbs,
+                                     and RECORDS_LOST and UNASSIGNED_A and UNASSIGNED_B are
+                                     read but not checked.
 ===== ============================== ======================================================== =============
 
 4 Resets
@@ -517,12 +577,15 @@ T-R2 140-slot build                The image with SLOTS_MAX = 140 placed and rou
                                    sweep_lengths_full in the full set.
 T-R3 Coverage                      The testbench covers at least 90% of the RTL's lines.    exists,
                                                                                             96.6%
-T-R4 Gate-level smoke              basic and host_readout run on the synthesized netlist,   exists, pass
-                                   host_readout reading the registers, the table and both
+T-R4 Gate-level smoke              basic_140 and host_readout_140 run on the synthesized    exists, pass
+                                   netlist, which is synthesized with the shipped
+                                   slot-count reset of 140. Each reads SLOT_COUNT at 140
+                                   and writes 8 before its first sweep, and
+                                   host_readout_140 reads the registers, the table and both
                                    snippet stores over the quad-SPI port, every byte
-                                   checked against the model (make tb-gate, 3.0 min for
-                                   both runs after a 1.5 min synthesis and a 16 min
-                                   Verilator build).
+                                   checked against the model (make tb-gate). At release
+                                   1.0, basic and host_readout took 3.0 min for both runs
+                                   after a 1.5 min synthesis and a 16 min Verilator build.
 T-R5 Four-state run                A short Icarus run shows no unknown control output after exists, pass
                                    reset, with both forwarded clocks (tb-fourstate) and     (all three,
                                    with clock A or clock B absent from power-on             commit 2672630)
