@@ -799,8 +799,10 @@ clk_sys reset with records in flight           The record FIFO's pair reset flus
                                                clk_a, so no record of an old window reaches a window
                                                opened after the reset.
 command before the last write is done          The write completes in clk_bus first. clk_bus takes its
-                                               payload within 50 ns, and the next command's toggle comes
-                                               at least 290 ns after CS_n rises.
+                                               payload within 4 clk_bus cycles (67 ns), the fourth
+                                               only when it sees the rise of CS_n in the same cycle,
+                                               and the next command's toggle comes at least 290 ns
+                                               after CS_n rises.
 CS_n rise during a read                        The read ends, the prefetch stops and the readout FIFO is
                                                flushed, so the next read returns only its own words. A
                                                CS_n high time too short for clk_bus to see is covered by
