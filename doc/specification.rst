@@ -2000,6 +2000,8 @@ channel filter clamp                     bit tests instead of compares
 scheduler retirement                     held window and results load while no retirement is
                                          in progress, instead of on the retire cone
 ranker cell clear                        a registered reset copy per group of sixteen cells
+ranker stream decision                   empty and last tests of each order's count taken
+                                         from registered flags, not from the decremented count
 ======================================== ===================================================
 
 The margins of record pnr-2026-12-22-clk-a-margin (``clk_a`` 121.9 to 135.2 MHz) were measured

@@ -51,6 +51,7 @@ module ranker
   logic [INFO_BITS-1:0] pending_info;
   logic [SLOT_BITS:0]   inserted;
   logic [1:0][SLOT_BITS:0] remaining;
+  logic [1:0]           empty_bank;
   logic                 copy_wait;
   logic [1:0]           held;
   logic                 copy_issue;
@@ -64,8 +65,8 @@ module ranker
   // output stage empties, so the stage never holds entries of two orders.
   assign in_ready   = !copy_pending;
   assign accept     = in_valid && in_ready;
-  assign copy_bank  = remaining[0] != 0;
-  assign copy_wait  = copy_pending && (remaining[0] == 0 || remaining[1] == 0);
+  assign copy_bank  = !empty_bank[0];
+  assign copy_wait  = copy_pending && (empty_bank[0] || empty_bank[1]);
   assign copy_issue = copy_wait && held == 0 && !shift_control;
 
   always_ff @(posedge clk)
@@ -181,12 +182,15 @@ module ranker
   // drops the rest of that order, a waiting sweep that was overwritten.
 
   logic [SLOT_BITS:0]   copy_count;
+  logic                 copy_one;
   logic                 stage_bank;
   logic                 bank;
   logic                 push_bank;
   logic                 push, take;
   logic [1:0]           held_next;
   logic [1:0][SLOT_BITS:0]   remaining_next;
+  logic [1:0]           empty_next;
+  logic [1:0]           one_left;
   logic [1:0][SLOT_BITS-1:0] next_rank;
   logic [1:0][INFO_BITS-1:0] bank_info;
   logic [SLOT_BITS-1:0] skid_slot, skid_rank;
@@ -194,16 +198,14 @@ module ranker
   logic                 skid_last;
   logic                 push_last;
 
-  logic [SLOT_BITS:0]   other_remaining;
   logic                 other_buffer;
 
-  assign other_remaining = copy_bank ? remaining[0] : remaining[1];
   assign other_buffer    = copy_bank ? bank_info[0][0] : bank_info[1][0];
-  assign drop_other      = other_remaining != 0 && other_buffer == pending_info[0];
+  assign drop_other      = !empty_bank[!copy_bank] && other_buffer == pending_info[0];
   assign push       = shift_control;
   assign take       = held != 0 && out_ready;
   assign held_next  = copy_stage ? 2'd1 : held + 2'(push) - 2'(take);
-  assign push_last  = remaining[push_bank] == 1;
+  assign push_last  = one_left[push_bank];
 
   always_comb
     for (int b = 0; b < 2; b++)
@@ -214,17 +216,33 @@ module ranker
       else
         remaining_next[b] = remaining[b] - (SLOT_BITS+1)'(push && int'(push_bank) == b);
 
+  // Empty tests of the next counts
+  // The stream decision takes them from registered flags of the counts
+  // instead of from remaining_next, whose borrow chain and zero test put
+  // twelve cells before the group shift enables and missed 90 MHz in place.
+  always_comb
+    for (int b = 0; b < 2; b++)
+      if (copy_stage && int'(stage_bank) == b)
+        empty_next[b] = copy_one;
+      else if (copy_issue && drop_other && int'(copy_bank) != b)
+        empty_next[b] = 1'b1;
+      else if (push && int'(push_bank) == b)
+        empty_next[b] = one_left[b];
+      else
+        empty_next[b] = empty_bank[b];
+
   // The stream follows the bank of the last copy and turns to the other
   // bank once that one is out. It pauses while a copy waits for the output
   // stage, but not while the copy waits for a shadow to empty.
   assign shift_bank_next = copy_stage ? stage_bank
-                           : (remaining_next[bank] == 0 ? !bank : bank);
-  assign shift_next      = !copy_wait && remaining_next[shift_bank_next] != 0
-                           && held_next != 2'd2;
+                           : (empty_next[bank] ? !bank : bank);
+  assign shift_next      = !copy_wait && !empty_next[shift_bank_next] && held_next != 2'd2;
 
   always_ff @(posedge clk)
     if (rst) begin
       remaining     <= '0;
+      empty_bank    <= '1;
+      one_left      <= '0;
       held          <= '0;
       shift_control <= 1'b0;
       copy_stage    <= 1'b0;
@@ -235,6 +253,9 @@ module ranker
       copied        <= copy_stage;
       shift_control <= shift_next;
       remaining     <= remaining_next;
+      empty_bank    <= empty_next;
+      for (int b = 0; b < 2; b++)
+        one_left[b] <= remaining_next[b] == (SLOT_BITS+1)'(1);
       held          <= held_next;
       bank          <= shift_bank_next;
     end
@@ -244,6 +265,7 @@ module ranker
 
     if (copy_issue) begin
       copy_count            <= inserted;
+      copy_one              <= inserted == (SLOT_BITS+1)'(1);
       stage_bank            <= copy_bank;
       bank_info[copy_bank]  <= pending_info;
     end
@@ -251,7 +273,7 @@ module ranker
     if (copy_stage) begin
       out_slot              <= entry_n[0][SLOT_BITS-1:0];
       out_rank              <= '0;
-      out_last              <= copy_count == 1;
+      out_last              <= copy_one;
       out_info              <= bank_info[stage_bank];
       next_rank[stage_bank] <= 1;
     end else begin
