@@ -12,7 +12,7 @@ the specification and the measured latencies. Rows DR-21 to DR-31 and DR-34 to D
 routed runs, the flow scripts and CI setup, the budgets, the release checks, the building of the
 units and the model runs, each shown with its failing case. Row DR-32 was found at the wrap of the
 sample index, which a top-level scenario reaches by loading the index in the testbench, and row
-DR-33 is a register rule of the host port that left an armed error injection in place. Rows DR-38 to DR-42 are the findings of the same kind of review of the change to 140 slots, made on its plan and the RTL it relies on, each shown with its failing case. Rows MC-1
+DR-33 is a register rule of the host port that left an armed error injection in place. Rows DR-38 to DR-42 are the findings of the same kind of review of the change to 140 slots, made on its plan and the RTL it relies on, each shown with its failing case. Rows DR-43 to DR-45 were found later in the release work on the 140-slot image: by a probe scenario around a clk_a release, in a routed run, and by the tests of the floorplan check. Rows MC-1
 to MC-10 are the counterexamples of the protocol models (*Sweep Detector Specification*, section
 12.3), each given by an earlier rule of the RTL or of the specification as first written.
 
@@ -340,6 +340,29 @@ DR-42 The floorplan check required at least 48     low      The minimum is the 1
       EBRs per snippet store, while a store takes
       58 at 140 slots, so a store that lost up to
       ten blocks to the placer would pass.
+DR-43 The sweep scheduler took clk_a as up one     medium   The scheduler takes clk_a as up 12       reset_ctrl_tb.sv (up 50 to 150
+      clk_sys cycle after the capture sequencer             clk_sys cycles (133 ns) after the        ns after the rst_a release),
+      released it, while the window unit leaves             release request (Sweep Detector          release_frame_start
+      reset up to 25 ns later. A frame start in             Specification, section 5.2).
+      the last 50 ns before the window unit's
+      release took a slot and got no stamp, so its
+      slot waited for the backstop timeout, 1.42
+      us after the frame start, and a sweep ending
+      with it was pushed after the 1 us limit.
+DR-44 The ranker's stream decision took the empty  medium   Empty and last flags of each order's     tb_ranker.sv,
+      tests of both orders from the decremented             count are registered and the decision    tb_sweep_scheduler.sv, place and
+      counts, twelve cells before the group shift           reads them.                              route of release 1.1
+      enables. After the correlator's reset copies
+      were split, seed 1 missed clk_sys at 88.2
+      MHz on that path.
+DR-45 The quad-SPI floorplan check measured a      low      The distance is columns plus rows, and   test_qspi_floorplan.py (corner
+      cell's distance from the region as the                the reader fails on any line outside the cases, stray text and a PORT
+      larger of its column and row distances, so a          file's frame and the entries it reads.   delay)
+      pin-path cell two tiles beyond a corner
+      passed while it adds about eight tiles of
+      routing. The SDF reader skipped lines it did
+      not know, so a check could pass on a file it
+      had not read.
 MC-1  A clk_sys reset clears the ownership state   medium   Ownership is cleared at power-on only.   rtl_owner_reset (make
       and moves the host buffer while the host                                                       model-rtl), ownership,
       reads it.                                                                                      tb_sweep_scheduler.sv case

@@ -682,12 +682,13 @@ The release of ``clk_a`` has the following effects at the registers and ports:
 - A frame whose slot closed during the hold is still detected when enough of it reaches the capture
   after the release. The detection finds no window and is counted in UNASSIGNED_A and
   UNASSIGNED_B. hold_at_resume reads one on each after its second hold but does not check them.
-- A frame start in about the last 50 ns before the release (estimate) finds the scheduler already
-  seeing the domain up but the window unit still in reset, so the frame is not stamped. Its window
-  message is counted in UNSTAMPED, its detections in UNASSIGNED_A and UNASSIGNED_B, and its slot
-  closes with two lost records at the backstop timeout, 1.42 to 1.43 us after the frame start. A
-  sweep that ends with it is pushed after the 1 us limit. The same applies to the release after a
-  clock A return, and no scenario checks it.
+- The sweep scheduler takes ``clk_a`` as up 133 ns (12 ``clk_sys`` cycles) after the release
+  request, 108 to 133 ns after the window unit leaves reset (*Sweep Detector Specification*, section
+  5.2). A frame start that the scheduler sees before then takes its slot as during the hold, and the
+  slot closes with two lost records at once. Its frame may still be stamped and detected, and its
+  records then arrive for a retired window and are counted in RECORDS_UNMATCHED. Every later frame
+  start is stamped and recorded as usual. The same applies to the release after a clock A return.
+  release_frame_start checks frame starts around the release.
 
 4.8 Reading a sweep while the next ones run
 -------------------------------------------
@@ -789,8 +790,9 @@ two detections in one window                   The first gives the record, the l
 record after its window timed out              Dropped and counted in RECORDS_UNMATCHED, also when it
                                                arrives in the cycle its window retires.
 window message with no new stamp               Opens no window, counted in UNSTAMPED.
-frame start just before a clk_a release        Not stamped. The slot closes lost at the backstop
-                                               timeout (section 4.7).
+frame start just before a clk_a release        Takes its slot as during the hold, and the slot
+                                               closes lost at once when the scheduler sees it within
+                                               133 ns of the release request (section 4.7).
 window message held by a busy crossing         Sent while its window is younger than 64 clk_sys cycles,
                                                never after, so it never opens on a newer frame's stamp.
                                                A window whose message was not sent closes with lost

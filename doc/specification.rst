@@ -828,6 +828,19 @@ A window expires in two ways:
 - When its age reaches ``TIMEOUT_CYCLES``, 125 cycles. This backstop acts only on a record lost in
   another way: a message past its send limit, or a record dropped at a full record FIFO.
 
+The scheduler takes the ``clk_a`` domain as up only 12 ``clk_sys`` cycles (133 ns) after the
+capture sequencer releases it (``UP_GUARD`` of ``reset_ctrl``), and as down from the cycle after
+the sequencer takes it down. The guard makes sure that the window unit stamps every frame start
+whose window the scheduler opens with the domain up. Counted from the RTL, the window unit leaves
+reset at most 3 ``clk_a`` cycles (25 ns) after the release request (two synchronizer flops and the
+receive core's reset copy) and stamps an edge of the frame-start pin that reaches its synchronizer
+one cycle later, so every edge from 25 ns after the request on is stamped. The scheduler opens a
+window at most 4 ``clk_sys`` cycles after the edge, so a window that it opens with the domain up
+belongs to an edge at least 133 - 44 = 89 ns after the request, 64 ns after the window unit is ready.
+An edge that the scheduler sees earlier takes its slot while the domain is still down, and the slot
+closes with lost records at once. Without the guard a frame start in the last 50 ns before the
+window unit's release was not stamped, and its slot waited for the backstop (design review, DR-43).
+
 Neither loss can happen in legal operation, with frame starts at least 1 us apart and no reset.
 The scheduler pops a record in every ``clk_sys`` cycle in which the record FIFO is not empty, while
 a frame gives one record per stream against 90 ``clk_sys`` cycles between frames, so the 16-deep

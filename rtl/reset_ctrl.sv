@@ -4,7 +4,8 @@
 
 module reset_ctrl #(
   parameter int STEP_CYCLES   = 8,
-  parameter int SETTLE_CYCLES = 32
+  parameter int SETTLE_CYCLES = 32,
+  parameter int UP_GUARD      = 12
 ) (
   input  logic       board_rst_n,
   input  logic       pll_locked,
@@ -91,6 +92,7 @@ module reset_ctrl #(
   } phase_t;
 
   localparam int COUNT_BITS = $clog2(SETTLE_CYCLES + STEP_CYCLES);
+  localparam int GUARD_BITS = $clog2(UP_GUARD + 1);
 
   logic [1:0] stopped_stream;
   logic [1:0] hold_stream;
@@ -154,10 +156,24 @@ module reset_ctrl #(
     end
   end
 
-  logic ready_a;
+  // Stream A seen up by the scheduler
+  // The scheduler takes clk_a as up UP_GUARD cycles after the release
+  // request, because the window unit leaves reset about 45 ns after it. A
+  // frame start that the scheduler saw with the domain up but the window
+  // unit missed would get no stamp, and its slot would wait for the backstop
+  // timeout. Going down is seen in the next cycle, as before.
+  logic                  ready_a;
+  logic [GUARD_BITS-1:0] up_count;
 
   always_ff @(posedge clk_sys)
-    ready_a <= ready_next[0];
+    if (!ready_next[0]) begin
+      up_count <= '0;
+      ready_a  <= 1'b0;
+    end else begin
+      if (up_count != GUARD_BITS'(UP_GUARD))
+        up_count <= up_count + 1'b1;
+      ready_a <= up_count == GUARD_BITS'(UP_GUARD);
+    end
 
   assign down_a      = !ready_a;
   assign eclk_stop_a = eclk_stop[0];

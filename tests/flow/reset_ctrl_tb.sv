@@ -108,6 +108,8 @@ module reset_ctrl_tb;
     endcase
   end
 
+  realtime released_a;
+
   initial begin
     #100000;
     check(rst_sys === 1'b1 && rst_a === 1'b1 && por_a === 1'b1, "resets held before lock");
@@ -119,11 +121,16 @@ module reset_ctrl_tb;
     wait (por_a === 1'b0);
     check(rst_a === 1'b1, "por_a released ahead of rst_a");
     wait (rst_a === 1'b0);
+    released_a = $realtime;
     check(step_a == 4, "start-up steps in order before rst_a release");
     check(div_rst_a === 1'b0 && eclk_stop_a === 1'b0, "edge clock running at rst_a release");
+    check(down_a === 1'b1, "stream A still reported down at the rst_a release");
+    wait (down_a === 1'b0);
+    check($realtime - released_a >= 50000.0 && $realtime - released_a <= 150000.0,
+          $sformatf("stream A reported up %0.1f ns after the rst_a release, not 50 to 150 ns",
+                    ($realtime - released_a) / 1000.0));
     wait (rst_b === 1'b0 && por_b === 1'b0);
     check(rst_bus === 1'b0, "clk_bus reset released");
-    check(down_a === 1'b0, "stream A reported up after start-up");
 
     // Soft reset of stream A: domain held, edge clock left alone
     #100000;
