@@ -305,8 +305,10 @@ DR-36 A detection whose noise window held cycles   high     A detection has gap 
       ranked first and pushed as the best beam.                                                      _had_no_data, stop_a_first_frame
                                                                                                      (5 dB frame 254 samples after
                                                                                                      the clk_a reset read code 205
-                                                                                                     and ranked first before, code 0
-                                                                                                     now).
+                                                                                                     and ranked first before, code
+                                                                                                     0 after; since DR-43 its frame
+                                                                                                     start falls in the guard and
+                                                                                                     the slot closes lost).
 DR-37 A register assigned from two always_ff       medium   make synth fails when any CHECK pass of  test_synth_report.py (a log with
       blocks passed make lint (Verilator -Wall,             the synthesis log reports a problem, or  the warning, a log without the
       Icarus and read_slang) and the detector's             when the log holds no CHECK pass         pass, and Yosys on

@@ -336,13 +336,16 @@ T-S20 index_wrap                     The testbench loads the sample index so tha
                                      and the check fails unless a peak lands in the first
                                      264 samples after the wrap (DR-32).
 T-S21 stop_a_first_frame             Clock A stops after slot 2 and returns so that the       exists
-                                     first frame after it, 5 dB and on stream A only, peaks
-                                     in the first 264 samples after the clk_a reset (the
-                                     check prints the sample and fails outside that span).
-                                     Every record matches the model, the weak frame reports
-                                     SNR code 0, and the 20 dB sectors rank above it
-                                     (DR-36). On the RTL before DR-36 it read code 205 and
-                                     ranked first.
+                                     first frame after it, 5 dB and on stream A only, would
+                                     peak in the first 264 samples after the clk_a reset.
+                                     Its frame start comes before the scheduler takes clk_a
+                                     as up again (DR-43), so the table entry of its slot
+                                     holds lost records on both streams (the check fails
+                                     otherwise, or on a frame start more than 133 ns after
+                                     the rst_a release), and the 20 dB sectors rank above
+                                     it. On the RTL before DR-36 the frame read code 205
+                                     and ranked first, and from DR-36 to DR-43 it read SNR
+                                     code 0 with its peak at sample 254.
 T-S22 host_map_edges                 Reads that start beyond the map and a burst past         exists
                                      snippet B read zero there, a burst from 0xFFFFF0 wraps
                                      to the registers and the table, reads that start on the

@@ -1181,6 +1181,31 @@ class Checker:
             self.fail(f"{label}: SNR code {item['got'].snr} for a detection without gap noise, "
                       f"not {P.SNR_NO_GAP}")
 
+    def check_guard_lost(self):
+        # A frame start that the scheduler sees before it takes clk_a as up
+        # again closes its slot lost on both streams
+        ref = self.checks["guard_lost"]
+        guard = ref.get("guard_ns", 133.3) * 1e3
+        label = f"sweep {ref['sweep']} slot {ref['slot']}"
+        item = self.slot_item(ref, 0)
+        if item is None:
+            self.fail(f"{label}: no such slot")
+            return
+        kinds = self.table_kinds(item["entry"])
+        if kinds is None or list(kinds) != [KIND_LOST, KIND_LOST]:
+            self.fail(f"{label}: table entry kinds {kinds}, not lost on both streams")
+        start = item["entry"]["time"]
+        releases = [t for t, _ in self.logs.edges("rst_a", 0) if t <= start + guard]
+        if not releases:
+            self.fail(f"{label}: no clk_a release before its frame start")
+            return
+        offset = start - releases[-1]
+        self.note(f"{label}: frame start {offset / 1e3:.1f} ns after rst_a fell at "
+                  f"{releases[-1] / 1e6:.3f} us, closed lost")
+        if offset > guard:
+            self.fail(f"{label}: frame start {offset / 1e3:.1f} ns after rst_a fell, beyond the "
+                      f"{guard / 1e3:.1f} ns guard")
+
     # ------------------------------------------------------------------------
     def run(self):
         # Each failure is booked to the step or scenario check that found it
@@ -1196,7 +1221,8 @@ class Checker:
                            ("order_by_set_snr", self.check_order),
                            ("table_ranks", self.check_table_ranks),
                            ("across_wrap", self.check_across_wrap),
-                           ("early_peak", self.check_early_peak)]
+                           ("early_peak", self.check_early_peak),
+                           ("guard_lost", self.check_guard_lost)]
         for name, step in scenario_checks:
             if name in self.checks and self.checks[name] is not False:
                 self.stage = name

@@ -94,7 +94,7 @@ clone of commit 55a9ec4 with an empty HOME.
 | Last chip to eighth beam-select strobe within 1 us | met in every scenario run | at most 948.6 ns in the CI scenarios (early_missed); the stepped full-length scenarios of release 1.0 give at most 957.0 ns for an early frame missed on the other stream and 934.7 ns for a clock A stop, against derived worst cases of 986.9 and 984.2 ns (specification, section 10.1), which no step of the push changes at 140 slots; 875.9 to 887.7 ns in the 140-slot full-length scenarios; a one-slot sweep right after a 140-slot sweep at most 22 clk_sys cycles from its last record to its strobe (tb_sweep_scheduler.sv long-then-single, 93 cycles before DR-38) |
 | Metrics in the table before the next frame is detected | met | at least 647 ns ahead in every CI scenario |
 | SNR accuracy | not met per frame (DR-2) after three methods | median within 0.5 dB from -3 to 20 dB; per frame at constant noise 94.5 to 99.4 % within 1 dB from 5 to 20 dB at levels 16 to 90; 3 of 32 records of dr2_alternating and 57 of 256 of dr2_full outside 1 dB (runs/model-snr-2026-12-21-c; known issue 1) |
-| A detection without gap noise never ranks above a measured SNR | met | SNR code 0 for a detection whose noise window holds cycles without data or samples from before the clk_a reset (specification, section 4.3): stop_a_first_frame (a 5 dB frame 254 samples after a clock A return), stop_b_last (the first stream B frame after clock B returned), receive core unit test |
+| A detection without gap noise never ranks above a measured SNR | met | SNR code 0 for a detection whose noise window holds cycles without data or samples from before the clk_a reset (specification, section 4.3): stop_b_last (the first stream B frame after clock B returned), receive core unit test |
 | CFO accuracy inside +-20 MHz at levels 32 to 90 | met on the model | every bound of the specification, section 4.4, in 196 sets of 272 frames (levels 32 to 90, -20 to +20 MHz, -3 to 35 dB): largest mean error 13.1 codes from 20 to 35 dB, 22.3 at 10 dB and 41.1 at 5 dB against 40, 40 and 80, largest rms error 48.4, 101.2, 185.5, 450.9 and 791.7 codes from 20 to 35, 10, 5, 0 and -3 dB against 80, 128, 224, 512 and 900 (test_cfo_accuracy_full in `make full`) |
 | Ranking independent of sampling phase | met | 20 dB sector above 5 dB sector at every 1/8-sample delay (model run b, scenario frac_phase) |
 | Host reads a sweep's table and snippets in under 5 ms | met | 112,256-byte burst of a 140-slot sweep in 4.4908 ms at 50 MHz SCK, status read to release 4.4919 ms, every byte equal to the model (host_readout_140_full); 8 slots in CI (host_readout) |
