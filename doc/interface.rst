@@ -665,9 +665,10 @@ bs_snr 0 when it is among the pushed entries. Such a slot does not wait for its 
 whose last frame starts during the hold is pushed before that frame's last chip reaches the pins.
 hold_at_resume accepts lost records only in slots that a hold or a clock stop disturbs, checks the
 table entries and bursts made from them, and shows the eighth strobe 254 ns before the last chip in
-two sweeps that end under a hold. It reads RECORDS_LOST but does not check it, and no other scenario
-does. A hold of ``clk_b`` gives miss records for stream B instead, as a stopped clock B does, and
-adds nothing to RECORDS_LOST.
+two sweeps that end under a hold. It reads RECORDS_LOST but does not check it. release_frame_start
+checks that RECORDS_LOST rises by the lost records of the table entries written between two reads.
+A hold of ``clk_b`` gives miss records for stream B instead, as a stopped clock B does, and adds
+nothing to RECORDS_LOST.
 
 The release of ``clk_a`` has the following effects at the registers and ports:
 
@@ -688,7 +689,9 @@ The release of ``clk_a`` has the following effects at the registers and ports:
   slot closes with two lost records at once. Its frame may still be stamped and detected, and its
   records then arrive for a retired window and are counted in RECORDS_UNMATCHED. Every later frame
   start is stamped and recorded as usual. The same applies to the release after a clock A return.
-  release_frame_start checks frame starts around the release.
+  release_frame_start places frame starts from 80 ns before to 150 ns after the release request of
+  holds and clock A returns, and checks these rules, UNSTAMPED after every release and
+  RECORDS_UNMATCHED.
 
 4.8 Reading a sweep while the next ones run
 -------------------------------------------

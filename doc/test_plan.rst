@@ -218,7 +218,7 @@ Each scenario is a file in ``tests/cases/``, named in the table without its exte
 testbench's stimulus generator expands it, Verilator runs it, and the checker compares the log
 with the model. It also times every beam-select burst from the last chip at the pins, every table
 entry against the next detection, and the resume after a clock stop. The scenarios are given in
-the following table. The ci set holds 32 scenarios, and dr2_alternating among them is an
+the following table. The ci set holds 33 scenarios, and dr2_alternating among them is an
 expected failure (DR-2).
 
 ===== ============================== ======================================================== =============
@@ -395,6 +395,26 @@ T-S25 hold_at_resume                 SOFT_RESET holds of a stream domain around 
                                      accepted only in slots that a hold or a stop disturbs,
                                      and RECORDS_LOST and UNASSIGNED_A and UNASSIGNED_B are
                                      read but not checked.
+T-S26 release_frame_start            Frame starts placed from 80 ns before to 150 ns after    exists
+                                     the clk_a release request, 33 in all, after holds of
+                                     clk_a lifted through the hold input and through
+                                     SOFT_RESET bit 0 and after clock A stops. Each of the
+                                     eleven sweeps ends on one, nine of these before the
+                                     scheduler takes clk_a as up and four from 15 to 47 ns
+                                     before the window unit leaves reset. The checker
+                                     measures each offset from the logged request and prints
+                                     it. A slot that the scheduler opens before it takes
+                                     clk_a as up, 133 ns after the request, closes at once
+                                     with lost records on both streams, and a sweep that ends
+                                     in one is pushed before its last chip. Later slots are
+                                     recorded and match the model, and every other push meets
+                                     the 1 us limit. No slot closes at the backstop timeout,
+                                     UNSTAMPED reads 0 after every release, and RECORDS_LOST
+                                     and RECORDS_UNMATCHED rise by the lost records and by
+                                     the records that arrive after their slot has closed
+                                     (DR-43). With UP_GUARD at 1 the 13 frame starts from 54
+                                     to 9 ns before the window unit's release close at the
+                                     backstop, and six pushes miss the limit.
 ===== ============================== ======================================================== =============
 
 4 Resets
@@ -407,7 +427,8 @@ at every port behind it. The tests that cover each case are given in the followi
 Reset      Alone                    In mid-traffic    Access in the first cycle after release
 ========== ======================== ================= =======================================
 power-on   T-S1 (every run)         host_power_on     host_power_on, T-R5 (no X after reset)
-clk_a      T-U1, T-U2, T-U4         reset_a (T-S11)   T-U1, T-U2, reset_a (T-S11)
+clk_a      T-U1, T-U2, T-U4         reset_a (T-S11)   T-U1, T-U2, reset_a (T-S11),
+                                                      release_frame_start (T-S26)
 clk_b      T-U4, T-U12              reset_b (T-S11)   T-U12
 clk_sys    T-U1, T-U2, T-U6, T-U8   reset_sys (T-S11) T-U1, T-U2, T-U6 after-reset, reset_sys
                                                       (T-S11)

@@ -43,6 +43,9 @@ RECORD_LIMIT_PS = 5e6       # frame-start edge to the latest record taken for it
 BURST_LIMIT_PS  = 3e6       # last frame-start edge of a sweep to its beam-select burst
 INDEX_SPAN      = 1 << P.INDEX_BITS
 WRAP_LIMIT_PS   = 10000     # asked wrap time to the logged one
+RELEASE_NEAR_PS = (-200000, 400000)   # frame starts booked to a clk_a release request
+AT_ONCE_PS      = 200000    # frame-start edge to the table entry of a slot closed while down
+BACKSTOP_PS     = 1.40e6    # frame-start edge to a lost close by the backstop, 1422 ns at least
 
 
 class CheckError(Exception):
@@ -1207,6 +1210,206 @@ class Checker:
                       f"{guard / 1e3:.1f} ns guard")
 
     # ------------------------------------------------------------------------
+    # Frame starts around a clk_a release
+    # ------------------------------------------------------------------------
+    def release_causes(self):
+        # Hold lifts of the testbench, clock A returns and SOFT_RESET writes
+        # that clear bit 0 after setting it, as (time, cause)
+        payload = self.expect["payload_ps"]
+        flat = self.expect["sweeps"]
+        causes = []
+        for reset in self.expect.get("resets", []):
+            if reset["domain"] != "a":
+                continue
+            t = payload + (reset.get("at_ns", 0.0) + reset["length_ns"]) * 1e3
+            if "sweep" in reset:
+                t += flat[reset["sweep"]]["frames"][reset["frame"]]["time_ns"] * 1e3
+            causes.append((t, "hold"))
+        causes += [(end, "stop") for _, end in self.expect["streams"]["a"]["stops"]]
+        held = False
+        for transfer in self.host.transfers:
+            if transfer.complete_write and \
+                    transfer.op["address"] & ~3 == H.REGISTERS["SOFT_RESET"]:
+                if held and not transfer.op["data"] & 1:
+                    causes.append((transfer.end, "SOFT_RESET"))
+                held = bool(transfer.op["data"] & 1)
+        return sorted(causes)
+
+    def release_points(self, spec):
+        # Release request, window unit release and scheduler up of every clk_a release
+        payload = self.expect["payload_ps"]
+
+        def falls(name):
+            return [float(line[0]) for line in self.logs.control
+                    if line[1] == name and int(line[2]) == 0 and float(line[0]) > payload]
+
+        windows, ups = falls("window_rst"), falls("down_a")
+        causes = self.release_causes()
+        releases = []
+        guards = []
+        for request in falls("request_a"):
+            window = [t for t in windows if request <= t <= request + 100e3]
+            up = [t for t in ups if request <= t <= request + 300e3]
+            if not window or not up:
+                self.fail(f"clk_a release request at {request / 1e6:.4f} us: no window unit "
+                          f"release or scheduler up logged after it")
+                continue
+            guards.append(up[0] - request)
+            before = [cause for t, cause in causes if request - 2e6 <= t <= request]
+            releases.append(dict(request=request, window=window[0], up=up[0],
+                                 cause=before[-1] if before else "unknown"))
+        if not releases:
+            self.fail("no clk_a release logged in the payload")
+            return releases
+        wanted = spec["up_after_request_ns"] * 1e3
+        if max(abs(guard - wanted) for guard in guards) > 1000.0:
+            self.fail(f"the scheduler takes clk_a as up {min(guards) / 1e3:.1f} to "
+                      f"{max(guards) / 1e3:.1f} ns after the release request, not "
+                      f"{wanted / 1e3:.1f} ns")
+        return releases
+
+    def records_after_close(self, sweep, entry):
+        closed = entry["table"][0][0]
+        return sum(1 for t, record in self.logs.records
+                   if record.tag == sweep["tag"] and record.slot == entry["slot"] and
+                   closed < t < entry["time"] + RECORD_LIMIT_PS)
+
+    def check_release_frames(self):
+        spec = self.checks["release_frames"]
+        releases = self.release_points(spec)
+        opens = [(float(line[0]), int(line[2]), int(line[3])) for line in self.logs.control
+                 if line[1] == "window_open"]
+
+        # Every slot whose frame starts near a release
+        rows = []
+        self.note("release frames: sweep, slot, cause, frame start from the request and from "
+                  "the window unit's release (ns), clk_a as the scheduler took it, kinds A/B, "
+                  "close after the frame start (ns), records after the close")
+        for sweep in self.sweeps:
+            if sweep["dropped"]:
+                continue
+            for entry in sweep["slots"]:
+                edge = entry["time"]
+                near = [release for release in releases
+                        if RELEASE_NEAR_PS[0] <= edge - release["request"] <= RELEASE_NEAR_PS[1]]
+                if not near:
+                    continue
+                release = near[0]
+                label = f"sweep {sweep['number']} slot {entry['slot']}"
+                opened = [t for t, slot, tag in opens if edge <= t <= edge + 100e3 and
+                          slot == entry["slot"] and tag == sweep["tag"]]
+                kinds = self.table_kinds(entry)
+                if not opened or kinds is None:
+                    self.fail(f"{label}: no window opening or no table entry for the frame "
+                              f"start at {edge / 1e6:.4f} us")
+                    continue
+                row = dict(sweep=sweep, entry=entry, down=opened[0] < release["up"],
+                           kinds=kinds, age=entry["table"][0][0] - edge,
+                           last=entry["slot"] == sweep["slot_count"] - 1,
+                           offset=edge - release["request"], window=edge - release["window"])
+                rows.append(row)
+                self.note(f"  {sweep['number']:3d} {entry['slot']:2d}{'*' if row['last'] else ' '} "
+                          f"{release['cause']:<10} {row['offset'] / 1e3:+7.1f} "
+                          f"{row['window'] / 1e3:+7.1f}  {'down' if row['down'] else 'up':<4}  "
+                          f"{kinds[0]}/{kinds[1]} {row['age'] / 1e3:7.1f} "
+                          f"{self.records_after_close(sweep, entry):2d}")
+
+                # Stamps
+                if row["offset"] >= spec["stamped_after_ns"] * 1e3 and entry["stamp"] is None:
+                    self.fail(f"{label}: frame start {row['offset'] / 1e3:+.1f} ns from the "
+                              f"release request got no stamp")
+
+                # Taken while down: lost on both streams at once
+                if row["down"]:
+                    if kinds != [KIND_LOST, KIND_LOST]:
+                        self.fail(f"{label}: opened with clk_a down, kinds {kinds[0]}/{kinds[1]}, "
+                                  f"expected lost on both streams")
+                    if row["age"] > AT_ONCE_PS:
+                        self.fail(f"{label}: opened with clk_a down and closed "
+                                  f"{row['age'] / 1e3:.1f} ns after its frame start, not at once")
+                    continue
+
+                # Taken while up: both records
+                got = [item["got"] for item in self.pending if item["entry"] is entry]
+                if KIND_LOST in kinds or len(got) != 2 or None in got:
+                    self.fail(f"{label}: opened with clk_a up, {row['offset'] / 1e3:+.1f} ns from "
+                              f"the release request, kinds {kinds[0]}/{kinds[1]} after "
+                              f"{row['age'] / 1e3:.1f} ns, expected both records")
+        self.note("  (* last slot of its sweep)")
+
+        # No lost record of the run from the backstop
+        for sweep in self.sweeps:
+            for entry in sweep["slots"]:
+                if entry.get("table") is None or sweep["dropped"]:
+                    continue
+                age = entry["table"][0][0] - entry["time"]
+                if KIND_LOST in self.table_kinds(entry) and age >= BACKSTOP_PS:
+                    self.fail(f"sweep {sweep['number']} slot {entry['slot']}: closed lost "
+                              f"{age / 1e3:.1f} ns after its frame start, by the backstop timeout")
+
+        # Sweeps ending in a slot closed at once are pushed before its last chip
+        for row in rows:
+            burst = self.bursts.get(row["sweep"]["number"])
+            if not row["last"] or not row["down"] or burst is None:
+                continue
+            lead = self.reference_end(row["entry"]) - burst[-1][0]
+            if lead <= 0:
+                self.fail(f"sweep {row['sweep']['number']}: last slot closed lost at once, last "
+                          f"strobe {-lead / 1e3:.1f} ns after its last chip")
+
+        # Offsets reached
+        if not rows:
+            self.fail("no frame start near a clk_a release")
+            return
+        offsets = [row["offset"] for row in rows]
+        low, high = spec["offsets_ns"]
+        if min(offsets) > low * 1e3 or max(offsets) < high * 1e3:
+            self.fail(f"frame starts reached {min(offsets) / 1e3:+.1f} to "
+                      f"{max(offsets) / 1e3:+.1f} ns from the release request, the scenario is "
+                      f"about {low:+.0f} to {high:+.0f} ns")
+        early, late = spec["before_window_ns"]
+        inside = [row for row in rows if -late * 1e3 <= row["window"] <= -early * 1e3]
+        if len(inside) < spec["before_window_frames"] or not any(row["last"] for row in inside):
+            self.fail(f"{len(inside)} frame starts {early} to {late} ns before the window unit's "
+                      f"release, {sum(row['last'] for row in inside)} of them last in the sweep, "
+                      f"the scenario needs {spec['before_window_frames']} and one last")
+        closes = [row["age"] for row in rows if row["down"]]
+        self.note(f"{len(rows)} frame starts around the clk_a release from "
+                  f"{min(offsets) / 1e3:+.1f} to {max(offsets) / 1e3:+.1f} ns of the request, "
+                  f"{len(closes)} taken with clk_a down (closed at most "
+                  f"{max(closes, default=0) / 1e3:.1f} ns after), {len(rows) - len(closes)} with "
+                  f"clk_a up, {len(inside)} from {early} to {late} ns before the window unit's "
+                  f"release")
+
+        self.check_release_counts(spec)
+
+    def check_release_counts(self, spec):
+        # RECORDS_LOST and RECORDS_UNMATCHED between two reads, against the
+        # table entries written and the records that came after their close
+        reads = []
+        for label in spec["counts"]:
+            found = [self.host.final(op) for op in self.host.ops if op.get("label") == label]
+            if not found or found[0] is None or found[0].ready != H.READY or \
+                    not hasattr(found[0], "registers"):
+                self.fail(f"no ready read labelled {label!r} to take the scheduler's counts from")
+                return
+            reads.append(found[0])
+        begin, end = reads[0].end, reads[1].start
+        lost = unmatched = 0
+        for sweep in self.sweeps:
+            for entry in sweep["slots"]:
+                if entry.get("table") is not None and begin < entry["table"][0][0] < end:
+                    lost += self.table_kinds(entry).count(KIND_LOST)
+                    unmatched += self.records_after_close(sweep, entry)
+        for register, want in (("RECORDS_LOST", lost), ("RECORDS_UNMATCHED", unmatched)):
+            got = (reads[1].registers[register] - reads[0].registers[register]) & 0xFFFF
+            self.note(f"{register} +{got} between the reads {spec['counts'][0]!r} and "
+                      f"{spec['counts'][1]!r}, {want} from the table entries and records")
+            if got != want:
+                self.fail(f"{register} went up by {got} between the reads "
+                          f"{spec['counts'][0]!r} and {spec['counts'][1]!r}, expected {want}")
+
+    # ------------------------------------------------------------------------
     def run(self):
         # Each failure is booked to the step or scenario check that found it
         steps = [self.check_run, self.split_segments, self.check_words, self.check_resume,
@@ -1229,6 +1432,11 @@ class Checker:
                 step()
         self.stage = "host"
         self.host_checker.run()
+
+        # Needs the host's register reads
+        if self.checks.get("release_frames"):
+            self.stage = "release_frames"
+            self.check_release_frames()
 
 
 def main():

@@ -80,7 +80,8 @@ def run_case(case, coverage=False, timeout=None):
         result["figures"] = [line.strip() for line in check.stdout.splitlines()
                              if "last chip to last strobe" in line or "before the next" in line
                              or "sweep readout" in line or "across the wrap" in line
-                             or "after the clk_a reset" in line]
+                             or "after the clk_a reset" in line
+                             or "around the clk_a release" in line or "between the reads" in line]
         passed = check.returncode == 0 and sim.returncode == 0
         unchecked = check.returncode not in (0, 1) or sim.returncode != 0
         if sim.returncode != 0:

@@ -72,3 +72,24 @@
 
   always @(u_dut.u_cap_b.calibrated)
     if (logging) $fwrite(log_control, "%0.3f cal_b %0d\n", $realtime, u_dut.u_cap_b.calibrated);
+
+`ifndef GATE_NETLIST
+  // clk_a release as the scheduler and the window unit see it
+  // Left out of the netlist build, which does not keep the internal nets of
+  // reset_ctrl and sweep_scheduler.
+  always @(u_dut.u_resets.request_a)
+    if (logging) $fwrite(log_control, "%0.3f request_a %0d\n", $realtime, u_dut.u_resets.request_a);
+
+  always @(u_dut.u_resets.down_a)
+    if (logging) $fwrite(log_control, "%0.3f down_a %0d\n", $realtime, u_dut.u_resets.down_a);
+
+  always @(u_dut.u_receive.rst_index)
+    if (logging) $fwrite(log_control, "%0.3f window_rst %0d\n", $realtime,
+                         u_dut.u_receive.rst_index);
+
+  // Scheduler window openings, logged on the clk_sys edge that writes the entry
+  always @(posedge u_dut.u_sys.clk)
+    if (logging && !u_dut.u_sys.rst && u_dut.u_sys.open_window)
+      $fwrite(log_control, "%0.3f window_open %0d %0d\n", $realtime, u_dut.u_sys.next_slot,
+              u_dut.u_sys.tag);
+`endif
