@@ -1437,9 +1437,9 @@ by whole cycles between recentrings. The offsets stay comparable within one rest
 Every frame's metrics must be in the table before the next frame is detected, with frames 1 us
 (480 samples, 120 ``clk_a`` cycles, 90 ``clk_sys`` cycles) apart. The testbench times every table
 write against the next frame's detection leaving the receive core. The smallest margin in the CI
-scenarios is 651.4 ns (dr4_late_b, with B frames at the late edge), and in the full-length
-scenarios 687.5 ns (dr4_full). Two records per frame against 90 ``clk_sys`` cycles keep the
-16-deep record FIFO nearly empty.
+scenarios is 647.2 ns (dr4_late_b, with B frames at the late edge), and in the full-length
+scenarios 659.0 ns (host_handover_full), both from record release-1.1-2026-12-22. Two records
+per frame against 90 ``clk_sys`` cycles keep the 16-deep record FIFO nearly empty.
 
 10.4 Host readout of a sweep
 ----------------------------
@@ -1580,15 +1580,15 @@ filter's taps (-4, 6, 34, 56) can be built from two or three adders each if the 
 needed elsewhere.
 
 The logic and I/O counts of the whole image are given in the following table, from seed 1 of
-record pnr-2026-12-22-140-slots (140 slots, with the register copies and the two ranker shadows).
+record release-1.1-2026-12-22 (140 slots, release 1.1).
 The LUT4 figure is nextpnr's packed count, which includes each CCU2C as two LUT4 and the LUTs of
 the distributed RAM. Release 1.0 at 128 slots took 38,722 LUT4, 34,660 flip-flops and 129 EBRs.
 
 =================== ========= ========= ====== ==========================================
 Resource            Used      Device    Use    Note
 =================== ========= ========= ====== ==========================================
-LUT4                41,347    83,640    49%    Yosys: 17,545 LUT4, 9,180 CCU2C, 140 DPR16X4
-flip-flops          36,327    83,640    43%    and 25 in I/O cells (beam select, QSPI pads)
+LUT4                41,391    83,640    49%    Yosys: 17,591 LUT4, 9,179 CCU2C, 140 DPR16X4
+flip-flops          36,348    83,640    43%    and 25 in I/O cells (beam select, QSPI pads)
 EBR (DP16KD)        150       208       72%
 MULT18X18D          132       156       85%
 I/O cells           70        365       19%    34 LVDS pairs and 36 single-ended, 104 pins
@@ -1626,10 +1626,10 @@ the routed design of section 2.2, ``scripts/io_budget.py``), so data and strobe 
 
 Each new unit was placed and routed alone with nextpnr-ecp5, on one to five seeds (a range gives
 the seeds' spread), with its clocks a third above their targets, so 160 MHz for ``clk_a`` and
-``clk_b``, 120 MHz for ``clk_sys`` and 80 MHz for ``clk_bus``. Only the last nine rows have a
+``clk_b``, 120 MHz for ``clk_sys`` and 80 MHz for ``clk_bus``. Only the last eleven rows have a
 record in ``runs/`` (model-cfo-2026-12-22 for the CFO row, pnr-2026-12-22-clk-a-margin for the seven
-after it and release-1.0-2026-12-22 for the detector with the CFO gain, the no-gap rule and the
-pass test together), and the routed whole design remains the reference. The results are given in the
+after it, release-1.0-2026-12-22 for the detector with the CFO gain, the no-gap rule and the
+pass test together, and release-1.1-2026-12-22 for the last two), and the routed whole design remains the reference. The results are given in the
 following table.
 
 ========================================= ============ ==================== ====================
@@ -1661,6 +1661,8 @@ stream B crossing, registered FIFO flags  clk_a        160                  183.
 stream B crossing, registered FIFO flags  clk_b        160                  239.1
 ranker, reset copy per group              clk_sys      120                  157.5
 frame detector, release 1.0               clk_a        160                  177.9
+ranker, two shadows, registered flags     clk_sys      120                  158.6
+correlator, reset copy per stage and rail clk_a        160                  214.3
 ========================================= ============ ==================== ====================
 
 The last seven rows are seed 1 of record pnr-2026-12-22-clk-a-margin. On the RTL before that
@@ -2037,9 +2039,34 @@ of the 5% aimed at, and ``clk_sys`` 5.9 to 26.0%. The worst ``clk_a`` endpoints 
 are single registers that drive many loads across a long route, with 6.4 to 7.3 ns of routing:
 the snippet writers' copy valid to the write enables of their 50 EBRs,
 the B crossing's read reset to its empty compare, the window unit's held valid, the correlator's
-RAM address and the reset of the clk_a snapshot's hold registers. Copies of these registers, one
-per group of loads, are the next step. The seeds of one netlist spread by about 4 to 10% in
-``clk_a``, so the margin of a seed can be lost to a change in the receive chains.
+RAM address and the reset of the clk_a snapshot's hold registers. The seeds of one netlist spread
+by about 4 to 10% in ``clk_a``, so the margin of a seed can be lost to a change in the receive
+chains.
+
+For release 1.1 (140 slots) those registers were copied per group of loads (the correlator RAM
+address per slice, the snippet write enables per lane, the window unit's record hold per 16 bits,
+the snapshot's hold enables per 16 bits), the correlator's reset copies were split per stage and
+rail, and the ranker's stream decision reads registered flags (record
+pnr-2026-12-22-release-1.1-closure, design review DR-44). The B crossing's read reset was not
+copied, because its path to the empty compare is a chain of gates behind one flop with few loads,
+which a copy does not shorten. The release run gave the results of the following table (record
+release-1.1-2026-12-22), in MHz.
+
+====== ======= ======= ======= ======= ======== =========================
+Seed   clk_a   clk_b   clk_sys clk_bus qspi_sck Stage
+====== ======= ======= ======= ======= ======== =========================
+1      125.7   161.1   105.8   70.9    147.0    passes (committed seed)
+2      125.1   153.4   96.5    71.2    160.4    passes
+3      131.9   147.3   97.6    73.7    154.9    passes
+4      134.1   143.0   106.9   70.1    149.8    passes
+====== ======= ======= ======= ======= ======== =========================
+
+Every clock meets its target on all four seeds, and hold, the crossing check, the I/O budgets, the
+floorplan check and the endpoint check pass on all four. ``clk_a`` has 4.7, 4.3, 9.9 and 11.8%
+margin, so seeds 1 and 2 stay short of the 5% aimed at, and ``clk_sys`` has 7.2 to 18.8%. The
+worst ``clk_a`` endpoints of seeds 1 and 2 are a snippet writer's copy address, which reaches the
+address pins of its lane's EBRs over 7.36 ns of routing with no logic, and the window unit's owner
+search, a path of eight cells.
 
 Synthesis merges registers of equal function, and keep on their processes does not stop it in
 every case. Equal bits of one register in a kept process can be reduced to one flop, and a copy

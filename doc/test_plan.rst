@@ -534,8 +534,8 @@ T-F10 Store, chain and quad-SPI        Every DP16KD of u_snip_a lies in columns 
                                        and fails two left and one above, one left and two
                                        above, and three left and above. A distributed RAM
                                        cell, a register behind a global buffer and a cell
-                                       whose SDF
-                                       name is escaped fail three tiles out, and the escaped
+                                       whose SDF name is escaped fail three tiles out, and the
+                                       escaped
                                        cell is found in the placement dump. Cells of u_qspi
                                        behind an SCK register or on the path to a clk_bus
                                        register are not held. They pass ten tiles out, counted
@@ -613,13 +613,13 @@ T-R1 dr1_full, dr2_full, dr4_full, Sweeps of 128 frames 1 us apart through the w
                                    two sweeps back to back: per-frame records in the table  expected to
                                    before the next detection and the eighth strobe within 1 fail
                                    us of the last chip.
-T-R2 140-slot build                The image with SLOTS_MAX = 140 placed and routed on      exists,
-                                   seeds 1 to 4, and the full-length 140-slot scenarios     release
-                                   dr11_140_full, host_readout_140_full,                    run
-                                   host_handover_140_full, stop_140_full and                planned
+T-R2 140-slot build                The image with SLOTS_MAX = 140 placed and routed on      exists, pass
+                                   seeds 1 to 4, and the full-length 140-slot scenarios     (release
+                                   dr11_140_full, host_readout_140_full,                    1.1)
+                                   host_handover_140_full, stop_140_full and
                                    sweep_lengths_full in the full set.
 T-R3 Coverage                      The testbench covers at least 90% of the RTL's lines.    exists,
-                                                                                            96.6%
+                                                                                            96.7%
 T-R4 Gate-level smoke              basic_140 and host_readout_140 run on the synthesized    exists, pass
                                    netlist, which is synthesized with the shipped
                                    slot-count reset of 140. Each reads SLOT_COUNT at 140
@@ -631,7 +631,7 @@ T-R4 Gate-level smoke              basic_140 and host_readout_140 run on the syn
                                    after a 1.5 min synthesis and a 16 min Verilator build.
 T-R5 Four-state run                A short Icarus run shows no unknown control output after exists, pass
                                    reset, with both forwarded clocks (tb-fourstate) and     (all three,
-                                   with clock A or clock B absent from power-on             commit 2672630)
+                                   with clock A or clock B absent from power-on             commit df5a53d)
                                    (tb-fourstate-no-a, tb-fourstate-no-b, DR-25). The
                                    check also fails on an output port of the top level
                                    that the run does not check.
@@ -640,5 +640,6 @@ T-R6 Place and route, four seeds   make full places and routes seeds 1 to 4 side
                                                                                             all four
 ==== ============================= ======================================================== ============
 
-The last full-length run (record release-1.0-2026-12-22, commit 2672630) passed every scenario
-of the full set but dr2_full, which failed as expected (DR-2).
+The last full-length run (record release-1.1-2026-12-22, commit df5a53d) passed every scenario
+of the full set but dr2_full, which failed as expected (DR-2), and the 33 scenarios of the ci set
+passed in its coverage run but dr2_alternating, also an expected failure.

@@ -67,53 +67,48 @@ The board and system documents of the release are the following. Each is complet
 | Pin and bank plan | Interface, section 1 (every port with its pin, bank, I/O standard and termination) and Specification, section 10.7 (pins per bank); `constraints/sweep_detector.lpf`, checked against the Trellis database by `scripts/pinout.py` |
 | Clock plan | Specification, section 2.1 (PLL settings with the VCO, both captures' edge clocks and dividers) and section 2.2 (every crossing) |
 | Reset plan | Specification, section 3.1 (every reset source and the power-on release order) and sections 3.2 to 3.4 (a reset of one domain, refused transfers, crossing pair resets) |
-| Floorplan | Specification, sections 7.5 and 10.10, applied by `scripts/floorplan.py` and checked by `scripts/check_floorplan.py`; placement of the release run in `runs/release-1.0-2026-12-22/placed-seed1.png` |
+| Floorplan | Specification, sections 7.5 and 10.10, applied by `scripts/floorplan.py` and checked by `scripts/check_floorplan.py`; placement of the release run in `runs/release-1.1-2026-12-22/placed-seed1.png` |
 | External timing | Specification, section 10.9, and Interface, sections 2 to 4 |
 
 ## Status
 
-The image is built for sweeps of up to 140 slots, the requirement after the first release, and
-reads ID 0x53570101. Release 1.0 (ID 0x53570100, 128 slots) is commit 2672630, and `make full`
-passed on a clean checkout of it (runs/release-1.0-2026-12-22). The 140-slot image has not yet
-been through `make full` from a clean checkout, so release 1.1 is not made (known issue 6). Rows
-that name the 140-slot run give figures of the 140-slot image: place and route of commit 55a9ec4
-on four seeds (runs/pnr-2026-12-22-140-slots), the full-length 140-slot scenarios and the
-gate-level smoke test at 140 slots on the RTL of commit 5905b11 (before the register copies and
-the ranker's second shadow), and the CI scenarios and unit tests of the current commit. Other
-rows still give release 1.0's figures at 128 slots. The whole image is built: both receive
-streams, the snippet stores, the ECC of the metric table, the quad-SPI host port with its register
-bus, and the clock-loss monitors with the frequency check. The CI test command passed on a clean
-clone of commit 55a9ec4 with an empty HOME.
+Release 1.1 is commit df5a53d: the image for sweeps of up to 140 slots, which reads ID
+0x53570101. `make full` passed on a clean checkout of it with an empty build folder and an empty
+HOME (runs/release-1.1-2026-12-22), and the figures below come from that run unless a row names
+another record. Release 1.0 (ID 0x53570100, 128 slots) is commit 2672630 (runs/release-1.0-2026-12-22).
+The whole image is built: both receive streams, the snippet stores, the ECC of the metric table,
+the quad-SPI host port with its register bus, and the clock-loss monitors with the frequency check.
+The CI test command passed on a clean clone of commit df5a53d with an empty HOME in 11.4 minutes
+(33 scenarios, dr2_alternating the listed expected failure).
 
 | Target | State | Figure and source |
 |---|---|---|
 | Frame found at -3 dB per-sample SNR and up | met on the model, two seeds listed | Pd 1.000 from -3 dB at level 32, about 1e-3 missed at -3 dB over levels 8 to 90 (runs/model-rates-2026-12-21-b); seeds 7 and 17 of 22 of the long one-record-per-frame test each miss one -3 dB frame (known issue 2) |
 | False alarms on noise only | measured | 0 to 5e-4 per 480-sample window (runs/model-rates-2026-12-21-b) |
 | One record per frame, peak on the last chip, levels 8 to 90 | met | model: runs/model-rates-2026-12-21-b; RTL: scenario dr1_levels, dr1_full |
-| RTL bit for bit against the model | met | every detection, record, table entry and beam-select burst of the 29 CI scenarios (`make tb`) and the 9 full-length ones, every table and snippet byte read over QSPI in the host scenarios, across the 2^32 index wrap (index_wrap) |
-| Last chip to eighth beam-select strobe within 1 us | met in every scenario run | at most 948.6 ns in the CI scenarios (early_missed); the stepped full-length scenarios of release 1.0 give at most 957.0 ns for an early frame missed on the other stream and 934.7 ns for a clock A stop, against derived worst cases of 986.9 and 984.2 ns (specification, section 10.1), which no step of the push changes at 140 slots; 875.9 to 887.7 ns in the 140-slot full-length scenarios; a one-slot sweep right after a 140-slot sweep at most 22 clk_sys cycles from its last record to its strobe (tb_sweep_scheduler.sv long-then-single, 93 cycles before DR-38) |
-| Metrics in the table before the next frame is detected | met | at least 647 ns ahead in every CI scenario |
+| RTL bit for bit against the model | met | every detection, record, table entry and beam-select burst of the 33 CI scenarios (`make tb`) and the 14 full-length ones, every table and snippet byte read over QSPI in the host scenarios, across the 2^32 index wrap (index_wrap) |
+| Last chip to eighth beam-select strobe within 1 us | met in every scenario run | at most 948.6 ns in the CI scenarios (early_missed), 957.0 ns for an early frame missed on the other stream (early_steps_full) and 934.7 ns for a clock A stop (stop_a_fine_full), against derived worst cases of 986.9 and 984.2 ns (specification, section 10.1); 866.1 to 887.7 ns in the 140-slot full-length scenarios; a one-slot sweep right after a 140-slot sweep at most 22 clk_sys cycles from its last record to its strobe (tb_sweep_scheduler.sv long-then-single, 93 cycles before DR-38); at most 879.1 ns with frame starts from 80 ns before to 150 ns after a clk_a release (release_frame_start, 1124.1 ns before DR-43) |
+| Metrics in the table before the next frame is detected | met | at least 647.2 ns ahead in the CI scenarios (dr4_late_b) and 659.0 ns in the full-length ones (host_handover_full) |
 | SNR accuracy | not met per frame (DR-2) after three methods | median within 0.5 dB from -3 to 20 dB; per frame at constant noise 94.5 to 99.4 % within 1 dB from 5 to 20 dB at levels 16 to 90; 3 of 32 records of dr2_alternating and 57 of 256 of dr2_full outside 1 dB (runs/model-snr-2026-12-21-c; known issue 1) |
-| A detection without gap noise never ranks above a measured SNR | met | SNR code 0 for a detection whose noise window holds cycles without data or samples from before the clk_a reset (specification, section 4.3): stop_b_last (the first stream B frame after clock B returned), receive core unit test |
-| CFO accuracy inside +-20 MHz at levels 32 to 90 | met on the model | every bound of the specification, section 4.4, in 196 sets of 272 frames (levels 32 to 90, -20 to +20 MHz, -3 to 35 dB): largest mean error 13.1 codes from 20 to 35 dB, 22.3 at 10 dB and 41.1 at 5 dB against 40, 40 and 80, largest rms error 48.4, 101.2, 185.5, 450.9 and 791.7 codes from 20 to 35, 10, 5, 0 and -3 dB against 80, 128, 224, 512 and 900 (test_cfo_accuracy_full in `make full`) |
+| A detection without gap noise never ranks above a measured SNR | met | SNR code 0 for a detection whose noise window holds cycles without data or samples from before the clk_a reset (specification, section 4.3): stop_b_last (the first stream B frame after clock B returned), receive core unit test; a stream A frame that would peak in the first 264 samples after a clk_a reset now starts before the scheduler takes clk_a as up and closes lost (stop_a_first_frame, DR-43) |
+| CFO accuracy inside +-20 MHz at levels 32 to 90 | met on the model | every bound of the specification, section 4.4, in 196 sets of 272 frames (levels 32 to 90, -20 to +20 MHz, -3 to 35 dB): largest mean error 13.1 codes from 20 to 35 dB, 22.3 at 10 dB and 41.1 at 5 dB against 40, 40 and 80, largest rms error 48.4, 101.2, 185.5, 450.9 and 791.7 codes from 20 to 35, 10, 5, 0 and -3 dB against 80, 128, 224, 512 and 900 (runs/model-cfo-2026-12-22; the 196 sets passed again in the release run) |
 | Ranking independent of sampling phase | met | 20 dB sector above 5 dB sector at every 1/8-sample delay (model run b, scenario frac_phase) |
 | Host reads a sweep's table and snippets in under 5 ms | met | 112,256-byte burst of a 140-slot sweep in 4.4908 ms at 50 MHz SCK, status read to release 4.4919 ms, every byte equal to the model (host_readout_140_full); 8 slots in CI (host_readout) |
-| Clock loss flagged, tables held, capture resumed within 10 us without a host reset | met | stop, 100 MHz and 140 MHz clocks flagged with loss flag, count and interrupt seen by the host; capture resumed 767 to 793 ns after clock A returned from a stop, 859 to 889 ns after clock B, 1.81 us after clock A came back from 100 MHz and 1.90 us after clock B from 140 MHz (host_clock, stop_a_last, stop_a_latest, stop_b_last, dr5_phase) |
-| Reset of one domain alone, access right after release | met | reset_a, reset_b, reset_sys, reset_bus, host_resets, host_power_on, host_transfers; unit tests of every crossing and of the QSPI target |
-| Host port cases of the interface document | met | unmapped reads, a burst past snippet B and across 0xFFFFFC, reads that start on a table entry's high word and an accepted calibration request (host_map_edges); ECC_INJECT arm, disarm and replace (host_ecc, ECC unit test) |
-| Out-of-context Fmax, a third over the clock | met | frame detector 177.9 MHz at 160 (runs/release-1.0-2026-12-22), capture 216.2, window unit 176.9, channel filter 225.1, B crossing 183.3 and 239.1, ranker 157.5 at 120 MHz (runs/pnr-2026-12-22-clk-a-margin); correlator 194-220 (runs/ooc-correlator-2026-12-21, before its reset copies were split); other units in the specification, section 10.8 |
-| Full place and route, every clock met | met on all four seeds, seed 1 fails the quad-SPI region check | 140 slots (runs/pnr-2026-12-22-140-slots): clk_a 129.8, 136.5, 124.4 and 137.2 MHz on seeds 1 to 4, clk_b 133.9 to 150.7, clk_sys 100.3 to 102.7, clk_bus 68.7 to 72.9, qspi_sck 136.2 to 146.4, no hold violation reported; crossings, I/O budgets and the endpoint check pass on all four; seed 1 fails the quad-SPI region allowance of 3 tiles (known issue 9); no bitstream packed at 140 slots |
-| clk_a and clk_sys margin of 5% on every seed | not met for clk_a on one seed | clk_a 3.6 to 14.3 %, clk_sys 11.5 to 14.2 % at 140 slots (known issue 3) |
-| External interface timing budgets | met with assumed device figures | every budget of the specification, section 10.9, has a value and a source for each term, and scripts/io_budget.py fails on a negative margin or a missing, sourceless or unparsed figure; on seeds 1 to 4 QSPI IO setup 1.10 to 2.30 ns, hold 3.35 to 3.64, read data 4.579 ns of 16 and 0.999 ns over the 2 ns minimum, beam-select setup and hold 4.111, sector ID 20.90 before and 52.31 after frame start, stream acceptance of 25 taps with 0.010 ns over its drift allowance (runs/io-budget-2026-12-21 for the derivation) |
+| Clock loss flagged, tables held, capture resumed within 10 us without a host reset | met | stop, 100 MHz and 140 MHz clocks flagged with loss flag, count and interrupt seen by the host; capture resumed 767 to 795 ns after clock A returned from a stop, 859 to 889 ns after clock B, 1.81 us after clock A came back from 100 MHz and 1.90 us after clock B from 140 MHz (host_clock, stop_a_last, stop_a_latest, stop_b_last, dr5_phase, release_frame_start; CI run of commit df5a53d) |
+| Reset of one domain alone, access right after release | met | reset_a, reset_b, reset_sys, reset_bus, host_resets, host_power_on, host_transfers, hold_at_resume; unit tests of every crossing and of the QSPI target |
+| Host port cases of the interface document | met | unmapped reads, a burst past snippet B and across 0xFFFFFC, reads that start on a table entry's high word and an accepted calibration request (host_map_edges); a calibration request during a calibration (host_calibrate_restart); ECC_INJECT arm, disarm and replace (host_ecc, ECC unit test) |
+| Out-of-context Fmax, a third over the clock | met | ranker with two shadows 158.6 MHz at 120 and correlator with its reset copies per stage and rail 214.3 at 160 (runs/release-1.1-2026-12-22), frame detector 177.9 at 160 (runs/release-1.0-2026-12-22), capture 216.2, window unit 176.9, channel filter 225.1, B crossing 183.3 and 239.1 (runs/pnr-2026-12-22-clk-a-margin); other units in the specification, section 10.8 |
+| Full place and route, every clock met | met on all four seeds | clk_a 125.7, 125.1, 131.9 and 134.1 MHz on seeds 1 to 4, clk_b 143.0 to 161.1, clk_sys 96.5 to 106.9, clk_bus 70.1 to 73.7, qspi_sck 147.0 to 160.4, no hold violation reported; every check of `make pnr` passes on all four; bitstream of seed 1 packed (1,342,499 bytes, not kept) |
+| clk_a and clk_sys margin of 5% on every seed | not met for clk_a on two seeds | clk_a 4.7, 4.3, 9.9 and 11.8 %, clk_sys 17.5, 7.2, 8.5 and 18.8 % (known issue 3; runs/pnr-2026-12-22-release-1.1-closure for the runs before) |
+| External interface timing budgets | met with assumed device figures | every budget of the specification, section 10.9, has a value and a source for each term, and scripts/io_budget.py fails on a negative margin or a missing, sourceless or unparsed figure; on seeds 1 to 4 QSPI IO setup 1.298 to 2.336 ns, hold 3.351 to 3.734, read data 4.579 ns of 16 and 0.999 ns over the 2 ns minimum, beam-select setup and hold 4.111, sector ID 21.02 before and 51.28 after frame start at least, stream acceptance of 25 taps with 0.010 ns over its drift allowance (runs/io-budget-2026-12-21 for the derivation) |
 | Every crossing bounded in the routed design | met | C1 to C17 within their bounds on all four seeds |
-| Snippet stores, receive chains and quad-SPI target where the floorplan puts them | met on seeds 2 to 4 of the 140-slot run, not on seed 1 | all 58 EBRs of each store on their side (A in columns 4 to 35, B in 89 to 120 on seed 1), chain multipliers bound, A in columns 4 to 54 and B in 69 to 119; quad-SPI cells in their region or at most 3 tiles out on seeds 2 to 4, two cells 4 and 5 tiles out on seed 1 (runs/pnr-2026-12-22-140-slots, scripts/check_floorplan.py) |
-| Multipliers, block RAM, logic | measured | 140 slots, seed 1: MULT18X18D 132 of 156 (85%), DP16KD 150 of 208 (72%), 41,347 LUT4 packed (49%) against the 43,800 estimated, FF 36,327 (43%) |
+| Snippet stores, receive chains and quad-SPI pin paths where the floorplan puts them | met | all 58 EBRs of each store on their side (A in columns 4 to 35, B in 89 to 120), chain multipliers bound, A in columns 4 to 54 and B in 69 to 119; the 39 cells on the quad-SPI pin paths inside the region on all four seeds, against an allowance of 2 tiles (scripts/check_floorplan.py, specification, section 10.10.1) |
+| Multipliers, block RAM, logic | measured | seed 1: MULT18X18D 132 of 156 (85%), DP16KD 150 of 208 (72%), 41,391 LUT4 packed (49%) against the 43,800 estimated, FF 36,348 (43%) and 25 in I/O cells |
 | Every port on its pin and I/O standard | met | constraints/sweep_detector.lpf, checked against the Trellis database by scripts/pinout.py |
-| Protocols model-checked | met for the built rules | `make model`: ownership and window/record pipeline, no violation; `make model-rtl` shows the earlier rules failing |
+| Protocols model-checked | met for the built rules | `make model`: ownership and window/record pipeline, no violation; `make model-rtl` shows the earlier rules failing (not run for release 1.1) |
 | Planted faults caught by CI | met | 11 of 11 active faults, 2 in constraints or flow settings; F015 and F016 shown equivalent and redrawn (`make faults`) |
-| Coverage 90%, gate-level smoke, four-state run | met at release 1.0; gate level also at 140 slots | release 1.0: 96.6% of RTL lines (2217 of 2294) over the 29 CI scenarios, basic and host_readout pass on the synthesized netlist, no X or Z on the control nets and output pins after reset with both clocks, clock A absent and clock B absent; 140 slots: basic_140 and host_readout_140 pass on a netlist synthesized with SLOT_COUNT_RESET 140 (RTL of commit 5905b11); coverage and four-state runs not repeated at 140 slots |
-| Full-length scenarios | met except DR-2 | release 1.0: 8 of 9 pass and dr2_full fails as expected; 140 slots on the RTL of commit 5905b11: dr11_140_full, host_readout_140_full, host_handover_140_full (a third sweep overwriting the waiting one), stop_140_full (clocks A and B stopped during 140-frame sweeps) and sweep_lengths_full (128, 139, 140 frames and a 141st frame start) pass |
-
+| Coverage 90%, gate-level smoke, four-state run | met | 96.7% of RTL lines (2278 of 2356) over the 33 CI scenarios; basic_140 and host_readout_140 pass on a netlist synthesized with the shipped slot-count reset of 140; no X or Z on 38 control nets and 5 output pins after reset with both clocks, clock A absent and clock B absent |
+| Full-length scenarios | met except DR-2 | 13 of 14 pass and dr2_full fails as expected, among them dr11_140_full, host_readout_140_full, host_handover_140_full (a third sweep overwriting the waiting one), stop_140_full (clocks A and B stopped during 140-frame sweeps) and sweep_lengths_full (128, 139, 140 frames and a 141st frame start) |
 
 ## Known issues
 
@@ -138,17 +133,22 @@ Missed targets and failing tests:
    seeds 7 and 17 of 22) each miss one -3 dB frame, at levels 12 and 16. They run in CI as
    expected failures. The model's rate runs give about 1e-3 missed at -3 dB over levels 8 to 90
    (runs/model-rates-2026-12-21-b).
-3. The clk_a margin at 140 slots is 8.2, 13.8, 3.6 and 14.3 % on seeds 1 to 4 (124.4 to 137.2
-   MHz), so seed 3 misses the 5 % aimed at, while clk_sys has 11.5 to 14.2 %
-   (runs/pnr-2026-12-22-140-slots). Register copies per group of loads were made for the
-   correlator RAM address, the snippet write enables, the window unit's record hold and the clk_a
-   snapshot's hold enables. The B crossing's read reset, named with them, has no copy yet, and it
-   and a correlator stage reset copy lead the remaining endpoint lists. The seeds of one netlist
-   spread by up to 10 %. nextpnr 0.11.1's timing-driven rip-up has no iteration limit, so each run
-   is stopped after 45 minutes and its seed fails. The synthesis stage now counts the listed
-   register copies and fails on a merged or missing one (scripts/check_copies.py); a merge into a
-   register that is not on the list is not detected, and copy 0 of each correlator's reset copies
-   has no load and is removed, so 7 of 8 remain.
+3. The clk_a margin of release 1.1 is 4.7, 4.3, 9.9 and 11.8 % on seeds 1 to 4 (125.1 to 134.1
+   MHz), so seeds 1 and 2 miss the 5 % aimed at, while clk_sys has 7.2 to 18.8 %
+   (runs/release-1.1-2026-12-22). Register copies per group of loads were made for the correlator
+   RAM address, the snippet write enables, the window unit's record hold, the clk_a snapshot's hold
+   enables and the correlator's stage resets (per rail), and the ranker's stream decision reads
+   registered flags. The B crossing's read reset has no copy, because its worst path is a chain of
+   gates behind one flop with few loads; a copy of its reading flag per group of the word gating
+   was tried in synthesis only. Seeds 1 and 2 now end on a snippet copy address with 7.36 ns of
+   route to its lane's EBR address pins and on the window unit's owner search. The seeds of one
+   netlist spread by up to 10 %, and each of the four netlists of
+   runs/pnr-2026-12-22-release-1.1-closure put a different seed at the bottom: two of them missed
+   a clock on one or two seeds (clk_sys 88.2 MHz, clk_a 118.3 and 119.5 MHz). nextpnr 0.11.1's
+   timing-driven rip-up has no iteration limit, so each run is stopped after 45 minutes and its
+   seed fails. The synthesis stage counts the listed register copies and fails on a merged or
+   missing one (scripts/check_copies.py); a merge into a register that is not on the list is not
+   detected.
 4. The CFO estimate is bounded only inside +-20 MHz and at input levels 32 to 90 (specification,
    section 4.4). Below level 32 the rounding of the product sets the error (mean errors up to
    2,264 codes, 8.29 MHz, at level 8), and from 90 MHz the gain reads worse than the plain angle.
@@ -159,14 +159,13 @@ Missed targets and failing tests:
 
 Not built or not run:
 
-6. Release 1.1 is not made. `make full` has not been run on the 140-slot image from a clean
-   checkout, no bitstream was packed at 140 slots, and line coverage and the four-state runs were
-   not repeated. The full-length 140-slot scenarios and the gate-level smoke test at 140 slots
-   ran on the RTL of commit 5905b11, before the register copies and the ranker's second shadow;
-   that change is covered by the unit tests and the CI scenarios only. No top-level scenario runs
-   a one-slot sweep right after a 140-slot sweep (DR-38), which the scheduler's unit test covers.
-   The out-of-context figures of the specification, section 10.8, were not measured again for
-   the changed units.
+6. `make model` (the Murphi models) was not rerun for release 1.1. The scheduler's guard after a
+   clk_a release (DR-43) and the ranker's two shadows (DR-38) are not in the models, which hold the
+   ownership and window/record rules only. No top-level scenario runs a one-slot sweep right after
+   a 140-slot sweep (DR-38), which the scheduler's unit test covers. A frame start within the
+   guard is taken as during the hold, so a stream A frame whose peak would fall in the first 264
+   samples after a clk_a reset now closes lost, and the no-gap rule of DR-36 is shown on stream A
+   only by the receive core's unit test.
 
 Weaknesses and unchecked points:
 
@@ -181,8 +180,11 @@ Weaknesses and unchecked points:
    window unit's error counters, or stream B's copy of the first frame after a clock A return (the no-gap rule
    covers it, shown by the receive core's unit test). index_wrap loads the index once, 1024 clk_a
    cycles after reset while the streams are still zero, so it does not show a unit that has run
-   for 8.9 s. A calibration request while a calibration runs (host_calibrate_restart) and a hold
-   while a restarted capture settles (hold_at_resume) run in CI.
+   for 8.9 s. A calibration request while a calibration runs (host_calibrate_restart), a hold
+   while a restarted capture settles (hold_at_resume) and frame starts around a clk_a release
+   (release_frame_start) run in CI. release_frame_start places its frames at offsets from the
+   release request measured on this RTL, so a change of the release path moves them; its
+   checker then fails on the span of offsets or on the count before the window unit's release.
 9. The device figures of the external budgets (input and output buffers, global clock tree, I/O
    register clock-to-out, IDDRX2F sampling window, DELAYF step and jitter) are allowances marked
    assumed and were not read from the ECP5 data sheet or its technical note (specification,
@@ -199,7 +201,9 @@ Weaknesses and unchecked points:
    under u_qspi, with two cells that are not on a pin path 4 and 5 tiles out. The check now traces the pin
    paths through the routed SDF and holds every cell on them, the LUTs named after the top-level
    net qspi_io_in included, and only reports the other cells of u_qspi. The placer's region still
-   binds only the cells under u_qspi.
+   binds the cells whose names start with u_qspi, and synthesis names logic after the nets it
+   drives, so that set moves between netlists (421 placed cells on the netlist of commit 55a9ec4, 667
+   on that of commit 4e4e78e, parts of the register bus among them, and 410 on the release).
 10. Hold is checked only as far as nextpnr-ecp5 0.11.1 analyses it. After routing it compares
     every register input with the launching registers of the same clock, using the minimum cell
     delays, the routed net delays (the same figures as for setup, no fast corner) and the
@@ -239,10 +243,13 @@ Weaknesses and unchecked points:
     measured by Verilator's line coverage.
 19. Not mended in this change: the testbenches of the host port repeat parts of the top-level
     wiring.
-20. The documents do not say what a soft-reset hold that arrives during a capture start-up does,
-    how long after a lifted hold the domain is released, whether windows closed by a clk_a hold
-    count in RECORDS_LOST, or what happens to the detection of a frame beyond the slot count
-    (counted in UNASSIGNED_A or UNASSIGNED_B); hold_at_resume checks the behaviour seen against
-    bounds derived from the specification, section 3.1. stop_140_full gives a table margin of
-    564.1 ns for the first slot after clock A returns, below the 687.5 ns of the specification,
-    section 10.3.
+20. The soft-reset holds are given in the interface, section 4.7, but some of their cases are not
+    checked. No scenario sets a hold in the first 24 cycles of a capture start-up, lifts one
+    before the end of settling, holds a stream during its calibration or times a clk_sys hold
+    beyond its STATUS bit. Reading the RTL, a clock stop of about 80 to 250 ns that begins and
+    ends inside the settling cycles of a start-up may release the domain without running the
+    start-up again; this was not simulated. A frame whose slot closed lost during a hold is still
+    detected when its samples arrive after the release and is counted in UNASSIGNED_A and
+    UNASSIGNED_B, and a sweep whose last frame starts while clk_a is down is pushed before that
+    frame's last chip. Every write of SOFT_RESET loads all of its bits, so a clk_bus reset pulse
+    written with bits 2 to 0 at zero lifts every hold.
