@@ -142,9 +142,9 @@ Missed targets and failing tests:
    gates behind one flop with few loads; a copy of its reading flag per group of the word gating
    was tried in synthesis only. Seeds 1 and 2 now end on a snippet copy address with 7.36 ns of
    route to its lane's EBR address pins and on the window unit's owner search. The seeds of one
-   netlist spread by up to 10 %, and each of the four netlists of
-   runs/pnr-2026-12-22-release-1.1-closure put a different seed at the bottom: two of them missed
-   a clock on one or two seeds (clk_sys 88.2 MHz, clk_a 118.3 and 119.5 MHz). nextpnr 0.11.1's
+   netlist spread by up to 10 %, and across the four netlists of
+   runs/pnr-2026-12-22-release-1.1-closure the seed at the bottom changed: two of them missed a
+   clock on one or two seeds (clk_sys 88.2 MHz, clk_a 118.3 and 119.5 MHz). nextpnr 0.11.1's
    timing-driven rip-up has no iteration limit, so each run is stopped after 45 minutes and its
    seed fails. The synthesis stage counts the listed register copies and fails on a merged or
    missing one (scripts/check_copies.py); a merge into a register that is not on the list is not
