@@ -158,10 +158,10 @@ module reset_ctrl #(
 
   // Stream A seen up by the scheduler
   // The scheduler takes clk_a as up UP_GUARD cycles after the release
-  // request, because the window unit leaves reset about 45 ns after it. A
+  // request, because the window unit leaves reset up to 25 ns after it. A
   // frame start that the scheduler saw with the domain up but the window
   // unit missed would get no stamp, and its slot would wait for the backstop
-  // timeout. Going down is seen in the next cycle, as before.
+  // timeout. Going down is seen in the next cycle.
   logic                  ready_a;
   logic [GUARD_BITS-1:0] up_count;
 
