@@ -415,6 +415,14 @@ T-S26 release_frame_start            Frame starts placed from 80 ns before to 15
                                      (DR-43). With UP_GUARD at 1 the 13 frame starts from 54
                                      to 9 ns before the window unit's release close at the
                                      backstop, and six pushes miss the limit.
+                                     The frames are placed by tb/place_release_frames.py
+                                     (make tb-place-release, outside CI) from the requests of
+                                     a run with every release frame at its nominal position.
+                                     The flow test test_place_release_frames checks the
+                                     placement on hand-written requests and fails on a
+                                     missing or unparsed request. It also regenerates the
+                                     committed file from the requests that its release frames
+                                     imply.
 ===== ============================== ======================================================== =============
 
 4 Resets

@@ -60,7 +60,17 @@ TB_TARGETS       := tb-ci
 TB_FULL_TARGETS  := tb-full
 LONG_SIM_TARGETS += tb-full
 
-.PHONY: tb-build tb-ci tb-full
+# ==========================================================================
+# Release frame placement, outside CI
+# ==========================================================================
+# Rewrites tests/cases/release_frame_start.json from a run with its release
+# frames at their nominal positions, then runs it. Needed after a change
+# that moves the clk_a release request.
+tb-place-release: $(TB_BUILD)/obj_s8/Vtb
+	$(PYTHON) tb/place_release_frames.py --build $(TB_BUILD)
+	$(PYTHON) tb/run.py --build $(TB_BUILD) release_frame_start
+
+.PHONY: tb-build tb-ci tb-full tb-place-release
 .PRECIOUS: $(TB_BUILD)/obj_s%/Vtb
 
 -include tb/full.mk
