@@ -185,7 +185,8 @@ Weaknesses and unchecked points:
    while a restarted capture settles (hold_at_resume) and frame starts around a clk_a release
    (release_frame_start) run in CI. release_frame_start places its frames at offsets from the
    release request measured on this RTL, so a change of the release path moves them; its
-   checker then fails on the span of offsets or on the count before the window unit's release.
+   checker then fails on the span of offsets or on the count before the window unit's release,
+   and `make tb-place-release` (tb/place_release_frames.py) places them again.
 9. The device figures of the external budgets (input and output buffers, global clock tree, I/O
    register clock-to-out, IDDRX2F sampling window, DELAYF step and jitter) are allowances marked
    assumed and were not read from the ECP5 data sheet or its technical note (specification,
