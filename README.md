@@ -79,8 +79,8 @@ HOME (runs/release-1.1-2026-12-22), and the figures below come from that run unl
 another record. Release 1.0 (ID 0x53570100, 128 slots) is commit 2672630 (runs/release-1.0-2026-12-22).
 The whole image is built: both receive streams, the snippet stores, the ECC of the metric table,
 the quad-SPI host port with its register bus, and the clock-loss monitors with the frequency check.
-The CI test command passed on a clean clone of commit df5a53d with an empty HOME in 11.4 minutes
-(33 scenarios, dr2_alternating the listed expected failure).
+The CI test command passed on clean clones with an empty HOME of commit df5a53d in 11.4 minutes
+and of commit 2357b13 in 10.4 minutes (33 scenarios, dr2_alternating the listed expected failure).
 
 | Target | State | Figure and source |
 |---|---|---|
