@@ -1240,8 +1240,7 @@ class Checker:
         payload = self.expect["payload_ps"]
 
         def falls(name):
-            return [float(line[0]) for line in self.logs.control
-                    if line[1] == name and int(line[2]) == 0 and float(line[0]) > payload]
+            return [t for t, _ in self.logs.edges(name, 0) if t > payload]
 
         windows, ups = falls("window_rst"), falls("down_a")
         causes = self.release_causes()
