@@ -206,9 +206,14 @@ pack: tools $(PACK_DIR)/done
 # and the excerpt is written before the stage fails.
 PNR_DIR := $(BUILD)/pnr
 
+# The I/O budgets check their device figures against the Project Trellis
+# timing database that ecppack is installed with, at the device's speed grade.
+TRELLIS_DB ?= $(abspath $(dir $(shell command -v $(ECPPACK)))../share/trellis/database)
+TIMING_DB  := $(TRELLIS_DB)/ECP5/timing/speed_8/cells.json
+
 PNR_CHECKS := scripts/pnr_report.py scripts/check_crossings.py scripts/io_budget.py \
               scripts/floorplan.py scripts/placement_dump.py scripts/check_floorplan.py \
-              scripts/endpoint_report.py doc/specification.rst
+              scripts/endpoint_report.py doc/specification.rst $(TIMING_DB)
 
 # HeAP placement and timing-driven rip-up in router2 met clk_a with more
 # margin than the static placer (record pnr-2026-12-21-chain-floorplan).
@@ -240,7 +245,7 @@ $(PNR_DIR)/seed%/done: $(PNR_DIR)/seed%/inputs.sha
 	  --spec doc/specification.rst --lpf $(LPF) --out $(@D)/crossings.txt || status=1; \
 	$(PYTHON) scripts/io_budget.py --log $(@D)/pnr.log --report $(@D)/report.json \
 	  --lpf $(LPF) --sdf $(@D)/top.sdf --spec doc/specification.rst --package rtl/sweep_pkg.sv \
-	  --out $(@D)/io_budget.txt || status=1; \
+	  --timing-db $(TIMING_DB) --out $(@D)/io_budget.txt || status=1; \
 	$(PYTHON) scripts/check_floorplan.py --placement $(@D)/placement.txt --sdf $(@D)/top.sdf \
 	  --log $(@D)/pnr.log --lpf $(LPF) --out $(@D)/floorplan.txt || status=1; \
 	$(PYTHON) scripts/endpoint_report.py --sdf $(@D)/top.sdf --report $(@D)/report.json \

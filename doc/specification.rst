@@ -1007,7 +1007,7 @@ A sweep begins at a rising edge of sweep start, and the slot count is taken from
 that edge. A value of 0 counts as 1 and a value above ``SLOTS_MAX`` as ``SLOTS_MAX``, and a later
 write takes effect at the next sweep start. Each following frame start takes the next slot and
 the sector ID on the control lines one ``clk_sys`` cycle after the synchronized edge. On the
-routed seeds the sector ID must be stable from 11.7 to 27.1 ns after the pin edge, inside its
+routed seeds the sector ID must be stable from 12.8 to 27.8 ns after the pin edge, inside its
 stable window (section 10.9.6). The sweep is complete at the frame start that
 fills the slot count, and its last windows drain under its sweep tag while the next sweep starts.
 
@@ -1911,16 +1911,22 @@ figure that a budget uses and that is missing, has no source or is not a number,
 it cannot trace.
 
 The source of every figure in the tables of this section opens with its kind, which is one of data
-sheet, technical note, assumed, design, budget and measured. The data sheet is the *ECP5 and
-ECP5-5G Family Data Sheet* and the technical note is the *ECP5 and ECP5-5G High-Speed I/O
-Interface* technical note, and a figure taken from either names the section where it was read. A
-design figure is set by this design or its data formats, a budget figure is an allowance made in
-another section of this specification, and a measured figure comes from the routed design. An
-assumed figure is an allowance that no document read so far gives. A device figure marked assumed
-names the section of the data sheet or the technical note where it is to be confirmed. Radio, host
-and board figures marked assumed are to be confirmed against the radio's and the host's datasheets
-and the board design. ``scripts/io_budget.py`` fails on a figure whose source has another kind and
-on a vendor document cited without a section.
+sheet, technical note, timing database, assumed, design, budget and measured. The data sheet is
+the *ECP5 and ECP5-5G Family Data Sheet* and the technical note is the *ECP5 and ECP5-5G
+High-Speed I/O Interface* technical note, and a figure taken from either names the section where
+it was read. The timing database is the Project Trellis ECP5 timing database installed with the
+flow's Trellis tools, and a figure taken from it names the speed grade, the cell type and the arc
+or timing check, in the database's own names. A design figure is set by this design or its data
+formats, a budget figure is an allowance made in another section of this specification, and a
+measured figure comes from the routed design. An assumed figure is an allowance that no source
+read so far gives. A device figure marked assumed names the section of the data sheet or the
+technical note where it is to be confirmed. Radio, host and board figures marked assumed are to
+be confirmed against the radio's and the host's datasheets and the board design.
+``scripts/io_budget.py`` fails on a figure whose source has another kind, on a vendor document
+cited without a section and on a timing database source without its speed grade, cell type and
+arc. It reads every timing database figure of the tables in the installed database
+(``ECP5/timing/speed_8/cells.json`` of the Trellis database that ``ecppack`` uses) and fails when
+a figure differs from it by more than 0.5 ps, or when the database or the arc cannot be read.
 
 10.9.1 Device figures
 ^^^^^^^^^^^^^^^^^^^^^
@@ -1932,48 +1938,76 @@ bank, or between the two edges of one pin.
 =============== ================================================ ====== ====== ===== ==============================
 Symbol          Figure                                           Min    Max    Unit  Source
 =============== ================================================ ====== ====== ===== ==============================
-in_buffer       LVCMOS18 input buffer, pin to fabric             0.2    1.5    ns    assumed, data sheet, DC and
+in_buffer       LVCMOS18 input buffer, pin to fabric             1.145  1.237  ns    timing database, speed 8,
+                                                                                     PIO:IOTYPE=LVCMOS18, PAD to
+                                                                                     PADDI
+in_spread       LVCMOS18 input buffer spread                     -      0.3    ns    assumed, data sheet, DC and
                                                                                      switching characteristics
-in_spread       LVCMOS18 input buffer spread                     -      0.3    ns    assumed, as in_buffer
 global_tree     DCCA and primary clock tree insertion            0.0    3.0    ns    assumed, data sheet, External
                                                                                      Switching Characteristics
 tree_skew       primary clock skew between two registers         -      0.5    ns    assumed, as global_tree
-io_clock_to_out I/O cell output register, clock to pad input     0.1    1.0    ns    assumed, as global_tree
+io_clock_to_out I/O cell output register (OREG), clock to pad    1.018  1.018  ns    timing database, speed 8,
+                data input                                                           IOLOGIC:MODE=OREG, CLK to
+                                                                                     IOLDO
+tsreg_clock_out I/O cell tristate register (TSREG), clock to     0.763  0.763  ns    timing database, speed 8,
+                pad tristate input                                                   IOLOGIC:MODE=TSREG, CLK to
+                                                                                     IOLTO
 io_out_spread   io_clock_to_out spread                           -      0.2    ns    assumed, as global_tree
-out_buffer      LVCMOS18 output buffer at the default drive, pad 0.5    3.5    ns    assumed, as in_buffer
-                input to pin with the board's load
-out_spread      LVCMOS18 output buffer spread                    -      0.3    ns    assumed, as in_buffer
+out_buffer      LVCMOS18 output buffer at the default drive, pad 1.441  1.734  ns    timing database, speed 8,
+                data input to pin                                                    PIO:IOTYPE=LVCMOS18, PADDO to
+                                                                                     PAD
+tristate_buffer LVCMOS18 output buffer at the default drive, pad 1.750  2.027  ns    timing database, speed 8,
+                tristate input to pin                                                PIO:IOTYPE=LVCMOS18, PADDT to
+                                                                                     PAD
+out_load        output buffer delay added by the board's load    0.0    1.0    ns    assumed
+out_spread      LVCMOS18 output buffer spread                    -      0.3    ns    assumed, data sheet, DC and
+                                                                                     switching characteristics
 =============== ================================================ ====== ====== ===== ==============================
 
-Of the device figures of this section, only the IDDRX2F sampling window (section 10.9.2) has been
-read in a vendor document. No public copy of the data sheet's timing tables could be read, so every
-figure that only the data sheet gives stays assumed. The searches are given in the following table.
+The timing database gives each arc as the minimum, typical and maximum delay of the vendor tool's
+timing model for the speed grade, in ps. Project Trellis builds it from that tool's back-annotated
+timing of small test designs in the 45k device, with each I/O type set and every other buffer
+setting left at its default. The constraint file sets no drive or slew on any single-ended pin, so
+the database's LVCMOS18 arcs are those of the buffers used here. A late path, checked against
+setup, takes the maximum of each delay, and an early path, checked against hold, takes the
+minimum. A setup or hold requirement takes its maximum in either case. The I/O register arcs have
+equal minimum and maximum, so only the buffer arcs differ between the two sides.
 
-============================================ ============================================ =============
-Figures                                      Looked for in                                Result
-============================================ ============================================ =============
-in_buffer, in_spread, out_buffer, out_spread data sheet, sysI/O single-ended               not found
-                                             specifications and the buffer timing adders
-                                             of External Switching Characteristics
-global_tree, tree_skew                       data sheet, External Switching               not found
-                                             Characteristics, primary clock
-io_clock_to_out, io_out_spread               data sheet, External Switching               not found
-                                             Characteristics, clock to output of the PIO
-                                             output register
-lvds_in_jitter, eclk_jitter                  data sheet, sysI/O differential              not found
-                                             specifications and External Switching
-                                             Characteristics, edge clock
-delayf_step, delayf_jitter                   technical note, input delay (DELAYF)         not in the
-                                                                                          sections read
-iddr_window                                  technical note, section 5.13.2, Receive      0.320 ns setup
-                                             Centered Interface                           and hold each
-============================================ ============================================ =============
+The database holds no figure for the following device terms, so they stay assumed.
 
-The technical note gives its window as the example for a ``GDDRX2_RX.ECLK.Centered`` interface at
-400 MHz, names no speed grade for it, and refers to the data sheet for the current setup and hold.
-The same section gives ``tDVA_GDDRX2`` and ``tDVE_GDDRX2`` of an aligned receive interface
-(-0.344 ns and 0.344 ns, each plus half a bit), which this design does not use because each lane is
-calibrated with its DELAYF.
+================================================== =====================================================
+Figures                                            Reason
+================================================== =====================================================
+``in_spread``, ``out_spread``, ``io_out_spread``   The database gives one arc per I/O type or register
+                                                   mode, the same for every pin, so it holds no
+                                                   difference between two pins.
+``global_tree``, ``tree_skew``                     The database has no global buffer or primary clock
+                                                   entry, and its interconnect figures cover the
+                                                   general routing only. nextpnr 0.11.1 writes the DCCA
+                                                   and the global wires with no delay.
+``lvds_in_jitter``, ``eclk_jitter``,               The database gives delays and timing checks, never
+``delayf_jitter``                                  jitter, and has no ECLKSYNCB or CLKDIVF entry.
+``delayf_step``                                    The database has no DELAYF entry.
+``out_load``                                       The database does not state the load of its output
+                                                   arcs.
+================================================== =====================================================
+
+No public copy of the data sheet's timing tables could be read, so those figures still name the
+data sheet or technical note section where they are to be confirmed. The technical note gives its
+IDDRX2F window as the example for a ``GDDRX2_RX.ECLK.Centered`` interface at 400 MHz, names no
+speed grade for it, and refers to the data sheet for the current setup and hold. The same section
+gives ``tDVA_GDDRX2`` and ``tDVE_GDDRX2`` of an aligned receive interface (-0.344 ns and 0.344 ns,
+each plus half a bit), which this design does not use because each lane is calibrated with its
+DELAYF.
+
+The database also gives arcs that no budget takes. The LVDS input buffer (``PIO:IOTYPE=LVDS``,
+PAD to PADDI, 0.437 ns) is a fixed offset that the calibration removes (section 10.9.2). No input
+of the image uses an I/O cell input register, so the ``IREG`` checks do not apply. The database
+gives 0.113 ns of ``TXDATA0`` setup for ``OREG`` and 0.155 ns of ``TSDATA0`` setup for ``TSREG``,
+while nextpnr times the fabric paths into those registers with 0.100 ns. The worst such path of
+the beam-select registers arrives 7.51 to 7.88 ns after the ``clk_sys`` edge on the four seeds of
+section 10.9.7, 3.1 ns inside the period with either figure, and the quad-SPI pad registers have
+more than 12 ns of slack on SCK.
 
 10.9.2 Stream input and calibration acceptance
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
@@ -2004,6 +2038,12 @@ iddr_window     IDDRX2F sampling window, setup and hold          -      0.640  n
                                                                                      Receive Centered Interface,
                                                                                      0.320 ns setup and 0.320 ns
                                                                                      hold at 400 MHz
+iddr_setup      IDDRX2F data setup to the edge clock at the cell 0.284  0.284  ns    timing database, speed 8,
+                                                                                     IOLOGIC:MODE=IDDRX2F, DI
+                                                                                     setup to ECLK
+iddr_hold       IDDRX2F data hold after the edge clock at the    0.098  0.098  ns    timing database, speed 8,
+                cell                                                                 IOLOGIC:MODE=IDDRX2F, DI hold
+                                                                                     to ECLK
 delayf_step     DELAYF step                                      0.025  0.025  ns    assumed, technical note, DELAYF
 delayf_steps    DELAYF steps from setting 0 to setting 127       127    127    steps design, capture
 fpga_drift      drift of the data path against the edge clock    -      0.150  ns    assumed
@@ -2020,7 +2060,10 @@ good only when the IDDRX2F samples the lane without error for a whole dwell, so 
 that window less the IDDRX2F sampling window, 1.513 - 0.640 = 0.873 ns or 34 whole taps. The
 sampling window is the technical note's figure for a centred interface without calibration, which
 includes the spread of the clock and data paths over process. It is kept in full, although the
-calibration removes that part.
+calibration removes that part. The timing database gives the IDDRX2F cell alone 0.284 ns of setup
+and 0.098 ns of hold against ECLK, a window of 0.382 ns. ``scripts/io_budget.py`` takes the wider
+of the two windows, so the technical note's 0.640 ns stays in the budget, and the database's
+figure would decide only if it grew past it.
 
 Nothing moves the tap after calibration, so the chosen tap must keep good taps on each side for the
 drift of the data path against the edge clock (0.150 ns), the radio's drift (0.100 ns) and the
@@ -2121,10 +2164,31 @@ must be valid 20 - 2 - 1 - 1 = 16 ns after the SCK edge at the image's pin. They
 within 2 ns of it, which covers the host's hold of 1 ns and keeps 1 ns in hand, because the board
 delay can only add to the hold. The path from the SCK pin to the IO pins is the SCK input buffer,
 the general routing to the global buffer (routed), the global tree, the clock-to-out of the I/O cell
-register, the register to the pad (routed) and the output buffer. At its longest it takes
-1.5 + 2.321 + 3.0 + 1.0 + 0.100 + 3.5 = 11.421 ns on the routed designs of section 10.9.7, which
-leaves 4.579 ns of the 16 ns. At its shortest it takes 0.2 + 2.149 + 0.0 + 0.1 + 0.050 + 0.5 =
-2.999 ns, 0.999 ns above the 2 ns minimum.
+register, the register to the pad (routed), the output buffer and the delay that the board's load
+adds. A data bit leaves the output register (``OREG``) through the buffer's data input, and the
+release of a line leaves the tristate register (``TSREG``) through the buffer's tristate input, so
+each path has its own register and buffer arcs. The terms on the routed designs of section 10.9.7
+are given in the following table in ns.
+
+=========================================== ========== ========== ========== ==========
+Term                                        Data,      Data,      Tristate,  Tristate,
+                                            latest     earliest   latest     earliest
+=========================================== ========== ========== ========== ==========
+SCK input buffer (``in_buffer``)            1.237      1.145      1.237      1.145
+SCK pin to global buffer (routed)           2.321      2.149      2.321      2.149
+global tree (``global_tree``)               3.0        0.0        3.0        0.0
+register clock to pad (``io_clock_to_out``  1.018      1.018      0.763      0.763
+or ``tsreg_clock_out``)
+register to pad (routed)                    0.100      0.100      0.050      0.050
+output buffer (``out_buffer`` or            1.734      1.441      2.027      1.750
+``tristate_buffer``)
+board load (``out_load``)                   1.0        0.0        1.0        0.0
+SCK pin to IO pin                           10.410     5.853      10.398     5.857
+=========================================== ========== ========== ========== ==========
+
+The latest path, 10.410 ns, leaves 5.590 ns of the 16 ns, and the earliest, 5.853 ns, is 3.853 ns
+above the 2 ns minimum. With the assumed buffers and clock-to-out that the database replaced, the
+same seeds left 4.579 ns and 0.999 ns.
 
 Earlier versions of this budget allowed 20 - 2 - 1 = 17 ns, counting the board delay once, and left
 14.58 ns of it to the four device figures, which had no values (design review, DR-30).
@@ -2157,8 +2221,12 @@ The skew between any two beam-select pins at the radio is the clock skew, the ro
 arrival and pad path, the spreads of the register and the output buffer and the board skew,
 0.5 + 0.0 + 0.2 + 0.0 + 0.3 + 1.0 = 2.0 ns on every routed seed. Data change one ``clk_sys`` period
 before the strobe rises and one period after it, which leaves 11.111 - 2.0 - 5.0 = 4.111 ns of setup
-and of hold margin at the radio. The output register to the pin takes at most 1.0 + 0.100 + 3.5 =
-4.6 ns, within the 5 ns counted in section 10.1.
+and of hold margin at the radio. The output register to the pin takes at most the register's
+clock-to-out, the routed register to pad, the output buffer and the board's load,
+1.018 + 0.100 + 1.734 + 1.0 = 3.852 ns, which leaves 1.148 ns of the 5 ns counted in section 10.1.
+The database's clock-to-out is 0.018 ns above the 1.0 ns assumed before, but its output buffer and
+the assumed load take 2.734 ns, 0.766 ns below the 3.5 ns allowed before for the two together. The
+margin therefore grew from 0.400 ns, and the port needed no change.
 
 10.9.6 Radio control
 ^^^^^^^^^^^^^^^^^^^^
@@ -2184,53 +2252,53 @@ so the margins are
   start route (min), so that the sweep start reads high no later than the frame start,
 
 where the spreads are the input buffer spread, the clock skew and the routed spread of clock arrival.
-On seed 1 the sector ID must be stable from 12.018 ns to 26.439 ns after the frame start edge at
-the pins, which leaves 21.018 ns before and 52.561 ns after it.
+On seed 1 the sector ID must be stable from 13.133 ns to 27.068 ns after the frame start edge at
+the pins, which leaves 22.133 ns before and 51.932 ns after it.
 
 The frame start also passes through two flops into ``clk_a`` for its stamp (crossing C4). That path
 sets the stamp's resolution of one ``clk_a`` cycle (section 10.2) and has no margin of its own to
 meet. Its input buffer and route come ahead of the 25 ns (``STAMP_SYNC_NS``) that sections 5.2 and
-10.1 count from the pin edge to the stamp. The route to the first flop takes 3.847 to 4.521 ns on
-the four seeds of section 10.9.7, so with ``in_buffer`` at 1.5 ns the stamp can come up to 6.0 ns
+10.1 count from the pin edge to the stamp. The route to the first flop takes 4.137 to 4.902 ns on
+the four seeds of section 10.9.7, so with ``in_buffer`` at 1.237 ns the stamp can come up to 6.1 ns
 later than counted. The smallest legal margin of section 10.1, 13.1 ns for a frame 48 samples early
-on one stream and missed on the other, then keeps 7.1 ns, and the backstop keeps at least
-39 - 6.0 = 33 ns over the latest legal record.
+on one stream and missed on the other, then keeps 7.0 ns, and the backstop keeps at least
+39 - 6.1 = 32.9 ns over the latest legal record.
 
 10.9.7 Results
 ^^^^^^^^^^^^^^
 
 The margins on the routed designs of seeds 1 to 4, placed and routed by ``make pnr`` from the
-netlist of commit a590b92, are given in the following table in ns (record io-budget-2026-12-22).
-They equal the margins of record release-1.1-2026-12-22. ``scripts/io_budget.py`` gives the same
-margins with the figure tables before and after the sources were read, because no device figure
-changed its value. The stream input budget does not depend on the seed.
+netlist of commit ee43084 (release 1.2), are given in the following table in ns (record
+io-budget-2026-12-23-timing-database). They equal the margins of record release-1.2-2026-12-22,
+except the two read data margins and the beam-select register to pin, which follow the timing
+database figures. The stream input budget does not depend on the seed.
 
 ========================================== ========== ========== ========== ==========
 Figure (ns)                                Seed 1     Seed 2     Seed 3     Seed 4
 ========================================== ========== ========== ========== ==========
-worst IO pin to SCK register (routed)      5.551      5.350      5.057      4.513
-QSPI IO setup                              1.298      1.499      1.792      2.336
-QSPI IO hold                               3.521      3.734      3.351      3.449
-CS_n release                               8.620      8.622      8.635      8.391
-CS_n assertion                             4.003      4.006      4.006      4.006
-QSPI read data valid, of 16 ns             4.579      4.579      4.579      4.579
-QSPI read data held, over 2 ns             0.999      0.999      0.999      0.999
+worst IO pin to SCK register (routed)      4.125      3.968      5.895      3.919
+QSPI IO setup                              2.724      2.881      0.954      2.930
+QSPI IO hold                               3.344      3.375      3.526      3.337
+CS_n release                               8.227      8.639      8.467      8.623
+CS_n assertion                             4.003      4.017      4.017      4.017
+QSPI read data valid, of 16 ns             5.590      5.590      5.590      5.590
+QSPI read data held, over 2 ns             3.853      3.853      3.853      3.853
 beam-select setup at the radio             4.111      4.111      4.111      4.111
 beam-select hold at the radio              4.111      4.111      4.111      4.111
-beam-select register to pin, of 5 ns       0.400      0.400      0.400      0.400
-sector ID stable needed after frame start  12.018 to  13.172 to  13.037 to  13.258 to
-                                           26.439     27.163     27.303     27.724
-sector ID before frame start               21.018     22.172     22.037     22.258
-sector ID after frame start                52.561     51.837     51.697     51.276
+beam-select register to pin, of 5 ns       1.148      1.148      1.148      1.148
+sector ID stable needed after frame start  13.133 to  12.771 to  13.262 to  13.592 to
+                                           27.068     26.879     27.306     27.758
+sector ID before frame start               22.133     21.771     22.262     22.592
+sector ID after frame start                51.932     52.121     51.694     51.242
 sweep start and frame start pulse          18.358     18.358     18.358     18.358
-sweep start lead                           88.412     88.155     88.894     88.663
+sweep start lead                           86.628     86.714     86.875     88.219
 stream acceptance over the drift           0.010      0.010      0.010      0.010
 ========================================== ========== ========== ========== ==========
 
 Every margin is positive on the four seeds, so the check passes on all four. The QSPI IO setup
-margin is the only one that depends much on placement. Because most device figures are still
-assumed, the room each budget leaves them is given in the following table, at the worst seed. A
-figure read later can exceed its allowance by that much before the budget fails.
+margin is the only one that depends much on placement. The room that each budget leaves its
+assumed device figures is given in the following table, at the worst seed. A figure read later
+can exceed its allowance by that much before the budget fails.
 
 ================================ ===================================== ========= ====================
 Budget                           Assumed device figures                Allowed   Room left
@@ -2239,19 +2307,17 @@ acceptance over the drift        ``fpga_drift``, with the radio's      0.290 ns 
                                  drift and the dwell jitter
 acceptance over the drift        ``delayf_step``                       25 ps     down to 24.2 ps
 tap sweep over a bit and the run ``delayf_step``                       25 ps     down to 23.3 ps
-expected run over EYE_MIN_TAPS   ``lvds_in_jitter``, ``eclk_jitter``,  0.810 ns  0.248 ns
-                                 ``delayf_jitter``, ``iddr_window``
-QSPI read data valid             ``in_buffer``, ``global_tree``,       9.0 ns    4.579 ns
-                                 ``io_clock_to_out``, ``out_buffer``
-                                 at their maximum
-QSPI read data held              the same at their minimum             0.8 ns    met with all four at
-                                                                                 0 ns, 0.199 ns left
-beam-select register to pin      ``io_clock_to_out``, ``out_buffer``   4.5 ns    0.400 ns
-                                 at their maximum
+expected run over EYE_MIN_TAPS   ``lvds_in_jitter``, ``eclk_jitter``,  0.170 ns  0.248 ns
+                                 ``delayf_jitter``
+QSPI read data valid             ``global_tree``, ``out_load`` at      4.0 ns    5.590 ns
+                                 their maximum
+QSPI read data held              the same at their minimum             0.0 ns    met with both at
+                                                                                 0 ns, 3.853 ns left
+beam-select register to pin      ``out_load`` at its maximum           1.0 ns    1.148 ns
 beam-select setup and hold       ``tree_skew``, ``io_out_spread``,     1.0 ns    4.111 ns
                                  ``out_spread``
-QSPI IO setup                    ``in_spread``                         0.3 ns    1.298 ns
-QSPI IO hold, CS_n assertion     ``in_spread``, ``global_tree`` at its 3.3 ns    3.351 ns
+QSPI IO setup                    ``in_spread``                         0.3 ns    0.954 ns
+QSPI IO hold, CS_n assertion     ``in_spread``, ``global_tree`` at its 3.3 ns    3.337 ns
                                  maximum
 radio control                    ``in_spread``, ``tree_skew``          0.8 ns    18.358 ns
 ================================ ===================================== ========= ====================
@@ -2260,8 +2326,8 @@ The acceptance is counted in taps, so its margin rests on the DELAYF step as muc
 drift. A step of 24 ps keeps 12 x 24 = 288 ps on the short side against 290 ps of drift and fails
 the check, and ``EYE_MIN_TAPS`` would then have to rise to 2 x ceil(0.290 / 0.024) + 1 = 27 taps.
 The beam-select register to pin is held to the 5 ns of section 10.1. The smallest legal margin
-there, 7.1 ns once the stamp's input path of section 10.9.6 is counted, can take a larger
-allowance if the data sheet's clock-to-out and output buffer need it.
+there, 7.0 ns once the stamp's input path of section 10.9.6 is counted, can take a larger
+allowance if the board's load needs it.
 
 10.10 Floorplan and clock closure
 ---------------------------------
@@ -2752,12 +2818,15 @@ The following points are not met or not yet shown. Each is also in the design re
 - The per-frame SNR misses the 1 dB target for strong sectors next to weak ones (DR-2), with the
   RTL and the model equal bit for bit. Three methods were measured (section 4.1), and above 25 dB
   most of the residual is the floor of the 8-bit input (section 4.2).
-- Of the device figures of the budgets of section 10.9, only the IDDRX2F sampling window was read
-  in the *ECP5 and ECP5-5G High-Speed I/O Interface* technical note, and the others stay
-  allowances that no copy of the *ECP5 and ECP5-5G Family Data Sheet* read so far confirms
-  (section 10.9.1). The stream acceptance keeps 0.010 ns over its drift allowance and the
-  beam-select register to pin 0.400 ns, so a data sheet figure larger than its allowance can make
-  either negative.
+- The LVCMOS18 buffers and the I/O register clock-to-out of the budgets of section 10.9 are taken
+  from the Project Trellis ECP5 timing database at speed grade 8. The IDDRX2F window is the wider
+  one of the *ECP5 and ECP5-5G High-Speed I/O Interface* technical note, not the database's. The
+  spreads between pins, the global clock tree, the jitter terms, the DELAYF step and the board's
+  load on the outputs stay allowances that neither source gives and that no copy of the *ECP5 and
+  ECP5-5G Family Data Sheet* read so far confirms (section 10.9.1). The database was built from the
+  vendor tool's timing model of the 45k device at the same speed grade. The stream
+  acceptance keeps 0.010 ns over its drift allowance, so a DELAYF step below 24.2 ps or a larger
+  drift makes it negative.
 - The CFO accuracy bounds hold from input level 16. At levels 8 and 12 the rms bounds are missed
   near 0 and +-15 MHz, because the DC removal rounds its mean down (section 4.4), and the mean is
   not bounded at 0 and -3 dB (DR-34).

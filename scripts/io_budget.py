@@ -6,10 +6,11 @@
 # tree, from the clock of an I/O cell register to its pad, or on the edge
 # clock side of the IDDRX2F. Those figures, and the radio's, the host's and
 # the board's, are read by symbol from the tables of the specification's
-# section 10.9, where each carries its source. Every pin path of the quad-SPI
-# port, the beam-select port and the radio control inputs is traced through
-# the SDF of the routed design. Any negative margin, and any figure or path
-# that cannot be read, fails the check.
+# section 10.9, where each carries its source. A figure taken from the
+# Project Trellis timing database is compared with the database itself.
+# Every pin path of the quad-SPI port, the beam-select port and the radio
+# control inputs is traced through the SDF of the routed design. Any negative
+# margin, and any figure or path that cannot be read, fails the check.
 import argparse
 import json
 import math
@@ -60,10 +61,17 @@ SPEC_NEXT_RE = re.compile(r"^10\.10 ")
 TABLE_HEADER = ["Symbol", "Figure", "Min", "Max", "Unit", "Source"]
 
 # A figure's source opens with its kind. The two vendor documents must be
-# cited with the section the figure was read in.
+# cited with the section the figure was read in, and the timing database
+# with its speed grade, cell type and arc.
 DOCUMENTS    = ("data sheet", "technical note")
-SOURCE_KINDS = DOCUMENTS + ("assumed", "design", "budget", "measured")
+DATABASE     = "timing database"
+SOURCE_KINDS = DOCUMENTS + (DATABASE, "assumed", "design", "budget", "measured")
 ROW_KINDS    = SOURCE_KINDS + ("derived",)
+
+# Database source: speed 8, IOLOGIC:MODE=OREG, CLK to IOLDO
+#              or: speed 8, IOLOGIC:MODE=IDDRX2F, DI setup to ECLK
+DATABASE_RE  = re.compile(r"^speed (\w+), ([A-Z0-9]+(?::[A-Z0-9_]+=[A-Z0-9_]+)?), "
+                          r"(\w+) (to|setup to|hold to) (\w+)$")
 
 Entry = namedtuple("Entry", "symbol name low high unit source")
 
@@ -172,11 +180,65 @@ def read_figures(path):
                               f"{', '.join(SOURCE_KINDS)}")
         if kind in DOCUMENTS and "section" not in detail:
             raise BudgetError(f"figure {symbol}: the {kind} is cited without a section")
+        if kind == DATABASE and not DATABASE_RE.match(detail):
+            raise BudgetError(f"figure {symbol}: the {kind} source '{detail}' is not "
+                              f"'speed <grade>, <cell type>, <pin> [setup |hold ]to <pin>'")
         if row["low"] is None and row["high"] is None:
             raise BudgetError(f"figure {symbol} has no value")
         out[symbol] = Entry(symbol, " ".join(part for part in row["name"] if part),
                              row["low"], row["high"], row["unit"], source)
     return out
+
+
+def database_arc(cells, cell, start, kind, end):
+    """Smallest minimum and largest maximum of one arc or check, in ns."""
+    if cell not in cells:
+        raise BudgetError(f"the timing database has no cell type {cell}")
+    entries = cells[cell]
+    if kind == "to":
+        triples = [entry[edge] for entry in entries
+                   if entry.get("type") == "IOPath" and entry.get("from_pin") == start
+                   and entry.get("to_pin") == end for edge in ("rising", "falling")]
+    else:
+        check = kind.split()[0]
+        triples = [entry[check] for entry in entries
+                   if entry.get("type") == "SetupHold" and entry.get("pin") == start
+                   and entry.get("clock", [None, None])[1] == end]
+    if not triples:
+        raise BudgetError(f"the timing database has no {start} {kind} {end} in {cell}")
+    return (min(triple[0] for triple in triples) / 1000.0,
+            max(triple[2] for triple in triples) / 1000.0)
+
+
+def check_database(table, path):
+    """Every timing database figure against the database's own triple."""
+    entries = [entry for entry in table.values() if source_kind(entry.source) == DATABASE]
+    if not entries:
+        return [], []
+    if not path or not os.path.exists(path):
+        raise BudgetError(f"timing database {path} missing")
+    cells = json.load(open(path))
+    grade = os.path.basename(os.path.dirname(os.path.abspath(path)))
+
+    out, problems = [f"Figures against the timing database {path}"], []
+    for entry in sorted(entries):
+        speed, cell, start, kind, end = DATABASE_RE.match(
+            entry.source.partition(",")[2].strip()).groups()
+        if f"speed_{speed}" != grade:
+            problems.append(f"figure {entry.symbol}: speed {speed} cited, the database read is "
+                            f"{grade}")
+            continue
+        if entry.unit != "ns":
+            problems.append(f"figure {entry.symbol}: given in '{entry.unit}', the database in ns")
+            continue
+        low, high = database_arc(cells, cell, start, kind, end)
+        for side, value, reference in (("minimum", entry.low, low), ("maximum", entry.high, high)):
+            if value is not None and abs(value - reference) > 0.0005:
+                problems.append(f"figure {entry.symbol}: {side} {value:g} ns, the timing database "
+                                f"gives {reference:.3f} ns for {cell}, {start} {kind} {end}")
+        out.append(f"  {entry.symbol:<16} {low:>7.3f} {high:>7.3f}  {cell}, {start} {kind} {end}")
+    out.append("")
+    return out, problems
 
 
 class Figures:
@@ -602,7 +664,11 @@ def lvds_budget(figure, eye_min_taps):
     closing = ["radio_edge_skew", "radio_jitter", "board_isi", "lvds_in_jitter", "eclk_jitter",
                "delayf_jitter"]
     window = bit - sum(figure(symbol, "max") for symbol in closing)
-    aperture = figure("iddr_window", "max")
+
+    # The technical note's window and the database's setup and hold differ,
+    # so the wider of the two is taken
+    database_window = figure("iddr_setup", "max") + figure("iddr_hold", "max")
+    aperture = max(figure("iddr_window", "max"), database_window)
     step = figure("delayf_step", "max")
     steps = figure("delayf_steps", "max", unit="steps")
     run = window - aperture
@@ -619,6 +685,10 @@ def lvds_budget(figure, eye_min_taps):
     rows += [
         ("data valid window at the IDDRX2F", window, "derived"),
         figure.row("iddr_window", "max"),
+        figure.row("iddr_setup", "max"),
+        figure.row("iddr_hold", "max"),
+        ("IDDRX2F setup and hold of the timing database", database_window, "derived"),
+        ("IDDRX2F sampling window taken, the wider", aperture, "derived"),
         ("error-free run expected at calibration", run, "derived"),
         ("error-free run expected, whole taps", run_taps, "derived, taps"),
         figure.row("delayf_step", "max"),
@@ -657,7 +727,8 @@ def beam_budget(period, figure, pads):
     pad_high = max(high for _, high in paths)
     skew = (figure("tree_skew", "max") + clock_spread + figure("io_out_spread", "max")
             + pad_spread + figure("out_spread", "max") + figure("board_skew", "max"))
-    to_pin = figure("io_clock_to_out", "max") + pad_high + figure("out_buffer", "max")
+    to_pin = (figure("io_clock_to_out", "max") + pad_high + figure("out_buffer", "max")
+              + figure("out_load", "max"))
     allowance = figure("pin_allowance", "max")
     setup = period - skew - figure("radio_setup", "max")
     hold = period - skew - figure("radio_hold", "max")
@@ -678,6 +749,7 @@ def beam_budget(period, figure, pads):
         figure.row("io_clock_to_out", "max"),
         ("register to pad, maximum", pad_high, "measured, routed design, SDF"),
         figure.row("out_buffer", "max"),
+        figure.row("out_load", "max"),
         ("register clock to pin", to_pin, "derived"),
         figure.row("pin_allowance", "max"),
         ("pin allowance margin", allowance - to_pin, "derived"),
@@ -767,27 +839,43 @@ def input_budget(period, paths, figure):
 def output_budget(period, route, pads, figure):
     """SCK pin to IO at the pins against the host's setup and hold."""
     low, high = route
-    in_cells = all(in_cell for _, _, _, in_cell, _ in pads)
-    pad_low = min(delay[0] for *_, delay in pads)
-    pad_high = max(delay[1] for *_, delay in pads)
-    source = "measured, routed design, SDF, " + ("I/O cell registers" if in_cells
-                                       else "fabric registers, clock-to-out included")
-
-    # A fabric register's clock-to-out is already in its pad path
-    if in_cells:
-        clock_to_out = (figure("io_clock_to_out", "min"), figure("io_clock_to_out", "max"))
-        late_row = figure.row("io_clock_to_out", "max", "I/O register clock to pad input, maximum")
-        early_row = figure.row("io_clock_to_out", "min", "I/O register clock to pad input, minimum")
-    else:
-        clock_to_out = (0.0, 0.0)
-        late_row = ("I/O register clock to pad input, maximum", 0.0, "measured, in the pad path")
-        early_row = ("I/O register clock to pad input, minimum", 0.0, "measured, in the pad path")
     limit = period - figure("host_setup", "max") - 2 * figure("board_host", "max")
     floor = figure("host_hold", "max") + figure("board_host", "max")
-    latest = (figure("in_buffer", "max") + high + figure("global_tree", "max") + clock_to_out[1]
-              + pad_high + figure("out_buffer", "max"))
-    earliest = (figure("in_buffer", "min") + low + figure("global_tree", "min") + clock_to_out[0]
-                + pad_low + figure("out_buffer", "min"))
+
+    # Data and tristate leave their own I/O registers through their own
+    # buffer arcs. A fabric register's clock-to-out is already in its pad path.
+    arcs = {"data": ("io_clock_to_out", "out_buffer"),
+            "tristate": ("tsreg_clock_out", "tristate_buffer")}
+    late_rows, early_rows, late, early = [], [], [], []
+    for role, (register, buffer) in arcs.items():
+        delays = [(in_cell, delay) for _, kind, _, in_cell, delay in pads if kind == role]
+        if not delays:
+            continue
+        in_cells = all(in_cell for in_cell, _ in delays)
+        source = "measured, routed design, SDF, " + ("I/O cell registers" if in_cells
+                                                   else "fabric registers, clock-to-out included")
+        pad_low = min(delay[0] for _, delay in delays)
+        pad_high = max(delay[1] for _, delay in delays)
+        for side, rows, pad, values in (("max", late_rows, pad_high, late),
+                                        ("min", early_rows, pad_low, early)):
+            name = "maximum" if side == "max" else "minimum"
+            if in_cells:
+                clock = figure(register, side)
+                rows.append(figure.row(register, side, f"{role} register clock to pad, {name}"))
+            else:
+                clock = 0.0
+                rows.append((f"{role} register clock to pad, {name}", 0.0,
+                             "measured, in the pad path"))
+            rows.append((f"{role} register to pad, {name}", pad, source))
+            rows.append(figure.row(buffer, side, f"{role} output buffer, {name}"))
+            path = clock + pad + figure(buffer, side)
+            rows.append((f"{role} register clock to pin, {name}", path, "derived"))
+            values.append(path)
+
+    latest = (figure("in_buffer", "max") + high + figure("global_tree", "max") + max(late)
+              + figure("out_load", "max"))
+    earliest = (figure("in_buffer", "min") + low + figure("global_tree", "min") + min(early)
+                + figure("out_load", "min"))
     rows = [
         ("SCK period", period, "design, constraint file"),
         figure.row("host_setup", "max"),
@@ -796,20 +884,18 @@ def output_budget(period, route, pads, figure):
         figure.row("in_buffer", "max", "SCK input buffer, maximum"),
         ("SCK pin to global buffer, general routing, maximum", high, "measured, routed design, SDF"),
         figure.row("global_tree", "max"),
-        late_row,
-        ("register to pad, data and tristate, max", pad_high, source),
-        figure.row("out_buffer", "max"),
-        ("SCK pin to IO valid", latest, "derived"),
+        *late_rows,
+        figure.row("out_load", "max"),
+        ("SCK pin to IO valid, the later of data and tristate", latest, "derived"),
         ("read data margin, maximum", limit - latest, "derived"),
         figure.row("host_hold", "max"),
         ("SCK pin to IO change, allowed minimum", floor, "derived, host hold and board"),
         figure.row("in_buffer", "min", "SCK input buffer, minimum"),
         ("SCK pin to global buffer, general routing, minimum", low, "measured, routed design, SDF"),
         figure.row("global_tree", "min"),
-        early_row,
-        ("register to pad, data and tristate, min", pad_low, source),
-        figure.row("out_buffer", "min"),
-        ("SCK pin to IO change", earliest, "derived"),
+        *early_rows,
+        figure.row("out_load", "min"),
+        ("SCK pin to IO change, the earlier of data and tristate", earliest, "derived"),
         ("read data margin, minimum", earliest - floor, "derived"),
     ]
     return rows, limit - latest, earliest - floor
@@ -1028,6 +1114,8 @@ def main():
     parser.add_argument("--sdf", required=True, help="SDF of the routed design")
     parser.add_argument("--spec", required=True, help="specification holding the figure tables")
     parser.add_argument("--package", required=True, help="package holding EYE_MIN_TAPS")
+    parser.add_argument("--timing-db", required=True,
+                        help="cells.json of the Project Trellis ECP5 timing database, one speed grade")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
@@ -1046,6 +1134,11 @@ def main():
     figure = attempt("figures", lambda: Figures(read_figures(args.spec)))
     log_lines = attempt("log", lambda: read_lines(args.log))
     delays = attempt("SDF", lambda: RoutedDelays(args.sdf))
+    checked = None
+    if figure is not None:
+        checked = attempt("timing database", lambda: check_database(figure.table, args.timing_db))
+        if checked is not None:
+            problems += checked[1]
 
     # Each budget runs on its own, so that one unreadable input hides no other result
     sections = [
@@ -1073,6 +1166,8 @@ def main():
         out.append("  Sources: " + ", ".join(f"{kind} {kinds.count(kind)}"
                                             for kind in SOURCE_KINDS if kind in kinds))
         out.append("")
+    if checked is not None:
+        out += checked[0]
 
     out += [f"PROBLEM: {problem}" for problem in problems]
     out.append("Result: " + ("FAIL" if problems else "PASS"))

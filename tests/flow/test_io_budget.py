@@ -3,11 +3,13 @@
 # ----------------------------------------------------------------------------
 import json
 import re
+import shutil
 import sys
+from pathlib import Path
 
 import pytest
 
-from conftest import LPF, ROOT, run
+from conftest import LPF, ROOT, require, run
 
 SCRIPT = ROOT / "scripts" / "io_budget.py"
 SDF = ROOT / "tests" / "cases" / "qspi_routed.sdf"
@@ -21,6 +23,34 @@ PINS = [f"bs_sector[{bit}]" for bit in range(8)] + [f"bs_snr[{bit}]" for bit in 
 IO0_PATH = [("g_qspi_io[0].u_buffer", "O", "io_in_LUT4_B", "A", 1.754),
             ("io_in_LUT4_B", "A", "io_in_LUT4_B", "F", 0.180),
             ("io_in_LUT4_B", "F", "u_qspi.address_TRELLIS_FF_Q_1", "DI", 0.650)]
+
+
+# The arcs of the Project Trellis ECP5 timing database, speed grade 8, that
+# the figure tables cite, in ps as the database gives them
+DATABASE = {
+    "PIO:IOTYPE=LVCMOS18": [
+        {"type": "IOPath", "from_pin": "PAD", "to_pin": "PADDI",
+         "rising": [1145, 1191, 1237], "falling": [1145, 1191, 1237]},
+        {"type": "IOPath", "from_pin": "PADDO", "to_pin": "PAD",
+         "rising": [1441, 1587, 1734], "falling": [1441, 1587, 1734]},
+        {"type": "IOPath", "from_pin": "PADDT", "to_pin": "PAD",
+         "rising": [1750, 1888, 2027], "falling": [1750, 1888, 2027]}],
+    "IOLOGIC:MODE=OREG": [
+        {"type": "IOPath", "from_pin": "CLK", "to_pin": "IOLDO",
+         "rising": [1018, 1018, 1018], "falling": [1018, 1018, 1018]}],
+    "IOLOGIC:MODE=TSREG": [
+        {"type": "IOPath", "from_pin": "CLK", "to_pin": "IOLTO",
+         "rising": [763, 763, 763], "falling": [763, 763, 763]}],
+    "IOLOGIC:MODE=IDDRX2F": [
+        {"type": "SetupHold", "pin": "DI", "clock": ["posedge", "ECLK"],
+         "setup": [284, 284, 284], "hold": [98, 98, 98]}],
+}
+
+
+def installed_database():
+    require("ecppack")
+    root = Path(shutil.which("ecppack")).resolve().parent.parent
+    return root / "share" / "trellis" / "database" / "ECP5" / "timing" / "speed_8" / "cells.json"
 
 
 def register(pin):
@@ -67,20 +97,27 @@ def good_report(steps=IO0_PATH):
             "detailed_net_timings": nets}
 
 
-def command(folder, spec=SPEC, package=PACKAGE, sdf=None):
+def command(folder, spec=SPEC, package=PACKAGE, sdf=None, database=None):
     return [sys.executable, str(SCRIPT), "--log", str(folder / "pnr.log"),
             "--report", str(folder / "report.json"), "--lpf", str(LPF),
             "--sdf", str(sdf or folder / "top.sdf"), "--spec", str(spec),
-            "--package", str(package), "--out", str(folder / "io_budget.txt")]
+            "--package", str(package),
+            "--timing-db", str(database or folder / "speed_8" / "cells.json"),
+            "--out", str(folder / "io_budget.txt")]
 
 
-def budget(tmp_path, log=None, report=None, sdf=None, spec=None, package=None):
+def budget(tmp_path, log=None, report=None, sdf=None, spec=None, package=None, database=None,
+           grade="speed_8"):
     (tmp_path / "pnr.log").write_text(good_log() if log is None else log)
     (tmp_path / "report.json").write_text(json.dumps(good_report() if report is None else report))
     (tmp_path / "top.sdf").write_text(SDF.read_text() if sdf is None else sdf)
     (tmp_path / "spec.rst").write_text(SPEC.read_text() if spec is None else spec)
     (tmp_path / "pkg.sv").write_text(PACKAGE.read_text() if package is None else package)
-    result = run(command(tmp_path, tmp_path / "spec.rst", tmp_path / "pkg.sv"), check=False)
+    cells = tmp_path / grade / "cells.json"
+    cells.parent.mkdir(exist_ok=True)
+    cells.write_text(json.dumps(DATABASE if database is None else database))
+    result = run(command(tmp_path, tmp_path / "spec.rst", tmp_path / "pkg.sv", database=cells),
+                 check=False)
     return result.returncode, (tmp_path / "io_budget.txt").read_text()
 
 
@@ -111,11 +148,14 @@ def figure(text, name):
 # ============================================================================
 # Beam-select
 # ============================================================================
+# Register to pin: 1.018 clock-to-out + 0.100 pad + 1.734 buffer + 1.0 load
 def test_registers_in_io_cells_pass(tmp_path):
     status, text = budget(tmp_path)
     assert status == 0, text
     assert "setup margin" in text and "Result: PASS" in text
     assert "4.111" in text
+    assert figure(text, "register clock to pin") == 3.852
+    assert figure(text, "pin allowance margin") == 1.148
 
 
 def test_register_left_in_fabric_fails(tmp_path):
@@ -159,8 +199,11 @@ def test_probe_outputs_in_fabric_fail(probe_run, tmp_path):
 #   IO hold     9 - 1.3 + 1.489 - 0.231 - 2.321 - 3              = 3.637
 #   CS_n lead   10 - 1.3 - 1.704 - 0.287 + 2.149                 = 8.858
 #   CS_n lag    10 - 1.3 + 0.780 - 0 - 2.321 - 3                 = 4.159
-#   read valid  20 - 2 - 2 x 1 - (1.5 + 2.321 + 3 + 1 + 0.1 + 3.5) = 4.579
-#   read held   0.2 + 2.149 + 0 + 0.1 + 0.05 + 0.5 - (1 + 1)     = 0.999
+# Read data, data path 0.100 ns and tristate path 0.050 ns from the pad registers:
+#   data late   1.018 + 0.100 + 1.734 = 2.852, tristate late  0.763 + 0.050 + 2.027 = 2.840
+#   data early  1.018 + 0.100 + 1.441 = 2.559, tristate early 0.763 + 0.050 + 1.750 = 2.563
+#   read valid  20 - 2 - 2 x 1 - (1.237 + 2.321 + 3 + 2.852 + 1)  = 5.590
+#   read held   1.145 + 2.149 + 0 + 2.559 + 0 - (1 + 1)           = 3.853
 def test_qspi_budgets_pass(tmp_path):
     status, text = budget(tmp_path)
     assert status == 0, text
@@ -169,8 +212,12 @@ def test_qspi_budgets_pass(tmp_path):
     assert figure(text, "release margin") == 8.858
     assert figure(text, "assertion margin") == 4.159
     assert figure(text, "SCK pin to IO valid, allowed maximum") == 16.0
-    assert figure(text, "read data margin, maximum") == 4.579
-    assert figure(text, "read data margin, minimum") == 0.999
+    assert figure(text, "data register clock to pin, maximum") == 2.852
+    assert figure(text, "tristate register clock to pin, maximum") == 2.840
+    assert figure(text, "data register clock to pin, minimum") == 2.559
+    assert figure(text, "tristate register clock to pin, minimum") == 2.563
+    assert figure(text, "read data margin, maximum") == 5.590
+    assert figure(text, "read data margin, minimum") == 3.853
     assert "Report's worst pin path, 2.584 ns, matches the SDF" in text
     assert "u_sync_deselect.stage[0]_TRELLIS_FF_Q.M, clocked from $gbuf$clk_bus" in text
     pads = [line for line in text.splitlines() if re.match(r"  qspi_io\[\d\] +(data|tristate) ", line)]
@@ -212,7 +259,8 @@ def test_qspi_pad_register_in_fabric_fails(tmp_path):
     status, text = budget(tmp_path, sdf=sdf)
     assert status == 1
     assert "qspi_io[2]: data register u_qspi.shift_TRELLIS_FF_Q is in the fabric" in text
-    assert figure(text, "register to pad, data and tristate, max") == 2.395
+    assert figure(text, "data register to pad, maximum") == 2.395
+    assert figure(text, "data register clock to pad, maximum") == 0.0
 
 
 def test_qspi_path_without_arc_fails(tmp_path):
@@ -246,17 +294,21 @@ def test_qspi_pin_without_placement_fails(tmp_path):
     assert "qspi_cs_n: no pin placement of qspi_cs_n$tr_io in the log" in text
 
 
+#   read valid  16 - (1.237 + 2.321 + 3 + 2.852 + 7)  = -0.410
+#   pin         1.018 + 0.100 + 1.734 + 7 = 9.852 of 5 = -4.852
 def test_qspi_read_data_late_fails(tmp_path):
-    status, text = budget(tmp_path, spec=set_figure("out_buffer", "Max", "8.5"))
+    status, text = budget(tmp_path, spec=set_figure("out_load", "Max", "7.0"))
     assert status == 1
-    assert figure(text, "read data margin, maximum") == -0.421
-    assert "PROBLEM: QSPI read data valid: margin -0.421 ns" in text
+    assert figure(text, "read data margin, maximum") == -0.410
+    assert "PROBLEM: QSPI read data valid: margin -0.410 ns" in text
+    assert "PROBLEM: beam-select register to pin: margin -4.852 ns" in text
 
 
+#   read held   5.853 - (5.5 + 1) = -0.647
 def test_qspi_read_data_early_fails(tmp_path):
-    status, text = budget(tmp_path, spec=set_figure("host_hold", "Max", "2.5"))
+    status, text = budget(tmp_path, spec=set_figure("host_hold", "Max", "5.5"))
     assert status == 1
-    assert "PROBLEM: QSPI read data held: margin -0.501 ns" in text
+    assert "PROBLEM: QSPI read data held: margin -0.647 ns" in text
 
 
 # ============================================================================
@@ -266,18 +318,25 @@ def test_every_figure_used_has_a_source(tmp_path):
     status, text = budget(tmp_path)
     assert status == 0, text
     used = text.split("Figures used")[1].split("Sources:")[0].strip().splitlines()[1:]
-    assert len(used) == 36
-    kinds = "data sheet|technical note|assumed|design|budget|measured"
+    assert len(used) == 41
+    kinds = "data sheet|technical note|timing database|assumed|design|budget|measured"
     assert all(re.search(rf" (ns|steps)  +({kinds})\b", line) for line in used)
-    assert "  Sources: technical note 1, assumed 32, design 2, budget 1\n" in text
+    assert ("  Sources: technical note 1, timing database 7, assumed 30, design 2, "
+            "budget 1\n") in text
 
 
 @pytest.mark.parametrize("old, new, message", [
     ("ns    budget, section 10.1", "ns    estimate, section 10.1",
      "figure pin_allowance: source 'estimate' is not one of data sheet, technical note, "
-     "assumed, design, budget, measured"),
+     "timing database, assumed, design, budget, measured"),
     ("ns    technical note, section 5.13.2,", "ns    technical note, Receive Centered,",
      "figure iddr_window: the technical note is cited without a section"),
+    ("ns    timing database, speed 8,", "ns    trellis database, speed 8,",
+     "figure in_buffer: source 'trellis database' is not one of data sheet, technical note, "
+     "timing database, assumed, design, budget, measured"),
+    ("IOLOGIC:MODE=OREG, CLK to", "IOLOGIC OREG, CLK to",
+     "figure io_clock_to_out: the timing database source 'speed 8, IOLOGIC OREG, CLK to IOLDO' "
+     "is not 'speed <grade>, <cell type>, <pin> [setup |hold ]to <pin>'"),
 ])
 def test_figure_source_of_wrong_form_fails(tmp_path, old, new, message):
     status, text = budget(tmp_path, spec=SPEC.read_text().replace(old, new))
@@ -324,6 +383,64 @@ def test_specification_without_section_fails(tmp_path):
 
 
 # ============================================================================
+# Figures of the timing database
+# ============================================================================
+def test_database_figures_agree(tmp_path):
+    status, text = budget(tmp_path)
+    assert status == 0, text
+    checked = text.split("Figures against the timing database")[1].split("\n\n")[0]
+    assert len(checked.splitlines()) == 1 + 7
+    assert re.search(r"  io_clock_to_out +1\.018 +1\.018  IOLOGIC:MODE=OREG, CLK to IOLDO", text)
+    assert re.search(r"  iddr_setup +0\.284 +0\.284  IOLOGIC:MODE=IDDRX2F, DI setup to ECLK", text)
+
+
+def test_installed_database_agrees(tmp_path):
+    database = installed_database()
+    assert database.exists(), f"{database} missing"
+    budget(tmp_path)
+    result = run(command(tmp_path, tmp_path / "spec.rst", tmp_path / "pkg.sv", database=database),
+                 check=False)
+    text = (tmp_path / "io_budget.txt").read_text()
+    assert result.returncode == 0, text
+    assert f"Figures against the timing database {database}" in text
+
+
+@pytest.mark.parametrize("symbol, column, value, message", [
+    ("in_buffer", "Max", "1.500", "figure in_buffer: maximum 1.5 ns, the timing database gives "
+     "1.237 ns for PIO:IOTYPE=LVCMOS18, PAD to PADDI"),
+    ("iddr_hold", "Min", "0.080", "figure iddr_hold: minimum 0.08 ns, the timing database gives "
+     "0.098 ns for IOLOGIC:MODE=IDDRX2F, DI hold to ECLK"),
+])
+def test_figure_other_than_database_fails(tmp_path, symbol, column, value, message):
+    status, text = budget(tmp_path, spec=set_figure(symbol, column, value))
+    assert status == 1
+    assert f"PROBLEM: {message}" in text
+
+
+def test_database_without_arc_fails(tmp_path):
+    database = {cell: entries for cell, entries in DATABASE.items() if cell != "IOLOGIC:MODE=TSREG"}
+    status, text = budget(tmp_path, database=database)
+    assert status == 1
+    assert "PROBLEM: timing database: the timing database has no cell type IOLOGIC:MODE=TSREG" in text
+
+
+def test_database_of_other_speed_grade_fails(tmp_path):
+    status, text = budget(tmp_path, grade="speed_6")
+    assert status == 1
+    assert "figure in_buffer: speed 8 cited, the database read is speed_6" in text
+
+
+def test_missing_database_fails(tmp_path):
+    budget(tmp_path)
+    result = run(command(tmp_path, tmp_path / "spec.rst", tmp_path / "pkg.sv",
+                         database=tmp_path / "none" / "cells.json"), check=False)
+    text = (tmp_path / "io_budget.txt").read_text()
+    assert result.returncode == 1
+    assert "PROBLEM: timing database: timing database " in text and "cells.json missing" in text
+    assert "Result: FAIL" in text
+
+
+# ============================================================================
 # LVDS stream input and calibration acceptance
 # ============================================================================
 #   window   2.083 - 0.200 - 0.150 - 0.050 - 0.100 - 0.050 - 0.020  = 1.513
@@ -333,12 +450,26 @@ def test_lvds_acceptance_passes(tmp_path):
     status, text = budget(tmp_path)
     assert status == 0, text
     assert figure(text, "data valid window at the IDDRX2F") == 1.513
+    assert figure(text, "IDDRX2F sampling window taken, the wider") == 0.640
     assert figure(text, "error-free run expected at calibration") == 0.873
     assert figure(text, "acceptance margin, kept less drift") == 0.010
     assert re.search(r"IDDRX2F sampling window, setup and hold +0\.640  technical note, "
                      r"section 5\.13\.2, .*\[iddr_window\]", text)
     assert re.search(r"expected run less EYE_MIN_TAPS +9  ", text)
     assert re.search(r"shortest run that leaves them, 2 x side \+ 1 +25  ", text)
+
+
+# A technical note window narrower than the database's 0.284 + 0.098 ns
+# gives way to it. The radio jitter is raised so that the eye stays inside
+# the tap sweep: window 1.513 - 0.340 = 1.173 ns, run 1.173 - 0.382 = 0.791 ns
+def test_lvds_takes_wider_window(tmp_path):
+    spec = set_figure("iddr_window", "Max", "0.300")
+    spec = set_figure("radio_jitter", "Max", "0.490", spec)
+    status, text = budget(tmp_path, spec=spec)
+    assert status == 0, text
+    assert figure(text, "IDDRX2F setup and hold of the timing database") == 0.382
+    assert figure(text, "IDDRX2F sampling window taken, the wider") == 0.382
+    assert figure(text, "error-free run expected at calibration") == 0.791
 
 
 def test_lvds_four_tap_acceptance_fails(tmp_path):
