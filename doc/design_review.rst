@@ -420,6 +420,16 @@ DR-51 A calibration request that reached the       low      A request also lower
       stepping began its own sweep at setting 1
       and was left one tap below the centre of its
       run.
+DR-53 Every device figure of the external          low      The LVCMOS18 buffers and the I/O         test_io_budget.py (database
+      budgets but the IDDRX2F window was an                 register arcs come from the Project      figures, a figure other than the
+      assumed allowance. The clock-to-out of the            Trellis ECP5 timing database at speed    database, a missing arc, speed
+      I/O output register in the Project Trellis            grade 8, the board load is a separate    grade or database), io_budget.py
+      ECP5 timing database, 1.018 ns, is above              assumed 1.0 ns, and io_budget.py checks  on four seeds (record
+      the 1.0 ns allowed. No budget fails with              every database figure against the        io-budget-2026-12-23-timing-
+      the database figures. With the old buffer             database. The IDDRX2F keeps the wider    database)
+      allowance the beam-select register to pin             technical note window (Sweep Detector
+      would still keep 0.382 ns.                            Specification, sections 10.9.1 and
+                                                            10.9.2).
 CR-1  Two eyes 83 taps apart both fit the sweep of medium   The assumed skew at the pins is narrowed Not covered. cal_results_pass
       1.52 bit periods, and each lane takes its             to -7 to +6 bit periods, which keeps one has skews of -3 to +3 bits and
       own widest run. Lane 0 takes the eye at tap           bit in hand on each side (Sweep Detector cal_results_lane_fail one of 10.

@@ -248,8 +248,8 @@ The radio drives sweep start, frame start and the 8-bit sector ID on 1.8 V LVCMO
 every clock of the image. A sweep begins at a rising edge of sweep start, and each following rising
 edge of frame start marks one frame and gives its sector ID. The timing figures are the ones in
 *Sweep Detector Data Formats and Arithmetic*, section 6. On the four routed seeds the image needs
-the sector ID stable from 12.0 to 27.8 ns after the rising edge of frame start at its pins, inside
-the assumed stable window of 10 ns before to 80 ns after it, with at least 21.0 ns to spare before
+the sector ID stable from 12.8 to 27.8 ns after the rising edge of frame start at its pins, inside
+the assumed stable window of 10 ns before to 80 ns after it, with at least 21.8 ns to spare before
 and 51.2 ns after (*Sweep Detector Specification*, sections 10.9.6 and 10.9.7). The first chip of each frame is
 assumed to reach the LVDS pins together with the rising edge of frame start. A frame is booked to
 its slot when it arrives from 48 samples (100.0 ns) early to 56 samples (116.7 ns) late at the pins,
@@ -377,8 +377,9 @@ IO released after CS_n rise                      10 ns max             estimate
 
 The output budget from the SCK pin to the IO pins is one SCK period less the host's setup and the
 board delay each way, 20 - 2 - 1 - 1 = 16 ns, and the minimum of 2 ns covers the host's hold with 1
-ns in hand. With the assumed device figures the routed seeds leave 4.579 ns and 0.999 ns of margin
-(*Sweep Detector Specification*, section 10.9.4). The four output bits and a release
+ns in hand. With the buffer and I/O register figures of the timing database and the assumed clock
+tree and board load, the routed seeds leave 5.590 ns and 3.853 ns of margin (*Sweep Detector
+Specification*, section 10.9.4). The four output bits and a release
 bit per line are the output and tristate registers of the I/O cells of bank 4, clocked by SCK and
 set to release by CS_n, so IO[3:0] change only just after a rising SCK edge or at the rise of CS_n.
 The input and output budgets are derived in *Sweep Detector Specification*, section 10.9.

@@ -665,7 +665,10 @@ T-F6  I/O timing                       Every budget of the specification's secti
                                        unparsed figure, a missing SDF, a path it cannot trace
                                        and a worst pin path of the report that it does not
                                        match fail, and so does an acceptance of 4 taps (DR-29,
-                                       DR-30).
+                                       DR-30). Every timing database figure is compared with
+                                       the installed Project Trellis database, and a figure
+                                       that differs, a missing arc or database and another
+                                       speed grade fail (DR-53).
 T-F7  Pack (make pack, make bit)       The design packs for the device and ecppack writes a     exists
                                        bitstream, which is not committed.
 T-F8  I/O primitive models             The project's behavioural models of the ECP5 I/O         exists
