@@ -20,6 +20,7 @@ LATENCY_RESUME = 5.0e6    # clock return to live and ready again
 LATENCY_READY  = 1.5e6    # domain reset release to its crossings unblocked
 SETTLE_WRITE   = 1.0e6    # a write this close to a reset edge may or may not be taken
 READ_LIMIT_PS  = 5e9      # the 5 ms limit of a whole sweep's readout
+OVERWRITE_NEAR = 0.3e6    # completion this close to a release or clk_sys reset may go either way
 CAL_EARLY      = 0.5e6    # a restarted calibration against its whole time
 CAL_LATE       = 2.0e6
 HOLD_TAKEN     = 0.2e6    # SOFT_RESET write to the stream domain's reset, either edge
@@ -233,6 +234,7 @@ class HostChecker:
         self.cal_error = {s: Levels([(float(c[0]), int(c[2])) for c in control
                                      if c[1] == f"cal_err_{s}"]) for s in "ab"}
         self.reads_by_label = {}
+        self.register_checks = {}
 
     # ------------------------------------------------------------------------
     # Reset state
@@ -327,8 +329,8 @@ class HostChecker:
             state["HOST_SWEEP"] = None
             state["CONTROL"] = None
             for name in ("FRAMES_EXTRA", "FRAMES_DROPPED", "RECORDS_LOST", "RECORDS_UNMATCHED",
-                         "SWEEPS_OVERWRITTEN", "EXTRA_A", "EXTRA_B", "UNASSIGNED_A",
-                         "UNASSIGNED_B", "WINDOW_OVERFLOW_A", "WINDOW_OVERFLOW_B",
+                         "EXTRA_A", "EXTRA_B", "UNASSIGNED_A", "UNASSIGNED_B",
+                         "WINDOW_OVERFLOW_A", "WINDOW_OVERFLOW_B",
                          "RECORD_DROP_A", "RECORD_DROP_B", "UNSTAMPED", "SLIPS_B", "RESTARTS",
                          "ECC_CORRECTED", "ECC_UNCORRECTABLE", "CLOCK_EDGES"):
                 state[name] = None
@@ -362,6 +364,8 @@ class HostChecker:
                     events.append((min(later), 6, "abort", None))
         for when, stream in self.detection_times():
             events.append((when, 7, "detect", stream))
+        for overwrite in self.overwrites():
+            events.append((overwrite["time"], 6, "overwrite", overwrite["near"]))
         events.sort(key=lambda event: (event[0], event[1]))
 
         power_on()
@@ -410,15 +414,16 @@ class HostChecker:
                     elif domain == "sys":
                         state["SLOT_COUNT"] = slot_reset
                         state["_publishes"] = 0
-                        for name in ("SWEEPS_ABORTED", "ECC_INJECT"):
+                        for name in ("SWEEPS_ABORTED", "SWEEPS_OVERWRITTEN", "ECC_INJECT"):
                             state[name] = 0
                         # Not fixed by the documents for a clk_sys reset alone
                         for name in ("HOST_SWEEP", "CLOCK_LOSSES", "BUS_RESETS"):
                             state[name] = None
                         status["loss_a"] = status["loss_b"] = None
                         status[ready_bit] = 0
-                        emit(t, LATENCY_CROSS, ["SLOT_COUNT", "SWEEPS_ABORTED", "ECC_INJECT",
-                                                "HOST_SWEEP", "CLOCK_LOSSES", "BUS_RESETS"],
+                        emit(t, LATENCY_CROSS, ["SLOT_COUNT", "SWEEPS_ABORTED", "SWEEPS_OVERWRITTEN",
+                                                "ECC_INJECT", "HOST_SWEEP", "CLOCK_LOSSES",
+                                                "BUS_RESETS"],
                              [ready_bit, "loss_a", "loss_b"])
                     elif domain == "a":
                         state["DETECTIONS_A"] = state["DETECTIONS_B"] = 0
@@ -539,6 +544,16 @@ class HostChecker:
                     state["SWEEPS_ABORTED"] = (state["SWEEPS_ABORTED"] + 1) & 0xFFFF
                 emit(t, LATENCY_CROSS, ["SWEEPS_ABORTED"])
                 continue
+            if kind == "overwrite":
+                count = state["SWEEPS_OVERWRITTEN"]
+                if count is not None:
+                    counts = {(v + 1) & 0xFFFF for v in choices(count)}
+                    if value:
+                        counts |= choices(count)
+                    state["SWEEPS_OVERWRITTEN"] = counts.pop() if len(counts) == 1 else \
+                        frozenset(counts)
+                emit(t, LATENCY_CROSS, ["SWEEPS_OVERWRITTEN"])
+                continue
             if kind == "detect":
                 name = f"DETECTIONS_{'AB'[value]}"
                 if state[name] is not None:
@@ -576,11 +591,25 @@ class HostChecker:
                 found = sweep
         return found
 
+    def overwrites(self):
+        self.handovers()
+        return self.overwrite_list
+
+    def note_overwrites(self):
+        for overwrite in self.overwrites():
+            case = "a hand-over ran" if overwrite["handover"] else "the host held its buffer"
+            either = ", within 0.3 us of a release or reset, so either count" \
+                if overwrite["near"] else ""
+            self.note(f"sweep {overwrite['sweep']['number']} completed at "
+                      f"{overwrite['time'] / 1e6:.3f} us while {case}: SWEEPS_OVERWRITTEN "
+                      f"+1{either}")
+
     def handovers(self):
         # Each publish with the sweep it hands over, by the ownership rules of
         # the Sweep Detector Specification, section 6.4. A sweep that completes
         # while a hand-over runs waits like one that finds the host holding,
-        # so the newest complete sweep is not always the one published.
+        # so the newest complete sweep is not always the one published. Every
+        # sweep that waits is counted in SWEEPS_OVERWRITTEN (overwrite_list).
         if getattr(self, "handover_list", None) is not None:
             return self.handover_list
         events = []
@@ -599,6 +628,9 @@ class HostChecker:
         events.sort(key=lambda event: event[:2])
 
         self.handover_list = []
+        self.overwrite_list = []
+        edges = [when for when, _, kind, _ in events if kind in ("release", "reset", "power_on")]
+        edges += self.resets["rst_sys"].falls() + self.board.rises()
         released, running, waiting = True, None, None
         for when, _, kind, sweep in events:
             if kind == "start" and waiting is not None:
@@ -608,6 +640,9 @@ class HostChecker:
                     running, released = sweep, False
                 else:
                     waiting = sweep
+                    self.overwrite_list.append(dict(
+                        time=when, sweep=sweep, handover=running is not None,
+                        near=any(abs(when - edge) < OVERWRITE_NEAR for edge in edges)))
             elif kind == "release" and running is None and not released:
                 if waiting is not None:
                     running, waiting = waiting, None
@@ -1363,6 +1398,7 @@ class HostChecker:
                 listed = ", ".join(f"0x{v:x}" for v in sorted(allowed))
                 self.fail(f"{name}: {register} reads 0x{value:x} at {t / 1e6:.4f} us, expected "
                           f"{listed}")
+            self.register_checks[register] = self.register_checks.get(register, 0) + 1
 
     def check_status(self, name, value, t0, t1, zero_allowed=False):
         for bit, label in enumerate(H.STATUS_BITS):
@@ -1559,8 +1595,12 @@ class HostChecker:
         self.check_protocol()
         self.find_injections()
         self.build_timelines()
+        self.note_overwrites()
         self.calibration = cal_check.CalibrationCheck(self)
         self.check_reads()
+        if self.register_checks.get("SWEEPS_OVERWRITTEN"):
+            self.note(f"SWEEPS_OVERWRITTEN checked on {self.register_checks['SWEEPS_OVERWRITTEN']} "
+                      f"reads against the sweeps that waited")
         self.calibration.summary()
         self.check_irq()
         self.check_calibrations()
