@@ -536,7 +536,8 @@ Address   Name               Type Domain   Content
 0x00002C  RECORDS_LOST       RO   clk_sys  records replaced by lost records at the backstop timeout or
                                            while clk_a is down (clock A lost, restarting or held)
 0x000030  RECORDS_UNMATCHED  RO   clk_sys  records that matched no open window
-0x000034  SWEEPS_OVERWRITTEN RO   clk_sys  completed sweeps that found the host holding its buffer
+0x000034  SWEEPS_OVERWRITTEN RO   clk_sys  completed sweeps that waited for a release, because the host
+                                           held its buffer or a hand-over ran (section 4.8)
 0x000038  DETECTIONS_A       RO   clk_a    detections of stream A
 0x00003C  DETECTIONS_B       RO   clk_a    detections of stream B
 0x000040  EXTRA_A            RO   clk_a    later detections in a window that already has one, stream A
@@ -768,6 +769,22 @@ sweep 3 completes before release   Sweep 3 waits in place of sweep 2 and is coun
                                    SWEEPS_OVERWRITTEN too. The release hands over sweep 3.
 ================================== ========================================================== ====================
 
+A sweep that completes while the sweep before it is still being handed over, with the host holding
+no buffer, is treated in the same way. The hand-over ends with the host holding the handed-over
+buffer, so the completed sweep waits in the write buffer and is counted in SWEEPS_OVERWRITTEN at
+its completion. What the host sees in that case is given in the following table.
+
+================================== ========================================================== =======================
+Event after a release              What the host and the radio see                            Scenario
+================================== ========================================================== =======================
+sweep 1 completes                  The hand-over of sweep 1 starts. SWEEPS_OVERWRITTEN is     host_handover_140_full
+                                   unchanged.
+sweep 2 completes before the       Sweep 2 waits in the write buffer and is counted in        one_slot_after_140_full
+publish of sweep 1                 SWEEPS_OVERWRITTEN. Sweep 1 is published as usual.
+release of sweep 1                 Sweep 2 is handed over and published, with its tag and     one_slot_after_140_full
+                                   slot count in HOST_SWEEP.
+================================== ========================================================== =======================
+
 4.9 Calibration results
 -----------------------
 
@@ -894,6 +911,11 @@ hand-over while the host holds its buffer      Never happens. A completed sweep 
                                                no newer sweep has started, or else overwritten by the
                                                newer sweep. Either way it is counted in
                                                SWEEPS_OVERWRITTEN.
+completion during a hand-over, host holding no The sweep waits as if the host held its buffer, because
+buffer                                         the hand-over ends with the host holding the handed-over
+                                               buffer. It is counted in SWEEPS_OVERWRITTEN and handed
+                                               over at the host's release of that buffer, unless a
+                                               newer sweep starts first.
 release and completion in one clk_sys cycle    Completion first. The sweep waits and is counted in
                                                SWEEPS_OVERWRITTEN, and the release hands it over in the
                                                next cycle.

@@ -1145,8 +1145,9 @@ The level is a ``clk_bus`` flop of the register bus. A write of CONTROL bit 0 ra
 next publish lowers it. The publish reaches ``clk_bus`` as a toggle through two flops
 (``u_sync_publish``), and the level falls 4 to 5 ``clk_bus`` cycles after ``table_published``. The
 metric table's synchronizer sees it low at most about 10 ``clk_sys`` cycles after the publish
-(counted), well inside the guard. A sweep that completes while the host holds its buffer is counted
-as overwritten at its completion, also when it is later handed over at the release.
+(counted), well inside the guard. A sweep that completes while the host holds its buffer, or while
+the hand-over of the sweep before it runs, is counted as overwritten at its completion, also when it
+is later handed over at the release.
 
 The host sees the state in STATUS (bit 11 host buffer, bit 12 host holds, bit 13 hand-over
 running) and in HOST_SWEEP (tag and slot count of the sweep in the host buffer, and the hand-over
