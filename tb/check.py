@@ -20,8 +20,8 @@ if ROOT not in sys.path:
     sys.path.insert(0, ROOT)
 
 from model.params import PARAMS as P                                   # noqa: E402
-from model.rx import (KIND_DETECT, KIND_LOST, ReceiveChain, Record, Window,  # noqa: E402
-                      assign_windows, sweep_restarts)
+from model.rx import (GAP_SAMPLES, KIND_DETECT, KIND_LOST, ReceiveChain, Record,  # noqa: E402
+                      Window, assign_windows, sweep_restarts)
 from model.sweep import SlotResult, beam_select, rank                  # noqa: E402
 from model.tx import from_words                                        # noqa: E402
 
@@ -1405,6 +1405,61 @@ class Checker:
             self.fail(f"{label}: SNR code {item['got'].snr} for a detection without gap noise, "
                       f"not {P.SNR_NO_GAP}")
 
+    def check_noise_windows(self):
+        # The noise window of each listed detection against the cycles with
+        # data logged at the receive core, and its SNR code against the no-gap
+        # rule of the Sweep Detector Specification, section 4.3. The window
+        # is the scenario's: refill (after the clk_a reset, with cycles
+        # without data), whole, or before_reset.
+        span = GAP_SAMPLES // P.LANES
+        for ref in self.checks["noise_windows"]:
+            stream, want = ref["stream"], ref["window"]
+            s = "ab".index(stream)
+            label = f"sweep {ref['sweep']} slot {ref['slot']} stream {stream.upper()}"
+            if want not in ("refill", "whole", "before_reset"):
+                self.fail(f"{label}: window must be refill, whole or before_reset, not {want!r}")
+                continue
+            item = self.slot_item(ref, s)
+            if item is None or item["got"] is None or item["got"].kind != KIND_DETECT:
+                self.fail(f"{label}: no detection record, so its noise window cannot be placed")
+                continue
+            record = item["got"]
+            number = item["entry"]["segment"]
+            begin, end = self.segments[number]
+            present = self.logs.present[s][begin:end]
+            position = self.position(number, record.peak)
+            last = (position >> 2) - P.NOISE_LAG
+            first = last - span + 1
+            if last >= len(present):
+                self.fail(f"{label}: noise window ends after the logged cycles")
+                continue
+            absent = int(np.count_nonzero(~present[max(first, 0):last + 1]))
+            data_from = int(np.argmax(present)) if present.any() else None
+
+            releases = [t for t, _ in self.logs.edges("rst_a", 0)
+                        if t <= self.logs.cycle_time[begin]]
+            start = item["entry"]["time"] - releases[-1] if releases else None
+            placed = "" if start is None else \
+                f", frame start {start / 1e3:.1f} ns after rst_a fell"
+            self.note(f"{label}: peak at sample {position} after the clk_a reset{placed}, noise "
+                      f"window cycles {first} to {last}, {absent} of them without data (stream "
+                      f"{stream.upper()} has data from cycle {data_from}), SNR code {record.snr}")
+
+            if want == "before_reset":
+                shape = first < 0
+            elif want == "refill":
+                shape = first >= 0 and absent > 0 and data_from is not None and first < data_from
+            else:
+                shape = first >= 0 and absent == 0
+            if not shape:
+                self.fail(f"{label}: noise window cycles {first} to {last} with {absent} without "
+                          f"data, not the {want} window that the scenario places")
+            if want == "whole" and record.snr == P.SNR_NO_GAP:
+                self.fail(f"{label}: SNR code {record.snr} for a detection with a whole gap")
+            if want != "whole" and record.snr != P.SNR_NO_GAP:
+                self.fail(f"{label}: SNR code {record.snr} for a detection without gap noise, "
+                          f"not {P.SNR_NO_GAP}")
+
     def check_guard_lost(self):
         # A frame start that the scheduler sees before it takes clk_a as up
         # again closes its slot lost on both streams
@@ -1790,6 +1845,7 @@ class Checker:
                            ("across_wrap", self.check_across_wrap),
                            ("early_peak", self.check_early_peak),
                            ("guard_lost", self.check_guard_lost),
+                           ("noise_windows", self.check_noise_windows),
                            ("startup_stops", self.check_startup_stops)]
         for name, step in scenario_checks:
             if name in self.checks and self.checks[name] is not False:
