@@ -420,6 +420,15 @@ DR-51 A calibration request that reached the       low      A request also lower
       stepping began its own sweep at setting 1
       and was left one tap below the centre of its
       run.
+DR-55 A sweep that completes during the hand-over  low      The interface states the case (Sweep     one_slot_after_140_full
+      of the sweep before it, with the host                 Detector Interface, sections 4.6, 4.8    (counting only a sweep that
+      holding no buffer, waits and is counted in            and 5). The host checker predicts the    finds the host holding fails two
+      SWEEPS_OVERWRITTEN, but the interface named           counter from the ownership rules and     reads),
+      only a sweep that finds the host holding its          checks it at every read.                 one_slot_after_140_held_full,
+      buffer. one_slot_after_140_full read the                                                       host_handover_140_full, every ci
+      counter 1 above that wording and did not                                                       scenario that reads the counter
+      check it.                                                                                      (run record
+                                                                                                     tb-2026-12-23-sweeps-overwritten)
 CR-1  Two eyes 83 taps apart both fit the sweep of medium   The assumed skew at the pins is narrowed Not covered. cal_results_pass
       1.52 bit periods, and each lane takes its             to -7 to +6 bit periods, which keeps one has skews of -3 to +3 bits and
       own widest run. Lane 0 takes the eye at tap           bit in hand on each side (Sweep Detector cal_results_lane_fail one of 10.

@@ -470,7 +470,11 @@ T-S27 one_slot_after_140_full        A 140-frame sweep and a one-frame sweep who
                                      starts 1 us after the long sweep's last, with SLOT_COUNT set
                                      lowered to 1 by the host during the long sweep (DR-38).
                                      The short sweep completes while the long one is handed
-                                     over and is handed over at the release. Both bursts
+                                     over, so SWEEPS_OVERWRITTEN counts it (Sweep Detector
+                                     Interface, section 4.8), and is handed over at the
+                                     release. The host checker predicts the counter from the
+                                     ownership rules at every read, and counting only a sweep
+                                     that finds the host holding fails two reads. Both bursts
                                      match the model, every rank of both sweeps is written
                                      back, and the host reads both sweeps equal to the model.
                                      The checker prints the time from the last chip to the
