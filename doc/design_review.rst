@@ -429,6 +429,14 @@ DR-55 A sweep that completes during the hand-over  low      The interface states
       counter 1 above that wording and did not                                                       scenario that reads the counter
       check it.                                                                                      (run record
                                                                                                      tb-2026-12-23-sweeps-overwritten)
+DR-58 No top-level scenario had stream B's copy of low      None needed. stop_a_next_frame_b places  stop_a_next_frame_b (that B
+      the first frame after a clock A return,               stream B windows after the clk_a reset   crossing, in a copy of the RTL,
+      whose noise window can hold the cycles in             with 9 and 6 refill cycles and one whole fails both refill frames, and of
+      which the B crossing refills (DR-36). A B             window, and checks each against the      the other ci scenarios only
+      crossing that marks stream B live during              logged data flags and the no-gap rule.   host_calibrate_hold, on STATUS
+      that refill gives the frame a quiet gap and                                                    bit 4; run record
+      a high SNR, and the model agrees with it,                                                      tb-2026-12-23-stop-a-next-frame-b)
+      because it takes the same logged flags.
 CR-1  Two eyes 83 taps apart both fit the sweep of medium   The assumed skew at the pins is narrowed Not covered. cal_results_pass
       1.52 bit periods, and each lane takes its             to -7 to +6 bit periods, which keeps one has skews of -3 to +3 bits and
       own widest run. Lane 0 takes the eye at tap           bit in hand on each side (Sweep Detector cal_results_lane_fail one of 10.

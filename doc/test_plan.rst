@@ -242,7 +242,7 @@ Each scenario is a file in ``tests/cases/``, named in the table without its exte
 testbench's stimulus generator expands it, Verilator runs it, and the checker compares the log
 with the model. It also times every beam-select burst from the last chip at the pins, every table
 entry against the next detection, and the resume after a clock stop. The scenarios are given in
-the following table. The ci set holds 40 scenarios, and dr2_alternating among them is an
+the following table. The ci set holds 41 scenarios, and dr2_alternating among them is an
 expected failure (DR-2).
 
 A scenario can set each lane's skew in whole bits and picoseconds and a transition zone around
@@ -582,6 +582,26 @@ T-S34 cal_results_lane_fail          Stream A lane 6 with an eye of 23 taps and 
                                      restarts the calibration from lane 0, while stream B
                                      goes on. Sample, record, table and beam-select checks
                                      are not run, because neither stream has samples.
+T-S35 stop_a_next_frame_b            Clock A stops for 300 ns in each of three sweeps, and    exists
+                                     the next frame arrives on both streams 208, 304 and 350
+                                     ns after rst_a falls, once the scheduler takes clk_a as
+                                     up again. The checker places each noise window from the
+                                     data flags logged at the receive core. Stream B peaks at
+                                     samples 422 and 435 after the clk_a reset have windows
+                                     after the reset that hold 9 and 6 cycles of the B
+                                     crossing's refill, and must read SNR code 0, as must the
+                                     first frame's stream A peak at sample 380, whose window
+                                     starts before the reset. That 30 dB slot ranks last. In
+                                     the second sweep stream B runs 32 samples early, so
+                                     stream A measures its SNR. The third frame's windows are
+                                     whole on both streams and must read a measured SNR.
+                                     Every record, table entry and burst matches the model.
+                                     The check fails on a window swapped in the scenario, and
+                                     on both refill frames of a copy of the RTL whose B
+                                     crossing marks stream B live during its refill. Of the
+                                     other ci scenarios only host_calibrate_hold fails on
+                                     that copy, on STATUS bit 4 (DR-58, record
+                                     tb-2026-12-23-stop-a-next-frame-b).
 ===== ============================== ======================================================== =============
 
 4 Resets
