@@ -709,6 +709,10 @@ the clock B case in stop_b_last. The first stream B frame of the fourth sweep, s
 cycles without data in its window after clock B returns. It read 36.75 dB under the earlier rule
 and now reads code 0. Its slot takes stream A's reading of 29.75 dB and is still ranked first. The model takes the
 cycles with data as an input, and the testbench passes it the flags it logs at the receive core.
+stop_a_next_frame_b shows the refill of the B crossing after a return of clock A. Its stream B
+peaks at samples 422 and 435 after the ``clk_a`` reset have windows that start after the reset
+and hold 9 and 6 of the cycles before stream B's first data in cycle 17, and both read code 0.
+A peak at sample 490 has a whole window and reads its SNR (runs/tb-2026-12-23-stop-a-next-frame-b).
 
 4.4 Frequency offset
 --------------------
@@ -1145,8 +1149,9 @@ The level is a ``clk_bus`` flop of the register bus. A write of CONTROL bit 0 ra
 next publish lowers it. The publish reaches ``clk_bus`` as a toggle through two flops
 (``u_sync_publish``), and the level falls 4 to 5 ``clk_bus`` cycles after ``table_published``. The
 metric table's synchronizer sees it low at most about 10 ``clk_sys`` cycles after the publish
-(counted), well inside the guard. A sweep that completes while the host holds its buffer is counted
-as overwritten at its completion, also when it is later handed over at the release.
+(counted), well inside the guard. A sweep that completes while the host holds its buffer, or while
+the hand-over of the sweep before it runs, is counted as overwritten at its completion, also when it
+is later handed over at the release.
 
 The host sees the state in STATUS (bit 11 host buffer, bit 12 host holds, bit 13 hand-over
 running) and in HOST_SWEEP (tag and slot count of the sweep in the host buffer, and the hand-over
