@@ -390,8 +390,9 @@ DR-47 The stamp of a frame start was counted 25 ns low      Counted in the budge
       after the pin edge, but the input buffer and          Specification, section 10.9.6). The      (record io-budget-2026-12-22)
       the route to the first synchronizer flop              smallest legal margin of section 10.1
       (3.847 to 4.521 ns routed, up to 1.5 ns of            keeps 7.1 ns and the backstop at least
-      buffer) come ahead of it, so the stamp can            33 ns.
-      come up to 6.0 ns later than counted.
+      buffer) come ahead of it, so the stamp can            33 ns. With the timing database's
+      come up to 6.0 ns later than counted.                 buffer of DR-53 the path is up to 6.1
+                                                            ns and the margin 7.0 ns.
 DR-48 The host checker of the top-level testbench  low      The checker works out which sweep each   one_slot_after_140_full,
       took every publish as one of the newest               publish hands over from the ownership    one_slot_after_140_held_full
       completed sweep. When a sweep completes               rules (Sweep Detector Specification,
