@@ -420,6 +420,22 @@ DR-51 A calibration request that reached the       low      A request also lower
       stepping began its own sweep at setting 1
       and was left one tap below the centre of its
       run.
+DR-52 A clock stop still in progress when a        medium   The monitor counts the forwarded clock   Planned (T-S46):
+      capture start-up restarts the edge clock,             ahead of ECLKSYNCB, divided by 16, and a startup_stops_a_full,
+      and back within about 90 ns of the restart,           gap or a stop in any phase of the        startup_stops_b_full and
+      released the stream domain with no divider            start-up or its probation sends the      startup_stop_restart, the 250 ns
+      release after the return. The monitor                 sequencer back to HELD (Sweep Detector   stop 100 ns after a first stop,
+      counted clk_a behind ECLKSYNCB and was held           Specification, section 9.4). Stops       on clock A and clock B
+      off while the edge clock was stopped, the             shorter than 44.4 ns may pass unseen and
+      stop detector needs 8 quiet cycles, and the           are assumed not to occur (Sweep Detector
+      gap rule waited for a first change. In                Interface, section 2.3). Not yet built.
+      startup_stops_a_full and
+      startup_stops_b_full a 250 ns stop begins
+      100 ns after a first stop returns and comes
+      back 22 ns after settling begins. A deadline
+      on the first change cannot tell it from a
+      healthy restart, whose first change comes 1
+      to 4 clk_a cycles after it.
 CR-1  Two eyes 83 taps apart both fit the sweep of medium   The assumed skew at the pins is narrowed Not covered. cal_results_pass
       1.52 bit periods, and each lane takes its             to -7 to +6 bit periods, which keeps one has skews of -3 to +3 bits and
       own widest run. Lane 0 takes the eye at tap           bit in hand on each side (Sweep Detector cal_results_lane_fail one of 10.

@@ -218,18 +218,23 @@ ahead of the frame, gives a detect record with SNR code 0 (*Sweep Detector Speci
 4.3).
 
 A clock counts as lost while it is stopped, from 78 to 122 ns after its last edge, or while its last
-whole 1 us window counted other than 29 to 31 edges of the clock divided by eight. A clock from 116
-to 124 MHz never does that, and one below 112 MHz or from 128 to 360 MHz always does. Each loss sets
+whole 1 us window counted other than 29 to 31 edges of the forwarded clock divided by 16. A
+forwarded clock from 232 to 248 MHz never does that, and one below 224 MHz or from 256 to 720 MHz
+always does. Each loss sets
 the stream's sticky loss flag (STATUS bit 9 or 10), increments its count in CLOCK_LOSSES and sets
 IRQ_STATUS bit 1 or 2. CLOCK_EDGES shows the edge counts of the last window. A clock that returns
 from a stop is taken back at once and judged by its first whole window, and a clock that ran off its
 frequency is taken back after one whole good window.
 
-A stop that begins or ends during the capture start-up after a return, or in the first 133 ns after
-its release, makes the start-up run again once the clock is back, so the domain is released only
-after a whole start-up that follows the last return (*Sweep Detector Specification*, section 9.4).
-The one exception is a stop that is still in progress when the start-up restarts the edge clock and
-that returns within about 90 ns of that restart, which the clock monitor cannot see.
+The clock monitor counts the forwarded clock ahead of the edge clock gate, so it watches the
+radio's clock through the whole capture start-up. A stop of 44.4 ns or more that begins or ends
+during the start-up after a return, or in the first 133 ns after its release, makes the start-up run
+again once the clock is back, so the domain is released only after a whole start-up that follows
+the last return (*Sweep Detector Specification*, section 9.4). This holds also for a stop that is
+still in progress when the start-up restarts the edge clock, however soon after the restart it
+returns. Capture then resumes within the times above, counted from that last return. A stop shorter
+than 44.4 ns may pass unseen, and the radio is assumed not to stop its clock for less than that
+(assumed figure).
 
 A stream that is still calibrating when its clock stops does not resume without training. Its
 calibration starts again after the clock returns (section 2.2), and capture resumes only when that

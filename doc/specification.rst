@@ -41,7 +41,8 @@ Unit                                            Instance              Clock     
 =============================================== ===================== ================ ===========
 PLL for the system and bus clocks               u_clocks              reference        built
 Power-on reset, domain resets, capture start-up u_resets              all              built
-Forwarded-clock stop and frequency monitors     u_mon_a, u_mon_b      clk_a/b, clk_sys built
+Forwarded-clock stop and frequency monitors     u_mon_a, u_mon_b      lvds_a/b_clk,    built
+                                                                      clk_sys
 Loss flags and counts                           top level             clk_sys          built
 LVDS input delay, 1:4 gearing, fabric clock     u_phy_a, u_phy_b      eclk, clk_a/b    built
 Deskew calibration and lane alignment           u_cap_a, u_cap_b      clk_a, clk_b     built
@@ -73,14 +74,17 @@ Register bus, registers and host crossings      u_host                all but SC
 Both forwarded clocks come from the radio's one synthesizer, so ``clk_a`` and ``clk_b`` have the
 same frequency and an unknown, slowly wandering phase. No PLL or DLL is placed on a forwarded
 clock, because a lock time would not fit the resume budget of section 10.5. Each forwarded clock
-enters on its bank's PCLK pin and drives one ECLKSYNCB. One CLKDIVF divides the edge clock by two
-for the fabric, and the divided clock itself clocks the capture logic, so the gearbox boundary
-between ``eclk`` and the fabric is inside the IDDRX2F cells only. The clocks are given in the
+enters on its bank's PCLK pin and drives one ECLKSYNCB and the counter of its clock monitor
+(section 9.1). One CLKDIVF divides the edge clock by two for the fabric, and the divided clock
+itself clocks the capture logic, so the gearbox boundary between ``eclk`` and the fabric is inside
+the IDDRX2F cells only. The clocks are given in the
 following table.
 
 ============ ======================================= ========= ========= ===========================
 Clock        Source                                  Frequency Period    Logic
 ============ ======================================= ========= ========= ===========================
+lvds_a/b_clk forwarded clock at its input buffer     240 MHz   4.167 ns  clock monitor counter and
+                                                                         its reset synchronizer
 eclk_a/b     forwarded clock through ECLKSYNCB       240 MHz   4.167 ns  IDDRX2F only
 clk_a        CLKDIVF of eclk_a                       120 MHz   8.333 ns  capture A, read side of the
                                                                          B crossing, both receive
@@ -147,9 +151,10 @@ C7  power-on, holds and capture  u_resets         reset_sync, asserted asynchron
                                                   two flops into clk_sys
 C8  capture start-up, clk_sys to u_resets         ECLKSYNCB STOP and CLKDIVF RST from     11.111 ns   built
     the capture primitives                        registers, each step held 8 cycles
-C9  forwarded clocks to clk_sys  u_mon_a, u_mon_b divide-by-8 counter in the source       8.333 ns    built
-    (clock monitors)                              domain, cleared at power-on only, MSB
-                                                  through two flops in clk_sys
+C9  forwarded clocks to clk_sys  u_mon_a, u_mon_b divide-by-16 counter on the forwarded   8.333 ns    built
+    (clock monitors)                              clock ahead of ECLKSYNCB, cleared at
+                                                  power-on only, MSB through two flops
+                                                  in clk_sys
 C10 tables, clk_sys to clk_bus   u_sys.u_table    dual-clock EBR, write port in clk_sys,  no path     built
                                                   read port in clk_bus, the host reads    through
                                                   only the host buffer, whose owner is    the array
@@ -298,9 +303,10 @@ reset, ECLKSYNCB stopped, CLKDIVF released, ECLKSYNCB running again, each step 8
 cycles (``STEP_CYCLES``), then 32 cycles of settling (``SETTLE_CYCLES``), and only then the
 stream's domain reset is released through its own synchronizer. The sequence starts every
 IDDRX2F and the CLKDIVF on the same edge. It runs at power-on and after a stopped clock returns,
-while a soft reset only holds the domain. The clock monitor ignores the clock while the sequence
-stops the edge clock (section 9.4), and the settling time lets it see the restarted clock before
-the domain is released. The sequencers are cleared by the power-on reset of ``clk_sys`` only, so a
+while a soft reset only holds the domain. The clock monitor counts the forwarded clock ahead of
+ECLKSYNCB, so it does not see the sequence's own stop of the edge clock but does see a stop of the
+radio's clock at any point of the sequence (section 9.4). The sequencers are cleared by the
+power-on reset of ``clk_sys`` only, so a
 ``clk_sys`` reset alone leaves both streams running.
 
 At power-on the resets are released in the order of the following table, counted in the RTL of
@@ -1445,22 +1451,27 @@ the power-on reset of ``clk_sys`` only, so a ``clk_sys`` reset alone reports no 
 9.1 Stop detector
 -----------------
 
-A 3-bit counter in the clock's own domain divides it by eight, and its most significant bit
-crosses into ``clk_sys`` through two flops. The counter is cleared at power-on only, so it runs
-again as soon as its clock returns. The divided clock's half period (33.3 ns) is three ``clk_sys``
-cycles, so two flops sample every level and only clocks above 360 MHz could alias. The detector
-flags a stop when the synchronized bit has not changed for 8 ``clk_sys`` cycles. A running clock
-changes the bit every 3 cycles and is never flagged. A stop is flagged 78 to 122 ns after the clock
-stops, one cycle more if the synchronizer resolves late (counted).
+The monitor counts the forwarded clock itself, taken from its LVDS input buffer ahead of
+ECLKSYNCB (``lvds_a_clk``, ``lvds_b_clk``), so it sees the radio's clock also while the capture
+start-up holds the edge clock stopped. A 4-bit counter on that clock divides it by 16, and its most
+significant bit crosses into ``clk_sys`` through two flops. The counter is cleared at power-on
+only, through a reset synchronizer of its own on the forwarded clock, so it runs again as soon as
+its clock returns. The divided clock's half period (33.3 ns) is three ``clk_sys`` cycles, the same
+as that of ``clk_a`` divided by eight, so two flops sample every level and only forwarded clocks
+above 720 MHz could alias. The detector flags a stop when the synchronized bit has not changed for
+8 ``clk_sys`` cycles. A running clock changes the bit every 3 cycles and is never flagged. A stop is
+flagged 78 to 122 ns after the clock stops, one cycle more if the synchronizer resolves late
+(counted).
 
 9.2 Frequency check
 -------------------
 
 The changes of the synchronized bit are counted over windows of 90 ``clk_sys`` cycles (1 us). A
 window with 29 to 31 changes is good. ``edges`` holds the count of the last window, which CLOCK_EDGES
-shows. A clock of frequency f changes the bit every 4 / f, and at 90 MHz every change is seen while
-f is below 360 MHz, so a window counts f / 4 per microsecond rounded down or up, depending on its
-phase. The resulting ranges are given in the following table.
+shows. The frequencies of this section are those of the fabric clock (``clk_a`` or ``clk_b``),
+half the forwarded clock at the pins. A clock of frequency f changes the bit every 4 / f, and at
+90 MHz every change is seen while f is below 360 MHz, so a window counts f / 4 per microsecond
+rounded down or up, depending on its phase. The resulting ranges are given in the following table.
 
 =============================================== ================================================
 Clock frequency                                 Verdict of a whole window
@@ -1474,9 +1485,9 @@ Clock frequency                                 Verdict of a whole window
 =============================================== ================================================
 
 The plan asked for every clock below 108 MHz or above 132 MHz to be rejected, which the ranges above
-meet. A window decides only when it is whole, so a window in which the stop detector fired or the
-monitor's ``ignore`` input was high changes nothing. A whole window outside 29 to 31 sets the
-monitor's bad flag, and a whole good window clears it.
+meet. A window decides only when it is whole, so a window in which the stop detector fired
+changes nothing. A whole window outside 29 to 31 sets the monitor's bad flag, and a whole good
+window clears it.
 
 9.3 Loss flags and counts
 -------------------------
@@ -1499,33 +1510,62 @@ frequency without stopping is taken back after one whole good window, and the st
 then runs in the same way. A clock that returns from a stop at a wrong frequency is therefore
 released, and held again by its first whole window, which is a second loss.
 
-The start-up sequence itself stops the edge clock for 24 ``clk_sys`` cycles. The sequencer's
-``eclk_stop`` drives the monitor's ``ignore`` input, which holds the stop detector off and keeps the
-windows from deciding while it is high, so the sequence's own stop is not taken as a loss. When
-the sequence releases the edge clock, the divided bit changes again within about 5 ``clk_sys``
-cycles (four ``clk_a`` cycles and the synchronizer), inside the 8 quiet cycles that flag a stop, and
-the 32 settling cycles let the monitor see the clock before the domain is released.
+The start-up sequence itself stops the edge clock for 24 ``clk_sys`` cycles. The monitor counts
+the forwarded clock ahead of ECLKSYNCB (section 9.1), so the sequence's own stop is not seen as a
+loss, and the monitor keeps watching the radio's clock for the whole sequence.
 
 A stop can also begin or end inside a start-up. The sequencer therefore also takes the monitor's
-``gap`` output, which rises once the clock has been seen after the edge clock's restart and has
-then not changed for 5 ``clk_sys`` cycles (55.6 ns), while a running clock changes at least every
-4. A gap or a stop during settling, or in the first 12 ``clk_sys`` cycles after the release
-(``PROBATION``, longer than the 122 ns in which a stop is flagged), sends the sequencer back to
-``HELD`` with the start-up due, and ``HELD`` starts it again only once the clock has changed, so
-the whole start-up runs after the return. The release is withdrawn in the same cycle, so a pause
-that begins in the last settling cycles ends the release before the domain's synchronizer has
-seen two edges of the returned clock. No timing of a plain stop, hold or power-on changes.
+``gap`` output, which is the pause rule of the start-up. ``gap`` is high while the synchronized bit
+has not changed for 5 ``clk_sys`` cycles (55.6 ns), once the clock has been seen after power-on,
+while a running clock changes it at least every 4 cycles. A gap or a stop in any phase from
+``CLOCK_STOPPED`` to the 12th ``clk_sys`` cycle after the release (``PROBATION``, longer than the
+122 ns in which a stop is flagged) sends the sequencer back to ``HELD`` with the start-up due.
+``HELD`` starts it again only once the clock has changed, so the whole start-up, with its divider
+reset and its edge clock restart, runs after the last return. The release is withdrawn in the same
+cycle, so a pause that begins in the last settling cycles ends the release before the domain's
+synchronizer has seen two edges of the returned clock. No timing of a plain stop, hold or power-on
+changes.
 
-The monitor cannot see the clock while the sequence holds the edge clock stopped. A stop that begins
-after the edge clock stopped and ends before the divider's release leaves the divider in reset and
-the edge clock stopped for the whole return, so the divider and every IDDRX2F still start on the
-first edge after the restart, as in any start-up. A stop that is still in progress when the
-sequence restarts the edge clock and returns within about 90 ns of the restart is seen neither by
-the stop detector, which needs 8 quiet cycles, nor by the gap rule, which waits for a first change.
-The domain is then released with no start-up after the return. Whether ECLKSYNCB opens its
-output on a returning clock without a runt pulse in that case could not be checked, because its
-stop synchronization is not described in the documents read. startup_stops_a_full and
-startup_stops_b_full keep such a stop as an expected failure.
+A pause seen while the edge clock is stopped sends the sequencer to ``HELD``, which lowers
+``eclk_stop`` and ``div_rst``, so ECLKSYNCB may open and CLKDIVF leave reset while the clock is
+still stopped. This does no harm, because the whole start-up runs again after the return. A stop
+raises ``gap`` 44 to 100 ns after it begins, counted from the clock's last edge and not from the
+edge clock's restart, so a stop that is still in progress at the restart is seen however little of
+it lies after the restart.
+
+A stop of L ns lengthens one half period of the divided bit from 33.3 ns to 33.3 + L ns, and the
+rule fires when two synchronized changes lie at least 6 ``clk_sys`` edges apart. The stops that
+the rule sees are given in the following table, for any position of the stop within the start-up
+and its probation.
+
+================================= ===========================================================
+Stop length                       Seen by the pause rule
+================================= ===========================================================
+44.4 ns (4 ``clk_sys`` cycles)    always
+or more
+33.4 to 44.4 ns                   always, unless one synchronizer resolves a cycle late
+11.2 to 33.3 ns                   depending on the stop's phase against ``clk_sys``
+11.1 ns or less                   never
+================================= ===========================================================
+
+A stop shorter than 44.4 ns is therefore not a stop under the pause rule, and the radio is assumed
+to stop its clock for longer (*Sweep Detector Interface*, section 2.3). The bound is set by the
+rate of the divided clock and the sampling in ``clk_sys``, and it cannot be lowered by a longer
+watch. A stop that lies wholly in ``HELD`` before the start-up begins is waited for there, and a
+stop after the probation is a plain stop of section 9.1, which must last 78 ns or more to be
+flagged.
+
+Before this rule, the monitor counted ``clk_a`` behind ECLKSYNCB, and the sequencer's
+``eclk_stop`` held the stop detector off while the edge clock was stopped. The gap rule started
+only at the first change after the restart, and the first change may take up to about 5
+``clk_sys`` cycles after a healthy restart. A stop still in progress at the restart that returned
+within about 90 ns of it was then seen by neither the stop detector, which needs 8 quiet cycles,
+nor the gap rule, and the domain was released with no start-up after the return. In
+startup_stops_a_full and startup_stops_b_full a 250 ns stop begins 100 ns after a first stop
+returns, in the first step of the start-up, and returns 22 ns after the sequencer enters settling.
+Timing the first change against the restart cannot tell that stop from a healthy restart, because
+a healthy first change comes 1 to 4 ``clk_a`` cycles after the restart, depending on the counter's
+state, so the monitor was moved ahead of ECLKSYNCB instead.
 
 A stop of clock A also makes the scheduler close every open window at once (section 5.2). A stop of
 clock B needs no action in ``clk_sys``, because stream B then presents zero samples and its windows
@@ -1707,8 +1747,10 @@ B crossing fill to its start level (stream B only)              about 0.1 us (es
 total                                                           0.79 us (A), about 0.89 us (B)
 =============================================================== ===================
 
-The frequency check does not lengthen this, because a stop clears its verdict and the start-up's
-own stop is ignored (section 9.4). A clock that ran off its frequency without stopping resumes at
+The frequency check does not lengthen this, because a stop clears its verdict and the monitor
+does not see the start-up's own stop of the edge clock (section 9.4). A pause inside a start-up
+runs the start-up again from the last return, so the steps of the table count from that return.
+A clock that ran off its frequency without stopping resumes at
 most two windows (2 us) after it is back on frequency, plus the same start-up, about 2.7 us for A
 and 2.8 us for B (counted). The request flop of section 3.1 takes the place of the ready register
 that released the domain before, so the counted steps are unchanged by it.
@@ -2543,9 +2585,10 @@ points, each for the reason given.
   queue has to cross into ``clk_sys``.
 - An ECC_INJECT register plants one or two bit errors in the next metric table word of a chosen
   index, so the ECC and its counters can be tested in the image itself.
-- The clock monitor ignores its clock while the capture start-up stops the edge clock. Without it
-  the start-up's own stop raised a loss, and with the frequency window that loss held the domain
-  for about 4.8 us, against the 10 us resume limit.
+- The clock monitor counts the forwarded clock ahead of ECLKSYNCB, not ``clk_a``. Counting
+  ``clk_a``, the start-up's own stop raised a loss, which with the frequency window held the domain
+  for about 4.8 us, and once that stop was ignored a radio stop in progress at the edge clock's
+  restart could pass unseen (section 9.4).
 - The board reset and the PLL lock meet only at the power-on synchronizer of ``clk_sys``, and every
   other reset synchronizer is driven by a request flop of its own in ``clk_sys``. The plan's
   combined reset term was a LUT that nothing placed, and its route into the ``clk_b`` synchronizer
@@ -2771,3 +2814,9 @@ The following points are not met or not yet shown. Each is also in the design re
   limited to -7 to +6 bit periods, one bit narrower on each side than the 16 delay settings.
   Taking for lanes 1 to 15 the run nearest lane 0's tap is not built, and no scenario has two eyes
   in one sweep or a skew at the ends of that range (CR-1).
+- The clock monitor on the forwarded clock ahead of ECLKSYNCB and the pause rule over the whole
+  start-up (section 9.4) are not yet built. Until they are, a stop that is still in progress at the
+  edge clock's restart and returns within about 90 ns of it is not seen, and startup_stops_a_full
+  and startup_stops_b_full fail on it as expected. That the input buffer of each forwarded clock
+  drives the monitor's counter as well as ECLKSYNCB is not yet shown in a routed run of the whole
+  image (DR-52).
