@@ -3,20 +3,23 @@
 // ----------------------------------------------------------------------------
 
 module clock_activity #(
-  parameter int DIV_BITS  = 3,
-  parameter int LIMIT     = 8,
-  parameter int GAP       = 5,
-  parameter int WINDOW    = 90,
-  parameter int GOOD_MIN  = 29,
-  parameter int GOOD_MAX  = 31
+  parameter int DIV_BITS    = 4,
+  parameter int FABRIC_BITS = 3,
+  parameter int LIMIT       = 5,
+  parameter int WINDOW      = 90,
+  parameter int GOOD_MIN    = 29,
+  parameter int GOOD_MAX    = 31
 ) (
   input  logic       src_clk,
   input  logic       por,
+  input  logic       fabric_clk,
+  input  logic       fabric_por,
   input  logic       clk,
   input  logic       rst,
-  input  logic       ignore,
+  input  logic       settled,
   output logic       stopped,
   output logic       gap,
+  output logic       fabric_stopped,
   output logic       lost,
   output logic [7:0] edges,
   output logic       loss_event
@@ -30,9 +33,12 @@ module clock_activity #(
     $error("clock_activity: WINDOW must fit the 8-bit edge count");
   end
 
-  // Divider in the source domain
-  // Cleared at power-on only, so it runs again as soon as its clock returns.
-  logic [DIV_BITS-1:0] divider;
+  // Dividers
+  // Both are cleared at power-on only, so they run again as soon as their
+  // clock returns. The forwarded clock is taken ahead of ECLKSYNCB, so the
+  // start-up's own stop of the edge clock never reaches this divider.
+  logic [DIV_BITS-1:0]    divider;
+  logic [FABRIC_BITS-1:0] fabric_divider;
 
   always_ff @(posedge src_clk or posedge por)
     if (por)
@@ -40,16 +46,23 @@ module clock_activity #(
     else
       divider <= divider + 1'b1;
 
+  always_ff @(posedge fabric_clk or posedge fabric_por)
+    if (fabric_por)
+      fabric_divider <= '0;
+    else
+      fabric_divider <= fabric_divider + 1'b1;
+
   // ==========================================================================
   // Stop detector
   // ==========================================================================
   // toggle_prev follows the synchronizer through reset, so the first cycle
-  // after a reset does not count a false edge. The capture start-up stops the
-  // edge clock on purpose, and ignore holds the detector off meanwhile.
-
+  // after a reset does not count a false edge. A stop ends only at a change
+  // that follows the one before within LIMIT - 1 cycles. A clock too slow
+  // for that reads as one long stop instead of a stop at every half period.
   logic                  toggle, toggle_prev;
   logic                  change;
   logic [QUIET_BITS-1:0] quiet;
+  logic                  running;
 
   sync_bits #(.WIDTH(1)) u_sync (
     .clk (clk),
@@ -63,38 +76,62 @@ module clock_activity #(
     if (rst) begin
       toggle_prev <= toggle;
       quiet       <= QUIET_BITS'(LIMIT);
+      stopped     <= 1'b1;
+      running     <= 1'b0;
     end else begin
       toggle_prev <= toggle;
-      if (change || ignore)
+      if (change)
         quiet <= '0;
       else if (quiet != QUIET_BITS'(LIMIT))
         quiet <= quiet + 1'b1;
+
+      if (quiet == QUIET_BITS'(LIMIT - 1) && !change) begin
+        stopped <= 1'b1;
+      end else if (change && quiet < QUIET_BITS'(LIMIT - 1)) begin
+        stopped <= 1'b0;
+        running <= 1'b1;
+      end
     end
 
-  assign stopped = quiet == QUIET_BITS'(LIMIT);
+  // The stop flag is high from power-on until the clock is first seen. gap
+  // leaves out that initial flag, so that it cannot throw back the power-on
+  // start-up.
+  assign gap = running && stopped;
 
-  // Gap for the capture start-up
-  // Once the clock has been seen after the last ignore, a pause of GAP cycles
-  // counts, well short of a stop. The first edge after the edge clock's
-  // restart may take up to 7 cycles, which only the stop detector covers.
-  logic running;
+  // Fabric clock activity
+  // Judged only once the sequencer has released the domain and its
+  // probation has passed, so that an edge clock or divider that fails to
+  // restart is flagged although the forwarded clock runs.
+  logic                  fabric_toggle, fabric_toggle_prev;
+  logic [QUIET_BITS-1:0] fabric_quiet;
+
+  sync_bits #(.WIDTH(1)) u_sync_fabric (
+    .clk (clk),
+    .d   (fabric_divider[FABRIC_BITS-1]),
+    .q   (fabric_toggle)
+  );
 
   always_ff @(posedge clk)
-    if (rst || ignore)
-      running <= 1'b0;
-    else if (change)
-      running <= 1'b1;
+    if (rst) begin
+      fabric_toggle_prev <= fabric_toggle;
+      fabric_quiet       <= QUIET_BITS'(LIMIT);
+    end else begin
+      fabric_toggle_prev <= fabric_toggle;
+      if (fabric_toggle != fabric_toggle_prev)
+        fabric_quiet <= '0;
+      else if (fabric_quiet != QUIET_BITS'(LIMIT))
+        fabric_quiet <= fabric_quiet + 1'b1;
+    end
 
-  assign gap = running && quiet >= QUIET_BITS'(GAP);
+  assign fabric_stopped = settled && fabric_quiet == QUIET_BITS'(LIMIT);
 
   // ==========================================================================
   // Edge count per window
   // ==========================================================================
-  // A window in which the stop detector fired or the start-up was ignored
-  // decides nothing. A stop clears the frequency verdict, so a clock that
-  // returns is taken back at once and judged again by its first whole window,
-  // which keeps the resume time of a plain stop short.
-
+  // A window in which the stop detector fired decides nothing. A stop clears
+  // the frequency verdict, so a clock that returns is taken back at once and
+  // judged again by its first whole window, which keeps the resume time of a
+  // plain stop short.
   logic [WINDOW_BITS-1:0] window_cycle;
   logic [COUNT_BITS-1:0]  count, window_edges;
   logic                   window_end;
@@ -115,20 +152,20 @@ module clock_activity #(
     end else begin
       window_cycle <= window_end ? '0 : window_cycle + 1'b1;
       count        <= window_end ? '0 : window_edges;
-      stop_seen    <= !window_end && (stop_seen || stopped || ignore);
+      stop_seen    <= !window_end && (stop_seen || stopped);
 
       if (window_end)
         edges <= 8'(window_edges);
 
       if (stopped)
         bad <= 1'b0;
-      else if (window_end && !stop_seen && !ignore)
+      else if (window_end && !stop_seen)
         bad <= window_edges < COUNT_BITS'(GOOD_MIN) || window_edges > COUNT_BITS'(GOOD_MAX);
     end
 
   // Loss flag and event
   // lost starts high, so a reset raises no event.
-  assign lost = stopped || bad;
+  assign lost = stopped || bad || fabric_stopped;
 
   always_ff @(posedge clk)
     if (rst) begin

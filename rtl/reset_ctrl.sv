@@ -15,6 +15,8 @@ module reset_ctrl #(
   input  logic       clk_bus,
   input  logic       clk_a,
   input  logic       clk_b,
+  input  logic       lvds_a_clk,
+  input  logic       lvds_b_clk,
 
   input  logic       hold_sys,
   input  logic       hold_bus,
@@ -36,6 +38,10 @@ module reset_ctrl #(
   output logic       por_b,
   output logic       por_monitor_a,
   output logic       por_monitor_b,
+  output logic       por_fabric_a,
+  output logic       por_fabric_b,
+  output logic       settled_a,
+  output logic       settled_b,
   output logic [7:0] restart_a,
 
   output logic       eclk_stop_a,
@@ -81,17 +87,16 @@ module reset_ctrl #(
   // after a stopped forwarded clock returns, while a soft reset only holds
   // the domain. A hold (soft reset or stopped clock) keeps the domain in
   // reset with its clocks running and is obeyed only outside the sequence.
-  // The clock runs for SETTLE_CYCLES before a hold is looked at again, so
-  // that the clock monitor has seen the restarted clock. The sequencers run
-  // on the power-on reset of clk_sys, so that a reset of clk_sys alone leaves
-  // the streams running.
+  // The sequencers run on the power-on reset of clk_sys, so that a reset of
+  // clk_sys alone leaves the streams running.
   //
-  // A pause of the clock during settling, or in the first PROBATION cycles
-  // after the release, sends the sequencer back to HELD with the start-up due
-  // again, and HELD waits for the clock to run. A loss is flagged only 78 to
-  // 122 ns after the last edge, so a stop that returned inside settling, or
-  // began just before its end, would otherwise release the domain with no
-  // start-up after the return.
+  // A gap of the forwarded clock in any phase from CLOCK_STOPPED to the end
+  // of the probation, or a loss from settling on, sends the sequencer back
+  // to HELD with the start-up due again, and HELD waits for the clock to
+  // run. The whole start-up then follows the last return. The first
+  // start-up after power-on does not wait for the clock to be seen, so that
+  // the release keeps its power-on timing. A clock not yet seen when
+  // settling begins pauses it there.
   typedef enum logic [2:0] {
     HELD,
     CLOCK_STOPPED,
@@ -107,14 +112,17 @@ module reset_ctrl #(
 
   logic [1:0] stopped_stream;
   logic [1:0] gap_stream;
+  logic [1:0] hold_sync_stream;
   logic [1:0] hold_stream;
+  logic [1:0] settled;
   logic [1:0] eclk_stop;
   logic [1:0] div_rst;
   logic [1:0] ready_next;
 
   assign stopped_stream = {stopped_b, stopped_a};
   assign gap_stream     = {gap_b, gap_a};
-  assign hold_stream    = {hold_sync_b, hold_sync_a} | stopped_stream;
+  assign hold_sync_stream = {hold_sync_b, hold_sync_a};
+  assign hold_stream      = hold_sync_stream | stopped_stream;
 
   for (genvar stream = 0; stream < 2; stream++) begin : g_stream
     phase_t                phase;
@@ -122,10 +130,17 @@ module reset_ctrl #(
     logic                  step_done;
     logic                  resync;
     logic                  paused;
+    logic                  watched;
+    logic                  power_on;
+    logic                  waiting;
     logic [FRESH_BITS-1:0] fresh;
 
-    assign paused = (phase == SETTLING || (phase == RUNNING && fresh != '0))
-                    && (gap_stream[stream] || stopped_stream[stream]);
+    assign watched = phase == SETTLING || (phase == RUNNING && fresh != '0);
+    assign paused  = ((watched || phase == CLOCK_STOPPED || phase == DIVIDER_RESET
+                       || phase == DIVIDER_RELEASED) && gap_stream[stream])
+                     || (watched && stopped_stream[stream]);
+    assign waiting = hold_sync_stream[stream] || gap_stream[stream]
+                     || (stopped_stream[stream] && !power_on);
 
     assign step_done = (phase == SETTLING) ? (count == COUNT_BITS'(SETTLE_CYCLES - 1))
                                            : (count == COUNT_BITS'(STEP_CYCLES - 1));
@@ -139,14 +154,19 @@ module reset_ctrl #(
         count <= '0;
       end else begin
         case (phase)
-          HELD, RUNNING: begin
+          HELD: begin
             count <= '0;
-            if (hold_stream[stream] || (phase == HELD && gap_stream[stream]))
+            if (waiting)
               phase <= HELD;
-            else if (phase == HELD && resync)
+            else if (resync)
               phase <= CLOCK_STOPPED;
             else
               phase <= RUNNING;
+          end
+          RUNNING: begin
+            count <= '0;
+            if (hold_stream[stream])
+              phase <= HELD;
           end
           default: begin
             count <= step_done ? '0 : count + 1'b1;
@@ -169,10 +189,19 @@ module reset_ctrl #(
         resync <= 1'b0;
 
     always_ff @(posedge clk_sys)
+      if (por_sys)
+        power_on <= 1'b1;
+      else if (phase != HELD)
+        power_on <= 1'b0;
+
+    always_ff @(posedge clk_sys)
       if (phase != RUNNING)
         fresh <= FRESH_BITS'(PROBATION);
       else if (fresh != '0)
         fresh <= fresh - 1'b1;
+
+    always_ff @(posedge clk_sys)
+      settled[stream] <= phase == RUNNING && fresh == '0 && !por_sys;
 
     assign ready_next[stream] = (phase == RUNNING) && !por_sys && !hold_stream[stream]
                                 && !paused;
@@ -208,6 +237,8 @@ module reset_ctrl #(
   assign div_rst_a   = div_rst[0];
   assign eclk_stop_b = eclk_stop[1];
   assign div_rst_b   = div_rst[1];
+  assign settled_a   = settled[0];
+  assign settled_b   = settled[1];
 
   // ==========================================================================
   // Reset requests
@@ -226,6 +257,8 @@ module reset_ctrl #(
   logic request_b       = 1'b1;
   logic request_por_a   = 1'b1;
   logic request_por_b   = 1'b1;
+  logic request_monitor_a = 1'b1;
+  logic request_monitor_b = 1'b1;
   /* verilator lint_on PROCASSINIT */
 
   /* verilator lint_off SYNCASYNCNET */
@@ -239,6 +272,8 @@ module reset_ctrl #(
       request_b       <= 1'b1;
       request_por_a   <= 1'b1;
       request_por_b   <= 1'b1;
+      request_monitor_a <= 1'b1;
+      request_monitor_b <= 1'b1;
     end else begin
       request_sys     <= hold_sync_sys;
       request_bus     <= hold_sync_bus;
@@ -247,6 +282,8 @@ module reset_ctrl #(
       request_b       <= !ready_next[1];
       request_por_a   <= 1'b0;
       request_por_b   <= 1'b0;
+      request_monitor_a <= 1'b0;
+      request_monitor_b <= 1'b0;
     end
   /* verilator lint_on SYNCASYNCNET */
 
@@ -255,8 +292,9 @@ module reset_ctrl #(
   // ==========================================================================
   // rst_x follows every restart of the stream and por_x only the power-on
   // reset, so that state kept through a clock loss is cleared once. The
-  // clock monitors get their own copy, which they use as an asynchronous
-  // clear. por_bus clears what the clk_bus reset keeps, such as the holds.
+  // clock monitors' dividers get copies of their own on the forwarded clock
+  // and on the fabric clock, which they use as an asynchronous clear.
+  // por_bus clears what the clk_bus reset keeps, such as the holds.
   reset_sync u_sync_sys (
     .clk    (clk_sys),
     .arst_n (!request_sys),
@@ -300,15 +338,27 @@ module reset_ctrl #(
   );
 
   reset_sync u_sync_monitor_a (
-    .clk    (clk_a),
-    .arst_n (!request_por_a),
+    .clk    (lvds_a_clk),
+    .arst_n (!request_monitor_a),
     .rst    (por_monitor_a)
   );
 
   reset_sync u_sync_monitor_b (
+    .clk    (lvds_b_clk),
+    .arst_n (!request_monitor_b),
+    .rst    (por_monitor_b)
+  );
+
+  reset_sync u_sync_fabric_a (
+    .clk    (clk_a),
+    .arst_n (!request_por_a),
+    .rst    (por_fabric_a)
+  );
+
+  reset_sync u_sync_fabric_b (
     .clk    (clk_b),
     .arst_n (!request_por_b),
-    .rst    (por_monitor_b)
+    .rst    (por_fabric_b)
   );
 
   // ==========================================================================

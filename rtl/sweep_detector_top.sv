@@ -49,6 +49,10 @@ module sweep_detector_top
   logic por_b;
   logic por_monitor_a;
   logic por_monitor_b;
+  logic por_fabric_a;
+  logic por_fabric_b;
+  logic settled_a;
+  logic settled_b;
 
   logic eclk_stop_a;
   logic div_rst_a;
@@ -57,6 +61,8 @@ module sweep_detector_top
   logic stopped_a;
   logic gap_a;
   logic gap_b;
+  logic fabric_stopped_a;
+  logic fabric_stopped_b;
   logic down_a;
   logic stopped_b;
   logic lost_a;
@@ -85,6 +91,8 @@ module sweep_detector_top
     .clk_bus       (clk_bus),
     .clk_a         (clk_a),
     .clk_b         (clk_b),
+    .lvds_a_clk    (lvds_a_clk),
+    .lvds_b_clk    (lvds_b_clk),
     .hold_sys      (hold_sys),
     .hold_bus      (hold_bus),
     .hold_a        (hold_a),
@@ -104,6 +112,10 @@ module sweep_detector_top
     .por_b         (por_b),
     .por_monitor_a (por_monitor_a),
     .por_monitor_b (por_monitor_b),
+    .por_fabric_a  (por_fabric_a),
+    .por_fabric_b  (por_fabric_b),
+    .settled_a     (settled_a),
+    .settled_b     (settled_b),
     .restart_a     (restart_a),
     .eclk_stop_a   (eclk_stop_a),
     .div_rst_a     (div_rst_a),
@@ -114,33 +126,40 @@ module sweep_detector_top
   // Forwarded clock monitors
   // A stopped clock, or one off its frequency, holds its stream's domain in
   // reset until it returns, and the reset controller then restarts the
-  // capture. The start-up stops the edge clock itself, so the monitor ignores
-  // the clock while it does. The monitors run on the power-on reset of
-  // clk_sys, so that a reset of clk_sys alone does not report a loss.
+  // capture. Each monitor counts its forwarded clock ahead of ECLKSYNCB and
+  // checks the fabric clock once the domain is up. The monitors run on the
+  // power-on reset of clk_sys, so that a reset of clk_sys alone does not
+  // report a loss.
   clock_activity u_mon_a (
-    .src_clk    (clk_a),
-    .por        (por_monitor_a),
-    .clk        (clk_sys),
-    .rst        (por_sys),
-    .ignore     (eclk_stop_a),
-    .stopped    (stopped_a),
-    .gap        (gap_a),
-    .lost       (lost_a),
-    .edges      (edges_a),
-    .loss_event (loss_event_a)
+    .src_clk        (lvds_a_clk),
+    .por            (por_monitor_a),
+    .fabric_clk     (clk_a),
+    .fabric_por     (por_fabric_a),
+    .clk            (clk_sys),
+    .rst            (por_sys),
+    .settled        (settled_a),
+    .stopped        (stopped_a),
+    .gap            (gap_a),
+    .fabric_stopped (fabric_stopped_a),
+    .lost           (lost_a),
+    .edges          (edges_a),
+    .loss_event     (loss_event_a)
   );
 
   clock_activity u_mon_b (
-    .src_clk    (clk_b),
-    .por        (por_monitor_b),
-    .clk        (clk_sys),
-    .rst        (por_sys),
-    .ignore     (eclk_stop_b),
-    .stopped    (stopped_b),
-    .gap        (gap_b),
-    .lost       (lost_b),
-    .edges      (edges_b),
-    .loss_event (loss_event_b)
+    .src_clk        (lvds_b_clk),
+    .por            (por_monitor_b),
+    .fabric_clk     (clk_b),
+    .fabric_por     (por_fabric_b),
+    .clk            (clk_sys),
+    .rst            (por_sys),
+    .settled        (settled_b),
+    .stopped        (stopped_b),
+    .gap            (gap_b),
+    .fabric_stopped (fabric_stopped_b),
+    .lost           (lost_b),
+    .edges          (edges_b),
+    .loss_event     (loss_event_b)
   );
 
   // Loss flags and counts
@@ -712,6 +731,7 @@ module sweep_detector_top
   logic unused_status;
 
   assign unused_status = &{1'b0, record_level_a, record_level_sys, stopped_a, stopped_b,
+                           fabric_stopped_a, fabric_stopped_b,
                            sweep_done, sweep_abort};
 
 endmodule

@@ -40,6 +40,7 @@ module reset_ctrl_tb;
   logic stopped_a;
   logic gap_a;
   logic por_sys, rst_sys, rst_bus, rst_a, rst_b, por_a, por_b, por_monitor_a, por_monitor_b;
+  logic por_fabric_a, por_fabric_b, settled_a, settled_b;
   logic down_a;
   logic [7:0] restart_a;
   logic eclk_stop_a, div_rst_a, eclk_stop_b, div_rst_b;
@@ -51,6 +52,8 @@ module reset_ctrl_tb;
     .clk_bus       (clk_bus),
     .clk_a         (clk_a),
     .clk_b         (clk_b),
+    .lvds_a_clk    (eclk_a),
+    .lvds_b_clk    (eclk_b),
     .hold_sys      (hold_sys),
     .hold_bus      (1'b0),
     .hold_a        (hold_a),
@@ -69,6 +72,10 @@ module reset_ctrl_tb;
     .por_b         (por_b),
     .por_monitor_a (por_monitor_a),
     .por_monitor_b (por_monitor_b),
+    .por_fabric_a  (por_fabric_a),
+    .por_fabric_b  (por_fabric_b),
+    .settled_a     (settled_a),
+    .settled_b     (settled_b),
     .restart_a     (restart_a),
     .eclk_stop_a   (eclk_stop_a),
     .div_rst_a     (div_rst_a),
@@ -86,13 +93,15 @@ module reset_ctrl_tb;
 
   // Clock monitor of stream A as the image has it
   clock_activity u_mon_a (
-    .src_clk (clk_a),
-    .por     (por_monitor_a),
-    .clk     (clk_sys),
-    .rst     (por_sys),
-    .ignore  (eclk_stop_a),
-    .stopped (stopped_a),
-    .gap     (gap_a)
+    .src_clk    (eclk_a),
+    .por        (por_monitor_a),
+    .fabric_clk (clk_a),
+    .fabric_por (por_fabric_a),
+    .clk        (clk_sys),
+    .rst        (por_sys),
+    .settled    (settled_a),
+    .stopped    (stopped_a),
+    .gap        (gap_a)
   );
 
   // Order of the start-up steps, seen from clk_sys

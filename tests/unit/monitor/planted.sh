@@ -29,11 +29,8 @@ plant wide_good_range \
   "|| window_edges > COUNT_BITS'(GOOD_MAX);" \
   "|| window_edges > COUNT_BITS'(GOOD_MAX + 1);"
 plant slow_stop_flag \
-  "parameter int LIMIT     = 8," \
-  "parameter int LIMIT     = 16,"
-plant ignore_dropped \
-  "if (change || ignore)" \
-  "if (change)"
+  "parameter int LIMIT       = 5," \
+  "parameter int LIMIT       = 8,"
 plant event_level \
   "loss_event <= lost && !lost_prev;" \
   "loss_event <= lost;"

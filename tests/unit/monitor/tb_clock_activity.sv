@@ -13,7 +13,7 @@ module tb_clock_activity;
   localparam longint NS        = 1_000_000;
 
   // Bounds from the stop detector and the window rule
-  localparam longint STOP_FLAG   = 140 * NS;          // 122 ns, one late cycle, margin
+  localparam longint STOP_FLAG   = 110 * NS;          // 100 ns with one late cycle, margin
   localparam longint BAD_FLAG    = 2 * US + 10 * SYS_CYCLE;
   localparam longint RETURN_LATE = 2 * US + 10 * SYS_CYCLE;
   localparam longint RETURN_SOON = US - 200 * NS;
@@ -38,17 +38,17 @@ module tb_clock_activity;
   logic       por     = 1'b1;
   logic       rst     = 1'b1;
   logic       lost;
-  logic       ignore   = 1'b0;
-  bit         ignoring = 0;
   logic       loss_event;
   logic [7:0] edges;
 
   clock_activity u_mon (
     .src_clk    (src_clk),
     .por        (por),
+    .fabric_clk (src_clk),
+    .fabric_por (por),
     .clk        (clk),
     .rst        (rst),
-    .ignore     (ignore),
+    .settled    (1'b0),
     .lost       (lost),
     .edges      (edges),
     .loss_event (loss_event)
@@ -70,8 +70,10 @@ module tb_clock_activity;
     end
   end
 
+  // Phases are given as fabric clock frequencies, and the forwarded clock
+  // that the monitor counts runs at twice that.
   function automatic longint half_period(input real mhz);
-    return (mhz == 0.0) ? 0 : longint'(500_000_000.0 / mhz);
+    return (mhz == 0.0) ? 0 : longint'(250_000_000.0 / mhz);
   endfunction
 
   // ==========================================================================
@@ -109,7 +111,7 @@ module tb_clock_activity;
     end
     current      = kind;
     current_from = now;
-    far_off      = kind == BAD && mhz != 0.0 && (mhz < 90.0 || mhz > 150.0);
+    far_off      = kind == BAD && mhz > 150.0;
     $display("%0t ns: source at %0.3f MHz (%s)", now / NS, mhz, kind.name());
     #(longint'(microseconds * real'(US)));
   endtask
@@ -159,7 +161,7 @@ module tb_clock_activity;
       low  = 0;
       high = 0;
     end else begin
-      x    = real'(WINDOW * SYS_CYCLE) / real'(8 * half_period(phase_mhz[index]));
+      x    = real'(WINDOW * SYS_CYCLE) / real'(16 * half_period(phase_mhz[index]));
       low  = int'($floor(x)) - (skewed ? 1 : 0);
       high = int'($ceil(x)) + (skewed ? 1 : 0);
     end
@@ -192,13 +194,10 @@ module tb_clock_activity;
       if (window_anchor >= 0 && cycle > window_anchor && (cycle - window_anchor) % WINDOW == 0)
         check_window(edges_seen[0]);
 
-      if ($time - last_rise > 50 * NS) last_gap = $time;
-      // an ignored stop of the source, as the capture start-up makes, never
-      // raises lost
-      if (ignoring && lost)
-        fail("lost high during an ignored stop");
-
-      if (checking && !ignoring && $time - released > RETURN_LATE) begin
+      // A clock below 90 MHz reads as one long stop, whose windows decide
+      // nothing, like a stopped source.
+      if ($time - last_rise > 50 * NS || src_half > half_period(90.0)) last_gap = $time;
+      if (checking && $time - released > RETURN_LATE) begin
         // lost against the last window's count, three cycles back, away
         // from a stop, whose window decides nothing
         if (window_anchor >= 0 && cycle > window_anchor + 4 &&
@@ -283,19 +282,10 @@ module tb_clock_activity;
       run_phase(0.0, BAD, 0.2);
       run_phase(120.0, GOOD, 3.0 + jitter);
 
-      // the start-up's own stop of 24 cycles, ignored, then good at once
+      // a stop as long as the start-up's own stop of the edge clock, which
+      // the monitor now sees as a plain stop
       @(posedge clk);
-      ignoring = 1;
-      ignore   = 1'b1;
-      run_phase(0.0, MIXED, 0.27);
-      fork
-        begin
-          repeat (2) @(posedge clk);
-          ignore = 1'b0;
-          repeat (20) @(posedge clk);
-          ignoring = 0;
-        end
-      join_none
+      run_phase(0.0, BAD, 0.27);
       run_phase(120.0, GOOD, 3.0 + jitter);
 
       // clk_sys reset alone with the clock good: lost may be high until the
