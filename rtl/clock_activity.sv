@@ -101,9 +101,12 @@ module clock_activity #(
   // Fabric clock activity
   // Judged only once the sequencer has released the domain and its
   // probation has passed, so that an edge clock or divider that fails to
-  // restart is flagged although the forwarded clock runs.
+  // restart is flagged although the forwarded clock runs. A stop of the
+  // forwarded clock may reach this check first, so its flag is kept until
+  // two more changes of the forwarded clock, and one stop gives one loss.
   logic                  fabric_toggle, fabric_toggle_prev;
   logic [QUIET_BITS-1:0] fabric_quiet;
+  logic                  fabric_seen;
 
   sync_bits #(.WIDTH(1)) u_sync_fabric (
     .clk (clk),
@@ -115,15 +118,23 @@ module clock_activity #(
     if (rst) begin
       fabric_toggle_prev <= fabric_toggle;
       fabric_quiet       <= QUIET_BITS'(LIMIT);
+      fabric_stopped     <= 1'b0;
+      fabric_seen        <= 1'b0;
     end else begin
       fabric_toggle_prev <= fabric_toggle;
       if (fabric_toggle != fabric_toggle_prev)
         fabric_quiet <= '0;
       else if (fabric_quiet != QUIET_BITS'(LIMIT))
         fabric_quiet <= fabric_quiet + 1'b1;
-    end
 
-  assign fabric_stopped = settled && fabric_quiet == QUIET_BITS'(LIMIT);
+      if (settled && fabric_quiet == QUIET_BITS'(LIMIT)) begin
+        fabric_stopped <= 1'b1;
+        fabric_seen    <= 1'b0;
+      end else if (fabric_stopped && !settled && change) begin
+        fabric_stopped <= !fabric_seen;
+        fabric_seen    <= 1'b1;
+      end
+    end
 
   // ==========================================================================
   // Edge count per window

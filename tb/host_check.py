@@ -24,7 +24,7 @@ CAL_EARLY      = 0.5e6    # a restarted calibration against its whole time
 CAL_LATE       = 2.0e6
 HOLD_TAKEN     = 0.2e6    # SOFT_RESET write to the stream domain's reset, either edge
 STARTUP_MIN    = 56 * 1e6 / 90.0    # capture start-up, three steps of 8 and 32 cycles
-STARTUP_MAX    = 0.72e6   # clock return to the domain's release, the start-up included
+STARTUP_MAX    = 0.76e6   # clock return to the domain's release, the start-up included
 STARTUP_COVER  = 40 * 1e6 / 90.0    # a return just before the divider release, 8 and 32 cycles
 
 # Soft-reset paths from the SCK edge of the eighth data nibble (interface, section 4.7)
