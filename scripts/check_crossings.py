@@ -146,8 +146,9 @@ RULES = [
     # Every other reset synchronizer must be driven by its own request flop,
     # so a LUT on one of those routes is an unknown crossing.
     Rule("C7", "reset", "pins", "clk_sys", r"^(?:u_resets\.u_sync_por_sys\.stage_|por_sys_)"),
-    Rule("C7", "reset", "clk_sys", "clk_bus clk_a clk_b",
-         r"^(?:u_resets\.u_sync_\w+\.stage_|rst_[ab]_|por_[ab]_|por_monitor_[ab]_|rst_bus_|por_bus_)",
+    Rule("C7", "reset", "clk_sys", "clk_bus clk_a clk_b lvds_a_clk lvds_b_clk",
+         r"^(?:u_resets\.u_sync_\w+\.stage_|rst_[ab]_|por_[ab]_|por_(?:monitor|fabric)_[ab]_"
+         r"|rst_bus_|por_bus_)",
          driver=r"^u_resets\.request_\w+_TRELLIS_FF_Q(?:_\d+)?$", driver_port="Q"),
     Rule("C7", "bit", "clk_bus", "clk_sys", r"^u_resets\.u_sync_hold\.stage\[0\]",
          driver=flop(r"hold_[ab]|hold_sys|u_host\.u_registers\.hold_bus"), driver_port="Q"),
@@ -155,8 +156,11 @@ RULES = [
          driver=r"^div_rst_[ab]_"),
     Rule("C8", "bit", "clk_sys", "pins", r"^u_phy_[ab]\.(?:u_clkdiv|u_eclksync)$",
          driver=r"^(?:div_rst|eclk_stop)_[ab]_"),
-    Rule("C9", "bit", "clk_a clk_b", "clk_sys", r"^u_mon_[ab]\.u_sync\.stage\[0\]",
+    # Clock monitors, forwarded and fabric clocks
+    Rule("C9", "bit", "lvds_a_clk lvds_b_clk", "clk_sys", r"^u_mon_[ab]\.u_sync\.stage\[0\]",
          driver=r"^u_mon_[ab]\.u_sync\.d_"),
+    Rule("C9", "bit", "clk_a clk_b", "clk_sys", r"^u_mon_[ab]\.u_sync_fabric\.stage\[0\]",
+         driver=r"^u_mon_[ab]\.u_sync_fabric\.d_"),
     *array_rules("C10", r"^u_sys\.u_table\.mem\.", "clk_sys clk_bus"),
     *array_rules("C11", r"^u_snip_[ab]\.g_lane\[\d+\]\.lane\.", "clk_a clk_bus"),
 

@@ -12,7 +12,8 @@ SPEC = ROOT / "doc" / "specification.rst"
 
 CLOCK = {"clk_a": "posedge $glbnet$clk_a", "clk_b": "posedge $glbnet$clk_b",
          "clk_sys": "posedge $glbnet$clk_sys", "clk_bus": "posedge $glbnet$clk_bus",
-         "qspi_sck": "posedge $glbnet$qspi_sck$TRELLIS_IO_IN", "pins": "<async>"}
+         "qspi_sck": "posedge $glbnet$qspi_sck$TRELLIS_IO_IN",
+         "lvds_a_clk": "posedge $glbnet$lvds_a_clk$TRELLIS_IO_IN", "pins": "<async>"}
 
 
 # ============================================================================
@@ -48,9 +49,16 @@ def good_nets():
                      ("u_sys.u_sync_control.stage[0]_TRELLIS_FF_Q", "M", "clk_sys", 2.7)]))
     nets.append(net("radio_sector_id[0]", "radio_sector_id[0]$tr_io", "O", "pins",
                     [("u_sys.u_sync_sector.stage[0]_TRELLIS_FF_Q", "M", "clk_sys", 2.4)]))
-    nets.append(net("u_mon_a.u_sync.d", "u_mon_a.u_sync.d_TRELLIS_FF_Q", "Q", "clk_a",
+    nets.append(net("u_mon_a.u_sync.d", "u_mon_a.u_sync.d_TRELLIS_FF_Q", "Q", "lvds_a_clk",
                     [("u_mon_a.u_sync.stage[0]_TRELLIS_FF_Q", "M", "clk_sys", 0.9)]))
+    nets.append(net("u_mon_a.u_sync_fabric.d", "u_mon_a.u_sync_fabric.d_TRELLIS_FF_Q", "Q",
+                    "clk_a", [("u_mon_a.u_sync_fabric.stage[0]_TRELLIS_FF_Q", "M", "clk_sys",
+                               1.1)]))
     nets += host_nets()
+    # Clock monitor's power-on synchronizer on the forwarded clock
+    nets.append(net("u_resets.request_monitor_a", "u_resets.request_monitor_a_TRELLIS_FF_Q", "Q",
+                    "clk_sys", [("u_resets.u_sync_monitor_a.stage_TRELLIS_FF_Q", "LSR",
+                                 "lvds_a_clk", 1.12)]))
     # Power-on synchronizer reached from the board reset pin on two routes,
     # and a stream reset synchronizer driven by its request flop in clk_sys
     nets.append(net("board_rst_n_LUT4_C_Z", "board_rst_n_LUT4_C", "F", "pins",
@@ -293,6 +301,13 @@ FAILING_CASES = [
     pytest.param(lambda: with_delay(0, [9.0, 9.1]), None,
                  ["C2 u_rec_fifo.u_sync_to_rd", "against 8.333 ns"],
                  [], id="gray_bound_exceeded"),
+    pytest.param(lambda: replace_net(good_nets(), "u_mon_a.u_sync.d", delay=[4.2, 4.3]), None,
+                 ["C9 into clk_sys", "against 4.167 ns"],
+                 [], id="monitor_bound_is_the_forwarded_period"),
+    pytest.param(lambda: replace_net(good_nets(), "u_mon_a.u_sync.d",
+                                     event=CLOCK["clk_bus"]), None,
+                 ["unknown crossing clk_bus -> clk_sys"],
+                 [], id="monitor_bit_from_another_clock"),
     pytest.param(lambda: with_delay(-3, [8.4, 8.5]), lambda: with_worst(2.32, 8.79),
                  ["C7 into clk_a", "against 8.333 ns"],
                  [], id="reset_bound_is_the_capturing_period"),
