@@ -12,7 +12,7 @@ the specification and the measured latencies. Rows DR-21 to DR-31 and DR-34 to D
 routed runs, the flow scripts and CI setup, the budgets, the release checks, the building of the
 units and the model runs, each shown with its failing case. Row DR-32 was found at the wrap of the
 sample index, which a top-level scenario reaches by loading the index in the testbench, and row
-DR-33 is a register rule of the host port that left an armed error injection in place. Rows DR-38 to DR-42 are the findings of the same kind of review of the change to 140 slots, made on its plan and the RTL it relies on, each shown with its failing case. Rows DR-43 to DR-45 were found later in the release work on the 140-slot image: by a probe scenario around a clk_a release, in a routed run, and by the tests of the floorplan check. Rows DR-46 to DR-51 come from the scenarios and budgets written for the points that release 1.1 left unchecked (clock stops and holds inside a capture start-up, a reset during a calibration, a one-slot sweep after a 140-slot sweep, the stamp's input path, a calibration request inside a DELAYF step), and MC-11 from the protocol model of the ranker's two shadows. Rows CR-1 to CR-12 come from the review of the calibration result block, made on the requirements, the specification and the interface only. Rows MC-1
+DR-33 is a register rule of the host port that left an armed error injection in place. Rows DR-38 to DR-42 are the findings of the same kind of review of the change to 140 slots, made on its plan and the RTL it relies on, each shown with its failing case. Rows DR-43 to DR-45 were found later in the release work on the 140-slot image: by a probe scenario around a clk_a release, in a routed run, and by the tests of the floorplan check. Rows DR-46 to DR-51 come from the scenarios and budgets written for the points that release 1.1 left unchecked (clock stops and holds inside a capture start-up, a reset during a calibration, a one-slot sweep after a 140-slot sweep, the stamp's input path, a calibration request inside a DELAYF step), and MC-11 from the protocol model of the ranker's two shadows. Rows CR-1 to CR-12 come from the review of the calibration result block, made on the requirements, the specification and the interface only. Rows RV-1 to RV-6 come from the review of the clock monitor ahead of ECLKSYNCB (DR-52), made on the requirements, the specification, the interface and the data formats, sections 3.1 to 3.2, only. Rows MC-1
 to MC-11 are the counterexamples of the protocol models (*Sweep Detector Specification*, section
 12.3), each given by an earlier rule of the RTL or of the specification as first written.
 
@@ -420,16 +420,16 @@ DR-51 A calibration request that reached the       low      A request also lower
       stepping began its own sweep at setting 1
       and was left one tap below the centre of its
       run.
-DR-52 A clock stop still in progress when a        medium   The monitor counts the forwarded clock   Planned (T-S46):
-      capture start-up restarts the edge clock,             ahead of ECLKSYNCB, divided by 16, and a startup_stops_a_full,
-      and back within about 90 ns of the restart,           gap or a stop in any phase of the        startup_stops_b_full and
-      released the stream domain with no divider            start-up or its probation sends the      startup_stop_restart, the 250 ns
-      release after the return. The monitor                 sequencer back to HELD (Sweep Detector   stop 100 ns after a first stop,
-      counted clk_a behind ECLKSYNCB and was held           Specification, section 9.4). Stops       on clock A and clock B
-      off while the edge clock was stopped, the             shorter than 44.4 ns may pass unseen and
-      stop detector needs 8 quiet cycles, and the           are assumed not to occur (Sweep Detector
-      gap rule waited for a first change. In                Interface, section 2.3). Not yet built.
-      startup_stops_a_full and
+DR-52 A clock stop still in progress when a        medium   The monitor counts the forwarded clock   startup_stops_a_full and
+      capture start-up restarts the edge clock,             ahead of ECLKSYNCB, divided by 16, and a startup_stops_b_full (each of
+      and back within about 90 ns of the restart,           gap in any phase of the start-up, or a   their 22 stops released after a
+      released the stream domain with no divider            loss in settling and the probation,      divider release that follows its
+      release after the return. The monitor                 sends the sequencer back to HELD (Sweep  return), startup_stops (run
+      counted clk_a behind ECLKSYNCB and was held           Detector Specification, section 9.4).    record startup-2026-12-23-stop-
+      off while the edge clock was stopped, the             Stops shorter than 44.4 ns may pass      at-restart). Planned (T-S46):
+      stop detector needed 8 quiet cycles, and the          unseen and are assumed not to occur      startup_stop_restart, the 250 ns
+      gap rule waited for a first change. In                (Sweep Detector Interface, section 2.3). stop 100 ns after a first stop,
+      startup_stops_a_full and                                                                       on clock A and clock B, in CI.
       startup_stops_b_full a 250 ns stop begins
       100 ns after a first stop returns and comes
       back 22 ns after settling begins. A deadline
@@ -516,6 +516,61 @@ CR-12 No scenario was named for a reset during a   low      The scenarios are na
                                                                                                      cal_results_lane_fail,
                                                                                                      host_calibrate_restart,
                                                                                                      host_map_edges
+
+RV-1  After the probation the stop detector still  medium   The stop detector flags 5 quiet cycles,  tb_clock_activity.sv (stop
+      needed 8 quiet clk_sys cycles, while the              so a stop of 44.4 ns or more is flagged  flagged within 110 ns, planted
+      pause rule of the start-up took 5. A 50 ns            whenever it comes, 49 to 89 ns after the fault slow_stop_flag with 8
+      stop in a running domain was flagged only             clock's last edge. A stop ends only at a cycles). Planned (T-S46): short
+      when a synchronizer resolved late, because            change within 4 cycles of the one        stops at the top level.
+      the 8-cycle rule sees every stop only from            before, so a slow clock reads as one
+      78 ns. The domain then ran through it with            long stop (Sweep Detector Specification,
+      no loss and no start-up, while the same stop          section 9.1).
+      inside a start-up ran the start-up again.
+RV-2  A pause of 5 to 7 quiet cycles inside a      low      The stop flag and the pause rule are one Not covered by a test of its
+      start-up ran the start-up again, but only             5-cycle rule, and a window in which the  own. Planned (T-S46).
+      the 8-cycle stop flag cancelled the                   stop flag rose decides nothing (Sweep
+      frequency window in progress. A 50 ns stop            Detector Specification, section 9.2).
+      takes one or two changes from a window that
+      counts 29 to 31, so the window can count 28
+      and raise a frequency loss after the
+      release, a second loss that holds the domain
+      for one or two more windows.
+RV-3  The interface gave the stop and restart rule low      Section 2.3 of the interface gives the   Not covered. No scenario reads
+      for stops inside a start-up, but still                rule once for every stop, the loss times RESTARTS and CLOCK_LOSSES around
+      flagged a loss only 78 to 122 ns after the            49 to 89 ns and 60 to 100 ns, and how    a stop inside a start-up.
+      last edge and did not say how such a stop             RESTARTS and CLOCK_LOSSES count stops    Planned (T-S46).
+      counts. For a first stop and a 250 ns stop            inside a start-up and a release
+      100 ns after its return the host could                withdrawn in its probation.
+      expect one loss or two, and one restart or
+      two. The RTL gives two losses and one
+      restart.
+RV-4  The specification gave neither the stop      low      The stop flag is high from power-on      reset_ctrl_tb.sv
+      flag's state at power-on nor whether the              until the clock is first seen, and gap   (test_reset_ctrl.py, power-on
+      pause rule can throw back the first start-            stays low until then, so the first       order). A clock that starts late
+      up, which begins in cycle 1, and the order            start-up keeps its timing. A clock not   was not run on this RTL (tb-
+      of section 3.1 left out the monitor's                 seen when settling begins sends the      fourstate-no-a and tb-fourstate-
+      divider reset on the forwarded clock. For             sequencer back to HELD, which waits for  no-b keep one absent).
+      clock A starting 0.3 us after por_sys falls,          it (Sweep Detector Specification,
+      in settling, a reader could not tell whether          sections 3.1 and 9.4, Sweep Detector
+      the domain is released in cycle 58 or after           Interface, sections 4.7 and 5).
+      a start-up that follows the clock's first
+      edges.
+RV-5  With the monitor ahead of ECLKSYNCB, an edge medium   A divide-by-8 counter on the fabric      Not covered. The ECP5 simulation
+      clock or CLKDIVF that fails to start again            clock is checked once the domain is      models always start again, so a
+      after a start-up leaves clk_a still while             released and its probation has passed. A test must hold clk_a still by
+      the forwarded clock runs. lost stays low,             bit that has not changed for 6 clk_sys   force (Sweep Detector
+      the domain stays released with no samples,            cycles is a loss, held until the         Specification, section 13).
+      the stream's slots close at the backstop              forwarded clock has changed twice, so
+      timeout, and the start-up never runs again.           one stop gives one loss (Sweep Detector
+                                                            Specification, section 9.1).
+RV-6  Crossing rows C7 and C9 named neither the    low      Rows C7 and C9 name them and             make pnr crossing check,
+      monitor's power-on synchronizers on                   scripts/check_crossings.py has their     test_check_crossings.py, make
+      lvds_a_clk, lvds_b_clk, clk_a and clk_b nor           rules, with C9 bounded at 4.167 ns. The  ooc for clock_activity and
+      the fabric divider's bit into clk_sys, so             LPF's port constraints time the          reset_ctrl at 320 MHz (run
+      the crossing check of make pnr would report           forwarded clock logic at 240 MHz (Sweep  record startup-2026-12-23-stop-
+      those routed paths as unknown crossings. No           Detector Specification, sections 2.1 and at-restart).
+      timing target was given for the logic on the          2.2).
+      forwarded clock.
 
 MC-1  A clk_sys reset clears the ownership state   medium   Ownership is cleared at power-on only.   rtl_owner_reset (make
       and moves the host buffer while the host                                                       model-rtl), ownership,

@@ -204,37 +204,46 @@ during its power-on calibration.
 2.3 Clock stop
 --------------
 
-Either forwarded clock may stop while the radio retunes, and restart at any phase. The image
-detects the stop, holds the stream's domain in reset, keeps its tables and resumes capture within
-10 us of the clock's return without a host reset and without a training pattern (*Sweep Detector
-Specification*, sections 9 and 10.5). The resume is counted at 0.79 us for clock A and about
-0.89 us for clock B. The top-level testbench measures 767 to 793 ns for clock A (scenarios
-stop_a_last, stop_a_latest, host_clock) and 859 to 889 ns for clock B (stop_b_last, dr5_phase) on
-the RTL of commit d135aab, and 1.81 us and 1.90 us after clock A and clock B come back from 100 MHz
-and 140 MHz (host_clock). Samples are lost from the stop until the resume, and the slots of frames
-in that time are completed with lost records (clock A) or miss records (clock B). A frame found in
-the first samples after the resume, before its stream has had data for the whole noise window
-ahead of the frame, gives a detect record with SNR code 0 (*Sweep Detector Specification*, section
-4.3).
+Either forwarded clock may stop while the radio retunes, and restart at any phase. The image detects
+the stop, holds the stream's domain in reset, keeps its tables and resumes capture within 10 us of
+the clock's return without a host reset and without a training pattern (*Sweep Detector
+Specification*, sections 9 and 10.5). The resume is counted at 0.82 us for clock A and about 0.92 us
+for clock B. The top-level testbench measures 811 to 833 ns for clock A (scenarios stop_a_last,
+stop_a_latest, host_clock, release_frame_start) and 892 to 918 ns for clock B (stop_b_last,
+dr5_phase) on the RTL of commit a26bc7e, and 1.81 us and 1.90 us after clock A and clock B come back
+from 100 MHz and 140 MHz (host_clock). Samples are lost from the stop until the resume, and the
+slots of frames in that time are completed with lost records (clock A) or miss records (clock B). A
+frame found in the first samples after the resume, before its stream has had data for the whole
+noise window ahead of the frame, gives a detect record with SNR code 0 (*Sweep Detector
+Specification*, section 4.3).
 
-A clock counts as lost while it is stopped, from 78 to 122 ns after its last edge, or while its last
-whole 1 us window counted other than 29 to 31 edges of the forwarded clock divided by 16. A
-forwarded clock from 232 to 248 MHz never does that, and one below 224 MHz or from 256 to 720 MHz
-always does. Each loss sets
-the stream's sticky loss flag (STATUS bit 9 or 10), increments its count in CLOCK_LOSSES and sets
-IRQ_STATUS bit 1 or 2. CLOCK_EDGES shows the edge counts of the last window. A clock that returns
-from a stop is taken back at once and judged by its first whole window, and a clock that ran off its
-frequency is taken back after one whole good window.
+A clock counts as lost while it is stopped, from 49 to 89 ns after its last edge (100 ns when a
+synchronizer resolves late) until 60 to 100 ns after its first edge back, or while its last whole 1
+us window counted other than 29 to 31 edges of the forwarded clock divided by 16. A forwarded clock
+from 232 to 248 MHz never does that, and one below 224 MHz or from 256 to 720 MHz always does. A
+clock also counts as lost when its stream's domain is running and the fabric clock stands still
+although the forwarded clock runs, which an edge clock or divider that fails to start again would
+cause. Each loss sets the stream's sticky loss flag (STATUS bit 9 or 10), increments its count in
+CLOCK_LOSSES and sets IRQ_STATUS bit 1 or 2. CLOCK_EDGES shows the edge counts of the last window. A
+clock that returns from a stop is taken back at once and judged by its first whole window, and a
+clock that ran off its frequency is taken back after one whole good window.
 
-The clock monitor counts the forwarded clock ahead of the edge clock gate, so it watches the
-radio's clock through the whole capture start-up. A stop of 44.4 ns or more that begins or ends
-during the start-up after a return, or in the first 133 ns after its release, makes the start-up run
-again once the clock is back, so the domain is released only after a whole start-up that follows
-the last return (*Sweep Detector Specification*, section 9.4). This holds also for a stop that is
-still in progress when the start-up restarts the edge clock, however soon after the restart it
-returns. Capture then resumes within the times above, counted from that last return. A stop shorter
-than 44.4 ns may pass unseen, and the radio is assumed not to stop its clock for less than that
-(assumed figure).
+Every stop of 44.4 ns or more is seen, whenever it comes, and counts as one loss. The stream's
+domain is then released only through a whole capture start-up that begins after the clock's last
+return. A stop that begins or ends during a start-up, or in the first 133 ns after its release,
+sends the start-up back to its beginning, and the start-up runs again once the clock is back. This
+holds also for a stop that is still in progress when the start-up restarts the edge clock, however
+soon after the restart it returns, because the clock monitor counts the forwarded clock ahead of the
+edge clock gate (*Sweep Detector Specification*, section 9.4). Capture then resumes within the
+times above, counted from the last return. A stop shorter than 44.4 ns may pass unseen, and the
+radio is assumed not to stop its clock for less than that (assumed figure).
+
+RESTARTS counts for stream A every release of the ``clk_a`` domain after the first since power-on,
+and for stream B the recentring of its crossing that follows each release of ``clk_b``. A start-up
+that a stop sends back before the release counts nothing. A release withdrawn in its first 133 ns
+may count once, when the domain had already left reset, and the release after the next start-up
+counts again. CLOCK_LOSSES counts a second stop inside a start-up as a second loss when the loss of
+the first had ended, 60 to 100 ns after its return, and such a stop adds at most one restart.
 
 A stream that is still calibrating when its clock stops does not resume without training. Its
 calibration starts again after the clock returns (section 2.2), and capture resumes only when that
@@ -685,8 +694,9 @@ stream released       4 ``clk_sys`` edges, then 2 edges of    108 to 161 ns 115.
                       the stream's clock                                    158.3 ns           host_resets
 start-up after lift   55 more ``clk_sys`` cycles for the      719 to 772 ns 742.2 and 749.1 ns hold_at_resume
                       capture start-up
-lifted during a stop  released by the clock's return          0.72 us after 684 ns after the   hold_at_resume
-                      (section 2.3)                           the return    return
+lifted during a stop  released by the clock's return          0.76 us after 718 ns after the   hold_at_resume
+                      (section 2.3)                           the return    return (commit
+                                                                            a26bc7e)
 ===================== ======================================= ============= ================== ===============
 
 The stream release of the table applies when the stream's clock is good at the lift and no
@@ -703,12 +713,14 @@ A capture start-up runs after power-on and after a clock returns. A hold that ar
 not stop it. The sequencer looks at the hold only at the end of the 32 settling cycles, and if the
 hold is set then, the domain stays in reset. The release after the lift then takes the stream path
 of the table, because the start-up has already restarted the divider. A hold lifted again before the
-end of settling has no effect. A hold of ``clk_sys`` leaves the start-up alone, because the
-sequencers are cleared by the power-on reset only. hold_at_resume sets a hold in the settling cycles
-of a start-up for stream A and for stream B. startup_holds sets holds of both streams in the first
-24 cycles and lifts one of stream A again before the end of settling. A hold also cuts short a
-calibration of its stream, which starts again from the first lane at the release (section 2.2),
-as calibration_holds shows for both streams.
+end of settling has no effect. A clock stop during the start-up sends it back to its beginning
+(section 2.3), and a hold that is set at that time keeps it from starting again until the lift, so
+the release after the lift then takes the start-up path of the table. A hold of ``clk_sys`` leaves
+the start-up alone, because the sequencers are cleared by the power-on reset only. hold_at_resume
+sets a hold in the settling cycles of a start-up for stream A and for stream B. startup_holds sets
+holds of both streams in the first 24 cycles and lifts one of stream A again before the end of
+settling. A hold also cuts short a calibration of its stream, which starts again from the first lane
+at the release (section 2.2), as calibration_holds shows for both streams.
 
 While ``clk_a`` is held, both receive chains are stopped and the sweep scheduler sees the domain
 down. Every window that is open when the hold takes effect, and every window that a frame start
@@ -872,7 +884,7 @@ Condition                                         Words of the stream
 stream's domain in reset, by a clock loss, a      0 in all 16 words, from at most 3 ``clk_bus``
 SOFT_RESET hold or power-on                       cycles after the domain's reset is asserted
 stream's clock stopped, loss not yet detected     the last values, held
-(up to 122 ns)
+(up to 100 ns)
 stream's domain released                          each word 0 until it has been rewritten, at
                                                   most 2 us (estimate) after the release
 ``clk_bus`` reset and up to 2 us after it         each word 0 until it has been rewritten,
@@ -932,9 +944,14 @@ soft reset of a domain whose clock is stopped  Asserted 3 clk_sys edges after SO
                                                through the capture start-up for a clock that returned
                                                (section 4.7).
 soft reset during a capture start-up           The start-up runs to its end, and the hold is obeyed
-                                               after its settling cycles (section 4.7).
+                                               after its settling cycles (section 4.7). If a clock
+                                               stop sends the start-up back, the hold keeps it from
+                                               starting again until the lift.
+clock stop during a capture start-up           The start-up goes back to its beginning and runs
+                                               again after the clock's return. The stop counts in
+                                               CLOCK_LOSSES (section 2.3).
 calibration request with the clock stopped     Refused and counted in WRITES_REFUSED once the domain's
-                                               reset is seen in clk_bus, from 78 to 122 ns after the
+                                               reset is seen in clk_bus, from 49 to 100 ns after the
                                                last edge and a few cycles more. A request written
                                                before that is performed without a count, waits in the
                                                crossing for an edge and is dropped by the pair reset

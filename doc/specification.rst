@@ -83,15 +83,17 @@ following table.
 ============ ======================================= ========= ========= ===========================
 Clock        Source                                  Frequency Period    Logic
 ============ ======================================= ========= ========= ===========================
-lvds_a/b_clk forwarded clock at its input buffer     240 MHz   4.167 ns  clock monitor counter and
+lvds_a/b_clk forwarded clock at its input buffer     240 MHz   4.167 ns  clock monitor divider and
                                                                          its reset synchronizer
 eclk_a/b     forwarded clock through ECLKSYNCB       240 MHz   4.167 ns  IDDRX2F only
 clk_a        CLKDIVF of eclk_a                       120 MHz   8.333 ns  capture A, read side of the
                                                                          B crossing, both receive
                                                                          chains, windows, sample
-                                                                         histories, snippet writers
+                                                                         histories, snippet writers,
+                                                                         fabric divider of monitor A
 clk_b        CLKDIVF of eclk_b                       120 MHz   8.333 ns  capture B, write side of
-                                                                         the B crossing
+                                                                         the B crossing, fabric
+                                                                         divider of monitor B
 clk_sys      EHXPLLL CLKOP                           90 MHz    11.111 ns scheduler, tables, ranker,
                                                                          beam-select, radio control,
                                                                          ownership, clock monitors,
@@ -108,7 +110,9 @@ qspi_sck     host                                    50 MHz    20.000 ns QSPI sh
 The PLL takes the 30 MHz reference with CLKI_DIV 1 and CLKFB_DIV 3, fed back from CLKOP, so the
 VCO runs at 30 MHz x 3 x 8 = 720 MHz, inside the 400 to 800 MHz range. CLKOP divides by 8
 (90 MHz) and CLKOS by 12 (60 MHz). Every pair of clocks other than ``clk_a`` and ``clk_b`` is
-treated as asynchronous, ``clk_sys`` and ``clk_bus`` included.
+treated as asynchronous, ``clk_sys`` and ``clk_bus`` included. The port constraints time the
+monitor's divider and reset synchronizer on ``lvds_a_clk`` and ``lvds_b_clk`` against 240 MHz,
+the rate of the forwarded clock itself.
 
 Because ``clk_a`` runs both receive chains, a loss of clock A stops detection on both streams,
 while a loss of clock B stops stream B only. SCK runs only while the host transfers, so no logic in
@@ -145,16 +149,17 @@ C6  sector ID pins to clk_sys    u_sys            two flops, taken one cycle aft
                                                   synchronized frame-start edge while
                                                   the pins are stable
 C7  power-on, holds and capture  u_resets         reset_sync, asserted asynchronously,    one period  built
-    ready to every domain                         released through two flops, its input   of the
-                                                  from one request flop in clk_sys set    domain
-                                                  by the power-on reset, holds through
+    ready to every domain, the                    released through two flops, its input   of the
+    monitors' power-on resets to                  from one request flop in clk_sys set    domain
+    lvds_a/b_clk and clk_a/b                      by the power-on reset, holds through
                                                   two flops into clk_sys
 C8  capture start-up, clk_sys to u_resets         ECLKSYNCB STOP and CLKDIVF RST from     11.111 ns   built
     the capture primitives                        registers, each step held 8 cycles
-C9  forwarded clocks to clk_sys  u_mon_a, u_mon_b divide-by-16 counter on the forwarded   8.333 ns    built
-    (clock monitors)                              clock ahead of ECLKSYNCB, cleared at
-                                                  power-on only, MSB through two flops
-                                                  in clk_sys
+C9  forwarded and fabric clocks  u_mon_a, u_mon_b divide-by-16 counter on the forwarded   4.167 ns    built
+    to clk_sys (clock monitors)                   clock ahead of ECLKSYNCB and
+                                                  divide-by-8 counter on clk_a or clk_b,
+                                                  each cleared at power-on only, each
+                                                  MSB through two flops in clk_sys
 C10 tables, clk_sys to clk_bus   u_sys.u_table    dual-clock EBR, write port in clk_sys,  no path     built
                                                   read port in clk_bus, the host reads    through
                                                   only the host buffer, whose owner is    the array
@@ -324,8 +329,9 @@ Step Reset                            Released                              Cond
      ``por_a``, ``por_b``
 3    ``rst_sys``                      ``clk_sys`` cycle 3                   step 2
 4    ``rst_bus``, ``por_bus``         2 ``clk_bus`` edges after step 2      step 2
-5    ``por_a``, ``por_b``, clock      2 edges of the stream clock after     the stream clock runs
-     monitor resets                   step 2
+5    ``por_a``, ``por_b``, clock      2 edges of the stream clock, or of    the stream clock runs
+     monitor resets                   the forwarded clock for the
+                                      monitor's divider, after step 2
 6    capture start-up, A and B        ``clk_sys`` cycles 1 to 56: edge      ``por_sys`` low
                                       clock stopped, CLKDIVF reset and
                                       released (3 x 8 cycles), 32 cycles
@@ -335,6 +341,13 @@ Step Reset                            Released                              Cond
                                       one more for the unit copies
                                       (about 0.66 us after step 1)
 ==== ================================ ===================================== ========================
+
+The clock monitor's stop flag is high from the power-on reset until the forwarded clock has been
+seen, 60 to 100 ns after the monitor's divider leaves reset, and its ``gap`` output stays low until
+then (section 9.4). The first start-up therefore begins in cycle 1 without waiting for the clock,
+and the release keeps the timing of the table. A forwarded clock that has not been seen when
+settling begins (cycle 25) sends the sequencer back to its held state, where it waits for the clock,
+and the whole start-up then runs after the clock's first edges.
 
 3.2 Reset of one domain alone
 -----------------------------
@@ -1443,8 +1456,9 @@ clock A or B changed, and bit 3 by a double error on a host table read. The firs
 ========================
 
 Each forwarded clock has a monitor (``clock_activity``, ``u_mon_a`` and ``u_mon_b``) in
-``clk_sys``, with a stop detector and a frequency check. Its output ``lost`` is high while the clock
-is stopped or off its frequency, and it holds the stream's domain in reset through the capture
+``clk_sys``, with a stop detector, a frequency check and a check of the fabric clock. Its output
+``lost`` is high while the clock is stopped or off its frequency, or while the fabric clock stands
+still in a running domain, and it holds the stream's domain in reset through the capture
 sequencer, while the tables, the ranker and the calibration are kept. The monitors are cleared by
 the power-on reset of ``clk_sys`` only, so a ``clk_sys`` reset alone reports no loss.
 
@@ -1459,9 +1473,28 @@ only, through a reset synchronizer of its own on the forwarded clock, so it runs
 its clock returns. The divided clock's half period (33.3 ns) is three ``clk_sys`` cycles, the same
 as that of ``clk_a`` divided by eight, so two flops sample every level and only forwarded clocks
 above 720 MHz could alias. The detector flags a stop when the synchronized bit has not changed for
-8 ``clk_sys`` cycles. A running clock changes the bit every 3 cycles and is never flagged. A stop is
-flagged 78 to 122 ns after the clock stops, one cycle more if the synchronizer resolves late
-(counted).
+5 ``clk_sys`` cycles (55.6 ns). A running clock changes the bit every 3 cycles, or every 2 to 4
+when a synchronizer resolves late, and is never flagged. The stop ends at a change that follows the
+change before it within 4 cycles, which is the second change of a returned clock. A clock too slow
+for that therefore reads as one long stop, and not as a stop at every half period of the bit.
+
+A stop is flagged 49 to 89 ns after the clock's last edge, because the bit's last change comes up to
+7 forwarded clock periods (29.2 ns) before that edge, and one ``clk_sys`` cycle later if the
+synchronizer resolves late (counted). After a return the flag falls 60 to 100 ns after the first
+edge, at the bit's second change. The stop flag is high from the power-on reset of ``clk_sys``
+until the clock is first seen, so a stream whose clock never starts stays in reset (section 3.1).
+The same detector serves the stop rule of a running domain and the pause rule of the start-up
+(section 9.4), so the lengths of the table in that section hold for every stop.
+
+The fabric clock is checked as well, because an edge clock or CLKDIVF that fails to start again
+leaves the forwarded clock running. A 3-bit counter on ``clk_a`` (or ``clk_b``), cleared by its own
+power-on synchronizer, divides it by eight, and its most significant bit crosses into ``clk_sys``
+through two flops. Once the sequencer has released the domain and its probation has passed
+(``settled``, section 9.4), a bit that has not changed for 6 ``clk_sys`` cycles raises the fabric
+flag, which is part of ``lost``. The flag holds until the forwarded clock's bit has changed twice
+after the sequencer has left its running phase, so a stop of the forwarded clock that the fabric
+check sees a cycle or two before the stop detector gives one loss, not two. The capture start-up
+then runs again, as after any loss.
 
 9.2 Frequency check
 -------------------
@@ -1486,14 +1519,18 @@ Clock frequency                                 Verdict of a whole window
 
 The plan asked for every clock below 108 MHz or above 132 MHz to be rejected, which the ranges above
 meet. A window decides only when it is whole, so a window in which the stop detector fired
-changes nothing. A whole window outside 29 to 31 sets the monitor's bad flag, and a whole good
-window clears it.
+changes nothing. The stop detector fires on every pause that the start-up's pause rule sees, so
+such a pause also cancels the window in progress and cannot add a frequency loss after the
+start-up. A whole window outside 29 to 31 sets the monitor's bad flag, and a whole good window
+clears it. A clock below 72 MHz may read as stopped rather than off its frequency, and one
+below 60 MHz always does, and in either case the clock is lost.
 
 9.3 Loss flags and counts
 -------------------------
 
-``lost`` is the stop flag or the bad flag, and it starts high after the power-on reset, so
-power-on raises no loss. ``loss_event`` is a one-cycle pulse at each rise of ``lost``. The top level
+``lost`` is the stop flag, the bad flag or the fabric flag, and it starts high after the power-on
+reset, so power-on raises no loss. Every stop that the detector flags is a loss, also one inside a
+capture start-up. ``loss_event`` is a one-cycle pulse at each rise of ``lost``. The top level
 keeps in ``clk_sys``, per stream, a sticky loss flag set by ``loss_event`` (STATUS bits 9 and 10) and
 an 8-bit loss count that wraps (CLOCK_LOSSES). A write of CONTROL bit 3 clears both flags, and a
 ``clk_sys`` reset clears flags and counts. A loss also sets IRQ_STATUS bit 1 or 2 through the
@@ -1504,32 +1541,32 @@ while stream B is also live in ``clk_a``.
 ----------
 
 A stop clears the bad flag, so a clock that returns after a stop is taken back at once. ``lost``
-falls at its first change, the capture start-up sequence of section 3.1 runs and releases the
-domain reset, and the clock is judged again by its first whole window. A clock that ran off its
-frequency without stopping is taken back after one whole good window, and the start-up sequence
-then runs in the same way. A clock that returns from a stop at a wrong frequency is therefore
-released, and held again by its first whole window, which is a second loss.
+falls at the second change of its divided bit, the capture start-up sequence of section 3.1 runs and
+releases the domain reset, and the clock is judged again by its first whole window. A clock that ran
+off its frequency without stopping is taken back after one whole good window, and the start-up
+sequence then runs in the same way. A clock that returns from a stop at a wrong frequency is
+therefore released, and held again by its first whole window, which is a second loss.
 
 The start-up sequence itself stops the edge clock for 24 ``clk_sys`` cycles. The monitor counts
 the forwarded clock ahead of ECLKSYNCB (section 9.1), so the sequence's own stop is not seen as a
 loss, and the monitor keeps watching the radio's clock for the whole sequence.
 
 A stop can also begin or end inside a start-up. The sequencer therefore also takes the monitor's
-``gap`` output, which is the pause rule of the start-up. ``gap`` is high while the synchronized bit
-has not changed for 5 ``clk_sys`` cycles (55.6 ns), once the clock has been seen after power-on,
-while a running clock changes it at least every 4 cycles. A gap or a stop in any phase from
-``CLOCK_STOPPED`` to the 12th ``clk_sys`` cycle after the release (``PROBATION``, longer than the
-122 ns in which a stop is flagged) sends the sequencer back to ``HELD`` with the start-up due.
-``HELD`` starts it again only once the clock has changed, so the whole start-up, with its divider
-reset and its edge clock restart, runs after the last return. The release is withdrawn in the same
-cycle, so a pause that begins in the last settling cycles ends the release before the domain's
-synchronizer has seen two edges of the returned clock. No timing of a plain stop, hold or power-on
-changes.
+``gap`` output, which is the pause rule of the start-up. ``gap`` is the stop flag of section 9.1
+once the clock has been seen after power-on, so it rises after 5 quiet ``clk_sys`` cycles and falls
+at the second change after the return. A gap in any phase from ``CLOCK_STOPPED`` on, or ``lost``
+during settling and the first 12 ``clk_sys`` cycles after the release (``PROBATION``, longer than
+the 100 ns in which a stop is flagged), sends the sequencer back to ``HELD`` with the start-up due.
+``HELD`` starts it again only once ``gap`` and ``lost`` are low, so the whole start-up, with its
+divider reset and its edge clock restart, runs after the last return. The release is withdrawn in
+the same cycle, so a pause that begins in the last settling cycles ends the release before the
+domain's synchronizer has seen two edges of the returned clock. A SOFT_RESET hold that is set when
+the sequencer goes back to ``HELD`` keeps it there, and the start-up then runs at the lift.
 
 A pause seen while the edge clock is stopped sends the sequencer to ``HELD``, which lowers
 ``eclk_stop`` and ``div_rst``, so ECLKSYNCB may open and CLKDIVF leave reset while the clock is
 still stopped. This does no harm, because the whole start-up runs again after the return. A stop
-raises ``gap`` 44 to 100 ns after it begins, counted from the clock's last edge and not from the
+raises ``gap`` 49 to 100 ns after the clock's last edge, counted from that edge and not from the
 edge clock's restart, so a stop that is still in progress at the restart is seen however little of
 it lies after the restart.
 
@@ -1548,12 +1585,17 @@ or more
 11.1 ns or less                   never
 ================================= ===========================================================
 
-A stop shorter than 44.4 ns is therefore not a stop under the pause rule, and the radio is assumed
-to stop its clock for longer (*Sweep Detector Interface*, section 2.3). The bound is set by the
-rate of the divided clock and the sampling in ``clk_sys``, and it cannot be lowered by a longer
-watch. A stop that lies wholly in ``HELD`` before the start-up begins is waited for there, and a
-stop after the probation is a plain stop of section 9.1, which must last 78 ns or more to be
-flagged.
+The same lengths hold for a stop after the probation, which the stop detector of section 9.1
+flags by the same rule, and a stop that lies wholly in ``HELD`` before the start-up begins is
+waited for there.
+
+One bound remains. A stop shorter than 44.4 ns is not a stop under these rules and may pass
+unseen, and the radio is assumed to stop its clock for longer (*Sweep Detector Interface*, section
+2.3). The bound is set by the half period of the divided bit and the sampling in ``clk_sys``, and a
+longer watch cannot lower it. Dividing the forwarded clock by 8 instead of 16 would halve it, but
+the bit's half period would then be 1.5 ``clk_sys`` cycles, which two flops cannot sample at every
+level. What such a short stop does to ECLKSYNCB and CLKDIVF in the device is not known, because
+their stop synchronization is not described in the documents read.
 
 Before this rule, the monitor counted ``clk_a`` behind ECLKSYNCB, and the sequencer's
 ``eclk_stop`` held the stop detector off while the edge clock was stopped. The gap rule started
@@ -1738,13 +1780,13 @@ are given in the following table (counted from the RTL unless marked).
 =============================================================== ===================
 Step                                                            Time
 =============================================================== ===================
-first change of the divided clock, synchronized, lost falls     at most 0.067 us
+second change of the divided clock, synchronized, lost falls    at most 0.100 us
 capture start-up sequence, three steps of 8 clk_sys cycles      0.267 us
 settling, 32 clk_sys cycles                                     0.356 us
 request flop and reset_sync release, 1 clk_sys + 2 clk_a        0.028 us
 capture refill, calibration kept (8 clk_a cycles)               0.067 us
 B crossing fill to its start level (stream B only)              about 0.1 us (estimate)
-total                                                           0.79 us (A), about 0.89 us (B)
+total                                                           0.82 us (A), about 0.92 us (B)
 =============================================================== ===================
 
 The frequency check does not lengthen this, because a stop clears its verdict and the monitor
@@ -1755,13 +1797,15 @@ most two windows (2 us) after it is back on frequency, plus the same start-up, a
 and 2.8 us for B (counted). The request flop of section 3.1 takes the place of the ready register
 that released the domain before, so the counted steps are unchanged by it.
 
-The top-level testbench measures capture following the sent stream again 767 to 793 ns after
-clock A returns from a stop (stop_a_last, stop_a_latest, host_clock), 859 to 889 ns after clock B
-returns (stop_b_last, dr5_phase), and 1.81 us and 1.90 us after clock A and clock B come back from
-100 MHz and 140 MHz (host_clock), against the 10 us limit, on the RTL of commit d135aab. Detection of the first complete frame needs its 258
-samples and the receive pipeline on top, and the DC removal of stream A starts again from zero
-after a ``clk_a`` reset. Its time constant of 1024 blocks (8.5 us) does not delay capture, but a
-large DC offset at the input reduces the detection margin of the first frames.
+The top-level testbench measures capture following the sent stream again 811 to 833 ns after clock A
+returns from a stop (stop_a_last, stop_a_latest, host_clock, release_frame_start), 892 to 918 ns
+after clock B returns (stop_b_last, dr5_phase), and 1.81 us and 1.90 us after clock A and clock B
+come back from 100 MHz and 140 MHz (host_clock), against the 10 us limit, on the RTL of commit
+a26bc7e. The measured times exceed the count by up to 15 ns, because the table leaves out the held
+cycle before the first step and the unit copies of the reset (section 3.1). Detection of the first
+complete frame needs its 258 samples and the receive pipeline on top, and the DC removal of stream A
+starts again from zero after a ``clk_a`` reset. Its time constant of 1024 blocks (8.5 us) does not
+delay capture, but a large DC offset at the input reduces the detection margin of the first frames.
 
 10.6 Memories and multipliers
 -----------------------------
@@ -2654,7 +2698,8 @@ points, each for the reason given.
 - The clock monitor counts the forwarded clock ahead of ECLKSYNCB, not ``clk_a``. Counting
   ``clk_a``, the start-up's own stop raised a loss, which with the frequency window held the domain
   for about 4.8 us, and once that stop was ignored a radio stop in progress at the edge clock's
-  restart could pass unseen (section 9.4).
+  restart could pass unseen (section 9.4). The monitor checks ``clk_a`` only after the release,
+  for an edge clock or divider that fails to start again.
 - The board reset and the PLL lock meet only at the power-on synchronizer of ``clk_sys``, and every
   other reset synchronizer is driven by a request flop of its own in ``clk_sys``. The plan's
   combined reset term was a LUT that nothing placed, and its route into the ``clk_b`` synchronizer
@@ -2883,9 +2928,8 @@ The following points are not met or not yet shown. Each is also in the design re
   limited to -7 to +6 bit periods, one bit narrower on each side than the 16 delay settings.
   Taking for lanes 1 to 15 the run nearest lane 0's tap is not built, and no scenario has two eyes
   in one sweep or a skew at the ends of that range (CR-1).
-- The clock monitor on the forwarded clock ahead of ECLKSYNCB and the pause rule over the whole
-  start-up (section 9.4) are not yet built. Until they are, a stop that is still in progress at the
-  edge clock's restart and returns within about 90 ns of it is not seen, and startup_stops_a_full
-  and startup_stops_b_full fail on it as expected. That the input buffer of each forwarded clock
-  drives the monitor's counter as well as ECLKSYNCB is not yet shown in a routed run of the whole
-  image (DR-52).
+- A stop of a forwarded clock shorter than 44.4 ns may pass unseen by the clock monitor and the
+  pause rule of the start-up (section 9.4). The image relies on the radio not stopping its clock
+  for less than that, an assumed figure of *Sweep Detector Interface*, section 2.3 (DR-52).
+- The fabric clock check of section 9.1 has no top-level scenario, because the simulation models
+  of ECLKSYNCB and CLKDIVF always start again (RV-5).

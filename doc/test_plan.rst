@@ -196,10 +196,14 @@ T-U8  Clock monitor                            Stop detection, domain held and t
       (tests/flow/test_reset_ctrl.py,          rerun on return, a clk_sys reset alone leaving the       (make
       tests/unit/monitor/                      streams running (DR-20). Frequency check at 0, 60, 107,  unit-monitor,
       tb_clock_activity.sv)                    114, 120, 126, 133 and 180 MHz and 120 MHz +-200 ppm,    Icarus and
-                                               a stop shorter than a window, the start-up's own stop    Verilator)
-                                               ignored, and a clk_sys reset alone, checking the
-                                               verdict of every whole window, lost and loss_event,
-                                               with an ideal and a skewed synchronizer (DR-3).
+                                               given at the fabric clock with the forwarded clock at    Verilator)
+                                               twice that, a stop shorter than a window, a stop as long
+                                               as the start-up's own stop of the edge clock, which must
+                                               be flagged within 110 ns like any stop, and a clk_sys
+                                               reset alone, checking the verdict of every whole window,
+                                               lost and loss_event, with an ideal and a skewed
+                                               synchronizer (DR-3, RV-1). The fabric clock check is
+                                               tied off in this testbench (RV-5).
 T-U9  Quad-SPI target                          Read X then Y with one SCK period of CS_n high, a read   exists
       (tests/unit/host/tb_qspi_target.sv)      cut after one nibble anywhere, a burst cut mid-word, a   (make
                                                write followed half a period later by CS_n rise and at   unit-host)
@@ -510,13 +514,13 @@ T-S29 host_calibrate_hold,           A calibration request for both streams, the
                                      calibrated 1 during a calibration and on a calibration
                                      that ends 32 us early.
 T-S30 startup_stops,                 A second stop of clock A or B placed by the testbench a  exists,
-      startup_stops_a_full,          given number of clk_sys cycles after the capture         the two full
-      startup_stops_b_full           sequencer enters settling in the start-up that a first   scenarios
-                                     stop of 1.5 us began: 80, 150 and 250 ns from settling   expected to
-                                     cycles 1, 16 and 31, and stops of 150 and 250 ns after   fail on one
-                                     the clock ran 40 and 100 ns past the first stop (all     stop each
-                                     eleven per clock in the full-length pair, five cases in
-                                     CI). The checker prints for every stop whether the
+      startup_stops_a_full,          given number of clk_sys cycles after the capture         all three
+      startup_stops_b_full           sequencer enters settling in the start-up that a first   pass (run
+                                     stop of 1.5 us began: 80, 150 and 250 ns from settling   record
+                                     cycles 1, 16 and 31, and stops of 150 and 250 ns after   startup-
+                                     the clock ran 40 and 100 ns past the first stop (all     2026-12-23-
+                                     eleven per clock in the full-length pair, five cases in  stop-at-
+                                     CI). The checker prints for every stop whether the       restart)
                                      monitor flagged it, the divider release and edge clock
                                      restart after the return, the release and the resume
                                      time. Unless the domain ran through a stop that was not
@@ -524,15 +528,15 @@ T-S30 startup_stops,                 A second stop of clock A or B placed by the
                                      release that comes after the clock's return, with the
                                      edge clock restarted after it and no stop of the clock
                                      from that restart to the release, and no release may
-                                     come sooner than 40 clk_sys cycles after a return
-                                     (Sweep Detector Specification, section 9.4). Words and
-                                     records are compared with the model and the resume must
-                                     fall within 10 us. The 250 ns stop 100 ns past the first
-                                     is still in progress at the edge clock's restart and
-                                     returns about 20 ns after it, the case that the
-                                     specification lists as not seen by the monitor, so
-                                     startup_stops_a_full and startup_stops_b_full fail on it
-                                     and on the first stop's release that follows it.
+                                     come sooner than 40 clk_sys cycles after a return (Sweep
+                                     Detector Specification, section 9.4). Words and records
+                                     are compared with the model and the resume must fall
+                                     within 10 us. The 250 ns stop 100 ns past the first is
+                                     still in progress at the edge clock's restart and
+                                     returns about 20 ns after it. The monitor on the
+                                     forwarded clock sees it, and before that change (DR-52)
+                                     startup_stops_a_full and startup_stops_b_full failed on
+                                     it. The shortest such case is planned for CI as T-S46.
 T-S31 startup_holds                  SOFT_RESET holds of clk_a and of clk_b that reach the    exists
                                      sequencer in the first 24 cycles of the start-up after a
                                      clock return, lifted after the settling end and, for
@@ -811,4 +815,5 @@ The last full-length run (record release-1.2-2026-12-22, commit ee43084) passed 
 of the full set but dr2_full, which failed as expected (DR-2), and startup_stops_a_full and
 startup_stops_b_full, which failed as expected on the one stop of section 9.4 of the
 specification, and the 40 scenarios of the ci set passed in its coverage run but dr2_alternating,
-also an expected failure.
+also an expected failure. Since the clock monitor counts the forwarded clock (DR-52), startup_stops_a_full and
+startup_stops_b_full pass (record startup-2026-12-23-stop-at-restart).
