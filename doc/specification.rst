@@ -222,13 +222,16 @@ whose bound is that no path crosses the array. The two ports of each of those EB
 address, because the host reads only the host buffer and no write reaches it (section 6.4).
 
 The result of the check on the routed design of seed 1, the committed seed, of the whole image is
-given in the following table (record pnr-2026-12-21-chain-floorplan, final run). Every row passed
-on seeds 1 to 4. On the four seeds of record
-pnr-2026-12-21-reset-requests, the landing RTL with the reset requests of section 3.1, the worst C7
-path measured 1.50 to 2.24 ns into ``clk_a`` and 1.06 to 1.36 ns into ``clk_b``. Row C18 came later,
-and its line in the table is seed 1 of record pnr-2026-12-22-calibration-results (commit 0d6a74c).
-On the four seeds of that record every row passed, C18 included, with its worst path at 1.34 to
-1.54 ns from ``clk_a`` and 1.59 to 1.97 ns from ``clk_b``.
+given in the following table (record pnr-2026-12-21-chain-floorplan, final run). Every row passed on
+seeds 1 to 4. On the four seeds of record pnr-2026-12-21-reset-requests, the landing RTL with the
+reset requests of section 3.1, the worst C7 path measured 1.50 to 2.24 ns into ``clk_a`` and 1.06 to
+1.36 ns into ``clk_b``. Row C18 came later, and its line in the table is seed 1 of record
+pnr-2026-12-22-calibration-results (commit 0d6a74c). On the four seeds of that record every row
+passed, C18 included, with its worst path at 1.34 to 1.54 ns from ``clk_a`` and 1.59 to 1.97 ns from
+``clk_b``. With the monitors on the forwarded clocks (commit a26bc7e, seed 1, record
+startup-2026-12-23-stop-at-restart) every row passed, and row C9 had 4 paths with its worst at 1.13
+ns against 4.167 ns. The new C7 paths into ``lvds_a_clk`` and ``lvds_b_clk`` measured 0.88 and 0.90
+ns against 4.167 ns.
 
 ==== ========================================== ======== ========== ============== ======
 Row  Worst path                                 Paths    Worst (ns) Bound (ns)     Result
@@ -1967,6 +1970,11 @@ stream B crossing, compare per pointer    clk_a        160                  201.
 stream B crossing, compare per pointer    clk_b        160                  232.9
 capture with lane results                 clk_a        160                  218.5
 register bus with calibration copies      clk_bus      80                   140.1
+clock monitor, forwarded and fabric       lvds_a_clk   320                  722.5
+clock monitor, forwarded and fabric       clk_a        320                  768.6
+clock monitor, forwarded and fabric       clk_sys      320                  199.0
+reset controller with monitor resets      lvds_a/b_clk 320                  1,270.7 and 1,406.5
+reset controller with monitor resets      clk_sys      320                  233.6
 ========================================= ============ ==================== ====================
 
 The seven rows after the CFO row are seed 1 of record pnr-2026-12-22-clk-a-margin. On the RTL
@@ -1982,6 +1990,13 @@ run_longer). The register bus with the two calibration copies is ``make ooc UNIT
 at commit e28255d, which times every clock of the unit against 80 MHz. It gives 232.1 MHz for ``clk_a``,
 300.8 for ``clk_b`` and 228.4 for ``clk_sys`` with 1,631 LUT4 and 1,790 flip-flops, and its worst
 ``clk_bus`` path is the register read select, not the calibration read.
+
+The clock monitor and the reset controller were run with ``make ooc UNIT=clock_activity FREQ=320``
+and ``make ooc UNIT=reset_ctrl FREQ=320`` at commit a26bc7e (record
+startup-2026-12-23-stop-at-restart). The run times every clock of a unit at one frequency, here a
+third above the 240 MHz of the forwarded clock, so their ``clk_sys`` rows miss 320 MHz but are
+well above the 120 MHz of this section. The monitor uses 77 LUT4 and 48 flip-flops, and its worst
+``clk_sys`` path is the frequency verdict (``toggle`` to ``bad``).
 
 10.9 External interface timing
 ------------------------------
