@@ -425,12 +425,12 @@ DR-52 A clock stop still in progress when a        medium   The monitor counts t
       and back within about 90 ns of the restart,           gap in any phase of the start-up, or a   their 22 stops released after a
       released the stream domain with no divider            loss in settling and the probation,      divider release that follows its
       release after the return. The monitor                 sends the sequencer back to HELD (Sweep  return), startup_stops (run
-      counted clk_a behind ECLKSYNCB and was held           Detector Specification, section 9.4).    record startup-2026-12-23-stop-
-      off while the edge clock was stopped, the             Stops shorter than 44.4 ns may pass      at-restart). Planned (T-S46):
-      stop detector needed 8 quiet cycles, and the          unseen and are assumed not to occur      startup_stop_restart, the 250 ns
-      gap rule waited for a first change. In                (Sweep Detector Interface, section 2.3). stop 100 ns after a first stop,
-      startup_stops_a_full and                                                                       on clock A and clock B, in CI.
-      startup_stops_b_full a 250 ns stop begins
+      counted clk_a behind ECLKSYNCB and was held           Detector Specification, section 9.4).    record
+      off while the edge clock was stopped, the             Stops shorter than 44.4 ns may pass      startup-2026-12-23-stop-at-restart).
+      stop detector needed 8 quiet cycles, and the          unseen and are assumed not to occur      Planned (T-S46):
+      gap rule waited for a first change. In                (Sweep Detector Interface, section 2.3). startup_stop_restart, the 250 ns
+      startup_stops_a_full and                                                                       stop 100 ns after a first stop,
+      startup_stops_b_full a 250 ns stop begins                                                      on clock A and clock B, in CI.
       100 ns after a first stop returns and comes
       back 22 ns after settling begins. A deadline
       on the first change cannot tell it from a
@@ -546,12 +546,12 @@ RV-3  The interface gave the stop and restart rule low      Section 2.3 of the i
       restart.
 RV-4  The specification gave neither the stop      low      The stop flag is high from power-on      reset_ctrl_tb.sv
       flag's state at power-on nor whether the              until the clock is first seen, and gap   (test_reset_ctrl.py, power-on
-      pause rule can throw back the first start-            stays low until then, so the first       order). A clock that starts late
-      up, which begins in cycle 1, and the order            start-up keeps its timing. A clock not   was not run on this RTL (tb-
-      of section 3.1 left out the monitor's                 seen when settling begins sends the      fourstate-no-a and tb-fourstate-
-      divider reset on the forwarded clock. For             sequencer back to HELD, which waits for  no-b keep one absent).
-      clock A starting 0.3 us after por_sys falls,          it (Sweep Detector Specification,
-      in settling, a reader could not tell whether          sections 3.1 and 9.4, Sweep Detector
+      pause rule can throw back the first                   stays low until then, so the first       order), tb-fourstate,
+      start-up, which begins in cycle 1, and the            start-up keeps its timing. A clock not   tb-fourstate-no-a and
+      order of section 3.1 left out the monitor's           seen when settling begins sends the      tb-fourstate-no-b (no unknown
+      divider reset on the forwarded clock. For             sequencer back to HELD, which waits for  output with a forwarded clock
+      clock A starting 0.3 us after por_sys falls,          it (Sweep Detector Specification,        absent). A clock that starts
+      in settling, a reader could not tell whether          sections 3.1 and 9.4, Sweep Detector     late is not covered.
       the domain is released in cycle 58 or after           Interface, sections 4.7 and 5).
       a start-up that follows the clock's first
       edges.
@@ -567,8 +567,8 @@ RV-6  Crossing rows C7 and C9 named neither the    low      Rows C7 and C9 name 
       monitor's power-on synchronizers on                   scripts/check_crossings.py has their     test_check_crossings.py, make
       lvds_a_clk, lvds_b_clk, clk_a and clk_b nor           rules, with C9 bounded at 4.167 ns. The  ooc for clock_activity and
       the fabric divider's bit into clk_sys, so             LPF's port constraints time the          reset_ctrl at 320 MHz (run
-      the crossing check of make pnr would report           forwarded clock logic at 240 MHz (Sweep  record startup-2026-12-23-stop-
-      those routed paths as unknown crossings. No           Detector Specification, sections 2.1 and at-restart).
+      the crossing check of make pnr would report           forwarded clock logic at 240 MHz (Sweep  record
+      those routed paths as unknown crossings. No           Detector Specification, sections 2.1 and startup-2026-12-23-stop-at-restart).
       timing target was given for the logic on the          2.2).
       forwarded clock.
 

@@ -46,6 +46,7 @@ main (cc422a3), built from a copy outside the repository, and the after column i
 | pytest tests/flow                        | not run                           | 207 passed                |
 | make lint                                | not run                           | clean                     |
 | make synth, make pnr (seed 1), make pack | not run                           | pass (section 5)          |
+| tb-fourstate, tb-fourstate-no-a, tb-fourstate-no-b (Icarus) | not run          | pass, no unknown output   |
 
 The 250 ns stop 100 ns after the first stop's return is given in the following table, with
 times counted from its return.
@@ -102,7 +103,7 @@ checked, because its stop synchronization is not described in the documents read
 - The fabric clock check has no test. The ECP5 simulation models always start again, and
   tb_clock_activity ties `settled` low.
 - No scenario reads RESTARTS and CLOCK_LOSSES around a stop inside a start-up, and none starts a
-  forwarded clock late after power-on. tb-fourstate-no-a and tb-fourstate-no-b were not run.
+  forwarded clock late after power-on.
 - The tests of the new behaviour (T-S46) were not available on this branch when the record was
   written.
 - The planted fault F020 (`$clog2(LIMIT + 1)` to `$clog2(LIMIT + 0)`) no longer changes the design,
