@@ -1521,12 +1521,14 @@ Clock frequency                                 Verdict of a whole window
 =============================================== ================================================
 
 The plan asked for every clock below 108 MHz or above 132 MHz to be rejected, which the ranges above
-meet. A window decides only when it is whole, so a window in which the stop detector fired
-changes nothing. The stop detector fires on every pause that the start-up's pause rule sees, so
-such a pause also cancels the window in progress and cannot add a frequency loss after the
-start-up. A whole window outside 29 to 31 sets the monitor's bad flag, and a whole good window
-clears it. A clock below 72 MHz may read as stopped rather than off its frequency, and one
-below 60 MHz always does, and in either case the clock is lost.
+meet. A window decides only when it is whole, so a window in which the stop detector fired changes
+nothing. The stop detector fires on every pause that the start-up's pause rule sees, so such a pause
+also cancels the window in progress and cannot add a frequency loss after the start-up. A whole
+window outside 29 to 31 sets the monitor's bad flag, and a whole good window clears it. A clock
+below 72 MHz may read as stopped rather than off its frequency, one below 90 MHz only when a
+synchronizer resolves late, and one below 51 MHz always does. A clock that reads as stopped now and
+then is taken back after each such stop and held again by its next whole window, as a clock that
+returns from a stop at a wrong frequency (section 9.4).
 
 9.3 Loss flags and counts
 -------------------------
