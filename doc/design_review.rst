@@ -420,6 +420,22 @@ DR-51 A calibration request that reached the       low      A request also lower
       stepping began its own sweep at setting 1
       and was left one tap below the centre of its
       run.
+DR-52 A clock stop still in progress when a        medium   The monitor counts the forwarded clock   Planned (T-S46):
+      capture start-up restarts the edge clock,             ahead of ECLKSYNCB, divided by 16, and a startup_stops_a_full,
+      and back within about 90 ns of the restart,           gap or a stop in any phase of the        startup_stops_b_full and
+      released the stream domain with no divider            start-up or its probation sends the      startup_stop_restart, the 250 ns
+      release after the return. The monitor                 sequencer back to HELD (Sweep Detector   stop 100 ns after a first stop,
+      counted clk_a behind ECLKSYNCB and was held           Specification, section 9.4). Stops       on clock A and clock B
+      off while the edge clock was stopped, the             shorter than 44.4 ns may pass unseen and
+      stop detector needs 8 quiet cycles, and the           are assumed not to occur (Sweep Detector
+      gap rule waited for a first change. In                Interface, section 2.3). Not yet built.
+      startup_stops_a_full and
+      startup_stops_b_full a 250 ns stop begins
+      100 ns after a first stop returns and comes
+      back 22 ns after settling begins. A deadline
+      on the first change cannot tell it from a
+      healthy restart, whose first change comes 1
+      to 4 clk_a cycles after it.
 DR-53 Every device figure of the external          low      The LVCMOS18 buffers and the I/O         test_io_budget.py (database
       budgets but the IDDRX2F window was an                 register arcs come from the Project      figures, a figure other than the
       assumed allowance. The clock-to-out of the            Trellis ECP5 timing database at speed    database, a missing arc, speed
