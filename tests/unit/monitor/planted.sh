@@ -31,6 +31,21 @@ plant wide_good_range \
 plant slow_stop_flag \
   "parameter int LIMIT       = 5," \
   "parameter int LIMIT       = 8,"
+plant window_kept_after_stop \
+  "stop_seen    <= !window_end && (stop_seen || stopped);" \
+  "stop_seen    <= 1'b0;"
+plant fabric_check_off \
+  "assign fabric_stopped = settled && fabric_quiet == QUIET_BITS'(LIMIT);" \
+  "assign fabric_stopped = 1'b0;"
+plant fabric_check_early \
+  "assign fabric_stopped = settled && fabric_quiet == QUIET_BITS'(LIMIT);" \
+  "assign fabric_stopped = fabric_quiet == QUIET_BITS'(LIMIT);"
+plant stopped_low_at_power_on \
+  "      stopped     <= 1'b1;" \
+  "      stopped     <= 1'b0;"
+plant gap_before_first_clock \
+  "assign gap = running && stopped;" \
+  "assign gap = stopped;"
 plant event_level \
   "loss_event <= lost && !lost_prev;" \
   "loss_event <= lost;"
