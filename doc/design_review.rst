@@ -420,17 +420,17 @@ DR-51 A calibration request that reached the       low      A request also lower
       stepping began its own sweep at setting 1
       and was left one tap below the centre of its
       run.
-DR-52 A clock stop still in progress when a        medium   The monitor counts the forwarded clock   startup_stops_a_full and
-      capture start-up restarts the edge clock,             ahead of ECLKSYNCB, divided by 16, and a startup_stops_b_full (each of
-      and back within about 90 ns of the restart,           gap in any phase of the start-up, or a   their 22 stops released after a
-      released the stream domain with no divider            loss in settling and the probation,      divider release that follows its
-      release after the return. The monitor                 sends the sequencer back to HELD (Sweep  return), startup_stops (run
-      counted clk_a behind ECLKSYNCB and was held           Detector Specification, section 9.4).    record
-      off while the edge clock was stopped, the             Stops shorter than 44.4 ns may pass      startup-2026-12-23-stop-at-restart).
-      stop detector needed 8 quiet cycles, and the          unseen and are assumed not to occur      Planned (T-S46):
-      gap rule waited for a first change. In                (Sweep Detector Interface, section 2.3). startup_stop_restart, the 250 ns
-      startup_stops_a_full and                                                                       stop 100 ns after a first stop,
-      startup_stops_b_full a 250 ns stop begins                                                      on clock A and clock B, in CI.
+DR-52 A clock stop still in progress when a        medium   The monitor counts the forwarded clock   startup_stop_restart (CI, T-S46,
+      capture start-up restarts the edge clock,             ahead of ECLKSYNCB, divided by 16, and a fails on the RTL before the
+      and back within about 90 ns of the restart,           gap in any phase of the start-up, or a   fix), startup_stops_a_full and
+      released the stream domain with no divider            loss in settling and the probation,      startup_stops_b_full (each of
+      release after the return. The monitor                 sends the sequencer back to HELD (Sweep  their 22 stops released after a
+      counted clk_a behind ECLKSYNCB and was held           Detector Specification, section 9.4).    divider release that follows its
+      off while the edge clock was stopped, the             Stops shorter than 44.4 ns may pass      return), startup_stops,
+      stop detector needed 8 quiet cycles, and the          unseen and are assumed not to occur      reset_ctrl_tb.sv (stops of 10 ns
+      gap rule waited for a first change. In                (Sweep Detector Interface, section 2.3). to 1 us in every phase), run
+      startup_stops_a_full and                                                                       record
+      startup_stops_b_full a 250 ns stop begins                                                      startup-2026-12-23-stop-at-restart.
       100 ns after a first stop returns and comes
       back 22 ns after settling begins. A deadline
       on the first change cannot tell it from a
@@ -517,18 +517,18 @@ CR-12 No scenario was named for a reset during a   low      The scenarios are na
                                                                                                      host_calibrate_restart,
                                                                                                      host_map_edges
 
-RV-1  After the probation the stop detector still  medium   The stop detector flags 5 quiet cycles,  tb_clock_activity.sv (stop
-      needed 8 quiet clk_sys cycles, while the              so a stop of 44.4 ns or more is flagged  flagged within 110 ns, planted
-      pause rule of the start-up took 5. A 50 ns            whenever it comes, 49 to 89 ns after the fault slow_stop_flag with 8
-      stop in a running domain was flagged only             clock's last edge. A stop ends only at a cycles). Planned (T-S46): short
-      when a synchronizer resolved late, because            change within 4 cycles of the one        stops at the top level.
-      the 8-cycle rule sees every stop only from            before, so a slow clock reads as one
+RV-1  After the probation the stop detector still  medium   The stop detector flags 5 quiet cycles,  tb_clock_activity.sv (pauses
+      needed 8 quiet clk_sys cycles, while the              so a stop of 44.4 ns or more is flagged  after the probation flagged from
+      pause rule of the start-up took 5. A 50 ns            whenever it comes, 49 to 89 ns after the 44.4 ns and never at 11.1 ns or
+      stop in a running domain was flagged only             clock's last edge. A stop ends only at a less, planted fault
+      when a synchronizer resolved late, because            change within 4 cycles of the one        slow_stop_flag),
+      the 8-cycle rule sees every stop only from            before, so a slow clock reads as one     reset_ctrl_tb.sv.
       78 ns. The domain then ran through it with            long stop (Sweep Detector Specification,
       no loss and no start-up, while the same stop          section 9.1).
       inside a start-up ran the start-up again.
-RV-2  A pause of 5 to 7 quiet cycles inside a      low      The stop flag and the pause rule are one Not covered by a test of its
-      start-up ran the start-up again, but only             5-cycle rule, and a window in which the  own. Planned (T-S46).
-      the 8-cycle stop flag cancelled the                   stop flag rose decides nothing (Sweep
+RV-2  A pause of 5 to 7 quiet cycles inside a      low      The stop flag and the pause rule are one tb_clock_activity.sv (a pause
+      start-up ran the start-up again, but only             5-cycle rule, and a window in which the  cancels its window, planted
+      the 8-cycle stop flag cancelled the                   stop flag rose decides nothing (Sweep    fault window_kept_after_stop).
       frequency window in progress. A 50 ns stop            Detector Specification, section 9.2).
       takes one or two changes from a window that
       counts 29 to 31, so the window can count 28
@@ -544,25 +544,25 @@ RV-3  The interface gave the stop and restart rule low      Section 2.3 of the i
       expect one loss or two, and one restart or
       two. The RTL gives two losses and one
       restart.
-RV-4  The specification gave neither the stop      low      The stop flag is high from power-on      reset_ctrl_tb.sv
-      flag's state at power-on nor whether the              until the clock is first seen, and gap   (test_reset_ctrl.py, power-on
-      pause rule can throw back the first                   stays low until then, so the first       order), tb-fourstate,
-      start-up, which begins in cycle 1, and the            start-up keeps its timing. A clock not   tb-fourstate-no-a and
-      order of section 3.1 left out the monitor's           seen when settling begins sends the      tb-fourstate-no-b (no unknown
-      divider reset on the forwarded clock. For             sequencer back to HELD, which waits for  output with a forwarded clock
-      clock A starting 0.3 us after por_sys falls,          it (Sweep Detector Specification,        absent). A clock that starts
-      in settling, a reader could not tell whether          sections 3.1 and 9.4, Sweep Detector     late is not covered.
-      the domain is released in cycle 58 or after           Interface, sections 4.7 and 5).
-      a start-up that follows the clock's first
-      edges.
-RV-5  With the monitor ahead of ECLKSYNCB, an edge medium   A divide-by-8 counter on the fabric      Not covered. The ECP5 simulation
-      clock or CLKDIVF that fails to start again            clock is checked once the domain is      models always start again, so a
-      after a start-up leaves clk_a still while             released and its probation has passed. A test must hold clk_a still by
-      the forwarded clock runs. lost stays low,             bit that has not changed for 6 clk_sys   force (Sweep Detector
-      the domain stays released with no samples,            cycles is a loss, held until the         Specification, section 13).
-      the stream's slots close at the backstop              forwarded clock has changed twice, so
-      timeout, and the start-up never runs again.           one stop gives one loss (Sweep Detector
-                                                            Specification, section 9.1).
+RV-4  The specification gave neither the stop      low      The stop flag is high from power-on      tb_clock_activity.sv (flags at
+      flag's state at power-on nor whether the              until the clock is first seen, and gap   power-on with the clock absent,
+      pause rule can throw back the first                   stays low until then, so the first       planted faults
+      start-up, which begins in cycle 1, and the            start-up keeps its timing. A clock not   stopped_low_at_power_on and
+      order of section 3.1 left out the monitor's           seen when settling begins sends the      gap_before_first_clock),
+      divider reset on the forwarded clock. For             sequencer back to HELD, which waits for  reset_ctrl_tb.sv (power-on
+      clock A starting 0.3 us after por_sys falls,          it (Sweep Detector Specification,        order), tb-fourstate,
+      in settling, a reader could not tell whether          sections 3.1 and 9.4, Sweep Detector     tb-fourstate-no-a and
+      the domain is released in cycle 58 or after           Interface, sections 4.7 and 5).          tb-fourstate-no-b. A clock that
+      a start-up that follows the clock's first                                                      starts late is not covered at
+      edges.                                                                                         the top level.
+RV-5  With the monitor ahead of ECLKSYNCB, an edge medium   A divide-by-8 counter on the fabric      tb_clock_activity.sv (fabric
+      clock or CLKDIVF that fails to start again            clock is checked once the domain is      clock stopped after the
+      after a start-up leaves clk_a still while             released and its probation has passed. A probation, planted faults
+      the forwarded clock runs. lost stays low,             bit that has not changed for 6 clk_sys   fabric_check_off and
+      the domain stays released with no samples,            cycles is a loss, held until the         fabric_check_early). Not covered
+      the stream's slots close at the backstop              forwarded clock has changed twice, so    at the top level, because the
+      timeout, and the start-up never runs again.           one stop gives one loss (Sweep Detector  ECP5 simulation models always
+                                                            Specification, section 9.1).             start again.
 RV-6  Crossing rows C7 and C9 named neither the    low      Rows C7 and C9 name them and             make pnr crossing check,
       monitor's power-on synchronizers on                   scripts/check_crossings.py has their     test_check_crossings.py, make
       lvds_a_clk, lvds_b_clk, clk_a and clk_b nor           rules, with C9 bounded at 4.167 ns. The  ooc for clock_activity and

@@ -2948,5 +2948,6 @@ The following points are not met or not yet shown. Each is also in the design re
 - A stop of a forwarded clock shorter than 44.4 ns may pass unseen by the clock monitor and the
   pause rule of the start-up (section 9.4). The image relies on the radio not stopping its clock
   for less than that, an assumed figure of *Sweep Detector Interface*, section 2.3 (DR-52).
-- The fabric clock check of section 9.1 has no top-level scenario, because the simulation models
-  of ECLKSYNCB and CLKDIVF always start again (RV-5).
+- The fabric clock check of section 9.1 is tested in the monitor's unit testbench only. No
+  top-level scenario has an edge clock that fails to start again, because the simulation models of
+  ECLKSYNCB and CLKDIVF always start (RV-5).

@@ -194,16 +194,20 @@ T-U7  Buffer ownership, host side              Sweeps with gaps of none to 20 us
                                                also in T-U6 and in the protocol models.
 T-U8  Clock monitor                            Stop detection, domain held and the start-up sequence    exists
       (tests/flow/test_reset_ctrl.py,          rerun on return, a clk_sys reset alone leaving the       (make
-      tests/unit/monitor/                      streams running (DR-20). Frequency check at 0, 60, 107,  unit-monitor,
-      tb_clock_activity.sv)                    114, 120, 126, 133 and 180 MHz and 120 MHz +-200 ppm,    Icarus and
-                                               given at the fabric clock with the forwarded clock at    Verilator)
-                                               twice that, a stop shorter than a window, a stop as long
-                                               as the start-up's own stop of the edge clock, which must
-                                               be flagged within 110 ns like any stop, and a clk_sys
-                                               reset alone, checking the verdict of every whole window,
-                                               lost and loss_event, with an ideal and a skewed
-                                               synchronizer (DR-3, RV-1). The fabric clock check is
-                                               tied off in this testbench (RV-5).
+      tests/flow/reset_ctrl_tb.sv,             streams running (DR-20), and in reset_ctrl_tb the        unit-monitor,
+      tests/unit/monitor/                      monitors on the forwarded clocks driving the sequencer   Icarus and
+      tb_clock_activity.sv)                    with stops of 10 ns to 1 us across every phase of the    Verilator)
+                                               start-up and its probation, where HELD must wait for the
+                                               clock's return (DR-52). Frequency check of the forwarded
+                                               clock at 0, 120, 214, 228, 240, 252, 266 and 360 MHz,
+                                               pauses flagged from 44.4 ns and never at 11.1 ns or
+                                               less, a pause cancelling its window, the fabric clock
+                                               check after the probation, the flags at power-on with
+                                               the clock absent, and a clk_sys reset alone, checking
+                                               the verdict of every whole window, lost and loss_event,
+                                               with an ideal and a skewed synchronizer (DR-3, RV-1,
+                                               RV-2, RV-4, RV-5). Nine planted faults (make -C
+                                               tests/unit/monitor planted) must each make it fail.
 T-U9  Quad-SPI target                          Read X then Y with one SCK period of CS_n high, a read   exists
       (tests/unit/host/tb_qspi_target.sv)      cut after one nibble anywhere, a burst cut mid-word, a   (make
                                                write followed half a period later by CS_n rise and at   unit-host)
@@ -536,7 +540,7 @@ T-S30 startup_stops,                 A second stop of clock A or B placed by the
                                      returns about 20 ns after it. The monitor on the
                                      forwarded clock sees it, and before that change (DR-52)
                                      startup_stops_a_full and startup_stops_b_full failed on
-                                     it. The shortest such case is planned for CI as T-S46.
+                                     it. The shortest such case is in CI as T-S46.
 T-S31 startup_holds                  SOFT_RESET holds of clk_a and of clk_b that reach the    exists
                                      sequencer in the first 24 cycles of the start-up after a
                                      clock return, lifted after the settling end and, for

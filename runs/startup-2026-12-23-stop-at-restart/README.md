@@ -33,16 +33,19 @@ make them.
 
 ## 3 Runs
 
-Every run used the Verilator model of the top-level testbench. The before column is the RTL of
-main (cc422a3), built from a copy outside the repository, and the after column is commit a26bc7e.
+The scenarios ran on the Verilator model of the top-level testbench. The before column is the RTL of
+main (cc422a3), built from a copy outside the repository, and the after column is commit a26bc7e
+with the tests of the merge 5c8b083.
 
 | Run                                      | Before                            | After                     |
 |------------------------------------------|-----------------------------------|---------------------------|
 | startup_stops_a_full                     | expected failure, 20 of 22 stops  | pass, 22 of 22 stops      |
 | startup_stops_b_full                     | expected failure, 20 of 22 stops  | pass, 22 of 22 stops      |
-| make tb (ci set, 40 scenarios)           | not run                           | 39 pass, dr2_alternating expected failure |
+| make tb (ci set, 40 scenarios before the merge) | not run                    | 39 pass, dr2_alternating expected failure |
+| startup_stop_restart (ci, T-S46)         | fail on both 250 ns stops         | pass                      |
 | make unit-monitor                        | not run                           | pass (3 seeds, ideal and skewed, Icarus) |
-| make -C tests/unit/monitor planted       | not run                           | 4 of 4 faults caught      |
+| make -C tests/unit/monitor planted       | not run                           | 9 of 9 faults caught      |
+| test_reset_ctrl.py (Icarus, Verilator)   | on 011970c, 1 failure (below)     | pass                      |
 | pytest tests/flow                        | not run                           | 207 passed                |
 | make lint                                | not run                           | clean                     |
 | make synth, make pnr (seed 1), make pack | not run                           | pass (section 5)          |
@@ -62,6 +65,21 @@ CI set capture resumed 811 to 833 ns after clock A returned and 892 to 918 ns af
 767 to 793 and 859 to 889 ns before (Sweep Detector Specification, section 10.5). With the old
 bound of 0.72 us the host checker fails startup_holds, whose release after a hold in a start-up
 came 729 ns after the return.
+
+The tests written for the new behaviour (T-S46, merged from their own branch) found one fault in
+the RTL of commit 011970c, where the fabric flag was combinational. A 250 ns stop of clock A that
+begins 103.7 ns after the release was first seen by the fabric check, the sequencer went to `HELD`,
+`settled` fell and took the fabric flag with it before the stop flag rose, so the start-up began
+again with the clock still stopped.
+
+```
+FAIL: stream A, 250.0 ns stop 103.7 ns after phase 5: start-up began at 789102.0 ns, 164.8 ns
+  before the clock returned
+```
+
+The fabric flag held until two changes of the forwarded clock (commit a26bc7e) removes it, and the
+testbench's listed miss was taken out again. Two planted faults of the fabric check were rewritten
+for the registered flag, and both are caught.
 
 ## 4 Out-of-context timing
 
@@ -100,12 +118,10 @@ checked, because its stop synchronization is not described in the documents read
 
 ## 6 Not run or not checked
 
-- The fabric clock check has no test. The ECP5 simulation models always start again, and
-  tb_clock_activity ties `settled` low.
+- The fabric clock check is tested in tb_clock_activity only. No top-level scenario has an edge
+  clock that fails to start again, because the ECP5 simulation models always start.
 - No scenario reads RESTARTS and CLOCK_LOSSES around a stop inside a start-up, and none starts a
   forwarded clock late after power-on.
-- The tests of the new behaviour (T-S46) were not available on this branch when the record was
-  written.
 - The planted fault F020 (`$clog2(LIMIT + 1)` to `$clog2(LIMIT + 0)`) no longer changes the design,
   because LIMIT is now 5 and both give 3 bits. It is missed by `make faults` and is not yet amended
   in the fault table.
