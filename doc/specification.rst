@@ -346,7 +346,7 @@ Step Reset                            Released                              Cond
 ==== ================================ ===================================== ========================
 
 The clock monitor's stop flag is high from the power-on reset until the forwarded clock has been
-seen, 60 to 100 ns after the monitor's divider leaves reset, and its ``gap`` output stays low until
+seen, about 0.1 us after the monitor's divider leaves reset, and its ``gap`` output stays low until
 then (section 9.4). The first start-up therefore begins in cycle 1 without waiting for the clock,
 and the release keeps the timing of the table. A forwarded clock that has not been seen when
 settling begins (cycle 25) sends the sequencer back to its held state, where it waits for the clock,
