@@ -41,7 +41,7 @@ with the tests of the merge 5c8b083.
 |------------------------------------------|-----------------------------------|---------------------------|
 | startup_stops_a_full                     | expected failure, 20 of 22 stops  | pass, 22 of 22 stops      |
 | startup_stops_b_full                     | expected failure, 20 of 22 stops  | pass, 22 of 22 stops      |
-| make tb (ci set, 40 scenarios before the merge) | not run                    | 39 pass, dr2_alternating expected failure |
+| make tb (ci set, 41 scenarios after the merge) | not run                     | 40 pass, dr2_alternating expected failure |
 | startup_stop_restart (ci, T-S46)         | fail on both 250 ns stops         | pass                      |
 | make unit-monitor                        | not run                           | pass (3 seeds, ideal and skewed, Icarus) |
 | make -C tests/unit/monitor planted       | not run                           | 9 of 9 faults caught      |
