@@ -29,11 +29,23 @@ plant wide_good_range \
   "|| window_edges > COUNT_BITS'(GOOD_MAX);" \
   "|| window_edges > COUNT_BITS'(GOOD_MAX + 1);"
 plant slow_stop_flag \
-  "parameter int LIMIT     = 8," \
-  "parameter int LIMIT     = 16,"
-plant ignore_dropped \
-  "if (change || ignore)" \
-  "if (change)"
+  "parameter int LIMIT       = 5," \
+  "parameter int LIMIT       = 8,"
+plant window_kept_after_stop \
+  "stop_seen    <= !window_end && (stop_seen || stopped);" \
+  "stop_seen    <= 1'b0;"
+plant fabric_check_off \
+  "if (settled && fabric_quiet == QUIET_BITS'(LIMIT)) begin" \
+  "if (1'b0) begin"
+plant fabric_check_early \
+  "if (settled && fabric_quiet == QUIET_BITS'(LIMIT)) begin" \
+  "if (fabric_quiet == QUIET_BITS'(LIMIT)) begin"
+plant stopped_low_at_power_on \
+  "      stopped     <= 1'b1;" \
+  "      stopped     <= 1'b0;"
+plant gap_before_first_clock \
+  "assign gap = running && stopped;" \
+  "assign gap = stopped;"
 plant event_level \
   "loss_event <= lost && !lost_prev;" \
   "loss_event <= lost;"
