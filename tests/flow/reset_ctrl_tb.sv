@@ -252,6 +252,19 @@ module reset_ctrl_tb;
   always @(posedge lvds_a_clk) last_rise[0] = $realtime;
   always @(posedge lvds_b_clk) last_rise[1] = $realtime;
 
+  int losses [2] = '{0, 0};
+
+  always @(posedge lost_a) if (!por_sys) losses[0]++;
+  always @(posedge lost_b) if (!por_sys) losses[1]++;
+
+  // A release of the domain between the first stop's return and the pause
+  function automatic bit released_before(input int s, input realtime from_time,
+                                         input realtime to_time);
+    for (int i = 0; i < release_count[s]; i++)
+      if (release_time[s][i] > from_time && release_time[s][i] < to_time) return 1'b1;
+    return 1'b0;
+  endfunction
+
   task automatic note_release(input int s);
     if (release_count[s] < TRACE) release_time[s][release_count[s]] = $realtime;
     release_count[s]++;
@@ -360,8 +373,14 @@ module reset_ctrl_tb;
     realtime released;
     realtime asserted;
     string   label;
+    logic [7:0] restarts_before;
+    logic [7:0] restarts;
+    int      losses_before;
+    int      lost_count;
 
     wait_settled(s);
+    restarts_before = restart_a;
+    losses_before   = losses[s];
     stop_clock(s, 300000.0);
     mark = $realtime;
     wait_entry(s, anchor, mark);
@@ -373,6 +392,8 @@ module reset_ctrl_tb;
     stop_clock(s, length);
     end_time = $realtime;
     #(2000000.0);
+    restarts = restart_a - restarts_before;
+    lost_count = losses[s] - losses_before;
 
     label = $sformatf("stream %s, %0.1f ns stop %0.1f ns after phase %0d", s ? "B" : "A",
                       length / 1000.0, offset / 1000.0, anchor);
@@ -396,6 +417,13 @@ module reset_ctrl_tb;
       if (held - last_edge < latency_least[group]) latency_least[group] = held - last_edge;
       if (held - last_edge > latency_most[group])  latency_most[group]  = held - last_edge;
     end
+
+    // CLOCK_LOSSES and RESTARTS: a seen second stop is a second loss, and a
+    // start-up that it sends back before the release counts nothing
+    if (s == 0)
+      check(restarts == 8'd1 || (must_see && restarts == 8'd2 && released_before(s, mark, held)),
+            $sformatf("%s: %0d restarts counted", label, restarts));
+    check(lost_count == (must_see ? 2 : 1), $sformatf("%s: %0d losses counted", label, lost_count));
 
     if (!must_see) begin
       check(held < 0.0, $sformatf("%s: seen, but a stop this short is never seen", label));
@@ -458,11 +486,9 @@ module reset_ctrl_tb;
   // ==========================================================================
   // Sequence
   // ==========================================================================
-  // A pause is seen at most 100 ns after the clock's last edge, plus the
-  // sequencer's own cycle. A plain stop after the probation is flagged at
-  // most 122 ns after it, plus a late synchronizer and that cycle.
+  // Every stop, a plain one after the probation included, is seen at most
+  // 100 ns after the clock's last edge, plus the sequencer's own cycle.
   localparam realtime PAUSE_LIMIT = 100000.0 + CYCLE + 100.0;
-  localparam realtime FLAG_LIMIT  = 122300.0 + 2 * CYCLE + 100.0;
   localparam realtime STARTUP     = (3 * STEP_CYCLES + SETTLE_CYCLES) * CYCLE;
 
   realtime stop_lengths [6] = '{45000.0, 50000.0, 80000.0, 150000.0, 250000.0, 1000000.0};
@@ -560,7 +586,7 @@ module reset_ctrl_tb;
     // or flagged as a plain stop
     for (int k = 0; k < 2; k++)
       for (int j = 4; j <= PROBATION; j++)
-        startup_case(0, RUNNING, j * CYCLE + 3700.0, k ? 250000.0 : 150000.0, 1'b1, FLAG_LIMIT,
+        startup_case(0, RUNNING, j * CYCLE + 3700.0, k ? 250000.0 : 150000.0, 1'b1, PAUSE_LIMIT,
                      7);
 
     // Stops of 10 ns are never seen and leave the start-up alone

@@ -1,8 +1,6 @@
 # ----------------------------------------------------------------------------
 # test_reset_ctrl.py  Reset and start-up sequence in Icarus and Verilator
 # ----------------------------------------------------------------------------
-import pytest
-
 from conftest import ROOT, require, run
 
 SOURCES = [str(ROOT / "tests" / "flow" / "reset_ctrl_tb.sv"),
@@ -12,25 +10,9 @@ SOURCES = [str(ROOT / "tests" / "flow" / "reset_ctrl_tb.sv"),
            str(ROOT / "rtl" / "clock_activity.sv")] + \
           sorted(str(path) for path in (ROOT / "sim" / "ecp5").glob("*.sv"))
 
-# Known miss: after a stop flagged late in the probation, HELD starts the
-# start-up again two cycles later while the clock is still stopped, against
-# the rule that HELD waits for a change of the clock (Sweep Detector
-# Specification, section 9.4). Any other failure fails the test, and so does
-# a run in which the miss is gone, so that this entry is removed.
-KNOWN_MISS = "before the clock returned"
-
 
 def verdict(output):
-    failures = [line for line in output.splitlines() if line.startswith("FAIL")]
-    if "PASS reset_ctrl" in output:
-        assert not KNOWN_MISS, "known miss no longer seen, remove it from test_reset_ctrl.py"
-        return
-    known = [line for line in failures if line.startswith("FAIL:") and KNOWN_MISS in line]
-    other = [line for line in failures
-             if line not in known and not line.startswith("FAIL reset_ctrl, ")]
-    assert known and not other and any(line.startswith("FAIL reset_ctrl, ") for line in failures) \
-        and "time-out" not in output, output
-    pytest.xfail("; ".join(known))
+    assert "PASS reset_ctrl" in output, output
 
 
 def test_reset_ctrl_in_icarus(tmp_path):
