@@ -582,6 +582,37 @@ T-S34 cal_results_lane_fail          Stream A lane 6 with an eye of 23 taps and 
                                      restarts the calibration from lane 0, while stream B
                                      goes on. Sample, record, table and beam-select checks
                                      are not run, because neither stream has samples.
+T-S46 startup_stop_restart,          A 250 ns stop of clock A, then of clock B, that begins   exists, one
+      tb_clock_activity.sv           100 ns after a 1.5 us stop returns and is still in       known miss
+      (make unit-monitor),           progress when the start-up restarts the edge clock (CI).
+      reset_ctrl_tb.sv               Each release must follow a divider release and an edge
+      (test_reset_ctrl.py)           clock restart after the last return, words and records
+                                     match the model and the resume falls within 10 us. The
+                                     monitor testbench runs pauses of 1 to 300 ns at 240 MHz
+                                     before and after the probation. One of 44.4 ns or more,
+                                     or 33.4 ns with the ideal synchronizer, must raise gap
+                                     and the stop flag, one of 11.1 ns or less neither. The
+                                     flag rises 49 to 89 ns after the last edge, one cycle
+                                     later when the synchronizer is late, and falls 60 to 100
+                                     ns after the first edge back. A pause of 60 to 80 ns
+                                     must not leave a frequency loss after it. A fabric clock
+                                     that stops after the probation is a loss within 134 ns,
+                                     which ends once settled falls, and before the probation
+                                     it is none. With the clock absent at power-on the stop
+                                     flag and lost are high, gap is low and no loss event
+                                     comes. The reset_ctrl testbench places stops of 10 ns to
+                                     1 us every 17.3 ns from the first step of a start-up to
+                                     three cycles after its release, across the edge clock's
+                                     restart and late in the probation. Every stop of 45 ns
+                                     or more sends the sequencer to HELD within 100 ns of the
+                                     last edge plus one cycle, HELD starts no start-up before
+                                     the return, a given release is withdrawn within three
+                                     cycles, a whole start-up follows the return, and
+                                     CLOCK_LOSSES and RESTARTS count two losses and one
+                                     restart, or two when a release came before the pause.
+                                     Stops of 10 ns are never seen. The stop flag falls from
+                                     55.6 ns after the first edge back, which the monitor
+                                     testbench lists and counts as a known miss.
 ===== ============================== ======================================================== =============
 
 4 Resets

@@ -35,11 +35,14 @@ plant window_kept_after_stop \
   "stop_seen    <= !window_end && (stop_seen || stopped);" \
   "stop_seen    <= 1'b0;"
 plant fabric_check_off \
-  "assign fabric_stopped = settled && fabric_quiet == QUIET_BITS'(LIMIT);" \
-  "assign fabric_stopped = 1'b0;"
+  "        fabric_stopped <= 1'b1;" \
+  "        fabric_stopped <= 1'b0;"
 plant fabric_check_early \
-  "assign fabric_stopped = settled && fabric_quiet == QUIET_BITS'(LIMIT);" \
-  "assign fabric_stopped = fabric_quiet == QUIET_BITS'(LIMIT);"
+  "if (settled && fabric_quiet == QUIET_BITS'(LIMIT)) begin" \
+  "if (fabric_quiet == QUIET_BITS'(LIMIT)) begin"
+plant fabric_flag_kept \
+  "fabric_stopped <= !fabric_seen;" \
+  "fabric_stopped <= 1'b1;"
 plant stopped_low_at_power_on \
   "      stopped     <= 1'b1;" \
   "      stopped     <= 1'b0;"
