@@ -346,7 +346,7 @@ Step Reset                            Released                              Cond
 ==== ================================ ===================================== ========================
 
 The clock monitor's stop flag is high from the power-on reset until the forwarded clock has been
-seen, 60 to 100 ns after the monitor's divider leaves reset, and its ``gap`` output stays low until
+seen, about 0.1 us after the monitor's divider leaves reset, and its ``gap`` output stays low until
 then (section 9.4). The first start-up therefore begins in cycle 1 without waiting for the clock,
 and the release keeps the timing of the table. A forwarded clock that has not been seen when
 settling begins (cycle 25) sends the sequencer back to its held state, where it waits for the clock,
@@ -1521,12 +1521,14 @@ Clock frequency                                 Verdict of a whole window
 =============================================== ================================================
 
 The plan asked for every clock below 108 MHz or above 132 MHz to be rejected, which the ranges above
-meet. A window decides only when it is whole, so a window in which the stop detector fired
-changes nothing. The stop detector fires on every pause that the start-up's pause rule sees, so
-such a pause also cancels the window in progress and cannot add a frequency loss after the
-start-up. A whole window outside 29 to 31 sets the monitor's bad flag, and a whole good window
-clears it. A clock below 72 MHz may read as stopped rather than off its frequency, and one
-below 60 MHz always does, and in either case the clock is lost.
+meet. A window decides only when it is whole, so a window in which the stop detector fired changes
+nothing. The stop detector fires on every pause that the start-up's pause rule sees, so such a pause
+also cancels the window in progress and cannot add a frequency loss after the start-up. A whole
+window outside 29 to 31 sets the monitor's bad flag, and a whole good window clears it. A clock
+below 72 MHz may read as stopped rather than off its frequency, one below 90 MHz only when a
+synchronizer resolves late, and one below 51 MHz always does. A clock that reads as stopped now and
+then is taken back after each such stop and held again by its next whole window, as a clock that
+returns from a stop at a wrong frequency (section 9.4).
 
 9.3 Loss flags and counts
 -------------------------
@@ -2946,5 +2948,6 @@ The following points are not met or not yet shown. Each is also in the design re
 - A stop of a forwarded clock shorter than 44.4 ns may pass unseen by the clock monitor and the
   pause rule of the start-up (section 9.4). The image relies on the radio not stopping its clock
   for less than that, an assumed figure of *Sweep Detector Interface*, section 2.3 (DR-52).
-- The fabric clock check of section 9.1 has no top-level scenario, because the simulation models
-  of ECLKSYNCB and CLKDIVF always start again (RV-5).
+- The fabric clock check of section 9.1 is tested in the monitor's unit testbench only. No
+  top-level scenario has an edge clock that fails to start again, because the simulation models of
+  ECLKSYNCB and CLKDIVF always start (RV-5).

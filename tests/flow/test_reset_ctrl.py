@@ -12,7 +12,7 @@ SOURCES = [str(ROOT / "tests" / "flow" / "reset_ctrl_tb.sv"),
 
 
 def verdict(output):
-    assert "PASS reset_ctrl" in output, output
+    assert "PASS reset_ctrl" in output and "time-out" not in output, output
 
 
 def test_reset_ctrl_in_icarus(tmp_path):

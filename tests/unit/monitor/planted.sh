@@ -35,8 +35,8 @@ plant window_kept_after_stop \
   "stop_seen    <= !window_end && (stop_seen || stopped);" \
   "stop_seen    <= 1'b0;"
 plant fabric_check_off \
-  "        fabric_stopped <= 1'b1;" \
-  "        fabric_stopped <= 1'b0;"
+  "if (settled && fabric_quiet == QUIET_BITS'(LIMIT)) begin" \
+  "if (1'b0) begin"
 plant fabric_check_early \
   "if (settled && fabric_quiet == QUIET_BITS'(LIMIT)) begin" \
   "if (fabric_quiet == QUIET_BITS'(LIMIT)) begin"
