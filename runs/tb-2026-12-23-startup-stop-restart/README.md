@@ -15,7 +15,7 @@ test plan row T-S46.
 
 The before column is the RTL of main (cc422a3), built from an exported copy outside the
 repository. The after columns are the RTL of wt-startup at commit 011970c and at commit a26bc7e
-(merged here as 437c5d0). Times are the simulation and total seconds of tb/run.py, with two
+(merged here as 437c5d0, and unchanged by the merge of 85e11b6). Times are the simulation and total seconds of tb/run.py, with two
 scenarios in parallel on a shared machine.
 
 | Run                          | main (cc422a3)           | 011970c                   | a26bc7e                  |
@@ -27,6 +27,7 @@ scenarios in parallel on a shared machine.
 | make unit-monitor            | does not build (ports)   | pass, earlier bounds      | pass, one known miss     |
 | test_reset_ctrl.py           | does not build (ports)   | fail, 1 case              | pass                     |
 | make -C tests/unit/monitor planted | not run            | 9 of 9 caught             | 10 of 10 caught          |
+| make tb-ci (41 scenarios)    | not run                  | not run                   | 40 pass, dr2_alternating expected failure, 901.7 s |
 
 On main's RTL the checker reports every stop of the scenario, as in the following lines.
 
@@ -108,5 +109,5 @@ register. The monitor testbench lists each such fall as a known miss and fails o
 Neither the unit testbenches nor the scenarios read RESTARTS or CLOCK_LOSSES through the host
 port. reset_ctrl_tb checks the counts at the unit, stream A restarts only, because stream B counts
 its restarts in its crossing. A fabric clock held still while the forwarded clock runs is run in
-the monitor testbench only, because the ECP5 simulation models always start again. The CI set
-and the other full-length scenarios were not run for this record beyond those in the table.
+the monitor testbench only, because the ECP5 simulation models always start again. The other
+full-length scenarios, lint, synthesis and place and route were not run for this record.
