@@ -40,6 +40,9 @@ plant fabric_check_off \
 plant fabric_check_early \
   "if (settled && fabric_quiet == QUIET_BITS'(LIMIT)) begin" \
   "if (fabric_quiet == QUIET_BITS'(LIMIT)) begin"
+plant fabric_flag_kept \
+  "fabric_stopped <= !fabric_seen;" \
+  "fabric_stopped <= 1'b1;"
 plant stopped_low_at_power_on \
   "      stopped     <= 1'b1;" \
   "      stopped     <= 1'b0;"
