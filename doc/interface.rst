@@ -218,7 +218,7 @@ noise window ahead of the frame, gives a detect record with SNR code 0 (*Sweep D
 Specification*, section 4.3).
 
 A clock counts as lost while it is stopped, from 49 to 89 ns after its last edge (100 ns when a
-synchronizer resolves late) until 60 to 100 ns after its first edge back, or while its last whole 1
+synchronizer resolves late) until 55.6 to 100 ns after its first edge back, or while its last whole 1
 us window counted other than 29 to 31 edges of the forwarded clock divided by 16. A forwarded clock
 from 232 to 248 MHz never does that, and one below 224 MHz or from 256 to 720 MHz always does. A
 clock also counts as lost when its stream's domain is running and the fabric clock stands still
@@ -243,7 +243,7 @@ and for stream B the recentring of its crossing that follows each release of ``c
 that a stop sends back before the release counts nothing. A release withdrawn in its first 133 ns
 may count once, when the domain had already left reset, and the release after the next start-up
 counts again. CLOCK_LOSSES counts a second stop inside a start-up as a second loss when the loss of
-the first had ended, 60 to 100 ns after its return, and such a stop adds at most one restart.
+the first had ended, 55.6 to 100 ns after its return, and such a stop adds at most one restart.
 
 A stream that is still calibrating when its clock stops does not resume without training. Its
 calibration starts again after the clock returns (section 2.2), and capture resumes only when that

@@ -1488,8 +1488,9 @@ for that therefore reads as one long stop, and not as a stop at every half perio
 
 A stop is flagged 49 to 89 ns after the clock's last edge, because the bit's last change comes up to
 7 forwarded clock periods (29.2 ns) before that edge, and one ``clk_sys`` cycle later if the
-synchronizer resolves late (counted). After a return the flag falls 60 to 100 ns after the first
-edge, at the bit's second change. The stop flag is high from the power-on reset of ``clk_sys``
+synchronizer resolves late (counted). After a return the flag falls 55.6 to 100 ns after the first
+edge, at the bit's second change, which comes 33.3 ns after the first and is then taken through the
+two synchronizer flops and the flag register. The stop flag is high from the power-on reset of ``clk_sys``
 until the clock is first seen, so a stream whose clock never starts stays in reset (section 3.1).
 The same detector serves the stop rule of a running domain and the pause rule of the start-up
 (section 9.4), so the lengths of the table in that section hold for every stop.
