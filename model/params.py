@@ -8,6 +8,14 @@ from types import SimpleNamespace
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 
+# Constants of the model that the package does not hold yet. A constant of the
+# same name in the package takes precedence.
+MODEL_CONSTANTS = {
+    "DC_ROUND":      1,     # mean rounded to nearest (0: rounded down)
+    "DC_STEP_ROUND": 1,     # state step rounded to nearest (0: rounded down)
+    "DC_Y_FRAC":     2,     # fraction bits of the mean kept in y
+}
+
 _INT_LINE = re.compile(r"^\s*localparam\s+int\s+(\w+)\s*=\s*(-?\d+)\s*;\s*(//.*)?$")
 
 
@@ -29,6 +37,8 @@ def load_params(path="rtl/sweep_pkg.sv"):
             values[name] = value
     if not values:
         raise ValueError(f"{path}: no 'localparam int' constants found")
+    for name, value in MODEL_CONSTANTS.items():
+        values.setdefault(name, value)
     return SimpleNamespace(**values)
 
 

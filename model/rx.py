@@ -260,18 +260,22 @@ class ReceiveChain:
         blocks = len(x) // p.LANES
         sums = x.reshape(blocks, p.LANES, 2).sum(axis=1).tolist()
         means = np.zeros((blocks, 2), dtype=np.int64)
+        shift = p.DC_FRAC - p.DC_Y_FRAC
+        mean_half = (1 << (shift - 1)) if p.DC_ROUND else 0
+        step_half = (1 << (p.DC_SHIFT - 1)) if p.DC_STEP_ROUND else 0
         state_i = state_q = 0
         low, high = -(1 << (p.DC_STATE_BITS - 1)), (1 << (p.DC_STATE_BITS - 1)) - 1
         for b in range(blocks):
-            means[b, 0] = state_i >> p.DC_FRAC
-            means[b, 1] = state_q >> p.DC_FRAC
+            means[b, 0] = (state_i + mean_half) >> shift
+            means[b, 1] = (state_q + mean_half) >> shift
             sum_i, sum_q = sums[b]
-            state_i += ((sum_i << p.DC_SHIFT) - state_i) >> p.DC_SHIFT
-            state_q += ((sum_q << p.DC_SHIFT) - state_q) >> p.DC_SHIFT
+            state_i += ((sum_i << p.DC_SHIFT) - state_i + step_half) >> p.DC_SHIFT
+            state_q += ((sum_q << p.DC_SHIFT) - state_q + step_half) >> p.DC_SHIFT
             assert low <= state_i <= high and low <= state_q <= high
-        return x - np.repeat(means, p.LANES, axis=0)
+        return (x << p.DC_Y_FRAC) - np.repeat(means, p.LANES, axis=0)
 
     # Channel filter, f and the fine output g with extra fraction bits
+    # y carries DC_Y_FRAC fraction bits, which the output rounding drops
     def filter_sums(self, y):
         acc = np.zeros_like(y)
         for k, tap in enumerate(self.taps):
@@ -280,7 +284,8 @@ class ReceiveChain:
 
     def round_filter(self, acc, frac=0):
         limit = 128 << frac
-        return np.clip(_round_shift(acc, self.params.FIR_SHIFT - frac), -limit, limit - 1)
+        shift = self.params.FIR_SHIFT + self.params.DC_Y_FRAC - frac
+        return np.clip(_round_shift(acc, shift), -limit, limit - 1)
 
     # Differential product, unrounded u for the CFO and rounded d
     def cfo_product(self, f):

@@ -3,7 +3,8 @@
 # measure_cfo_levels.py  CFO error of the accuracy sets at any level
 # ----------------------------------------------------------------------------
 # Usage: python3 scripts/measure_cfo_levels.py [--levels L,...] [--snrs S,...]
-#            [--offsets=MHz,...] [--path built|exact|fine|dc-round] [--json FILE]
+#            [--offsets=MHz,...] [--path built|exact|fine] [--set NAME=VALUE ...]
+#            [--json FILE]
 
 import argparse
 import json
@@ -31,8 +32,8 @@ WORKERS = int(os.environ.get("WORKERS", "4"))
 # built: the model as it stands. exact: the exact angle of Mu times the gain
 # in place of the CORDIC. fine: the exact angle of the metric of the product
 # of the fine filter output g, which has NOISE_FRAC more fraction bits than f.
-# dc-round: the DC removal subtracts its mean rounded to the nearest LSB
-# instead of rounded down, which also changes detection and SNR.
+# --set changes a constant of the model, such as the rounding of the DC
+# removal (DC_ROUND, DC_STEP_ROUND) or the fraction bits it keeps (DC_Y_FRAC).
 
 def exact_angle(mi, mq, params=rx.PARAMS):
     angle = params.CFO_GAIN / 4096 * math.atan2(mq, mi) / (2 * math.pi) * 65536
@@ -55,26 +56,11 @@ def fine_run(self, x, *args, **kwargs):
     return trace
 
 
-def dc_round(self, x):
-    # The state enters the rounding as the mean does in dc_remove
-    p = self.params
-    half = 1 << (p.DC_FRAC - 1)
-    blocks = len(x) // p.LANES
-    sums = x.reshape(blocks, p.LANES, 2).sum(axis=1).tolist()
-    means = np.zeros((blocks, 2), dtype=np.int64)
-    state = [0, 0]
-    for block in range(blocks):
-        for rail in range(2):
-            means[block, rail] = (state[rail] + half) >> p.DC_FRAC
-            state[rail] += ((sums[block][rail] << p.DC_SHIFT) - state[rail]) >> p.DC_SHIFT
-    return x - np.repeat(means, p.LANES, axis=0)
-
-
-def choose_path(path):
+def choose_path(path, settings=()):
+    for name, value in settings:
+        setattr(rx.PARAMS, name, value)
     if path in ("exact", "fine"):
         rx.cordic_angle = exact_angle
-    if path == "dc-round":
-        rx.ReceiveChain.dc_remove = dc_round
     if path == "fine":
         rx.ReceiveChain.plain_run = rx.ReceiveChain.run
         rx.ReceiveChain.run = fine_run
@@ -110,14 +96,22 @@ def main():
                         default=tuple(accuracy.BOUNDS))
     parser.add_argument("--offsets", type=lambda text: numbers(text, float),
                         default=accuracy.OFFSETS_MHZ)
-    parser.add_argument("--path", choices=("built", "exact", "fine", "dc-round"), default="built")
+    parser.add_argument("--path", choices=("built", "exact", "fine"), default="built")
+    parser.add_argument("--set", action="append", default=[], metavar="NAME=VALUE")
     parser.add_argument("--json")
     args = parser.parse_args()
+
+    settings = []
+    for item in args.set:
+        name, _, value = item.partition("=")
+        if not hasattr(rx.PARAMS, name) or not value.lstrip("-").isdigit():
+            parser.error(f"cannot set {item}")
+        settings.append((name, int(value)))
 
     jobs = [(level, snr, offset) for level in args.levels for snr in args.snrs
             for offset in args.offsets]
     began = time.time()
-    with Pool(WORKERS, initializer=choose_path, initargs=(args.path,)) as pool:
+    with Pool(WORKERS, initializer=choose_path, initargs=(args.path, settings)) as pool:
         rows = pool.map(one_set, jobs, chunksize=2)
 
     print("| level | SNR dB | MHz | frames | mean | rms | bounds |")
@@ -126,7 +120,8 @@ def main():
         print(f"| {row['level']:g} | {row['snr']} | {row['offset']:+g} | {row['frames']} | "
               f"{row['mean']:.1f} | {row['rms']:.1f} | {verdict(row)} |")
     failed = sum(verdict(row) == "FAIL" for row in rows)
-    print(f"\n{len(rows)} sets, {failed} outside their bounds, path {args.path}, "
+    changed = "".join(f", {name} {value}" for name, value in settings)
+    print(f"\n{len(rows)} sets, {failed} outside their bounds, path {args.path}{changed}, "
           f"{time.time() - began:.0f} s")
     if args.json:
         with open(args.json, "w") as handle:

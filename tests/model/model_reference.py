@@ -100,15 +100,16 @@ def at(sequence, n):
 # ============================================================================
 
 def dc_removal(rail):
+    # y keeps two fraction bits, so its unit is a quarter LSB of x
     out = []
     state = 0
     state_trace = []
     for b in range(len(rail) // 4):
-        mean = state >> K["DC_FRAC"]
+        mean = round_shift(state, K["DC_FRAC"] - 2)
         block = rail[4 * b:4 * b + 4]
-        out.extend(value - mean for value in block)
+        out.extend(4 * value - mean for value in block)
         total = sum(block)
-        state = state + (((total << K["DC_SHIFT"]) - state) >> K["DC_SHIFT"])
+        state = state + round_shift((total << K["DC_SHIFT"]) - state, K["DC_SHIFT"])
         state_trace.append(state)
     return out, state_trace
 
@@ -119,7 +120,7 @@ def channel_filter(rail, extra_bits=0):
     out = []
     for n in range(len(rail)):
         acc = sum(taps[k] * at(rail, n - k) for k in range(7))
-        out.append(clamp(round_shift(acc, 7 - extra_bits), -128 << extra_bits,
+        out.append(clamp(round_shift(acc, 9 - extra_bits), -128 << extra_bits,
                          (128 << extra_bits) - 1))
     return out
 

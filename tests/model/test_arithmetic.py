@@ -138,7 +138,7 @@ def test_chain_matches_reference(runs, name):
 def test_ranges(runs, name):
     samples, reference, trace, _ = runs[name]
     for rail in reference["y"]:
-        assert all(-256 <= v <= 255 for v in rail), "y is 9 bits"
+        assert all(-1024 <= v <= 1023 for v in rail), "y is 11 bits"
     for state in reference["dc_state"]:
         assert all(-(1 << 20) <= v < (1 << 20) for v in state), "DC state is 21 bits"
     for values in reference["ca"] + reference["cb"]:
@@ -298,10 +298,11 @@ def test_dc_removal_long(name):
         expected, states = dc_removal([int(v) for v in samples[:, rail]])
         assert trace.y[:, rail].tolist() == expected
         assert all(-(1 << 20) <= v < (1 << 20) for v in states)
-        assert all(-256 <= v <= 255 for v in expected)
+        assert all(-1024 <= v <= 1023 for v in expected)
     if name in ("pos", "neg"):
-        # The state follows the mean with a time constant of 1024 blocks
-        remaining = 128 * math.exp(-length / 4 / 1024)
+        # The state follows the mean with a time constant of 1024 blocks, and
+        # y is in quarter LSB
+        remaining = 4 * 128 * math.exp(-length / 4 / 1024)
         assert abs(int(trace.y[-1, 0])) <= math.ceil(remaining) + 1
 
 # ============================================================================

@@ -86,8 +86,11 @@ def sets(levels, snrs, offsets):
 
 CI_SETS = sets((32.0,), (35, 30, 20, 10, 5), (-20.0, 20.0))
 
+# Levels 8 and 12 where the DC removal's residue counts most
+CI_LOW_SETS = sets((8.0,), (35, 20), (0.0, -15.0)) + sets((12.0,), (20,), (14.5,))
 
-@pytest.mark.parametrize("level, snr, offset_mhz", CI_SETS)
+
+@pytest.mark.parametrize("level, snr, offset_mhz", CI_SETS + CI_LOW_SETS)
 def test_cfo_accuracy(level, snr, offset_mhz):
     check_set(level, snr, offset_mhz)
 
@@ -108,22 +111,7 @@ def test_cfo_accuracy_full(level, snr, offset_mhz):
 # ============================================================================
 # Frames are found from level 8, and the same bounds apply there.
 
-# At level 8 the DC removal's mean, rounded down, leaves up to one LSB of DC
-# against chips of 8 LSB rms, and these sets miss the rms bound (README known
-# issue 4).
-LOW_MISSES = {(8.0, 35, -1.0), (8.0, 30, -1.0), (8.0, 20, -1.0), (8.0, 10, -1.0)}
-
-
-def low_set(level, snr, offset):
-    marks = ()
-    if (level, snr, offset) in LOW_MISSES:
-        marks = pytest.mark.xfail(strict=True, reason="rms bound missed at level 8 near 0 MHz "
-                                  "(DC removal rounding, README known issue 4)")
-    return pytest.param(level, snr, offset, id=set_id(level, snr, offset), marks=marks)
-
-
-LOW_SETS = [low_set(level, snr, offset)
-            for level in LOW_LEVELS for snr in BOUNDS for offset in OFFSETS_MHZ]
+LOW_SETS = sets(LOW_LEVELS, tuple(BOUNDS), OFFSETS_MHZ)
 
 
 @pytest.mark.slow
