@@ -420,6 +420,17 @@ DR-51 A calibration request that reached the       low      A request also lower
       stepping began its own sweep at setting 1
       and was left one tap below the centre of its
       run.
+DR-54 At input level 8, 0 MHz and 35 dB the CFO    medium   y keeps two fraction bits of the mean,   test_cfo_accuracy.py (CI sets at
+      read 155.2 codes rms against the bound of             and the mean and the state step are      levels 8 and 12, whole sets in
+      80, and 101 of 810 sets of the 0.5 MHz grid           rounded to nearest (data formats,        make model-cfo-full),
+      at levels 8 and 12 missed an rms bound. The           sections 3.1 and 3.2). The grid at       test_arithmetic.py
+      DC removal subtracted its mean rounded down,          levels 8 and 12 has no set outside a     test_chain_matches_reference,
+      so a mean just below zero left one LSB of DC          bound, the closest being 66.1 codes at   run model-dcround-2026-12-23
+      on the rail against chips of 8 LSB rms. With          level 8, 0 MHz and 35 dB. The RTL still
+      the mean and the state step rounded to                rounds down (README known issue 4), so
+      nearest in whole LSB it read 75.2 codes               the front end unit test and the
+      there, and up to 83.5 on 3 of 16 other                top-level testbench mismatch until it
+      seeds.                                                follows.
 CR-1  Two eyes 83 taps apart both fit the sweep of medium   The assumed skew at the pins is narrowed Not covered. cal_results_pass
       1.52 bit periods, and each lane takes its             to -7 to +6 bit periods, which keeps one has skews of -3 to +3 bits and
       own widest run. Lane 0 takes the eye at tap           bit in hand on each side (Sweep Detector cal_results_lane_fail one of 10.

@@ -80,22 +80,29 @@ negative index are zero.
 
 DC removal runs per rail on blocks of four samples. With the state D_0 = 0 and x the input rail:
 
-- m_b = D_b >>> 12 (``DC_FRAC``)
-- y[4b+i] = x[4b+i] - m_b, a 9-bit signed value
+- m_b = round_10(D_b), the mean in quarter LSB (``DC_FRAC`` 12 less ``DC_Y_FRAC`` 2)
+- y[4b+i] = 4 x[4b+i] - m_b, an 11-bit signed value in quarter LSB
 - S_b = x[4b] + x[4b+1] + x[4b+2] + x[4b+3]
-- D_(b+1) = D_b + (((S_b << 10) - D_b) >>> 10) (``DC_SHIFT``), held in ``DC_STATE_BITS`` signed bits
+- D_(b+1) = D_b + round_10((S_b << 10) - D_b) (``DC_SHIFT``), held in ``DC_STATE_BITS`` signed bits
+
+y keeps two fraction bits of the mean, and both the mean and the state step are rounded to
+nearest. A mean rounded down to a whole LSB leaves up to one LSB of DC in y. A state step rounded
+down holds the mean about 1/8 LSB low on a noisy input. Either residue sets the CFO error at input
+levels 8 and 12 (*Sweep Detector Specification*, section 4.4).
 
 3.2 Channel filter
 ------------------
 
-The channel filter is a symmetric FIR of seven taps, h = (-4, 6, 34, 56, 34, 6, -4), per rail:
+The channel filter is a symmetric FIR of seven taps, h = (-4, 6, 34, 56, 34, 6, -4), per rail. Its
+sum of h[k] * y[n-k] is 19 bits signed, and the rounding takes out the two fraction bits of y with
+the filter's own seven:
 
-- f[n] = clamp(round_7(sum over k = 0..6 of h[k] * y[n-k]), -128, 127)
+- f[n] = clamp(round_9(sum over k = 0..6 of h[k] * y[n-k]), -128, 127)
 
 The noise sums of section 3.6 take the same filter with ``NOISE_FRAC`` (2) more fraction bits, so
 that the rounding of f does not add to the gap noise:
 
-- g[n] = clamp(round_5(sum over k = 0..6 of h[k] * y[n-k]), -512, 511)
+- g[n] = clamp(round_7(sum over k = 0..6 of h[k] * y[n-k]), -512, 511)
 
 3.3 Differential product
 ------------------------

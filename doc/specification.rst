@@ -757,10 +757,10 @@ dB. The CFO accuracy below holds for frames of the transmitter model (raised-cos
 roll-off 0.5, 1 us apart), each with a fractional delay uniform over one sample and a uniform
 carrier phase, and one fixed offset per set of frames. The error of a frame is its code less the
 offset in codes, and a frame counts when its detection peak lies within 2 samples of its last chip.
-Inside +-20 MHz at input levels of 16 to 90 (run at 16, 24, 32, 48, 64 and 90), every set of at
-least 256 frames at one offset and one SNR of the following table must meet the bounds given for
-that SNR. At levels 8 and 12 the means meet their bounds, but the rms bounds of 5 to 35 dB are
-missed near 0 and +-15 MHz, for the cause given at the end of this section.
+Inside +-20 MHz at input levels of 8 to 90 (run at 8, 12, 16, 24, 32, 48, 64 and 90), every set of
+at least 256 frames at one offset and one SNR of the following table must meet the bounds given for
+that SNR. Levels 8 and 12 meet them only with the DC removal of *Sweep Detector Data Formats and
+Arithmetic*, section 3.1, which the RTL does not follow yet (end of this section).
 
 =========== ============================= =============================
 SNR (dB)    Mean error of the set         Rms error of the set
@@ -848,19 +848,61 @@ The median \|Mu\| at a peak is about 6,000 at level 8, 24,000 at level 16 and 95
 With the exact angle in place of the CORDIC, the rms error of the same detections at 10 and 30 dB
 changes by at most 0.2 codes at any level from 8 to 90, so guard bits were not added.
 
-At levels 8 and 12 the DC removal sets the residual error. It subtracts its running mean rounded
-down to an integer (``DC_FRAC``, *Sweep Detector Data Formats and Arithmetic*, section 3.1), so
-whenever that mean lies just below zero it subtracts -1 and leaves a DC of one LSB on that rail of
-y. Against chips of 8 or 12 LSB rms that DC is large, and its products with the chips enter Mu by
-an amount that depends on the offset. The sets that miss a bound lie near 0 MHz and near +-15 MHz,
-where the phase step between chips is zero or 1/16 of a turn. Three changes of the CFO path were
-measured on the model at level 8, -1 MHz and 10 to 35 dB: Mu as built, the exact angle of Mu in
-place of the CORDIC, and the product taken on the filter output g with its two more fraction bits.
-They read 86.8 to 131.3, 86.7 to 131.2 and 88.7 to 125.7 codes rms, so neither the CORDIC nor the
-rounding of the filter is the cause. A model variant whose DC removal rounds its mean to the
-nearest LSB meets every bound on the grid at level 12 and misses one set at level 8 (84.0 codes
-rms at 0 MHz and 35 dB). That variant changes y, and so the detection and the SNR as well, and it
-was not built.
+At levels 8 and 12 the DC removal sets the residual error. When it subtracted its running mean
+rounded down to an integer, a mean just below zero subtracted -1 and left a DC of one LSB on that
+rail of y. Against chips of 8 or 12 LSB rms that DC is large, and its products with the chips enter
+Mu by an amount that depends on the offset. The sets that missed a bound lay near 0 MHz and near
++-15 MHz, where the phase step between chips is zero or 1/16 of a turn. Neither the exact angle of
+Mu in place of the CORDIC nor the product taken on the filter output g moved the level-8 sets at -1
+MHz by more than 6 codes (record model-cfo-levels-2026-12-22), so the cause lies before the
+product.
+
+The DC removal therefore keeps two fraction bits of its mean in y and rounds both the mean and its
+state step to nearest (*Sweep Detector Data Formats and Arithmetic*, sections 3.1 and 3.2). The
+step rounded down held the state about 1/8 LSB low on a noisy input, which rounding the mean alone
+does not take out. Four forms were run on the model over every offset from -20 to 20 MHz in steps
+of 0.5 MHz at 5 to 35 dB and levels 8 and 12, 810 sets each (record model-dcround-2026-12-23). The
+results are given in the following table, with the largest rms of a level-8 set at 20 to 35 dB.
+
+============================================ ========== ================= =========================
+DC removal                                   Sets out   Level 8, 20 to 35 Level 8, 0 MHz, 35 dB,
+                                                        dB, worst rms     16 other seeds, max rms
+============================================ ========== ================= =========================
+Mean rounded down, step rounded down         101        155.2             not run
+Mean rounded to nearest, step rounded down   1          84.0              not run
+Mean and step rounded to nearest             0          75.2              83.5 (3 above 80)
+Two fraction bits, mean and step rounded     0          66.1              76.3
+============================================ ========== ================= =========================
+
+The third form meets every bound on the sets of the test but misses the bound at level 8, 0 MHz
+and 35 dB on 3 of 16 other seeds, so the fourth is the one specified. Over 32 further seeds at that
+point it reads at most 73.6 codes at 35 dB and 69.7 at 30 dB. With four fraction bits the same
+seeds read at most 71.4 and 67.8 codes, which does not justify two more bits of filter width. At
+level 12 the worst set of the grid at 20 to 35 dB reads 62.4 codes (+15 MHz, 35 dB), and the worst
+of levels 8 and 12 at 5 and 10 dB are 204.4 codes against 224 and 103.5 against 128. On the sets
+of the accuracy test, 392 sets at levels 8 to 90, every set meets its bounds (4 missed before), and
+the largest rms at 20 to 35 dB is 53.9 codes at level 8 and 52.8 at level 12.
+
+The change moves every sample after the DC removal, so detection and SNR were run again on the
+model before and after it (record model-dcround-2026-12-23). The detection rate at -3 dB and the
+false alarms on noise alone differ by at most one frame or window of a point. On the constant-noise
+table of section 4.1, the share of frames within 1 dB of the set SNR at level 8 rises from 91.4 to
+95.5% at 5 dB and from 90.4 to 93.8% at 10 dB. The largest change of a cell is at level 32 and 30
+dB (57.8 to 66.6%), and the share falls only where the 8-bit floor of section 4.2 already dominates,
+by up to 5.6 points (level 8 at 20 dB, 16.7 to 11.1%). That table keeps the figures of the
+arithmetic that the RTL builds. On the DR-2 cases, 2 of 32 records of dr2_alternating and 51 of 256 of dr2_full read
+outside 1 dB (3 and 57 before), and the order of test_dr2_order is kept, so DR-2 stays missed.
+
+In the RTL, y grows from 9 to 11 bits, the filter's symmetric pair sums from 10 to 12 bits, which
+still fit the 18-bit multiplier inputs, and its sums from 17 to 19 bits. The rounding of f moves
+from bit 7 to bit 9 and that of g from bit 5 to bit 7. The step's rounding half needs no adder,
+because the low ten bits of S_b << 10 are zero. The mean's half can be held in the state itself,
+with the register starting at 2^9 and taking (S_b + 1) << 10 in place of S_b << 10, so that the
+mean is a plain shift and no carry chain is added ahead of the pair adders, which y feeds in the
+same cycle. No latency changes. The estimate is about 130 LUT4 and 150 flip-flops per stream
+for the wider registers and adders, and no multiplier. Until that RTL is built, the front end
+still rounds its mean down and keeps y integer, so the front end's unit test and the top-level
+testbench compare it against this arithmetic and fail.
 
 5 Windows, Scheduler and Timeouts
 =================================
@@ -2758,9 +2800,8 @@ The following points are not met or not yet shown. Each is also in the design re
   (section 10.9.1). The stream acceptance keeps 0.010 ns over its drift allowance and the
   beam-select register to pin 0.400 ns, so a data sheet figure larger than its allowance can make
   either negative.
-- The CFO accuracy bounds hold from input level 16. At levels 8 and 12 the rms bounds are missed
-  near 0 and +-15 MHz, because the DC removal rounds its mean down (section 4.4), and the mean is
-  not bounded at 0 and -3 dB (DR-34).
+- The CFO accuracy bounds hold on the model from input level 8 with the DC removal of section 4.4,
+  which the RTL does not follow yet (DR-54), and the mean is not bounded at 0 and -3 dB (DR-34).
 - A forwarded clock that stops during a calibration restarts it from lane 0 at its return, so the
   stream resumes only after a whole calibration, up to 19.95 ms later, and not within the 10 us
   of the requirements. The image relies on the radio not stopping its clock during training and

@@ -60,16 +60,17 @@ T-M7  Detection and false-alarm  Detection rate against per-sample SNR, false al
       rates                      noise alone and the estimate errors, measured on the     model-rates-
       (scripts/measure_rates.py) model.                                                   2026-12-21-b
 T-M8  CFO                        The CFO code has the sign and scale of the format, the   exists, whole set
-      (test_cfo_code_sign        CORDIC with its gain is bit-exact and near the scaled    in make full
-      _and_scale, test_cordic_*, atan2, angles past the code range saturate, and the
-      test_cfo_saturates_at_the  RTL's tables equal the model's. test_cfo_accuracy
-      _code_range, test_rtl      checks every bound of the specification, section 4.4,
-      _tables_match_model,       on sets of 272 frames of the transmitter model, at
+      (test_cfo_code_sign        CORDIC with its gain is bit-exact and near the scaled    in make full,
+      _and_scale, test_cordic_*, atan2, angles past the code range saturate, and the      test_cfo_code
+      test_cfo_saturates_at_the  RTL's tables equal the model's. test_cfo_accuracy        _sign_and_scale
+      _code_range, test_rtl      checks every bound of the specification, section 4.4,    an expected
+      _tables_match_model,       on sets of 272 frames of the transmitter model, at       failure
       test_cfo_accuracy.py)      least 256 of them found on their last chip. CI runs
-                                 level 32 at -20 and +20 MHz from 5 to 35 dB. The whole
-                                 set of levels 32, 48, 64 and 90, seven offsets from -20
-                                 to +20 MHz and every SNR of the bounds table runs in
-                                 ``make model-cfo-full``.
+                                 level 32 at -20 and +20 MHz from 5 to 35 dB, level 8 at
+                                 0 and -15 MHz at 20 and 35 dB, and level 12 at 14.5
+                                 MHz and 20 dB. The whole set of levels 8 to 90, seven
+                                 offsets from -20 to +20 MHz and every SNR of the bounds
+                                 table runs in ``make model-cfo-full``.
 T-M9  Window assignment          Peaks at -WIN_EARLY, +WIN_LATE and one sample beyond     exists
       (test_windows.py,          each are booked or counted as unassigned, the first
       test_dr4_windows)          detection wins, and a missed frame gives a miss record.
@@ -231,8 +232,10 @@ T-U11 Snippet writer                           Both stores on one record bus at 
 T-U12 B crossing                               Drifting clk_b until a slip, recentring, restart count,  exists
       (tests/unit/cdc/tb_b_crossing.sv)        zero samples while not live, clock stops and a reset
                                                from either side.
-T-U13 Filter and correlator against the model  DC removal, channel filter, lag-two product and          exists
-      (tests/unit/frontend_correlator)         correlator pair bit for bit against the model.
+T-U13 Filter and correlator against the model  DC removal, channel filter, lag-two product and          exists, fails
+      (tests/unit/frontend_correlator)         correlator pair bit for bit against the model.           until the DC
+                                                                                                        removal's RTL
+                                                                                                        follows DR-54
 ===== ======================================== ======================================================== ==============
 
 3 Top-Level Scenarios

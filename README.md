@@ -87,15 +87,15 @@ dr2_alternating the listed expected failure).
 
 | Target | State | Figure and source |
 |---|---|---|
-| Frame found at -3 dB per-sample SNR and up | met on the model, two seeds listed | Pd 1.000 from -3 dB at level 32, about 1e-3 missed at -3 dB over levels 8 to 90 (runs/model-rates-2026-12-21-b); seeds 7 and 17 of 22 of the long one-record-per-frame test each miss one -3 dB frame (known issue 2) |
+| Frame found at -3 dB per-sample SNR and up | met on the model | Pd 1.000 from -3 dB at level 32, about 1e-3 missed at -3 dB over levels 8 to 90 (runs/model-rates-2026-12-21-b, repeated with the DC removal of rounded fractions in runs/model-dcround-2026-12-23); every seed of the long one-record-per-frame test passes (known issue 2) |
 | False alarms on noise only | measured | 0 to 5e-4 per 480-sample window (runs/model-rates-2026-12-21-b) |
 | One record per frame, peak on the last chip, levels 8 to 90 | met | model: runs/model-rates-2026-12-21-b; RTL: scenario dr1_levels, dr1_full |
-| RTL bit for bit against the model | met | every detection, record, table entry and beam-select burst of the 40 CI scenarios (`make tb`) and the 18 full-length ones, every table and snippet byte read over QSPI in the host scenarios, across the 2^32 index wrap (index_wrap) |
+| RTL bit for bit against the model | not met since the DC removal of the model keeps fraction bits (known issue 4); met before it | every detection, record, table entry and beam-select burst of the 40 CI scenarios (`make tb`) and the 18 full-length ones, every table and snippet byte read over QSPI in the host scenarios, across the 2^32 index wrap (index_wrap) |
 | Last chip to eighth beam-select strobe within 1 us | met in every scenario run | at most 948.6 ns in the CI scenarios (early_missed), 957.0 ns for an early frame missed on the other stream (early_steps_full) and 934.7 ns for a clock A stop (stop_a_fine_full), against derived worst cases of 986.9 and 984.2 ns (specification, section 10.1); 866.1 to 887.7 ns in the 140-slot full-length scenarios; a one-slot sweep whose frame starts 1 us after a 140-slot sweep's last pushes its single strobe 779.1 ns after its last chip, 779.2 ns with the host holding a buffer (one_slot_after_140_full, one_slot_after_140_held_full); at most 879.1 ns with frame starts from 80 ns before to 150 ns after a clk_a release (release_frame_start, 1124.1 ns before DR-43) |
 | Metrics in the table before the next frame is detected | met | at least 647.2 ns ahead in the CI scenarios (dr4_late_b) and 659.0 ns in the full-length ones (host_handover_full) |
-| SNR accuracy | not met per frame (DR-2) after three methods | median within 0.5 dB from -3 to 20 dB; per frame at constant noise 94.5 to 99.4 % within 1 dB from 5 to 20 dB at levels 16 to 90; 3 of 32 records of dr2_alternating and 57 of 256 of dr2_full outside 1 dB (runs/model-snr-2026-12-21-c; known issue 1) |
+| SNR accuracy | not met per frame (DR-2) after three methods | median within 0.5 dB from -3 to 20 dB; per frame at constant noise 94.5 to 99.4 % within 1 dB from 5 to 20 dB at levels 16 to 90; 3 of 32 records of dr2_alternating and 57 of 256 of dr2_full outside 1 dB (runs/model-snr-2026-12-21-c), 2 and 51 with the model's DC removal of rounded fractions (runs/model-dcround-2026-12-23; known issue 1) |
 | A detection without gap noise never ranks above a measured SNR | met | SNR code 0 for a detection whose noise window holds cycles without data or samples from before the clk_a reset (specification, section 4.3): stop_b_last (the first stream B frame after clock B returned), receive core unit test; a stream A frame that would peak in the first 264 samples after a clk_a reset starts before the scheduler takes clk_a as up and closes lost (stop_a_first_frame, DR-43) |
-| CFO accuracy inside +-20 MHz at every level where frames are found | met on the model from level 16, not at levels 8 and 12 | every bound of the specification, section 4.4, at levels 16 to 90 in the sets of 272 frames at seven offsets and every SNR, and in 2,430 sets on a 0.5 MHz grid from 5 to 35 dB; at level 8 four sets near -1 MHz miss the rms bound (86.8 to 131.3 codes against 80 and 128), and on the grid 24 sets at level 12 and 77 at level 8 (known issue 4; runs/model-cfo-levels-2026-12-22); 388 sets passed and the four listed ones failed as expected in the release run |
+| CFO accuracy inside +-20 MHz at every level where frames are found | met on the model from level 8, RTL not yet changed | every bound of the specification, section 4.4, at levels 8 to 90 in the 392 sets of 272 frames at seven offsets and every SNR, and on a 0.5 MHz grid from 5 to 35 dB, with the DC removal that keeps two fraction bits of its mean (runs/model-dcround-2026-12-23); with the DC removal the RTL still builds, 4 of the 392 sets and 101 grid sets at levels 8 and 12 miss an rms bound (runs/model-cfo-levels-2026-12-22; known issue 4) |
 | Ranking independent of sampling phase | met | 20 dB sector above 5 dB sector at every 1/8-sample delay (model run b, scenario frac_phase) |
 | Host reads a sweep's table and snippets in under 5 ms | met | 112,256-byte burst of a 140-slot sweep in 4.4908 ms at 50 MHz SCK, status read to release 4.4919 ms, every byte equal to the model (host_readout_140_full); 8 slots in CI (host_readout) |
 | Clock loss flagged, tables held, capture resumed within 10 us without a host reset | met, one stop inside a start-up not seen | stop, 100 MHz and 140 MHz clocks flagged with loss flag, count and interrupt seen by the host; capture resumed 767 to 795 ns after clock A returned from a stop, 859 to 889 ns after clock B, 1.81 us after clock A came back from 100 MHz and 1.90 us after clock B from 140 MHz (host_clock, stop_a_last, stop_a_latest, stop_b_last, dr5_phase, release_frame_start; CI run of commit df5a53d); second stops inside a capture start-up run the start-up again and resume 777 to 789 ns (A) and 862 to 877 ns (B) after the return, except a stop in progress at the edge clock's restart that returns within about 90 ns of it (startup_stops, startup_stops_a_full, startup_stops_b_full; runs/tb-startup-stops-2026-12-22; known issue 20) |
@@ -132,12 +132,15 @@ Missed targets and failing tests:
    (runs/model-snr-2026-12-21-c). Above 25 dB most of the residual is the quantization floor of
    the 8-bit input (specification, section 4.2), against whose SNR 81.9 to 99.1 % of frames at
    levels 16 to 90 read within 1 dB. dr2_alternating (CI) and dr2_full run as expected failures,
-   and so do the model tests test_dr2_order, test_dr2_snr_within_1db,
-   test_dr2_snr_mean_within_1db and test_snr_independent_of_level[20.0].
-2. Two seeds of the long one-record-per-frame model test (test_dr1_one_detection_per_frame_long,
-   seeds 7 and 17 of 22) each miss one -3 dB frame, at levels 12 and 16. They run in CI as
-   expected failures. The model's rate runs give about 1e-3 missed at -3 dB over levels 8 to 90
-   (runs/model-rates-2026-12-21-b).
+   and so do the model tests test_dr2_snr_within_1db, test_dr2_snr_mean_within_1db and
+   test_snr_independent_of_level[20.0]. With the model's DC removal of rounded fractions
+   (known issue 4), 2 of 32 and 51 of 256 records fall outside 1 dB, and test_dr2_order passes
+   (runs/model-dcround-2026-12-23).
+2. The long one-record-per-frame model test (test_dr1_one_detection_per_frame_long) passes on
+   every seed with the model's DC removal of rounded fractions. With the DC removal rounded down,
+   seeds 7 and 17 each missed one -3 dB frame. The model's rate runs give about 1e-3 missed at -3
+   dB over levels 8 to 90 (runs/model-rates-2026-12-21-b, runs/model-dcround-2026-12-23), so a
+   later change of the arithmetic can move a miss onto a seed of the test again.
 3. The clk_a margin of release 1.2 is 5.5, 5.3, 1.2 and 8.0 % on seeds 1 to 4 (121.4 to 129.6
    MHz), so seed 3 misses the 5 % aimed at, while clk_sys has 19.1 to 22.6 %
    (runs/release-1.2-2026-12-22). After three attempts (runs/pnr-2026-12-22-clk-a-margin,
@@ -153,15 +156,19 @@ Missed targets and failing tests:
    minutes and its seed fails. The synthesis stage counts the listed register copies and fails on
    a merged or missing one (scripts/check_copies.py); a merge into a register that is not on the
    list is not detected.
-4. The CFO bounds of the specification, section 4.4, hold inside +-20 MHz from input level 16 to
-   90, since the CFO is taken from the unrounded product metric Mu. At levels 8 and 12 the rms
-   bound is missed near 0 and +-15 MHz (up to 155.2 codes at level 8 and 103.5 at level 12 on a
-   0.5 MHz grid), because the DC removal rounds its mean down and leaves up to one LSB of DC
-   against chips of 8 to 12 LSB rms. Of the committed sets, the four at level 8 and -1 MHz from
-   10 to 35 dB run as strict expected failures in `make model-cfo-full`. A mean rounded to
-   nearest was measured on the model only (runs/model-cfo-levels-2026-12-22), because it changes
-   detection and SNR. From 90 MHz the gain reads worse than the plain angle, and it is fitted to
-   the transmitter model's raised-cosine chips.
+4. The model's DC removal keeps two fraction bits of its mean in y and rounds the mean and its
+   state step to nearest (formats, section 3.1), and with it the CFO bounds of the specification,
+   section 4.4, hold inside +-20 MHz at every level from 8 to 90: all 392 sets of the accuracy
+   test and all 810 sets of the 0.5 MHz grid at levels 8 and 12, the closest being 66.1 codes
+   against 80 at level 8, 0 MHz and 35 dB (runs/model-dcround-2026-12-23, DR-54). The RTL
+   (rx_frontend.sv) still rounds its mean down and keeps y integer, so until it follows, the front
+   end's unit test (`make unit-frontend`) and the top-level testbench (`make tb`) mismatch the
+   model, and the image as built misses the rms bounds at levels 8 and 12 near 0 and +-15 MHz (up
+   to 155.2 codes). The model test test_cfo_code_sign_and_scale runs as an expected failure: its
+   frame at 0.2 MHz reads 40.6 codes off against a tolerance of 37.5, one draw from sets whose rms
+   error there is about 50 codes, so the test's per-frame tolerance is tighter than the scatter
+   that the specification allows. From 90 MHz the gain reads worse than the plain angle, and it
+   is fitted to the transmitter model's raised-cosine chips.
 5. Multipliers are at 85% (132 of 156) against the plan's 72%: the correlator's energy squarers
    (8 per stream) and the noise squarers (2 per stream) were added. The CFO path from Mu added a
    second Golay pair per correlator (about 1,600 LUT4, 2,500 flip-flops and 5 DP16KD per
