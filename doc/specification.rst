@@ -860,38 +860,43 @@ product.
 The DC removal therefore keeps two fraction bits of its mean in y and rounds both the mean and its
 state step to nearest (*Sweep Detector Data Formats and Arithmetic*, sections 3.1 and 3.2). The
 step rounded down held the state about 1/8 LSB low on a noisy input, which rounding the mean alone
-does not take out. Four forms were run on the model over every offset from -20 to 20 MHz in steps
+does not take out. Five forms were run on the model over every offset from -20 to 20 MHz in steps
 of 0.5 MHz at 5 to 35 dB and levels 8 and 12, 810 sets each (record model-dcround-2026-12-23). The
 results are given in the following table, with the largest rms of a level-8 set at 20 to 35 dB.
 
 ============================================ ========== ================= =========================
 DC removal                                   Sets out   Level 8, 20 to 35 Level 8, 0 MHz, 35 dB,
-                                                        dB, worst rms     16 other seeds, max rms
+                                                        dB, worst rms     other seeds, max rms
 ============================================ ========== ================= =========================
 Mean rounded down, step rounded down         101        155.2             not run
 Mean rounded to nearest, step rounded down   1          84.0              not run
-Mean and step rounded to nearest             0          75.2              83.5 (3 above 80)
-Two fraction bits, mean and step rounded     0          66.1              76.3
+Mean and step rounded to nearest             0          75.2              83.5 of 16, 3 above 80
+Two fraction bits, mean rounded              0          77.6              80.7 of 48, 1 above 80
+Two fraction bits, mean and step rounded     0          66.1              76.3 of 48
 ============================================ ========== ================= =========================
 
-The third form meets every bound on the sets of the test but misses the bound at level 8, 0 MHz
-and 35 dB on 3 of 16 other seeds, so the fourth is the one specified. Over 32 further seeds at that
-point it reads at most 73.6 codes at 35 dB and 69.7 at 30 dB. With four fraction bits the same
-seeds read at most 71.4 and 67.8 codes, which does not justify two more bits of filter width. At
-level 12 the worst set of the grid at 20 to 35 dB reads 62.4 codes (+15 MHz, 35 dB), and the worst
-of levels 8 and 12 at 5 and 10 dB are 204.4 codes against 224 and 103.5 against 128. On the sets
-of the accuracy test, 392 sets at levels 8 to 90, every set meets its bounds (4 missed before), and
-the largest rms at 20 to 35 dB is 53.9 codes at level 8 and 52.8 at level 12.
+The third form meets every bound on the grid but misses the bound at level 8, 0 MHz and 35 dB on 3
+of 16 other seeds, and the fourth on 1 of 48, so the last is the one specified. It reads at most
+69.7 codes at 30 dB on the same 48 seeds. With four fraction bits they read at most 71.9 and 67.8
+codes at 35 and 30 dB, which does not justify two more bits of filter width. At level 12 the worst
+set of the grid at 20 to 35 dB reads 62.4 codes (+15 MHz, 35 dB), and the worst of levels 8 and 12
+at 5 and 10 dB are 204.4 codes against 224 and 103.5 against 128. The grid at levels 16 to 90 (2,430
+sets) also stays inside every bound, and its worst rms at 20 to 35 dB falls from 78.2 to 52.5 codes
+at level 16. On the sets of the accuracy test, 392 sets at levels 8 to 90, every set meets its
+bounds (4 missed before), and the largest rms at 20 to 35 dB is 53.9 codes at level 8 and 52.8 at
+level 12.
 
-The change moves every sample after the DC removal, so detection and SNR were run again on the
-model before and after it (record model-dcround-2026-12-23). The detection rate at -3 dB and the
-false alarms on noise alone differ by at most one frame or window of a point. On the constant-noise
-table of section 4.1, the share of frames within 1 dB of the set SNR at level 8 rises from 91.4 to
-95.5% at 5 dB and from 90.4 to 93.8% at 10 dB. The largest change of a cell is at level 32 and 30
-dB (57.8 to 66.6%), and the share falls only where the 8-bit floor of section 4.2 already dominates,
-by up to 5.6 points (level 8 at 20 dB, 16.7 to 11.1%). That table keeps the figures of the
-arithmetic that the RTL builds. On the DR-2 cases, 2 of 32 records of dr2_alternating and 51 of 256 of dr2_full read
-outside 1 dB (3 and 57 before), and the order of test_dr2_order is kept, so DR-2 stays missed.
+The change moves every sample after the DC removal, so detection and SNR were run again on the model
+before and after it (record model-dcround-2026-12-23). From -3 dB up the share of frames found on
+their last chip differs by at most two of 1,024 at a point, and at -6 dB it moves from 0.6455 to
+0.6396. Noise alone gives the same 0 to 5e-4 detections per 480-sample window, and the threshold
+test 8 detections in 30,000 windows instead of 11. On the constant-noise table of section 4.1, the
+share of frames within 1 dB of the set SNR at level 8 rises from 91.4 to 95.5% at 5 dB and from 90.4
+to 93.8% at 10 dB. The largest change of a cell is at level 32 and 30 dB (57.8 to 66.6%), and the
+share falls only where the 8-bit floor of section 4.2 already dominates, by up to 5.6 points (level
+8 at 20 dB, 16.7 to 11.1%). That table keeps the figures of the arithmetic that the RTL builds. On
+the DR-2 cases, 2 of 32 records of dr2_alternating and 51 of 256 of dr2_full read outside 1 dB (3
+and 57 before), and the order of test_dr2_order is kept, so DR-2 stays missed.
 
 In the RTL, y grows from 9 to 11 bits, the filter's symmetric pair sums from 10 to 12 bits, which
 still fit the 18-bit multiplier inputs, and its sums from 17 to 19 bits. The rounding of f moves

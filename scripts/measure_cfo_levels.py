@@ -4,7 +4,7 @@
 # ----------------------------------------------------------------------------
 # Usage: python3 scripts/measure_cfo_levels.py [--levels L,...] [--snrs S,...]
 #            [--offsets=MHz,...] [--path built|exact|fine] [--set NAME=VALUE ...]
-#            [--json FILE]
+#            [--draws N] [--json FILE]
 
 import argparse
 import json
@@ -70,9 +70,9 @@ def choose_path(path, settings=()):
 # ============================================================================
 
 def one_set(job):
-    level, snr, offset = job
-    errors = accuracy.cfo_errors(level, snr, offset)
-    return dict(level=level, snr=snr, offset=offset, frames=len(errors),
+    level, snr, offset, draw = job
+    errors = accuracy.cfo_errors(level, snr, offset, draw)
+    return dict(level=level, snr=snr, offset=offset, draw=draw, frames=len(errors),
                 mean=float(np.mean(errors)), rms=float(np.sqrt(np.mean(errors ** 2))))
 
 
@@ -98,6 +98,8 @@ def main():
                         default=accuracy.OFFSETS_MHZ)
     parser.add_argument("--path", choices=("built", "exact", "fine"), default="built")
     parser.add_argument("--set", action="append", default=[], metavar="NAME=VALUE")
+    parser.add_argument("--draws", type=int, default=0,
+                        help="run each set on N other seeds instead of its own")
     parser.add_argument("--json")
     args = parser.parse_args()
 
@@ -108,16 +110,18 @@ def main():
             parser.error(f"cannot set {item}")
         settings.append((name, int(value)))
 
-    jobs = [(level, snr, offset) for level in args.levels for snr in args.snrs
-            for offset in args.offsets]
+    draws = list(range(args.draws)) if args.draws else [None]
+    jobs = [(level, snr, offset, draw) for level in args.levels for snr in args.snrs
+            for offset in args.offsets for draw in draws]
     began = time.time()
     with Pool(WORKERS, initializer=choose_path, initargs=(args.path, settings)) as pool:
         rows = pool.map(one_set, jobs, chunksize=2)
 
-    print("| level | SNR dB | MHz | frames | mean | rms | bounds |")
-    print("|---:|---:|---:|---:|---:|---:|---|")
+    print("| level | SNR dB | MHz | draw | frames | mean | rms | bounds |")
+    print("|---:|---:|---:|---:|---:|---:|---:|---|")
     for row in rows:
-        print(f"| {row['level']:g} | {row['snr']} | {row['offset']:+g} | {row['frames']} | "
+        draw = "-" if row["draw"] is None else row["draw"]
+        print(f"| {row['level']:g} | {row['snr']} | {row['offset']:+g} | {draw} | {row['frames']} | "
               f"{row['mean']:.1f} | {row['rms']:.1f} | {verdict(row)} |")
     failed = sum(verdict(row) == "FAIL" for row in rows)
     changed = "".join(f", {name} {value}" for name, value in settings)

@@ -34,10 +34,12 @@ BOUNDS = {
 # One set of frames
 # ============================================================================
 
-def cfo_errors(level, snr, offset_mhz):
+def cfo_errors(level, snr, offset_mhz, draw=None):
     # Code less the offset in codes, for every frame whose peak lies within
-    # PEAK_SLACK samples of its last chip. The seed follows from the set alone.
-    rng = np.random.default_rng([int(level), snr + 100, int(round(offset_mhz * 1000)) + 10**6])
+    # PEAK_SLACK samples of its last chip. The seed follows from the set alone,
+    # and a draw number gives another seed of the same set.
+    seed = [int(level), snr + 100, int(round(offset_mhz * 1000)) + 10**6]
+    rng = np.random.default_rng(seed if draw is None else seed + [draw])
     cfo_hz = offset_mhz * 1e6
     starts = [LEAD + SPACING * k for k in range(FRAMES)]
     frames = [FrameSpec(sector=k % 256, snr_db=float(snr), offset=float(rng.uniform(0, 1)),

@@ -95,7 +95,7 @@ dr2_alternating the listed expected failure).
 | Metrics in the table before the next frame is detected | met | at least 647.2 ns ahead in the CI scenarios (dr4_late_b) and 659.0 ns in the full-length ones (host_handover_full) |
 | SNR accuracy | not met per frame (DR-2) after three methods | median within 0.5 dB from -3 to 20 dB; per frame at constant noise 94.5 to 99.4 % within 1 dB from 5 to 20 dB at levels 16 to 90; 3 of 32 records of dr2_alternating and 57 of 256 of dr2_full outside 1 dB (runs/model-snr-2026-12-21-c), 2 and 51 with the model's DC removal of rounded fractions (runs/model-dcround-2026-12-23; known issue 1) |
 | A detection without gap noise never ranks above a measured SNR | met | SNR code 0 for a detection whose noise window holds cycles without data or samples from before the clk_a reset (specification, section 4.3): stop_b_last (the first stream B frame after clock B returned), receive core unit test; a stream A frame that would peak in the first 264 samples after a clk_a reset starts before the scheduler takes clk_a as up and closes lost (stop_a_first_frame, DR-43) |
-| CFO accuracy inside +-20 MHz at every level where frames are found | met on the model from level 8, RTL not yet changed | every bound of the specification, section 4.4, at levels 8 to 90 in the 392 sets of 272 frames at seven offsets and every SNR, and on a 0.5 MHz grid from 5 to 35 dB, with the DC removal that keeps two fraction bits of its mean (runs/model-dcround-2026-12-23); with the DC removal the RTL still builds, 4 of the 392 sets and 101 grid sets at levels 8 and 12 miss an rms bound (runs/model-cfo-levels-2026-12-22; known issue 4) |
+| CFO accuracy inside +-20 MHz at every level where frames are found | met on the model from level 8, RTL not yet changed | every bound of the specification, section 4.4, at levels 8 to 90 in the 392 sets of 272 frames at seven offsets and every SNR, and in 3,240 sets on a 0.5 MHz grid from 5 to 35 dB, with the DC removal that keeps two fraction bits of its mean (runs/model-dcround-2026-12-23); with the DC removal the RTL still builds, 4 of the 392 sets and 101 grid sets at levels 8 and 12 miss an rms bound (runs/model-cfo-levels-2026-12-22; known issue 4) |
 | Ranking independent of sampling phase | met | 20 dB sector above 5 dB sector at every 1/8-sample delay (model run b, scenario frac_phase) |
 | Host reads a sweep's table and snippets in under 5 ms | met | 112,256-byte burst of a 140-slot sweep in 4.4908 ms at 50 MHz SCK, status read to release 4.4919 ms, every byte equal to the model (host_readout_140_full); 8 slots in CI (host_readout) |
 | Clock loss flagged, tables held, capture resumed within 10 us without a host reset | met, one stop inside a start-up not seen | stop, 100 MHz and 140 MHz clocks flagged with loss flag, count and interrupt seen by the host; capture resumed 767 to 795 ns after clock A returned from a stop, 859 to 889 ns after clock B, 1.81 us after clock A came back from 100 MHz and 1.90 us after clock B from 140 MHz (host_clock, stop_a_last, stop_a_latest, stop_b_last, dr5_phase, release_frame_start; CI run of commit df5a53d); second stops inside a capture start-up run the start-up again and resume 777 to 789 ns (A) and 862 to 877 ns (B) after the return, except a stop in progress at the edge clock's restart that returns within about 90 ns of it (startup_stops, startup_stops_a_full, startup_stops_b_full; runs/tb-startup-stops-2026-12-22; known issue 20) |
