@@ -906,8 +906,8 @@ with the register starting at 2^9 and taking (S_b + 1) << 10 in place of S_b << 
 mean is a plain shift and no carry chain is added ahead of the pair adders, which y feeds in the
 same cycle. No latency changes. The estimate is about 130 LUT4 and 150 flip-flops per stream
 for the wider registers and adders, and no multiplier. Until that RTL is built, the front end
-still rounds its mean down and keeps y integer, so the front end's unit test and the top-level
-testbench compare it against this arithmetic and fail.
+still rounds its mean down and keeps y integer, so the unit tests of the front end and of the
+receive core fail against this arithmetic, and the top-level testbench is expected to.
 
 5 Windows, Scheduler and Timeouts
 =================================

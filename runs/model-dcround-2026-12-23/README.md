@@ -21,10 +21,11 @@ f       = clamp(round_9(h * y), -128, 127)    g = clamp(round_7(h * y), -512, 51
 ```
 
 The constants are DC_ROUND, DC_STEP_ROUND and DC_Y_FRAC of model/params.py, which the RTL package
-does not hold yet. The RTL (rx_frontend.sv) is not changed, so `make unit-frontend` fails in 5 of
-its 6 cases (the direct correlator case passes). The receive core's unit test and the top-level
-testbench compare against the same model and are expected to mismatch until the RTL follows (not
-run).
+does not hold yet. The RTL (rx_frontend.sv) is not changed, so the script of `make unit-frontend`
+fails in 5 of its 6 cases (the direct correlator case passes), and that of `make unit-detector`
+fails on seed 1 with detections and records that differ from the model on both streams. The
+top-level testbench compares against the same model and is expected to mismatch until the RTL
+follows (not run).
 
 ## 3 Choice of the form
 
@@ -90,7 +91,8 @@ FAIL random: 31777 mismatches in 37293 checks                            (unit-f
 
 ## 5 Tests
 
-`make model-test` passes (205 passed, 4 expected failures). The model tests
+`make model-test` passes (205 passed, 4 expected failures), and `make model-cfo-full` passes all
+392 sets (2 min 59 s). The model tests
 test_dr1_one_detection_per_frame_long seeds 7 and 17 and test_dr2_order, strict expected failures
 before, now pass and are plain tests. test_cfo_code_sign_and_scale now fails: its frame at 0.2 MHz,
 level 48 and 20 dB reads 14 codes against 54.6 (40.6 off, tolerance 37.5), while the set at that
@@ -105,20 +107,21 @@ text.
 | Figures | Command | Time |
 |---------|---------|-----:|
 | other seeds, section 3 | `measure_cfo_levels.py --levels 8 --snrs 35,30 --offsets=0 --draws 48 --set ...`, 8 workers | 1 to 6 s |
-| grids of section 3 | `measure_cfo_levels.py --levels 8,12 --snrs 35,30,20,10,5 --offsets=-20,...,20 --set DC_Y_FRAC=2 --set DC_STEP_ROUND=1`, 8 workers | 45 s each |
+| grids of section 3 | `measure_cfo_levels.py --levels 8,12 --snrs 35,30,20,10,5 --offsets=-20,...,20 --set DC_ROUND=r --set DC_STEP_ROUND=s --set DC_Y_FRAC=f` with the values of each form, 8 workers | 45 s each |
 | CFO sets, section 4 | `WORKERS=3 measure_cfo_levels.py` in each tree | 61 s |
 | grids, section 4 | the same with `--snrs 35,30,20,10,5 --offsets=-20,...,20` | 481 s, 485 s |
 | rates | `measure_rates.py` (3 workers) | 2 min 25 s |
 | SNR and DR-2 | `measure_snr.py --only methods --only dr2` (2 workers) | 25 s |
 | RTL check | `run_frontend_correlator_test.py --build build/dcround/unit-frontend` | 9 s |
+| RTL check | `run_detector_test.py --out build/dcround/receive --seed 1` | 9 s |
 
 ## 7 Not run
 
 The RTL of the new DC removal is not written, so no synthesis, timing or resource figure of it
-exists; the cost in the specification, section 4.4, is an estimate. `make tb`, `make
-unit-detector`, `make faults` and `make model-cfo-full` were not run on this change; the sets of
-model-cfo-full are those of the 392-set run above. The grid was run from 5 to 35 dB only, and the
-0 and -3 dB sets only at the test's offsets. The other seeds were run at level 8, 0 MHz only, apart from a
-first look at level 12, 0 MHz, 20 and 35 dB on 16 seeds with a script outside the repository that
-seeds the sets as `--draws` does (at most 73.9 codes with whole-LSB rounding and 66.5 with two
-fraction bits).
+exists, and the cost in the specification, section 4.4, is an estimate. `make tb`, `make faults` and
+seed 2 of the receive core's unit test were not run on this change. Until the RTL follows, `make
+faults` cannot tell a planted fault in the receive path from the standing mismatch. The grid was run
+from 5 to 35 dB only, and the 0 and -3 dB sets only at the test's offsets. The other seeds were run
+at level 8, 0 MHz only, apart from a first look at level 12, 0 MHz, 20 and 35 dB on 16 seeds with a
+script outside the repository that seeds the sets as `--draws` does (at most 73.9 codes with
+whole-LSB rounding and 66.5 with two fraction bits).
