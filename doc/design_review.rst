@@ -420,6 +420,16 @@ DR-51 A calibration request that reached the       low      A request also lower
       stepping began its own sweep at setting 1
       and was left one tap below the centre of its
       run.
+DR-53 Every device figure of the external          low      The LVCMOS18 buffers and the I/O         test_io_budget.py (database
+      budgets but the IDDRX2F window was an                 register arcs come from the Project      figures, a figure other than the
+      assumed allowance. The clock-to-out of the            Trellis ECP5 timing database at speed    database, a missing arc, speed
+      I/O output register in the Project Trellis            grade 8, the board load is a separate    grade or database), io_budget.py
+      ECP5 timing database, 1.018 ns, is above              assumed 1.0 ns, and io_budget.py checks  on four seeds (record
+      the 1.0 ns allowed. No budget fails with              every database figure against the        io-budget-2026-12-23-timing-
+      the database figures. With the old buffer             database. The IDDRX2F keeps the wider    database)
+      allowance the beam-select register to pin             technical note window (Sweep Detector
+      would still keep 0.382 ns.                            Specification, sections 10.9.1 and
+                                                            10.9.2).
 DR-54 At input level 8, 0 MHz and 35 dB the CFO    medium   y keeps two fraction bits of the mean,   test_cfo_accuracy.py (CI sets at
       read 155.2 codes rms against the bound of             and the mean and the state step are      levels 8 and 12, whole sets in
       80, and 101 of 810 sets of the 0.5 MHz grid           rounded to nearest (data formats,        make model-cfo-full),
