@@ -8,12 +8,13 @@ from types import SimpleNamespace
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 
-# Constants of the model that the package does not hold yet. A constant of the
-# same name in the package takes precedence.
+# Other forms of the DC removal, for the measurement scripts only. The RTL
+# builds the defaults. A constant of the same name in the package takes
+# precedence.
 MODEL_CONSTANTS = {
     "DC_ROUND":      1,     # mean rounded to nearest (0: rounded down)
-    "DC_STEP_ROUND": 1,     # state step rounded to nearest (0: rounded down)
-    "DC_Y_FRAC":     2,     # fraction bits of the mean kept in y
+    "DC_INTEGRATE":  1,     # state step S - m (0: (S << DC_SHIFT) - D, shifted)
+    "DC_STEP_ROUND": 1,     # that shifted step rounded to nearest (0: rounded down)
 }
 
 _INT_LINE = re.compile(r"^\s*localparam\s+int\s+(\w+)\s*=\s*(-?\d+)\s*;\s*(//.*)?$")

@@ -263,15 +263,18 @@ class ReceiveChain:
         shift = p.DC_FRAC - p.DC_Y_FRAC
         mean_half = (1 << (shift - 1)) if p.DC_ROUND else 0
         step_half = (1 << (p.DC_SHIFT - 1)) if p.DC_STEP_ROUND else 0
-        state_i = state_q = 0
+        state = [0, 0]
         low, high = -(1 << (p.DC_STATE_BITS - 1)), (1 << (p.DC_STATE_BITS - 1)) - 1
         for b in range(blocks):
-            means[b, 0] = (state_i + mean_half) >> shift
-            means[b, 1] = (state_q + mean_half) >> shift
-            sum_i, sum_q = sums[b]
-            state_i += ((sum_i << p.DC_SHIFT) - state_i + step_half) >> p.DC_SHIFT
-            state_q += ((sum_q << p.DC_SHIFT) - state_q + step_half) >> p.DC_SHIFT
-            assert low <= state_i <= high and low <= state_q <= high
+            for rail in range(2):
+                mean = (state[rail] + mean_half) >> shift
+                means[b, rail] = mean
+                if p.DC_INTEGRATE:
+                    # The state sums the block mean of y, so y has no DC left
+                    state[rail] += sums[b][rail] - mean
+                else:
+                    state[rail] += ((sums[b][rail] << p.DC_SHIFT) - state[rail] + step_half) >> p.DC_SHIFT
+                assert low <= state[rail] <= high
         return (x << p.DC_Y_FRAC) - np.repeat(means, p.LANES, axis=0)
 
     # Channel filter, f and the fine output g with extra fraction bits

@@ -24,6 +24,7 @@ package sweep_pkg;
   localparam int DC_FRAC        = 12;    // state scale 2^12 per sample LSB
   localparam int DC_SHIFT       = 10;    // pole 1 - 2^-10 per block of four
   localparam int DC_STATE_BITS  = 21;
+  localparam int DC_Y_FRAC      = 2;     // fraction bits of the mean kept in y
   localparam int FIR_TAPS       = 7;
   localparam int FIR_H0         = -4;    // taps h0..h3, h6-k = hk
   localparam int FIR_H1         = 6;

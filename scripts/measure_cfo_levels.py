@@ -4,7 +4,7 @@
 # ----------------------------------------------------------------------------
 # Usage: python3 scripts/measure_cfo_levels.py [--levels L,...] [--snrs S,...]
 #            [--offsets=MHz,...] [--path built|exact|fine] [--set NAME=VALUE ...]
-#            [--draws N] [--json FILE]
+#            [--draws N] [--idle SAMPLES,DC,SIGMA] [--first N] [--json FILE]
 
 import argparse
 import json
@@ -70,10 +70,11 @@ def choose_path(path, settings=()):
 # ============================================================================
 
 def one_set(job):
-    level, snr, offset, draw = job
-    errors = accuracy.cfo_errors(level, snr, offset, draw)
+    level, snr, offset, draw, idle, first = job
+    errors = accuracy.cfo_errors(level, snr, offset, draw, idle, first)
     return dict(level=level, snr=snr, offset=offset, draw=draw, frames=len(errors),
-                mean=float(np.mean(errors)), rms=float(np.sqrt(np.mean(errors ** 2))))
+                mean=float(np.mean(errors)), rms=float(np.sqrt(np.mean(errors ** 2))),
+                errors=errors.tolist())
 
 
 def verdict(row):
@@ -100,8 +101,16 @@ def main():
     parser.add_argument("--set", action="append", default=[], metavar="NAME=VALUE")
     parser.add_argument("--draws", type=int, default=0,
                         help="run each set on N other seeds instead of its own")
+    parser.add_argument("--idle", type=lambda text: numbers(text, float),
+                        help="lead-in of SAMPLES samples of DC plus noise of SIGMA per rail")
+    parser.add_argument("--first", type=int, help="count the first N frames of a set only")
     parser.add_argument("--json")
     args = parser.parse_args()
+    idle = None
+    if args.idle is not None:
+        if len(args.idle) != 3 or args.idle[0] < 0 or args.idle[0] % 4:
+            parser.error("--idle takes SAMPLES,DC,SIGMA with SAMPLES a multiple of 4")
+        idle = (int(args.idle[0]), args.idle[1], args.idle[2])
 
     settings = []
     for item in args.set:
@@ -111,8 +120,8 @@ def main():
         settings.append((name, int(value)))
 
     draws = list(range(args.draws)) if args.draws else [None]
-    jobs = [(level, snr, offset, draw) for level in args.levels for snr in args.snrs
-            for offset in args.offsets for draw in draws]
+    jobs = [(level, snr, offset, draw, idle, args.first) for level in args.levels
+            for snr in args.snrs for offset in args.offsets for draw in draws]
     began = time.time()
     with Pool(WORKERS, initializer=choose_path, initargs=(args.path, settings)) as pool:
         rows = pool.map(one_set, jobs, chunksize=2)
@@ -124,12 +133,32 @@ def main():
         print(f"| {row['level']:g} | {row['snr']} | {row['offset']:+g} | {draw} | {row['frames']} | "
               f"{row['mean']:.1f} | {row['rms']:.1f} | {verdict(row)} |")
     failed = sum(verdict(row) == "FAIL" for row in rows)
+
+    # Draws of one set pooled, for the few frames that --first keeps
+    if args.draws:
+        print("\n| level | SNR dB | MHz | draws | frames | mean | rms | max rms of a draw |")
+        print("|---:|---:|---:|---:|---:|---:|---:|---:|")
+        for level in args.levels:
+            for snr in args.snrs:
+                for offset in args.offsets:
+                    group = [row for row in rows if (row["level"], row["snr"], row["offset"]) ==
+                             (level, snr, offset)]
+                    errors = np.concatenate([row["errors"] for row in group])
+                    print(f"| {level:g} | {snr} | {offset:+g} | {len(group)} | {len(errors)} | "
+                          f"{np.mean(errors):.1f} | {np.sqrt(np.mean(errors ** 2)):.1f} | "
+                          f"{max(row['rms'] for row in group):.1f} |")
+
     changed = "".join(f", {name} {value}" for name, value in settings)
+    if idle is not None:
+        changed += f", idle lead-in {idle[0]} samples of {idle[1]:g} LSB and {idle[2]:g} LSB rms"
+    if args.first:
+        changed += f", first {args.first} frames"
     print(f"\n{len(rows)} sets, {failed} outside their bounds, path {args.path}{changed}, "
           f"{time.time() - began:.0f} s")
     if args.json:
         with open(args.json, "w") as handle:
-            json.dump(rows, handle, indent=1)
+            json.dump([{key: value for key, value in row.items() if key != "errors"}
+                       for row in rows], handle, indent=1)
 
 
 if __name__ == "__main__":

@@ -108,8 +108,7 @@ def dc_removal(rail):
         mean = round_shift(state, K["DC_FRAC"] - 2)
         block = rail[4 * b:4 * b + 4]
         out.extend(4 * value - mean for value in block)
-        total = sum(block)
-        state = state + round_shift((total << K["DC_SHIFT"]) - state, K["DC_SHIFT"])
+        state = state + sum(block) - mean
         state_trace.append(state)
     return out, state_trace
 

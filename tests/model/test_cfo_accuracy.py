@@ -34,21 +34,33 @@ BOUNDS = {
 # One set of frames
 # ============================================================================
 
-def cfo_errors(level, snr, offset_mhz, draw=None):
+def cfo_errors(level, snr, offset_mhz, draw=None, idle=None, first=None):
     # Code less the offset in codes, for every frame whose peak lies within
     # PEAK_SLACK samples of its last chip. The seed follows from the set alone,
-    # and a draw number gives another seed of the same set.
+    # and a draw number gives another seed of the same set. An idle lead-in
+    # (samples, dc, sigma) puts that many samples of dc plus noise of sigma
+    # per rail ahead of the frames and adds dc to the frames too. first sends
+    # that many frames only.
     seed = [int(level), snr + 100, int(round(offset_mhz * 1000)) + 10**6]
     rng = np.random.default_rng(seed if draw is None else seed + [draw])
     cfo_hz = offset_mhz * 1e6
-    starts = [LEAD + SPACING * k for k in range(FRAMES)]
+    count = FRAMES if first is None else min(first, FRAMES)
+    starts = [LEAD + SPACING * k for k in range(count)]
     frames = [FrameSpec(sector=k % 256, snr_db=float(snr), offset=float(rng.uniform(0, 1)),
-                        cfo_hz=cfo_hz, level_rms=level) for k in range(FRAMES)]
+                        cfo_hz=cfo_hz, level_rms=level) for k in range(count)]
     length = starts[-1] + 2 * SPACING
     length += -length % 4
 
     # make_stream draws each frame's carrier phase uniformly
-    samples = make_stream(starts, frames, length, int(rng.integers(1 << 31)))
+    if idle is None:
+        samples = make_stream(starts, frames, length, int(rng.integers(1 << 31)))
+    else:
+        idle_samples, dc, sigma = idle
+        samples = make_stream(starts, frames, length, int(rng.integers(1 << 31)), dc=(dc, dc))
+        lead_in = np.clip(np.floor(dc + sigma * rng.standard_normal((idle_samples, 2)) + 0.5),
+                          -128, 127).astype(np.int64)
+        samples = np.concatenate([lead_in, samples])
+        starts = [start + idle_samples for start in starts]
     detections = ReceiveChain().run(samples).detections
 
     errors = []
