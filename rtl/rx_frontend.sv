@@ -18,16 +18,17 @@ module rx_frontend
   // Sizes
   // ==========================================================================
   localparam int BLOCK_BITS   = SAMPLE_BITS + 2;
-  localparam int Y_BITS       = SAMPLE_BITS + 1;
+  localparam int MEAN_SHIFT   = DC_FRAC - DC_Y_FRAC;
+  localparam int Y_BITS       = SAMPLE_BITS + DC_Y_FRAC + 1;
   localparam int PAIR_BITS    = Y_BITS + 1;
   localparam int TAP_BITS     = 8;
-  localparam int ACC_BITS     = 17;
-  localparam int ERROR_BITS   = DC_STATE_BITS + 1;
+  localparam int ACC_BITS     = 19;
   localparam int HISTORY      = FIR_TAPS - 1;
   localparam int WINDOW       = LANES + HISTORY;
   localparam int LATENCY      = 8;
   localparam int FINE_BITS    = SAMPLE_BITS + NOISE_FRAC;
-  localparam int FINE_SHIFT   = FIR_SHIFT - NOISE_FRAC;
+  localparam int FILTER_SHIFT = FIR_SHIFT + DC_Y_FRAC;
+  localparam int FINE_SHIFT   = FILTER_SHIFT - NOISE_FRAC;
 
   function automatic logic signed [TAP_BITS-1:0] tap(input int k);
     case (k)
@@ -49,23 +50,23 @@ module rx_frontend
   // ==========================================================================
   // DC removal
   // ==========================================================================
-  // Rail 0 is I, rail 1 is Q
+  // Rail 0 is I, rail 1 is Q. The state register holds D + 2^(MEAN_SHIFT-1),
+  // so that the mean rounded to nearest is a plain shift and no carry chain
+  // lies ahead of the pair adders that y_next feeds.
   logic signed [SAMPLE_BITS-1:0]   x      [2][LANES];
   logic signed [SAMPLE_BITS-1:0]   x_held [2][LANES];
   logic signed [BLOCK_BITS-1:0]    block  [2];
   logic signed [DC_STATE_BITS-1:0] state  [2];
-  logic signed [ERROR_BITS-1:0]    error  [2];
+  logic signed [Y_BITS-1:0]        mean   [2];
   logic signed [Y_BITS-1:0]        y      [2][LANES];
   logic signed [Y_BITS-1:0]        y_next [2][LANES];
 
   always_comb
-    for (int rail = 0; rail < 2; rail++)
+    for (int rail = 0; rail < 2; rail++) begin
+      mean[rail] = Y_BITS'(state[rail] >>> MEAN_SHIFT);
       for (int lane = 0; lane < LANES; lane++)
-        y_next[rail][lane] = Y_BITS'(x_held[rail][lane]) - Y_BITS'(state[rail] >>> DC_FRAC);
-
-  always_comb
-    for (int rail = 0; rail < 2; rail++)
-      error[rail] = ERROR_BITS'($signed({block[rail], DC_SHIFT'(0)})) - ERROR_BITS'(state[rail]);
+        y_next[rail][lane] = $signed({x_held[rail][lane], DC_Y_FRAC'(0)}) - mean[rail];
+    end
 
   always_ff @(posedge clk)
     for (int rail = 0; rail < 2; rail++) begin
@@ -80,14 +81,14 @@ module rx_frontend
           y[rail][lane]      <= y_next[rail][lane];
         end
 
-      // Block sum, then the state update for the block in block[]
+      // Block sum, then the state takes the block mean of y
       if (rst) begin
         block[rail] <= '0;
-        state[rail] <= '0;
+        state[rail] <= DC_STATE_BITS'(1 << (MEAN_SHIFT - 1));
       end else begin
         block[rail] <= (BLOCK_BITS'(x[rail][0]) + BLOCK_BITS'(x[rail][1])) +
                        (BLOCK_BITS'(x[rail][2]) + BLOCK_BITS'(x[rail][3]));
-        state[rail] <= state[rail] + DC_STATE_BITS'(error[rail] >>> DC_SHIFT);
+        state[rail] <= state[rail] + DC_STATE_BITS'(block[rail]) - DC_STATE_BITS'(mean[rail]);
       end
     end
 
@@ -180,7 +181,7 @@ module rx_frontend
   // a second carry chain off the path into f and fine. A rounded value fits
   // when those bits and its sign are all equal. The limits are 127 and -128,
   // and NOISE_FRAC bits more for fine.
-  localparam int FILTER_ROUND_BITS = ACC_BITS - FIR_SHIFT + 1;
+  localparam int FILTER_ROUND_BITS = ACC_BITS - FILTER_SHIFT + 1;
   localparam int FINE_ROUND_BITS   = ACC_BITS - FINE_SHIFT + 1;
 
   function automatic logic signed [SAMPLE_BITS-1:0] round_clamp_filter(
@@ -188,7 +189,7 @@ module rx_frontend
   );
     logic signed [FILTER_ROUND_BITS-1:0]             rounded;
     logic [FILTER_ROUND_BITS-SAMPLE_BITS:0]          upper;
-    rounded = FILTER_ROUND_BITS'(value >>> FIR_SHIFT) + FILTER_ROUND_BITS'(value[FIR_SHIFT-1]);
+    rounded = FILTER_ROUND_BITS'(value >>> FILTER_SHIFT) + FILTER_ROUND_BITS'(value[FILTER_SHIFT-1]);
     upper   = rounded[FILTER_ROUND_BITS-1:SAMPLE_BITS-1];
     if (upper == '0 || upper == '1)
       return SAMPLE_BITS'(rounded);
