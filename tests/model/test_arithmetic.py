@@ -281,10 +281,13 @@ def test_incomplete_search_not_reported():
 # DC removal over a long run
 # ============================================================================
 
-@pytest.mark.parametrize("name", ["pos", "neg", "blocks", "steps"])
+@pytest.mark.parametrize("name", ["pos", "neg", "blocks", "steps", "minus3"])
 def test_dc_removal_long(name):
     length = 16384
-    if name == "pos":
+    if name == "minus3":
+        length = 32768
+        samples = constant(length, -3, -3)
+    elif name == "pos":
         samples = constant(length, 127, 127)
     elif name == "neg":
         samples = constant(length, -128, -128)
@@ -304,6 +307,11 @@ def test_dc_removal_long(name):
         # y is in quarter LSB
         remaining = 4 * 128 * math.exp(-length / 4 / 1024)
         assert abs(int(trace.y[-1, 0])) <= math.ceil(remaining) + 1
+    if name == "minus3":
+        # A state step rounded to nearest stalled at the edge of its dead
+        # band here and left -1 in every y. The state settles within 3,300
+        # blocks, so the second half must be exactly zero.
+        assert not trace.y[length // 2:].any()
 
 # ============================================================================
 # Logarithm, SNR code and CORDIC

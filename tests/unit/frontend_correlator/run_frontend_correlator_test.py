@@ -116,6 +116,13 @@ def cases():
     yield "reset_mid_traffic", False, [frame_stream(rng, 1800, [(60, 0.001), (100, 0.0)], 8.0),
                                 frame_stream(rng, 2000, [(50, -0.002), (30, 0.0)], 4.0),
                                 rng.integers(-128, 128, (1000, 2))]
+    # A constant -3 settles the DC state within 3,300 blocks, after which y
+    # and g must read exactly zero on both rails
+    yield "dc_minus3", False, [np.full((32768, 2), -3, dtype=np.int64)]
+
+
+# Cases whose g must be zero over the second half of each segment
+SETTLED_CASES = {"dc_minus3"}
 
 # ============================================================================
 # Build and run
@@ -180,6 +187,7 @@ class Checker:
         self.name = name
         self.errors = []
         self.compared = 0
+        self.fine = {}
 
     def expect(self, what, index, got, want):
         self.compared += 1
@@ -230,6 +238,8 @@ def check_segment(checker, rows, expected, length, data_length):
                        signed(fine >> (2 * fine_bits * lane), fine_bits))
                 want = (0, 0) if n < 0 else tuple(int(v) for v in expected.fine[n])
                 checker.expect("g", n, got, want)
+                if n >= 0:
+                    checker.fine[n] = got
 
             n = signed(m_index, 32) + lane
             if n < length:
@@ -255,6 +265,14 @@ def check_segment(checker, rows, expected, length, data_length):
     missing_m = int((~m_seen[:data_length]).sum())
     if missing_f or missing_m:
         checker.errors.append(f"samples never seen at the outputs: f {missing_f}, m {missing_m}")
+
+
+def check_settled(checker, length):
+    tail = [checker.fine.get(n) for n in range(length // 2, length)]
+    nonzero = sum(1 for value in tail if value != (0, 0))
+    if nonzero:
+        checker.errors.append(f"g not zero on {nonzero} of the last {len(tail)} samples")
+    checker.fine = {}
 
 
 def run_case(binary, build_dir, name, direct, segments, plant):
@@ -283,6 +301,8 @@ def run_case(binary, build_dir, name, direct, segments, plant):
         if plant and number == 0:
             expected.energy[len(x) // 2] += 1
         check_segment(checker, rows[start:start + cycles], expected, len(x), lengths[number])
+        if name in SETTLED_CASES:
+            check_settled(checker, lengths[number])
         start += cycles
     if start != len(rows):
         checker.errors.append(f"{len(rows)} output lines for {start} stimulus lines")
