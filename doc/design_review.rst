@@ -431,16 +431,16 @@ DR-53 Every device figure of the external          low      The LVCMOS18 buffers
       would still keep 0.382 ns.                            Specification, sections 10.9.1 and
                                                             10.9.2).
 DR-54 At input level 8, 0 MHz and 35 dB the CFO    medium   y keeps two fraction bits of the mean,   test_cfo_accuracy.py (CI sets at
-      read 155.2 codes rms against the bound of             and the mean and the state step are      levels 8 and 12, whole sets in
-      80, and 101 of 810 sets of the 0.5 MHz grid           rounded to nearest (data formats,        make model-cfo-full),
-      at levels 8 and 12 missed an rms bound. The           sections 3.1 and 3.2). The grid at       test_arithmetic.py
-      DC removal subtracted its mean rounded down,          levels 8 and 12 has no set outside a     test_chain_matches_reference,
-      so a mean just below zero left one LSB of DC          bound, the closest being 66.1 codes at   run model-dcround-2026-12-23
-      on the rail against chips of 8 LSB rms. With          level 8, 0 MHz and 35 dB. The RTL still
-      the mean and the state step rounded to                rounds down (README known issue 4), so
-      nearest in whole LSB it read 75.2 codes               the front end unit test and the
-      there, and up to 83.5 on 3 of 16 other                top-level testbench mismatch until it
-      seeds.                                                follows.
+      read 155.2 codes rms against the bound of             the mean is rounded to nearest, and the  levels 8 and 12, whole sets in
+      80, and 101 of 810 sets of the 0.5 MHz grid           state sums the block mean of y (data     make model-cfo-full),
+      at levels 8 and 12 missed an rms bound. The           formats, sections 3.1 and 3.2, RV-7).    test_arithmetic.py
+      DC removal subtracted its mean rounded down,          The grid at levels 8 and 12 has no set   test_chain_matches_reference,
+      so a mean just below zero left one LSB of DC          outside a bound, the closest being 66.1  make unit-frontend, make
+      on the rail against chips of 8 LSB rms. With          codes at level 8, 0 MHz and 35 dB. The   unit-detector, make tb, run
+      the mean and the state step rounded to                front end (rx_frontend) follows it bit   model-dcround-2026-12-23
+      nearest in whole LSB it read 75.2 codes               for bit.
+      there, and up to 83.5 on 3 of 16 other
+      seeds.
 CR-1  Two eyes 83 taps apart both fit the sweep of medium   The assumed skew at the pins is narrowed Not covered. cal_results_pass
       1.52 bit periods, and each lane takes its             to -7 to +6 bit periods, which keeps one has skews of -3 to +3 bits and
       own widest run. Lane 0 takes the eye at tap           bit in hand on each side (Sweep Detector cal_results_lane_fail one of 10.
@@ -511,6 +511,23 @@ CR-12 No scenario was named for a reset during a   low      The scenarios are na
                                                                                                      cal_results_lane_fail,
                                                                                                      host_calibrate_restart,
                                                                                                      host_map_edges
+RV-7  With the state step rounded to nearest, a    low      The state sums the block mean of y,      test_arithmetic.py
+      constant input stopped the state at the edge          D_(b+1) = D_b + S_b - m_b (Sweep         test_chain_matches_reference and
+      of its dead band, where the mean rounds one           Detector Data Formats and Arithmetic,    test_dc_removal_long, make
+      quarter LSB away. At x = -3 every y read -1,          section 3.1), and leaves at most 0.0004  unit-frontend, make
+      a DC of -0.25 LSB, and with 0.3 LSB rms of            LSB. The 0.5 MHz grid at levels 8 and 12 unit-detector, run
+      noise per rail -0.09 to -0.13 LSB stayed,             and the first 16 frames after an idle    model-dcround-2026-12-23. The
+      which the first frames after an idle stretch          lead-in read as before (Sweep Detector   case minus3 of
+      start with.                                           Specification, section 4.4).             test_dc_removal_long and
+                                                                                                     dc_minus3 of make unit-frontend
+                                                                                                     hold x = -3 and need y and g to
+                                                                                                     read 0 once settled.
+RV-8  Sections 4.1 and 4.2 kept the figures of the low      Both sections give the figures of the    measure_snr.py --only methods
+      DC removal rounded down while section 4 has           arithmetic built, from run               (run model-dcround-2026-12-23)
+      the receive path follow the formats document          model-dcround-2026-12-23, and section
+      bit for bit. A verifier got 95.5 against              4.1 names the earlier figure of every
+      91.4% within 1 dB at level 8 and 5 dB, and            cell that moved by more than 5 points.
+      66.6 against 57.8% at level 32 and 30 dB.
 
 MC-1  A clk_sys reset clears the ownership state   medium   Ownership is cleared at power-on only.   rtl_owner_reset (make
       and moves the host buffer while the host                                                       model-rtl), ownership,

@@ -83,12 +83,15 @@ DC removal runs per rail on blocks of four samples. With the state D_0 = 0 and x
 - m_b = round_10(D_b), the mean in quarter LSB (``DC_FRAC`` 12 less ``DC_Y_FRAC`` 2)
 - y[4b+i] = 4 x[4b+i] - m_b, an 11-bit signed value in quarter LSB
 - S_b = x[4b] + x[4b+1] + x[4b+2] + x[4b+3]
-- D_(b+1) = D_b + round_10((S_b << 10) - D_b) (``DC_SHIFT``), held in ``DC_STATE_BITS`` signed bits
+- D_(b+1) = D_b + S_b - m_b, held in ``DC_STATE_BITS`` signed bits
 
-y keeps two fraction bits of the mean, and both the mean and the state step are rounded to
-nearest. A mean rounded down to a whole LSB leaves up to one LSB of DC in y. A state step rounded
-down holds the mean about 1/8 LSB low on a noisy input. Either residue sets the CFO error at input
-levels 8 and 12 (*Sweep Detector Specification*, section 4.4).
+S_b in LSB and m_b in quarter LSB are both four times the block mean, so the state sums the
+block mean of y. The DC left in y therefore averages to zero, and the pole is 1 - 2^-10 per block
+(``DC_SHIFT``), a time constant of 1024 blocks. D stays within -524,800 to 520,703 and y within
+-1020 to 1020 for any input. A mean rounded down to a whole LSB leaves up to one LSB of DC in y,
+and a state that follows S_b << 10 through a rounded step stops inside its rounding dead band,
+which leaves up to 1/4 LSB. Either residue sets the CFO error at input levels 8 and 12 (*Sweep
+Detector Specification*, section 4.4).
 
 3.2 Channel filter
 ------------------

@@ -580,20 +580,26 @@ the 128-sample gap before the frame. The gap is measured on the filter output wi
 fraction bits, and its log is averaged over the sweep with a gate (*Sweep Detector Data Formats and
 Arithmetic*, sections 3.6 and 3.7). The per-frame error on the model, with the noise constant over
 each stream and sweeps of 16 frames, is given in the following table (1024 frames per point,
-record model-snr-2026-12-21-c). Each cell gives the percentage of frames within 1 dB of the set
-SNR and, after the slash, within 1 dB of the SNR of the 8-bit samples (section 4.2).
+record model-dcround-2026-12-23, with the DC removal of section 4.4). Each cell gives the
+percentage of frames within 1 dB of the set SNR and, after the slash, within 1 dB of the SNR of the
+8-bit samples (section 4.2).
 
 ======== ============ ============ ============ ============ ============
 Set SNR  Level 8      Level 16     Level 32     Level 48     Level 90
 ======== ============ ============ ============ ============ ============
-5 dB     91.4 / 90.6  98.4 / 97.8  98.8 / 97.9  98.5 / 97.7  94.5 / 94.5
-10 dB    90.4 / 89.9  98.2 / 97.9  98.6 / 98.2  99.4 / 98.9  99.1 / 99.0
-15 dB    82.6 / 91.1  97.6 / 97.4  98.9 / 98.3  99.1 / 98.6  98.8 / 98.5
-20 dB    16.7 / 87.5  94.7 / 97.8  98.5 / 98.3  99.1 / 98.7  98.4 / 97.9
-25 dB    29.1 / 32.4  43.4 / 94.5  96.7 / 96.5  97.9 / 97.6  99.6 / 99.1
-30 dB    0.0 / 97.7   13.7 / 84.2  57.8 / 91.8  91.6 / 97.0  99.0 / 98.8
-35 dB    0.0 / 78.9   0.0 / 81.9   4.1 / 92.8   17.9 / 87.5  91.6 / 97.5
+5 dB     95.5 / 95.1  99.1 / 98.3  98.8 / 97.8  98.5 / 97.7  94.3 / 94.3
+10 dB    93.8 / 93.5  99.1 / 98.7  98.7 / 98.4  99.4 / 98.9  99.1 / 98.9
+15 dB    85.4 / 92.8  97.9 / 97.8  98.8 / 97.9  98.9 / 98.5  98.8 / 98.5
+20 dB    11.3 / 90.9  96.2 / 98.6  98.9 / 98.6  99.3 / 98.7  98.5 / 98.0
+25 dB    24.5 / 32.3  42.6 / 97.3  97.4 / 97.2  98.2 / 97.9  99.6 / 99.3
+30 dB    0.0 / 100.0  11.2 / 88.3  66.6 / 95.4  93.6 / 97.8  99.0 / 98.8
+35 dB    0.0 / 82.9   0.0 / 88.8   3.4 / 97.5   17.5 / 92.2  94.2 / 98.1
 ======== ============ ============ ============ ============ ============
+
+With the DC removal rounded down to a whole LSB (record model-snr-2026-12-21-c), level 8 read 91.4
+and 90.4% within 1 dB of the set SNR at 5 and 10 dB and 16.7% at 20 dB, level 32 read 57.8% at
+30 dB, and level 16 read 81.9% within 1 dB of the 8-bit SNR at 35 dB. No other cell moved by more
+than 5 points.
 
 Where the noise is set per frame, as in the DR-2 cases, the gate restarts the average at almost
 every frame, and one gap of 128 samples sets each frame's noise with a scatter of about 0.6 dB.
@@ -631,6 +637,11 @@ to M (needs sum d^2)        dB at 35 dB at levels 32 to 90, erratic at
                             levels 8 and 16
 =========================== ============================================ =========================
 
+That table is of the DC removal rounded down. With the DC removal of section 4.4 the excess reads
+-2.8 to -4.9 dB at 10 dB, -11.3 to -13.9 dB at 20 dB and -26.1 to -28.9 dB at 35 dB, the energy at
+right angles -1.0 to -1.7 dB at 20 dB and -8.7 to -11.5 dB at 35 dB at levels 32 to 90, and 28 and
+17 of 32 records of dr2_alternating fall outside (record model-dcround-2026-12-23).
+
 The part at right angles to M holds no signal spread, but it needs a second energy sum in the
 correlator. A carrier offset turns the filtered chips against each other, and at 2 MHz a clean
 frame at level 90 puts 3.8e-4 to 4.7e-4 of P into that part, against 1.6e-4 to 1.8e-4 without an
@@ -663,9 +674,9 @@ Level      20 dB     25 dB     30 dB     35 dB
 
 At level 90, 2.7% of the samples of a 35 dB frame sit at full scale, so clipping adds to the
 rounding, and the SNR measured on the 8-bit samples of such frames is 33.5 dB against the 34.7 dB
-of the formula. The pass criterion of DR-2 stays the set SNR. Above 25 dB most of the residual is this floor, for example 57.8% of
-frames within 1 dB of the set SNR and 91.8% of the SNR of the 8-bit samples at level 32 and 30 dB
-(section 4.1).
+of the formula. The pass criterion of DR-2 stays the set SNR. Above 25 dB most of the residual is this floor, for example 66.6% of
+frames within 1 dB of the set SNR and 95.4% of the SNR of the 8-bit samples at level 32 and 30 dB
+(section 4.1, record model-dcround-2026-12-23).
 
 4.3 Detections without gap noise
 --------------------------------
@@ -760,7 +771,7 @@ offset in codes, and a frame counts when its detection peak lies within 2 sample
 Inside +-20 MHz at input levels of 8 to 90 (run at 8, 12, 16, 24, 32, 48, 64 and 90), every set of
 at least 256 frames at one offset and one SNR of the following table must meet the bounds given for
 that SNR. Levels 8 and 12 meet them only with the DC removal of *Sweep Detector Data Formats and
-Arithmetic*, section 3.1, which the RTL does not follow yet (end of this section).
+Arithmetic*, section 3.1 (end of this section).
 
 =========== ============================= =============================
 SNR (dB)    Mean error of the set         Rms error of the set
@@ -857,12 +868,16 @@ Mu in place of the CORDIC nor the product taken on the filter output g moved the
 MHz by more than 6 codes (record model-cfo-levels-2026-12-22), so the cause lies before the
 product.
 
-The DC removal therefore keeps two fraction bits of its mean in y and rounds both the mean and its
-state step to nearest (*Sweep Detector Data Formats and Arithmetic*, sections 3.1 and 3.2). The
-step rounded down held the state about 1/8 LSB low on a noisy input, which rounding the mean alone
-does not take out. Five forms were run on the model over every offset from -20 to 20 MHz in steps
-of 0.5 MHz at 5 to 35 dB and levels 8 and 12, 810 sets each (record model-dcround-2026-12-23). The
-results are given in the following table, with the largest rms of a level-8 set at 20 to 35 dB.
+The DC removal therefore keeps two fraction bits of its mean in y, rounds the mean to nearest, and
+lets its state sum the block mean of y (*Sweep Detector Data Formats and Arithmetic*, sections 3.1
+and 3.2). A state step rounded down held the state about 1/8 LSB low on a noisy input, which
+rounding the mean alone does not take out. A state step rounded to nearest has a dead band of one
+mean step, and a constant input stops the state at its edge, where the mean rounds one quarter LSB
+away. It left -0.25 LSB in y at x = -3 or -128, and -0.09 to -0.13 LSB with 0.3 LSB rms of noise
+per rail. The integrating step has no dead band, and on the same inputs it leaves at most 0.0004
+LSB (record model-dcround-2026-12-23). Six forms were run on the model over every offset from -20
+to 20 MHz in steps of 0.5 MHz at 5 to 35 dB and levels 8 and 12, 810 sets each. The results are
+given in the following table, with the largest rms of a level-8 set at 20 to 35 dB.
 
 ============================================ ========== ================= =========================
 DC removal                                   Sets out   Level 8, 20 to 35 Level 8, 0 MHz, 35 dB,
@@ -873,16 +888,25 @@ Mean rounded to nearest, step rounded down   1          84.0              not ru
 Mean and step rounded to nearest             0          75.2              83.5 of 16, 3 above 80
 Two fraction bits, mean rounded              0          77.6              80.7 of 48, 1 above 80
 Two fraction bits, mean and step rounded     0          66.1              76.3 of 48
+Two fraction bits, integrating step          0          66.1              76.4 of 48
 ============================================ ========== ================= =========================
 
 The third form meets every bound on the grid but misses the bound at level 8, 0 MHz and 35 dB on 3
-of 16 other seeds, and the fourth on 1 of 48, so the last is the one specified. It reads at most
-69.7 codes at 30 dB on the same 48 seeds. With four fraction bits they read at most 71.9 and 67.8
-codes at 35 and 30 dB, which does not justify two more bits of filter width. At level 12 the worst
-set of the grid at 20 to 35 dB reads 62.4 codes (+15 MHz, 35 dB), and the worst of levels 8 and 12
-at 5 and 10 dB are 204.4 codes against 224 and 103.5 against 128. The grid at levels 16 to 90 (2,430
-sets) also stays inside every bound, and its worst rms at 20 to 35 dB falls from 78.2 to 52.5 codes
-at level 16. On the sets of the accuracy test, 392 sets at levels 8 to 90, every set meets its
+of 16 other seeds, and the fourth on 1 of 48. The last two read alike on the grid and on the other
+seeds (at most 69.7 and 69.8 codes at 30 dB), because during frames the chips dither the state.
+The difference shows after an idle stretch. Sets were run whose first 16 frames follow 40,960
+samples (85 us) of a constant -3 LSB, or of 0.1 or -0.2 LSB with 0.3 LSB rms of noise, with the same
+DC on the frames, at level 8, 0 and -15 MHz, 20 and 35 dB, and 48 seeds each. Pooled over the seeds,
+the integrating step reads within 0.4 codes rms of the rounded step in all 12 cases (46.8 to 59.1
+codes), so it is at least as good on frames and removes the residue, and it is the form specified.
+With four fraction bits the rounded step read at most 71.9 and 67.8 codes at 35 and 30 dB on the
+other seeds, which does not justify two more bits of filter width.
+
+With the integrating step, the worst level-12 set of the grid at 20 to 35 dB reads 62.4 codes (+15
+MHz, 35 dB), and the worst of levels 8 and 12 at 5 and 10 dB are 204.4 codes against 224 and 103.4
+against 128. The grid at levels 16 to 90 (2,430 sets) also stays inside every bound, and its worst
+rms at 20 to 35 dB is 52.5 codes at level 16 (78.2 with the DC removal rounded down) and 54.9 at
+levels 32 to 90. On the sets of the accuracy test, 392 sets at levels 8 to 90, every set meets its
 bounds (4 missed before), and the largest rms at 20 to 35 dB is 53.9 codes at level 8 and 52.8 at
 level 12.
 
@@ -890,24 +914,23 @@ The change moves every sample after the DC removal, so detection and SNR were ru
 before and after it (record model-dcround-2026-12-23). From -3 dB up the share of frames found on
 their last chip differs by at most two of 1,024 at a point, and at -6 dB it moves from 0.6455 to
 0.6396. Noise alone gives the same 0 to 5e-4 detections per 480-sample window, and the threshold
-test 8 detections in 30,000 windows instead of 11. On the constant-noise table of section 4.1, the
-share of frames within 1 dB of the set SNR at level 8 rises from 91.4 to 95.5% at 5 dB and from 90.4
-to 93.8% at 10 dB. The largest change of a cell is at level 32 and 30 dB (57.8 to 66.6%), and the
-share falls only where the 8-bit floor of section 4.2 already dominates, by up to 5.6 points (level
-8 at 20 dB, 16.7 to 11.1%). That table keeps the figures of the arithmetic that the RTL builds. On
-the DR-2 cases, 2 of 32 records of dr2_alternating and 51 of 256 of dr2_full read outside 1 dB (3
-and 57 before), and the order of test_dr2_order is kept, so DR-2 stays missed.
+test 8 detections in 30,000 windows instead of 11. The SNR figures of sections 4.1 and 4.2 are
+those of this arithmetic. On the DR-2 cases, 2 of 32 records of dr2_alternating and 51 of 256 of
+dr2_full read outside 1 dB (3 and 57 before), and the order of test_dr2_order is kept, so DR-2
+stays missed.
 
-In the RTL, y grows from 9 to 11 bits, the filter's symmetric pair sums from 10 to 12 bits, which
-still fit the 18-bit multiplier inputs, and its sums from 17 to 19 bits. The rounding of f moves
-from bit 7 to bit 9 and that of g from bit 5 to bit 7. The step's rounding half needs no adder,
-because the low ten bits of S_b << 10 are zero. The mean's half can be held in the state itself,
-with the register starting at 2^9 and taking (S_b + 1) << 10 in place of S_b << 10, so that the
-mean is a plain shift and no carry chain is added ahead of the pair adders, which y feeds in the
-same cycle. No latency changes. The estimate is about 130 LUT4 and 150 flip-flops per stream
-for the wider registers and adders, and no multiplier. Until that RTL is built, the front end
-still rounds its mean down and keeps y integer, so the unit tests of the front end and of the
-receive core fail against this arithmetic, and the top-level testbench is expected to.
+In the RTL, y is 11 bits, the filter's symmetric pair sums are 12 bits, which fit the 18-bit
+multiplier inputs, and its sums 19 bits. f is rounded at bit 9 and g at bit 7. The state register
+holds D + 2^9 and starts at 2^9, so the mean rounded to nearest is a plain shift and no carry chain
+lies ahead of the pair adders that y feeds in the same cycle. The register takes S_b less that
+shifted mean each block. No latency changes. Out of context at 160 MHz the front end
+(``make ooc UNIT=rx_frontend FREQ=160``, seed 1) routes at 232.2 MHz with 1,783 packed LUT4 and
+1,216 flip-flops, against 225.1 MHz, 1,641 LUT4 and 1,108 flip-flops with the DC removal rounded
+down, and the 32 multipliers are unchanged. Its worst path runs from the state register through
+the mean and y into a pair register (4.31 ns, 12 levels). ``make pack`` of the whole image counts
+46,935 LUT4, 43,269 flip-flops, 160 DP16KD and 132 MULT18X18D, against 46,671, 43,053, 160 and 132
+on seed 1 of release 1.2 (record model-dcround-2026-12-23). The image has not been placed and
+routed with it.
 
 5 Windows, Scheduler and Timeouts
 =================================
@@ -2874,8 +2897,8 @@ The following points are not met or not yet shown. Each is also in the design re
   vendor tool's timing model of the 45k device at the same speed grade. The stream
   acceptance keeps 0.010 ns over its drift allowance, so a DELAYF step below 24.2 ps or a larger
   drift makes it negative.
-- The CFO accuracy bounds hold on the model from input level 8 with the DC removal of section 4.4,
-  which the RTL does not follow yet (DR-54), and the mean is not bounded at 0 and -3 dB (DR-34).
+- The CFO accuracy bounds hold from input level 8 with the DC removal of section 4.4 (DR-54, RV-7),
+  and the mean is not bounded at 0 and -3 dB (DR-34).
 - A forwarded clock that stops during a calibration restarts it from lane 0 at its return, so the
   stream resumes only after a whole calibration, up to 19.95 ms later, and not within the 10 us
   of the requirements. The image relies on the radio not stopping its clock during training and

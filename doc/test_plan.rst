@@ -232,10 +232,8 @@ T-U11 Snippet writer                           Both stores on one record bus at 
 T-U12 B crossing                               Drifting clk_b until a slip, recentring, restart count,  exists
       (tests/unit/cdc/tb_b_crossing.sv)        zero samples while not live, clock stops and a reset
                                                from either side.
-T-U13 Filter and correlator against the model  DC removal, channel filter, lag-two product and          exists, fails
-      (tests/unit/frontend_correlator)         correlator pair bit for bit against the model.           until the DC
-                                                                                                        removal's RTL
-                                                                                                        follows DR-54
+T-U13 Filter and correlator against the model  DC removal, channel filter, lag-two product and          exists
+      (tests/unit/frontend_correlator)         correlator pair bit for bit against the model.
 ===== ======================================== ======================================================== ==============
 
 3 Top-Level Scenarios

@@ -8,24 +8,25 @@ below zero subtracted -1 and left one LSB of DC on the rail against chips of 8 t
 state step was rounded down as well. On a noisy input each step then loses half a state unit on
 average, so the state settles about 2^9 units (1/8 LSB) low.
 
+The first fix rounded the step to nearest. Its dead band is one mean step wide, and a constant
+input stops the state at its edge, where the mean rounds one quarter LSB away: every y read -1
+(-0.25 LSB) at x = -3. The integrating step that replaced it has no dead band.
+
 ## 2 Fix
 
-The model's DC removal keeps two fraction bits of its mean in y and rounds both the mean and the
-state step to nearest (formats, sections 3.1 and 3.2):
+The DC removal keeps two fraction bits of its mean in y, rounds the mean to nearest, and its state
+sums the block mean of y (formats, sections 3.1 and 3.2):
 
 ```
 m_b     = round_10(D_b)                      mean in quarter LSB
 y       = 4 x - m_b                          11 bits signed
-D_(b+1) = D_b + round_10((S_b << 10) - D_b)
+D_(b+1) = D_b + S_b - m_b                    first form: D_b + round_10((S_b << 10) - D_b)
 f       = clamp(round_9(h * y), -128, 127)    g = clamp(round_7(h * y), -512, 511)
 ```
 
-The constants are DC_ROUND, DC_STEP_ROUND and DC_Y_FRAC of model/params.py, which the RTL package
-does not hold yet. The RTL (rx_frontend.sv) is not changed, so the script of `make unit-frontend`
-fails in 5 of its 6 cases (the direct correlator case passes), and that of `make unit-detector`
-fails on seed 1 with detections and records that differ from the model on both streams. The
-top-level testbench compares against the same model and is expected to mismatch until the RTL
-follows (not run).
+DC_Y_FRAC is in the package. DC_ROUND, DC_INTEGRATE and DC_STEP_ROUND of model/params.py select
+the other forms for the measurement scripts. rx_frontend.sv builds the integrating form with a
+state register that holds D + 2^9, so the rounded mean is a plain shift.
 
 ## 3 Choice of the form
 
