@@ -134,10 +134,10 @@ def test_dr2_snr_within_1db():
     assert all(abs(error) <= 1.0 for _, error in errors), str(errors)
 
 
-@pytest.mark.xfail(strict=True, reason="known miss: at 33 dB the mean reads 1.08 dB low, of which "
+@pytest.mark.xfail(strict=True, reason="known miss: at 33 dB the mean reads 1.07 dB low, of which "
                    "0.58 dB is the quantization floor of the 8-bit input at level 48 "
-                   "(specification, section 4.2) and the rest the steps of the integer DC "
-                   "estimate in the gap")
+                   "(specification, section 4.2); the rest is not traced, and it stayed when "
+                   "the DC removal gained fraction bits (1.08 dB before)")
 def test_dr2_snr_mean_within_1db():
     # The mean over 32 frames per set value takes out the scatter of the
     # 128-sample noise window and leaves the systematic error.
@@ -297,7 +297,7 @@ def test_noise_scale_free():
 
 @pytest.mark.parametrize("snr", [0.0, 10.0, pytest.param(20.0, marks=pytest.mark.xfail(
     strict=True, reason="known miss: at 8 rms and 20 dB the noise is below one LSB and "
-                        "the SNR reads up to 1.5 dB low"))])
+                        "the SNR reads 1.3 dB low in the mean"))])
 def test_snr_independent_of_level(snr):
     # The same frames at 8 to 90 rms read the same SNR within 1 dB, in the
     # mean over 16 frames
