@@ -233,7 +233,9 @@ T-U12 B crossing                               Drifting clk_b until a slip, rece
       (tests/unit/cdc/tb_b_crossing.sv)        zero samples while not live, clock stops and a reset
                                                from either side.
 T-U13 Filter and correlator against the model  DC removal, channel filter, lag-two product and          exists
-      (tests/unit/frontend_correlator)         correlator pair bit for bit against the model.
+      (tests/unit/frontend_correlator)         correlator pair bit for bit against the model. A
+                                               constant x = -3 must leave g at 0 once the DC state
+                                               has settled (dc_minus3).
 ===== ======================================== ======================================================== ==============
 
 3 Top-Level Scenarios
