@@ -1906,11 +1906,11 @@ the routed design of section 2.2, ``scripts/io_budget.py``), so data and strobe 
 
 Each new unit was placed and routed alone with nextpnr-ecp5, on one to five seeds (a range gives
 the seeds' spread), with its clocks a third above their targets, so 160 MHz for ``clk_a`` and
-``clk_b``, 120 MHz for ``clk_sys`` and 80 MHz for ``clk_bus``. Every row but the last two has a
+``clk_b``, 120 MHz for ``clk_sys`` and 80 MHz for ``clk_bus``. Every row but the last three has a
 record in ``runs/`` (model-cfo-2026-12-22 for the CFO row, pnr-2026-12-22-clk-a-margin for the
 seven after it, release-1.0-2026-12-22 for the detector with the CFO gain, the no-gap rule and the
 pass test together, release-1.1-2026-12-22 for the two after that and pnr-2026-12-22-clk-a-third
-for the five after those), and the last two rows name their make target and commit. The routed
+for the five after those), and the last three rows name their make target and commit. The routed
 whole design remains the reference. The results are given in the following table.
 
 ========================================= ============ ==================== ====================
@@ -1951,6 +1951,7 @@ stream B crossing, compare per pointer    clk_a        160                  201.
 stream B crossing, compare per pointer    clk_b        160                  232.9
 capture with lane results                 clk_a        160                  218.5
 register bus with calibration copies      clk_bus      80                   140.1
+channel filter, DC mean in quarter LSB    clk_a        160                  232.2
 ========================================= ============ ==================== ====================
 
 The seven rows after the CFO row are seed 1 of record pnr-2026-12-22-clk-a-margin. On the RTL
@@ -1966,6 +1967,10 @@ run_longer). The register bus with the two calibration copies is ``make ooc UNIT
 at commit e28255d, which times every clock of the unit against 80 MHz. It gives 232.1 MHz for ``clk_a``,
 300.8 for ``clk_b`` and 228.4 for ``clk_sys`` with 1,631 LUT4 and 1,790 flip-flops, and its worst
 ``clk_bus`` path is the register read select, not the calibration read.
+
+The channel filter with the DC removal of section 4.4 is ``make ooc UNIT=rx_frontend FREQ=160`` at
+commit 4bf1902, seed 1, with 1,783 LUT4 and 1,216 flip-flops. Its worst path runs from the DC state
+through the mean and y into a pair register.
 
 10.9 External interface timing
 ------------------------------
