@@ -152,7 +152,9 @@ bit for bit, among them dc_minus3, a constant -3 whose g must read 0 over the se
 of 4,096 samples nonzero. `make unit-detector` passes the window unit and the receive core on
 seeds 1 and 2. `make tb` runs the 40 CI scenarios in 907 s with 39 passing and dr2_alternating
 as its expected failure, where the RTL reads the same 2 of 32 records outside 1 dB as the model.
-`make synth` and `make pack` pass.
+`make synth` and `make pack` pass. `python3 scripts/plant_faults.py run --jobs 3` (`make faults`
+with 3 jobs) catches all 11 active faults, 2 of them in constraints or flow settings, in 207 s.
+None of the drawn faults lies in rx_frontend, so that run says nothing about the front end.
 
 `make model-test` passes (206 passed, 4 expected failures, 26 s), and `make model-cfo-full`
 passes all 392 sets (4 min 34 s). test_dc_removal_long[minus3] needs every y of the second half of
@@ -187,13 +189,14 @@ a run, passes unchanged.
 | SNR and DR-2 | `measure_snr.py --only methods --only dr2` (2 workers) | 1 min 42 s |
 | timing | `make ooc UNIT=rx_frontend FREQ=160` in this tree and in `git archive main` | 38 s, 40 s |
 | RTL | `make lint unit-frontend unit-detector`, `make tb TB_JOBS=3 TB_BUILD_JOBS=3`, `make synth pack` | tb 15 min |
+| planted faults | `python3 scripts/plant_faults.py run --jobs 3` | 207 s |
 
 ## 7 Not run
 
 The image was not placed and routed with the new front end, so the clock figures of release 1.2
-stand for the old netlist only. `make faults`, the full-length scenarios (`make tb-full`, among
-them dr2_full on the RTL), coverage, the gate-level and four-state runs were not run on this
-change. The before-figures of section 4, apart from timing, were not measured again, and the
+stand for the old netlist only. The full-length scenarios (`make tb-full`, among them dr2_full on
+the RTL), coverage, the gate-level and four-state runs, `make flow-test` and the unit tests other
+than those of the front end and the receive core were not run on this change. The before-figures of section 4, apart from timing, were not measured again, and the
 before-figure of `make pack` is that of release 1.2, not of main. The grid was run from 5 to 35 dB
 only, and the 0 and -3 dB sets only at the test's offsets. The other seeds were run at level 8,
 0 MHz only, apart from a first look at level 12, 0 MHz, 20 and 35 dB on 16 seeds with a script
