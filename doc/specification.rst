@@ -916,8 +916,11 @@ their last chip differs by at most two of 1,024 at a point, and at -6 dB it move
 0.6396. Noise alone gives the same 0 to 5e-4 detections per 480-sample window, and the threshold
 test 8 detections in 30,000 windows instead of 11. The SNR figures of sections 4.1 and 4.2 are
 those of this arithmetic. On the DR-2 cases, 2 of 32 records of dr2_alternating and 51 of 256 of
-dr2_full read outside 1 dB (3 and 57 before), and the order of test_dr2_order is kept, so DR-2
-stays missed.
+dr2_full read outside 1 dB on the model (3 and 57 before), and the order of test_dr2_order is
+kept, so DR-2 stays missed. The testbench runs of the RTL read 2 of 32 and 53 of 256 (3.00 dB low
+to 1.78 dB high), against 57 of 256 with the DC removal rounded down. The measurement builds its
+windows and noise restarts from the frame positions instead of taking those of the run, which is
+the likely cause of the two records, and it was not traced further.
 
 In the RTL, y is 11 bits, the filter's symmetric pair sums are 12 bits, which fit the 18-bit
 multiplier inputs, and its sums 19 bits. f is rounded at bit 9 and g at bit 7. The state register

@@ -117,6 +117,7 @@ and 20 dB reads 11.3% against 11.1%, and the CFO rms at +-2 MHz and level 8 read
 | DR-2: dr2_alternating outside 1 dB, of 32                    | 3                      | 2                      |
 | DR-2: dr2_full outside 1 dB, of 256 (range dB)               | 57 (-4.75 to +1.56)    | 51 (-3.00 to +1.78)    |
 | DR-2: test_dr2_order (average)                               | broken                 | kept                   |
+| DR-2 on the RTL: dr2_alternating / dr2_full outside 1 dB (`tb/run.py`) | 3 of 32 / 57 of 256 (-4.75 to +1.56) | 2 of 32 / 53 of 256 (-3.00 to +1.78) |
 | rx_frontend out of context at 160 MHz, seed 1 (MHz)          | 225.07                 | 232.23                 |
 | rx_frontend packed LUT4 / flip-flops / MULT18X18D            | 1,641 / 1,108 / 32     | 1,783 / 1,216 / 32     |
 | Whole image, `make pack`: LUT4 / FF / DP16KD / MULT18X18D    | 46,671 / 43,053 / 160 / 132 (release 1.2, seed 1) | 46,935 / 43,269 / 160 / 132 |
@@ -152,6 +153,12 @@ bit for bit, among them dc_minus3, a constant -3 whose g must read 0 over the se
 of 4,096 samples nonzero. `make unit-detector` passes the window unit and the receive core on
 seeds 1 and 2. `make tb` runs the 40 CI scenarios in 907 s with 39 passing and dr2_alternating
 as its expected failure, where the RTL reads the same 2 of 32 records outside 1 dB as the model.
+dr2_full of the full-length set (`python3 tb/run.py --set full dr2_full`) is an expected failure
+with 53 of 256 records outside 1 dB, and on `git archive main` with 57, which matches the 57 of the
+model measurement before. The measurement reads 51 after, because it builds its windows and
+noise restarts from the frame positions instead of taking those of the run. That is the likely
+cause of the two records, and it was not traced further. The expected-failure reasons of
+dr2_alternating and dr2_full give the new counts, and both scenarios were run again with them.
 `make synth` and `make pack` pass. `python3 scripts/plant_faults.py run --jobs 3` (`make faults`
 with 3 jobs) catches all 11 active faults, 2 of them in constraints or flow settings, in 207 s.
 None of the drawn faults lies in rx_frontend, so that run says nothing about the front end.
@@ -190,12 +197,12 @@ a run, passes unchanged.
 | timing | `make ooc UNIT=rx_frontend FREQ=160` in this tree and in `git archive main` | 38 s, 40 s |
 | RTL | `make lint unit-frontend unit-detector`, `make tb TB_JOBS=3 TB_BUILD_JOBS=3`, `make synth pack` | tb 15 min |
 | planted faults | `python3 scripts/plant_faults.py run --jobs 3` | 207 s |
+| DR-2 on the RTL | `python3 tb/run.py --set full dr2_full` in this tree and in `git archive main` | 59 s, 56 s |
 
 ## 7 Not run
 
 The image was not placed and routed with the new front end, so the clock figures of release 1.2
-stand for the old netlist only. The full-length scenarios (`make tb-full`, among them dr2_full on
-the RTL), coverage, the gate-level and four-state runs, `make flow-test` and the unit tests other
+stand for the old netlist only. The full-length scenarios other than dr2_full, coverage, the gate-level and four-state runs, `make flow-test` and the unit tests other
 than those of the front end and the receive core were not run on this change. The before-figures of section 4, apart from timing, were not measured again, and the
 before-figure of `make pack` is that of release 1.2, not of main. The grid was run from 5 to 35 dB
 only, and the 0 and -3 dB sets only at the test's offsets. The other seeds were run at level 8,
