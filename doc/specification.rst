@@ -932,8 +932,10 @@ shifted mean each block. No latency changes. Out of context at 160 MHz the front
 down, and the 32 multipliers are unchanged. Its worst path runs from the state register through
 the mean and y into a pair register (4.31 ns, 12 levels). ``make pack`` of the whole image counts
 46,935 LUT4, 43,269 flip-flops, 160 DP16KD and 132 MULT18X18D, against 46,671, 43,053, 160 and 132
-on seed 1 of release 1.2 (record model-dcround-2026-12-23). The image has not been placed and
-routed with it.
+on seed 1 of release 1.2 (record model-dcround-2026-12-23). ``make pnr`` on seed 1 meets every
+clock with every check of the stage passing, ``clk_a`` at 122.0 MHz (1.7%) against 126.6 MHz on
+seed 1 of release 1.2, and ``clk_sys`` at 103.7 MHz. The worst ``clk_a`` path is the route of the
+reset register of stream B's frame detector (8.20 ns, one level), not a path of the front end.
 
 5 Windows, Scheduler and Timeouts
 =================================
