@@ -932,10 +932,12 @@ shifted mean each block. No latency changes. Out of context at 160 MHz the front
 down, and the 32 multipliers are unchanged. Its worst path runs from the state register through
 the mean and y into a pair register (4.31 ns, 12 levels). ``make pack`` of the whole image counts
 46,935 LUT4, 43,269 flip-flops, 160 DP16KD and 132 MULT18X18D, against 46,671, 43,053, 160 and 132
-on seed 1 of release 1.2 (record model-dcround-2026-12-23). ``make pnr`` on seed 1 meets every
-clock with every check of the stage passing, ``clk_a`` at 122.0 MHz (1.7%) against 126.6 MHz on
-seed 1 of release 1.2, and ``clk_sys`` at 103.7 MHz. The worst ``clk_a`` path is the route of the
-reset register of stream B's frame detector (8.20 ns, one level), not a path of the front end.
+on seed 1 of release 1.2 (record model-dcround-2026-12-23). ``make pnr`` on seeds 1 to 4 meets
+every clock with every check of the stage passing. ``clk_a`` reads 122.0, 137.3, 127.0 and 120.8
+MHz (1.7, 14.4, 5.8 and 0.6%), against 126.6, 126.4, 121.4 and 129.6 MHz in release 1.2, and
+``clk_sys`` 98.3 to 117.9 MHz. No worst ``clk_a`` path of a seed lies in the front end. Seeds 1, 3
+and 4 end on routes of one level in stream B's frame detector (its reset register and its lane
+pick), and seed 2 on a multiplier of stream A's detector.
 
 5 Windows, Scheduler and Timeouts
 =================================

@@ -121,19 +121,21 @@ and 20 dB reads 11.3% against 11.1%, and the CFO rms at +-2 MHz and level 8 read
 | rx_frontend out of context at 160 MHz, seed 1 (MHz)          | 225.07                 | 232.23                 |
 | rx_frontend packed LUT4 / flip-flops / MULT18X18D            | 1,641 / 1,108 / 32     | 1,783 / 1,216 / 32     |
 | Whole image, `make pack`: LUT4 / FF / DP16KD / MULT18X18D    | 46,671 / 43,053 / 160 / 132 (release 1.2, seed 1) | 46,935 / 43,269 / 160 / 132 |
-| Whole image, `make pnr`, seed 1: clk_a / clk_b / clk_sys / clk_bus / qspi_sck (MHz) | 126.57 / 154.49 / 110.36 / 75.07 / 150.15 (release 1.2) | 122.01 / 147.89 / 103.73 / 72.98 / 151.70 |
+| Whole image, `make pnr`, clk_a on seeds 1 / 2 / 3 / 4 (MHz) | 126.57 / 126.36 / 121.40 / 129.55 (release 1.2) | 122.01 / 137.31 / 127.00 / 120.77 |
+| Whole image, `make pnr`, clk_sys on seeds 1 to 4 (MHz)       | 107.15 to 110.36 (release 1.2) | 98.32 to 117.91 |
 
 The front end keeps 45.1% over 160 MHz, 93.5% over its 120 MHz clock (87.6% before). Its worst path moved from
 the state's carry chain (4.44 ns, 32 levels, state to state) to the mean and y into a pair register
 (4.31 ns, 12 levels), because the state register now holds the rounding half and no shift-and-add
 of the old step remains.
 
-`make pnr SEED=1` meets every clock, with no hold violation and the crossing, I/O budget,
-floorplan and endpoint checks passing (16 min 43 s). clk_a keeps 1.7%, below the 5% aimed at
-(README known issue 3), and its worst path is the route from the reset register of stream B's
-frame detector to its s5 stage (8.20 ns, one level), not a path of the front end. The seeds of
-one netlist spread by up to 14% in release 1.2, so one seed does not tell whether the front end
-moved the margin.
+`make pnr` on seeds 1 to 4 meets every clock on each, with no hold violation and the crossing, I/O
+budget, floorplan and endpoint checks passing (16 to 20 min each, seeds 2 to 4 side by side).
+clk_a keeps 1.7, 14.4, 5.8 and 0.6%, so seeds 1 and 4 fall below the 5% aimed at (README known
+issue 3). No worst clk_a path lies in the front end: seeds 1, 3 and 4 end on routes of one level
+in stream B's frame detector (the reset register to its s5 stage, and its lane pick to s3), and
+seed 2 on a multiplier of stream A's detector. The seeds of one netlist spread by up to 14%, as in
+release 1.2, so these runs do not show that the front end moved the margin.
 
 Lines from the reports:
 
@@ -151,9 +153,15 @@ dr2_alternating              XFAIL     69.1     71.6                      (make 
     FAIL slot 0 stream A: SNR 31.75 dB, set 33.00 dB
     FAIL slot 3 stream B: SNR 24.75 dB, set 26.00 dB
 40 scenarios in 907.0 s
-  clk_a                   122.01     120.00      1.7  PASS                  (make pnr SEED=1)
-  posedge clk_a -> posedge clk_a: 8.20 ns, 1 logic levels
+  Run                            clk_a       clk_b     clk_bus     clk_sysqspi_sck$TRELLIS_IO_IN  Result
+  seed1                         122.01      147.89       72.98      103.73      151.70  PASS
+  seed2                         137.31      161.19       72.66       98.32      165.23  PASS
+  seed3                         127.00      140.17       75.69      112.25      153.82  PASS
+  seed4                         120.77      153.78       76.13      117.91      154.51  PASS
+  posedge clk_a -> posedge clk_a: 8.20 ns, 1 logic levels                (seed 1)
       u_receive.rst_detector_b_TRELLIS_FF_Q -> u_receive.u_dsp_b.u_detector.s5_take_TRELLIS_FF_Q
+  posedge clk_a -> posedge clk_a: 8.28 ns, 1 logic levels                (seed 4)
+      u_receive.u_dsp_b.u_detector.pick_lane_TRELLIS_FF_Q_1 -> u_receive.u_dsp_b.u_detector.s3_ui_TRELLIS_FF_Q_3
 ```
 
 ## 5 Tests
@@ -209,12 +217,11 @@ a run, passes unchanged.
 | RTL | `make lint unit-frontend unit-detector`, `make tb TB_JOBS=3 TB_BUILD_JOBS=3`, `make synth pack` | tb 15 min |
 | planted faults | `python3 scripts/plant_faults.py run --jobs 3` | 207 s |
 | DR-2 on the RTL | `python3 tb/run.py --set full dr2_full` in this tree and in `git archive main` | 59 s, 56 s |
-| place and route | `make pnr SEED=1` | 16 min 43 s |
+| place and route | `make pnr SEED=1`, then `make pnr-seed-2 pnr-seed-3 pnr-seed-4` side by side and `pnr_report.py --compare` | 16 min 43 s, about 20 min |
 
 ## 7 Not run
 
-The image with the new front end was placed and routed on seed 1 only, and its before-figures
-are those of release 1.2, not of main. The full-length scenarios other than dr2_full, coverage, the gate-level and four-state runs, `make flow-test` and the unit tests other
+The before-figures of place and route are those of release 1.2, not of main. The full-length scenarios other than dr2_full, coverage, the gate-level and four-state runs, `make flow-test` and the unit tests other
 than those of the front end and the receive core were not run on this change. The before-figures of section 4, apart from timing, were not measured again, and the
 before-figure of `make pack` is that of release 1.2, not of main. The grid was run from 5 to 35 dB
 only, and the 0 and -3 dB sets only at the test's offsets. The other seeds were run at level 8,
