@@ -87,7 +87,8 @@ raise the sets beside it, all inside the bound.
 
 Before is commit e46fe82 (`git archive`, the arithmetic of main and of release 1.2), measured
 earlier on the same seeds. After is commit 4bf1902 of this branch, with the model of d44ca63 and
-the RTL of f799b3f. The timing rows were run on both trees here. The first draft of this record
+the RTL of f799b3f. The out-of-context rows were run on both trees here, while the before-figures
+of `make pack` and `make pnr` are those of release 1.2. The first draft of this record
 gave after-figures of commit 3b324ff (step rounded to nearest). On the final form the CFO sets,
 the grid, the detection rates and the DR-2 cases read the same, the share within 1 dB at level 8
 and 20 dB reads 11.3% against 11.1%, and the CFO rms at +-2 MHz and level 8 reads 0.2 kHz lower.
@@ -174,9 +175,9 @@ seeds 1 and 2. `make tb` runs the 40 CI scenarios in 907 s with 39 passing and d
 as its expected failure, where the RTL reads the same 2 of 32 records outside 1 dB as the model.
 dr2_full of the full-length set (`python3 tb/run.py --set full dr2_full`) is an expected failure
 with 53 of 256 records outside 1 dB, and on `git archive main` with 57, which matches the 57 of the
-model measurement before. The measurement reads 51 after, because it builds its windows and
-noise restarts from the frame positions instead of taking those of the run. That is the likely
-cause of the two records, and it was not traced further. The expected-failure reasons of
+model measurement before. The measurement reads 51 after. It builds its windows and noise
+restarts from the frame positions instead of taking those of the run, which is the likely cause
+of the two records, and that was not traced further. The expected-failure reasons of
 dr2_alternating and dr2_full give the new counts, and both scenarios were run again with them.
 `make synth` and `make pack` pass. `python3 scripts/plant_faults.py run --jobs 3` (`make faults`
 with 3 jobs) catches all 11 active faults, 2 of them in constraints or flow settings, in 207 s.
@@ -192,9 +193,9 @@ while the set at that point has an rms of 49.8 codes (52.2 before), so it stays 
 expected failure. test_dr2_snr_mean_within_1db reads 1.07 dB low at 33 dB (1.08 before) and
 test_snr_independent_of_level[20.0] 18.70 dB at level 8, both strict expected failures. The CI
 sets of test_cfo_accuracy gained level 8 at 0 and -15 MHz (20 and 35 dB) and level 12 at 14.5
-MHz (20 dB). With the DC removal rounded down these 5 sets failed, and the 20 chain cases of
-test_chain_matches_reference failed against the per-sample reference, which follows the formats
-text.
+MHz (20 dB). On commit 3b324ff, with the DC removal rounded down, these 5 sets failed, and the
+20 chain cases of test_chain_matches_reference failed against the per-sample reference, which
+follows the formats text. That was not run again on the final form.
 
 The testbench vectors are made by the model at run time (tb/check.py), so no stored vector
 changed. `python3 -m model.gen_rtl_tables --check` reports that rtl/sweep_tables_pkg.sv matches,
