@@ -193,9 +193,9 @@ while the set at that point has an rms of 49.8 codes (52.2 before), so it stays 
 expected failure. test_dr2_snr_mean_within_1db reads 1.07 dB low at 33 dB (1.08 before) and
 test_snr_independent_of_level[20.0] 18.70 dB at level 8, both strict expected failures. The CI
 sets of test_cfo_accuracy gained level 8 at 0 and -15 MHz (20 and 35 dB) and level 12 at 14.5
-MHz (20 dB). On commit 3b324ff, with the DC removal rounded down, these 5 sets failed, and the
-20 chain cases of test_chain_matches_reference failed against the per-sample reference, which
-follows the formats text. That was not run again on the final form.
+MHz (20 dB). With the DC removal rounded down these 5 sets failed, and the 20 chain cases of
+test_chain_matches_reference failed against the per-sample reference, which follows the formats
+text. Those failing runs were made during the work on commit 3b324ff and not repeated.
 
 The testbench vectors are made by the model at run time (tb/check.py), so no stored vector
 changed. `python3 -m model.gen_rtl_tables --check` reports that rtl/sweep_tables_pkg.sv matches,
