@@ -2574,6 +2574,11 @@ registers (7.91 ns). Across the netlists of the records pnr-2026-12-22-clk-a-thi
 release-1.2-2026-12-22 the seed at the bottom changed each time, so the 5% is a property of a
 seed as much as of the netlist.
 
+With the DC removal of section 4.4 the front end grows by 142 LUT4 and 108 flip-flops per stream
+out of context, and the image gives ``clk_a`` 122.0, 137.3, 127.0 and 120.8 MHz on seeds 1 to 4
+(1.7, 14.4, 5.8 and 0.6%) and ``clk_sys`` 98.3 to 117.9 MHz, with every check passing (record
+model-dcround-2026-12-23). Seeds 1 and 4 now stay short of the 5%, and the bottom seed moved again.
+
 Synthesis merges registers of equal function, and keep on their processes does not stop it in
 every case. Equal bits of one register in a kept process can be reduced to one flop, and a copy
 without keep can be merged into a kept one. ``make synth`` therefore counts the distinct flops behind every group of
@@ -2893,9 +2898,10 @@ The following points are not met or not yet shown. Each is also in the design re
   13.1 ns. The full-set scenarios stop_a_steps_full, stop_a_fine_full and early_steps_full step the
   point across the frame and measure at most 934.7 ns and 957.0 ns (record tb-margins-2026-12-21),
   so the derived figures stay the bound.
-- Every clock meets its target on seeds 1 to 4, but ``clk_a`` has 5.5, 5.3, 1.2 and 8.0% margin,
-  so seed 3 misses the 5% aimed at. Its worst paths are routes with no logic or one level
-  (section 10.10), and the seeds of one netlist spread by up to 14% (record
+- Every clock meets its target on seeds 1 to 4, but ``clk_a`` has 1.7, 14.4, 5.8 and 0.6% margin
+  with the DC removal of section 4.4 (record model-dcround-2026-12-23), and 5.5, 5.3, 1.2 and 8.0%
+  in release 1.2, so one or two seeds miss the 5% aimed at. The worst paths are routes with no
+  logic or one level (section 10.10), and the seeds of one netlist spread by up to 14% (record
   release-1.2-2026-12-22).
 - The per-frame SNR misses the 1 dB target for strong sectors next to weak ones (DR-2), with the
   RTL and the model equal bit for bit. Three methods were measured (section 4.1), and above 25 dB
