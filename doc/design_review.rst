@@ -447,6 +447,17 @@ DR-53 Every device figure of the external          low      The LVCMOS18 buffers
       allowance the beam-select register to pin             technical note window (Sweep Detector
       would still keep 0.382 ns.                            Specification, sections 10.9.1 and
                                                             10.9.2).
+DR-54 At input level 8, 0 MHz and 35 dB the CFO    medium   y keeps two fraction bits of the mean,   test_cfo_accuracy.py (CI sets at
+      read 155.2 codes rms against the bound of             the mean is rounded to nearest, and the  levels 8 and 12, whole sets in
+      80, and 101 of 810 sets of the 0.5 MHz grid           state sums the block mean of y (data     make model-cfo-full),
+      at levels 8 and 12 missed an rms bound. The           formats, sections 3.1 and 3.2, RV-7).    test_arithmetic.py
+      DC removal subtracted its mean rounded down,          The grid at levels 8 and 12 has no set   test_chain_matches_reference,
+      so a mean just below zero left one LSB of DC          outside a bound, the closest being 66.1  make unit-frontend, make
+      on the rail against chips of 8 LSB rms. With          codes at level 8, 0 MHz and 35 dB. The   unit-detector, make tb, run
+      the mean and the state step rounded to                front end (rx_frontend) follows it bit   model-dcround-2026-12-23
+      nearest in whole LSB it read 75.2 codes               for bit.
+      there, and up to 83.5 on 3 of 16 other
+      seeds.
 DR-55 A sweep that completes during the hand-over  low      The interface states the case (Sweep     one_slot_after_140_full
       of the sweep before it, with the host                 Detector Interface, sections 4.6, 4.8    (counting only a sweep that
       holding no buffer, waits and is counted in            and 5). The host checker predicts the    finds the host holding fails two
@@ -534,6 +545,23 @@ CR-12 No scenario was named for a reset during a   low      The scenarios are na
                                                                                                      cal_results_lane_fail,
                                                                                                      host_calibrate_restart,
                                                                                                      host_map_edges
+RV-7  With the state step rounded to nearest, a    low      The state sums the block mean of y,      test_arithmetic.py
+      constant input stopped the state at the edge          D_(b+1) = D_b + S_b - m_b (Sweep         test_chain_matches_reference and
+      of its dead band, where the mean rounds one           Detector Data Formats and Arithmetic,    test_dc_removal_long, make
+      quarter LSB away. At x = -3 every y read -1,          section 3.1), and leaves at most 0.0004  unit-frontend, make
+      a DC of -0.25 LSB, and with 0.3 LSB rms of            LSB. The 0.5 MHz grid at levels 8 and 12 unit-detector, run
+      noise per rail -0.09 to -0.13 LSB stayed,             and the first 16 frames after an idle    model-dcround-2026-12-23. The
+      which the first frames after an idle stretch          lead-in read as before (Sweep Detector   case minus3 of
+      start with.                                           Specification, section 4.4).             test_dc_removal_long and
+                                                                                                     dc_minus3 of make unit-frontend
+                                                                                                     hold x = -3 and need y and g to
+                                                                                                     read 0 once settled.
+RV-8  Sections 4.1 and 4.2 kept the figures of the low      Both sections give the figures of the    measure_snr.py --only methods
+      DC removal rounded down while section 4 has           arithmetic built, from run               (run model-dcround-2026-12-23)
+      the receive path follow the formats document          model-dcround-2026-12-23, and section
+      bit for bit. A verifier got 95.5 against              4.1 names the earlier figure of every
+      91.4% within 1 dB at level 8 and 5 dB, and            cell that moved by more than 5 points.
+      66.6 against 57.8% at level 32 and 30 dB.
 
 RV-1  After the probation the stop detector still  medium   The stop detector flags 5 quiet cycles,  tb_clock_activity.sv (pauses
       needed 8 quiet clk_sys cycles, while the              so a stop of 44.4 ns or more is flagged  after the probation flagged from

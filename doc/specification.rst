@@ -602,20 +602,26 @@ the 128-sample gap before the frame. The gap is measured on the filter output wi
 fraction bits, and its log is averaged over the sweep with a gate (*Sweep Detector Data Formats and
 Arithmetic*, sections 3.6 and 3.7). The per-frame error on the model, with the noise constant over
 each stream and sweeps of 16 frames, is given in the following table (1024 frames per point,
-record model-snr-2026-12-21-c). Each cell gives the percentage of frames within 1 dB of the set
-SNR and, after the slash, within 1 dB of the SNR of the 8-bit samples (section 4.2).
+record model-dcround-2026-12-23, with the DC removal of section 4.4). Each cell gives the
+percentage of frames within 1 dB of the set SNR and, after the slash, within 1 dB of the SNR of the
+8-bit samples (section 4.2).
 
 ======== ============ ============ ============ ============ ============
 Set SNR  Level 8      Level 16     Level 32     Level 48     Level 90
 ======== ============ ============ ============ ============ ============
-5 dB     91.4 / 90.6  98.4 / 97.8  98.8 / 97.9  98.5 / 97.7  94.5 / 94.5
-10 dB    90.4 / 89.9  98.2 / 97.9  98.6 / 98.2  99.4 / 98.9  99.1 / 99.0
-15 dB    82.6 / 91.1  97.6 / 97.4  98.9 / 98.3  99.1 / 98.6  98.8 / 98.5
-20 dB    16.7 / 87.5  94.7 / 97.8  98.5 / 98.3  99.1 / 98.7  98.4 / 97.9
-25 dB    29.1 / 32.4  43.4 / 94.5  96.7 / 96.5  97.9 / 97.6  99.6 / 99.1
-30 dB    0.0 / 97.7   13.7 / 84.2  57.8 / 91.8  91.6 / 97.0  99.0 / 98.8
-35 dB    0.0 / 78.9   0.0 / 81.9   4.1 / 92.8   17.9 / 87.5  91.6 / 97.5
+5 dB     95.5 / 95.1  99.1 / 98.3  98.8 / 97.8  98.5 / 97.7  94.3 / 94.3
+10 dB    93.8 / 93.5  99.1 / 98.7  98.7 / 98.4  99.4 / 98.9  99.1 / 98.9
+15 dB    85.4 / 92.8  97.9 / 97.8  98.8 / 97.9  98.9 / 98.5  98.8 / 98.5
+20 dB    11.3 / 90.9  96.2 / 98.6  98.9 / 98.6  99.3 / 98.7  98.5 / 98.0
+25 dB    24.5 / 32.3  42.6 / 97.3  97.4 / 97.2  98.2 / 97.9  99.6 / 99.3
+30 dB    0.0 / 100.0  11.2 / 88.3  66.6 / 95.4  93.6 / 97.8  99.0 / 98.8
+35 dB    0.0 / 82.9   0.0 / 88.8   3.4 / 97.5   17.5 / 92.2  94.2 / 98.1
 ======== ============ ============ ============ ============ ============
+
+With the DC removal rounded down to a whole LSB (record model-snr-2026-12-21-c), level 8 read 91.4
+and 90.4% within 1 dB of the set SNR at 5 and 10 dB and 16.7% at 20 dB, level 32 read 57.8% at
+30 dB, and level 16 read 81.9% within 1 dB of the 8-bit SNR at 35 dB. No other cell moved by more
+than 5 points.
 
 Where the noise is set per frame, as in the DR-2 cases, the gate restarts the average at almost
 every frame, and one gap of 128 samples sets each frame's noise with a scatter of about 0.6 dB.
@@ -653,6 +659,11 @@ to M (needs sum d^2)        dB at 35 dB at levels 32 to 90, erratic at
                             levels 8 and 16
 =========================== ============================================ =========================
 
+That table is of the DC removal rounded down. With the DC removal of section 4.4 the excess reads
+-2.8 to -4.9 dB at 10 dB, -11.3 to -13.9 dB at 20 dB and -26.1 to -28.9 dB at 35 dB, the energy at
+right angles -1.0 to -1.7 dB at 20 dB and -8.7 to -11.5 dB at 35 dB at levels 32 to 90, and 28 and
+17 of 32 records of dr2_alternating fall outside (record model-dcround-2026-12-23).
+
 The part at right angles to M holds no signal spread, but it needs a second energy sum in the
 correlator. A carrier offset turns the filtered chips against each other, and at 2 MHz a clean
 frame at level 90 puts 3.8e-4 to 4.7e-4 of P into that part, against 1.6e-4 to 1.8e-4 without an
@@ -685,9 +696,9 @@ Level      20 dB     25 dB     30 dB     35 dB
 
 At level 90, 2.7% of the samples of a 35 dB frame sit at full scale, so clipping adds to the
 rounding, and the SNR measured on the 8-bit samples of such frames is 33.5 dB against the 34.7 dB
-of the formula. The pass criterion of DR-2 stays the set SNR. Above 25 dB most of the residual is this floor, for example 57.8% of
-frames within 1 dB of the set SNR and 91.8% of the SNR of the 8-bit samples at level 32 and 30 dB
-(section 4.1).
+of the formula. The pass criterion of DR-2 stays the set SNR. Above 25 dB most of the residual is this floor, for example 66.6% of
+frames within 1 dB of the set SNR and 95.4% of the SNR of the 8-bit samples at level 32 and 30 dB
+(section 4.1, record model-dcround-2026-12-23).
 
 4.3 Detections without gap noise
 --------------------------------
@@ -783,10 +794,10 @@ dB. The CFO accuracy below holds for frames of the transmitter model (raised-cos
 roll-off 0.5, 1 us apart), each with a fractional delay uniform over one sample and a uniform
 carrier phase, and one fixed offset per set of frames. The error of a frame is its code less the
 offset in codes, and a frame counts when its detection peak lies within 2 samples of its last chip.
-Inside +-20 MHz at input levels of 16 to 90 (run at 16, 24, 32, 48, 64 and 90), every set of at
-least 256 frames at one offset and one SNR of the following table must meet the bounds given for
-that SNR. At levels 8 and 12 the means meet their bounds, but the rms bounds of 5 to 35 dB are
-missed near 0 and +-15 MHz, for the cause given at the end of this section.
+Inside +-20 MHz at input levels of 8 to 90 (run at 8, 12, 16, 24, 32, 48, 64 and 90), every set of
+at least 256 frames at one offset and one SNR of the following table must meet the bounds given for
+that SNR. Levels 8 and 12 meet them only with the DC removal of *Sweep Detector Data Formats and
+Arithmetic*, section 3.1 (end of this section).
 
 =========== ============================= =============================
 SNR (dB)    Mean error of the set         Rms error of the set
@@ -874,19 +885,85 @@ The median \|Mu\| at a peak is about 6,000 at level 8, 24,000 at level 16 and 95
 With the exact angle in place of the CORDIC, the rms error of the same detections at 10 and 30 dB
 changes by at most 0.2 codes at any level from 8 to 90, so guard bits were not added.
 
-At levels 8 and 12 the DC removal sets the residual error. It subtracts its running mean rounded
-down to an integer (``DC_FRAC``, *Sweep Detector Data Formats and Arithmetic*, section 3.1), so
-whenever that mean lies just below zero it subtracts -1 and leaves a DC of one LSB on that rail of
-y. Against chips of 8 or 12 LSB rms that DC is large, and its products with the chips enter Mu by
-an amount that depends on the offset. The sets that miss a bound lie near 0 MHz and near +-15 MHz,
-where the phase step between chips is zero or 1/16 of a turn. Three changes of the CFO path were
-measured on the model at level 8, -1 MHz and 10 to 35 dB: Mu as built, the exact angle of Mu in
-place of the CORDIC, and the product taken on the filter output g with its two more fraction bits.
-They read 86.8 to 131.3, 86.7 to 131.2 and 88.7 to 125.7 codes rms, so neither the CORDIC nor the
-rounding of the filter is the cause. A model variant whose DC removal rounds its mean to the
-nearest LSB meets every bound on the grid at level 12 and misses one set at level 8 (84.0 codes
-rms at 0 MHz and 35 dB). That variant changes y, and so the detection and the SNR as well, and it
-was not built.
+At levels 8 and 12 the DC removal sets the residual error. When it subtracted its running mean
+rounded down to an integer, a mean just below zero subtracted -1 and left a DC of one LSB on that
+rail of y. Against chips of 8 or 12 LSB rms that DC is large, and its products with the chips enter
+Mu by an amount that depends on the offset. The sets that missed a bound lay near 0 MHz and near
++-15 MHz, where the phase step between chips is zero or 1/16 of a turn. Neither the exact angle of
+Mu in place of the CORDIC nor the product taken on the filter output g moved the level-8 sets at -1
+MHz by more than 6 codes (record model-cfo-levels-2026-12-22), so the cause lies before the
+product.
+
+The DC removal therefore keeps two fraction bits of its mean in y, rounds the mean to nearest, and
+lets its state sum the block mean of y (*Sweep Detector Data Formats and Arithmetic*, sections 3.1
+and 3.2). A state step rounded down held the state about 1/8 LSB low on a noisy input, which
+rounding the mean alone does not take out. A state step rounded to nearest has a dead band of one
+mean step, and a constant input stops the state at its edge, where the mean rounds one quarter LSB
+away. It left -0.25 LSB in y at x = -3 or -128, and -0.09 to -0.13 LSB with 0.3 LSB rms of noise
+per rail. The integrating step has no dead band, and on the same inputs it leaves at most 0.0004
+LSB (record model-dcround-2026-12-23). Six forms were run on the model over every offset from -20
+to 20 MHz in steps of 0.5 MHz at 5 to 35 dB and levels 8 and 12, 810 sets each. The results are
+given in the following table, with the largest rms of a level-8 set at 20 to 35 dB.
+
+============================================ ========== ================= =========================
+DC removal                                   Sets out   Level 8, 20 to 35 Level 8, 0 MHz, 35 dB,
+                                                        dB, worst rms     other seeds, max rms
+============================================ ========== ================= =========================
+Mean rounded down, step rounded down         101        155.2             not run
+Mean rounded to nearest, step rounded down   1          84.0              not run
+Mean and step rounded to nearest             0          75.2              83.5 of 16, 3 above 80
+Two fraction bits, mean rounded              0          77.6              80.7 of 48, 1 above 80
+Two fraction bits, mean and step rounded     0          66.1              76.3 of 48
+Two fraction bits, integrating step          0          66.1              76.4 of 48
+============================================ ========== ================= =========================
+
+The third form meets every bound on the grid but misses the bound at level 8, 0 MHz and 35 dB on 3
+of 16 other seeds, and the fourth on 1 of 48. The last two read alike on the grid and on the other
+seeds (at most 69.7 and 69.8 codes at 30 dB), because during frames the chips dither the state.
+The difference shows after an idle stretch. Sets were run whose first 16 frames follow 40,960
+samples (85 us) of a constant -3 LSB, or of 0.1 or -0.2 LSB with 0.3 LSB rms of noise, with the same
+DC on the frames, at level 8, 0 and -15 MHz, 20 and 35 dB, and 48 seeds each. Pooled over the seeds,
+the integrating step reads within 0.4 codes rms of the rounded step in all 12 cases (46.8 to 59.1
+codes), so it is at least as good on frames and removes the residue, and it is the form specified.
+With four fraction bits the rounded step read at most 71.9 and 67.8 codes at 35 and 30 dB on the
+other seeds, which does not justify two more bits of filter width.
+
+With the integrating step, the worst level-12 set of the grid at 20 to 35 dB reads 62.4 codes (+15
+MHz, 35 dB), and the worst of levels 8 and 12 at 5 and 10 dB are 204.4 codes against 224 and 103.4
+against 128. The grid at levels 16 to 90 (2,430 sets) also stays inside every bound, and its worst
+rms at 20 to 35 dB is 52.5 codes at level 16 (78.2 with the DC removal rounded down) and 54.9 at
+levels 32 to 90. On the sets of the accuracy test, 392 sets at levels 8 to 90, every set meets its
+bounds (4 missed before), and the largest rms at 20 to 35 dB is 53.9 codes at level 8 and 52.8 at
+level 12.
+
+The change moves every sample after the DC removal, so detection and SNR were run again on the model
+before and after it (record model-dcround-2026-12-23). From -3 dB up the share of frames found on
+their last chip differs by at most two of 1,024 at a point, and at -6 dB it moves from 0.6455 to
+0.6396. Noise alone gives the same 0 to 5e-4 detections per 480-sample window, and the threshold
+test 8 detections in 30,000 windows instead of 11. The SNR figures of sections 4.1 and 4.2 are
+those of this arithmetic. On the DR-2 cases, 2 of 32 records of dr2_alternating and 51 of 256 of
+dr2_full read outside 1 dB on the model (3 and 57 before), and the order of test_dr2_order is
+kept, so DR-2 stays missed. The testbench runs of the RTL read 2 of 32 and 53 of 256 (3.00 dB low
+to 1.78 dB high), against 57 of 256 with the DC removal rounded down. The measurement builds its
+windows and noise restarts from the frame positions instead of taking those of the run, which is
+the likely cause of the two records, and it was not traced further.
+
+In the RTL, y is 11 bits, the filter's symmetric pair sums are 12 bits, which fit the 18-bit
+multiplier inputs, and its sums 19 bits. f is rounded at bit 9 and g at bit 7. The state register
+holds D + 2^9 and starts at 2^9, so the mean rounded to nearest is a plain shift and no carry chain
+lies ahead of the pair adders that y feeds in the same cycle. The register takes S_b less that
+shifted mean each block. No latency changes. Out of context at 160 MHz the front end
+(``make ooc UNIT=rx_frontend FREQ=160``, seed 1) routes at 232.2 MHz with 1,783 packed LUT4 and
+1,216 flip-flops, against 225.1 MHz, 1,641 LUT4 and 1,108 flip-flops with the DC removal rounded
+down, and the 32 multipliers are unchanged. Its worst path runs from the state register through
+the mean and y into a pair register (4.31 ns, 12 levels). ``make pack`` of the whole image counts
+46,935 LUT4, 43,269 flip-flops, 160 DP16KD and 132 MULT18X18D, against 46,671, 43,053, 160 and 132
+on seed 1 of release 1.2 (record model-dcround-2026-12-23). ``make pnr`` on seeds 1 to 4 meets
+every clock with every check of the stage passing. ``clk_a`` reads 122.0, 137.3, 127.0 and 120.8
+MHz (1.7, 14.4, 5.8 and 0.6%), against 126.6, 126.4, 121.4 and 129.6 MHz in release 1.2, and
+``clk_sys`` 98.3 to 117.9 MHz. No worst ``clk_a`` path of a seed lies in the front end. Seeds 1, 3
+and 4 end on routes of one level in stream B's frame detector (its reset register and its lane
+pick), and seed 2 on a multiplier of stream A's detector.
 
 5 Windows, Scheduler and Timeouts
 =================================
@@ -1933,11 +2010,11 @@ the routed design of section 2.2, ``scripts/io_budget.py``), so data and strobe 
 
 Each new unit was placed and routed alone with nextpnr-ecp5, on one to five seeds (a range gives
 the seeds' spread), with its clocks a third above their targets, so 160 MHz for ``clk_a`` and
-``clk_b``, 120 MHz for ``clk_sys`` and 80 MHz for ``clk_bus``. Every row but the last two has a
+``clk_b``, 120 MHz for ``clk_sys`` and 80 MHz for ``clk_bus``. Every row but the last three has a
 record in ``runs/`` (model-cfo-2026-12-22 for the CFO row, pnr-2026-12-22-clk-a-margin for the
 seven after it, release-1.0-2026-12-22 for the detector with the CFO gain, the no-gap rule and the
 pass test together, release-1.1-2026-12-22 for the two after that and pnr-2026-12-22-clk-a-third
-for the five after those), and the last two rows name their make target and commit. The routed
+for the five after those), and the last three rows name their make target and commit. The routed
 whole design remains the reference. The results are given in the following table.
 
 ========================================= ============ ==================== ====================
@@ -1978,6 +2055,7 @@ stream B crossing, compare per pointer    clk_a        160                  201.
 stream B crossing, compare per pointer    clk_b        160                  232.9
 capture with lane results                 clk_a        160                  218.5
 register bus with calibration copies      clk_bus      80                   140.1
+channel filter, DC mean in quarter LSB    clk_a        160                  232.2
 clock monitor, forwarded and fabric       lvds_a_clk   320                  722.5
 clock monitor, forwarded and fabric       clk_a        320                  768.6
 clock monitor, forwarded and fabric       clk_sys      320                  199.0
@@ -2005,6 +2083,10 @@ startup-2026-12-23-stop-at-restart). The run times every clock of a unit at one 
 third above the 240 MHz of the forwarded clock, so their ``clk_sys`` rows miss 320 MHz but are
 well above the 120 MHz of this section. The monitor uses 77 LUT4 and 48 flip-flops, and its worst
 ``clk_sys`` path is the frequency verdict (``toggle`` to ``bad``).
+
+The channel filter with the DC removal of section 4.4 is ``make ooc UNIT=rx_frontend FREQ=160`` at
+commit 4bf1902, seed 1, with 1,783 LUT4 and 1,216 flip-flops. Its worst path runs from the DC state
+through the mean and y into a pair register.
 
 10.9 External interface timing
 ------------------------------
@@ -2601,6 +2683,11 @@ registers (7.91 ns). Across the netlists of the records pnr-2026-12-22-clk-a-thi
 release-1.2-2026-12-22 the seed at the bottom changed each time, so the 5% is a property of a
 seed as much as of the netlist.
 
+With the DC removal of section 4.4 the front end grows by 142 LUT4 and 108 flip-flops per stream
+out of context, and the image gives ``clk_a`` 122.0, 137.3, 127.0 and 120.8 MHz on seeds 1 to 4
+(1.7, 14.4, 5.8 and 0.6%) and ``clk_sys`` 98.3 to 117.9 MHz, with every check passing (record
+model-dcround-2026-12-23). Seeds 1 and 4 now stay short of the 5%, and the bottom seed moved again.
+
 Synthesis merges registers of equal function, and keep on their processes does not stop it in
 every case. Equal bits of one register in a kept process can be reduced to one flop, and a copy
 without keep can be merged into a kept one. ``make synth`` therefore counts the distinct flops behind every group of
@@ -2922,9 +3009,10 @@ The following points are not met or not yet shown. Each is also in the design re
   13.1 ns. The full-set scenarios stop_a_steps_full, stop_a_fine_full and early_steps_full step the
   point across the frame and measure at most 934.7 ns and 957.0 ns (record tb-margins-2026-12-21),
   so the derived figures stay the bound.
-- Every clock meets its target on seeds 1 to 4, but ``clk_a`` has 5.5, 5.3, 1.2 and 8.0% margin,
-  so seed 3 misses the 5% aimed at. Its worst paths are routes with no logic or one level
-  (section 10.10), and the seeds of one netlist spread by up to 14% (record
+- Every clock meets its target on seeds 1 to 4, but ``clk_a`` has 1.7, 14.4, 5.8 and 0.6% margin
+  with the DC removal of section 4.4 (record model-dcround-2026-12-23), and 5.5, 5.3, 1.2 and 8.0%
+  in release 1.2, so one or two seeds miss the 5% aimed at. The worst paths are routes with no
+  logic or one level (section 10.10), and the seeds of one netlist spread by up to 14% (record
   release-1.2-2026-12-22).
 - The per-frame SNR misses the 1 dB target for strong sectors next to weak ones (DR-2), with the
   RTL and the model equal bit for bit. Three methods were measured (section 4.1), and above 25 dB
@@ -2938,9 +3026,8 @@ The following points are not met or not yet shown. Each is also in the design re
   vendor tool's timing model of the 45k device at the same speed grade. The stream
   acceptance keeps 0.010 ns over its drift allowance, so a DELAYF step below 24.2 ps or a larger
   drift makes it negative.
-- The CFO accuracy bounds hold from input level 16. At levels 8 and 12 the rms bounds are missed
-  near 0 and +-15 MHz, because the DC removal rounds its mean down (section 4.4), and the mean is
-  not bounded at 0 and -3 dB (DR-34).
+- The CFO accuracy bounds hold from input level 8 with the DC removal of section 4.4 (DR-54, RV-7),
+  and the mean is not bounded at 0 and -3 dB (DR-34).
 - A forwarded clock that stops during a calibration restarts it from lane 0 at its return, so the
   stream resumes only after a whole calibration, up to 19.95 ms later, and not within the 10 us
   of the requirements. The image relies on the radio not stopping its clock during training and

@@ -8,6 +8,15 @@ from types import SimpleNamespace
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 
+# Other forms of the DC removal, for the measurement scripts only. The RTL
+# builds the defaults. A constant of the same name in the package takes
+# precedence.
+MODEL_CONSTANTS = {
+    "DC_ROUND":      1,     # mean rounded to nearest (0: rounded down)
+    "DC_INTEGRATE":  1,     # state step S - m (0: (S << DC_SHIFT) - D, shifted)
+    "DC_STEP_ROUND": 1,     # that shifted step rounded to nearest (0: rounded down)
+}
+
 _INT_LINE = re.compile(r"^\s*localparam\s+int\s+(\w+)\s*=\s*(-?\d+)\s*;\s*(//.*)?$")
 
 
@@ -29,6 +38,8 @@ def load_params(path="rtl/sweep_pkg.sv"):
             values[name] = value
     if not values:
         raise ValueError(f"{path}: no 'localparam int' constants found")
+    for name, value in MODEL_CONSTANTS.items():
+        values.setdefault(name, value)
     return SimpleNamespace(**values)
 
 

@@ -3,7 +3,8 @@
 # measure_cfo_levels.py  CFO error of the accuracy sets at any level
 # ----------------------------------------------------------------------------
 # Usage: python3 scripts/measure_cfo_levels.py [--levels L,...] [--snrs S,...]
-#            [--offsets=MHz,...] [--path built|exact|fine|dc-round] [--json FILE]
+#            [--offsets=MHz,...] [--path built|exact|fine] [--set NAME=VALUE ...]
+#            [--draws N] [--idle SAMPLES,DC,SIGMA] [--first N] [--json FILE]
 
 import argparse
 import json
@@ -31,8 +32,8 @@ WORKERS = int(os.environ.get("WORKERS", "4"))
 # built: the model as it stands. exact: the exact angle of Mu times the gain
 # in place of the CORDIC. fine: the exact angle of the metric of the product
 # of the fine filter output g, which has NOISE_FRAC more fraction bits than f.
-# dc-round: the DC removal subtracts its mean rounded to the nearest LSB
-# instead of rounded down, which also changes detection and SNR.
+# --set changes a constant of the model, such as the rounding of the DC
+# removal (DC_ROUND, DC_STEP_ROUND) or the fraction bits it keeps (DC_Y_FRAC).
 
 def exact_angle(mi, mq, params=rx.PARAMS):
     angle = params.CFO_GAIN / 4096 * math.atan2(mq, mi) / (2 * math.pi) * 65536
@@ -55,26 +56,11 @@ def fine_run(self, x, *args, **kwargs):
     return trace
 
 
-def dc_round(self, x):
-    # The state enters the rounding as the mean does in dc_remove
-    p = self.params
-    half = 1 << (p.DC_FRAC - 1)
-    blocks = len(x) // p.LANES
-    sums = x.reshape(blocks, p.LANES, 2).sum(axis=1).tolist()
-    means = np.zeros((blocks, 2), dtype=np.int64)
-    state = [0, 0]
-    for block in range(blocks):
-        for rail in range(2):
-            means[block, rail] = (state[rail] + half) >> p.DC_FRAC
-            state[rail] += ((sums[block][rail] << p.DC_SHIFT) - state[rail]) >> p.DC_SHIFT
-    return x - np.repeat(means, p.LANES, axis=0)
-
-
-def choose_path(path):
+def choose_path(path, settings=()):
+    for name, value in settings:
+        setattr(rx.PARAMS, name, value)
     if path in ("exact", "fine"):
         rx.cordic_angle = exact_angle
-    if path == "dc-round":
-        rx.ReceiveChain.dc_remove = dc_round
     if path == "fine":
         rx.ReceiveChain.plain_run = rx.ReceiveChain.run
         rx.ReceiveChain.run = fine_run
@@ -84,10 +70,11 @@ def choose_path(path):
 # ============================================================================
 
 def one_set(job):
-    level, snr, offset = job
-    errors = accuracy.cfo_errors(level, snr, offset)
-    return dict(level=level, snr=snr, offset=offset, frames=len(errors),
-                mean=float(np.mean(errors)), rms=float(np.sqrt(np.mean(errors ** 2))))
+    level, snr, offset, draw, idle, first = job
+    errors = accuracy.cfo_errors(level, snr, offset, draw, idle, first)
+    return dict(level=level, snr=snr, offset=offset, draw=draw, frames=len(errors),
+                mean=float(np.mean(errors)), rms=float(np.sqrt(np.mean(errors ** 2))),
+                errors=errors.tolist())
 
 
 def verdict(row):
@@ -110,27 +97,68 @@ def main():
                         default=tuple(accuracy.BOUNDS))
     parser.add_argument("--offsets", type=lambda text: numbers(text, float),
                         default=accuracy.OFFSETS_MHZ)
-    parser.add_argument("--path", choices=("built", "exact", "fine", "dc-round"), default="built")
+    parser.add_argument("--path", choices=("built", "exact", "fine"), default="built")
+    parser.add_argument("--set", action="append", default=[], metavar="NAME=VALUE")
+    parser.add_argument("--draws", type=int, default=0,
+                        help="run each set on N other seeds instead of its own")
+    parser.add_argument("--idle", type=lambda text: numbers(text, float),
+                        help="lead-in of SAMPLES samples of DC plus noise of SIGMA per rail")
+    parser.add_argument("--first", type=int, help="count the first N frames of a set only")
     parser.add_argument("--json")
     args = parser.parse_args()
+    idle = None
+    if args.idle is not None:
+        if len(args.idle) != 3 or args.idle[0] < 0 or args.idle[0] % 4:
+            parser.error("--idle takes SAMPLES,DC,SIGMA with SAMPLES a multiple of 4")
+        idle = (int(args.idle[0]), args.idle[1], args.idle[2])
 
-    jobs = [(level, snr, offset) for level in args.levels for snr in args.snrs
-            for offset in args.offsets]
+    settings = []
+    for item in args.set:
+        name, _, value = item.partition("=")
+        if not hasattr(rx.PARAMS, name) or not value.lstrip("-").isdigit():
+            parser.error(f"cannot set {item}")
+        settings.append((name, int(value)))
+
+    draws = list(range(args.draws)) if args.draws else [None]
+    jobs = [(level, snr, offset, draw, idle, args.first) for level in args.levels
+            for snr in args.snrs for offset in args.offsets for draw in draws]
     began = time.time()
-    with Pool(WORKERS, initializer=choose_path, initargs=(args.path,)) as pool:
+    with Pool(WORKERS, initializer=choose_path, initargs=(args.path, settings)) as pool:
         rows = pool.map(one_set, jobs, chunksize=2)
 
-    print("| level | SNR dB | MHz | frames | mean | rms | bounds |")
-    print("|---:|---:|---:|---:|---:|---:|---|")
+    print("| level | SNR dB | MHz | draw | frames | mean | rms | bounds |")
+    print("|---:|---:|---:|---:|---:|---:|---:|---|")
     for row in rows:
-        print(f"| {row['level']:g} | {row['snr']} | {row['offset']:+g} | {row['frames']} | "
+        draw = "-" if row["draw"] is None else row["draw"]
+        print(f"| {row['level']:g} | {row['snr']} | {row['offset']:+g} | {draw} | {row['frames']} | "
               f"{row['mean']:.1f} | {row['rms']:.1f} | {verdict(row)} |")
     failed = sum(verdict(row) == "FAIL" for row in rows)
-    print(f"\n{len(rows)} sets, {failed} outside their bounds, path {args.path}, "
+
+    # Draws of one set pooled, for the few frames that --first keeps
+    if args.draws:
+        print("\n| level | SNR dB | MHz | draws | frames | mean | rms | max rms of a draw |")
+        print("|---:|---:|---:|---:|---:|---:|---:|---:|")
+        for level in args.levels:
+            for snr in args.snrs:
+                for offset in args.offsets:
+                    group = [row for row in rows if (row["level"], row["snr"], row["offset"]) ==
+                             (level, snr, offset)]
+                    errors = np.concatenate([row["errors"] for row in group])
+                    print(f"| {level:g} | {snr} | {offset:+g} | {len(group)} | {len(errors)} | "
+                          f"{np.mean(errors):.1f} | {np.sqrt(np.mean(errors ** 2)):.1f} | "
+                          f"{max(row['rms'] for row in group):.1f} |")
+
+    changed = "".join(f", {name} {value}" for name, value in settings)
+    if idle is not None:
+        changed += f", idle lead-in {idle[0]} samples of {idle[1]:g} LSB and {idle[2]:g} LSB rms"
+    if args.first:
+        changed += f", first {args.first} frames"
+    print(f"\n{len(rows)} sets, {failed} outside their bounds, path {args.path}{changed}, "
           f"{time.time() - began:.0f} s")
     if args.json:
         with open(args.json, "w") as handle:
-            json.dump(rows, handle, indent=1)
+            json.dump([{key: value for key, value in row.items() if key != "errors"}
+                       for row in rows], handle, indent=1)
 
 
 if __name__ == "__main__":

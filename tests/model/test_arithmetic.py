@@ -138,7 +138,7 @@ def test_chain_matches_reference(runs, name):
 def test_ranges(runs, name):
     samples, reference, trace, _ = runs[name]
     for rail in reference["y"]:
-        assert all(-256 <= v <= 255 for v in rail), "y is 9 bits"
+        assert all(-1024 <= v <= 1023 for v in rail), "y is 11 bits"
     for state in reference["dc_state"]:
         assert all(-(1 << 20) <= v < (1 << 20) for v in state), "DC state is 21 bits"
     for values in reference["ca"] + reference["cb"]:
@@ -281,10 +281,13 @@ def test_incomplete_search_not_reported():
 # DC removal over a long run
 # ============================================================================
 
-@pytest.mark.parametrize("name", ["pos", "neg", "blocks", "steps"])
+@pytest.mark.parametrize("name", ["pos", "neg", "blocks", "steps", "minus3"])
 def test_dc_removal_long(name):
     length = 16384
-    if name == "pos":
+    if name == "minus3":
+        length = 32768
+        samples = constant(length, -3, -3)
+    elif name == "pos":
         samples = constant(length, 127, 127)
     elif name == "neg":
         samples = constant(length, -128, -128)
@@ -298,11 +301,17 @@ def test_dc_removal_long(name):
         expected, states = dc_removal([int(v) for v in samples[:, rail]])
         assert trace.y[:, rail].tolist() == expected
         assert all(-(1 << 20) <= v < (1 << 20) for v in states)
-        assert all(-256 <= v <= 255 for v in expected)
+        assert all(-1024 <= v <= 1023 for v in expected)
     if name in ("pos", "neg"):
-        # The state follows the mean with a time constant of 1024 blocks
-        remaining = 128 * math.exp(-length / 4 / 1024)
+        # The state follows the mean with a time constant of 1024 blocks, and
+        # y is in quarter LSB
+        remaining = 4 * 128 * math.exp(-length / 4 / 1024)
         assert abs(int(trace.y[-1, 0])) <= math.ceil(remaining) + 1
+    if name == "minus3":
+        # A state step rounded to nearest stalled at the edge of its dead
+        # band here and left -1 in every y. The state settles within 3,300
+        # blocks, so the second half must be exactly zero.
+        assert not trace.y[length // 2:].any()
 
 # ============================================================================
 # Logarithm, SNR code and CORDIC

@@ -34,19 +34,33 @@ BOUNDS = {
 # One set of frames
 # ============================================================================
 
-def cfo_errors(level, snr, offset_mhz):
+def cfo_errors(level, snr, offset_mhz, draw=None, idle=None, first=None):
     # Code less the offset in codes, for every frame whose peak lies within
-    # PEAK_SLACK samples of its last chip. The seed follows from the set alone.
-    rng = np.random.default_rng([int(level), snr + 100, int(round(offset_mhz * 1000)) + 10**6])
+    # PEAK_SLACK samples of its last chip. The seed follows from the set alone,
+    # and a draw number gives another seed of the same set. An idle lead-in
+    # (samples, dc, sigma) puts that many samples of dc plus noise of sigma
+    # per rail ahead of the frames and adds dc to the frames too. first sends
+    # that many frames only.
+    seed = [int(level), snr + 100, int(round(offset_mhz * 1000)) + 10**6]
+    rng = np.random.default_rng(seed if draw is None else seed + [draw])
     cfo_hz = offset_mhz * 1e6
-    starts = [LEAD + SPACING * k for k in range(FRAMES)]
+    count = FRAMES if first is None else min(first, FRAMES)
+    starts = [LEAD + SPACING * k for k in range(count)]
     frames = [FrameSpec(sector=k % 256, snr_db=float(snr), offset=float(rng.uniform(0, 1)),
-                        cfo_hz=cfo_hz, level_rms=level) for k in range(FRAMES)]
+                        cfo_hz=cfo_hz, level_rms=level) for k in range(count)]
     length = starts[-1] + 2 * SPACING
     length += -length % 4
 
     # make_stream draws each frame's carrier phase uniformly
-    samples = make_stream(starts, frames, length, int(rng.integers(1 << 31)))
+    if idle is None:
+        samples = make_stream(starts, frames, length, int(rng.integers(1 << 31)))
+    else:
+        idle_samples, dc, sigma = idle
+        samples = make_stream(starts, frames, length, int(rng.integers(1 << 31)), dc=(dc, dc))
+        lead_in = np.clip(np.floor(dc + sigma * rng.standard_normal((idle_samples, 2)) + 0.5),
+                          -128, 127).astype(np.int64)
+        samples = np.concatenate([lead_in, samples])
+        starts = [start + idle_samples for start in starts]
     detections = ReceiveChain().run(samples).detections
 
     errors = []
@@ -86,8 +100,11 @@ def sets(levels, snrs, offsets):
 
 CI_SETS = sets((32.0,), (35, 30, 20, 10, 5), (-20.0, 20.0))
 
+# Levels 8 and 12 where the DC removal's residue counts most
+CI_LOW_SETS = sets((8.0,), (35, 20), (0.0, -15.0)) + sets((12.0,), (20,), (14.5,))
 
-@pytest.mark.parametrize("level, snr, offset_mhz", CI_SETS)
+
+@pytest.mark.parametrize("level, snr, offset_mhz", CI_SETS + CI_LOW_SETS)
 def test_cfo_accuracy(level, snr, offset_mhz):
     check_set(level, snr, offset_mhz)
 
@@ -108,22 +125,7 @@ def test_cfo_accuracy_full(level, snr, offset_mhz):
 # ============================================================================
 # Frames are found from level 8, and the same bounds apply there.
 
-# At level 8 the DC removal's mean, rounded down, leaves up to one LSB of DC
-# against chips of 8 LSB rms, and these sets miss the rms bound (README known
-# issue 4).
-LOW_MISSES = {(8.0, 35, -1.0), (8.0, 30, -1.0), (8.0, 20, -1.0), (8.0, 10, -1.0)}
-
-
-def low_set(level, snr, offset):
-    marks = ()
-    if (level, snr, offset) in LOW_MISSES:
-        marks = pytest.mark.xfail(strict=True, reason="rms bound missed at level 8 near 0 MHz "
-                                  "(DC removal rounding, README known issue 4)")
-    return pytest.param(level, snr, offset, id=set_id(level, snr, offset), marks=marks)
-
-
-LOW_SETS = [low_set(level, snr, offset)
-            for level in LOW_LEVELS for snr in BOUNDS for offset in OFFSETS_MHZ]
+LOW_SETS = sets(LOW_LEVELS, tuple(BOUNDS), OFFSETS_MHZ)
 
 
 @pytest.mark.slow
