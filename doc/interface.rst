@@ -153,8 +153,8 @@ radio clock-to-data skew, rise against fall      0.200 ns max          assumed
 radio data jitter against the forwarded clock    0.150 ns peak to peak assumed
 radio clock-to-data drift after calibration      0.100 ns max each way assumed
 training pattern after a request or a release    21 ms min             assumed
-forwarded clock stops during training            none                  assumed
-training restarted after a stop in training      at the clock's return assumed
+clock stop in training with no earlier pass      none                  assumed
+training restarted after such a stop             at the clock's return assumed
 ================================================ ===================== ==========
 
 The outcome of a calibration as the host sees it is given in the following table. STATUS bits 5
@@ -173,10 +173,16 @@ lane 0's widest run below ``EYE_MIN_TAPS``   0           1           none, the s
                                                                                                 and delay 7 in every word
 a lane matches lane 0 at no whole-bit delay  0           1           none, the stream is zero   align_done 1, aligned 0
                                                                                                 and delay 7 for that lane
+requested calibration cut short by a reset   1           0           valid, at the last passing the last passing result,
+after an earlier pass                                                settings                   done 1 in every word
 ============================================ =========== =========== ========================== ==========================
 
-A request clears calibrated and cal_error of its stream at once, and the stream is zero until the
-calibration ends. The host checks from STATUS that its request was taken (section 4.9). While
+cal_fallback (STATUS bit 16 for stream A, bit 17 for stream B) reads 1 in the last row and 0 in
+every other. It is already 1 while the lanes return to the last passing calibration, when
+calibrated still reads 0 (section 2.4).
+
+A request clears calibrated, cal_error and cal_fallback of its stream at once, and the stream is
+zero until the calibration ends. The host checks from STATUS that its request was taken (section 4.9). While
 stream B calibrates its crossing carries no words, so STATUS bit 4 (live_b) reads 0 until stream B
 is live again. A request while a calibration of the same stream runs starts it again from the
 first lane, so the calibration then takes its whole time from the later request.
@@ -188,18 +194,22 @@ delay 7 and the alignment goes on with the next lane. A lane whose eye failed is
 keeps delay 7, and if lane 0's eye failed no lane is aligned. calibrated or cal_error is set only
 when the calibration ends: calibrated when every lane's eye passed and every lane matched lane 0,
 and cal_error otherwise. A stream that failed stays without samples, also through a reset of its
-domain alone, until a new request passes or the next power-on. Every start of a calibration, a
+domain alone, until a new request passes, a new request is cut short and returns the lanes to an
+earlier pass (section 2.4), or the next power-on. Every start of a calibration, a
 restart included, loads setting 0 into all 16 DELAYFs and sets their direction for an increase
 (*Sweep Detector Specification*, section 4), so a request needs no reset of the stream's domain
 first.
 
 A reset of the stream's domain during a calibration, by a SOFT_RESET hold or a clock loss, cuts it
-short but keeps the request. The calibration starts again from the first lane once the domain is
-released, takes its whole time from then and needs the training pattern for all of it. calibrated
-and cal_error read 0 meanwhile, and the stream's lane results are cleared (section 4.9). The
-scenarios host_calibrate_hold and host_calibrate_stop cut a requested calibration of each stream
-short with a 3 us hold and a 3 us clock stop, and calibration_holds holds each stream's domain
-during its power-on calibration.
+short. When an earlier calibration of the stream has passed, the request is dropped and the lanes
+return to that calibration (section 2.4). Otherwise, that is during the power-on calibration or
+after every calibration since power-on has failed, the request is kept. The calibration then starts
+again from the first lane once the domain is released, takes its whole time from then and needs the
+training pattern for all of it. calibrated and cal_error read 0 meanwhile, and the stream's lane
+results are cleared (section 4.9). calibration_holds holds each stream's domain during its power-on
+calibration. The scenarios host_calibrate_hold and host_calibrate_stop cut a requested calibration
+of each stream short with a 3 us hold and a 3 us clock stop. Until the return of section 2.4 is
+built, the image restarts every calibration cut short, and these two scenarios expect that restart.
 
 2.3 Clock stop
 --------------
@@ -231,12 +241,96 @@ after a whole start-up that follows the last return (*Sweep Detector Specificati
 The one exception is a stop that is still in progress when the start-up restarts the edge clock and
 that returns within about 90 ns of that restart, which the clock monitor cannot see.
 
-A stream that is still calibrating when its clock stops does not resume without training. Its
-calibration starts again after the clock returns (section 2.2), and capture resumes only when that
-whole calibration has ended, up to 19.95 ms after the return, not within 10 us. The radio is
-therefore assumed not to stop the forwarded clock during training, and to start the training again
-at the clock's return if it does (section 2.2). A SOFT_RESET hold of the stream combines with a
-clock stop as given in section 4.7.
+A stop during a requested calibration of a stream that has passed a calibration before returns the
+lanes to that calibration, and capture resumes within 4.6 us of the clock's return (section 2.4).
+A stream whose clock stops during a calibration with no earlier pass, the power-on calibration or a
+request after failures only, does not resume without training. Its calibration starts again after
+the clock returns (section 2.2), and capture resumes only when that whole calibration has ended, up
+to 19.95 ms after the return, not within 10 us. The radio is therefore assumed not to stop the
+forwarded clock during such a calibration, and to start the training again at the clock's return
+if it does (section 2.2). A SOFT_RESET hold of the stream combines with a clock stop as given in
+section 4.7.
+
+2.4 Requested calibration cut short
+-----------------------------------
+
+Each capture keeps a copy of its last passing calibration apart from the lane settings in use. The
+copy holds every lane's DELAYF tap, whole-bit delay and eye fields (section 4.9). It is written
+when a calibration ends with every lane passed and aligned, is left alone by a calibration that
+fails or is cut short, and is cleared only at power-on. The power-on calibration therefore never
+finds a copy, and a calibration that finds one was requested by the host.
+
+When a reset of the stream's domain, by a clock loss or a SOFT_RESET hold, cuts short a calibration
+while the copy holds a result, the calibration is dropped together with its request. At the
+release of the domain the capture returns every lane to the copy. It loads setting 0 into all 16
+DELAYFs, steps every lane up to its saved tap, all lanes together, and sets the whole-bit delays
+from the copy. Because the return starts from the load, neither the taps that the calibration had
+reached nor a DELAYF step cut by the stop can change the result. The return takes 415 cycles of
+the stream clock from the release, whatever the taps and ``CAL_DWELL``, and capture resumes 8
+cycles after it. The stream needs no training pattern for this. The sequence and its time are given
+in *Sweep Detector Specification*, sections 9.5 and 10.5.
+
+The host sees the return as follows.
+
+- STATUS bit 16 (cal_fallback_a) or 17 (cal_fallback_b) is set at the cut, and reads 1 once the
+  stream's domain reads ready again. calibrated and cal_error read 0 while the lanes return, and
+  calibrated is set at the end of the return, 3.46 us after the release at 120 MHz. STATUS shows it
+  within 0.17 us of that end. Stream B's crossing carries no words during the return, so live_b
+  (STATUS bit 4) reads 0 until stream B is live again.
+- The calibration result words read 0 from the reset to the end of the return. Every word then holds
+  the last passing result with done set, within 1.70 us of the end (*Sweep Detector Specification*,
+  section 8.4).
+- cal_fallback stays set through later resets of the domain and is cleared only by the next
+  calibration request that reaches the capture, at the same time as calibrated and cal_error, or by
+  power-on. The host requests the calibration again when the radio sends the training pattern
+  again, and follows the steps of section 4.9 for it.
+
+A calibration that fails leaves the copy as it was. A stream whose last calibration failed has
+cal_error set and no samples, and a later request that a reset cuts short returns its lanes to the
+last calibration that passed. The stream then carries samples again with calibrated and
+cal_fallback set, and the result words show that older result.
+
+The outcome of each event around a return is given in the following table.
+
+============================================== ==========================================================
+Event                                          Outcome
+============================================== ==========================================================
+reset of the domain during a requested         The request is dropped and the lanes return to the copy
+calibration, with a passing result in the copy at the release. Capture resumes within 4.6 us of the
+                                               clock's return, and within 3.8 us of the write that
+                                               lifts a hold at 120 MHz.
+reset of the domain during a calibration, no   The request is kept, and the calibration starts again
+passing result in the copy                     from lane 0 at the release and takes its whole time
+                                               (section 2.2). cal_fallback stays 0.
+reset after some DELAYF taps have moved        No difference. The return loads setting 0 before it
+                                               steps, so only the copy sets the taps.
+reset during the return, by a second stop or a The return starts again from the load at the next
+hold                                           release and takes its whole 415 cycles from then.
+                                               cal_fallback stays 1.
+reset in the cycle the return ends             The return ends and its settings are kept, as for a
+                                               reset outside a calibration.
+reset after the return has ended               As for any reset outside a calibration. The lanes keep
+                                               the settings of the copy, and capture resumes as in
+                                               section 2.3.
+calibration request during the return          The request wins. The return is dropped, calibrated,
+                                               cal_error and cal_fallback read 0, and the calibration
+                                               starts from lane 0. If a reset cuts it short, the lanes
+                                               return to the same copy.
+calibration request in the cycle the return    The request wins as above, and calibrated stays 0.
+ends
+``clk_sys`` or ``clk_bus`` reset during the    The return runs on, because neither reset reaches the
+return                                         stream's domain. STATUS and the result words read as
+                                               sections 4.6 and 4.9 give for those resets.
+power-on during the return                     The copy is cleared, and the power-on calibration runs.
+calibration that passes                        The copy takes its result in the cycle that calibrated
+                                               rises, so a reset in that cycle keeps the new result.
+============================================== ==========================================================
+
+Until the return is built, a reset during any calibration keeps the request and restarts the
+calibration as in section 2.2. The planned scenarios host_calibrate_fallback_a and
+host_calibrate_fallback_b stop each clock during a requested calibration, with a short
+``CAL_DWELL``, and compare the words after the return with the model bit for bit.
+host_calibrate_fallback_hold cuts the requests short with SOFT_RESET holds.
 
 3 Radio Control and Beam-Select
 ===============================
@@ -613,11 +707,37 @@ Bit  Name              Meaning
 13   handover          a completed sweep is being handed over
 14   sweep_active      a sweep is in progress
 15   abort_flag        the last sweep was aborted
+16   cal_fallback_a    stream A's last requested calibration was cut short, and its lanes run
+                       on, or are returning to, the last passing calibration (section 2.4)
+17   cal_fallback_b    the same for stream B
 ==== ================= =========================================================================
 
-Bits 0 to 2 are made in ``clk_bus``. Bits 3, 4 and 9 to 15 come from ``clk_sys``, bits 5 and 7
-from ``clk_a`` and bits 6 and 8 from ``clk_b``, and each reads zero while its domain is not ready.
-Bit 4 needs both ``clk_sys`` and ``clk_a`` ready.
+Bits 0 to 2 are made in ``clk_bus``. Bits 3, 4 and 9 to 15 come from ``clk_sys``, bits 5, 7 and 16
+from ``clk_a`` and bits 6, 8 and 17 from ``clk_b``, and each reads zero while its domain is not
+ready. Bit 4 needs both ``clk_sys`` and ``clk_a`` ready. Bits 18 to 31 read zero.
+
+The calibration bits are kept in the capture of their stream. Their reset values and the events
+that set and clear them are given in the following table.
+
+============== ===== ================================== ===============================================
+Bits           Reset Set                                Cleared
+============== ===== ================================== ===============================================
+calibrated,    0     at the end of a calibration that   by a calibration request that reaches the
+5 and 6              passes, or at the end of a return  capture, at power-on
+                     to the copy
+cal_error,     0     at the end of a calibration in     by a calibration request that reaches the
+7 and 8              which a lane failed                capture, at power-on
+cal_fallback,  0     when a reset of the domain cuts a  by a calibration request that reaches the
+16 and 17            calibration short while the copy   capture, at power-on
+                     holds a passing result
+============== ===== ================================== ===============================================
+
+A request clears the three bits of its stream in one cycle of the stream's clock. Stream A's bits
+reach ``clk_bus`` in one snapshot. Stream B's bits pass two flops each, so a read in the
+``clk_bus`` cycle in which they change may show one changed and another not. Such a read falls
+within the 2 us wait of section 4.9 after a request. cal_fallback rises at the cut, at least 415
+stream clock cycles before calibrated, so no read shows calibrated without cal_fallback after a
+return.
 
 host_irq is high while any bit of IRQ_STATUS is set whose bit in IRQ_MASK is set, and low while
 ``clk_bus`` is in reset. With the reset mask it is high from a publish until the host releases its
@@ -702,7 +822,8 @@ sequencers are cleared by the power-on reset only. hold_at_resume sets a hold in
 of a start-up for stream A and for stream B. startup_holds sets holds of both streams in the first
 24 cycles and lifts one of stream A again before the end of settling. A hold also cuts short a
 calibration of its stream, which starts again from the first lane at the release (section 2.2),
-as calibration_holds shows for both streams.
+as calibration_holds shows for both streams, or returns the lanes to the last passing calibration
+when there is one (section 2.4).
 
 While ``clk_a`` is held, both receive chains are stopped and the sweep scheduler sees the domain
 down. Every window that is open when the hold takes effect, and every window that a frame start
@@ -796,8 +917,8 @@ Bits   Field       Content
 31     done        the calibration of the stream has ended, with or without a failure
 ====== =========== ==================================================================================
 
-A calibration request (CONTROL bit 1 or 2) and the power-on calibration clear all 16 words of the
-stream at once. The eye fields (bits 23 to 0) and swept of a lane are written when the lane has
+A calibration request (CONTROL bit 1 or 2), the power-on calibration and the start of a return to
+the last passing calibration (section 2.4) clear all 16 words of the stream at once. The eye fields (bits 23 to 0) and swept of a lane are written when the lane has
 been set to its tap at the end of its sweep. Lane 0's align_done and aligned are set when the
 alignment starts, and those of every other lane with its delay when its alignment is judged, a
 match or the last of its 16 trials. done is set in all 16 words when the calibration ends, and the
@@ -805,8 +926,10 @@ words then keep their values until the next request or power-on. delay reads 0 u
 done is set, and then the lane's setting, which is 7 for lane 0, for a lane whose eye failed and
 for a lane that matched at no delay. A reset of the stream's domain outside a calibration keeps
 the words, as it keeps the lane settings, and they read again once the domain is released. A
-reset during a calibration clears them, and the calibration then starts again from lane 0. The
-word of a lane at each stage is given in the following table, for a lane k other than 0.
+reset during a calibration clears them, and the calibration then starts again from lane 0 or the
+lanes return to the last passing calibration. At the end of a return every word is set at once to
+that calibration's result, with swept, align_done, aligned and done set. The word of a lane at
+each stage is given in the following table, for a lane k other than 0.
 
 ========================================== ======= ========== ======= ===== =====================
 Stage of the calibration                   swept   align_done aligned done  other fields
@@ -819,6 +942,10 @@ lane k matched lane 0 at no delay          1       1          0       0     eye 
 calibration ended, lane k aligned          1       1          1       1     eye fields, delay
 calibration ended, eye of lane k or lane 0 1       0          0       1     eye fields, delay 7
 failed
+return to the last passing calibration     0       0          0       0     0
+running
+return ended                               1       1          1       1     eye fields and delay
+                                                                            of the copy
 ========================================== ======= ========== ======= ===== =====================
 
 The scenarios cal_results_pass and cal_results_lane_fail read the words during the tap sweeps,
@@ -844,15 +971,19 @@ steps for a request:
 2. It waits 2 us from the rise of CS_n of that write, then reads STATUS and WRITES_REFUSED. While
    the stream's ready bit (STATUS bit 1 for stream A, bit 2 for stream B) reads 0, the stream's
    other bits read 0 too, so the host reads STATUS again until the ready bit is set.
-3. If the stream still shows calibrated or cal_error, or WRITES_REFUSED has risen, the request was
-   lost and the host repeats it.
-4. Otherwise the request was taken, and the new result is complete when all 16 words read done.
+3. If the stream still shows calibrated, cal_error or cal_fallback, or WRITES_REFUSED has risen,
+   the request was lost or already cut short, and the host repeats it.
+4. Otherwise the request was taken. The host reads STATUS until calibrated, cal_error or
+   cal_fallback is set. With cal_fallback clear, the new result is complete when all 16 words read
+   done. With cal_fallback set, a reset of the domain cut the calibration short, the words hold the
+   last passing result, and the host repeats the request once the radio trains again
+   (section 2.4).
 
 A request that reaches the stream clears calibrated and cal_error within 0.14 us of the rise of
 CS_n, and STATUS shows it within 0.31 us (counted). The 2 us also cover the time for every word of
 the previous calibration to be rewritten after the request, so no word read with done set after
 the wait belongs to it. The check cannot tell a lost request from a taken one while the stream
-shows neither bit before the request, that is while a calibration runs. A lost request then leaves
+shows none of the three bits before the request, that is while a calibration or a return runs. A lost request then leaves
 the running calibration to end as the new result.
 
 The block is read through the register bus at the latency of the registers, so a read may start on
@@ -869,6 +1000,9 @@ stream's clock stopped, loss not yet detected     the last values, held
 (up to 122 ns)
 stream's domain released                          each word 0 until it has been rewritten, at
                                                   most 2 us (estimate) after the release
+stream's domain released after a calibration cut  0 in all 16 words until the return ends, then
+short, with a passing result in the copy          the copy's result, each word within 1.70 us
+                                                  of the end (section 2.4)
 ``clk_bus`` reset and up to 2 us after it         each word 0 until it has been rewritten,
                                                   1.23 us after the reset in simulation
 ================================================= ==============================================
@@ -933,12 +1067,19 @@ calibration request with the clock stopped     Refused and counted in WRITES_REF
                                                before that is performed without a count, waits in the
                                                crossing for an edge and is dropped by the pair reset
                                                at the return, and every further request is refused
-                                               until then. STATUS keeps the last calibrated or
-                                               cal_error, so the host repeats it (section 4.9).
-calibration request in flight at a clock stop  Kept when it reached the capture before the last edge.
-                                               The calibration then runs from the first lane after
-                                               the return (section 2.2). A request still in the
-                                               crossing is dropped as above.
+                                               until then. STATUS keeps the last calibrated,
+                                               cal_error and cal_fallback, so the host repeats it
+                                               (section 4.9).
+calibration request in flight at a clock stop  Taken when it reached the capture before the last edge,
+                                               and then cut short by the stop. The lanes return to the
+                                               last passing calibration after the return, or without
+                                               one the calibration runs from the first lane (sections
+                                               2.2 and 2.4). A request still in the crossing is
+                                               dropped as above.
+calibration request during a return to the     The request wins, and the calibration starts from the
+last passing calibration                       first lane (section 2.4).
+domain reset during a return                   The return starts again from its load at the release
+                                               (section 2.4).
 calibration request during a calibration       The calibration of that stream starts again from the
                                                first lane (section 2.2).
 request in the cycle a calibration ends        The request wins. calibrated and cal_error stay 0, done
@@ -948,9 +1089,11 @@ request in the cycle a calibration ends        The request wins. calibrated and 
                                                is rewritten, within the 2 us wait of section 4.9.
 domain reset in the cycle a calibration ends   The calibration ends and its result is kept, with
                                                calibrated or cal_error and done, as for a reset
-                                               outside a calibration. A reset that reaches the
+                                               outside a calibration. A passing result also enters
+                                               the copy of section 2.4. A reset that reaches the
                                                capture one cycle earlier cuts the calibration short,
-                                               and it runs again from the first lane after the
+                                               and the lanes return to the copy, or without one the
+                                               calibration runs again from the first lane after the
                                                release.
 host read of a calibration word being updated  Order free. The read returns the whole word before or
                                                after the update, never a mix of the two.
