@@ -45,6 +45,7 @@ Forwarded-clock stop and frequency monitors     u_mon_a, u_mon_b      clk_a/b, c
 Loss flags and counts                           top level             clk_sys          built
 LVDS input delay, 1:4 gearing, fabric clock     u_phy_a, u_phy_b      eclk, clk_a/b    built
 Deskew calibration and lane alignment           u_cap_a, u_cap_b      clk_a, clk_b     built
+Return to the last passing calibration          u_cap_a, u_cap_b      clk_a, clk_b     specified
 Stream B crossing                               u_cross_b             clk_b to clk_a   built
 Sample index                                    u_receive             clk_a            built
 DC removal and channel filter                   u_receive.u_dsp_a/b   clk_a            built
@@ -353,25 +354,26 @@ clk_a       capture A pipeline, B crossing   calibration, lane results and  Reco
             sample index (restarts at 0),    calibration runs, all of       lost at once, because the
             stamps, windows, snippet writers clk_sys and clk_bus, buffer    scheduler sees the domain
             and their pending copies, C2,    ownership, tables, snippet     down (section 5.2). The
-            C3, C12, C13 and C18 ends,       stores. A calibration of A in  sample index restarts at 0
-            restart count of B, fresh mask   progress keeps only its        and the restart count of A
-            of the calibration words of A in request, and restarts from     increments. Registers
-            clk_bus                          lane 0 at the release with its counted in clk_a and STATUS
-                                             lane results cleared.          bits 5 and 7 read 0 until
-                                                                            STATUS shows clk_a ready
-                                                                            again. Each calibration
-                                                                            word of A reads 0 until it
-                                                                            is rewritten, about 2 us
-                                                                            after the release
-                                                                            (estimate).
+            C3, C12, C13 and C18 ends,       stores, the copy of the last   sample index restarts at 0
+            restart count of B, fresh mask   passing calibration. A         and the restart count of A
+            of the calibration words of A in calibration of A in progress   increments. Registers
+            clk_bus                          returns the lanes to that copy counted in clk_a and STATUS
+                                             at the release (section 9.5),  bits 5, 7 and 16 read 0
+                                             and without one keeps only its until STATUS shows clk_a
+                                             request and restarts from lane ready again. Each
+                                             0 with its lane results        calibration word of A reads
+                                             cleared.                       0 until it is rewritten,
+                                                                            about 2 us after the
+                                                                            release (estimate).
 clk_b       capture B pipeline, B crossing   calibration, lane results and  Stream B presents zero
             write side, C12 and C18 ends,    DELAYF taps of B when no       samples, so its windows
             fresh mask of the calibration    calibration runs, as for       close with miss records.
             words of B in clk_bus            clk_a, and all of clk_a        The restart count of B
                                                                             increments at the next
-                                                                            centring. STATUS bits 6 and
-                                                                            8 and the calibration words
-                                                                            of B read 0 as for clk_a.
+                                                                            centring. STATUS bits 6, 8
+                                                                            and 17 and the calibration
+                                                                            words of B read 0 as for
+                                                                            clk_a.
 clk_sys     scheduler and its counters,      buffer ownership (power-on     A sweep in progress is
             ranker, beam-select, radio       only, section 6.4), capture    dropped, and a hand-over
             control synchronizers, loss      sequencers, clock monitors,    not yet published is
@@ -529,14 +531,16 @@ Deskew calibration is run once after power-on and again only on host request. A 
 with an error-free run of at least ``EYE_MIN_TAPS`` DELAYF taps, which the stream input budget of
 section 10.9.2 sets. Its DELAYF taps and whole-bit lane delays are kept through every reset other
 than power-on that comes outside a calibration, because the board skew does not change while the radio retunes and the radio sends
-no training pattern then. A failing lane does not stop the engine. Every lane is swept and
+no training pattern then. A reset that cuts a requested calibration short returns the lanes to the
+last calibration that passed (section 9.5). A failing lane does not stop the engine. Every lane is swept and
 centred, and the alignment then runs over the lanes whose eye passed, so the result of every lane
 is known for board bring-up (*Sweep Detector Interface*, sections 2.2 and 4.9). With pair k
 carrying bit k of the sample word, a different gearbox phase after a restart only regroups the
 samples into cycles, so no retraining is needed to resume.
 
 Every start of the engine, at power-on, on a request, on a request during a calibration and at the
-release of a reset that cut a calibration short, passes through its idle state. There it sets the
+release of a reset that cut short a calibration with no passing result before it, passes through
+its idle state. There it sets the
 lane delays to 7 and clears the lane flags and done, and LOADN of all 16 DELAYFs, which share one
 line, is held low for 8 cycles with DIRECTION low. The DELAYFs are then at setting 0 whatever lane
 and tap the last calibration had reached. A reset of the domain and a request both lower MOVE and
@@ -1532,6 +1536,93 @@ clock B needs no action in ``clk_sys``, because stream B then presents zero samp
 close with miss records. The B crossing recentres on its own after the release and marks stream B
 live.
 
+9.5 Requested calibration cut short
+-----------------------------------
+
+Each capture keeps a copy of its last passing calibration beside the lane settings in use. When a
+reset of the stream's domain cuts short a calibration and the copy holds a result, the lanes return
+to the copy at the release, and the stream carries samples again without training
+(*Sweep Detector Interface*, section 2.4). The power-on calibration runs before any pass, so it
+never finds a copy and keeps the restart of section 4. The return is specified here and is not yet
+built. The copy and the registers of the return are given in the following table.
+
+===================== =============== ======================================== ===========================
+Register              Size            Written                                  Content
+===================== =============== ======================================== ===========================
+fallback_valid        1               set when a calibration passes, cleared   the copy holds a result
+                                      at power-on only
+saved_sel             16 x 4          from lane_sel when a calibration passes  whole-bit delays of the
+                                                                               copy
+lane_run              2 x 16 x 22,    a lane's run and tap at NEXT_LANE, into  eye fields and tap of each
+                      LUT RAM         the bank that does not hold the copy     lane, one bank per result
+saved_bank            1               the bank just written, when a            bank that holds the copy
+                                      calibration passes
+shown_bank            1               the written bank at each calibration     bank that the result port
+                                      start, saved_bank at the end of a return reads
+return_pending        1               set at the cut, cleared at the end of    a return is due
+                                      the return, by a request and at power-on
+cal_fallback          1               set at the cut, cleared by a request and STATUS bit 16 or 17
+                                      at power-on
+return_tap            16 x 7          from the copy's bank at the start of     tap to step each lane to
+                                      each return
+step                  7               counts the step slots of the return      slot number, 0 to 126
+===================== =============== ======================================== ===========================
+
+The cut is taken in any cycle in which the capture's reset copy is high, a calibration is pending
+and fallback_valid is set. The pending request is then cleared and return_pending and cal_fallback
+are set. The cut is not taken in the engine's FINISH state, because the calibration ends in that
+cycle and keeps its result (*Sweep Detector Interface*, section 5). Without fallback_valid the
+request is kept and the calibration starts again from lane 0, as in section 4.
+
+The return runs from the idle state, in the first cycle after the capture's reset copy falls. Its
+states are given in the following table.
+
+============== ========== ========================================================================
+State          clk_a      Action
+               cycles
+============== ========== ========================================================================
+IDLE           1          lane delays from saved_sel, lane flags and done cleared, LOADN low with
+                          DIRECTION low
+RETURN_LOAD    16         LOADN held low, the saved tap of lane k read into return_tap[k] in cycle
+                          k
+RETURN_STEP    381        127 step slots of 3 cycles. In slot s MOVE of every lane with
+                          return_tap[k] > s rises in the first cycle and falls in the second.
+RETURN_SETTLE  16         the lines settle after the last step, as in SETTLING
+RETURN_END     1          calibrated set, every lane flag and done set, shown_bank from saved_bank,
+                          return_pending cleared
+total          415
+============== ========== ========================================================================
+
+Each lane gets exactly return_tap[k] MOVE pulses from setting 0, in slots 0 to return_tap[k] - 1,
+so it ends at its saved tap. Every lane has its own MOVE line, so all 16 lanes step together. In
+series they would take up to 16 x 127 x 3 = 6,096 cycles (50.8 us), far beyond the resume limit.
+The slot count is fixed at 127, so the return takes the same time whatever the taps, and the
+testbench can time it exactly. The compare of each lane's return_tap with the slot is registered
+one slot ahead, so each MOVE flop takes a registered bit through one LUT, as in the calibration,
+and the compare stays off the ``clk_a`` paths that are already short of margin (section 10.10).
+
+During the return the lane flags are clear, so the result port reads zero, as at the start of a
+calibration. The engine therefore takes the read address of lane_run for the 16 load cycles.
+The copy is a passing result, so at RETURN_END every flag is set, and each word equals the word
+read after that calibration passed.
+
+A reset during the return sends the engine to IDLE and lowers MOVE, as it does during a
+calibration, and return_pending stays set. The return starts again from the load at the release,
+so a MOVE pulse cut by the stop, whose fall may still step a line, is undone. A request during the
+return clears return_pending and cal_fallback with calibrated and cal_error, and the calibration
+starts from LOAD as after any request. A calibration that fails leaves the copy as it was, so a
+later return goes back to the last calibration that passed, also when cal_error is set.
+
+At FINISH of a calibration in which every lane passed and aligned, fallback_valid, saved_sel and
+saved_bank are written in the same cycle as calibrated, so a reset in that cycle keeps the new copy
+whole. cal_fallback crosses into ``clk_bus`` in the ``clk_a`` snapshot for stream A and through two
+more flops of ``u_sync_b`` for stream B (row C13), so the return adds no crossing.
+
+The return is estimated at about 250 LUT4, 6 DPR16X4 for the second bank of lane_run and 190
+flip-flops per capture, 112 of them for return_tap and 64 for saved_sel (estimate). For the two
+captures that is about 500 LUT4 and 380 flip-flops, under 1% of the device, on top of the
+1,106 LUT4 and 793 flip-flops of one capture today (section 10.6).
+
 10 Budgets
 ==========
 
@@ -1720,6 +1811,27 @@ returns (stop_b_last, dr5_phase), and 1.81 us and 1.90 us after clock A and cloc
 samples and the receive pipeline on top, and the DC removal of stream A starts again from zero
 after a ``clk_a`` reset. Its time constant of 1024 blocks (8.5 us) does not delay capture, but a
 large DC offset at the input reduces the detection margin of the first frames.
+
+When the stop cuts short a requested calibration after an earlier pass, the return of section 9.5
+adds its 415 ``clk_a`` cycles before the refill. The resume is then given in the following table, at
+120 MHz and at 112 MHz, the slowest clock that the monitor can take as good (section 9.2). The
+``clk_a`` steps of the table above take 0.792 us in all at 112 MHz.
+
+=============================================================== ============= =============
+Step                                                            120 MHz       112 MHz
+=============================================================== ============= =============
+clock's return to the release and the refill, table above       0.79 us       0.79 us
+return, 415 ``clk_a`` cycles                                    3.46 us       3.71 us
+total, stream A                                                 4.25 us       4.50 us
+B crossing fill (stream B only)                                 about 0.1 us  about 0.1 us
+total, stream B                                                 about 4.35 us about 4.6 us
+=============================================================== ============= =============
+
+The worst case leaves 5.4 us of the 10 us. A clock that ran off its frequency and cut a requested
+calibration short resumes after about 6.2 us (A) and 6.3 us (B), the 2.7 and 2.8 us above plus the
+return. A stop during the return starts it again, so capture resumes 4.25 us after the last return
+at 120 MHz. These figures are counted from the states of section 9.5 and have not been measured,
+because the return is not yet built.
 
 10.6 Memories and multipliers
 -----------------------------
@@ -2763,9 +2875,11 @@ The following points are not met or not yet shown. Each is also in the design re
   not bounded at 0 and -3 dB (DR-34).
 - A forwarded clock that stops during a calibration restarts it from lane 0 at its return, so the
   stream resumes only after a whole calibration, up to 19.95 ms later, and not within the 10 us
-  of the requirements. The image relies on the radio not stopping its clock during training and
-  on its training again from the clock's return when it does, both assumed figures of *Sweep
-  Detector Interface*, section 2.2 (CR-3).
+  of the requirements. The return to the last passing calibration of section 9.5 removes this for
+  requested calibrations after an earlier pass, and is specified but not yet built (DR-57). For
+  the power-on calibration and for requests after failures only, the image relies on the radio
+  not stopping its clock during training and on its training again from the clock's return when
+  it does, both assumed figures of *Sweep Detector Interface*, section 2.2 (CR-3).
 - Each lane takes its own widest run, and the sweep of 1.52 bit periods can hold two eyes, so the
   alignment can see a lane one bit beyond its skew at the pins. The assumed pin skew is therefore
   limited to -7 to +6 bit periods, one bit narrower on each side than the 16 delay settings.
