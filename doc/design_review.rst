@@ -420,6 +420,21 @@ DR-51 A calibration request that reached the       low      A request also lower
       stepping began its own sweep at setting 1
       and was left one tap below the centre of its
       run.
+DR-57 Clock A stops for 3 us about 5 ms into a     medium   Each capture keeps a copy of its last    Planned, T-S35:
+      calibration that the host requested on a              passing calibration apart from the       host_calibrate_fallback_a and
+      calibrated stream. The calibration restarts           settings in use. A reset that cuts a     host_calibrate_fallback_b (CI,
+      from lane 0 at the clock's return, and                calibration short while the copy holds a CAL_DWELL 8, words after the
+      capture resumes up to 19.95 ms later, not             result drops the request, loads setting  return bit for bit against the
+      within 10 us, or never if the radio sends             0 and steps all lanes together to their  model),
+      frames instead of training. A SOFT_RESET              saved taps in 415 clk_a cycles, so       host_calibrate_fallback_hold,
+      hold of the stream does the same.                     capture resumes within 4.6 us of the     and the tb_capture.sv cases
+                                                            return. STATUS bits 16 and 17            fallback_taps, fallback_cut,
+                                                            (cal_fallback) show the cut, and the     fallback_request,
+                                                            block shows the copy's result (Sweep     fallback_after_failure and
+                                                            Detector Specification, section 9.5, and no_pass_restart.
+                                                            Sweep Detector Interface, section 2.4).
+                                                            The power-on calibration keeps CR-3.
+                                                            Specified, not yet built.
 CR-1  Two eyes 83 taps apart both fit the sweep of medium   The assumed skew at the pins is narrowed Not covered. cal_results_pass
       1.52 bit periods, and each lane takes its             to -7 to +6 bit periods, which keeps one has skews of -3 to +3 bits and
       own widest run. Lane 0 takes the eye at tap           bit in hand on each side (Sweep Detector cal_results_lane_fail one of 10.

@@ -578,6 +578,36 @@ T-S34 cal_results_lane_fail          Stream A lane 6 with an eye of 23 taps and 
                                      restarts the calibration from lane 0, while stream B
                                      goes on. Sample, record, table and beam-select checks
                                      are not run, because neither stream has samples.
+T-S35 host_calibrate_fallback_a,     With CAL_DWELL 8 each stream passes its power-on         planned
+      host_calibrate_fallback_b,     calibration, and the host then requests a calibration.
+      host_calibrate_fallback_hold   In host_calibrate_fallback_a clock A stops for 3 us
+                                     about 32 us into it, and the radio ends its training at
+                                     the stop and sends a sweep after the return. Capture
+                                     must resume within 10 us of the return and not before
+                                     the 415 clk_a cycles of the return after the release,
+                                     every DELAYF setting must equal the power-on result, and
+                                     the words after the return must match the sent stream
+                                     and the model bit for bit. STATUS must read cal_fallback
+                                     1 from the release on and calibrated 1 only after the
+                                     return, the result words must read the power-on result
+                                     with done set, and a second request must pass and clear
+                                     cal_fallback (Sweep Detector Interface, section 2.4).
+                                     host_calibrate_fallback_b does the same for stream B,
+                                     with a second stop 1 us into the return and a request
+                                     during a later return. host_calibrate_fallback_hold cuts
+                                     the request of each stream short with a 3 us SOFT_RESET
+                                     hold. The capture unit testbench (T-U4) adds
+                                     fallback_taps (every lane at its saved tap, also after a
+                                     MOVE pulse cut by the stop), fallback_cut (a reset
+                                     during the return), fallback_request (a request during
+                                     the return), fallback_after_failure (a pass, a failed
+                                     request, then a request cut short, which returns to the
+                                     first pass) and no_pass_restart (a request after a
+                                     failed power-on calibration, cut short, which restarts
+                                     from lane 0). Once the return is built,
+                                     host_calibrate_stop and host_calibrate_hold (T-S29)
+                                     expect the return in place of the restart. The resume
+                                     check must fail on a return shortened by one step slot.
 ===== ============================== ======================================================== =============
 
 4 Resets
