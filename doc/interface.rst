@@ -208,8 +208,9 @@ again from the first lane once the domain is released, takes its whole time from
 training pattern for all of it. calibrated and cal_error read 0 meanwhile, and the stream's lane
 results are cleared (section 4.9). calibration_holds holds each stream's domain during its power-on
 calibration. The scenarios host_calibrate_hold and host_calibrate_stop cut a requested calibration
-of each stream short with a 3 us hold and a 3 us clock stop. Until the return of section 2.4 is
-built, the image restarts every calibration cut short, and these two scenarios expect that restart.
+of each stream short with a 3 us hold and a 3 us clock stop. They still expect the restart of
+every calibration cut short, so they fail against the return of section 2.4 until they are
+rewritten for it.
 
 2.3 Clock stop
 --------------
@@ -242,7 +243,7 @@ The one exception is a stop that is still in progress when the start-up restarts
 that returns within about 90 ns of that restart, which the clock monitor cannot see.
 
 A stop during a requested calibration of a stream that has passed a calibration before returns the
-lanes to that calibration, and capture resumes within 4.6 us of the clock's return (section 2.4).
+lanes to that calibration, and capture resumes within 4.7 us of the clock's return (section 2.4).
 A stream whose clock stops during a calibration with no earlier pass, the power-on calibration or a
 request after failures only, does not resume without training. Its calibration starts again after
 the clock returns (section 2.2), and capture resumes only when that whole calibration has ended, up
@@ -265,25 +266,26 @@ while the copy holds a result, the calibration is dropped together with its requ
 release of the domain the capture returns every lane to the copy. It loads setting 0 into all 16
 DELAYFs, steps every lane up to its saved tap, all lanes together, and sets the whole-bit delays
 from the copy. Because the return starts from the load, neither the taps that the calibration had
-reached nor a DELAYF step cut by the stop can change the result. The return takes 415 cycles of
-the stream clock from the release, whatever the taps and ``CAL_DWELL``, and capture resumes 8
-cycles after it. The stream needs no training pattern for this. The sequence and its time are given
+reached nor a DELAYF step cut by the stop can change the result. LOADN is high for 3 cycles before
+the first MOVE pulse. The return takes 418 cycles of the stream clock from the release, whatever
+the taps and ``CAL_DWELL``, and capture resumes 8 cycles after it. The stream needs no training pattern for this. The sequence and its time are given
 in *Sweep Detector Specification*, sections 9.5 and 10.5.
 
 The host sees the return as follows.
 
 - STATUS bit 16 (cal_fallback_a) or 17 (cal_fallback_b) is set at the cut, and reads 1 once the
   stream's domain reads ready again. calibrated and cal_error read 0 while the lanes return, and
-  calibrated is set at the end of the return, 3.46 us after the release at 120 MHz. STATUS shows it
+  calibrated is set at the end of the return, 3.48 us after the release at 120 MHz. STATUS shows it
   within 0.17 us of that end. Stream B's crossing carries no words during the return, so live_b
   (STATUS bit 4) reads 0 until stream B is live again.
 - The calibration result words read 0 from the reset to the end of the return. Every word then holds
   the last passing result with done set, within 1.70 us of the end (*Sweep Detector Specification*,
-  section 8.4).
+  section 8.4), so 5.18 us after the release at 120 MHz and 5.43 us at 112 MHz.
 - cal_fallback stays set through later resets of the domain and is cleared only by the next
   calibration request that reaches the capture, at the same time as calibrated and cal_error, or by
-  power-on. The host requests the calibration again when the radio sends the training pattern
-  again, and follows the steps of section 4.9 for it.
+  power-on. The host does not repeat the request that was cut short. It requests a calibration
+  again only when the radio sends the training pattern again, and follows the steps of section 4.9
+  for it.
 
 A calibration that fails leaves the copy as it was. A stream whose last calibration failed has
 cal_error set and no samples, and a later request that a reset cuts short returns its lanes to the
@@ -296,16 +298,20 @@ The outcome of each event around a return is given in the following table.
 Event                                          Outcome
 ============================================== ==========================================================
 reset of the domain during a requested         The request is dropped and the lanes return to the copy
-calibration, with a passing result in the copy at the release. Capture resumes within 4.6 us of the
-                                               clock's return, and within 3.8 us of the write that
-                                               lifts a hold at 120 MHz.
+calibration, with a passing result in the copy at the release. Capture resumes within 4.7 us of the
+                                               clock's return. After a hold it resumes within 3.8 us
+                                               of the write that lifts the hold at 120 MHz when the
+                                               clock ran through the hold, and within about 4.4 us
+                                               when the clock stopped and returned during the hold,
+                                               because a whole start-up then runs first (4.33 us for
+                                               stream A, about 4.44 us for stream B).
 reset of the domain during a calibration, no   The request is kept, and the calibration starts again
 passing result in the copy                     from lane 0 at the release and takes its whole time
                                                (section 2.2). cal_fallback stays 0.
 reset after some DELAYF taps have moved        No difference. The return loads setting 0 before it
                                                steps, so only the copy sets the taps.
 reset during the return, by a second stop or a The return starts again from the load at the next
-hold                                           release and takes its whole 415 cycles from then.
+hold                                           release and takes its whole 418 cycles from then.
                                                cal_fallback stays 1.
 reset in the cycle the return ends             The return ends and its settings are kept, as for a
                                                reset outside a calibration.
@@ -326,8 +332,7 @@ calibration that passes                        The copy takes its result in the 
                                                rises, so a reset in that cycle keeps the new result.
 ============================================== ==========================================================
 
-Until the return is built, a reset during any calibration keeps the request and restarts the
-calibration as in section 2.2. The planned scenarios host_calibrate_fallback_a and
+The planned scenarios host_calibrate_fallback_a and
 host_calibrate_fallback_b stop each clock during a requested calibration, with a short
 ``CAL_DWELL``, and compare the words after the return with the model bit for bit.
 host_calibrate_fallback_hold cuts the requests short with SOFT_RESET holds.
@@ -736,7 +741,7 @@ cal_fallback,  0     when a reset of the domain cuts a  by a calibration request
 A request clears the three bits of its stream in one cycle of the stream's clock. Stream A's bits
 reach ``clk_bus`` in one snapshot. Stream B's bits pass two flops each, so a read in the
 ``clk_bus`` cycle in which they change may show one changed and another not. Such a read falls
-within the 2 us wait of section 4.9 after a request. cal_fallback rises at the cut, at least 415
+within the 2 us wait of section 4.9 after a request. cal_fallback rises at the cut, at least 418
 stream clock cycles before calibrated, so no read shows calibrated without cal_fallback after a
 return.
 
@@ -972,20 +977,25 @@ steps for a request:
 2. It waits 2 us from the rise of CS_n of that write, then reads STATUS and WRITES_REFUSED. While
    the stream's ready bit (STATUS bit 1 for stream A, bit 2 for stream B) reads 0, the stream's
    other bits read 0 too, so the host reads STATUS again until the ready bit is set.
-3. If the stream still shows calibrated, cal_error or cal_fallback, or WRITES_REFUSED has risen,
-   the request was lost or already cut short, and the host repeats it.
-4. Otherwise the request was taken. The host reads STATUS until calibrated, cal_error or
-   cal_fallback is set. With cal_fallback clear, the new result is complete when all 16 words read
-   done. With cal_fallback set, a reset of the domain cut the calibration short, the words hold the
-   last passing result, and the host repeats the request once the radio trains again
-   (section 2.4).
+3. If WRITES_REFUSED has risen, or the stream shows calibrated or cal_error with cal_fallback
+   clear, the request was lost and the host repeats it. If the stream shows cal_fallback, the
+   request was taken and a reset of the domain cut it short (section 2.4). The host then does not
+   repeat it, goes on with step 4, and requests a calibration again only when the radio sends the
+   training pattern again.
+4. The host reads STATUS until calibrated or cal_error is set, and then reads the words until all
+   16 read done. The words then hold the new result, or the last passing result when cal_fallback
+   is set. After a return, done is set in every word within 1.70 us of calibrated.
 
 A request that reaches the stream clears calibrated and cal_error within 0.14 us of the rise of
 CS_n, and STATUS shows it within 0.31 us (counted). The 2 us also cover the time for every word of
 the previous calibration to be rewritten after the request, so no word read with done set after
-the wait belongs to it. The check cannot tell a lost request from a taken one while the stream
-shows none of the three bits before the request, that is while a calibration or a return runs. A lost request then leaves
-the running calibration to end as the new result.
+the wait belongs to it. The check cannot tell a lost request from a taken one while a calibration
+runs, because the stream then shows none of the three bits before the request. A lost request then
+leaves the running calibration to end as the new result. During a return cal_fallback reads 1. A
+request that is lost then leaves it set, and so does a request that is taken and cut short again.
+After a return has ended, calibrated and cal_fallback both read 1 in either case. The lanes end on
+the last passing calibration in every one of these cases, so step 3 gives the right action without
+telling them apart.
 
 The block is read through the register bus at the latency of the registers, so a read may start on
 any word and a burst runs through it at the full SCK rate. A burst that runs past the end of stream
@@ -1087,7 +1097,8 @@ request in the cycle a calibration ends        The request wins. calibrated and 
                                                reads 1 in that cycle only, and the new calibration
                                                starts from the first lane in the next. A word copied
                                                in that cycle reads done with the old result until it
-                                               is rewritten, within the 2 us wait of section 4.9.
+                                               is rewritten, within the 2 us wait of section 4.9. A
+                                               passing result still enters the copy of section 2.4.
 domain reset in the cycle a calibration ends   The calibration ends and its result is kept, with
                                                calibrated or cal_error and done, as for a reset
                                                outside a calibration. A passing result also enters
