@@ -45,7 +45,7 @@ Forwarded-clock stop and frequency monitors     u_mon_a, u_mon_b      clk_a/b, c
 Loss flags and counts                           top level             clk_sys          built
 LVDS input delay, 1:4 gearing, fabric clock     u_phy_a, u_phy_b      eclk, clk_a/b    built
 Deskew calibration and lane alignment           u_cap_a, u_cap_b      clk_a, clk_b     built
-Return to the last passing calibration          u_cap_a, u_cap_b      clk_a, clk_b     specified
+Return to the last passing calibration          u_cap_a, u_cap_b      clk_a, clk_b     built
 Stream B crossing                               u_cross_b             clk_b to clk_a   built
 Sample index                                    u_receive             clk_a            built
 DC removal and channel filter                   u_receive.u_dsp_a/b   clk_a            built
@@ -1543,8 +1543,8 @@ Each capture keeps a copy of its last passing calibration beside the lane settin
 reset of the stream's domain cuts short a calibration and the copy holds a result, the lanes return
 to the copy at the release, and the stream carries samples again without training
 (*Sweep Detector Interface*, section 2.4). The power-on calibration runs before any pass, so it
-never finds a copy and keeps the restart of section 4. The return is specified here and is not yet
-built. The copy and the registers of the return are given in the following table.
+never finds a copy and keeps the restart of section 4. The copy and the registers of the return
+are given in the following table.
 
 ===================== =============== ======================================== ===========================
 Register              Size            Written                                  Content
@@ -1563,9 +1563,12 @@ return_pending        1               set at the cut, cleared at the end of    a
                                       the return, by a request and at power-on
 cal_fallback          1               set at the cut, cleared by a request and STATUS bit 16 or 17
                                       at power-on
-return_tap            16 x 7          from the copy's bank at the start of     tap to step each lane to
-                                      each return
-step                  7               counts the step slots of the return      slot number, 0 to 126
+return_tap            16 x 7          shifted in from the copy's bank during   tap to step each lane to
+                                      RETURN_LOAD
+step                  7               counts the slots of RETURN_STEP          slot number, 0 for the
+                                                                               lead slot, then 1 to 127
+step_due              16 x 1          every cycle, return_tap[k] > step        lane k steps in the next
+                                                                               slot
 ===================== =============== ======================================== ===========================
 
 The cut is taken in any cycle in which the capture's reset copy is high, a calibration is pending
@@ -1581,25 +1584,35 @@ states are given in the following table.
 State          clk_a      Action
                cycles
 ============== ========== ========================================================================
-IDLE           1          lane delays from saved_sel, lane flags and done cleared, LOADN low with
-                          DIRECTION low
-RETURN_LOAD    16         LOADN held low, the saved tap of lane k read into return_tap[k] in cycle
-                          k
-RETURN_STEP    381        127 step slots of 3 cycles. In slot s MOVE of every lane with
-                          return_tap[k] > s rises in the first cycle and falls in the second.
+IDLE           1          lane flags and done cleared, LOADN low with DIRECTION low
+RETURN_LOAD    16         LOADN held low, lane delays from saved_sel, the saved taps of the copy's
+                          bank shifted into return_tap, lane k's in cycle k
+RETURN_STEP    384        a lead slot and 127 step slots of 3 cycles each. LOADN is high from the
+                          lead slot on, which moves no line. In step slot s (1 to 127) MOVE of
+                          every lane with return_tap[k] >= s rises in the first cycle and falls in
+                          the second.
 RETURN_SETTLE  16         the lines settle after the last step, as in SETTLING
 RETURN_END     1          calibrated set, every lane flag and done set, shown_bank from saved_bank,
                           return_pending cleared
-total          415
+total          418
 ============== ========== ========================================================================
 
-Each lane gets exactly return_tap[k] MOVE pulses from setting 0, in slots 0 to return_tap[k] - 1,
-so it ends at its saved tap. Every lane has its own MOVE line, so all 16 lanes step together. In
+Each lane gets exactly return_tap[k] MOVE pulses from setting 0, in slots 1 to return_tap[k], so
+it ends at its saved tap. Every lane has its own MOVE line, so all 16 lanes step together. In
 series they would take up to 16 x 127 x 3 = 6,096 cycles (50.8 us), far beyond the resume limit.
 The slot count is fixed at 127, so the return takes the same time whatever the taps, and the
-testbench can time it exactly. The compare of each lane's return_tap with the slot is registered
-one slot ahead, so each MOVE flop takes a registered bit through one LUT, as in the calibration,
-and the compare stays off the ``clk_a`` paths that are already short of margin (section 10.10).
+testbench can time it exactly. step_due is registered from return_tap and step in every cycle,
+and the last cycle of each slot loads it into the MOVE flops, so each MOVE flop takes a registered
+bit through one LUT and the compare stays off the ``clk_a`` paths that are already short of margin
+(section 10.10). return_tap is complete at the end of RETURN_LOAD, so the compare for step slot 1
+is made in the lead slot from the whole copy.
+
+LOADN rises at the start of the lead slot, and the first MOVE pulse of the return rises 3 cycles
+(25 ns at 120 MHz) later and falls, taking its step, 4 cycles (33.3 ns) after the rise of LOADN.
+A calibration leaves at least 16 cycles there. The project's simulation model of the DELAYF takes
+a step on any fall of MOVE with LOADN high. Whether the device needs longer between LOADN and MOVE
+has not been checked against the technical note, and the lead slot can be lengthened without a
+change to the rest of the return if it does.
 
 During the return the lane flags are clear, so the result port reads zero, as at the start of a
 calibration. The engine therefore takes the read address of lane_run for the 16 load cycles.
@@ -1813,7 +1826,7 @@ after a ``clk_a`` reset. Its time constant of 1024 blocks (8.5 us) does not dela
 large DC offset at the input reduces the detection margin of the first frames.
 
 When the stop cuts short a requested calibration after an earlier pass, the return of section 9.5
-adds its 415 ``clk_a`` cycles before the refill. The resume is then given in the following table, at
+adds its 418 ``clk_a`` cycles before the refill. The resume is then given in the following table, at
 120 MHz and at 112 MHz, the slowest clock that the monitor can take as good (section 9.2). The
 ``clk_a`` steps of the table above take 0.792 us in all at 112 MHz.
 
@@ -1821,17 +1834,19 @@ adds its 415 ``clk_a`` cycles before the refill. The resume is then given in the
 Step                                                            120 MHz       112 MHz
 =============================================================== ============= =============
 clock's return to the release and the refill, table above       0.79 us       0.79 us
-return, 415 ``clk_a`` cycles                                    3.46 us       3.71 us
-total, stream A                                                 4.25 us       4.50 us
+return, 418 ``clk_a`` cycles                                    3.48 us       3.73 us
+total, stream A                                                 4.27 us       4.52 us
 B crossing fill (stream B only)                                 about 0.1 us  about 0.1 us
-total, stream B                                                 about 4.35 us about 4.6 us
+total, stream B                                                 about 4.37 us about 4.62 us
 =============================================================== ============= =============
 
 The worst case leaves 5.4 us of the 10 us. A clock that ran off its frequency and cut a requested
 calibration short resumes after about 6.2 us (A) and 6.3 us (B), the 2.7 and 2.8 us above plus the
-return. A stop during the return starts it again, so capture resumes 4.25 us after the last return
-at 120 MHz. These figures are counted from the states of section 9.5 and have not been measured,
-because the return is not yet built.
+return. A stop during the return starts it again, so capture resumes 4.27 us after the last return
+at 120 MHz. A SOFT_RESET hold during which the clock stopped and returned has a start-up due at the
+lift, so capture resumes about 4.4 us after the write that lifts it (*Sweep Detector Interface*,
+section 2.4). These figures are counted from the states of section 9.5, which the RTL follows. No
+testbench has timed the return yet.
 
 10.6 Memories and multipliers
 -----------------------------
@@ -2945,7 +2960,9 @@ The following points are not met or not yet shown. Each is also in the design re
 - A forwarded clock that stops during a calibration restarts it from lane 0 at its return, so the
   stream resumes only after a whole calibration, up to 19.95 ms later, and not within the 10 us
   of the requirements. The return to the last passing calibration of section 9.5 removes this for
-  requested calibrations after an earlier pass, and is specified but not yet built (DR-57). For
+  requested calibrations after an earlier pass. It is built, but no test of it has been run yet,
+  and the scenarios host_calibrate_stop and host_calibrate_hold still expect the restart (DR-57,
+  RV-9 to RV-12). For
   the power-on calibration and for requests after failures only, the image relies on the radio
   not stopping its clock during training and on its training again from the clock's return when
   it does, both assumed figures of *Sweep Detector Interface*, section 2.2 (CR-3).
