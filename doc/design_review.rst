@@ -430,21 +430,21 @@ DR-53 Every device figure of the external          low      The LVCMOS18 buffers
       allowance the beam-select register to pin             technical note window (Sweep Detector
       would still keep 0.382 ns.                            Specification, sections 10.9.1 and
                                                             10.9.2).
-DR-57 Clock A stops for 3 us about 5 ms into a     medium   Each capture keeps a copy of its last    Planned, T-S35:
+DR-57 Clock A stops for 3 us about 5 ms into a     medium   Each capture keeps a copy of its last    Planned, T-S47:
       calibration that the host requested on a              passing calibration apart from the       host_calibrate_fallback_a and
       calibrated stream. The calibration restarts           settings in use. A reset that cuts a     host_calibrate_fallback_b (CI,
       from lane 0 at the clock's return, and                calibration short while the copy holds a CAL_DWELL 8, words after the
       capture resumes up to 19.95 ms later, not             result drops the request, loads setting  return bit for bit against the
       within 10 us, or never if the radio sends             0 and steps all lanes together to their  model),
-      frames instead of training. A SOFT_RESET              saved taps in 415 clk_a cycles, so       host_calibrate_fallback_hold,
-      hold of the stream does the same.                     capture resumes within 4.6 us of the     and the tb_capture.sv cases
+      frames instead of training. A SOFT_RESET              saved taps in 418 clk_a cycles, so       host_calibrate_fallback_hold,
+      hold of the stream does the same.                     capture resumes within 4.7 us of the     and the tb_capture.sv cases
                                                             return. STATUS bits 16 and 17            fallback_taps, fallback_cut,
                                                             (cal_fallback) show the cut, and the     fallback_request,
                                                             block shows the copy's result (Sweep     fallback_after_failure and
                                                             Detector Specification, section 9.5, and no_pass_restart.
                                                             Sweep Detector Interface, section 2.4).
                                                             The power-on calibration keeps CR-3.
-                                                            Specified, not yet built.
+                                                            Built, not yet tested.
 CR-1  Two eyes 83 taps apart both fit the sweep of medium   The assumed skew at the pins is narrowed Not covered. cal_results_pass
       1.52 bit periods, and each lane takes its             to -7 to +6 bit periods, which keeps one has skews of -3 to +3 bits and
       own widest run. Lane 0 takes the eye at tap           bit in hand on each side (Sweep Detector cal_results_lane_fail one of 10.
@@ -515,6 +515,41 @@ CR-12 No scenario was named for a reset during a   low      The scenarios are na
                                                                                                      cal_results_lane_fail,
                                                                                                      host_calibrate_restart,
                                                                                                      host_map_edges
+
+RV-9  The host requests a calibration, clock A     medium   cal_fallback now means that the request  Planned, T-S47:
+      stops at 0.3 us and returns at 0.8 us, and            was taken and cut short. The host does   host_calibrate_fallback_a, whose
+      the return runs from about 1.5 to 5 us. The           not repeat it, waits for calibrated and  host follows step 3 of the
+      read at 2 us shows cal_fallback without               requests again only when the radio       procedure and must not repeat
+      calibrated, which the host procedure took as          trains again (Sweep Detector Interface,  the request.
+      a request cut short before it was taken. The          sections 2.4 and 4.9).
+      repeat wins over the return and starts a
+      whole calibration, so capture resumes up to
+      19.95 ms later, or never without training.
+RV-10 Step 4 ended the wait on cal_fallback, while low      Step 4 waits for calibrated or cal_error Planned, T-S47:
+      the words still read 0 and the stream has no          and then for done in all 16 words, 5.18  host_calibrate_fallback_a and
+      samples. The words hold the copy only 5.16            us after the release at 120 MHz and 5.43 host_calibrate_fallback_b, words
+      us after the release at 120 MHz. The                  us at 112 MHz. The text now gives what   with done read after the wait.
+      procedure also said that a lost request               the check shows during a calibration and
+      cannot be seen during a return, though                during a return, where every case ends
+      cal_fallback reads 1 then.                            on the copy.
+RV-11 RETURN_LOAD wrote the tap of lane 15 in its  medium   A lead slot of 3 cycles with LOADN high  Planned, T-U4: fallback_taps on
+      last cycle and MOVE rose in the next, so the          comes before the first MOVE, and its     the first return after power-on,
+      slot 0 compare of lanes 13 to 15 read the             compare reads the whole of return_tap.   lanes 13 to 15 at their saved
+      old return_tap, 0 after power-on. Those               The first MOVE rises 3 cycles after      taps and MOVE at least 3 cycles
+      lanes end one tap low, and the 12 passing             LOADN. The return takes 418 cycles, 3.48 after LOADN. T-S47 times the 418
+      taps on the short side of the eye become 11           us at 120 MHz and 3.73 us at 112 MHz,    cycles.
+      (0.275 ns against the 0.290 ns drift                  and capture resumes within 4.27, 4.52
+      budget). No time was given from LOADN to the          and about 4.62 us (Sweep Detector
+      first MOVE.                                           Specification, sections 9.5 and 10.5).
+                                                            Whether the DELAYF needs longer after
+                                                            LOADN is not checked.
+RV-12 Clock A stops and returns during a           low      The event table gives 3.8 us when the    Planned, T-S47:
+      SOFT_RESET hold that cut a requested                  clock ran through the hold, and about    host_calibrate_fallback_hold
+      calibration short. A start-up is then due at          4.4 us when it stopped and returned      with a stop of clock A inside a
+      the lift, so capture resumes 4.31 us (772,            during the hold (4.33 us for stream A    hold.
+      8, 3458 and 67 ns) after the write that               and about 4.44 us for stream B with the
+      lifts the hold for stream A and about 4.41            418-cycle return, Sweep Detector
+      us for stream B, against the 3.8 us given.            Interface, section 2.4).
 
 MC-1  A clk_sys reset clears the ownership state   medium   Ownership is cleared at power-on only.   rtl_owner_reset (make
       and moves the host buffer while the host                                                       model-rtl), ownership,

@@ -578,13 +578,13 @@ T-S34 cal_results_lane_fail          Stream A lane 6 with an eye of 23 taps and 
                                      restarts the calibration from lane 0, while stream B
                                      goes on. Sample, record, table and beam-select checks
                                      are not run, because neither stream has samples.
-T-S35 host_calibrate_fallback_a,     With CAL_DWELL 8 each stream passes its power-on         planned
+T-S47 host_calibrate_fallback_a,     With CAL_DWELL 8 each stream passes its power-on         planned
       host_calibrate_fallback_b,     calibration, and the host then requests a calibration.
       host_calibrate_fallback_hold   In host_calibrate_fallback_a clock A stops for 3 us
                                      about 32 us into it, and the radio ends its training at
                                      the stop and sends a sweep after the return. Capture
                                      must resume within 10 us of the return and not before
-                                     the 415 clk_a cycles of the return after the release,
+                                     the 418 clk_a cycles of the return after the release,
                                      every DELAYF setting must equal the power-on result, and
                                      the words after the return must match the sent stream
                                      and the model bit for bit. STATUS must read cal_fallback
@@ -604,10 +604,22 @@ T-S35 host_calibrate_fallback_a,     With CAL_DWELL 8 each stream passes its pow
                                      request, then a request cut short, which returns to the
                                      first pass) and no_pass_restart (a request after a
                                      failed power-on calibration, cut short, which restarts
-                                     from lane 0). Once the return is built,
-                                     host_calibrate_stop and host_calibrate_hold (T-S29)
-                                     expect the return in place of the restart. The resume
-                                     check must fail on a return shortened by one step slot.
+                                     from lane 0). In fallback_taps the first return after
+                                     power-on must set lanes 13 to 15 to their saved taps
+                                     too, and every MOVE pulse must rise at least 3 cycles
+                                     after LOADN. The host of the scenarios follows the steps
+                                     of Sweep Detector Interface, section 4.9, so a read that
+                                     shows cal_fallback must not repeat the request, and the
+                                     wait must end on calibrated and then on done in all 16
+                                     words, 5.18 us after the release.
+                                     host_calibrate_fallback_hold adds a hold during which
+                                     clock A stops and returns, and capture must resume
+                                     within 4.4 us of the write that lifts it.
+                                     host_calibrate_stop and host_calibrate_hold (T-S29) and
+                                     the unit case reset_mid_calibration (T-U4) still expect
+                                     the restart and must be rewritten for the return. The
+                                     resume check must fail on a return shortened by one step
+                                     slot.
 ===== ============================== ======================================================== =============
 
 4 Resets
