@@ -10,7 +10,8 @@
 // rst_por clears the calibration. rst alone clears the datapath and the
 // engine but keeps the lane delays, the DELAYF settings and the calibrated
 // flag, so capture resumes without training after a clock loss. A
-// calibration cut short by rst starts again after its release.
+// calibration cut short by rst starts again after its release, unless an
+// earlier calibration has passed: the lanes then return to that one.
 //
 // Every lane is swept and left at the centre of its widest run, also after
 // a lane has failed, and each lane's result stays readable on the result
@@ -33,6 +34,7 @@ module capture #(
   output logic        valid,
   output logic        calibrated,
   output logic        cal_error,
+  output logic        cal_fallback,
   input  logic [3:0]  result_lane,
   output logic [3:0]  result_index,
   output logic [31:0] result_word
@@ -136,9 +138,10 @@ module capture #(
   // ==========================================================================
   // Calibration engine
   // ==========================================================================
-  typedef enum logic [3:0] {
+  typedef enum logic [4:0] {
     IDLE, LOAD, SETTLING, DWELL, EYE_STEP, MOVE_UP, CENTRE, MOVE_DOWN,
-    NEXT_LANE, ALIGN_WAIT, ALIGN_PICK, ALIGN_STEP, ALIGN_NEXT, FINISH
+    NEXT_LANE, ALIGN_WAIT, ALIGN_PICK, ALIGN_STEP, ALIGN_NEXT, FINISH,
+    RETURN_LOAD, RETURN_STEP, RETURN_SETTLE, RETURN_END
   } state_t;
 
   state_t               state;
@@ -155,6 +158,15 @@ module capture #(
   logic                 tap_good;
   logic [DATA_LANES-1:0] swept, eye_pass, align_done, aligned;
   logic                 done, all_aligned;
+
+  // Copy of the last passing calibration
+  logic                 fallback_valid, return_pending;
+  logic                 saved_bank, shown_bank;
+  logic [3:0]           saved_sel  [DATA_LANES];
+  logic [6:0]           return_tap [DATA_LANES];
+  logic [DATA_LANES-1:0] step_due;
+  logic [6:0]           step;
+  logic [21:0]          run_entry;
 
   // The verdict of a dwell is registered with its last cycle, so that the
   // steps after it read one flop and not the error and activity terms.
@@ -192,6 +204,31 @@ module capture #(
       lane_hot[k] <= lane == 4'(k);
   end
 
+  // Lane delays
+  logic       sel_reset, sel_write;
+  logic [3:0] sel_value;
+
+  assign sel_reset = por_local || (state == IDLE && cal_pending);
+  assign sel_write = (state == ALIGN_PICK && lane_passed) || (state == ALIGN_STEP && !tap_good);
+  assign sel_value = state == ALIGN_PICK ? 4'd0 : trial_last ? SEL_REF : trial_next;
+
+  always_ff @(posedge clk)
+    for (int k = 0; k < DATA_LANES; k++)
+      if (sel_reset)                     lane_sel[k] <= SEL_REF;
+      else if (state == RETURN_LOAD)     lane_sel[k] <= saved_sel[k];
+      else if (sel_write && lane_hot[k]) lane_sel[k] <= sel_value;
+
+  // Taps of the copy, shifted in from lane_run, and the slot compare one
+  // slot ahead of its MOVE
+  always_ff @(posedge clk) begin
+    if (state == RETURN_LOAD) begin
+      for (int k = 0; k < DATA_LANES - 1; k++) return_tap[k] <= return_tap[k+1];
+      return_tap[DATA_LANES-1] <= run_entry[6:0];
+    end
+    for (int k = 0; k < DATA_LANES; k++)
+      step_due[k] <= return_tap[k] > step;
+  end
+
   always_ff @(posedge clk) begin
     case (state)
       IDLE: begin
@@ -202,7 +239,17 @@ module capture #(
           delay_direction <= '0;
           lane            <= '0;
           aligning        <= 1'b0;
-          for (int k = 0; k < DATA_LANES; k++) lane_sel[k] <= SEL_REF;
+          swept           <= '0;
+          eye_pass        <= '0;
+          align_done      <= '0;
+          aligned         <= '0;
+          done            <= 1'b0;
+          shown_bank      <= !saved_bank;
+        end else if (return_pending) begin
+          state           <= RETURN_LOAD;
+          count           <= '0;
+          delay_loadn     <= 1'b0;
+          delay_direction <= '0;
           swept           <= '0;
           eye_pass        <= '0;
           align_done      <= '0;
@@ -333,8 +380,6 @@ module capture #(
           trial_sel <= '0;
           count     <= '0;
           state     <= SETTLING;
-          for (int k = 0; k < DATA_LANES; k++)
-            if (lane_hot[k]) lane_sel[k] <= '0;
         end else begin
           state <= ALIGN_NEXT;
         end
@@ -352,15 +397,10 @@ module capture #(
         end else if (trial_last) begin
           state <= ALIGN_NEXT;
           for (int k = 0; k < DATA_LANES; k++)
-            if (lane_hot[k]) begin
-              lane_sel[k]   <= SEL_REF;
-              align_done[k] <= 1'b1;
-            end
+            if (lane_hot[k]) align_done[k] <= 1'b1;
         end else begin
           state     <= SETTLING;
           trial_sel <= trial_next;
-          for (int k = 0; k < DATA_LANES; k++)
-            if (lane_hot[k]) lane_sel[k] <= trial_next;
         end
       end
 
@@ -379,6 +419,56 @@ module capture #(
         done        <= 1'b1;
         cal_pending <= 1'b0;
         state       <= IDLE;
+        if (all_aligned) begin
+          fallback_valid <= 1'b1;
+          saved_bank     <= !saved_bank;
+          for (int k = 0; k < DATA_LANES; k++) saved_sel[k] <= lane_sel[k];
+        end
+      end
+
+      // Return to the copy: taps read one lane per cycle while LOADN is low
+      RETURN_LOAD: begin
+        count <= count + 1'b1;
+        if (count == COUNT_BITS'(DATA_LANES - 1)) begin
+          delay_loadn <= 1'b1;
+          count       <= '0;
+          pulse       <= '0;
+          step        <= '0;
+          state       <= RETURN_STEP;
+        end
+      end
+
+      // Slot 0 leaves LOADN high for three cycles before the first MOVE.
+      // In every later slot all lanes still short of their tap step together.
+      RETURN_STEP: begin
+        pulse <= pulse + 1'b1;
+        if (pulse == 2'd0) delay_move <= '0;
+        if (pulse == 2'd2) begin
+          pulse      <= '0;
+          step       <= step + 1'b1;
+          delay_move <= step_due;
+          if (step == LAST_TAP) state <= RETURN_SETTLE;
+        end
+      end
+
+      RETURN_SETTLE: begin
+        count <= count + 1'b1;
+        if (count == COUNT_BITS'(SETTLE)) begin
+          count <= '0;
+          state <= RETURN_END;
+        end
+      end
+
+      RETURN_END: begin
+        calibrated     <= 1'b1;
+        swept          <= '1;
+        eye_pass       <= '1;
+        align_done     <= '1;
+        aligned        <= '1;
+        done           <= 1'b1;
+        shown_bank     <= saved_bank;
+        return_pending <= 1'b0;
+        state          <= IDLE;
       end
 
       default: state <= IDLE;
@@ -387,12 +477,21 @@ module capture #(
     // A request can land inside a DELAYF step, so the step ends here too.
     // LOAD then returns every line to tap 0, also after a last MOVE fall.
     if (cal_start && !rst_local) begin
-      cal_pending <= 1'b1;
-      calibrated  <= 1'b0;
-      cal_error   <= 1'b0;
-      state       <= IDLE;
-      delay_move  <= '0;
-      pulse       <= '0;
+      cal_pending    <= 1'b1;
+      calibrated     <= 1'b0;
+      cal_error      <= 1'b0;
+      cal_fallback   <= 1'b0;
+      return_pending <= 1'b0;
+      state          <= IDLE;
+      delay_move     <= '0;
+      pulse          <= '0;
+    end
+
+    // A reset in FINISH lets the calibration end with its own result
+    if (rst_local && cal_pending && fallback_valid && state != FINISH) begin
+      cal_pending    <= 1'b0;
+      return_pending <= 1'b1;
+      cal_fallback   <= 1'b1;
     end
 
     // rst keeps the result and any pending request
@@ -408,10 +507,14 @@ module capture #(
     end
 
     if (por_local) begin
-      cal_pending <= 1'b1;
-      calibrated  <= 1'b0;
-      cal_error   <= 1'b0;
-      for (int k = 0; k < DATA_LANES; k++) lane_sel[k] <= SEL_REF;
+      cal_pending    <= 1'b1;
+      calibrated     <= 1'b0;
+      cal_error      <= 1'b0;
+      cal_fallback   <= 1'b0;
+      fallback_valid <= 1'b0;
+      return_pending <= 1'b0;
+      saved_bank     <= 1'b0;
+      shown_bank     <= 1'b1;
       swept       <= '0;
       eye_pass    <= '0;
       align_done  <= '0;
@@ -427,14 +530,16 @@ module capture #(
   // tap. The flags above say which entries belong to this calibration.
   // best_start keeps the last lane's value when no tap was good, because a
   // reset of it would add terms to its enable, a path near the clk_a limit.
-  logic [21:0] lane_run [DATA_LANES];
+  // Two banks: a calibration writes the one that does not hold the copy.
+  logic [21:0] lane_run [2*DATA_LANES];
   logic [6:0]  run_first;
+  logic [4:0]  run_address;
 
   assign run_first = best_length == 8'd0 ? 7'd0 : best_start;
 
   always_ff @(posedge clk)
     if (state == NEXT_LANE)
-      lane_run[lane] <= {best_length, run_first, target};
+      lane_run[{!saved_bank, lane}] <= {best_length, run_first, target};
 
   // Result port, one lane per cycle
   // The host port sits across the die, so the lane number and the word each
@@ -445,8 +550,11 @@ module capture #(
   logic [3:0]  delay_read;
   logic [31:0] read_word;
 
-  assign run_read   = swept[read_lane] ? lane_run[read_lane] : '0;
-  assign delay_read = (align_done[read_lane] || done) ? lane_sel[read_lane] : '0;
+  // The return takes the read port for its load, while every flag is clear
+  assign run_address = state == RETURN_LOAD ? {saved_bank, count[3:0]} : {shown_bank, read_lane};
+  assign run_entry   = lane_run[run_address];
+  assign run_read    = swept[read_lane] ? run_entry : '0;
+  assign delay_read  = (align_done[read_lane] || done) ? lane_sel[read_lane] : '0;
 
   always_ff @(posedge clk) begin
     read_lane    <= result_lane;

@@ -51,7 +51,7 @@ module host_bus
   input  logic                       clk_a,
   input  logic                       rst_a,
   output logic                       cal_start_a,
-  input  logic [15:0]                status_a,          // STATUS bit positions
+  input  logic [17:0]                status_a,          // STATUS bit positions
   input  logic [15:0]                counters_a [14],   // 0x38 to 0x60, SLIPS_B,
                                                         // snippet copies cut A and B
   input  logic [15:0]                restarts_a,        // RESTARTS, held in clk_sys
@@ -63,7 +63,7 @@ module host_bus
   input  logic                       clk_b,
   input  logic                       rst_b,
   output logic                       cal_start_b,
-  input  logic [15:0]                status_b,          // STATUS bit positions
+  input  logic [17:0]                status_b,          // STATUS bit positions
   output logic [3:0]                 cal_lane_b,
   input  logic [3:0]                 cal_index_b,
   input  logic [31:0]                cal_word_b,
@@ -436,7 +436,7 @@ module host_bus
   // ==========================================================================
   // Payloads: counters, STATUS bits, then the registers kept in clk_sys
   localparam int SYS_WIDTH = 16 * 10 + 16 + 16 + 8 + 16 + 19;
-  localparam int A_WIDTH   = 16 * 14 + 16;
+  localparam int A_WIDTH   = 16 * 14 + 18;
 
   logic [15:0]          bus_resets_sys;
   logic [15:0]          restarts_sys;
@@ -476,7 +476,7 @@ module host_bus
   logic [A_WIDTH-1:0] a_payload, a_held;
   logic               a_fresh, a_down;
   logic               a_update;
-  logic [15:0]        a_status_bus;
+  logic [17:0]        a_status_bus;
   logic [15:0]        a_counts_bus [14];
 
   assign a_payload[A_WIDTH-1:224] = status_a;
@@ -505,17 +505,17 @@ module host_bus
   assign a_status_bus = a_held[A_WIDTH-1:224];
 
   // Quasi-static status of clk_b and the domain's reset
-  logic [1:0]  b_bits;
+  logic [2:0]  b_bits;
   logic        b_down;
-  logic [15:0] b_status_bus;
+  logic [17:0] b_status_bus;
 
-  sync_bits #(.WIDTH(3)) u_sync_b (
+  sync_bits #(.WIDTH(4)) u_sync_b (
     .clk (clk_bus),
-    .d   ({rst_b, status_b[8], status_b[6]}),
+    .d   ({rst_b, status_b[17], status_b[8], status_b[6]}),
     .q   ({b_down, b_bits})
   );
 
-  assign b_status_bus = {7'b0, b_bits[1], 1'b0, b_bits[0], 6'b0};
+  assign b_status_bus = {b_bits[2], 8'b0, b_bits[1], 1'b0, b_bits[0], 6'b0};
 
   // Host buffer and publish events from clk_sys
   logic publish_toggle_sys, publish_toggle_bus, publish_toggle_last;
@@ -745,6 +745,6 @@ module host_bus
   logic unused;
 
   assign unused = ^{cmd_addr[1:0], cmd_data[31:18], a_update, calibrate_a_data, calibrate_b_data,
-                    restarts_ready, restarts_valid, status_b[15:9], status_b[7], status_b[5:0]};
+                    restarts_ready, restarts_valid, status_b[16:9], status_b[7], status_b[5:0]};
 
 endmodule

@@ -33,9 +33,9 @@ module host_registers #(
   input  logic        publish,
 
   // held values from clk_a and clk_b
-  input  logic [15:0] a_status,
+  input  logic [17:0] a_status,
   input  logic [15:0] a_counts [14],
-  input  logic [15:0] b_status,
+  input  logic [17:0] b_status,
 
   // host reads of the metric table
   input  logic        ecc_single,
@@ -92,10 +92,10 @@ module host_registers #(
   localparam int CUTS_B_COUNT    = 13;
 
   // STATUS bits owned by each domain
-  localparam logic [15:0] SYS_STATUS_BITS = 16'hFE08;
-  localparam logic [15:0] A_STATUS_BITS   = 16'h00A0;
-  localparam logic [15:0] B_STATUS_BITS   = 16'h0140;
-  localparam logic [15:0] LIVE_B_BIT      = 16'h0010;
+  localparam logic [17:0] SYS_STATUS_BITS = 18'h0FE08;
+  localparam logic [17:0] A_STATUS_BITS   = 18'h100A0;
+  localparam logic [17:0] B_STATUS_BITS   = 18'h20140;
+  localparam logic [17:0] LIVE_B_BIT      = 18'h00010;
 
   // ==========================================================================
   // Write decode
@@ -229,16 +229,16 @@ module host_registers #(
   // ==========================================================================
   // Stream B is live only when its clock is good in clk_sys and its crossing
   // is live in clk_a, so bit 4 takes both domains.
-  logic [15:0] status_word;
-  logic [15:0] live_b;
+  logic [17:0] status_word;
+  logic [17:0] live_b;
   logic [31:0] ecc_inject_word;
 
-  assign live_b = (sys_status & a_status & LIVE_B_BIT) & {16{ready[0] & ready[1]}};
+  assign live_b = ({2'b00, sys_status} & a_status & LIVE_B_BIT) & {18{ready[0] & ready[1]}};
 
-  assign status_word = {13'b0, ready}
-                     | (sys_status & SYS_STATUS_BITS & {16{ready[0]}})
-                     | (a_status & A_STATUS_BITS & {16{ready[1]}})
-                     | (b_status & B_STATUS_BITS & {16{ready[2]}})
+  assign status_word = {15'b0, ready}
+                     | ({2'b00, sys_status} & SYS_STATUS_BITS & {18{ready[0]}})
+                     | (a_status & A_STATUS_BITS & {18{ready[1]}})
+                     | (b_status & B_STATUS_BITS & {18{ready[2]}})
                      | live_b;
 
   assign ecc_inject_word = {ecc_inject[18], 13'b0, ecc_inject[17:0]};
@@ -258,7 +258,7 @@ module host_registers #(
     end else
       case (read_index)
         ID_INDEX:            value = ID;
-        STATUS_INDEX:        value = {16'b0, status_word};
+        STATUS_INDEX:        value = {14'b0, status_word};
         SOFT_RESET_INDEX:    value = {29'b0, hold};
         IRQ_STATUS_INDEX:    value = {28'b0, irq_status};
         IRQ_MASK_INDEX:      value = {28'b0, irq_mask};

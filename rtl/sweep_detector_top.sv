@@ -175,6 +175,7 @@ module sweep_detector_top
   logic        valid_a;
   logic        calibrated_a;
   logic        cal_error_a;
+  logic        cal_fallback_a;
   logic        cal_start_a;
   logic [3:0]  cal_lane_a;
   logic [3:0]  cal_index_a;
@@ -209,6 +210,7 @@ module sweep_detector_top
     .valid           (valid_a),
     .calibrated      (calibrated_a),
     .cal_error       (cal_error_a),
+    .cal_fallback    (cal_fallback_a),
     .result_lane     (cal_lane_a),
     .result_index    (cal_index_a),
     .result_word     (cal_word_a)
@@ -226,6 +228,7 @@ module sweep_detector_top
   logic        valid_b;
   logic        calibrated_b;
   logic        cal_error_b;
+  logic        cal_fallback_b;
   logic        cal_start_b;
   logic [3:0]  cal_lane_b;
   logic [3:0]  cal_index_b;
@@ -264,6 +267,7 @@ module sweep_detector_top
     .valid           (valid_b),
     .calibrated      (calibrated_b),
     .cal_error       (cal_error_b),
+    .cal_fallback    (cal_fallback_b),
     .result_lane     (cal_lane_b),
     .result_index    (cal_index_b),
     .result_word     (cal_word_b)
@@ -607,15 +611,15 @@ module sweep_detector_top
 
   // Status and counters by source domain, at their STATUS bit positions
   logic [15:0] status_sys;
-  logic [15:0] status_a;
-  logic [15:0] status_b;
+  logic [17:0] status_a;
+  logic [17:0] status_b;
   logic [15:0] counters_sys [10];
   logic [15:0] counters_a [14];
 
   assign status_sys = {abort_flag, sweep_active, handover_busy, host_holds, host_buffer,
                        loss_flag_b, loss_flag_a, 4'b0000, !lost_b, !lost_a, 3'b000};
-  assign status_a   = {8'h00, cal_error_a, 1'b0, calibrated_a, live_b, 4'b0000};
-  assign status_b   = {7'h00, cal_error_b, 1'b0, calibrated_b, 6'b000000};
+  assign status_a   = {1'b0, cal_fallback_a, 8'h00, cal_error_a, 1'b0, calibrated_a, live_b, 4'b0000};
+  assign status_b   = {cal_fallback_b, 1'b0, 7'h00, cal_error_b, 1'b0, calibrated_b, 6'b000000};
 
   assign counters_sys[0] = {host_slots, 6'b000000, host_tag};
   assign counters_sys[1] = handover_count;

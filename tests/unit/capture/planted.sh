@@ -29,9 +29,9 @@ plant no_cycle_delay \
   "lane_out[k] <= line[k][0];"
 plant rst_clears_calibration \
   "    if (por_local) begin
-      cal_pending <= 1'b1;" \
+      cal_pending    <= 1'b1;" \
   "    if (por_local || rst_local) begin
-      cal_pending <= 1'b1;"
+      cal_pending    <= 1'b1;"
 plant eye_accepts_short_run \
   "eye_pass[k] <= best_length >= 8'(EYE_MIN_TAPS);" \
   "eye_pass[k] <= best_length >= 8'(EYE_MIN_TAPS - 1);"
@@ -46,8 +46,8 @@ plant direction_kept_after_failure \
           lane            <= '0;" \
   "          lane            <= '0;"
 plant request_keeps_step \
-  "      delay_move  <= '0;
-      pulse       <= '0;
+  "      delay_move     <= '0;
+      pulse          <= '0;
     end" \
   "    end"
 
