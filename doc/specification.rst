@@ -1631,10 +1631,12 @@ saved_bank are written in the same cycle as calibrated, so a reset in that cycle
 whole. cal_fallback crosses into ``clk_bus`` in the ``clk_a`` snapshot for stream A and through two
 more flops of ``u_sync_b`` for stream B (row C13), so the return adds no crossing.
 
-The return is estimated at about 250 LUT4, 6 DPR16X4 for the second bank of lane_run and 190
-flip-flops per capture, 112 of them for return_tap and 64 for saved_sel (estimate). For the two
-captures that is about 500 LUT4 and 380 flip-flops, under 1% of the device, on top of the
-1,106 LUT4 and 793 flip-flops of one capture today (section 10.6).
+Out of context the return takes the capture from 979 to 1,150 LUT4, from 30 to 82 CCU2C (the
+compares of step_due), from 6 to 12 DPR16X4 (the second bank of lane_run) and from 793 to 1,001
+flip-flops, and the capture still runs at 220.6 MHz against 229.0 MHz before (section 10.8,
+record synth-2026-12-23-calibration-fallback). The lane delays are written in a process of their
+own, because their enable, with the return's load added to the calibration's terms, took the
+first versions of the return down to 173.8 and 176.7 MHz.
 
 10 Budgets
 ==========
@@ -1935,6 +1937,14 @@ to 1,106 LUT4 and from 661 to 793 flip-flops (``make ooc UNIT=capture FREQ=160``
 and 0d6a74c). On the four seeds of that record every clock was met and every check of
 ``make pnr`` passed, row C18 of section 2.2 included.
 
+The return to the last passing calibration of section 9.5 adds 309 LUT4, 104 CCU2C and 12 DPR16X4
+to the synthesis of release 1.2, which gave 18,645 LUT4, 10,738 CCU2C and 168 DPR16X4.
+``make synth`` at commit 9efaee7 gives 18,954 LUT4, 10,842 CCU2C, 180 DPR16X4 and 43,499
+flip-flops, with 160 DP16KD and 132 MULT18X18D as before. Packed without placement (``make pack``) it takes 47,396
+LUT4 (57%) and 43,474 flip-flops (52%), against 46,671 LUT4 and 43,053 flip-flops on the routed
+seed 1 of release 1.2 (record synth-2026-12-23-calibration-fallback). The design with the return
+has not been placed and routed.
+
 10.7 I/O per bank
 -----------------
 
@@ -1963,12 +1973,13 @@ the routed design of section 2.2, ``scripts/io_budget.py``), so data and strobe 
 
 Each new unit was placed and routed alone with nextpnr-ecp5, on one to five seeds (a range gives
 the seeds' spread), with its clocks a third above their targets, so 160 MHz for ``clk_a`` and
-``clk_b``, 120 MHz for ``clk_sys`` and 80 MHz for ``clk_bus``. Every row but the last two has a
-record in ``runs/`` (model-cfo-2026-12-22 for the CFO row, pnr-2026-12-22-clk-a-margin for the
-seven after it, release-1.0-2026-12-22 for the detector with the CFO gain, the no-gap rule and the
-pass test together, release-1.1-2026-12-22 for the two after that and pnr-2026-12-22-clk-a-third
-for the five after those), and the last two rows name their make target and commit. The routed
-whole design remains the reference. The results are given in the following table.
+``clk_b``, 120 MHz for ``clk_sys`` and 80 MHz for ``clk_bus``. Every row but the two before the
+last has a record in ``runs/`` (model-cfo-2026-12-22 for the CFO row, pnr-2026-12-22-clk-a-margin
+for the seven after it, release-1.0-2026-12-22 for the detector with the CFO gain, the no-gap rule
+and the pass test together, release-1.1-2026-12-22 for the two after that,
+pnr-2026-12-22-clk-a-third for the five after those and synth-2026-12-23-calibration-fallback for
+the last row), and those two rows name their make target and commit. The routed whole design
+remains the reference. The results are given in the following table.
 
 ========================================= ============ ==================== ====================
 Unit                                      Clock        Run at (MHz)         Fmax (MHz)
@@ -2008,6 +2019,7 @@ stream B crossing, compare per pointer    clk_a        160                  201.
 stream B crossing, compare per pointer    clk_b        160                  232.9
 capture with lane results                 clk_a        160                  218.5
 register bus with calibration copies      clk_bus      80                   140.1
+capture with the return to the last pass  clk_a        160                  220.6
 ========================================= ============ ==================== ====================
 
 The seven rows after the CFO row are seed 1 of record pnr-2026-12-22-clk-a-margin. On the RTL

@@ -280,10 +280,12 @@ Weaknesses and unchecked points:
     in UNASSIGNED_A and UNASSIGNED_B, and a sweep whose last frame starts while clk_a is down is
     pushed before that frame's last chip. Every write of SOFT_RESET loads all of its bits, so a
     clk_bus reset pulse written with bits 2 to 0 at zero lifts every hold.
-21. A clock stop during a calibration, the power-on one included, restarts the calibration from
-    lane 0 at the clock's return, so capture resumes only after a whole calibration (up to 19.95
-    ms at 120 MHz) and not within 10 us; the radio is assumed not to stop its clock during
-    training and to restart training at the return (interface, section 2.2, CR-3).
+21. A clock stop during the power-on calibration, or during a requested one when no calibration
+    has passed since power-on, restarts the calibration from lane 0 at the clock's return, so
+    capture resumes only after a whole calibration (up to 19.95 ms at 120 MHz) and not within
+    10 us; the radio is assumed not to stop its clock during such a calibration and to restart
+    training at the return (interface, section 2.2, CR-3). After an earlier pass the lanes return
+    to it instead (item 24).
 22. The calibration result block leaves these cases untested: a request lost to a clock stop
     before the loss is flagged, which the host finds by its STATUS check (interface, section 4.9,
     CR-2); tied widest runs, which the testbench's eye model refuses (CR-7); two eyes in one sweep
@@ -297,3 +299,11 @@ Weaknesses and unchecked points:
     it runs and the host holds no buffer (one_slot_after_140_full reads it 1 higher for the
     one-slot sweep). The interface does not state that case, so the scenario reads the counter
     without checking it.
+24. The return to the last passing calibration (specification, section 9.5, DR-57 and RV-9 to
+    RV-12) is built but untested; its scenarios and unit cases (test plan T-S47) are not yet
+    written. Three existing tests still expect the restart of a calibration cut short after an
+    earlier pass and fail against it: host_calibrate_stop, host_calibrate_hold and the
+    reset_mid_calibration case of tb_capture.sv. They stay in as expected failures until they are
+    rewritten for the return. Whether the DELAYF needs more than the 3 cycles that the return
+    leaves between the rise of LOADN and the first MOVE has not been checked against the
+    technical note.
