@@ -173,7 +173,7 @@ RULES = [
     *handshake_rules("C13", r"u_host\.u_snapshot_a\.u_handshake", "clk_a", "clk_bus"),
     sync_rule("C13", r"u_host\.u_snapshot_a\.u_sync_reset", "clk_a", "clk_bus", "rst_a"),
     sync_rule("C13", r"u_host\.u_sync_b", "clk_b", "clk_bus",
-              r"rst_b|u_cap_b\.calibrated|u_cap_b\.cal_error"),
+              r"rst_b|u_cap_b\.calibrated|u_cap_b\.cal_error|u_cap_b\.cal_fallback"),
     sync_rule("C13", r"u_host\.u_sync_publish", "clk_sys", "clk_bus",
               r"u_host\.publish_toggle_sys|u_sys\.u_table\.host_buffer"),
     *handshake_rules("C13", r"u_host\.u_restarts", "clk_a", "clk_sys"),
