@@ -17,7 +17,8 @@ COVERAGE_DIR := $(RELEASE_BUILD)/coverage
 
 $(COVERAGE_DIR)/obj_s%/Vtb: $(TB_SOURCES) tb/tb_resets.svh tb/tb_startup.svh tb/qspi_host.sv
 	@mkdir -p $(COVERAGE_DIR)
-	$(TB_VERILATOR) --coverage-line -GSLOT_COUNT=$* --Mdir $(COVERAGE_DIR)/obj_s$* -o Vtb \
+	$(TB_VERILATOR) --coverage-line -GSLOT_COUNT=$(call tb_slots,$*) $(call tb_dwell,$*) \
+	    --Mdir $(COVERAGE_DIR)/obj_s$* -o Vtb \
 	    $(TB_SOURCES) > $(COVERAGE_DIR)/build_s$*.log 2>&1 \
 	    || (tail -40 $(COVERAGE_DIR)/build_s$*.log; exit 1)
 

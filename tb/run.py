@@ -2,16 +2,17 @@
 # run.py  Scenario runner for the top-level testbench
 # ----------------------------------------------------------------------------
 # Usage: python3 tb/run.py --set ci|full [--jobs N] [--cases DIR] [--build DIR]
-#                          [--coverage] [--timeout S] [--slot-counts] [scenario ...]
+#                          [--coverage] [--timeout S] [--models] [scenario ...]
 #
 # Each scenario of tests/cases/*.json in the set is expanded by
-# tb/scenario.py, simulated by build/tb/obj_s<slots>/Vtb and checked by
+# tb/scenario.py, simulated by build/tb/obj_<model>/Vtb and checked by
 # tb/check.py. A scenario with "expect_fail" is a known failure: it still
 # runs, a failure is reported as XFAIL and a pass as XPASS, which fails the
 # run so that the list is kept up to date. A simulation that does not end,
 # a run the checker cannot read and a failure outside the known failure's
-# listed checks are a FAIL all the same. --slot-counts only lists the slot
-# counts of the selected scenarios, one compiled model each.
+# listed checks are a FAIL all the same. --models only lists the compiled
+# models that the selected scenarios need: s<slots>, or s<slots>_d<dwell>
+# for a scenario that sets its own cal_dwell.
 
 import argparse
 import concurrent.futures
@@ -46,6 +47,13 @@ def load_cases(folder, selected_set, names):
     return cases
 
 
+def model_name(case):
+    name = f"s{int(case['slots'])}"
+    if "cal_dwell" in case:
+        name += f"_d{int(case['cal_dwell'])}"
+    return name
+
+
 def run_case(case, coverage=False, timeout=None):
     name = case["name"]
     folder = os.path.join(BUILD, name)
@@ -56,7 +64,7 @@ def run_case(case, coverage=False, timeout=None):
         for old in glob.glob(os.path.join(folder, "log", "*")):
             os.remove(old)
         scenario.build(case, folder)
-        binary = os.path.join(BUILD, f"obj_s{case['slots']}", "Vtb")
+        binary = os.path.join(BUILD, f"obj_{model_name(case)}", "Vtb")
         if not os.path.exists(binary):
             raise RuntimeError(f"no testbench model {binary}: build it with make")
         command = [binary, f"+scenario={folder}"]
@@ -113,7 +121,7 @@ def main():
     parser.add_argument("--build", default=BUILD)
     parser.add_argument("--coverage", action="store_true")
     parser.add_argument("--timeout", type=float)
-    parser.add_argument("--slot-counts", action="store_true")
+    parser.add_argument("--models", action="store_true")
     parser.add_argument("names", nargs="*")
     args = parser.parse_args()
     BUILD = os.path.abspath(args.build)
@@ -121,8 +129,8 @@ def main():
     cases = load_cases(args.cases, args.set, args.names)
     if not cases:
         raise SystemExit(f"no scenario in set {args.set}")
-    if args.slot_counts:
-        print(" ".join(str(slots) for slots in sorted({int(case["slots"]) for case in cases})))
+    if args.models:
+        print(" ".join(sorted({model_name(case) for case in cases})))
         return 0
     start = time.time()
     with concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs) as pool:

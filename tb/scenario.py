@@ -16,8 +16,10 @@
 #   host.json        the same operations with their checks, for tb/check.py
 #   triggers.txt     "stream arm_ps cycles length_ps" stops placed by tb_top.sv
 #
-# Scenario file (JSON). "slots" selects the compiled model (SLOT_COUNT_RESET)
-# and "set" is ci, full or gate (run by name only, as on the netlist). "clocks" gives ppm_a (stream A against the 30 MHz
+# Scenario file (JSON). "slots" selects the compiled model (SLOT_COUNT_RESET),
+# "cal_dwell" a model of its own with that CAL_DWELL in place of the
+# testbench's 8, and "set" is ci, full or gate (run by name only, as on the
+# netlist). "clocks" gives ppm_a (stream A against the 30 MHz
 # reference), phase_b_ns and the sinusoidal wander of B against A (wander_ppm
 # peak frequency offset, wander_period_us). "skew" draws every lane's skew
 # from +-frac_ps plus +-bits whole bits, and "lanes" sets a stream's lanes one
@@ -426,6 +428,9 @@ def build(case, out):
                          calibration_model.TAP_PS * calibration_model.TAPS)
         calibration[stream] = calibration_model.stream_results(skews[stream], zones[stream],
                                                                period, slack)
+        if calibration[stream]["outcome_open"]:
+            raise ValueError(f"stream {stream}: edge taps leave open whether the calibration "
+                             f"passes")
 
     # Clock stops, absolute ps
     stops = {"a": [], "b": []}

@@ -21,25 +21,30 @@ TB_SOURCES  := $(TB_PACKAGES) \
                tb/tb_top.sv
 
 # ==========================================================================
-# Verilator model, one per slot count
+# Verilator model, one per slot count and dwell
 # ==========================================================================
 # Every scenario with the same slot count shares one compiled model and is
 # chosen at run time with +scenario. Modules without a timescale get 1 ps.
+# A scenario that sets cal_dwell runs on a model of its own, obj_s<slots>_d<dwell>.
 TB_VERILATOR := $(VERILATOR) --binary --timing -j $(TB_BUILD_JOBS) \
                 --top-module tb_top -Itb --timescale 1ps/1ps \
                 -Wno-fatal -Wno-lint -Wno-style -Wno-ZERODLY -Wno-TIMESCALEMOD \
                 -GCAL_DWELL=$(TB_CAL_DWELL)
 
+tb_slots = $(firstword $(subst _d, ,$(1)))
+tb_dwell = $(if $(word 2,$(subst _d, ,$(1))),-GCAL_DWELL=$(word 2,$(subst _d, ,$(1))))
+
 $(TB_BUILD)/obj_s%/Vtb: $(TB_SOURCES) tb/tb_resets.svh tb/tb_startup.svh tb/qspi_host.sv
 	@mkdir -p $(TB_BUILD)
-	$(TB_VERILATOR) -GSLOT_COUNT=$* --Mdir $(TB_BUILD)/obj_s$* -o Vtb $(TB_SOURCES) \
-	    > $(TB_BUILD)/build_s$*.log 2>&1 || (tail -40 $(TB_BUILD)/build_s$*.log; exit 1)
+	$(TB_VERILATOR) -GSLOT_COUNT=$(call tb_slots,$*) $(call tb_dwell,$*) --Mdir $(TB_BUILD)/obj_s$* \
+	    -o Vtb $(TB_SOURCES) > $(TB_BUILD)/build_s$*.log 2>&1 \
+	    || (tail -40 $(TB_BUILD)/build_s$*.log; exit 1)
 
-# Models of the slot counts that the scenarios of set $(1) name, under $(2).
-# The list is read from the scenario files when the target runs.
+# Models that the scenarios of set $(1) name, under $(2). The list is read
+# from the scenario files when the target runs.
 define tb_models
-+slots="$$($(PYTHON) tb/run.py --set $(1) --slot-counts)"; \
-	$(MAKE) --no-print-directory $$(for count in $$slots; do echo $(2)/obj_s$$count/Vtb; done)
++models="$$($(PYTHON) tb/run.py --set $(1) --models)"; \
+	$(MAKE) --no-print-directory $$(for model in $$models; do echo $(2)/obj_$$model/Vtb; done)
 endef
 
 # ==========================================================================

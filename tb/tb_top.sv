@@ -14,7 +14,9 @@ module tb_top #(
   parameter int CAL_DWELL  = 8
 );
 
-  localparam int  MAX_SAMPLES = 1 << 22;
+  // Room for 35 ms of each stream, so that a calibration at the shipped
+  // dwell of 1024 cycles fits before the payload
+  localparam int  MAX_SAMPLES = 1 << 24;
   localparam int  MAX_STOPS   = 32;
   localparam real TWO_PI      = 6.283185307179586;
 
