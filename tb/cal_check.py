@@ -7,11 +7,13 @@ import math
 import calibration as C
 import host_map as H
 import host_check as HC
+from scenario import StreamTiming
 
 LATENCY_WORD  = 1.3e6    # a change in the stream's domain reaching the clk_bus copy
 LATENCY_RESET = 3 * 1e6 / 60     # the domain's reset to zero words, 3 clk_bus cycles
 REWRITE_PS    = 2.0e6    # a release of the domain or of clk_bus to every word rewritten
 CLK_A_PS      = 4e6 / 480
+PREFETCH      = 16 + 4 + 3   # words fetched ahead of the pins: FIFO, queue and read pipeline
 
 # Calibration states of a stream, as a timeline value
 ZERO    = "zero"
@@ -38,11 +40,12 @@ class CalibrationCheck:
             raise HC.CheckError("status.txt gives no single cal_dwell line")
         # No lane is judged before its 128 taps have dwelt
         self.first_lane_ps = C.TAPS * dwell[0] * CLK_A_PS
+        self.dwell = dwell[0]
         self.words_read = 0
         self.words_compared = 0
         self.words_running = 0
         self.words_reset = 0
-        self.words_unknown = 0
+        self.words_open = 0
         self.problem_lanes = {stream: [k for k, lane in enumerate(self.expected[stream]["lanes"])
                                        if lane["problems"]] for stream in self.expected}
 
@@ -131,7 +134,11 @@ class CalibrationCheck:
             offset = address - H.CAL_A_BASE
             stream = "ab"[offset // 64]
             value = sum(valid[4 * index + k][0] << (8 * k) for k in range(4))
-            yield stream, (offset % 64) // 4, value, valid[4 * index][1], valid[4 * index + 3][1]
+            # The back end fetches a word once the address is in and up to
+            # PREFETCH words before its first byte leaves the pins
+            first = max(transfer.address_done,
+                        valid[4 * index][1] - PREFETCH * 8 * transfer.op["period_ns"] * 1e3)
+            yield stream, (offset % 64) // 4, value, first, valid[4 * index + 3][1]
 
     def check_read(self, transfer, valid):
         if not hasattr(self, "lines"):
@@ -143,23 +150,22 @@ class CalibrationCheck:
             label = f"{name}: CAL_{stream.upper()}_LANE {lane} 0x{value:08x}"
             states = self.lines[stream].allowed(first - LATENCY_WORD, last)
 
-            # A lane left open by its settings is compared only where it must be zero
-            final = self.expected[stream]["words"][lane]
-            open_lane = lane in self.problem_lanes[stream]
+            # A lane with edge taps may end with any word that their verdicts give
+            finals = self.expected[stream]["lanes"][lane]["words"]
             allowed = []
             if ZERO in states or self.bus_reset_near(first - LATENCY_WORD, last):
                 allowed.append(("reset", {0}))
             if ENDED in states:
-                allowed.append(("ended", {final}))
+                allowed.append(("ended", set(finals)))
             for state in states:
                 if isinstance(state, tuple):
-                    allowed.append(("running", self.running_words(final, last - state[1])))
-            if open_lane and any(words != {0} for _, words in allowed):
-                self.words_unknown += 1
-                continue
+                    allowed.append(("running", set().union(*(self.running_words(final, last - state[1])
+                                                             for final in finals))))
             if any(value in words for _, words in allowed):
                 self.words_compared += 1
-                if [kind for kind, _ in allowed] == ["reset"]:
+                if len(finals) > 1 and any(words != {0} for _, words in allowed):
+                    self.words_open += 1
+                if value == 0 and "reset" in [kind for kind, _ in allowed]:
                     self.words_reset += 1
                 if [kind for kind, _ in allowed] == ["running"]:
                     self.words_running += 1
@@ -167,7 +173,7 @@ class CalibrationCheck:
                 continue
             kinds = " or ".join(kind for kind, _ in allowed)
             self.fail(f"{label} does not fit the calibration {kinds} "
-                      f"({self.describe(value, final)})")
+                      f"({self.describe(value, finals[0])})")
         for stream, words in running.items():
             self.check_order(name, stream, words)
             if words:
@@ -207,11 +213,53 @@ class CalibrationCheck:
         return "read/final: " + ", ".join(fields) if fields else "equal to the final word"
 
     # ------------------------------------------------------------------------
+    # Calibration time
+    # ------------------------------------------------------------------------
+    def check_time(self):
+        # Stream clock cycles from the engine's load to calibrated or
+        # cal_error, against the count of its steps for the lane settings
+        control = self.main.logs.control
+        timed = 0
+        for stream in "ab":
+            info = self.main.expect["streams"][stream]
+            clock = StreamTiming(info["bit_start"], info["bit_period"], info["wander_amp"],
+                                 info["wander_len"])
+            loads = [float(c[0]) for c in control if c[1] == f"cal_load_{stream}"]
+            resets = self.host.resets[f"rst_{stream}"].rises()
+            lanes = self.expected[stream]["lanes"]
+            if any(len(lane["words"]) > 1 for lane in lanes):
+                self.fail(f"stream {stream.upper()}: edge taps leave the calibration time open")
+                continue
+            counted = C.calibration_cycles(lanes, self.dwell)
+            bound = C.calibration_bound(self.dwell)
+            for end in self.ends(stream):
+                start = [t for t in loads if t < end]
+                if not start or any(start[-1] < t < end for t in resets):
+                    continue
+                # The engine spends one idle cycle before its load
+                cycles = round((clock.index_at(end) - clock.index_at(start[-1])) / 4) + 1
+                period = 4 * info["bit_period"]
+                timed += 1
+                self.note(f"stream {stream.upper()}: calibration of {cycles:,} cycles "
+                          f"({cycles * period / 1e9:.3f} ms at {1e6 / period:.3f} MHz), counted "
+                          f"{counted:,} for the lane settings, bound {bound:,} at CAL_DWELL "
+                          f"{self.dwell}")
+                if cycles != counted:
+                    self.fail(f"stream {stream.upper()}: calibration took {cycles:,} cycles, the "
+                              f"lane settings give {counted:,}")
+                if cycles > bound:
+                    self.fail(f"stream {stream.upper()}: calibration took {cycles:,} cycles, more "
+                              f"than the bound of {bound:,}")
+        if not timed:
+            self.fail("no calibration ran from its load to its end without a reset")
+
+    # ------------------------------------------------------------------------
     def summary(self):
         for stream in self.expected:
             if self.problem_lanes[stream]:
-                self.note(f"stream {stream.upper()}: lanes {self.problem_lanes[stream]} not "
-                          f"compared, a tap lies on the edge of the eye or two runs tie")
+                self.note(f"stream {stream.upper()}: lanes {self.problem_lanes[stream]} have taps "
+                          f"on the edge of the eye and are compared with each word their "
+                          f"verdicts give")
         if self.main.checks.get("calibration_results"):
             for stream in self.expected:
                 if self.problem_lanes[stream]:
@@ -222,5 +270,6 @@ class CalibrationCheck:
                 self.fail("no calibration result word was compared")
         if self.words_read:
             self.note(f"calibration results: {self.words_read} words read, {self.words_compared} "
-                      f"compared ({self.words_running} while a calibration ran, "
-                      f"{self.words_reset} in or after a reset), {self.words_unknown} not compared")
+                      f"equal to an expected word ({self.words_running} while a calibration ran, "
+                      f"{self.words_reset} zero in or after a reset, {self.words_open} of lanes with "
+                      f"edge taps)")

@@ -249,7 +249,7 @@ class Checker:
         for stream, got in taps.items():
             lanes = self.expect["calibration"][stream]["lanes"]
             wrong = [(k, got[k], lane["tap"]) for k, lane in enumerate(lanes)
-                     if not lane["problems"] and got[k] != lane["tap"]]
+                     if got[k] not in {outcome["tap"] for outcome in lane["outcomes"]}]
             if len(got) != 16:
                 self.fail(f"stream {stream.upper()}: {len(got)} DELAYF settings logged")
             elif wrong:
@@ -258,7 +258,8 @@ class Checker:
                           f"the lane settings, {listed}")
             else:
                 self.note(f"stream {stream.upper()}: DELAYF settings equal the lane settings' "
-                          f"centres ({sum(not lane['problems'] for lane in lanes)} lanes)")
+                          f"centres ({sum(not lane['problems'] for lane in lanes)} lanes, "
+                          f"{sum(bool(lane['problems']) for lane in lanes)} with edge taps)")
 
     # ------------------------------------------------------------------------
     # Segments between clk_a resets
@@ -1800,7 +1801,9 @@ class Checker:
 
         for name, step in [("hold_timing", self.host_checker.check_hold_timing),
                            ("startup_holds", self.host_checker.check_startup_holds),
-                           ("calibration_holds", self.host_checker.check_calibration_holds)]:
+                           ("calibration_holds", self.host_checker.check_calibration_holds),
+                           ("calibration_time", self.host_checker.calibration.check_time),
+                           ("calibration_requests", self.host_checker.check_calibration_requests)]:
             if self.checks.get(name):
                 self.stage = name
                 step()

@@ -731,6 +731,78 @@ class HostChecker:
                           f"{reference / 1e6:.3f} us")
 
     # ------------------------------------------------------------------------
+    # The host's check of a calibration request (interface, section 4.9)
+    # ------------------------------------------------------------------------
+    def check_calibration_requests(self):
+        # The host waits 2 us from the rise of CS_n, reads STATUS until the
+        # stream's ready bit is set, then WRITES_REFUSED. Calibrated or
+        # cal_error still set, or a refusal counted, means the request was
+        # lost. The verdict must be the one the scenario sets, and it must
+        # agree with what the stream did.
+        reads = [t for t in self.log.transfers if t.kind == H.KIND_READ and t.ready == H.READY
+                 and hasattr(t, "registers")]
+        for case in self.main.checks["calibration_requests"]:
+            stream, label = case["stream"], case["request"]
+            s = "ab".index(stream)
+            ops = [op for op in self.log.ops if op.get("label") == label]
+            transfer = self.log.final(ops[0]) if ops else None
+            if transfer is None or not transfer.complete_write:
+                self.fail(f"{label}: no complete CONTROL write")
+                continue
+            cs_rise = transfer.end
+            status = [t for t in reads if "STATUS" in t.registers and
+                      t.address_done >= cs_rise + 2e6 and
+                      t.registers["STATUS"] >> (1 + s) & 1]
+            before = [t for t in reads if "WRITES_REFUSED" in t.registers and t.end < transfer.start]
+            if not status or not before:
+                self.fail(f"{label}: no STATUS read with ready_{stream} set after the 2 us wait, "
+                          f"or no WRITES_REFUSED read before the request")
+                continue
+            decision = status[0]
+            after = [t for t in reads if "WRITES_REFUSED" in t.registers and
+                     t.start >= decision.start]
+            if not after:
+                self.fail(f"{label}: no WRITES_REFUSED read after {self.label(decision)}")
+                continue
+            value = decision.registers["STATUS"]
+            flags = (value >> (5 + s) & 1, value >> (7 + s) & 1)
+            refused = (after[0].registers["WRITES_REFUSED"] -
+                       before[-1].registers["WRITES_REFUSED"]) & 0xFFFF
+            verdict = "lost" if any(flags) or refused else "taken"
+            self.note(f"{label}: {self.label(decision)} {(decision.address_done - cs_rise) / 1e3:.0f} "
+                      f"ns after CS_n rose reads STATUS 0x{value:04x}, WRITES_REFUSED +{refused}, "
+                      f"so the host takes the request as {verdict}")
+            if verdict != case["fate"]:
+                self.fail(f"{label}: the host's check finds the request {verdict}, the scenario "
+                          f"expects it {case['fate']}")
+
+            # What the stream did
+            falls = [t for t in self.calibrated[stream].falls() + self.cal_error[stream].falls()
+                     if transfer.last_rise <= t <= decision.end]
+            if case["fate"] == "lost" and falls:
+                self.fail(f"{label}: calibrated or cal_error of stream {stream.upper()} fell at "
+                          f"{falls[0] / 1e6:.4f} us, so the request was performed")
+            if case["fate"] == "taken" and not falls:
+                self.fail(f"{label}: calibrated and cal_error of stream {stream.upper()} did not "
+                          f"fall before {self.label(decision)}")
+
+            # A request written while the clock is stopped, before the loss is seen
+            if case.get("stopped"):
+                toggle = transfer.last_rise
+                stops = [(begin, end) for begin, end in self.main.expect["streams"][stream]["stops"]
+                         if begin <= toggle < end]
+                resets = [t for t in self.resets[f"rst_{stream}"].rises()
+                          if stops and t >= stops[0][0]]
+                if not stops or not resets or toggle >= resets[0]:
+                    self.fail(f"{label}: the eighth data nibble at {toggle / 1e6:.4f} us does not "
+                              f"fall between a stop of clock {stream.upper()} and the reset of its "
+                              f"domain")
+                else:
+                    self.note(f"{label}: written {(toggle - stops[0][0]) / 1e3:.0f} ns after clock "
+                              f"{stream.upper()} stopped and {(resets[0] - toggle) / 1e3:.0f} ns "
+                              f"before its domain's reset")
+
+    # ------------------------------------------------------------------------
     # Stream holds and clock returns
     # ------------------------------------------------------------------------
     def stream_holds(self, bit):
