@@ -420,6 +420,19 @@ DR-51 A calibration request that reached the       low      A request also lower
       stepping began its own sweep at setting 1
       and was left one tap below the centre of its
       run.
+DR-56 The calibration result block left cases      low      None needed in the RTL. Each case reads  cal_results_eyes,
+      untested. The testbench refused tied widest           as Sweep Detector Interface, sections    cal_results_stops,
+      runs and lanes with taps on the eye's edge,           2.2, 4.9 and 5, states. The eye model    calibration_time_full (full
+      so 17 of the 48 words of drawn lanes read in          keeps the lowest run_start of tied runs  set), host_calibrate_restart,
+      two scenarios were not compared, and no               and gives an edge-tap lane every word    host_map_edges
+      scenario had two eyes in one sweep, skews at          its edge taps allow. The checker judges
+      -7 and +6 bits, a request lost to a clock             a word from the earliest instant the
+      stop before the loss is seen, reads across a          register bus can fetch it, up to 23
+      clock stop or a clk_bus reset, or CAL_DWELL           words ahead of the pins.
+      1024. The checker also judged a word at its
+      pins, so a word fetched before stream B's
+      calibration ended and read 2.7 us after it
+      failed.
 CR-1  Two eyes 83 taps apart both fit the sweep of medium   The assumed skew at the pins is narrowed Not covered. cal_results_pass
       1.52 bit periods, and each lane takes its             to -7 to +6 bit periods, which keeps one has skews of -3 to +3 bits and
       own widest run. Lane 0 takes the eye at tap           bit in hand on each side (Sweep Detector cal_results_lane_fail one of 10.

@@ -822,9 +822,11 @@ failed
 ========================================== ======= ========== ======= ===== =====================
 
 The scenarios cal_results_pass and cal_results_lane_fail read the words during the tap sweeps,
-during the alignment and after the end, with passing and failing lanes. host_calibrate_restart
-reads them after a request that follows a completed calibration, and host_map_edges reads the
-block at the end of a burst.
+during the alignment and after the end, with passing and failing lanes. cal_results_eyes does the
+same with two eyes in one sweep on every lane with a transition zone, tied widest runs on eleven
+lanes and skews near -7 and +6 bits that use the extra bit of section 2.2 (delays 15 and 0).
+host_calibrate_restart reads them after a request that follows a completed calibration, and
+host_map_edges reads the block at the end of a burst.
 
 The words are kept in the capture's own clock domain and copied into a LUT RAM on ``clk_bus``
 (*Sweep Detector Specification*, section 2.2, row C18). The copy takes the 16 lanes of a stream in
@@ -873,8 +875,11 @@ stream's domain released                          each word 0 until it has been 
                                                   1.23 us after the reset in simulation
 ================================================= ==============================================
 
-cal_results_lane_fail reads the block during and after a reset of the stream A domain. No scenario
-reads it across a ``clk_bus`` reset or while a clock is stopped.
+cal_results_lane_fail reads the block during and after a reset of the stream A domain.
+cal_results_stops reads it as clock A stops, during the stop, right after the stream's release,
+during and right after a ``clk_bus`` reset, and again once every word is rewritten. It also writes
+a request 40 ns after clock A stops, which is dropped without a count, and the host's check above
+finds it lost once ready_a is set again.
 
 5 Where Requests Meet
 =====================

@@ -242,23 +242,26 @@ Each scenario is a file in ``tests/cases/``, named in the table without its exte
 testbench's stimulus generator expands it, Verilator runs it, and the checker compares the log
 with the model. It also times every beam-select burst from the last chip at the pins, every table
 entry against the next detection, and the resume after a clock stop. The scenarios are given in
-the following table. The ci set holds 40 scenarios, and dr2_alternating among them is an
+the following table. The ci set holds 42 scenarios, and dr2_alternating among them is an
 expected failure (DR-2).
 
 A scenario can set each lane's skew in whole bits and picoseconds and a transition zone around
 every change of the lane's value, in which the lane changes at least every 190 ps. The zone
 closes the lane's eye by its width. From these settings alone the testbench computes the word
 that each lane's calibration result must read, with the DELAYF step of 25 ps and the setup and
-hold window of 100 ps each of the simulation models. It refuses a setting that puts a tap within
-2 ps of the eye's edge (more where clock B wanders), or that gives two widest runs of one length,
-because the simulation or the interface then leaves the result open. Every read of the
-calibration result block in any scenario is checked against these words: the final word once the
-calibration has ended, and while one runs zero, the eye fields with swept, or these with the
-alignment fields, with the lanes swept in turn and aligned only after the last sweep, and every
-word zero less than 128 dwells after a clear. A word may read its previous state for 1.3 us after
-a change and reads zero while its stream's domain is in reset and for 2 us after that or after a
-clk_bus reset (Sweep Detector Interface, section 4.9). Lanes of drawn skews that the testbench
-refuses are not compared.
+hold window of 100 ps each of the simulation models. Of two or more widest runs of one length it
+takes the one with the lowest run_start. A tap within 2 ps of the eye's edge (more where clock B
+wanders) can be judged either way in simulation, so such a lane gets every word that the verdicts
+of its edge taps allow, combined with every outcome of lane 0. A scenario whose lanes are all set
+one by one must give a single word per lane, and settings that leave open whether the calibration
+passes are refused. Every read of the calibration result block in any scenario is checked against
+these words: the final word once the calibration has ended, and while one runs zero, the eye
+fields with swept, or these with the alignment fields, with the lanes swept in turn and aligned
+only after the last sweep, and every word zero less than 128 dwells after a clear. A word is
+judged from the earliest instant at which the register bus can fetch it, up to 23 words before
+its first byte reaches the pins. It may read its previous state for 1.3 us after a change, and it
+reads zero while its stream's domain is in reset and for 2 us after that or after a clk_bus reset
+(Sweep Detector Interface, section 4.9).
 
 ===== ============================== ======================================================== =============
 ID    Test                           What it shows                                            State
@@ -578,6 +581,55 @@ T-S34 cal_results_lane_fail          Stream A lane 6 with an eye of 23 taps and 
                                      restarts the calibration from lane 0, while stream B
                                      goes on. Sample, record, table and beam-select checks
                                      are not run, because neither stream has samples.
+T-S38 cal_results_eyes               Tied widest runs: on eleven lanes with transition zones  exists
+                                     two whole eyes one bit apart are of one length, and
+                                     every such lane reads the run with the lowest run_start
+                                     and its tap, also stream B lane 0, whose choice sets the
+                                     delays of every other lane (Sweep Detector Interface,
+                                     section 2.2, design review CR-7).
+T-S39 cal_results_eyes               Two eyes in one sweep and skews at the ends of the       exists
+                                     assumed range. Stream A lane 0 takes its second eye, one
+                                     tap longer, and lane 1, 6.96 bits early, its first, so
+                                     lane 1 matches at delay 15. Stream B lanes 1 and 4, 5.99
+                                     and 5.95 bits late, take their second eye against lane
+                                     0's first and match at delay 0. Every word read during
+                                     and after the calibration equals the lane settings'
+                                     word, and the sweep that follows matches the model on
+                                     both streams (design review CR-1).
+T-S40 cal_results_eyes               The engine cycles from the load of a calibration to      exists
+                                     calibrated, in each stream's own clock, equal the count
+                                     of its steps for the lane settings (64,573 and 64,076 at
+                                     the testbench's CAL_DWELL of 8) and stay within the
+                                     bound of 69,495 for that dwell.
+T-S41 cal_results_stops              A request for stream A written 40 ns after clock A       exists
+                                     stops, before the loss is seen, is performed without a
+                                     count and dropped. The host's check of Sweep Detector
+                                     Interface, section 4.9, finds calibrated_a still set
+                                     once ready_a is back and WRITES_REFUSED unchanged, so
+                                     the request is lost, and the repeated request is found
+                                     taken. The words and calibrated_a are kept through the
+                                     lost request (design review CR-2).
+T-S42 cal_results_stops              Reads of the result block as clock A stops (the last     exists
+                                     values), during the stop (stream A zero, stream B
+                                     kept), right after the release (stream A zero until
+                                     rewritten) and 8 us later (the words kept through the
+                                     reset outside a calibration).
+T-S43 cal_results_stops              Reads of the result block during a 0.5 us clk_bus reset  exists
+                                     (answered not ready and repeated), right after it
+                                     (words zero until rewritten) and 7 us later (every
+                                     word final again).
+T-S44 host_calibrate_restart,        Lanes of drawn skews with taps on the eye's edge are     exists
+      host_map_edges                 compared with each word that the verdicts of those taps
+                                     allow, with every outcome of lane 0, so all 40 and 8
+                                     words read are compared.
+T-S45 calibration_time_full          One power-on calibration of each stream at the shipped   exists, full
+                                     CAL_DWELL of 1024 on the lane settings of                set
+                                     cal_results_eyes: the cycles from load to calibrated
+                                     equal the count for those lanes and stay within the
+                                     2,394,103 cycles of Sweep Detector Interface, section
+                                     2.2, the words read during the alignment and after the
+                                     end equal the lane settings' words, and a sweep then
+                                     matches the model.
 ===== ============================== ======================================================== =============
 
 4 Resets
