@@ -823,7 +823,7 @@ failed
 
 The scenarios cal_results_pass and cal_results_lane_fail read the words during the tap sweeps,
 during the alignment and after the end, with passing and failing lanes. cal_results_eyes does the
-same with two eyes in one sweep on every lane with a transition zone, tied widest runs on eleven
+same with two eyes in one sweep on every lane with a transition zone, tied widest runs on six
 lanes and skews near -7 and +6 bits that use the extra bit of section 2.2 (delays 15 and 0).
 host_calibrate_restart reads them after a request that follows a completed calibration, and
 host_map_edges reads the block at the end of a burst.

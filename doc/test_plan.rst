@@ -581,10 +581,10 @@ T-S34 cal_results_lane_fail          Stream A lane 6 with an eye of 23 taps and 
                                      restarts the calibration from lane 0, while stream B
                                      goes on. Sample, record, table and beam-select checks
                                      are not run, because neither stream has samples.
-T-S38 cal_results_eyes               Tied widest runs: on eleven lanes with transition zones  exists
-                                     two whole eyes one bit apart are of one length, and
-                                     every such lane reads the run with the lowest run_start
-                                     and its tap, also stream B lane 0, whose choice sets the
+T-S38 cal_results_eyes               Tied widest runs: on six lanes with transition zones     exists
+                                     two eyes one bit apart are of one length, and every
+                                     such lane reads the run with the lowest run_start and
+                                     its tap, also stream B lane 0, whose choice sets the
                                      delays of every other lane (Sweep Detector Interface,
                                      section 2.2, design review CR-7).
 T-S39 cal_results_eyes               Two eyes in one sweep and skews at the ends of the       exists
@@ -598,7 +598,7 @@ T-S39 cal_results_eyes               Two eyes in one sweep and skews at the ends
                                      both streams (design review CR-1).
 T-S40 cal_results_eyes               The engine cycles from the load of a calibration to      exists
                                      calibrated, in each stream's own clock, equal the count
-                                     of its steps for the lane settings (64,573 and 64,076 at
+                                     of its steps for the lane settings (63,802 and 63,546 at
                                      the testbench's CAL_DWELL of 8) and stay within the
                                      bound of 69,495 for that dwell.
 T-S41 cal_results_stops              A request for stream A written 40 ns after clock A       exists
@@ -623,13 +623,13 @@ T-S44 host_calibrate_restart,        Lanes of drawn skews with taps on the eye's
                                      allow, with every outcome of lane 0, so all 40 and 8
                                      words read are compared.
 T-S45 calibration_time_full          One power-on calibration of each stream at the shipped   exists, full
-                                     CAL_DWELL of 1024 on the lane settings of                set
-                                     cal_results_eyes: the cycles from load to calibrated
-                                     equal the count for those lanes and stay within the
-                                     2,394,103 cycles of Sweep Detector Interface, section
-                                     2.2, the words read during the alignment and after the
-                                     end equal the lane settings' words, and a sweep then
-                                     matches the model.
+                                     CAL_DWELL of 1024, on lanes with two eyes in one sweep   set
+                                     and skews near -7 and +6 bits: the cycles from load to
+                                     calibrated equal the count for those lanes and stay
+                                     within the 2,394,103 cycles of Sweep Detector
+                                     Interface, section 2.2, the words read during the
+                                     alignment and after the end equal the lane settings'
+                                     words, and a sweep then matches the model.
 ===== ============================== ======================================================== =============
 
 4 Resets
