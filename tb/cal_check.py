@@ -14,6 +14,8 @@ LATENCY_RESET = 3 * 1e6 / 60     # the domain's reset to zero words, 3 clk_bus c
 REWRITE_PS    = 2.0e6    # a release of the domain or of clk_bus to every word rewritten
 CLK_A_PS      = 4e6 / 480
 PREFETCH      = 16 + 4 + 3   # words fetched ahead of the pins: FIFO, queue and read pipeline
+BUS_PS        = 1e6 / 60
+FETCH_CYCLES  = 8            # address in to the first word fetched: 6 counted and 2 of margin
 
 # Calibration states of a stream, as a timeline value
 ZERO    = "zero"
@@ -135,10 +137,15 @@ class CalibrationCheck:
             stream = "ab"[offset // 64]
             value = sum(valid[4 * index + k][0] << (8 * k) for k in range(4))
             # The back end fetches a word once the address is in and up to
-            # PREFETCH words before its first byte leaves the pins
+            # PREFETCH words before its first byte leaves the pins. It fills
+            # the empty FIFO at one word per clk_bus cycle, so each of the
+            # first 16 words is fetched within a few cycles of the address.
             first = max(transfer.address_done,
                         valid[4 * index][1] - PREFETCH * 8 * transfer.op["period_ns"] * 1e3)
-            yield stream, (offset % 64) // 4, value, first, valid[4 * index + 3][1]
+            last = valid[4 * index + 3][1]
+            if index < 16:
+                last = min(last, transfer.address_done + (FETCH_CYCLES + index) * BUS_PS)
+            yield stream, (offset % 64) // 4, value, first, last
 
     def check_read(self, transfer, valid):
         if not hasattr(self, "lines"):
@@ -148,12 +155,12 @@ class CalibrationCheck:
         for stream, lane, value, first, last in self.words_of(transfer, valid):
             self.words_read += 1
             label = f"{name}: CAL_{stream.upper()}_LANE {lane} 0x{value:08x}"
-            states = self.lines[stream].allowed(first - LATENCY_WORD, last)
+            states = self.lines[stream].allowed(first, last)
 
             # A lane with edge taps may end with any word that their verdicts give
             finals = self.expected[stream]["lanes"][lane]["words"]
             allowed = []
-            if ZERO in states or self.bus_reset_near(first - LATENCY_WORD, last):
+            if ZERO in states or self.bus_reset_near(first, last):
                 allowed.append(("reset", {0}))
             if ENDED in states:
                 allowed.append(("ended", set(finals)))
