@@ -2769,5 +2769,6 @@ The following points are not met or not yet shown. Each is also in the design re
 - Each lane takes its own widest run, and the sweep of 1.52 bit periods can hold two eyes, so the
   alignment can see a lane one bit beyond its skew at the pins. The assumed pin skew is therefore
   limited to -7 to +6 bit periods, one bit narrower on each side than the 16 delay settings.
-  Taking for lanes 1 to 15 the run nearest lane 0's tap is not built, and no scenario has two eyes
-  in one sweep or a skew at the ends of that range (CR-1).
+  Taking for lanes 1 to 15 the run nearest lane 0's tap is not built. The scenario
+  cal_results_eyes has two eyes in one sweep and skews near both ends of the range, where a lane
+  that takes the eye one bit away matches at delay 15 or 0 and passes (CR-1, DR-56).
