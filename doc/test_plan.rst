@@ -630,6 +630,48 @@ T-S45 calibration_time_full          One power-on calibration of each stream at 
                                      Interface, section 2.2, the words read during the
                                      alignment and after the end equal the lane settings'
                                      words, and a sweep then matches the model.
+T-S47 host_calibrate_fallback_a,     With CAL_DWELL 8 each stream passes its power-on         planned
+      host_calibrate_fallback_b,     calibration, and the host then requests a calibration.
+      host_calibrate_fallback_hold   In host_calibrate_fallback_a clock A stops for 3 us
+                                     about 32 us into it, and the radio ends its training at
+                                     the stop and sends a sweep after the return. Capture
+                                     must resume within 10 us of the return and not before
+                                     the 418 clk_a cycles of the return after the release,
+                                     every DELAYF setting must equal the power-on result, and
+                                     the words after the return must match the sent stream
+                                     and the model bit for bit. STATUS must read cal_fallback
+                                     1 from the release on and calibrated 1 only after the
+                                     return, the result words must read the power-on result
+                                     with done set, and a second request must pass and clear
+                                     cal_fallback (Sweep Detector Interface, section 2.4).
+                                     host_calibrate_fallback_b does the same for stream B,
+                                     with a second stop 1 us into the return and a request
+                                     during a later return. host_calibrate_fallback_hold cuts
+                                     the request of each stream short with a 3 us SOFT_RESET
+                                     hold. The capture unit testbench (T-U4) adds
+                                     fallback_taps (every lane at its saved tap, also after a
+                                     MOVE pulse cut by the stop), fallback_cut (a reset
+                                     during the return), fallback_request (a request during
+                                     the return), fallback_after_failure (a pass, a failed
+                                     request, then a request cut short, which returns to the
+                                     first pass) and no_pass_restart (a request after a
+                                     failed power-on calibration, cut short, which restarts
+                                     from lane 0). In fallback_taps the first return after
+                                     power-on must set lanes 13 to 15 to their saved taps
+                                     too, and every MOVE pulse must rise at least 3 cycles
+                                     after LOADN. The host of the scenarios follows the steps
+                                     of Sweep Detector Interface, section 4.9, so a read that
+                                     shows cal_fallback must not repeat the request, and the
+                                     wait must end on calibrated and then on done in all 16
+                                     words, 5.18 us after the release.
+                                     host_calibrate_fallback_hold adds a hold during which
+                                     clock A stops and returns, and capture must resume
+                                     within 4.4 us of the write that lifts it.
+                                     host_calibrate_stop and host_calibrate_hold (T-S29) and
+                                     the unit case reset_mid_calibration (T-U4) still expect
+                                     the restart and must be rewritten for the return. The
+                                     resume check must fail on a return shortened by one step
+                                     slot.
 ===== ============================== ======================================================== =============
 
 4 Resets
@@ -717,7 +759,10 @@ T-F6  I/O timing                       Every budget of the specification's secti
                                        unparsed figure, a missing SDF, a path it cannot trace
                                        and a worst pin path of the report that it does not
                                        match fail, and so does an acceptance of 4 taps (DR-29,
-                                       DR-30).
+                                       DR-30). Every timing database figure is compared with
+                                       the installed Project Trellis database, and a figure
+                                       that differs, a missing arc or database and another
+                                       speed grade fail (DR-53).
 T-F7  Pack (make pack, make bit)       The design packs for the device and ecppack writes a     exists
                                        bitstream, which is not committed.
 T-F8  I/O primitive models             The project's behavioural models of the ECP5 I/O         exists
