@@ -50,5 +50,14 @@ plant request_keeps_step \
       pulse          <= '0;
     end" \
   "    end"
+plant return_short_slot \
+  "          if (step == LAST_TAP) state <= RETURN_SETTLE;" \
+  "          if (step == LAST_TAP - 7'd1) state <= RETURN_SETTLE;"
+plant request_keeps_fallback \
+  "      cal_fallback   <= 1'b0;
+      return_pending <= 1'b0;
+      state          <= IDLE;" \
+  "      return_pending <= 1'b0;
+      state          <= IDLE;"
 
 exit $status

@@ -108,7 +108,7 @@ module tb_capture;
   logic [15:0] delay_move, delay_direction, delay_cflag;
   logic        rst = 1'b1, rst_por = 1'b1, cal_start = 1'b0;
   logic [63:0] words;
-  logic        valid, calibrated, cal_error;
+  logic        valid, calibrated, cal_error, cal_fallback;
   logic [3:0]  result_lane = '0, result_index;
   logic [31:0] result_word;
 
@@ -119,7 +119,7 @@ module tb_capture;
 
   capture #(.CAL_DWELL(CAL_DWELL)) u_cap (
     .clk (sclk), .rst, .rst_por, .raw, .delay_loadn, .delay_move, .delay_direction,
-    .delay_cflag, .cal_start, .words, .valid, .calibrated, .cal_error,
+    .delay_cflag, .cal_start, .words, .valid, .calibrated, .cal_error, .cal_fallback,
     .result_lane, .result_index, .result_word
   );
 
@@ -373,8 +373,8 @@ module tb_capture;
     @(posedge sclk) cal_start <= 1'b1;
     @(posedge sclk) cal_start <= 1'b0;
     @(posedge sclk);
-    if (valid || calibrated || cal_error)
-      fail("cal_start left valid, calibrated or cal_error set");
+    if (valid || calibrated || cal_error || cal_fallback)
+      fail("cal_start left valid, calibrated, cal_error or cal_fallback set");
   endtask
 
   // calibrated and cal_error feed STATUS bits 5 and 7 for stream A and bits
@@ -506,6 +506,161 @@ module tb_capture;
     check_results(what);
   endtask
 
+  // ==========================================================================
+  // Return to the last passing calibration
+  // ==========================================================================
+  localparam int RETURN_CYCLES = 418;
+  localparam int RESUME_CYCLES = 8;
+  localparam int LEAD_CYCLES   = 3;
+
+  int          pass_tap  [LANES];
+  logic [3:0]  pass_sel  [LANES];
+  logic [31:0] pass_word [LANES];
+
+  // Edges of LOADN, MOVE, the reset copy and the outputs, by cycle
+  longint      cycle = 0;
+  longint      loadn_rise = 0, release_cycle = 0, calibrated_cycle = 0, valid_cycle = 0;
+  logic        loadn_was = 1'b1, rst_local_was = 1'b1, calibrated_was = 1'b0, valid_was = 1'b0;
+  logic [15:0] move_was = '0;
+
+  always @(negedge sclk) begin
+    cycle++;
+    if (delay_loadn && !loadn_was) loadn_rise = cycle;
+    if ((delay_move & ~move_was) != '0 && delay_loadn && cycle - loadn_rise < LEAD_CYCLES)
+      fail($sformatf("MOVE %h rose %0d cycles after LOADN", delay_move & ~move_was,
+                     cycle - loadn_rise));
+    if (!u_cap.rst_local && rst_local_was) release_cycle = cycle;
+    if (calibrated && !calibrated_was) calibrated_cycle = cycle;
+    if (valid && !valid_was) valid_cycle = cycle;
+    loadn_was      = delay_loadn;
+    move_was       = delay_move;
+    rst_local_was  = u_cap.rst_local;
+    calibrated_was = calibrated;
+    valid_was      = valid;
+  end
+
+  task automatic save_pass(input string what);
+    if (!calibrated || cal_error || cal_fallback)
+      fail($sformatf("%s: no pass to keep, calibrated %0d cal_error %0d cal_fallback %0d", what,
+                     calibrated, cal_error, cal_fallback));
+    for (int k = 0; k < LANES; k++) begin
+      pass_tap[k] = tap_of(k);
+      pass_sel[k] = u_cap.lane_sel[k];
+      read_result(k, pass_word[k]);
+    end
+  endtask
+
+  // A SOFT_RESET hold as the reset controller gives it, or a clock stop
+  task automatic cut(input bit stop);
+    if (stop) begin
+      clock_stop_and_restart(3_000_000);
+    end else begin
+      rst = 1'b1;
+      wait_cycles(10);
+      rst = 1'b0;
+    end
+  endtask
+
+  // The pins carry samples from the release on, since the return needs no
+  // training. The lanes must reach the saved pass RETURN_CYCLES after the
+  // reset copy falls and the stream must then follow the pins bit for bit.
+  task automatic check_return(input string what);
+    logic [31:0] word;
+    data_from = bit_now;
+    @(negedge sclk);
+    if (!cal_fallback || calibrated || cal_error)
+      fail($sformatf("%s: cal_fallback %0d calibrated %0d cal_error %0d at the release", what,
+                     cal_fallback, calibrated, cal_error));
+    for (int k = 0; k < LANES; k++) begin
+      read_result(k, word);
+      if (word != '0) fail($sformatf("%s: lane %0d word %h during the return", what, k, word));
+    end
+    fork
+      wait (calibrated || cal_error);
+      wait_cycles(4 * RETURN_CYCLES);
+    join_any
+    disable fork;
+    wait_cycles(2 * RESUME_CYCLES);
+    $display("%0t: %s: calibrated %0d cycles after the release, valid %0d after that", $time,
+             what, calibrated_cycle - release_cycle, valid_cycle - calibrated_cycle);
+    if (!calibrated || cal_error || !cal_fallback)
+      fail($sformatf("%s: calibrated %0d cal_error %0d cal_fallback %0d after the return", what,
+                     calibrated, cal_error, cal_fallback));
+    else if (calibrated_cycle - release_cycle != RETURN_CYCLES)
+      fail($sformatf("%s: return took %0d cycles, not %0d", what,
+                     calibrated_cycle - release_cycle, RETURN_CYCLES));
+    else if (valid_cycle - calibrated_cycle != RESUME_CYCLES)
+      fail($sformatf("%s: valid %0d cycles after calibrated, not %0d", what,
+                     valid_cycle - calibrated_cycle, RESUME_CYCLES));
+
+    for (int k = 0; k < LANES; k++) begin
+      if (tap_of(k) != pass_tap[k] || u_cap.lane_sel[k] != pass_sel[k])
+        fail($sformatf("%s: lane %0d at tap %0d delay %0d, the pass left %0d and %0d", what, k,
+                       tap_of(k), u_cap.lane_sel[k], pass_tap[k], pass_sel[k]));
+      read_result(k, word);
+      if (word != pass_word[k])
+        fail($sformatf("%s: lane %0d word %h, the pass read %h", what, k, word, pass_word[k]));
+    end
+    check_data(what, 3000);
+  endtask
+
+  // A requested calibration cut at a point: 0 two cycles after the request,
+  // 1 on a MOVE rise in the sweep of lane 3, 2 once lane 2 is aligned
+  task automatic cut_requested(input string what, input int point, input bit stop);
+    int period;
+    request_calibration();
+    case (point)
+      0: wait_cycles(2);
+      1: begin
+        wait (u_cap.lane == 4'd3);
+        wait_step(what, 3, 1'b0, period);
+        if (!delay_move[3]) fail({what, ": MOVE low at the cut"});
+      end
+      default: wait (u_cap.align_done[2]);
+    endcase
+    cut(stop);
+    check_return(what);
+  endtask
+
+  // Lane 3 swept, so that the calibration is in the sweep of lane 4
+  task automatic wait_lane_3(input string what);
+    logic [31:0] word;
+    longint      cycles;
+    cycles = 0;
+    do begin
+      read_result(3, word);
+      cycles += 5;
+    end while (!word[29] && cycles < 8 * LANE_SWEEP);
+    if (!word[29]) fail({what, ": lane 3 never swept"});
+  endtask
+
+  // The old rule without a pass: the calibration starts again from lane 0
+  // and takes its whole time. Lane 0 is dead, so it ends in cal_error.
+  task automatic cut_without_pass(input string what);
+    longint cycles;
+    wait_lane_3(what);
+    cut(1'b0);
+    wait_cycles(4);
+    check_cleared(what);
+    cycles = 5 * LANES + 4;
+    while (!cal_error && !calibrated && cycles < 4 * LANES * LANE_SWEEP) begin
+      @(posedge sclk);
+      cycles++;
+      if (cal_fallback) begin
+        fail({what, ": cal_fallback set without a pass"});
+        break;
+      end
+    end
+    $display("%0t: %s: cal_error %0d calibrated %0d %0d cycles after the release", $time, what,
+             cal_error, calibrated, cycles);
+    if (cycles < longint'(LANES) * TAPS * CAL_DWELL)
+      fail($sformatf("%s: outcome %0d cycles after the release", what, cycles));
+    if (!cal_error || calibrated || cal_fallback)
+      fail($sformatf("%s: cal_error %0d calibrated %0d cal_fallback %0d with lane 0 dead", what,
+                     cal_error, calibrated, cal_fallback));
+    check_results(what);
+  endtask
+
   initial begin
     void'($value$plusargs("seed=%d", seed));
     rng = seed;
@@ -536,6 +691,39 @@ module tb_capture;
     // power-on calibration
     calibrate_and_check("power-on");
     check_results("power-on");
+    save_pass("power-on");
+
+    // fallback_taps: the first return after power-on, from a stop that cuts
+    // a MOVE pulse
+    cut_requested("fallback_taps", 1, 1'b1);
+
+    // fallback_cut: a hold two cycles after the request, a stop once lane 2
+    // is aligned, and a second cut 100 cycles into a return
+    cut_requested("fallback_cut load", 0, 1'b0);
+    cut_requested("fallback_cut align", 2, 1'b1);
+    request_calibration();
+    wait_cycles(3000);
+    cut(1'b0);
+    wait_cycles(100);
+    cut(1'b1);
+    check_return("fallback_cut return");
+
+    // fallback_request: a request after a return passes and clears
+    // cal_fallback, and a request during a return wins over it
+    request_calibration();
+    calibrate_and_check("fallback_request after");
+    if (cal_fallback) fail("fallback_request after: cal_fallback still set");
+    check_results("fallback_request after");
+    save_pass("fallback_request after");
+    request_calibration();
+    wait_cycles(3000);
+    cut(1'b0);
+    wait_cycles(200);
+    request_calibration();
+    check_load("fallback_request during");
+    calibrate_and_check("fallback_request during");
+    check_results("fallback_request during");
+    save_pass("fallback_request during");
 
     // domain reset alone keeps the calibration
     rst = 1'b1;
@@ -631,6 +819,7 @@ module tb_capture;
     request_calibration();
     check_load("request_after_failure");
     calibrate_and_check("request_after_failure");
+    save_pass("request_after_failure");
 
     // dead lane
     calibrate_dead_lane(5);
@@ -642,37 +831,13 @@ module tb_capture;
     expect_failed("after rst", 200);
     check_results("dead lane 5 after rst");
 
-    // reset_mid_calibration: rst during the sweep of lane 4 restarts the
-    // calibration from lane 0 and clears every word again. Lane 0 is dead, so
-    // the eyes of the other lanes pass but none is aligned.
-    dead_lane = 0;
+    // fallback_after_failure: a request after the failed one above, cut
+    // during the sweep of lane 4, returns to request_after_failure
+    dead_lane = -1;
     request_calibration();
-    begin
-      logic [31:0] word;
-      longint      cycles;
-      cycles = 0;
-      do begin
-        read_result(3, word);
-        cycles += 5;
-      end while (!word[29] && cycles < 8 * LANE_SWEEP);
-      if (!word[29]) fail("reset_mid_calibration: lane 3 never swept");
-      rst = 1'b1;
-      wait_cycles(10);
-      rst = 1'b0;
-      wait_cycles(4);
-      check_cleared("reset_mid_calibration");
-      cycles = 5 * LANES + 4;
-      while (!cal_error && !calibrated && cycles < 4 * LANES * LANE_SWEEP) begin
-        @(posedge sclk);
-        cycles++;
-      end
-      $display("%0t: reset_mid_calibration: cal_error %0d calibrated %0d %0d cycles after the release",
-               $time, cal_error, calibrated, cycles);
-      if (cycles < longint'(LANES) * TAPS * CAL_DWELL)
-        fail($sformatf("reset_mid_calibration: outcome %0d cycles after the release", cycles));
-      if (!cal_error || calibrated) fail("reset_mid_calibration: dead lane 0 did not give cal_error");
-      check_results("reset_mid_calibration");
-    end
+    wait_lane_3("fallback_after_failure");
+    cut(1'b0);
+    check_return("fallback_after_failure");
 
     // step_request: a request in each cycle of a step up and of a step down
     // while centring, on lane 0 and on one other lane
@@ -687,6 +852,19 @@ module tb_capture;
           request_in_step(other, down[0], step_cycle);
         end
     end
+
+    // no_pass_restart: a power-on calibration cut short, then a request
+    // after the failed power-on calibration cut short, both with lane 0 dead
+    dead_lane = 0;
+    data_from = 64'h7fff_ffff_ffff;
+    rst_por   = 1'b1;
+    rst       = 1'b1;
+    wait_cycles(10);
+    rst_por = 1'b0;
+    rst     = 1'b0;
+    cut_without_pass("no_pass_restart power-on");
+    request_calibration();
+    cut_without_pass("no_pass_restart request");
 
     if (errors == 0) $display("PASS tb_capture seed %0d", seed);
     else             $display("FAIL tb_capture seed %0d: %0d errors", seed, errors);
