@@ -443,7 +443,7 @@ DR-56 The calibration result block left cases      low      None needed in the R
       pins, so a word fetched before stream B's
       calibration ended and read 2.7 us after it
       failed.
-DR-57 Clock A stops for 3 us about 5 ms into a     medium   Each capture keeps a copy of its last    Planned, T-S47:
+DR-57 Clock A stops for 3 us about 5 ms into a     medium   Each capture keeps a copy of its last    T-S47:
       calibration that the host requested on a              passing calibration apart from the       host_calibrate_fallback_a and
       calibrated stream. The calibration restarts           settings in use. A reset that cuts a     host_calibrate_fallback_b (CI,
       from lane 0 at the clock's return, and                calibration short while the copy holds a CAL_DWELL 8, words after the
@@ -457,7 +457,6 @@ DR-57 Clock A stops for 3 us about 5 ms into a     medium   Each capture keeps a
                                                             Detector Specification, section 9.5, and no_pass_restart.
                                                             Sweep Detector Interface, section 2.4).
                                                             The power-on calibration keeps CR-3.
-                                                            Built, not yet tested.
 CR-1  Two eyes 83 taps apart both fit the sweep of medium   The assumed skew at the pins is narrowed Not covered. cal_results_pass
       1.52 bit periods, and each lane takes its             to -7 to +6 bit periods, which keeps one has skews of -3 to +3 bits and
       own widest run. Lane 0 takes the eye at tap           bit in hand on each side (Sweep Detector cal_results_lane_fail one of 10.
@@ -529,23 +528,23 @@ CR-12 No scenario was named for a reset during a   low      The scenarios are na
                                                                                                      host_calibrate_restart,
                                                                                                      host_map_edges
 
-RV-9  The host requests a calibration, clock A     medium   cal_fallback now means that the request  Planned, T-S47:
-      stops at 0.3 us and returns at 0.8 us, and            was taken and cut short. The host does   host_calibrate_fallback_a, whose
-      the return runs from about 1.5 to 5 us. The           not repeat it, waits for calibrated and  host follows step 3 of the
-      read at 2 us shows cal_fallback without               requests again only when the radio       procedure and must not repeat
-      calibrated, which the host procedure took as          trains again (Sweep Detector Interface,  the request.
-      a request cut short before it was taken. The          sections 2.4 and 4.9).
-      repeat wins over the return and starts a
+RV-9  The host requests a calibration, clock A     medium   cal_fallback now means that the request  T-S47:
+      stops at 0.3 us and returns at 0.8 us, and            was taken and cut short. The host does   host_calibrate_fallback_b, whose
+      the return runs from about 1.5 to 5 us. The           not repeat it, waits for calibrated and  second request is cut short 0.3
+      read at 2 us shows cal_fallback without               requests again only when the radio       us later and read at 2.4 us with
+      calibrated, which the host procedure took as          trains again (Sweep Detector Interface,  cal_fallback and without
+      a request cut short before it was taken. The          sections 2.4 and 4.9).                   calibrated, which step 3 takes
+      repeat wins over the return and starts a                                                       as taken.
       whole calibration, so capture resumes up to
       19.95 ms later, or never without training.
-RV-10 Step 4 ended the wait on cal_fallback, while low      Step 4 waits for calibrated or cal_error Planned, T-S47:
+RV-10 Step 4 ended the wait on cal_fallback, while low      Step 4 waits for calibrated or cal_error T-S47:
       the words still read 0 and the stream has no          and then for done in all 16 words, 5.18  host_calibrate_fallback_a and
       samples. The words hold the copy only 5.16            us after the release at 120 MHz and 5.43 host_calibrate_fallback_b, words
       us after the release at 120 MHz. The                  us at 112 MHz. The text now gives what   with done read after the wait.
       procedure also said that a lost request               the check shows during a calibration and
       cannot be seen during a return, though                during a return, where every case ends
       cal_fallback reads 1 then.                            on the copy.
-RV-11 RETURN_LOAD wrote the tap of lane 15 in its  medium   A lead slot of 3 cycles with LOADN high  Planned, T-U4: fallback_taps on
+RV-11 RETURN_LOAD wrote the tap of lane 15 in its  medium   A lead slot of 3 cycles with LOADN high  T-S47: fallback_taps on
       last cycle and MOVE rose in the next, so the          comes before the first MOVE, and its     the first return after power-on,
       slot 0 compare of lanes 13 to 15 read the             compare reads the whole of return_tap.   lanes 13 to 15 at their saved
       old return_tap, 0 after power-on. Those               The first MOVE rises 3 cycles after      taps and MOVE at least 3 cycles
@@ -556,7 +555,7 @@ RV-11 RETURN_LOAD wrote the tap of lane 15 in its  medium   A lead slot of 3 cyc
       first MOVE.                                           Specification, sections 9.5 and 10.5).
                                                             Whether the DELAYF needs longer after
                                                             LOADN is not checked.
-RV-12 Clock A stops and returns during a           low      The event table gives 3.8 us when the    Planned, T-S47:
+RV-12 Clock A stops and returns during a           low      The event table gives 3.8 us when the    T-S47:
       SOFT_RESET hold that cut a requested                  clock ran through the hold, and about    host_calibrate_fallback_hold
       calibration short. A start-up is then due at          4.4 us when it stopped and returned      with a stop of clock A inside a
       the lift, so capture resumes 4.31 us (772,            during the hold (4.33 us for stream A    hold.

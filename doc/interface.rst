@@ -207,10 +207,10 @@ after every calibration since power-on has failed, the request is kept. The cali
 again from the first lane once the domain is released, takes its whole time from then and needs the
 training pattern for all of it. calibrated and cal_error read 0 meanwhile, and the stream's lane
 results are cleared (section 4.9). calibration_holds holds each stream's domain during its power-on
-calibration. The scenarios host_calibrate_hold and host_calibrate_stop cut a requested calibration
-of each stream short with a 3 us hold and a 3 us clock stop. They still expect the restart of
-every calibration cut short, so they fail against the return of section 2.4 until they are
-rewritten for it.
+calibration, and the capture's unit testbench cuts a power-on calibration and a request after a
+failed power-on calibration short. The scenarios host_calibrate_hold and host_calibrate_stop cut a
+requested calibration of each stream short with a 3 us hold and a 3 us clock stop after the
+power-on pass, so the lanes return to that pass (section 2.4).
 
 2.3 Clock stop
 --------------
@@ -332,10 +332,12 @@ calibration that passes                        The copy takes its result in the 
                                                rises, so a reset in that cycle keeps the new result.
 ============================================== ==========================================================
 
-The planned scenarios host_calibrate_fallback_a and
-host_calibrate_fallback_b stop each clock during a requested calibration, with a short
-``CAL_DWELL``, and compare the words after the return with the model bit for bit.
-host_calibrate_fallback_hold cuts the requests short with SOFT_RESET holds.
+The scenarios host_calibrate_fallback_a and host_calibrate_fallback_b stop each clock during a
+requested calibration, with a short ``CAL_DWELL``, and compare the sample words, records, DELAYF
+settings and result words after the return with the model bit for bit.
+host_calibrate_fallback_b also stops clock B during a return and requests a calibration during a
+later one. host_calibrate_fallback_hold cuts the requests short with SOFT_RESET holds, one of them
+with a stop of clock A inside it.
 
 3 Radio Control and Beam-Select
 ===============================

@@ -1847,8 +1847,13 @@ calibration short resumes after about 6.2 us (A) and 6.3 us (B), the 2.7 and 2.8
 return. A stop during the return starts it again, so capture resumes 4.27 us after the last return
 at 120 MHz. A SOFT_RESET hold during which the clock stopped and returned has a start-up due at the
 lift, so capture resumes about 4.4 us after the write that lifts it (*Sweep Detector Interface*,
-section 2.4). These figures are counted from the states of section 9.5, which the RTL follows. No
-testbench has timed the return yet.
+section 2.4). These figures are counted from the states of section 9.5, which the RTL follows.
+The top-level testbench measures calibrated 419 stream clock cycles after the logged release of the
+stream's domain, the 418 of the return and the capture's own reset register. Capture follows the
+sent stream again 4.26 us after clock A returns and 4.34 us after clock B returns
+(host_calibrate_fallback_a, host_calibrate_fallback_b, host_calibrate_stop), and 4.31 us (A, with a
+stop inside the hold) and 3.77 us (B) after the write that lifts a hold
+(host_calibrate_fallback_hold), with both clocks near 120 MHz.
 
 10.6 Memories and multipliers
 -----------------------------

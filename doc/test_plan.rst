@@ -630,48 +630,59 @@ T-S45 calibration_time_full          One power-on calibration of each stream at 
                                      Interface, section 2.2, the words read during the
                                      alignment and after the end equal the lane settings'
                                      words, and a sweep then matches the model.
-T-S47 host_calibrate_fallback_a,     With CAL_DWELL 8 each stream passes its power-on         planned
-      host_calibrate_fallback_b,     calibration, and the host then requests a calibration.
-      host_calibrate_fallback_hold   In host_calibrate_fallback_a clock A stops for 3 us
-                                     about 32 us into it, and the radio ends its training at
-                                     the stop and sends a sweep after the return. Capture
-                                     must resume within 10 us of the return and not before
-                                     the 418 clk_a cycles of the return after the release,
-                                     every DELAYF setting must equal the power-on result, and
-                                     the words after the return must match the sent stream
-                                     and the model bit for bit. STATUS must read cal_fallback
-                                     1 from the release on and calibrated 1 only after the
-                                     return, the result words must read the power-on result
-                                     with done set, and a second request must pass and clear
-                                     cal_fallback (Sweep Detector Interface, section 2.4).
-                                     host_calibrate_fallback_b does the same for stream B,
-                                     with a second stop 1 us into the return and a request
-                                     during a later return. host_calibrate_fallback_hold cuts
-                                     the request of each stream short with a 3 us SOFT_RESET
-                                     hold. The capture unit testbench (T-U4) adds
-                                     fallback_taps (every lane at its saved tap, also after a
-                                     MOVE pulse cut by the stop), fallback_cut (a reset
-                                     during the return), fallback_request (a request during
-                                     the return), fallback_after_failure (a pass, a failed
-                                     request, then a request cut short, which returns to the
-                                     first pass) and no_pass_restart (a request after a
-                                     failed power-on calibration, cut short, which restarts
-                                     from lane 0). In fallback_taps the first return after
-                                     power-on must set lanes 13 to 15 to their saved taps
-                                     too, and every MOVE pulse must rise at least 3 cycles
-                                     after LOADN. The host of the scenarios follows the steps
-                                     of Sweep Detector Interface, section 4.9, so a read that
-                                     shows cal_fallback must not repeat the request, and the
-                                     wait must end on calibrated and then on done in all 16
-                                     words, 5.18 us after the release.
-                                     host_calibrate_fallback_hold adds a hold during which
-                                     clock A stops and returns, and capture must resume
-                                     within 4.4 us of the write that lifts it.
-                                     host_calibrate_stop and host_calibrate_hold (T-S29) and
-                                     the unit case reset_mid_calibration (T-U4) still expect
-                                     the restart and must be rewritten for the return. The
-                                     resume check must fail on a return shortened by one step
-                                     slot.
+T-S47 host_calibrate_fallback_a,     With CAL_DWELL 8 each stream passes its power-on         exists
+      host_calibrate_fallback_b,     calibration, and the host then requests a calibration,
+      host_calibrate_fallback_hold,  which a 3 us clock stop cuts short about 32 us later
+      host_calibrate_stop,           (stream A in host_calibrate_fallback_a, stream B in
+      host_calibrate_hold,           host_calibrate_fallback_b). calibrated must rise exactly
+      tb_capture.sv (T-U4 cases)     418 cycles after the capture's reset copy falls, 419
+                                     after the logged release, cal_fallback must rise before
+                                     the release and stay set, and capture must resume within
+                                     10 us of the clock's return and not before the return
+                                     has ended. The DELAYF settings at payload start, the
+                                     result words read after the return, the samples after
+                                     the resume and the records, table and beam-select of the
+                                     sweep that follows must equal the power-on result and
+                                     the model bit for bit. In host_calibrate_fallback_b a
+                                     second stop comes about 1 us into the return, so the
+                                     return runs again from the last release. After the sweep
+                                     a second request is cut short 0.3 us later by a 0.5 us
+                                     stop, the host's read at 2.4 us shows cal_fallback
+                                     without calibrated, and step 3 of Sweep Detector
+                                     Interface, section 4.9, takes it as taken. A third
+                                     request during that return wins, clears cal_fallback and
+                                     leaves calibrated low. host_calibrate_fallback_hold cuts
+                                     the requests short with 3 us SOFT_RESET holds, with a 1
+                                     us stop of clock A inside the hold of A, and capture
+                                     must resume within 4.4 us (A) and 3.8 us (B) of the
+                                     write that lifts each hold. Every scenario ends with a
+                                     request that the host's check must find taken.
+                                     host_calibrate_stop and host_calibrate_hold now expect
+                                     the same return, which replaces the restart rule of
+                                     T-S29 after an earlier pass. The unit cases must take
+                                     exactly 418 cycles for every return, resume 8 cycles
+                                     after it, leave every lane at the tap and delay of the
+                                     last pass with its words, pass the pins' samples bit for
+                                     bit, and never raise MOVE within 3 cycles of LOADN:
+                                     fallback_taps (the first return after power-on, from a
+                                     stop that cuts a MOVE pulse), fallback_cut (a hold 2
+                                     cycles after the request, a stop once lane 2 is aligned,
+                                     a second cut 100 cycles into a return), fallback_request
+                                     (a request after a return passes and clears
+                                     cal_fallback, a request during a return wins),
+                                     fallback_after_failure (a request after a failed one,
+                                     cut short, returns to the pass before it, in place of
+                                     reset_mid_calibration) and no_pass_restart (a power-on
+                                     calibration and a request after a failed power-on
+                                     calibration, each cut short, start again from lane 0
+                                     with cal_fallback 0). The checks fail on a return
+                                     expected one cycle shorter, on a resume before the
+                                     return has ended, on a hold resume limit of 4.3 us for
+                                     A, on a host rule that repeats a request showing
+                                     cal_fallback, on STATUS bit 17 expected 0 after the
+                                     return, and on a result word one tap off. The planted
+                                     faults return_short_slot and request_keeps_fallback must
+                                     fail the unit testbench.
 ===== ============================== ======================================================== =============
 
 4 Resets

@@ -10,6 +10,7 @@ import host_check as HC
 from scenario import StreamTiming
 
 LATENCY_WORD  = 1.3e6    # a change in the stream's domain reaching the clk_bus copy
+LATENCY_RETURN = 1.70e6  # the end of a return to the words of the last pass
 LATENCY_RESET = 3 * 1e6 / 60     # the domain's reset to zero words, 3 clk_bus cycles
 REWRITE_PS    = 2.0e6    # a release of the domain or of clk_bus to every word rewritten
 CLK_A_PS      = 4e6 / 480
@@ -75,9 +76,16 @@ class CalibrationCheck:
                 clears.append(transfer.end)
         for release in releases:
             earlier = [t for t in clears if t < release]
-            if earlier and not any(max(earlier) < t < release for t in ends):
+            if earlier and not any(max(earlier) < t < release for t in ends) and \
+                    not self.has_copy(stream, max(earlier)):
                 clears.append(release)
         return sorted(set(clears))
+
+    def has_copy(self, stream, t):
+        # A pass since the last board reset, to which a cut calibration returns
+        boards = [fall for fall in self.host.board.falls() if fall < t]
+        since = boards[-1] if boards else -math.inf
+        return any(since < rise < t for rise in self.levels[f"cal_{stream}"].rises())
 
     def ends(self, stream):
         return sorted(self.levels[f"cal_{stream}"].rises() + self.levels[f"cal_err_{stream}"].rises())
@@ -105,11 +113,20 @@ class CalibrationCheck:
                     before = state
                 state, latency = ZERO, LATENCY_RESET
             elif kind == "release":
-                state = (RUNNING, t) if t in clears else before
+                # A calibration cut short after a pass returns to it, and
+                # the words read zero until the return ends
+                if t in clears:
+                    state = (RUNNING, t)
+                elif isinstance(before, tuple):
+                    state = ZERO
+                else:
+                    state = before
                 latency = REWRITE_PS
             elif kind == "request":
                 state = (RUNNING, t)
-            elif state != ZERO:
+            else:
+                if state == ZERO:
+                    latency = LATENCY_RETURN
                 state = ENDED
             line.set(t, state, latency)
         return line

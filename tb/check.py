@@ -35,6 +35,7 @@ DETECT_LATENCY_SAMPLES = 4 * 52   # look-ahead end entering receive_core to det_
 STAMP_WINDOW_PS = 80000     # frame-start edge to its stamp in clk_a
 BURST_GAP_PS    = 300000    # beam-select entries closer than this form one burst
 KEY_LENGTH      = 8         # samples in a lookup key
+TRAINING_SEARCH = 256       # samples either way to find the training before a request
 VERIFY_LENGTH   = 64        # samples that must follow a key match
 GARBAGE_LIMIT   = 16        # stale samples allowed next to a restart (four cycles)
 SLIP_MARGIN     = 64        # clk_a cycles between a zero run and its restart count step
@@ -47,6 +48,8 @@ RELEASE_NEAR_PS = (-200000, 400000)   # frame starts booked to a clk_a release r
 AT_ONCE_PS      = 200000    # frame-start edge to the table entry of a slot closed while down
 BACKSTOP_PS     = 1.40e6    # frame-start edge to a lost close by the backstop, 1422 ns at least
 CAL_RESET_PS    = 0.5e6     # hold write or clock stop to the stream domain's reset
+RETURN_CYCLES   = 418       # release to calibrated of a return to the last pass
+RESET_COPY      = 1         # the capture takes rst_a or rst_b through a register of its own
 FLAG_AFTER_PS   = 60000     # clock return to the latest loss flag of its stop
 PHASE_DIVIDER   = 3         # sequencer phase DIVIDER_RELEASED of reset_ctrl
 PHASE_SETTLING  = 4         # sequencer phase SETTLING, edge clock restarted
@@ -466,12 +469,22 @@ class Checker:
             gap = start
             while gap > position and captured[gap - 1] == 0:
                 gap -= 1
-            first = gap
-            while first > position and first + offset - 1 >= 0 and \
-                    captured[first - 1] == sent[first + offset - 1]:
-                first -= 1
-            if first == position and abs(time_of(gap) - fall) < 0.2e6:
-                return gap
+            if abs(time_of(gap) - fall) >= 0.2e6:
+                continue
+            # The training before the request may sit at another offset when
+            # the stream's domain was reset in between, so that the lanes
+            # returned to the last pass. It is searched for within a few
+            # periods of the sequence.
+            for shift in [0] + [d for step in range(1, TRAINING_SEARCH + 1) for d in (step, -step)]:
+                low = position + offset + shift
+                if low < 0 or gap + offset + shift > len(sent):
+                    continue
+                if np.array_equal(captured[position:gap], sent[low:gap + offset + shift]):
+                    if shift:
+                        self.note(f"stream {stream.upper()}: training before the request at "
+                                  f"{fall / 1e6:.3f} us follows the sent one at {shift:+d} "
+                                  f"samples from the offset after it")
+                    return gap
         return None
 
     def legal_gap(self, captured, restart, stop, start, garbage=False):
@@ -520,33 +533,82 @@ class Checker:
                 return candidate
         return None
 
+    def capture_starts(self, stream):
+        # Times at which capture follows the sent stream again
+        starts = []
+        for number, (begin, _) in enumerate(self.segments):
+            for start, _, _ in self.word_offset.get((number, stream), []):
+                starts.append(self.logs.cycle_time[begin + start // 4])
+        return starts
+
+    def write_end(self, label, what):
+        # CS_n rise of the last complete write with that label, None after a failure
+        writes = [t for t in self.host.transfers if t.op.get("label") == label and t.complete_write]
+        if not writes:
+            self.fail(f"{what}: no complete write labelled {label!r}")
+            return None
+        return writes[-1].end
+
     def check_resume(self):
-        # Capture must follow the sent stream again within 10 us of a clock's return
+        # Capture must follow the sent stream again within 10 us of a clock's
+        # return. A stop that cuts a requested calibration short after an
+        # earlier pass adds the return to that pass, and capture resumes no
+        # sooner than its RETURN_CYCLES after the release.
         limit = self.checks.get("resume_us", 10.0) * 1e6
         for stream in "ab":
-            starts = []
-            for number, (begin, _) in enumerate(self.segments):
-                for start, _, _ in self.word_offset.get((number, stream), []):
-                    starts.append(self.logs.cycle_time[begin + start // 4])
+            starts = self.capture_starts(stream)
             reruns = self.calibration_reruns(stream)
-            for begin, end in self.expect["streams"][stream]["stops"]:
-                # A stream that stops while calibrating resumes only after a
-                # whole calibration, which check_calibration_resets times
-                if any(fall <= begin < rise for fall, rise in reruns):
-                    self.note(f"stream {stream.upper()}: clock stopped at {begin / 1e6:.3f} us "
-                              f"during a requested calibration, no resume limit")
-                    continue
+            stops = self.expect["streams"][stream]["stops"]
+            releases = self.host_checker.resets[f"rst_{stream}"].falls()
+            for number, (begin, end) in enumerate(stops):
                 after = [t for t in starts if t >= end]
+                returning = any(fall <= begin < rise for fall, rise in reruns)
+                if any(fall <= begin and rise == math.inf for fall, rise in reruns):
+                    self.note(f"stream {stream.upper()}: clock stopped at {begin / 1e6:.3f} us "
+                              f"in a calibration that a later request keeps running to the end")
+                    continue
+                if returning and any(end < later < min(after, default=math.inf)
+                                     for later, _ in stops[number + 1:]):
+                    self.note(f"stream {stream.upper()}: clock stopped at {begin / 1e6:.3f} us "
+                              f"during a return, judged from the later stop")
+                    continue
                 if not after:
                     self.fail(f"stream {stream.upper()}: capture never resumed after the clock "
                               f"returned at {end / 1e6:.3f} us")
                     continue
                 delay = min(after) - end
-                self.note(f"stream {stream.upper()}: capture resumed {delay / 1e3:.0f} ns after "
-                          f"the clock returned at {end / 1e6:.3f} us")
+                kind = " to the last pass" if returning else ""
+                self.note(f"stream {stream.upper()}: capture resumed{kind} {delay / 1e3:.0f} ns "
+                          f"after the clock returned at {end / 1e6:.3f} us")
                 if delay > limit:
                     self.fail(f"stream {stream.upper()}: capture resumed {delay / 1e3:.0f} ns "
                               f"after the clock returned, limit {limit / 1e3:.0f} ns")
+                release = [t for t in releases if t >= end]
+                if returning and release and \
+                        min(after) < release[0] + self.return_ps(stream):
+                    self.fail(f"stream {stream.upper()}: capture resumed "
+                              f"{(min(after) - release[0]) / 1e3:.0f} ns after the release, "
+                              f"before the {RETURN_CYCLES}-cycle return had ended")
+
+    def check_hold_resume(self):
+        # Capture after a SOFT_RESET hold that cut a requested calibration
+        # short, from the write that lifts the hold
+        for case in self.checks["hold_resume"]:
+            stream = case["stream"]
+            label = f"stream {stream.upper()} {case['lift']}"
+            lift = self.write_end(case["lift"], label)
+            if lift is None:
+                continue
+            after = [t for t in self.capture_starts(stream) if t >= lift]
+            if not after:
+                self.fail(f"{label}: capture never resumed after the lift at {lift / 1e6:.3f} us")
+                continue
+            delay = min(after) - lift
+            self.note(f"{label}: capture resumed {delay / 1e3:.0f} ns after the write that lifts "
+                      f"the hold, limit {case['within_ns']} ns")
+            if delay > case["within_ns"] * 1e3:
+                self.fail(f"{label}: capture resumed {delay / 1e3:.0f} ns after the lift, limit "
+                          f"{case['within_ns']} ns")
 
     def check_startup_stops(self):
         # After every stop the domain's release must follow a divider release
@@ -1641,10 +1703,22 @@ class Checker:
             return None
         return rises[0] - releases[0]
 
+    def has_copy(self, stream, t):
+        # A calibration of the stream passed since the last board reset
+        boards = [fall for fall in self.host_checker.board.falls() if fall < t]
+        since = boards[-1] if boards else -math.inf
+        return any(since < rise < t for rise in self.host_checker.calibrated[stream].rises())
+
+    def return_ps(self, stream):
+        return RETURN_CYCLES * 4 * self.expect["streams"][stream]["bit_period"]
+
     def check_calibration_resets(self):
         # A hold or clock stop of the stream's domain cuts a requested
-        # calibration short and keeps the request. The calibration starts
-        # again at the release and takes its whole time from then.
+        # calibration short. With an earlier pass the request is dropped and
+        # the lanes return to that pass, calibrated rising RETURN_CYCLES after
+        # the last release and cal_fallback from the cut on. Without one the
+        # request is kept, and the calibration starts again at the release
+        # and takes its whole time from then.
         host = self.host_checker
         runs = []
         for case in self.checks["calibration_resets"]:
@@ -1666,12 +1740,11 @@ class Checker:
                           f"{host_check.LATENCY_CROSS / 1e3:.0f} ns of the request at "
                           f"{request / 1e6:.3f} us")
                 continue
-            rises = [t for t in levels.rises() if t > falls[0]]
-            rise = rises[0] if rises else math.inf
             whole = self.power_on_calibration(stream)
             if whole is None:
                 self.fail(f"{label}: no power-on calibration to give the whole time")
                 continue
+            returns = self.has_copy(stream, falls[0])
 
             # The hold or stop must begin while the calibration runs
             if cause == "hold":
@@ -1684,26 +1757,65 @@ class Checker:
                 continue
             begin, end = inside[0]
             resets = host.resets[f"rst_{stream}"]
-            if not any(begin <= t <= begin + CAL_RESET_PS for t in resets.rises()):
+            cut = [t for t in resets.rises() if begin <= t <= begin + CAL_RESET_PS]
+            if not cut:
                 self.fail(f"{label}: rst_{stream} did not assert within {CAL_RESET_PS / 1e3:.0f} ns "
                           f"of the {cause} at {begin / 1e6:.3f} us")
+                continue
             releases = [t for t in resets.falls() if t >= end]
             if not releases:
                 self.fail(f"{label}: rst_{stream} never released after the {cause}")
                 continue
-            release = releases[0]
-            took = rise - release
+            rises = [t for t in levels.rises() if t > falls[0]]
+            rise = rises[0] if rises else math.inf
+
+            # A later request that reaches the capture before the end wins
+            winner = None
+            if case.get("overtaken_by"):
+                winner = self.write_end(case["overtaken_by"], label)
+                if winner is None:
+                    continue
+
+            if not returns:
+                release = releases[0]
+                took = rise - release
+                self.note(f"{label}: no earlier pass, requested at {request / 1e6:.3f} us, "
+                          f"{cause} at {begin / 1e6:.3f} us after "
+                          f"{(begin - falls[0]) / 1e6:.3f} us of calibration, released at "
+                          f"{release / 1e6:.3f} us, calibrated {took / 1e6:.3f} us later, whole "
+                          f"time {whole / 1e6:.3f} us")
+                if rise < release:
+                    self.fail(f"{label}: calibrated at {rise / 1e6:.3f} us, before the release at "
+                              f"{release / 1e6:.3f} us")
+                elif not whole - host_check.CAL_EARLY <= took <= whole + host_check.CAL_LATE:
+                    self.fail(f"{label}: calibrated {took / 1e6:.3f} us after the release, not its "
+                              f"whole time of {whole / 1e6:.3f} us")
+                runs.append(dict(stream=stream, label=label, request=request, end=release + whole))
+                continue
+
+            self.check_return(label, stream, releases[0], falls[0], rise, winner)
+            release = max([t for t in resets.falls() if t < min(rise, winner or math.inf)],
+                          default=releases[0])
+            predicted = release + self.return_ps(stream)
+            if winner is not None:
+                runs.append(dict(stream=stream, label=label, request=request, end=math.inf))
+                continue
+            took = (rise - release) / (4 * self.expect["streams"][stream]["bit_period"])
             self.note(f"{label}: requested at {request / 1e6:.3f} us, {cause} at "
-                      f"{begin / 1e6:.3f} us after {(begin - falls[0]) / 1e6:.3f} us of calibration, "
-                      f"released at {release / 1e6:.3f} us, calibrated {took / 1e6:.3f} us later, "
-                      f"whole time {whole / 1e6:.3f} us")
-            if rise < release:
-                self.fail(f"{label}: calibrated at {rise / 1e6:.3f} us, before the release at "
-                          f"{release / 1e6:.3f} us")
-            elif not whole - host_check.CAL_EARLY <= took <= whole + host_check.CAL_LATE:
-                self.fail(f"{label}: calibrated {took / 1e6:.3f} us after the release, not its "
-                          f"whole time of {whole / 1e6:.3f} us")
-            runs.append(dict(stream=stream, label=label, request=request, end=release + whole))
+                      f"{begin / 1e6:.3f} us after {(begin - falls[0]) / 1e6:.3f} us of "
+                      f"calibration, last release at {release / 1e6:.4f} us, calibrated "
+                      f"{took:.1f} cycles later, returned to the earlier pass")
+            if round(took) != RETURN_CYCLES + RESET_COPY:
+                self.fail(f"{label}: calibrated {took:.1f} cycles after the last release, the "
+                          f"return takes {RETURN_CYCLES} after the capture's reset copy falls")
+            runs.append(dict(stream=stream, label=label, request=request, end=predicted))
+
+        # Requests whose calibration still runs when the run ends
+        for case in self.checks.get("calibration_unfinished", []):
+            request = self.write_end(case["request"], f"stream {case['stream'].upper()}")
+            if request is not None:
+                runs.append(dict(stream=case["stream"], label=case["request"], request=request,
+                                 end=math.inf))
 
         # cal_error stays low, since every calibration passes
         for stream in sorted({case["stream"] for case in self.checks["calibration_resets"]}):
@@ -1713,6 +1825,38 @@ class Checker:
             elif any(levels):
                 self.fail(f"stream {stream.upper()}: cal_error set during the run")
         self.check_calibration_status(runs)
+
+    def check_return(self, label, stream, release, request_fall, rise, winner):
+        # cal_fallback rises at the cut, which the capture sees once its
+        # clock runs, and falls only at a later request
+        fallback = self.host_checker.cal_fallback[stream]
+        if not fallback.changes and not any(line[1] == f"cal_fb_{stream}"
+                                            for line in self.logs.control):
+            self.fail(f"{label}: cal_fallback not in the control log")
+            return
+        rises = [t for t in fallback.rises() if request_fall <= t <= release]
+        if not rises:
+            self.fail(f"{label}: cal_fallback did not rise before the release at "
+                      f"{release / 1e6:.4f} us")
+            return
+        falls = [t for t in fallback.falls() if t > rises[0]]
+        if winner is None:
+            if falls and falls[0] < rise:
+                self.fail(f"{label}: cal_fallback fell at {falls[0] / 1e6:.4f} us, before the "
+                          f"end of the return")
+            if rise == math.inf:
+                self.fail(f"{label}: the return never ended")
+            return
+        if not falls or not winner <= falls[0] <= winner + host_check.LATENCY_CROSS:
+            self.fail(f"{label}: cal_fallback did not fall within "
+                      f"{host_check.LATENCY_CROSS / 1e3:.0f} ns of the request at "
+                      f"{winner / 1e6:.4f} us")
+        if rise < math.inf:
+            self.fail(f"{label}: calibrated rose at {rise / 1e6:.4f} us, although the request at "
+                      f"{winner / 1e6:.4f} us won over the return")
+        else:
+            self.note(f"{label}: the request at {winner / 1e6:.4f} us won over the return, "
+                      f"cal_fallback fell at {falls[0] / 1e6:.4f} us and calibrated stays 0")
 
     def check_calibration_status(self, runs):
         # Every STATUS read against the calibration outcomes of the Sweep
@@ -1791,7 +1935,8 @@ class Checker:
                            ("across_wrap", self.check_across_wrap),
                            ("early_peak", self.check_early_peak),
                            ("guard_lost", self.check_guard_lost),
-                           ("startup_stops", self.check_startup_stops)]
+                           ("startup_stops", self.check_startup_stops),
+                           ("hold_resume", self.check_hold_resume)]
         for name, step in scenario_checks:
             if name in self.checks and self.checks[name] is not False:
                 self.stage = name

@@ -44,7 +44,7 @@ PHASE_HELD, PHASE_SETTLING, PHASE_RUNNING = 0, 4, 5
 # Domains that STATUS bits come from, clk_sys where not listed
 STATUS_OWNERS = {"ready_a": ("sys", "a"), "ready_b": ("sys", "a", "b"), "live_b": ("sys", "a", "b"),
                  "calibrated_a": ("a",), "cal_error_a": ("a",), "calibrated_b": ("a", "b"),
-                 "cal_error_b": ("a", "b")}
+                 "cal_error_b": ("a", "b"), "cal_fallback_a": ("a",), "cal_fallback_b": ("a", "b")}
 
 
 class CheckError(Exception):
@@ -232,6 +232,8 @@ class HostChecker:
                            for s in "ab"}
         self.cal_error = {s: Levels([(float(c[0]), int(c[2])) for c in control
                                      if c[1] == f"cal_err_{s}"]) for s in "ab"}
+        self.cal_fallback = {s: Levels([(float(c[0]), int(c[2])) for c in control
+                                        if c[1] == f"cal_fb_{s}"]) for s in "ab"}
         self.reads_by_label = {}
 
     # ------------------------------------------------------------------------
@@ -669,6 +671,14 @@ class HostChecker:
                 if any(begin < t < end and t != cause for begin, end, cause, _ in runs):
                     continue
                 started = [(fall, rise) for fall, rise in reruns if 0 <= fall - t <= LATENCY_CROSS]
+                # A request during a return finds calibrated low already and
+                # shows only in the fall of cal_fallback
+                dropped = [fall for fall in self.cal_fallback[stream].falls()
+                           if 0 <= fall - t <= LATENCY_CROSS]
+                if not started and dropped and self.calibrated[stream].at(t) == 0:
+                    self.note(f"stream {stream.upper()}: calibration request at {t / 1e6:.3f} us "
+                              f"during a return, cal_fallback fell at {dropped[0] / 1e6:.3f} us")
+                    continue
                 if not started:
                     self.fail(f"stream {stream.upper()}: calibration request at {t / 1e6:.3f} us "
                               f"was accepted but no calibration started")
@@ -712,6 +722,11 @@ class HostChecker:
             if not restarts:
                 continue
             later = max(restarts)
+            if end == math.inf and whole and \
+                    self.main.logs.cycle_time[-1] < later + min(whole) - CAL_EARLY:
+                self.note(f"{label}: calibration restarted at {later / 1e6:.3f} us still runs "
+                          f"when the run ends")
+                continue
             if end == math.inf:
                 self.fail(f"{label}: calibration restarted at {later / 1e6:.3f} us did not end "
                           f"before the run ended")
@@ -766,9 +781,10 @@ class HostChecker:
                 continue
             value = decision.registers["STATUS"]
             flags = (value >> (5 + s) & 1, value >> (7 + s) & 1)
+            fallback = value >> (16 + s) & 1
             refused = (after[0].registers["WRITES_REFUSED"] -
                        before[-1].registers["WRITES_REFUSED"]) & 0xFFFF
-            verdict = "lost" if any(flags) or refused else "taken"
+            verdict = "lost" if any(flags) and not fallback or refused else "taken"
             self.note(f"{label}: {self.label(decision)} {(decision.address_done - cs_rise) / 1e3:.0f} "
                       f"ns after CS_n rose reads STATUS 0x{value:04x}, WRITES_REFUSED +{refused}, "
                       f"so the host takes the request as {verdict}")
@@ -777,14 +793,16 @@ class HostChecker:
                           f"expects it {case['fate']}")
 
             # What the stream did
-            falls = [t for t in self.calibrated[stream].falls() + self.cal_error[stream].falls()
+            falls = [t for t in self.calibrated[stream].falls() + self.cal_error[stream].falls() +
+                     self.cal_fallback[stream].falls() + self.cal_fallback[stream].rises()
                      if transfer.last_rise <= t <= decision.end]
             if case["fate"] == "lost" and falls:
-                self.fail(f"{label}: calibrated or cal_error of stream {stream.upper()} fell at "
-                          f"{falls[0] / 1e6:.4f} us, so the request was performed")
+                self.fail(f"{label}: calibrated, cal_error or cal_fallback of stream "
+                          f"{stream.upper()} changed at {falls[0] / 1e6:.4f} us, so the request "
+                          f"was performed")
             if case["fate"] == "taken" and not falls:
-                self.fail(f"{label}: calibrated and cal_error of stream {stream.upper()} did not "
-                          f"fall before {self.label(decision)}")
+                self.fail(f"{label}: calibrated, cal_error and cal_fallback of stream "
+                          f"{stream.upper()} did not change before {self.label(decision)}")
 
             # A request written while the clock is stopped, before the loss is seen
             if case.get("stopped"):
@@ -1446,6 +1464,9 @@ class HostChecker:
                 allowed = {levels.at(t0 - LATENCY_CROSS), levels.at(t1)}
             elif label in ("cal_error_a", "cal_error_b"):
                 levels = self.cal_error[label[-1]]
+                allowed = {levels.at(t0 - LATENCY_CROSS), levels.at(t1)}
+            elif label in ("cal_fallback_a", "cal_fallback_b"):
+                levels = self.cal_fallback[label[-1]]
                 allowed = {levels.at(t0 - LATENCY_CROSS), levels.at(t1)}
             elif label == "host_buffer":
                 levels = Levels(self.log.host_buffer, initial=1)

@@ -90,14 +90,15 @@ COUNTERS = [name for name, address in REGISTERS.items() if 0x20 <= address <= 0x
 # Bits that read zero in the other registers
 ZERO_BITS = {"SLOT_COUNT": 0xFFFFFF00, "IRQ_STATUS": 0xFFFFFFF0, "IRQ_MASK": 0xFFFFFFF0,
              "SOFT_RESET": 0xFFFFFFF8, "ECC_INJECT": 0x7FFC0000, "CLOCK_EDGES": 0xFFFF0000,
-             "HOST_SWEEP": 0x000000FC, "STATUS": 0xFFFF0000}
+             "HOST_SWEEP": 0x000000FC, "STATUS": 0xFFFC0000}
 
 RESERVED_FIRST = 0x8C
 RESERVED_LAST  = 0xFC
 
 STATUS_BITS = ["ready_sys", "ready_a", "ready_b", "live_a", "live_b", "calibrated_a",
                "calibrated_b", "cal_error_a", "cal_error_b", "loss_a", "loss_b", "host_buffer",
-               "host_holds", "handover", "sweep_active", "abort_flag"]
+               "host_holds", "handover", "sweep_active", "abort_flag", "cal_fallback_a",
+               "cal_fallback_b"]
 
 CONTROL_RELEASE     = 1 << 0
 CONTROL_CALIBRATE_A = 1 << 1

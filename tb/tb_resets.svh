@@ -86,6 +86,12 @@
 
   always @(u_dut.u_cap_b.cal_error)
     if (logging) $fwrite(log_control, "%0.3f cal_error_b %0d\n", $realtime, u_dut.u_cap_b.cal_error);
+
+  always @(u_dut.u_cap_a.cal_fallback)
+    if (logging) $fwrite(log_control, "%0.3f cal_fb_a %0d\n", $realtime, u_dut.u_cap_a.cal_fallback);
+
+  always @(u_dut.u_cap_b.cal_fallback)
+    if (logging) $fwrite(log_control, "%0.3f cal_fb_b %0d\n", $realtime, u_dut.u_cap_b.cal_fallback);
 `endif
 
 `ifndef GATE_NETLIST
