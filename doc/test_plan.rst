@@ -623,10 +623,10 @@ T-S44 host_calibrate_restart,        Lanes of drawn skews with taps on the eye's
                                      allow, with every outcome of lane 0, so all 40 and 8
                                      words read are compared.
 T-S45 calibration_time_full          One power-on calibration of each stream at the shipped   exists, full
-                                     CAL_DWELL of 1024, on lanes with two eyes in one sweep   set
-                                     and skews near -7 and +6 bits: the cycles from load to
-                                     calibrated equal the count for those lanes and stay
-                                     within the 2,394,103 cycles of Sweep Detector
+                                     CAL_DWELL of 1024, on lanes with two eyes in one sweep   set, failed
+                                     and skews near -7 and +6 bits: the cycles from load to   on a read too
+                                     calibrated equal the count for those lanes and stay      late, moved,
+                                     within the 2,394,103 cycles of Sweep Detector            not run again
                                      Interface, section 2.2, the words read during the
                                      alignment and after the end equal the lane settings'
                                      words, and a sweep then matches the model.

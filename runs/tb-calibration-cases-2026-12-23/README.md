@@ -63,17 +63,15 @@ The figures of the calibration cases are given in the following table.
 
 | Figure                                              | cal_results_eyes (`CAL_DWELL` 8) | calibration_time_full (`CAL_DWELL` 1024) |
 |-----------------------------------------------------|----------------------------------|------------------------------------------|
-| Stream A, load to calibrated, measured and counted  | 63,802 and 63,802 cycles (0.532 ms) | run not ended |
-| Stream B, load to calibrated, measured and counted  | 63,546 and 63,546 cycles (0.530 ms) | run not ended |
+| Stream A, load to calibrated, measured and counted  | 63,802 and 63,802 cycles (0.532 ms) | 2,280,469 and 2,280,469 cycles (19.003 ms) |
+| Stream B, load to calibrated, measured and counted  | 63,546 and 63,546 cycles (0.530 ms) | 2,259,652 and 2,259,652 cycles (18.830 ms) |
 | Bound of the interface at that dwell                | 69,495 cycles                    | 2,394,103 cycles (19.95 ms at 120 MHz) |
-| Result words read, equal to the expected word       | 128 of 128                       | run not ended |
-| DELAYF settings equal to the model at payload start | 32 of 32                         | run not ended |
-| Sweep after the calibration                         | 8 detections per stream, table and beam-select equal to the model | run not ended |
-| Simulation time                                     | 133.4 s                          | run not ended |
+| Result words read, equal to the expected word       | 128 of 128                       | 64 of 64, all read after the end |
+| DELAYF settings equal to the model at payload start | 32 of 32                         | 32 of 32 |
+| Sweep after the calibration                         | 8 detections per stream, table and beam-select equal to the model | 8 detections per stream, 16 records, table and beam-select equal to the model |
+| Simulation time                                     | 133.4 s                          | 6,262.8 s |
 
-The calibration_time_full run had not ended when this version of the record was written, so
-its column holds no figures yet. The clock of both streams runs at 120.003 MHz in these
-scenarios (25 ppm). Some lines of the
+The clock of both streams runs at 120.003 MHz in these scenarios (25 ppm). Some lines of the
 check logs follow.
 
     cal_results_eyes: aligning: stream A read while calibrating, 16 of 16 lanes swept, 10 aligned
@@ -81,6 +79,25 @@ check logs follow.
     cal_results_stops: calibrate lost: written 40 ns after clock A stopped and 43 ns before its domain's reset
     cal_results_stops: calibrate lost: poll lost#2 4320 ns after CS_n rose reads STATUS 0x0a7f, WRITES_REFUSED +0, so the host takes the request as lost
     cal_results_stops: calibrate again: poll again 2370 ns after CS_n rose reads STATUS 0x0a5f, WRITES_REFUSED +0, so the host takes the request as taken
+
+calibration_time_full failed with two failures of the scenario itself, not of the RTL.
+
+    FAIL status running: STATUS 0x87f bit 5 is 1, expected 0
+    FAIL status running: STATUS 0x87f bit 6 is 1, expected 0
+
+Its read meant for the alignment was placed 1,400 us before the end of training, 19.6 ms after
+the engines loaded, while the lanes of the scenario end stream A's calibration at 19.003 ms and
+stream B's at 18.830 ms, well inside the bound. Both streams had ended, so the read and the
+STATUS read after it came too late, and all 64 words read were final. The read was moved to
+2,600 us before the end of training, 18.4 ms after the load, where the model's count places both
+streams in their alignment (from 17.85 ms). The scenario was not run again after the move,
+because one run takes about 105 minutes. Every other check of the run passed, among them the
+calibration time, the DELAYF settings, every word read and the sweep after the training.
+Some lines of its check log follow.
+
+    calibration_time_full: stream A: calibration of 2,280,469 cycles (19.003 ms at 120.003 MHz), counted 2,280,469 for the lane settings, bound 2,394,103 at CAL_DWELL 1024
+    calibration_time_full: stream B: calibration of 2,259,652 cycles (18.830 ms at 120.003 MHz), counted 2,259,652 for the lane settings, bound 2,394,103 at CAL_DWELL 1024
+    calibration_time_full: calibration results: 64 words read, 64 equal to an expected word (0 while a calibration ran, 0 zero in or after a reset, 0 of lanes with edge taps)
 
 In cal_results_stops every stream A word fetched during the stop read zero and every stream B
 word its final value. Right after the release lanes 14 and 15 still read zero, after the
@@ -136,7 +153,8 @@ alignment stops at the first match; a lane tried at all 16 delays adds 15 dwells
 what the bound counts and no scenario measures. The request at a stop was written 40 ns after
 the clock stopped, before the domain's reset, and not in the few `clk_bus` cycles between that
 reset and its refusal. A request lost while a calibration runs, which the host's check cannot
-tell from a taken one, and a request lost with cal_error set were not run. The read window of a
+tell from a taken one, and a request lost with cal_error set were not run. At `CAL_DWELL` 1024 no
+word was read while a calibration ran, and the moved read is not yet run. The read window of a
 word after the 16th of a burst stays as wide as the FIFO allows, so those words are judged less
 closely in time. cal_results_stops stops clock A only outside a calibration, so the rule for a
 stop during a requested calibration plays no part in it. The gate-level, four-state and coverage
