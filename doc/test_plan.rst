@@ -645,42 +645,44 @@ T-S47 host_calibrate_fallback_a,     With CAL_DWELL 8 each stream passes its pow
                                      sweep that follows must equal the power-on result and
                                      the model bit for bit. In host_calibrate_fallback_b a
                                      second stop comes about 1 us into the return, so the
-                                     return runs again from the last release. After the sweep
-                                     a second request is cut short 0.3 us later by a 0.5 us
-                                     stop, the host's read at 2.4 us shows cal_fallback
-                                     without calibrated, and step 3 of Sweep Detector
-                                     Interface, section 4.9, takes it as taken. A third
-                                     request during that return wins, clears cal_fallback and
-                                     leaves calibrated low. host_calibrate_fallback_hold cuts
-                                     the requests short with 3 us SOFT_RESET holds, with a 1
-                                     us stop of clock A inside the hold of A, and capture
-                                     must resume within 4.4 us (A) and 3.8 us (B) of the
-                                     write that lifts each hold. Every scenario ends with a
-                                     request that the host's check must find taken.
-                                     host_calibrate_stop and host_calibrate_hold now expect
-                                     the same return, which replaces the restart rule of
-                                     T-S29 after an earlier pass. The unit cases must take
-                                     exactly 418 cycles for every return, resume 8 cycles
-                                     after it, leave every lane at the tap and delay of the
-                                     last pass with its words, pass the pins' samples bit for
-                                     bit, and never raise MOVE within 3 cycles of LOADN:
-                                     fallback_taps (the first return after power-on, from a
-                                     stop that cuts a MOVE pulse), fallback_cut (a hold 2
-                                     cycles after the request, a stop once lane 2 is aligned,
-                                     a second cut 100 cycles into a return), fallback_request
-                                     (a request after a return passes and clears
-                                     cal_fallback, a request during a return wins),
-                                     fallback_after_failure (a request after a failed one,
-                                     cut short, returns to the pass before it, in place of
-                                     reset_mid_calibration) and no_pass_restart (a power-on
-                                     calibration and a request after a failed power-on
-                                     calibration, each cut short, start again from lane 0
-                                     with cal_fallback 0). The checks fail on a return
+                                     return runs again from the last release, and the 16
+                                     words of stream B must read zero 2.4 us into it. After
+                                     the sweep a second request is cut short 0.3 us later by
+                                     a 0.5 us stop, the host's read at 2.4 us shows
+                                     cal_fallback without calibrated, and step 3 of Sweep
+                                     Detector Interface, section 4.9, takes it as taken. A
+                                     third request during that return wins, clears
+                                     cal_fallback and leaves calibrated low.
+                                     host_calibrate_fallback_hold cuts the requests short
+                                     with 3 us SOFT_RESET holds, with a 1 us stop of clock A
+                                     inside the hold of A, and capture must resume within 4.4
+                                     us (A) and 3.8 us (B) of the write that lifts each hold.
+                                     Every scenario ends with a request that the host's check
+                                     must find taken. host_calibrate_stop and
+                                     host_calibrate_hold now expect the same return, which
+                                     replaces the restart rule of T-S29 after an earlier
+                                     pass. The unit cases must take exactly 418 cycles for
+                                     every return, resume 8 cycles after it, leave every lane
+                                     at the tap and delay of the last pass with its words,
+                                     pass the pins' samples bit for bit, and never raise MOVE
+                                     within 3 cycles of LOADN: fallback_taps (the first
+                                     return after power-on, from a stop that cuts a MOVE
+                                     pulse), fallback_cut (a hold 2 cycles after the request,
+                                     a stop once lane 2 is aligned, a second cut 100 cycles
+                                     into a return), fallback_request (a request after a
+                                     return passes and clears cal_fallback, a request during
+                                     a return wins), fallback_after_failure (a request after
+                                     a failed one, cut short, returns to the pass before it,
+                                     in place of reset_mid_calibration) and no_pass_restart
+                                     (a power-on calibration and a request after a failed
+                                     power-on calibration, each cut short, start again from
+                                     lane 0 with cal_fallback 0). The checks fail on a return
                                      expected one cycle shorter, on a resume before the
                                      return has ended, on a hold resume limit of 4.3 us for
                                      A, on a host rule that repeats a request showing
                                      cal_fallback, on STATUS bit 17 expected 0 after the
-                                     return, and on a result word one tap off. The planted
+                                     return, on a result word one tap off and on the pass's
+                                     words expected from the release of a return. The planted
                                      faults return_short_slot and request_keeps_fallback must
                                      fail the unit testbench.
 ===== ============================== ======================================================== =============

@@ -60,7 +60,7 @@ result word is compared.
 | Scenario                     | What it sets up |
 |------------------------------|-----------------|
 | host_calibrate_fallback_a    | A request for stream A cut by a 3 us stop of clock A 32 us later, 12 us before the training ends. A sweep of 8 frames after the return, then a request that the host's check must find taken |
-| host_calibrate_fallback_b    | The same for stream B, with a second stop 1 us into the return. After the sweep a request cut 0.3 us later by a 0.5 us stop, read at 2.4 us, and a third request during the return that follows |
+| host_calibrate_fallback_b    | The same for stream B, with a second stop 1 us into the return and a read of stream B's 16 words 2.4 us into the return after it. After the sweep a request cut 0.3 us later by a 0.5 us stop, read at 2.4 us, and a third request during the return that follows |
 | host_calibrate_fallback_hold | Requests for both streams cut by 3 us SOFT_RESET holds, with a 1 us stop of clock A inside the hold of A, and a request of both after the sweep |
 | host_calibrate_stop          | Rewritten for the return, with STATUS bits 16 and 17 expected 0 before and 1 after |
 | host_calibrate_hold          | Rewritten for the return in the same way |
@@ -86,7 +86,7 @@ simulation times of the ci run. Both clocks run near 120 MHz.
 | Scenario                     | Stream | Cut           | Release to calibrated | Resume                          | Words compared | Simulation time |
 |------------------------------|--------|---------------|-----------------------|---------------------------------|---------------:|----------------:|
 | host_calibrate_fallback_a    | A      | 3 us stop     | 419.0 cycles          | 4,262 ns after the return       | 32 of 32       | 121.3 s         |
-| host_calibrate_fallback_b    | B      | two stops     | 419.0 cycles          | 4,341 ns after the last return  | 32 of 32       | 119.5 s         |
+| host_calibrate_fallback_b    | B      | two stops     | 419.0 cycles          | 4,341 ns after the last return  | 48 of 48       | 133.3 s         |
 | host_calibrate_fallback_hold | A      | hold and stop | 419.0 cycles          | 4,308 ns after the lift (4.4 us)| 32 of 32       | 121.5 s         |
 | host_calibrate_fallback_hold | B      | hold          | 419.0 cycles          | 3,767 ns after the lift (3.8 us)|                |                 |
 | host_calibrate_stop          | A, B   | stops         | 419.0 and 418.9       | 4,261 and 4,336 ns              | not read       | 100.6 s         |
@@ -120,6 +120,12 @@ calibration started by the third request, because calibrated was already low dur
 The clocks of cal_results_pass were taken, and a request during a return is now seen in the fall
 of cal_fallback.
 
+host_calibrate_fallback_b was run once more after the read during its return was added, and
+passed with 48 of 48 words compared, 16 of them zero. Its first form of that read came 0.5 us
+after the release, inside the 2 us in which a released stream may read zero anyway, and passed
+also with a checker that expected the pass's words from the release on. The read was moved to
+2.4 us after the release, where that checker fails.
+
 In host_calibrate_fallback_a the 31,336 samples of stream A from the resume to the last request
 and all 16 records of the sweep equal the sent stream and the model. In
 host_calibrate_fallback_b the training before the first request follows the sent one 11 samples
@@ -145,6 +151,7 @@ tb/check.py on copies of the runs above. The results are given in the following 
 | a host rule that repeats a request showing cal_fallback   | host_calibrate_fallback_b: `calibrate again: the host's check finds the request lost, the scenario expects it taken` |
 | STATUS bit 17 expected 0 after the return                 | `returned: STATUS 0x20c7f bit 17 is 1, expected 0` |
 | every word of stream A lane 3 one higher                  | `words: CAL_A_LANE 3 0xf62314a5 does not fit the calibration ended (read/final: tap 37/38)` |
+| the pass's words from the release of a return on          | host_calibrate_fallback_b: `returning: CAL_B_LANE 0 0x00000000 does not fit the calibration ended`, and the same for every lane |
 
 The two planted faults added to tests/unit/capture/planted.sh were run with seed 1 on a copy
 of rtl/capture.sv each, and the testbench caught both, as the following lines show.
@@ -165,9 +172,8 @@ return catches a return one slot short at the top level.
 ## 5 Not checked
 
 No case showed the RTL disagreeing with the interface or the specification, so no test is an
-expected failure. The top-level scenarios read no result word during a return, so the zero words
-of a return are checked only in the unit testbench, and no hold falls inside a return at the top
-level. The last request of each scenario runs without training, so at the top level a request
+expected failure. Only host_calibrate_fallback_b reads result words during a return, 16 words once,
+and no hold falls inside a return at the top level. The last request of each scenario runs without training, so at the top level a request
 after a return is seen taken but not passed, which fallback_request covers in the unit
 testbench. A reset in the cycle a return ends, a request in that cycle, a reset in FINISH and a
 `clk_sys` or `clk_bus` reset during a return were not run. The lead slot of 3 cycles is checked
