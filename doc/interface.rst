@@ -207,10 +207,10 @@ after every calibration since power-on has failed, the request is kept. The cali
 again from the first lane once the domain is released, takes its whole time from then and needs the
 training pattern for all of it. calibrated and cal_error read 0 meanwhile, and the stream's lane
 results are cleared (section 4.9). calibration_holds holds each stream's domain during its power-on
-calibration. The scenarios host_calibrate_hold and host_calibrate_stop cut a requested calibration
-of each stream short with a 3 us hold and a 3 us clock stop. They still expect the restart of
-every calibration cut short, so they fail against the return of section 2.4 until they are
-rewritten for it.
+calibration, and the capture's unit testbench cuts a power-on calibration and a request after a
+failed power-on calibration short. The scenarios host_calibrate_hold and host_calibrate_stop cut a
+requested calibration of each stream short with a 3 us hold and a 3 us clock stop after the
+power-on pass, so the lanes return to that pass (section 2.4).
 
 2.3 Clock stop
 --------------
@@ -346,10 +346,12 @@ calibration that passes                        The copy takes its result in the 
                                                rises, so a reset in that cycle keeps the new result.
 ============================================== ==========================================================
 
-The planned scenarios host_calibrate_fallback_a and
-host_calibrate_fallback_b stop each clock during a requested calibration, with a short
-``CAL_DWELL``, and compare the words after the return with the model bit for bit.
-host_calibrate_fallback_hold cuts the requests short with SOFT_RESET holds.
+The scenarios host_calibrate_fallback_a and host_calibrate_fallback_b stop each clock during a
+requested calibration, with a short ``CAL_DWELL``, and compare the sample words, records, DELAYF
+settings and result words after the return with the model bit for bit.
+host_calibrate_fallback_b also stops clock B during a return and requests a calibration during a
+later one. host_calibrate_fallback_hold cuts the requests short with SOFT_RESET holds, one of them
+with a stop of clock A inside it.
 
 3 Radio Control and Beam-Select
 ===============================
@@ -989,9 +991,11 @@ return ended                               1       1          1       1     eye 
 ========================================== ======= ========== ======= ===== =====================
 
 The scenarios cal_results_pass and cal_results_lane_fail read the words during the tap sweeps,
-during the alignment and after the end, with passing and failing lanes. host_calibrate_restart
-reads them after a request that follows a completed calibration, and host_map_edges reads the
-block at the end of a burst.
+during the alignment and after the end, with passing and failing lanes. cal_results_eyes does the
+same with two eyes in one sweep on every lane with a transition zone, tied widest runs on six
+lanes and skews near -7 and +6 bits that use the extra bit of section 2.2 (delays 15 and 0).
+host_calibrate_restart reads them after a request that follows a completed calibration, and
+host_map_edges reads the block at the end of a burst.
 
 The words are kept in the capture's own clock domain and copied into a LUT RAM on ``clk_bus``
 (*Sweep Detector Specification*, section 2.2, row C18). The copy takes the 16 lanes of a stream in
@@ -1052,8 +1056,11 @@ short, with a passing result in the copy          the copy's result, each word w
                                                   1.23 us after the reset in simulation
 ================================================= ==============================================
 
-cal_results_lane_fail reads the block during and after a reset of the stream A domain. No scenario
-reads it across a ``clk_bus`` reset or while a clock is stopped.
+cal_results_lane_fail reads the block during and after a reset of the stream A domain.
+cal_results_stops reads it as clock A stops, during the stop, right after the stream's release,
+during and right after a ``clk_bus`` reset, and again once every word is rewritten. It also writes
+a request 40 ns after clock A stops, which is dropped without a count, and the host's check above
+finds it lost once ready_a is set again.
 
 5 Where Requests Meet
 =====================

@@ -2021,8 +2021,13 @@ calibration short resumes after about 6.2 us (A) and 6.3 us (B), the 2.7 and 2.8
 return. A stop during the return starts it again, so capture resumes 4.27 us after the last return
 at 120 MHz. A SOFT_RESET hold during which the clock stopped and returned has a start-up due at the
 lift, so capture resumes about 4.4 us after the write that lifts it (*Sweep Detector Interface*,
-section 2.4). These figures are counted from the states of section 9.5, which the RTL follows. No
-testbench has timed the return yet.
+section 2.4). These figures are counted from the states of section 9.5, which the RTL follows.
+The top-level testbench measures calibrated 419 stream clock cycles after the logged release of the
+stream's domain, the 418 of the return and the capture's own reset register. Capture follows the
+sent stream again 4.26 us after clock A returns and 4.34 us after clock B returns
+(host_calibrate_fallback_a, host_calibrate_fallback_b, host_calibrate_stop), and 4.31 us (A, with a
+stop inside the hold) and 3.77 us (B) after the write that lifts a hold
+(host_calibrate_fallback_hold), with both clocks near 120 MHz.
 
 10.6 Memories and multipliers
 -----------------------------
@@ -3181,8 +3186,9 @@ The following points are not met or not yet shown. Each is also in the design re
 - Each lane takes its own widest run, and the sweep of 1.52 bit periods can hold two eyes, so the
   alignment can see a lane one bit beyond its skew at the pins. The assumed pin skew is therefore
   limited to -7 to +6 bit periods, one bit narrower on each side than the 16 delay settings.
-  Taking for lanes 1 to 15 the run nearest lane 0's tap is not built, and no scenario has two eyes
-  in one sweep or a skew at the ends of that range (CR-1).
+  Taking for lanes 1 to 15 the run nearest lane 0's tap is not built. The scenario
+  cal_results_eyes has two eyes in one sweep and skews near both ends of the range, where a lane
+  that takes the eye one bit away matches at delay 15 or 0 and passes (CR-1, DR-56).
 - A stop of a forwarded clock shorter than 44.4 ns may pass unseen by the clock monitor and the
   pause rule of the start-up (section 9.4). The image relies on the radio not stopping its clock
   for less than that, an assumed figure of *Sweep Detector Interface*, section 2.3 (DR-52).

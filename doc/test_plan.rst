@@ -253,23 +253,26 @@ Each scenario is a file in ``tests/cases/``, named in the table without its exte
 testbench's stimulus generator expands it, Verilator runs it, and the checker compares the log
 with the model. It also times every beam-select burst from the last chip at the pins, every table
 entry against the next detection, and the resume after a clock stop. The scenarios are given in
-the following table. The ci set holds 41 scenarios, and dr2_alternating among them is an
+the following table. The ci set holds 45 scenarios, and dr2_alternating among them is an
 expected failure (DR-2).
 
 A scenario can set each lane's skew in whole bits and picoseconds and a transition zone around
 every change of the lane's value, in which the lane changes at least every 190 ps. The zone
 closes the lane's eye by its width. From these settings alone the testbench computes the word
 that each lane's calibration result must read, with the DELAYF step of 25 ps and the setup and
-hold window of 100 ps each of the simulation models. It refuses a setting that puts a tap within
-2 ps of the eye's edge (more where clock B wanders), or that gives two widest runs of one length,
-because the simulation or the interface then leaves the result open. Every read of the
-calibration result block in any scenario is checked against these words: the final word once the
-calibration has ended, and while one runs zero, the eye fields with swept, or these with the
-alignment fields, with the lanes swept in turn and aligned only after the last sweep, and every
-word zero less than 128 dwells after a clear. A word may read its previous state for 1.3 us after
-a change and reads zero while its stream's domain is in reset and for 2 us after that or after a
-clk_bus reset (Sweep Detector Interface, section 4.9). Lanes of drawn skews that the testbench
-refuses are not compared.
+hold window of 100 ps each of the simulation models. Of two or more widest runs of one length it
+takes the one with the lowest run_start. A tap within 2 ps of the eye's edge (more where clock B
+wanders) can be judged either way in simulation, so such a lane gets every word that the verdicts
+of its edge taps allow, combined with every outcome of lane 0. A scenario whose lanes are all set
+one by one must give a single word per lane, and settings that leave open whether the calibration
+passes are refused. Every read of the calibration result block in any scenario is checked against
+these words: the final word once the calibration has ended, and while one runs zero, the eye
+fields with swept, or these with the alignment fields, with the lanes swept in turn and aligned
+only after the last sweep, and every word zero less than 128 dwells after a clear. A word is
+judged from the earliest instant at which the register bus can fetch it, up to 23 words before
+its first byte reaches the pins. It may read its previous state for 1.3 us after a change, and it
+reads zero while its stream's domain is in reset and for 2 us after that or after a clk_bus reset
+(Sweep Detector Interface, section 4.9).
 
 ===== ============================== ======================================================== =============
 ID    Test                           What it shows                                            State
@@ -613,6 +616,55 @@ T-S35 stop_a_next_frame_b            Clock A stops for 300 ns in each of three s
                                      other ci scenarios only host_calibrate_hold fails on
                                      that copy, on STATUS bit 4 (DR-58, record
                                      tb-2026-12-23-stop-a-next-frame-b).
+T-S38 cal_results_eyes               Tied widest runs: on six lanes with transition zones     exists
+                                     two eyes one bit apart are of one length, and every
+                                     such lane reads the run with the lowest run_start and
+                                     its tap, also stream B lane 0, whose choice sets the
+                                     delays of every other lane (Sweep Detector Interface,
+                                     section 2.2, design review CR-7).
+T-S39 cal_results_eyes               Two eyes in one sweep and skews at the ends of the       exists
+                                     assumed range. Stream A lane 0 takes its second eye, one
+                                     tap longer, and lane 1, 6.96 bits early, its first, so
+                                     lane 1 matches at delay 15. Stream B lanes 1 and 4, 5.99
+                                     and 5.95 bits late, take their second eye against lane
+                                     0's first and match at delay 0. Every word read during
+                                     and after the calibration equals the lane settings'
+                                     word, and the sweep that follows matches the model on
+                                     both streams (design review CR-1).
+T-S40 cal_results_eyes               The engine cycles from the load of a calibration to      exists
+                                     calibrated, in each stream's own clock, equal the count
+                                     of its steps for the lane settings (63,802 and 63,546 at
+                                     the testbench's CAL_DWELL of 8) and stay within the
+                                     bound of 69,495 for that dwell.
+T-S41 cal_results_stops              A request for stream A written 40 ns after clock A       exists
+                                     stops, before the loss is seen, is performed without a
+                                     count and dropped. The host's check of Sweep Detector
+                                     Interface, section 4.9, finds calibrated_a still set
+                                     once ready_a is back and WRITES_REFUSED unchanged, so
+                                     the request is lost, and the repeated request is found
+                                     taken. The words and calibrated_a are kept through the
+                                     lost request (design review CR-2).
+T-S42 cal_results_stops              Reads of the result block as clock A stops (the last     exists
+                                     values), during the stop (stream A zero, stream B
+                                     kept), right after the release (stream A zero until
+                                     rewritten) and 8 us later (the words kept through the
+                                     reset outside a calibration).
+T-S43 cal_results_stops              Reads of the result block during a 0.5 us clk_bus reset  exists
+                                     (answered not ready and repeated), right after it
+                                     (words zero until rewritten) and 7 us later (every
+                                     word final again).
+T-S44 host_calibrate_restart,        Lanes of drawn skews with taps on the eye's edge are     exists
+      host_map_edges                 compared with each word that the verdicts of those taps
+                                     allow, with every outcome of lane 0, so all 40 and 8
+                                     words read are compared.
+T-S45 calibration_time_full          One power-on calibration of each stream at the shipped   exists, full
+                                     CAL_DWELL of 1024, on lanes with two eyes in one sweep   set, failed
+                                     and skews near -7 and +6 bits: the cycles from load to   on a read too
+                                     calibrated equal the count for those lanes and stay      late, moved,
+                                     within the 2,394,103 cycles of Sweep Detector            not run again
+                                     Interface, section 2.2, the words read during the
+                                     alignment and after the end equal the lane settings'
+                                     words, and a sweep then matches the model.
 T-S46 startup_stop_restart,          A 250 ns stop of clock A, then of clock B, that begins   exists
       tb_clock_activity.sv           100 ns after a 1.5 us stop returns and is still in
       (make unit-monitor),           progress when the start-up restarts the edge clock (CI).
@@ -642,48 +694,61 @@ T-S46 startup_stop_restart,          A 250 ns stop of clock A, then of clock B, 
                                      CLOCK_LOSSES and RESTARTS count two losses and one
                                      restart, or two when a release came before the pause.
                                      Stops of 10 ns are never seen.
-T-S47 host_calibrate_fallback_a,     With CAL_DWELL 8 each stream passes its power-on         planned
-      host_calibrate_fallback_b,     calibration, and the host then requests a calibration.
-      host_calibrate_fallback_hold   In host_calibrate_fallback_a clock A stops for 3 us
-                                     about 32 us into it, and the radio ends its training at
-                                     the stop and sends a sweep after the return. Capture
-                                     must resume within 10 us of the return and not before
-                                     the 418 clk_a cycles of the return after the release,
-                                     every DELAYF setting must equal the power-on result, and
-                                     the words after the return must match the sent stream
-                                     and the model bit for bit. STATUS must read cal_fallback
-                                     1 from the release on and calibrated 1 only after the
-                                     return, the result words must read the power-on result
-                                     with done set, and a second request must pass and clear
-                                     cal_fallback (Sweep Detector Interface, section 2.4).
-                                     host_calibrate_fallback_b does the same for stream B,
-                                     with a second stop 1 us into the return and a request
-                                     during a later return. host_calibrate_fallback_hold cuts
-                                     the request of each stream short with a 3 us SOFT_RESET
-                                     hold. The capture unit testbench (T-U4) adds
-                                     fallback_taps (every lane at its saved tap, also after a
-                                     MOVE pulse cut by the stop), fallback_cut (a reset
-                                     during the return), fallback_request (a request during
-                                     the return), fallback_after_failure (a pass, a failed
-                                     request, then a request cut short, which returns to the
-                                     first pass) and no_pass_restart (a request after a
-                                     failed power-on calibration, cut short, which restarts
-                                     from lane 0). In fallback_taps the first return after
-                                     power-on must set lanes 13 to 15 to their saved taps
-                                     too, and every MOVE pulse must rise at least 3 cycles
-                                     after LOADN. The host of the scenarios follows the steps
-                                     of Sweep Detector Interface, section 4.9, so a read that
-                                     shows cal_fallback must not repeat the request, and the
-                                     wait must end on calibrated and then on done in all 16
-                                     words, 5.18 us after the release.
-                                     host_calibrate_fallback_hold adds a hold during which
-                                     clock A stops and returns, and capture must resume
-                                     within 4.4 us of the write that lifts it.
-                                     host_calibrate_stop and host_calibrate_hold (T-S29) and
-                                     the unit case reset_mid_calibration (T-U4) still expect
-                                     the restart and must be rewritten for the return. The
-                                     resume check must fail on a return shortened by one step
-                                     slot.
+T-S47 host_calibrate_fallback_a,     With CAL_DWELL 8 each stream passes its power-on         exists
+      host_calibrate_fallback_b,     calibration, and the host then requests a calibration,
+      host_calibrate_fallback_hold,  which a 3 us clock stop cuts short about 32 us later
+      host_calibrate_stop,           (stream A in host_calibrate_fallback_a, stream B in
+      host_calibrate_hold,           host_calibrate_fallback_b). calibrated must rise exactly
+      tb_capture.sv (T-U4 cases)     418 cycles after the capture's reset copy falls, 419
+                                     after the logged release, cal_fallback must rise before
+                                     the release and stay set, and capture must resume within
+                                     10 us of the clock's return and not before the return
+                                     has ended. The DELAYF settings at payload start, the
+                                     result words read after the return, the samples after
+                                     the resume and the records, table and beam-select of the
+                                     sweep that follows must equal the power-on result and
+                                     the model bit for bit. In host_calibrate_fallback_b a
+                                     second stop comes about 1 us into the return, so the
+                                     return runs again from the last release, and the 16
+                                     words of stream B must read zero 2.4 us into it. After
+                                     the sweep a second request is cut short 0.3 us later by
+                                     a 0.5 us stop, the host's read at 2.4 us shows
+                                     cal_fallback without calibrated, and step 3 of Sweep
+                                     Detector Interface, section 4.9, takes it as taken. A
+                                     third request during that return wins, clears
+                                     cal_fallback and leaves calibrated low.
+                                     host_calibrate_fallback_hold cuts the requests short
+                                     with 3 us SOFT_RESET holds, with a 1 us stop of clock A
+                                     inside the hold of A, and capture must resume within 4.4
+                                     us (A) and 3.8 us (B) of the write that lifts each hold.
+                                     Every scenario ends with a request that the host's check
+                                     must find taken. host_calibrate_stop and
+                                     host_calibrate_hold now expect the same return, which
+                                     replaces the restart rule of T-S29 after an earlier
+                                     pass. The unit cases must take exactly 418 cycles for
+                                     every return, resume 8 cycles after it, leave every lane
+                                     at the tap and delay of the last pass with its words,
+                                     pass the pins' samples bit for bit, and never raise MOVE
+                                     within 3 cycles of LOADN: fallback_taps (the first
+                                     return after power-on, from a stop that cuts a MOVE
+                                     pulse), fallback_cut (a hold 2 cycles after the request,
+                                     a stop once lane 2 is aligned, a second cut 100 cycles
+                                     into a return), fallback_request (a request after a
+                                     return passes and clears cal_fallback, a request during
+                                     a return wins), fallback_after_failure (a request after
+                                     a failed one, cut short, returns to the pass before it,
+                                     in place of reset_mid_calibration) and no_pass_restart
+                                     (a power-on calibration and a request after a failed
+                                     power-on calibration, each cut short, start again from
+                                     lane 0 with cal_fallback 0). The checks fail on a return
+                                     expected one cycle shorter, on a resume before the
+                                     return has ended, on a hold resume limit of 4.3 us for
+                                     A, on a host rule that repeats a request showing
+                                     cal_fallback, on STATUS bit 17 expected 0 after the
+                                     return, on a result word one tap off and on the pass's
+                                     words expected from the release of a return. The planted
+                                     faults return_short_slot and request_keeps_fallback must
+                                     fail the unit testbench.
 ===== ============================== ======================================================== =============
 
 4 Resets

@@ -45,7 +45,7 @@ PHASE_HELD, PHASE_SETTLING, PHASE_RUNNING = 0, 4, 5
 # Domains that STATUS bits come from, clk_sys where not listed
 STATUS_OWNERS = {"ready_a": ("sys", "a"), "ready_b": ("sys", "a", "b"), "live_b": ("sys", "a", "b"),
                  "calibrated_a": ("a",), "cal_error_a": ("a",), "calibrated_b": ("a", "b"),
-                 "cal_error_b": ("a", "b")}
+                 "cal_error_b": ("a", "b"), "cal_fallback_a": ("a",), "cal_fallback_b": ("a", "b")}
 
 
 class CheckError(Exception):
@@ -233,6 +233,8 @@ class HostChecker:
                            for s in "ab"}
         self.cal_error = {s: Levels([(float(c[0]), int(c[2])) for c in control
                                      if c[1] == f"cal_err_{s}"]) for s in "ab"}
+        self.cal_fallback = {s: Levels([(float(c[0]), int(c[2])) for c in control
+                                        if c[1] == f"cal_fb_{s}"]) for s in "ab"}
         self.reads_by_label = {}
         self.register_checks = {}
 
@@ -704,6 +706,14 @@ class HostChecker:
                 if any(begin < t < end and t != cause for begin, end, cause, _ in runs):
                     continue
                 started = [(fall, rise) for fall, rise in reruns if 0 <= fall - t <= LATENCY_CROSS]
+                # A request during a return finds calibrated low already and
+                # shows only in the fall of cal_fallback
+                dropped = [fall for fall in self.cal_fallback[stream].falls()
+                           if 0 <= fall - t <= LATENCY_CROSS]
+                if not started and dropped and self.calibrated[stream].at(t) == 0:
+                    self.note(f"stream {stream.upper()}: calibration request at {t / 1e6:.3f} us "
+                              f"during a return, cal_fallback fell at {dropped[0] / 1e6:.3f} us")
+                    continue
                 if not started:
                     self.fail(f"stream {stream.upper()}: calibration request at {t / 1e6:.3f} us "
                               f"was accepted but no calibration started")
@@ -747,6 +757,11 @@ class HostChecker:
             if not restarts:
                 continue
             later = max(restarts)
+            if end == math.inf and whole and \
+                    self.main.logs.cycle_time[-1] < later + min(whole) - CAL_EARLY:
+                self.note(f"{label}: calibration restarted at {later / 1e6:.3f} us still runs "
+                          f"when the run ends")
+                continue
             if end == math.inf:
                 self.fail(f"{label}: calibration restarted at {later / 1e6:.3f} us did not end "
                           f"before the run ended")
@@ -764,6 +779,81 @@ class HostChecker:
                 self.fail(f"{label}: calibration restarted at {later / 1e6:.3f} us ended "
                           f"{took / 1e6:.3f} us after the restart, its whole time is "
                           f"{reference / 1e6:.3f} us")
+
+    # ------------------------------------------------------------------------
+    # The host's check of a calibration request (interface, section 4.9)
+    # ------------------------------------------------------------------------
+    def check_calibration_requests(self):
+        # The host waits 2 us from the rise of CS_n, reads STATUS until the
+        # stream's ready bit is set, then WRITES_REFUSED. Calibrated or
+        # cal_error still set, or a refusal counted, means the request was
+        # lost. The verdict must be the one the scenario sets, and it must
+        # agree with what the stream did.
+        reads = [t for t in self.log.transfers if t.kind == H.KIND_READ and t.ready == H.READY
+                 and hasattr(t, "registers")]
+        for case in self.main.checks["calibration_requests"]:
+            stream, label = case["stream"], case["request"]
+            s = "ab".index(stream)
+            ops = [op for op in self.log.ops if op.get("label") == label]
+            transfer = self.log.final(ops[0]) if ops else None
+            if transfer is None or not transfer.complete_write:
+                self.fail(f"{label}: no complete CONTROL write")
+                continue
+            cs_rise = transfer.end
+            status = [t for t in reads if "STATUS" in t.registers and
+                      t.address_done >= cs_rise + 2e6 and
+                      t.registers["STATUS"] >> (1 + s) & 1]
+            before = [t for t in reads if "WRITES_REFUSED" in t.registers and t.end < transfer.start]
+            if not status or not before:
+                self.fail(f"{label}: no STATUS read with ready_{stream} set after the 2 us wait, "
+                          f"or no WRITES_REFUSED read before the request")
+                continue
+            decision = status[0]
+            after = [t for t in reads if "WRITES_REFUSED" in t.registers and
+                     t.start >= decision.start]
+            if not after:
+                self.fail(f"{label}: no WRITES_REFUSED read after {self.label(decision)}")
+                continue
+            value = decision.registers["STATUS"]
+            flags = (value >> (5 + s) & 1, value >> (7 + s) & 1)
+            fallback = value >> (16 + s) & 1
+            refused = (after[0].registers["WRITES_REFUSED"] -
+                       before[-1].registers["WRITES_REFUSED"]) & 0xFFFF
+            verdict = "lost" if any(flags) and not fallback or refused else "taken"
+            self.note(f"{label}: {self.label(decision)} {(decision.address_done - cs_rise) / 1e3:.0f} "
+                      f"ns after CS_n rose reads STATUS 0x{value:04x}, WRITES_REFUSED +{refused}, "
+                      f"so the host takes the request as {verdict}")
+            if verdict != case["fate"]:
+                self.fail(f"{label}: the host's check finds the request {verdict}, the scenario "
+                          f"expects it {case['fate']}")
+
+            # What the stream did
+            falls = [t for t in self.calibrated[stream].falls() + self.cal_error[stream].falls() +
+                     self.cal_fallback[stream].falls() + self.cal_fallback[stream].rises()
+                     if transfer.last_rise <= t <= decision.end]
+            if case["fate"] == "lost" and falls:
+                self.fail(f"{label}: calibrated, cal_error or cal_fallback of stream "
+                          f"{stream.upper()} changed at {falls[0] / 1e6:.4f} us, so the request "
+                          f"was performed")
+            if case["fate"] == "taken" and not falls:
+                self.fail(f"{label}: calibrated, cal_error and cal_fallback of stream "
+                          f"{stream.upper()} did not change before {self.label(decision)}")
+
+            # A request written while the clock is stopped, before the loss is seen
+            if case.get("stopped"):
+                toggle = transfer.last_rise
+                stops = [(begin, end) for begin, end in self.main.expect["streams"][stream]["stops"]
+                         if begin <= toggle < end]
+                resets = [t for t in self.resets[f"rst_{stream}"].rises()
+                          if stops and t >= stops[0][0]]
+                if not stops or not resets or toggle >= resets[0]:
+                    self.fail(f"{label}: the eighth data nibble at {toggle / 1e6:.4f} us does not "
+                              f"fall between a stop of clock {stream.upper()} and the reset of its "
+                              f"domain")
+                else:
+                    self.note(f"{label}: written {(toggle - stops[0][0]) / 1e3:.0f} ns after clock "
+                              f"{stream.upper()} stopped and {(resets[0] - toggle) / 1e3:.0f} ns "
+                              f"before its domain's reset")
 
     # ------------------------------------------------------------------------
     # Stream holds and clock returns
@@ -1410,6 +1500,9 @@ class HostChecker:
                 allowed = {levels.at(t0 - LATENCY_CROSS), levels.at(t1)}
             elif label in ("cal_error_a", "cal_error_b"):
                 levels = self.cal_error[label[-1]]
+                allowed = {levels.at(t0 - LATENCY_CROSS), levels.at(t1)}
+            elif label in ("cal_fallback_a", "cal_fallback_b"):
+                levels = self.cal_fallback[label[-1]]
                 allowed = {levels.at(t0 - LATENCY_CROSS), levels.at(t1)}
             elif label == "host_buffer":
                 levels = Levels(self.log.host_buffer, initial=1)
