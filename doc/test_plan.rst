@@ -253,7 +253,7 @@ Each scenario is a file in ``tests/cases/``, named in the table without its exte
 testbench's stimulus generator expands it, Verilator runs it, and the checker compares the log
 with the model. It also times every beam-select burst from the last chip at the pins, every table
 entry against the next detection, and the resume after a clock stop. The scenarios are given in
-the following table. The ci set holds 45 scenarios, and dr2_alternating among them is an
+the following table. The ci set holds 47 scenarios, and dr2_alternating among them is an
 expected failure (DR-2).
 
 A scenario can set each lane's skew in whole bits and picoseconds and a transition zone around
