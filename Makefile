@@ -309,11 +309,15 @@ ooc: tools
 # ============================================================================
 # Full-size runs, outside CI
 # ============================================================================
-# Four seeds side by side, the bitstream from the committed seed, then the
-# long simulations, coverage, gate-level smoke test, four-state run and
-# protocol models that their owners add to the lists below.
+# The long simulations start first, in the background and at a lower
+# priority, because calibration_time_full alone runs for about 105 minutes.
+# Four seeds side by side, the bitstream from the committed seed, coverage,
+# gate-level smoke test, four-state run and protocol models follow, and the
+# long simulations are waited for at the end. Their output is in
+# $(FULL_LONG_LOG) and is printed once they end.
 FULL_JOBS         ?= 4
 FULL_SEEDS        ?= 1 2 3 4
+FULL_LONG_LOG     := $(BUILD)/full-long-sim.log
 LONG_SIM_TARGETS  ?= $(TB_FULL_TARGETS)
 COVERAGE_TARGETS  ?=
 GATE_TARGETS      ?=
@@ -322,6 +326,8 @@ PROTOCOL_TARGETS  ?= model
 
 full: tools
 	@status=0; \
+	if [ -z "$(strip $(LONG_SIM_TARGETS))" ]; then echo "full: no LONG_SIM_TARGETS defined"; status=1; long=; \
+	else nice -n 10 $(MAKE) --no-print-directory -k $(LONG_SIM_TARGETS) > $(FULL_LONG_LOG) 2>&1 & long=$$!; fi; \
 	$(MAKE) --no-print-directory -k -j$(FULL_JOBS) $(addprefix pnr-seed-,$(FULL_SEEDS)) \
 	  || echo "full: not every seed passed, the seed comparison decides"; \
 	$(PYTHON) scripts/pnr_report.py --compare $(PNR_DIR)/seed$(SEED) \
@@ -330,9 +336,8 @@ full: tools
 	cat $(PNR_DIR)/seeds.txt 2>/dev/null || true; \
 	if [ -f $(PNR_DIR)/seed$(SEED)/done ]; then $(MAKE) --no-print-directory bit || status=1; \
 	else echo "full: no bitstream, seed $(SEED) did not pass"; status=1; fi; \
-	for group in LONG_SIM COVERAGE GATE FOURSTATE PROTOCOL; do \
+	for group in COVERAGE GATE FOURSTATE PROTOCOL; do \
 	  case $$group in \
-	    LONG_SIM)  targets="$(LONG_SIM_TARGETS)" ;; \
 	    COVERAGE)  targets="$(COVERAGE_TARGETS)" ;; \
 	    GATE)      targets="$(GATE_TARGETS)" ;; \
 	    FOURSTATE) targets="$(FOURSTATE_TARGETS)" ;; \
@@ -341,6 +346,10 @@ full: tools
 	  if [ -z "$$targets" ]; then echo "full: no $${group}_TARGETS defined"; status=1; \
 	  else $(MAKE) --no-print-directory -k $$targets || status=1; fi; \
 	done; \
+	if [ -n "$$long" ]; then \
+	  wait $$long || status=1; \
+	  echo "full: long simulations"; cat $(FULL_LONG_LOG); \
+	fi; \
 	exit $$status
 
 # ============================================================================
