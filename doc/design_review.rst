@@ -560,10 +560,10 @@ CR-10 ID still reads 0x53570101 as release 1.1     low      The ID changes to 0x
       does, which has no block, so a host that              release. Images before that ID read zero (host_map.py)
       polls the block on a 1.1 image sees done 0            at the block's addresses (Sweep Detector
       for ever.                                             Interface, section 4.3).
-CR-11 The training time was given as about 20 ms.  low      At most 2,394,103 clk_a cycles, 19.95 ms Counted. Not run at CAL_DWELL
-      A calibration takes up to 19.91 ms at                 at 120 MHz, counted from the RTL. The    1024.
-      120 MHz and 20.6 ms at 116 MHz, so the radio          radio sends the pattern for at least
-      had no figure to meet.                                21 ms from the request or the release
+CR-11 The training time was given as about 20 ms.  low      At most 2,394,103 clk_a cycles, 19.95 ms Counted. Run once at CAL_DWELL
+      A calibration takes up to 19.91 ms at                 at 120 MHz, counted from the RTL. The    1024: 19.003 and 18.830 ms for
+      120 MHz and 20.6 ms at 116 MHz, so the radio          radio sends the pattern for at least     the lanes of
+      had no figure to meet.                                21 ms from the request or the release    calibration_time_full.
                                                             (Sweep Detector Interface, section 2.2).
 CR-12 No scenario was named for a reset during a   low      The scenarios are named in Sweep         host_calibrate_hold,
       calibration or for the rows of the tables of          Detector Interface, sections 2.2, 4.7    host_calibrate_stop,

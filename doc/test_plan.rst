@@ -156,9 +156,8 @@ T-U4  Capture calibration                      PRBS-7 training with whole and fr
                                                dead lane gives
                                                a run of 0 at tap 0 while the lanes after it are swept,
                                                and a dead lane 0 leaves every lane unaligned at delay
-                                               7. In reset_mid_calibration a reset of the domain once
-                                               lane 3 is swept clears the words again and the
-                                               calibration takes its whole time from the release. In
+                                               7. fallback_after_failure and no_pass_restart (T-S47)
+                                               replace the case of a reset during a calibration. In
                                                step_request every lane's eye is cut to a window of its
                                                own, and a request is taken in each of the three cycles
                                                of a DELAYF step up (MOVE_UP) and of a step down while
@@ -510,23 +509,20 @@ T-S28 one_slot_after_140_held_full   As T-S27, with the host holding the buffer 
                                      snippets read equal to the model. The check of the
                                      dropped order fails on a sweep whose order was written
                                      in full.
-T-S29 host_calibrate_hold,           A calibration request for both streams, then a           exists
-      host_calibrate_stop            SOFT_RESET hold (host_calibrate_hold) or a clock stop
+T-S29 host_calibrate_hold,           A calibration request for both streams after their       exists
+      host_calibrate_stop            power-on calibrations pass, then a SOFT_RESET hold
+                                     (host_calibrate_hold) or a clock stop
                                      (host_calibrate_stop) of 3 us of each stream's domain,
                                      32 us into the calibration for stream A and 42 us for
-                                     stream B. Each calibration must end its whole time after
-                                     the domain's release, within -0.5 and +2 us of the
-                                     stream's power-on calibration (Sweep Detector Interface,
-                                     section 2.2). The host reads STATUS every 10 us, and
-                                     every read of calibrated and cal_error is compared with
-                                     the calibration outcomes, either level being accepted
-                                     within 1 us of the request and from 0.5 us before to 2
-                                     us after the end. cal_error stays 0, the resume limit of
-                                     10 us does not apply to a clock that stops during a
-                                     requested calibration, and the sweep after the training
-                                     matches the model. The check fails on a read of
-                                     calibrated 1 during a calibration and on a calibration
-                                     that ends 32 us early.
+                                     stream B. Each stream must return to its power-on pass,
+                                     with calibrated set 419 logged cycles after the domain's
+                                     release (the 418 cycles of the return and the capture's
+                                     reset register), STATUS bits 16 and 17 (cal_fallback) 0
+                                     before the cut and 1 after it (Sweep Detector Interface,
+                                     section 2.4, T-S47). In host_calibrate_stop capture
+                                     resumes 4,261 and 4,336 ns after the return. cal_error
+                                     stays 0, and the sweep after the training matches the
+                                     model (record tb-2026-12-23-calibration-fallback).
 T-S30 startup_stops,                 A second stop of clock A or B placed by the testbench a  exists,
       startup_stops_a_full,          given number of clk_sys cycles after the capture         all three
       startup_stops_b_full           sequencer enters settling in the start-up that a first   pass (run
