@@ -12,7 +12,7 @@ the specification and the measured latencies. Rows DR-21 to DR-31 and DR-34 to D
 routed runs, the flow scripts and CI setup, the budgets, the release checks, the building of the
 units and the model runs, each shown with its failing case. Row DR-32 was found at the wrap of the
 sample index, which a top-level scenario reaches by loading the index in the testbench, and row
-DR-33 is a register rule of the host port that left an armed error injection in place. Rows DR-38 to DR-42 are the findings of the same kind of review of the change to 140 slots, made on its plan and the RTL it relies on, each shown with its failing case. Rows DR-43 to DR-45 were found later in the release work on the 140-slot image: by a probe scenario around a clk_a release, in a routed run, and by the tests of the floorplan check. Rows DR-46 to DR-51 come from the scenarios and budgets written for the points that release 1.1 left unchecked (clock stops and holds inside a capture start-up, a reset during a calibration, a one-slot sweep after a 140-slot sweep, the stamp's input path, a calibration request inside a DELAYF step), and MC-11 from the protocol model of the ranker's two shadows. Rows CR-1 to CR-12 come from the review of the calibration result block, made on the requirements, the specification and the interface only. Rows RV-1 to RV-6 come from the review of the clock monitor ahead of ECLKSYNCB (DR-52), made on the requirements, the specification, the interface and the data formats, sections 3.1 to 3.2, only. Rows MC-1
+DR-33 is a register rule of the host port that left an armed error injection in place. Rows DR-38 to DR-42 are the findings of the same kind of review of the change to 140 slots, made on its plan and the RTL it relies on, each shown with its failing case. Rows DR-43 to DR-45 were found later in the release work on the 140-slot image: by a probe scenario around a clk_a release, in a routed run, and by the tests of the floorplan check. Rows DR-46 to DR-51 come from the scenarios and budgets written for the points that release 1.1 left unchecked (clock stops and holds inside a capture start-up, a reset during a calibration, a one-slot sweep after a 140-slot sweep, the stamp's input path, a calibration request inside a DELAYF step), and MC-11 from the protocol model of the ranker's two shadows. Rows CR-1 to CR-12 come from the review of the calibration result block, made on the requirements, the specification and the interface only. Rows DR-52 to DR-59 come from the findings on release 1.2: a clock stop in progress at the edge clock's restart, the device figures of the timing database, the DC removal's rounding at levels 8 and 12, the overwritten-sweep count, the untested cases of the calibration result block, a requested calibration cut short by a clock stop, stream B's first frame after a clock A return and the planted faults over the newer RTL. Rows RV-1 to RV-12 come from a review of the start-up, DC removal and calibration changes, made before their RTL on the requirements, the specification, the interface and sections 3.1 and 3.2 of the data formats only, each worked through a concrete case. The wording of rows RV-1 to RV-6 was written again from a summary of those findings, and each failing case was worked again on the specification and the RTL. Rows RV-1 to RV-6 come from the review of the clock monitor ahead of ECLKSYNCB (DR-52), made on the requirements, the specification, the interface and the data formats, sections 3.1 to 3.2, only. Rows MC-1
 to MC-11 are the counterexamples of the protocol models (*Sweep Detector Specification*, section
 12.3), each given by an earlier rule of the RTL or of the specification as first written.
 
@@ -572,24 +572,6 @@ CR-12 No scenario was named for a reset during a   low      The scenarios are na
                                                                                                      cal_results_lane_fail,
                                                                                                      host_calibrate_restart,
                                                                                                      host_map_edges
-RV-7  With the state step rounded to nearest, a    low      The state sums the block mean of y,      test_arithmetic.py
-      constant input stopped the state at the edge          D_(b+1) = D_b + S_b - m_b (Sweep         test_chain_matches_reference and
-      of its dead band, where the mean rounds one           Detector Data Formats and Arithmetic,    test_dc_removal_long, make
-      quarter LSB away. At x = -3 every y read -1,          section 3.1), and leaves at most 0.0004  unit-frontend, make
-      a DC of -0.25 LSB, and with 0.3 LSB rms of            LSB. The 0.5 MHz grid at levels 8 and 12 unit-detector, run
-      noise per rail -0.09 to -0.13 LSB stayed,             and the first 16 frames after an idle    model-dcround-2026-12-23. The
-      which the first frames after an idle stretch          lead-in read as before (Sweep Detector   case minus3 of
-      start with.                                           Specification, section 4.4).             test_dc_removal_long and
-                                                                                                     dc_minus3 of make unit-frontend
-                                                                                                     hold x = -3 and need y and g to
-                                                                                                     read 0 once settled.
-RV-8  Sections 4.1 and 4.2 kept the figures of the low      Both sections give the figures of the    measure_snr.py --only methods
-      DC removal rounded down while section 4 has           arithmetic built, from run               (run model-dcround-2026-12-23)
-      the receive path follow the formats document          model-dcround-2026-12-23, and section
-      bit for bit. A verifier got 95.5 against              4.1 names the earlier figure of every
-      91.4% within 1 dB at level 8 and 5 dB, and            cell that moved by more than 5 points.
-      66.6 against 57.8% at level 32 and 30 dB.
-
 RV-1  After the probation the stop detector still  medium   The stop detector flags 5 quiet cycles,  tb_clock_activity.sv (pauses
       needed 8 quiet clk_sys cycles, while the              so a stop of 44.4 ns or more is flagged  after the probation flagged from
       pause rule of the start-up took 5. A 50 ns            whenever it comes, 49 to 89 ns after the 44.4 ns and never at 11.1 ns or
@@ -608,13 +590,13 @@ RV-2  A pause of 5 to 7 quiet cycles inside a      low      The stop flag and th
       and raise a frequency loss after the
       release, a second loss that holds the domain
       for one or two more windows.
-RV-3  The interface gave the stop and restart rule low      Section 2.3 of the interface gives the   Not covered. No scenario reads
-      for stops inside a start-up, but still                rule once for every stop, the loss times RESTARTS and CLOCK_LOSSES around
-      flagged a loss only 78 to 122 ns after the            49 to 89 ns and 60 to 100 ns, and how    a stop inside a start-up.
-      last edge and did not say how such a stop             RESTARTS and CLOCK_LOSSES count stops    Planned (T-S46).
-      counts. For a first stop and a 250 ns stop            inside a start-up and a release
-      100 ns after its return the host could                withdrawn in its probation.
-      expect one loss or two, and one restart or
+RV-3  The interface gave the stop and restart rule low      Section 2.3 of the interface gives the   reset_ctrl_tb.sv (T-S46) checks
+      for stops inside a start-up, but still                rule once for every stop, the loss times the loss and restart counts at
+      flagged a loss only 78 to 122 ns after the            49 to 89 ns and 55.6 to 100 ns, and how  the unit, stream A restarts
+      last edge and did not say how such a stop             RESTARTS and CLOCK_LOSSES count stops    only. No scenario reads RESTARTS
+      counts. For a first stop and a 250 ns stop            inside a start-up and a release          and CLOCK_LOSSES through the
+      100 ns after its return the host could                withdrawn in its probation.              host port around a stop inside
+      expect one loss or two, and one restart or                                                     a start-up.
       two. The RTL gives two losses and one
       restart.
 RV-4  The specification gave neither the stop      low      The stop flag is high from power-on      tb_clock_activity.sv (flags at
@@ -644,6 +626,24 @@ RV-6  Crossing rows C7 and C9 named neither the    low      Rows C7 and C9 name 
       those routed paths as unknown crossings. No           Detector Specification, sections 2.1 and startup-2026-12-23-stop-at-restart).
       timing target was given for the logic on the          2.2).
       forwarded clock.
+
+RV-7  With the state step rounded to nearest, a    low      The state sums the block mean of y,      test_arithmetic.py
+      constant input stopped the state at the edge          D_(b+1) = D_b + S_b - m_b (Sweep         test_chain_matches_reference and
+      of its dead band, where the mean rounds one           Detector Data Formats and Arithmetic,    test_dc_removal_long, make
+      quarter LSB away. At x = -3 every y read -1,          section 3.1), and leaves at most 0.0004  unit-frontend, make
+      a DC of -0.25 LSB, and with 0.3 LSB rms of            LSB. The 0.5 MHz grid at levels 8 and 12 unit-detector, run
+      noise per rail -0.09 to -0.13 LSB stayed,             and the first 16 frames after an idle    model-dcround-2026-12-23. The
+      which the first frames after an idle stretch          lead-in read as before (Sweep Detector   case minus3 of
+      start with.                                           Specification, section 4.4).             test_dc_removal_long and
+                                                                                                     dc_minus3 of make unit-frontend
+                                                                                                     hold x = -3 and need y and g to
+                                                                                                     read 0 once settled.
+RV-8  Sections 4.1 and 4.2 kept the figures of the low      Both sections give the figures of the    measure_snr.py --only methods
+      DC removal rounded down while section 4 has           arithmetic built, from run               (run model-dcround-2026-12-23)
+      the receive path follow the formats document          model-dcround-2026-12-23, and section
+      bit for bit. A verifier got 95.5 against              4.1 names the earlier figure of every
+      91.4% within 1 dB at level 8 and 5 dB, and            cell that moved by more than 5 points.
+      66.6 against 57.8% at level 32 and 30 dB.
 
 RV-9  The host requests a calibration, clock A     medium   cal_fallback now means that the request  T-S47:
       stops at 0.3 us and returns at 0.8 us, and            was taken and cut short. The host does   host_calibrate_fallback_b, whose
