@@ -108,7 +108,7 @@ module tb_capture;
   logic [15:0] delay_move, delay_direction, delay_cflag;
   logic        rst = 1'b1, rst_por = 1'b1, cal_start = 1'b0;
   logic [63:0] words;
-  logic        valid, calibrated, cal_error;
+  logic        valid, calibrated, cal_error, cal_fallback;
   logic [3:0]  result_lane = '0, result_index;
   logic [31:0] result_word;
 
@@ -119,7 +119,7 @@ module tb_capture;
 
   capture #(.CAL_DWELL(CAL_DWELL)) u_cap (
     .clk (sclk), .rst, .rst_por, .raw, .delay_loadn, .delay_move, .delay_direction,
-    .delay_cflag, .cal_start, .words, .valid, .calibrated, .cal_error,
+    .delay_cflag, .cal_start, .words, .valid, .calibrated, .cal_error, .cal_fallback,
     .result_lane, .result_index, .result_word
   );
 
@@ -133,9 +133,16 @@ module tb_capture;
   longint      checked = 0;
   logic [15:0] first_samples [8];
 
+  // +stop_on_error ends the run at the first error, for the planted faults
+  bit stop_on_error = 1'b0;
+
   function automatic void fail(input string what);
     errors++;
     if (errors <= 10) $display("ERROR %0t: %s", $time, what);
+    if (stop_on_error) begin
+      $display("FAIL tb_capture seed %0d: stopped at the first error", seed);
+      $finish;
+    end
   endfunction
 
   always @(posedge sclk) begin
@@ -196,8 +203,10 @@ module tb_capture;
     join_any
     disable fork;
     if (cal_error) fail({what, ": cal_error"});
+    if (cal_fallback) fail({what, ": cal_fallback set by a calibration that ran to its end"});
     $display("%0t: %s calibrated after %0d us", $time, what, ($time - start) / 1000000);
     report_lanes();
+    save_pass();
     data_from = bit_now + 64;
     wait_cycles(200);
     check_data(what, 3000);
@@ -359,6 +368,21 @@ module tb_capture;
     end
   endtask
 
+  // The last passing calibration, as the return must restore it
+  int          saved_tap  [LANES];
+  logic [3:0]  saved_sel  [LANES];
+  logic [31:0] saved_word [LANES];
+  bit          saved      = 1'b0;
+
+  task automatic save_pass();
+    for (int k = 0; k < LANES; k++) begin
+      saved_tap[k] = tap_of(k);
+      saved_sel[k] = u_cap.lane_sel[k];
+      read_result(k, saved_word[k]);
+    end
+    saved = 1'b1;
+  endtask
+
   // A request clears every word at once
   task automatic check_cleared(input string what);
     logic [31:0] word;
@@ -373,8 +397,8 @@ module tb_capture;
     @(posedge sclk) cal_start <= 1'b1;
     @(posedge sclk) cal_start <= 1'b0;
     @(posedge sclk);
-    if (valid || calibrated || cal_error)
-      fail("cal_start left valid, calibrated or cal_error set");
+    if (valid || calibrated || cal_error || cal_fallback)
+      fail("cal_start left valid, calibrated, cal_error or cal_fallback set");
   endtask
 
   // calibrated and cal_error feed STATUS bits 5 and 7 for stream A and bits
@@ -498,16 +522,148 @@ module tb_capture;
     cal_start = 1'b1;
     @(negedge sclk);
     cal_start = 1'b0;
-    if (valid || calibrated || cal_error)
-      fail({what, ": cal_start left valid, calibrated or cal_error set"});
+    if (valid || calibrated || cal_error || cal_fallback)
+      fail({what, ": cal_start left valid, calibrated, cal_error or cal_fallback set"});
 
     check_load(what);
     calibrate_and_check(what);
     check_results(what);
   endtask
 
+  // ==========================================================================
+  // Return to the last passing calibration
+  // ==========================================================================
+  // Counted in sclk edges from the first edge that samples rst low, so the
+  // capture's reset copy adds one to the return's own 418 cycles.
+  localparam int RETURN_CYCLES = 418 + 1;
+  localparam int RESUME_CYCLES = 8;
+  localparam int LEAD_CYCLES   = 3;
+
+  // A requested calibration cut by rst during the sweep of lane 4, while the
+  // radio has already stopped its training
+  task automatic cut_short(input string what);
+    logic [31:0] word;
+    longint      cycles;
+    if (!saved) fail({what, ": no passing calibration to return to"});
+    request_calibration();
+    cycles = 0;
+    do begin
+      read_result(3, word);
+      cycles += 5;
+    end while (!word[29] && cycles < 8 * LANE_SWEEP);
+    if (!word[29]) fail({what, ": lane 3 never swept"});
+    data_from = bit_now + 64;
+    @(negedge sclk) rst = 1'b1;
+    wait_cycles(10);
+    if (!cal_fallback || calibrated || cal_error)
+      fail($sformatf("%s: cal_fallback %0d calibrated %0d cal_error %0d at the cut", what,
+                     cal_fallback, calibrated, cal_error));
+  endtask
+
+  // Release, then the return's time, LOADN lead, words, taps and samples
+  task automatic check_return(input string what);
+    int          cycles, loadn_at, move_at, valid_at;
+    logic        loadn_was;
+    logic [31:0] word;
+    @(negedge sclk) rst = 1'b0;
+    cycles    = 0;
+    loadn_at  = -1;
+    move_at   = -1;
+    valid_at  = -1;
+    loadn_was = delay_loadn;
+    fork
+      while (valid_at < 0 && cycles < 2 * RETURN_CYCLES) begin
+        @(posedge sclk);
+        #1;
+        cycles++;
+        if (delay_loadn && !loadn_was && loadn_at < 0) loadn_at = cycles;
+        loadn_was = delay_loadn;
+        if (delay_move != '0 && move_at < 0) move_at = cycles;
+        if (!cal_fallback) fail($sformatf("%s: cal_fallback clear during the return", what));
+        if (cal_error) fail($sformatf("%s: cal_error set during the return", what));
+        if (calibrated && cycles < RETURN_CYCLES)
+          fail($sformatf("%s: calibrated %0d cycles after the release", what, cycles));
+        if (!calibrated && cycles >= RETURN_CYCLES)
+          fail($sformatf("%s: not calibrated %0d cycles after the release", what, cycles));
+        if (valid) valid_at = cycles;
+      end
+      for (int k = 0; k < LANES; k++) begin
+        read_result(k, word);
+        if (word != '0) fail($sformatf("%s: lane %0d word %h during the return", what, k, word));
+      end
+    join
+    $display("%0t: %s: LOADN %0d, first MOVE %0d, calibrated %0d, valid %0d cycles after the release",
+             $time, what, loadn_at, move_at, RETURN_CYCLES, valid_at);
+    if (move_at - loadn_at < LEAD_CYCLES)
+      fail($sformatf("%s: first MOVE %0d cycles after LOADN", what, move_at - loadn_at));
+    if (valid_at != RETURN_CYCLES + RESUME_CYCLES)
+      fail($sformatf("%s: valid %0d cycles after the release, expected %0d", what, valid_at,
+                     RETURN_CYCLES + RESUME_CYCLES));
+
+    for (int k = 0; k < LANES; k++) begin
+      if (tap_of(k) != saved_tap[k] || u_cap.lane_sel[k] != saved_sel[k])
+        fail($sformatf("%s: lane %0d tap %0d sel %0d, saved %0d and %0d", what, k, tap_of(k),
+                       u_cap.lane_sel[k], saved_tap[k], saved_sel[k]));
+      read_result(k, word);
+      if (word != saved_word[k])
+        fail($sformatf("%s: lane %0d word %h, saved %h", what, k, word, saved_word[k]));
+    end
+    check_data(what, 3000);
+  endtask
+
+  // Power-on of the capture alone, the phy keeps running
+  task automatic power_on();
+    data_from = 64'h7fff_ffff_ffff;
+    @(negedge sclk);
+    rst_por = 1'b1;
+    rst     = 1'b1;
+    wait_cycles(10);
+    @(negedge sclk);
+    rst_por = 1'b0;
+    rst     = 1'b0;
+    saved   = 1'b0;
+  endtask
+
+  // Cases to run, all unless +cases= names some of them. The power-on
+  // calibration always runs.
+  string cases      = "all";
+  string case_names = "rst,clock_stop,request_centring,narrow_eye,request_after_failure,dead_lane,fallback,no_pass_restart,step_request";
+  int    step_lanes = 2;
+
+  function automatic bit listed(input string list, input string name);
+    int start;
+    start = 0;
+    for (int i = 0; i <= list.len(); i++)
+      if (i == list.len() || list[i] == ",") begin
+        if (list.substr(start, i - 1) == name) return 1'b1;
+        start = i + 1;
+      end
+    return 1'b0;
+  endfunction
+
+  function automatic bit run_case(input string name);
+    return cases == "all" || listed(cases, name);
+  endfunction
+
+  // Every name given must be known, so a misspelt case fails the run
+  function automatic void check_cases();
+    int start;
+    if (cases == "all") return;
+    start = 0;
+    for (int i = 0; i <= cases.len(); i++)
+      if (i == cases.len() || cases[i] == ",") begin
+        if (!listed(case_names, cases.substr(start, i - 1)))
+          fail($sformatf("unknown case '%s' in +cases", cases.substr(start, i - 1)));
+        start = i + 1;
+      end
+  endfunction
+
   initial begin
     void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("cases=%s", cases));
+    void'($value$plusargs("step_lanes=%d", step_lanes));
+    stop_on_error = $test$plusargs("stop_on_error");
+    check_cases();
     rng = seed;
     void'($urandom(rng));
     begin
@@ -538,154 +694,191 @@ module tb_capture;
     check_results("power-on");
 
     // domain reset alone keeps the calibration
-    rst = 1'b1;
-    wait_cycles(10);
-    rst = 1'b0;
-    if (!calibrated) fail("rst cleared calibrated");
-    wait_cycles(20);
-    if (!valid) fail("no valid 20 cycles after rst");
-    check_data("after rst", 3000);
-    check_results("after rst");
+    if (run_case("rst")) begin
+      rst = 1'b1;
+      wait_cycles(10);
+      rst = 1'b0;
+      if (!calibrated) fail("rst cleared calibrated");
+      wait_cycles(20);
+      if (!valid) fail("no valid 20 cycles after rst");
+      check_data("after rst", 3000);
+      check_results("after rst");
+    end
 
     // forwarded clock stop and phy restart, no retraining
-    clock_stop_and_restart(3_000_000);
-    if (!calibrated) fail("clock stop cleared calibrated");
-    wait_cycles(20);
-    if (!valid) fail("no valid 20 cycles after restart");
-    check_data("after clock restart", 3000);
+    if (run_case("clock_stop")) begin
+      clock_stop_and_restart(3_000_000);
+      if (!calibrated) fail("clock stop cleared calibrated");
+      wait_cycles(20);
+      if (!valid) fail("no valid 20 cycles after restart");
+      check_data("after clock restart", 3000);
+    end
 
     // recalibration on request, started again by a second request while
     // the first lane is being centred with DIRECTION high
-    wait_cycles(100);
-    request_calibration();
-    fork
-      wait (delay_direction != '0);
-      wait_cycles(2 * LANE_SWEEP);
-    join_any
-    disable fork;
-    if (delay_direction == '0) fail("cal_start: no lane centred");
-    request_calibration();
-    check_load("request_while_centring");
-    calibrate_and_check("cal_start");
+    if (run_case("request_centring")) begin
+      wait_cycles(100);
+      request_calibration();
+      fork
+        wait (delay_direction != '0);
+        wait_cycles(2 * LANE_SWEEP);
+      join_any
+      disable fork;
+      if (delay_direction == '0) fail("cal_start: no lane centred");
+      request_calibration();
+      check_load("request_while_centring");
+      calibrate_and_check("cal_start");
+    end
 
     // narrow_eye_pass: a run of exactly EYE_MIN_TAPS on one lane
     // The window is kept 50 ps inside the model's eye, so that both of its
     // edges read the same on every dwell.
-    begin
-      int start, length;
-      widest_run(narrow_lane, 50, start, length);
-      window_low[narrow_lane] = start;
-      if (length < EYE_MIN_TAPS) fail($sformatf("lane %0d has no room for the window", narrow_lane));
-      else window_low[narrow_lane] += window_draw % (length - EYE_MIN_TAPS + 1);
-    end
-    window_taps[narrow_lane] = EYE_MIN_TAPS;
-    $display("%0t: lane %0d eye cut to taps %0d to %0d", $time, narrow_lane,
-             window_low[narrow_lane], window_low[narrow_lane] + window_taps[narrow_lane] - 1);
-    request_calibration();
-    check_cleared("narrow_eye_pass");
-    calibrate_and_check("narrow_eye_pass");
-    if (tap_of(narrow_lane) != window_low[narrow_lane] + EYE_MIN_TAPS / 2)
-      fail($sformatf("narrow_eye_pass: lane %0d at tap %0d, not best_start + floor(L / 2) = %0d",
-                     narrow_lane, tap_of(narrow_lane), window_low[narrow_lane] + EYE_MIN_TAPS / 2));
-    check_results("narrow_eye_pass");
-
-    // narrow_eye_fail: the same lane with one tap less
-    window_taps[narrow_lane] = EYE_MIN_TAPS - 1;
-    $display("%0t: lane %0d eye cut to taps %0d to %0d", $time, narrow_lane,
-             window_low[narrow_lane], window_low[narrow_lane] + window_taps[narrow_lane] - 1);
-    begin
-      longint      cycles, first, limit;
-      logic [31:0] word;
-
-      // Every lane is swept after the failing one, so the outcome comes only
-      // once the last lane has dwelt at each of its taps
-      first  = longint'(LANES) * TAPS * CAL_DWELL;
-      limit  = longint'(LANES) * (LANE_SWEEP + 3 * TAPS + 2) + (LANES - 1) * 16 * (CAL_DWELL + 20)
-               + 200;
-      request_calibration();
-      check_cleared("narrow_eye_fail");
-      cycles = 5 * LANES + 4;
-      while (!calibrated && !cal_error && cycles < 2 * limit) begin
-        @(posedge sclk);
-        cycles++;
-        if (valid || words != '0) fail("narrow_eye_fail: samples during the calibration");
+    if (run_case("narrow_eye")) begin
+      begin
+        int start, length;
+        widest_run(narrow_lane, 50, start, length);
+        window_low[narrow_lane] = start;
+        if (length < EYE_MIN_TAPS) fail($sformatf("lane %0d has no room for the window", narrow_lane));
+        else window_low[narrow_lane] += window_draw % (length - EYE_MIN_TAPS + 1);
       end
-      $display("%0t: narrow_eye_fail: cal_error %0d calibrated %0d after %0d cycles (%0d to %0d)",
-               $time, cal_error, calibrated, cycles, first, limit);
-      if (cycles < first || cycles > limit)
-        fail($sformatf("narrow_eye_fail: outcome after %0d cycles, expected %0d to %0d", cycles,
-                       first, limit));
-    end
-    expect_failed("narrow_eye_fail", 2000);
+      window_taps[narrow_lane] = EYE_MIN_TAPS;
+      $display("%0t: lane %0d eye cut to taps %0d to %0d", $time, narrow_lane,
+               window_low[narrow_lane], window_low[narrow_lane] + window_taps[narrow_lane] - 1);
+      request_calibration();
+      check_cleared("narrow_eye_pass");
+      calibrate_and_check("narrow_eye_pass");
+      if (tap_of(narrow_lane) != window_low[narrow_lane] + EYE_MIN_TAPS / 2)
+        fail($sformatf("narrow_eye_pass: lane %0d at tap %0d, not best_start + floor(L / 2) = %0d",
+                       narrow_lane, tap_of(narrow_lane), window_low[narrow_lane] + EYE_MIN_TAPS / 2));
+      check_results("narrow_eye_pass");
 
-    // Every lane is left at the centre of its widest run, the failing lane too
-    report_lanes();
-    if (tap_of(narrow_lane) != window_low[narrow_lane] + (EYE_MIN_TAPS - 1) / 2)
-      fail($sformatf("narrow_eye_fail: lane %0d at tap %0d, not best_start + floor(L / 2) = %0d",
-                     narrow_lane, tap_of(narrow_lane),
-                     window_low[narrow_lane] + (EYE_MIN_TAPS - 1) / 2));
-    check_results("narrow_eye_fail");
+      // narrow_eye_fail: the same lane with one tap less
+      window_taps[narrow_lane] = EYE_MIN_TAPS - 1;
+      $display("%0t: lane %0d eye cut to taps %0d to %0d", $time, narrow_lane,
+               window_low[narrow_lane], window_low[narrow_lane] + window_taps[narrow_lane] - 1);
+      begin
+        longint      cycles, first, limit;
+        logic [31:0] word;
+
+        // Every lane is swept after the failing one, so the outcome comes only
+        // once the last lane has dwelt at each of its taps
+        first  = longint'(LANES) * TAPS * CAL_DWELL;
+        limit  = longint'(LANES) * (LANE_SWEEP + 3 * TAPS + 2) + (LANES - 1) * 16 * (CAL_DWELL + 20)
+                 + 200;
+        request_calibration();
+        check_cleared("narrow_eye_fail");
+        cycles = 5 * LANES + 4;
+        while (!calibrated && !cal_error && cycles < 2 * limit) begin
+          @(posedge sclk);
+          cycles++;
+          if (valid || words != '0) fail("narrow_eye_fail: samples during the calibration");
+        end
+        $display("%0t: narrow_eye_fail: cal_error %0d calibrated %0d after %0d cycles (%0d to %0d)",
+                 $time, cal_error, calibrated, cycles, first, limit);
+        if (cycles < first || cycles > limit)
+          fail($sformatf("narrow_eye_fail: outcome after %0d cycles, expected %0d to %0d", cycles,
+                         first, limit));
+      end
+      expect_failed("narrow_eye_fail", 2000);
+
+      // Every lane is left at the centre of its widest run, the failing lane too
+      report_lanes();
+      if (tap_of(narrow_lane) != window_low[narrow_lane] + (EYE_MIN_TAPS - 1) / 2)
+        fail($sformatf("narrow_eye_fail: lane %0d at tap %0d, not best_start + floor(L / 2) = %0d",
+                       narrow_lane, tap_of(narrow_lane),
+                       window_low[narrow_lane] + (EYE_MIN_TAPS - 1) / 2));
+      check_results("narrow_eye_fail");
+    end
 
     // request_after_failure: wide eye again, no reset of the domain first
-    window_taps[narrow_lane] = 0;
-    request_calibration();
-    check_load("request_after_failure");
-    calibrate_and_check("request_after_failure");
+    if (run_case("request_after_failure")) begin
+      window_taps[narrow_lane] = 0;
+      request_calibration();
+      check_load("request_after_failure");
+      calibrate_and_check("request_after_failure");
+    end
 
     // dead lane
-    calibrate_dead_lane(5);
+    if (run_case("dead_lane")) begin
+      calibrate_dead_lane(5);
 
-    // a domain reset alone keeps the failure
-    rst = 1'b1;
-    wait_cycles(10);
-    rst = 1'b0;
-    expect_failed("after rst", 200);
-    check_results("dead lane 5 after rst");
-
-    // reset_mid_calibration: rst during the sweep of lane 4 restarts the
-    // calibration from lane 0 and clears every word again. Lane 0 is dead, so
-    // the eyes of the other lanes pass but none is aligned.
-    dead_lane = 0;
-    request_calibration();
-    begin
-      logic [31:0] word;
-      longint      cycles;
-      cycles = 0;
-      do begin
-        read_result(3, word);
-        cycles += 5;
-      end while (!word[29] && cycles < 8 * LANE_SWEEP);
-      if (!word[29]) fail("reset_mid_calibration: lane 3 never swept");
+      // a domain reset alone keeps the failure
       rst = 1'b1;
       wait_cycles(10);
       rst = 1'b0;
-      wait_cycles(4);
-      check_cleared("reset_mid_calibration");
-      cycles = 5 * LANES + 4;
-      while (!cal_error && !calibrated && cycles < 4 * LANES * LANE_SWEEP) begin
-        @(posedge sclk);
-        cycles++;
+      expect_failed("after rst", 200);
+      check_results("dead lane 5 after rst");
+    end
+
+    // fallback: rst during the sweep of lane 4 of a requested calibration
+    // returns every lane to the last passing calibration, with no training
+    if (run_case("fallback")) begin
+      dead_lane = -1;
+      cut_short("fallback");
+      check_return("fallback");
+
+      // a later reset keeps the return's result and cal_fallback
+      rst = 1'b1;
+      wait_cycles(10);
+      rst = 1'b0;
+      wait_cycles(20);
+      if (!calibrated || !cal_fallback || !valid)
+        fail($sformatf("fallback: calibrated %0d cal_fallback %0d valid %0d after a later rst",
+                       calibrated, cal_fallback, valid));
+      check_data("fallback after rst", 3000);
+    end
+
+    // no_pass_restart: after a power-on no calibration has passed, so rst
+    // during the sweep of lane 4 restarts the calibration from lane 0 and
+    // clears every word again. Lane 0 is dead, so the eyes of the other lanes
+    // pass but none is aligned.
+    if (run_case("no_pass_restart")) begin
+      dead_lane = 0;
+      power_on();
+      begin
+        logic [31:0] word;
+        longint      cycles;
+        cycles = 0;
+        do begin
+          read_result(3, word);
+          cycles += 5;
+        end while (!word[29] && cycles < 8 * LANE_SWEEP);
+        if (!word[29]) fail("no_pass_restart: lane 3 never swept");
+        rst = 1'b1;
+        wait_cycles(10);
+        rst = 1'b0;
+        wait_cycles(4);
+        check_cleared("no_pass_restart");
+        cycles = 5 * LANES + 4;
+        while (!cal_error && !calibrated && cycles < 4 * LANES * LANE_SWEEP) begin
+          @(posedge sclk);
+          cycles++;
+        end
+        $display("%0t: no_pass_restart: cal_error %0d calibrated %0d %0d cycles after the release",
+                 $time, cal_error, calibrated, cycles);
+        if (cycles < longint'(LANES) * TAPS * CAL_DWELL)
+          fail($sformatf("no_pass_restart: outcome %0d cycles after the release", cycles));
+        if (!cal_error || calibrated) fail("no_pass_restart: dead lane 0 did not give cal_error");
+        if (cal_fallback) fail("no_pass_restart: cal_fallback set without a passing calibration");
+        check_results("no_pass_restart");
       end
-      $display("%0t: reset_mid_calibration: cal_error %0d calibrated %0d %0d cycles after the release",
-               $time, cal_error, calibrated, cycles);
-      if (cycles < longint'(LANES) * TAPS * CAL_DWELL)
-        fail($sformatf("reset_mid_calibration: outcome %0d cycles after the release", cycles));
-      if (!cal_error || calibrated) fail("reset_mid_calibration: dead lane 0 did not give cal_error");
-      check_results("reset_mid_calibration");
     end
 
     // step_request: a request in each cycle of a step up and of a step down
-    // while centring, on lane 0 and on one other lane
-    dead_lane = -1;
-    cut_every_eye();
-    begin
-      int other;
-      other = int'($urandom_range(1, LANES - 1));
-      for (int down = 0; down < 2; down++)
-        for (int step_cycle = 0; step_cycle < 3; step_cycle++) begin
-          request_in_step(0, down[0], step_cycle);
-          request_in_step(other, down[0], step_cycle);
-        end
+    // while centring, on lane 0 and on one other lane (+step_lanes=1 for
+    // lane 0 alone)
+    if (run_case("step_request")) begin
+      dead_lane = -1;
+      cut_every_eye();
+      begin
+        int other;
+        other = int'($urandom_range(1, LANES - 1));
+        for (int down = 0; down < 2; down++)
+          for (int step_cycle = 0; step_cycle < 3; step_cycle++) begin
+            request_in_step(0, down[0], step_cycle);
+            if (step_lanes > 1) request_in_step(other, down[0], step_cycle);
+          end
+      end
     end
 
     if (errors == 0) $display("PASS tb_capture seed %0d", seed);
