@@ -4,6 +4,7 @@
 # make            the target alone, seeds 1 to SEEDS with the ideal and the
 #                 skewed synchronizer, and the buffer hand-over through the
 #                 register bus and the metric table
+# make run-calibration  calibration result copy alone, seeds 1 to SEEDS
 # make planted    planted faults, each of which must make a test fail
 
 ROOT   := $(abspath ../../..)
@@ -29,8 +30,11 @@ export OWNERSHIP_SOURCES := $(RTL)/sweep_pkg.sv $(RTL)/gray_pkg.sv $(RTL)/sync_b
                             $(RTL)/readout_fifo.sv $(RTL)/qspi_target.sv $(RTL)/secded.sv \
                             $(RTL)/metric_table.sv $(HERE)/tb_host_ownership.sv
 
-.PHONY: all planted run-qspi-ideal run-qspi-skew run-ownership
-all: run-qspi-ideal run-qspi-skew run-ownership
+export CALIBRATION_SOURCES := $(RTL)/pair_reset_side.sv $(RTL)/toggle_handshake.sv \
+                               $(RTL)/host_calibration.sv $(HERE)/tb_host_calibration.sv
+
+.PHONY: all planted run-qspi-ideal run-qspi-skew run-ownership run-calibration
+all: run-qspi-ideal run-qspi-skew run-ownership run-calibration
 
 $(BUILD)/qspi-%/tb: $(QSPI_SOURCES) $(SYNC_ideal) $(SYNC_skew)
 	@mkdir -p $(dir $@)
@@ -55,6 +59,19 @@ run-ownership: $(BUILD)/ownership/tb
 	  if grep -q '^PASS' $(BUILD)/ownership/seed$$s.log; then pass=$$((pass+1)); \
 	  else echo "FAIL ownership seed $$s"; grep -m5 ERROR $(BUILD)/ownership/seed$$s.log; fi; \
 	done; echo "tb_host_ownership: $$pass of $(SEEDS) seeds pass"; test $$pass -eq $(SEEDS)
+
+# The skewed synchronizer only, as the copy's time limits are the late ones
+$(BUILD)/calibration/tb: $(CALIBRATION_SOURCES) $(SYNC_skew)
+	@mkdir -p $(dir $@)
+	verilator $(VFLAGS) --top-module tb_host_calibration -Mdir $(dir $@)obj -o ../tb \
+	  $(SYNC_skew) $(CALIBRATION_SOURCES) > $(dir $@)build.log 2>&1 || { tail -20 $(dir $@)build.log; exit 1; }
+
+run-calibration: $(BUILD)/calibration/tb
+	@pass=0; for s in $$(seq 1 $(SEEDS)); do \
+	  $< +seed=$$s > $(BUILD)/calibration/seed$$s.log 2>&1; \
+	  if grep -q '^PASS' $(BUILD)/calibration/seed$$s.log; then pass=$$((pass+1)); \
+	  else echo "FAIL calibration seed $$s"; grep -m5 ERROR $(BUILD)/calibration/seed$$s.log; fi; \
+	done; echo "tb_host_calibration: $$pass of $(SEEDS) seeds pass"; test $$pass -eq $(SEEDS)
 
 planted:
 	BUILD=$(BUILD)/planted $(HERE)/planted.sh
