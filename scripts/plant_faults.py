@@ -55,38 +55,47 @@ VERILATE = ("verilator --binary --timing --timescale 1ps/1ps -Wno-fatal -Wno-lin
             "-Wno-ZERODLY -Wno-TIMESCALEMOD -j 4")
 
 
-def unit_testbench(top, sources):
+def unit_testbench(top, sources, arguments=""):
     folder = f"build/check/{top}"
+    run = f"{folder}/tb {arguments}".rstrip()
     return (f"mkdir -p {folder} && {VERILATE} --top-module {top} -Mdir {folder} -o tb {sources} "
-            f"> {folder}.build.log 2>&1 && {folder}/tb > {folder}.log; "
+            f"> {folder}.build.log 2>&1 && {run} > {folder}.log; "
             f"grep -E 'PASS|FAIL|rror' {folder}.log | tail -5; grep -q '^PASS' {folder}.log")
 
 
 CDC_SKEW = "tests/unit/cdc/sync_bits_skew.sv"
 PAIR     = "rtl/pair_reset_side.sv"
 FIFO     = f"rtl/gray_pkg.sv {PAIR} rtl/async_fifo.sv"
+# The whole capture testbench takes about five minutes, so the planted
+# faults run the cases that reach the calibration's outcome, the result
+# port, the return and the requests inside a DELAYF step, and stop at the
+# first error.
+CAPTURE_CASES = ("+cases=rst,clock_stop,dead_lane,fallback,step_request +step_lanes=1 "
+                 "+stop_on_error")
+
 CHECKS = {
-    "sys":      "make -s -C tests/unit/sys test",
-    "fifo":     unit_testbench("tb_async_fifo",
-                               f"{CDC_SKEW} {FIFO} tests/unit/cdc/tb_async_fifo.sv"),
-    "toggle":   unit_testbench("tb_toggle_handshake",
-                               f"{CDC_SKEW} {PAIR} rtl/toggle_handshake.sv "
-                               "tests/unit/cdc/tb_toggle_handshake.sv"),
-    "bcross":   unit_testbench("tb_b_crossing",
-                               f"{CDC_SKEW} {FIFO} rtl/b_crossing.sv "
-                               "tests/unit/cdc/tb_b_crossing.sv"),
-    "capture":  unit_testbench("tb_capture",
-                               "rtl/sweep_pkg.sv sim/ecp5/*.sv rtl/sync_bits.sv "
-                               "rtl/reset_sync.sv rtl/lvds_rx_phy.sv rtl/capture.sv "
-                               "tests/unit/capture/tb_capture.sv"),
-    "detector": "python3 tests/unit/detector/run_detector_test.py",
-    "reset":    "python3 -m pytest -q -p no:cacheprovider tests/flow/test_reset_ctrl.py",
-    "pinout":   "python3 scripts/pinout.py --lpf constraints/sweep_detector.lpf",
-    "flow":     "python3 scripts/check_flow_settings.py",
-    "host":     "make -s -C tests/unit/host",
-    "ecc":      "make -s -C tests/unit/ecc",
-    "snippet":  "make -s -C tests/unit/snippet",
-    "monitor":  "make -s -C tests/unit/monitor",
+    "sys":         "make -s -C tests/unit/sys test",
+    "fifo":        unit_testbench("tb_async_fifo",
+                                 f"{CDC_SKEW} {FIFO} tests/unit/cdc/tb_async_fifo.sv"),
+    "toggle":      unit_testbench("tb_toggle_handshake",
+                                 f"{CDC_SKEW} {PAIR} rtl/toggle_handshake.sv "
+                                 "tests/unit/cdc/tb_toggle_handshake.sv"),
+    "bcross":      unit_testbench("tb_b_crossing",
+                                 f"{CDC_SKEW} {FIFO} rtl/b_crossing.sv "
+                                 "tests/unit/cdc/tb_b_crossing.sv"),
+    "capture":     unit_testbench("tb_capture",
+                                 "rtl/sweep_pkg.sv sim/ecp5/*.sv rtl/sync_bits.sv "
+                                 "rtl/reset_sync.sv rtl/lvds_rx_phy.sv rtl/capture.sv "
+                                 "tests/unit/capture/tb_capture.sv", CAPTURE_CASES),
+    "detector":    "python3 tests/unit/detector/run_detector_test.py",
+    "reset":       "python3 -m pytest -q -p no:cacheprovider tests/flow/test_reset_ctrl.py",
+    "pinout":      "python3 scripts/pinout.py --lpf constraints/sweep_detector.lpf",
+    "flow":        "python3 scripts/check_flow_settings.py",
+    "host":        "make -s -C tests/unit/host",
+    "calibration": "make -s -C tests/unit/host run-calibration",
+    "ecc":         "make -s -C tests/unit/ecc",
+    "snippet":     "make -s -C tests/unit/snippet",
+    "monitor":     "make -s -C tests/unit/monitor",
 }
 
 # Files open to the draw and the check of each. The top level, clocking,
@@ -115,6 +124,7 @@ FILE_CHECKS = {
     "rtl/host_bus.sv":                "host",
     "rtl/host_registers.sv":          "host",
     "rtl/host_snapshot.sv":           "host",
+    "rtl/host_calibration.sv":        "calibration",
     "rtl/secded.sv":                  "ecc",
     "rtl/snippet_store.sv":           "snippet",
     "rtl/clock_activity.sv":          "monitor",
@@ -742,6 +752,20 @@ def builds(text, name, folder, source=ROOT):
     return status == 0
 
 
+def line_numbers(text):
+    """Line numbers of a --lines value, such as 120-140,152."""
+    numbers = set()
+    for part in text.split(","):
+        match = re.fullmatch(r"\s*(\d+)\s*(?:-\s*(\d+)\s*)?", part)
+        if not match:
+            raise SystemExit(f"plant_faults: '{part}' in --lines is not a line or a range A-B")
+        first, last = int(match.group(1)), int(match.group(2) or match.group(1))
+        if first < 1 or last < first:
+            raise SystemExit(f"plant_faults: --lines range {part.strip()} is empty")
+        numbers.update(range(first, last + 1))
+    return numbers
+
+
 def draw(args):
     rows = read_table(args.table) if args.table.exists() else []
     taken = {(r["file"], r["anchor"], r["operator"]) for r in effective(rows).values()}
@@ -754,6 +778,17 @@ def draw(args):
         files = [args.file]
     if not files:
         raise SystemExit(f"plant_faults: no file open to the draw for {args.kind}")
+
+    # Line range of one file
+    within, drawn_lines = None, ""
+    if args.lines:
+        if not args.file:
+            raise SystemExit("plant_faults: --lines needs --file")
+        within = line_numbers(args.lines)
+        drawn_lines = f" lines {args.lines.replace(' ', '')}"
+        length = len((ROOT / args.file).read_text().splitlines())
+        if max(within) > length:
+            raise SystemExit(f"plant_faults: --lines goes past line {length} of {args.file}")
     used_checks, new_rows, attempt = set(), [], 0
     while len(new_rows) < args.count:
         attempt += 1
@@ -769,10 +804,14 @@ def draw(args):
         # Line, then an operator that applies to it, then its site
         options = {}
         for index in eligible_lines(masked, kind):
+            if within is not None and index + 1 not in within:
+                continue
             for operator in OPERATORS[kind]:
                 sites = sites_for(operator, kind, lines, masked, index)
                 if sites:
                     options.setdefault(index, {})[operator] = sites
+        if not options and within is not None:
+            raise SystemExit(f"plant_faults: no operator applies to lines {args.lines} of {name}")
         if not options:
             continue
         index = rng.choice(sorted(options))
@@ -790,7 +829,7 @@ def draw(args):
                "site": str(same.index(next(s for s in same if s.start == site.start))),
                "target": site.target, "replacement": replacement,
                "check": CHECKS[FILE_CHECKS[name]],
-               "drawn": f"seed {args.seed} draw {attempt}", "note": ""}
+               "drawn": f"seed {args.seed} draw {attempt}{drawn_lines}", "note": ""}
         try:
             planted, _, how = plant(row, text)
         except Lost as error:
@@ -1037,6 +1076,7 @@ def main():
     command.add_argument("--count", type=int, default=1)
     command.add_argument("--kind", choices=["rtl", "lpf", "flow", "any"], default="any")
     command.add_argument("--file", choices=sorted(FILE_CHECKS))
+    command.add_argument("--lines", help="only these lines of --file, such as 120-140,152")
     command.add_argument("--dry-run", action="store_true", help="print the draw, append nothing")
     command.set_defaults(handler=draw)
 
