@@ -44,7 +44,7 @@ EDGE_HIGH    = [nominal + P.WIN_LATE for nominal in NOMINAL]
 
 @dataclass
 class Slot:
-    kind: str                  # frame, pair, none, edge, holdoff, nowindow, repeat
+    kind: str                  # frame, pair, none, edge, holdoff, nowindow, repeat, burst
     frames_a: list
     frames_b: list
     window: bool = True
@@ -102,7 +102,14 @@ def build_slots(rng):
     # blocks without data at and next to the noise window, see ABSENT
     for _ in ABSENT:
         slots.append(Slot("absent", [frame(20.0, 0.3)], [frame(20.0, 0.6)]))
+
+    # a frame in the oldest of four open windows, the queue full when it is found
+    slots.append(Slot("burst", [frame(25.0, 0.5)], [frame(25.0, 0.25)]))
     return slots
+
+
+BURST_WINDOWS = 4         # windows of a burst slot, the slot's own first
+BURST_SPACING = 16        # pin cycles between them
 
 
 def cfo_cases(detections):
@@ -186,6 +193,9 @@ def choose_pins(slots, detections_a, rng):
                 stamp = peak - relation
                 edge_cases.append(relation)
         pins.append((k, stamp // 4 - SYNC_CYCLES))
+        if slot.kind == "burst":
+            pins += [(len(slots) + j, stamp // 4 - SYNC_CYCLES + BURST_SPACING * j)
+                     for j in range(1, BURST_WINDOWS)]
     return pins, edge_cases
 
 
@@ -194,7 +204,7 @@ def write_stimulus(path, streams, present, pins, slots, cycles, rng, stress=Fals
     if stress:
         # five windows opened 16 cycles apart, the fifth finds four open
         burst = nominal_start(len(slots)) // 4
-        pins = pins + [(len(slots) + j, burst + 16 * j) for j in range(5)]
+        pins = pins + [(len(slots) + BURST_WINDOWS + j, burst + 16 * j) for j in range(5)]
     for k, pin in pins:
         control[pin:pin + 5] |= 1
         message = ((k & 0xFF) << 3) | (((k // SWEEP_SLOTS) & 3) << 1) | (k & 1)
@@ -433,6 +443,23 @@ def main():
         check(np.all(np.diff(progress) >= 0), f"stream {stream}: progress index steps back")
     check(log["C"][10] == unstamped, f"unstamped count {log['C'][10]} != {unstamped}")
 
+    # The burst frame belongs to the oldest window, which must still be open
+    # with the three after it when the detection is made, so the queue is full.
+    burst_slot = next(k for k, slot in enumerate(slots) if slot.kind == "burst")
+    burst_owned = []
+    for stream in range(2):
+        model_records = rx.assign_windows(traces[stream].detections, windows, stream)
+        head = [r for r in model_records if r.slot == burst_slot]
+        later = [r for r in model_records if len(slots) < r.slot < len(slots) + BURST_WINDOWS]
+        burst_owned.append(len(head) == 1 and head[0].kind == rx.KIND_DETECT and
+                           len(later) == BURST_WINDOWS - 1 and
+                           all(r.kind == rx.KIND_MISS for r in later))
+        detection = [d for d in log["D"] if d[0] == stream and head and d[2] == head[0].peak]
+        opens = sorted(m[0] for m in log["M"] if len(slots) < m[1] < len(slots) + BURST_WINDOWS)
+        check(detection and len(opens) == BURST_WINDOWS - 1 and opens[-1] < detection[0][1],
+              f"stream {stream}: the burst's four windows are not all open at its detection")
+    check(all(burst_owned), f"burst frame not owned by the oldest window: {burst_owned}")
+
     # coverage of the cases the test is for
     starts_a, blocked_a = search_starts(traces[0])
     starts_b, blocked_b = search_starts(traces[1])
@@ -471,6 +498,7 @@ def main():
         "noise average events, both streams": noise_events,
         "CFO cases, both streams": cfo_cases(traces[0].detections + traces[1].detections),
         "no-gap cases of blocks without data": sorted(gap_cases),
+        "burst frame owned by the oldest of four windows": burst_owned,
     }
     check(lanes == [0, 1, 2, 3], "not every start lane covered")
     low, high = EDGE_LOW[0], EDGE_HIGH[0]
