@@ -592,7 +592,7 @@ module tb_capture;
         if (word != '0) fail($sformatf("%s: lane %0d word %h during the return", what, k, word));
       end
     join
-    $display("%0t: %s: LOADN %0d, first MOVE %0d, calibrated %0d, valid %0d cycles after the release",
+    $display("%0t: %s: LOADN %0d, first MOVE %0d, calibrated %0d, valid %0d cycles after rst",
              $time, what, loadn_at, move_at, RETURN_CYCLES, valid_at);
     if (move_at - loadn_at < LEAD_CYCLES)
       fail($sformatf("%s: first MOVE %0d cycles after LOADN", what, move_at - loadn_at));
@@ -627,7 +627,8 @@ module tb_capture;
   // Cases to run, all unless +cases= names some of them. The power-on
   // calibration always runs.
   string cases      = "all";
-  string case_names = "rst,clock_stop,request_centring,narrow_eye,request_after_failure,dead_lane,fallback,no_pass_restart,step_request";
+  string case_names = {"rst,clock_stop,request_centring,narrow_eye,request_after_failure,",
+                        "dead_lane,fallback,no_pass_restart,step_request"};
   int    step_lanes = 2;
 
   function automatic bit listed(input string list, input string name);
