@@ -816,12 +816,16 @@ ID   Test                             What it shows                             
 ==== ================================ ====================================================== =======
 T-P1 Planted faults (make faults,     CI draws faults from a fixed list of operators into    exists
      scripts/plant_faults.py,         copies of the design and flow, from a table committed
-     tests/faults/table.csv)          before the run, and fails unless its checks catch
-                                      each one. A run on commit 79d9347 caught all eleven
-                                      active faults, two of them in the constraints and flow
-                                      settings. F002 is shown equivalent (F007), F008
-                                      retired (F009), and F015 and F016 equivalent (F017,
-                                      F018).
+     tests/faults/table.csv)          before the run, and fails unless its checks catch each
+                                      one. A draw can be restricted to lines of one file. A
+                                      run on commit f6f0204 caught all 22 active faults, two
+                                      of them in the constraints and flow settings, in 351 s
+                                      with 3 jobs. F024 to F033 and F035 cover the
+                                      calibration result copy, the capture's lane result
+                                      word, step requests and return, and the window unit's
+                                      registered candidates. F002 is shown equivalent
+                                      (F007), F008 retired (F009), and F015, F016 and F023
+                                      equivalent (F017, F018, F034).
 T-P2 Planted protocol bugs            A hand-over that keeps the write buffer and a          exists
      (make model)                     receiver that stops copying its toggle while blocked
                                       are each reported by the models.
