@@ -84,6 +84,6 @@ is held to 3 jobs on this machine.
 
 ## 4 Not Run
 
-The whole tb_capture passed on seed 1 only (4.0 min). The host unit test passed its three seeds,
+The whole tb_capture passed on seeds 1 to 3 (3.5 to 4.0 min each). The host unit test passed its three seeds,
 and run_detector_test.py seeds 1 to 3 and --stress. No row was drawn over the lines of the return
 in the IDLE state (248 to 258) or its tap shift (221 to 230), which the draw did not pick.
