@@ -522,6 +522,20 @@ module reset_ctrl_tb;
     repeat (2) @(posedge clk_a);
     #1 check(restart_a == 8'd2, $sformatf("return of the clock counted as a restart (%0d)", restart_a));
 
+    // Stop inside a soft reset: the clock returns before the lift, and the
+    // lift must run a whole start-up because the edge clock lost its phase
+    #200000;
+    @(posedge clk_sys) hold_a <= 1'b1;
+    #200000;
+    step_a = 0;
+    stop_clock(0, 500000.0);
+    #500000;
+    check(rst_a === 1'b1, "rst_a held through a stop inside a soft reset");
+    @(posedge clk_sys) hold_a <= 1'b0;
+    wait (rst_a === 1'b0);
+    check(step_a == 4, $sformatf("start-up at the lift after a stop inside a soft reset (%0d steps)",
+                                 step_a));
+
     // A reset of clk_sys alone leaves the streams running
     hold_sys = 1'b1;
     #200000;
