@@ -478,20 +478,23 @@ DR-58 No top-level scenario had stream B's copy of low      None needed. stop_a_
       that refill gives the frame a quiet gap and                                                    bit 4; run record
       a high SNR, and the model agrees with it,                                                      tb-2026-12-23-stop-a-next-frame-b)
       because it takes the same logged flags.
-DR-59 The fault table had no row over the code     low      A draw can be restricted to lines        make faults, 22 faults caught,
-      written after its last draw: the calibration          (plant_faults.py draw --lines), and F023 the 11 new active ones among
-      result copy (host_calibration.sv was not              to F035 were drawn over that code.       them (run record
+DR-59 The fault table had no row over the code     low      A draw can be restricted to lines        make faults, 26 faults caught,
+      written after its last draw: the calibration          (plant_faults.py draw --lines), and F023 the 16 new active ones among
+      result copy (host_calibration.sv was not              to F041 were drawn over that code.       them (run record
       open to the draw and had no unit check), the          tb_host_calibration.sv checks the copy   faults-2026-12-23-added-draw)
       capture's lane result word, step requests             against the capture's port.
-      and return, and the window unit's registered          tb_capture.sv checks the return of Sweep
-      candidates. tb_capture, the capture's check,          Detector Interface, section 2.4
-      also failed unplanted since the return, in            (fallback) and keeps the restart after a
-      reset_mid_calibration, so no capture fault            power-on (no_pass_restart).
-      could be judged. Of the rows then drawn,              run_detector_test.py opens four windows
-      F033 (opened_last set for the tail entry              with a frame in the oldest. F023 is
-      whenever tail equals it) passed the receive           shown equivalent (F034) and F035 drawn
-      core test, which never filled the window              in its place.
-      queue.
+      and return, the window unit's registered              tb_capture.sv checks the return of Sweep
+      candidates and the start-up pause rule.               Detector Interface, section 2.4
+      tb_capture, the capture's check, also failed          (fallback) and keeps the restart after a
+      unplanted since the return, in                        power-on (no_pass_restart).
+      reset_mid_calibration, so no capture fault            run_detector_test.py opens four windows
+      could be judged. Of the rows then drawn,              with a frame in the oldest, and
+      F033 (opened_last set for the tail entry)             reset_ctrl_tb.sv stops clock A inside a
+      passed the receive core test, which never             hold. F023 and F020 are shown equivalent
+      filled the window queue, and F036 (resync             (F034, F040) and F035 and F041 drawn in
+      not set by a stop in HELD) passed the                 their place.
+      reset_ctrl testbench, which had no stop
+      inside a SOFT_RESET hold.
 CR-1  Two eyes 83 taps apart both fit the sweep of medium   The assumed skew at the pins is narrowed Not covered. cal_results_pass
       1.52 bit periods, and each lane takes its             to -7 to +6 bit periods, which keeps one has skews of -3 to +3 bits and
       own widest run. Lane 0 takes the eye at tap           bit in hand on each side (Sweep Detector cal_results_lane_fail one of 10.

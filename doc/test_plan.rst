@@ -826,14 +826,15 @@ T-P1 Planted faults (make faults,     CI draws faults from a fixed list of opera
      scripts/plant_faults.py,         copies of the design and flow, from a table committed
      tests/faults/table.csv)          before the run, and fails unless its checks catch each
                                       one. A draw can be restricted to lines of one file. A
-                                      run on commit f6f0204 caught all 22 active faults, two
-                                      of them in the constraints and flow settings, in 351 s
-                                      with 3 jobs. F024 to F033 and F035 cover the
-                                      calibration result copy, the capture's lane result
-                                      word, step requests and return, and the window unit's
-                                      registered candidates. F002 is shown equivalent
-                                      (F007), F008 retired (F009), and F015, F016 and F023
-                                      equivalent (F017, F018, F034).
+                                      run on commit 76e6ca1 caught all 26 active faults, two
+                                      of them in the constraints and flow settings, in 463 s
+                                      with 3 jobs. F024 to F033, F035 to F039 and F041 cover
+                                      the calibration result copy, the capture's lane result
+                                      word, step requests and return, the window unit's
+                                      registered candidates and the start-up pause rule.
+                                      F002 is shown equivalent (F007), F008 retired (F009),
+                                      and F015, F016, F023 and F020 equivalent (F017, F018,
+                                      F034, F040).
 T-P2 Planted protocol bugs            A hand-over that keeps the write buffer and a          exists
      (make model)                     receiver that stops copying its toggle while blocked
                                       are each reported by the models.

@@ -82,8 +82,51 @@ is held to 3 jobs on this machine.
 | before, 224e924 | 11            | 9      | 265 s        |
 | after, f6f0204  | 22            | 12     | 351 s        |
 
-## 4 Not Run
+## 4 Start-Up Pause Rule
 
-The whole tb_capture passed on seeds 1 to 3 (3.5 to 4.0 min each). The host unit test passed its three seeds,
-and run_detector_test.py seeds 1 to 3 and --stress. No row was drawn over the lines of the return
+The rewritten start-up of reset_ctrl.sv and clock_activity.sv was merged at 3057e25 and drawn
+over at 649abea, two rows over the pause rule and one each over the monitor's stop detector and
+fabric clock check:
+
+    plant_faults.py draw --seed 20261228 --count 2 --file rtl/reset_ctrl.sv \
+        --lines 138-143,152-170,183-195
+    plant_faults.py draw --seed 20261228 --count 1 --file rtl/clock_activity.sv --lines 73-99
+    plant_faults.py draw --seed 20261228 --count 1 --file rtl/clock_activity.sv --lines 117-137
+
+F036 (resync not set by a stop while the sequencer is in HELD) passed the reset_ctrl testbench,
+which had no stop inside a SOFT_RESET hold. A stop of clock A inside a hold, back before the lift,
+must give a whole start-up at the lift (*Sweep Detector Interface*, section 4.7), and the
+testbench now checks it:
+
+    FAIL: start-up at the lift after a stop inside a soft reset (0 steps)
+
+The earlier row F020 (QUIET_BITS from $clog2(LIMIT) in place of $clog2(LIMIT + 1)) passed the
+monitor test on the new RTL. LIMIT is now 5 and no instance overrides it, so both give 3 bits, and
+the fault is equivalent (F040). F041 was drawn over the whole file in its place (seed 20261229).
+
+| ID   | Line                     | Fault                                   | Check            | First error                                        |
+|------|--------------------------|-----------------------------------------|------------------|----------------------------------------------------|
+| F036 | reset_ctrl.sv 186        | resync not set by a stop in HELD        | test_reset_ctrl  | start-up at the lift after a stop inside a hold    |
+| F037 | reset_ctrl.sv 187        | a stop or pause clears resync           | test_reset_ctrl  | restart steps in order after a stop                |
+| F038 | clock_activity.sv 83     | quiet cleared while the clock is still  | monitor          | source still 157 ns, lost low                      |
+| F039 | clock_activity.sv 127    | fabric quiet count runs only at LIMIT   | monitor          | stopped fabric clock not flagged after probation   |
+| F041 | clock_activity.sv 182    | loss event registers held out of reset  | monitor          | rise of lost without loss_event                    |
+
+The whole run on commit 76e6ca1, again with 3 jobs, ended as follows.
+
+    26 caught, 2 of them in constraints or flow settings, 463 s with 3 jobs
+
+| Run              | Active faults | Checks | Time, 3 jobs |
+|------------------|---------------|--------|--------------|
+| after, 76e6ca1   | 26            | 14     | 463 s        |
+
+## 5 Not Run
+
+The run with 6 jobs that CI makes was not run, so whether `make faults` stays inside its 360 s
+budget is not known. With 3 jobs the last run took 463 s, over that budget, on a machine shared
+with other runs, so the budget may need raising or the checks shortening. Its longest chains are the sys test (111 s unplanted, 106 s planted) and the
+capture subset (117 s unplanted, up to 77 s planted).
+
+The whole tb_capture passed on seeds 1 to 3 (3.5 to 4.0 min each). The host unit test passed its
+three seeds, and run_detector_test.py seeds 1 to 3 and --stress. No row was drawn over the lines of the return
 in the IDLE state (248 to 258) or its tap shift (221 to 230), which the draw did not pick.
