@@ -12,7 +12,7 @@ the specification and the measured latencies. Rows DR-21 to DR-31 and DR-34 to D
 routed runs, the flow scripts and CI setup, the budgets, the release checks, the building of the
 units and the model runs, each shown with its failing case. Row DR-32 was found at the wrap of the
 sample index, which a top-level scenario reaches by loading the index in the testbench, and row
-DR-33 is a register rule of the host port that left an armed error injection in place. Rows DR-38 to DR-42 are the findings of the same kind of review of the change to 140 slots, made on its plan and the RTL it relies on, each shown with its failing case. Rows DR-43 to DR-45 were found later in the release work on the 140-slot image: by a probe scenario around a clk_a release, in a routed run, and by the tests of the floorplan check. Rows DR-46 to DR-51 come from the scenarios and budgets written for the points that release 1.1 left unchecked (clock stops and holds inside a capture start-up, a reset during a calibration, a one-slot sweep after a 140-slot sweep, the stamp's input path, a calibration request inside a DELAYF step), and MC-11 from the protocol model of the ranker's two shadows. Rows CR-1 to CR-12 come from the review of the calibration result block, made on the requirements, the specification and the interface only. Rows DR-52 to DR-59 come from the findings on release 1.2: a clock stop in progress at the edge clock's restart, the device figures of the timing database, the DC removal's rounding at levels 8 and 12, the overwritten-sweep count, the untested cases of the calibration result block, a requested calibration cut short by a clock stop, stream B's first frame after a clock A return and the planted faults over the newer RTL. Rows RV-1 to RV-12 come from a review of the start-up, DC removal and calibration changes, made before their RTL on the requirements, the specification, the interface and sections 3.1 and 3.2 of the data formats only, each worked through a concrete case. The wording of rows RV-1 to RV-6 was written again from a summary of those findings, and each failing case was worked again on the specification and the RTL. Rows RV-1 to RV-6 come from the review of the clock monitor ahead of ECLKSYNCB (DR-52), made on the requirements, the specification, the interface and the data formats, sections 3.1 to 3.2, only. Rows MC-1
+DR-33 is a register rule of the host port that left an armed error injection in place. Rows DR-38 to DR-42 are the findings of the same kind of review of the change to 140 slots, made on its plan and the RTL it relies on, each shown with its failing case. Rows DR-43 to DR-45 were found later in the release work on the 140-slot image: by a probe scenario around a clk_a release, in a routed run, and by the tests of the floorplan check. Rows DR-46 to DR-51 come from the scenarios and budgets written for the points that release 1.1 left unchecked (clock stops and holds inside a capture start-up, a reset during a calibration, a one-slot sweep after a 140-slot sweep, the stamp's input path, a calibration request inside a DELAYF step), and MC-11 from the protocol model of the ranker's two shadows. Rows CR-1 to CR-12 come from the review of the calibration result block, made on the requirements, the specification and the interface only. Rows DR-52 to DR-59 come from the findings on release 1.2: a clock stop in progress at the edge clock's restart, the device figures of the timing database, the DC removal's rounding at levels 8 and 12, the overwritten-sweep count, the untested cases of the calibration result block, a requested calibration cut short by a clock stop, stream B's first frame after a clock A return and the planted faults over the newer RTL. Rows RV-1 to RV-12 come from a review of the start-up, DC removal and calibration changes, made before their RTL on the requirements, the specification, the interface and sections 3.1 and 3.2 of the data formats only, each worked through a concrete case. The wording of rows RV-1 to RV-6 was written again from a summary of those findings, and each failing case was worked again on the specification and the RTL. Rows MC-1
 to MC-11 are the counterexamples of the protocol models (*Sweep Detector Specification*, section
 12.3), each given by an earlier rule of the RTL or of the specification as first written.
 
@@ -502,6 +502,23 @@ DR-58 No top-level scenario had stream B's copy of low      None needed. stop_a_
       that refill gives the frame a quiet gap and                                                    bit 4; run record
       a high SNR, and the model agrees with it,                                                      tb-2026-12-23-stop-a-next-frame-b)
       because it takes the same logged flags.
+DR-59 The fault table had no row over the code     low      A draw can be restricted to lines        make faults, 26 faults caught,
+      written after its last draw: the calibration          (plant_faults.py draw --lines), and F023 the 16 new active ones among
+      result copy (host_calibration.sv was not              to F041 were drawn over that code.       them (run record
+      open to the draw and had no unit check), the          tb_host_calibration.sv checks the copy   faults-2026-12-23-added-draw)
+      capture's lane result word, step requests             against the capture's port.
+      and return, the window unit's registered              tb_capture.sv checks the return of Sweep
+      candidates and the start-up pause rule.               Detector Interface, section 2.4
+      tb_capture, the capture's check, also failed          (fallback) and keeps the restart after a
+      unplanted since the return, in                        power-on (no_pass_restart).
+      reset_mid_calibration, so no capture fault            run_detector_test.py opens four windows
+      could be judged. Of the rows then drawn,              with a frame in the oldest, and
+      F033 (opened_last set for the tail entry)             reset_ctrl_tb.sv stops clock A inside a
+      passed the receive core test, which never             hold. F023 and F020 are shown equivalent
+      filled the window queue, and F036 (resync             (F034, F040) and F035 and F041 drawn in
+      not set by a stop in HELD) passed the                 their place.
+      reset_ctrl testbench, which had no stop
+      inside a SOFT_RESET hold.
 CR-1  Two eyes 83 taps apart both fit the sweep of medium   The assumed skew at the pins is narrowed Not covered. cal_results_pass
       1.52 bit periods, and each lane takes its             to -7 to +6 bit periods, which keeps one has skews of -3 to +3 bits and
       own widest run. Lane 0 takes the eye at tap           bit in hand on each side (Sweep Detector cal_results_lane_fail one of 10.
@@ -626,7 +643,6 @@ RV-6  Crossing rows C7 and C9 named neither the    low      Rows C7 and C9 name 
       those routed paths as unknown crossings. No           Detector Specification, sections 2.1 and startup-2026-12-23-stop-at-restart).
       timing target was given for the logic on the          2.2).
       forwarded clock.
-
 RV-7  With the state step rounded to nearest, a    low      The state sums the block mean of y,      test_arithmetic.py
       constant input stopped the state at the edge          D_(b+1) = D_b + S_b - m_b (Sweep         test_chain_matches_reference and
       of its dead band, where the mean rounds one           Detector Data Formats and Arithmetic,    test_dc_removal_long, make
@@ -655,6 +671,7 @@ RV-9  The host requests a calibration, clock A     medium   cal_fallback now mea
       whole calibration, so capture resumes up to
       19.95 ms later, or never without training.
 RV-10 Step 4 ended the wait on cal_fallback, while low      Step 4 waits for calibrated or cal_error T-S47:
+
       the words still read 0 and the stream has no          and then for done in all 16 words, 5.18  host_calibrate_fallback_a and
       samples. The words hold the copy only 5.16            us after the release at 120 MHz and 5.43 host_calibrate_fallback_b, words
       us after the release at 120 MHz. The                  us at 112 MHz. The text now gives what   with done read after the wait.

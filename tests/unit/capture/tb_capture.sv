@@ -133,9 +133,16 @@ module tb_capture;
   longint      checked = 0;
   logic [15:0] first_samples [8];
 
+  // +stop_on_error ends the run at the first error, for the planted faults
+  bit stop_on_error = 1'b0;
+
   function automatic void fail(input string what);
     errors++;
     if (errors <= 10) $display("ERROR %0t: %s", $time, what);
+    if (stop_on_error) begin
+      $display("FAIL tb_capture seed %0d: stopped at the first error", seed);
+      $finish;
+    end
   endfunction
 
   always @(posedge sclk) begin
@@ -661,8 +668,50 @@ module tb_capture;
     check_results(what);
   endtask
 
+  // Cases to run, all unless +cases= names some of them. The power-on
+  // calibration always runs.
+  string cases      = "all";
+  string case_names = {"fallback,fallback_taps,fallback_cut,fallback_request,rst,clock_stop,",
+                        "request_centring,narrow_eye,request_after_failure,dead_lane,",
+                        "fallback_after_failure,step_request,no_pass_restart"};
+  int    step_lanes = 2;
+
+  function automatic bit listed(input string list, input string name);
+    int start;
+    start = 0;
+    for (int i = 0; i <= list.len(); i++)
+      if (i == list.len() || list[i] == ",") begin
+        if (list.substr(start, i - 1) == name) return 1'b1;
+        start = i + 1;
+      end
+    return 1'b0;
+  endfunction
+
+  // "fallback" names every fallback case at once
+  function automatic bit run_case(input string name);
+    return cases == "all" || listed(cases, name)
+           || (name.len() > 8 && name.substr(0, 7) == "fallback" && listed(cases, "fallback"));
+  endfunction
+
+  // Every name given must be known, so a misspelt case fails the run
+  function automatic void check_cases();
+    int start;
+    if (cases == "all") return;
+    start = 0;
+    for (int i = 0; i <= cases.len(); i++)
+      if (i == cases.len() || cases[i] == ",") begin
+        if (!listed(case_names, cases.substr(start, i - 1)))
+          fail($sformatf("unknown case '%s' in +cases", cases.substr(start, i - 1)));
+        start = i + 1;
+      end
+  endfunction
+
   initial begin
     void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("cases=%s", cases));
+    void'($value$plusargs("step_lanes=%d", step_lanes));
+    stop_on_error = $test$plusargs("stop_on_error");
+    check_cases();
     rng = seed;
     void'($urandom(rng));
     begin
@@ -695,176 +744,203 @@ module tb_capture;
 
     // fallback_taps: the first return after power-on, from a stop that cuts
     // a MOVE pulse
-    cut_requested("fallback_taps", 1, 1'b1);
+    if (run_case("fallback_taps")) begin
+      cut_requested("fallback_taps", 1, 1'b1);
+    end
 
     // fallback_cut: a hold two cycles after the request, a stop once lane 2
     // is aligned, and a second cut 100 cycles into a return
-    cut_requested("fallback_cut load", 0, 1'b0);
-    cut_requested("fallback_cut align", 2, 1'b1);
-    request_calibration();
-    wait_cycles(3000);
-    cut(1'b0);
-    wait_cycles(100);
-    cut(1'b1);
-    check_return("fallback_cut return");
+    if (run_case("fallback_cut")) begin
+      cut_requested("fallback_cut load", 0, 1'b0);
+      cut_requested("fallback_cut align", 2, 1'b1);
+      request_calibration();
+      wait_cycles(3000);
+      cut(1'b0);
+      wait_cycles(100);
+      cut(1'b1);
+      check_return("fallback_cut return");
+    end
 
     // fallback_request: a request after a return passes and clears
     // cal_fallback, and a request during a return wins over it
-    request_calibration();
-    calibrate_and_check("fallback_request after");
-    if (cal_fallback) fail("fallback_request after: cal_fallback still set");
-    check_results("fallback_request after");
-    save_pass("fallback_request after");
-    request_calibration();
-    wait_cycles(3000);
-    cut(1'b0);
-    wait_cycles(200);
-    request_calibration();
-    check_load("fallback_request during");
-    calibrate_and_check("fallback_request during");
-    check_results("fallback_request during");
-    save_pass("fallback_request during");
+    if (run_case("fallback_request")) begin
+      request_calibration();
+      calibrate_and_check("fallback_request after");
+      if (cal_fallback) fail("fallback_request after: cal_fallback still set");
+      check_results("fallback_request after");
+      save_pass("fallback_request after");
+      request_calibration();
+      wait_cycles(3000);
+      cut(1'b0);
+      wait_cycles(200);
+      request_calibration();
+      check_load("fallback_request during");
+      calibrate_and_check("fallback_request during");
+      check_results("fallback_request during");
+      save_pass("fallback_request during");
+    end
 
     // domain reset alone keeps the calibration
-    rst = 1'b1;
-    wait_cycles(10);
-    rst = 1'b0;
-    if (!calibrated) fail("rst cleared calibrated");
-    wait_cycles(20);
-    if (!valid) fail("no valid 20 cycles after rst");
-    check_data("after rst", 3000);
-    check_results("after rst");
+    if (run_case("rst")) begin
+      rst = 1'b1;
+      wait_cycles(10);
+      rst = 1'b0;
+      if (!calibrated) fail("rst cleared calibrated");
+      wait_cycles(20);
+      if (!valid) fail("no valid 20 cycles after rst");
+      check_data("after rst", 3000);
+      check_results("after rst");
+    end
 
     // forwarded clock stop and phy restart, no retraining
-    clock_stop_and_restart(3_000_000);
-    if (!calibrated) fail("clock stop cleared calibrated");
-    wait_cycles(20);
-    if (!valid) fail("no valid 20 cycles after restart");
-    check_data("after clock restart", 3000);
+    if (run_case("clock_stop")) begin
+      clock_stop_and_restart(3_000_000);
+      if (!calibrated) fail("clock stop cleared calibrated");
+      wait_cycles(20);
+      if (!valid) fail("no valid 20 cycles after restart");
+      check_data("after clock restart", 3000);
+    end
 
     // recalibration on request, started again by a second request while
     // the first lane is being centred with DIRECTION high
-    wait_cycles(100);
-    request_calibration();
-    fork
-      wait (delay_direction != '0);
-      wait_cycles(2 * LANE_SWEEP);
-    join_any
-    disable fork;
-    if (delay_direction == '0) fail("cal_start: no lane centred");
-    request_calibration();
-    check_load("request_while_centring");
-    calibrate_and_check("cal_start");
+    if (run_case("request_centring")) begin
+      wait_cycles(100);
+      request_calibration();
+      fork
+        wait (delay_direction != '0);
+        wait_cycles(2 * LANE_SWEEP);
+      join_any
+      disable fork;
+      if (delay_direction == '0) fail("cal_start: no lane centred");
+      request_calibration();
+      check_load("request_while_centring");
+      calibrate_and_check("cal_start");
+      save_pass("cal_start");
+    end
 
     // narrow_eye_pass: a run of exactly EYE_MIN_TAPS on one lane
     // The window is kept 50 ps inside the model's eye, so that both of its
     // edges read the same on every dwell.
-    begin
-      int start, length;
-      widest_run(narrow_lane, 50, start, length);
-      window_low[narrow_lane] = start;
-      if (length < EYE_MIN_TAPS) fail($sformatf("lane %0d has no room for the window", narrow_lane));
-      else window_low[narrow_lane] += window_draw % (length - EYE_MIN_TAPS + 1);
-    end
-    window_taps[narrow_lane] = EYE_MIN_TAPS;
-    $display("%0t: lane %0d eye cut to taps %0d to %0d", $time, narrow_lane,
-             window_low[narrow_lane], window_low[narrow_lane] + window_taps[narrow_lane] - 1);
-    request_calibration();
-    check_cleared("narrow_eye_pass");
-    calibrate_and_check("narrow_eye_pass");
-    if (tap_of(narrow_lane) != window_low[narrow_lane] + EYE_MIN_TAPS / 2)
-      fail($sformatf("narrow_eye_pass: lane %0d at tap %0d, not best_start + floor(L / 2) = %0d",
-                     narrow_lane, tap_of(narrow_lane), window_low[narrow_lane] + EYE_MIN_TAPS / 2));
-    check_results("narrow_eye_pass");
-
-    // narrow_eye_fail: the same lane with one tap less
-    window_taps[narrow_lane] = EYE_MIN_TAPS - 1;
-    $display("%0t: lane %0d eye cut to taps %0d to %0d", $time, narrow_lane,
-             window_low[narrow_lane], window_low[narrow_lane] + window_taps[narrow_lane] - 1);
-    begin
-      longint      cycles, first, limit;
-      logic [31:0] word;
-
-      // Every lane is swept after the failing one, so the outcome comes only
-      // once the last lane has dwelt at each of its taps
-      first  = longint'(LANES) * TAPS * CAL_DWELL;
-      limit  = longint'(LANES) * (LANE_SWEEP + 3 * TAPS + 2) + (LANES - 1) * 16 * (CAL_DWELL + 20)
-               + 200;
-      request_calibration();
-      check_cleared("narrow_eye_fail");
-      cycles = 5 * LANES + 4;
-      while (!calibrated && !cal_error && cycles < 2 * limit) begin
-        @(posedge sclk);
-        cycles++;
-        if (valid || words != '0) fail("narrow_eye_fail: samples during the calibration");
+    if (run_case("narrow_eye")) begin
+      begin
+        int start, length;
+        widest_run(narrow_lane, 50, start, length);
+        window_low[narrow_lane] = start;
+        if (length < EYE_MIN_TAPS) fail($sformatf("lane %0d has no room for the window", narrow_lane));
+        else window_low[narrow_lane] += window_draw % (length - EYE_MIN_TAPS + 1);
       end
-      $display("%0t: narrow_eye_fail: cal_error %0d calibrated %0d after %0d cycles (%0d to %0d)",
-               $time, cal_error, calibrated, cycles, first, limit);
-      if (cycles < first || cycles > limit)
-        fail($sformatf("narrow_eye_fail: outcome after %0d cycles, expected %0d to %0d", cycles,
-                       first, limit));
-    end
-    expect_failed("narrow_eye_fail", 2000);
+      window_taps[narrow_lane] = EYE_MIN_TAPS;
+      $display("%0t: lane %0d eye cut to taps %0d to %0d", $time, narrow_lane,
+               window_low[narrow_lane], window_low[narrow_lane] + window_taps[narrow_lane] - 1);
+      request_calibration();
+      check_cleared("narrow_eye_pass");
+      calibrate_and_check("narrow_eye_pass");
+      if (tap_of(narrow_lane) != window_low[narrow_lane] + EYE_MIN_TAPS / 2)
+        fail($sformatf("narrow_eye_pass: lane %0d at tap %0d, not best_start + floor(L / 2) = %0d",
+                       narrow_lane, tap_of(narrow_lane), window_low[narrow_lane] + EYE_MIN_TAPS / 2));
+      check_results("narrow_eye_pass");
+      save_pass("narrow_eye_pass");
 
-    // Every lane is left at the centre of its widest run, the failing lane too
-    report_lanes();
-    if (tap_of(narrow_lane) != window_low[narrow_lane] + (EYE_MIN_TAPS - 1) / 2)
-      fail($sformatf("narrow_eye_fail: lane %0d at tap %0d, not best_start + floor(L / 2) = %0d",
-                     narrow_lane, tap_of(narrow_lane),
-                     window_low[narrow_lane] + (EYE_MIN_TAPS - 1) / 2));
-    check_results("narrow_eye_fail");
+      // narrow_eye_fail: the same lane with one tap less
+      window_taps[narrow_lane] = EYE_MIN_TAPS - 1;
+      $display("%0t: lane %0d eye cut to taps %0d to %0d", $time, narrow_lane,
+               window_low[narrow_lane], window_low[narrow_lane] + window_taps[narrow_lane] - 1);
+      begin
+        longint      cycles, first, limit;
+        logic [31:0] word;
+
+        // Every lane is swept after the failing one, so the outcome comes only
+        // once the last lane has dwelt at each of its taps
+        first  = longint'(LANES) * TAPS * CAL_DWELL;
+        limit  = longint'(LANES) * (LANE_SWEEP + 3 * TAPS + 2) + (LANES - 1) * 16 * (CAL_DWELL + 20)
+                 + 200;
+        request_calibration();
+        check_cleared("narrow_eye_fail");
+        cycles = 5 * LANES + 4;
+        while (!calibrated && !cal_error && cycles < 2 * limit) begin
+          @(posedge sclk);
+          cycles++;
+          if (valid || words != '0) fail("narrow_eye_fail: samples during the calibration");
+        end
+        $display("%0t: narrow_eye_fail: cal_error %0d calibrated %0d after %0d cycles (%0d to %0d)",
+                 $time, cal_error, calibrated, cycles, first, limit);
+        if (cycles < first || cycles > limit)
+          fail($sformatf("narrow_eye_fail: outcome after %0d cycles, expected %0d to %0d", cycles,
+                         first, limit));
+      end
+      expect_failed("narrow_eye_fail", 2000);
+
+      // Every lane is left at the centre of its widest run, the failing lane too
+      report_lanes();
+      if (tap_of(narrow_lane) != window_low[narrow_lane] + (EYE_MIN_TAPS - 1) / 2)
+        fail($sformatf("narrow_eye_fail: lane %0d at tap %0d, not best_start + floor(L / 2) = %0d",
+                       narrow_lane, tap_of(narrow_lane),
+                       window_low[narrow_lane] + (EYE_MIN_TAPS - 1) / 2));
+      check_results("narrow_eye_fail");
+      window_taps[narrow_lane] = 0;
+    end
 
     // request_after_failure: wide eye again, no reset of the domain first
-    window_taps[narrow_lane] = 0;
-    request_calibration();
-    check_load("request_after_failure");
-    calibrate_and_check("request_after_failure");
-    save_pass("request_after_failure");
+    if (run_case("request_after_failure")) begin
+      window_taps[narrow_lane] = 0;
+      request_calibration();
+      check_load("request_after_failure");
+      calibrate_and_check("request_after_failure");
+      save_pass("request_after_failure");
+    end
 
     // dead lane
-    calibrate_dead_lane(5);
+    if (run_case("dead_lane")) begin
+      calibrate_dead_lane(5);
 
-    // a domain reset alone keeps the failure
-    rst = 1'b1;
-    wait_cycles(10);
-    rst = 1'b0;
-    expect_failed("after rst", 200);
-    check_results("dead lane 5 after rst");
+      // a domain reset alone keeps the failure
+      rst = 1'b1;
+      wait_cycles(10);
+      rst = 1'b0;
+      expect_failed("after rst", 200);
+      check_results("dead lane 5 after rst");
+    end
 
     // fallback_after_failure: a request after the failed one above, cut
     // during the sweep of lane 4, returns to request_after_failure
-    dead_lane = -1;
-    request_calibration();
-    wait_lane_3("fallback_after_failure");
-    cut(1'b0);
-    check_return("fallback_after_failure");
+    if (run_case("fallback_after_failure")) begin
+      dead_lane = -1;
+      request_calibration();
+      wait_lane_3("fallback_after_failure");
+      cut(1'b0);
+      check_return("fallback_after_failure");
+    end
 
     // step_request: a request in each cycle of a step up and of a step down
     // while centring, on lane 0 and on one other lane
-    dead_lane = -1;
-    cut_every_eye();
-    begin
-      int other;
-      other = int'($urandom_range(1, LANES - 1));
-      for (int down = 0; down < 2; down++)
-        for (int step_cycle = 0; step_cycle < 3; step_cycle++) begin
-          request_in_step(0, down[0], step_cycle);
-          request_in_step(other, down[0], step_cycle);
-        end
+    if (run_case("step_request")) begin
+      dead_lane = -1;
+      cut_every_eye();
+      begin
+        int other;
+        other = int'($urandom_range(1, LANES - 1));
+        for (int down = 0; down < 2; down++)
+          for (int step_cycle = 0; step_cycle < 3; step_cycle++) begin
+            request_in_step(0, down[0], step_cycle);
+            if (step_lanes > 1) request_in_step(other, down[0], step_cycle);
+          end
+      end
     end
 
     // no_pass_restart: a power-on calibration cut short, then a request
     // after the failed power-on calibration cut short, both with lane 0 dead
-    dead_lane = 0;
-    data_from = 64'h7fff_ffff_ffff;
-    rst_por   = 1'b1;
-    rst       = 1'b1;
-    wait_cycles(10);
-    rst_por = 1'b0;
-    rst     = 1'b0;
-    cut_without_pass("no_pass_restart power-on");
-    request_calibration();
-    cut_without_pass("no_pass_restart request");
+    if (run_case("no_pass_restart")) begin
+      dead_lane = 0;
+      data_from = 64'h7fff_ffff_ffff;
+      rst_por   = 1'b1;
+      rst       = 1'b1;
+      wait_cycles(10);
+      rst_por = 1'b0;
+      rst     = 1'b0;
+      cut_without_pass("no_pass_restart power-on");
+      request_calibration();
+      cut_without_pass("no_pass_restart request");
+    end
 
     if (errors == 0) $display("PASS tb_capture seed %0d", seed);
     else             $display("FAIL tb_capture seed %0d: %0d errors", seed, errors);
