@@ -752,26 +752,22 @@ The following faults are known and not yet fixed, or fixed only in part. They ar
 they are fixed or moved into the table.
 
 - The SNR estimate misses the 1 dB target of DR-2 for strong sectors next to weak ones after three
-  methods (DR-28, DR-35). dr2_alternating reads up to 1.5 dB low and dr2_full from 4.75 dB low to
-  1.56 dB high. The RTL and the model agree bit for bit, so the estimator itself misses the
-  target.
+  methods (DR-28, DR-35). With the DC removal of DR-54, dr2_alternating has 2 of 32 records and
+  dr2_full 53 of 256 outside 1 dB, from 3.00 dB low to 1.78 dB high. The RTL and the model agree
+  bit for bit, so the estimator itself misses the target.
 - The clock A stop case and the early-frame case meet the 1 us limit by derived worst-case margins
   of 15.8 ns and 13.1 ns (DR-24). The stepped full-set scenarios measure at most 934.7 ns and
   957.0 ns (runs/tb-margins-2026-12-21), and the derived figures stay the bound.
 - Every clock and every I/O budget meets its target on seeds 1 to 4 with the receive chains'
   multipliers bound to their halves of the die and the quad-SPI target beside bank 4, but the
-  ``clk_a`` margin is 5.5, 5.3, 1.2 and 8.0% against the 5% aimed at (runs/release-1.2-2026-12-22)
-  after three attempts with register copies per group of loads and register stages. Seed 3 ends
-  on a reset route with no logic, and the seed at the bottom changes with every netlist.
+  ``clk_a`` margin stays below the 5% aimed at on some seed of every netlist after three attempts
+  with register copies per group of loads and register stages, and the seed at the bottom changes
+  with every netlist (README, known issue 3, for the figures of the release).
 - A clock A stop of 5 us in mid-sweep (DR-10) is covered by unit tests and the protocol models,
   and at the top level only by the planned part of T-S17.
-- Of the device figures of the interface budgets (DR-29, DR-30), only the IDDRX2F sampling window
-  was read in a vendor document, and the rest stay allowances (specification, section 10.9.1). The
-  stream acceptance keeps 0.010 ns over its drift allowance and the beam-select register to pin
-  0.400 ns.
-- No top-level scenario has stream B's copy of the first frame after a clock A return, whose gap
-  holds the cycles in which the B crossing refills. The rule of DR-36 covers it, shown by the
-  receive core's unit test only.
-- The CFO bounds hold from input level 16 since the CFO takes the unrounded product metric Mu
-  (DR-34). At levels 8 and 12 the rms bound is missed near 0 and +-15 MHz (up to 155.2 and 103.5
-  codes), because the DC removal rounds its mean down. At 0 and -3 dB the mean is not bounded.
+- The timing database gives the LVCMOS18 buffers and the OREG and TSREG clock-to-out (DR-53), but
+  no DELAYF, clock-tree, jitter or board figure, so those stay allowances (specification, section
+  10.9.1). The stream acceptance keeps 0.010 ns over its drift allowance.
+- A forwarded clock stop shorter than 44.4 ns can pass unseen by the clock monitor (DR-52), and
+  the radio is assumed not to make one.
+- At 0 and -3 dB SNR the CFO mean is not bounded.
