@@ -54,7 +54,7 @@ Other targets:
 | `make ooc UNIT=name FREQ=mhz` | out-of-context place and route of one unit |
 | `make model` | Murphi protocol models, outside CI (needs Debian's `rumur` package) |
 | `make tb-place-release` | rewrites tests/cases/release_frame_start.json from a run with its release frames at their nominal positions and runs it, after a change that moves the clk_a release request |
-| `make full` | full-size runs for a release: place and route on seeds 1 to 4 (the committed seed and at least one other must meet every clock), the bitstream, full-length scenarios, every CFO accuracy set of the model (`make model-cfo-full`), coverage, gate-level smoke test, four-state runs with both forwarded clocks and with either one absent, and the Murphi protocol models (`make model`, needs Debian's `rumur` package) |
+| `make full` | full-size runs for a release: place and route on seeds 1 to 4 (the committed seed and at least one other must meet every clock), the bitstream, full-length scenarios (run in the background from the start, because calibration_time_full alone takes about 105 minutes), every CFO accuracy set of the model (`make model-cfo-full`), coverage, gate-level smoke test, four-state runs with both forwarded clocks and with either one absent, and the Murphi protocol models (`make model`, needs Debian's `rumur` package) |
 
 `build/` holds every generated file and is not committed. Stages are redone when the content of
 their inputs changes.
