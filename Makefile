@@ -327,7 +327,7 @@ PROTOCOL_TARGETS  ?= model
 full: tools
 	@status=0; \
 	if [ -z "$(strip $(LONG_SIM_TARGETS))" ]; then echo "full: no LONG_SIM_TARGETS defined"; status=1; long=; \
-	else nice -n 10 $(MAKE) --no-print-directory -k $(LONG_SIM_TARGETS) > $(FULL_LONG_LOG) 2>&1 & long=$$!; fi; \
+	else nice -n 10 $(MAKE) --no-print-directory -k -j2 $(LONG_SIM_TARGETS) > $(FULL_LONG_LOG) 2>&1 & long=$$!; fi; \
 	$(MAKE) --no-print-directory -k -j$(FULL_JOBS) $(addprefix pnr-seed-,$(FULL_SEEDS)) \
 	  || echo "full: not every seed passed, the seed comparison decides"; \
 	$(PYTHON) scripts/pnr_report.py --compare $(PNR_DIR)/seed$(SEED) \
