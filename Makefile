@@ -230,14 +230,14 @@ $(PNR_DIR)/seed%/inputs.sha: $(SYNTH_DIR)/copies.done FORCE
 $(PNR_DIR)/seed%/done: $(PNR_DIR)/seed%/inputs.sha
 	@command -v rsvg-convert > /dev/null || { apt-get update -qq && apt-get install -y -qq librsvg2-bin; }
 	@rm -f $@ $(@D)/report.json $(@D)/placed.svg $(@D)/top.config $(@D)/placement.txt $(@D)/top.sdf \
-	  $(@D)/endpoints.txt
+	  $(@D)/endpoints.txt $(@D)/stopped.txt
 	status=0; \
 	SITE_LIST=$(@D)/placement.txt \
 	timeout $(PNR_TIMEOUT) $(NEXTPNR) $(DEVICE) --json $(SYNTH_JSON) --lpf $(LPF) $(PNR_OPTIONS) --seed $* \
 	  --pre-place scripts/floorplan.py --post-route scripts/placement_dump.py --sdf $(@D)/top.sdf \
 	  --report $(@D)/report.json --detailed-timing-report --placed-svg $(@D)/placed.svg --textcfg $(@D)/top.config \
 	  -l $(@D)/pnr.log > $(@D)/stdout.txt 2>&1 || status=$$?; \
-	if [ $$status -eq 124 ]; then echo "pnr: seed $* stopped after $(PNR_TIMEOUT)"; fi; \
+	if [ $$status -eq 124 ]; then echo "pnr: seed $* stopped after $(PNR_TIMEOUT)" | tee $(@D)/stopped.txt; fi; \
 	$(PYTHON) scripts/pnr_report.py --log $(@D)/pnr.log --report $(@D)/report.json \
 	  --lpf $(LPF) --svg $(@D)/placed.svg --png $(@D)/placed.png --out $(@D)/summary.txt \
 	  || status=1; \

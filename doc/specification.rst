@@ -747,9 +747,9 @@ cycles without data in its window after clock B returns. It read 36.75 dB under 
 and now reads code 0. Its slot takes stream A's reading of 29.75 dB and is still ranked first. The model takes the
 cycles with data as an input, and the testbench passes it the flags it logs at the receive core.
 stop_a_next_frame_b shows the refill of the B crossing after a return of clock A. Its stream B
-peaks at samples 422 and 435 after the ``clk_a`` reset have windows that start after the reset
-and hold 9 and 6 of the cycles before stream B's first data in cycle 17, and both read code 0.
-A peak at sample 490 has a whole window and reads its SNR (runs/tb-2026-12-23-stop-a-next-frame-b).
+peaks at samples 392 and 441 after the ``clk_a`` reset have windows that start after the reset
+and hold 16 and 4 of the cycles before stream B's first data in cycle 17, and both read code 0.
+A peak at sample 476 has a whole window and reads its SNR (runs/tb-2026-12-23-stop-a-next-frame-b).
 
 4.4 Frequency offset
 --------------------

@@ -593,14 +593,14 @@ T-S34 cal_results_lane_fail          Stream A lane 6 with an eye of 23 taps and 
                                      goes on. Sample, record, table and beam-select checks
                                      are not run, because neither stream has samples.
 T-S35 stop_a_next_frame_b            Clock A stops for 300 ns in each of three sweeps, and    exists
-                                     the next frame arrives on both streams 208, 304 and 350
+                                     the next frame arrives on both streams 149, 316 and 317
                                      ns after rst_a falls, once the scheduler takes clk_a as
                                      up again. The checker places each noise window from the
                                      data flags logged at the receive core. Stream B peaks at
-                                     samples 422 and 435 after the clk_a reset have windows
-                                     after the reset that hold 9 and 6 cycles of the B
+                                     samples 392 and 441 after the clk_a reset have windows
+                                     after the reset that hold 16 and 4 cycles of the B
                                      crossing's refill, and must read SNR code 0, as must the
-                                     first frame's stream A peak at sample 380, whose window
+                                     first frame's stream A peak at sample 352, whose window
                                      starts before the reset. That 30 dB slot ranks last. In
                                      the second sweep stream B runs 32 samples early, so
                                      stream A measures its SNR. The third frame's windows are

@@ -346,21 +346,25 @@ def compare_report(args):
     results = []
     clocks = set()
     for folder in args.compare:
+        # A seed stopped by the time-out is a reported failure of that seed, not a missing report
+        stopped = os.path.join(folder, "stopped.txt")
         try:
             fmax, _ = log_fmax(read_log(os.path.join(folder, "pnr.log")))
         except ReportError as error:
-            problems.append(f"{folder}: {error}")
+            if not os.path.exists(stopped):
+                problems.append(f"{folder}: {error}")
             fmax = {}
-        results.append((folder, fmax))
+        results.append((folder, fmax, os.path.exists(stopped)))
         clocks.update(fmax)
     clocks = sorted(clocks)
     out.append("  " + f"{'Run':<24}" + "".join(f"{name:>12}" for name in clocks) + "  Result")
     passed = []
-    for folder, fmax in results:
-        ok = bool(fmax) and all(result == "PASS" for _, result, _ in fmax.values())
+    for folder, fmax, stopped in results:
+        ok = bool(fmax) and not stopped and all(result == "PASS" for _, result, _ in fmax.values())
         passed.append(ok)
         cells = "".join(f"{fmax[name][0]:>12.2f}" if name in fmax else f"{'-':>12}" for name in clocks)
-        out.append(f"  {os.path.basename(folder):<24}{cells}  {'PASS' if ok else 'FAIL'}")
+        verdict = "PASS" if ok else "FAIL, stopped by the time-out" if stopped else "FAIL"
+        out.append(f"  {os.path.basename(folder):<24}{cells}  {verdict}")
     if not passed or not passed[0]:
         problems.append("the committed seed does not meet timing")
     if len(passed) > 1 and not any(passed[1:]):

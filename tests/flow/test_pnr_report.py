@@ -130,6 +130,28 @@ def test_seed_comparison(probe_run, tmp_path):
     assert result.returncode == 1
     assert "committed seed does not meet timing" in out.read_text()
 
+    # A seed stopped by the time-out is reported as failed and the others decide,
+    # but a log cut short without the time-out's note is a missing report
+    stopped = tmp_path / "seed3"
+    stopped.mkdir()
+    lines = (probe_run / "pnr.log").read_text().splitlines()
+    cut = next(i for i, line in enumerate(lines) if "Max frequency for clock" in line)
+    (stopped / "pnr.log").write_text("\n".join(lines[:cut]) + "\n")
+    command = [sys.executable, str(SCRIPT), "--compare", str(good), str(stopped), "--out", str(out)]
+    result = run(command, check=False)
+    assert result.returncode == 1
+    assert "log has no Max frequency section" in out.read_text()
+
+    (stopped / "stopped.txt").write_text("pnr: seed 3 stopped after 45m\n")
+    command = [sys.executable, str(SCRIPT), "--compare", str(good), str(stopped), str(probe_run),
+               "--out", str(out)]
+    assert run(command, check=False).returncode == 0
+    assert "FAIL, stopped by the time-out" in out.read_text()
+
+    command = [sys.executable, str(SCRIPT), "--compare", str(stopped), str(good), "--out", str(out)]
+    assert run(command, check=False).returncode == 1
+    assert "committed seed does not meet timing" in out.read_text()
+
 
 # A hold violation as nextpnr reports it after routing: the sample index
 # register copied into the frame-start stamp, with the stamp's clock arriving

@@ -69,3 +69,17 @@ same flags and agrees with the RTL, so no record comparison fails there:
 The check takes the data flags from the testbench's probe of the receive core's inputs, and the
 boundary at sample 456 was not approached closer than the peaks in the table. A slip of the B
 crossing in mid-run, the other case of the specification's table, is not placed by this scenario.
+
+## 5 After the start-up change
+
+The clock monitor of record startup-2026-12-23-stop-at-restart releases a domain about 33 ns later
+after a return, so each frame of this scenario reached the receive core about 4 cycles earlier
+after the `clk_a` reset. On commit 83b14bc the stream A window of sweep 1 took cycles 7 to 38, one
+before stream A's first data in cycle 8, and read code 0 where the scenario places a whole window:
+
+    FAIL sweep 1 slot 3 stream A: noise window cycles 7 to 38 with 1 without data, not the whole window that the scenario places
+
+The stop of sweep 1 now begins 1338 ns before its frame instead of 1305, which puts the windows back
+where the scenario places them. Stream B peaks at samples 392 and 441 with 16 and 4 cycles of the
+refill in their windows, stream A's sweep 1 window takes cycles 11 to 42 and reads code 179, and
+the scenario passes in 42.0 s of simulation.
