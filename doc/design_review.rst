@@ -758,11 +758,12 @@ they are fixed or moved into the table.
 - The clock A stop case and the early-frame case meet the 1 us limit by derived worst-case margins
   of 15.8 ns and 13.1 ns (DR-24). The stepped full-set scenarios measure at most 934.7 ns and
   957.0 ns (runs/tb-margins-2026-12-21), and the derived figures stay the bound.
-- Every clock and every I/O budget meets its target on seeds 1 to 4 with the receive chains'
-  multipliers bound to their halves of the die and the quad-SPI target beside bank 4, but the
-  ``clk_a`` margin stays below the 5% aimed at on some seed of every netlist after three attempts
-  with register copies per group of loads and register stages, and the seed at the bottom changes
-  with every netlist (README, known issue 3, for the figures of the release).
+- Every clock and every I/O budget meets its target on the routed seeds with the receive chains'
+  multipliers bound to their halves of the die and the quad-SPI target beside bank 4, but on some
+  seed of every netlist the ``clk_a`` margin stays below the 5% aimed at or the seed does not route
+  within the 45-minute time-out, after three attempts with register copies per group of loads and
+  register stages. In release 1.3 seeds 1, 2 and 4 keep 6.5 to 10.7% and seed 3 did not route (run
+  record release-1.3-2026-12-23).
 - A clock A stop of 5 us in mid-sweep (DR-10) is covered by unit tests and the protocol models,
   and at the top level only by the planned part of T-S17.
 - The timing database gives the LVCMOS18 buffers and the OREG and TSREG clock-to-out (DR-53), but

@@ -68,52 +68,52 @@ The board and system documents of the release are the following. Each is complet
 | Pin and bank plan | Interface, section 1 (every port with its pin, bank, I/O standard and termination) and Specification, section 10.7 (pins per bank); `constraints/sweep_detector.lpf`, checked against the Trellis database by `scripts/pinout.py` |
 | Clock plan | Specification, section 2.1 (PLL settings with the VCO, both captures' edge clocks and dividers) and section 2.2 (every crossing) |
 | Reset plan | Specification, section 3.1 (every reset source and the power-on release order) and sections 3.2 to 3.4 (a reset of one domain, refused transfers, crossing pair resets) |
-| Floorplan | Specification, sections 7.5 and 10.10, applied by `scripts/floorplan.py` and checked by `scripts/check_floorplan.py`; placement of the release run in `runs/release-1.2-2026-12-22/placed-seed1.png` |
+| Floorplan | Specification, sections 7.5 and 10.10, applied by `scripts/floorplan.py` and checked by `scripts/check_floorplan.py`; placement of the release run in `runs/release-1.3-2026-12-23/placed-seed1.png` |
 | External timing | Specification, section 10.9, and Interface, sections 2 to 4 |
 
 ## Status
 
-Release 1.2 is commit ee43084: the image for sweeps of up to 140 slots with the per-lane
-calibration results, which reads ID 0x53570102. `make full` passed on a clean checkout of it with
-an empty build folder and an empty HOME (runs/release-1.2-2026-12-22), and the figures below come
-from that run unless a row names another record. Release 1.1 (ID 0x53570101) is commit df5a53d
-(runs/release-1.1-2026-12-22) and release 1.0 (ID 0x53570100, 128 slots) is commit 2672630
-(runs/release-1.0-2026-12-22). The whole image is built: both receive streams, the snippet
-stores, the ECC of the metric table, the quad-SPI host port with its register bus and the
-calibration result block, and the clock-loss monitors with the frequency check. The CI test
-command passed on clean clones with an empty HOME of commit ee43084 in 18.2 minutes, run beside
-`make full` on the same machine, and of commit 7c5f9c5 in 16.5 minutes alone (40 scenarios,
-dr2_alternating the listed expected failure).
+Release 1.3 is commit 374964d: the 140-slot image with the DC removal of rounded fractions, the
+clock monitor on the forwarded clock ahead of ECLKSYNCB, the return to the last passing calibration
+and the device figures of the timing database, which reads ID 0x53570103. `make full` passed on a
+clean checkout of it with an empty build folder and an empty HOME (runs/release-1.3-2026-12-23), and
+the figures below come from that run unless a row names another record. Release 1.2 (ID 0x53570102)
+is commit ee43084, release 1.1 (ID 0x53570101) is commit df5a53d and release 1.0 (ID 0x53570100, 128
+slots) is commit 2672630, each with its record in runs/. The whole image is built: both receive
+streams, the snippet stores, the ECC of the metric table, the quad-SPI host port with its register
+bus and the calibration result block, and the clock-loss monitors with the frequency check. The CI
+test command passed on a clean clone of commit 374964d with an empty HOME in 25.7 minutes, run alone
+on the machine (47 scenarios, dr2_alternating the listed expected failure).
 
 | Target | State | Figure and source |
 |---|---|---|
-| Frame found at -3 dB per-sample SNR and up | met on the model, two seeds listed | Pd 1.000 from -3 dB at level 32, about 1e-3 missed at -3 dB over levels 8 to 90 (runs/model-rates-2026-12-21-b); seeds 7 and 17 of 22 of the long one-record-per-frame test each miss one -3 dB frame (known issue 2) |
-| False alarms on noise only | measured | 0 to 5e-4 per 480-sample window (runs/model-rates-2026-12-21-b) |
-| One record per frame, peak on the last chip, levels 8 to 90 | met | model: runs/model-rates-2026-12-21-b; RTL: scenario dr1_levels, dr1_full |
-| RTL bit for bit against the model | met | every detection, record, table entry and beam-select burst of the 40 CI scenarios (`make tb`) and the 18 full-length ones, every table and snippet byte read over QSPI in the host scenarios, across the 2^32 index wrap (index_wrap) |
-| Last chip to eighth beam-select strobe within 1 us | met in every scenario run | at most 948.6 ns in the CI scenarios (early_missed), 957.0 ns for an early frame missed on the other stream (early_steps_full) and 934.7 ns for a clock A stop (stop_a_fine_full), against derived worst cases of 986.9 and 984.2 ns (specification, section 10.1); 866.1 to 887.7 ns in the 140-slot full-length scenarios; a one-slot sweep whose frame starts 1 us after a 140-slot sweep's last pushes its single strobe 779.1 ns after its last chip, 779.2 ns with the host holding a buffer (one_slot_after_140_full, one_slot_after_140_held_full); at most 879.1 ns with frame starts from 80 ns before to 150 ns after a clk_a release (release_frame_start, 1124.1 ns before DR-43) |
-| Metrics in the table before the next frame is detected | met | at least 647.2 ns ahead in the CI scenarios (dr4_late_b) and 659.0 ns in the full-length ones (host_handover_full) |
-| SNR accuracy | not met per frame (DR-2) after three methods | median within 0.5 dB from -3 to 20 dB; per frame at constant noise 94.5 to 99.4 % within 1 dB from 5 to 20 dB at levels 16 to 90; 3 of 32 records of dr2_alternating and 57 of 256 of dr2_full outside 1 dB (runs/model-snr-2026-12-21-c; known issue 1) |
-| A detection without gap noise never ranks above a measured SNR | met | SNR code 0 for a detection whose noise window holds cycles without data or samples from before the clk_a reset (specification, section 4.3): stop_b_last (the first stream B frame after clock B returned), receive core unit test; a stream A frame that would peak in the first 264 samples after a clk_a reset starts before the scheduler takes clk_a as up and closes lost (stop_a_first_frame, DR-43) |
-| CFO accuracy inside +-20 MHz at every level where frames are found | met on the model from level 16, not at levels 8 and 12 | every bound of the specification, section 4.4, at levels 16 to 90 in the sets of 272 frames at seven offsets and every SNR, and in 2,430 sets on a 0.5 MHz grid from 5 to 35 dB; at level 8 four sets near -1 MHz miss the rms bound (86.8 to 131.3 codes against 80 and 128), and on the grid 24 sets at level 12 and 77 at level 8 (known issue 4; runs/model-cfo-levels-2026-12-22); 388 sets passed and the four listed ones failed as expected in the release run |
+| Frame found at -3 dB per-sample SNR and up | met on the model | Pd 1.000 from -3 dB at level 32, 8,184 of 8,192 frames on their last chip at -3 dB over levels 8 to 90; every seed of the long one-record-per-frame test passes (runs/model-dcround-2026-12-23, commit 4bf1902) |
+| False alarms on noise only | measured | 0 to 5e-4 per 480-sample window, 8 noise detections in 30,000 windows of the threshold test (runs/model-dcround-2026-12-23) |
+| One record per frame, peak on the last chip, levels 8 to 90 | met | model: runs/model-dcround-2026-12-23; RTL: scenarios dr1_levels, dr1_full |
+| RTL bit for bit against the model | met | every detection, record, table entry and beam-select burst of the 47 CI scenarios (`make tb`) and the 18 full-length ones that pass, every table and snippet byte read over QSPI in the host scenarios, across the 2^32 index wrap (index_wrap), with the receive path of the DC removal of rounded fractions (rx_frontend equal to the model in `make unit-frontend`) |
+| Last chip to eighth beam-select strobe within 1 us | met in every scenario run | at most 948.6 ns in the CI scenarios (early_missed), 957.0 ns for an early frame missed on the other stream (early_steps_full) and 901.4 ns for a clock A stop (stop_a_fine_full), against derived worst cases of 986.9 and 984.2 ns (specification, section 10.1); 866.7 to 887.8 ns in the 140-slot full-length scenarios; a one-slot sweep whose frame starts 1 us after a 140-slot sweep's last pushes its single strobe 779.1 ns after its last chip, 779.2 ns with the host holding a buffer (one_slot_after_140_full, one_slot_after_140_held_full); at most 884.7 ns with frame starts from 80 ns before to 150 ns after a clk_a release (release_frame_start, 1124.1 ns before DR-43) |
+| Metrics in the table before the next frame is detected | met | at least 651.4 ns ahead in the CI scenarios (dr4_late_b) and 670.1 ns in the full-length ones (host_handover_full) |
+| SNR accuracy | not met per frame (DR-2) after three methods | median within 0.25 dB from -3 to 20 dB at level 32; per frame at constant noise 94.3 to 99.4 % within 1 dB from 5 to 20 dB at levels 16 to 90; on the RTL 2 of 32 records of dr2_alternating and 53 of 256 of dr2_full outside 1 dB, against 3 and 57 before the DC removal of rounded fractions (runs/model-dcround-2026-12-23; known issue 1) |
+| A detection without gap noise never ranks above a measured SNR | met | SNR code 0 for a detection whose noise window holds cycles without data or samples from before the clk_a reset (specification, section 4.3): stop_b_last (the first stream B frame after clock B returned), receive core unit test; a stream A frame that would peak in the first 264 samples after a clk_a reset starts before the scheduler takes clk_a as up and closes lost (stop_a_first_frame, DR-43); stream B frames after a clock A return whose windows hold 9 and 6 refill cycles read 0, and one with a whole window a measured SNR (stop_a_next_frame_b, DR-58, runs/tb-2026-12-23-stop-a-next-frame-b) |
+| CFO accuracy inside +-20 MHz at every level where frames are found | met from level 8 on the model, RTL bit for bit | every bound of the specification, section 4.4, at levels 8 to 90 in the 392 sets of 272 frames at seven offsets and every SNR (worst rms at 20 to 35 dB 53.9 codes) and in 3,240 sets on a 0.5 MHz grid from 5 to 35 dB (closest 66.1 codes against 80 at level 8, 0 MHz and 35 dB), against 4 and 101 sets outside before (runs/model-dcround-2026-12-23); all 392 sets passed in `make model-cfo-full` in the release run; test_cfo_code_sign_and_scale a listed expected failure (known issue 3) |
 | Ranking independent of sampling phase | met | 20 dB sector above 5 dB sector at every 1/8-sample delay (model run b, scenario frac_phase) |
 | Host reads a sweep's table and snippets in under 5 ms | met | 112,256-byte burst of a 140-slot sweep in 4.4908 ms at 50 MHz SCK, status read to release 4.4919 ms, every byte equal to the model (host_readout_140_full); 8 slots in CI (host_readout) |
-| Clock loss flagged, tables held, capture resumed within 10 us without a host reset | met, one stop inside a start-up not seen | stop, 100 MHz and 140 MHz clocks flagged with loss flag, count and interrupt seen by the host; capture resumed 767 to 795 ns after clock A returned from a stop, 859 to 889 ns after clock B, 1.81 us after clock A came back from 100 MHz and 1.90 us after clock B from 140 MHz (host_clock, stop_a_last, stop_a_latest, stop_b_last, dr5_phase, release_frame_start; CI run of commit df5a53d); second stops inside a capture start-up run the start-up again and resume 777 to 789 ns (A) and 862 to 877 ns (B) after the return, except a stop in progress at the edge clock's restart that returns within about 90 ns of it (startup_stops, startup_stops_a_full, startup_stops_b_full; runs/tb-startup-stops-2026-12-22; known issue 20) |
-| Reset of one domain alone, access right after release | met | reset_a, reset_b, reset_sys, reset_bus, host_resets, host_power_on, host_transfers, hold_at_resume, startup_holds, calibration_holds, host_calibrate_hold, host_calibrate_stop (a hold and a clock stop during a calibration); unit tests of every crossing and of the QSPI target |
+| Clock loss flagged, tables held, capture resumed within 10 us without a host reset | met, stops shorter than 44.4 ns assumed absent | stop, 100 MHz and 140 MHz clocks flagged with loss flag, count and interrupt seen by the host; capture resumed 811 to 833 ns after clock A returned from a stop and 892 to 918 ns after clock B in the CI set (host_clock, stop_a_last, stop_a_latest, stop_b_last, dr5_phase, release_frame_start; runs/startup-2026-12-23-stop-at-restart); every second stop inside a capture start-up, one in progress at the edge clock's restart included, runs the start-up again after the last return (startup_stops, startup_stop_restart, startup_stops_a_full and startup_stops_b_full, 22 of 22 stops each; runs/tb-2026-12-23-startup-stop-restart); a requested calibration cut short by a stop returns to the last pass and capture resumes 4.26 us (A) and 4.34 us (B) after the return (host_calibrate_fallback_a, _b; runs/tb-2026-12-23-calibration-fallback); a stop during the power-on calibration restarts it (known issue 20); a stop shorter than 44.4 ns can pass unseen (known issue 19) |
+| Reset of one domain alone, access right after release | met | reset_a, reset_b, reset_sys, reset_bus, host_resets, host_power_on, host_transfers, hold_at_resume, startup_holds, calibration_holds, host_calibrate_hold, host_calibrate_stop, host_calibrate_fallback_hold (a hold and a clock stop during a requested calibration, which return to the last pass); unit tests of every crossing and of the QSPI target |
 | Host port cases of the interface document | met | unmapped reads, a burst past snippet B, through the calibration block and across 0xFFFFFC, reads that start on a table entry's high word and an accepted calibration request (host_map_edges); a calibration request during a calibration (host_calibrate_restart); ECC_INJECT arm, disarm and replace (host_ecc, ECC unit test) |
-| Calibration results per lane readable by the host | met, cases listed untested | all 32 words read during and after a passing calibration with lanes of different skews and eye widths, and after a calibration with a narrowed eye on stream A and a lane out of alignment range on stream B, every word equal to what the testbench set (cal_results_pass, cal_results_lane_fail; runs/tb-calibration-results-2026-12-22); a request in each cycle of a DELAYF step (tb_capture.sv step_request); reviewed on the requirements, specification and interface only (design review CR-1 to CR-12; known issue 22) |
-| Out-of-context Fmax, a third over the clock | met | frame detector with the Mu path 168.8 to 183.4 MHz at 160 and correlator with the residual pair 194.6 to 200.2 (runs/model-cfo-levels-2026-12-22), capture with lane results 218.5 (specification, section 10.8), window unit 197.0, snippet store 192.6, B crossing 201.5 and 232.9 (runs/pnr-2026-12-22-clk-a-third), ranker with two shadows 158.6 at 120 (runs/release-1.1-2026-12-22); other units in the specification, section 10.8 |
-| Full place and route, every clock met | met on all four seeds | clk_a 126.6, 126.4, 121.4 and 129.6 MHz on seeds 1 to 4, clk_b 154.2 to 161.0, clk_sys 107.2 to 110.4, clk_bus 73.2 to 75.2, qspi_sck 134.8 to 150.2, no hold violation reported; every check of `make pnr` passes on all four; bitstream of seed 1 packed (1,470,420 bytes, not kept) |
-| clk_a and clk_sys margin of 5% on every seed | not met for clk_a on one seed | clk_a 5.5, 5.3, 1.2 and 8.0 %, clk_sys 22.6, 21.8, 21.4 and 19.1 % (known issue 3; runs/pnr-2026-12-22-clk-a-third for the register stages before) |
-| External interface timing budgets | met with assumed device figures | every budget of the specification, section 10.9, has a value and a source for each term, and scripts/io_budget.py fails on a negative margin, a missing, sourceless or unparsed figure, or a source of another kind than data sheet, technical note, assumed, design, budget or measured; the IDDRX2F window is taken from the technical note, every other device figure is assumed (known issue 9); on seeds 1 to 4 QSPI IO setup 0.954 to 2.930 ns, hold 3.337 to 3.526, read data 4.579 ns of 16 and 0.999 ns over the 2 ns minimum, beam-select setup and hold 4.111 and register to pin 0.400, sector ID 21.77 before and 51.24 after frame start at least, stream acceptance of 25 taps with 0.010 ns over its drift allowance (runs/io-budget-2026-12-22 for the sources) |
-| Every crossing bounded in the routed design | met | C1 to C18 within their bounds on all four seeds, C18 (calibration copies) at 1.78 ns at most against 8.333 ns |
-| Snippet stores, receive chains and quad-SPI pin paths where the floorplan puts them | met | all 58 EBRs of each store on their side (A in columns 4 to 35, B in 89 to 120), chain multipliers bound, A in columns 4 to 54 and B in 69 to 119; the 38 cells on the quad-SPI pin paths inside the region on all four seeds, against an allowance of 2 tiles (scripts/check_floorplan.py, specification, section 10.10.1) |
-| Multipliers, block RAM, logic | measured | seed 1: MULT18X18D 132 of 156 (85%), DP16KD 160 of 208 (77%), 46,671 LUT4 packed (56%), FF 43,053 (51%) and 25 in I/O cells |
+| Calibration results per lane readable by the host | met, cases listed untested | every word read during and after passing and failing calibrations equal to what the testbench predicts (cal_results_pass, cal_results_lane_fail); tied widest runs, two eyes in one sweep with skews at -6.98 and +5.99 bits, a request lost to a clock stop and found by the host's STATUS check, reads across a clock stop and a clk_bus reset, and every word of the drawn lanes of host_calibrate_restart and host_map_edges (cal_results_eyes, cal_results_stops; runs/tb-calibration-cases-2026-12-23); one calibration at `CAL_DWELL` 1024 took 2,280,469 clk_a cycles on stream A (19.003 ms) and 2,259,652 on stream B (18.830 ms), each equal to the count for its lane settings and inside the bound of 2,394,103 (19.95 ms), with 64 of 64 words and 32 of 32 DELAYF settings as predicted (calibration_time_full); the words after a return to the last pass (T-S47); known issue 21 for the cases left |
+| Out-of-context Fmax, a third over the clock | met | frame detector with the Mu path 168.8 to 183.4 MHz at 160 and correlator with the residual pair 194.6 to 200.2 (runs/model-cfo-levels-2026-12-22), capture with lane results 218.5 (specification, section 10.8), window unit 197.0, snippet store 192.6, B crossing 201.5 and 232.9 (runs/pnr-2026-12-22-clk-a-third), ranker with two shadows 158.6 at 120 (runs/release-1.1-2026-12-22), channel filter with the DC mean in quarter LSB 232.2 (runs/model-dcround-2026-12-23), capture with the return to the last pass 220.6 (runs/synth-2026-12-23-calibration-fallback), clock monitor 722.5 on the forwarded clock at 320 (runs/startup-2026-12-23-stop-at-restart); other units in the specification, section 10.8 |
+| Full place and route, every clock met | met on three of four seeds | clk_a 127.78, 129.20 and 132.82 MHz on seeds 1, 2 and 4, clk_b 130.7 to 145.9, clk_sys 108.0 to 110.1, clk_bus 70.7 to 71.4, qspi_sck 153.8 to 164.8, the forwarded clocks of the monitors 506.6 to 754.2 against 240, no hold violation reported; every check of `make pnr` passes on those three; seed 3 was stopped by the 45-minute time-out while routing, and the seed comparison reports it as a failed seed; bitstream of seed 1 packed (1,473,052 bytes, not kept) |
+| clk_a and clk_sys margin of 5% on every seed | met on seeds 1, 2 and 4, not shown on seed 3, which did not route | clk_a 6.5, 7.7 and 10.7 %, clk_sys 22.3, 20.4 and 20.0 % on seeds 1, 2 and 4; seed 3 stopped by the time-out with the placer's estimate of clk_a at 117.7 MHz (known issue 2) |
+| External interface timing budgets | met, device figures from the timing database where it has them | every budget of the specification, section 10.9, has a value and a source for each term, and scripts/io_budget.py fails on a negative margin, a missing, sourceless or unparsed figure, a source of another kind than data sheet, technical note, timing database, assumed, design, budget or measured, or a timing database figure that differs from the database of the flow; LVCMOS18 buffers and OREG and TSREG clock-to-out from the Project Trellis timing database for speed grade 8, the IDDRX2F window from the technical note, the rest assumed (known issue 8; runs/io-budget-2026-12-23-timing-database); on seeds 1, 2 and 4 QSPI IO setup 1.240 to 2.157 ns, hold 3.528 to 3.582, read data 5.590 ns of 16 and 3.853 ns over the 2 ns minimum, beam-select setup and hold 4.111 and register to pin 1.148 of 5 ns, sector ID 22.57 before and 50.14 after frame start at least, stream acceptance of 25 taps with 0.010 ns over its drift allowance |
+| Every crossing bounded in the routed design | met on the routed seeds | C1 to C18 within their bounds on seeds 1, 2 and 4, C9 (the monitors' synchronizers) at 1.13 ns at most against 4.167 ns and C18 (calibration copies) at 1.99 ns at most against 8.333 ns |
+| Snippet stores, receive chains and quad-SPI pin paths where the floorplan puts them | met on the routed seeds | all 58 EBRs of each store on their side (A in columns 4 to 35, B in 89 to 120), chain multipliers bound, A in columns 4 to 54 and B in 69 to 119; the 39 cells on the quad-SPI pin paths inside the region on seeds 1, 2 and 4, against an allowance of 2 tiles (scripts/check_floorplan.py, specification, section 10.10.1) |
+| Multipliers, block RAM, logic | measured | seed 1: MULT18X18D 132 of 156 (85%), DP16KD 160 of 208 (77%), 47,705 LUT4 packed (57%), FF 43,724 (52%) |
 | Every port on its pin and I/O standard | met | constraints/sweep_detector.lpf, checked against the Trellis database by scripts/pinout.py |
-| Protocols model-checked | met for the built rules | `make model` in the release run: ownership, window/record pipeline, the ranker's two shadows and the release guard, no violation in the 7 runs of the built rules, and each of the 6 runs with an earlier or planted rule (MC-11 among them) reports its violation, 13 runs in about 2 minutes; MC-11, a slot write after the publish, found by the shadow model and fixed (runs/model-protocol-2026-12-22, known issue 6) |
-| Planted faults caught by CI | met | 11 of 11 active faults, 2 in constraints or flow settings; F015 and F016 shown equivalent and redrawn (`make faults`) |
-| Coverage 90%, gate-level smoke, four-state run | met | 96.8% of RTL lines (2394 of 2474) over the 40 CI scenarios; basic_140 and host_readout_140 pass on a netlist synthesized with the shipped slot-count reset of 140, host_readout_140 reading ID 0x53570102; no X or Z on 38 control nets and 5 output pins after reset with both clocks, clock A absent and clock B absent |
-| Full-length scenarios | met except DR-2 and one start-up stop | 15 of 18 pass; dr2_full (DR-2) and startup_stops_a_full and startup_stops_b_full (known issue 20) fail as expected; among those that pass are dr11_140_full, host_readout_140_full, host_handover_140_full (a third sweep overwriting the waiting one), stop_140_full, sweep_lengths_full (128, 139, 140 frames and a 141st frame start), one_slot_after_140_full and one_slot_after_140_held_full |
+| Protocols model-checked | met for the built rules | `make model` in the release run: ownership, window/record pipeline, the ranker's two shadows and the release guard, no violation in the 7 runs of the built rules, and each of the 6 runs with an earlier or planted rule (MC-11 among them) reports its violation; MC-11, a slot write after the publish, found by the shadow model and fixed (runs/model-protocol-2026-12-22) (known issue 5) |
+| Planted faults caught by CI | met | 26 of 26 active faults, 2 in constraints or flow settings, in 215 s with 6 jobs (the CI run of commit 374964d); F002, F015, F016, F020 and F023 shown equivalent and redrawn, F008 retired (runs/faults-2026-12-23-added-draw) |
+| Coverage 90%, gate-level smoke, four-state run | met | 96.9% of RTL lines (2496 of 2575) over the 47 CI scenarios; basic_140 and host_readout_140 pass on a netlist synthesized with the shipped slot-count reset of 140 (153.8 and 289.1 s of simulation), host_readout_140 reading ID 0x53570103; no X or Z on 38 control nets and 5 output pins over 40 us after reset with both clocks, clock A absent and clock B absent |
+| Full-length scenarios | met except DR-2 | 18 of 19 pass and dr2_full (DR-2) fails as expected; among those that pass are startup_stops_a_full and startup_stops_b_full (22 of 22 stops each), calibration_time_full (5,683 s of simulation), dr11_140_full, host_readout_140_full, host_handover_140_full (a third sweep overwriting the waiting one), stop_140_full, sweep_lengths_full (128, 139, 140 frames and a 141st frame start), one_slot_after_140_full and one_slot_after_140_held_full |
 
 ## Known issues
 
@@ -122,54 +122,55 @@ Missed targets, failing tests and parts not yet built, each with its reason.
 Missed targets and failing tests:
 
 1. Per-frame SNR within 1 dB (DR-2) is not met after three methods. The built estimate (gap noise
-   with two more fraction bits, its log averaged over the sweep) puts 94.5 to 99.4 % of frames
+   with two more fraction bits, its log averaged over the sweep) puts 94.3 to 99.4 % of frames
    within 1 dB from 5 to 20 dB at levels 16 to 90 at constant noise. Where the noise changes from
-   frame to frame, one 128-sample gap sets each frame's noise, and 3 of 32 records of
-   dr2_alternating and 57 of 256 of dr2_full (4.75 dB low to 1.56 dB high) fall outside 1 dB. The
-   third method, the frame's own energy less the signal energy that the peak implies, reads 2.8 to
-   5.5 dB low at 10 dB and 26 to 30 dB low at 35 dB, because the signal's spread from chip to chip
-   (set by the chip pulse and the channel filter) sets that difference, so it was not built
-   (runs/model-snr-2026-12-21-c). Above 25 dB most of the residual is the quantization floor of
-   the 8-bit input (specification, section 4.2), against whose SNR 81.9 to 99.1 % of frames at
-   levels 16 to 90 read within 1 dB. dr2_alternating (CI) and dr2_full run as expected failures,
-   and so do the model tests test_dr2_order, test_dr2_snr_within_1db,
-   test_dr2_snr_mean_within_1db and test_snr_independent_of_level[20.0].
-2. Two seeds of the long one-record-per-frame model test (test_dr1_one_detection_per_frame_long,
-   seeds 7 and 17 of 22) each miss one -3 dB frame, at levels 12 and 16. They run in CI as
-   expected failures. The model's rate runs give about 1e-3 missed at -3 dB over levels 8 to 90
-   (runs/model-rates-2026-12-21-b).
-3. The clk_a margin of release 1.2 is 5.5, 5.3, 1.2 and 8.0 % on seeds 1 to 4 (121.4 to 129.6
-   MHz), so seed 3 misses the 5 % aimed at, while clk_sys has 19.1 to 22.6 %
-   (runs/release-1.2-2026-12-22). After three attempts (runs/pnr-2026-12-22-clk-a-margin,
-   runs/pnr-2026-12-22-release-1.1-closure, runs/pnr-2026-12-22-clk-a-third) the register copies
-   per group of loads cover the correlator RAM address and slice resets, the snippet stores' write
-   stage per lane, the window unit's record hold, candidates and stamp flag, the clk_a snapshot's
-   hold enables, the correlator's stage resets and the FIFO's empty compare per pointer. Seed 3
-   now ends on the copy of the clk_a reset for stream A's front end, a route of 8.24 ns with no
-   logic, and seeds 1 and 2 on routes of one level or none (7.90 and 7.91 ns). The seed at the
-   bottom changed with every netlist (seed 1 at 2.0 % in the third attempt, seed 4 at 3.0 % on the
-   commit before the release, seed 3 now), and the seeds of one netlist spread by up to 14 %.
-   nextpnr 0.11.1's timing-driven rip-up has no iteration limit, so each run is stopped after 45
-   minutes and its seed fails. The synthesis stage counts the listed register copies and fails on
-   a merged or missing one (scripts/check_copies.py); a merge into a register that is not on the
-   list is not detected.
-4. The CFO bounds of the specification, section 4.4, hold inside +-20 MHz from input level 16 to
-   90, since the CFO is taken from the unrounded product metric Mu. At levels 8 and 12 the rms
-   bound is missed near 0 and +-15 MHz (up to 155.2 codes at level 8 and 103.5 at level 12 on a
-   0.5 MHz grid), because the DC removal rounds its mean down and leaves up to one LSB of DC
-   against chips of 8 to 12 LSB rms. Of the committed sets, the four at level 8 and -1 MHz from
-   10 to 35 dB run as strict expected failures in `make model-cfo-full`. A mean rounded to
-   nearest was measured on the model only (runs/model-cfo-levels-2026-12-22), because it changes
-   detection and SNR. From 90 MHz the gain reads worse than the plain angle, and it is fitted to
-   the transmitter model's raised-cosine chips.
-5. Multipliers are at 85% (132 of 156) against the plan's 72%: the correlator's energy squarers
-   (8 per stream) and the noise squarers (2 per stream) were added. The CFO path from Mu added a
-   second Golay pair per correlator (about 1,600 LUT4, 2,500 flip-flops and 5 DP16KD per
-   stream), so logic is at 56% and block RAM at 77%.
+   frame to frame, one 128-sample gap sets each frame's noise. On the RTL 2 of 32 records of
+   dr2_alternating and 53 of 256 of dr2_full (3.00 dB low to 1.78 dB high) fall outside 1 dB,
+   against 3 and 57 with the DC removal of release 1.2; the model's own measurement gives 2 and 51,
+   and the difference between the two counts of dr2_full was not traced (measure_snr.py places its
+   own windows). The third method, the frame's own energy less the signal energy that the peak
+   implies, reads 2.8 to 4.9 dB low at 10 dB and 26.1 to 28.9 dB low at 35 dB, because the signal's
+   spread from chip to chip (set by the chip pulse and the channel filter) sets that difference, so
+   it was not built (runs/model-snr-2026-12-21-c). Above 25 dB most of the residual is the
+   quantization floor of the 8-bit input (specification, section 4.2), against whose SNR 88.3 to
+   99.3 % of frames at levels 16 to 90 read within 1 dB. dr2_alternating (CI) and dr2_full run as
+   expected failures, and so do the model tests test_dr2_snr_within_1db,
+   test_dr2_snr_mean_within_1db (1.07 dB low at 33 dB) and test_snr_independent_of_level[20.0]
+   (runs/model-dcround-2026-12-23).
+2. The clk_a margin of release 1.3 is 6.5, 7.7 and 10.7 % on seeds 1, 2 and 4 (127.8 to 132.8 MHz),
+   and seed 3 was stopped by the 45-minute time-out while routing, with the placer's estimate at
+   117.7 MHz, so the 5 % aimed at is not shown on every seed; clk_sys has 20.0 to 22.3 % on the
+   three (runs/release-1.3-2026-12-23). After three attempts (runs/pnr-2026-12-22-clk-a-margin,
+   runs/pnr-2026-12-22-release-1.1-closure, runs/pnr-2026-12-22-clk-a-third) the register copies per
+   group of loads cover the correlator RAM address and slice resets, the snippet stores' write stage
+   per lane, the window unit's record hold, candidates and stamp flag, the clk_a snapshot's hold
+   enables, the correlator's stage resets and the FIFO's empty compare per pointer. The worst clk_a
+   paths of the release run are the detector's lane pick into its stage-3 register on seed 1 (7.83 ns, 2 logic levels), the B crossing's read request into its empty compare on seed 2 (7.74 ns, 8 levels) and the capture's read of the lane result words on seed 4 (7.53 ns, 5 levels). The seed at the bottom changes with every netlist
+   (seed 3 at 1.2 % in release 1.2, seeds 1 and 4 at 1.7 and 0.6 % with the DC removal alone in
+   runs/model-dcround-2026-12-23), and the seeds of one netlist spread by up to 14 %. nextpnr
+   0.11.1's timing-driven rip-up has no iteration limit, so each run is stopped after 45 minutes and
+   its seed fails. The synthesis stage counts the listed register copies and fails on a merged or
+   missing one (scripts/check_copies.py); a merge into a register that is not on the list is not
+   detected.
+3. The model test test_cfo_code_sign_and_scale runs as a strict expected failure: its single frame
+   at 0.2 MHz, level 48 and 20 dB reads 40.6 codes off against its tolerance of 37.5, one draw from
+   a set whose rms error there is about 50 codes, so the test's per-frame tolerance is tighter than
+   the scatter that the specification's bounds allow. With the DC removal of release 1.3 (two
+   fraction bits of the mean, rounded to nearest, with the integrating state step; DR-54, RV-7)
+   every CFO bound of the specification, section 4.4, holds inside +-20 MHz at levels 8 to 90 in the
+   392 sets of the accuracy test and in the 3,240 sets of the 0.5 MHz grid from 5 to 35 dB, the
+   closest 66.1 codes against 80 at level 8, 0 MHz and 35 dB (runs/model-dcround-2026-12-23). The
+   grid was run from 5 to 35 dB only, and the 0 and -3 dB sets only at the test's offsets. From 90
+   MHz the gain reads worse than the plain angle, and it is fitted to the transmitter model's
+   raised-cosine chips.
+4. Multipliers are at 85% (132 of 156) against the plan's 72%: the correlator's energy squarers (8
+   per stream) and the noise squarers (2 per stream) were added. The CFO path from Mu added a second
+   Golay pair per correlator (about 1,600 LUT4, 2,500 flip-flops and 5 DP16KD per stream), so logic
+   is at 57% and block RAM at 77%.
 
 Not built or not run:
 
-6. The Murphi models of the ranker's two shadows and of the release guard (`make model`,
+5. The Murphi models of the ranker's two shadows and of the release guard (`make model`,
    runs/model-protocol-2026-12-22) leave out resets, aborts, the clear of the cell array, ECC, the
    snippet stores and the table's write stage (shadows), and clock stops, frequency errors and a
    second hold (guard), which only have one release. MC-11 was reproduced only with frame starts
@@ -180,48 +181,50 @@ Not built or not run:
 
 Weaknesses and unchecked points:
 
-7. The gate-level smoke test (`make tb-gate`) runs basic_140 and host_readout_140 on a netlist
+6. The gate-level smoke test (`make tb-gate`) runs basic_140 and host_readout_140 on a netlist
    with five unit boundaries and seven probed nets kept, synthesized with the shipped slot-count
    reset of 140 (short sweeps, and a readout of the slots they filled). host_readout_140 reads the registers,
    the metric table and both snippet stores over QSPI and compares every byte with the model. The
    run is two-state with zero delay, and the netlist differs from the one placed and routed. A
    probed net left off the keep list of tb/gate/synth_gate.ys can read zero where synthesis
    leaves bits of it undriven. index_wrap cannot run on a netlist, which has no index to preset.
-8. The CI scenarios do not provoke the window unit's error counters, or stream B's copy of the first frame after a clock A return (the no-gap rule
-   covers it, shown by the receive core's unit test). index_wrap loads the index once, 1024 clk_a
-   cycles after reset while the streams are still zero, so it does not show a unit that has run
-   for 8.9 s. Calibration failures on both streams (cal_results_lane_fail), a calibration
-   request while a calibration runs (host_calibrate_restart), a hold
-   while a restarted capture settles (hold_at_resume) and frame starts around a clk_a release
-   (release_frame_start) run in CI. release_frame_start places its frames at offsets from the
-   release request measured on this RTL, so a change of the release path moves them; its
-   checker then fails on the span of offsets or on the count before the window unit's release,
-   and `make tb-place-release` (tb/place_release_frames.py) places them again.
-9. Of the device figures of the external budgets, only the IDDRX2F sampling window (0.320 ns
-   setup and hold) was read in a vendor document, the *ECP5 and ECP5-5G High-Speed I/O Interface*
-   technical note, section 5.13.2, where it is an example at 400 MHz with no speed grade. No copy
-   of the data sheet's timing tables could be read, so the input and output buffers, global clock
-   tree, I/O register clock-to-out, DELAYF step and jitter and the edge-clock jitter stay assumed
-   allowances (specification, section 10.9.1, which lists where each was looked for). The stream
-   acceptance of 25 taps keeps only 0.010 ns over its drift allowance and fails for a DELAYF step
-   below 24.2 ps, and the beam-select register to pin keeps 0.400 ns, so a data sheet figure
-   larger than its allowance can make either negative (runs/io-budget-2026-12-22). The stamp's
-   input buffer and route, up to 6.0 ns, were left out of the 25 ns counted to the stamp before
-   (DR-47); the smallest legal margin of the specification, section 10.1, keeps 7.1 ns with them. The host and board figures (SCK high and low time of 45 %
-   of the period, host output delay 0 to 3 ns, board 0 to 1 ns) and the radio figures are assumed
-   too. nextpnr does not constrain a path that starts at a pin, so the quad-SPI target is kept in a
-   region beside bank 4, and io_budget.py times every pin path from the routed SDF. The floorplan
-   check allows quad-SPI pin-path cells 2 tiles outside the region, derived from the smallest IO
-   setup margin seen, 0.672 ns on seed 2 of the 140-slot run, and 0.152 ns of routing per tile
-   (Specification, section 10.10.1). The routing figure is nextpnr's estimate, not a routed
-   delay. In the 140-slot run seed 1 failed the earlier form of the check, which held every cell
-   under u_qspi, with two cells that are not on a pin path 4 and 5 tiles out. The check now traces the pin
-   paths through the routed SDF and holds every cell on them, the LUTs named after the top-level
-   net qspi_io_in included, and only reports the other cells of u_qspi. The placer's region still
-   binds the cells whose names start with u_qspi, and synthesis names logic after the nets it
-   drives, so that set moves between netlists (421 placed cells on the netlist of commit 55a9ec4, 667
-   on that of commit 4e4e78e, parts of the register bus among them, and 410 on the release).
-10. Hold is checked only as far as nextpnr-ecp5 0.11.1 analyses it. After routing it compares
+7. The CI scenarios do not provoke the window unit's error counters. index_wrap loads the index
+   once, 1024 clk_a cycles after reset while the streams are still zero, so it does not show a unit
+   that has run for 8.9 s. Calibration failures on both streams (cal_results_lane_fail), a
+   calibration request while a calibration runs (host_calibrate_restart), a hold while a restarted
+   capture settles (hold_at_resume), frame starts around a clk_a release (release_frame_start) and
+   stream B's first frame after a clock A return (stop_a_next_frame_b) run in CI.
+   release_frame_start places its frames at offsets from the release request measured on this RTL,
+   so a change of the release path moves them; its checker then fails on the span of offsets or on
+   the count before the window unit's release, and `make tb-place-release`
+   (tb/place_release_frames.py) places them again.
+8. The device figures of the external budgets that the Project Trellis timing database holds for
+   speed grade 8 are taken from it: the LVCMOS18 input, output and tristate buffers and the OREG and
+   TSREG clock-to-out (specification, section 10.9.1; runs/io-budget-2026-12-23-timing-database).
+   The IDDRX2F window is the *ECP5 and ECP5-5G High-Speed I/O Interface* technical note's example at
+   400 MHz (0.640 ns), which is wider than the database's 0.382 ns and so kept. The database has no
+   DELAYF, ECLKSYNCB, CLKDIVF or clock-tree entry, so the pin-to-pin spreads, the global clock tree
+   and its skew, the jitter terms, the DELAYF step and the board's output load (0 to 1.0 ns) stay
+   assumed, as do the host figures (SCK high and low time of 45 % of the period, host output delay 0
+   to 3 ns, board 0 to 1 ns) and the radio figures. The stream acceptance of 25 taps keeps only
+   0.010 ns over its drift allowance and fails for a DELAYF step below 24.2 ps. The beam-select
+   register to pin keeps 1.148 ns of its 5 ns. The stamp's input buffer and route, up to 6.1 ns,
+   leave 7.0 ns of the smallest legal margin of the specification, section 10.1 (DR-47). The
+   database is the vendor tool's timing model as Project Trellis extracted it, not the data sheet,
+   and it gives no load for its output arcs. The tap-sweep check of io_budget.py fails when the
+   expected run is longer than 1.092 ns (43 taps), although section 10.9.2 says that such an eye
+   passes; with the database's narrower window the run would be 1.131 ns and the check would fail,
+   so the technical note's window is what keeps it passing. nextpnr does not constrain a path that
+   starts at a pin, so the quad-SPI target is kept in a region beside bank 4, and io_budget.py times
+   every pin path from the routed SDF. The floorplan check allows quad-SPI pin-path cells 2 tiles
+   outside the region, derived from the smallest IO setup margin seen, 0.672 ns on seed 2 of the
+   140-slot run, and 0.152 ns of routing per tile (Specification, section 10.10.1). The routing
+   figure is nextpnr's estimate, not a routed delay. The check traces the pin paths through the
+   routed SDF and holds every cell on them, the LUTs named after the top-level net qspi_io_in
+   included, and only reports the other cells of u_qspi. The placer's region still binds the cells
+   whose names start with u_qspi, and synthesis names logic after the nets it drives, so that set
+   moves between netlists.
+9. Hold is checked only as far as nextpnr-ecp5 0.11.1 analyses it. After routing it compares
     every register input with the launching registers of the same clock, using the minimum cell
     delays, the routed net delays (the same figures as for setup, no fast corner) and the
     clock-network skew, and counts zero slack as a violation. It prints a hold section only when
@@ -234,22 +237,28 @@ Weaknesses and unchecked points:
     between two clock domains, because nextpnr checks hold across domains only for clocks that
     trace back to one common driver, and none of the image's clocks does. For clocks it does
     relate, this version applies the delay between them with the wrong sign.
-11. The DELAYF tap of 25 ps and the meaning of its DIRECTION input in the simulation models
-    could not be checked against a vendor document; the IDDRX2F window of the budget comes from
-    the technical note (known issue 9). The simulation
-    IDDRX2F has no jitter, so the eyes in simulation are about 75 taps wide.
-12. A calibration takes at most 2,394,103 clk_a cycles at `CAL_DWELL` 1024 (19.95 ms at 120
-    MHz) and needs the radio's training pattern for at least 21 ms after power-on, a request or a
-    release (assumed for the radio). Every lane is swept and aligned even after one fails, so a
-    failing calibration takes its whole time too. The last calibration's per-lane results read at
-    0x01B680 to 0x01B6FF (interface, section 4.9); a word lags its stream by up to 1.28 us (1.70
-    us with late synchronizers), reads zero while the stream's domain is in reset and until it is
-    rewritten after a release (specification, section 8.4).
-13. Planted faults F002, F015 and F016 are marked equivalent by reading the code, not by a proof.
-14. The Icarus runs of the scheduler, snippet store and QSPI testbenches do not compile (queues
+10. The DELAYF tap of 25 ps and the meaning of its DIRECTION input in the simulation models could
+    not be checked against a vendor document, and the timing database has no DELAYF entry (known
+    issue 8). The simulation IDDRX2F has no jitter, so the eyes in simulation are about 75 taps
+    wide.
+11. A calibration takes at most 2,394,103 clk_a cycles at `CAL_DWELL` 1024 (19.95 ms at 120 MHz) and
+    needs the radio's training pattern for at least 21 ms after power-on, a request or a release
+    (assumed for the radio). Every lane is swept and aligned even after one fails, so a failing
+    calibration takes its whole time too. calibration_time_full measures one power-on calibration
+    per stream at `CAL_DWELL` 1024: stream A took 2,280,469 cycles (19.003 ms at 120.003 MHz) and stream B 2,259,652 (18.830 ms), each equal to the count for its lane settings, in 5,683 s of simulation (runs/release-1.3-2026-12-23). A lane tried at all 16 delays, which the bound
+    counts, is not measured. The last calibration's per-lane results read at 0x01B680 to 0x01B6FF
+    (interface, section 4.9); a word lags its stream by up to 1.28 us (1.70 us with late
+    synchronizers), reads zero while the stream's domain is in reset and until it is rewritten after
+    a release (specification, section 8.4).
+12. Planted faults F002, F015, F016, F020 and F023 are marked equivalent by reading the code, not by
+    a proof. No row lands on the return's IDLE branch or its tap shift in rtl/capture.sv. The
+    planted-fault run of the capture runs a subset of tb_capture's cases (rst, clock_stop,
+    dead_lane, the fallback cases and step_request on lane 0) and stops at the first error, while
+    the whole testbench runs in `make unit-capture`. tb_host_calibration runs in Verilator only.
+13. The Icarus runs of the scheduler, snippet store and QSPI testbenches do not compile (queues
     and arrays of structs), so those testbenches and the host model of the top-level testbench run
     in Verilator only.
-15. A window must open at least two clk_a cycles before the earliest detection it accepts, because
+14. A window must open at least two clk_a cycles before the earliest detection it accepts, because
     the owner search leaves out a window opened while a detection is in flight. At the
     scheduler's send limit of 64 clk_sys cycles the margin is about 7 clk_a cycles
     (specification, section 5.1), a timing argument checked by the testbench, not by the Murphi
@@ -258,42 +267,57 @@ Weaknesses and unchecked points:
     scenario closes a window within a cycle of a detection, so that check was seen to fail only on
     a broken copy of the RTL. The Murphi models fold the snippet report per window, which the RTL implements as the
     writers' idle level (specification, section 12).
-16. A clk_bus reset clears IRQ_STATUS and the release level, so a publish or a release around a
+15. A clk_bus reset clears IRQ_STATUS and the release level, so a publish or a release around a
     clk_bus reset can be lost; the host must read HOST_SWEEP and STATUS after one (interface,
     section 4.6). Registers of clk_sys and clk_a read zero for up to about 550 ns after a clk_bus
     reset ends.
-17. An ECC_INJECT disarm or replacement within about 1 us of a matching table write is not
+16. An ECC_INJECT disarm or replacement within about 1 us of a matching table write is not
     checked at the top level; the same-cycle order is checked in the ECC unit test only.
-18. Line coverage counts procedural lines only; continuous assignments and instances are not
+17. Line coverage counts procedural lines only; continuous assignments and instances are not
     measured by Verilator's line coverage.
-19. Not mended in this change: the testbenches of the host port repeat parts of the top-level
-    wiring.
-20. A clock stop that is still in progress when a capture start-up restarts the edge clock, and
-    that returns within about 90 ns of the restart, is seen neither by the stop detector nor by
-    the start-up's gap rule, so the stream's domain is released with no divider release after the
-    return (specification, section 9.4, DR-46). Whether ECLKSYNCB passes a runt pulse in that case
-    was not checked. startup_stops_a_full and startup_stops_b_full run as expected failures on
-    their 250 ns stop 100 ns after a first stop, which returns 22 ns after the restart; the other
-    ten second stops per clock and startup_stops (CI) pass. In simulation the primitives cannot
-    lose their alignment, so no wrong word shows in any of these runs. A frame whose slot closed
-    lost during a hold is still detected when its samples arrive after the release and is counted
-    in UNASSIGNED_A and UNASSIGNED_B, and a sweep whose last frame starts while clk_a is down is
-    pushed before that frame's last chip. Every write of SOFT_RESET loads all of its bits, so a
-    clk_bus reset pulse written with bits 2 to 0 at zero lifts every hold.
-21. A clock stop during a calibration, the power-on one included, restarts the calibration from
-    lane 0 at the clock's return, so capture resumes only after a whole calibration (up to 19.95
-    ms at 120 MHz) and not within 10 us; the radio is assumed not to stop its clock during
-    training and to restart training at the return (interface, section 2.2, CR-3).
-22. The calibration result block leaves these cases untested: a request lost to a clock stop
-    before the loss is flagged, which the host finds by its STATUS check (interface, section 4.9,
-    CR-2); tied widest runs, which the testbench's eye model refuses (CR-7); two eyes in one sweep
-    and skews at the ends of the assumed -7 to +6 bits (CR-1, for which the run nearest lane 0's
-    tap is not built); the calibration time at `CAL_DWELL` 1024; and reads of the block across a
-    clk_bus reset or a clock stop, whose rules the checker applies but no scenario triggers. The
-    expected words come from the simulation models' eye figures, and lanes of drawn skews that the
-    testbench refuses are compared in part only (15 of 40 words in host_calibrate_restart, 2 of 8
-    in host_map_edges).
-23. SWEEPS_OVERWRITTEN also counts a sweep that completes while the hand-over of the sweep before
-    it runs and the host holds no buffer (one_slot_after_140_full reads it 1 higher for the
-    one-slot sweep). The interface does not state that case, so the scenario reads the counter
-    without checking it.
+18. Not mended in this change: the testbenches of the host port and the reset controller's
+    testbench repeat parts of the top-level wiring, and rtl/clock_activity.sv keeps two similar
+    synchronizer and quiet-count stages for the forwarded and the fabric clock, which one submodule
+    could serve; neither was changed after the release run.
+19. A forwarded clock stop shorter than 44.4 ns can pass unseen by the clock monitor, whose 5-cycle
+    rule samples the forwarded clock divided by 16 in clk_sys, so the radio is assumed not to make
+    one (specification, section 9.1; interface, section 2.3; DR-52). A clock between about 72 and 90
+    MHz can read as stopped now and then when a synchronizer resolves late (specification, section
+    9.2). The fabric clock check after the probation is tested in the monitor's unit testbench only,
+    because the simulation primitives always start again, and no scenario reads RESTARTS or
+    CLOCK_LOSSES around a stop inside a start-up or starts a forwarded clock late after power-on.
+    Whether ECLKSYNCB passes a runt pulse on a returning clock was not checked. A frame whose slot
+    closed lost during a hold is still detected when its samples arrive after the release and is
+    counted in UNASSIGNED_A and UNASSIGNED_B, and a sweep whose last frame starts while clk_a is
+    down is pushed before that frame's last chip. Every write of SOFT_RESET loads all of its bits,
+    so a clk_bus reset pulse written with bits 2 to 0 at zero lifts every hold.
+20. A clock stop or hold during the power-on calibration, or during a requested one when no
+    calibration has passed since power-on, restarts the calibration from lane 0 at the release, so
+    capture resumes only after a whole calibration (up to 19.95 ms at 120 MHz) and not within 10 us.
+    The radio is assumed not to stop its clock during such a calibration and to restart training at
+    the return (interface, section 2.2, CR-3). The restart is tested in the capture unit testbench
+    (no_pass_restart) and with holds at the top level (calibration_holds); no top-level scenario
+    stops a clock during the power-on calibration.
+21. The calibration result block's cases of the interface, section 4.9, run at the top level (T-S38
+    to T-S45, runs/tb-calibration-cases-2026-12-23): tied widest runs, two eyes in one sweep with
+    skews at -6.98 and +5.99 bits, a request lost to a clock stop before the loss is seen, reads
+    across a clock stop and a clk_bus reset, and every word of the drawn lanes (40 of 40 in
+    host_calibrate_restart, 8 of 8 in host_map_edges). A lane with a tap on its eye's edge is
+    compared against the two words that the edge's verdicts allow, so which one the simulation took
+    is not checked. Not run: a request lost while a calibration runs, which the host's check cannot
+    tell from a taken one, a request lost with cal_error set, a request written between the domain's
+    reset and its refusal, and the run nearest lane 0's tap for lanes 1 to 15 (CR-1), which is not
+    built. The expected words rest on the simulation models' 25 ps DELAYF step and 100 ps IDDRX2F
+    window, not on the device.
+22. The return to the last passing calibration (specification, section 9.5, DR-57, RV-9 to RV-12) is
+    tested by host_calibrate_fallback_a, _b and _hold, host_calibrate_stop, host_calibrate_hold and
+    five capture unit cases (T-S47, runs/tb-2026-12-23-calibration-fallback). It takes 418 cycles,
+    capture resumes 4.26 us (A) and 4.34 us (B) after the clock returns and 4.31 and 3.77 us after a
+    hold is lifted, and settings, words, samples and records after the return equal the model. Not
+    run: a reset or request in the cycle a return ends, a reset in FINISH, a clk_sys or clk_bus
+    reset during a return, a clock at 112 MHz, and a clock off frequency during a calibration. The
+    second request of each fallback scenario runs without training, so it is shown taken but not
+    passed at the top level (the unit case fallback_request shows the pass). The 3 cycles between
+    the rise of LOADN and the first MOVE are checked only against the project's DELAYF simulation
+    model, not the technical note. A model whose return is one step slot short is caught by the
+    cycle count, not by the resume check.
