@@ -496,10 +496,10 @@ DR-57 Clock A stops for 3 us about 5 ms into a     medium   Each capture keeps a
                                                             The power-on calibration keeps CR-3.
 DR-58 No top-level scenario had stream B's copy of low      None needed. stop_a_next_frame_b places  stop_a_next_frame_b (that B
       the first frame after a clock A return,               stream B windows after the clk_a reset   crossing, in a copy of the RTL,
-      whose noise window can hold the cycles in             with 16 and 4 refill cycles and one wholefails both refill frames, and of
-      which the B crossing refills (DR-36). A B             window, and checks each against the      the other ci scenarios only
-      crossing that marks stream B live during              logged data flags and the no-gap rule.   host_calibrate_hold, on STATUS
-      that refill gives the frame a quiet gap and                                                    bit 4; run record
+      whose noise window can hold the cycles in             with 16 and 4 refill cycles and one      fails both refill frames, and of
+      which the B crossing refills (DR-36). A B             whole window, and checks each against    the other ci scenarios only
+      crossing that marks stream B live during              the logged data flags and the no-gap     host_calibrate_hold, on STATUS
+      that refill gives the frame a quiet gap and           rule.                                    bit 4; run record
       a high SNR, and the model agrees with it,                                                      tb-2026-12-23-stop-a-next-frame-b)
       because it takes the same logged flags.
 DR-59 The fault table had no row over the code     low      A draw can be restricted to lines        make faults, 26 faults caught,
