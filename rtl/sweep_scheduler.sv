@@ -136,7 +136,11 @@ module sweep_scheduler
   // ==========================================================================
   // The sector ID is taken one cycle after the synchronized frame-start edge.
   // It was then sampled 11 to 22 ns after the pin edge, inside its stable
-  // window, so its synchronizer never sees it change.
+  // window, so its synchronizer never sees it change. The sweep-start edge is
+  // registered in the same way, so that both events act in the cycle after
+  // the one in which their synchronized edges are seen: a sweep start seen
+  // in the same cycle as a frame start is taken with it (the frame start
+  // takes no slot), and one seen a cycle after it follows it.
 
   logic       sweep_sync, frame_sync;
   logic [7:0] sector_sync;
@@ -160,14 +164,14 @@ module sweep_scheduler
     if (rst) begin
       sweep_prev  <= 1'b1;
       frame_prev  <= 1'b1;
+      sweep_rise  <= 1'b0;
       frame_event <= 1'b0;
     end else begin
       sweep_prev  <= sweep_sync;
       frame_prev  <= frame_sync;
+      sweep_rise  <= sweep_sync && !sweep_prev;
       frame_event <= frame_sync && !frame_prev;
     end
-
-  assign sweep_rise = sweep_sync && !sweep_prev;
 
   // ==========================================================================
   // Sweep state
