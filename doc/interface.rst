@@ -630,7 +630,7 @@ The registers are given in the following table.
 ========= ================== ==== ======== =============================================================
 Address   Name               Type Domain   Content
 ========= ================== ==== ======== =============================================================
-0x000000  ID                 RO   clk_bus  0x53570103, see below
+0x000000  ID                 RO   clk_bus  0x53570104, see below
 0x000004  STATUS             RO   several  status bits, see below
 0x000008  CONTROL            WO   several  bit 0 release the host buffer (clk_bus), bit 1 calibrate
                                            stream A (clk_a), bit 2 calibrate stream B (clk_b), bit 3
@@ -683,14 +683,14 @@ Address   Name               Type Domain   Content
 ========= ================== ==== ======== =============================================================
 
 Addresses from 0x00008C to 0x0000FF read zero and ignore writes. ID holds the image's signature
-and release, encoded as in the following table. This release is 1.3, which reads 0x53570103.
+and release, encoded as in the following table. This release is 1.4, which reads 0x53570104.
 
 ======== ================= ==========================================
 Bits     Field             Value
 ======== ================= ==========================================
 31:16    signature         0x5357, the ASCII characters "SW"
 15:8     major release     1
-7:0      minor release     3
+7:0      minor release     4
 ======== ================= ==========================================
 
 A write to ECC_INJECT with bit 7

@@ -3,7 +3,7 @@
 // ----------------------------------------------------------------------------
 
 module host_registers #(
-  parameter logic [31:0] ID          = 32'h5357_0103,
+  parameter logic [31:0] ID          = 32'h5357_0104,
   parameter int          HOLD_CYCLES = 4
 ) (
   input  logic        clk,

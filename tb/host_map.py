@@ -11,7 +11,7 @@ if ROOT not in sys.path:
 
 from model.params import PARAMS as P  # noqa: E402
 
-ID_VALUE  = 0x53570103
+ID_VALUE  = 0x53570104
 READY     = 0xA5
 NOT_READY = 0x00
 
