@@ -340,35 +340,52 @@ def ooc_report(args):
     return out, problems
 
 
+def seed_result(folder):
+    """Fmax of one seed and the reasons it fails, empty when every check passed."""
+    reasons = []
+    if os.path.exists(os.path.join(folder, "stopped.txt")):
+        reasons.append("stopped by the time-out")
+    # The done file is written only when every check of make pnr passed
+    if not os.path.exists(os.path.join(folder, "done")):
+        reasons.append("checks of make pnr not passed")
+    fmax, holds = {}, None
+    try:
+        lines = read_log(os.path.join(folder, "pnr.log"))
+        fmax, _ = log_fmax(lines)
+        holds, _ = log_hold(lines)
+        if not any(line.startswith("Info: Program finished normally.") for line in lines):
+            reasons.append("nextpnr did not finish normally")
+    except ReportError as error:
+        reasons.append(str(error))
+    if holds:
+        reasons.append(f"{holds} hold violations")
+    failing = sorted(name for name, (_, result, _) in fmax.items() if result != "PASS")
+    if failing:
+        reasons.append("Fmax below target for " + ", ".join(failing))
+    return fmax, holds, reasons
+
+
 def compare_report(args):
+    # A seed passes only when it routed, finished normally, has no hold
+    # violation and passed every check of make pnr. A log cut short by an
+    # error still ends in the placer's Fmax estimate, which is never taken.
     out = ["Seeds"]
     problems = []
-    results = []
-    clocks = set()
-    for folder in args.compare:
-        # A seed stopped by the time-out is a reported failure of that seed, not a missing report
-        stopped = os.path.join(folder, "stopped.txt")
-        try:
-            fmax, _ = log_fmax(read_log(os.path.join(folder, "pnr.log")))
-        except ReportError as error:
-            if not os.path.exists(stopped):
-                problems.append(f"{folder}: {error}")
-            fmax = {}
-        results.append((folder, fmax, os.path.exists(stopped)))
-        clocks.update(fmax)
-    clocks = sorted(clocks)
-    out.append("  " + f"{'Run':<24}" + "".join(f"{name:>12}" for name in clocks) + "  Result")
+    results = [(folder, *seed_result(folder)) for folder in args.compare]
+    clocks = sorted({name for _, fmax, _, _ in results for name in fmax})
+    out.append("  " + f"{'Run':<24}" + "".join(f"{name:>12}" for name in clocks)
+               + f"{'Hold':>8}  Result")
     passed = []
-    for folder, fmax, stopped in results:
-        ok = bool(fmax) and not stopped and all(result == "PASS" for _, result, _ in fmax.values())
-        passed.append(ok)
+    for folder, fmax, holds, reasons in results:
+        passed.append(not reasons)
         cells = "".join(f"{fmax[name][0]:>12.2f}" if name in fmax else f"{'-':>12}" for name in clocks)
-        verdict = "PASS" if ok else "FAIL, stopped by the time-out" if stopped else "FAIL"
-        out.append(f"  {os.path.basename(folder):<24}{cells}  {verdict}")
+        hold_text = "-" if holds is None else str(holds)
+        verdict = "PASS" if not reasons else "FAIL, " + "; ".join(reasons)
+        out.append(f"  {os.path.basename(folder):<24}{cells}{hold_text:>8}  {verdict}")
     if not passed or not passed[0]:
-        problems.append("the committed seed does not meet timing")
+        problems.append("the committed seed does not pass")
     if len(passed) > 1 and not any(passed[1:]):
-        problems.append("no other seed meets timing")
+        problems.append("no other seed passes")
     return out, problems
 
 

@@ -153,7 +153,7 @@ class Checker:
     def __init__(self, folder):
         self.folder = folder
         self.failures = []
-        self.failed_stages = set()
+        self.failed_stages = {}
         self.stage = "setup"
         self.notes = []
         with open(os.path.join(folder, "stim", "expect.json")) as handle:
@@ -172,7 +172,7 @@ class Checker:
 
     def fail(self, message):
         self.failures.append(message)
-        self.failed_stages.add(self.stage)
+        self.failed_stages[self.stage] = self.failed_stages.get(self.stage, 0) + 1
 
     def note(self, message):
         self.notes.append(message)
@@ -2018,6 +2018,34 @@ class Checker:
             self.check_calibration_resets()
 
 
+def known_failure_problems(expect, failed_stages):
+    """Ways in which a run leaves its scenario's known failure, if it has one."""
+    # A known failure names each check that it fails, with the range of
+    # failures that its reason states, so that it never waives a whole
+    # scenario and its figures stay true.
+    if not expect.get("expect_fail"):
+        return []
+    allowed = expect.get("expect_fail_checks")
+    if not isinstance(allowed, dict) or not allowed:
+        return ["a known failure must name its checks and their failure counts in expect_fail_checks"]
+    problems = []
+    stray = sorted(set(failed_stages) - set(allowed))
+    if stray:
+        problems.append(f"failures outside the known failure's checks ({', '.join(sorted(allowed))}): "
+                        + ", ".join(f"{stage} ({failed_stages[stage]})" for stage in stray))
+    for stage, bounds in sorted(allowed.items()):
+        if (not isinstance(bounds, list) or len(bounds) != 2
+                or not all(isinstance(bound, int) for bound in bounds) or not 1 <= bounds[0] <= bounds[1]):
+            problems.append(f"expect_fail_checks {stage}: give the failure count as [least, most], "
+                            f"least 1 or more")
+            continue
+        count = failed_stages.get(stage, 0)
+        if not bounds[0] <= count <= bounds[1]:
+            problems.append(f"{stage} failed {count} times, the known failure states "
+                            f"{bounds[0]} to {bounds[1]}")
+    return problems
+
+
 def main():
     # Exit code 1 is a failure of the checks, 2 a run that could not be
     # checked or, in a known failure, a failure outside its listed checks
@@ -2043,15 +2071,12 @@ def main():
     if len(checker.failures) > 40:
         print(f"FAIL ... and {len(checker.failures) - 40} more")
     print("PASS" if not checker.failures else f"{len(checker.failures)} failures")
-    allowed = checker.expect.get("expect_fail_checks")
-    if allowed is not None:
-        stray = sorted(checker.failed_stages - set(allowed))
-        if stray:
-            print(f"FAIL failures outside the known failure's checks ({', '.join(allowed)}): "
-                  f"{', '.join(stray)}")
-            return 2
+    problems = known_failure_problems(checker.expect, checker.failed_stages)
+    for problem in problems:
+        print(f"FAIL {problem}")
+    if problems:
+        return 2
     return 1 if checker.failures else 0
-
 
 if __name__ == "__main__":
     sys.exit(main())

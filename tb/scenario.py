@@ -44,8 +44,9 @@
 # lists the host's quad-SPI operations (see expand_host), and a sweep's
 # slot_count is the count the host writes for it. "checks" turns on the
 # scenario's own checks in tb/check.py, and "expect_fail" marks a known
-# failure with its reason. "expect_fail_checks" names the checks that may
-# fail in it, and a failure of any other counts.
+# failure with its reason. "expect_fail_checks" must then give each check
+# that fails in it with its least and most failures, as {"check": [1, 3]}.
+# A failure of any other check, or a count outside the range, fails the run.
 #
 # Time base. Bit n of stream s starts at bit_start + n * bit_period +
 # wander_amp * sin(2 pi n / wander_len) ps. Frame k has a first-chip time T_k
