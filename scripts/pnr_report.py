@@ -373,12 +373,14 @@ def compare_report(args):
     problems = []
     results = [(folder, *seed_result(folder)) for folder in args.compare]
     clocks = sorted({name for _, fmax, _, _ in results for name in fmax})
-    out.append("  " + f"{'Run':<24}" + "".join(f"{name:>12}" for name in clocks)
+    widths = {name: max(12, len(name) + 2) for name in clocks}
+    out.append("  " + f"{'Run':<24}" + "".join(f"{name:>{widths[name]}}" for name in clocks)
                + f"{'Hold':>8}  Result")
     passed = []
     for folder, fmax, holds, reasons in results:
         passed.append(not reasons)
-        cells = "".join(f"{fmax[name][0]:>12.2f}" if name in fmax else f"{'-':>12}" for name in clocks)
+        cells = "".join(f"{fmax[name][0]:>{widths[name]}.2f}" if name in fmax
+                        else f"{'-':>{widths[name]}}" for name in clocks)
         hold_text = "-" if holds is None else str(holds)
         verdict = "PASS" if not reasons else "FAIL, " + "; ".join(reasons)
         out.append(f"  {os.path.basename(folder):<24}{cells}{hold_text:>8}  {verdict}")
