@@ -2,6 +2,7 @@
 # test_pnr_report.py  Report excerpt on good, truncated and bad runs
 # ----------------------------------------------------------------------------
 import json
+import re
 import shutil
 import sys
 
@@ -114,51 +115,13 @@ def test_pack_log(probe_run, tmp_path):
     assert "utilization has no" in (tmp_path / "pack.txt").read_text()
 
 
-def test_seed_comparison(probe_run, tmp_path):
-    good = tmp_path / "seed1"
-    shutil.copytree(probe_run, good)
-    out = tmp_path / "seeds.txt"
-    command = [sys.executable, str(SCRIPT), "--compare", str(good), str(probe_run), "--out", str(out)]
-    assert run(command, check=False).returncode == 0
-
-    failing = tmp_path / "seed2"
-    failing.mkdir()
-    text = (probe_run / "pnr.log").read_text().replace("(PASS at", "(FAIL at")
-    (failing / "pnr.log").write_text(text)
-    command = [sys.executable, str(SCRIPT), "--compare", str(failing), str(good), "--out", str(out)]
-    result = run(command, check=False)
-    assert result.returncode == 1
-    assert "committed seed does not meet timing" in out.read_text()
-
-    # A seed stopped by the time-out is reported as failed and the others decide,
-    # but a log cut short without the time-out's note is a missing report
-    stopped = tmp_path / "seed3"
-    stopped.mkdir()
-    lines = (probe_run / "pnr.log").read_text().splitlines()
-    cut = next(i for i, line in enumerate(lines) if "Max frequency for clock" in line)
-    (stopped / "pnr.log").write_text("\n".join(lines[:cut]) + "\n")
-    command = [sys.executable, str(SCRIPT), "--compare", str(good), str(stopped), "--out", str(out)]
-    result = run(command, check=False)
-    assert result.returncode == 1
-    assert "log has no Max frequency section" in out.read_text()
-
-    (stopped / "stopped.txt").write_text("pnr: seed 3 stopped after 45m\n")
-    command = [sys.executable, str(SCRIPT), "--compare", str(good), str(stopped), str(probe_run),
-               "--out", str(out)]
-    assert run(command, check=False).returncode == 0
-    assert "FAIL, stopped by the time-out" in out.read_text()
-
-    command = [sys.executable, str(SCRIPT), "--compare", str(stopped), str(good), "--out", str(out)]
-    assert run(command, check=False).returncode == 1
-    assert "committed seed does not meet timing" in out.read_text()
-
-
 # A hold violation as nextpnr reports it after routing: the sample index
 # register copied into the frame-start stamp, with the stamp's clock arriving
 # late. nextpnr prints this section only when it found a violation.
-HOLD_EXCERPT = """
-Info: 1 Hold/min time violations (showing 10 worst paths):
-
+HOLD_HEADER = """
+Info: {count} Hold/min time violations (showing 10 worst paths):
+"""
+HOLD_PATH = """
 {level}: Hold/min time violation for clock '$glbnet$clk_a':
 Info:       type curr  total name
 Info:   clk-skew -0.48 -0.48 Net $glbnet$clk_a (12,30) -> (12,31)
@@ -169,6 +132,10 @@ Info:                          Sink u_receive.u_windows.stamp_TRELLIS_FF_Q_3.M
 Info:       hold -0.23 -0.17 Source u_receive.u_windows.stamp_TRELLIS_FF_Q_3.M
 Info: 0.10 ns logic, -0.27 ns routing
 """
+
+
+def hold_excerpt(level, count=1):
+    return (HOLD_HEADER.format(count=count) + HOLD_PATH.format(level=level) * count).splitlines()
 
 
 def last_fmax_line(lines):
@@ -185,7 +152,7 @@ def test_hold_violation_fails(probe_run, tmp_path, level):
         shutil.copy(probe_run / name, tmp_path / name)
     lines = (probe_run / "pnr.log").read_text().splitlines()
     cut = last_fmax_line(lines)
-    excerpt = HOLD_EXCERPT.format(level=level).splitlines()
+    excerpt = hold_excerpt(level)
     (tmp_path / "pnr.log").write_text("\n".join(lines[:cut] + excerpt + lines[cut:]) + "\n")
     result, summary = report(tmp_path)
     assert result.returncode == 1
@@ -203,3 +170,105 @@ def test_hold_check_without_path_reports_fails(probe_run, tmp_path):
     result, summary = report(tmp_path)
     assert result.returncode == 1
     assert "the hold check cannot run" in summary
+
+
+# ============================================================================
+# Seed comparison
+# ============================================================================
+def seed(probe_run, folder, lines=None, done=True):
+    folder.mkdir()
+    if lines is None:
+        lines = (probe_run / "pnr.log").read_text().splitlines()
+    (folder / "pnr.log").write_text("\n".join(lines) + "\n")
+    if done:
+        (folder / "done").touch()
+    return folder
+
+
+def compare(tmp_path, *folders):
+    out = tmp_path / "seeds.txt"
+    command = [sys.executable, str(SCRIPT), "--compare", *map(str, folders), "--out", str(out)]
+    result = run(command, check=False)
+    return result.returncode, out.read_text()
+
+
+def seed_row(text, folder):
+    return next(line for line in text.splitlines() if line.split()[:1] == [folder.name])
+
+
+def failing_row(tmp_path, committed, failing):
+    # A failing seed fails the comparison as the committed seed and as the only other one
+    code, text = compare(tmp_path, failing, committed)
+    assert code == 1 and "the committed seed does not pass" in text, text
+    code, text = compare(tmp_path, committed, failing)
+    assert code == 1 and "no other seed passes" in text, text
+    return seed_row(text, failing)
+
+
+def test_seed_comparison(probe_run, tmp_path):
+    committed = seed(probe_run, tmp_path / "seed1")
+    other = seed(probe_run, tmp_path / "seed4")
+    code, text = compare(tmp_path, committed, other)
+    assert code == 0, text
+    assert seed_row(text, committed).endswith("PASS") and seed_row(text, other).endswith("PASS")
+    assert "Result: PASS" in text
+
+    lines = (probe_run / "pnr.log").read_text().replace("(PASS at", "(FAIL at").splitlines()
+    slow = seed(probe_run, tmp_path / "seed2", lines)
+    assert "Fmax below target for clk_a" in failing_row(tmp_path, committed, slow)
+
+
+def test_seed_without_done_file_fails(probe_run, tmp_path):
+    committed = seed(probe_run, tmp_path / "seed1")
+    unchecked = seed(probe_run, tmp_path / "seed2", done=False)
+    assert "FAIL, checks of make pnr not passed" in failing_row(tmp_path, committed, unchecked)
+
+    other = seed(probe_run, tmp_path / "seed4")
+    code, text = compare(tmp_path, committed, unchecked, other)
+    assert code == 0, text
+
+
+def test_unrouted_seed_fails(probe_run, tmp_path):
+    # The placer's Fmax passes and the router stops on an error. The seed
+    # keeps its done file so that the log alone must fail it.
+    lines = (probe_run / "pnr.log").read_text().splitlines()
+    routed = lines.index("Info: Routing complete.")
+    head = lines[:routed]
+    fmax_lines = sum(1 for line in lines if "Max frequency for clock" in line)
+    assert 2 * sum(1 for line in head if "Max frequency for clock" in line) == fmax_lines
+    head = [re.sub(r"'\$glbnet\$clk_a': [0-9.]+ MHz \(PASS", "'$glbnet$clk_a': 121.00 MHz (PASS", line)
+            for line in head]
+    assert any("121.00 MHz (PASS at 120.00 MHz)" in line for line in head)
+    unrouted = seed(probe_run, tmp_path / "seed2", head + ["ERROR: Failed to route design"])
+    committed = seed(probe_run, tmp_path / "seed1")
+    assert "  FAIL" in failing_row(tmp_path, committed, unrouted)
+
+
+def test_seed_with_hold_violations_fails(probe_run, tmp_path):
+    lines = (probe_run / "pnr.log").read_text().splitlines()
+    cut = last_fmax_line(lines)
+    tail = [re.sub(r"'\$glbnet\$clk_a': [0-9.]+ MHz", "'$glbnet$clk_a': 125.00 MHz", line)
+            for line in lines[cut:]]
+    assert "Info: Program finished normally." in tail
+    held = seed(probe_run, tmp_path / "seed3", lines[:cut] + hold_excerpt("Warning", 3) + tail)
+    committed = seed(probe_run, tmp_path / "seed1")
+    row = failing_row(tmp_path, committed, held)
+    assert "125.00" in row and "FAIL, 3 hold violations" in row
+
+
+def test_stopped_seed_fails_and_others_decide(probe_run, tmp_path):
+    lines = (probe_run / "pnr.log").read_text().splitlines()
+    cut = next(i for i, line in enumerate(lines) if "Max frequency for clock" in line)
+    stopped = seed(probe_run, tmp_path / "seed3", lines[:cut], done=False)
+    (stopped / "stopped.txt").write_text("pnr: seed 3 stopped after 45m\n")
+    committed = seed(probe_run, tmp_path / "seed1")
+    assert "FAIL, stopped by the time-out" in failing_row(tmp_path, committed, stopped)
+
+    other = seed(probe_run, tmp_path / "seed4")
+    code, text = compare(tmp_path, committed, stopped, other)
+    assert code == 0, text
+    assert "FAIL, stopped by the time-out" in seed_row(text, stopped)
+
+    # A log cut short without the time-out's note fails its seed all the same
+    (stopped / "stopped.txt").unlink()
+    assert "log has no Max frequency section" in failing_row(tmp_path, committed, stopped)
