@@ -351,10 +351,13 @@ def seed_result(folder):
     fmax, holds = {}, None
     try:
         lines = read_log(os.path.join(folder, "pnr.log"))
-        fmax, _ = log_fmax(lines)
-        holds, _ = log_hold(lines)
-        if not any(line.startswith("Info: Program finished normally.") for line in lines):
-            reasons.append("nextpnr did not finish normally")
+        if any(line.startswith("Info: Program finished normally.") for line in lines):
+            fmax, _ = log_fmax(lines)
+            holds, _ = log_hold(lines)
+        else:
+            errors = [line for line in lines if line.startswith("ERROR:")]
+            reasons.append("nextpnr did not finish normally"
+                           + (f" ({errors[-1][7:].strip()})" if errors else ""))
     except ReportError as error:
         reasons.append(str(error))
     if holds:
@@ -368,7 +371,7 @@ def seed_result(folder):
 def compare_report(args):
     # A seed passes only when it routed, finished normally, has no hold
     # violation and passed every check of make pnr. A log cut short by an
-    # error still ends in the placer's Fmax estimate, which is never taken.
+    # error ends in the placer's Fmax estimate, so no Fmax is read from it.
     out = ["Seeds"]
     problems = []
     results = [(folder, *seed_result(folder)) for folder in args.compare]

@@ -2035,12 +2035,13 @@ def known_failure_problems(expect, failed_stages):
                         + ", ".join(f"{stage} ({failed_stages[stage]})" for stage in stray))
     for stage, bounds in sorted(allowed.items()):
         if (not isinstance(bounds, list) or len(bounds) != 2
-                or not all(isinstance(bound, int) for bound in bounds) or not 1 <= bounds[0] <= bounds[1]):
+                or not all(type(bound) is int for bound in bounds) or not 1 <= bounds[0] <= bounds[1]):
             problems.append(f"expect_fail_checks {stage}: give the failure count as [least, most], "
                             f"least 1 or more")
             continue
+        # A run without any failure is left to be booked as XPASS
         count = failed_stages.get(stage, 0)
-        if not bounds[0] <= count <= bounds[1]:
+        if failed_stages and not bounds[0] <= count <= bounds[1]:
             problems.append(f"{stage} failed {count} times, the known failure states "
                             f"{bounds[0]} to {bounds[1]}")
     return problems
@@ -2048,7 +2049,7 @@ def known_failure_problems(expect, failed_stages):
 
 def main():
     # Exit code 1 is a failure of the checks, 2 a run that could not be
-    # checked or, in a known failure, a failure outside its listed checks
+    # checked or a run outside its known failure (see known_failure_problems)
     parser = argparse.ArgumentParser(description="Check one testbench run against the model")
     parser.add_argument("folder")
     args = parser.parse_args()
@@ -2077,6 +2078,7 @@ def main():
     if problems:
         return 2
     return 1 if checker.failures else 0
+
 
 if __name__ == "__main__":
     sys.exit(main())

@@ -241,7 +241,9 @@ def test_unrouted_seed_fails(probe_run, tmp_path):
     assert any("121.00 MHz (PASS at 120.00 MHz)" in line for line in head)
     unrouted = seed(probe_run, tmp_path / "seed2", head + ["ERROR: Failed to route design"])
     committed = seed(probe_run, tmp_path / "seed1")
-    assert "  FAIL" in failing_row(tmp_path, committed, unrouted)
+    row = failing_row(tmp_path, committed, unrouted)
+    assert "nextpnr did not finish normally (Failed to route design)" in row
+    assert "121.00" not in row
 
 
 def test_seed_with_hold_violations_fails(probe_run, tmp_path):
@@ -271,4 +273,4 @@ def test_stopped_seed_fails_and_others_decide(probe_run, tmp_path):
 
     # A log cut short without the time-out's note fails its seed all the same
     (stopped / "stopped.txt").unlink()
-    assert "log has no Max frequency section" in failing_row(tmp_path, committed, stopped)
+    assert "nextpnr did not finish normally" in failing_row(tmp_path, committed, stopped)
