@@ -44,21 +44,21 @@ stream carries bit k of the word (pairs 15 to 8 carry I[7:0], pairs 7 to 0 carry
 per bit period of 2.083 ns. The forwarded clock runs at 240 MHz and its edges coincide with the bit
 transitions (edge-aligned DDR, assumed for the radio).
 
-During deskew training every data pair carries the same PRBS-7 sequence (x^7 + x^6 + 1), in phase
-at the radio's pins, so each training sample word is 0x0000 or 0xFFFF.
+During deskew training every data pair carries the same PRBS-7 sequence s[n] = s[n-6] xor s[n-7]
+(x^7 + x^6 + 1), in phase at the radio's pins, so each training sample word is 0x0000 or 0xFFFF.
 
 2 Sample Streams in clk_a
 =========================
 
-Both streams enter the receive path in clk_a, four samples per cycle. Lane i of a cycle carries
-the sample with index n = 4b + i, where b counts clk_a cycles from the release of the clk_a domain
+Both streams enter the receive path in clk_a, four samples per cycle. Lane i of a cycle carries the
+sample with index n = 4b + i, where b counts clk_a cycles from the release of the clk_a domain
 reset. Lane 0 is the oldest sample of the cycle. The index counter is shared by both streams, is
-``INDEX_BITS`` wide and wraps (every 8.9 s). Every unit of the receive path runs every clk_a
-cycle without a stall. A stream that has no valid data in a cycle (before its calibration ends, or while stream B's
-crossing is empty or being recentred) presents zero samples in that cycle and marks the cycle as
-one without data, and the index still advances. The marks are the capture's valid flag for
-stream A and the B crossing's live flag for stream B. All receive-path state is cleared by the
-clk_a domain reset and only by it.
+``INDEX_BITS`` (32) bits wide and wraps (every 8.9 s). Every unit of the receive path runs every
+clk_a cycle without a stall. A stream that has no valid data in a cycle (before its calibration
+ends, or while stream B's crossing is empty or being recentred) presents zero samples in that cycle
+and marks the cycle as one without data, and the index still advances. The marks are the capture's
+valid flag for stream A and the B crossing's live flag for stream B. All receive-path state is
+cleared by the clk_a domain reset and only by it.
 
 A data word in clk_a is 64 bits, lane i in bits [16i+15:16i].
 
@@ -83,11 +83,11 @@ DC removal runs per rail on blocks of four samples. With the state D_0 = 0 and x
 - m_b = round_10(D_b), the mean in quarter LSB (``DC_FRAC`` 12 less ``DC_Y_FRAC`` 2)
 - y[4b+i] = 4 x[4b+i] - m_b, an 11-bit signed value in quarter LSB
 - S_b = x[4b] + x[4b+1] + x[4b+2] + x[4b+3]
-- D_(b+1) = D_b + S_b - m_b, held in ``DC_STATE_BITS`` signed bits
+- D_(b+1) = D_b + S_b - m_b, held in ``DC_STATE_BITS`` (21) signed bits
 
 S_b in LSB and m_b in quarter LSB are both four times the block mean, so the state sums the
 block mean of y. The DC left in y therefore averages to zero, and the pole is 1 - 2^-10 per block
-(``DC_SHIFT``), a time constant of 1024 blocks. D stays within -524,800 to 520,703 and y within
+(``DC_SHIFT``, 10), a time constant of 1024 blocks. D stays within -524,800 to 520,703 and y within
 -1020 to 1020 for any input. A mean rounded down to a whole LSB leaves up to one LSB of DC in y,
 and a state that follows S_b << 10 through a rounded step stops inside its rounding dead band,
 which leaves up to 1/4 LSB. Either residue sets the CFO error at input levels 8 and 12 (*Sweep
@@ -152,18 +152,18 @@ of the bound.
 
 ``|M[n]|^2`` = MI[n]^2 + MQ[n]^2 (33 bits). A sample n passes when both hold:
 
-- P[n] >= ``P_MIN``
-- ``|M[n]|^2`` * 2^``RHO_SHIFT`` >= ``RHO_NUM`` * 128 * P[n]
+- P[n] >= ``P_MIN`` (32)
+- ``|M[n]|^2`` * 2^``RHO_SHIFT`` >= ``RHO_NUM`` * 128 * P[n], with ``RHO_SHIFT`` 6 and ``RHO_NUM`` 7
 
 Both sides of the second test scale with the fourth power of the input level, so the test does not
 depend on the receive level. The search runs over the samples in index order:
 
 - Idle: a sample n that passes, with n greater than the hold-off end, starts a search with
   n0 = n and best = n.
-- Search: for n = n0+1 to n0+``LOOKAHEAD``-1, best = n when ``|M[n]|^2`` > ``|M[best]|^2``
-  (ties keep the earlier sample). At n = n0+``LOOKAHEAD``-1 the detection is reported with peak p = best, the
-  hold-off end becomes p + ``HOLDOFF``, and the search returns to idle. Samples inside a search
-  are not tested for a new start.
+- Search: for n = n0+1 to n0+``LOOKAHEAD``-1 (``LOOKAHEAD`` 16), best = n when ``|M[n]|^2`` >
+  ``|M[best]|^2`` (ties keep the earlier sample). At n = n0+``LOOKAHEAD``-1 the detection is
+  reported with peak p = best, the hold-off end becomes p + ``HOLDOFF`` (128), and the search
+  returns to idle. Samples inside a search are not tested for a new start.
 
 The hold-off end starts below every index after reset.
 
@@ -209,7 +209,7 @@ for each one with peak p:
 - When a restart index r lies after the previous detection's peak and r <= p, c = 0.
 - A detection without gap noise keeps A and c.
 - Otherwise, with v = G * 16, c = 0 when c > 0 and \|v - A\| > ``NOISE_GATE`` * 16 (48 * 16).
-  Then c = min(c + 1, 16), 16 being 2 to the power ``NOISE_AVERAGE_SHIFT``, and
+  Then c = min(c + 1, 16), 16 being 2 to the power ``NOISE_AVERAGE_SHIFT`` (4), and
   A = A + ((v - A) >>> e_c), with e_c the position of the leading one of c. The noise log is
   Ln = ((A + 8) >> 4) - 128 * ``NOISE_FRAC``.
 
@@ -221,11 +221,11 @@ the average of the gaps before it. The 128 * ``NOISE_FRAC`` takes out the scale 
 
 A window message that opens a window (section 4.1) and carries another tag than the previous one
 that did, or is the first to open a window after the ``clk_a`` reset or after a flush of the window
-unit, gives the restart index s + ``T_NOM_A`` - ``WIN_EARLY``, with s the stamp of its window. That
-is the first peak a window of stream A accepts, and both streams use it. Every message whose
-restart index a peak has reached arrives in ``clk_a`` before that peak is reported, for the same
-reason that a window opens before the detections it accepts (*Sweep Detector Specification*,
-section 5.1), so the rule does not depend on when a message arrives.
+unit, gives the restart index s + ``T_NOM_A`` - ``WIN_EARLY`` (s + 277 - 48), with s the stamp of
+its window. That is the first peak a window of stream A accepts, and both streams use it. Every
+message whose restart index a peak has reached arrives in ``clk_a`` before that peak is reported,
+for the same reason that a window opens before the detections it accepts (*Sweep Detector
+Specification*, section 5.1), so the rule does not depend on when a message arrives.
 
 3.7 SNR
 -------
@@ -238,7 +238,7 @@ T[m] = round(64 * log2(1 + m/64)) for m = 0..63:
 
 With Lm = L(``|M[p]|^2``) and the noise log Ln of section 3.6.1, a detection with gap noise takes
 
-- snr = clamp((((Lm - 2*Ln) * 385 + 2048) >>> 12) + ``SNR_OFFSET``, 1, 255)
+- snr = clamp((((Lm - 2*Ln) * 385 + 2048) >>> 12) + ``SNR_OFFSET``, 1, 255), with ``SNR_OFFSET`` 122
 
 and a detection without gap noise takes snr = 0 (``SNR_NO_GAP``). The lower clamp
 (``SNR_MEASURED_MIN``) keeps code 0 for the detections whose SNR was not measured. The SNR code is
@@ -248,12 +248,12 @@ calibration measured on the model).
 3.8 Frequency offset
 --------------------
 
-The CFO is the angle of Mu[p] (section 3.4) times the gain G = ``CFO_GAIN`` / 4096, found by CORDIC
-vectoring in ``CORDIC_ITERS`` iterations. The peak p is the one that M found. The gain takes out
-the low reading that the channel filter causes (*Sweep Detector Specification*, section 4.4), and
-it is carried by the angle constants. x and y are ``CORDIC_BITS`` signed and wrap. The angle z
-counts in 2^-(16+F) of a turn, with F = ``CFO_FRAC`` (4), and is held in 17 + F signed bits. Its
-constants are the following.
+The CFO is the angle of Mu[p] (section 3.4) times the gain G = ``CFO_GAIN`` / 4096 (4277 / 4096),
+found by CORDIC vectoring in ``CORDIC_ITERS`` (14) iterations. The peak p is the one that M found.
+The gain takes out the low reading that the channel filter causes (*Sweep Detector Specification*,
+section 4.4), and it is carried by the angle constants. x and y are ``CORDIC_BITS`` (25) signed and
+wrap. The angle z counts in 2^-(16+F) of a turn, with F = ``CFO_FRAC`` (4), and is held in 17 + F
+signed bits. Its constants are the following.
 
 - a_i = round(2^(16+F) * G * atan(2^-i) / (2*pi)) for i = 0..13, and
 - H = round(2^(15+F) * G), half a turn times the gain.
@@ -292,12 +292,12 @@ stamp is a multiple of four, so the offset resolves one clk_a cycle against the 
 4.1 Stamps and windows
 ----------------------
 
-The frame-start strobe is synchronized into clk_a, and its rising edge stamps the index of lane 0
-of that cycle. The scheduler in clk_sys sends one window message per frame, holding the slot, the
-sweep tag and the buffer number. On each message the window unit opens one window per stream with
-the most recent stamp s, accepting peaks in [s + T - ``WIN_EARLY``, s + T + ``WIN_LATE``], with T
-the stream's nominal delay of section 3.9. A message with no new stamp since the previous one opens
-no window and is counted.
+The frame-start strobe is synchronized into clk_a, and its rising edge stamps the index of lane 0 of
+that cycle. The scheduler in clk_sys sends one window message per frame, holding the slot, the sweep
+tag and the buffer number. On each message the window unit opens one window per stream with the most
+recent stamp s, accepting peaks in [s + T - ``WIN_EARLY``, s + T + ``WIN_LATE``], with ``WIN_EARLY``
+48, ``WIN_LATE`` 56 and T the stream's nominal delay of section 3.9. A message with no new stamp
+since the previous one opens no window and is counted.
 
 The window accepts offsets from -48 to +56 samples (-100 ns to +117 ns). Both edges come from the
 1 us limit on the result. A frame early by more than about 54 samples on one stream and missed on

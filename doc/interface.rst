@@ -111,20 +111,22 @@ bank's PCLKT pin.
 2.2 Training and calibration
 ----------------------------
 
-During training every data pair carries the same PRBS-7 sequence (x^7 + x^6 + 1), in phase at the
-radio's pins, so each training word is 0x0000 or 0xFFFF. The capture takes the lanes in turn. For
-each lane it steps the DELAYF through its 128 taps, counts PRBS self-check errors for
-``CAL_DWELL`` cycles at each tap, and finds the widest run of taps without an error. A lane passes
-when that run is at least ``EYE_MIN_TAPS`` taps long (``rtl/sweep_pkg.sv``, 25 taps), so the
-shortest run that passes is 25 taps and a run of 24 fails. A later run replaces the best one only
-when it is longer, so of two or more runs of the same widest length the one with the lowest
-best_start is kept. Every lane is set to tap best_start + floor(L / 2) of its widest run of L
-taps, or to tap 0 when no tap was free of errors. For a lane that passes this keeps at least 12
-good taps on either side (*Sweep Detector Specification*, section 10.9.2). After the sweep of all
-16 lanes the capture delays each lane whose eye passed by whole bits until it matches lane 0. The
-16 delay settings correct offsets of -8 to +7 bits at the capture, counted positive for a lane
-later than lane 0. Calibration runs once after power-on and again on a host request (CONTROL
-register), and the result is kept through every reset other than power-on.
+During training every data pair carries the same PRBS-7 sequence s[n] = s[n-6] xor s[n-7]
+(x^7 + x^6 + 1), in phase at the radio's pins, so each training word is 0x0000 or 0xFFFF. The
+capture takes the lanes in turn. For each lane it steps the DELAYF through its 128 taps, checks for
+``CAL_DWELL`` cycles at each tap that every bit follows the recurrence, and finds the widest run of
+taps without an error. A tap at which the lane does not change during the dwell is also an error,
+although a lane held at 0 follows the recurrence. A lane passes when that run is at least
+``EYE_MIN_TAPS`` taps long (``rtl/sweep_pkg.sv``, 25 taps), so the shortest run that passes is 25
+taps and a run of 24 fails. A later run replaces the best one only when it is longer, so of two or
+more runs of the same widest length the one with the lowest best_start is kept. Every lane is set to
+tap best_start + floor(L / 2) of its widest run of L taps, or to tap 0 when no tap was free of
+errors. For a lane that passes this keeps at least 12 good taps on either side (*Sweep Detector
+Specification*, section 10.9.2). After the sweep of all 16 lanes the capture delays each lane whose
+eye passed by whole bits until it matches lane 0. The 16 delay settings correct offsets of -8 to +7
+bits at the capture, counted positive for a lane later than lane 0. Calibration runs once after
+power-on and again on a host request (CONTROL register), and the result is kept through every reset
+other than power-on.
 
 The sweep covers 127 x 25 ps = 3.175 ns, 1.52 bit periods, so two eyes one bit (83 taps) apart can
 both lie inside it, and each lane takes its own widest run without regard to lane 0. The eye
