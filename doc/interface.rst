@@ -252,11 +252,14 @@ times above, counted from the last return. A stop shorter than 44.4 ns may pass 
 radio is assumed not to stop its clock for less than that (assumed figure).
 
 RESTARTS counts for stream A every release of the ``clk_a`` domain after the first since power-on,
-and for stream B the recentring of its crossing that follows each release of ``clk_b``. A start-up
-that a stop sends back before the release counts nothing. A release withdrawn in its first 133 ns
-may count once, when the domain had already left reset, and the release after the next start-up
-counts again. CLOCK_LOSSES counts a second stop inside a start-up as a second loss when the loss of
-the first had ended, 55.6 to 100 ns after its return, and such a stop adds at most one restart.
+and for stream B every centring of its crossing after the first since the ``clk_a`` reset. Each such
+centring follows a slip (SLIPS_B). A stop or reset of ``clk_b`` while the crossing is read is one
+slip, so it adds one. The first centring after power-on or a ``clk_a`` reset counts nothing. A
+start-up that a stop sends back before the release counts nothing. A release withdrawn in its first
+133 ns may count once, when the domain had already left reset, and the release after the next
+start-up counts again. CLOCK_LOSSES counts a second stop inside a start-up as a second loss when the
+loss of the first had ended, 55.6 to 100 ns after its return, and such a stop adds at most one
+restart.
 
 A stop during a requested calibration of a stream that has passed a calibration before returns the
 lanes to that calibration, and capture resumes within 4.7 us of the clock's return (section 2.4).
@@ -363,14 +366,17 @@ with a stop of clock A inside it.
 
 The radio drives sweep start, frame start and the 8-bit sector ID on 1.8 V LVCMOS, asynchronous to
 every clock of the image. A sweep begins at a rising edge of sweep start, and each following rising
-edge of frame start marks one frame and gives its sector ID. The timing figures are the ones in
-*Sweep Detector Data Formats and Arithmetic*, section 6. On the four routed seeds the image needs
-the sector ID stable from 12.8 to 27.8 ns after the rising edge of frame start at its pins, inside
-the assumed stable window of 10 ns before to 80 ns after it, with at least 21.8 ns to spare before
-and 51.2 ns after (*Sweep Detector Specification*, sections 10.9.6 and 10.9.7). The first chip of each frame is
-assumed to reach the LVDS pins together with the rising edge of frame start. A frame is booked to
-its slot when it arrives from 48 samples (100.0 ns) early to 56 samples (116.7 ns) late at the pins,
-on each stream, and the whole of that range meets the 1 us result limit (*Sweep Detector
+edge of frame start marks one frame and gives its sector ID. Both edges act 3 to 4 ``clk_sys``
+cycles (33.3 to 44.4 ns) after they reach their synchronizers (*Sweep Detector Specification*,
+section 5.3). A frame start synchronized in the same cycle as the sweep start takes no slot (section
+5), which the sweep start lead of *Sweep Detector Data Formats and Arithmetic*, section 6, rules
+out. The timing figures are the ones in that section. On the four routed seeds the image needs the
+sector ID stable from 12.8 to 27.8 ns after the rising edge of frame start at its pins, inside the
+assumed stable window of 10 ns before to 80 ns after it, with at least 21.8 ns to spare before and
+51.2 ns after (*Sweep Detector Specification*, sections 10.9.6 and 10.9.7). The first chip of each
+frame is assumed to reach the LVDS pins together with the rising edge of frame start. A frame is
+booked to its slot when it arrives from 48 samples (100.0 ns) early to 56 samples (116.7 ns) late at
+the pins, on each stream, and the whole of that range meets the 1 us result limit (*Sweep Detector
 Specification*, sections 10.1 and 10.2). A frame outside the range gives a miss record for that
 stream and is counted as unassigned.
 
@@ -648,8 +654,8 @@ Address   Name               Type Domain   Content
                                            event and cleared by writing one, bit 0 also by a release
 0x00001C  IRQ_MASK           RW   clk_bus  bit n enables IRQ_STATUS bit n onto host_irq, reset value 0x1
 0x000020  SWEEPS_ABORTED     RO   clk_sys  sweep starts that aborted a sweep
-0x000024  FRAMES_EXTRA       RO   clk_sys  frame starts outside a sweep, beyond the slot count, or with
-                                           a sweep start
+0x000024  FRAMES_EXTRA       RO   clk_sys  frame starts outside a sweep, beyond the slot count, or
+                                           synchronized in the same clk_sys cycle as a sweep start
 0x000028  FRAMES_DROPPED     RO   clk_sys  frame starts with four windows already open
 0x00002C  RECORDS_LOST       RO   clk_sys  records replaced by lost records at the backstop timeout or
                                            while clk_a is down (clock A lost, restarting or held)
@@ -728,10 +734,13 @@ Bit  Name              Meaning
 9    loss_a            clock A was lost since the flags were cleared or clk_sys reset (sticky)
 10   loss_b            clock B was lost since the flags were cleared or clk_sys reset (sticky)
 11   host_buffer       number of the host buffer
-12   host_holds        the host has not released the host buffer
+12   host_holds        the host holds the host buffer, from the start of a hand-over, before its
+                       publish, until the host's release is taken in clk_sys or a clk_sys reset
+                       cancels the hand-over
 13   handover          a completed sweep is being handed over
 14   sweep_active      a sweep is in progress
-15   abort_flag        the last sweep was aborted
+15   abort_flag        set by a sweep start that aborts a sweep, cleared when a later sweep
+                       completes and by a clk_sys reset
 16   cal_fallback_a    stream A's last requested calibration was cut short, and its lanes run
                        on, or are returning to, the last passing calibration (section 2.4)
 17   cal_fallback_b    the same for stream B
@@ -779,7 +788,8 @@ The following rules hold at the edges of the domains:
   ``clk_sys`` is not open, and a write of CONTROL bit 1 or 2 while the crossing into ``clk_a`` or
   ``clk_b`` is not open, is not performed and increments WRITES_REFUSED. A crossing is not open
   while its domain is in reset and for a short time after the release (*Sweep Detector
-  Specification*, section 3.4). The other parts of the same CONTROL write are performed.
+  Specification*, section 3.4). The other parts of the same CONTROL write are performed, and the
+  write counts once in WRITES_REFUSED however many of its parts are refused.
 - IRQ_STATUS bits 1 and 2 are set when a new snapshot shows CLOCK_LOSSES changed. The first snapshot
   after a ``clk_sys`` or ``clk_bus`` reset only takes the reference, so a loss during either reset
   sets no bit, and a publish during a ``clk_bus`` reset sets no bit 0. CLOCK_LOSSES and the loss
@@ -1168,8 +1178,12 @@ sweep start before the sweep is complete       The sweep is aborted, flagged and
                                                starts at slot 0.
 sweep start while the last windows drain       A new sweep starts, and the old one drains under its own
                                                tag and is ranked and pushed.
-sweep and frame start in one clk_sys cycle     The sweep start is taken. The frame start takes no slot
-                                               and is counted in FRAMES_EXTRA.
+sweep start and frame start synchronized in    The sweep start is taken. The frame start takes no slot
+one clk_sys cycle                              and is counted in FRAMES_EXTRA. A sweep start
+                                               synchronized one cycle before the frame start is taken
+                                               first, and the frame start takes slot 0. One
+                                               synchronized one cycle after the frame start that
+                                               completes a sweep begins the next sweep.
 repeated sector ID within a sweep              Each slot is kept and ranked on its own, and the sector
                                                can appear twice on the beam-select port.
 more frame starts than the slot count          The extra ones take no slot and are counted in

@@ -399,14 +399,15 @@ clk_b       capture B pipeline, B crossing   calibration, lane results and  Stre
 clk_sys     scheduler and its counters,      buffer ownership (power-on     A sweep in progress is
             ranker, beam-select, radio       only, section 6.4), capture    dropped, and a hand-over
             control synchronizers, loss      sequencers, clock monitors,    not yet published is
-            flags and counts, slot count,    receive path, tables and       cancelled. Frame starts are
-            ECC injection, hand-over count,  snippets already written       ignored until the next
-            C2, C3, C12 and C13 ends, and                                   sweep start. The
-            through the record FIFO the                                     beam-select port stops
-            window unit's windows, holds and                                and stays low. Registers
-            record queue and the snippet                                    held in clk_sys read 0
-            writers' pending copies                                         until STATUS shows clk_sys
-                                                                            ready again.
+            flags and counts, slot count,    receive path, tables and       cancelled. Frame starts
+            ECC injection, hand-over count,  snippets already written       take no slot and count in
+            C2, C3, C12 and C13 ends, and                                   FRAMES_EXTRA until the next
+            through the record FIFO the                                     sweep start. The
+            window unit's windows, holds and                                beam-select port stops and
+            record queue and the snippet                                    stays low. Registers held
+            writers' pending copies                                         in clk_sys read 0 until
+                                                                            STATUS shows clk_sys ready
+                                                                            again.
 clk_bus     register bus, IRQ_STATUS,        soft-reset holds (power-on     host_irq low. A read
             IRQ_MASK, ECC and refused-write  only), all of clk_sys, clk_a   answers not ready
             counts, release level, host      and clk_b, tables and          (section 8.3), and a
@@ -457,7 +458,8 @@ Snippet copy               clk_a            pending copies are dropped and the w
                                             idle, so a slot whose copy was cut is left partly
                                             written
 Radio sweep control        clk_sys          edges are ignored, and after release frame starts
-                                            are ignored until a sweep start
+                                            take no slot and count in FRAMES_EXTRA until a
+                                            sweep start
 Beam-select                clk_sys          bs_strobe low, bs_sector and bs_snr zero, a push in
                                             progress stops without further strobes
 Register write             owning domain    the write is not performed, WRITES_REFUSED
@@ -1110,22 +1112,27 @@ frame of a sweep is therefore the missed-frame case of section 10.1 (scenario st
 5.3 Sweeps
 ----------
 
-A sweep begins at a rising edge of sweep start, and the slot count is taken from its register at
-that edge. A value of 0 counts as 1 and a value above ``SLOTS_MAX`` as ``SLOTS_MAX``, and a later
-write takes effect at the next sweep start. Each following frame start takes the next slot and
-the sector ID on the control lines one ``clk_sys`` cycle after the synchronized edge. On the
-routed seeds the sector ID must be stable from 12.8 to 27.8 ns after the pin edge, inside its
-stable window (section 10.9.6). The sweep is complete at the frame start that
-fills the slot count, and its last windows drain under its sweep tag while the next sweep starts.
+A sweep begins at a rising edge of sweep start, and the slot count is taken from its register then.
+A value of 0 counts as 1 and a value above ``SLOTS_MAX`` as ``SLOTS_MAX``, and a later write takes
+effect at the next sweep start. Each following frame start takes the next slot and the sector ID on
+the control lines. Sweep start and frame start each pass two synchronizer flops and an edge
+register, and each acts one ``clk_sys`` cycle after its synchronized edge is seen, 3 to 4 cycles
+(33.3 to 44.4 ns) after the edge reaches the first flop, or one cycle later when that flop resolves
+late. A sweep start seen one cycle before a frame start is taken first, and the frame start takes
+slot 0 of the new sweep. A sweep start seen one cycle after the frame start that completes a sweep
+begins the next sweep. On the routed seeds the sector ID must be stable from 12.8 to 27.8 ns after
+the pin edge, inside its stable window (section 10.9.6). The sweep is complete at the frame start
+that fills the slot count, and its last windows drain under its sweep tag while the next sweep
+starts.
 
-The following cases are counted and otherwise have no effect: a frame start outside a sweep, a
-frame start beyond the slot count, and a frame start in the same ``clk_sys`` cycle as a sweep
-start (the sweep start is taken and the frame start is not). A sweep start that arrives before
-the sweep is complete aborts it with a flag and a count. The aborted sweep's keys are cleared
-from the ranker before the next sweep's first insert, and its partly written buffer is never
-handed to the host. Sector IDs are stored as given, so a repeated sector ID gives two slots with
-the same sector, each ranked on its own, and both can appear on the beam-select port (scenario
-sweep_corners).
+The following cases are counted and otherwise have no effect: a frame start outside a sweep, a frame
+start beyond the slot count, and a frame start whose synchronized edge is seen in the same
+``clk_sys`` cycle as that of a sweep start (the sweep start is taken and the frame start is not). A
+sweep start that arrives before the sweep is complete aborts it with a flag and a count. The aborted
+sweep's keys are cleared from the ranker before the next sweep's first insert, and its partly
+written buffer is never handed to the host. Sector IDs are stored as given, so a repeated sector ID
+gives two slots with the same sector, each ranked on its own, and both can appear on the beam-select
+port (scenario sweep_corners).
 
 6 Metric Table, Ranker and Buffers
 ==================================
@@ -2586,7 +2593,8 @@ so the margins are
 - pulse: 30 - period - setup - hold - input spread, so that a high pulse holds one whole sampling
   window,
 - sweep lead: 100 - board skew - period - setup - hold - spreads - sweep start route (max) + frame
-  start route (min), so that the sweep start reads high no later than the frame start,
+  start route (min), so that the sweep start is seen at least one ``clk_sys`` edge before the
+  first frame start, which then takes slot 0 (section 5.3),
 
 where the spreads are the input buffer spread, the clock skew and the routed spread of clock arrival.
 On seed 1 the sector ID must be stable from 13.133 ns to 27.068 ns after the frame start edge at
