@@ -281,10 +281,12 @@ covers +-120 MHz. With G = 4277/4096 the end codes (32767 and -32768) stand for 
 -----------------
 
 The offset of a detection is clamp(p - stamp - T, -32768, 32767), in samples, with the stamp of its
-window (section 4) and the nominal delay T of its stream, ``T_NOM_A`` for stream A and ``T_NOM_B``
-for stream B. T is the delay from the stamp to the peak of a frame on time at the pins, as measured
-through the receive path, and is larger for stream B by the latency of its crossing into clk_a. The
-stamp is a multiple of four, so the offset resolves one clk_a cycle against the radio's strobe.
+window (section 4) and the nominal delay T of its stream, ``T_NOM_A`` (277) for stream A and
+``T_NOM_B`` (322) for stream B. T is a delay from the stamp to the peak of a frame on time at the
+pins, through the receive path, and for stream B through one latency of its crossing into clk_a.
+The stamp is a multiple of four, so the offset resolves one clk_a cycle against the radio's strobe.
+The offsets that frames on time at the pins read on each stream are derived in *Sweep Detector
+Specification*, section 10.2.
 
 4 Windows and Records
 =====================

@@ -374,11 +374,27 @@ out. The timing figures are the ones in that section. On the four routed seeds t
 sector ID stable from 12.8 to 27.8 ns after the rising edge of frame start at its pins, inside the
 assumed stable window of 10 ns before to 80 ns after it, with at least 21.8 ns to spare before and
 51.2 ns after (*Sweep Detector Specification*, sections 10.9.6 and 10.9.7). The first chip of each
-frame is assumed to reach the LVDS pins together with the rising edge of frame start. A frame is
-booked to its slot when it arrives from 48 samples (100.0 ns) early to 56 samples (116.7 ns) late at
-the pins, on each stream, and the whole of that range meets the 1 us result limit (*Sweep Detector
-Specification*, sections 10.1 and 10.2). A frame outside the range gives a miss record for that
-stream and is counted as unassigned.
+frame is assumed to reach the LVDS pins together with the rising edge of frame start.
+
+A frame is booked to its slot when its timing offset lies from -48 to +56 samples, and a frame
+outside that range gives a miss record for that stream and is counted as unassigned. A frame L
+samples late at the pins (L negative when early) reads the offset L + q rounded to a whole sample,
+where q is set by the phases of the frame start and of clock B and lies from -1.5 to +2.5 on stream
+A and from -6.5 to +1.5 on stream B after a centring of its crossing (*Sweep Detector
+Specification*, section 10.2). Stream B's q then falls by one sample for every 2.083 ns that clock B
+moves later and rises by one for every 2.083 ns that it moves earlier (*Sweep Detector
+Specification*, section 4.5). The whole of each range below meets the 1 us result limit (*Sweep
+Detector Specification*, section 10.1). The ranges at the pins that the streams book, stream B's at
+a centring, are given in the following table.
+
+====== ======================================= =========================================
+Stream Always booked when it arrives           Never booked when it arrives
+====== ======================================= =========================================
+A      less than 47 samples (97.9 ns) early    more than 51 samples (106.3 ns) early or
+       and less than 54 (112.5 ns) late        more than 58 (120.8 ns) late
+B      less than 42 samples (87.5 ns) early    more than 50 samples (104.2 ns) early or
+       and less than 55 (114.6 ns) late        more than 63 (131.3 ns) late
+====== ======================================= =========================================
 
 A frame start outside a sweep, which includes every frame start after the one that filled the
 slot count, takes no slot and is counted in FRAMES_EXTRA. Its frame is still stamped and searched

@@ -73,12 +73,13 @@ Register bus, registers and host crossings      u_host                all but SC
 ---------------
 
 Both forwarded clocks come from the radio's one synthesizer, so ``clk_a`` and ``clk_b`` have the
-same frequency and an unknown, slowly wandering phase. No PLL or DLL is placed on a forwarded
-clock, because a lock time would not fit the resume budget of section 10.5. Each forwarded clock
-enters on its bank's PCLK pin and drives one ECLKSYNCB and the counter of its clock monitor
-(section 9.1). One CLKDIVF divides the edge clock by two for the fabric, and the divided clock
-itself clocks the capture logic, so the gearbox boundary between ``eclk`` and the fabric is inside
-the IDDRX2F cells only. The clocks are given in the
+same frequency and an unknown, slowly wandering phase. The B crossing follows a wander of clock B of
+up to 50 ns later or 25 ns earlier than at its last centring, and slips and recentres beyond that
+(section 4.5). No PLL or DLL is placed on a forwarded clock, because a lock time would not fit the
+resume budget of section 10.5. Each forwarded clock enters on its bank's PCLK pin and drives one
+ECLKSYNCB and the counter of its clock monitor (section 9.1). One CLKDIVF divides the edge clock by
+two for the fabric, and the divided clock itself clocks the capture logic, so the gearbox boundary
+between ``eclk`` and the fabric is inside the IDDRX2F cells only. The clocks are given in the
 following table.
 
 ============ ======================================= ========= ========= ===========================
@@ -538,10 +539,10 @@ its write side is flushed in ``clk_bus`` at the end of every read (section 8.3).
 The receive path follows *Sweep Detector Data Formats and Arithmetic*, sections 2 and 3, bit for
 bit. Every unit runs every ``clk_a`` cycle without a stall. Both streams share one sample index,
 counted from the release of the ``clk_a`` reset, and a stream without valid data presents zero
-samples while the index advances. The index of a sample of stream B therefore includes the B
-crossing latency, which stays constant between recentrings and changes by whole cycles at each
-slip. Every record carries the stream's restart count, so that the host can tell which offsets are
-comparable.
+samples while the index advances. The index of a sample of stream B therefore includes the latency
+of the B crossing, which is set at each centring and then follows the phase of clock B (section
+4.5). Every record carries the stream's restart count, so that the host can tell offsets of
+different centrings apart.
 
 The index is 32 bits wide and wraps every 8.9 s. The units compare indices through their
 difference modulo 2^32 (the window unit's distances and close, the detector's hold-off end and
@@ -971,6 +972,42 @@ MHz (1.7, 14.4, 5.8 and 0.6%), against 126.6, 126.4, 121.4 and 129.6 MHz in rele
 and 4 end on routes of one level in stream B's frame detector (its reset register and its lane
 pick), and seed 2 on a multiplier of stream A's detector.
 
+4.5 Stream B crossing
+---------------------
+
+Stream B's words cross from ``clk_b`` into ``clk_a`` through a 16-word asynchronous FIFO
+(``b_crossing``, row C1), written with a word in every ``clk_b`` cycle and read in every ``clk_a``
+cycle. Each side sees the other's pointer through two flops and a conversion register. After the
+FIFO's pair reset the read side waits until its view of the level reaches 5 and then reads one
+word per cycle. That start is the centring. Counted from the RTL, a word is read on the ``clk_a``
+edge 10 - w cycles after the ``clk_b`` edge that writes it, where w is the time from a ``clk_a``
+edge to the next ``clk_b`` edge at the centring, in ``clk_a`` cycles (0 <= w < 1). The latency
+therefore lies between 9 and 10 cycles (75.0 to 83.3 ns) and is set by the phase of clock B,
+which is free.
+
+The read side takes the FIFO as empty when a write has not been seen 3 cycles ahead of its read,
+and the write side takes it as full when the read of the word 16 places back has not been seen 3
+cycles ahead of the write. The crossing therefore underruns when the latency falls to 3 cycles
+and overflows when it reaches 13. Either is a slip. The crossing counts it in
+SLIPS_B, resets the FIFO pair and presents zero samples until it has refilled and centres again.
+The restart count of stream B increments at that centring.
+
+Between centrings the reads keep their cycles while the writes move with clock B, so a wander of
+clock B against clock A changes the latency by the same time. The latency gains or loses a whole
+cycle each time clock B's edges pass clock A's, with no recentring and no change of the restart
+count. The crossing slips once clock B has moved 7 - w cycles later or 3 + w cycles earlier than
+at the centring, which is 50.0 to 58.3 ns later (6 to 7 cycles of ``clk_a`` or ``clk_b``, 12 to
+14 cycles of the 240 MHz forwarded clock) or 25.0 to 33.3 ns earlier (3 to 4 and 6 to 8 cycles).
+A sample of stream B takes the index of the cycle in which it is read, so the index of a sample
+that reaches the pins at a given time falls by one for every bit period (2.083 ns) that clock B
+moves later and rises by one for every bit period that it moves earlier. The offsets of stream B
+move with it (section 10.2).
+
+The scenario wander_b_full moves clock B 45 ns either way against clock A over 500 us. Its
+crossing slipped after clock B had moved 27.9 and 33.2 ns earlier and 50.1 ns later than at the
+centring before, within 0.05 ns of 3 + w and 7 - w of those centrings (top-level testbench on the
+RTL of commit 6f9d095).
+
 5 Windows, Scheduler and Timeouts
 =================================
 
@@ -982,9 +1019,8 @@ which sends one window message per frame with the slot, the sweep tag and the bu
 window unit opens one window per stream with the most recent stamp s, accepting peaks in
 [s + T - ``WIN_EARLY``, s + T + ``WIN_LATE``], with T = ``T_NOM_A`` (277) for stream A and
 ``T_NOM_B`` (322) for stream B. Stream A accepts [s + 229, s + 333] and stream B
-[s + 274, s + 378]. T is the delay from the stamp to the peak of a frame on time at the pins, as
-measured at the top level, so the top-level scenarios show timing offsets of 0 to 1 sample for
-frames on time on both streams (dr4_late_b, missing_last).
+[s + 274, s + 378]. T is a delay from the stamp to the peak of a frame on time at the pins, and
+the offsets that such frames read on each stream are derived in section 10.2.
 
 The stamp always reaches the window unit before its message. The stamp holds the sample index two or
 three ``clk_a`` cycles after the pin (at most 25 ns) and is registered once with that index before
@@ -1868,8 +1904,11 @@ record lost otherwise, backstop timeout         timeout, 125   1122.5         er
 
 A frame early on one stream and missed on the other waits for the other stream's miss record,
 which comes at that stream's fixed window close, while the limit counts from the early frame's own
-last chip. The early limit of 48 samples (100 ns) keeps that case within 1 us. By the same
-arithmetic a frame up to 54 samples early would still meet it.
+last chip. The early limit of 48 samples (100 ns) keeps that case within 1 us. A frame more than
+48 samples early at the pins (up to 51, *Sweep Detector Interface*, section 3.1) is booked only
+when its stamp comes more than 5 samples (10.4 ns) ahead of the latest stamp counted here, so the
+case stays inside the figure above. By the same arithmetic a frame up to 54 samples early would
+still meet it.
 
 A stopped clock A gives no record at all. The latest stop that still matters comes just before the
 frame's last record would leave the window unit. For frames on time that record leaves at most
@@ -1898,16 +1937,53 @@ at once like a clock stop.
 ---------------------------
 
 A detection is accepted when its offset (peak minus stamp minus T) is in [-``WIN_EARLY``,
-+``WIN_LATE``] = [-48, +56] samples, which is [-100.0, +116.7] ns. Since T is measured at the top
-level for a frame on time, the offset is the frame's lateness at the pins within one ``clk_a``
-cycle of stamp quantization, on either stream. The early limit comes from the early-frame row of
-section 10.1. The late limit sets the latest legal record and with it the backstop timeout of
-section 5.2. A larger late limit moves the timeout out by the same time, and with it the push of a
-record lost otherwise.
++``WIN_LATE``] = [-48, +56] samples, which is [-100.0, +116.7] ns. The early limit comes from the
+early-frame row of section 10.1. The late limit sets the latest legal record and with it the
+backstop timeout of section 5.2. A larger late limit moves the timeout out by the same time, and
+with it the push of a record lost otherwise.
 
-Note that stream B's index includes the crossing latency, so the same frame shows a B index about
-45 samples (``T_NOM_B`` less ``T_NOM_A``) later than its A index, and the B crossing changes that
-by whole cycles between recentrings. The offsets stay comparable within one restart count.
+The offset of a frame on time at the pins depends on where the frame-start edge falls against
+``clk_a`` and, on stream B, on the phase of clock B at the last centring. Let v be the time from
+the frame-start edge at the pin to the ``clk_a`` edge at which the first synchronizer flop takes it,
+in ``clk_a`` cycles (0 < v <= 1). The stamp is the index of the cycle that starts on the next
+edge. Counted from the RTL with the simulation models of the IDDRX2F and CLKDIVF, the first chip
+of stream A then takes an index 20 - 4v samples after the stamp, through the gearbox, the lane
+delay of the capture and its output register. The peak lies 259.5 samples after the first chip
+(the last chip on samples 256 and 257, and 3 samples of channel filter), at the nearer sample and
+at either one when it lies halfway, so stream A reads round(2.5 - 4v). A word of stream B reaches
+the receive core one cycle (the FIFO write) and 10 - w cycles of crossing (section 4.5) after a
+word of stream A that reaches its pins at the same time, 44 - 4w samples later, while ``T_NOM_B``
+exceeds ``T_NOM_A`` by 45. Stream B therefore reads round(1.5 - 4v - 4w) after a centring. A frame
+L samples late reads L more. The offsets of frames on time at the pins are given in the following
+table.
+
+====== ====================== ========= ==========================================
+Stream Offset                 Range     Measured
+====== ====================== ========= ==========================================
+A      round(2.5 - 4v)        -1 to +2  -1 to +2 in both scenarios below
+B      round(1.5 - 4v - 4w)   -6 to +1  -2 to +1 at w = 0.006, -6 to -3 at w = 0.994
+====== ====================== ========= ==========================================
+
+Where the peak lies halfway at an end of a range, for a frame-start edge at or next to a
+``clk_a`` edge, either sample can be read, which gives -2 or +3 on stream A and -7 or +2 on stream
+B. The ranges that each stream books at the pins follow from the table and are given in *Sweep
+Detector Interface*, section 3.1. Stream B's offsets also move with the wander of clock B since the
+last centring, one sample lower for every 2.083 ns that clock B has moved later and one higher for
+every 2.083 ns earlier (section 4.5). Before the crossing slips, that is at most 28 - 4w samples
+lower and 12 + 4w higher, so a frame on time reads from -30 to +13 on stream B within one restart
+count, inside the window, and offsets of one restart count agree only to within that wander.
+
+The scenarios on_time_b_long_full and on_time_b_short_full each place 32 frames on time at the
+pins, with the frame start stepped across one ``clk_a`` cycle in steps of 1/32, clock B's edges
+0.05 ns after and 0.05 ns before clock A's (w = 0.006 and 0.994), and pair 0 of each stream 0.2 ns
+early or late against its clock. Every one of their 128 offsets equals the formula of the table,
+and their check ``offset_range`` fails an on-time frame outside the ranges. In wander_b_full
+(section 4.5) stream B read -27 to +11 (top-level testbench on the RTL of commit 6f9d095).
+
+These figures hold for the RTL with the simulation models of the I/O cells. In the device, the
+routes of the frame-start pin (section 10.9.6) and of the LVDS lanes, and the eye that the
+calibration takes on pair 0, add a constant of a few samples to each range, which no run has
+measured.
 
 10.3 Per-frame processing
 -------------------------

@@ -745,6 +745,22 @@ T-S47 host_calibrate_fallback_a,     With CAL_DWELL 8 each stream passes its pow
                                      words expected from the release of a return. The planted
                                      faults return_short_slot and request_keeps_fallback must
                                      fail the unit testbench.
+T-S48 on_time_b_long_full,           Frames on time at the pins with the frame start stepped  exists, full
+      on_time_b_short_full           across one clk_a cycle in 32 steps, clock B's edges just
+                                     after and just before clock A's, and pair 0 of each
+                                     stream 0.2 ns early or late against its clock. Every
+                                     detection of an on-time frame must read an offset of -1
+                                     to +2 on stream A and -6 to +1 on stream B
+                                     (offset_range, Sweep Detector Specification, section
+                                     10.2). The check fails on a range one sample narrower at
+                                     either end.
+T-S49 wander_b_full                  Clock B wanders 45 ns either way against clock A over    exists, full
+                                     500 us. The B crossing follows the wander, slips and
+                                     recentres, and every record, table entry and beam-select
+                                     entry must equal the model. The checker does not test
+                                     where the slips come, which were compared with Sweep
+                                     Detector Specification, section 4.5, from the run's
+                                     logs.
 ===== ============================== ======================================================== =============
 
 4 Resets

@@ -1327,6 +1327,33 @@ class Checker:
         if errors:
             self.note(f"SNR error {min(errors):+.2f} to {max(errors):+.2f} dB over {len(errors)} records")
 
+    def check_offset_range(self):
+        # Frames on time at the pins: no offset of their own and the frame
+        # start on the first chip
+        bounds = self.checks["offset_range"]
+        for stream in "ab":
+            if stream not in bounds:
+                continue
+            low, high = bounds[stream]
+            offsets = []
+            for item, frame, own in self.frame_records():
+                record = item["got"]
+                if own != stream or record.kind != KIND_DETECT:
+                    continue
+                if frame["streams"][stream]["offset"] != 0.0 or frame["start_phase_ns"] != 0.0:
+                    continue
+                offsets.append(record.offset)
+                if not low <= record.offset <= high:
+                    self.fail(f"sweep {item['sweep']['number']} slot {record.slot} stream "
+                              f"{stream.upper()}: on-time frame reads offset {record.offset}, "
+                              f"outside {low} to {high}")
+            if not offsets:
+                self.fail(f"stream {stream.upper()}: no detection of an on-time frame to check")
+                continue
+            counts = ", ".join(f"{value}: {offsets.count(value)}" for value in sorted(set(offsets)))
+            self.note(f"stream {stream.upper()}: on-time offsets {min(offsets)} to {max(offsets)} "
+                      f"over {len(offsets)} frames ({counts}), allowed {low} to {high}")
+
     def check_order(self):
         margin = self.checks["order_by_set_snr"]
         for number, burst in self.bursts.items():
@@ -1986,6 +2013,7 @@ class Checker:
         scenario_checks = [("peak_on_last_chip", self.check_peaks),
                            ("snr_within_db", self.check_snr),
                            ("order_by_set_snr", self.check_order),
+                           ("offset_range", self.check_offset_range),
                            ("table_ranks", self.check_table_ranks),
                            ("across_wrap", self.check_across_wrap),
                            ("early_peak", self.check_early_peak),
