@@ -73,12 +73,13 @@ Register bus, registers and host crossings      u_host                all but SC
 ---------------
 
 Both forwarded clocks come from the radio's one synthesizer, so ``clk_a`` and ``clk_b`` have the
-same frequency and an unknown, slowly wandering phase. No PLL or DLL is placed on a forwarded
-clock, because a lock time would not fit the resume budget of section 10.5. Each forwarded clock
-enters on its bank's PCLK pin and drives one ECLKSYNCB and the counter of its clock monitor
-(section 9.1). One CLKDIVF divides the edge clock by two for the fabric, and the divided clock
-itself clocks the capture logic, so the gearbox boundary between ``eclk`` and the fabric is inside
-the IDDRX2F cells only. The clocks are given in the
+same frequency and an unknown, slowly wandering phase. The B crossing follows a wander of clock B of
+up to 50 ns later or 25 ns earlier than at its last centring, and slips and recentres beyond that
+(section 4.5). No PLL or DLL is placed on a forwarded clock, because a lock time would not fit the
+resume budget of section 10.5. Each forwarded clock enters on its bank's PCLK pin and drives one
+ECLKSYNCB and the counter of its clock monitor (section 9.1). One CLKDIVF divides the edge clock by
+two for the fabric, and the divided clock itself clocks the capture logic, so the gearbox boundary
+between ``eclk`` and the fabric is inside the IDDRX2F cells only. The clocks are given in the
 following table.
 
 ============ ======================================= ========= ========= ===========================
@@ -399,14 +400,15 @@ clk_b       capture B pipeline, B crossing   calibration, lane results and  Stre
 clk_sys     scheduler and its counters,      buffer ownership (power-on     A sweep in progress is
             ranker, beam-select, radio       only, section 6.4), capture    dropped, and a hand-over
             control synchronizers, loss      sequencers, clock monitors,    not yet published is
-            flags and counts, slot count,    receive path, tables and       cancelled. Frame starts are
-            ECC injection, hand-over count,  snippets already written       ignored until the next
-            C2, C3, C12 and C13 ends, and                                   sweep start. The
-            through the record FIFO the                                     beam-select port stops
-            window unit's windows, holds and                                and stays low. Registers
-            record queue and the snippet                                    held in clk_sys read 0
-            writers' pending copies                                         until STATUS shows clk_sys
-                                                                            ready again.
+            flags and counts, slot count,    receive path, tables and       cancelled. Frame starts
+            ECC injection, hand-over count,  snippets already written       take no slot and count in
+            C2, C3, C12 and C13 ends, and                                   FRAMES_EXTRA until the next
+            through the record FIFO the                                     sweep start. The
+            window unit's windows, holds and                                beam-select port stops and
+            record queue and the snippet                                    stays low. Registers held
+            writers' pending copies                                         in clk_sys read 0 until
+                                                                            STATUS shows clk_sys ready
+                                                                            again.
 clk_bus     register bus, IRQ_STATUS,        soft-reset holds (power-on     host_irq low. A read
             IRQ_MASK, ECC and refused-write  only), all of clk_sys, clk_a   answers not ready
             counts, release level, host      and clk_b, tables and          (section 8.3), and a
@@ -457,7 +459,8 @@ Snippet copy               clk_a            pending copies are dropped and the w
                                             idle, so a slot whose copy was cut is left partly
                                             written
 Radio sweep control        clk_sys          edges are ignored, and after release frame starts
-                                            are ignored until a sweep start
+                                            take no slot and count in FRAMES_EXTRA until a
+                                            sweep start
 Beam-select                clk_sys          bs_strobe low, bs_sector and bs_snr zero, a push in
                                             progress stops without further strobes
 Register write             owning domain    the write is not performed, WRITES_REFUSED
@@ -536,10 +539,10 @@ its write side is flushed in ``clk_bus`` at the end of every read (section 8.3).
 The receive path follows *Sweep Detector Data Formats and Arithmetic*, sections 2 and 3, bit for
 bit. Every unit runs every ``clk_a`` cycle without a stall. Both streams share one sample index,
 counted from the release of the ``clk_a`` reset, and a stream without valid data presents zero
-samples while the index advances. The index of a sample of stream B therefore includes the B
-crossing latency, which stays constant between recentrings and changes by whole cycles at each
-slip. Every record carries the stream's restart count, so that the host can tell which offsets are
-comparable.
+samples while the index advances. The index of a sample of stream B therefore includes the latency
+of the B crossing, which is set at each centring and then follows the phase of clock B (section
+4.5). Every record carries the stream's restart count, so that the host can tell offsets of
+different centrings apart.
 
 The index is 32 bits wide and wraps every 8.9 s. The units compare indices through their
 difference modulo 2^32 (the window unit's distances and close, the detector's hold-off end and
@@ -969,6 +972,42 @@ MHz (1.7, 14.4, 5.8 and 0.6%), against 126.6, 126.4, 121.4 and 129.6 MHz in rele
 and 4 end on routes of one level in stream B's frame detector (its reset register and its lane
 pick), and seed 2 on a multiplier of stream A's detector.
 
+4.5 Stream B crossing
+---------------------
+
+Stream B's words cross from ``clk_b`` into ``clk_a`` through a 16-word asynchronous FIFO
+(``b_crossing``, row C1), written with a word in every ``clk_b`` cycle and read in every ``clk_a``
+cycle. Each side sees the other's pointer through two flops and a conversion register. After the
+FIFO's pair reset the read side waits until its view of the level reaches 5 and then reads one
+word per cycle. That start is the centring. Counted from the RTL, a word is read on the ``clk_a``
+edge 10 - w cycles after the ``clk_b`` edge that writes it, where w is the time from a ``clk_a``
+edge to the next ``clk_b`` edge at the centring, in ``clk_a`` cycles (0 <= w < 1). The latency
+therefore lies between 9 and 10 cycles (75.0 to 83.3 ns) and is set by the phase of clock B,
+which is free.
+
+The read side takes the FIFO as empty when a write has not been seen 3 cycles ahead of its read,
+and the write side takes it as full when the read of the word 16 places back has not been seen 3
+cycles ahead of the write. The crossing therefore underruns when the latency falls to 3 cycles
+and overflows when it reaches 13. Either is a slip. The crossing counts it in
+SLIPS_B, resets the FIFO pair and presents zero samples until it has refilled and centres again.
+The restart count of stream B increments at that centring.
+
+Between centrings the reads keep their cycles while the writes move with clock B, so a wander of
+clock B against clock A changes the latency by the same time. The latency gains or loses a whole
+cycle each time clock B's edges pass clock A's, with no recentring and no change of the restart
+count. The crossing slips once clock B has moved 7 - w cycles later or 3 + w cycles earlier than
+at the centring, which is 50.0 to 58.3 ns later (6 to 7 cycles of ``clk_a`` or ``clk_b``, 12 to
+14 cycles of the 240 MHz forwarded clock) or 25.0 to 33.3 ns earlier (3 to 4 and 6 to 8 cycles).
+A sample of stream B takes the index of the cycle in which it is read, so the index of a sample
+that reaches the pins at a given time falls by one for every bit period (2.083 ns) that clock B
+moves later and rises by one for every bit period that it moves earlier. The offsets of stream B
+move with it (section 10.2).
+
+The scenario wander_b_full moves clock B 45 ns either way against clock A over 500 us. Its
+crossing slipped after clock B had moved 27.9 and 33.2 ns earlier and 50.1 ns later than at the
+centring before, within 0.05 ns of 3 + w and 7 - w of those centrings (top-level testbench on the
+RTL of commit 6f9d095).
+
 5 Windows, Scheduler and Timeouts
 =================================
 
@@ -980,9 +1019,8 @@ which sends one window message per frame with the slot, the sweep tag and the bu
 window unit opens one window per stream with the most recent stamp s, accepting peaks in
 [s + T - ``WIN_EARLY``, s + T + ``WIN_LATE``], with T = ``T_NOM_A`` (277) for stream A and
 ``T_NOM_B`` (322) for stream B. Stream A accepts [s + 229, s + 333] and stream B
-[s + 274, s + 378]. T is the delay from the stamp to the peak of a frame on time at the pins, as
-measured at the top level, so the top-level scenarios show timing offsets of 0 to 1 sample for
-frames on time on both streams (dr4_late_b, missing_last).
+[s + 274, s + 378]. T is a delay from the stamp to the peak of a frame on time at the pins, and
+the offsets that such frames read on each stream are derived in section 10.2.
 
 The stamp always reaches the window unit before its message. The stamp holds the sample index two or
 three ``clk_a`` cycles after the pin (at most 25 ns) and is registered once with that index before
@@ -1110,22 +1148,27 @@ frame of a sweep is therefore the missed-frame case of section 10.1 (scenario st
 5.3 Sweeps
 ----------
 
-A sweep begins at a rising edge of sweep start, and the slot count is taken from its register at
-that edge. A value of 0 counts as 1 and a value above ``SLOTS_MAX`` as ``SLOTS_MAX``, and a later
-write takes effect at the next sweep start. Each following frame start takes the next slot and
-the sector ID on the control lines one ``clk_sys`` cycle after the synchronized edge. On the
-routed seeds the sector ID must be stable from 12.8 to 27.8 ns after the pin edge, inside its
-stable window (section 10.9.6). The sweep is complete at the frame start that
-fills the slot count, and its last windows drain under its sweep tag while the next sweep starts.
+A sweep begins at a rising edge of sweep start, and the slot count is taken from its register then.
+A value of 0 counts as 1 and a value above ``SLOTS_MAX`` as ``SLOTS_MAX``, and a later write takes
+effect at the next sweep start. Each following frame start takes the next slot and the sector ID on
+the control lines. Sweep start and frame start each pass two synchronizer flops and an edge
+register, and each acts one ``clk_sys`` cycle after its synchronized edge is seen, 3 to 4 cycles
+(33.3 to 44.4 ns) after the edge reaches the first flop, or one cycle later when that flop resolves
+late. A sweep start seen one cycle before a frame start is taken first, and the frame start takes
+slot 0 of the new sweep. A sweep start seen one cycle after the frame start that completes a sweep
+begins the next sweep. On the routed seeds the sector ID must be stable from 12.8 to 27.8 ns after
+the pin edge, inside its stable window (section 10.9.6). The sweep is complete at the frame start
+that fills the slot count, and its last windows drain under its sweep tag while the next sweep
+starts.
 
-The following cases are counted and otherwise have no effect: a frame start outside a sweep, a
-frame start beyond the slot count, and a frame start in the same ``clk_sys`` cycle as a sweep
-start (the sweep start is taken and the frame start is not). A sweep start that arrives before
-the sweep is complete aborts it with a flag and a count. The aborted sweep's keys are cleared
-from the ranker before the next sweep's first insert, and its partly written buffer is never
-handed to the host. Sector IDs are stored as given, so a repeated sector ID gives two slots with
-the same sector, each ranked on its own, and both can appear on the beam-select port (scenario
-sweep_corners).
+The following cases are counted and otherwise have no effect: a frame start outside a sweep, a frame
+start beyond the slot count, and a frame start whose synchronized edge is seen in the same
+``clk_sys`` cycle as that of a sweep start (the sweep start is taken and the frame start is not). A
+sweep start that arrives before the sweep is complete aborts it with a flag and a count. The aborted
+sweep's keys are cleared from the ranker before the next sweep's first insert, and its partly
+written buffer is never handed to the host. Sector IDs are stored as given, so a repeated sector ID
+gives two slots with the same sector, each ranked on its own, and both can appear on the beam-select
+port (scenario sweep_corners).
 
 6 Metric Table, Ranker and Buffers
 ==================================
@@ -1861,8 +1904,11 @@ record lost otherwise, backstop timeout         timeout, 125   1122.5         er
 
 A frame early on one stream and missed on the other waits for the other stream's miss record,
 which comes at that stream's fixed window close, while the limit counts from the early frame's own
-last chip. The early limit of 48 samples (100 ns) keeps that case within 1 us. By the same
-arithmetic a frame up to 54 samples early would still meet it.
+last chip. The early limit of 48 samples (100 ns) keeps that case within 1 us. A frame more than
+48 samples early at the pins (up to 51, *Sweep Detector Interface*, section 3.1) is booked only
+when its stamp comes more than 5 samples (10.4 ns) ahead of the latest stamp counted here, so the
+case stays inside the figure above. By the same arithmetic a frame up to 54 samples early would
+still meet it.
 
 A stopped clock A gives no record at all. The latest stop that still matters comes just before the
 frame's last record would leave the window unit. For frames on time that record leaves at most
@@ -1891,16 +1937,53 @@ at once like a clock stop.
 ---------------------------
 
 A detection is accepted when its offset (peak minus stamp minus T) is in [-``WIN_EARLY``,
-+``WIN_LATE``] = [-48, +56] samples, which is [-100.0, +116.7] ns. Since T is measured at the top
-level for a frame on time, the offset is the frame's lateness at the pins within one ``clk_a``
-cycle of stamp quantization, on either stream. The early limit comes from the early-frame row of
-section 10.1. The late limit sets the latest legal record and with it the backstop timeout of
-section 5.2. A larger late limit moves the timeout out by the same time, and with it the push of a
-record lost otherwise.
++``WIN_LATE``] = [-48, +56] samples, which is [-100.0, +116.7] ns. The early limit comes from the
+early-frame row of section 10.1. The late limit sets the latest legal record and with it the
+backstop timeout of section 5.2. A larger late limit moves the timeout out by the same time, and
+with it the push of a record lost otherwise.
 
-Note that stream B's index includes the crossing latency, so the same frame shows a B index about
-45 samples (``T_NOM_B`` less ``T_NOM_A``) later than its A index, and the B crossing changes that
-by whole cycles between recentrings. The offsets stay comparable within one restart count.
+The offset of a frame on time at the pins depends on where the frame-start edge falls against
+``clk_a`` and, on stream B, on the phase of clock B at the last centring. Let v be the time from
+the frame-start edge at the pin to the ``clk_a`` edge at which the first synchronizer flop takes it,
+in ``clk_a`` cycles (0 < v <= 1). The stamp is the index of the cycle that starts on the next
+edge. Counted from the RTL with the simulation models of the IDDRX2F and CLKDIVF, the first chip
+of stream A then takes an index 20 - 4v samples after the stamp, through the gearbox, the lane
+delay of the capture and its output register. The peak lies 259.5 samples after the first chip
+(the last chip on samples 256 and 257, and 3 samples of channel filter), at the nearer sample and
+at either one when it lies halfway, so stream A reads round(2.5 - 4v). A word of stream B reaches
+the receive core one cycle (the FIFO write) and 10 - w cycles of crossing (section 4.5) after a
+word of stream A that reaches its pins at the same time, 44 - 4w samples later, while ``T_NOM_B``
+exceeds ``T_NOM_A`` by 45. Stream B therefore reads round(1.5 - 4v - 4w) after a centring. A frame
+L samples late reads L more. The offsets of frames on time at the pins are given in the following
+table.
+
+====== ====================== ========= ==========================================
+Stream Offset                 Range     Measured
+====== ====================== ========= ==========================================
+A      round(2.5 - 4v)        -1 to +2  -1 to +2 in both scenarios below
+B      round(1.5 - 4v - 4w)   -6 to +1  -2 to +1 at w = 0.006, -6 to -3 at w = 0.994
+====== ====================== ========= ==========================================
+
+Where the peak lies halfway at an end of a range, for a frame-start edge at or next to a
+``clk_a`` edge, either sample can be read, which gives -2 or +3 on stream A and -7 or +2 on stream
+B. The ranges that each stream books at the pins follow from the table and are given in *Sweep
+Detector Interface*, section 3.1. Stream B's offsets also move with the wander of clock B since the
+last centring, one sample lower for every 2.083 ns that clock B has moved later and one higher for
+every 2.083 ns earlier (section 4.5). Before the crossing slips, that is at most 28 - 4w samples
+lower and 12 + 4w higher, so a frame on time reads from -30 to +13 on stream B within one restart
+count, inside the window, and offsets of one restart count agree only to within that wander.
+
+The scenarios on_time_b_long_full and on_time_b_short_full each place 32 frames on time at the
+pins, with the frame start stepped across one ``clk_a`` cycle in steps of 1/32, clock B's edges
+0.05 ns after and 0.05 ns before clock A's (w = 0.006 and 0.994), and pair 0 of each stream 0.2 ns
+early or late against its clock. Every one of their 128 offsets equals the formula of the table,
+and their check ``offset_range`` fails an on-time frame outside the ranges. In wander_b_full
+(section 4.5) stream B read -27 to +11 (top-level testbench on the RTL of commit 6f9d095).
+
+These figures hold for the RTL with the simulation models of the I/O cells. In the device, the
+routes of the frame-start pin (section 10.9.6) and of the LVDS lanes, and the eye that the
+calibration takes on pair 0, add a constant of a few samples to each range, which no run has
+measured.
 
 10.3 Per-frame processing
 -------------------------
@@ -2586,7 +2669,8 @@ so the margins are
 - pulse: 30 - period - setup - hold - input spread, so that a high pulse holds one whole sampling
   window,
 - sweep lead: 100 - board skew - period - setup - hold - spreads - sweep start route (max) + frame
-  start route (min), so that the sweep start reads high no later than the frame start,
+  start route (min), so that the sweep start is seen at least one ``clk_sys`` edge before the
+  first frame start, which then takes slot 0 (section 5.3),
 
 where the spreads are the input buffer spread, the clock skew and the routed spread of clock arrival.
 On seed 1 the sector ID must be stable from 13.133 ns to 27.068 ns after the frame start edge at
