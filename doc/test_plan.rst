@@ -243,6 +243,33 @@ T-U13 Filter and correlator against the model  DC removal, channel filter, lag-t
       (tests/unit/frontend_correlator)         correlator pair bit for bit against the model. A
                                                constant x = -3 must leave g at 0 once the DC state
                                                has settled (dc_minus3).
+T-U14 Sweep start against frame start          At 128 and 140 slots, the next sweep's start is seen one exists
+      (tests/unit/sys/tb_sweep_scheduler.sv)   clk_sys cycle after, in the same cycle as and one cycle
+                                               before a frame start. That frame start is the one that
+                                               fills the slot count (cases after-last, with-last and
+                                               before-last) or one 1 us after it (with-next and
+                                               before-next), and late-start-0 to late-start-10 place
+                                               the sweep start 15 ns after the completing frame start
+                                               at eleven phases across the clock period, with slot
+                                               counts 2 then 1, so that the synchronized edges are one
+                                               cycle apart in seven of them and two in the rest. Each
+                                               case checks the cycles between the synchronized edges,
+                                               SWEEPS_ABORTED and FRAMES_EXTRA, the pushes, tables and
+                                               ranks of both sweeps against the model, and both
+                                               hand-overs with their slot counts through the read port.
+                                               A sweep start seen after the completing frame start
+                                               leaves that sweep complete. One seen with it aborts the
+                                               sweep and the frame start counts as extra, and one seen
+                                               before it aborts the sweep and the frame start takes
+                                               slot 0 of the new one. One seen with a frame start 1 us
+                                               after the completion makes that frame start extra, and
+                                               the next two take slots 0 and 1 (Sweep Detector
+                                               Specification, section 5.3, Sweep Detector Interface,
+                                               section 5). after-last, with-last, with-next and the
+                                               seven late-start cases with edges one cycle apart fail
+                                               on a scheduler whose sweep start acts one cycle ahead of
+                                               its frame start, and before-last and before-next fail on
+                                               one whose sweep start acts one cycle behind it.
 ===== ======================================== ======================================================== ==============
 
 3 Top-Level Scenarios
@@ -745,6 +772,31 @@ T-S47 host_calibrate_fallback_a,     With CAL_DWELL 8 each stream passes its pow
                                      words expected from the release of a return. The planted
                                      faults return_short_slot and request_keeps_fallback must
                                      fail the unit testbench.
+T-S48 sweep_start_after_last_full    The next sweep's start rises 15 ns after the frame start exists, full
+                                     that fills a slot count of 2 and is seen one clk_sys     set
+                                     cycle after it. SLOT_COUNT 1 is written for the next
+                                     sweep during the first. Both sweeps complete with their
+                                     records, table entries, ranks and pushes equal to the
+                                     model and within 1 us, are handed over in turn and read
+                                     equal to the model, HOST_SWEEP gives slot counts 2 and
+                                     1, and SWEEPS_ABORTED and FRAMES_EXTRA do not change
+                                     (Sweep Detector Data Formats and Arithmetic, section 5,
+                                     Sweep Detector Interface, section 5). The one-cycle
+                                     spacing holds for the testbench's clk_sys phase, and
+                                     T-U14 steps the phase across the period. A scheduler
+                                     whose sweep start acts one cycle ahead of its frame
+                                     start aborts the first sweep and fails the run.
+T-S49 sweep_start_with_frame_full    A sweep start and a frame start (sector 0x67) at the     exists, full
+                                     same instant 1 us after a complete two-slot sweep, then  set
+                                     frame starts 1 and 2 us later. The frame start with the
+                                     sweep start takes no slot, entries 0 and 1 hold the
+                                     later two sectors, the push is ranked from them,
+                                     FRAMES_EXTRA rises by one and SWEEPS_ABORTED does not
+                                     change (Sweep Detector Specification, section 5.3). The
+                                     checker gives no slot to a frame start within 1 ns of a
+                                     sweep start at the pins. A scheduler whose sweep start
+                                     acts one cycle ahead of its frame start puts sector 0x67
+                                     in entry 0 and fails the run.
 ===== ============================== ======================================================== =============
 
 4 Resets

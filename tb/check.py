@@ -718,9 +718,9 @@ class Checker:
         events += [(t, 0, line) for t, line in self.logs.edges("rst_sys") if t > payload]
         events.sort(key=lambda item: (item[0], item[1]))
         frames = [f for sweep in self.expect["sweeps"] for f in sweep["frames"]]
+        sweep_starts = [t for t, kind, _ in events if kind == 1]
         self.sweeps = []
         current = None
-        last_sweep_start = None
         epoch = 0
         for t, kind, line in events:
             if kind == 0:
@@ -739,11 +739,14 @@ class Checker:
                                number=len(self.sweeps), epoch=epoch,
                                slot_count=self.host_checker.slot_count_at(t))
                 self.sweeps.append(current)
-                last_sweep_start = t
                 continue
-            # A frame start coincident at the pins with a sweep start is the sweep's first
-            if last_sweep_start is not None and abs(t - last_sweep_start) < 1000.0:
-                self.note(f"frame start at {t / 1e6:.3f} us coincides with a sweep start")
+            # A frame start at the same instant as a sweep start is seen in the
+            # same clk_sys cycle. The sweep start is taken and the frame start
+            # takes no slot, before or after the sweep start in time order.
+            if any(abs(t - start) < 1000.0 for start in sweep_starts):
+                self.note(f"frame start at {t / 1e6:.3f} us coincides with a sweep start and "
+                          f"takes no slot")
+                continue
             if current is None or current["complete"] or current["aborted"]:
                 continue
             frame = None

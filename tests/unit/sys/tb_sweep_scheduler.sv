@@ -612,6 +612,163 @@ module tb_sweep_scheduler
   endtask
 
   // ==========================================================================
+  // Sweep start paired with a frame start
+  // ==========================================================================
+
+  localparam int CYCLE        = 2 * (PERIOD / 2);   // clock period as generated, ps
+  localparam int STRAY_SECTOR = 8'h67;
+
+  // Cycles in which the synchronized edges are first seen
+  int sweep_seen = 0;
+  int frame_seen = 0;
+
+  always @(posedge clk) begin
+    if (dut.sweep_sync && !dut.sweep_prev)
+      sweep_seen = cycle;
+    if (dut.frame_sync && !dut.frame_prev)
+      frame_seen = cycle;
+  end
+
+  // Cycles from the frame start's synchronized edge to the sweep start's,
+  // for pin edges lag ps apart, the earlier one phase ps after a clock edge
+  function automatic int cycles_apart(int phase, int lag);
+    int later = phase + (lag < 0 ? -lag : lag);
+    int apart = later / CYCLE - phase / CYCLE;
+    return lag < 0 ? -apart : apart;
+  endfunction
+
+  // The sweep start rises lag ps after the frame start (before it for a
+  // negative lag), and the earlier of the two phase ps after a clock edge.
+  // A slot below zero marks a frame start that takes no slot.
+  task automatic paired_starts(int tag, int slot, int sector, int lag, int phase,
+                               output longint frame_rise);
+    radio_sector_id = 8'(sector);
+    #(20ns);
+    @(posedge clk);
+    #(phase);
+    fork
+      begin
+        if (lag < 0)
+          #(-lag);
+        radio_frame_start = 1'b1;
+        frame_rise = $time;
+        if (slot >= 0)
+          frame_time[tag][slot] = $time;
+        #(35ns);
+        radio_frame_start = 1'b0;
+      end
+      begin
+        if (lag > 0)
+          #(lag);
+        starts++;
+        radio_sweep_start = 1'b1;
+        #(40ns);
+        radio_sweep_start = 1'b0;
+      end
+    join
+    if (frame_rise + 80000 > $time)
+      #(frame_rise + 80000 - $time);
+    radio_sector_id = ~8'(sector);
+  endtask
+
+  // A sweep of count_first slots, then the next sweep's start paired with
+  // its last frame start (on_last) or with a frame start 1 us after it. The
+  // outcome follows from the cycles between the synchronized edges: a sweep
+  // start seen later lets the frame start act first, one seen in the same
+  // cycle is taken alone and the frame start is extra, and one seen earlier
+  // gives the frame start slot 0 of the new sweep. The host holds no buffer
+  // at the start, so the first complete sweep is handed over at once.
+  task automatic pair_case(string name, int count_first, int count_next, bit on_last,
+                           int lag, int phase);
+    int     tag_first, tag_next;
+    int     buffer_first, buffer_next;
+    int     burst_first, beams_first;
+    int     abort_start, extra_start, publish_start;
+    int     apart, seen;
+    int     paired_tag, paired_slot, paired_sector, next_first;
+    int     errors_start = errors;
+    bit     completes;
+    longint paired_time;
+
+    apart = cycles_apart(phase, lag);
+    completes = !(on_last && apart <= 0);
+
+    // Messages still expected were reported by the previous case
+    expect_msg_slot.delete();
+    expect_msg_tag.delete();
+    free_host();
+    tag_first = upcoming_tag();
+    slot_count = 8'(count_first);
+    random_sweep(tag_first, count_first, 40);
+    extra_start   = count_extra;
+    publish_start = publishes;
+    burst_first   = bs_sectors.size();
+    sweep_start_buffer(buffer_first);
+    abort_start   = count_abort;
+    #(200ns);
+
+    // next slot count written while the first sweep runs
+    slot_count = 8'(count_next);
+    run_frames(tag_first, 0, on_last ? count_first - 2 : count_first - 1);
+
+    // paired edges
+    tag_next = upcoming_tag();
+    random_sweep(tag_next, count_next, 40);
+    paired_tag    = tag_first;
+    paired_slot   = -1;
+    paired_sector = STRAY_SECTOR;
+    if (apart < 0) begin
+      paired_tag  = tag_next;
+      paired_slot = 0;
+    end else if (apart > 0 && on_last)
+      paired_slot = count_first - 1;
+    if (paired_slot >= 0) begin
+      paired_sector = spec_sector[paired_tag][paired_slot];
+      expect_msg_slot.push_back(paired_slot);
+      expect_msg_tag.push_back(paired_tag);
+    end
+    paired_starts(paired_tag, paired_slot, paired_sector, lag, phase, paired_time);
+    wait_cycles(2);
+    seen = sweep_seen - frame_seen;
+    buffer_next = int'(dut.sweep_buffer);
+    expect_equal({name, ": sweep tag"}, int'(dut.tag), starts % 4);
+    expect_equal({name, ": cycles from the frame start's synchronized edge to the sweep start's"},
+                 seen, apart);
+
+    // rest of the next sweep, 1 us apart
+    #(paired_time + 1000000 - 10000 - $time);
+    next_first = paired_tag == tag_next ? 1 : 0;
+    run_frames(tag_next, next_first, count_next - 1);
+    settle();
+
+    expect_equal({name, ": aborted sweeps"}, count_abort - abort_start, completes ? 0 : 1);
+    expect_equal({name, ": extra frame starts"}, count_extra - extra_start,
+                 paired_slot < 0 ? 1 : 0);
+    if (abort_flag)
+      fail({name, ": abort flag set after a complete sweep"});
+
+    // push, table and hand-over of both sweeps
+    beams_first = count_first < BEAMS ? count_first : BEAMS;
+    if (completes) begin
+      check_sweep(tag_first, buffer_first, burst_first, EXACT, {name, "-1"}, 1'b1);
+      check_sweep(tag_next, buffer_next, burst_first + beams_first, EXACT, {name, "-2"});
+      expect_equal({name, ": host buffer after the first sweep"}, host_buffer, buffer_first);
+      check_host_view(tag_first, {name, "-1"});
+      expect_equal({name, ": publishes before the release"}, publishes - publish_start, 1);
+      release_host_buffer();
+      wait_cycles(20);
+      expect_equal({name, ": publishes after the release"}, publishes - publish_start, 2);
+    end else begin
+      check_sweep(tag_next, buffer_next, burst_first, EXACT, {name, "-2"});
+      expect_equal({name, ": publishes"}, publishes - publish_start, 1);
+    end
+    expect_equal({name, ": host buffer after the next sweep"}, host_buffer, buffer_next);
+    check_host_view(tag_next, {name, "-2"});
+    if (errors != errors_start)
+      $display("%-24s %0d errors", name, errors - errors_start);
+  endtask
+
+  // ==========================================================================
   // Tests
   // ==========================================================================
 
@@ -1140,6 +1297,26 @@ module tb_sweep_scheduler
         check_host_view(tag_single, name);
       end
     end
+
+    // ------------------------------------------------------------------------
+    // 16 Sweep start a cycle after, with and a cycle before a frame start
+    // ------------------------------------------------------------------------
+    // Pin edges half a period after a clock edge are taken by the next one,
+    // so edges one period apart are seen exactly one cycle apart.
+    pair_case("after-last",  3, 2, 1'b1,  CYCLE, CYCLE / 2);
+    pair_case("with-last",   2, 2, 1'b1,  0,     CYCLE / 2);
+    pair_case("before-last", 2, 2, 1'b1, -CYCLE, CYCLE / 2);
+    pair_case("with-next",   2, 2, 1'b0,  0,     CYCLE / 2);
+    pair_case("before-next", 2, 2, 1'b0, -CYCLE, CYCLE / 2);
+
+    // ------------------------------------------------------------------------
+    // 17 Next sweep start 15 ns after the completing frame start
+    // ------------------------------------------------------------------------
+    // Slot counts 2 then 1, with the frame start at eleven phases across the
+    // clock period. The synchronized edges are one cycle apart up to a phase
+    // of 7.2 ns and two cycles apart above it.
+    for (int step = 0; step < 11; step++)
+      pair_case($sformatf("late-start-%0d", step), 2, 1, 1'b1, 15000, 500 + 1000 * step);
 
     // ------------------------------------------------------------------------
     // Read port and summary
