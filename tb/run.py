@@ -29,7 +29,9 @@ sys.path.insert(0, os.path.join(ROOT, "tb"))
 import scenario  # noqa: E402
 
 BUILD     = os.path.join(ROOT, "build", "tb")
-TIMEOUT_S = {"ci": 300, "full": 1200, "gate": 3600}
+# A time-out only stops a simulation that does not end. The calibration
+# scenarios of the ci set simulate for 220 to 300 s on a loaded machine.
+TIMEOUT_S = {"ci": 900, "full": 1200, "gate": 3600}
 
 
 def load_cases(folder, selected_set, names):
