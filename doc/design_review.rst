@@ -12,7 +12,7 @@ the specification and the measured latencies. Rows DR-21 to DR-31 and DR-34 to D
 routed runs, the flow scripts and CI setup, the budgets, the release checks, the building of the
 units and the model runs, each shown with its failing case. Row DR-32 was found at the wrap of the
 sample index, which a top-level scenario reaches by loading the index in the testbench, and row
-DR-33 is a register rule of the host port that left an armed error injection in place. Rows DR-38 to DR-42 are the findings of the same kind of review of the change to 140 slots, made on its plan and the RTL it relies on, each shown with its failing case. Rows DR-43 to DR-45 were found later in the release work on the 140-slot image: by a probe scenario around a clk_a release, in a routed run, and by the tests of the floorplan check. Rows DR-46 to DR-51 come from the scenarios and budgets written for the points that release 1.1 left unchecked (clock stops and holds inside a capture start-up, a reset during a calibration, a one-slot sweep after a 140-slot sweep, the stamp's input path, a calibration request inside a DELAYF step), and MC-11 from the protocol model of the ranker's two shadows. Rows CR-1 to CR-12 come from the review of the calibration result block, made on the requirements, the specification and the interface only. Rows DR-52 to DR-59 come from the findings on release 1.2: a clock stop in progress at the edge clock's restart, the device figures of the timing database, the DC removal's rounding at levels 8 and 12, the overwritten-sweep count, the untested cases of the calibration result block, a requested calibration cut short by a clock stop, stream B's first frame after a clock A return and the planted faults over the newer RTL. Rows RV-1 to RV-12 come from a review of the start-up, DC removal and calibration changes, made before their RTL on the requirements, the specification, the interface and sections 3.1 and 3.2 of the data formats only, each worked through a concrete case. The wording of rows RV-1 to RV-6 was written again from a summary of those findings, and each failing case was worked again on the specification and the RTL. Rows MC-1
+DR-33 is a register rule of the host port that left an armed error injection in place. Rows DR-38 to DR-42 are the findings of the same kind of review of the change to 140 slots, made on its plan and the RTL it relies on, each shown with its failing case. Rows DR-43 to DR-45 were found later in the release work on the 140-slot image: by a probe scenario around a clk_a release, in a routed run, and by the tests of the floorplan check. Rows DR-46 to DR-51 come from the scenarios and budgets written for the points that release 1.1 left unchecked (clock stops and holds inside a capture start-up, a reset during a calibration, a one-slot sweep after a 140-slot sweep, the stamp's input path, a calibration request inside a DELAYF step), and MC-11 from the protocol model of the ranker's two shadows. Rows CR-1 to CR-12 come from the review of the calibration result block, made on the requirements, the specification and the interface only. Rows DR-52 to DR-59 come from the findings on release 1.2: a clock stop in progress at the edge clock's restart, the device figures of the timing database, the DC removal's rounding at levels 8 and 12, the overwritten-sweep count, the untested cases of the calibration result block, a requested calibration cut short by a clock stop, stream B's first frame after a clock A return and the planted faults over the newer RTL. Rows DR-60 to DR-63 come from the findings on release 1.3: a sweep start one clk_sys cycle after the frame start that completes a sweep, the seed comparison of make full, the known failures of the DR-2 scenarios and the offsets of stream B. Rows RV-1 to RV-12 come from a review of the start-up, DC removal and calibration changes, made before their RTL on the requirements, the specification, the interface and sections 3.1 and 3.2 of the data formats only, each worked through a concrete case. The wording of rows RV-1 to RV-6 was written again from a summary of those findings, and each failing case was worked again on the specification and the RTL. Rows MC-1
 to MC-11 are the counterexamples of the protocol models (*Sweep Detector Specification*, section
 12.3), each given by an earlier rule of the RTL or of the specification as first written.
 
@@ -519,6 +519,49 @@ DR-59 The fault table had no row over the code     low      A draw can be restri
       not set by a stop in HELD) passed the                 their place.
       reset_ctrl testbench, which had no stop
       inside a SOFT_RESET hold.
+DR-60 A sweep of SLOT_COUNT 2 completes at its     medium   The sweep-start edge is registered like  tb_sweep_scheduler.sv cases
+      second frame start, and the next sweep's              the frame-start edge, so both act one    after-last, with-last,
+      start rises 15 ns later, which section 6 of           cycle after their synchronized edges are before-last, with-next,
+      the data formats allows. The scheduler                seen (Sweep Detector Specification,      before-next and late-start
+      formed the sweep-start edge in the cycle its          section 5.3). The checker gives no slot  (T-U14),
+      synchronized edge was seen and registered             to a frame start at the instant of a     sweep_start_after_last_full,
+      the frame-start edge a cycle later, so it             sweep start, and dr9_sweep_start starts  sweep_start_with_frame_full
+      paired the completing frame start with the            its second sweep 100 ns after the first  (full set), dr9_sweep_start;
+      sweep start of the next cycle: the frame              sweep's last frame start.                after-last, with-last,
+      took no slot and counted in FRAMES_EXTRA,                                                      with-next, late-start at one
+      and the complete sweep was aborted and never                                                   cycle and both scenarios fail on
+      pushed. A sweep start and a frame start at                                                     the RTL before the fix (run
+      the same instant gave the frame slot 0, and                                                    record
+      dr9_sweep_start's checker expected that.                                                       tb-2026-12-24-sweep-start-pairing)
+DR-61 Seed 2 of make full stops in the router with low      A seed passes the comparison only with   test_pnr_report.py (an unrouted
+      "Failed to route design" after a placement            the done file that make writes after     seed, a seed with hold
+      estimate of 121 MHz for clk_a, and seed 3             every check of make pnr, no time-out     violations and a seed without
+      routes at 125 MHz with 3 hold violations.             note, nextpnr's normal finish, no hold   its done file each fail as the
+      The seed comparison read only the last block          violation and every clock passing. No    committed seed and as the only
+      of Fmax lines of each log, which is the               Fmax is read from a log that did not     other seed)
+      placer's estimate in a log cut short, and             finish.
+      read no hold count, so it passed either seed
+      as the one other seed that meets every
+      clock.
+DR-62 dr2_alternating and dr2_full carried a known low      A known failure names each check it      test_known_failures.py,
+      failure without the checks it may fail, so a          fails with the range of failures its     dr2_alternating, dr2_full (full
+      failure of any check was booked as the known          reason states (expect_fail_checks).      set)
+      SNR miss. A run of dr2_alternating with a             tb/check.py refuses a known failure
+      beam-select entry changed and its last                without it and fails a run with another
+      strobe 1077.6 ns after the last chip was              check failed or a count outside the
+      still booked XFAIL.                                   range. The two scenarios name the SNR
+                                                            check only, with 2 or 3 of 32 and 52 or
+                                                            53 of 256 records.
+DR-63 Frames on time at the pins read offsets of   low      None needed in the RTL. The ranges an    on_time_b_long_full,
+      -6 to -3 on stream B when clock B's edges             on-time frame reads on each stream, the  on_time_b_short_full
+      fall just before clock A's at the centring,           ranges booked at the pins and the wander (offset_range), wander_b_full
+      while the documents gave the lateness at the          the crossing follows before it slips are (full set)
+      pins within one clk_a cycle on either stream          derived in Sweep Detector Specification,
+      and comparable offsets within one restart             sections 4.5 and 10.2, and Sweep
+      count. The B crossing's latency is set by             Detector Interface, section 3.1.
+      the phase of clock B at each centring and
+      follows its wander until the crossing slips.
+
 CR-1  Two eyes 83 taps apart both fit the sweep of medium   The assumed skew at the pins is narrowed Not covered. cal_results_pass
       1.52 bit periods, and each lane takes its             to -7 to +6 bit periods, which keeps one has skews of -3 to +3 bits and
       own widest run. Lane 0 takes the eye at tap           bit in hand on each side (Sweep Detector cal_results_lane_fail one of 10.
