@@ -60,7 +60,7 @@ DR-3  A divide-by-two toggle of clk_a (60 MHz)     high     Each clock is divide
                                                                                                      host_clock (clock A at 100 MHz,
                                                                                                      clock B at 140 MHz, stop)
 DR-4  With a window opened per strobe, stream B's  high     Windows are in sample time from the      dr4_late_b, dr4_full (full
-      record of frame k arrives 31 to 50 ns before          frame-start stamp, centred per stream    set), test_requirements.py
+      record of frame k arrives 31 to 50 ns before          frame-start stamp, offset per stream     set), test_requirements.py
       window k+1 opens. A frame more than about 27          (T_NOM_A 277, T_NOM_B 322), accept -48   test_dr4_windows,
       samples late is booked to the next slot               to +56 samples, close by sample index    test_windows.py,
       under the wrong sector, and a missed last             and can be open two at a time.           tb_window_unit.sv
@@ -158,7 +158,7 @@ DR-18 The plan's sidelobe test \|M\|^2 >= rho x    high     The test is \|M\|^2 
       fail it and weak noise passes.                                                                 test_snr_independent_of_level
                                                                                                      (expected failure at 8 rms and
                                                                                                      20 dB)
-DR-19 A frame that one stream detects early while  medium   Windows are centred per stream on the    derived margin of 13.1 ns
+DR-19 A frame that one stream detects early while  medium   Windows are placed per stream by the     derived margin of 13.1 ns
       the other misses it waits for the miss                measured on-time delay, and the early    (specification, section 10.1);
       record at the other window's fixed close,             limit is 48 samples, which keeps the     early_missed (931.9 to 948.6 ns).
       while the limit counts from the early                 push within 1 us.

@@ -2,8 +2,8 @@
 // b_crossing.sv  Stream B sample words from clk_b into clk_a
 // ----------------------------------------------------------------------------
 // Each side sees the other's pointer about three cycles late, so the read
-// side starts popping at START_LEVEL as it sees it, which puts the true fill
-// near half the depth with about five words to either end. An empty FIFO,
+// side starts popping at START_LEVEL as it sees it, which leaves the true
+// fill 6 to 7 words above empty and 3 to 4 below full. An empty FIFO,
 // or a write that found it full, is a slip: the read side pulses slip,
 // resets the FIFO pair and waits for the start level again. A full FIFO is
 // only seen on the write side, so it is reported by a toggle.

@@ -953,7 +953,7 @@ def radio_budget(period, routes, figure):
         figure.row("ctrl_high", "min"),
         ("pulse margin, one period and the flop window", pulse, "derived"),
         figure.row("sweep_lead", "min"),
-        ("sweep start seen no later than the frame start, lead needed", needed, "derived"),
+        ("sweep start seen a cycle ahead of the frame start, lead needed", needed, "derived"),
         ("sweep start lead margin", lead, "derived"),
     ]
     problems = [f"radio control {name}: margin {value:.3f} ns"

@@ -155,7 +155,7 @@ module tb_b_crossing;
     phase("wander 3 ns", 0.0, 3000.0, 400, 0, 0);
     if (!live) fail("not live after the first phase");
 
-    // 200 ppm drifts 19 words in 800 us, against about five words of margin
+    // 200 ppm drifts 19 words in 800 us, against 3 to 7 words of margin
     phase("+200 ppm, wander 3 ns", 200.0, 3000.0, 800, 2, 6);
     phase("-200 ppm, wander 3 ns", -200.0, 3000.0, 800, 2, 6);
     phase("0 ppm again", 0.0, 3000.0, 200, 0, 1);
