@@ -3258,15 +3258,15 @@ The following points are not met or not yet shown. Each is also in the design re
   drift makes it negative.
 - The CFO accuracy bounds hold from input level 8 with the DC removal of section 4.4 (DR-54, RV-7),
   and the mean is not bounded at 0 and -3 dB (DR-34).
-- A forwarded clock that stops during a calibration restarts it from lane 0 at its return, so the
-  stream resumes only after a whole calibration, up to 19.95 ms later, and not within the 10 us
-  of the requirements. The return to the last passing calibration of section 9.5 removes this for
-  requested calibrations after an earlier pass. It is built, but no test of it has been run yet,
-  and the scenarios host_calibrate_stop and host_calibrate_hold still expect the restart (DR-57,
-  RV-9 to RV-12). For
-  the power-on calibration and for requests after failures only, the image relies on the radio
-  not stopping its clock during training and on its training again from the clock's return when
-  it does, both assumed figures of *Sweep Detector Interface*, section 2.2 (CR-3).
+- A forwarded clock that stops during the power-on calibration, or during a requested one when
+  no calibration has passed since power-on, restarts it from lane 0 at its return, so the stream
+  resumes only after a whole calibration, up to 19.95 ms later, and not within the 10 us of the
+  requirements. A requested calibration after a pass returns to that pass instead (section 9.5,
+  DR-57, RV-9 to RV-12, scenarios host_calibrate_fallback_a, _b and _hold and
+  host_calibrate_stop). For the restart the image relies on the radio not stopping its clock
+  during training and on its training again from the clock's return when it does, both assumed
+  figures of *Sweep Detector Interface*, section 2.2 (CR-3). No top-level scenario stops a clock
+  during the power-on calibration.
 - Each lane takes its own widest run, and the sweep of 1.52 bit periods can hold two eyes, so the
   alignment can see a lane one bit beyond its skew at the pins. The assumed pin skew is therefore
   limited to -7 to +6 bit periods, one bit narrower on each side than the 16 delay settings.

@@ -138,9 +138,7 @@ module sweep_scheduler
   // It was then sampled 11 to 22 ns after the pin edge, inside its stable
   // window, so its synchronizer never sees it change. The sweep-start edge is
   // registered in the same way, so that both events act in the cycle after
-  // the one in which their synchronized edges are seen: a sweep start seen
-  // in the same cycle as a frame start is taken with it (the frame start
-  // takes no slot), and one seen a cycle after it follows it.
+  // the one in which their synchronized edges are seen.
 
   logic       sweep_sync, frame_sync;
   logic [7:0] sector_sync;
@@ -196,8 +194,16 @@ module sweep_scheduler
     else
       count_clamped = slot_count;
 
-  assign open_window = frame_event && active && !sweep_rise && !queue_full;
-  assign complete    = open_window && next_slot == last_slot;
+  // A sweep start seen with the frame start that completes the sweep in
+  // progress waits one cycle, because the radio may start its next sweep
+  // any time after its last frame start. Any other frame start seen with a
+  // sweep start takes no slot.
+  logic sweep_go, sweep_held, completes_now;
+
+  assign completes_now = frame_event && active && !queue_full && next_slot == last_slot;
+  assign sweep_go      = sweep_rise && !completes_now || sweep_held;
+  assign open_window   = frame_event && active && !sweep_go && !queue_full;
+  assign complete      = open_window && next_slot == last_slot;
 
   always_ff @(posedge clk)
     if (rst) begin
@@ -206,10 +212,12 @@ module sweep_scheduler
       next_slot   <= '0;
       sweep_abort <= 1'b0;
       abort_flag  <= 1'b0;
+      sweep_held  <= 1'b0;
     end else begin
-      sweep_abort <= sweep_rise && active;
+      sweep_abort <= sweep_go && active;
+      sweep_held  <= sweep_rise && completes_now;
 
-      if (sweep_rise) begin
+      if (sweep_go) begin
         active       <= 1'b1;
         tag          <= tag + 1'b1;
         next_slot    <= '0;
@@ -605,7 +613,7 @@ module sweep_scheduler
     .wr_en          (table_we),
     .wr_addr        (table_addr),
     .wr_data        (table_wdata),
-    .sweep_start    (sweep_rise),
+    .sweep_start    (sweep_go),
     .sweep_complete (complete),
     .complete_tag   (tag),
     .sweep_ranked   (wb_advance && wb_last),
@@ -639,7 +647,7 @@ module sweep_scheduler
   logic [SLOT_BITS-1:0] tag_slots [2**TAG_BITS];
 
   always_ff @(posedge clk)
-    if (sweep_rise && !rst)
+    if (sweep_go && !rst)
       tag_slots[tag + 1'b1] <= count_clamped;
 
   always_ff @(posedge clk)
@@ -684,9 +692,9 @@ module sweep_scheduler
       count_unmatched <= '0;
       count_overwrite <= '0;
     end else begin
-      count_abort     <= count_abort + 16'(sweep_rise && active);
-      count_extra     <= count_extra + 16'(frame_event && (!active || sweep_rise));
-      count_dropped   <= count_dropped + 16'(frame_event && active && !sweep_rise && queue_full);
+      count_abort     <= count_abort + 16'(sweep_go && active);
+      count_extra     <= count_extra + 16'(frame_event && (!active || sweep_go));
+      count_dropped   <= count_dropped + 16'(frame_event && active && !sweep_go && queue_full);
       count_lost      <= count_lost + 16'(lost_now);
       count_unmatched <= count_unmatched + 16'(rec_valid && match == '0)
                          + 16'(retire && match[head]);

@@ -389,7 +389,9 @@ def compare_report(args):
         out.append(f"  {os.path.basename(folder):<24}{cells}{hold_text:>8}  {verdict}")
     if not passed or not passed[0]:
         problems.append("the committed seed does not pass")
-    if len(passed) > 1 and not any(passed[1:]):
+    if len(passed) < 2:
+        problems.append("no other seed given")
+    elif not any(passed[1:]):
         problems.append("no other seed passes")
     return out, problems
 

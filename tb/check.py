@@ -2096,6 +2096,9 @@ def main():
     except (OSError, ValueError, IndexError, KeyError) as error:
         print(f"FAIL cannot read the run: {type(error).__name__}: {error}")
         return 2
+    except Exception as error:  # a crash of the checker never counts as a known failure
+        print(f"FAIL checker crashed: {type(error).__name__}: {error}")
+        return 2
     for note in checker.notes:
         print(f"  {note}")
     for failure in checker.failures[:40]:

@@ -124,11 +124,13 @@ Missed targets and failing tests:
 1. Per-frame SNR within 1 dB (DR-2) is not met after three methods. The built estimate (gap noise
    with two more fraction bits, its log averaged over the sweep) puts 94.3 to 99.4 % of frames
    within 1 dB from 5 to 20 dB at levels 16 to 90 at constant noise. Where the noise changes from
-   frame to frame, one 128-sample gap sets each frame's noise. On the RTL 2 of 32 records of
-   dr2_alternating and 53 of 256 of dr2_full (3.00 dB low to 1.78 dB high) fall outside 1 dB,
-   against 3 and 57 with the DC removal of release 1.2; the model's own measurement gives 2 and 51,
-   and the difference between the two counts of dr2_full was not traced (measure_snr.py places its
-   own windows). The third method, the frame's own energy less the signal energy that the peak
+   frame to frame, one 128-sample gap sets each frame's noise. On the RTL 2 or 3 of 32 records of
+   dr2_alternating and 52 or 53 of 256 of dr2_full (3.00 dB low to 1.56 or 1.78 dB high) fall
+   outside 1 dB, depending on the machine that computes the stimulus noise, against 3 and 57 with
+   the DC removal of release 1.2 (runs/tb-2026-12-24-known-failures); the model's own measurement
+   gives 2 and 51, and the difference between the two counts of dr2_full was not traced
+   (measure_snr.py places its own windows). Both scenarios name the SNR check and its count range
+   as their known failure, and every other check of them must pass. The third method, the frame's own energy less the signal energy that the peak
    implies, reads 2.8 to 4.9 dB low at 10 dB and 26.1 to 28.9 dB low at 35 dB, because the signal's
    spread from chip to chip (set by the chip pulse and the channel filter) sets that difference, so
    it was not built (runs/model-snr-2026-12-21-c). Above 25 dB most of the residual is the
@@ -321,3 +323,16 @@ Weaknesses and unchecked points:
     the rise of LOADN and the first MOVE are checked only against the project's DELAYF simulation
     model, not the technical note. A model whose return is one step slot short is caught by the
     cycle count, not by the resume check.
+23. The pairing of a sweep start with a frame start a clk_sys cycle apart (DR-60) is checked cycle
+    by cycle in the scheduler's unit testbench (T-U14). At the top level the checker gives no slot
+    to a frame start within 1 ns of a sweep start and otherwise takes the pin order, so it does not
+    model edges a few ns apart. sweep_start_after_last_full has its edges one cycle apart only at
+    the testbench's clk_sys phase, and a change of the clock models could make it pass on the RTL
+    before the fix (runs/tb-2026-12-24-sweep-start-pairing).
+24. An on-time frame reads offsets of -1 to +2 on stream A and -6 to +1 on stream B after a
+    centring, and stream B's offsets then follow the wander of clock B, -30 to +13 before the
+    crossing slips (specification, sections 4.5 and 10.2). T_NOM_B holds one latency of the B
+    crossing, so stream B reads 1 to 5 samples lower than stream A; a value of 319 would centre it
+    and was not changed. These ranges come from the RTL with the simulation models of the I/O cells.
+    In the device the routes of the frame-start pin and of the lanes and the eye that the
+    calibration takes add a constant of a few samples, which no run has measured.
