@@ -522,17 +522,21 @@ DR-59 The fault table had no row over the code     low      A draw can be restri
 DR-60 A sweep of SLOT_COUNT 2 completes at its     medium   The sweep-start edge is registered like  tb_sweep_scheduler.sv cases
       second frame start, and the next sweep's              the frame-start edge, so both act one    after-last, with-last,
       start rises 15 ns later, which section 6 of           cycle after their synchronized edges are before-last, with-next,
-      the data formats allows. The scheduler                seen (Sweep Detector Specification,      before-next and late-start
-      formed the sweep-start edge in the cycle its          section 5.3). The checker gives no slot  (T-U14),
-      synchronized edge was seen and registered             to a frame start at the instant of a     sweep_start_after_last_full,
-      the frame-start edge a cycle later, so it             sweep start, and dr9_sweep_start starts  sweep_start_with_frame_full
-      paired the completing frame start with the            its second sweep 100 ns after the first  (full set), dr9_sweep_start;
-      sweep start of the next cycle: the frame              sweep's last frame start.                after-last, with-last,
-      took no slot and counted in FRAMES_EXTRA,                                                      with-next, late-start at one
-      and the complete sweep was aborted and never                                                   cycle and both scenarios fail on
-      pushed. A sweep start and a frame start at                                                     the RTL before the fix (run
-      the same instant gave the frame slot 0, and                                                    record
-      dr9_sweep_start's checker expected that.                                                       tb-2026-12-24-sweep-start-pairing)
+      the data formats allows. The scheduler                seen, and a sweep start seen with the    before-next and late-start
+      formed the sweep-start edge in the cycle its          frame start that completes the sweep in  (T-U14),
+      synchronized edge was seen and registered             progress waits one cycle (Sweep Detector sweep_start_after_last_full,
+      the frame-start edge a cycle later, so it             Specification, section 5.3). At the pins sweep_start_with_frame_full,
+      paired the completing frame start with the            the checker gives a frame start at the   sweep_start_with_last_full (full
+      sweep start of the next cycle: the frame              instant of a sweep start only a          set), dr9_sweep_start;
+      took no slot and counted in FRAMES_EXTRA,             completing slot, and dr9_sweep_start     after-last, with-last,
+      and the complete sweep was aborted and never          starts its second sweep 100 ns after the with-next, late-start at one
+      pushed. A sweep start and a frame start at            first sweep's last frame start.          cycle and both scenarios fail on
+      the same instant gave the frame slot 0, and                                                    the RTL before the fix (run
+      dr9_sweep_start's checker expected that.                                                       record
+      With the sweep-start edge registered, a                                                        tb-2026-12-24-sweep-start-pairing)
+      sweep start 2 to 5 ns after the completing
+      frame start, seen in the same cycle, still
+      aborted the sweep.
 DR-61 Seed 2 of make full stops in the router with low      A seed passes the comparison only with   test_pnr_report.py (an unrouted
       "Failed to route design" after a placement            the done file that make writes after     seed, a seed with hold
       estimate of 121 MHz for clk_a, and seed 3             every check of make pnr, no time-out     violations and a seed without

@@ -368,9 +368,11 @@ The radio drives sweep start, frame start and the 8-bit sector ID on 1.8 V LVCMO
 every clock of the image. A sweep begins at a rising edge of sweep start, and each following rising
 edge of frame start marks one frame and gives its sector ID. Both edges act 3 to 4 ``clk_sys``
 cycles (33.3 to 44.4 ns) after they reach their synchronizers (*Sweep Detector Specification*,
-section 5.3). A frame start synchronized in the same cycle as the sweep start takes no slot (section
-5), which the sweep start lead of *Sweep Detector Data Formats and Arithmetic*, section 6, rules
-out. The timing figures are the ones in that section. On the four routed seeds the image needs the
+section 5.3). A sweep start may follow the last frame start of the sweep before it by any time,
+and that frame start still completes its sweep. A frame start synchronized in the same cycle as a
+sweep start otherwise takes no slot (section 5), which the sweep start lead of *Sweep Detector Data
+Formats and Arithmetic*, section 6, rules out for the first frame of a sweep. The timing figures are
+the ones in that section. On the four routed seeds the image needs the
 sector ID stable from 12.8 to 27.8 ns after the rising edge of frame start at its pins, inside the
 assumed stable window of 10 ns before to 80 ns after it, with at least 21.8 ns to spare before and
 51.2 ns after (*Sweep Detector Specification*, sections 10.9.6 and 10.9.7). The first chip of each
@@ -672,6 +674,7 @@ Address   Name               Type Domain   Content
 0x000020  SWEEPS_ABORTED     RO   clk_sys  sweep starts that aborted a sweep
 0x000024  FRAMES_EXTRA       RO   clk_sys  frame starts outside a sweep, beyond the slot count, or
                                            synchronized in the same clk_sys cycle as a sweep start
+                                           without completing the sweep in progress
 0x000028  FRAMES_DROPPED     RO   clk_sys  frame starts with four windows already open
 0x00002C  RECORDS_LOST       RO   clk_sys  records replaced by lost records at the backstop timeout or
                                            while clk_a is down (clock A lost, restarting or held)
@@ -1194,12 +1197,13 @@ sweep start before the sweep is complete       The sweep is aborted, flagged and
                                                starts at slot 0.
 sweep start while the last windows drain       A new sweep starts, and the old one drains under its own
                                                tag and is ranked and pushed.
-sweep start and frame start synchronized in    The sweep start is taken. The frame start takes no slot
-one clk_sys cycle                              and is counted in FRAMES_EXTRA. A sweep start
-                                               synchronized one cycle before the frame start is taken
-                                               first, and the frame start takes slot 0. One
-                                               synchronized one cycle after the frame start that
-                                               completes a sweep begins the next sweep.
+sweep start and frame start synchronized in    A frame start that fills the last slot of the sweep in
+one clk_sys cycle                              progress completes it, and the sweep start begins the
+                                               next sweep one cycle later. Otherwise the sweep start
+                                               is taken, and the frame start takes no slot and is
+                                               counted in FRAMES_EXTRA. A sweep start synchronized one
+                                               cycle before a frame start is taken first, and the
+                                               frame start takes slot 0.
 repeated sector ID within a sweep              Each slot is kept and ranked on its own, and the sector
                                                can appear twice on the beam-select port.
 more frame starts than the slot count          The extra ones take no slot and are counted in

@@ -1155,15 +1155,18 @@ the control lines. Sweep start and frame start each pass two synchronizer flops 
 register, and each acts one ``clk_sys`` cycle after its synchronized edge is seen, 3 to 4 cycles
 (33.3 to 44.4 ns) after the edge reaches the first flop, or one cycle later when that flop resolves
 late. A sweep start seen one cycle before a frame start is taken first, and the frame start takes
-slot 0 of the new sweep. A sweep start seen one cycle after the frame start that completes a sweep
-begins the next sweep. On the routed seeds the sector ID must be stable from 12.8 to 27.8 ns after
+slot 0 of the new sweep. A sweep start seen in the same cycle as the frame start that completes the
+sweep in progress, or one cycle after it, begins the next sweep one cycle after that frame start,
+because the data formats (section 6) give no least time from a sweep's last frame start to the next
+sweep start. On the routed seeds the sector ID must be stable from 12.8 to 27.8 ns after
 the pin edge, inside its stable window (section 10.9.6). The sweep is complete at the frame start
 that fills the slot count, and its last windows drain under its sweep tag while the next sweep
 starts.
 
 The following cases are counted and otherwise have no effect: a frame start outside a sweep, a frame
 start beyond the slot count, and a frame start whose synchronized edge is seen in the same
-``clk_sys`` cycle as that of a sweep start (the sweep start is taken and the frame start is not). A
+``clk_sys`` cycle as that of a sweep start without completing the sweep in progress (the sweep start
+is taken and the frame start is not). A
 sweep start that arrives before the sweep is complete aborts it with a flag and a count. The aborted
 sweep's keys are cleared from the ranker before the next sweep's first insert, and its partly
 written buffer is never handed to the host. Sector IDs are stored as given, so a repeated sector ID
