@@ -247,7 +247,8 @@ T-U14 Sweep start against frame start          At 128 and 140 slots, the next sw
       (tests/unit/sys/tb_sweep_scheduler.sv)   clk_sys cycle after, in the same cycle as and one cycle
                                                before a frame start. That frame start is the one that
                                                fills the slot count (cases after-last, with-last and
-                                               before-last) or one 1 us after it (with-next and
+                                               before-last), the first of a two-slot sweep (with-first)
+                                               or one 1 us after the completion (with-next and
                                                before-next), and late-start-0 to late-start-10 place
                                                the sweep start 15 ns after the completing frame start
                                                at eleven phases across the clock period, with slot
@@ -257,19 +258,24 @@ T-U14 Sweep start against frame start          At 128 and 140 slots, the next sw
                                                SWEEPS_ABORTED and FRAMES_EXTRA, the pushes, tables and
                                                ranks of both sweeps against the model, and both
                                                hand-overs with their slot counts through the read port.
-                                               A sweep start seen after the completing frame start
-                                               leaves that sweep complete. One seen with it aborts the
-                                               sweep and the frame start counts as extra, and one seen
-                                               before it aborts the sweep and the frame start takes
-                                               slot 0 of the new one. One seen with a frame start 1 us
-                                               after the completion makes that frame start extra, and
-                                               the next two take slots 0 and 1 (Sweep Detector
-                                               Specification, section 5.3, Sweep Detector Interface,
-                                               section 5). after-last, with-last, with-next and the
-                                               seven late-start cases with edges one cycle apart fail
-                                               on a scheduler whose sweep start acts one cycle ahead of
-                                               its frame start, and before-last and before-next fail on
-                                               one whose sweep start acts one cycle behind it.
+                                               A sweep start seen after or with the completing frame
+                                               start leaves that sweep complete, and one seen with it
+                                               acts a cycle later. One seen before it aborts the sweep
+                                               and the frame start takes slot 0 of the new one. One
+                                               seen with any other frame start is taken alone, so that
+                                               frame start counts as extra and a sweep in progress is
+                                               aborted. One seen with a frame start 1 us after the
+                                               completion makes that frame start extra, and the next
+                                               two take slots 0 and 1 (Sweep Detector Specification,
+                                               section 5.3, Sweep Detector Interface, section 5).
+                                               after-last, with-last, with-next and the seven
+                                               late-start cases with edges one cycle apart fail on a
+                                               scheduler whose sweep start acts one cycle ahead of its
+                                               frame start. with-last fails on one that takes a sweep
+                                               start seen with the completing frame start alone,
+                                               with-first on one that holds a sweep start seen with any
+                                               frame start, and before-last and before-next on one
+                                               whose sweep start acts one cycle behind it.
 ===== ======================================== ======================================================== ==============
 
 3 Top-Level Scenarios
@@ -811,9 +817,28 @@ T-S51 sweep_start_with_frame_full    A sweep start and a frame start (sector 0x6
                                      FRAMES_EXTRA rises by one and SWEEPS_ABORTED does not
                                      change (Sweep Detector Specification, section 5.3). The
                                      checker gives no slot to a frame start within 1 ns of a
-                                     sweep start at the pins. A scheduler whose sweep start
-                                     acts one cycle ahead of its frame start puts sector 0x67
-                                     in entry 0 and fails the run.
+                                     sweep start at the pins unless it completes the active
+                                     sweep. A scheduler whose sweep start acts one cycle
+                                     ahead of its frame start puts sector 0x67 in entry 0 and
+                                     fails the run.
+T-S52 sweep_start_with_last_full     Three sweeps with slot counts 2, 2 and 1. The second     exists, full
+                                     sweep's start rises at the same instant as the frame     set
+                                     start that completes the first, and the third sweep's
+                                     start 5 ns after the one that completes the second, with
+                                     SLOT_COUNT 1 written during the second sweep. Both pairs
+                                     of edges are seen in the same clk_sys cycle at the
+                                     testbench's clk_sys phase, about 3 ns from either clock
+                                     edge. Every sweep completes with its records, table
+                                     entries, ranks and pushes equal to the model and within
+                                     1 us, is handed over in turn and read equal to the
+                                     model, HOST_SWEEP gives slot counts 2, 2 and 1, and
+                                     SWEEPS_ABORTED and FRAMES_EXTRA do not change (Sweep
+                                     Detector Data Formats and Arithmetic, sections 5 and 6).
+                                     The checker lets a frame start within 1 ns of a sweep
+                                     start fill the last slot of the active sweep ahead of
+                                     it. A scheduler that takes a sweep start seen with the
+                                     completing frame start alone aborts the first two sweeps
+                                     and fails the run.
 ===== ============================== ======================================================== =============
 
 4 Resets

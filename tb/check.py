@@ -713,12 +713,14 @@ class Checker:
     def build_sweeps(self):
         # Slot numbering of the specification, from the control lines as driven
         payload = self.expect["payload_ps"]
-        events = [(t, 1, line) for t, line in self.logs.edges("sweep_start")]
-        events += [(t, 2, line) for t, line in self.logs.edges("frame_start")]
+        sweep_starts = [t for t, _ in self.logs.edges("sweep_start")]
+        events = [(t, 2, line) for t, line in self.logs.edges("sweep_start")]
         events += [(t, 0, line) for t, line in self.logs.edges("rst_sys") if t > payload]
+        for t, line in self.logs.edges("frame_start"):
+            paired = [start for start in sweep_starts if abs(t - start) < 1000.0]
+            events.append((paired[0], 1, line) if paired else (t, 3, line))
         events.sort(key=lambda item: (item[0], item[1]))
         frames = [f for sweep in self.expect["sweeps"] for f in sweep["frames"]]
-        sweep_starts = [t for t, kind, _ in events if kind == 1]
         self.sweeps = []
         current = None
         epoch = 0
@@ -732,7 +734,7 @@ class Checker:
                         sweep["dropped"] = True
                 current = None
                 continue
-            if kind == 1:
+            if kind == 2:
                 if current is not None and not current["complete"]:
                     current["aborted"] = True
                 current = dict(start=t, slots=[], complete=False, aborted=False, dropped=False,
@@ -740,14 +742,22 @@ class Checker:
                                slot_count=self.host_checker.slot_count_at(t))
                 self.sweeps.append(current)
                 continue
-            # A frame start at the same instant as a sweep start is seen in the
-            # same clk_sys cycle. The sweep start is taken and the frame start
-            # takes no slot, before or after the sweep start in time order.
-            if any(abs(t - start) < 1000.0 for start in sweep_starts):
+            # A frame start within 1 ns of a sweep start is seen in the same
+            # clk_sys cycle and is placed just ahead of it. It takes a slot only
+            # when it completes the active sweep, and otherwise the sweep start
+            # is taken alone. Edges farther apart are taken in pin order, so a
+            # sweep start less than a clk_sys period ahead of a frame start,
+            # which the sweep lead rules out, is not modelled.
+            active = current is not None and not current["complete"] and not current["aborted"]
+            if kind == 1:
+                t = float(line[0])
+                if not active or len(current["slots"]) != current["slot_count"] - 1:
+                    self.note(f"frame start at {t / 1e6:.3f} us coincides with a sweep start and "
+                              f"takes no slot")
+                    continue
                 self.note(f"frame start at {t / 1e6:.3f} us coincides with a sweep start and "
-                          f"takes no slot")
-                continue
-            if current is None or current["complete"] or current["aborted"]:
+                          f"completes sweep {current['number']} ahead of it")
+            if not active:
                 continue
             frame = None
             for candidate in frames:

@@ -172,6 +172,24 @@ def test_check_exit_without_known_failure(monkeypatch, capsys):
     assert check_exit(monkeypatch, capsys, case, {"check_beams": 1})[0] == 1
 
 
+def test_check_exit_on_checker_crash(monkeypatch, capsys):
+    # Python's own exit code for an uncaught exception is 1, which run.py
+    # would book as XFAIL for a known failure
+    class Checker:
+        def __init__(self, folder):
+            self.expect = load("dr2_alternating")
+            self.notes, self.failures, self.failed_stages = [], [], {}
+
+        def run(self):
+            raise TypeError("unsupported operand type(s) for +: 'NoneType' and 'int'")
+
+    assert "expect_fail" in load("dr2_alternating")
+    monkeypatch.setattr(check, "Checker", Checker)
+    monkeypatch.setattr(sys, "argv", ["check.py", "folder"])
+    assert check.main() == 2
+    assert "FAIL checker crashed: TypeError" in capsys.readouterr().out
+
+
 # ============================================================================
 # Booking in tb/run.py
 # ============================================================================

@@ -218,6 +218,13 @@ def test_seed_comparison(probe_run, tmp_path):
     assert "Fmax below target for clk_a" in failing_row(tmp_path, committed, slow)
 
 
+def test_committed_seed_alone_fails(probe_run, tmp_path):
+    committed = seed(probe_run, tmp_path / "seed1")
+    code, text = compare(tmp_path, committed)
+    assert code == 1 and "no other seed given" in text, text
+    assert seed_row(text, committed).endswith("PASS")
+
+
 def test_seed_without_done_file_fails(probe_run, tmp_path):
     committed = seed(probe_run, tmp_path / "seed1")
     unchecked = seed(probe_run, tmp_path / "seed2", done=False)

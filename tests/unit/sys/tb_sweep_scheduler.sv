@@ -672,13 +672,15 @@ module tb_sweep_scheduler
   endtask
 
   // A sweep of count_first slots, then the next sweep's start paired with
-  // its last frame start (on_last) or with a frame start 1 us after it. The
-  // outcome follows from the cycles between the synchronized edges: a sweep
-  // start seen later lets the frame start act first, one seen in the same
-  // cycle is taken alone and the frame start is extra, and one seen earlier
-  // gives the frame start slot 0 of the new sweep. The host holds no buffer
-  // at the start, so the first complete sweep is handed over at once.
-  task automatic pair_case(string name, int count_first, int count_next, bit on_last,
+  // the frame start that would fill slot pair_slot of it (count_first for a
+  // frame start 1 us after the sweep is complete). The outcome follows from
+  // the cycles between the synchronized edges. A sweep start seen later lets
+  // the frame start act first, and one seen earlier gives the frame start
+  // slot 0 of the new sweep. One seen in the same cycle waits a cycle when
+  // the frame start completes the sweep, and otherwise is taken alone with
+  // the frame start counted as extra. The host holds no buffer at the
+  // start, so the first complete sweep is handed over at once.
+  task automatic pair_case(string name, int count_first, int count_next, int pair_slot,
                            int lag, int phase);
     int     tag_first, tag_next;
     int     buffer_first, buffer_next;
@@ -687,11 +689,12 @@ module tb_sweep_scheduler
     int     apart, seen;
     int     paired_tag, paired_slot, paired_sector, next_first;
     int     errors_start = errors;
-    bit     completes;
+    bit     on_last, completes;
     longint paired_time;
 
-    apart = cycles_apart(phase, lag);
-    completes = !(on_last && apart <= 0);
+    apart     = cycles_apart(phase, lag);
+    on_last   = pair_slot == count_first - 1;
+    completes = pair_slot == count_first || on_last && apart >= 0;
 
     // Messages still expected were reported by the previous case
     expect_msg_slot.delete();
@@ -709,7 +712,7 @@ module tb_sweep_scheduler
 
     // next slot count written while the first sweep runs
     slot_count = 8'(count_next);
-    run_frames(tag_first, 0, on_last ? count_first - 2 : count_first - 1);
+    run_frames(tag_first, 0, pair_slot - 1);
 
     // paired edges
     tag_next = upcoming_tag();
@@ -720,8 +723,8 @@ module tb_sweep_scheduler
     if (apart < 0) begin
       paired_tag  = tag_next;
       paired_slot = 0;
-    end else if (apart > 0 && on_last)
-      paired_slot = count_first - 1;
+    end else if (pair_slot < count_first && (apart > 0 || on_last))
+      paired_slot = pair_slot;
     if (paired_slot >= 0) begin
       paired_sector = spec_sector[paired_tag][paired_slot];
       expect_msg_slot.push_back(paired_slot);
@@ -1303,11 +1306,12 @@ module tb_sweep_scheduler
     // ------------------------------------------------------------------------
     // Pin edges half a period after a clock edge are taken by the next one,
     // so edges one period apart are seen exactly one cycle apart.
-    pair_case("after-last",  3, 2, 1'b1,  CYCLE, CYCLE / 2);
-    pair_case("with-last",   2, 2, 1'b1,  0,     CYCLE / 2);
-    pair_case("before-last", 2, 2, 1'b1, -CYCLE, CYCLE / 2);
-    pair_case("with-next",   2, 2, 1'b0,  0,     CYCLE / 2);
-    pair_case("before-next", 2, 2, 1'b0, -CYCLE, CYCLE / 2);
+    pair_case("after-last",  3, 2, 2,  CYCLE, CYCLE / 2);
+    pair_case("with-last",   2, 2, 1,  0,     CYCLE / 2);
+    pair_case("before-last", 2, 2, 1, -CYCLE, CYCLE / 2);
+    pair_case("with-first",  2, 2, 0,  0,     CYCLE / 2);
+    pair_case("with-next",   2, 2, 2,  0,     CYCLE / 2);
+    pair_case("before-next", 2, 2, 2, -CYCLE, CYCLE / 2);
 
     // ------------------------------------------------------------------------
     // 17 Next sweep start 15 ns after the completing frame start
@@ -1316,7 +1320,7 @@ module tb_sweep_scheduler
     // clock period. The synchronized edges are one cycle apart up to a phase
     // of 7.2 ns and two cycles apart above it.
     for (int step = 0; step < 11; step++)
-      pair_case($sformatf("late-start-%0d", step), 2, 1, 1'b1, 15000, 500 + 1000 * step);
+      pair_case($sformatf("late-start-%0d", step), 2, 1, 1, 15000, 500 + 1000 * step);
 
     // ------------------------------------------------------------------------
     // Read port and summary

@@ -324,9 +324,9 @@ Weaknesses and unchecked points:
     model, not the technical note. A model whose return is one step slot short is caught by the
     cycle count, not by the resume check.
 23. The pairing of a sweep start with a frame start a clk_sys cycle apart (DR-60) is checked cycle
-    by cycle in the scheduler's unit testbench (T-U14). At the top level the checker gives no slot
-    to a frame start within 1 ns of a sweep start and otherwise takes the pin order, so it does not
-    model edges a few ns apart. sweep_start_after_last_full has its edges one cycle apart only at
+    by cycle in the scheduler's unit testbench (T-U14). At the top level the checker gives a frame
+    start within 1 ns of a sweep start a slot only when it completes the active sweep, and otherwise
+    takes the pin order, so it does not model a sweep start a few ns ahead of a frame start. sweep_start_after_last_full has its edges one cycle apart only at
     the testbench's clk_sys phase, and a change of the clock models could make it pass on the RTL
     before the fix (runs/tb-2026-12-24-sweep-start-pairing).
 24. An on-time frame reads offsets of -1 to +2 on stream A and -6 to +1 on stream B after a
