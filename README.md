@@ -54,7 +54,7 @@ Other targets:
 | `make ooc UNIT=name FREQ=mhz` | out-of-context place and route of one unit |
 | `make model` | Murphi protocol models, outside CI (needs Debian's `rumur` package) |
 | `make tb-place-release` | rewrites tests/cases/release_frame_start.json from a run with its release frames at their nominal positions and runs it, after a change that moves the clk_a release request |
-| `make full` | full-size runs for a release: place and route on seeds 1 to 4 (the committed seed and at least one other must meet every clock), the bitstream, full-length scenarios (run in the background from the start, because calibration_time_full alone takes about 105 minutes), every CFO accuracy set of the model (`make model-cfo-full`), coverage, gate-level smoke test, four-state runs with both forwarded clocks and with either one absent, and the Murphi protocol models (`make model`, needs Debian's `rumur` package) |
+| `make full` | full-size runs for a release: place and route on seeds 1 to 4 (the committed seed and at least one other must pass every check of `make pnr`, hold included, and a seed that did not route or finish fails), the bitstream, full-length scenarios (run in the background from the start, because calibration_time_full alone takes about 105 minutes), every CFO accuracy set of the model (`make model-cfo-full`), coverage, gate-level smoke test, four-state runs with both forwarded clocks and with either one absent, and the Murphi protocol models (`make model`, needs Debian's `rumur` package) |
 
 `build/` holds every generated file and is not committed. Stages are redone when the content of
 their inputs changes.
@@ -325,10 +325,15 @@ Weaknesses and unchecked points:
     cycle count, not by the resume check.
 23. The pairing of a sweep start with a frame start a clk_sys cycle apart (DR-60) is checked cycle
     by cycle in the scheduler's unit testbench (T-U14). At the top level the checker gives a frame
-    start within 1 ns of a sweep start a slot only when it completes the active sweep, and otherwise
-    takes the pin order, so it does not model a sweep start a few ns ahead of a frame start. sweep_start_after_last_full has its edges one cycle apart only at
-    the testbench's clk_sys phase, and a change of the clock models could make it pass on the RTL
-    before the fix (runs/tb-2026-12-24-sweep-start-pairing).
+    start within 1 ns of a sweep start a slot only when it completes the active sweep, without
+    regard to a full window queue, and otherwise takes the pin order. It does not model a sweep
+    start less than a clk_sys period ahead of a frame start, which the sweep lead rules out, nor a
+    frame start that does not complete its sweep 1 to 11 ns ahead of a sweep start, which the RTL
+    can see in the same cycle and count in FRAMES_EXTRA while the checker gives it a slot of the
+    aborted sweep. sweep_start_after_last_full and the 5 ns pair of sweep_start_with_last_full have
+    their edges in the intended cycles only at the testbench's clk_sys phase, and a change of the
+    clock models could make them pass on the RTL before the fix
+    (runs/tb-2026-12-24-sweep-start-pairing).
 24. An on-time frame reads offsets of -1 to +2 on stream A and -6 to +1 on stream B after a
     centring, and stream B's offsets then follow the wander of clock B, -30 to +13 before the
     crossing slips (specification, sections 4.5 and 10.2). T_NOM_B holds one latency of the B
