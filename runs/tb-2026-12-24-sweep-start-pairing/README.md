@@ -11,12 +11,21 @@ and left the sweep one frame short. A sweep start and a frame start at the same 
 opposite fault: the frame start took slot 0 of the new sweep.
 
 The sweep-start edge is now registered like the frame-start edge (commit edbe738), so both events
-act one `clk_sys` cycle after their synchronized edges are seen, and the pairing follows *Sweep
-Detector Interface*, section 5. The top-level checker now gives no slot to a frame start at the
-instant of a sweep start, and dr9_sweep_start, which had its second sweep start at that instant,
-starts it 100 ns after the first sweep's last frame start and 900 ns ahead of its own first frame.
+act one `clk_sys` cycle after their synchronized edges are seen. A probe of that RTL still lost a
+complete sweep when the next sweep start came 2 or 5 ns after its last frame start, because both
+edges were then synchronized in one cycle and the rule of that time gave the cycle to the sweep
+start. The data formats give no least time from a sweep's last frame start to the next sweep
+start, so a sweep start seen with the frame start that completes the sweep in progress now waits
+one cycle (commit 9ea548d), and only other frame starts seen with a sweep start take no slot. At
+the pins the checker gives a frame start at the instant of a sweep start a slot only when it
+completes the active sweep. dr9_sweep_start, which had its second sweep start at the instant of
+that sweep's first frame, starts it 100 ns after the first sweep's last frame start and 900 ns
+ahead of its own first frame.
 
 ## 2 Tests
+
+The unit cases and scenarios below were run on both steps of the fix. The figures of the second
+step are given after the table.
 
 The scheduler's unit testbench has two new cases. Case 16 places the sweep start one cycle after
 (after-last), in the same cycle as (with-last) or one cycle before (before-last) the completing frame
@@ -36,6 +45,24 @@ The results before and after the fix are given in the following table.
 | sweep_start_after_last_full | fail | pass (71.3 s of simulation) |
 | sweep_start_with_frame_full | fail | pass (70.9 s of simulation) |
 | dr9_sweep_start (second sweep 100 ns after the last frame start) | not run | pass, 879.1 to 879.2 ns from the last chip to the last strobe over 3 sweeps |
+
+On the RTL of commit 9ea548d, case 16 with-last expects the completing frame start to fill its
+slot with the sweep start in the same cycle, and the new sub-case with-first expects a frame start
+in slot 0 of a two-slot sweep, seen with a sweep start, to take no slot, count in FRAMES_EXTRA and
+abort the sweep. The scheduler testbench passes at 128 and 140 slots with 55 sweeps equal to the
+model, and with-last fails on the first step of the fix with 23 errors at each slot count. The
+full-set scenario sweep_start_with_last_full starts the next sweep 0 ns and 5 ns after a completing
+frame start, each pair seen in one `clk_sys` cycle, and passes (last chip to last strobe 715.0 to
+737.2 ns), while the first step of the fix fails it with 14 failures.
+
+```
+ERROR with-last: aborted sweeps is 1, expected 0
+ERROR with-last-2: 0 beam entries, expected 2
+FAIL no record for stream A slot 1 of sweep 0 (frame start 606.100 us)
+FAIL sweep 0: no beam-select burst within 3 us of its last frame start
+```
+
+The failing lines on the RTL before the first step are the following.
 
 ```
 ERROR after-last: aborted sweeps is 1, expected 0
