@@ -38,7 +38,7 @@ sweep_start_with_frame_full (full set) do the same at the pins.
 
 The results before and after the fix are given in the following table.
 
-| Test | RTL before the fix (83cb1a2) | RTL after the fix |
+| Test | RTL before the fix (83cb1a2) | First step of the fix (edbe738) |
 |---|---|---|
 | tb_sweep_scheduler, 128 slots | 221 errors | pass, 53 sweeps equal to the model |
 | tb_sweep_scheduler, 140 slots | 211 errors | pass, 53 sweeps equal to the model |
