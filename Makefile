@@ -23,7 +23,7 @@ BUILD  := build
 TOP    := sweep_detector_top
 DEVICE := --85k --package CABGA554 --speed 8
 LPF    := constraints/sweep_detector.lpf
-SEED   ?= 1
+SEED   ?= 2
 
 # ============================================================================
 # Sources

@@ -223,7 +223,7 @@ that belongs to no row is an error, and so is a built row without a path, except
 whose bound is that no path crosses the array. The two ports of each of those EBRs never meet on one
 address, because the host reads only the host buffer and no write reaches it (section 6.4).
 
-The result of the check on the routed design of seed 1, the committed seed, of the whole image is
+The result of the check on the routed design of seed 1 of the whole image is
 given in the following table (record pnr-2026-12-21-chain-floorplan, final run). Every row passed on
 seeds 1 to 4. On the four seeds of record pnr-2026-12-21-reset-requests, the landing RTL with the
 reset requests of section 3.1, the worst C7 path measured 1.50 to 2.24 ns into ``clk_a`` and 1.06 to

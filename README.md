@@ -49,7 +49,7 @@ Other targets:
 
 | Target | What it runs |
 |---|---|
-| `make pnr SEED=n` | full place and route of the whole design on one seed (committed seed 1), no allow-fail options |
+| `make pnr SEED=n` | full place and route of the whole design on one seed (committed seed 2), no allow-fail options |
 | `make bit` | ecppack of the routed design of the committed seed |
 | `make ooc UNIT=name FREQ=mhz` | out-of-context place and route of one unit |
 | `make model` | Murphi protocol models, outside CI (needs Debian's `rumur` package) |
