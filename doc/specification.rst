@@ -2921,6 +2921,27 @@ out of context, and the image gives ``clk_a`` 122.0, 137.3, 127.0 and 120.8 MHz 
 (1.7, 14.4, 5.8 and 0.6%) and ``clk_sys`` 98.3 to 117.9 MHz, with every check passing (record
 model-dcround-2026-12-23). Seeds 1 and 4 now stay short of the 5%, and the bottom seed moved again.
 
+Release 1.4 registers the sweep-start edge and holds a sweep start behind the frame start that
+completes a sweep (section 5.3). Its release run gave the results of the following table (record
+release-1.4-2026-12-24), in MHz.
+
+====== ======= ======= ======= ======= ======== ==========================================
+Seed   clk_a   clk_b   clk_sys clk_bus qspi_sck Stage
+====== ======= ======= ======= ======= ======== ==========================================
+1      107.3   186.5   101.2   62.0    157.4    stopped by the time-out, placer's estimate
+2      138.5   146.7   105.1   74.3    156.8    passes (committed seed)
+3      122.3   146.0   90.8    73.4    150.8    passes
+4      127.6   144.8   98.3    73.5    151.1    passes
+====== ======= ======= ======= ======= ======== ==========================================
+
+Seeds 2, 3 and 4 pass every check of ``make pnr``, hold included. Seed 1's placement left
+``clk_a`` at an estimated 107.3 MHz, and router2's timing-driven rip-up did not converge on it
+within the 45-minute time-out, so the committed seed is seed 2. ``clk_a`` has 15.4, 1.9 and 6.3%
+margin and ``clk_sys`` 16.8, 0.9 and 9.2% on seeds 2 to 4. The worst ``clk_sys`` path of seed 3
+runs from the scheduler's window count to a window's age (11.02 ns, 7 logic levels), and that of
+seed 4 from the window count to the metric table's waiting flag (10.17 ns), both through the
+window-open decision, which now also decides whether a sweep start waits.
+
 Synthesis merges registers of equal function, and keep on their processes does not stop it in
 every case. Equal bits of one register in a kept process can be reduced to one flop, and a copy
 without keep can be merged into a kept one. ``make synth`` therefore counts the distinct flops behind every group of
@@ -3242,11 +3263,10 @@ The following points are not met or not yet shown. Each is also in the design re
   13.1 ns. The full-set scenarios stop_a_steps_full, stop_a_fine_full and early_steps_full step the
   point across the frame and measure at most 934.7 ns and 957.0 ns (record tb-margins-2026-12-21),
   so the derived figures stay the bound.
-- Every clock meets its target on seeds 1 to 4, but ``clk_a`` has 1.7, 14.4, 5.8 and 0.6% margin
-  with the DC removal of section 4.4 (record model-dcround-2026-12-23), and 5.5, 5.3, 1.2 and 8.0%
-  in release 1.2, so one or two seeds miss the 5% aimed at. The worst paths are routes with no
-  logic or one level (section 10.10), and the seeds of one netlist spread by up to 14% (record
-  release-1.2-2026-12-22).
+- Every clock meets its target on the committed seed 2 and on seeds 3 and 4 of release 1.4, and
+  seed 1 did not route within the 45-minute time-out (section 10.10, record release-1.4-2026-12-24).
+  Seed 3 keeps 1.9% in ``clk_a`` and 0.9% in ``clk_sys``, short of the 5% aimed at. The seeds of
+  one netlist spread by up to 14%, and the seed at the bottom changes with every netlist.
 - The per-frame SNR misses the 1 dB target for strong sectors next to weak ones (DR-2), with the
   RTL and the model equal bit for bit. Three methods were measured (section 4.1), and above 25 dB
   most of the residual is the floor of the 8-bit input (section 4.2).
