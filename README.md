@@ -68,32 +68,34 @@ The board and system documents of the release are the following. Each is complet
 | Pin and bank plan | Interface, section 1 (every port with its pin, bank, I/O standard and termination) and Specification, section 10.7 (pins per bank); `constraints/sweep_detector.lpf`, checked against the Trellis database by `scripts/pinout.py` |
 | Clock plan | Specification, section 2.1 (PLL settings with the VCO, both captures' edge clocks and dividers) and section 2.2 (every crossing) |
 | Reset plan | Specification, section 3.1 (every reset source and the power-on release order) and sections 3.2 to 3.4 (a reset of one domain, refused transfers, crossing pair resets) |
-| Floorplan | Specification, sections 7.5 and 10.10, applied by `scripts/floorplan.py` and checked by `scripts/check_floorplan.py`; placement of the release run in `runs/release-1.3-2026-12-23/placed-seed1.png` |
+| Floorplan | Specification, sections 7.5 and 10.10, applied by `scripts/floorplan.py` and checked by `scripts/check_floorplan.py`; placement of the release run in `runs/release-1.4-2026-12-24/placed-seed2.png` |
 | External timing | Specification, section 10.9, and Interface, sections 2 to 4 |
 
 ## Status
 
-Release 1.3 is commit 374964d: the 140-slot image with the DC removal of rounded fractions, the
-clock monitor on the forwarded clock ahead of ECLKSYNCB, the return to the last passing calibration
-and the device figures of the timing database, which reads ID 0x53570103. `make full` passed on a
-clean checkout of it with an empty build folder and an empty HOME (runs/release-1.3-2026-12-23), and
-the figures below come from that run unless a row names another record. Release 1.2 (ID 0x53570102)
-is commit ee43084, release 1.1 (ID 0x53570101) is commit df5a53d and release 1.0 (ID 0x53570100, 128
-slots) is commit 2672630, each with its record in runs/. The whole image is built: both receive
-streams, the snippet stores, the ECC of the metric table, the quad-SPI host port with its register
-bus and the calibration result block, and the clock-loss monitors with the frequency check. The CI
-test command passed on a clean clone of commit 374964d with an empty HOME in 25.7 minutes, run alone
-on the machine (47 scenarios, dr2_alternating the listed expected failure).
+Release 1.4 is commit 5b5d562, which reads ID 0x53570104: the 140-slot image of release 1.3 with a
+sweep start that follows its sweep's last frame start by any time taken as the specification says
+(DR-60), the seed comparison that passes only a seed that passed every check (DR-61), known
+failures limited to their named checks (DR-62) and the offsets of stream B stated (DR-63). `make
+full` passed on a clean checkout of it with an empty build folder and an empty HOME
+(runs/release-1.4-2026-12-24), and the figures below come from that run unless a row names another
+record. The commits after it change only the README, the release record and CI_AFTER. Release 1.3
+(ID 0x53570103) is commit 374964d, release 1.2 (ID 0x53570102) is commit ee43084, release 1.1 (ID
+0x53570101) is commit df5a53d and release 1.0 (ID 0x53570100, 128 slots) is commit 2672630, each
+with its record in runs/. The whole image is built: both receive streams, the snippet stores, the
+ECC of the metric table, the quad-SPI host port with its register bus and the calibration result
+block, and the clock-loss monitors with the frequency check. CI_SENTENCE
 
 | Target | State | Figure and source |
 |---|---|---|
 | Frame found at -3 dB per-sample SNR and up | met on the model | Pd 1.000 from -3 dB at level 32, 8,184 of 8,192 frames on their last chip at -3 dB over levels 8 to 90; every seed of the long one-record-per-frame test passes (runs/model-dcround-2026-12-23, commit 4bf1902) |
 | False alarms on noise only | measured | 0 to 5e-4 per 480-sample window, 8 noise detections in 30,000 windows of the threshold test (runs/model-dcround-2026-12-23) |
 | One record per frame, peak on the last chip, levels 8 to 90 | met | model: runs/model-dcround-2026-12-23; RTL: scenarios dr1_levels, dr1_full |
-| RTL bit for bit against the model | met | every detection, record, table entry and beam-select burst of the 47 CI scenarios (`make tb`) and the 18 full-length ones that pass, every table and snippet byte read over QSPI in the host scenarios, across the 2^32 index wrap (index_wrap), with the receive path of the DC removal of rounded fractions (rx_frontend equal to the model in `make unit-frontend`) |
-| Last chip to eighth beam-select strobe within 1 us | met in every scenario run | at most 948.6 ns in the CI scenarios (early_missed), 957.0 ns for an early frame missed on the other stream (early_steps_full) and 901.4 ns for a clock A stop (stop_a_fine_full), against derived worst cases of 986.9 and 984.2 ns (specification, section 10.1); 866.7 to 887.8 ns in the 140-slot full-length scenarios; a one-slot sweep whose frame starts 1 us after a 140-slot sweep's last pushes its single strobe 779.1 ns after its last chip, 779.2 ns with the host holding a buffer (one_slot_after_140_full, one_slot_after_140_held_full); at most 884.7 ns with frame starts from 80 ns before to 150 ns after a clk_a release (release_frame_start, 1124.1 ns before DR-43) |
+| RTL bit for bit against the model | met | every detection, record, table entry and beam-select burst of the 47 CI scenarios (`make tb`) and the 24 full-length ones that pass, every table and snippet byte read over QSPI in the host scenarios, across the 2^32 index wrap (index_wrap), with the receive path of the DC removal of rounded fractions (rx_frontend equal to the model in `make unit-frontend`) |
+| Last chip to eighth beam-select strobe within 1 us | met in every scenario run | at most 948.6 ns in the CI scenarios (early_missed), 957.0 ns for an early frame missed on the other stream (early_steps_full) and 901.4 ns for a clock A stop (stop_a_fine_full), against derived worst cases of 986.9 and 984.2 ns (specification, section 10.1); 866.7 to 887.8 ns in the 140-slot full-length scenarios; a one-slot sweep whose frame starts 1 us after a 140-slot sweep's last pushes its single strobe 779.1 ns after its last chip, 779.2 ns with the host holding a buffer (one_slot_after_140_full, one_slot_after_140_held_full); at most 884.7 ns with frame starts from 80 ns before to 150 ns after a clk_a release (release_frame_start, 1124.1 ns before DR-43); 712.4 to 737.2 ns with the next sweep start 0 to 15 ns after a sweep's last frame start (sweep_start_after_last_full, sweep_start_with_last_full) |
 | Metrics in the table before the next frame is detected | met | at least 651.4 ns ahead in the CI scenarios (dr4_late_b) and 670.1 ns in the full-length ones (host_handover_full) |
-| SNR accuracy | not met per frame (DR-2) after three methods | median within 0.25 dB from -3 to 20 dB at level 32; per frame at constant noise 94.3 to 99.4 % within 1 dB from 5 to 20 dB at levels 16 to 90; on the RTL 2 of 32 records of dr2_alternating and 53 of 256 of dr2_full outside 1 dB, against 3 and 57 before the DC removal of rounded fractions (runs/model-dcround-2026-12-23; known issue 1) |
+| SNR accuracy | not met per frame (DR-2) after three methods | median within 0.25 dB from -3 to 20 dB at level 32; per frame at constant noise 94.3 to 99.4 % within 1 dB from 5 to 20 dB at levels 16 to 90; on the RTL 3 of 32 records of dr2_alternating and 52 of 256 of dr2_full outside 1 dB in the release run (2 and 53 in release 1.3, on another machine), against 3 and 57 before the DC removal of rounded fractions (runs/model-dcround-2026-12-23, runs/tb-2026-12-24-known-failures; known issue 1) |
+| Timing offset of each frame | met, device offsets not measured | an on-time frame reads -1 to +2 on stream A and -6 to +1 on stream B after a centring, each of 32 frames in on_time_b_long_full and on_time_b_short_full equal to the derivation of the specification, section 10.2, and checked by offset_range; stream B's offsets follow the wander of clock B until its crossing slips (wander_b_full, section 4.5; known issue 24) |
 | A detection without gap noise never ranks above a measured SNR | met | SNR code 0 for a detection whose noise window holds cycles without data or samples from before the clk_a reset (specification, section 4.3): stop_b_last (the first stream B frame after clock B returned), receive core unit test; a stream A frame that would peak in the first 264 samples after a clk_a reset starts before the scheduler takes clk_a as up and closes lost (stop_a_first_frame, DR-43); stream B frames after a clock A return whose windows hold 9 and 6 refill cycles read 0, and one with a whole window a measured SNR (stop_a_next_frame_b, DR-58, runs/tb-2026-12-23-stop-a-next-frame-b) |
 | CFO accuracy inside +-20 MHz at every level where frames are found | met from level 8 on the model, RTL bit for bit | every bound of the specification, section 4.4, at levels 8 to 90 in the 392 sets of 272 frames at seven offsets and every SNR (worst rms at 20 to 35 dB 53.9 codes) and in 3,240 sets on a 0.5 MHz grid from 5 to 35 dB (closest 66.1 codes against 80 at level 8, 0 MHz and 35 dB), against 4 and 101 sets outside before (runs/model-dcround-2026-12-23); all 392 sets passed in `make model-cfo-full` in the release run; test_cfo_code_sign_and_scale a listed expected failure (known issue 3) |
 | Ranking independent of sampling phase | met | 20 dB sector above 5 dB sector at every 1/8-sample delay (model run b, scenario frac_phase) |
@@ -103,17 +105,17 @@ on the machine (47 scenarios, dr2_alternating the listed expected failure).
 | Host port cases of the interface document | met | unmapped reads, a burst past snippet B, through the calibration block and across 0xFFFFFC, reads that start on a table entry's high word and an accepted calibration request (host_map_edges); a calibration request during a calibration (host_calibrate_restart); ECC_INJECT arm, disarm and replace (host_ecc, ECC unit test) |
 | Calibration results per lane readable by the host | met, cases listed untested | every word read during and after passing and failing calibrations equal to what the testbench predicts (cal_results_pass, cal_results_lane_fail); tied widest runs, two eyes in one sweep with skews at -6.98 and +5.99 bits, a request lost to a clock stop and found by the host's STATUS check, reads across a clock stop and a clk_bus reset, and every word of the drawn lanes of host_calibrate_restart and host_map_edges (cal_results_eyes, cal_results_stops; runs/tb-calibration-cases-2026-12-23); one calibration at `CAL_DWELL` 1024 took 2,280,469 clk_a cycles on stream A (19.003 ms) and 2,259,652 on stream B (18.830 ms), each equal to the count for its lane settings and inside the bound of 2,394,103 (19.95 ms), with 64 of 64 words and 32 of 32 DELAYF settings as predicted (calibration_time_full); the words after a return to the last pass (T-S47); known issue 21 for the cases left |
 | Out-of-context Fmax, a third over the clock | met | frame detector with the Mu path 168.8 to 183.4 MHz at 160 and correlator with the residual pair 194.6 to 200.2 (runs/model-cfo-levels-2026-12-22), capture with lane results 218.5 (specification, section 10.8), window unit 197.0, snippet store 192.6, B crossing 201.5 and 232.9 (runs/pnr-2026-12-22-clk-a-third), ranker with two shadows 158.6 at 120 (runs/release-1.1-2026-12-22), channel filter with the DC mean in quarter LSB 232.2 (runs/model-dcround-2026-12-23), capture with the return to the last pass 220.6 (runs/synth-2026-12-23-calibration-fallback), clock monitor 722.5 on the forwarded clock at 320 (runs/startup-2026-12-23-stop-at-restart); other units in the specification, section 10.8 |
-| Full place and route, every clock met | met on three of four seeds | clk_a 127.78, 129.20 and 132.82 MHz on seeds 1, 2 and 4, clk_b 130.7 to 145.9, clk_sys 108.0 to 110.1, clk_bus 70.7 to 71.4, qspi_sck 153.8 to 164.8, the forwarded clocks of the monitors 506.6 to 754.2 against 240, no hold violation reported; every check of `make pnr` passes on those three; seed 3 was stopped by the 45-minute time-out while routing, and the seed comparison reports it as a failed seed; bitstream of seed 1 packed (1,473,052 bytes, not kept) |
-| clk_a and clk_sys margin of 5% on every seed | met on seeds 1, 2 and 4, not shown on seed 3, which did not route | clk_a 6.5, 7.7 and 10.7 %, clk_sys 22.3, 20.4 and 20.0 % on seeds 1, 2 and 4; seed 3 stopped by the time-out with the placer's estimate of clk_a at 117.7 MHz (known issue 2) |
-| External interface timing budgets | met, device figures from the timing database where it has them | every budget of the specification, section 10.9, has a value and a source for each term, and scripts/io_budget.py fails on a negative margin, a missing, sourceless or unparsed figure, a source of another kind than data sheet, technical note, timing database, assumed, design, budget or measured, or a timing database figure that differs from the database of the flow; LVCMOS18 buffers and OREG and TSREG clock-to-out from the Project Trellis timing database for speed grade 8, the IDDRX2F window from the technical note, the rest assumed (known issue 8; runs/io-budget-2026-12-23-timing-database); on seeds 1, 2 and 4 QSPI IO setup 1.240 to 2.157 ns, hold 3.528 to 3.582, read data 5.590 ns of 16 and 3.853 ns over the 2 ns minimum, beam-select setup and hold 4.111 and register to pin 1.148 of 5 ns, sector ID 22.57 before and 50.14 after frame start at least, stream acceptance of 25 taps with 0.010 ns over its drift allowance |
-| Every crossing bounded in the routed design | met on the routed seeds | C1 to C18 within their bounds on seeds 1, 2 and 4, C9 (the monitors' synchronizers) at 1.13 ns at most against 4.167 ns and C18 (calibration copies) at 1.99 ns at most against 8.333 ns |
-| Snippet stores, receive chains and quad-SPI pin paths where the floorplan puts them | met on the routed seeds | all 58 EBRs of each store on their side (A in columns 4 to 35, B in 89 to 120), chain multipliers bound, A in columns 4 to 54 and B in 69 to 119; the 39 cells on the quad-SPI pin paths inside the region on seeds 1, 2 and 4, against an allowance of 2 tiles (scripts/check_floorplan.py, specification, section 10.10.1) |
-| Multipliers, block RAM, logic | measured | seed 1: MULT18X18D 132 of 156 (85%), DP16KD 160 of 208 (77%), 47,705 LUT4 packed (57%), FF 43,724 (52%) |
+| Full place and route, every clock met | met on the committed seed 2 and on seeds 3 and 4 | clk_a 138.47, 122.31 and 127.57 MHz on seeds 2, 3 and 4, clk_b 144.8 to 146.7, clk_sys 90.8 to 105.1, clk_bus 73.4 to 74.3, qspi_sck 150.8 to 156.8, the forwarded clocks of the monitors 629.7 to 754.2 against 240, no hold violation reported; every check of `make pnr` passes on those three; seed 1 was stopped by the 45-minute time-out while routing, so the committed seed is 2, and the seed comparison reports seed 1 as a failed seed; bitstream of seed 2 packed (1,479,640 bytes, not kept) |
+| clk_a and clk_sys margin of 5% on every seed | met on seeds 2 and 4, not on seed 3, not shown on seed 1, which did not route | clk_a 15.4, 1.9 and 6.3 %, clk_sys 16.8, 0.9 and 9.2 % on seeds 2, 3 and 4; seed 1 stopped by the time-out with the placer's estimate of clk_a at 107.3 MHz (known issue 2) |
+| External interface timing budgets | met, device figures from the timing database where it has them | every budget of the specification, section 10.9, has a value and a source for each term, and scripts/io_budget.py fails on a negative margin, a missing, sourceless or unparsed figure, a source of another kind than data sheet, technical note, timing database, assumed, design, budget or measured, or a timing database figure that differs from the database of the flow; LVCMOS18 buffers and OREG and TSREG clock-to-out from the Project Trellis timing database for speed grade 8, the IDDRX2F window from the technical note, the rest assumed (known issue 8; runs/io-budget-2026-12-23-timing-database); on seeds 2, 3 and 4 QSPI IO setup 2.065 to 3.077 ns, hold 3.506 to 3.585, read data 5.590 ns of 16 and 3.853 ns over the 2 ns minimum, beam-select setup and hold 4.111 and register to pin 1.148 of 5 ns, sector ID 21.97 before and 50.81 after frame start at least, sweep start lead 89.59 ns of 100, stream acceptance of 25 taps with 0.010 ns over its drift allowance |
+| Every crossing bounded in the routed design | met on the routed seeds | C1 to C18 within their bounds on seeds 2, 3 and 4, C9 (the monitors' synchronizers) at 1.36 ns at most against 4.167 ns and C18 (calibration copies) at 1.64 ns at most against 8.333 ns |
+| Snippet stores, receive chains and quad-SPI pin paths where the floorplan puts them | met on the routed seeds | all 58 EBRs of each store on their side (A in columns 4 to 35, B in 89 to 120), chain multipliers bound, A in columns 4 to 54 and B in 69 to 119; the 38 cells on the quad-SPI pin paths inside the region on seeds 2, 3 and 4, against an allowance of 2 tiles (scripts/check_floorplan.py, specification, section 10.10.1) |
+| Multipliers, block RAM, logic | measured | seed 2: MULT18X18D 132 of 156 (85%), DP16KD 160 of 208 (77%), 47,706 LUT4 packed (57%), FF 43,726 (52%) |
 | Every port on its pin and I/O standard | met | constraints/sweep_detector.lpf, checked against the Trellis database by scripts/pinout.py |
 | Protocols model-checked | met for the built rules | `make model` in the release run: ownership, window/record pipeline, the ranker's two shadows and the release guard, no violation in the 7 runs of the built rules, and each of the 6 runs with an earlier or planted rule (MC-11 among them) reports its violation; MC-11, a slot write after the publish, found by the shadow model and fixed (runs/model-protocol-2026-12-22) (known issue 5) |
 | Planted faults caught by CI | met | 26 of 26 active faults, 2 in constraints or flow settings, in 215 s with 6 jobs (the CI run of commit 374964d); F002, F015, F016, F020 and F023 shown equivalent and redrawn, F008 retired (runs/faults-2026-12-23-added-draw) |
 | Coverage 90%, gate-level smoke, four-state run | met | 96.9% of RTL lines (2496 of 2575) over the 47 CI scenarios; basic_140 and host_readout_140 pass on a netlist synthesized with the shipped slot-count reset of 140 (153.8 and 289.1 s of simulation), host_readout_140 reading ID 0x53570103; no X or Z on 38 control nets and 5 output pins over 40 us after reset with both clocks, clock A absent and clock B absent |
-| Full-length scenarios | met except DR-2 | 18 of 19 pass and dr2_full (DR-2) fails as expected; among those that pass are startup_stops_a_full and startup_stops_b_full (22 of 22 stops each), calibration_time_full (5,683 s of simulation), dr11_140_full, host_readout_140_full, host_handover_140_full (a third sweep overwriting the waiting one), stop_140_full, sweep_lengths_full (128, 139, 140 frames and a 141st frame start), one_slot_after_140_full and one_slot_after_140_held_full |
+| Full-length scenarios | met except DR-2 | 24 of 25 pass and dr2_full (DR-2) fails as expected with 52 of 256 records outside 1 dB, its only failed check; among those that pass are startup_stops_a_full and startup_stops_b_full (22 of 22 stops each), calibration_time_full (CALTIME s of simulation), dr11_140_full, host_readout_140_full, host_handover_140_full (a third sweep overwriting the waiting one), stop_140_full, sweep_lengths_full (128, 139, 140 frames and a 141st frame start), one_slot_after_140_full, one_slot_after_140_held_full, the on-time and wander scenarios of stream B (on_time_b_long_full, on_time_b_short_full, wander_b_full) and the sweep-start pairings (sweep_start_after_last_full, sweep_start_with_frame_full, sweep_start_with_last_full) |
 
 ## Known issues
 
@@ -139,15 +141,20 @@ Missed targets and failing tests:
    expected failures, and so do the model tests test_dr2_snr_within_1db,
    test_dr2_snr_mean_within_1db (1.07 dB low at 33 dB) and test_snr_independent_of_level[20.0]
    (runs/model-dcround-2026-12-23).
-2. The clk_a margin of release 1.3 is 6.5, 7.7 and 10.7 % on seeds 1, 2 and 4 (127.8 to 132.8 MHz),
-   and seed 3 was stopped by the 45-minute time-out while routing, with the placer's estimate at
-   117.7 MHz, so the 5 % aimed at is not shown on every seed; clk_sys has 20.0 to 22.3 % on the
-   three (runs/release-1.3-2026-12-23). After three attempts (runs/pnr-2026-12-22-clk-a-margin,
+2. The clock margins of release 1.4 are, on seeds 2, 3 and 4, 15.4, 1.9 and 6.3 % in clk_a (122.3
+   to 138.5 MHz) and 16.8, 0.9 and 9.2 % in clk_sys (90.8 to 105.1 MHz), so seed 3 misses the 5 %
+   aimed at in both, and seed 1 was stopped by the 45-minute time-out while routing, with the
+   placer's estimate of clk_a at 107.3 MHz; the committed seed is therefore seed 2
+   (runs/release-1.4-2026-12-24). After three attempts (runs/pnr-2026-12-22-clk-a-margin,
    runs/pnr-2026-12-22-release-1.1-closure, runs/pnr-2026-12-22-clk-a-third) the register copies per
    group of loads cover the correlator RAM address and slice resets, the snippet stores' write stage
    per lane, the window unit's record hold, candidates and stamp flag, the clk_a snapshot's hold
    enables, the correlator's stage resets and the FIFO's empty compare per pointer. The worst clk_a
-   paths of the release run are the detector's lane pick into its stage-3 register on seed 1 (7.83 ns, 2 logic levels), the B crossing's read request into its empty compare on seed 2 (7.74 ns, 8 levels) and the capture's read of the lane result words on seed 4 (7.53 ns, 5 levels). The seed at the bottom changes with every netlist
+   path of seed 3 is the window unit's held valid (8.18 ns, 4 logic levels). The worst clk_sys
+   paths of seeds 3 and 4 run from the scheduler's window count through the window-open decision,
+   which now also decides whether a sweep start waits (11.02 ns, 7 levels, and 10.17 ns, 9
+   levels); that decision was not taken off the clock, because no change beyond the mend of DR-60
+   went into this release. The seed at the bottom changes with every netlist
    (seed 3 at 1.2 % in release 1.2, seeds 1 and 4 at 1.7 and 0.6 % with the DC removal alone in
    runs/model-dcround-2026-12-23), and the seeds of one netlist spread by up to 14 %. nextpnr
    0.11.1's timing-driven rip-up has no iteration limit, so each run is stopped after 45 minutes and

@@ -1,0 +1,77 @@
+# Release 1.4, make full on a Clean Checkout, 2026-12-24
+
+## 1 Run
+
+Release 1.4 is commit 5b5d562, the 140-slot image with ID 0x53570104. It registers the sweep-start
+edge like the frame-start edge and holds a sweep start behind the frame start that completes a
+sweep (DR-60), passes a seed in the seed comparison only when every check of `make pnr` passed for
+it (DR-61), limits the known failures of dr2_alternating and dr2_full to their SNR check and its
+count (DR-62), and states the offsets of stream B and the wander its crossing follows (DR-63). It
+was cloned into an empty folder, `build/` was linked to a new, empty folder under /var/cache, HOME
+was an empty folder, and `make full` ran with the machine's nextpnr-ecp5 0.11.1, Yosys 0.69,
+Verilator 5.046, Icarus 13 and rumur. RUN_SUMMARY
+
+Two earlier runs of the same netlist were stopped by hand. The first, on commit 4c29c31, had seed 1
+as the committed seed. Its seeds 2, 3 and 4 passed every check of `make pnr`, while seed 1's
+placement estimated `clk_a` at 107.26 MHz and router2 with timing-driven rip-up went from 165
+overused wires at iteration 50 to 381 with 510 failing endpoints at iteration 79. Commit 5b5d562
+makes seed 2 the committed seed, and the run below reproduced every seed's figures. A run before
+that one, on commit 2955729, was stopped because the tests of the held sweep start had not yet
+landed.
+
+## 2 Place and route
+
+Seeds 2, 3 and 4 passed every check of `make pnr`: timing of every clock, hold, the crossing check,
+the I/O budgets, the floorplan check and the endpoint check. Seed 1 was stopped by the 45-minute
+time-out while routing, and the seed comparison reports it as a failed seed with no Fmax read from
+its log. The committed seed 2 and two others meet every clock with hold, so the comparison passes.
+
+The results are given in the following table, in MHz.
+
+| Seed | clk_a | clk_b | clk_sys | clk_bus | qspi_sck | Hold | Stage |
+|---:|---:|---:|---:|---:|---:|---|---|
+| 1 | - | - | - | - | - | not routed | stopped by the time-out (placer's estimate 107.26 for clk_a) |
+| 2 | 138.47 | 146.67 | 105.10 | 74.27 | 156.79 | no violation | passes (committed seed) |
+| 3 | 122.31 | 145.96 | 90.79 | 73.35 | 150.76 | no violation | passes |
+| 4 | 127.57 | 144.82 | 98.30 | 73.49 | 151.13 | no violation | passes |
+
+```
+Seeds
+  Run                            clk_a       clk_b     clk_bus     clk_sys  lvds_a_clk$TRELLIS_IO_IN  lvds_b_clk$TRELLIS_IO_IN  qspi_sck$TRELLIS_IO_IN    Hold  Result
+  seed2                         138.47      146.67       74.27      105.10                    640.61                    707.21                  156.79       0  PASS
+  seed1                              -           -           -           -                         -                         -                       -       -  FAIL, stopped by the time-out; checks of make pnr not passed; nextpnr did not finish normally
+  seed3                         122.31      145.96       73.35       90.79                    707.21                    629.72                  150.76       0  PASS
+  seed4                         127.57      144.82       73.49       98.30                    703.23                    754.15                  151.13       0  PASS
+Result: PASS
+```
+
+`clk_a` has 15.4, 1.9 and 6.3% margin on seeds 2, 3 and 4, and `clk_sys` 16.8, 0.9 and 9.2%. The
+worst `clk_a` paths are the capture's local reset through the calibration's tap test to a lane
+select enable on seed 2 (7.22 ns, 3 logic levels), the window unit's held valid on seed 3 (8.18 ns,
+4 levels) and stream B's front end state into its pair register on seed 4 (7.84 ns, 12 levels). The
+worst `clk_sys` paths of seeds 3 and 4 run from the scheduler's window count through the window-open
+decision, which now also decides whether a sweep start waits, to a window's age (11.02 ns, 7
+levels) and to the metric table's waiting flag (10.17 ns, 9 levels).
+
+Seed 2 used 47,706 LUT4 (57%), 43,726 flip-flops (52%), 160 DP16KD (77%), 132 MULT18X18D (85%)
+and 70 I/O cells. Synthesis gave 19,144 LUT4, 10,910 CCU2C and 180 DPR16X4, and the copy check
+found every group of register copies. Crossings C1 to C18 passed within their bounds on seeds 2, 3
+and 4, the closest C4 at 5.33 ns against 8.333 ns (seed 3). The I/O budgets passed with the margins
+of the following table in ns.
+
+| Margin | Seed 2 | Seed 3 | Seed 4 |
+|---|---:|---:|---:|
+| QSPI IO setup | 2.649 | 2.065 | 3.077 |
+| QSPI IO hold | 3.585 | 3.507 | 3.506 |
+| read data, of 16 ns | 5.590 | 5.590 | 5.590 |
+| read data over the 2 ns minimum | 3.853 | 3.853 | 3.853 |
+| beam-select setup and hold | 4.111 | 4.111 | 4.111 |
+| sector ID before frame start | 22.898 | 22.852 | 21.968 |
+| sector ID after frame start | 50.809 | 51.083 | 52.100 |
+| sweep start lead | 90.885 | 90.809 | 89.593 |
+| stream acceptance over drift | 0.010 | 0.010 | 0.010 |
+
+The floorplan check passed on seeds 2, 3 and 4: the 58 EBRs of each store and the 66 multipliers
+of each chain lay on their sides, and the 38 cells on the quad-SPI pin paths lay inside the region.
+The placement of seed 2 is in `placed-seed2.png`. ecppack wrote a bitstream of 1,479,640 bytes from
+seed 2, which is not kept.
