@@ -1083,8 +1083,9 @@ def main():
     command = commands.add_parser("run",
                                   help="plant every active fault in a copy and run its check")
     command.add_argument("--jobs", type=int, default=6)
-    command.add_argument("--timeout", type=int, default=240, help="seconds per check")
-    command.add_argument("--budget", type=int, default=360, help="seconds for the whole run")
+    # The unplanted capture and scheduler checks take 207 to 250 s on the CI machine
+    command.add_argument("--timeout", type=int, default=480, help="seconds per check")
+    command.add_argument("--budget", type=int, default=720, help="seconds for the whole run")
     command.add_argument("--ids", nargs="*")
     command.add_argument("--verbose", action="store_true", help="show how each fault was caught")
     command.set_defaults(handler=run)

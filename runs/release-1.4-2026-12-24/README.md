@@ -75,3 +75,31 @@ The floorplan check passed on seeds 2, 3 and 4: the 58 EBRs of each store and th
 of each chain lay on their sides, and the 38 cells on the quad-SPI pin paths lay inside the region.
 The placement of seed 2 is in `placed-seed2.png`. ecppack wrote a bitstream of 1,479,640 bytes from
 seed 2, which is not kept.
+
+## 3 Simulation
+
+| Run | Result |
+|---|---|
+| CFO accuracy sets (`make model-cfo-full`), levels 8 to 90 | all 392 sets passed, 343 s |
+| full-length scenarios (`make tb-full`) | 24 of 25 pass, dr2_full fails as expected with its SNR check only (DR-2: 52 of 256 records outside 1 dB, inside its stated 52 to 53); FULL_TIME |
+| calibration_time_full, `CAL_DWELL` 1024 | CAL_FIGURES |
+| line coverage over the 47 CI scenarios | 96.9% (2500 of 2579 lines), minimum 90%; every CI scenario passed with coverage, dr2_alternating as the expected failure |
+| gate-level smoke test, basic_140 and host_readout_140 | both pass (292.5 s and 610.8 s of simulation), host_readout_140 reading ID 0x53570104 |
+| four-state runs, both clocks, clock A absent, clock B absent | all three pass: no X or Z on 38 control nets and 5 output pins over 40 us |
+| Murphi models (`make model`) | 7 runs of the built rules with no violation and 6 runs of earlier or planted rules each reporting its violation |
+
+The full-length scenarios measured at most 957.0 ns from the last chip to the eighth beam-select
+strobe (early_steps_full), 901.4 ns for a clock A stop (stop_a_fine_full) and 866.7 to 887.8 ns in
+the 140-slot scenarios. The sweep-start scenarios pushed 712.4 to 737.2 ns after the last chip with
+the next sweep start 0, 5 and 15 ns after a sweep's last frame start, and a frame start at the
+instant of a sweep start took no slot. Every table entry was written at least 670.1 ns before the
+next detection (host_handover_full). host_readout_140_full read the 112,256-byte burst of a
+140-slot sweep in 4.4908 ms, status read to release 4.4919 ms, every byte equal to the model.
+on_time_b_long_full and on_time_b_short_full read on-time offsets of -1 to +2 on stream A and -2 to
++1 and -6 to -3 on stream B, inside the ranges of their offset_range check. Over the CI scenarios
+of the coverage run the figures were at most 948.6 ns (early_missed) and at least 651.4 ns
+(dr4_late_b).
+
+```
+SUMMARY_BLOCK
+```
