@@ -79,12 +79,21 @@ sweep start that follows its sweep's last frame start by any time taken as the s
 failures limited to their named checks (DR-62) and the offsets of stream B stated (DR-63). `make
 full` passed on a clean checkout of it with an empty build folder and an empty HOME
 (runs/release-1.4-2026-12-24), and the figures below come from that run unless a row names another
-record. The commits after it change only the README, the release record and CI_AFTER. Release 1.3
+record. The commits after it change the README, the run records, the specification's text and the
+planted-fault run's time limits, and nothing that `make full` builds or runs. Release 1.3
 (ID 0x53570103) is commit 374964d, release 1.2 (ID 0x53570102) is commit ee43084, release 1.1 (ID
 0x53570101) is commit df5a53d and release 1.0 (ID 0x53570100, 128 slots) is commit 2672630, each
 with its record in runs/. The whole image is built: both receive streams, the snippet stores, the
 ECC of the metric table, the quad-SPI host port with its register bus and the calibration result
-block, and the clock-loss monitors with the frequency check. CI_SENTENCE
+block, and the clock-loss monitors with the frequency check. The CI test command ran on a clean
+clone of commit d8a110e with an empty HOME in 43.1 minutes, beside the end of `make full`: lint,
+the model tests, the flow tests, the unit testbenches and the 47 CI scenarios passed
+(dr2_alternating the listed expected failure), and the planted-fault run caught every fault it ran
+but stopped the unplanted capture check at its 240 s time-out and exceeded its 360 s budget, so it
+failed and synthesis and packing did not run in it. With the limits at 480 and 720 s (commit
+88e72fa), `make faults` on a clean clone caught 26 of 26 active faults in 502 s, and `make pack`
+passed on the release netlist. A whole CI run of the landing commit alone was not made (known issue
+25).
 
 | Target | State | Figure and source |
 |---|---|---|
@@ -113,8 +122,8 @@ block, and the clock-loss monitors with the frequency check. CI_SENTENCE
 | Multipliers, block RAM, logic | measured | seed 2: MULT18X18D 132 of 156 (85%), DP16KD 160 of 208 (77%), 47,706 LUT4 packed (57%), FF 43,726 (52%) |
 | Every port on its pin and I/O standard | met | constraints/sweep_detector.lpf, checked against the Trellis database by scripts/pinout.py |
 | Protocols model-checked | met for the built rules | `make model` in the release run: ownership, window/record pipeline, the ranker's two shadows and the release guard, no violation in the 7 runs of the built rules, and each of the 6 runs with an earlier or planted rule (MC-11 among them) reports its violation; MC-11, a slot write after the publish, found by the shadow model and fixed (runs/model-protocol-2026-12-22) (known issue 5) |
-| Planted faults caught by CI | met | 26 of 26 active faults, 2 in constraints or flow settings, in 215 s with 6 jobs (the CI run of commit 374964d); F002, F015, F016, F020 and F023 shown equivalent and redrawn, F008 retired (runs/faults-2026-12-23-added-draw) |
-| Coverage 90%, gate-level smoke, four-state run | met | 96.9% of RTL lines (2496 of 2575) over the 47 CI scenarios; basic_140 and host_readout_140 pass on a netlist synthesized with the shipped slot-count reset of 140 (153.8 and 289.1 s of simulation), host_readout_140 reading ID 0x53570103; no X or Z on 38 control nets and 5 output pins over 40 us after reset with both clocks, clock A absent and clock B absent |
+| Planted faults caught by CI | met | 26 of 26 active faults, 2 in constraints or flow settings, in 502 s with 6 jobs (`make faults` on a clean clone of commit 88e72fa; known issue 25); F002, F015, F016, F020 and F023 shown equivalent and redrawn, F008 retired (runs/faults-2026-12-23-added-draw) |
+| Coverage 90%, gate-level smoke, four-state run | met | 96.9% of RTL lines (2500 of 2579) over the 47 CI scenarios; basic_140 and host_readout_140 pass on a netlist synthesized with the shipped slot-count reset of 140 (292.5 and 610.8 s of simulation), host_readout_140 reading ID 0x53570104; no X or Z on 38 control nets and 5 output pins over 40 us after reset with both clocks, clock A absent and clock B absent |
 | Full-length scenarios | met except DR-2 | 24 of 25 pass and dr2_full (DR-2) fails as expected with 52 of 256 records outside 1 dB, its only failed check; among those that pass are startup_stops_a_full and startup_stops_b_full (22 of 22 stops each), calibration_time_full (CALTIME s of simulation), dr11_140_full, host_readout_140_full, host_handover_140_full (a third sweep overwriting the waiting one), stop_140_full, sweep_lengths_full (128, 139, 140 frames and a 141st frame start), one_slot_after_140_full, one_slot_after_140_held_full, the on-time and wander scenarios of stream B (on_time_b_long_full, on_time_b_short_full, wander_b_full) and the sweep-start pairings (sweep_start_after_last_full, sweep_start_with_frame_full, sweep_start_with_last_full) |
 
 ## Known issues
@@ -348,3 +357,8 @@ Weaknesses and unchecked points:
     and was not changed. These ranges come from the RTL with the simulation models of the I/O cells.
     In the device the routes of the frame-start pin and of the lanes and the eye that the
     calibration takes add a constant of a few samples, which no run has measured.
+25. CI runs for 25 to 43 minutes on this machine, over the 20 minutes aimed at. The unplanted
+    capture and scheduler checks of the planted-fault run take 207 to 250 s each and the
+    calibration scenarios of the CI set 220 to 300 s, and they set its length. The fault run's
+    limits were raised to 480 s per check and 720 s in all, so it passes with 26 of 26 faults in
+    502 s, and a slower machine can still stop it.

@@ -103,3 +103,30 @@ of the coverage run the figures were at most 948.6 ns (early_missed) and at leas
 ```
 SUMMARY_BLOCK
 ```
+
+## 4 CI
+
+`HOME= bash .ci/run` on a clean clone of commit d8a110e, which differs from the release commit only
+in the README, the run records and the specification's text, ran for 2,588 s (43.1 minutes) beside
+the end of `make full`. Lint, the model tests (206 passed, 4 expected failures), 272 flow tests, the
+unit testbenches and the 47 CI scenarios in 540 s passed, dr2_alternating as the expected failure
+with 3 records outside 1 dB. The planted-fault run then failed without a missed fault: the
+unplanted capture check reached its 240 s time-out, so the six capture faults were not run, and
+the run took 465 s against its budget of 360 s. The same check had passed in 233 s in an earlier CI
+run of the release RTL and reached the time-out in three more, the last with only
+calibration_time_full running beside it, so it is that check's own length on this machine, not the
+load. Commit 88e72fa
+raises the limits to 480 s per check and 720 s for the run. `make faults` on a clean clone of it
+caught 26 of 26 active faults, 2 of them in constraints or flow settings, in 502 s with 6 jobs
+(unplanted capture check 250 s, scheduler check 223 s). Synthesis and packing did not run in that
+CI run; `make pack` passed on the release netlist of `make full`.
+
+## 5 Not run or not met
+
+- Seed 1 did not route within the 45-minute time-out, so the committed seed is 2. Seed 3 keeps 1.9%
+  in `clk_a` and 0.9% in `clk_sys`, short of the 5% aimed at.
+- dr2_full and dr2_alternating fail as expected on their SNR check only (DR-2).
+- The model test test_cfo_code_sign_and_scale is a strict expected failure of `make model-test`.
+- No whole CI run of the landing commit was made alone on the machine.
+- calibration_time_full measures passing streams, whose alignment stops at the first match; a lane
+  tried at all 16 delays, which the bound counts, is not measured.
