@@ -54,7 +54,7 @@ Other targets:
 | `make ooc UNIT=name FREQ=mhz` | out-of-context place and route of one unit |
 | `make model` | Murphi protocol models, outside CI (needs Debian's `rumur` package) |
 | `make tb-place-release` | rewrites tests/cases/release_frame_start.json from a run with its release frames at their nominal positions and runs it, after a change that moves the clk_a release request |
-| `make full` | full-size runs for a release: place and route on seeds 1 to 4 (the committed seed and at least one other must pass every check of `make pnr`, hold included, and a seed that did not route or finish fails), the bitstream, full-length scenarios (run in the background from the start, because calibration_time_full alone takes about 105 minutes), every CFO accuracy set of the model (`make model-cfo-full`), coverage, gate-level smoke test, four-state runs with both forwarded clocks and with either one absent, and the Murphi protocol models (`make model`, needs Debian's `rumur` package) |
+| `make full` | full-size runs for a release: place and route on seeds 1 to 4 (the committed seed and at least one other must pass every check of `make pnr`, hold included, and a seed that did not route or finish fails), the bitstream, full-length scenarios (run in the background from the start, because calibration_time_full alone takes 95 to 170 minutes, depending on the load beside it), every CFO accuracy set of the model (`make model-cfo-full`), coverage, gate-level smoke test, four-state runs with both forwarded clocks and with either one absent, and the Murphi protocol models (`make model`, needs Debian's `rumur` package) |
 
 `build/` holds every generated file and is not committed. Stages are redone when the content of
 their inputs changes.
@@ -124,7 +124,7 @@ passed on the release netlist. A whole CI run of the landing commit alone was no
 | Protocols model-checked | met for the built rules | `make model` in the release run: ownership, window/record pipeline, the ranker's two shadows and the release guard, no violation in the 7 runs of the built rules, and each of the 6 runs with an earlier or planted rule (MC-11 among them) reports its violation; MC-11, a slot write after the publish, found by the shadow model and fixed (runs/model-protocol-2026-12-22) (known issue 5) |
 | Planted faults caught by CI | met | 26 of 26 active faults, 2 in constraints or flow settings, in 502 s with 6 jobs (`make faults` on a clean clone of commit 88e72fa; known issue 25); F002, F015, F016, F020 and F023 shown equivalent and redrawn, F008 retired (runs/faults-2026-12-23-added-draw) |
 | Coverage 90%, gate-level smoke, four-state run | met | 96.9% of RTL lines (2500 of 2579) over the 47 CI scenarios; basic_140 and host_readout_140 pass on a netlist synthesized with the shipped slot-count reset of 140 (292.5 and 610.8 s of simulation), host_readout_140 reading ID 0x53570104; no X or Z on 38 control nets and 5 output pins over 40 us after reset with both clocks, clock A absent and clock B absent |
-| Full-length scenarios | met except DR-2 | 24 of 25 pass and dr2_full (DR-2) fails as expected with 52 of 256 records outside 1 dB, its only failed check; among those that pass are startup_stops_a_full and startup_stops_b_full (22 of 22 stops each), calibration_time_full (CALTIME s of simulation), dr11_140_full, host_readout_140_full, host_handover_140_full (a third sweep overwriting the waiting one), stop_140_full, sweep_lengths_full (128, 139, 140 frames and a 141st frame start), one_slot_after_140_full, one_slot_after_140_held_full, the on-time and wander scenarios of stream B (on_time_b_long_full, on_time_b_short_full, wander_b_full) and the sweep-start pairings (sweep_start_after_last_full, sweep_start_with_frame_full, sweep_start_with_last_full) |
+| Full-length scenarios | met except DR-2 | 24 of 25 pass and dr2_full (DR-2) fails as expected with 52 of 256 records outside 1 dB, its only failed check; among those that pass are startup_stops_a_full and startup_stops_b_full (22 of 22 stops each), calibration_time_full (10,061 s of simulation), dr11_140_full, host_readout_140_full, host_handover_140_full (a third sweep overwriting the waiting one), stop_140_full, sweep_lengths_full (128, 139, 140 frames and a 141st frame start), one_slot_after_140_full, one_slot_after_140_held_full, the on-time and wander scenarios of stream B (on_time_b_long_full, on_time_b_short_full, wander_b_full) and the sweep-start pairings (sweep_start_after_last_full, sweep_start_with_frame_full, sweep_start_with_last_full) |
 
 ## Known issues
 
@@ -263,7 +263,7 @@ Weaknesses and unchecked points:
     needs the radio's training pattern for at least 21 ms after power-on, a request or a release
     (assumed for the radio). Every lane is swept and aligned even after one fails, so a failing
     calibration takes its whole time too. calibration_time_full measures one power-on calibration
-    per stream at `CAL_DWELL` 1024: stream A took 2,280,469 cycles (19.003 ms at 120.003 MHz) and stream B 2,259,652 (18.830 ms), each equal to the count for its lane settings, in 5,683 s of simulation (runs/release-1.3-2026-12-23). A lane tried at all 16 delays, which the bound
+    per stream at `CAL_DWELL` 1024: stream A took 2,280,469 cycles (19.003 ms at 120.003 MHz) and stream B 2,259,652 (18.830 ms), each equal to the count for its lane settings, in 10,061 s of simulation (runs/release-1.4-2026-12-24). A lane tried at all 16 delays, which the bound
     counts, is not measured. The last calibration's per-lane results read at 0x01B680 to 0x01B6FF
     (interface, section 4.9); a word lags its stream by up to 1.28 us (1.70 us with late
     synchronizers), reads zero while the stream's domain is in reset and until it is rewritten after

@@ -9,7 +9,13 @@ it (DR-61), limits the known failures of dr2_alternating and dr2_full to their S
 count (DR-62), and states the offsets of stream B and the wander its crossing follows (DR-63). It
 was cloned into an empty folder, `build/` was linked to a new, empty folder under /var/cache, HOME
 was an empty folder, and `make full` ran with the machine's nextpnr-ecp5 0.11.1, Yosys 0.69,
-Verilator 5.046, Icarus 13 and rumur. RUN_SUMMARY
+Verilator 5.046, Icarus 13 and rumur. The run took 10,620 s
+(177 minutes) and ended with exit status 0. It ran the CFO accuracy sets and the full-length
+scenarios in the background from its start, place and route on seeds 1 to 4 side by side, the seed
+comparison, the bitstream of the committed seed 2, line coverage over the CI scenarios, the
+gate-level smoke test, the three four-state runs and the Murphi models. calibration_time_full was
+raised from the background's priority to the normal one by a script once it had started, because
+it was the longest run by far, and it ran beside a CI run for part of its time.
 
 Two earlier runs of the same netlist were stopped by hand. The first, on commit 4c29c31, had seed 1
 as the committed seed. Its seeds 2, 3 and 4 passed every check of `make pnr`, while seed 1's
@@ -81,8 +87,8 @@ seed 2, which is not kept.
 | Run | Result |
 |---|---|
 | CFO accuracy sets (`make model-cfo-full`), levels 8 to 90 | all 392 sets passed, 343 s |
-| full-length scenarios (`make tb-full`) | 24 of 25 pass, dr2_full fails as expected with its SNR check only (DR-2: 52 of 256 records outside 1 dB, inside its stated 52 to 53); FULL_TIME |
-| calibration_time_full, `CAL_DWELL` 1024 | CAL_FIGURES |
+| full-length scenarios (`make tb-full`) | 24 of 25 pass, dr2_full fails as expected with its SNR check only (DR-2: 52 of 256 records outside 1 dB, inside its stated 52 to 53); 10,174 s, calibration_time_full the longest |
+| calibration_time_full, `CAL_DWELL` 1024 | stream A 2,280,469 clk_a cycles (19.003 ms at 120.003 MHz), stream B 2,259,652 (18.830 ms), each equal to the count for its lane settings, bound 2,394,103; 64 of 64 words and 32 of 32 DELAYF settings as predicted; 10,061 s of simulation |
 | line coverage over the 47 CI scenarios | 96.9% (2500 of 2579 lines), minimum 90%; every CI scenario passed with coverage, dr2_alternating as the expected failure |
 | gate-level smoke test, basic_140 and host_readout_140 | both pass (292.5 s and 610.8 s of simulation), host_readout_140 reading ID 0x53570104 |
 | four-state runs, both clocks, clock A absent, clock B absent | all three pass: no X or Z on 38 control nets and 5 output pins over 40 us |
@@ -101,7 +107,15 @@ of the coverage run the figures were at most 948.6 ns (early_missed) and at leas
 (dr4_late_b).
 
 ```
-SUMMARY_BLOCK
+calibration_time_full        PASS   10061.2  10174.0
+  stream A: calibration of 2,280,469 cycles (19.003 ms at 120.003 MHz), counted 2,280,469 for the lane settings, bound 2,394,103 at CAL_DWELL 1024
+  stream B: calibration of 2,259,652 cycles (18.830 ms at 120.003 MHz), counted 2,259,652 for the lane settings, bound 2,394,103 at CAL_DWELL 1024
+dr2_full                     XFAIL    101.9    138.7
+sweep_start_with_last_full   PASS      85.3     90.1
+  last chip to last strobe: 715.0 to 737.2 ns over 3 sweeps
+25 scenarios in 10174.0 s
+392 passed, 15 deselected in 342.70s (0:05:42)
+coverage: PASS 96.9% of 2579 RTL lines, minimum 90.0%
 ```
 
 ## 4 CI
